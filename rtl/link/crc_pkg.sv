@@ -1,0 +1,57 @@
+// CRC-32C and CRC-16/CCITT-FALSE, bytewise and over up to eight bytes
+package crc_pkg;
+
+  // CRC-32C (Castagnoli, reflected)
+  localparam logic [31:0] CRC32C_INIT = 32'hFFFF_FFFF;
+  localparam logic [31:0] CRC32C_POLY = 32'h82F6_3B78;
+
+  // CRC-16/CCITT-FALSE (not reflected)
+  localparam logic [15:0] CRC16_INIT = 16'hFFFF;
+  localparam logic [15:0] CRC16_POLY = 16'h1021;
+
+  // The running CRC-32C register is kept before the final inversion, so a
+  // finished value is ~crc. It is compared and sent most significant byte first.
+  function automatic logic [31:0] crc32c_byte(input logic [31:0] crc, input logic [7:0] data);
+    logic [31:0] next;
+    next = crc ^ {24'd0, data};
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      next = next[0] ? ((next >> 1) ^ CRC32C_POLY) : (next >> 1);
+    return next;
+  endfunction
+
+  // Bytes are taken from the top of data: byte 0 in bits 63:56, then down.
+  // Count is 1 to 8 and should be a constant where it is synthesized.
+  function automatic logic [31:0] crc32c_bytes(input logic [31:0] crc, input logic [63:0] data,
+                                               input int count);
+    logic [31:0] next;
+    next = crc;
+    for (int byte_index = 0; byte_index < 8; byte_index++)
+      if (byte_index < count)
+        next = crc32c_byte(next, data[63 - 8*byte_index -: 8]);
+    return next;
+  endfunction
+
+  function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] data);
+    logic [15:0] next;
+    next = crc ^ {data, 8'd0};
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      next = next[15] ? ((next << 1) ^ CRC16_POLY) : (next << 1);
+    return next;
+  endfunction
+
+  function automatic logic [15:0] crc16_bytes(input logic [15:0] crc, input logic [63:0] data,
+                                              input int count);
+    logic [15:0] next;
+    next = crc;
+    for (int byte_index = 0; byte_index < 8; byte_index++)
+      if (byte_index < count)
+        next = crc16_byte(next, data[63 - 8*byte_index -: 8]);
+    return next;
+  endfunction
+
+  // idle word check code
+  function automatic logic [15:0] idle_check(input logic [31:0] next_seq);
+    return crc16_bytes(CRC16_INIT, {next_seq, 32'd0}, 4) ^ mildew_pkg::IDLE_XOR;
+  endfunction
+
+endpackage
