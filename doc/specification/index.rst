@@ -1,0 +1,1044 @@
+Fingerprint engine specification
+================================
+
+The engine sits on the write path between the array controller and flash. It
+takes every 4 KiB chunk that the controller writes, computes its 256-bit
+fingerprint, looks the fingerprint up in a hot index of about two million
+entries, and sends back one 48-byte result per chunk saying whether the chunk
+duplicates one already stored. The device is an LFE5U-85F, speed grade 8, in
+the CABGA554 package. Variant A fingerprints with SHA-256 and variant B with
+BLAKE2s-256. The two images differ only in the hash lanes. The shell around
+them (link, SDRAM, SPI, clocks and resets) is the same RTL, placed at the same
+sites in both.
+
+Formats, ports and registers are given in the interface specification
+(*Interface of the fingerprint engine*). This document explains how the design
+meets the requirements and derives its main sizes and margins. Each unit has
+its own specification with the detail:
+
+- `Link specification <link.rst>`_ (receiver, deframer, staging, descriptor
+  FIFO, collector)
+- `Hash specification <hash.rst>`_ (SHA-256 and BLAKE2s lanes)
+- `Engine specification <engine.rst>`_ (lookup, bucket cache, table manager,
+  reorder buffer, and the protocol models)
+- `SDRAM specification <sdram.rst>`_ (controller and index clear)
+- `Shell specification <shell.rst>`_ (clocks, resets, crossing library,
+  result framer, return link, SPI registers)
+
+
+The design
+----------
+
+A chunk arrives as a frame on the receive link: 12 LVDS pairs at 600 Mb/s
+each, plus a forwarded clock. The receiver gears each pair 4:1, aligns and
+deskews the pairs, finds the frame, checks both CRCs and writes the payload
+into a staging buffer. There are eight staging lanes, each with two 4 KiB
+buffers, and chunks are dealt to the lanes in round-robin order. When the
+frame is complete the receiver sends a descriptor (sequence number, block
+address, tenant, lane and buffer) across to the core clock.
+
+Each staging lane feeds its own hash lane. The collector starts a lane when a
+descriptor arrives, takes the digest when the lane is done, and hands the
+engine one request per sequence number, in sequence order. The engine reads
+the bucket that the fingerprint selects from an on-chip cache, fills the set
+from SDRAM on a miss (writing the old bucket back first if it is dirty),
+compares all 256 bits against the eight ways and decides the verdict. Decided
+lookups wait in a reorder buffer. When one reaches the head, its change to
+the index (insert, count increment, recency order) is written to the cache
+and its result goes to the result store. The result framer sends it on the
+2-pair return link and the store keeps it until the tx side reports it sent.
+
+We check the engine against one rule: it behaves as if chunks were handled one
+at a time in sequence order, each to completion. Everything that runs in
+parallel (eight lanes, four miss slots, out-of-order fills) must be invisible
+at the ports. For example, two identical chunks with sequence numbers 7 and 8
+that are hashed at the same time still give ``new`` for 7 and ``duplicate``
+with a count of two for 8, because lookup 8 stalls on the same set until 7
+has retired.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Count
+     - Region
+   * - Link receiver, deskew, deframer, CRC
+     - rx
+     - 1
+     - shell, lower left next to bank 6
+   * - Chunk staging (written on rx, read on core)
+     - rx, core
+     - 8
+     - shell, left halves of EBR rows 70 and 82
+   * - Descriptor FIFO and collector
+     - rx, core
+     - 1
+     - shell
+   * - Hash lane
+     - core
+     - 8
+     - hash region, lower middle
+   * - Lookup, miss ordering, hazards, reorder buffer
+     - core
+     - 1
+     - engine, between EBR rows 22 and 46
+   * - Bucket cache bank, compare, SECDED
+     - core
+     - 8
+     - engine, EBR rows 22 and 46
+   * - Reference-count and table manager
+     - core
+     - 1
+     - engine
+   * - SDRAM controller
+     - sdram, core
+     - 1
+     - shell, top
+   * - Result store, framer and return link
+     - core, tx
+     - 1
+     - shell, upper right next to bank 2
+   * - Registers, counters, clocks, resets, retrain
+     - core and all
+     - 1
+     - shell
+
+The index lives in two x16 SDR SDRAMs that run in lockstep as one 32-bit bus
+(128 MiB). It holds 2^18 buckets of eight ways, so about two million entries.
+The bucket index is 18 bits of the fingerprint. The on-chip cache is direct
+mapped on it: set ``bucket[8:0]`` and tag ``bucket[17:9]``, 512 sets. Way
+``w`` of every set lives in cache bank ``w``, which is ten EBRs in 512 x 36
+mode holding one 360-bit SECDED word per set. One more EBR holds each set's
+tag, valid and dirty bits and recency order. The table manager keeps the
+cached reference counts in four EBRs (4,096 x 18, one count per set and way).
+
+Variant B's lane has four G-function units, one per column of the BLAKE2s
+state. Each G unit is split into two pipeline stages with one 32-bit carry
+chain each, and the lane interleaves the two chunks of its double buffer so
+that both stages are busy. B keeps A's staging interface, lane port and hash
+region.
+
+
+Rates
+-----
+
+All rates are for 4 KiB chunks. One MB is 10^6 bytes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Chunk rate at 600 MB/s
+     - 600 x 10^6 / 4,096
+     - 146,484 chunks/s
+   * - Chunk interval
+     - 4,096 B / 600 MB/s
+     - 6.827 us, which is 1,024 rx cycles or 614.4 core cycles
+   * - Link raw rate
+     - 12 pairs x 600 Mb/s, or 48 bits x 150 MHz
+     - 900 MB/s
+   * - Write frame
+     - start word + 4 header words + 683 body words
+     - 688 words
+   * - Frame time at line rate
+     - 688 x 6.667 ns
+     - 4.587 us (893 MB/s of payload)
+   * - A lane time per chunk
+     - (64 data blocks + 1 padding block) x (64 rounds + 2) cycles
+       = 4,290 cycles at 90 MHz
+     - 47.67 us
+   * - A capacity
+     - 8 x 4,096 B / 47.67 us
+     - 687 MB/s, 14.6% above 600 MB/s
+   * - B lane time per chunk
+     - 64 blocks x (80 + 2) cycles = 5,248 cycles at 90 MHz
+     - 58.31 us
+   * - B capacity
+     - 16 buffers x 4,096 B / (4.59 + 58.31) us
+     - 1,042 MB/s
+   * - Time between chunks for one lane
+     - 8 x 6.827 us
+     - 54.61 us
+   * - Result traffic
+     - (50 + 6/4) B x 146,484 /s, a status frame at least every four results
+     - 7.5 MB/s of 150 MB/s
+
+A SHA-256 lane needs 65 blocks, because a 4,096-byte message fills its last
+block and the padding (``0x80`` and the 64-bit length) takes a block of its
+own. We budget two cycles per block for overhead (loading the state, adding
+it into the hash). A lane that needs more than two must have this table
+redone. The real limit is higher: at 600 MB/s a lane has 54.61 us per chunk,
+which is 4,915 cycles or 75 cycles per block.
+
+The BLAKE2s figure follows the plan's structure. One G function is two halves,
+and each half goes once through both pipeline stages, so a G takes four cycles
+and its result feeds the next G. A round is a column step and a diagonal
+step, each with four G units working in parallel, so 8 cycles a round and 80
+cycles for the 10 rounds of a block. A chunk on its own uses each stage every
+other cycle, and the second chunk of the lane fills the gaps, so two chunks
+together still take 80 cycles a block each. BLAKE2s flags the last block
+instead of adding one, so a chunk is 64 blocks. The plan's figures, 58.3 us a
+chunk and 1,040 MB/s, agree with the ones above. B's capacity is set by
+buffer occupancy rather than by the lanes, because a buffer is busy from the
+start of its frame (4.59 us at line rate) until its chunk is hashed. Counting
+the lanes alone gives 16 x 4,096 B / 58.31 us = 1,124 MB/s.
+
+Neither variant makes a chunk wait for its lane at 600 MB/s. The controller
+starts chunk n + 8 at least 8 x 1,024 rx cycles (54.61 us) after chunk n, and
+both go to the same lane. In A, chunk n is hashed 4.59 + 47.67 = 52.26 us
+after its frame started, before chunk n + 8 starts. In B, chunk n is still
+being hashed when chunk n + 8 arrives (4.59 + 58.31 = 62.9 us), so the lane
+takes n + 8 as its second chunk. Chunk n + 16 arrives 109.2 us after n, long
+after n has finished.
+
+
+Bursts and hold-off
+~~~~~~~~~~~~~~~~~~~
+
+The requirements cap the controller's rate but not the spacing of its chunks.
+At line rate a frame ends every 4.587 us, so a lane gets a chunk every
+36.69 us. An A lane needs 47.67 us a chunk and falls 10.97 us further behind
+with each one. Lane 0's chunks start at 36.69k us (k = 0, 1, 2, ...). If a
+buffer stays busy until its digest is done, the buffer of chunk k - 2 is free
+at 4.59 + 47.67 (k - 1) us. That is in time for k = 0 to 3. For k = 4 the
+buffer is needed at 146.8 us but is busy until 147.6 us, so A takes 32 chunks
+back to back (four per lane) and the 33rd overruns. A lane that releases a
+buffer as soon as it has read the last data block (two blocks before the
+digest, 1.47 us earlier) takes one more chunk per lane, 40 in all, but never
+more. A B lane frees the buffer of chunk k - 2 at 36.69 (k - 2) + 62.9 us,
+which is 10.5 us before chunk k needs it, so B takes bursts at line rate
+without limit.
+
+``hold_off`` covers the bursts. It is set while fewer than four staging
+buffers are free. The status byte waits at most for four result frames and a
+status frame (206 bytes, 1.37 us at 150 MHz), and the controller is assumed
+to stop starting frames within 10 us of seeing it. In those 11.4 us at most
+two more frames start at line rate (at 4.59 and 9.17 us), against three free
+buffers, so one buffer is spare. A frame that still finds no free buffer is
+dropped, counted and answered unresolved with reason ``overrun``.
+
+
+SDRAM traffic and miss time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With every lookup missing, each chunk costs one bucket fill (96 words, 384
+bytes) and, because every retirement dirties its set, one write-back of the
+same size. That is 768 B x 146,484 /s = 112.5 MB/s. The bus gives
+4 B x 125 MHz = 500 MB/s raw, and 350 MB/s at the requirements' 70%
+efficiency, so the index takes 32% of it.
+
+A miss takes about 218 cycles at 125 MHz, 1.74 us. The SDRAM figures are
+assumed (a PC133-class part at 125 MHz) until the SDRAM specification gives
+the part's own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Write-back: activate, tRCD 3 (assumed), 96 words, tWR 2 (assumed),
+       precharge tRP 3 (assumed)
+     - 104
+   * - Fill: activate, tRCD 3, read, CAS latency 3 (assumed), 96 words,
+       precharge tRP 3
+     - 105
+   * - One refresh, tRFC (assumed)
+     - 9
+   * - Total
+     - 218
+
+A bucket never crosses a row, so each transfer needs one activation. Misses
+arrive on average every 6.827 us and never closer than 4.59 us (the frame
+time), so the SDRAM is busy 26% of the time and a miss waits for at most one
+other miss (1.74 us). Refresh costs 9
+cycles every 7.8 us (8,192 rows in 64 ms, assumed), under 1% of the bus.
+
+The index clear after a core reset writes all 2^25 words of the SDRAM,
+2^25 x 8 ns = 0.268 s, plus about 2 ms of row activations and the refresh
+overhead, about 0.27 s in all. The testbench shortens it with
+``CLEAR_BUCKETS`` (for example 64 buckets, 8,192 words, 66 us), and every
+test that does so says it.
+
+
+Latency
+~~~~~~~
+
+The host's write-acknowledge budget is 100 us from a chunk's last byte to its
+result, at full rate with every lookup missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - A
+     - B
+   * - CRC check, descriptor crossing, lane start
+     - 0.1 us
+     - 0.1 us
+   * - Hashing
+     - 47.67 us
+     - 58.31 us
+   * - Miss, including a wait for one older miss
+     - 3.5 us
+     - 3.5 us
+   * - Result store, crossing to tx, 50-byte frame behind one result and one
+       status frame
+     - 0.8 us
+     - 0.8 us
+   * - Total
+     - 52.1 us
+     - 62.7 us
+   * - Margin against 100 us
+     - 47.9 us
+     - 37.3 us
+
+The plan's rounder figures were about 53 us for A and 64 us for B. Results
+leave in order, so a chunk also waits for an older chunk's miss. That wait is
+the one already counted, because at full rate only one lookup is in the engine
+at a time.
+
+
+Retrain
+~~~~~~~
+
+After link loss the link must retrain and carry traffic again within 1 ms,
+without reloading the device.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Loss detected (rx clock activity or alignment lost)
+     - 10 us
+   * - Controller sees ``aligned`` clear and sends training (assumed)
+     - up to 100 us
+   * - Eye search, 128 DELAYF taps in all pairs at once, about 35 rx cycles a
+       tap (128 x 35 x 6.667 ns)
+     - 30 us
+   * - Bit alignment on the training marker and word deskew
+     - 10 us
+   * - Controller sees ``aligned`` set and resumes frames (assumed)
+     - up to 100 us
+   * - Total
+     - about 250 us
+
+The plan counted the controller's reaction once and reached about 150 us.
+Counting it twice, once in each direction, still leaves 750 us of the 1 ms.
+The status byte reaches the controller within 1.4 us, which is inside the
+rounding.
+
+
+Resources
+---------
+
+The LUT and EBR figures are the plan's estimates and are not targets. The
+device totals come from the nextpnr chip database for the LFE5U-85F: 10,455
+logic tiles with 8 LUTs and 8 flip-flops each (83,640 of each), 208 DP16KD
+(52 in each of the EBR rows 22, 46, 70 and 82), four EHXPLLL and 156
+multipliers, of which the design uses none. Outside the hash lanes we budget
+no more flip-flops than LUTs for each unit, so the LUT count sets a unit's
+area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - LUTs each
+     - Flip-flops each
+     - EBRs in all
+   * - Link receiver, deskew, deframer, CRC
+     - 1
+     - 2,400
+     - up to 2,400
+     - 4
+   * - Chunk staging
+     - 8
+     - 500
+     - up to 500
+     - 32
+   * - Hash lane, A
+     - 8
+     - 2,600
+     - about 1,100
+     - 0
+   * - Hash lane, B
+     - 8
+     - about 2,400
+     - about 1,700
+     - 0
+   * - Lookup, miss ordering, hazards, reorder buffer
+     - 1
+     - 6,000
+     - up to 6,000
+     - 6
+   * - Bucket cache bank, compare, SECDED
+     - 8
+     - 1,000
+     - up to 1,000
+     - 81
+   * - Reference-count and table manager
+     - 1
+     - 3,000
+     - up to 3,000
+     - 4
+   * - SDRAM controller
+     - 1
+     - 1,500
+     - up to 1,500
+     - 4
+   * - Result framer and return link
+     - 1
+     - 1,000
+     - up to 1,000
+     - 2
+   * - Registers, counters, clocks, resets, retrain
+     - 1
+     - 2,500
+     - up to 2,500
+     - 1
+
+A needs 49,200 LUTs (59% of the device) and 134 EBRs (64%). B needs 47,600
+LUTs and the same EBRs. The EBR count is 4 + 32 + 6 + 81 + 4 + 4 + 2 + 1.
+The cache takes 81 of them: eight banks of ten (360 bits / 36 bits a word)
+and one for the tags. A staging lane takes four, because its two buffers are
+1,024 x 64 bits.
+
+The hash region is sized for the larger variant at no more than 80% fill.
+A's lanes need 20,800 LUTs and B's 19,200, so the region needs
+20,800 / 0.8 = 26,000 LUTs, which is 3,250 logic tiles. In flip-flops B is
+larger, 8 x 1,700 = 13,600, which needs 2,125 tiles at 80%, so the LUTs set
+the size. B's message blocks are in distributed RAM. A 16 x 4 dual-port RAM
+cell takes six LUT sites and the one RAM write port of its tile (checked by
+packing a 16 x 32 RAM with nextpnr). A lane with four read ports, two chunks
+and a current and a next block per chunk needs 128 such cells, which is
+768 LUT sites. B's 2,400 LUTs a lane must include these, or B becomes the
+larger variant and the region grows.
+
+The engine (6,000 + 8 x 1,000 + 3,000 = 17,000 LUTs) needs 2,657 tiles at 80%,
+and the shell (2,400 + 8 x 500 + 1,500 + 1,000 + 2,500 = 11,400 LUTs) needs
+1,782. The three together take 7,689 of the 10,455 tiles.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Used by
+   * - ``clk_25m`` (osc)
+     - 25 MHz
+     - oscillator on a PLL input pin in bank 0
+     - PLL reference, power-on reset
+   * - ``rx_eclk``
+     - 300 MHz
+     - forwarded clock, PCLK pair in bank 6, ECLKSYNCB
+     - IDDRX2F
+   * - ``rx_clk``
+     - 150 MHz
+     - ``rx_eclk`` through CLKDIVF (divide by 2)
+     - receiver, staging write side
+   * - ``tx_eclk``
+     - 300 MHz
+     - PLL, ECLKSYNCB
+     - ODDRX2F
+   * - ``tx_clk``
+     - 150 MHz
+     - ``tx_eclk`` through CLKDIVF (divide by 2)
+     - result framer, return link
+   * - ``sdram_clk``
+     - 125 MHz
+     - PLL, with a second, phase-shifted output for the SDRAM clock pins
+     - SDRAM controller
+   * - ``core_clk``
+     - 90 MHz
+     - PLL
+     - staging read side, hash lanes, engine, registers
+
+Three of the four EHXPLLL are used, because no two of 90, 125 and 300 MHz can
+share one. Every output of an EHXPLLL is the VCO divided by an integer, and
+the VCO runs from 400 to 800 MHz. Two outputs can share a VCO only if it is a
+common multiple of both, and the smallest common multiples are 900 MHz (90
+and 300), 1,500 MHz (125 and 300) and 2,250 MHz (90 and 125), all above
+800 MHz. ``ecppll`` gives these settings from the 25 MHz reference:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - CLKI_DIV
+     - CLKFB_DIV
+     - CLKOP_DIV
+     - VCO
+   * - 90 MHz
+     - 5
+     - 18
+     - 7
+     - 630 MHz
+   * - 125 MHz
+     - 1
+     - 5
+     - 5
+     - 625 MHz
+   * - 300 MHz
+     - 1
+     - 12
+     - 2
+     - 600 MHz
+
+The IDDRX2F outputs are taken on ``rx_clk``, the CLKDIVF output that drives
+them, and the ODDRX2F inputs on ``tx_clk``. No other 150 MHz clock touches
+them. nextpnr treats each PLL output as a clock of its own and ignores
+``set_false_path``, so every transfer between two clocks, including two
+outputs of one PLL, goes through a synchronizer from the crossing library and
+is listed below.
+
+
+Clock crossings
+---------------
+
+Four library cells carry every crossing: ``cdc_sync`` (two flops, levels and
+Gray codes), ``cdc_pulse`` (toggle, one pulse per source pulse, source pulses
+at least four destination cycles apart), ``reset_sync`` (asynchronous assert,
+synchronous release through three flops) and ``cdc_fifo`` (dual-clock FIFO
+with Gray pointers). The staging RAMs are the only other crossing, and their
+reads are ordered by the descriptor FIFO.
+
+The routed bound of each kind is:
+
+- A Gray pointer or other Gray-coded value: the routed delay from the source
+  flop to the first synchronizer flop is at most the shorter of the two clock
+  periods, so a sample sees either the old or the new value.
+- FIFO data held in distributed RAM: the same bound from the write-side flop
+  to the read-side register. The pointer is written one cycle after the data
+  and takes two more destination cycles to cross, so this leaves at least a
+  period of slack.
+- A level through ``cdc_sync``: no bound on the path into the first flop. The
+  first and second flops are placed in one tile, with a routed delay under
+  1 ns between them, to keep the resolution time.
+- A reset through ``reset_sync``: the assertion is asynchronous and has no
+  bound. The release is synchronous and is timed in the destination domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Synchronizer
+     - Routed bound
+   * - rx
+     - core
+     - descriptors
+     - ``cdc_fifo`` (reset only with the core)
+     - 6.667 ns
+   * - rx
+     - core
+     - staging payload
+     - dual-clock EBR, read only after its descriptor has crossed
+     - none (ordered by the descriptor FIFO)
+   * - core
+     - rx
+     - staging buffer released
+     - ``cdc_pulse`` per lane
+     - 6.667 ns
+   * - rx
+     - core
+     - ``aligned``, link epoch (Gray), rx event counts (Gray)
+     - ``cdc_sync``
+     - 6.667 ns
+   * - rx
+     - core
+     - rx clock activity (toggle of ``rx_clk`` divided down)
+     - ``cdc_sync``
+     - 6.667 ns
+   * - core
+     - sdram
+     - commands, write-back data
+     - ``cdc_fifo``
+     - 8.0 ns
+   * - sdram
+     - core
+     - fill data, responses
+     - ``cdc_fifo``
+     - 8.0 ns
+   * - sdram
+     - core
+     - ``sdram_ready``
+     - ``cdc_sync``
+     - 8.0 ns
+   * - core
+     - tx
+     - results
+     - ``cdc_fifo`` read from the result store
+     - 6.667 ns
+   * - tx
+     - core
+     - frame sent (4-phase handshake per result)
+     - ``cdc_sync`` both ways
+     - 6.667 ns
+   * - core
+     - tx
+     - status byte (``aligned``, ``hold_off``, ``ready``, ``sdram_ready``)
+     - ``cdc_sync``
+     - 6.667 ns
+   * - pins
+     - core
+     - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - ``cdc_sync``
+     - none
+   * - PLLs
+     - core
+     - lock of each PLL
+     - ``cdc_sync``
+     - none
+   * - core, PLL lock, osc
+     - rx, tx, sdram, core
+     - soft resets, power-on reset
+     - ``reset_sync``
+     - none on assertion
+   * - each FIFO side
+     - the other side
+     - FIFO reset state (handshake)
+     - ``cdc_sync`` inside ``cdc_fifo``
+     - shorter period of the two
+
+The unit specifications name the cell instance of each crossing. The
+full-size run reports each crossing path with its routed delay against these
+bounds.
+
+
+Resets
+------
+
+Every domain has its own active-high reset (``rx_rst``, ``tx_rst``,
+``sdram_rst``, ``core_rst``), asserted asynchronously and released
+synchronously. The sources are power-on, PLL lock, link loss (rx only) and
+the ``SOFT_RESET`` register. A soft reset lasts a fixed number of cycles of
+its domain, set in the shell specification. No port accepts a transfer while
+the logic behind it is in reset, which for a valid/ready port means
+``ready`` stays low.
+
+At power-on every domain stays in reset until its PLL has locked (rx until
+its forwarded clock is active). The core then clears the index and raises
+``ready``. The first valid header or idle word afterwards sets the sequence
+base.
+
+Crossing FIFOs
+~~~~~~~~~~~~~~
+
+A reset of either side empties a crossing FIFO, and both sides hold
+``ready`` and ``valid`` low until both have left reset. Without this, a reset
+of one side moves its Gray pointer to zero while the other side still holds
+the old value, and the other side reads phantom entries (in the review, 11
+stale descriptors hashed a second time).
+
+Two crossings are exceptions, because a FIFO must never hold the only copy of
+a descriptor or a result across a reset of one side:
+
+- The descriptor FIFO and the staging allocation state are reset only with
+  the core. An rx reset or a link loss leaves them alone, so a descriptor
+  written just before the loss still reaches the collector.
+- Results stay in the core-side result store until the tx side reports the
+  frame fully sent. The ``cdc_fifo`` that carries them to tx is emptied by a
+  tx reset, and the tx side then restarts from the oldest result not yet
+  acknowledged.
+
+Each domain alone
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does
+     - What the host sees
+   * - rx (soft reset or link loss)
+     - Resets the receiver and the staging write side. The link epoch
+       advances and the receiver retrains. Every chunk that has not left the
+       reorder buffer when the core sees the new epoch is answered
+       unresolved (``link``) and changes nothing. Descriptors of the old epoch
+       that reach the collector later become immediate unresolved requests
+       (``link``) and their buffers are freed without hashing. The frame cut
+       by the reset never gets a descriptor.
+     - ``aligned`` clears. Chunks in flight come back unresolved, never
+       duplicate. The cut frame shows up as a sequence gap (``lost``) after
+       retraining.
+   * - tx
+     - Resets the framer and the return link. The result store keeps every
+       result not yet acknowledged. From the register write to the first byte
+       sent again must take less than one chunk interval (6.827 us), so the
+       store holds at most one extra result and staging never backs up.
+     - The frame that was cut is sent again whole, and a result can arrive
+       twice with the same content. The host drops the repeat.
+   * - sdram
+     - Resets the controller. Refresh keeps running, or the controller
+       enters self-refresh first, so no row misses its deadline. Fills in
+       flight fail and their sets are invalidated, so a half-filled set is
+       never written back. While ``sdram_ready`` is low, a lookup whose bucket
+       is not cached is decided unresolved (``sdram``) at once. The engine
+       keeps every write-back that was not acknowledged and issues it again
+       once ``sdram_ready`` rises.
+     - Some results are unresolved (``sdram``). Cached buckets are still
+       decided.
+   * - core
+     - Resets the core, rx, the descriptor FIFO, staging and the result store,
+       and clears the counters. The return status shows ``ready`` clear while
+       the index is cleared (about 0.27 s). The first chunk afterwards sets the
+       sequence base.
+     - ``ready`` clears. Chunks whose results had not been sent get none, and
+       the host treats them as unresolved.
+
+Losing the SDRAM PLL's lock loses the index, and is handled as a core reset
+once the lock returns.
+
+The testbench resets each domain alone in mid-traffic and makes an access in
+the first cycle after each reset ends (a frame, an SPI transfer, a result
+read and an SDRAM command).
+
+
+External timing budgets
+-----------------------
+
+Figures marked *assumed* are the other side's or the board's, not yet
+confirmed. The unit specifications carry the detail.
+
+Receive link
+~~~~~~~~~~~~
+
+The controller sends edge-aligned DDR data at 300 MHz, so one bit lasts
+1,667 ps. The receiver centres each pair's sampling point with its DELAYF eye
+search, which removes static skew between the clock and each pair, and
+deskews the pairs by whole words (up to seven). What remains must fit in the
+bit time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Bit time
+     - 1,667
+   * - Receiver setup and hold window (assumed)
+     - 400
+   * - Controller jitter, clock to data, peak to peak (assumed)
+     - 150
+   * - Drift after training, voltage and temperature (assumed)
+     - 200
+   * - DELAYF tap step, half on each side (assumed)
+     - 50
+   * - Margin left
+     - 867
+
+Return link
+~~~~~~~~~~~
+
+The engine sends edge-aligned DDR data at 300 MHz with its forwarded clock.
+Clock and data leave through ODDRX2F on the same edge clock in bank 2, so
+their skew at the pins is the I/O skew of the bank and the board's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Bit time
+     - 1,667
+   * - Output skew between pairs of bank 2 (assumed)
+     - 200
+   * - Board skew between pairs (assumed)
+     - 100
+   * - Host receiver setup and hold window (assumed)
+     - 500
+   * - Margin left
+     - 867
+
+The host centres its own sampling point, as our receiver does.
+
+SDRAM
+~~~~~
+
+The SDRAM runs at 125 MHz (8.0 ns). Address, command and data are registered
+in the I/O cells on ``sdram_clk``, and the SDRAM clock pins are driven from
+the PLL's second output, shifted by a phase ``phi``. We assume the launch
+skew between clock pins and other pins is within 0.5 ns, and the board and
+input buffer delay of read data is 0.5 to 1.5 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Requirement
+     - Limit on ``phi``
+   * - Command and write data (tIS 1.5 ns, tIH 0.8 ns, assumed)
+     - data stable from 0.5 to 7.5 ns after launch
+     - 2.0 ns to 6.7 ns
+   * - Read data (tAC 5.4 ns, tOH 2.5 ns, CAS latency 3, FPGA input setup
+       and hold 0.5 ns each, all assumed)
+     - valid at the FPGA from ``phi`` + 22.9 ns to ``phi`` + 27.0 ns after the
+       read command leaves, captured on the internal edge at 32 ns
+     - 5.5 ns to 8.6 ns
+
+Both paths hold for ``phi`` between 5.5 and 6.7 ns. We take 6.0 ns (270
+degrees, the SDRAM clock leading by a quarter period), which leaves 0.5 ns on
+the read side and 0.7 ns on the write side. The VCO at 625 MHz gives phase
+steps of 0.2 ns, so 6.0 ns is available exactly. These margins are small, and
+the SDRAM specification rechecks them with the part's own figures.
+
+SPI
+~~~
+
+SPI runs in mode 0 at up to 10 MHz, and its pins are sampled on
+``core_clk`` through ``cdc_sync``. Each half period of ``spi_sck`` is 50 ns,
+more than four core cycles, so every level is seen. ``spi_miso`` changes after
+a falling edge and the master samples it on the next rising edge, 50 ns
+later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Falling edge seen through two flops and the edge detector, worst case
+     - 33.3
+   * - Output register to pin (assumed)
+     - 5.0
+   * - Board (assumed)
+     - 2.0
+   * - Master setup (assumed)
+     - 5.0
+   * - Total against 50 ns
+     - 45.3
+
+The margin is 4.7 ns. A master running below 10 MHz gains the difference.
+
+
+Pins and banks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Bank, side
+     - Standard
+   * - Receive link
+     - 12 data pairs and a clock pair
+     - 6, left (24 pairs, 12 of them A/B)
+     - LVDS input, 2.5 V, 100 ohm termination
+   * - Return link
+     - 2 data pairs and a clock pair
+     - 2, right, A/B pairs
+     - LVDS output, 2.5 V
+   * - SDRAM
+     - 32 DQ, 4 DQM, 13 A, 2 BA, CS, RAS, CAS, WE, CKE, 2 clocks (58)
+     - 0 and 1, top
+     - LVCMOS33
+   * - Oscillator
+     - 1
+     - 0, top
+     - LVCMOS33
+   * - SPI
+     - SCK, CS_N, MOSI, MISO
+     - 4, bottom
+     - LVCMOS33
+
+Banks 0 and 1 have 72 pins between them, and the SDRAM and the oscillator use
+59. The bottom banks have only 27 user pins (14 in bank 4 and 13 in bank 8),
+so both SDRAMs sit on top and share address and command pins. Banks 2, 3, 6
+and 7 are at 2.5 V. The pinout is one constraint file shared by both
+variants.
+
+The receive link needs 13 LVDS input pairs and bank 6 has 12 A/B pairs, so at
+least one pair must be a C/D pair or move to bank 7 through ECLKBRIDGECS.
+nextpnr and ecppack accept an LVDS input on a C/D pair of bank 6 (checked with
+a one-input design), but the device's support for it has not been confirmed
+against the data sheet. This is listed under open points.
+
+
+Floorplan and the locked shell
+------------------------------
+
+The device is 126 by 95 tiles. Logic rows run from 2 to 93, broken by the EBR
+rows at 22, 46, 70 and 82 and the multiplier rows at 10, 34 and 58. The
+SDRAM controller and its FIFOs sit along the top next to banks 0 and 1. The
+receiver sits in the lower left next to bank 6, and the staging RAMs in the
+left halves of EBR rows 70 and 82 (28 sites left of the centre in each, 32
+used). The result framer sits in the upper right next to bank 2. The engine
+sits between EBR rows 22 and 46, whose RAMs hold the cache banks. The hash
+region is the lower middle of the device and needs at least 3,250 logic
+tiles. Below row 46 there are 44 logic rows, so the region is about 74
+columns wide and leaves about 49 columns beside it for the receiver and the
+staging logic.
+
+The shell is held by one constraint set that both variants use. Its I/O
+cells, IOLOGIC, PLLs, edge-clock cells, clock buffers and EBRs are placed by
+LOC, and its logic is confined to rectangular regions given to nextpnr before
+placement. The engine has its own region and fixed EBRs. The shell-lock check
+reads the routed A and B images and fails unless every fixed cell sits at the
+same site in both and every shell cell lies inside its region.
+
+
+Departures from the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Plan
+     - Now
+     - Reason
+   * - Frame padding
+     - 4 bytes
+     - 2 bytes
+     - 687 x 6 = 4,122 = 24 + 4,096 + 2. The plan's figure was an arithmetic
+       slip.
+   * - Chunk size
+     - 4,096 bytes
+     - parameter ``PAYLOAD_BYTES``, multiple of 64, default 4,096
+     - Short frames keep the top-level test within CI's time. The body is
+       ceil(``PAYLOAD_BYTES`` / 6) words, and the SHA-256 lane pads for the
+       actual length.
+   * - Index clear
+     - whole SDRAM
+     - ``CLEAR_BUCKETS`` buckets, default 2^18
+     - Lets the testbench shorten the 0.27 s clear. A shortened clear is a
+       test setting and is named where used.
+   * - Fingerprint validity
+     - not defined
+     - result flag ``fp_valid``
+     - An unresolved result for a lost or corrupt chunk has no fingerprint the
+       host could use.
+   * - Block reuse
+     - none
+     - release frames
+     - Without them a reused block leaves a stale entry that gives a false
+       duplicate. The controller completes a release before it reuses a
+       block.
+   * - Idle words
+     - fixed pattern
+     - carry the next sequence number with a check
+     - A chunk lost at the end of a burst gets its result without waiting for
+       more traffic.
+   * - Result FIFO
+     - reset by either side, releases a result when sent
+     - result store in the core keeps each result until tx acknowledges it
+     - A reset of the crossing would otherwise erase the only copy of a
+       result.
+   * - Descriptor FIFO
+     - reset from both sides
+     - reset only with the core
+     - An rx reset would otherwise erase descriptors whose buffers are
+       already allocated.
+   * - Gap detection
+     - in the receiver
+     - in the collector (core), from the descriptors that arrive
+     - The core sees what actually crossed, also across an rx reset.
+   * - Uncorrectable way
+     - unresolved when nothing else matches
+     - treated as free, overwritten by an insert (``ecc_dropped``)
+     - One bad entry would otherwise block every insert into its bucket.
+   * - Count parity error on the matching way
+     - unresolved, no change
+     - duplicate, count rewritten as 65,535 (``count_repaired``)
+     - Unresolved would block that fingerprint for good. A saturated count is
+       never too low.
+   * - Link loss
+     - flush unretired chunks of the old epoch
+     - also old-epoch descriptors that arrive later, as immediate requests
+     - A descriptor written just before the loss can cross after the flush.
+   * - Retrain budget
+     - about 150 us
+     - about 250 us
+     - The controller's reaction is counted in both directions.
+
+
+Verification
+------------
+
+The reference model is a Python package. It builds frames, fingerprints them
+with ``hashlib`` (SHA-256 and BLAKE2s), runs the sequential engine of the
+lookup rules, and writes stimulus and expected results. Scenario files in
+``tests/cases/`` drive both the model and the top-level testbench.
+
+The top-level testbench is SystemVerilog under Verilator and drives the real
+pins: the LVDS pairs with per-pair skew and a drifting controller clock,
+SDRAM models with timing and refresh checks, an SPI master, and a return-link
+decoder that checks every result against the model. The ECP5 primitives that
+Yosys has only as black boxes (IDDRX2F, ODDRX2F, DELAYF, ECLKSYNCB, CLKDIVF,
+EHXPLLL) have behavioural models in the test tree. At full rate only one
+lookup is in the engine at a time, so the testbench injects SDRAM delays and
+result-link stalls to reach out-of-order fills, same-set stalls and full miss
+slots.
+
+.. list-table:: Top-level cases
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - Ordinary traffic, A and B
+     - verdicts, counts, order, CRC of every result
+   * - Identical chunks in flight, same-set lookups
+     - one entry with a count of two, sequence order
+   * - Injected SDRAM delays and result-link stalls
+     - out-of-order fills, full miss slots, reorder buffer
+   * - Bucket filled past eight ways
+     - replacement of the least recently used way
+   * - Injected ECC and count parity errors
+     - correction, ``ecc_dropped``, ``count_repaired``
+   * - CRC errors, header errors, sequence gaps, idle words ahead
+     - unresolved results with the right reason, ``lost`` results, resync
+   * - Burst above the controller's limit, with and without ``hold_off``
+     - ``overrun`` results, counters, no overrun while ``hold_off`` is obeyed
+   * - Release frames, then reuse of the block
+     - ``released``, ``absent``, no false duplicate
+   * - Each reset alone in mid-traffic, and an access in the first cycle after
+       it ends
+     - the behaviour in the reset table above
+   * - Link loss and retrain
+     - unresolved (``link``) for chunks in flight, retrain time
+
+The design review (*Design review*) names the case that covers each of its
+findings.
+
+CI runs lint, the unit tests, the short top-level run (``PAYLOAD_BYTES`` of
+256 and a shortened clear), synthesis and packing of both variants, and the
+planted-fault check, which plants at least three faults in copies of the
+design (one in the constraints or flow settings) and fails unless a check
+catches each. The protocol models of the engine are model-checked with
+``make model``, outside CI.
+
+The full-size runs are one make target, run outside CI: both variants through
+nextpnr on the committed seed and three others (all four reported, every
+clock met including hold), the crossing, shell-lock and pin checks, bitstream
+packing, full-length Verilator runs that show the rates and latency above,
+line coverage of at least 90% of the RTL, the top-level smoke test on the
+synthesized netlist, and a short four-state run in Icarus that shows no
+unknown value on a control output after reset.
+
+No run has been recorded yet, so this document quotes no measured figure.
+Each figure above is arithmetic on the plan's estimates and the stated
+assumptions.
+
+
+Open points
+-----------
+
+- LVDS input on a C/D pair of bank 6 is accepted by the tools but not yet
+  confirmed for the device. If it is not supported, one receive pair moves to
+  bank 7.
+- B's LUT estimate must include its distributed message RAM (768 LUT sites a
+  lane), or the hash region grows.
+- The SDRAM and SPI margins rest on assumed part figures and are small
+  (0.5 ns and 4.7 ns).
+- The controller's pacing, reaction time and jitter are assumed figures.
