@@ -1,23 +1,24 @@
 Interface of the fingerprint engine
 ===================================
 
-The engine has four external interfaces: the receive link from the array
-controller, the return link to the host, two SDRAMs and an SPI slave for the
-board's management controller. This document gives what is seen at each of
-them, the registers, and the internal unit boundaries that the testbenches
-drive. Both variants have exactly the same ports and formats; only the
-register ``ID`` differs.
+The engine talks to four things on the board. The array controller sends
+chunks on the receive link, the host gets one result per chunk on the return
+link, two SDRAMs hold the index, and the management controller reads and
+writes registers over SPI. Both variants have the same ports and formats, and
+only the ``ID`` register tells them apart. The internal unit ports at the end
+are the boundaries that the unit testbenches drive.
 
 Byte and bit order
 ------------------
 
-Every multi-byte field is sent most significant byte first. A byte stream is
+Multi-byte fields are sent most significant byte first. A byte stream is
 numbered from byte 0 in the order it is sent. Inside the RTL, a vector that
-holds bytes ``0 .. n-1`` of a stream holds byte 0 in its top eight bits.
+holds bytes 0 to n-1 of a stream holds byte 0 in its top eight bits.
 
-The fingerprint is the 32-byte digest as the hash standard prints it (byte 0
-first). As a 256-bit vector, ``fp[255:248]`` is digest byte 0 and
-``fp[7:0]`` is digest byte 31. The bucket index is ``fp[17:0]``.
+The fingerprint is the 32-byte digest as the hash standard prints it, byte 0
+first. As a 256-bit vector, ``fp[255:248]`` is digest byte 0 and ``fp[7:0]``
+is digest byte 31. The bucket index is ``fp[17:0]``. For example, a digest
+ending in ``... 5a c3 e1`` has bucket index ``18'h2C3E1``.
 
 Pins
 ----
@@ -104,9 +105,8 @@ Pins
      - LVCMOS33
      - SPI read data, high impedance while ``spi_cs_n`` is high
 
-An LVDS port names the true pin of its pair; the complement is implied by the
-pair. The pin of every port is in the constraint file shared by both
-variants.
+An LVDS port names the true pin of its pair, and the complement follows from
+the pair. Both variants use one constraint file with the pin of every port.
 
 Receive link
 ------------
@@ -116,48 +116,49 @@ Wire format
 
 The controller forwards a 300 MHz clock with the data edges aligned to the
 clock edges, and sends one bit per pair on each clock edge (600 Mb/s). The
-receiver gears each pair 4:1, so it sees a 48-bit link word on every cycle
-of its 150 MHz clock. Pair ``p`` carries bits ``4p+3`` (first in time) down
-to ``4p`` (last) of each word. A word's bytes are its bits ``47:40`` (byte 0)
-down to ``7:0`` (byte 5).
+receiver gears each pair 4:1 and sees a 48-bit link word on every cycle of its
+150 MHz clock. Pair ``p`` carries bits ``4p+3`` (first in time) down to ``4p``
+(last) of each word. A word's bytes are its bits ``47:40`` (byte 0) down to
+``7:0`` (byte 5).
 
 Training
 ~~~~~~~~
 
 While the return link's status shows the receiver not aligned, the controller
-repeats a training block of 16 words: one marker word ``48'hCCCC_CCCC_CCCC``
-(every pair sends ``1100``) followed by 15 words ``48'hAAAA_AAAA_AAAA``
-(every pair sends ``1010``). A pair is bit-aligned when it sees nibble
-``1100`` between two ``1010`` nibbles. Pairs are deskewed by delaying each
-one by whole words until all markers fall in the same word, which covers a
-skew of up to seven words between pairs. Once aligned, the receiver reports
-it in the status frames, and the controller switches to idle words and
-frames. The receiver ignores training words that arrive while it is aligned.
+repeats a training block of 16 words. The block is one marker word
+``48'hCCCC_CCCC_CCCC`` (every pair sends ``1100``) and 15 words
+``48'hAAAA_AAAA_AAAA`` (every pair sends ``1010``). A pair is bit-aligned when
+it sees the nibble ``1100`` between two ``1010`` nibbles. The pairs are then
+deskewed by delaying each one by whole words until all markers fall in the
+same word, which covers up to seven words of skew between pairs. Once
+aligned, the receiver says so in the status frames and the controller
+switches to idle words and frames. Training words that arrive while the
+receiver is aligned are ignored.
 
 Idle word
 ~~~~~~~~~
 
 Between frames the controller sends idle words. An idle word carries the
-sequence number that the next frame will have and a check code:
-``{next_seq[31:0], check[15:0]}`` with ``check = crc16(next_seq) ^ 16'hA55A``,
-where ``crc16`` is CRC-16/CCITT-FALSE (polynomial 0x1021, initial value
-0xFFFF, no reflection, no final XOR) over the four bytes of ``next_seq``.
-An idle word whose check fails is counted as a link word error. The training
-words and the start word are never valid idle words.
+sequence number that the next frame will have and a check code,
+``{next_seq[31:0], check[15:0]}``, where
+``check = crc16(next_seq) ^ 16'hA55A``. Here ``crc16`` is CRC-16/CCITT-FALSE
+(polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR) over
+the four bytes of ``next_seq``. An idle word whose check fails is counted as
+a link word error. Training words and the start word are never valid idle
+words.
 
-The receiver reports a missing chunk from a valid idle word as well as from a
-frame header. If the last chunk before a pause is lost, the idle words that
-follow name the next number, and the lost chunk gets its unresolved result
-without waiting for more traffic.
+A valid idle word reports missing chunks in the same way as a frame header
+(see Sequence numbers). If the last chunk before a pause is lost, the idle
+words that follow name the number after it, so the lost chunk gets its
+unresolved result without waiting for more traffic.
 
 Frame
 ~~~~~
 
-A frame starts with the start word ``48'h1ACF_FC1D_2B5E``, followed by a
-24-byte header in four words and then the body. A write frame has a body of
-683 words, the 4,096-byte payload followed by two zero bytes, for 688 words
-in all. A release frame has a body of six words, the 32-byte fingerprint
-followed by four zero bytes, for 11 words in all.
+A frame is the start word ``48'h1ACF_FC1D_2B5E``, a 24-byte header in four
+words, and the body. A write frame has 683 body words holding the 4,096-byte
+payload and two zero bytes, 688 words in all. A release frame has six body
+words holding the 32-byte fingerprint and four zero bytes, 11 words in all.
 
 .. list-table:: Header
    :header-rows: 1
@@ -176,8 +177,8 @@ followed by four zero bytes, for 11 words in all.
      - tenant field, zero until tenants are used
    * - 12-13
      - ``flags``
-     - bits 1:0 frame type (0 write, 1 release, 2 and 3 reserved); other bits
-       reserved, sent as zero
+     - bits 1:0 are the frame type (0 write, 1 release, 2 and 3 reserved).
+       The other bits are reserved and sent as zero.
    * - 14-15
      - reserved
      - sent as zero
@@ -190,15 +191,24 @@ followed by four zero bytes, for 11 words in all.
 
 CRC-32C is the Castagnoli CRC as used by iSCSI (reflected, initial value
 0xFFFFFFFF, final XOR 0xFFFFFFFF), stored most significant byte first. The
-two padding bytes of a write frame and the four of a release frame are not
-covered by any CRC and are ignored.
+padding bytes of either frame type are covered by no CRC and are ignored.
 
-A header whose CRC fails, or whose type is reserved, discards the frame and is
-counted. Its sequence number is not trusted, so the chunk is reported later
-as missing. A write frame whose payload CRC fails gets an unresolved result
-(reason ``crc``) with the fingerprint marked not valid. A word that is
-neither idle nor start between frames is counted as a link word error. Any
-word is accepted inside a frame; only the CRCs judge it.
+A header whose CRC fails, or whose type is reserved, discards its frame and is
+counted. Its sequence number is not trusted, so the chunk is reported later as
+missing. A write frame whose payload CRC fails gets an unresolved result
+(reason ``crc``) with ``fp_valid`` clear. Between frames, a word that is
+neither a valid idle word nor the start word is counted as a link word error.
+Inside a frame any word is accepted, and only the CRCs judge it.
+
+Short frames
+~~~~~~~~~~~~
+
+The payload length is a build parameter, ``PAYLOAD_BYTES`` (a multiple of 64,
+default 4,096), so that the top-level test can run with short frames. A write
+frame then has ``ceil(PAYLOAD_BYTES / 6)`` body words, and the last word is
+filled with zero bytes. With 256 bytes that is 43 body words and two zero
+bytes, 48 words in all. The SHA-256 lane pads for the actual length. Every
+figure in this document is for 4,096 bytes unless a short frame is named.
 
 Pacing and hold-off
 ~~~~~~~~~~~~~~~~~~~
@@ -207,21 +217,32 @@ The controller paces chunks to at most 600 MB/s. It is assumed to start a
 write frame no sooner than 1,024 receive cycles (6.827 us) after the previous
 one, averaged over any eight frames, and to stop starting frames within
 10 us of seeing ``hold_off`` set in a status frame. Both are the controller's
-figures, assumed here. ``hold_off`` is set while fewer than four staging
-buffers are free. A write frame that finds no free staging buffer is dropped,
-counted, and gets an unresolved result (reason ``overrun``).
+figures, assumed here. With short frames the spacing is scaled by the number
+of SHA-256 blocks, ``ceil(1,024 x (PAYLOAD_BYTES / 64 + 1) / 65)`` receive
+cycles, which is 79 for 256 bytes.
+
+``hold_off`` is set while fewer than four staging buffers are free, or while
+``force_hold_off`` is set in ``CONTROL``. A write frame that finds no free
+staging buffer is dropped and counted, and gets an unresolved result (reason
+``overrun``).
 
 Sequence numbers
 ~~~~~~~~~~~~~~~~
 
-After a core reset the first valid header or idle word sets the expected
-sequence number. A frame or idle word that names a number ahead of the
-expected one by 1 to 1,024 produces one unresolved result (reason ``lost``)
-for each number skipped, in order, ahead of the frame's own result. A number
-that is behind the expected one, or ahead by more than 1,024, sets the
-expected number anew (a resync). The frame's result then carries the ``resync``
-flag and no results are produced for the numbers in between. Sequence numbers
-wrap modulo 2^32.
+After a core reset, the first valid header or idle word sets the expected
+sequence number. A frame or idle word whose number is ahead of the expected
+one by 1 to 1,024 produces one unresolved result (reason ``lost``) for each
+number skipped, in order, ahead of the frame's own result. A number that is
+behind the expected one, or ahead by more than 1,024, sets the expected number
+anew (a resync) and produces no results for the numbers in between. When a
+frame causes the resync, its result carries the ``resync`` flag. When an idle
+word causes it, the flag on the next frame's result is not defined. Sequence
+numbers wrap modulo 2^32, so number 0 follows 0xFFFFFFFF.
+
+For example, with 17 expected, an idle word naming 20 produces ``lost`` results
+for 17, 18 and 19 at once. A frame numbered 20 that follows gets its own
+result with no flag. A frame numbered 5000 instead would get its result with
+``resync`` set, and 21 to 4999 would get none.
 
 Return link
 -----------
@@ -229,10 +250,11 @@ Return link
 Wire format
 ~~~~~~~~~~~
 
-The engine forwards a 300 MHz clock with data edges aligned to the clock
-edges, and sends one byte per 150 MHz cycle: bits 7 to 4 on ``tx_data[0]``
-and bits 3 to 0 on ``tx_data[1]``, most significant bit first. Frames follow
-each other with no gap. Every frame starts with the sync byte ``8'hB5``.
+The engine forwards a 300 MHz clock with the data edges aligned to the clock
+edges, and sends one byte per 150 MHz cycle. Bits 7 to 4 go on
+``tx_data[0]`` and bits 3 to 0 on ``tx_data[1]``, most significant bit first.
+Frames follow each other with no gap, and each starts with the sync byte
+``8'hB5``.
 
 .. list-table:: Frames
    :header-rows: 1
@@ -242,13 +264,14 @@ each other with no gap. Every frame starts with the sync byte ``8'hB5``.
      - Content
    * - status
      - 6
-     - ``B5 3C``, status byte, zero byte, CRC-16 of the two bytes before it
+     - ``B5 3C``, the status byte, a zero byte, and the CRC-16/CCITT-FALSE of
+       the status byte and the zero byte
    * - result
      - 50
-     - ``B5 4A``, then the 48-byte result
+     - ``B5 4A`` and the 48-byte result
 
-A status frame is sent whenever no result is ready to send, and at least once
-after every four result frames.
+A status frame is sent whenever no result is ready, and at least once after
+every four result frames.
 
 .. list-table:: Status byte
    :header-rows: 1
@@ -261,13 +284,14 @@ after every four result frames.
      - the receiver is aligned and accepts frames
    * - 1
      - ``hold_off``
-     - fewer than four staging buffers are free
+     - fewer than four staging buffers are free, or ``force_hold_off`` is set
    * - 2
      - ``ready``
-     - the core is out of reset and the index is clear; frames are accepted
+     - the core is out of reset and the index is clear, so frames are
+       accepted
    * - 3
      - ``sdram_ready``
-     - the SDRAM controller is initialized; lookups can miss to SDRAM
+     - the SDRAM controller is initialized, so lookups can miss to SDRAM
    * - 7:4
      - reserved
      - zero
@@ -286,21 +310,21 @@ Result
      - the frame's sequence number
    * - 4
      - ``verdict``
-     - bits 3:0 verdict, bits 7:4 reason (both below)
+     - bits 3:0 the verdict, bits 7:4 the reason (both below)
    * - 5
      - ``flags``
      - below
    * - 6-7
      - ``tenant``
-     - the frame's tenant field, zero where the header was not received
+     - the frame's tenant field, or zero where the header was not received
    * - 8-39
      - ``fingerprint``
-     - the digest, or the release frame's fingerprint; zero when
+     - the digest, or the release frame's fingerprint, and zero when
        ``fp_valid`` is clear
    * - 40-45
      - ``block``
-     - duplicate: the stored block address; new: the frame's own address;
-       otherwise zero
+     - the stored block address for a duplicate, the frame's own address for
+       new, and zero otherwise
    * - 46-47
      - ``crc``
      - CRC-16/CCITT-FALSE over bytes 0 to 45
@@ -313,37 +337,47 @@ Result
      - Meaning
    * - 0
      - ``new``
-     - no valid entry matched; the fingerprint was inserted for this block
+     - no usable entry matched, and the fingerprint was inserted for this
+       block
    * - 1
      - ``duplicate``
-     - a valid entry matched all 256 bits; ``block`` is where the data is
+     - a usable entry matched all 256 bits, and ``block`` is where the data
+       is
    * - 2
      - ``unresolved``
-     - the hot index did not decide; the host's full index must
+     - the hot index did not decide, and the host's full index must
    * - 3
      - ``released``
-     - release frame: the entry for this fingerprint and block was removed
+     - release frame, and the entry for this fingerprint and block was
+       removed
    * - 4
      - ``absent``
-     - release frame: no entry for this fingerprint and block was present
+     - release frame, and no entry for this fingerprint and block was present
 
 .. list-table:: Reasons (unresolved only, zero otherwise)
    :header-rows: 1
 
    * - Code
      - Reason
+     - Meaning
    * - 1
-     - ``crc``: the payload CRC failed
+     - ``crc``
+     - the payload CRC failed
    * - 2
-     - ``overrun``: no staging buffer was free
+     - ``overrun``
+     - no staging buffer was free
    * - 3
-     - ``lost``: the frame never arrived whole (sequence gap)
+     - ``lost``
+     - the frame never arrived whole (sequence gap)
    * - 4
-     - ``link``: the link was lost while the chunk was in flight
+     - ``link``
+     - the link was lost while the chunk was in flight
    * - 5
-     - ``sdram``: the SDRAM was not ready or a fill failed
+     - ``sdram``
+     - the SDRAM was not ready, a fill failed, or ``lookup_enable`` is clear
    * - 6
-     - ``full``: reserved, never produced (a full bucket replaces a way)
+     - ``full``
+     - reserved and never produced, because a full bucket replaces a way
 
 .. list-table:: Flags
    :header-rows: 1
@@ -353,12 +387,14 @@ Result
      - Meaning
    * - 0
      - ``fp_valid``
-     - set only when a whole payload with a good CRC was hashed, or a good
-       release frame supplied the fingerprint. When clear the fingerprint
-       field is zero and the host must not look it up or store it
+     - Set only when a whole payload with a good CRC was hashed, or a good
+       release frame supplied the fingerprint. When it is clear the
+       fingerprint field is zero, and the host must not look it up or store
+       it.
    * - 1
      - ``replaced``
-     - verdict new in a full bucket: the least recently used way was replaced
+     - verdict new in a full bucket, so the least recently used way was
+       replaced
    * - 2
      - ``saturated``
      - the entry's reference count is at its maximum
@@ -367,10 +403,11 @@ Result
      - the matching way's count failed parity and was rewritten as saturated
    * - 4
      - ``ecc_corrected``
-     - a single-bit error was corrected in the bucket
+     - a single-bit error was corrected in a way of the bucket
    * - 5
      - ``ecc_dropped``
-     - an uncorrectable way was treated as free (and overwritten on insert)
+     - a way of the bucket was uncorrectable and was treated as free (and
+       overwritten if this insert chose it)
    * - 6
      - ``resync``
      - this frame's sequence number set the expected number anew
@@ -378,22 +415,27 @@ Result
      - reserved
      - zero
 
-Every sequence number that the engine accepts gets exactly one result, in
-sequence order. After a tx reset a result can be sent a second time with the
-same content. The host drops a result whose sequence number it has already
-seen.
+A result with ``fp_valid`` set and verdict unresolved carries a usable
+fingerprint. This happens for reasons ``link`` and ``sdram`` when the chunk
+was hashed before the verdict was given up.
+
+Every sequence number that the engine accepts gets one result, in sequence
+order. After a tx reset a result can be sent again with the same content, and
+the host drops a result whose sequence number it has already seen.
 
 Registers
 ---------
 
 The SPI slave works in mode 0 (data sampled on the rising edge of
-``spi_sck``, changed on the falling edge), at up to 10 MHz. Each transfer is
-40 bits with ``spi_cs_n`` low: a command byte ``{read, address[6:0]}`` and
-32 data bits, most significant bit first. On a read (bit 7 set), the engine
-drives the register's value on ``spi_miso`` during the 32 data bits, sampled
-when the command byte is complete. On a write the data bits are written when
-the 40th bit arrives. A transfer cut short by ``spi_cs_n`` rising writes
-nothing. All registers are 32 bits and sit in the core domain.
+``spi_sck`` and changed on the falling edge) at up to 10 MHz. A transfer is
+40 bits with ``spi_cs_n`` low, a command byte ``{read, address[6:0]}``
+followed by 32 data bits, most significant bit first. On a read (bit 7 set)
+the register is sampled once, in the core cycle after the command byte is
+complete, and its value is driven on ``spi_miso`` during the 32 data bits.
+The engine drives ``spi_miso`` low during the command byte and during the
+data bits of a write. On a write the data is written when the 40th bit
+arrives. A transfer cut short by ``spi_cs_n`` rising writes nothing. The
+registers are 32 bits wide and sit in the core domain.
 
 .. list-table::
    :header-rows: 1
@@ -401,35 +443,43 @@ nothing. All registers are 32 bits and sit in the core domain.
    * - Address
      - Name
      - Access
+     - Reset value
      - Content
    * - 0x00
      - ``ID``
      - read
+     - see content
      - ``32'h4D44_0A01`` for variant A, ``32'h4D44_0B01`` for variant B
    * - 0x01
      - ``CONTROL``
      - read/write
-     - bit 0 ``force_hold_off``; bit 1 ``lookup_enable`` (reset value 1;
-       when clear every write frame is answered unresolved, reason ``sdram``)
+     - ``32'h0000_0002``
+     - Bit 0 is ``force_hold_off``. Bit 1 is ``lookup_enable``, and while it
+       is clear every write frame is answered unresolved (reason ``sdram``).
+       Release frames are still decided. Other bits read as zero.
    * - 0x02
      - ``SOFT_RESET``
      - write
-     - bit 0 rx, bit 1 tx, bit 2 sdram, bit 3 core; a one starts that
-       domain's soft reset; reads as zero
+     - 0
+     - Bit 0 is rx, bit 1 tx, bit 2 sdram and bit 3 core. Writing a one
+       starts that domain's soft reset. Reads as zero.
    * - 0x03
      - ``STATUS``
      - read
-     - bit 0 aligned, bit 1 hold_off, bit 2 ready, bit 3 sdram_ready,
-       bit 4 rx clock active, bits 7:5 PLL lock (core, sdram, tx),
-       bits 15:8 link epoch
+     - none
+     - bit 0 aligned, bit 1 hold_off, bit 2 ready, bit 3 sdram_ready, bit 4
+       rx clock active, bit 5 tx PLL locked, bit 6 sdram PLL locked, bit 7
+       core PLL locked, bits 15:8 link epoch, other bits zero
    * - 0x04
      - ``NEXT_SEQ``
      - read
+     - 0
      - the expected sequence number
    * - 0x10 to 0x24
      - counters
      - read
-     - below; 32 bits, wrapping, cleared by a core reset
+     - 0
+     - below, 32 bits each, wrapping, cleared by a core reset
 
 .. list-table:: Counters
    :header-rows: 1
@@ -479,20 +529,29 @@ nothing. All registers are 32 bits and sit in the core domain.
    * - 0x24
      - SDRAM write-backs reissued
 
-A read of an unused address returns zero. A write to a read-only or unused
-address is ignored.
+A read of an unused address returns zero, and a write to a read-only or unused
+address is ignored. A counter counts events, not cycles, so a gap of three
+numbers adds three to 0x19. An event in the cycle in which a read samples its
+counter may or may not be included in the value read.
+
+A change of ``lookup_enable`` applies to requests that reach the engine after
+the write. Frames in flight at the time of the write may be handled either
+way. The SPI slave is reset with the core. A transfer in progress when a core
+reset starts writes nothing, and ``spi_miso`` is driven low for the rest of
+it. A transfer that starts after the core reset has ended is served
+normally.
 
 SDRAM layout
 ------------
 
 The two x16 SDRAMs run in lockstep as one 32-bit bus of 2^25 words (4 banks,
 8,192 rows, 1,024 columns). Bucket ``b`` (18 bits) occupies a 512-byte slot at
-word address ``b * 128``: column ``{b[2:0], offset[6:0]}``, bank ``b[4:3]``,
-row ``b[17:5]``, so a bucket never crosses a row. Only the first 96 words
-(384 bytes) of a slot are used.
+word address ``b * 128``, that is column ``{b[2:0], offset[6:0]}``, bank
+``b[4:3]`` and row ``b[17:5]``, so a bucket never crosses a row. Only the first
+96 words (384 bytes) of a slot are used.
 
 A bucket is a 3,072-bit vector ``bucket_bits``, and word ``j`` of the slot is
-``bucket_bits[32j+31:32j]``:
+``bucket_bits[32j+31:32j]``.
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +568,9 @@ A bucket is a 3,072-bit vector ``bucket_bits``, and word ``j`` of the slot is
      - zero
 
 An all-zero bucket is empty and has good ECC and parity. A core reset clears
-every slot to zero before frames are accepted.
+every slot to zero before frames are accepted. The number of buckets cleared
+is a build parameter, ``CLEAR_BUCKETS`` (default 2^18). A smaller value is a
+test setting that shortens the clear, and a test that uses it must say so.
 
 Entry
 ~~~~~
@@ -532,77 +593,111 @@ Entry
    * - ``359:350``
      - check bits
 
-The check bits are a SECDED code over data bits ``349:0``: nine Hamming bits
-``c[8:0]`` and an overall parity bit ``c[9]``. Data bit ``i`` takes the
-``i``-th integer ``k`` in 3, 5, 6, 7, 9, ... that is not a power of two, and
-``c[j]`` is the XOR of every data bit whose ``k`` has bit ``j`` set. ``c[9]``
-is the XOR of all 350 data bits and ``c[8:0]``. The syndrome is the XOR of
-the stored and recomputed ``c[8:0]``. A zero syndrome with good overall
-parity is clean. A non-zero syndrome with bad overall parity is a single
-error at position ``k = syndrome`` (a data bit if ``k`` is not a power of two,
-a check bit otherwise) and is corrected. A zero syndrome with bad overall
-parity is an error in ``c[9]``. A non-zero syndrome with good overall
-parity, or a syndrome that names no bit, is uncorrectable.
+The check bits are a SECDED code over data bits ``349:0``, nine Hamming bits
+``c[8:0]`` and an overall parity bit ``c[9]``. Data bit ``i`` is given the
+``i``-th integer ``k`` in the series 3, 5, 6, 7, 9, ... of integers that are
+not powers of two, so data bit 349 has ``k`` = 359. ``c[j]`` is the XOR of
+the data bits whose ``k`` has bit ``j`` set, and ``c[9]`` is the XOR of all
+350 data bits and ``c[8:0]``. The syndrome is the XOR of the stored and the
+recomputed ``c[8:0]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Overall parity
+     - Decoding
+   * - zero
+     - good
+     - clean
+   * - non-zero, names a position ``k`` up to 359
+     - bad
+     - single error at ``k`` (a data bit if ``k`` is not a power of two, a
+       check bit otherwise), corrected
+   * - zero
+     - bad
+     - error in ``c[9]``, corrected
+   * - non-zero
+     - good
+     - uncorrectable
+   * - above 359
+     - bad
+     - uncorrectable
 
 Reference count
 ~~~~~~~~~~~~~~~
 
-Eighteen bits: ``count[15:0]`` and two parity bits, ``[16]`` the even parity
-of ``count[7:0]`` and ``[17]`` the even parity of ``count[15:8]``. A count
-stays at 65,535 once it gets there. The count of a free way is zero.
+A count is 18 bits, ``count[15:0]`` and two parity bits,
+``[16] = ^count[7:0]`` and ``[17] = ^count[15:8]``, so a zero count has zero
+parity bits. A count stays at 65,535 once it gets there. The count of a free
+way is zero.
 
 Recency order
 ~~~~~~~~~~~~~
 
-Eight 3-bit way numbers, ``[2:0]`` the most recently used way and ``[23:21]``
-the least recently used. A used way moves to the front and the ways before it
-move back by one. The empty bucket's order field is zero, which is not a
-permutation. Any order field that is not a permutation of 0 to 7 is read as
-``{7,6,5,4,3,2,1,0}`` (way 0 most recent).
+The order field is eight 3-bit way numbers, ``[2:0]`` the most recently used
+way and ``[23:21]`` the least recently used. A used way moves to the front and
+the ways before it move back by one. A released way moves to the back and
+the ways behind it move forward by one. The empty bucket's order field is
+zero, which is not a permutation. An order field that is not a permutation of
+0 to 7 is read as ``{7,6,5,4,3,2,1,0}``, which puts way 0 at the front.
+
+For example, with the order ``{7,6,5,4,3,2,1,0}`` (way 0 most recent), a
+duplicate found in way 3 gives ``{7,6,5,4,2,1,0,3}``, and a release of way 1
+then gives ``{1,7,6,5,4,2,0,3}``.
 
 Lookup rules
 ------------
 
 The engine behaves as if frames were handled one at a time in sequence order,
-each to completion, including its index change. A bucket is the eight ways
-at ``fp[17:0]``. Ways are examined after ECC decoding.
+each to completion, including its change to the index. A bucket is the eight
+ways at ``fp[17:0]``. Ways are examined after ECC decoding.
 
 - A way is usable if it decodes clean or corrected and its valid bit is set.
   An uncorrectable way is treated as free.
-- Write frame: if a usable way matches all 256 fingerprint bits, the verdict
-  is duplicate with that way's block address, its count rises by one unless
+- Write frame. If a usable way matches all 256 fingerprint bits, the verdict
+  is duplicate with that way's block address. Its count rises by one unless
   saturated, and the way moves to the front. If its count fails parity, the
-  count is rewritten as 65,535 and ``count_repaired`` is set. Otherwise the
-  verdict is new: the entry goes into the lowest-numbered free way
-  (uncorrectable or not valid), or, in a full bucket, into the least recently
-  used way (``replaced`` set). The new entry has count one and moves to the
-  front.
-- Release frame: if a usable way matches the fingerprint and its block
-  address equals the frame's ``block``, that way is cleared to zero (entry
-  and count) and removed from the order, and the verdict is released.
-  Otherwise the verdict is absent and nothing changes.
+  count is rewritten as 65,535 and ``count_repaired`` is set. If no usable way
+  matches, the verdict is new. The entry goes into the lowest-numbered free
+  way (uncorrectable or not valid), or in a full bucket into the least
+  recently used way (``replaced`` set). The new entry has a count of one and
+  moves to the front.
+- Release frame. If a usable way matches the fingerprint and its block
+  address equals the frame's ``block``, that way is cleared to zero (entry and
+  count) and moves to the back, and the verdict is released. Otherwise the
+  verdict is absent and nothing changes.
 - An entry written by the engine has its tenant and reserved bits zero.
-- When the SDRAM is not ready, a write frame whose bucket is not cached is
-  unresolved (reason ``sdram``) and changes nothing. A bucket that is
-  cached is still decided.
+- When the SDRAM is not ready, a frame whose bucket is not cached is
+  unresolved (reason ``sdram``) and changes nothing. A bucket that is cached
+  is still decided. A release answered unresolved is not complete, and the
+  controller sends it again before it reuses the block.
 
 Two identical write frames in flight at once therefore produce one entry with
-a count of two: the first is new, the second duplicate. Two frames in the
+a count of two. The first is new and the second duplicate. Two frames in the
 same bucket or the same cache set are decided in sequence order. When the
-link is lost, every frame that has not yet left the engine's reorder buffer
-is answered unresolved (reason ``link``) and changes nothing.
+link is lost, every frame that has not yet left the engine's reorder buffer is
+answered unresolved (reason ``link``) and changes nothing.
+
+Whether a corrected or uncorrectable way is rewritten in its corrected or
+cleared form when its set is next written back is left to the engine. A later
+lookup in the same bucket may therefore report ``ecc_corrected`` or
+``ecc_dropped`` again, or not.
 
 Internal unit ports
 -------------------
 
-All internal ports are synchronous to the clock named, with ``valid`` and
-``ready`` handshakes where named (a transfer happens on a rising edge with
-both high; ``valid`` never waits for ``ready``, and data holds while
-``valid`` is high and ``ready`` low). No port raises ``ready`` while the
-logic behind it is in reset.
+Internal ports are synchronous to the clock named. Where a port has
+``valid`` and ``ready``, a transfer happens on a rising edge with both high,
+``valid`` never waits for ``ready``, and the data holds while ``valid`` is
+high and ``ready`` low. No port raises ``ready`` while the logic behind it is
+in reset.
 
 Descriptor (rx to core, through the descriptor FIFO)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The descriptor FIFO is reset only with the core. An rx reset or a link loss
+leaves it and the staging allocation state as they are.
 
 .. list-table::
    :header-rows: 1
@@ -613,11 +708,11 @@ Descriptor (rx to core, through the descriptor FIFO)
    * - ``kind``
      - 2
      - 0 write (payload in staging), 1 release (fingerprint in staging),
-       2 drop (unresolved, no payload in staging), 3 mark (idle word's
+       2 drop (unresolved, no payload in staging), 3 mark (an idle word's
        ``next_seq`` in ``seq``)
    * - ``reason``
      - 4
-     - drop only: ``crc`` or ``overrun``
+     - drop only, ``crc`` or ``overrun``
    * - ``seq``
      - 32
      -
@@ -640,11 +735,11 @@ Descriptor (rx to core, through the descriptor FIFO)
 Staging lane read port (core)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of the eight lanes owns two 4 KiB buffers in its own RAM of
-1,024 x 64 bits. The lane drives ``rd_addr[9:0]`` (bit 9 the buffer, bits
-8:0 the 64-bit word) and receives ``rd_data[63:0]`` one core cycle later.
-Word ``i`` of a buffer holds payload bytes ``8i`` to ``8i+7``, byte ``8i`` in
-bits 63:56. A release frame's fingerprint is in words 0 to 3.
+Each of the eight lanes has two 4 KiB buffers in a RAM of 1,024 x 64 bits. The
+lane drives ``rd_addr[9:0]`` (bit 9 the buffer, bits 8:0 the 64-bit word) and
+receives ``rd_data[63:0]`` one core cycle later. Word ``i`` of a buffer holds
+payload bytes ``8i`` to ``8i+7``, with byte ``8i`` in bits 63:56. A release
+frame's fingerprint is in words 0 to 3.
 
 Hash region (core)
 ~~~~~~~~~~~~~~~~~~
@@ -667,7 +762,7 @@ Hash region (core)
    * - ``start_pass``
      - in
      - ``[7:0]``
-     - release frame: the digest is buffer words 0 to 3, unhashed
+     - release frame, so the digest is buffer words 0 to 3, unhashed
    * - ``rd_addr``
      - out
      - ``[7:0][9:0]``
@@ -679,12 +774,12 @@ Hash region (core)
    * - ``free_valid``
      - out
      - ``[7:0]``
-     - one-cycle pulse: the lane has read the last word it needs of
-       ``free_buffer[l]``, which may now be refilled
+     - one-cycle pulse when the lane has read the last word it needs of
+       ``free_buffer[l]``, which may then be refilled
    * - ``free_buffer``
      - out
      - ``[7:0]``
-     -
+     - the buffer that ``free_valid`` releases
    * - ``digest_valid``, ``digest_ready``
      - out, in
      - ``[7:0]``
@@ -700,8 +795,10 @@ accept a second start before its first digest is taken.
 Engine request (core, collector to lookup engine)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One request per sequence number, in sequence order, with ``req_valid`` and
-``req_ready``:
+The collector gives the engine one request per sequence number (a gap request
+covers ``count`` numbers), in sequence order, with ``req_valid`` and
+``req_ready``. Each field below is a port of its own named ``req_`` and the
+field (``req_kind``, ``req_seq`` and so on).
 
 .. list-table::
    :header-rows: 1
@@ -711,7 +808,7 @@ One request per sequence number, in sequence order, with ``req_valid`` and
      - Meaning
    * - ``kind``
      - 2
-     - 0 write lookup, 1 release lookup, 2 immediate (decided, unresolved),
+     - 0 write lookup, 1 release lookup, 2 immediate (decided unresolved),
        3 gap (``count`` unresolved results, reason ``lost``, from ``seq``)
    * - ``reason``
      - 4
@@ -741,11 +838,18 @@ One request per sequence number, in sequence order, with ``req_valid`` and
      - 1
      - passed to the result's flags
 
+A descriptor of an older link epoch that reaches the collector after the
+engine has seen the new epoch becomes an immediate request (reason ``link``,
+``fp_valid`` clear), and its staging buffer is freed without hashing.
+
 Result (core, lookup engine to result framer)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``res_valid``, ``res_ready`` and ``res_data[367:0]``, which holds result
-bytes 0 to 45 (byte 0 in bits 367:360). The framer appends the CRC.
+The engine hands results to the result store with ``res_valid``,
+``res_ready`` and ``res_data[367:0]``, which holds result bytes 0 to 45 (byte
+0 in bits 367:360). The framer appends the CRC. The store keeps each result
+until the tx side reports its frame fully sent, and after a tx reset the tx
+side starts again from the oldest result not yet reported.
 
 SDRAM controller (core side)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -758,22 +862,27 @@ SDRAM controller (core side)
      - Meaning
    * - ``cmd_valid``, ``cmd_ready``, ``cmd_op[1:0]``, ``cmd_slot[1:0]``, ``cmd_bucket[17:0]``
      - in, out
-     - op 0 fill, 1 write-back, 2 clear (``cmd_bucket`` is the number of
-       buckets to clear from bucket zero, minus one)
+     - Op 0 is fill, 1 write-back and 2 clear. For a clear, ``cmd_bucket`` is
+       the number of buckets to clear from bucket zero, minus one.
    * - ``wb_valid``, ``wb_ready``, ``wb_data[31:0]``
      - in, out
      - the 96 words of each write-back, in order, after its command
    * - ``fill_valid``, ``fill_data[31:0]``, ``fill_slot[1:0]``, ``fill_last``
      - out
-     - the 96 words of a fill, in order; no back-pressure, the engine keeps
-       room for every fill it has asked for
+     - The 96 words of a fill, in order. There is no back-pressure, because
+       the engine keeps room for every fill it has asked for.
    * - ``rsp_valid``, ``rsp_kind[1:0]``, ``rsp_slot[1:0]``
      - out
-     - 0 fill done, 1 fill failed, 2 write-back done, 3 clear done; one
-       cycle each
+     - 0 fill done, 1 fill failed, 2 write-back done, 3 clear done, one cycle
+       each
    * - ``sdram_ready``
      - out
-     - level: initialized and not in reset
+     - level, initialized and not in reset
 
-Commands are carried out in the order given. A fill failed response replaces
-a fill's remaining words after an sdram reset.
+Commands are carried out in the order given, so a fill that follows a
+write-back of the same bucket reads the written data. Every fill gets one
+response, fill done or fill failed, also across an sdram reset. A fill failed
+response replaces the rest of a fill's words. A write-back that an sdram
+reset interrupts gets no response, and the engine issues it again once
+``sdram_ready`` rises. A clear that an sdram reset interrupts is started
+again by the controller.
