@@ -136,7 +136,7 @@ All rates are for 4 KiB chunks. One MB is 10^6 bytes.
      - 146,484 chunks/s
    * - Chunk interval
      - 4,096 B / 600 MB/s
-     - 6.827 us, which is 1,024 rx cycles or 614.4 core cycles
+     - 6.827 us, which is 1,024 rx cycles or 614 core cycles (614.4)
    * - Link raw rate
      - 12 pairs x 600 Mb/s, or 48 bits x 150 MHz
      - 900 MB/s
@@ -858,11 +858,17 @@ so both SDRAMs sit on top and share address and command pins. Banks 2, 3, 6
 and 7 are at 2.5 V. The pinout is one constraint file shared by both
 variants.
 
-The receive link needs 13 LVDS input pairs and bank 6 has 12 A/B pairs, so at
-least one pair must be a C/D pair or move to bank 7 through ECLKBRIDGECS.
-nextpnr and ecppack accept an LVDS input on a C/D pair of bank 6 (checked with
-a one-input design), but the device's support for it has not been confirmed
-against the data sheet. This is listed under open points.
+The receive link needs 13 LVDS inputs and bank 6 has 12 A/B pairs. The
+twelve data pairs take the A/B pairs, so they all have the same input and
+delay cells, and the forwarded clock takes the C/D pair of ``PCLKT6_0``,
+which is the pin whose dedicated route reaches ECLKSYNCB. nextpnr and ecppack
+accept an LVDS input on a C/D pair (checked with a one-input design), but the
+device's support for it has not been checked against the data sheet. The
+*Pin and bank plan* gives every pin and the rule that chose it.
+
+The sdram PLL is the upper-left one, next to the oscillator's dedicated
+input, the tx PLL is the upper-right one next to bank 2, and the core PLL is
+the lower-left one.
 
 
 Floorplan and the locked shell
@@ -1034,9 +1040,8 @@ assumptions.
 Open points
 -----------
 
-- LVDS input on a C/D pair of bank 6 is accepted by the tools but not yet
-  confirmed for the device. If it is not supported, one receive pair moves to
-  bank 7.
+- The forwarded receive clock is an LVDS input on a C/D pair, which the
+  tools accept but which has not been confirmed for the device.
 - B's LUT estimate must include its distributed message RAM (768 LUT sites a
   lane), or the hash region grows.
 - The SDRAM and SPI margins rest on assumed part figures and are small
