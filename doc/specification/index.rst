@@ -2,7 +2,7 @@ Fingerprint engine specification
 ================================
 
 The engine sits on the write path between the array controller and flash. It
-takes every 4 KiB chunk that the controller writes, computes its 256-bit
+takes each 4 KiB chunk that the controller writes, computes its 256-bit
 fingerprint, looks the fingerprint up in a hot index of about two million
 entries, and sends back one 48-byte result per chunk saying whether the chunk
 duplicates one already stored. The device is an LFE5U-85F, speed grade 8, in
@@ -108,7 +108,7 @@ The index lives in two x16 SDR SDRAMs that run in lockstep as one 32-bit bus
 (128 MiB). It holds 2^18 buckets of eight ways, so about two million entries.
 The bucket index is 18 bits of the fingerprint. The on-chip cache is direct
 mapped on it: set ``bucket[8:0]`` and tag ``bucket[17:9]``, 512 sets. Way
-``w`` of every set lives in cache bank ``w``, which is ten EBRs in 512 x 36
+``w`` of all 512 sets lives in cache bank ``w``, which is ten EBRs in 512 x 36
 mode holding one 360-bit SECDED word per set. One more EBR holds each set's
 tag, valid and dirty bits and recency order. The table manager keeps the
 cached reference counts in four EBRs (4,096 x 18, one count per set and way).
@@ -225,7 +225,7 @@ SDRAM traffic and miss time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With every lookup missing, each chunk costs one bucket fill (96 words, 384
-bytes) and, because every retirement dirties its set, one write-back of the
+bytes) and, because a retirement dirties its set, one write-back of the
 same size. That is 768 B x 146,484 /s = 112.5 MB/s. The bus gives
 4 B x 125 MHz = 500 MB/s raw, and 350 MB/s at the requirements' 70%
 efficiency, so the index takes 32% of it.
@@ -259,7 +259,7 @@ cycles every 7.8 us (8,192 rows in 64 ms, assumed), under 1% of the bus.
 The index clear after a core reset writes all 2^25 words of the SDRAM,
 2^25 x 8 ns = 0.268 s, plus about 2 ms of row activations and the refresh
 overhead, about 0.27 s in all. The testbench shortens it with
-``CLEAR_BUCKETS`` (for example 64 buckets, 8,192 words, 66 us), and every
+``CLEAR_BUCKETS`` (for example 64 buckets, 8,192 words, 66 us), and a
 test that does so says it.
 
 
@@ -464,7 +464,7 @@ Clocks
      - staging read side, hash lanes, engine, registers
 
 Three of the four EHXPLLL are used, because no two of 90, 125 and 300 MHz can
-share one. Every output of an EHXPLLL is the VCO divided by an integer, and
+share one. Each output of an EHXPLLL is the VCO divided by an integer, and
 the VCO runs from 400 to 800 MHz. Two outputs can share a VCO only if it is a
 common multiple of both, and the smallest common multiples are 900 MHz (90
 and 300), 1,500 MHz (125 and 300) and 2,250 MHz (90 and 125), all above
@@ -497,7 +497,7 @@ and 300), 1,500 MHz (125 and 300) and 2,250 MHz (90 and 125), all above
 The IDDRX2F outputs are taken on ``rx_clk``, the CLKDIVF output that drives
 them, and the ODDRX2F inputs on ``tx_clk``. No other 150 MHz clock touches
 them. nextpnr treats each PLL output as a clock of its own and ignores
-``set_false_path``, so every transfer between two clocks, including two
+``set_false_path``, so each transfer between two clocks, including two
 outputs of one PLL, goes through a synchronizer from the crossing library and
 is listed below.
 
@@ -505,7 +505,7 @@ is listed below.
 Clock crossings
 ---------------
 
-Four library cells carry every crossing: ``cdc_sync`` (two flops, levels and
+Four library cells carry all crossings: ``cdc_sync`` (two flops, levels and
 Gray codes), ``cdc_pulse`` (toggle, one pulse per source pulse, source pulses
 at least four destination cycles apart), ``reset_sync`` (asynchronous assert,
 synchronous release through three flops) and ``cdc_fifo`` (dual-clock FIFO
@@ -619,7 +619,7 @@ bounds.
 Resets
 ------
 
-Every domain has its own active-high reset (``rx_rst``, ``tx_rst``,
+Each domain has its own active-high reset (``rx_rst``, ``tx_rst``,
 ``sdram_rst``, ``core_rst``), asserted asynchronously and released
 synchronously. The sources are power-on, PLL lock, link loss (rx only) and
 the ``SOFT_RESET`` register. A soft reset lasts a fixed number of cycles of
@@ -627,7 +627,7 @@ its domain, set in the shell specification. No port accepts a transfer while
 the logic behind it is in reset, which for a valid/ready port means
 ``ready`` stays low.
 
-At power-on every domain stays in reset until its PLL has locked (rx until
+At power-on each domain stays in reset until its PLL has locked (rx until
 its forwarded clock is active). The core then clears the index and raises
 ``ready``. The first valid header or idle word afterwards sets the sequence
 base.
@@ -663,9 +663,9 @@ Each domain alone
      - What the host sees
    * - rx (soft reset or link loss)
      - Resets the receiver and the staging write side. The link epoch
-       advances and the receiver retrains. Every chunk that has not left the
-       reorder buffer when the core sees the new epoch is answered
-       unresolved (``link``) and changes nothing. Descriptors of the old epoch
+       advances and the receiver retrains. Chunks that have not left the reorder
+       buffer when the core sees the new epoch are answered unresolved
+       (``link``) and change nothing. Descriptors of the old epoch
        that reach the collector later become immediate unresolved requests
        (``link``) and their buffers are freed without hashing. The frame cut
        by the reset never gets a descriptor.
@@ -673,8 +673,8 @@ Each domain alone
        duplicate. The cut frame shows up as a sequence gap (``lost``) after
        retraining.
    * - tx
-     - Resets the framer and the return link. The result store keeps every
-       result not yet acknowledged. From the register write to the first byte
+     - Resets the framer and the return link. The result store keeps the
+       results not yet acknowledged. From the register write to the first byte
        sent again must take less than one chunk interval (6.827 us), so the
        store holds at most one extra result and staging never backs up.
      - The frame that was cut is sent again whole, and a result can arrive
@@ -685,7 +685,7 @@ Each domain alone
        flight fail and their sets are invalidated, so a half-filled set is
        never written back. While ``sdram_ready`` is low, a lookup whose bucket
        is not cached is decided unresolved (``sdram``) at once. The engine
-       keeps every write-back that was not acknowledged and issues it again
+       keeps each write-back that was not acknowledged and issues it again
        once ``sdram_ready`` rises.
      - Some results are unresolved (``sdram``). Cached buckets are still
        decided.
@@ -798,7 +798,7 @@ SPI
 
 SPI runs in mode 0 at up to 10 MHz, and its pins are sampled on
 ``core_clk`` through ``cdc_sync``. Each half period of ``spi_sck`` is 50 ns,
-more than four core cycles, so every level is seen. ``spi_miso`` changes after
+more than four core cycles, so each level is seen. ``spi_miso`` changes after
 a falling edge and the master samples it on the next rising edge, 50 ns
 later.
 
@@ -864,7 +864,7 @@ delay cells, and the forwarded clock takes the C/D pair of ``PCLKT6_0``,
 which is the pin whose dedicated route reaches ECLKSYNCB. nextpnr and ecppack
 accept an LVDS input on a C/D pair (checked with a one-input design), but the
 device's support for it has not been checked against the data sheet. The
-*Pin and bank plan* gives every pin and the rule that chose it.
+*Pin and bank plan* gives each pin and the rule that chose it.
 
 The sdram PLL is the upper-left one, next to the oscillator's dedicated
 input, the tx PLL is the upper-right one next to bank 2, and the core PLL is
@@ -890,8 +890,8 @@ The shell is held by one constraint set that both variants use. Its I/O
 cells, IOLOGIC, PLLs, edge-clock cells, clock buffers and EBRs are placed by
 LOC, and its logic is confined to rectangular regions given to nextpnr before
 placement. The engine has its own region and fixed EBRs. The shell-lock check
-reads the routed A and B images and fails unless every fixed cell sits at the
-same site in both and every shell cell lies inside its region.
+reads the routed A and B images and fails unless each fixed cell sits at the
+same site in both and each shell cell lies inside its region.
 
 
 Departures from the plan
@@ -980,7 +980,7 @@ lookup rules, and writes stimulus and expected results. Scenario files in
 The top-level testbench is SystemVerilog under Verilator and drives the real
 pins: the LVDS pairs with per-pair skew and a drifting controller clock,
 SDRAM models with timing and refresh checks, an SPI master, and a return-link
-decoder that checks every result against the model. The ECP5 primitives that
+decoder that checks each result against the model. The ECP5 primitives that
 Yosys has only as black boxes (IDDRX2F, ODDRX2F, DELAYF, ECLKSYNCB, CLKDIVF,
 EHXPLLL) have behavioural models in the test tree. At full rate only one
 lookup is in the engine at a time, so the testbench injects SDRAM delays and
@@ -993,7 +993,7 @@ slots.
    * - Case
      - What it checks
    * - Ordinary traffic, A and B
-     - verdicts, counts, order, CRC of every result
+     - verdicts, counts, order and result CRCs
    * - Identical chunks in flight, same-set lookups
      - one entry with a count of two, sequence order
    * - Injected SDRAM delays and result-link stalls
@@ -1025,8 +1025,8 @@ catches each. The protocol models of the engine are model-checked with
 ``make model``, outside CI.
 
 The full-size runs are one make target, run outside CI: both variants through
-nextpnr on the committed seed and three others (all four reported, every
-clock met including hold), the crossing, shell-lock and pin checks, bitstream
+nextpnr on the committed seed and three others (all four reported, all
+clocks met including hold), the crossing, shell-lock and pin checks, bitstream
 packing, full-length Verilator runs that show the rates and latency above,
 line coverage of at least 90% of the RTL, the top-level smoke test on the
 synthesized netlist, and a short four-state run in Icarus that shows no
