@@ -1,0 +1,399 @@
+"""Compare a top-level testbench log with the sequential engine.
+
+The testbench records what it sent, the results and status frames it decoded,
+its SPI reads and its own protocol errors. The checker replays the frames
+through the engine in send order. Where the specification lets timing decide
+the outcome (link loss, an sdram reset, a burst above the pacing limit, a
+core reset), the observed result picks the branch, and the engine follows it.
+"""
+
+import json
+from dataclasses import dataclass
+from pathlib import Path
+
+from .engine import Engine, Result, unresolved
+from .frames import (FLAG_FP_VALID, FLAG_RESYNC, FLAG_NAMES, REASON_CRC, REASON_LINK,
+                     REASON_LOST, REASON_NAMES, REASON_OVERRUN, REASON_SDRAM, VERDICT_NAMES,
+                     VERDICT_UNRESOLVED, parse_result)
+
+PS_PER_US = 1_000_000
+WINDOW_PS = 150 * PS_PER_US
+SETTLE_PS = 5 * PS_PER_US
+LATENCY_LIMIT_PS = 100 * PS_PER_US
+REPEAT_DEPTH = 8
+
+COUNTERS = {
+    0x12: ("verdict new", lambda r: r["verdict"] == 0),
+    0x13: ("verdict duplicate", lambda r: r["verdict"] == 1),
+    0x14: ("verdict unresolved", lambda r: r["verdict"] == 2),
+    0x15: ("verdict released or absent", lambda r: r["verdict"] in (3, 4)),
+    0x17: ("payload CRC errors", lambda r: r["verdict"] == 2 and r["reason"] == REASON_CRC),
+    0x18: ("overruns", lambda r: r["verdict"] == 2 and r["reason"] == REASON_OVERRUN),
+    0x19: ("lost sequence numbers", lambda r: r["verdict"] == 2 and r["reason"] == REASON_LOST),
+}
+
+
+@dataclass
+class Observed:
+    time: int
+    raw: bytes
+    fields: dict
+
+
+class Log:
+    def __init__(self, path):
+        self.sent = {}
+        self.results = []
+        self.status = []
+        self.spi = []
+        self.events = []
+        self.errors = []
+        self.notes = []
+        self.done = None
+        self.unparsed = []
+        for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+            words = line.split()
+            if not words:
+                continue
+            try:
+                self._line(words)
+            except (ValueError, IndexError):
+                self.unparsed.append(f"line {number}: {line}")
+
+    def _line(self, words):
+        kind, time = words[0], int(words[1]) if len(words) > 1 else 0
+        if kind == "sent":
+            self.sent[int(words[2])] = {"start": int(words[5]), "end": time,
+                                        "seq": int(words[3]), "state": words[4]}
+        elif kind == "result":
+            raw = bytes.fromhex(words[2])
+            if len(raw) != 48:
+                raise ValueError("result length")
+            self.results.append(Observed(time, raw, parse_result(raw)))
+        elif kind == "status":
+            self.status.append((time, int(words[2], 16)))
+        elif kind == "spi":
+            expect = None if words[4] == "-" else int(words[4], 16)
+            self.spi.append((time, int(words[2]), int(words[3], 16), expect))
+        elif kind == "event":
+            self.events.append((time, words[2], words[3:]))
+        elif kind == "error":
+            self.errors.append((time, " ".join(words[2:])))
+        elif kind == "note":
+            self.notes.append((time, " ".join(words[2:])))
+        elif kind == "done":
+            self.done = time
+        else:
+            raise ValueError(kind)
+
+
+def describe(fields):
+    flags = ",".join(name for bit, name in enumerate(FLAG_NAMES) if fields["flags"] >> bit & 1)
+    text = f"seq {fields['seq']} {VERDICT_NAMES.get(fields['verdict'], fields['verdict'])}"
+    if fields["reason"]:
+        text += f"/{REASON_NAMES.get(fields['reason'], fields['reason'])}"
+    return f"{text} flags[{flags}] block {fields['block']:#x} tenant {fields['tenant']}"
+
+
+class Checker:
+    def __init__(self, meta, log: Log):
+        self.meta = meta
+        self.log = log
+        self.frames = meta["frames"]
+        self.passed = 0
+        self.failed = []
+        self.lines = []
+
+    def check(self, condition, text):
+        if condition:
+            self.passed += 1
+        else:
+            self.failed.append(text)
+        return condition
+
+    # Windows
+
+    def _event_times(self, name, argument=None):
+        return [time for time, event, args in self.log.events
+                if event == name and (argument is None or (args and args[0] == argument))]
+
+    def _first_status_after(self, time, bit, value):
+        for when, status in self.log.status:
+            if when >= time and (status >> bit & 1) == value:
+                return when
+        return self.log.done or time
+
+    def _windows(self):
+        link, sdram = [], []
+        for start in self._event_times("link_loss_start") + self._event_times("reset_start", "rx"):
+            link.append((start - WINDOW_PS, self._first_status_after(start + 1, 0, 1) + SETTLE_PS))
+        for start in self._event_times("reset_start", "core"):
+            link.append((start - WINDOW_PS, start + WINDOW_PS))
+        for start in self._event_times("reset_start", "sdram"):
+            ready = self._first_status_after(self._first_status_after(start, 3, 0), 3, 1)
+            sdram.append((start - WINDOW_PS, ready + SETTLE_PS))
+        quiet = list(link) + list(sdram)
+        for name in ("reset_start", "stall_start", "link_loss_start"):
+            for start in self._event_times(name):
+                quiet.append((start - WINDOW_PS, start + 4 * WINDOW_PS))
+        self.link_windows, self.sdram_windows, self.latency_exempt = link, sdram, quiet
+        self.tx_resets = self._event_times("reset_start", "tx") + self._event_times("reset_start", "core")
+
+    @staticmethod
+    def _inside(windows, time):
+        return any(low <= time <= high for low, high in windows)
+
+    def _lookup_state(self, time):
+        """Return 'on', 'off' or 'either' for CONTROL.lookup_enable at time."""
+        state, changes = True, []
+        for when, event, args in self.log.events:
+            if event == "spi_write" and int(args[0]) == 1:
+                changes.append((when, bool(int(args[1], 16) >> 1 & 1)))
+        for when, enable in changes:
+            if when - WINDOW_PS <= time <= when + SETTLE_PS:
+                return "either"
+            if when < time:
+                state = enable
+        return "on" if state else "off"
+
+    # Segments
+
+    def _segments(self):
+        """Split frames and results at each core reset."""
+        resets = [(event["before_frame"]) for event in self.meta["events"]
+                  if event["op"] == "reset" and event["domain"] == "core"]
+        reset_ends = self._event_times("reset_end", "core")
+        self.check(len(reset_ends) == len(resets),
+                   f"{len(resets)} core resets asked for, {len(reset_ends)} seen to end")
+        bounds = list(zip(resets, reset_ends))
+        segments = []
+        first_frame, first_time = 0, 0
+        for frame_index, end_time in bounds:
+            segments.append((first_frame, frame_index, first_time, end_time))
+            first_frame, first_time = frame_index, end_time
+        segments.append((first_frame, len(self.frames), first_time, None))
+        return segments
+
+    def run(self):
+        self.check(not self.log.unparsed, f"unparsed log lines: {self.log.unparsed[:3]}")
+        self.check(self.log.done is not None, "testbench did not reach the end of the scenario")
+        for time, message in self.log.errors:
+            self.check(False, f"testbench at {time / PS_PER_US:.3f} us: {message}")
+        self._windows()
+        self.engine = Engine()
+        segments = self._segments()
+        for number, (first, last, start, end) in enumerate(segments):
+            results = [r for r in self.log.results
+                       if r.time >= start and (end is None or r.time < end)]
+            self._segment(first, last, results, final=(end is None), number=number)
+        self._spi()
+        return self
+
+    # Results of one segment
+
+    def _dedup(self, results):
+        kept, repeats = [], 0
+        for result in results:
+            self.check(result.fields["crc_good"], f"result CRC bad: {result.raw.hex()}")
+            recent = [r.raw for r in kept[-REPEAT_DEPTH:]]
+            if result.raw in recent:
+                allowed = any(t <= result.time for t in self.tx_resets)
+                self.check(allowed, f"result repeated without a tx reset: {describe(result.fields)}")
+                repeats += 1
+                continue
+            kept.append(result)
+        return kept, repeats
+
+    def _apply_events(self, frame_index, done):
+        for position, event in enumerate(self.meta["events"]):
+            if position in done or event["before_frame"] > frame_index:
+                continue
+            done.add(position)
+            if event["op"] == "store":
+                self.engine.store(event["bucket"], event["words"])
+            elif event["op"] == "xor":
+                self.engine.inject(event["bucket"], event["word"], event["mask"])
+
+    def _segment(self, first, last, results, final, number):
+        self.engine.core_reset()
+        observed, repeats = self._dedup(results)
+        self.segment_results = getattr(self, "segment_results", [])
+        self.segment_results.append(observed)
+        position = 0
+        applied = getattr(self, "_applied", set())
+        self._applied = applied
+        resync_pending = False
+        last_frame = None
+        for index in range(first, last):
+            frame = self.frames[index]
+            self._apply_events(index, applied)
+            sent = self.log.sent.get(index)
+            if not self.check(sent is not None, f"frame {frame['label']} was never sent"):
+                continue
+            last_frame = frame
+            options = self._options(frame, sent, index == first and number > 0)
+            accepted = self._accepted(frame, sent, options, observed, position)
+            if not accepted:
+                continue
+            lost, resync = self.engine.sequence(frame["seq"], True)
+            resync_pending = resync_pending or resync
+            for expected in lost:
+                position = self._expect_lost(expected, observed, position)
+            if position >= len(observed):
+                self.check(options["may_missing"], f"no result for frame {frame['label']} "
+                           f"(seq {frame['seq']})")
+                continue
+            result = observed[position]
+            position += 1
+            self._compare_frame(frame, sent, options, result, resync_pending or resync)
+            resync_pending = False
+        if last_frame is not None and final:
+            lost, _ = self.engine.sequence((last_frame["seq"] + 1) & 0xFFFFFFFF, False)
+            for expected in lost:
+                position = self._expect_lost(expected, observed, position)
+        for extra in observed[position:]:
+            self.check(False, f"unexpected result {describe(extra.fields)}")
+        self.lines.append(f"segment {number}: frames {first}-{last - 1}, {len(observed)} results, "
+                          f"{repeats} repeats")
+
+    def _options(self, frame, sent, first_of_segment):
+        link = self._inside(self.link_windows, sent["end"]) or self._inside(self.link_windows, sent["start"])
+        sdram = self._inside(self.sdram_windows, sent["end"])
+        lookup = self._lookup_state(sent["end"])
+        ready_before = [s for t, s in self.log.status if t <= sent["start"]]
+        not_ready = not ready_before or not (ready_before[-1] >> 2 & 1)
+        return {
+            "may_link": link,
+            "may_lost": link or frame["after_reset"],
+            "may_sdram": sdram or lookup == "either",
+            "must_sdram": lookup == "off" and frame["kind"] == "write",
+            "may_overrun": bool(frame["burst"]),
+            "may_missing": not_ready or frame["after_reset"] or first_of_segment,
+            "latency": not (self._inside(self.latency_exempt, sent["end"]) or frame["burst"]),
+        }
+
+    def _accepted(self, frame, sent, options, observed, position):
+        if sent["state"] == "cut" or frame["error"] in ("header_crc", "reserved_type"):
+            return False
+        if not (options["may_lost"] or options["may_missing"]):
+            return True
+        for result in observed[position:]:
+            fields = result.fields
+            if fields["seq"] == frame["seq"]:
+                return not (fields["verdict"] == VERDICT_UNRESOLVED and fields["reason"] == REASON_LOST)
+            if not (fields["verdict"] == VERDICT_UNRESOLVED and fields["reason"] == REASON_LOST):
+                return False
+        return False
+
+    def _expect_lost(self, expected: Result, observed, position):
+        if not self.check(position < len(observed), f"missing lost result for seq {expected.seq}"):
+            return position
+        self._compare(expected, observed[position], "lost result")
+        return position + 1
+
+    def _compare(self, expected: Result, result: Observed, what, fp_either=False):
+        fields = result.fields
+        mask = 0xFF & ~expected.dont_care
+        got = (fields["seq"], fields["verdict"], fields["reason"], fields["flags"] & mask,
+               fields["tenant"], fields["fingerprint"], fields["block"])
+        want = (expected.seq, expected.verdict, expected.reason, expected.flags & mask,
+                expected.tenant, expected.fingerprint, expected.block)
+        if fp_either and not fields["flags"] & FLAG_FP_VALID:
+            want = want[:3] + ((expected.flags & ~FLAG_FP_VALID) & mask, want[4], bytes(32), want[6])
+        expected_fields = {"seq": want[0], "verdict": want[1], "reason": want[2], "flags": want[3],
+                           "tenant": want[4], "block": want[6]}
+        detail = f"got {describe(fields)}, want {describe(expected_fields)}"
+        if got[5] != want[5]:
+            detail += f"; fingerprint {fields['fingerprint'].hex()[:16]}.. want {want[5].hex()[:16]}.."
+        return self.check(got == want, f"{what}: {detail}")
+
+    def _compare_frame(self, frame, sent, options, result: Observed, resync):
+        fields = result.fields
+        fingerprint = bytes.fromhex(frame["fingerprint"])
+        tenant = frame["tenant"]
+        label = f"frame {frame['label']}"
+        if resync:
+            # a resync found from an idle word leaves no flag on the frame
+            resync_dont_care = FLAG_RESYNC
+        else:
+            resync_dont_care = 0
+        unresolved_reason = fields["reason"] if fields["verdict"] == VERDICT_UNRESOLVED else None
+        if options["may_overrun"] and unresolved_reason == REASON_OVERRUN:
+            expected = unresolved(frame["seq"], REASON_OVERRUN, tenant, resync=resync)
+            expected.dont_care |= resync_dont_care
+            self._compare(expected, result, label + " (overrun)")
+            return
+        if options["may_link"] and unresolved_reason == REASON_LINK:
+            expected = unresolved(frame["seq"], REASON_LINK, tenant, fingerprint, resync=resync)
+            expected.dont_care |= resync_dont_care
+            self._compare(expected, result, label + " (link)", fp_either=True)
+            return
+        if frame["error"] == "body_crc":
+            expected = unresolved(frame["seq"], REASON_CRC, tenant, resync=resync)
+            expected.dont_care |= resync_dont_care
+            self._compare(expected, result, label + " (payload CRC)")
+            return
+        sdram_allowed = options["may_sdram"] or options["must_sdram"] or frame["kind"] == "release"
+        if (options["must_sdram"] or (sdram_allowed and unresolved_reason == REASON_SDRAM)):
+            expected = unresolved(frame["seq"], REASON_SDRAM, tenant, fingerprint, resync=resync)
+            expected.dont_care |= resync_dont_care
+            self._compare(expected, result, label + " (sdram)", fp_either=True)
+            return
+        if frame["kind"] == "write":
+            expected = self.engine.write(frame["seq"], fingerprint, frame["block"], tenant, resync)
+        else:
+            expected = self.engine.release(frame["seq"], fingerprint, frame["block"], tenant, resync)
+        expected.dont_care |= resync_dont_care
+        self._compare(expected, result, label)
+        if options["latency"] and frame["error"] == "":
+            latency = result.time - sent["end"]
+            self.check(latency <= LATENCY_LIMIT_PS,
+                       f"{label}: result {latency / PS_PER_US:.1f} us after the last word")
+
+    # Registers
+
+    def _spi(self):
+        for time, address, value, expect in self.log.spi:
+            if expect is not None:
+                self.check(value == expect, f"SPI read {address:#04x} at {time / PS_PER_US:.1f} us: "
+                           f"{value:#010x}, want {expect:#010x}")
+        final = {}
+        for time, event, args in self.log.events:
+            if event == "counters":
+                final = {int(a.split("=")[0], 16): int(a.split("=")[1], 16) for a in args}
+        if not self.check(bool(final), "counter registers were not read at the end"):
+            return
+        observed = self.segment_results[-1] if self.segment_results else []
+        for address, (name, predicate) in COUNTERS.items():
+            count = sum(1 for r in observed if predicate(r.fields))
+            self.check(final.get(address) == count,
+                       f"counter {address:#04x} ({name}) reads {final.get(address)}, {count} results")
+        header_errors = sum(1 for f in self.frames[self._last_segment_first():]
+                            if f["error"] in ("header_crc", "reserved_type")
+                            and self.log.sent.get(f["index"], {}).get("state") == "end")
+        self.check(final.get(0x16) == header_errors,
+                   f"counter 0x16 (header errors) reads {final.get(0x16)}, {header_errors} sent")
+
+    def _last_segment_first(self):
+        resets = [event["before_frame"] for event in self.meta["events"]
+                  if event["op"] == "reset" and event["domain"] == "core"]
+        return resets[-1] if resets else 0
+
+    def report(self):
+        for line in self.lines:
+            print(line)
+        for text in self.failed:
+            print(f"FAIL {text}")
+        print(f"{self.passed} passed, {len(self.failed)} failed")
+        return not self.failed
+
+
+def check(out_dir):
+    out = Path(out_dir)
+    meta = json.loads((out / "frames.json").read_text())
+    log_path = out / "tb.log"
+    if not log_path.exists():
+        print(f"FAIL no testbench log at {log_path}")
+        print("0 passed, 1 failed")
+        return False
+    return Checker(meta, Log(log_path)).run().report()

@@ -1,0 +1,85 @@
+"""An ideal engine at the pins, without timing, to exercise the checker."""
+
+import json
+from pathlib import Path
+
+from .engine import Engine, unresolved
+from .frames import REASON_CRC
+
+STEP_PS = 1_000_000
+
+
+def emulate(out_dir, corrupt=None):
+    """Write tb.log as a correct engine would answer the scenario.
+
+    corrupt names one fault to plant: 'verdict', 'order', 'missing', 'crc',
+    'repeat', 'flag' or 'counter'.
+    """
+    out = Path(out_dir)
+    meta = json.loads((out / "frames.json").read_text())
+    engine = Engine()
+    time = STEP_PS
+    lines = [f"status {time} 0f"]
+    results = []
+    done_events = set()
+    for frame in meta["frames"]:
+        for position, event in enumerate(meta["events"]):
+            if position in done_events or event["before_frame"] > frame["index"]:
+                continue
+            done_events.add(position)
+            if event["op"] == "store":
+                engine.store(event["bucket"], event["words"])
+            elif event["op"] == "xor":
+                engine.inject(event["bucket"], event["word"], event["mask"])
+            elif event["op"] == "reset":
+                raise ValueError("the emulator does not model resets")
+        start, time = time, time + STEP_PS
+        lines.append(f"sent {time} {frame['index']} {frame['seq']} end {start}")
+        if frame["error"] in ("header_crc", "reserved_type"):
+            continue
+        lost, resync = engine.sequence(frame["seq"], True)
+        results.extend(lost)
+        fingerprint = bytes.fromhex(frame["fingerprint"])
+        if frame["error"] == "body_crc":
+            results.append(unresolved(frame["seq"], REASON_CRC, frame["tenant"], resync=resync))
+        elif frame["kind"] == "write":
+            results.append(engine.write(frame["seq"], fingerprint, frame["block"], frame["tenant"], resync))
+        else:
+            results.append(engine.release(frame["seq"], fingerprint, frame["block"], frame["tenant"], resync))
+    if meta["frames"]:
+        lost, _ = engine.sequence((meta["frames"][-1]["seq"] + 1) & 0xFFFFFFFF, False)
+        results.extend(lost)
+    raw = [r.to_bytes() for r in results]
+    if corrupt == "verdict" and raw:
+        raw[0] = raw[0][:4] + bytes([raw[0][4] ^ 1]) + raw[0][5:]
+        raw[0] = _fix_crc(raw[0])
+    elif corrupt == "flag" and raw:
+        raw[-1] = _fix_crc(raw[-1][:5] + bytes([raw[-1][5] ^ 0x02]) + raw[-1][6:])
+    elif corrupt == "order" and len(raw) > 1:
+        raw[0], raw[1] = raw[1], raw[0]
+    elif corrupt == "missing" and raw:
+        raw.pop()
+    elif corrupt == "crc" and raw:
+        raw[0] = raw[0][:47] + bytes([raw[0][47] ^ 1])
+    elif corrupt == "repeat" and raw:
+        raw.insert(1, raw[0])
+    for data in raw:
+        time += STEP_PS
+        lines.append(f"result {time} {data.hex()}")
+    counts = {address: 0 for address in (0x12, 0x13, 0x14, 0x15, 0x16, 0x17, 0x18, 0x19)}
+    for result in results:
+        verdict = result.verdict
+        counts[{0: 0x12, 1: 0x13, 2: 0x14, 3: 0x15, 4: 0x15}[verdict]] += 1
+        if verdict == 2:
+            counts[{1: 0x17, 2: 0x18, 3: 0x19}.get(result.reason, 0x14)] += result.reason in (1, 2, 3)
+    counts[0x16] = sum(1 for f in meta["frames"] if f["error"] in ("header_crc", "reserved_type"))
+    if corrupt == "counter":
+        counts[0x12] += 1
+    lines.append(f"event {time} counters " + " ".join(f"{a:x}={v:x}" for a, v in counts.items()))
+    lines.append(f"done {time + STEP_PS}")
+    (out / "tb.log").write_text("\n".join(lines) + "\n")
+
+
+def _fix_crc(data: bytes) -> bytes:
+    from .crc import crc16
+    return data[:46] + crc16(data[:46]).to_bytes(2, "big")

@@ -1,0 +1,343 @@
+"""Scenario files: frames and events in, testbench stimulus and frame records out."""
+
+import json
+import random
+from pathlib import Path
+
+import yaml
+
+from . import bucket as bk
+from .engine import Engine
+from .frames import (body_words, bucket_of, digest, release_frame, write_frame)
+
+DOMAINS = ("rx", "tx", "sdram", "core")
+ACCESSES = ("none", "frame", "spi")
+ERRORS = ("", "header_crc", "body_crc", "reserved_type")
+SEARCH_LIMIT = 1 << 24
+ID_VALUES = {"A": 0x4D440A01, "B": 0x4D440B01}
+
+
+class ScenarioError(Exception):
+    pass
+
+
+def pacing_cycles(payload_bytes: int) -> int:
+    """Receive cycles between frame starts at 600 MB/s, scaled by hash blocks for short frames."""
+    return -(-1024 * (payload_bytes // 64 + 1) // 65)
+
+
+class Builder:
+    def __init__(self, spec: dict, variant: str, payload_bytes: int):
+        self.spec = spec
+        self.variant = variant
+        self.payload_bytes = int(spec.get("payload_bytes", payload_bytes))
+        if self.payload_bytes % 64 or self.payload_bytes <= 0:
+            raise ScenarioError("payload_bytes must be a positive multiple of 64")
+        self.rng = random.Random(spec.get("seed", 1))
+        self.frames = []
+        self.labels = {}
+        self.commands = []
+        self.next_seq = int(spec.get("first_seq", 1000)) & 0xFFFFFFFF
+        self.block_base = 0x0000_4000_0000
+        self.engine = Engine()
+        self.touched = set()
+        self.pending_cut = None
+        self.events = []
+        self.defined = {}
+
+    # Payloads
+
+    def _lookup(self, label):
+        if label in self.defined:
+            return self.defined[label]
+        if label not in self.labels:
+            raise ScenarioError(f"unknown frame label {label!r}")
+        return self.frames[self.labels[label]]
+
+    def _define(self, options):
+        label = options["label"]
+        if label in self.labels or label in self.defined:
+            raise ScenarioError(f"label {label!r} used twice")
+        payload = self._payload(options)
+        self.defined[label] = {"payload": payload, "fingerprint_bytes": digest(payload, self.variant),
+                               "block": int(options.get("block", 0))}
+
+    def _random_payload(self):
+        return self.rng.randbytes(self.payload_bytes)
+
+    def _search(self, predicate, avoid=()):
+        prefix = self._random_payload()[:-8]
+        for counter in range(SEARCH_LIMIT):
+            payload = prefix + counter.to_bytes(8, "big")
+            fingerprint = digest(payload, self.variant)
+            if predicate(fingerprint) and fingerprint not in avoid:
+                return payload
+        raise ScenarioError("payload search gave up")
+
+    def _payload(self, options):
+        used = {frame["fingerprint_bytes"] for frame in self.frames if frame["kind"] == "write"}
+        used |= {item["fingerprint_bytes"] for item in self.defined.values()}
+        if "same_as" in options:
+            return self._lookup(options["same_as"])["payload"]
+        if "bucket_of" in options:
+            target = bucket_of(self._lookup(options["bucket_of"])["fingerprint_bytes"])
+            return self._search(lambda fp: bucket_of(fp) == target, used)
+        if "set_of" in options:
+            other = bucket_of(self._lookup(options["set_of"])["fingerprint_bytes"])
+            return self._search(lambda fp: bucket_of(fp) & 0x1FF == other & 0x1FF
+                                and bucket_of(fp) != other, used)
+        if "bucket" in options:
+            target = int(options["bucket"]) & 0x3FFFF
+            return self._search(lambda fp: bucket_of(fp) == target, used)
+        if "payload_seed" in options:
+            return random.Random(options["payload_seed"]).randbytes(self.payload_bytes)
+        pattern = options.get("payload", "random")
+        if pattern == "random":
+            return self._random_payload()
+        if pattern == "zero":
+            return bytes(self.payload_bytes)
+        if pattern == "ones":
+            return bytes([0xFF]) * self.payload_bytes
+        if pattern == "counter":
+            return bytes(n & 0xFF for n in range(self.payload_bytes))
+        raise ScenarioError(f"unknown payload {pattern!r}")
+
+    # Frames
+
+    def _frame(self, kind, options, burst):
+        index = len(self.frames)
+        label = options.get("label", f"f{index}")
+        if label in self.labels or label in self.defined:
+            raise ScenarioError(f"label {label!r} used twice")
+        error = options.get("error", "")
+        if error not in ERRORS:
+            raise ScenarioError(f"unknown error {error!r}")
+        self.next_seq = (self.next_seq + int(options.get("skip", 0))) & 0xFFFFFFFF
+        if "seq" in options:
+            self.next_seq = int(options["seq"]) & 0xFFFFFFFF
+        seq = self.next_seq
+        tenant = int(options.get("tenant", 0))
+        if kind == "write":
+            payload = self._payload(options)
+            fingerprint = digest(payload, self.variant)
+            block = int(options.get("block", self.block_base + index))
+            words = write_frame(seq, block, tenant, payload, error)
+        else:
+            source = self._lookup(options["of"]) if "of" in options else None
+            if "fingerprint" in options:
+                fingerprint = bytes.fromhex(options["fingerprint"])
+            elif source is not None:
+                fingerprint = source["fingerprint_bytes"]
+            else:
+                raise ScenarioError("a release needs 'of' or 'fingerprint'")
+            block = int(options.get("block", source["block"] if source else 0))
+            payload = b""
+            words = release_frame(seq, block, tenant, fingerprint, error)
+        self.touched.add(bucket_of(fingerprint))
+        cut = self.pending_cut
+        self.pending_cut = None
+        frame = {
+            "index": index, "label": label, "kind": kind, "seq": seq, "block": block,
+            "tenant": tenant, "error": error, "burst": burst,
+            "fingerprint": fingerprint.hex(), "fingerprint_bytes": fingerprint,
+            "payload": payload, "words": words, "cut": cut,
+            "after_reset": options.get("_after_reset", False),
+        }
+        self.frames.append(frame)
+        self.labels[label] = index
+        self.next_seq = (seq + 1) & 0xFFFFFFFF
+        flags = (1 if burst else 0) | (2 if frame["after_reset"] else 0)
+        cut_word, loss_ns = cut if cut else (0, 0)
+        self.commands.append(f"next {seq}")
+        self.commands.append(f"frame {index} {seq} {len(words)} {flags} {cut_word} {loss_ns}")
+        self.commands.extend(f"{word:012x}" for word in words)
+        self.commands.append(f"next {self.next_seq}")
+
+    def _frames(self, kind, options):
+        options = dict(options or {})
+        count = int(options.pop("count", 1))
+        burst = bool(options.pop("burst", False))
+        if count > 1 and "label" in options:
+            base = options.pop("label")
+            for n in range(count):
+                self._frame(kind, dict(options, label=f"{base}{n}"), burst)
+        else:
+            for _ in range(count):
+                self._frame(kind, options, burst)
+
+    # Index images
+
+    def _seed_fingerprint(self, seed):
+        return digest(random.Random(seed).randbytes(self.payload_bytes), self.variant)
+
+    def _bucket_target(self, options):
+        if "bucket_of" in options:
+            return bucket_of(self._lookup(options["bucket_of"])["fingerprint_bytes"])
+        if "bucket_of_seed" in options:
+            return bucket_of(self._seed_fingerprint(options["bucket_of_seed"]))
+        if "bucket" in options:
+            return int(options["bucket"]) & 0x3FFFF
+        for spec in options.get("ways", []):
+            if spec and "payload_seed" in spec:
+                return bucket_of(self._seed_fingerprint(spec["payload_seed"]))
+            if spec and "payload" in spec:
+                return bucket_of(self._lookup(spec["payload"])["fingerprint_bytes"])
+        raise ScenarioError("no bucket named")
+
+    def _write_image(self, index, words):
+        if index in self.touched:
+            raise ScenarioError(f"bucket {index:#x} is changed after a frame has looked it up")
+        for word, value in enumerate(words):
+            self.commands.append(f"sdram_write {index} {word} {value:08x}")
+        self.events.append({"before_frame": len(self.frames), "op": "store", "bucket": index,
+                            "words": list(words)})
+
+    def _preload(self, options):
+        index = self._bucket_target(options)
+        image = bk.Bucket()
+        order = []
+        for way, spec in enumerate(options.get("ways", [])):
+            if spec is None:
+                continue
+            if "payload" in spec:
+                fingerprint = int.from_bytes(self._lookup(spec["payload"])["fingerprint_bytes"], "big")
+            elif "fingerprint_of" in spec:
+                fingerprint = int.from_bytes(self._lookup(spec["fingerprint_of"])["fingerprint_bytes"],
+                                             "big")
+            elif "payload_seed" in spec:
+                fingerprint = int.from_bytes(self._seed_fingerprint(spec["payload_seed"]), "big")
+            else:
+                fingerprint = (self.rng.getrandbits(238) << 18) | index
+            if fingerprint & 0x3FFFF != index:
+                raise ScenarioError("a preloaded way must belong to its bucket")
+            image.entries[way] = bk.make_entry(fingerprint, int(spec.get("block", 0x7000 + way)))
+            image.counts[way] = bk.count_encode(int(spec.get("count", 1)))
+            order.append(way)
+        if "order" in options:
+            order = list(options["order"])
+        image.order = bk.order_encode(order + [w for w in range(8) if w not in order])
+        words = image.to_words()
+        self._write_image(index, words)
+        self.engine.store(index, words)
+
+    def _inject(self, options):
+        index = self._bucket_target(options)
+        words = self.engine.bucket(index).to_words()
+        way = int(options.get("way", 0))
+        masks = {}
+        for bit in options.get("entry_bits", []):
+            word, offset = bk.entry_bit_location(way, int(bit))
+            masks[word] = masks.get(word, 0) ^ (1 << offset)
+        for bit in options.get("count_bits", []):
+            word, offset = bk.count_bit_location(way, int(bit))
+            masks[word] = masks.get(word, 0) ^ (1 << offset)
+        if index in self.touched:
+            raise ScenarioError(f"bucket {index:#x} is changed after a frame has looked it up")
+        for word, mask in sorted(masks.items()):
+            self.commands.append(f"sdram_xor {index} {word} {mask:08x}")
+            self.engine.inject(index, word, mask)
+            self.events.append({"before_frame": len(self.frames), "op": "xor", "bucket": index,
+                                "word": word, "mask": mask})
+            words[word] ^= mask
+
+    # Steps
+
+    def build(self):
+        link = self.spec.get("link", {}) or {}
+        skews = link.get("skew_ps") or [self.rng.randrange(0, 1500) for _ in range(12)]
+        word_skews = link.get("word_skew") or [self.rng.randrange(0, 3) for _ in range(12)]
+        pacing = int(round(pacing_cycles(self.payload_bytes) * float(link.get("pacing", 1.0))))
+        reaction_ns = int(10000 * self.payload_bytes / 4096)
+        self.commands.append(f"pace {self.payload_bytes} {pacing} {reaction_ns}")
+        for pair in range(12):
+            self.commands.append(f"skew {pair} {int(skews[pair])} {int(word_skews[pair])}")
+        self.commands.append(f"drift {int(link.get('drift_ppm', 150))} {int(link.get('drift_period_us', 40))}")
+        self.commands.append(f"next {self.next_seq}")
+        for step in self.spec.get("steps", []):
+            if not isinstance(step, dict) or len(step) != 1:
+                raise ScenarioError(f"a step is a one-key mapping: {step!r}")
+            (name, options), = step.items()
+            options = options or {}
+            self._step(name, options)
+        self.commands.append("end")
+
+    def _step(self, name, options):
+        if name in ("write", "release"):
+            self._frames(name, options)
+        elif name == "define":
+            self._define(options)
+        elif name == "pause":
+            self.commands.append(f"idle {int(float(options['us']) * 1000)}")
+        elif name == "drain":
+            self.commands.append(f"drain {int(float(options.get('us', 20)) * 1000)}")
+        elif name == "stall":
+            domain = options["domain"]
+            if domain not in ("sdram", "tx"):
+                raise ScenarioError("a stall stops the sdram or tx clock")
+            self.commands.append(f"stall {domain} {int(float(options['us']) * 1000)}")
+        elif name == "link_loss":
+            loss_ns = int(float(options.get("us", 20)) * 1000)
+            if "at_word" in options:
+                self.pending_cut = (int(options["at_word"]), loss_ns)
+            else:
+                self.commands.append(f"link_loss {loss_ns}")
+        elif name == "soft_reset":
+            domain = options["domain"]
+            access = options.get("access", "none")
+            if domain not in DOMAINS or access not in ACCESSES:
+                raise ScenarioError(f"bad soft_reset {options!r}")
+            self.commands.append(f"reset {domain} {access}")
+            self.events.append({"before_frame": len(self.frames), "op": "reset", "domain": domain})
+            if domain == "core":
+                self.engine.core_reset()
+                self.touched = set()
+            if access == "frame":
+                self._frames("write", dict(options.get("frame", {}), _after_reset=True))
+        elif name == "preload":
+            self._preload(options)
+        elif name == "inject":
+            self._inject(options)
+        elif name == "spi_write":
+            self.commands.append(f"spi_write {int(options['addr'])} {int(options['data']):08x}")
+            self.events.append({"before_frame": len(self.frames), "op": "spi_write",
+                                "addr": int(options["addr"]), "data": int(options["data"])})
+        elif name == "spi_read":
+            expect = options.get("expect")
+            if expect == "id":
+                expect = ID_VALUES[self.variant]
+            elif expect == "next_seq":
+                expect = self.next_seq
+            expect_text = f"{int(expect):08x}" if expect is not None else "-"
+            self.commands.append(f"spi_read {int(options['addr'])} {expect_text}")
+        else:
+            raise ScenarioError(f"unknown step {name!r}")
+
+    def records(self):
+        keep = ("index", "label", "kind", "seq", "block", "tenant", "error", "burst",
+                "fingerprint", "cut", "after_reset")
+        return [{key: frame[key] for key in keep} for frame in self.frames]
+
+
+def load(path):
+    with open(path) as handle:
+        spec = yaml.safe_load(handle)
+    if not isinstance(spec, dict):
+        raise ScenarioError(f"{path}: not a mapping")
+    return spec
+
+
+def build(case_path, out_dir, variant="A", payload_bytes=256):
+    spec = load(case_path)
+    builder = Builder(spec, variant, payload_bytes)
+    builder.build()
+    out = Path(out_dir)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "stimulus.txt").write_text("\n".join(builder.commands) + "\n")
+    meta = {
+        "case": Path(case_path).stem, "variant": variant,
+        "payload_bytes": builder.payload_bytes, "frames": builder.records(),
+        "events": builder.events,
+        "checks": spec.get("checks", {}) or {},
+    }
+    (out / "frames.json").write_text(json.dumps(meta, indent=1))
+    return builder

@@ -1,0 +1,269 @@
+import contextlib
+import io
+import random
+import tempfile
+import unittest
+from pathlib import Path
+
+from tests.model import bucket as bk
+from tests.model import checker, emulate, scenario, secded
+from tests.model.crc import crc16, crc32c, idle_check
+from tests.model.engine import Engine
+from tests.model.frames import (FLAG_COUNT_REPAIRED, FLAG_ECC_CORRECTED, FLAG_ECC_DROPPED,
+                                FLAG_FP_VALID, FLAG_REPLACED, FLAG_SATURATED, REASON_LOST,
+                                START_WORD, VERDICT_ABSENT, VERDICT_DUPLICATE, VERDICT_NEW,
+                                VERDICT_RELEASED, decode_return_stream, digest, parse_result,
+                                release_frame, result_frame, status_frame, words_of, write_frame)
+
+CASES = Path(__file__).parents[1] / "cases"
+
+
+def fingerprint_in(bucket_index, tag):
+    return ((tag << 18) | bucket_index).to_bytes(32, "big")
+
+
+class CrcTest(unittest.TestCase):
+    def test_check_values(self):
+        self.assertEqual(crc32c(b"123456789"), 0xE3069283)
+        self.assertEqual(crc16(b"123456789"), 0x29B1)
+
+    def test_idle_check(self):
+        self.assertEqual(idle_check(0x12345678), crc16(bytes.fromhex("12345678")) ^ 0xA55A)
+
+    def test_bad_input_changes_crc(self):
+        self.assertNotEqual(crc32c(b"123456788"), 0xE3069283)
+
+
+class SecdedTest(unittest.TestCase):
+    def test_positions(self):
+        self.assertEqual(secded.POSITIONS[:5], [3, 5, 6, 7, 9])
+        self.assertEqual(secded.POSITIONS[-1], 359)
+
+    def test_zero_word_is_clean(self):
+        self.assertEqual(secded.decode(0), (secded.CLEAN, 0))
+
+    def test_every_single_error_is_corrected(self):
+        data = random.Random(1).getrandbits(350)
+        word = secded.encode(data)
+        self.assertEqual(secded.decode(word), (secded.CLEAN, data))
+        for bit in range(360):
+            self.assertEqual(secded.decode(word ^ (1 << bit)), (secded.CORRECTED, data), bit)
+
+    def test_double_errors_are_uncorrectable(self):
+        rng = random.Random(2)
+        data = rng.getrandbits(350)
+        word = secded.encode(data)
+        for _ in range(300):
+            first, second = rng.sample(range(360), 2)
+            self.assertEqual(secded.decode(word ^ (1 << first) ^ (1 << second))[0],
+                             secded.UNCORRECTABLE)
+
+    def test_syndrome_naming_no_bit(self):
+        word = secded.encode(0) ^ (0x1FF << 350) ^ (1 << 359)
+        self.assertEqual(secded.decode(word)[0], secded.UNCORRECTABLE)
+
+
+class HashTest(unittest.TestCase):
+    def test_known_digests(self):
+        self.assertEqual(digest(b"abc", "A").hex(),
+                         "ba7816bf8f01cfea414140de5dae2223b00361a396177a9cb410ff61f20015ad")
+        self.assertEqual(digest(b"abc", "B").hex(),
+                         "508c5e8c327c14e2e1a72ba34eeb452f37458b209ed63a294d999b4c86675982")
+
+
+class FrameTest(unittest.TestCase):
+    def test_write_frame_lengths(self):
+        self.assertEqual(len(write_frame(1, 2, 0, bytes(4096))), 688)
+        self.assertEqual(len(write_frame(1, 2, 0, bytes(256))), 48)
+        self.assertEqual(len(release_frame(1, 2, 0, bytes(32))), 11)
+
+    def test_header_layout(self):
+        words = write_frame(0x01020304, 0x0A0B0C0D0E0F, 0x1234, bytes(4096))
+        self.assertEqual(words[0], START_WORD)
+        head = b"".join(w.to_bytes(6, "big") for w in words[1:5])
+        self.assertEqual(head[:4], bytes([1, 2, 3, 4]))
+        self.assertEqual(head[4:10], bytes.fromhex("0a0b0c0d0e0f"))
+        self.assertEqual(head[10:12], bytes.fromhex("1234"))
+        self.assertEqual(int.from_bytes(head[16:20], "big"), crc32c(bytes(4096)))
+        self.assertEqual(int.from_bytes(head[20:24], "big"), crc32c(head[:20]))
+        tail = words[-1].to_bytes(6, "big")
+        self.assertEqual(tail[4:], bytes(2))
+
+    def test_return_stream_round_trip(self):
+        result = bytes(range(46))
+        result += crc16(result).to_bytes(2, "big")
+        stream = status_frame(0x05) + result_frame(result) + status_frame(0x0F)
+        frames, errors = decode_return_stream(stream)
+        self.assertEqual(errors, [])
+        self.assertEqual(frames, [("status", 5), ("result", result), ("status", 15)])
+        self.assertTrue(parse_result(result)["crc_good"])
+        broken = bytearray(stream)
+        broken[4] ^= 1
+        self.assertTrue(decode_return_stream(bytes(broken))[1])
+
+    def test_words_of(self):
+        self.assertEqual(words_of(bytes(range(12))), [0x000102030405, 0x060708090A0B])
+
+
+class BucketTest(unittest.TestCase):
+    def test_round_trip(self):
+        bucket = bk.Bucket()
+        rng = random.Random(3)
+        bucket.entries = [rng.getrandbits(360) for _ in range(8)]
+        bucket.counts = [rng.getrandbits(18) for _ in range(8)]
+        bucket.order = rng.getrandbits(24)
+        again = bk.Bucket.from_words(bucket.to_words())
+        self.assertEqual(again.to_bits(), bucket.to_bits())
+        self.assertEqual(len(bucket.to_words()), 96)
+
+    def test_empty_bucket(self):
+        self.assertEqual(bk.count_decode(0), (0, True))
+        self.assertEqual(bk.order_decode(0), list(range(8)))
+
+    def test_count_parity(self):
+        word = bk.count_encode(0x0103)
+        self.assertEqual(bk.count_decode(word), (0x0103, True))
+        self.assertFalse(bk.count_decode(word ^ 1)[1])
+        self.assertFalse(bk.count_decode(word ^ (1 << 17))[1])
+
+    def test_order_field(self):
+        ways = [3, 1, 0, 2, 7, 6, 5, 4]
+        self.assertEqual(bk.order_decode(bk.order_encode(ways)), ways)
+        self.assertEqual(bk.move_front(ways, 7), [7, 3, 1, 0, 2, 6, 5, 4])
+
+
+class EngineTest(unittest.TestCase):
+    def test_new_then_duplicate(self):
+        engine = Engine()
+        fp = fingerprint_in(5, 1)
+        first = engine.write(1, fp, 0x111, 0)
+        second = engine.write(2, fp, 0x222, 0)
+        self.assertEqual((first.verdict, first.block, first.flags), (VERDICT_NEW, 0x111, FLAG_FP_VALID))
+        self.assertEqual((second.verdict, second.block), (VERDICT_DUPLICATE, 0x111))
+        self.assertEqual(second.extra["count"], 2)
+
+    def test_full_bucket_replaces_least_recent(self):
+        engine = Engine()
+        for tag in range(8):
+            self.assertEqual(engine.write(tag, fingerprint_in(9, tag), tag, 0).extra["way"], tag)
+        engine.write(20, fingerprint_in(9, 0), 0, 0)
+        result = engine.write(21, fingerprint_in(9, 100), 0x999, 0)
+        self.assertEqual(result.verdict, VERDICT_NEW)
+        self.assertTrue(result.flags & FLAG_REPLACED)
+        self.assertEqual(result.extra["way"], 1)
+        self.assertEqual(engine.write(22, fingerprint_in(9, 1), 5, 0).verdict, VERDICT_NEW)
+
+    def test_saturation_and_repair(self):
+        engine = Engine()
+        fp = fingerprint_in(11, 2)
+        engine.write(1, fp, 1, 0)
+        stored = engine.bucket(11)
+        stored.counts[0] = bk.count_encode(0xFFFE)
+        result = engine.write(2, fp, 1, 0)
+        self.assertTrue(result.flags & FLAG_SATURATED)
+        result = engine.write(3, fp, 1, 0)
+        self.assertEqual(result.extra["count"], 0xFFFF)
+        stored.counts[0] = bk.count_encode(7) ^ (1 << 16)
+        result = engine.write(4, fp, 1, 0)
+        self.assertEqual(result.verdict, VERDICT_DUPLICATE)
+        self.assertTrue(result.flags & FLAG_COUNT_REPAIRED and result.flags & FLAG_SATURATED)
+        self.assertEqual(bk.count_decode(stored.counts[0]), (0xFFFF, True))
+
+    def test_uncorrectable_way_is_free(self):
+        engine = Engine()
+        fp = fingerprint_in(13, 3)
+        engine.write(1, fp, 1, 0)
+        engine.inject(13, 0, 0b11)
+        result = engine.write(2, fp, 2, 0)
+        self.assertEqual((result.verdict, result.extra["way"]), (VERDICT_NEW, 0))
+        self.assertTrue(result.flags & FLAG_ECC_DROPPED)
+
+    def test_corrected_way_still_matches(self):
+        engine = Engine()
+        fp = fingerprint_in(14, 3)
+        engine.write(1, fp, 0x55, 0)
+        engine.inject(14, 2, 1 << 7)
+        result = engine.write(2, fp, 2, 0)
+        self.assertEqual((result.verdict, result.block), (VERDICT_DUPLICATE, 0x55))
+        self.assertTrue(result.flags & FLAG_ECC_CORRECTED)
+        again = engine.write(3, fp, 2, 0)
+        self.assertTrue(again.dont_care & FLAG_ECC_CORRECTED)
+
+    def test_release(self):
+        engine = Engine()
+        fp = fingerprint_in(15, 4)
+        engine.write(1, fp, 0x10, 0)
+        self.assertEqual(engine.release(2, fp, 0x11, 0).verdict, VERDICT_ABSENT)
+        self.assertEqual(engine.release(3, fp, 0x10, 0).verdict, VERDICT_RELEASED)
+        self.assertEqual(engine.release(4, fp, 0x10, 0).verdict, VERDICT_ABSENT)
+        self.assertEqual(engine.write(5, fp, 0x12, 0).verdict, VERDICT_NEW)
+
+    def test_sequence_gaps(self):
+        engine = Engine()
+        self.assertEqual(engine.sequence(100, True), ([], False))
+        lost, resync = engine.sequence(103, True)
+        self.assertEqual(([r.seq for r in lost], resync), ([101, 102], False))
+        self.assertTrue(all(r.reason == REASON_LOST for r in lost))
+        lost, resync = engine.sequence(104 + 1024, False)
+        self.assertEqual((len(lost), resync), (1024, False))
+        self.assertEqual(engine.sequence(104 + 1024 + 1025, True), ([], True))
+        self.assertEqual(engine.sequence(5, True), ([], True))
+
+    def test_sequence_wraps(self):
+        engine = Engine()
+        engine.sequence(0xFFFFFFFF, True)
+        self.assertEqual([r.seq for r in engine.sequence(1, True)[0]], [0])
+
+
+class ScenarioTest(unittest.TestCase):
+    def test_every_case_builds(self):
+        cases = sorted(CASES.glob("*.yaml"))
+        self.assertTrue(cases, "no scenario files")
+        for case in cases:
+            with self.subTest(case=case.name), tempfile.TemporaryDirectory() as out:
+                scenario.build(case, out, "A", 256)
+                self.assertTrue((Path(out) / "stimulus.txt").read_text().endswith("end\n"))
+
+    def test_bad_scenario_is_refused(self):
+        with tempfile.TemporaryDirectory() as out:
+            path = Path(out) / "bad.yaml"
+            path.write_text("steps:\n  - write: {same_as: nobody}\n")
+            with self.assertRaises(scenario.ScenarioError):
+                scenario.build(path, out)
+
+
+class CheckerTest(unittest.TestCase):
+    CASE = """
+seed: 4
+steps:
+  - write: {count: 3}
+  - write: {label: twin, payload: zero}
+  - write: {same_as: twin}
+  - write: {bucket_of: twin}
+  - write: {error: body_crc}
+  - write: {error: header_crc}
+  - write: {skip: 3}
+  - release: {of: twin}
+  - write: {error: header_crc}
+"""
+
+    def run_checker(self, corrupt=None):
+        with tempfile.TemporaryDirectory() as out:
+            path = Path(out) / "case.yaml"
+            path.write_text(self.CASE)
+            scenario.build(path, out, "A", 256)
+            emulate.emulate(out, corrupt)
+            with contextlib.redirect_stdout(io.StringIO()):
+                return checker.check(out)
+
+    def test_ideal_engine_passes(self):
+        self.assertTrue(self.run_checker())
+
+    def test_planted_faults_are_caught(self):
+        for fault in ("verdict", "order", "missing", "crc", "repeat", "flag", "counter"):
+            with self.subTest(fault=fault):
+                self.assertFalse(self.run_checker(fault))
+
+
+if __name__ == "__main__":
+    unittest.main()

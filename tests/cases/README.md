@@ -1,0 +1,49 @@
+# Test scenarios
+
+Each YAML file here is one scenario for the top-level testbench. The reference model (`python3 -m tests.model build CASE OUT`) turns it into the testbench's stimulus (`stimulus.txt`) and a record of every frame (`frames.json`). After the run, `python3 -m tests.model check OUT` replays the frames through the sequential engine and compares every result the testbench decoded. Payloads and fingerprints are computed for the variant being run, so one file serves both images.
+
+## Top-level keys
+
+| Key | Meaning |
+|---|---|
+| `description` | one or two sentences on what the scenario exercises |
+| `covers` | design-review findings and spec items it covers, for example `[R4, S2]` |
+| `tier` | `ci` (default) runs in the short CI run, `full` only in the full-length runs |
+| `seed` | seed of random payloads, blocks and pair skews (default 1) |
+| `first_seq` | sequence number of the first frame (default 1000) |
+| `payload_bytes` | fixes the chunk size; the case is then only run on a build with that `PAYLOAD_BYTES` |
+| `link` | controller settings, below |
+| `steps` | list of steps, each a one-key mapping, run in order |
+
+`link` takes `skew_ps` (twelve per-pair delays, default random below 1.5 ns), `word_skew` (twelve whole-word delays, 0 to 7, default random 0 to 2), `drift_ppm` (peak wander of the controller clock, default 150), `drift_period_us` (default 40) and `pacing` (factor on the frame spacing, default 1.0).
+
+The frame spacing at `pacing: 1.0` is the controller's limit of one frame start per 1,024 receive cycles for 4 KiB chunks. Short chunks are scaled by the number of hash blocks, `ceil(1024 * (PAYLOAD_BYTES/64 + 1) / 65)` cycles (79 cycles for 256 bytes), because the padding block costs a short chunk relatively more lane time. The controller stops starting frames while `hold_off` is set, after a reaction time of 10 us scaled by `PAYLOAD_BYTES / 4096`.
+
+## Steps
+
+| Step | Options | Effect |
+|---|---|---|
+| `write` | payload, `count`, `label`, `block`, `tenant`, `error`, `skip`, `seq`, `burst` | sends write frames |
+| `release` | `of` or `fingerprint`, `block`, `label`, `tenant`, `error`, `skip`, `seq` | sends a release frame for a frame's or a defined payload's fingerprint, with its block unless `block` is given |
+| `define` | `label` and a payload | makes a named payload without sending it |
+| `pause` | `us` | idle words for that long |
+| `drain` | `us` (default 20) | waits until no result has arrived for that long |
+| `stall` | `domain` (`sdram` or `tx`), `us` | stops that PLL's output clocks for that long, while the scenario goes on |
+| `link_loss` | `us`, `at_word` | stops the forwarded clock and data for `us`; with `at_word`, the next frame is cut after that many words |
+| `soft_reset` | `domain` (`rx`, `tx`, `sdram`, `core`), `access` (`none`, `frame`, `spi`), `frame` | writes `SOFT_RESET`, waits for the domain's reset to rise and fall, and makes the access in the first cycle of that domain's clock after it ends |
+| `preload` | `ways`, `order`, a bucket | writes a bucket image into the SDRAM model once the index clear is done |
+| `inject` | a bucket, `way`, `entry_bits`, `count_bits` | flips bits of the bucket image in the SDRAM model |
+| `spi_write` | `addr`, `data` | register write |
+| `spi_read` | `addr`, `expect` | register read, compared when `expect` is given (a number, `id` or `next_seq`) |
+
+A payload is one of: `payload: random` (the default), `zero`, `ones` or `counter`, `payload_seed: N`, `same_as: LABEL`, `bucket_of: LABEL` (another payload whose fingerprint falls in the same bucket), `set_of: LABEL` (same cache set, other bucket) or `bucket: N`. Frames are labelled `f0`, `f1` and so on unless `label` is given; with `count`, a label gets the frame's number appended. `error` is `header_crc`, `body_crc` or `reserved_type`. `skip: N` leaves out N sequence numbers before the frame, and `seq` sets the number outright. `burst: true` sends the frames back to back, ignoring the spacing and `hold_off`.
+
+A bucket is named by `bucket_of: LABEL`, `bucket_of_seed: N`, `bucket: N`, or for `preload` by its first way. A way in `ways` is `null` (left empty) or a mapping with `payload: LABEL`, `payload_seed: N` or nothing (a random fingerprint in the bucket), and `block` and `count`. Ways are given in way order, and the recency order defaults to the listed ways in that order, most recent first. A bucket can only be preloaded or injected before any frame has looked it up since the last core reset, because the cache may hold it. The builder refuses the scenario otherwise.
+
+## Outcomes left to timing
+
+The checker follows the specification where it leaves the outcome to timing. A frame sent within 300 us of a link loss or an rx reset may be answered unresolved (`link`) or reported `lost`. Near an sdram reset, or a change of `lookup_enable`, a write frame may be unresolved (`sdram`). A `burst` frame may be unresolved (`overrun`). A frame sent while the engine is not ready after a core reset may get no result, and a result may be sent twice after a tx reset. Every other result must match the sequential engine exactly. Whether a corrected or uncorrectable way is scrubbed when its bucket is written back is not specified, so the checker compares `ecc_corrected` and `ecc_dropped` only on the first lookup of a bucket after a fault is injected. Where a resync is seen on an idle word before the frame, the `resync` flag of that frame is not compared.
+
+## Names
+
+Scenarios named `rNN_*` cover the design-review finding of the same number, and `sN_*` the second-review cases (S1 `fp_valid`, S2 release frames, S3 crossing FIFOs across a reset of one side, S4 uncorrectable and count-parity ways, S5 a gap at the end of a burst). `engine_cex_*` files replay counterexamples of the engine protocol model. Other files are named by what they exercise.
