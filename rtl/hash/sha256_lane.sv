@@ -1,0 +1,380 @@
+// SHA-256 hash lane
+//
+// The lane hashes one staging buffer at a time in 65-cycle block slots, one
+// round per cycle plus one feed-forward cycle. Message words are read from
+// staging just in time and pass through a 16-word schedule window, K + W is
+// added two cycles ahead of its round and h + K + W one cycle ahead, so the
+// round itself is a carry-save tree in front of a single carry-propagate add.
+// The chaining value doubles as the digest register: while a digest waits to
+// be taken, the next chunk's first block runs on the constant IV, and the lane
+// holds still at that block's feed-forward until the digest has left.
+module sha256_lane #(
+  parameter int PAYLOAD_BYTES = 4096
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         start_valid,
+  output logic         start_ready,
+  input  logic         start_buffer,
+  input  logic         start_pass,
+
+  output logic [9:0]   rd_addr,
+  input  logic [63:0]  rd_data,
+
+  output logic         free_valid,
+  output logic         free_buffer,
+
+  output logic         digest_valid,
+  input  logic         digest_ready,
+  output logic [255:0] digest
+);
+
+  localparam int DATA_BLOCKS = PAYLOAD_BYTES / 64;
+  localparam logic [6:0] PAD_BLOCK = 7'(DATA_BLOCKS);
+  localparam logic [6:0] LAST_DATA_BLOCK = 7'(DATA_BLOCKS - 1);
+  localparam logic [63:0] MESSAGE_BITS = 64'(PAYLOAD_BYTES) * 64'd8;
+
+  localparam logic [255:0] IV = {
+    32'h6a09e667, 32'hbb67ae85, 32'h3c6ef372, 32'ha54ff53a,
+    32'h510e527f, 32'h9b05688c, 32'h1f83d9ab, 32'h5be0cd19
+  };
+
+  if (PAYLOAD_BYTES % 64 != 0 || PAYLOAD_BYTES < 64 || PAYLOAD_BYTES > 4096) begin : g_bad_payload
+    $error("sha256_lane: PAYLOAD_BYTES must be a multiple of 64 from 64 to 4096");
+  end
+
+  function automatic logic [31:0] ror(input logic [31:0] x, input int n);
+    return (x >> n) | (x << (32 - n));
+  endfunction
+
+  function automatic logic [31:0] big_sigma0(input logic [31:0] x);
+    return ror(x, 2) ^ ror(x, 13) ^ ror(x, 22);
+  endfunction
+
+  function automatic logic [31:0] big_sigma1(input logic [31:0] x);
+    return ror(x, 6) ^ ror(x, 11) ^ ror(x, 25);
+  endfunction
+
+  function automatic logic [31:0] small_sigma0(input logic [31:0] x);
+    return ror(x, 7) ^ ror(x, 18) ^ (x >> 3);
+  endfunction
+
+  function automatic logic [31:0] small_sigma1(input logic [31:0] x);
+    return ror(x, 17) ^ ror(x, 19) ^ (x >> 10);
+  endfunction
+
+  // 3:2 compressor, carry already shifted into place
+  function automatic logic [63:0] csa(input logic [31:0] x, input logic [31:0] y,
+                                      input logic [31:0] z);
+    return {x ^ y ^ z, ((x & y) | (x & z) | (y & z)) << 1};
+  endfunction
+
+  function automatic logic [31:0] round_constant(input logic [5:0] index);
+    case (index)
+      6'd0 : return 32'h428a2f98;  6'd1 : return 32'h71374491;  6'd2 : return 32'hb5c0fbcf;  6'd3 : return 32'he9b5dba5;
+      6'd4 : return 32'h3956c25b;  6'd5 : return 32'h59f111f1;  6'd6 : return 32'h923f82a4;  6'd7 : return 32'hab1c5ed5;
+      6'd8 : return 32'hd807aa98;  6'd9 : return 32'h12835b01;  6'd10: return 32'h243185be;  6'd11: return 32'h550c7dc3;
+      6'd12: return 32'h72be5d74;  6'd13: return 32'h80deb1fe;  6'd14: return 32'h9bdc06a7;  6'd15: return 32'hc19bf174;
+      6'd16: return 32'he49b69c1;  6'd17: return 32'hefbe4786;  6'd18: return 32'h0fc19dc6;  6'd19: return 32'h240ca1cc;
+      6'd20: return 32'h2de92c6f;  6'd21: return 32'h4a7484aa;  6'd22: return 32'h5cb0a9dc;  6'd23: return 32'h76f988da;
+      6'd24: return 32'h983e5152;  6'd25: return 32'ha831c66d;  6'd26: return 32'hb00327c8;  6'd27: return 32'hbf597fc7;
+      6'd28: return 32'hc6e00bf3;  6'd29: return 32'hd5a79147;  6'd30: return 32'h06ca6351;  6'd31: return 32'h14292967;
+      6'd32: return 32'h27b70a85;  6'd33: return 32'h2e1b2138;  6'd34: return 32'h4d2c6dfc;  6'd35: return 32'h53380d13;
+      6'd36: return 32'h650a7354;  6'd37: return 32'h766a0abb;  6'd38: return 32'h81c2c92e;  6'd39: return 32'h92722c85;
+      6'd40: return 32'ha2bfe8a1;  6'd41: return 32'ha81a664b;  6'd42: return 32'hc24b8b70;  6'd43: return 32'hc76c51a3;
+      6'd44: return 32'hd192e819;  6'd45: return 32'hd6990624;  6'd46: return 32'hf40e3585;  6'd47: return 32'h106aa070;
+      6'd48: return 32'h19a4c116;  6'd49: return 32'h1e376c08;  6'd50: return 32'h2748774c;  6'd51: return 32'h34b0bcb5;
+      6'd52: return 32'h391c0cb3;  6'd53: return 32'h4ed8aa4a;  6'd54: return 32'h5b9cca4f;  6'd55: return 32'h682e6ff3;
+      6'd56: return 32'h748f82ee;  6'd57: return 32'h78a5636f;  6'd58: return 32'h84c87814;  6'd59: return 32'h8cc70208;
+      6'd60: return 32'h90befffa;  6'd61: return 32'ha4506ceb;  6'd62: return 32'hbef9a3f7;  6'd63: return 32'hc67178f2;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  // slot sequencing
+  logic [6:0] slot_cycle;
+  logic       running;
+  logic       passing;
+  logic       freeze;
+  logic       advance;
+
+  logic       queued_valid;
+  logic       queued_buffer;
+  logic       queued_pass;
+
+  logic       front_valid;
+  logic       front_buffer;
+  logic [6:0] front_block;
+  logic       back_valid;
+  logic       back_first;
+  logic       back_last;
+
+  logic       at_feed;
+  logic       feed_forward;
+  logic       load_iv;
+  logic       select_iv7;
+  logic       add_h;
+  logic       word_from_staging;
+  logic       word_from_pad;
+  logic       window_shift;
+
+  assign advance = running & ~freeze;
+  assign start_ready = ~queued_valid & ~rst;
+
+  logic front_more;
+  logic queued_hash;
+  assign front_more  = front_valid & (front_block != PAD_BLOCK);
+  assign queued_hash = queued_valid & ~queued_pass;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_cycle   <= '0;
+      running      <= 1'b0;
+      passing      <= 1'b0;
+      queued_valid <= 1'b0;
+      front_valid  <= 1'b0;
+      front_buffer <= 1'b0;
+      front_block  <= '0;
+      back_valid   <= 1'b0;
+      back_first   <= 1'b0;
+      back_last    <= 1'b0;
+    end else begin
+      if (start_valid && start_ready) begin
+        queued_valid  <= 1'b1;
+        queued_buffer <= start_buffer;
+        queued_pass   <= start_pass;
+      end
+
+      if (passing) begin
+        slot_cycle <= slot_cycle + 7'd1;
+        if (slot_cycle == 7'd4) begin
+          passing    <= 1'b0;
+          slot_cycle <= '0;
+        end
+      end else if (!running) begin
+        if (queued_hash) begin
+          running      <= 1'b1;
+          queued_valid <= 1'b0;
+          front_valid  <= 1'b1;
+          front_buffer <= queued_buffer;
+          front_block  <= '0;
+        end else if (queued_valid && !digest_valid) begin
+          passing      <= 1'b1;
+          queued_valid <= 1'b0;
+          front_buffer <= queued_buffer;
+          front_block  <= '0;
+        end
+      end else if (advance) begin
+        slot_cycle <= slot_cycle + 7'd1;
+
+        // next block: same chunk, then a queued chunk back to back
+        if (slot_cycle == 7'd64) begin
+          slot_cycle <= '0;
+          if (front_more) begin
+            front_block <= front_block + 7'd1;
+          end else if (queued_hash) begin
+            queued_valid <= 1'b0;
+            front_valid  <= 1'b1;
+            front_buffer <= queued_buffer;
+            front_block  <= '0;
+          end else begin
+            front_valid <= 1'b0;
+          end
+        end
+
+        // compression hands over to the loaded block
+        if (slot_cycle == 7'd3) begin
+          back_valid <= front_valid;
+          back_first <= front_block == '0;
+          back_last  <= front_block == PAD_BLOCK;
+          if (!front_valid) begin
+            running    <= 1'b0;
+            slot_cycle <= '0;
+          end
+        end
+      end
+    end
+  end
+
+  // Flags for the feed-forward cycle are registered a cycle ahead, because they
+  // gate the first LUT level of the round.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      at_feed      <= 1'b0;
+      feed_forward <= 1'b0;
+      load_iv      <= 1'b0;
+      select_iv7   <= 1'b0;
+      add_h        <= 1'b0;
+      freeze       <= 1'b0;
+    end else begin
+      if (advance) begin
+        at_feed      <= slot_cycle == 7'd2;
+        feed_forward <= slot_cycle == 7'd2 && back_valid;
+        load_iv      <= slot_cycle == 7'd2 && front_valid && front_block == '0;
+        select_iv7   <= front_block == '0 || back_first;
+        add_h        <= front_block != '0;
+      end
+
+      // hold at the first block's feed-forward while the last digest waits
+      freeze <= running && (advance ? slot_cycle == 7'd2 : freeze)
+                && back_valid && back_first && digest_valid && !digest_ready;
+    end
+  end
+
+  // message word source
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      word_from_staging <= 1'b0;
+      word_from_pad     <= 1'b0;
+      window_shift      <= 1'b0;
+    end else if (advance) begin
+      word_from_staging <= slot_cycle <= 7'd15 && front_block != PAD_BLOCK;
+      word_from_pad     <= slot_cycle <= 7'd15 && front_block == PAD_BLOCK;
+      window_shift      <= slot_cycle != 7'd64;
+    end
+  end
+
+  // staging read, one address held for two cycles per 64-bit word
+  assign rd_addr = passing ? {front_buffer, 7'd0, slot_cycle[1:0]}
+                           : {front_buffer, front_block[5:0], slot_cycle[3:1]};
+
+  // message schedule
+  logic [15:0][31:0] window;
+  logic [31:0]       word_loaded;
+  logic [31:0]       word_pad;
+  logic [31:0]       word_next;
+  logic [31:0]       word_computed;
+  logic [63:0]       schedule_partial;
+  logic [63:0]       schedule_sum;
+
+  always_comb begin
+    word_pad = 32'h0;
+    case (slot_cycle)
+      7'd1:  word_pad = 32'h8000_0000;
+      7'd15: word_pad = MESSAGE_BITS[63:32];
+      7'd16: word_pad = MESSAGE_BITS[31:0];
+      default: word_pad = 32'h0;
+    endcase
+  end
+
+  assign word_loaded = slot_cycle[0] ? rd_data[63:32] : rd_data[31:0];
+
+  assign schedule_partial = csa(small_sigma1(window[1]), window[6], small_sigma0(window[14]));
+  assign schedule_sum     = csa(schedule_partial[63:32], schedule_partial[31:0], window[15]);
+  assign word_computed    = schedule_sum[63:32] + schedule_sum[31:0];
+
+  always_comb begin
+    if (word_from_staging) word_next = word_loaded;
+    else if (word_from_pad) word_next = word_pad;
+    else word_next = word_computed;
+  end
+
+  logic [31:0] constant_k;
+  logic [31:0] kw;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (window_shift) window <= {window[14:0], word_next};
+      constant_k <= round_constant(6'(slot_cycle - 7'd1));
+      kw <= constant_k + window[0];
+    end
+  end
+
+  // compression state
+  logic [31:0] a, b, c, d, e, f, g, h;
+  logic [31:0] p;
+  logic [255:0] chain;
+  logic [31:0] chain_base [8];
+
+  for (genvar i = 0; i < 8; i++) begin : g_base
+    assign chain_base[i] = back_first ? IV[255-32*i -: 32] : chain[255-32*i -: 32];
+  end
+
+  // On the feed-forward cycle the round adders compute chain + a and chain + e,
+  // so that no multiplexer follows the carry chains.
+  logic [31:0] op_p_a, op_p_e, op_sigma1, op_ch_a, op_ch_e, op_sigma0, op_maj, op_d;
+
+  always_comb begin
+    op_sigma1 = feed_forward ? 32'h0 : big_sigma1(e);
+    op_sigma0 = feed_forward ? 32'h0 : big_sigma0(a);
+    op_ch_a   = feed_forward ? 32'h0 : (e & f) ^ (~e & g);
+    op_ch_e   = feed_forward ? e : (e & f) ^ (~e & g);
+    op_maj    = feed_forward ? a : (a & b) ^ (a & c) ^ (b & c);
+    op_d      = feed_forward ? 32'h0 : d;
+    op_p_a    = feed_forward ? chain_base[0] : p;
+    op_p_e    = feed_forward ? chain_base[4] : p;
+  end
+
+  logic [63:0] a_tree1, a_tree2, a_tree3;
+  logic [63:0] e_tree1, e_tree2;
+  logic [31:0] a_next, e_next;
+
+  assign a_tree1 = csa(op_p_a, op_sigma1, op_ch_a);
+  assign a_tree2 = csa(a_tree1[63:32], a_tree1[31:0], op_sigma0);
+  assign a_tree3 = csa(a_tree2[63:32], a_tree2[31:0], op_maj);
+  assign a_next  = a_tree3[63:32] + a_tree3[31:0];
+
+  assign e_tree1 = csa(op_p_e, op_sigma1, op_ch_e);
+  assign e_tree2 = csa(e_tree1[63:32], e_tree1[31:0], op_d);
+  assign e_next  = e_tree2[63:32] + e_tree2[31:0];
+
+  logic [31:0] sum_b, sum_c, sum_d, sum_f, sum_g, sum_h;
+  assign sum_b = chain_base[1] + b;
+  assign sum_c = chain_base[2] + c;
+  assign sum_d = chain_base[3] + d;
+  assign sum_f = chain_base[5] + f;
+  assign sum_g = chain_base[6] + g;
+  assign sum_h = chain_base[7] + h;
+
+  // h + K + W for the next round, or the first round of the next block
+  logic [31:0] p_x, p_y;
+  logic [63:0] p_tree;
+  assign p_x    = at_feed ? (select_iv7 ? IV[31:0] : chain[31:0]) : g;
+  assign p_y    = at_feed && add_h ? h : 32'h0;
+  assign p_tree = csa(p_x, p_y, kw);
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      p <= p_tree[63:32] + p_tree[31:0];
+
+      if (load_iv) begin
+        {a, b, c, d, e, f, g, h} <= IV;
+      end else if (feed_forward) begin
+        {a, b, c, d, e, f, g, h} <= {a_next, sum_b, sum_c, sum_d, e_next, sum_f, sum_g, sum_h};
+      end else begin
+        {a, b, c, d, e, f, g, h} <= {a_next, a, b, c, e_next, e, f, g};
+      end
+
+      if (feed_forward) chain <= {a_next, sum_b, sum_c, sum_d, e_next, sum_f, sum_g, sum_h};
+    end else if (passing && slot_cycle != 7'd0) begin
+      chain <= {chain[191:0], rd_data};
+    end
+  end
+
+  assign digest = chain;
+
+  // digest and buffer release
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      digest_valid <= 1'b0;
+      free_valid   <= 1'b0;
+      free_buffer  <= 1'b0;
+    end else begin
+      free_valid  <= 1'b0;
+      free_buffer <= front_buffer;
+
+      if (digest_valid && digest_ready) digest_valid <= 1'b0;
+
+      if (advance && feed_forward && back_last) digest_valid <= 1'b1;
+      if (passing && slot_cycle == 7'd4) begin
+        digest_valid <= 1'b1;
+        free_valid   <= 1'b1;
+      end
+
+      if (advance && front_valid && front_block == LAST_DATA_BLOCK && slot_cycle == 7'd16)
+        free_valid <= 1'b1;
+    end
+  end
+
+endmodule
