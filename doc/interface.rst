@@ -217,9 +217,8 @@ The controller paces chunks to at most 600 MB/s. It is assumed to start a
 write frame no sooner than 1,024 receive cycles (6.827 us) after the previous
 one, averaged over any eight frames, and to stop starting frames within
 10 us of seeing ``hold_off`` set in a status frame. Both are the controller's
-figures, assumed here. With short frames the spacing is scaled by the number
-of SHA-256 blocks, ``ceil(1,024 x (PAYLOAD_BYTES / 64 + 1) / 65)`` receive
-cycles, which is 79 for 256 bytes.
+figures, assumed here. The testbench scales both for short frames, as the
+test scenario format (*Test scenarios*) describes.
 
 ``hold_off`` is set while fewer than four staging buffers are free, or while
 ``force_hold_off`` is set in ``CONTROL``. A write frame that finds no free

@@ -767,31 +767,52 @@ SDRAM
 ~~~~~
 
 The SDRAM runs at 125 MHz (8.0 ns). Address, command and data are registered
-in the I/O cells on ``sdram_clk``, and the SDRAM clock pins are driven from
-the PLL's second output, shifted by a phase ``phi``. We assume the launch
-skew between clock pins and other pins is within 0.5 ns, and the board and
-input buffer delay of read data is 0.5 to 1.5 ns.
+in the I/O cells on ``sdram_clk``, and the two clock pins are driven by
+ODDRX1F from the PLL's second output, which lags ``sdram_clk`` by a phase
+``phi``. A write sees clock and data through the same kind of output cell, so
+only the skew between pins counts. Read data comes back after a round trip,
+out through the clock pin and back through the data pins, so the output and
+input delays count in full.
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
-     - Requirement
-     - Limit on ``phi``
-   * - Command and write data (tIS 1.5 ns, tIH 0.8 ns, assumed)
-     - data stable from 0.5 to 7.5 ns after launch
-     - 2.0 ns to 6.7 ns
-   * - Read data (tAC 5.4 ns, tOH 2.5 ns, CAS latency 3, FPGA input setup
-       and hold 0.5 ns each, all assumed)
-     - valid at the FPGA from ``phi`` + 22.9 ns to ``phi`` + 27.0 ns after the
-       read command leaves, captured on the internal edge at 32 ns
-     - 5.5 ns to 8.6 ns
+   * - Figure (all assumed)
+     - Value
+   * - FPGA output delay, clock edge to pin, for an I/O register or ODDRX1F
+     - 3.0 to 4.0 ns
+   * - Skew between output pins
+     - within 0.5 ns
+   * - Board flight, each way
+     - 0.5 ns
+   * - FPGA input delay, pin to I/O register
+     - 0.5 to 1.0 ns
+   * - I/O register setup and hold
+     - 0.5 ns each
+   * - SDRAM input setup and hold (tIS, tIH)
+     - 1.5 ns, 0.8 ns
+   * - SDRAM access time and output hold at CAS latency 3 (tAC, tOH)
+     - 5.4 ns, 2.5 ns
 
-Both paths hold for ``phi`` between 5.5 and 6.7 ns. We take 6.0 ns (270
-degrees, the SDRAM clock leading by a quarter period), which leaves 0.5 ns on
-the read side and 0.7 ns on the write side. The VCO at 625 MHz gives phase
-steps of 0.2 ns, so 6.0 ns is available exactly. These margins are small, and
-the SDRAM specification rechecks them with the part's own figures.
+A command or write word changes within 0.5 ns of its launch edge and the
+SDRAM samples it ``phi`` later, so ``phi`` must lie between
+0.5 + 1.5 = 2.0 ns and 8.0 - 0.5 - 0.8 = 6.7 ns.
+
+For a read, the SDRAM takes the command at ``phi`` + 4.5 ns at the latest
+(output delay and flight), drives the data from 16 + 5.4 ns after that edge
+and holds it until 24 + 2.5 ns after it. At the input register the word is
+therefore valid from ``phi`` + 27.4 ns (all delays at their longest) to
+``phi`` + 31.0 ns (all at their shortest). It is captured on the fourth
+internal edge after the command leaves, at 32 ns, which needs
+``phi`` + 27.4 + 0.5 <= 32 and ``phi`` + 31.0 >= 32.5, so ``phi`` must lie
+between 1.5 and 4.1 ns.
+
+Both hold for ``phi`` from 2.0 to 4.1 ns. The shell's default of 180 degrees
+(4.0 ns) is inside, with 0.1 ns to spare on the read side. A phase of
+135 degrees (3.0 ns) would leave at least 1.0 ns on every side, and the
+625 MHz VCO gives steps of 9 degrees (0.2 ns). These figures are assumptions
+until the SDRAM specification replaces them with the part's own and with the
+I/O delays that nextpnr reports, and settles the phase.
 
 SPI
 ~~~
@@ -1044,6 +1065,7 @@ Open points
   tools accept but which has not been confirmed for the device.
 - B's LUT estimate must include its distributed message RAM (768 LUT sites a
   lane), or the hash region grows.
-- The SDRAM and SPI margins rest on assumed part figures and are small
-  (0.5 ns and 4.7 ns).
+- The SDRAM and SPI margins rest on assumed figures and are small. At the
+  shell's default SDRAM clock phase of 180 degrees the read side keeps
+  0.1 ns, and SPI keeps 4.7 ns at 10 MHz.
 - The controller's pacing, reaction time and jitter are assumed figures.
