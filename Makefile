@@ -1,0 +1,150 @@
+# Build, check and release flow of the fingerprint engine
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include flow/settings.mk
+
+BUILD ?= build
+VARIANT ?= A
+PAYLOAD_BYTES ?= 4096
+CLEAR_BUCKETS ?= 262144
+SEED ?= $(PNR_SEED)
+
+PRIMITIVES := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv rtl/*/*_pkg.sv))
+RTL := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv rtl/*/*.sv)))
+
+SYNTH_DIR := $(BUILD)/flow/synth-$(VARIANT)
+NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).json
+PNR_DIR := $(BUILD)/pnr-$(VARIANT)-s$(SEED)
+PROBE_DIR := $(BUILD)/flow/probe
+
+.PHONY: all lint test synth pack pnr seeds bit model faults ci full pins check-pins pin-probe \
+	crossings shell-lock clean FORCE
+FORCE:
+
+all: synth
+
+# pin plan
+pins:
+	python3 scripts/pinplan.py
+
+check-pins: $(NETLIST)
+	python3 scripts/check_pins.py --lpf constraints/mildew.lpf --netlist $(NETLIST)
+
+$(PROBE_DIR)/inputs.sha: FORCE
+	python3 scripts/content_stamp.py $@ --text "$(DEVICE_FLAGS) $(PLACE_FLAGS)" flow/pin_probe.sv flow/synth.tcl constraints/mildew.lpf
+
+$(PROBE_DIR)/report.json: $(PROBE_DIR)/inputs.sha
+	VARIANT=$(VARIANT) PAYLOAD_BYTES=$(PAYLOAD_BYTES) CLEAR_BUCKETS=$(CLEAR_BUCKETS) SYNTH_DIR=$(PROBE_DIR) \
+		TOP=pin_probe RTL_SOURCES="flow/pin_probe.sv" $(YOSYS) -q -l $(PROBE_DIR)/yosys.log -c flow/synth.tcl
+	python3 scripts/check_pins.py --lpf constraints/mildew.lpf --netlist $(PROBE_DIR)/pin_probe.json
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(PROBE_DIR)/pin_probe.json --lpf constraints/mildew.lpf \
+		--seed 1 $(PLACE_FLAGS) --report $@ --textcfg $(PROBE_DIR)/pin_probe.config -l $(PROBE_DIR)/nextpnr.log > /dev/null
+	ecppack $(ECPPACK_FLAGS) $(PROBE_DIR)/pin_probe.config $(PROBE_DIR)/pin_probe.bit
+
+pin-probe: $(PROBE_DIR)/report.json
+	python3 scripts/timing_report.py --report $< --log $(PROBE_DIR)/nextpnr.log | tee $(PROBE_DIR)/timing.md
+
+# lint
+lint:
+	for variant in A B; do \
+		verilator $(VERILATOR_FLAGS) --top-module $(SYNTH_TOP) -GVARIANT="\"$$variant\"" \
+			flow/lint.vlt $(PRIMITIVES) $(RTL); \
+	done
+
+# tests of the verification tree
+test:
+	bash tests/run.sh ci
+
+model:
+	$(MAKE) -C model
+
+# synthesis
+$(SYNTH_DIR)/inputs.sha: FORCE
+	python3 scripts/content_stamp.py $@ --text "$(VARIANT) $(PAYLOAD_BYTES) $(CLEAR_BUCKETS) $$($(YOSYS) -V)" \
+		flow/synth.tcl $(RTL)
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	VARIANT=$(VARIANT) PAYLOAD_BYTES=$(PAYLOAD_BYTES) CLEAR_BUCKETS=$(CLEAR_BUCKETS) SYNTH_DIR=$(SYNTH_DIR) \
+		TOP=$(SYNTH_TOP) RTL_SOURCES="$(RTL)" $(YOSYS) -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
+
+synth: $(NETLIST)
+	grep -A40 'Printing statistics' $(SYNTH_DIR)/utilization.txt | grep -E 'LUT4|TRELLIS_FF|DP16KD|CCU2C|DPR16X4|cells' || true
+
+# packing only, for CI
+pack: $(NETLIST)
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(NETLIST) --lpf constraints/mildew.lpf --pack-only \
+		-l $(SYNTH_DIR)/pack.log > /dev/null
+
+# placement and routing
+$(PNR_DIR)/inputs.sha: $(NETLIST) FORCE
+	python3 scripts/content_stamp.py $@ --text "$(DEVICE_FLAGS) $(PLACE_FLAGS) $(ROUTE_FLAGS) $(SEED)" \
+		$(NETLIST) constraints/mildew.lpf flow/floorplan.py
+
+$(PNR_DIR)/report.json: $(PNR_DIR)/inputs.sha
+	rm -f $@
+	/usr/bin/time -v -o $(PNR_DIR)/time.txt nextpnr-ecp5 $(DEVICE_FLAGS) --json $(NETLIST) \
+		--lpf constraints/mildew.lpf --pre-place flow/floorplan.py --seed $(SEED) $(PLACE_FLAGS) $(ROUTE_FLAGS) \
+		--report $@ --detailed-timing-report --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/mildew.config \
+		-l $(PNR_DIR)/nextpnr.log > /dev/null || test -s $@
+
+# the summary is kept whether timing passes or not, and pnr fails on it afterwards
+$(PNR_DIR)/timing.md: $(PNR_DIR)/report.json
+	python3 scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png --legend $(PNR_DIR)/legend.txt
+	python3 scripts/timing_report.py --report $< --log $(PNR_DIR)/nextpnr.log > $@.tmp || true
+	mv $@.tmp $@
+
+pnr: $(PNR_DIR)/timing.md
+	cat $<
+	grep -q '^timing_report: PASS' $<
+
+seed-%: $(NETLIST)
+	$(MAKE) --no-print-directory pnr SEED=$* > $(BUILD)/pnr-$(VARIANT)-s$*.out 2>&1
+
+# the committed seed and at least one other must pass, and all four are reported
+seeds: $(NETLIST)
+	$(MAKE) -k -j4 $(addprefix seed-,$(PNR_SEED) $(EXTRA_SEEDS)) || true
+	passed=0; for seed in $(PNR_SEED) $(EXTRA_SEEDS); do \
+		summary=$(BUILD)/pnr-$(VARIANT)-s$$seed/timing.md; \
+		result=$$(tail -n 1 $$summary 2>/dev/null || echo "timing_report: no summary"); \
+		echo "$(VARIANT) seed $$seed: $$result"; \
+		if [[ $$result == *PASS* ]]; then \
+			[[ $$seed == $(PNR_SEED) ]] && committed=1 || passed=$$((passed + 1)); \
+		fi; \
+	done; [[ $${committed:-0} == 1 && $$passed -ge 1 ]]
+
+bit: $(PNR_DIR)/timing.md
+	ecppack $(ECPPACK_FLAGS) $(PNR_DIR)/mildew.config $(PNR_DIR)/mildew.bit
+
+# checks on routed images
+crossings: $(PNR_DIR)/report.json
+	python3 scripts/check_crossings.py --netlist $(PNR_DIR)/routed.json --report $(PNR_DIR)/report.json
+
+shell-lock:
+	python3 scripts/check_shell_lock.py $(BUILD)/pnr-A-s$(PNR_SEED)/routed.json $(BUILD)/pnr-B-s$(PNR_SEED)/routed.json
+
+# planted faults
+faults:
+	bash tests/faults/run.sh
+
+# what CI runs, and the release runs
+ci: lint test
+	$(MAKE) synth check-pins pack VARIANT=A PAYLOAD_BYTES=256
+	$(MAKE) synth check-pins pack VARIANT=B PAYLOAD_BYTES=256
+	$(MAKE) pin-probe
+	$(MAKE) faults
+
+full:
+	$(MAKE) seeds VARIANT=A
+	$(MAKE) seeds VARIANT=B
+	$(MAKE) crossings bit VARIANT=A
+	$(MAKE) crossings bit VARIANT=B
+	$(MAKE) shell-lock
+	bash tests/run.sh full
+
+clean:
+	rm -rf $(BUILD)/flow $(BUILD)/pnr-*

@@ -1,0 +1,102 @@
+# Floorplan of mildew_top, run by nextpnr-ecp5 --pre-place
+#
+# Regions confine each top-level block to its rectangle, and the shell's clock
+# cells and EBRs get fixed sites, so both variants share one shell placement.
+# The same tables are read by scripts/check_shell_lock.py.
+
+# rectangles in tiles (x0, y0, x1, y1), inclusive; logic rows are 2 to 93 without 10, 22, 34, 46, 58, 70, 82
+REGIONS = {
+    "sdram": (18, 2, 112, 9),
+    "upper_shell": (2, 11, 124, 21),
+    "engine": (2, 22, 124, 46),
+    "lower_shell": (2, 47, 50, 93),
+    "hash": (51, 47, 124, 93),
+}
+
+# top-level instances of mildew_top and the region of each
+BLOCKS = {
+    "clock_reset": "upper_shell",
+    "registers": "upper_shell",
+    "result_framer": "upper_shell",
+    "tx_phy": "upper_shell",
+    "sdram_controller": "sdram",
+    "receiver": "lower_shell",
+    "staging": "lower_shell",
+    "collector": "lower_shell",
+    "hash_region": "hash",
+    "engine": "engine",
+}
+
+SHELL_BLOCKS = ["clock_reset", "registers", "result_framer", "tx_phy", "sdram_controller", "receiver",
+                "staging", "collector"]
+
+# fixed sites of the clock cells, by cell name suffix
+CLOCK_SITES = {
+    "sdram_pll": "X1/Y4/EHXPLL_UL",
+    "tx_pll": "X125/Y4/EHXPLL_UR",
+    "core_pll": "X2/Y94/EHXPLL_LL",
+    "rx_eclk_sync": "X0/Y47/ECLKSYNC0_BK6",
+    "rx_clk_div": "X0/Y46/CLKDIV0",
+    "tx_eclk_sync": "X126/Y46/ECLKSYNC0_BK2",
+    "tx_clk_div": "X126/Y46/CLKDIV0",
+}
+
+# EBR columns of the device, the same in every EBR row
+EBR_COLUMNS = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46, 49, 51, 53, 55, 58,
+               60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107, 109,
+               111, 114, 116, 118, 120]
+
+# EBR sites handed out in order, by block
+EBR_SITES = {
+    "staging": [(x, row) for row in (70, 82) for x in EBR_COLUMNS[:16]],
+    "receiver": [(x, 82) for x in EBR_COLUMNS[16:20]],
+    "engine": [(x, row) for row in (22, 46) for x in EBR_COLUMNS],
+    "sdram_controller": [(x, 22) for x in EBR_COLUMNS[24:28]],
+    "registers": [(x, 22) for x in EBR_COLUMNS[49:50]],
+    "result_framer": [(x, 22) for x in EBR_COLUMNS[50:52]],
+}
+
+
+def ebr_bel(x, y):
+    # EBR sites come in groups of four per tile group, named EBR0 to EBR3
+    return f"X{x}/Y{y}/EBR{EBR_COLUMNS.index(x) % 4}"
+
+
+def block_of(name):
+    name = name.lstrip("\\")
+    return name.split(".", 1)[0] if "." in name else None
+
+
+def apply(ctx):
+    for region, (x0, y0, x1, y1) in REGIONS.items():
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+
+    constrained = 0
+    ebrs = {}
+    for name, cell in ctx.cells:
+        block = block_of(name)
+        if block in BLOCKS:
+            ctx.constrainCellToRegion(name, BLOCKS[block])
+            constrained += 1
+        for suffix, bel in CLOCK_SITES.items():
+            if name == suffix or name.endswith("." + suffix):
+                cell.setAttr("BEL", bel)
+        if cell.type == "DP16KD" and block is not None:
+            ebrs.setdefault(block, []).append(name)
+
+    # engine EBRs fill rows 22 and 46 from the left, after the sites other blocks hold in row 22
+    taken = {site for block, sites in EBR_SITES.items() if block != "engine" for site in sites}
+    for block, names in sorted(ebrs.items()):
+        sites = [site for site in EBR_SITES.get(block, []) if block != "engine" or site not in taken]
+        if block not in EBR_SITES:
+            continue
+        if len(names) > len(sites):
+            raise RuntimeError(f"floorplan: {block} has {len(names)} EBRs and {len(sites)} sites")
+        for name, (x, y) in zip(sorted(names), sites):
+            ctx.cells[name].setAttr("BEL", ebr_bel(x, y))
+
+    print(f"floorplan: {constrained} cells in regions, {sum(len(n) for n in ebrs.values())} EBRs")
+
+
+if "ctx" in globals():
+    apply(ctx)
