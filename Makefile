@@ -14,15 +14,18 @@ CLEAR_BUCKETS ?= 262144
 SEED ?= $(PNR_SEED)
 
 PRIMITIVES := $(shell yosys-config --datdir 2>/dev/null)/ecp5/cells_bb.v
+# every variant has its own hash region file, and the build reads one
+HASH_REGION := rtl/hash/hash_region_$(shell echo $(VARIANT) | tr AB ab).sv
 RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv rtl/*/*_pkg.sv))
-RTL := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv rtl/*/*.sv)))
+RTL_UNITS := $(filter-out $(RTL_PACKAGES) $(wildcard rtl/hash/hash_region_*.sv),$(sort $(wildcard rtl/*.sv rtl/*/*.sv)))
+RTL := $(RTL_PACKAGES) $(RTL_UNITS) $(HASH_REGION)
 
 SYNTH_DIR := $(BUILD)/flow/synth-$(VARIANT)
 NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).json
 PNR_DIR := $(BUILD)/pnr-$(VARIANT)-s$(SEED)
 PROBE_DIR := $(BUILD)/flow/probe
 
-.PHONY: all lint test synth pack pnr seeds bit model faults ci full pins check-pins pin-probe \
+.PHONY: all lint test synth pack pnr seeds bit model faults ci full pins check-pins pin-probe unit \
 	crossings shell-lock clean FORCE
 FORCE:
 
@@ -120,6 +123,29 @@ seeds: $(NETLIST)
 bit: $(PNR_DIR)/timing.md
 	ecppack $(ECPPACK_FLAGS) $(PNR_DIR)/mildew.config $(PNR_DIR)/mildew.bit
 
+# one unit alone in its floorplan region, for early timing and fill
+UNIT ?= hash_region
+REGION ?= hash
+UNIT_MHZ ?= 120
+UNIT_DIR := $(BUILD)/pnr-unit-$(UNIT)-$(VARIANT)
+
+$(UNIT_DIR)/inputs.sha: FORCE
+	python3 scripts/content_stamp.py $@ --text "$(UNIT) $(REGION) $(UNIT_MHZ) $(VARIANT) $(PAYLOAD_BYTES) $(SEED)" \
+		flow/synth.tcl flow/region_only.py flow/floorplan.py $(RTL)
+
+$(UNIT_DIR)/report.json: $(UNIT_DIR)/inputs.sha
+	VARIANT=$(VARIANT) PAYLOAD_BYTES=$(PAYLOAD_BYTES) CLEAR_BUCKETS=$(CLEAR_BUCKETS) SYNTH_DIR=$(UNIT_DIR) \
+		TOP=$(UNIT) RTL_SOURCES="$(RTL)" $(YOSYS) -q -l $(UNIT_DIR)/yosys.log -c flow/synth.tcl
+	rm -f $@
+	REGION=$(REGION) /usr/bin/time -v -o $(UNIT_DIR)/time.txt nextpnr-ecp5 $(DEVICE_FLAGS) --out-of-context \
+		--json $(UNIT_DIR)/$(UNIT).json --pre-place flow/region_only.py --freq $(UNIT_MHZ) --seed $(SEED) \
+		$(PLACE_FLAGS) $(ROUTE_FLAGS) --report $@ --write $(UNIT_DIR)/routed.json -l $(UNIT_DIR)/nextpnr.log \
+		> /dev/null || test -s $@
+
+unit: $(UNIT_DIR)/report.json
+	python3 scripts/placement_png.py $(UNIT_DIR)/routed.json $(UNIT_DIR)/placement.png
+	grep -E 'Max frequency|TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW' $(UNIT_DIR)/nextpnr.log | tail -n 8
+
 # checks on routed images
 crossings: $(PNR_DIR)/report.json
 	python3 scripts/check_crossings.py --netlist $(PNR_DIR)/routed.json --report $(PNR_DIR)/report.json
@@ -133,8 +159,8 @@ faults:
 
 # what CI runs, and the release runs
 ci: lint test
-	$(MAKE) synth check-pins pack VARIANT=A PAYLOAD_BYTES=256
-	$(MAKE) synth check-pins pack VARIANT=B PAYLOAD_BYTES=256
+	$(MAKE) synth check-pins pack VARIANT=A
+	$(MAKE) synth check-pins pack VARIANT=B
 	$(MAKE) pin-probe
 	$(MAKE) faults
 
