@@ -25,7 +25,8 @@ print(row[sys.argv[3]])' "$table" "$1" "$2"
 }
 
 ids=$(python3 -c 'import csv, sys; print(" ".join(r["id"] for r in csv.DictReader(open(sys.argv[1]))))' "$table")
-declare -A baseline
+declare -A baseline=()
+checks=0
 caught=0
 missed=0
 
@@ -34,7 +35,8 @@ for id in $ids; do
 
     # a check only counts if it passes on the clean tree
     if [[ -z ${baseline[$check]:-} ]]; then
-        clean=$work/clean-${#baseline[@]}
+        checks=$((checks + 1))
+        clean=$work/clean-$checks
         copy_tree "$clean"
         if (cd "$clean" && eval "$check") > "$clean.log" 2>&1; then
             baseline[$check]=pass
