@@ -66,23 +66,23 @@ has retired.
    * - Link receiver, deskew, deframer, CRC
      - rx
      - 1
-     - shell, lower left next to bank 6
+     - lower shell, next to bank 6
    * - Chunk staging (written on rx, read on core)
      - rx, core
      - 8
-     - shell, left halves of EBR rows 70 and 82
+     - lower shell, EBR rows 70 and 82
    * - Descriptor FIFO and collector
      - rx, core
      - 1
-     - shell
+     - lower shell
    * - Hash lane
      - core
      - 8
-     - hash region, lower middle
+     - hash
    * - Lookup, miss ordering, hazards, reorder buffer
      - core
      - 1
-     - engine, between EBR rows 22 and 46
+     - engine
    * - Bucket cache bank, compare, SECDED
      - core
      - 8
@@ -94,15 +94,15 @@ has retired.
    * - SDRAM controller
      - sdram, core
      - 1
-     - shell, top
+     - SDRAM, top
    * - Result store, framer and return link
      - core, tx
      - 1
-     - shell, upper right next to bank 2
+     - upper shell
    * - Registers, counters, clocks, resets, retrain
      - core and all
      - 1
-     - shell
+     - upper shell
 
 The index lives in two x16 SDR SDRAMs that run in lockstep as one 32-bit bus
 (128 MiB). It holds 2^18 buckets of eight ways, so about two million entries.
@@ -171,7 +171,10 @@ block and the padding (``0x80`` and the 64-bit length) takes a block of its
 own. We budget two cycles per block for overhead (loading the state, adding
 it into the hash). A lane that needs more than two must have this table
 redone. The real limit is higher: at 600 MB/s a lane has 54.61 us per chunk,
-which is 4,915 cycles or 75 cycles per block.
+which is 4,915 cycles or 75 cycles per block. The lane as built needs one
+cycle of overhead, 65 cycles a block (hash specification, "Block slots"), so
+a chunk takes 4,225 cycles (46.94 us) and A's capacity is 698 MB/s, 16.3%
+above the need. The tables keep the budgeted 66 cycles.
 
 The BLAKE2s figure follows the plan's structure. One G function is two halves,
 and each half goes once through both pipeline stages, so a G takes four cycles
@@ -205,10 +208,12 @@ with each one. Lane 0's chunks start at 36.69k us (k = 0, 1, 2, ...). If a
 buffer stays busy until its digest is done, the buffer of chunk k - 2 is free
 at 4.59 + 47.67 (k - 1) us. That is in time for k = 0 to 3. For k = 4 the
 buffer is needed at 146.8 us but is busy until 147.6 us, so A takes 32 chunks
-back to back (four per lane) and the 33rd overruns. A lane that releases a
-buffer as soon as it has read the last data block (two blocks before the
-digest, 1.47 us earlier) takes one more chunk per lane, 40 in all, but never
-more. A B lane frees the buffer of chunk k - 2 at 36.69 (k - 2) + 62.9 us,
+back to back (four per lane) and the 33rd overruns. The lane as built is
+faster (46.94 us a chunk) and releases a buffer 17 cycles into the last data
+block's slot, 1.29 us before the digest. The buffer of chunk k - 2 is then
+free at 4.59 + 46.94 (k - 1) - 1.29 us, in time for k = 4 (144.1 against
+146.8 us) but not for k = 5 (191.1 against 183.5 us), so A takes 40 chunks
+and the 41st overruns. A B lane frees the buffer of chunk k - 2 at 36.69 (k - 2) + 62.9 us,
 which is 10.5 us before chunk k needs it, so B takes bursts at line rate
 without limit.
 
@@ -896,16 +901,53 @@ Floorplan and the locked shell
 ------------------------------
 
 The device is 126 by 95 tiles. Logic rows run from 2 to 93, broken by the EBR
-rows at 22, 46, 70 and 82 and the multiplier rows at 10, 34 and 58. The
-SDRAM controller and its FIFOs sit along the top next to banks 0 and 1. The
-receiver sits in the lower left next to bank 6, and the staging RAMs in the
-left halves of EBR rows 70 and 82 (28 sites left of the centre in each, 32
-used). The result framer sits in the upper right next to bank 2. The engine
-sits between EBR rows 22 and 46, whose RAMs hold the cache banks. The hash
-region is the lower middle of the device and needs at least 3,250 logic
-tiles. Below row 46 there are 44 logic rows, so the region is about 74
-columns wide and leaves about 49 columns beside it for the receiver and the
-staging logic.
+rows at 22, 46, 70 and 82 and the multiplier rows at 10, 34 and 58, and
+logic columns run from 2 to 124. The SDRAM controller sits along the top next
+to banks 0 and 1, the clocks, registers and result framer in the band below
+it, and the engine between EBR rows 22 and 46, whose RAMs hold the cache
+banks. Below row 46 the receiver, staging and collector take the left 49
+columns next to bank 6, and the hash region takes the rest. The staging RAMs
+are the 16 leftmost sites of EBR rows 70 and 82 (32 of the 56 sites left of
+the centre).
+
+.. list-table:: Regions (x0, y0 to x1, y1, inclusive)
+   :header-rows: 1
+
+   * - Region
+     - Rectangle
+     - Logic tiles
+     - LUTs estimated
+     - Fill
+   * - SDRAM
+     - 18, 2 to 112, 9
+     - 760
+     - 1,500
+     - 25%
+   * - Upper shell (clocks, registers, result framer, return link)
+     - 2, 11 to 124, 21
+     - 1,353
+     - 3,500
+     - 32%
+   * - Engine
+     - 2, 22 to 124, 46
+     - 2,706
+     - 17,000
+     - 79%
+   * - Lower shell (receiver, staging, collector)
+     - 2, 47 to 50, 93
+     - 2,156
+     - 6,400
+     - 37%
+   * - Hash
+     - 51, 47 to 124, 93
+     - 3,256
+     - 20,800 (A), 19,200 (B)
+     - 80% (A), 74% (B)
+
+A logic tile holds 8 LUTs, so the fill is the LUT estimate over eight times
+the tiles. The hash and engine regions are at the 80% limit with the plan's
+estimates, and the first full placement will show whether they need more
+rows. B's 13,600 flip-flops fill the hash region to 52%.
 
 The shell is held by one constraint set that both variants use. Its I/O
 cells, IOLOGIC, PLLs, edge-clock cells, clock buffers and EBRs are placed by
