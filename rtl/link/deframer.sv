@@ -1,0 +1,357 @@
+// Frame and idle-word decoder of the receive link.
+// Between frames it checks idle words and turns a change of their sequence
+// number into a mark descriptor. A frame's header is checked one word after it
+// ends, the staging buffer is taken one word later, and the payload goes to
+// staging 64 bits at a time through a 48-to-64-bit gearbox. The payload CRC is
+// compared in the cycle after the last body word, which also writes the
+// frame's descriptor, so a start word may follow the last body word at once.
+module deframer
+  import mildew_pkg::*;
+  import link_pkg::*;
+#(
+  parameter int PAYLOAD_BYTES = 4096,
+  parameter int LOSS_RUN      = 32
+) (
+  input  logic                       clk,
+  input  logic                       rst,
+  input  logic [47:0]                word,
+  input  logic                       aligned,
+  input  logic [7:0]                 epoch,
+
+  // staging allocation
+  output logic                       alloc_request,
+  input  logic                       alloc_grant,
+  output logic                       alloc_commit,
+  output logic                       alloc_abort,
+  input  logic [2:0]                 open_lane,
+  input  logic                       open_buffer,
+
+  // staging write
+  output logic                       stage_write,
+  output logic [8:0]                 stage_index,
+  output logic [63:0]                stage_data,
+
+  // descriptors
+  output logic                       desc_valid,
+  input  logic                       desc_ready,
+  output descriptor_t                desc_data,
+
+  output logic [EVENTS-1:0]          events,
+  output logic                       link_failed
+);
+
+  localparam int WRITE_WORDS    = (PAYLOAD_BYTES + 5) / 6;
+  localparam int RELEASE_WORDS  = RELEASE_BODY_WORDS;
+  localparam int WRITE_LAST     = PAYLOAD_BYTES - 6 * (WRITE_WORDS - 1);
+  localparam int RELEASE_LAST   = 32 - 6 * (RELEASE_WORDS - 1);
+  localparam int WRITE_RAM      = PAYLOAD_BYTES / 8;
+  localparam int RELEASE_RAM    = 4;
+
+  // input stage: word class and CRC terms of the word alone
+  // CRC-32C is linear in register and data, so the data part of each update is
+  // taken a cycle early and only the register part stays in the loop.
+  logic [47:0] in_word;
+  logic        in_aligned, in_start, in_idle, in_training;
+  logic [31:0] term_full, term_two, term_write_last;
+
+  always_ff @(posedge clk) begin
+    in_word         <= word;
+    in_start        <= word == START_WORD;
+    in_idle         <= crc_pkg::idle_check(word[47:16]) == word[15:0];
+    in_training     <= word == TRAIN_MARKER || word == TRAIN_FILL;
+    term_full       <= crc_pkg::crc32c_bytes('0, {word, 16'd0}, 6);
+    term_two        <= crc_pkg::crc32c_bytes('0, {word, 16'd0}, 2);
+    term_write_last <= crc_pkg::crc32c_bytes('0, {word, 16'd0}, WRITE_LAST);
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      in_aligned <= 1'b0;
+    else
+      in_aligned <= aligned;
+
+  // frame state
+  typedef enum logic [1:0] {HUNT, HEADER, BODY, DISCARD} state_t;
+
+  state_t      state;
+  logic [9:0]  index;
+  logic [9:0]  body_words;
+  logic        release_frame;
+  logic [31:0] header_crc_running, body_crc;
+  logic [31:0] header_crc_computed;
+  logic [31:0] seq;
+  logic [47:0] block;
+  logic [15:0] tenant;
+  logic [1:0]  frame_type;
+  logic [31:0] body_crc_expected, header_crc_expected;
+  logic        header_ok, granted;
+  logic [5:0]  bad_run;
+  logic        last_body_word;
+
+  assign last_body_word = index == body_words - 1'b1;
+
+  // frame end, handled one cycle after the last body word
+  logic        end_pending;
+  logic [31:0] end_crc;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      end_pending <= 1'b0;
+    else
+      end_pending <= state == BODY && last_body_word && header_ok;
+
+  // header fields
+  always_ff @(posedge clk) begin
+    if (state == HEADER) begin
+      case (index[1:0])
+        2'd0: begin
+          seq          <= in_word[47:16];
+          block[47:32] <= in_word[15:0];
+        end
+        2'd1: begin
+          block[31:0] <= in_word[47:16];
+          tenant      <= in_word[15:0];
+        end
+        2'd2: begin
+          frame_type               <= in_word[33:32];
+          body_crc_expected[31:16] <= in_word[15:0];
+        end
+        default: begin
+          body_crc_expected[15:0] <= in_word[47:32];
+          header_crc_expected     <= in_word[31:0];
+        end
+      endcase
+    end
+  end
+
+  // CRC registers
+  function automatic logic [31:0] advance(input logic [31:0] crc, input int count);
+    return crc_pkg::crc32c_bytes(crc, 64'd0, count);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (state != HEADER)
+      header_crc_running <= crc_pkg::CRC32C_INIT;
+    else if (index[1:0] != 2'd3)
+      header_crc_running <= advance(header_crc_running, 6) ^ term_full;
+    else
+      header_crc_computed <= ~(advance(header_crc_running, 2) ^ term_two);
+
+    if (state != BODY)
+      body_crc <= crc_pkg::CRC32C_INIT;
+    else
+      body_crc <= advance(body_crc, 6) ^ term_full;
+
+    if (state == BODY && last_body_word)
+      end_crc <= ~(release_frame ? advance(body_crc, RELEASE_LAST) ^ term_two
+                                 : advance(body_crc, WRITE_LAST) ^ term_write_last);
+  end
+
+  // sequencer
+  logic header_error, word_error, overrun;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state         <= HUNT;
+      index         <= '0;
+      body_words    <= '0;
+      release_frame <= 1'b0;
+      header_ok     <= 1'b0;
+      granted       <= 1'b0;
+      bad_run       <= '0;
+      link_failed   <= 1'b0;
+    end else begin
+      case (state)
+        HUNT:
+          if (in_aligned) begin
+            if (in_start) begin
+              state   <= HEADER;
+              index   <= '0;
+              bad_run <= '0;
+            end else if (in_idle) begin
+              bad_run <= '0;
+            end else if (!in_training) begin
+              if (bad_run != 6'(LOSS_RUN))
+                bad_run <= bad_run + 1'b1;
+              else
+                link_failed <= 1'b1;
+            end
+          end
+
+        HEADER: begin
+          index <= index + 1'b1;
+          if (index[1:0] == 2'd3) begin
+            state <= BODY;
+            index <= '0;
+          end
+          if (index[1:0] == 2'd2) begin
+            release_frame <= in_word[33:32] == TYPE_RELEASE;
+            body_words    <= (in_word[33:32] == TYPE_RELEASE) ? 10'(RELEASE_WORDS) : 10'(WRITE_WORDS);
+          end
+        end
+
+        BODY: begin
+          index <= index + 1'b1;
+          if (index == 0) begin
+            header_ok <= header_crc_computed == header_crc_expected &&
+                         (frame_type == TYPE_WRITE || frame_type == TYPE_RELEASE);
+            granted   <= 1'b0;
+            if (header_crc_computed != header_crc_expected ||
+                !(frame_type == TYPE_WRITE || frame_type == TYPE_RELEASE)) begin
+              state <= DISCARD;
+              index <= 10'(WRITE_WORDS - 1);
+            end
+          end
+          if (index == 1)
+            granted <= alloc_grant;
+          if (last_body_word)
+            state <= HUNT;
+        end
+
+        DISCARD: begin
+          // A bad header gives no trusted length. We skip one write body, or
+          // up to the next start word, and count none of it as errors.
+          index <= index - 1'b1;
+          if (in_start) begin
+            state <= HEADER;
+            index <= '0;
+          end else if (index == 1 || index == 0) begin
+            state <= HUNT;
+          end
+        end
+
+        default: state <= HUNT;
+      endcase
+    end
+  end
+
+  assign alloc_request = state == BODY && index == 1 && header_ok;
+  assign header_error  = state == BODY && index == 0 &&
+                         (header_crc_computed != header_crc_expected ||
+                          !(frame_type == TYPE_WRITE || frame_type == TYPE_RELEASE));
+  assign word_error    = state == HUNT && in_aligned && !in_start && !in_idle && !in_training;
+  assign overrun       = alloc_request && !alloc_grant;
+
+  // gearbox, four link words to three staging words
+  // The staging write comes from registers one cycle after the gearbox input,
+  // so the grant taken on body word 1 is in place for the first staging word.
+  logic [47:0] hold;
+  logic [8:0]  gear_index;
+  logic        gear_valid;
+  logic [9:0]  ram_words;
+
+  assign ram_words = release_frame ? 10'(RELEASE_RAM) : 10'(WRITE_RAM);
+
+  always_ff @(posedge clk) begin
+    if (state == BODY) begin
+      case (index[1:0])
+        2'd0: hold <= in_word;
+        2'd1: begin
+          stage_data <= {hold, in_word[47:32]};
+          hold[31:0] <= in_word[31:0];
+        end
+        2'd2: begin
+          stage_data <= {hold[31:0], in_word[47:16]};
+          hold[15:0] <= in_word[15:0];
+        end
+        default: stage_data <= {hold[15:0], in_word};
+      endcase
+    end
+
+    if (state != BODY)
+      gear_index <= '0;
+    else if (index[1:0] != 2'd0)
+      gear_index <= gear_index + 1'b1;
+
+    stage_index <= gear_index;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      gear_valid <= 1'b0;
+    else
+      gear_valid <= state == BODY && index[1:0] != 2'd0 && {1'b0, gear_index} < ram_words;
+
+  assign stage_write = gear_valid && granted;
+
+  // descriptors: a frame's end wins over an idle word's mark
+  logic        mark_pending;
+  logic [31:0] mark_seq;
+  logic [31:0] last_next;
+  logic        last_known;
+  logic        end_good;
+  descriptor_t frame_descriptor, mark_descriptor;
+
+  logic [31:0] written_next;
+  logic        written;
+
+  // The mark test sees a descriptor written in the same cycle, so one idle
+  // number gives one mark however the words line up with a frame's end.
+  assign written      = desc_valid && desc_ready;
+  assign written_next = end_pending ? seq + 1'b1 : mark_seq;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      mark_pending <= 1'b0;
+      last_known   <= 1'b0;
+    end else begin
+      mark_pending <= state == HUNT && in_aligned && !in_start && in_idle &&
+                      !(written ? in_word[47:16] == written_next
+                                : last_known && in_word[47:16] == last_next);
+      if (written) begin
+        last_known <= 1'b1;
+        last_next  <= written_next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    mark_seq <= in_word[47:16];
+
+  assign end_good = end_crc == body_crc_expected;
+
+  always_comb begin
+    frame_descriptor        = '0;
+    frame_descriptor.seq    = seq;
+    frame_descriptor.block  = block;
+    frame_descriptor.tenant = tenant;
+    frame_descriptor.epoch  = epoch;
+    if (!granted) begin
+      frame_descriptor.kind   = DESC_DROP;
+      frame_descriptor.reason = REASON_OVERRUN;
+    end else if (!end_good) begin
+      frame_descriptor.kind   = DESC_DROP;
+      frame_descriptor.reason = REASON_CRC;
+    end else begin
+      frame_descriptor.kind   = release_frame ? DESC_RELEASE : DESC_WRITE;
+      frame_descriptor.lane   = open_lane;
+      frame_descriptor.buffer = open_buffer;
+    end
+
+    mark_descriptor       = '0;
+    mark_descriptor.kind  = DESC_MARK;
+    mark_descriptor.seq   = mark_seq;
+    mark_descriptor.epoch = epoch;
+  end
+
+  // A descriptor that finds the FIFO full is dropped, and the frame's buffer
+  // with it. The frame then shows up as a sequence gap, so it still gets
+  // exactly one result.
+  assign desc_valid   = end_pending || mark_pending;
+  assign desc_data    = end_pending ? frame_descriptor : mark_descriptor;
+  assign alloc_commit = end_pending && granted && end_good && desc_ready;
+  assign alloc_abort  = end_pending && granted && !(end_good && desc_ready);
+
+  // events
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      events <= '0;
+    else begin
+      events <= '0;
+      events[EVENT_HEADER_ERROR] <= header_error;
+      events[EVENT_CRC_ERROR]    <= end_pending && granted && !end_good;
+      events[EVENT_OVERRUN]      <= overrun;
+      events[EVENT_WORD_ERROR]   <= word_error;
+    end
+
+endmodule
