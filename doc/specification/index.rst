@@ -321,18 +321,22 @@ without reloading the device.
      - 10 us
    * - Controller sees ``aligned`` clear and sends training (assumed)
      - up to 100 us
-   * - Eye search, 128 DELAYF taps in all pairs at once, about 35 rx cycles a
-       tap (128 x 35 x 6.667 ns)
-     - 30 us
-   * - Bit alignment on the training marker and word deskew
-     - 10 us
+   * - Eye search, 128 DELAYF taps in all pairs at once, 82 rx cycles a tap
+       (16 to settle, 64 to observe, 2 to record and step), 128 x 82 x
+       6.667 ns
+     - 70 us
+   * - Centring, bit alignment on the training marker, word deskew and a
+       final check
+     - up to 10 us
    * - Controller sees ``aligned`` set and resumes frames (assumed)
      - up to 100 us
    * - Total
-     - about 250 us
+     - about 290 us
 
-The plan counted the controller's reaction once and reached about 150 us.
-Counting it twice, once in each direction, still leaves 750 us of the 1 ms.
+The plan reached about 150 us with a 30 us eye search and the controller's
+reaction counted once. The receiver as built observes each tap for four
+training blocks, and counting the reaction in both directions still leaves
+710 us of the 1 ms.
 The status byte reaches the controller within 1.4 us, which is inside the
 rounding.
 
@@ -1028,8 +1032,9 @@ Departures from the plan
      - A descriptor written just before the loss can cross after the flush.
    * - Retrain budget
      - about 150 us
-     - about 250 us
-     - The controller's reaction is counted in both directions.
+     - about 290 us
+     - The controller's reaction is counted in both directions, and the
+       eye search observes each tap for four training blocks.
 
 
 Verification
