@@ -425,8 +425,12 @@ the host drops a result whose sequence number it has already seen.
 Registers
 ---------
 
-The SPI slave works in mode 0 (data sampled on the rising edge of
-``spi_sck`` and changed on the falling edge) at up to 10 MHz. A transfer is
+The SPI slave works in mode 0 at up to 10 MHz. Both sides sample on the
+rising edge of ``spi_sck``. The master changes ``spi_mosi`` on the falling
+edge, and the engine changes ``spi_miso`` two to three core cycles (22 to
+33 ns) after the rising edge, which leaves the bit in place until the next
+rising edge. ``spi_sck`` must stay high and low for at least 25 ns each so
+that the core sees every edge. A transfer is
 40 bits with ``spi_cs_n`` low, a command byte ``{read, address[6:0]}``
 followed by 32 data bits, most significant bit first. On a read (bit 7 set)
 the register is sampled once, in the core cycle after the command byte is
@@ -536,8 +540,8 @@ counter may or may not be included in the value read.
 A change of ``lookup_enable`` applies to requests that reach the engine after
 the write. Frames in flight at the time of the write may be handled either
 way. The SPI slave is reset with the core. A transfer in progress when a core
-reset starts writes nothing, and ``spi_miso`` is driven low for the rest of
-it. A transfer that starts after the core reset has ended is served
+reset starts writes nothing, and ``spi_miso`` is high impedance for the
+rest of it. A transfer that starts after the core reset has ended is served
 normally.
 
 SDRAM layout

@@ -827,17 +827,17 @@ SPI
 ~~~
 
 SPI runs in mode 0 at up to 10 MHz, and its pins are sampled on
-``core_clk`` through ``cdc_sync``. Each half period of ``spi_sck`` is 50 ns,
-more than four core cycles, so each level is seen. ``spi_miso`` changes after
-a falling edge and the master samples it on the next rising edge, 50 ns
-later.
+``core_clk`` through ``cdc_sync``. A half period of ``spi_sck`` is 50 ns,
+more than four core cycles, so each level is seen. The engine shifts
+``spi_miso`` when it sees a rising edge, and the master samples it on the
+next rising edge, 100 ns later.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - ns
-   * - Falling edge seen through two flops and the edge detector, worst case
+   * - Rising edge seen through two flops and the edge detector, worst case
      - 33.3
    * - Output register to pin (assumed)
      - 5.0
@@ -845,11 +845,11 @@ later.
      - 2.0
    * - Master setup (assumed)
      - 5.0
-   * - Total against 50 ns
+   * - Total against 100 ns
      - 45.3
 
-The margin is 4.7 ns. A master running below 10 MHz gains the difference.
-
+The margin is 54.7 ns. The earliest change comes two core cycles (22.2 ns)
+after the rising edge, which covers any master hold time under 20 ns.
 
 Pins and banks
 --------------
@@ -1112,7 +1112,6 @@ Open points
   tools accept but which has not been confirmed for the device.
 - B's LUT estimate must include its distributed message RAM (768 LUT sites a
   lane), or the hash region grows.
-- The SDRAM and SPI margins rest on assumed figures and are small. At the
-  shell's default SDRAM clock phase of 180 degrees the read side keeps
-  0.1 ns, and SPI keeps 4.7 ns at 10 MHz.
+- The SDRAM margins rest on assumed figures and are small. At the shell's
+  default SDRAM clock phase of 180 degrees the read side keeps 0.1 ns.
 - The controller's pacing, reaction time and jitter are assumed figures.
