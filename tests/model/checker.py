@@ -265,9 +265,9 @@ class Checker:
         return {
             "may_link": link,
             "may_lost": link or frame["after_reset"],
-            "may_sdram": sdram or lookup == "either",
+            "may_sdram": sdram or (lookup == "either" and frame["kind"] == "write"),
             "must_sdram": lookup == "off" and frame["kind"] == "write",
-            "may_overrun": bool(frame["burst"]),
+            "may_overrun": bool(frame.get("ignore_hold_off")),
             "may_missing": not_ready or frame["after_reset"] or first_of_segment,
             "latency": not (self._inside(self.latency_exempt, sent["end"]) or frame["burst"]),
         }
@@ -333,8 +333,7 @@ class Checker:
             expected.dont_care |= resync_dont_care
             self._compare(expected, result, label + " (payload CRC)")
             return
-        sdram_allowed = options["may_sdram"] or options["must_sdram"] or frame["kind"] == "release"
-        if (options["must_sdram"] or (sdram_allowed and unresolved_reason == REASON_SDRAM)):
+        if options["must_sdram"] or (options["may_sdram"] and unresolved_reason == REASON_SDRAM):
             expected = unresolved(frame["seq"], REASON_SDRAM, tenant, fingerprint, resync=resync)
             expected.dont_care |= resync_dont_care
             self._compare(expected, result, label + " (sdram)", fp_either=True)

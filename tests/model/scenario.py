@@ -104,7 +104,7 @@ class Builder:
 
     # Frames
 
-    def _frame(self, kind, options, burst):
+    def _frame(self, kind, options, burst, ignore_hold_off=False):
         index = len(self.frames)
         label = options.get("label", f"f{index}")
         if label in self.labels or label in self.defined:
@@ -138,7 +138,7 @@ class Builder:
         self.pending_cut = None
         frame = {
             "index": index, "label": label, "kind": kind, "seq": seq, "block": block,
-            "tenant": tenant, "error": error, "burst": burst,
+            "tenant": tenant, "error": error, "burst": burst, "ignore_hold_off": ignore_hold_off,
             "fingerprint": fingerprint.hex(), "fingerprint_bytes": fingerprint,
             "payload": payload, "words": words, "cut": cut,
             "after_reset": options.get("_after_reset", False),
@@ -146,7 +146,7 @@ class Builder:
         self.frames.append(frame)
         self.labels[label] = index
         self.next_seq = (seq + 1) & 0xFFFFFFFF
-        flags = (1 if burst else 0) | (2 if frame["after_reset"] else 0)
+        flags = (1 if burst else 0) | (2 if frame["after_reset"] else 0) | (4 if ignore_hold_off else 0)
         cut_word, loss_ns = cut if cut else (0, 0)
         self.commands.append(f"next {seq}")
         self.commands.append(f"frame {index} {seq} {len(words)} {flags} {cut_word} {loss_ns}")
@@ -157,13 +157,14 @@ class Builder:
         options = dict(options or {})
         count = int(options.pop("count", 1))
         burst = bool(options.pop("burst", False))
+        ignore = bool(options.pop("ignore_hold_off", False))
         if count > 1 and "label" in options:
             base = options.pop("label")
             for n in range(count):
-                self._frame(kind, dict(options, label=f"{base}{n}"), burst)
+                self._frame(kind, dict(options, label=f"{base}{n}"), burst, ignore)
         else:
             for _ in range(count):
-                self._frame(kind, options, burst)
+                self._frame(kind, options, burst, ignore)
 
     # Index images
 
@@ -313,7 +314,7 @@ class Builder:
             raise ScenarioError(f"unknown step {name!r}")
 
     def records(self):
-        keep = ("index", "label", "kind", "seq", "block", "tenant", "error", "burst",
+        keep = ("index", "label", "kind", "seq", "block", "tenant", "error", "burst", "ignore_hold_off",
                 "fingerprint", "cut", "after_reset")
         return [{key: frame[key] for key in keep} for frame in self.frames]
 

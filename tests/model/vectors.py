@@ -4,7 +4,7 @@ import random
 from pathlib import Path
 
 from . import secded
-from .crc import crc16, crc32c
+from .crc import crc16, crc32c, idle_check
 from .frames import digest, result_bytes, status_frame, result_frame
 
 
@@ -17,6 +17,8 @@ def crc_vectors(out, variant, payload_bytes):
         padded = message + bytes(64 - len(message))
         lines.append(f"{len(message)} {padded.hex()} {crc32c(message):08x} {crc16(message):04x}")
     Path(out).write_text("\n".join(lines) + "\n")
+    seqs = [0, 1, 1000, 0xFFFFFFFF, 0x12345678] + [rng.getrandbits(32) for _ in range(20)]
+    Path(out).with_name("idle.txt").write_text("".join(f"{seq:08x} {idle_check(seq):04x}\n" for seq in seqs))
 
 
 def secded_vectors(out, variant, payload_bytes):

@@ -1,0 +1,288 @@
+#!/usr/bin/env bash
+# Tests of the verification tree: tests/run.sh [ci|full|model|primitives|unit|top|stub] [case ...]
+#
+# ci     model self-test, primitive models, unit testbenches, short top-level scenarios (A and B)
+# full   the same with 4,096-byte chunks and every scenario, for release
+# top    top-level scenarios only; VARIANT (A), PAYLOAD_BYTES (256) and CLEAR_BUCKETS (64) apply
+# stub   one scenario against the stand-in top, which must fail: it checks the testbench itself
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+mode=${1:-ci}
+shift || true
+out=build/verif
+mkdir -p "$out"
+jobs=${JOBS:-$(( $(nproc) > 2 ? $(nproc) - 1 : 1 ))}
+
+passed=0
+failed=0
+failures=()
+
+pass() {
+    passed=$((passed + 1))
+    echo "--- $1 passed"
+}
+
+fail() {
+    failed=$((failed + 1))
+    failures+=("$1")
+    echo "--- $1 FAILED: $2"
+}
+
+# run a command, keep its log, and judge it by its exit code and its closing count line
+step() {
+    local name=$1
+    shift
+    local log=$out/$name.log
+    echo "=== $name"
+    if "$@" > "$log" 2>&1; then
+        if grep -Eq '(^|: )[0-9]+ passed, 0 failed' "$log" && ! grep -Eq '(^|: )[0-9]+ passed, [1-9][0-9]* failed' "$log"; then
+            pass "$name"
+        else
+            fail "$name" "no passing count line in $log"
+            tail -n 20 "$log"
+        fi
+    else
+        fail "$name" "exit code, see $log"
+        tail -n 20 "$log"
+    fi
+}
+
+need() {
+    for tool in "$@"; do
+        command -v "$tool" > /dev/null || { echo "missing tool: $tool"; return 1; }
+    done
+}
+
+VERILATOR_SIM=(verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN
+               --x-assign unique --x-initial unique -j "$jobs")
+
+# RTL of a variant, in the order the flow reads it
+rtl_files() {
+    local variant=$1
+    local lower
+    lower=$(echo "$variant" | tr AB ab)
+    ls rtl/*_pkg.sv rtl/*/*_pkg.sv 2> /dev/null | sort
+    ls rtl/*.sv rtl/*/*.sv 2> /dev/null | sort | grep -v '_pkg\.sv$' | grep -v '^rtl/hash/hash_region_'
+    echo "rtl/hash/hash_region_$lower.sv"
+}
+
+PRIMITIVE_MODELS=(tests/primitives/tb_clock_control.sv tests/primitives/EHXPLLL.sv tests/primitives/CLKDIVF.sv
+                  tests/primitives/ECLKSYNCB.sv tests/primitives/DELAYF.sv tests/primitives/IDDRX2F.sv
+                  tests/primitives/ODDRX2F.sv)
+
+# Model
+
+run_model() {
+    need python3 || return 1
+    python3 -c "import yaml" || { echo "PyYAML is not installed"; return 1; }
+    python3 -m tests.model selftest
+}
+
+# Primitive models
+
+run_primitives_icarus() {
+    need iverilog vvp || return 1
+    local dir=$out/primitives
+    mkdir -p "$dir"
+    iverilog -g2012 -o "$dir/primitives.vvp" "${PRIMITIVE_MODELS[@]}" tests/primitives/primitives_tb.sv &&
+        vvp -n "$dir/primitives.vvp"
+}
+
+run_primitives_verilator() {
+    need verilator || return 1
+    local dir=$out/primitives
+    mkdir -p "$dir"
+    "${VERILATOR_SIM[@]}" --top-module primitives_tb -Mdir "$dir/verilator" \
+        "${PRIMITIVE_MODELS[@]}" tests/primitives/primitives_tb.sv > "$dir/build.log" 2>&1 ||
+        { tail -n 30 "$dir/build.log"; return 1; }
+    "$dir/verilator/Vprimitives_tb"
+}
+
+# Unit testbenches
+
+run_unit_crc() {
+    need iverilog vvp python3 || return 1
+    local dir=$out/unit
+    mkdir -p "$dir"
+    [[ -f rtl/link/crc_pkg.sv ]] || { echo "rtl/link/crc_pkg.sv is not there yet"; return 1; }
+    python3 -m tests.model vectors crc "$dir/crc.txt" &&
+        iverilog -g2012 -o "$dir/crc.vvp" rtl/mildew_pkg.sv rtl/link/crc_pkg.sv tests/unit/crc_tb.sv &&
+        vvp -n "$dir/crc.vvp" +vectors="$dir/crc.txt" +idle="$dir/idle.txt"
+}
+
+run_unit_hash() {
+    local variant=$1 payload=$2
+    local lower
+    lower=$(echo "$variant" | tr AB ab)
+    need verilator python3 || return 1
+    local dir=$out/unit/hash-$variant-$payload
+    mkdir -p "$dir"
+    local region=rtl/hash/hash_region_$lower.sv
+    [[ -f $region ]] || { echo "$region is not there yet"; return 1; }
+    local sources
+    sources=$(ls rtl/hash/*.sv | grep -v '^rtl/hash/hash_region_')
+    python3 -m tests.model vectors lane "$dir/lane.txt" --variant "$variant" --payload-bytes "$payload" &&
+        "${VERILATOR_SIM[@]}" --top-module hash_region_tb -GPAYLOAD_BYTES="$payload" -Mdir "$dir/obj" \
+            rtl/mildew_pkg.sv $sources "$region" tests/unit/hash_region_tb.sv > "$dir/build.log" 2>&1 ||
+        { tail -n 30 "$dir/build.log"; return 1; }
+    "$dir/obj/Vhash_region_tb" +vectors="$dir/lane.txt"
+}
+
+run_unit_sdram_model() {
+    need verilator || return 1
+    local dir=$out/unit/sdram-model
+    mkdir -p "$dir"
+    "${VERILATOR_SIM[@]}" --top-module sdram_model_tb -Mdir "$dir/obj" \
+        tests/tb/tb_log.sv tests/tb/sdram_model.sv tests/unit/sdram_model_tb.sv > "$dir/build.log" 2>&1 ||
+        { tail -n 30 "$dir/build.log"; return 1; }
+    "$dir/obj/Vsdram_model_tb"
+}
+
+# Top level
+
+build_top() {
+    local variant=$1 payload=$2 clear=$3 dir=$4 top=${5:-rtl}
+    need verilator python3 || return 1
+    mkdir -p "$dir"
+    local design
+    if [[ $top == stub ]]; then
+        design=(tests/tb/stub/mildew_top_stub.sv)
+    else
+        [[ -f rtl/mildew_top.sv ]] || { echo "rtl/mildew_top.sv is not there yet"; return 1; }
+        mapfile -t design < <(rtl_files "$variant")
+    fi
+    "${VERILATOR_SIM[@]}" --top-module mildew_tb -GPAYLOAD_BYTES="$payload" -GCLEAR_BUCKETS="$clear" \
+        -GVARIANT="\"$variant\"" -Mdir "$dir/obj" \
+        "${PRIMITIVE_MODELS[@]}" tests/tb/tb_log.sv tests/tb/sdram_model.sv "${design[@]}" \
+        tests/tb/mildew_tb.sv > "$dir/build.log" 2>&1 || { tail -n 40 "$dir/build.log"; return 1; }
+}
+
+# one scenario: build stimulus, simulate, check
+run_case() {
+    local binary=$1 case=$2 dir=$3 variant=$4 payload=$5
+    mkdir -p "$dir"
+    python3 -m tests.model build "$case" "$dir" --variant "$variant" --payload-bytes "$payload" || return 1
+    (cd "$dir" && "$binary" +stimulus=stimulus.txt +log=tb.log +timeout_us="${TIMEOUT_US:-20000}" \
+        +verilator+rand+reset+2 +verilator+seed+"${SEED:-7}" > sim.log 2>&1)
+    tail -n 3 "$dir/sim.log"
+    python3 -m tests.model check "$dir"
+}
+
+case_tier() {
+    python3 -c 'import sys, yaml; print((yaml.safe_load(open(sys.argv[1])) or {}).get("tier", "ci"))' "$1"
+}
+
+case_payload() {
+    python3 -c 'import sys, yaml; print((yaml.safe_load(open(sys.argv[1])) or {}).get("payload_bytes", ""))' "$1"
+}
+
+run_top() {
+    local variant=$1 payload=$2 clear=$3 tier=$4
+    shift 4
+    local dir=$out/top-$variant-$payload
+    local cases=("$@")
+    if [[ ${#cases[@]} -eq 0 ]]; then
+        for case in tests/cases/*.yaml; do
+            local fixed
+            fixed=$(case_payload "$case")
+            [[ -n $fixed && $fixed != "$payload" ]] && continue
+            [[ $tier == ci && $(case_tier "$case") != ci ]] && continue
+            cases+=("$case")
+        done
+    fi
+    echo "=== top-$variant-$payload: build"
+    if ! build_top "$variant" "$payload" "$clear" "$dir" > "$out/top-$variant-$payload-build.log" 2>&1; then
+        fail "top-$variant-$payload-build" "see $out/top-$variant-$payload-build.log"
+        tail -n 20 "$out/top-$variant-$payload-build.log"
+        for case in "${cases[@]}"; do
+            fail "top-$variant-$payload-$(basename "$case" .yaml)" "not run, the testbench did not build"
+        done
+        return
+    fi
+    pass "top-$variant-$payload-build"
+    export -f run_case
+    printf '%s\n' "${cases[@]}" | xargs -P "$jobs" -I{} bash -c \
+        'run_case "$0" "$1" "$2/$(basename "$1" .yaml)" "$3" "$4" > "$2/$(basename "$1" .yaml).log" 2>&1' \
+        "$root/$dir/obj/Vmildew_tb" {} "$dir" "$variant" "$payload"
+    for case in "${cases[@]}"; do
+        local name
+        name=$(basename "$case" .yaml)
+        local log=$dir/$name.log
+        if grep -Eq '^[0-9]+ passed, 0 failed$' "$log" 2> /dev/null; then
+            pass "top-$variant-$payload-$name"
+        else
+            fail "top-$variant-$payload-$name" "$(grep -E '^[0-9]+ passed' "$log" 2> /dev/null || echo 'no result'), see $log"
+            grep -m 5 '^FAIL' "$log" 2> /dev/null | sed 's/^/    /'
+        fi
+    done
+}
+
+run_stub() {
+    local dir=$out/stub
+    local case=${1:-tests/cases/smoke.yaml}
+    local name
+    name=$(basename "$case" .yaml)
+    build_top A 256 64 "$dir" stub || return 1
+    run_case "$root/$dir/obj/Vmildew_tb" "$case" "$dir/$name" A 256 > "$dir/$name.log" 2>&1
+
+    # the stand-in answers status and ID only: the run must reach its end, and the check must fail
+    if ! grep -q '^done ' "$dir/$name/tb.log" || ! grep -q '^spi .* 0 4d440a01 4d440a01' "$dir/$name/tb.log"; then
+        echo "the testbench did not run the scenario through against the stand-in"
+        echo "0 passed, 1 failed"
+        return 1
+    fi
+    if ! grep -q '^FAIL no result for frame' "$dir/$name.log"; then
+        echo "the checker did not flag the missing results"
+        echo "0 passed, 1 failed"
+        return 1
+    fi
+    echo "stand-in run: $(grep -E '^[0-9]+ passed' "$dir/$name.log" | sed 's/, / and /'), as it must"
+    echo "1 passed, 0 failed"
+}
+
+case $mode in
+    model)
+        step model run_model ;;
+    primitives)
+        step primitives-icarus run_primitives_icarus
+        step primitives-verilator run_primitives_verilator ;;
+    unit)
+        step unit-crc run_unit_crc
+        step unit-sdram-model run_unit_sdram_model
+        step unit-hash-A-256 run_unit_hash A 256
+        step unit-hash-B-256 run_unit_hash B 256 ;;
+    top)
+        run_top "${VARIANT:-A}" "${PAYLOAD_BYTES:-256}" "${CLEAR_BUCKETS:-64}" all "$@" ;;
+    stub)
+        step stub run_stub "$@" ;;
+    ci)
+        step model run_model
+        step primitives-icarus run_primitives_icarus
+        step primitives-verilator run_primitives_verilator
+        step unit-crc run_unit_crc
+        step unit-sdram-model run_unit_sdram_model
+        step unit-hash-A-256 run_unit_hash A 256
+        step unit-hash-B-256 run_unit_hash B 256
+        step stub run_stub
+        run_top A 256 64 ci
+        run_top B 256 64 ci tests/cases/smoke.yaml tests/cases/r11_lanes_double_buffered.yaml \
+            tests/cases/twins_in_flight.yaml ;;
+    full)
+        step model run_model
+        step unit-hash-A-4096 run_unit_hash A 4096
+        step unit-hash-B-4096 run_unit_hash B 4096
+        run_top A 4096 64 full
+        run_top B 4096 64 full ;;
+    *)
+        echo "unknown mode $mode"
+        echo "0 passed, 1 failed"
+        exit 2 ;;
+esac
+
+if [[ $failed -ne 0 ]]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[[ $failed -eq 0 ]]
