@@ -130,6 +130,17 @@ run_unit_hash() {
     "$dir/obj/Vhash_region_tb" +vectors="$dir/lane.txt"
 }
 
+run_unit_spi_regs() {
+    need verilator || return 1
+    local dir=$out/unit/spi-regs
+    mkdir -p "$dir"
+    [[ -f rtl/shell/spi_regs.sv ]] || { echo "rtl/shell/spi_regs.sv is not there yet"; return 1; }
+    "${VERILATOR_SIM[@]}" --top-module spi_regs_tb -Mdir "$dir/obj" \
+        rtl/mildew_pkg.sv rtl/common/*.sv rtl/shell/spi_regs.sv tests/unit/spi_regs_tb.sv > "$dir/build.log" 2>&1 ||
+        { tail -n 30 "$dir/build.log"; return 1; }
+    "$dir/obj/Vspi_regs_tb"
+}
+
 run_unit_sdram_model() {
     need verilator || return 1
     local dir=$out/unit/sdram-model
@@ -250,6 +261,7 @@ case $mode in
         step primitives-verilator run_primitives_verilator ;;
     unit)
         step unit-crc run_unit_crc
+        step unit-spi-regs run_unit_spi_regs
         step unit-sdram-model run_unit_sdram_model
         step unit-hash-A-256 run_unit_hash A 256
         step unit-hash-B-256 run_unit_hash B 256 ;;
@@ -262,6 +274,7 @@ case $mode in
         step primitives-icarus run_primitives_icarus
         step primitives-verilator run_primitives_verilator
         step unit-crc run_unit_crc
+        step unit-spi-regs run_unit_spi_regs
         step unit-sdram-model run_unit_sdram_model
         step unit-hash-A-256 run_unit_hash A 256
         step unit-hash-B-256 run_unit_hash B 256
