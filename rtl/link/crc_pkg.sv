@@ -49,9 +49,10 @@ package crc_pkg;
     return next;
   endfunction
 
-  // idle word check code
+  // Idle word check code. The XOR value is mildew_pkg::IDLE_XOR, written out
+  // so that this package compiles on its own in any file order.
   function automatic logic [15:0] idle_check(input logic [31:0] next_seq);
-    return crc16_bytes(CRC16_INIT, {next_seq, 32'd0}, 4) ^ mildew_pkg::IDLE_XOR;
+    return crc16_bytes(CRC16_INIT, {next_seq, 32'd0}, 4) ^ 16'hA55A;
   endfunction
 
 endpackage

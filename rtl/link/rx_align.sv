@@ -19,8 +19,7 @@ module rx_align #(
   output logic [PAIRS-1:0]      delay_move,
   output logic                  delay_direction,
   output logic [4*PAIRS-1:0]    word,
-  output logic                  aligned,
-  output logic                  search_failed
+  output logic                  aligned
 );
 
   localparam int TAP_BITS     = $clog2(TAPS);
@@ -168,20 +167,14 @@ module rx_align #(
 
   always_ff @(posedge clk) begin
     if (state == BIT_CHECK)
-      for (int p = 0; p < PAIRS; p++) begin
-        logic [5:0] found;
-        found = signature[p];
-        bit_offset[p] <= found[1:0] - 2'd1;
-      end
+      for (int p = 0; p < PAIRS; p++)
+        bit_offset[p] <= 2'(signature[p]) - 2'd1;
     else if (state == LOAD)
       bit_offset <= '0;
 
     if (state == MARK_CHECK)
-      for (int p = 0; p < PAIRS; p++) begin
-        logic [5:0] found;
-        found = signature[p];
-        marker_phase[p] <= found[5:2];
-      end
+      for (int p = 0; p < PAIRS; p++)
+        marker_phase[p] <= 4'(signature[p] >> 2);
 
     // Offsets relative to pair 0 are taken modulo 16 into -8 to 7, so a skew of
     // up to seven words either way is resolved without ambiguity.
@@ -251,9 +244,7 @@ module rx_align #(
       tap           <= '0;
       move_step     <= '0;
       aligned       <= 1'b0;
-      search_failed <= 1'b0;
     end else begin
-      search_failed <= 1'b0;
       if (timer != 0)
         timer <= timer - 1'b1;
 
@@ -296,7 +287,6 @@ module rx_align #(
 
         CENTER_LOAD:
           if (!eyes_open) begin
-            search_failed <= 1'b1;
             state <= LOAD;
             timer <= 7'd3;
           end else if (timer == 0) begin
@@ -332,8 +322,7 @@ module rx_align #(
               state <= MARK_SETTLE;
               timer <= 7'(SETTLE_CYCLES - 1);
             end else begin
-              search_failed <= 1'b1;
-              state <= LOAD;
+                state <= LOAD;
               timer <= 7'd3;
             end
           end
@@ -353,8 +342,7 @@ module rx_align #(
             if (&good) begin
               state <= SKEW;
             end else begin
-              search_failed <= 1'b1;
-              state <= LOAD;
+                state <= LOAD;
               timer <= 7'd3;
             end
           end
@@ -362,8 +350,7 @@ module rx_align #(
         SKEW:
           if (skew_done) begin
             if (skew_max - skew_min > 5'(MAX_SKEW)) begin
-              search_failed <= 1'b1;
-              state <= LOAD;
+                state <= LOAD;
               timer <= 7'd3;
             end else begin
               state <= VERIFY_SETTLE;
@@ -387,8 +374,7 @@ module rx_align #(
               state   <= LOCKED;
               aligned <= 1'b1;
             end else begin
-              search_failed <= 1'b1;
-              state <= LOAD;
+                state <= LOAD;
               timer <= 7'd3;
             end
           end

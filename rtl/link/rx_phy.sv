@@ -7,8 +7,7 @@ module rx_phy #(
   input  logic              rst,
   output logic              rx_clk,
   output logic [4*PAIRS-1:0] word,
-  output logic              aligned,
-  output logic              search_failed
+  output logic              aligned
 );
 
   // edge clock and divided clock
@@ -35,6 +34,8 @@ module rx_phy #(
   logic [PAIRS-1:0]      delay_move;
   logic                  delay_load_n, delay_direction;
 
+  // The delay is always stepped from tap zero, so its end flag is not needed.
+  /* verilator lint_off PINCONNECTEMPTY */
   for (genvar p = 0; p < PAIRS; p++) begin : pair
     logic delayed;
 
@@ -60,6 +61,7 @@ module rx_phy #(
       .Q3      (nibble[p][0])
     );
   end
+  /* verilator lint_on PINCONNECTEMPTY */
 
   rx_align #(.PAIRS(PAIRS)) align (
     .clk             (rx_clk),
@@ -69,8 +71,7 @@ module rx_phy #(
     .delay_move      (delay_move),
     .delay_direction (delay_direction),
     .word            (word),
-    .aligned         (aligned),
-    .search_failed   (search_failed)
+    .aligned         (aligned)
   );
 
 endmodule
