@@ -194,13 +194,26 @@ def main():
                         if key not in found or total > found[key][0]:
                             found[key] = (total, origin, levels)
 
+    # a block RAM written on one clock and read on another is a crossing of its own
+    for name, cell in netlist.cells.items():
+        if cell["type"] != "DP16KD":
+            continue
+        clocks = [netlist.bit(name, port) for port in ("CLKA", "CLKB")]
+        if None in clocks:
+            continue
+        domains = [clock_domain(netlist.net_name.get(clock, "?")) for clock in clocks]
+        if domains[0] != domains[1]:
+            found[(domains[0], domains[1], name, "DOB")] = (0.0, name, 0)
+
     # match every crossing endpoint with a documented row
     print("| From | To | Endpoint | Module | Levels | Routed ns | Bound ns |")
     print("|---|---|---|---|---|---|---|")
     for (source, sink, cell_name, port), (total, origin, levels) in sorted(found.items()):
         module = module_of(netlist.cells[cell_name])
-        row = next((r for r in documented if r["from"] == source and r["to"] == sink
-                    and r["pattern"].search(cell_name)), None)
+        ebr = netlist.cells[cell_name]["type"] == "DP16KD"
+        row = next((r for r in documented if r["pattern"].search(cell_name)
+                    and ((r["from"], r["to"]) == (source, sink) or (ebr and (r["to"], r["from"]) == (source, sink)))),
+                   None)
         bound = row["bound_ns"] if row else "-"
         print(f"| {source} | {sink} | {cell_name}.{port} | {module} | {levels} | {total:.2f} | {bound} |")
         if row is None:
