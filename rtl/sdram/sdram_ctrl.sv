@@ -1,0 +1,275 @@
+// SDRAM controller
+//
+// Takes fill, write-back and clear commands from the engine in the core
+// domain and carries them out on the two SDRAMs in the sdram domain. One
+// crossing FIFO carries commands with their write-back words down and one
+// carries fill words with the responses up, so order is kept without any
+// handshake between the two. The core side remembers the fills and the clear
+// it has handed over, and when the sdram side goes through a soft reset it
+// answers those fills as failed and sends the clear again.
+module sdram_ctrl
+  import mildew_pkg::*;
+#(
+  parameter int CAS_LATENCY    = 3,
+  parameter int READ_LATENCY   = 4,
+  parameter int T_RCD          = 3,
+  parameter int T_RP           = 3,
+  parameter int T_RC           = 9,
+  parameter int T_RAS          = 6,
+  parameter int T_RFC          = 9,
+  parameter int T_WR           = 2,
+  parameter int T_MRD          = 2,
+  parameter int INIT_CYCLES    = 12_500,
+  parameter int REFRESH_EARLY  = 800,
+  parameter int REFRESH_LATE   = 960,
+  parameter bit OUT_OF_CONTEXT = 1'b0
+) (
+  // The crossing FIFOs take the resets asynchronously and our own logic
+  // synchronously, which suits a reset with synchronous release either way.
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        core_clk,
+  input  logic        core_rst,
+  /* verilator lint_on SYNCASYNCNET */
+
+  input  logic        cmd_valid,
+  output logic        cmd_ready,
+  input  logic [1:0]  cmd_op,
+  input  logic [1:0]  cmd_slot,
+  input  logic [17:0] cmd_bucket,
+
+  input  logic        wb_valid,
+  output logic        wb_ready,
+  input  logic [31:0] wb_data,
+
+  output logic        fill_valid,
+  output logic [31:0] fill_data,
+  output logic [1:0]  fill_slot,
+  output logic        fill_last,
+
+  output logic        rsp_valid,
+  output logic [1:0]  rsp_kind,
+  output logic [1:0]  rsp_slot,
+
+  output logic        sdram_ready,
+
+  input  logic        sdram_clk,
+  input  logic        sdram_clk_shifted,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        sdram_rst,
+  /* verilator lint_on SYNCASYNCNET */
+  input  logic        sdram_cold_rst,
+
+  output logic [1:0]  sdram_clk_pin,
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  inout  wire  [31:0] sdram_dq
+);
+
+  localparam int FIFO_DEPTH_LOG2 = 9;
+  localparam int FILL_QUEUE      = 4;
+
+  // crossings
+  logic        down_wr_valid, down_wr_ready;
+  logic [32:0] down_wr_data;
+  logic        down_rd_valid, down_rd_ready;
+  logic [32:0] down_rd_data;
+  logic        up_wr_valid, up_wr_ready;
+  logic [35:0] up_wr_data;
+  logic        up_rd_valid;
+  logic [35:0] up_rd_data;
+  logic [FIFO_DEPTH_LOG2:0] up_wr_level;
+  logic        sdram_up, core_up;
+
+  cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) down_fifo (
+    .wr_clk(core_clk), .wr_rst(core_rst), .wr_valid(down_wr_valid), .wr_ready(down_wr_ready),
+    .wr_data(down_wr_data),
+    .rd_clk(sdram_clk), .rd_rst(sdram_rst), .rd_valid(down_rd_valid), .rd_ready(down_rd_ready),
+    .rd_data(down_rd_data),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wr_level()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) up_fifo (
+    .wr_clk(sdram_clk), .wr_rst(sdram_rst), .wr_valid(up_wr_valid), .wr_ready(up_wr_ready),
+    .wr_data(up_wr_data),
+    .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(up_rd_valid), .rd_ready(1'b1),
+    .rd_data(up_rd_data),
+    .wr_level(up_wr_level)
+  );
+
+  cdc_sync #(.WIDTH(1)) ready_sync (.clk(core_clk), .d(sdram_up), .q(core_up));
+
+  // core side
+  logic        collecting;
+  logic [6:0]  wb_remaining;
+  logic        wb_poisoned;
+  logic [1:0]  fill_queue [FILL_QUEUE];
+  logic [2:0]  fill_count;
+  logic        clear_pending;
+  logic        clear_replay;
+  logic [1:0]  clear_slot;
+  logic [17:0] clear_count;
+  logic        was_up;
+  logic        down_event;
+  logic        flushing;
+  logic        accept_cmd;
+  logic        replay_push;
+  logic        take;
+  logic        fill_push;
+  logic        fill_pop;
+
+  // The up FIFO's block RAM output is registered once before any decision.
+  logic        up_valid;
+  logic [35:0] up_data;
+
+  always_ff @(posedge core_clk) begin
+    up_valid <= up_rd_valid && !core_rst;
+    up_data  <= up_rd_data;
+  end
+
+  // A two-entry skid buffer in front of the down FIFO keeps its ready, a
+  // Gray decode and subtract, out of our own ready and data paths.
+  logic [32:0] skid [2];
+  logic [1:0]  skid_count;
+  logic        skid_push;
+  logic [32:0] skid_data;
+  logic        skid_pop;
+  logic        skid_room;
+
+  assign skid_room   = skid_count != 2'd2;
+  assign skid_pop    = skid_count != 0 && down_wr_ready;
+  assign down_wr_valid = skid_count != 0;
+  assign down_wr_data  = skid[0];
+
+  assign collecting  = wb_remaining != 0;
+  assign down_event  = was_up && !core_up;
+  assign cmd_ready   = !core_rst && core_up && !flushing && !collecting && !clear_replay &&
+                       skid_room && fill_count != 3'(FILL_QUEUE);
+  assign accept_cmd  = cmd_valid && cmd_ready;
+  assign wb_ready    = !core_rst && collecting && (wb_poisoned || skid_room);
+  assign replay_push = !core_rst && clear_replay && core_up && !flushing && !collecting && skid_room;
+  assign take        = up_valid && core_up && !flushing;
+
+  assign fill_push = accept_cmd && cmd_op == SDRAM_FILL;
+  assign fill_pop  = (flushing && fill_count != 0) ||
+                     (take && up_data[35] && up_data[1:0] == RSP_FILL_DONE);
+
+  // down FIFO: {1, 8'b0, op, slot, 2'b0, bucket} or {0, word}
+  always_comb begin
+    if (collecting) begin
+      skid_push = wb_valid && wb_ready && !wb_poisoned;
+      skid_data = {1'b0, wb_data};
+    end else if (replay_push) begin
+      skid_push = 1'b1;
+      skid_data = {1'b1, 8'b0, SDRAM_CLEAR, clear_slot, 2'b0, clear_count};
+    end else begin
+      skid_push = accept_cmd;
+      skid_data = {1'b1, 8'b0, cmd_op, cmd_slot, 2'b0, cmd_bucket};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (skid_pop) skid[0] <= skid[1];
+    if (skid_push) skid[1'(skid_count - 2'(skid_pop))] <= skid_data;
+    skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+    // words still here belong to commands the sdram side has lost
+    if (down_event || core_rst) skid_count <= '0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    was_up <= core_up;
+
+    if (accept_cmd && cmd_op == SDRAM_WRITEBACK) begin
+      wb_remaining <= 7'(BUCKET_WORDS);
+      wb_poisoned  <= 1'b0;
+    end else if (wb_valid && wb_ready)
+      wb_remaining <= wb_remaining - 1'b1;
+
+    if (accept_cmd && cmd_op == SDRAM_CLEAR) begin
+      clear_pending <= 1'b1;
+      clear_slot    <= cmd_slot;
+      clear_count   <= cmd_bucket;
+    end else if (take && up_data[35] && up_data[1:0] == RSP_CLEAR_DONE)
+      clear_pending <= 1'b0;
+    if (replay_push) clear_replay <= 1'b0;
+
+    // fills in flight, oldest first
+    if (fill_pop)
+      for (int i = 0; i < FILL_QUEUE - 1; i++) fill_queue[i] <= fill_queue[i+1];
+    if (fill_push) fill_queue[2'(fill_count - 3'(fill_pop))] <= cmd_slot;
+    fill_count <= fill_count + 3'(fill_push) - 3'(fill_pop);
+
+    if (flushing && fill_count == 0) flushing <= 1'b0;
+
+    // The sdram side lost everything it held, so the fills still owed fail,
+    // the clear starts again and the rest of a write-back is dropped.
+    if (down_event) begin
+      flushing <= 1'b1;
+      if (clear_pending) clear_replay <= 1'b1;
+      if (collecting) wb_poisoned <= 1'b1;
+    end
+
+    fill_valid <= take && !up_data[35];
+    fill_data  <= up_data[31:0];
+    fill_slot  <= up_data[33:32];
+    fill_last  <= up_data[34];
+    rsp_valid  <= (take && up_data[35]) || (flushing && fill_count != 0);
+    rsp_kind   <= flushing ? RSP_FILL_FAILED : up_data[1:0];
+    rsp_slot   <= flushing ? fill_queue[0] : up_data[33:32];
+
+    sdram_ready <= core_up && !flushing && !down_event;
+
+    if (core_rst) begin
+      was_up        <= 1'b0;
+      wb_remaining  <= '0;
+      wb_poisoned   <= 1'b0;
+      clear_pending <= 1'b0;
+      clear_replay  <= 1'b0;
+      clear_slot    <= '0;
+      clear_count   <= '0;
+      fill_count    <= '0;
+      flushing      <= 1'b0;
+      fill_valid    <= 1'b0;
+      rsp_valid     <= 1'b0;
+      sdram_ready   <= 1'b0;
+    end
+  end
+
+  // sdram side
+  logic        phy_cke;
+  logic [3:0]  phy_command;
+  logic [1:0]  phy_ba;
+  logic [12:0] phy_a;
+  logic        phy_dqm;
+  logic [31:0] phy_dq_out;
+  logic        phy_dq_drive;
+  logic [31:0] phy_dq_in;
+
+  sdram_sequencer #(
+    .CAS_LATENCY(CAS_LATENCY), .READ_LATENCY(READ_LATENCY),
+    .T_RCD(T_RCD), .T_RP(T_RP), .T_RC(T_RC), .T_RAS(T_RAS), .T_RFC(T_RFC), .T_WR(T_WR), .T_MRD(T_MRD),
+    .INIT_CYCLES(INIT_CYCLES), .REFRESH_EARLY(REFRESH_EARLY), .REFRESH_LATE(REFRESH_LATE)
+  ) sequencer (
+    .clk(sdram_clk), .cold_rst(sdram_cold_rst), .rst(sdram_rst),
+    .fifo_valid(down_rd_valid), .fifo_data(down_rd_data), .fifo_ready(down_rd_ready),
+    .up_valid(up_wr_valid), .up_data(up_wr_data), .up_ready(up_wr_ready),
+    .up_half_full(up_wr_level >= (FIFO_DEPTH_LOG2+1)'(1 << (FIFO_DEPTH_LOG2 - 1))),
+    .ready(sdram_up),
+    .phy_cke, .phy_command, .phy_ba, .phy_a, .phy_dqm, .phy_dq_out, .phy_dq_drive, .phy_dq_in
+  );
+
+  sdram_phy #(.OUT_OF_CONTEXT(OUT_OF_CONTEXT)) phy (
+    .clk(sdram_clk), .clk_shifted(sdram_clk_shifted), .cold_rst(sdram_cold_rst),
+    .phy_cke, .phy_command, .phy_ba, .phy_a, .phy_dqm, .phy_dq_out, .phy_dq_drive, .phy_dq_in,
+    .sdram_clk_pin, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq
+  );
+
+endmodule

@@ -1,0 +1,352 @@
+// SDRAM command sequencer
+//
+// Runs the two x16 SDRAMs as one 32-bit bus with burst length one, so a fill,
+// a write-back or the clear of one slot is a single row opened once and read
+// or written one column per cycle. Because every column is its own command, a
+// burst can stall for write data or stop for a refresh at any word and resume
+// later from the same column. Commands come in order from the down FIFO and
+// fill words and responses leave in order through the up FIFO. A soft reset
+// (rst) or a reset of the core side aborts the operation under way but never
+// the refresh timer; only cold_rst restarts initialization.
+module sdram_sequencer
+  import mildew_pkg::*;
+#(
+  parameter int CAS_LATENCY   = 3,
+  parameter int READ_LATENCY  = 4,
+  parameter int T_RCD         = 3,
+  parameter int T_RP          = 3,
+  parameter int T_RC          = 9,
+  parameter int T_RAS         = 6,
+  parameter int T_RFC         = 9,
+  parameter int T_WR          = 2,
+  parameter int T_MRD         = 2,
+  parameter int INIT_CYCLES   = 12_500,
+  parameter int REFRESH_EARLY = 800,
+  parameter int REFRESH_LATE  = 960
+) (
+  input  logic        clk,
+  input  logic        cold_rst,
+  input  logic        rst,
+
+  // down FIFO: bit 32 set marks a command, clear a write-back word
+  input  logic        fifo_valid,
+  input  logic [32:0] fifo_data,
+  output logic        fifo_ready,
+
+  // up FIFO: {response, last, slot, data or response kind}
+  output logic        up_valid,
+  output logic [35:0] up_data,
+  input  logic        up_ready,
+  input  logic        up_half_full,
+
+  output logic        ready,
+
+  // physical layer, two cycles ahead of the pins
+  output logic        phy_cke,
+  output logic [3:0]  phy_command,
+  output logic [1:0]  phy_ba,
+  output logic [12:0] phy_a,
+  output logic        phy_dqm,
+  output logic [31:0] phy_dq_out,
+  output logic        phy_dq_drive,
+  input  logic [31:0] phy_dq_in
+);
+
+  // burst length 1, sequential, programmed CAS latency
+  localparam logic [12:0] MODE_REGISTER = {6'b000000, 3'(CAS_LATENCY), 4'b0000};
+
+  localparam int SLOT_WORDS  = 128;
+  localparam int TRACK_DEPTH = READ_LATENCY + 3;
+
+  typedef enum logic [2:0] {
+    INIT_WAIT, INIT_PRECHARGE, INIT_REFRESH, INIT_MODE, IDLE, BURST, CLOSE
+  } state_t;
+
+  state_t state;
+  logic [$clog2(INIT_CYCLES+1)-1:0] init_count;
+  logic       initialized;
+  logic [4:0] ready_hold;
+
+  // timing counters, each counting down to zero when its limit is met
+  logic [3:0] wait_count;
+  logic [3:0] rc_count;
+  logic [3:0] ras_count;
+  logic [3:0] wr_count;
+  logic [9:0] refresh_age;
+  logic       refresh_early;
+  logic       refresh_late;
+
+  // operation under way
+  logic        op_active;
+  logic [1:0]  op_kind;
+  logic [1:0]  op_slot;
+  logic [17:0] op_bucket;
+  logic [17:0] op_buckets_left;
+  logic [6:0]  op_word;
+  logic        op_at_last;
+  logic        op_complete;
+
+  // Registered, so the FIFO's pointer arithmetic stays out of the command
+  // decision. A fill starts only while the up FIFO is less than half full,
+  // which leaves room for its 96 words, its response, the cycle of lag and
+  // the markers in flight, and needs no comparator on the level.
+  // The up FIFO is never full when an operation starts, so it is not ready
+  // only while one of its sides is in reset. A core reset therefore also
+  // abandons the operation, and no fill words reach a core side that never
+  // asked for them.
+  logic up_room;
+  logic up_blocked;
+
+  always_ff @(posedge clk) begin
+    up_room    <= !up_half_full;
+    up_blocked <= !up_ready;
+  end
+
+  // Two-entry skid buffer on the down FIFO. Its block RAM output is slow,
+  // and the buffer's ready depends on the count alone.
+  logic [32:0] skid [2];
+  logic [1:0]  skid_count;
+  logic        skid_load;
+  logic        down_valid;
+  logic [32:0] down_data;
+  logic        down_ready;
+  logic        down_word;
+  logic        down_command;
+
+  assign fifo_ready   = skid_count != 2'd2;
+  assign skid_load    = fifo_valid && fifo_ready;
+  assign down_valid   = skid_count != 0;
+  assign down_data    = skid[0];
+  assign down_word    = down_valid && !down_data[32];
+  assign down_command = down_valid && down_data[32];
+
+  always_ff @(posedge clk) begin
+    if (down_ready) skid[0] <= skid[1];
+    if (skid_load) skid[1'(skid_count - 2'(down_ready))] <= fifo_data;
+    skid_count <= skid_count + 2'(skid_load) - 2'(down_ready);
+    if (rst || cold_rst) skid_count <= '0;
+  end
+
+  // command decision
+  logic abort;
+  logic wait_done;
+  logic op_startable;
+  logic issue_precharge;
+  logic issue_refresh;
+  logic issue_mode;
+  logic issue_active;
+  logic issue_read;
+  logic issue_write;
+  logic burst_go;
+  logic close_go;
+  logic respond;
+
+  assign abort        = rst || up_blocked;
+  assign wait_done    = wait_count == 0;
+  assign op_startable = (op_kind == SDRAM_FILL) ? up_room :
+                        (op_kind == SDRAM_WRITEBACK) ? down_word : 1'b1;
+  assign burst_go     = state == BURST && wait_done && !abort && !refresh_late;
+  assign close_go     = state == CLOSE && wait_done && ras_count == 0 && wr_count == 0;
+
+  assign issue_precharge = (state == INIT_WAIT && init_count == 0) || close_go;
+  assign issue_refresh   = ((state == INIT_PRECHARGE || state == INIT_REFRESH) && wait_done) ||
+                           (state == IDLE && wait_done && refresh_early);
+  assign issue_mode      = state == INIT_MODE && wait_done;
+  assign issue_active    = state == IDLE && wait_done && !refresh_early && op_active && !abort &&
+                           op_startable && rc_count == 0;
+  assign issue_read      = burst_go && op_kind == SDRAM_FILL;
+  assign issue_write     = burst_go && (op_kind == SDRAM_CLEAR || (op_kind == SDRAM_WRITEBACK && down_word));
+
+  // a write-back word is taken as written; a word or command met while idle
+  // is taken to start an operation or dropped as a stray word
+  assign down_ready = (issue_write && op_kind == SDRAM_WRITEBACK) ||
+                      (state == IDLE && !op_active && !abort && down_valid);
+
+  assign respond = close_go && op_complete && !abort && (op_kind != SDRAM_CLEAR || op_buckets_left == 0);
+
+  always_comb begin
+    phy_cke      = 1'b1;
+    phy_command  = {1'b0,
+                    !(issue_active || issue_precharge || issue_refresh || issue_mode),
+                    !(issue_read || issue_write || issue_refresh || issue_mode),
+                    !(issue_write || issue_precharge || issue_mode)};
+    phy_ba       = issue_mode ? 2'b00 : op_bucket[4:3];
+    phy_a        = issue_active ? op_bucket[17:5] :
+                   issue_mode   ? MODE_REGISTER :
+                                  {2'b00, issue_precharge, op_bucket[2:0], op_word};
+    phy_dqm      = !initialized;
+    phy_dq_out   = (op_kind == SDRAM_WRITEBACK) ? down_data[31:0] : 32'b0;
+    phy_dq_drive = (state == BURST || state == CLOSE) && op_kind != SDRAM_FILL;
+  end
+
+  // sequencer state
+  always_ff @(posedge clk) begin
+    refresh_early <= refresh_age >= 10'(REFRESH_EARLY - 1);
+    refresh_late  <= refresh_age >= 10'(REFRESH_LATE - 1);
+    if (initialized && refresh_age != 10'h3FF) refresh_age <= refresh_age + 1'b1;
+    if (rc_count != 0) rc_count <= rc_count - 1'b1;
+    if (ras_count != 0) ras_count <= ras_count - 1'b1;
+    if (wr_count != 0) wr_count <= wr_count - 1'b1;
+
+    if (issue_active) begin
+      wait_count <= 4'(T_RCD - 1);
+      rc_count   <= 4'(T_RC - 1);
+      ras_count  <= 4'(T_RAS - 1);
+    end else if (issue_precharge)
+      wait_count <= 4'(T_RP - 1);
+    else if (issue_refresh) begin
+      wait_count    <= 4'(T_RFC - 1);
+      refresh_age   <= 10'd1;
+      refresh_early <= 1'b0;
+      refresh_late  <= 1'b0;
+    end else if (issue_mode)
+      wait_count <= 4'(T_MRD - 1);
+    else if (!wait_done)
+      wait_count <= wait_count - 1'b1;
+
+    if (issue_write) wr_count <= 4'(T_WR - 1);
+
+    if (issue_read || issue_write) begin
+      op_word    <= op_word + 1'b1;
+      op_at_last <= op_word == ((op_kind == SDRAM_CLEAR) ? 7'(SLOT_WORDS - 2) : 7'(BUCKET_WORDS - 2));
+    end
+
+    case (state)
+      INIT_WAIT:
+        if (init_count != 0) init_count <= init_count - 1'b1;
+        else state <= INIT_PRECHARGE;
+
+      INIT_PRECHARGE:
+        if (issue_refresh) state <= INIT_REFRESH;
+
+      INIT_REFRESH:
+        if (issue_refresh) state <= INIT_MODE;
+
+      INIT_MODE:
+        if (issue_mode) begin
+          initialized <= 1'b1;
+          state <= IDLE;
+        end
+
+      IDLE:
+        if (issue_active) begin
+          op_complete <= 1'b0;
+          state <= BURST;
+        end else if (op_active && op_kind == SDRAM_WRITEBACK && down_command) begin
+          // the core side lost this write-back's words, so it is never done
+          op_active <= 1'b0;
+        end else if (down_ready && down_command) begin
+          op_active       <= 1'b1;
+          op_kind         <= down_data[23:22];
+          op_slot         <= down_data[21:20];
+          op_bucket       <= (down_data[23:22] == SDRAM_CLEAR) ? 18'd0 : down_data[17:0];
+          op_buckets_left <= (down_data[23:22] == SDRAM_CLEAR) ? down_data[17:0] : 18'd0;
+          op_word         <= 7'd0;
+          op_at_last      <= 1'b0;
+        end
+
+      BURST:
+        if (abort || refresh_late || (op_kind == SDRAM_WRITEBACK && down_command)) begin
+          if (abort || (op_kind == SDRAM_WRITEBACK && down_command)) op_active <= 1'b0;
+          state <= CLOSE;
+        end else if ((issue_read || issue_write) && op_at_last) begin
+          op_complete <= 1'b1;
+          state <= CLOSE;
+        end
+
+      CLOSE:
+        if (close_go) begin
+          state <= IDLE;
+          if (op_complete) begin
+            op_word     <= 7'd0;
+            op_at_last  <= 1'b0;
+            op_complete <= 1'b0;
+            if (op_kind == SDRAM_CLEAR && op_buckets_left != 0) begin
+              op_bucket       <= op_bucket + 1'b1;
+              op_buckets_left <= op_buckets_left - 1'b1;
+            end else
+              op_active <= 1'b0;
+          end
+        end
+
+      default: ;
+    endcase
+
+    if (abort) op_active <= 1'b0;
+
+    if (cold_rst) begin
+      state           <= INIT_WAIT;
+      init_count      <= ($clog2(INIT_CYCLES+1))'(INIT_CYCLES);
+      initialized     <= 1'b0;
+      wait_count      <= '0;
+      rc_count        <= '0;
+      ras_count       <= '0;
+      wr_count        <= '0;
+      refresh_age     <= '0;
+      refresh_early   <= 1'b0;
+      refresh_late    <= 1'b0;
+      op_active       <= 1'b0;
+      op_kind         <= '0;
+      op_slot         <= '0;
+      op_bucket       <= '0;
+      op_buckets_left <= '0;
+      op_word         <= '0;
+      op_at_last      <= 1'b0;
+      op_complete     <= 1'b0;
+    end
+  end
+
+  // the core side must see ready fall for every soft reset
+  always_ff @(posedge clk) begin
+    if (rst || cold_rst) ready_hold <= '1;
+    else if (ready_hold != 0) ready_hold <= ready_hold - 1'b1;
+    ready <= initialized && !rst && !cold_rst && ready_hold == 0;
+  end
+
+  // read data and responses to the up FIFO
+  typedef struct packed {
+    logic       valid;
+    logic       response;
+    logic       last;
+    logic [1:0] slot;
+    logic [1:0] kind;
+  } marker_t;
+
+  marker_t track [TRACK_DEPTH];
+  marker_t track_in;
+  marker_t track_out;
+
+  // markers enter with their command and leave with its read data
+  always_comb begin
+    track_in = '0;
+    if (issue_read) begin
+      track_in.valid = 1'b1;
+      track_in.last  = op_at_last;
+      track_in.slot  = op_slot;
+    end else if (respond) begin
+      track_in.valid    = 1'b1;
+      track_in.response = 1'b1;
+      track_in.slot     = op_slot;
+      case (op_kind)
+        SDRAM_FILL:      track_in.kind = RSP_FILL_DONE;
+        SDRAM_WRITEBACK: track_in.kind = RSP_WB_DONE;
+        default:         track_in.kind = RSP_CLEAR_DONE;
+      endcase
+    end
+  end
+
+  assign track_out = track[TRACK_DEPTH-1];
+
+  always_ff @(posedge clk) begin
+    track[0] <= track_in;
+    for (int i = 1; i < TRACK_DEPTH; i++) track[i] <= track[i-1];
+    up_valid <= track_out.valid;
+    up_data  <= {track_out.response, track_out.last, track_out.slot,
+                 track_out.response ? {30'b0, track_out.kind} : phy_dq_in};
+    if (abort || cold_rst) begin
+      for (int i = 0; i < TRACK_DEPTH; i++) track[i] <= '0;
+      up_valid <= 1'b0;
+    end
+  end
+
+endmodule
