@@ -198,14 +198,19 @@ module result_framer
   assign started_up = (startup_count == '1);
 
   // frame sequencer
-  logic [5:0]  position;
-  logic        frame_result, frame_active, frame_resend;
+  typedef enum logic [2:0] {IDLE, SYNC, TYPE, BODY, CRC_HIGH, CRC_LOW} phase_t;
+
+  phase_t      phase;
+  logic [5:0]  body_left;
+  logic [2:0]  byte_index, word_index;
+  logic        frame_result, frame_resend, result_waiting;
   logic [2:0]  results_since_status;
   pointer_t    send_pointer, frame_slot;
-  logic [15:0] crc;
+  logic [15:0] crc, crc_next;
+  logic        body_byte_sent;
   logic [63:0] word_buffer, read_data;
-  logic [7:0]  status_latched, next_byte;
-  logic        frame_last, result_available, start_result;
+  logic [7:0]  status_latched, next_byte, body_byte;
+  logic        boundary, result_available, start_result;
   logic        report_pending, sent_acked;
   logic        frame_done;
   pointer_t    done_slot;
@@ -216,54 +221,67 @@ module result_framer
   // purpose, so a frame sent again afterwards is counted as a resend.
   pointer_t started_pointer;
 
-  assign frame_last       = frame_result ? (position == 6'd49) : (position == 6'd5);
+  assign boundary = (phase == IDLE) || (phase == CRC_LOW);
+
   // One result frame at a time is in flight between its start and the end of
   // its sent report, so the report never needs a queue. The return link
   // still carries over 2 million results a second this way.
-  assign result_available = started_up && !tx_hold && !(frame_active && frame_result)
+  assign result_available = started_up && !tx_hold && !(phase != IDLE && frame_result)
                             && sent_delay == '0 && !report_pending && !sent_request
-                            && !sent_acked && send_pointer != write_pointer_tx;
+                            && !sent_acked && result_waiting;
   assign start_result     = result_available && results_since_status != 3'd4;
 
-  logic [7:0] result_byte, status_frame_byte;
+  always_ff @(posedge tx_clk)
+    result_waiting <= (send_pointer != write_pointer_tx);
 
-  assign result_byte = (position <= 6'd47) ? word_buffer[63:56]
-                     : (position == 6'd48) ? crc[15:8] : crc[7:0];
+  // The CRC register trails the output by a byte, so the high CRC byte is
+  // taken from crc_next, which already includes the last body byte.
+  assign crc_next  = body_byte_sent ? crc_pkg::crc16_byte(crc, tx_byte) : crc;
+  assign body_byte = frame_result  ? word_buffer[63 - 8 * byte_index -: 8]
+                   : byte_index[0] ? 8'h00 : status_latched;
 
-  assign status_frame_byte = (position == 6'd2) ? status_latched
-                           : (position == 6'd3) ? 8'h00
-                           : (position == 6'd4) ? crc[15:8] : crc[7:0];
-
-  assign next_byte = !frame_active       ? 8'h00
-                   : (position == 6'd0)  ? SYNC_BYTE
-                   : (position == 6'd1)  ? (frame_result ? TYPE_RESULT : TYPE_STATUS)
-                   : frame_result        ? result_byte : status_frame_byte;
+  assign next_byte = (phase == SYNC)     ? SYNC_BYTE
+                   : (phase == TYPE)     ? (frame_result ? TYPE_RESULT : TYPE_STATUS)
+                   : (phase == BODY)     ? body_byte
+                   : (phase == CRC_HIGH) ? crc_next[15:8]
+                   : (phase == CRC_LOW)  ? crc[7:0] : 8'h00;
 
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
       tx_byte              <= 8'h00;
-      position             <= '0;
-      frame_active         <= 1'b0;
+      phase                <= IDLE;
+      body_left            <= '0;
+      byte_index           <= '0;
       frame_result         <= 1'b0;
       frame_resend         <= 1'b0;
       frame_slot           <= '0;
       results_since_status <= 3'd4;
       crc                  <= 16'hFFFF;
+      body_byte_sent       <= 1'b0;
       status_latched       <= '0;
     end else begin
-      tx_byte <= next_byte;
+      tx_byte        <= next_byte;
+      body_byte_sent <= (phase == BODY);
+      crc            <= (phase == SYNC) ? 16'hFFFF : crc_next;
 
-      if (frame_active && position >= 6'd2
-          && position <= (frame_result ? 6'd47 : 6'd3))
-        crc <= crc_pkg::crc16_byte(crc, next_byte);
+      case (phase)
+        SYNC: status_latched <= status_byte;
+        TYPE: begin
+          body_left  <= frame_result ? 6'd45 : 6'd1;
+          byte_index <= '0;
+        end
+        BODY: begin
+          body_left  <= body_left - 1'b1;
+          byte_index <= byte_index + 1'b1;
+        end
+        default: ;
+      endcase
 
-      if (frame_active && position == 6'd0)
-        status_latched <= status_byte;
-
-      if (!frame_active || frame_last) begin
-        frame_active <= started_up;
-        position     <= '0;
-        crc          <= 16'hFFFF;
+      if (boundary) begin
+        if (started_up)
+          phase <= SYNC;
+        else
+          phase <= IDLE;
         frame_result <= start_result;
         frame_resend <= start_result && send_pointer != started_pointer;
         frame_slot   <= send_pointer;
@@ -271,9 +289,14 @@ module result_framer
           results_since_status <= results_since_status + 1'b1;
         else if (started_up)
           results_since_status <= '0;
-      end else begin
-        position <= position + 1'b1;
-      end
+      end else if (phase == SYNC)
+        phase <= TYPE;
+      else if (phase == TYPE)
+        phase <= BODY;
+      else if (phase == BODY && body_left == '0)
+        phase <= CRC_HIGH;
+      else if (phase == CRC_HIGH)
+        phase <= CRC_LOW;
     end
   end
 
@@ -285,7 +308,7 @@ module result_framer
       send_pointer <= '0;
     else if (startup_count == 5'd30)
       send_pointer <= ack_pointer_tx;
-    else if ((!frame_active || frame_last) && start_result)
+    else if (boundary && start_result)
       send_pointer <= send_pointer + 1'b1;
   end
 
@@ -294,31 +317,37 @@ module result_framer
   always_ff @(posedge tx_clk) begin
     if (tx_hold)
       started_pointer <= '0;
-    else if ((!frame_active || frame_last) && start_result && send_pointer == started_pointer)
+    else if (boundary && start_result && send_pointer == started_pointer)
       started_pointer <= started_pointer + 1'b1;
   end
 
-  // Store reads. Word w is read at position 8w and loaded at 8w + 1, just
-  // before its first byte goes out.
+  // Store reads. Word w is read six bytes before its first byte goes out
+  // and taken a cycle later. The RAM output goes straight into word_buffer,
+  // because the block RAM's clock-to-output leaves no room for logic in
+  // front of it at 150 MHz.
   logic read_enable, load_word;
 
-  assign read_enable = frame_active && frame_result && position[2:0] == 3'd0 && position <= 6'd40;
-  assign load_word   = frame_active && frame_result && position[2:0] == 3'd1 && position <= 6'd41;
+  assign read_enable = frame_result && ((phase == SYNC) || (phase == BODY && byte_index == 3'd6 && body_left > 6'd2));
+  assign load_word   = frame_result && ((phase == TYPE) || (phase == BODY && byte_index == 3'd7 && body_left > 6'd1));
+
+  always_ff @(posedge tx_clk) begin
+    if (phase == SYNC)
+      word_index <= 3'd1;
+    else if (read_enable)
+      word_index <= word_index + 1'b1;
+  end
 
   always_ff @(posedge tx_clk)
     if (read_enable)
-      read_data <= store[{frame_slot[STORE_LOG2-1:0], position[5:3]}];
+      read_data <= store[{frame_slot[STORE_LOG2-1:0], (phase == SYNC) ? 3'd0 : word_index}];
 
-  always_ff @(posedge tx_clk) begin
+  always_ff @(posedge tx_clk)
     if (load_word)
       word_buffer <= read_data;
-    else
-      word_buffer <= word_buffer << 8;
-  end
 
   // Sent report, raised once the last byte has left the PHY
 
-  assign frame_done = frame_active && frame_result && frame_last;
+  assign frame_done = frame_result && (phase == CRC_LOW);
 
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
