@@ -23,6 +23,7 @@ module clock_reset #(
 
   output logic       core_rst,
   output logic       sdram_rst,
+  output logic       sdram_cold_rst,
   output logic       tx_rst,
   output logic       tx_phy_rst,
   output logic       rx_rst,
@@ -305,13 +306,14 @@ module clock_reset #(
 
   // Every request term is a flop or a PLL lock, never a decoded count, so
   // the asynchronous set of a reset_sync sees no decoding glitches.
-  logic core_request, sdram_request, tx_request, tx_phy_request, rx_request;
+  logic core_request, sdram_request, sdram_cold_request, tx_request, tx_phy_request, rx_request;
 
-  assign core_request   = power_on || !core_lock || !sdram_lock || soft_active[3];
-  assign sdram_request  = power_on || !sdram_lock || soft_active[2];
-  assign tx_phy_request = power_on || !tx_lock || tx_stop;
-  assign tx_request     = tx_phy_request || soft_active[1];
-  assign rx_request     = core_rst || soft_active[0] || link_loss_active || core_link_loss;
+  assign core_request       = power_on || !core_lock || !sdram_lock || soft_active[3];
+  assign sdram_cold_request = power_on || !sdram_lock;
+  assign sdram_request      = sdram_cold_request || soft_active[2];
+  assign tx_phy_request     = power_on || !tx_lock || tx_stop;
+  assign tx_request         = tx_phy_request || soft_active[1];
+  assign rx_request         = core_rst || soft_active[0] || link_loss_active || core_link_loss;
 
   reset_sync core_reset_sync (
     .clk     (core_clk),
@@ -323,6 +325,14 @@ module clock_reset #(
     .clk     (sdram_clk),
     .rst_in  (sdram_request),
     .rst_out (sdram_rst)
+  );
+
+  // The SDRAM initialization and refresh timer restart only with the clock,
+  // so a soft reset of the sdram domain keeps refresh running.
+  reset_sync sdram_cold_reset_sync (
+    .clk     (sdram_clk),
+    .rst_in  (sdram_cold_request),
+    .rst_out (sdram_cold_rst)
   );
 
   reset_sync tx_reset_sync (
