@@ -1,13 +1,13 @@
 // SHA-256 hash lane
 //
-// The lane hashes one staging buffer at a time in 65-cycle block slots, one
-// round per cycle plus one feed-forward cycle. Message words are read from
-// staging just in time and pass through a 16-word schedule window, K + W is
-// added two cycles ahead of its round and h + K + W one cycle ahead, so the
-// round itself is a carry-save tree in front of a single carry-propagate add.
-// The chaining value doubles as the digest register: while a digest waits to
-// be taken, the next chunk's first block runs on the constant IV, and the lane
-// holds still at that block's feed-forward until the digest has left.
+// The lane hashes one staging buffer at a time in 66-cycle block slots: 64
+// rounds, a feed-forward cycle and a cycle that loads the next block's state.
+// Message words are read from staging just in time into a 16-word schedule
+// window. K + W is added two cycles ahead of its round, and h + K + W (for a)
+// and d + h + K + W (for e) one cycle ahead, so each round is a carry-save tree
+// in front of a single carry-propagate add. The chaining value doubles as the
+// digest register, and the lane holds still before the next chunk's first
+// feed-forward until the digest has been taken.
 module sha256_lane #(
   parameter int PAYLOAD_BYTES = 4096
 ) (
@@ -93,6 +93,8 @@ module sha256_lane #(
   endfunction
 
   // slot sequencing
+  localparam logic [6:0] SLOT_END = 7'd65;
+
   logic [6:0] slot_cycle;
   logic       running;
   logic       passing;
@@ -110,11 +112,8 @@ module sha256_lane #(
   logic       back_first;
   logic       back_last;
 
-  logic       at_feed;
-  logic       feed_forward;
-  logic       load_iv;
-  logic       select_iv7;
-  logic       add_h;
+  logic       feed_cycle;
+  logic       next_first;
   logic       word_from_staging;
   logic       word_from_pad;
   logic       window_shift;
@@ -169,7 +168,7 @@ module sha256_lane #(
         slot_cycle <= slot_cycle + 7'd1;
 
         // next block: same chunk, then a queued chunk back to back
-        if (slot_cycle == 7'd64) begin
+        if (slot_cycle == SLOT_END) begin
           slot_cycle <= '0;
           if (front_more) begin
             front_block <= front_block + 7'd1;
@@ -183,8 +182,8 @@ module sha256_lane #(
           end
         end
 
-        // compression hands over to the loaded block
-        if (slot_cycle == 7'd3) begin
+        // compression hands over to the loaded block after the feed-forward
+        if (slot_cycle == 7'd2) begin
           back_valid <= front_valid;
           back_first <= front_block == '0;
           back_last  <= front_block == PAD_BLOCK;
@@ -197,41 +196,30 @@ module sha256_lane #(
     end
   end
 
-  // Flags for the feed-forward cycle are registered a cycle ahead, because they
-  // gate the first LUT level of the round.
+  // Cycle flags are registered a cycle ahead, so they cost no LUT level.
   always_ff @(posedge clk) begin
     if (rst) begin
-      at_feed      <= 1'b0;
-      feed_forward <= 1'b0;
-      load_iv      <= 1'b0;
-      select_iv7   <= 1'b0;
-      add_h        <= 1'b0;
-      freeze       <= 1'b0;
-    end else begin
-      if (advance) begin
-        at_feed      <= slot_cycle == 7'd2;
-        feed_forward <= slot_cycle == 7'd2 && back_valid;
-        load_iv      <= slot_cycle == 7'd2 && front_valid && front_block == '0;
-        select_iv7   <= front_block == '0 || back_first;
-        add_h        <= front_block != '0;
-      end
-
-      // hold at the first block's feed-forward while the last digest waits
-      freeze <= running && (advance ? slot_cycle == 7'd2 : freeze)
-                && back_valid && back_first && digest_valid && !digest_ready;
-    end
-  end
-
-  // message word source
-  always_ff @(posedge clk) begin
-    if (rst) begin
+      feed_cycle        <= 1'b0;
+      next_first        <= 1'b0;
       word_from_staging <= 1'b0;
       word_from_pad     <= 1'b0;
       window_shift      <= 1'b0;
-    end else if (advance) begin
-      word_from_staging <= slot_cycle <= 7'd15 && front_block != PAD_BLOCK;
-      word_from_pad     <= slot_cycle <= 7'd15 && front_block == PAD_BLOCK;
-      window_shift      <= slot_cycle != 7'd64;
+      freeze            <= 1'b0;
+    end else begin
+      if (advance) begin
+        feed_cycle        <= slot_cycle == 7'd1;
+        next_first        <= front_block == '0;
+        word_from_staging <= slot_cycle <= 7'd15 && front_block != PAD_BLOCK;
+        word_from_pad     <= slot_cycle <= 7'd15 && front_block == PAD_BLOCK;
+        window_shift      <= slot_cycle <= 7'd63;
+      end
+
+      // The lane holds in cycle 1, ahead of the first block's feed-forward,
+      // while the last digest waits. An odd cycle is chosen because the staging
+      // address is then the same as in the cycle before, so the held read
+      // returns the same word.
+      freeze <= running && (advance ? slot_cycle == 7'd0 : freeze)
+                && back_valid && back_first && digest_valid && !digest_ready;
     end
   end
 
@@ -249,7 +237,6 @@ module sha256_lane #(
   logic [63:0]       schedule_sum;
 
   always_comb begin
-    word_pad = 32'h0;
     case (slot_cycle)
       7'd1:  word_pad = 32'h8000_0000;
       7'd15: word_pad = MESSAGE_BITS[63:32];
@@ -281,74 +268,123 @@ module sha256_lane #(
     end
   end
 
+  // The chaining value, the words added into it and the state-load controls
+  // fan out to every state word, so each word has its own copy of them, kept
+  // apart in synthesis.
+  logic [7:0] word_feed;
+  logic [7:0] word_load;
+  logic [7:0] word_clear;
+  logic [7:0] word_base_iv;
+
+  for (genvar w = 0; w < 8; w++) begin : g_control_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        word_feed[w]    <= 1'b0;
+        word_load[w]    <= 1'b0;
+        word_clear[w]   <= 1'b0;
+        word_base_iv[w] <= 1'b0;
+      end else if (advance) begin
+        word_feed[w]  <= slot_cycle == 7'd1 && back_valid;
+        word_load[w]  <= slot_cycle == 7'd2;
+        word_clear[w] <= slot_cycle == 7'd1;
+        if (slot_cycle == 7'd2) word_base_iv[w] <= front_block == '0;
+      end
+    end
+  end
+
   // compression state
   logic [31:0] a, b, c, d, e, f, g, h;
-  logic [31:0] p;
+  logic [31:0] p_a, p_e;
   logic [255:0] chain;
-  logic [31:0] chain_base [8];
+  logic [31:0] state [8];
+  logic [31:0] base [8];
+  logic [31:0] sum [8];
 
-  for (genvar i = 0; i < 8; i++) begin : g_base
-    assign chain_base[i] = back_first ? IV[255-32*i -: 32] : chain[255-32*i -: 32];
+  assign state = '{a, b, c, d, e, f, g, h};
+
+  for (genvar w = 0; w < 8; w++) begin : g_feed
+    assign base[w] = word_base_iv[w] ? IV[255-32*w -: 32] : chain[255-32*w -: 32];
+    assign sum[w]  = base[w] + state[w];
   end
 
-  // On the feed-forward cycle the round adders compute chain + a and chain + e,
-  // so that no multiplexer follows the carry chains.
-  logic [31:0] op_p_a, op_p_e, op_sigma1, op_ch_a, op_ch_e, op_sigma0, op_maj, op_d;
-
-  always_comb begin
-    op_sigma1 = feed_forward ? 32'h0 : big_sigma1(e);
-    op_sigma0 = feed_forward ? 32'h0 : big_sigma0(a);
-    op_ch_a   = feed_forward ? 32'h0 : (e & f) ^ (~e & g);
-    op_ch_e   = feed_forward ? e : (e & f) ^ (~e & g);
-    op_maj    = feed_forward ? a : (a & b) ^ (a & c) ^ (b & c);
-    op_d      = feed_forward ? 32'h0 : d;
-    op_p_a    = feed_forward ? chain_base[0] : p;
-    op_p_e    = feed_forward ? chain_base[4] : p;
-  end
-
+  // round: five terms for a, three for e
+  logic [31:0] sigma1_e, ch_efg, sigma0_a, maj_abc;
   logic [63:0] a_tree1, a_tree2, a_tree3;
-  logic [63:0] e_tree1, e_tree2;
+  logic [63:0] e_tree;
   logic [31:0] a_next, e_next;
 
-  assign a_tree1 = csa(op_p_a, op_sigma1, op_ch_a);
-  assign a_tree2 = csa(a_tree1[63:32], a_tree1[31:0], op_sigma0);
-  assign a_tree3 = csa(a_tree2[63:32], a_tree2[31:0], op_maj);
+  assign sigma1_e = big_sigma1(e);
+  assign ch_efg   = (e & f) ^ (~e & g);
+  assign sigma0_a = big_sigma0(a);
+  assign maj_abc  = (a & b) ^ (a & c) ^ (b & c);
+
+  assign a_tree1 = csa(p_a, sigma1_e, ch_efg);
+  assign a_tree2 = csa(a_tree1[63:32], a_tree1[31:0], sigma0_a);
+  assign a_tree3 = csa(a_tree2[63:32], a_tree2[31:0], maj_abc);
   assign a_next  = a_tree3[63:32] + a_tree3[31:0];
 
-  assign e_tree1 = csa(op_p_e, op_sigma1, op_ch_e);
-  assign e_tree2 = csa(e_tree1[63:32], e_tree1[31:0], op_d);
-  assign e_next  = e_tree2[63:32] + e_tree2[31:0];
+  assign e_tree = csa(p_e, sigma1_e, ch_efg);
+  assign e_next = e_tree[63:32] + e_tree[31:0];
 
-  logic [31:0] sum_b, sum_c, sum_d, sum_f, sum_g, sum_h;
-  assign sum_b = chain_base[1] + b;
-  assign sum_c = chain_base[2] + c;
-  assign sum_d = chain_base[3] + d;
-  assign sum_f = chain_base[5] + f;
-  assign sum_g = chain_base[6] + g;
-  assign sum_h = chain_base[7] + h;
+  // h + K + W and d + h + K + W for the next round
+  logic [31:0] h_ahead, d_ahead;
+  logic [63:0] p_e_tree;
+  logic [31:0] p_a_next, p_e_next;
 
-  // h + K + W for the next round, or the first round of the next block
-  logic [31:0] p_x, p_y;
-  logic [63:0] p_tree;
-  assign p_x    = at_feed ? (select_iv7 ? IV[31:0] : chain[31:0]) : g;
-  assign p_y    = at_feed && add_h ? h : 32'h0;
-  assign p_tree = csa(p_x, p_y, kw);
+  assign h_ahead  = word_load[0] ? base[7] : g;
+  assign d_ahead  = word_load[4] ? base[3] : c;
+  assign p_e_tree = csa(d_ahead, h_ahead, kw);
+  assign p_a_next = h_ahead + kw;
+  assign p_e_next = p_e_tree[63:32] + p_e_tree[31:0];
+
+  // In the feed-forward cycle the state is cleared and p carries the next
+  // block's a and e, so the load cycle's round returns them unchanged.
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      if (feed_cycle) begin
+        p_a <= next_first ? IV[255:224] : sum[0];
+        p_e <= next_first ? IV[127:96] : sum[4];
+      end else begin
+        p_a <= p_a_next;
+        p_e <= p_e_next;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      p <= p_tree[63:32] + p_tree[31:0];
+      a <= word_clear[0] ? 32'h0 : a_next;
+      e <= word_clear[4] ? 32'h0 : e_next;
 
-      if (load_iv) begin
-        {a, b, c, d, e, f, g, h} <= IV;
-      end else if (feed_forward) begin
-        {a, b, c, d, e, f, g, h} <= {a_next, sum_b, sum_c, sum_d, e_next, sum_f, sum_g, sum_h};
-      end else begin
-        {a, b, c, d, e, f, g, h} <= {a_next, a, b, c, e_next, e, f, g};
+      if (word_clear[1]) b <= 32'h0;
+      else b <= word_load[1] ? base[1] : a;
+
+      if (word_clear[2]) c <= 32'h0;
+      else c <= word_load[2] ? base[2] : b;
+
+      if (word_clear[3]) d <= 32'h0;
+      else d <= word_load[3] ? base[3] : c;
+
+      if (word_clear[5]) f <= 32'h0;
+      else f <= word_load[5] ? base[5] : e;
+
+      if (word_clear[6]) g <= 32'h0;
+      else g <= word_load[6] ? base[6] : f;
+
+      if (word_clear[7]) h <= 32'h0;
+      else h <= word_load[7] ? base[7] : g;
+    end
+  end
+
+  // chaining value, shifted in from staging for a release
+  for (genvar w = 0; w < 8; w++) begin : g_chain
+    always_ff @(posedge clk) begin
+      if (advance && word_feed[w]) begin
+        chain[255-32*w -: 32] <= sum[w];
+      end else if (passing && slot_cycle != 7'd0) begin
+        if (w < 6) chain[255-32*w -: 32] <= chain[191-32*w -: 32];
+        else chain[255-32*w -: 32] <= w == 6 ? rd_data[63:32] : rd_data[31:0];
       end
-
-      if (feed_forward) chain <= {a_next, sum_b, sum_c, sum_d, e_next, sum_f, sum_g, sum_h};
-    end else if (passing && slot_cycle != 7'd0) begin
-      chain <= {chain[191:0], rd_data};
     end
   end
 
@@ -366,7 +402,7 @@ module sha256_lane #(
 
       if (digest_valid && digest_ready) digest_valid <= 1'b0;
 
-      if (advance && feed_forward && back_last) digest_valid <= 1'b1;
+      if (advance && feed_cycle && back_valid && back_last) digest_valid <= 1'b1;
       if (passing && slot_cycle == 7'd4) begin
         digest_valid <= 1'b1;
         free_valid   <= 1'b1;
