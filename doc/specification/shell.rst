@@ -1,0 +1,742 @@
+Shell specification
+===================
+
+The shell units described here make the clocks and resets, carry every
+clock crossing through a small library of cells, keep the results until the
+host has them, send them on the return link, and give the management
+controller its registers over SPI. They are the same RTL in both variants.
+The receiver, staging and collector are in the link specification, and the
+SDRAM controller in the SDRAM specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Module
+     - Job
+   * - ``rtl/common/cdc_sync.sv``
+     - ``cdc_sync``
+     - multi-flop synchronizer for levels and Gray codes
+   * - ``rtl/common/cdc_pulse.sv``
+     - ``cdc_pulse``
+     - one destination pulse per source pulse, by a toggle
+   * - ``rtl/common/reset_sync.sv``
+     - ``reset_sync``
+     - asynchronous assertion, release on the third clock edge
+   * - ``rtl/common/cdc_fifo.sv``
+     - ``cdc_fifo``
+     - dual-clock FIFO with Gray pointers and a two-sided reset
+   * - ``rtl/common/cdc_reset_handshake.sv``
+     - ``cdc_reset_handshake``
+     - one side of the reset handshake of a crossing
+   * - ``rtl/shell/clock_reset.sv``
+     - ``clock_reset``
+     - PLLs, return-link edge clock, every domain's reset
+   * - ``rtl/shell/reset_stretch.sv``
+     - ``reset_stretch``
+     - fixed-length reset request after a start pulse
+   * - ``rtl/shell/result_framer.sv``
+     - ``result_framer``
+     - result store, status and result frames
+   * - ``rtl/shell/tx_phy.sv``
+     - ``tx_phy``
+     - output gearing of the return link
+   * - ``rtl/shell/spi_regs.sv``
+     - ``spi_regs``
+     - SPI slave, registers and event counters
+
+
+Clocks
+------
+
+Three EHXPLLL run from the 25 MHz oscillator. Each feeds back from its own
+CLKOP, so the output is the reference times ``CLKFB_DIV / CLKI_DIV``, and the
+VCO runs at the output times ``CLKOP_DIV``. The settings are the ones
+``ecppll`` picks, and ``ecppll`` shifts CLKOP by half an output period
+(``CLKOP_CPHASE``), which we keep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Output
+     - CLKI_DIV
+     - CLKFB_DIV
+     - CLKOP_DIV
+     - CLKOP_CPHASE
+     - PFD
+     - VCO
+   * - ``core_pll``
+     - 90 MHz
+     - 5
+     - 18
+     - 7
+     - 3
+     - 5 MHz
+     - 630 MHz
+   * - ``sdram_pll``
+     - 125 MHz, and CLKOS at 125 MHz shifted
+     - 1
+     - 5
+     - 5
+     - 2
+     - 25 MHz
+     - 625 MHz
+   * - ``tx_pll``
+     - 300 MHz
+     - 1
+     - 12
+     - 2
+     - 1
+     - 25 MHz
+     - 600 MHz
+
+All three are inside the limits that ``ecppll`` applies: reference 8 to
+400 MHz, phase detector 3.125 to 400 MHz, VCO 400 to 800 MHz and output 10 to
+400 MHz. The core PLL's 5 MHz phase detector is the one setting near a limit,
+and there is no other choice, because 90 / 25 = 18 / 5 needs a reference
+divider of 5. We have not checked these limits against the device data sheet.
+
+The SDRAM clock pins take CLKOS of the SDRAM PLL. Its phase is the parameter
+``SDRAM_CLOCK_PHASE`` of ``clock_reset`` in degrees (default 180), and it
+moves in steps of an eighth of a VCO cycle, 0.2 ns or 9 degrees of 125 MHz.
+With ``n = SDRAM_CLOCK_PHASE / 9`` the settings are
+``CLKOS_CPHASE = 2 + n / 8`` and ``CLKOS_FPHASE = n % 8``. For example,
+135 degrees gives ``n = 15``, ``CLKOS_CPHASE = 3`` and ``CLKOS_FPHASE = 7``.
+The SDRAM specification's interface budget picks the phase.
+
+The return link's 300 MHz goes through ECLKSYNCB (``tx_eclk``) and CLKDIVF,
+which divides it by two for ``tx_clk``. ODDRX2F needs its two clocks in a
+fixed phase, so after every lock of the tx PLL a short sequence runs on the
+oscillator clock. ECLKSYNCB is held stopped and CLKDIVF in reset until the
+lock has been seen for 8 oscillator cycles (320 ns). CLKDIVF then leaves
+reset with its input stopped, and 8 cycles later (640 ns after the lock) the
+edge clock starts. The return link's resets are held until then.
+
+Power-on holds every reset for 4,096 oscillator cycles (164 us) after
+configuration, and each domain then waits for its own PLL.
+
+
+Resets
+------
+
+Every reset is active high. A reset is asserted asynchronously by any of its
+sources and released by a ``reset_sync`` on the domain's own clock, three
+edges after the last source goes away. Every source is a flop or a PLL lock
+output, never decoded logic, so it cannot glitch the asynchronous input. This
+holds for ``core_link_loss`` too, which comes from the link unit and must be
+a flop output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Released on
+     - Sources
+   * - ``core_rst``
+     - ``core_clk``
+     - power-on, core PLL unlocked, SDRAM PLL unlocked, core soft reset
+   * - ``sdram_rst``
+     - ``sdram_clk``
+     - power-on, SDRAM PLL unlocked, sdram soft reset
+   * - ``sdram_cold_rst``
+     - ``sdram_clk``
+     - power-on, SDRAM PLL unlocked
+   * - ``tx_rst``
+     - ``tx_clk``
+     - power-on, tx PLL unlocked, edge-clock start-up, tx soft reset
+   * - ``tx_phy_rst``
+     - ``tx_clk``
+     - power-on, tx PLL unlocked, edge-clock start-up
+   * - ``rx_rst``
+     - ``rx_clk``
+     - ``core_rst``, rx soft reset, link loss (``rx_link_loss``),
+       forwarded clock lost (``core_link_loss``)
+   * - ``rx_core_rst``
+     - ``rx_clk``
+     - ``core_rst`` only
+
+``sdram_cold_rst`` restarts the SDRAM initialization and refresh timer, so a
+soft reset of the sdram domain keeps refresh running. ``tx_phy_rst`` resets
+only the ODDRX2F cells, so a tx soft reset keeps the forwarded clock
+running. ``rx_core_rst`` is for the write side of the descriptor FIFO and the
+staging allocation state, which an rx reset or a link loss must leave alone.
+Losing the SDRAM PLL's lock loses the index, and is handled as a core reset.
+
+A soft reset starts when the management controller writes a one to its bit
+of ``SOFT_RESET``. The core pulse crosses to the domain through
+``cdc_pulse`` and starts a ``reset_stretch`` there, which holds the request
+for ``SOFT_RESET_CYCLES`` (512) cycles of the domain's clock. The stretch
+counter has a power-up value and no reset, because the reset it drives would
+otherwise cut the count short. A link-loss pulse from the receiver is
+stretched the same way on ``rx_clk``. ``core_link_loss`` is a level from the
+core-side clock monitor and holds rx in reset for as long as the forwarded
+clock is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Soft reset
+     - Length
+   * - rx (also a link loss)
+     - 512 cycles of 150 MHz, 3.41 us
+   * - tx
+     - 512 cycles of 150 MHz, 3.41 us
+   * - sdram
+     - 512 cycles of 125 MHz, 4.10 us
+   * - core
+     - 512 cycles of 90 MHz, 5.69 us
+
+The tx length is set by the return link. From the write of ``SOFT_RESET``
+to the first byte of the resent frame takes about 555 tx cycles (3 to cross,
+512 in reset, 3 to release, 31 of start-up guard and a 6-byte status frame),
+3.70 us. That is under one chunk interval (6.827 us), so the store holds at
+most one extra result and staging never backs up.
+
+Each domain alone
+~~~~~~~~~~~~~~~~~
+
+This table gives what the shell units do. The link, SDRAM and engine
+specifications give the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Shell units
+   * - core
+     - The result store is emptied, and results not yet sent are lost. The tx
+       side is held by the store's reset handshake and sends only status
+       frames, with ``ready`` clear. Counters and ``CONTROL`` return to their
+       reset values. An SPI transfer under way is ignored, and the slave
+       waits for ``spi_cs_n`` to go high before it takes the next one.
+       ``rx_rst`` and ``rx_core_rst`` follow the core reset.
+   * - tx
+     - The framer stops and the pairs send zero bytes, with the forwarded
+       clock still running. The store keeps every result that was not
+       acknowledged. After the reset, 31 cycles of zero bytes let any
+       acknowledge cut by the reset finish and the oldest unacknowledged
+       slot cross to tx. A status frame goes first, then the results from
+       that slot on. A frame that was fully sent but not yet acknowledged
+       is sent again and counted as resent.
+   * - rx
+     - Events already counted on the rx side are kept, because those
+       counters have no reset. ``aligned`` clears in the status byte.
+   * - sdram
+     - Only ``sdram_ready`` in the status byte and in ``STATUS`` changes.
+
+No port of these units accepts a transfer while the logic behind it is in
+reset. ``res_ready`` stays low in a core reset and while the store is held,
+the SPI slave takes no bit until it has seen ``spi_cs_n`` high, and a
+``cdc_fifo`` keeps ``wr_ready`` and ``rd_valid`` low on both sides.
+
+
+Crossing library
+----------------
+
+``cdc_sync`` is a chain of ``STAGES`` flops (default 2) with power-up values
+and no reset. A reset on either side therefore never shows up at the output
+as a change of level. Use it for levels and for Gray codes only.
+
+``cdc_pulse`` toggles a flop on each source pulse, synchronizes the toggle
+and makes a pulse from each change. The toggle and the edge detector are not
+reset, because clearing the toggle on one side would look like an event on
+the other. A reset only masks pulses, on the source side while ``src_rst``
+is high and on the destination side while ``dst_rst`` is high. Source pulses
+must be at least four destination cycles apart.
+
+``reset_sync`` sets three flops asynchronously and shifts zeros in, so the
+reset is released on the third edge after ``rst_in`` falls.
+
+``cdc_fifo`` holds ``2^DEPTH_LOG2`` entries in RAM and one more in a read
+register, so the RAM read is synchronous and can map to block RAM (by size,
+Yosys chooses distributed or block RAM). ``wr_level`` is the write side's
+view of the entries in RAM, which may count entries already taken on the
+read side. Each side keeps a binary and a Gray pointer, and the Gray pointer
+crosses through ``cdc_sync``.
+
+Reset handshake
+~~~~~~~~~~~~~~~
+
+Resetting one side's pointer alone would let the other side see a jump of
+its Gray copy and read phantom entries. Each side of a ``cdc_fifo`` therefore
+has a ``cdc_reset_handshake``. A local reset sets a pending bit, and the side
+raises a request level that the other side synchronizes and sends straight
+back as its echo. The request changes only when its echo has caught up, so
+it is a four-phase handshake that a reset cannot cut short. The request and
+echo flops are not reset. A reset that lands in the middle of a handshake
+leaves the pending bit set, and another full handshake follows.
+
+A side holds its pointers at zero, and its ``wr_ready`` or ``rd_valid``
+low, while any of these is true: its own reset, its pending bit, its request
+or the echo of it, the echo it is sending for the other side's request, or
+the other side's reset level (synchronized). For example, when the write
+side is reset for three cycles:
+
+1. The write side clears its pointer and raises its request. Within three
+   read cycles the read side sees the write reset level and holds too.
+2. The read side echoes the request and clears its pointer and output
+   register. The write side sees the echo, drops its request and clears its
+   pending bit.
+3. The read side drops the echo, and leaves hold once it also sees the
+   write reset level low. The write side leaves hold when the echo is low.
+
+Both sides leave hold with both pointers at zero, and neither leaves before
+the other's pointer was cleared. A transfer accepted by the other side in the
+three cycles before it sees the reset is emptied with the rest. If the other
+side's clock is stopped, the side that was reset stays in hold until that
+clock runs again.
+
+
+Result store and framer
+-----------------------
+
+The core side writes each result into a store of 64 slots, and the tx side
+sends result frames straight from the store. A slot is freed only when tx
+reports its frame fully sent, so a result is never held only in the
+crossing. The store is a dual-clock RAM of 512 words of 64 bits (two DP16KD),
+written on ``core_clk`` and read on ``tx_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word at ``{slot, w}``
+     - Content
+   * - ``w`` = 0 to 4
+     - result bytes ``8w`` to ``8w+7``, byte ``8w`` in bits 63:56
+   * - ``w`` = 5
+     - result bytes 40 to 45, then two zero bytes
+   * - ``w`` = 6, 7
+     - not used
+
+The core takes a result when the store is not full, is not writing the
+previous one and is not held, and writes its six words in the next six
+cycles, so ``res_ready`` is low for six cycles after each transfer. The write
+pointer moves after the sixth word and crosses to tx as a Gray code. tx reads
+a slot only after it has seen the new write pointer, two or more tx cycles
+after the last word was written.
+
+64 slots cover 437 us of return-link stall at full rate (one result every
+6.827 us) before ``res_ready`` falls. A tx soft reset (3.70 us) fills at most
+one.
+
+Frames
+~~~~~~
+
+Frames follow each other with no gap. At the end of each frame the tx side
+starts a result frame if a result is waiting, no result frame is still being
+reported (below) and fewer than four result frames have gone out since the
+last status frame. Otherwise it starts a status frame. The status byte is
+taken when the status frame starts, from ``aligned`` and ``hold_off`` (rx
+domain, ``hold_off`` ORed with ``force_hold_off``), ``ready`` (core, clear
+while the store is held) and ``sdram_ready`` (core), each through a
+synchronizer.
+
+Each word of a result frame is read from the store two byte times before
+its first byte is sent, and the block RAM output goes straight into a
+register.
+The CRC register follows the bytes already sent, so the high CRC byte is
+computed from the CRC and the last payload byte together.
+
+Only one result frame is in flight between its start and the end of its
+report, so the report needs no queue. After each result frame the return link
+sends three status frames while the report completes, 68 tx cycles a result
+in all (seen in simulation with results always waiting). That is 2.2 million
+results a second, against 146,484 at 600 MB/s. A result that arrives just
+after a result frame has started waits at most 50 + 18 cycles and then takes
+50 of its own, 0.79 us.
+
+Sent report
+~~~~~~~~~~~
+
+Four tx cycles after the last byte of a result frame leaves the framer
+(``PHY_LATENCY``, which covers the ODDRX2F), tx puts the frame's slot on the
+slot bus and then raises its request. The core synchronizes the request and,
+on its rising edge, frees the slot if it is the oldest unacknowledged one. The
+echo returns to tx, which drops the request and waits for the echo to fall.
+The slot bus holds from one cycle before the request rises until the echo
+has fallen, so the core reads it at least two core cycles after it settled.
+A report that names another slot frees nothing, which makes a repeat after a
+tx reset harmless. The request and the slot bus are not reset, so a tx reset
+never cuts a report in half.
+
+After a tx reset the tx side waits 31 cycles, takes the send pointer from the
+acknowledge pointer (which crosses to tx as a Gray code) and starts with a
+status frame. tx keeps the highest slot it has started in a register that a
+tx reset leaves alone, and a result frame for a lower slot is counted as
+resent. A core reset runs a reset handshake between the core half and the tx
+half of the store. The tx half never requests one, because a tx reset must
+keep the store.
+
+``core_result_sent`` pulses once for every result frame that was reported
+(resent ones too) and ``core_result_resent`` for every resent one, both in
+the core domain. They drive the counters at 0x11 and 0x21.
+
+Return link output
+~~~~~~~~~~~~~~~~~~
+
+``tx_phy`` has three ODDRX2F on ``tx_clk`` and ``tx_eclk``. ODDRX2F sends
+D0 first, so pair 0 gets byte bits 7 to 4 on D0 to D3 and pair 1 bits 3 to 0.
+The clock pair sends 1010, so its edges fall on the data transitions (an
+edge-aligned forwarded clock). The host must delay the clock by a quarter of
+its period (833 ps) to sample in the middle of each bit.
+
+.. list-table:: Return-link budget at 600 Mb/s
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Bit period
+     - 1,667
+   * - Data to clock skew at the FPGA pins, plus and minus 150 (assumed)
+     - 300
+   * - PLL output jitter, peak to peak (assumed)
+     - 100
+   * - Board skew between pairs, plus and minus 50 (assumed)
+     - 100
+   * - Error of the host's quarter-period clock delay, plus and minus 100
+       (assumed)
+     - 200
+   * - Host setup and hold together (assumed)
+     - 500
+   * - Margin, split between the two sides of the eye
+     - 467
+
+Every line but the bit period is an assumption until the device data sheet's
+figures for the ODDRX2F outputs and the host's receiver are put in. The
+three outputs share one bank, one edge clock and one divider, and the
+placement of the ODDRX2F cells is fixed with the shell.
+
+
+SPI registers
+-------------
+
+The SPI pins are synchronized to ``core_clk`` through two flops, and a rising
+edge of ``spi_sck`` is seen by comparing the synchronized level with the one
+before. On each rising edge while ``spi_cs_n`` is low, one bit is shifted in
+from ``spi_mosi``. After the eighth, a read takes the addressed register's
+value into the output register. Each later rising edge shifts the next bit
+onto ``spi_miso``, so ``spi_miso`` changes two to three core cycles after
+the rising edge at the pin and stays until the next one. A write is done on
+the fortieth edge. ``spi_miso_oe`` is high while ``spi_cs_n`` is low (seen
+through the synchronizer), and the top level drives ``spi_miso`` only then.
+After a reset the slave takes no bit, and leaves ``spi_miso`` undriven,
+until it has seen ``spi_cs_n`` high.
+
+.. list-table:: SPI budget at 10 MHz, from a rising edge of ``spi_sck`` at the pin
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - Edge seen through two flops and the edge detector, worst case
+     - 33.3
+   * - ``spi_miso`` register to pin (assumed)
+     - 5.0
+   * - Board (assumed)
+     - 2.0
+   * - Master setup (assumed)
+     - 5.0
+   * - Total, against the next rising edge at 100 ns
+     - 45.3
+
+The margin is 54.7 ns. The earliest change of ``spi_miso`` comes two core
+cycles (22.2 ns) after the rising edge, which covers a master hold time of up
+to 20 ns. ``spi_mosi`` is sampled in the same core cycle as the rising edge,
+through the same synchronizer, so it must be stable from one core cycle
+before the edge until two after it. A master that changes ``spi_mosi`` on
+the falling edge meets this whenever ``spi_sck`` stays high and low for at
+least 25 ns each, which is also what the core needs to see every edge.
+
+Event counters
+~~~~~~~~~~~~~~
+
+Bit ``i`` of ``core_event`` or ``rx_event`` counts into the register at
+``0x10 + i``. A core event adds one. An rx event steps an 8-bit counter on
+``rx_clk``, and rx events may come on every rx cycle. The core keeps asking
+for a snapshot of all 21 rx counters by a four-phase handshake, and adds the
+difference from the previous snapshot. A round trip takes about 12 rx cycles,
+far below the 256 that would wrap. The rx counters and the handshake flops
+are not reset, because a reset on one side would look like events to the
+other. After a core reset, the first snapshot only sets the base.
+
+
+Crossings of the shell units
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Instance
+     - Routed bound
+   * - core
+     - tx
+     - store write pointer, Gray
+     - ``result_framer.write_gray_sync``
+     - 6.667 ns
+   * - core
+     - tx
+     - store acknowledge pointer, Gray
+     - ``result_framer.ack_gray_sync``
+     - 6.667 ns
+   * - core
+     - tx
+     - store words (dual-clock block RAM)
+     - ``result_framer.store``
+     - none, read only after the write pointer has crossed
+   * - tx
+     - core
+     - sent request
+     - ``result_framer.sent_request_sync``
+     - none (level)
+   * - core
+     - tx
+     - sent echo
+     - ``result_framer.sent_echo_sync``
+     - none (level)
+   * - tx
+     - core
+     - sent slot bus, read on the echo's rising edge
+     - ``result_framer.sent_slot``
+     - 11.111 ns
+   * - core and tx
+     - tx and core
+     - store reset handshake
+     - ``result_framer.core_store_handshake``, ``tx_store_handshake``
+     - none (levels)
+   * - rx and core
+     - tx
+     - ``aligned``, ``hold_off``, ``force_hold_off``, ``ready``,
+       ``sdram_ready``
+     - ``result_framer.status_sync``
+     - none (levels)
+   * - tx
+     - core
+     - results sent, results resent
+     - ``result_framer.sent_pulse``, ``resent_pulse``
+     - none (toggle)
+   * - pins
+     - core
+     - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - ``spi_regs.pin_sync``
+     - none
+   * - rx
+     - core
+     - ``aligned``, ``hold_off``
+     - ``spi_regs.rx_level_sync``
+     - none (levels)
+   * - core
+     - rx
+     - snapshot request
+     - ``spi_regs.snapshot_request_sync``
+     - none (level)
+   * - rx
+     - core
+     - snapshot acknowledge
+     - ``spi_regs.snapshot_ack_sync``
+     - none (level)
+   * - rx
+     - core
+     - snapshot of the rx event counters, read on the acknowledge's rising
+       edge
+     - ``spi_regs.rx_snapshot``
+     - 11.111 ns
+   * - PLLs
+     - core
+     - lock of each PLL
+     - ``clock_reset.lock_sync``
+     - none
+   * - tx PLL
+     - osc
+     - lock
+     - ``clock_reset.tx_lock_sync``
+     - none
+   * - core
+     - rx, tx, sdram
+     - soft reset start
+     - ``clock_reset.rx_soft_pulse``, ``tx_soft_pulse``, ``sdram_soft_pulse``
+     - none (toggle)
+   * - osc, PLLs, core, rx
+     - every domain
+     - reset requests
+     - ``clock_reset.*_reset_sync``
+     - none on assertion, release timed in the domain
+   * - either side
+     - other side
+     - ``cdc_fifo`` Gray pointers
+     - ``rd_gray_sync``, ``wr_gray_sync``
+     - the shorter of the two periods
+   * - write side
+     - read side
+     - ``cdc_fifo`` RAM
+     - ``memory``
+     - the shorter period for distributed RAM, none for block RAM
+   * - either side
+     - other side
+     - ``cdc_fifo`` reset handshake
+     - ``wr_handshake``, ``rd_handshake``
+     - none (levels)
+
+A bus read on the rising edge of a synchronized level (the sent slot and the
+rx snapshot) is held from before the level rises until after the echo has
+come back, and the reader takes it at least two of its cycles after the
+level changed at the source. One core period is the bound we ask of the
+route, which keeps a cycle in hand.
+
+
+Ports
+-----
+
+``clock_reset``
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk_25m``
+     - in
+     - oscillator
+   * - ``core_clk``, ``sdram_clk``, ``sdram_clk_shifted``, ``tx_eclk``,
+       ``tx_clk``
+     - out
+     - PLL outputs, the shifted SDRAM clock, the return link's edge clock
+       and its divided clock
+   * - ``rx_clk``
+     - in
+     - the receiver's divided clock
+   * - ``core_soft_reset[3:0]``
+     - in
+     - one-cycle core pulses, bit 0 rx, 1 tx, 2 sdram, 3 core
+   * - ``rx_link_loss``
+     - in
+     - rx pulse, starts a 512-cycle rx reset
+   * - ``core_link_loss``
+     - in
+     - core level, holds rx in reset
+   * - ``core_rst``, ``sdram_rst``, ``sdram_cold_rst``, ``tx_rst``,
+       ``tx_phy_rst``, ``rx_rst``, ``rx_core_rst``
+     - out
+     - resets, as in the table above
+   * - ``core_pll_lock[2:0]``
+     - out
+     - lock of the core, SDRAM and tx PLLs (bits 2, 1, 0), synchronized to
+       the core
+
+Parameters: ``SDRAM_CLOCK_PHASE`` (180), ``POWER_ON_CYCLES`` (4,096) and
+``SOFT_RESET_CYCLES`` (512).
+
+``result_framer``
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Meaning
+   * - ``res_valid``, ``res_ready``, ``res_data[367:0]``
+     - in, out, in
+     - core
+     - result bytes 0 to 45 from the engine
+   * - ``core_ready``, ``core_sdram_ready``, ``core_force_hold_off``
+     - in
+     - core
+     - status levels
+   * - ``rx_aligned``, ``rx_hold_off``
+     - in
+     - rx
+     - status levels
+   * - ``core_result_sent``, ``core_result_resent``
+     - out
+     - core
+     - one-cycle event pulses
+   * - ``tx_byte[7:0]``
+     - out
+     - tx
+     - the byte for ``tx_phy``, zero between frames and in reset
+
+Parameters: ``STORE_LOG2`` (6, 64 slots) and ``PHY_LATENCY`` (4).
+
+``tx_phy``
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``, ``eclk``, ``rst``
+     - in
+     - ``tx_clk``, ``tx_eclk`` and ``tx_phy_rst``
+   * - ``data[7:0]``
+     - in
+     - one byte a ``tx_clk`` cycle
+   * - ``pin_clk``, ``pin_data[1:0]``
+     - out
+     - straight to the LVDS output pins
+
+``spi_regs``
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Meaning
+   * - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - pins
+     - SPI from the management controller
+   * - ``spi_miso``, ``spi_miso_oe``
+     - out
+     - core
+     - read data and its output enable
+   * - ``force_hold_off``, ``lookup_enable``
+     - out
+     - core
+     - ``CONTROL`` bits 0 and 1
+   * - ``soft_reset[3:0]``
+     - out
+     - core
+     - one-cycle pulses from a ``SOFT_RESET`` write
+   * - ``rx_aligned``, ``rx_hold_off``, ``rx_event[20:0]``
+     - in
+     - rx
+     - status levels and event pulses
+   * - ``ready``, ``sdram_ready``, ``rx_clock_active``, ``pll_lock[2:0]``,
+       ``link_epoch[7:0]``, ``next_seq[31:0]``, ``core_event[20:0]``
+     - in
+     - core
+     - status, ``NEXT_SEQ`` and event pulses
+
+Parameter: ``ID``, the value of register 0x00.
+
+
+Checks
+------
+
+The shell's behaviour at its ports is checked at the top level. These are the
+properties a testbench needs, beyond the formats of the interface
+specification:
+
+- After any reset of either side of a ``cdc_fifo``, no entry written before
+  the reset is read once both sides have seen it, entries never repeat or
+  come out of order, and an entry written after both sides left hold is never
+  lost.
+- Every result the engine hands over reaches the return link in order. After
+  a tx reset, a repeat is allowed only for the last result before the reset,
+  and no result is skipped. Four result frames at most follow each other
+  without a status frame.
+- ``core_result_sent`` counts every reported result frame, and no more than
+  the frames that reached the pins.
+- A write whose transfer is cut, or during which a core reset falls, changes
+  no register. rx events on consecutive rx cycles are all counted.
