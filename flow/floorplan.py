@@ -21,24 +21,21 @@ BLOCKS = {
     "tx_phy": "upper_shell",
     "sdram_controller": "sdram",
     "receiver": "lower_shell",
-    "staging": "lower_shell",
-    "collector": "lower_shell",
     "hash_region": "hash",
     "engine": "engine",
 }
 
-SHELL_BLOCKS = ["clock_reset", "registers", "result_framer", "tx_phy", "sdram_controller", "receiver",
-                "staging", "collector"]
+SHELL_BLOCKS = ["clock_reset", "registers", "result_framer", "tx_phy", "sdram_controller", "receiver"]
 
-# fixed sites of the clock cells, by cell name suffix
+# fixed sites of the clock cells
 CLOCK_SITES = {
-    "sdram_pll": "X1/Y4/EHXPLL_UL",
-    "tx_pll": "X125/Y4/EHXPLL_UR",
-    "core_pll": "X2/Y94/EHXPLL_LL",
-    "rx_eclk_sync": "X0/Y47/ECLKSYNC0_BK6",
-    "rx_clk_div": "X0/Y46/CLKDIV0",
-    "tx_eclk_sync": "X126/Y46/ECLKSYNC0_BK2",
-    "tx_clk_div": "X126/Y46/CLKDIV0",
+    "clock_reset.sdram_pll": "X1/Y4/EHXPLL_UL",
+    "clock_reset.tx_pll": "X125/Y4/EHXPLL_UR",
+    "clock_reset.core_pll": "X2/Y94/EHXPLL_LL",
+    "clock_reset.tx_eclk_sync": "X126/Y46/ECLKSYNC0_BK2",
+    "clock_reset.tx_divider": "X126/Y46/CLKDIV0",
+    "receiver.phy.eclk_sync": "X0/Y47/ECLKSYNC0_BK6",
+    "receiver.phy.eclk_divider": "X0/Y46/CLKDIV0",
 }
 
 # EBR columns of the device, the same in every EBR row
@@ -46,14 +43,13 @@ EBR_COLUMNS = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 
                60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107, 109,
                111, 114, 116, 118, 120]
 
-# EBR sites handed out in order, by block
+# EBR sites handed out in order, by block; the staging RAMs take the left halves of rows 70 and 82
 EBR_SITES = {
-    "staging": [(x, row) for row in (70, 82) for x in EBR_COLUMNS[:16]],
-    "receiver": [(x, 82) for x in EBR_COLUMNS[16:20]],
-    "engine": [(x, row) for row in (22, 46) for x in EBR_COLUMNS],
+    "receiver": [(x, row) for row in (70, 82) for x in EBR_COLUMNS[:20]],
     "sdram_controller": [(x, 22) for x in EBR_COLUMNS[24:28]],
     "registers": [(x, 22) for x in EBR_COLUMNS[49:50]],
     "result_framer": [(x, 22) for x in EBR_COLUMNS[50:52]],
+    "engine": [(x, row) for row in (22, 46) for x in EBR_COLUMNS],
 }
 
 
@@ -72,15 +68,16 @@ def apply(ctx):
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
     constrained = 0
+    fixed = set()
     ebrs = {}
     for name, cell in ctx.cells:
         block = block_of(name)
         if block in BLOCKS:
             ctx.constrainCellToRegion(name, BLOCKS[block])
             constrained += 1
-        for suffix, bel in CLOCK_SITES.items():
-            if name == suffix or name.endswith("." + suffix):
-                cell.setAttr("BEL", bel)
+        if name in CLOCK_SITES:
+            cell.setAttr("BEL", CLOCK_SITES[name])
+            fixed.add(name)
         if cell.type == "DP16KD" and block is not None:
             ebrs.setdefault(block, []).append(name)
 
@@ -95,6 +92,9 @@ def apply(ctx):
         for name, (x, y) in zip(sorted(names), sites):
             ctx.cells[name].setAttr("BEL", ebr_bel(x, y))
 
+    missing = sorted(set(CLOCK_SITES) - fixed)
+    if missing:
+        raise RuntimeError(f"floorplan: clock cells not found: {', '.join(missing)}")
     print(f"floorplan: {constrained} cells in regions, {sum(len(n) for n in ebrs.values())} EBRs")
 
 

@@ -13,28 +13,31 @@ import re
 import sys
 from pathlib import Path
 
-# the specification's clocks (net name, MHz); the edge clocks only drive I/O cells
+# the specification's clocks: MHz and the net names each goes by; the edge clocks only drive I/O cells
 CLOCKS = {
-    "clk_25m": 25.0,
-    "rx_eclk": 300.0,
-    "rx_sclk": 150.0,
-    "tx_eclk": 300.0,
-    "tx_sclk": 150.0,
-    "sdram_ctrl_clk": 125.0,
-    "sdram_out_clk": 125.0,
-    "core_clk": 90.0,
+    "clk_25m": (25.0, ["clk_25m"]),
+    "rx_eclk": (300.0, ["rx_eclk", "receiver.phy.eclk"]),
+    "rx_sclk": (150.0, ["rx_sclk"]),
+    "tx_eclk": (300.0, ["tx_eclk"]),
+    "tx_sclk": (150.0, ["tx_sclk"]),
+    "sdram_ctrl_clk": (125.0, ["sdram_ctrl_clk"]),
+    "sdram_out_clk": (125.0, ["sdram_out_clk"]),
+    "core_clk": (90.0, ["core_clk"]),
 }
+ALIAS = {net: clock for clock, (_, nets) in CLOCKS.items() for net in nets}
 
 FMAX = re.compile(r"^Info: Max frequency for clock\s+'(?P<clock>[^']+)': (?P<achieved>[\d.]+) MHz "
                   r"\((?P<status>PASS|FAIL) at (?P<target>[\d.]+) MHz\)$")
 XDOMAIN = re.compile(r"^Info: Max delay (?P<source>.+?)\s+-> (?P<sink>.+?)\s*: (?P<delay>[\d.]+) ns$")
 HOLD = re.compile(r"^Info: (?P<count>\d+) Hold/min time violations")
 CONSTRAIN = re.compile(r"^Info: constraining clock net '(?P<net>[^']+)' to (?P<mhz>[\d.]+) MHz$")
+DERIVED = re.compile(r"^Info:\s+Derived frequency constraint of (?P<mhz>[\d.]+) MHz for net (?P<net>\S+)$")
 MISSING_NET = re.compile(r"^Warning: net '(?P<net>[^']+)' does not exist in design, ignoring clock constraint$")
 
 
 def clock_name(raw):
-    return raw.replace("$glbnet$", "").replace("posedge ", "").replace("negedge ", "").strip()
+    net = raw.replace("$glbnet$", "").replace("posedge ", "").replace("negedge ", "").strip()
+    return ALIAS.get(net, net)
 
 
 def parse_log(path, errors):
@@ -69,7 +72,13 @@ def parse_log(path, errors):
             if not match:
                 errors.append(f"unparsed line: {line}")
                 continue
-            result["constrained"][match["net"]] = float(match["mhz"])
+            result["constrained"][clock_name(match["net"])] = float(match["mhz"])
+        elif "Derived frequency constraint" in line:
+            match = DERIVED.match(line)
+            if not match:
+                errors.append(f"unparsed line: {line}")
+                continue
+            result["constrained"].setdefault(clock_name(match["net"]), float(match["mhz"]))
         elif line.startswith("Warning: net") and "clock constraint" in line:
             match = MISSING_NET.match(line)
             if not match:
@@ -108,7 +117,7 @@ def main():
     print("| Clock | Target MHz | Achieved MHz | Setup slack ns | Result |")
     print("|---|---|---|---|---|")
     for clock in sorted(set(CLOCKS) | set(fmax)):
-        wanted = CLOCKS.get(clock)
+        wanted = CLOCKS[clock][0] if clock in CLOCKS else None
         entry = fmax.get(clock)
         if entry is None:
             if clock in args.require:
