@@ -253,7 +253,10 @@ The engine forwards a 300 MHz clock with the data edges aligned to the clock
 edges, and sends one byte per 150 MHz cycle. Bits 7 to 4 go on
 ``tx_data[0]`` and bits 3 to 0 on ``tx_data[1]``, most significant bit first.
 Frames follow each other with no gap, and each starts with the sync byte
-``8'hB5``.
+``8'hB5``. The host delays the forwarded clock by a quarter period (833 ps)
+to sample each bit in its middle. While the tx domain is in reset the pairs
+carry zero bytes and the clock keeps running, and the first frame after the
+reset is a status frame.
 
 .. list-table:: Frames
    :header-rows: 1

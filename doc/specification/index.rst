@@ -171,10 +171,8 @@ block and the padding (``0x80`` and the 64-bit length) takes a block of its
 own. We budget two cycles per block for overhead (loading the state, adding
 it into the hash). A lane that needs more than two must have this table
 redone. The real limit is higher: at 600 MB/s a lane has 54.61 us per chunk,
-which is 4,915 cycles or 75 cycles per block. The lane as built needs one
-cycle of overhead, 65 cycles a block (hash specification, "Block slots"), so
-a chunk takes 4,225 cycles (46.94 us) and A's capacity is 698 MB/s, 16.3%
-above the need. The tables keep the budgeted 66 cycles.
+which is 4,915 cycles or 75 cycles per block. The lane as built uses the two
+cycles, a feed-forward and a load cycle (hash specification, "Block slots").
 
 The BLAKE2s figure follows the plan's structure. One G function is two halves,
 and each half goes once through both pipeline stages, so a G takes four cycles
@@ -208,11 +206,12 @@ with each one. Lane 0's chunks start at 36.69k us (k = 0, 1, 2, ...). If a
 buffer stays busy until its digest is done, the buffer of chunk k - 2 is free
 at 4.59 + 47.67 (k - 1) us. That is in time for k = 0 to 3. For k = 4 the
 buffer is needed at 146.8 us but is busy until 147.6 us, so A takes 32 chunks
-back to back (four per lane) and the 33rd overruns. The lane as built is
-faster (46.94 us a chunk) and releases a buffer 17 cycles into the last data
-block's slot, 1.29 us before the digest. The buffer of chunk k - 2 is then
-free at 4.59 + 46.94 (k - 1) - 1.29 us, in time for k = 4 (144.1 against
-146.8 us) but not for k = 5 (191.1 against 183.5 us), so A takes 40 chunks
+back to back (four per lane) and the 33rd overruns. The lane as built
+releases a buffer 17 cycles into the last data block's slot, 118 cycles
+(1.31 us) before the digest. The buffer of chunk k - 2 is then free at about
+4.59 + 0.1 + 47.67 (k - 2) + 46.41 us, counting 0.1 us from the end of a
+frame to the start of its lane. That is in time for k = 4 (146.4 against
+146.8 us) but not for k = 5 (194.1 against 183.5 us), so A takes 40 chunks
 and the 41st overruns. A B lane frees the buffer of chunk k - 2 at 36.69 (k - 2) + 62.9 us,
 which is 10.5 us before chunk k needs it, so B takes bursts at line rate
 without limit.
@@ -514,27 +513,27 @@ is listed below.
 Clock crossings
 ---------------
 
-Four library cells carry all crossings: ``cdc_sync`` (two flops, levels and
-Gray codes), ``cdc_pulse`` (toggle, one pulse per source pulse, source pulses
-at least four destination cycles apart), ``reset_sync`` (asynchronous assert,
-synchronous release through three flops) and ``cdc_fifo`` (dual-clock FIFO
-with Gray pointers). The staging RAMs are the only other crossing, and their
-reads are ordered by the descriptor FIFO.
+Every crossing goes through one of the library cells (``cdc_sync`` for levels
+and Gray codes, ``cdc_pulse`` for events, ``reset_sync`` for resets,
+``cdc_fifo`` with its ``cdc_reset_handshake`` for streams), or through a
+dual-clock RAM that is read only after a pointer or a descriptor has crossed
+through one of them. The shell specification describes the cells and names
+the instance of each crossing in the shell units.
 
-The routed bound of each kind is:
+A crossing needs a routed bound only where several bits must arrive
+together:
 
-- A Gray pointer or other Gray-coded value: the routed delay from the source
-  flop to the first synchronizer flop is at most the shorter of the two clock
-  periods, so a sample sees either the old or the new value.
-- FIFO data held in distributed RAM: the same bound from the write-side flop
-  to the read-side register. The pointer is written one cycle after the data
-  and takes two more destination cycles to cross, so this leaves at least a
-  period of slack.
-- A level through ``cdc_sync``: no bound on the path into the first flop. The
-  first and second flops are placed in one tile, with a routed delay under
-  1 ns between them, to keep the resolution time.
-- A reset through ``reset_sync``: the assertion is asynchronous and has no
-  bound. The release is synchronous and is timed in the destination domain.
+- A Gray pointer must reach its first synchronizer flop within the shorter of
+  the two clock periods, so a sample sees the old or the new value and
+  nothing in between. The same bound holds for a ``cdc_fifo`` whose RAM is
+  distributed.
+- A bus that is read on the rising edge of a synchronized request (the sent
+  slot of the result store, the rx counter snapshot) is held from before the
+  request until after its echo, and must arrive within one core period.
+- A single-bit level, a toggle, a bus that changes only while its reader is
+  in reset, and a block RAM read behind a crossed pointer need no bound.
+  The assertion of a reset is asynchronous and its release is timed in the
+  destination domain.
 
 .. list-table::
    :header-rows: 1
@@ -547,82 +546,104 @@ The routed bound of each kind is:
    * - rx
      - core
      - descriptors
-     - ``cdc_fifo`` (reset only with the core)
+     - ``cdc_fifo``, its write side reset only with the core
      - 6.667 ns
    * - rx
      - core
      - staging payload
-     - dual-clock EBR, read only after its descriptor has crossed
-     - none (ordered by the descriptor FIFO)
+     - dual-clock EBR, read after the descriptor has crossed
+     - none
    * - core
      - rx
      - staging buffer released
-     - ``cdc_pulse`` per lane
-     - 6.667 ns
+     - one toggle per buffer through ``cdc_sync``
+     - none
+   * - core
+     - rx
+     - link epoch
+     - ``cdc_sync``, changes only while rx is in reset
+     - none
    * - rx
      - core
-     - ``aligned``, link epoch (Gray), rx event counts (Gray)
+     - rx reset state, forwarded clock activity (a toggle)
      - ``cdc_sync``
-     - 6.667 ns
+     - none
    * - rx
      - core
-     - rx clock activity (toggle of ``rx_clk`` divided down)
+     - ``aligned``, ``hold_off``
      - ``cdc_sync``
-     - 6.667 ns
+     - none
+   * - rx
+     - core
+     - rx event counters
+     - snapshot by four-phase handshake
+     - 11.111 ns
    * - core
      - sdram
-     - commands, write-back data
+     - commands and write-back words
      - ``cdc_fifo``
      - 8.0 ns
    * - sdram
      - core
-     - fill data, responses
+     - fill words and responses
      - ``cdc_fifo``
      - 8.0 ns
    * - sdram
      - core
-     - ``sdram_ready``
+     - SDRAM initialized
      - ``cdc_sync``
-     - 8.0 ns
+     - none
    * - core
      - tx
      - results
-     - ``cdc_fifo`` read from the result store
-     - 6.667 ns
+     - dual-clock EBR store, Gray write and acknowledge pointers through
+       ``cdc_sync``
+     - 6.667 ns (pointers)
    * - tx
      - core
-     - frame sent (4-phase handshake per result)
-     - ``cdc_sync`` both ways
-     - 6.667 ns
-   * - core
+     - frame sent, with its slot
+     - four-phase handshake, slot bus read on the request
+     - 11.111 ns (slot bus)
+   * - rx and core
      - tx
-     - status byte (``aligned``, ``hold_off``, ``ready``, ``sdram_ready``)
+     - status byte (``aligned``, ``hold_off``, ``force_hold_off``, ``ready``,
+       ``sdram_ready``)
      - ``cdc_sync``
-     - 6.667 ns
+     - none
+   * - tx
+     - core
+     - results sent and resent
+     - ``cdc_pulse``
+     - none
    * - pins
      - core
      - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
      - ``cdc_sync``
      - none
    * - PLLs
-     - core
-     - lock of each PLL
+     - core, osc
+     - lock
      - ``cdc_sync``
      - none
-   * - core, PLL lock, osc
-     - rx, tx, sdram, core
-     - soft resets, power-on reset
+   * - core
+     - rx, tx, sdram
+     - soft reset start
+     - ``cdc_pulse``
+     - none
+   * - osc, PLLs, core, rx
+     - each domain
+     - reset requests
      - ``reset_sync``
-     - none on assertion
-   * - each FIFO side
+     - none
+   * - each ``cdc_fifo`` side
      - the other side
-     - FIFO reset state (handshake)
-     - ``cdc_sync`` inside ``cdc_fifo``
-     - shorter period of the two
+     - reset handshake
+     - ``cdc_reset_handshake``
+     - none
 
-The unit specifications name the cell instance of each crossing. The
-full-size run reports each crossing path with its routed delay against these
-bounds.
+The full-size run lists each crossing path of the routed netlist, checks that
+it lands in the synchronizer named for it, and compares its routed delay with
+the bound.
 
 
 Resets
@@ -631,8 +652,8 @@ Resets
 Each domain has its own active-high reset (``rx_rst``, ``tx_rst``,
 ``sdram_rst``, ``core_rst``), asserted asynchronously and released
 synchronously. The sources are power-on, PLL lock, link loss (rx only) and
-the ``SOFT_RESET`` register. A soft reset lasts a fixed number of cycles of
-its domain, set in the shell specification. No port accepts a transfer while
+the ``SOFT_RESET`` register. A soft reset lasts 512 cycles of its domain's
+clock (shell specification, "Resets"). No port accepts a transfer while
 the logic behind it is in reset, which for a valid/ready port means
 ``ready`` stays low.
 
@@ -682,10 +703,11 @@ Each domain alone
        duplicate. The cut frame shows up as a sequence gap (``lost``) after
        retraining.
    * - tx
-     - Resets the framer and the return link. The result store keeps the
-       results not yet acknowledged. From the register write to the first byte
-       sent again must take less than one chunk interval (6.827 us), so the
-       store holds at most one extra result and staging never backs up.
+     - Resets the framer. The forwarded clock keeps running, and the result
+       store keeps the results not yet acknowledged. From the register write
+       to the first byte sent again takes 3.70 us, less than one chunk
+       interval (6.827 us), so the store holds at most one extra result and
+       staging never backs up.
      - The frame that was cut is sent again whole, and a result can arrive
        twice with the same content. The host drops the repeat.
    * - sdram
@@ -751,26 +773,11 @@ Return link
 ~~~~~~~~~~~
 
 The engine sends edge-aligned DDR data at 300 MHz with its forwarded clock.
-Clock and data leave through ODDRX2F on the same edge clock in bank 2, so
-their skew at the pins is the I/O skew of the bank and the board's.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - ps
-   * - Bit time
-     - 1,667
-   * - Output skew between pairs of bank 2 (assumed)
-     - 200
-   * - Board skew between pairs (assumed)
-     - 100
-   * - Host receiver setup and hold window (assumed)
-     - 500
-   * - Margin left
-     - 867
-
-The host centres its own sampling point, as our receiver does.
+Clock and data leave through ODDRX2F on one edge clock in bank 2, and the
+host delays the clock by a quarter period (833 ps) to sample in the middle
+of each bit. The shell specification gives the budget. With assumed figures
+for the skew at the pins, PLL jitter, board skew, the error of the host's
+delay and its setup and hold, 467 ps of the 1,667 ps bit remain.
 
 SDRAM
 ~~~~~
@@ -826,30 +833,12 @@ I/O delays that nextpnr reports, and settles the phase.
 SPI
 ~~~
 
-SPI runs in mode 0 at up to 10 MHz, and its pins are sampled on
-``core_clk`` through ``cdc_sync``. A half period of ``spi_sck`` is 50 ns,
-more than four core cycles, so each level is seen. The engine shifts
-``spi_miso`` when it sees a rising edge, and the master samples it on the
-next rising edge, 100 ns later.
+SPI runs in mode 0 at up to 10 MHz, and the pins are sampled on
+``core_clk``. The engine shifts ``spi_miso`` within three core cycles of a
+rising edge of ``spi_sck``, and the master samples it on the next rising
+edge. The shell specification gives the budget, 45.3 ns of the 100 ns at
+10 MHz with assumed output, board and master figures.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - ns
-   * - Rising edge seen through two flops and the edge detector, worst case
-     - 33.3
-   * - Output register to pin (assumed)
-     - 5.0
-   * - Board (assumed)
-     - 2.0
-   * - Master setup (assumed)
-     - 5.0
-   * - Total against 100 ns
-     - 45.3
-
-The margin is 54.7 ns. The earliest change comes two core cycles (22.2 ns)
-after the rising edge, which covers any master hold time under 20 ns.
 
 Pins and banks
 --------------
