@@ -1089,9 +1089,29 @@ line coverage of at least 90% of the RTL, the top-level smoke test on the
 synthesized netlist, and a short four-state run in Icarus that shows no
 unknown value on a control output after reset.
 
-No run has been recorded yet, so this document quotes no measured figure.
-Each figure above is arithmetic on the plan's estimates and the stated
-assumptions.
+Runs so far
+~~~~~~~~~~~
+
+The figures in the earlier sections are arithmetic on the plan's estimates
+and the stated assumptions. No full-device run, coverage run or gate-level
+run exists yet. The run records in ``runs/`` so far are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - What it showed
+   * - pin-probe
+     - The pinout and every kind of fixed shell cell place, route and pack
+       with nextpnr and ecppack.
+   * - early-hash-region-a
+     - The eight SHA-256 lanes of an earlier RTL fill the hash region to 72%
+       of its LUTs and reach 96.47 MHz after routing, short of the 120 MHz
+       unit target.
+   * - ooc-shell
+     - The result framer's tx side reaches 184 to 194 MHz on four seeds
+       against a 200 MHz unit target, limited by the block RAM's output
+       delay. Its core side and the SPI registers pass.
 
 
 Open points
@@ -1104,3 +1124,7 @@ Open points
 - The SDRAM margins rest on assumed figures and are small. At the shell's
   default SDRAM clock phase of 180 degrees the read side keeps 0.1 ns.
 - The controller's pacing, reaction time and jitter are assumed figures.
+- The result store's read path on ``tx_clk`` keeps less than the third of
+  margin asked of a unit run (ooc-shell).
+- The hash region's first run missed its unit target (early-hash-region-a),
+  on RTL that has changed since.
