@@ -212,9 +212,9 @@ releases a buffer 17 cycles into the last data block's slot, 118 cycles
 4.59 + 0.1 + 47.67 (k - 2) + 46.41 us, counting 0.1 us from the end of a
 frame to the start of its lane. That is in time for k = 4 (146.4 against
 146.8 us) but not for k = 5 (194.1 against 183.5 us), so A takes 40 chunks
-and the 41st overruns. A B lane frees the buffer of chunk k - 2 at 36.69 (k - 2) + 62.9 us,
-which is 10.5 us before chunk k needs it, so B takes bursts at line rate
-without limit.
+and the 41st overruns. A B lane frees the buffer of chunk k - 2 at
+36.69 (k - 2) + 62.9 us, which is 10.5 us before chunk k needs it, so B takes
+bursts at line rate without limit.
 
 ``hold_off`` covers the bursts. It is set while fewer than four staging
 buffers are free. The status byte waits at most for four result frames and a
@@ -257,14 +257,14 @@ the part's own:
 A bucket never crosses a row, so each transfer needs one activation. Misses
 arrive on average every 6.827 us and never closer than 4.59 us (the frame
 time), so the SDRAM is busy 26% of the time and a miss waits for at most one
-other miss (1.74 us). Refresh costs 9
-cycles every 7.8 us (8,192 rows in 64 ms, assumed), under 1% of the bus.
+other miss (1.74 us). Refresh costs 9 cycles every 7.8 us (8,192 rows in
+64 ms, assumed), under 1% of the bus.
 
 The index clear after a core reset writes all 2^25 words of the SDRAM,
 2^25 x 8 ns = 0.268 s, plus about 2 ms of row activations and the refresh
 overhead, about 0.27 s in all. The testbench shortens it with
-``CLEAR_BUCKETS`` (for example 64 buckets, 8,192 words, 66 us), and a
-test that does so says it.
+``CLEAR_BUCKETS`` (for example 64 buckets, 8,192 words, 66 us), and a test
+that does so says it.
 
 
 Latency
@@ -335,9 +335,8 @@ without reloading the device.
 The plan reached about 150 us with a 30 us eye search and the controller's
 reaction counted once. The receiver as built observes each tap for four
 training blocks, and counting the reaction in both directions still leaves
-710 us of the 1 ms.
-The status byte reaches the controller within 1.4 us, which is inside the
-rounding.
+710 us of the 1 ms. The status byte reaches the controller within 1.4 us,
+which is inside the rounding.
 
 
 Resources
@@ -476,31 +475,8 @@ share one. Each output of an EHXPLLL is the VCO divided by an integer, and
 the VCO runs from 400 to 800 MHz. Two outputs can share a VCO only if it is a
 common multiple of both, and the smallest common multiples are 900 MHz (90
 and 300), 1,500 MHz (125 and 300) and 2,250 MHz (90 and 125), all above
-800 MHz. ``ecppll`` gives these settings from the 25 MHz reference:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Output
-     - CLKI_DIV
-     - CLKFB_DIV
-     - CLKOP_DIV
-     - VCO
-   * - 90 MHz
-     - 5
-     - 18
-     - 7
-     - 630 MHz
-   * - 125 MHz
-     - 1
-     - 5
-     - 5
-     - 625 MHz
-   * - 300 MHz
-     - 1
-     - 12
-     - 2
-     - 600 MHz
+800 MHz. The shell specification gives the settings, which put the VCOs at
+630 MHz (core), 625 MHz (sdram) and 600 MHz (tx).
 
 The IDDRX2F outputs are taken on ``rx_clk``, the CLKDIVF output that drives
 them, and the ODDRX2F inputs on ``tx_clk``. No other 150 MHz clock touches
