@@ -83,7 +83,7 @@ module sdram_ctrl
   logic [35:0] up_wr_data;
   logic        up_rd_valid;
   logic [35:0] up_rd_data;
-  logic [FIFO_DEPTH_LOG2:0] up_wr_level;
+  logic [FIFO_DEPTH_LOG2:0] up_wr_level, down_wr_level;
   logic        sdram_up, core_up;
 
   cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) down_fifo (
@@ -91,9 +91,7 @@ module sdram_ctrl
     .wr_data(down_wr_data),
     .rd_clk(sdram_clk), .rd_rst(sdram_rst), .rd_valid(down_rd_valid), .rd_ready(down_rd_ready),
     .rd_data(down_rd_data),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .wr_level()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .wr_level(down_wr_level)
   );
 
   cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) up_fifo (
@@ -134,18 +132,25 @@ module sdram_ctrl
     up_data  <= up_rd_data;
   end
 
-  // A two-entry skid buffer in front of the down FIFO keeps its ready, a
-  // Gray decode and subtract, out of our own ready and data paths.
+  // A two-entry skid buffer feeds the down FIFO. It pushes on a registered
+  // copy of the FIFO's ready, which is a Gray decode and subtract, and the
+  // copy keeps two places spare for its cycle of lag. The one push that can
+  // meet a FIFO just gone into reset belongs to a command the sdram side has
+  // lost anyway, and the core side treats it as lost when ready falls.
   logic [32:0] skid [2];
   logic [1:0]  skid_count;
   logic        skid_push;
   logic [32:0] skid_data;
   logic        skid_pop;
   logic        skid_room;
+  logic        down_room;
 
-  assign skid_room   = skid_count != 2'd2;
-  assign skid_pop    = skid_count != 0 && down_wr_ready;
-  assign down_wr_valid = skid_count != 0;
+  always_ff @(posedge core_clk)
+    down_room <= down_wr_ready && down_wr_level < (FIFO_DEPTH_LOG2+1)'((1 << FIFO_DEPTH_LOG2) - 2);
+
+  assign skid_room     = skid_count != 2'd2;
+  assign skid_pop      = skid_count != 0 && down_room;
+  assign down_wr_valid = skid_pop;
   assign down_wr_data  = skid[0];
 
   assign collecting  = wb_remaining != 0;

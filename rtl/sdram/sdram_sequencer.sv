@@ -64,11 +64,13 @@ module sdram_sequencer
 
   state_t state;
   logic [$clog2(INIT_CYCLES+1)-1:0] init_count;
+  logic       init_waited;
   logic       initialized;
   logic [4:0] ready_hold;
 
   // timing counters, each counting down to zero when its limit is met
   logic [3:0] wait_count;
+  logic       wait_done;
   logic [3:0] rc_count;
   logic [3:0] ras_count;
   logic [3:0] wr_count;
@@ -82,6 +84,7 @@ module sdram_sequencer
   logic [1:0]  op_slot;
   logic [17:0] op_bucket;
   logic [17:0] op_buckets_left;
+  logic        op_last_bucket;
   logic [6:0]  op_word;
   logic        op_at_last;
   logic        op_complete;
@@ -102,11 +105,14 @@ module sdram_sequencer
     up_blocked <= !up_ready;
   end
 
-  // Two-entry skid buffer on the down FIFO. Its block RAM output is slow,
-  // and the buffer's ready depends on the count alone.
+  // Two-entry ring on the down FIFO. Its block RAM output is slow, and the
+  // ring's ready depends on the count alone. A pop moves only the read
+  // pointer, so the command decision drives no wide clock enable.
   logic [32:0] skid [2];
   logic [1:0]  skid_count;
   logic        skid_load;
+  logic        skid_read;
+  logic        skid_write;
   logic        down_valid;
   logic [32:0] down_data;
   logic        down_ready;
@@ -116,20 +122,27 @@ module sdram_sequencer
   assign fifo_ready   = skid_count != 2'd2;
   assign skid_load    = fifo_valid && fifo_ready;
   assign down_valid   = skid_count != 0;
-  assign down_data    = skid[0];
+  assign down_data    = skid[skid_read];
   assign down_word    = down_valid && !down_data[32];
   assign down_command = down_valid && down_data[32];
 
   always_ff @(posedge clk) begin
-    if (down_ready) skid[0] <= skid[1];
-    if (skid_load) skid[1'(skid_count - 2'(down_ready))] <= fifo_data;
+    if (skid_load) begin
+      skid[skid_write] <= fifo_data;
+      skid_write <= !skid_write;
+    end
+    if (down_ready) skid_read <= !skid_read;
     skid_count <= skid_count + 2'(skid_load) - 2'(down_ready);
-    if (rst || cold_rst) skid_count <= '0;
+    // commands from a core side that has since been reset must not run
+    if (rst || cold_rst || up_blocked) begin
+      skid_count <= '0;
+      skid_read  <= 1'b0;
+      skid_write <= 1'b0;
+    end
   end
 
   // command decision
   logic abort;
-  logic wait_done;
   logic op_startable;
   logic issue_precharge;
   logic issue_refresh;
@@ -142,13 +155,12 @@ module sdram_sequencer
   logic respond;
 
   assign abort        = rst || up_blocked;
-  assign wait_done    = wait_count == 0;
   assign op_startable = (op_kind == SDRAM_FILL) ? up_room :
                         (op_kind == SDRAM_WRITEBACK) ? down_word : 1'b1;
   assign burst_go     = state == BURST && wait_done && !abort && !refresh_late;
   assign close_go     = state == CLOSE && wait_done && ras_count == 0 && wr_count == 0;
 
-  assign issue_precharge = (state == INIT_WAIT && init_count == 0) || close_go;
+  assign issue_precharge = (state == INIT_WAIT && init_waited) || close_go;
   assign issue_refresh   = ((state == INIT_PRECHARGE || state == INIT_REFRESH) && wait_done) ||
                            (state == IDLE && wait_done && refresh_early);
   assign issue_mode      = state == INIT_MODE && wait_done;
@@ -162,7 +174,7 @@ module sdram_sequencer
   assign down_ready = (issue_write && op_kind == SDRAM_WRITEBACK) ||
                       (state == IDLE && !op_active && !abort && down_valid);
 
-  assign respond = close_go && op_complete && !abort && (op_kind != SDRAM_CLEAR || op_buckets_left == 0);
+  assign respond = close_go && op_complete && !abort && (op_kind != SDRAM_CLEAR || op_last_bucket);
 
   always_comb begin
     phy_cke      = 1'b1;
@@ -190,19 +202,24 @@ module sdram_sequencer
 
     if (issue_active) begin
       wait_count <= 4'(T_RCD - 1);
+      wait_done  <= (T_RCD <= 1);
       rc_count   <= 4'(T_RC - 1);
       ras_count  <= 4'(T_RAS - 1);
-    end else if (issue_precharge)
+    end else if (issue_precharge) begin
       wait_count <= 4'(T_RP - 1);
-    else if (issue_refresh) begin
-      wait_count    <= 4'(T_RFC - 1);
-      refresh_age   <= 10'd1;
-      refresh_early <= 1'b0;
-      refresh_late  <= 1'b0;
-    end else if (issue_mode)
+      wait_done  <= (T_RP <= 1);
+    end else if (issue_refresh) begin
+      // the flags lag the age by a cycle, which tRFC covers
+      wait_count  <= 4'(T_RFC - 1);
+      wait_done   <= (T_RFC <= 1);
+      refresh_age <= 10'd1;
+    end else if (issue_mode) begin
       wait_count <= 4'(T_MRD - 1);
-    else if (!wait_done)
+      wait_done  <= (T_MRD <= 1);
+    end else if (!wait_done) begin
       wait_count <= wait_count - 1'b1;
+      wait_done  <= wait_count == 1;
+    end
 
     if (issue_write) wr_count <= 4'(T_WR - 1);
 
@@ -212,9 +229,11 @@ module sdram_sequencer
     end
 
     case (state)
-      INIT_WAIT:
-        if (init_count != 0) init_count <= init_count - 1'b1;
-        else state <= INIT_PRECHARGE;
+      INIT_WAIT: begin
+        init_count  <= init_count - 1'b1;
+        init_waited <= init_count == 1;
+        if (init_waited) state <= INIT_PRECHARGE;
+      end
 
       INIT_PRECHARGE:
         if (issue_refresh) state <= INIT_REFRESH;
@@ -241,6 +260,7 @@ module sdram_sequencer
           op_slot         <= down_data[21:20];
           op_bucket       <= (down_data[23:22] == SDRAM_CLEAR) ? 18'd0 : down_data[17:0];
           op_buckets_left <= (down_data[23:22] == SDRAM_CLEAR) ? down_data[17:0] : 18'd0;
+          op_last_bucket  <= down_data[23:22] != SDRAM_CLEAR || down_data[17:0] == 0;
           op_word         <= 7'd0;
           op_at_last      <= 1'b0;
         end
@@ -261,9 +281,10 @@ module sdram_sequencer
             op_word     <= 7'd0;
             op_at_last  <= 1'b0;
             op_complete <= 1'b0;
-            if (op_kind == SDRAM_CLEAR && op_buckets_left != 0) begin
+            if (!op_last_bucket) begin
               op_bucket       <= op_bucket + 1'b1;
               op_buckets_left <= op_buckets_left - 1'b1;
+              op_last_bucket  <= op_buckets_left == 1;
             end else
               op_active <= 1'b0;
           end
@@ -277,8 +298,10 @@ module sdram_sequencer
     if (cold_rst) begin
       state           <= INIT_WAIT;
       init_count      <= ($clog2(INIT_CYCLES+1))'(INIT_CYCLES);
+      init_waited     <= 1'b0;
       initialized     <= 1'b0;
       wait_count      <= '0;
+      wait_done       <= 1'b1;
       rc_count        <= '0;
       ras_count       <= '0;
       wr_count        <= '0;
@@ -290,6 +313,7 @@ module sdram_sequencer
       op_slot         <= '0;
       op_bucket       <= '0;
       op_buckets_left <= '0;
+      op_last_bucket  <= 1'b1;
       op_word         <= '0;
       op_at_last      <= 1'b0;
       op_complete     <= 1'b0;
