@@ -21,7 +21,7 @@ its own specification with the detail:
 - `Hash specification <hash.rst>`_ (SHA-256 and BLAKE2s lanes)
 - `Engine specification <engine.rst>`_ (lookup, bucket cache, table manager,
   reorder buffer, and the protocol models)
-- `SDRAM specification <sdram.rst>`_ (controller and index clear)
+- `SDRAM controller <sdram.rst>`_ (controller and index clear)
 - `Shell specification <shell.rst>`_ (clocks, resets, crossing library,
   result framer, return link, SPI registers)
 
@@ -234,37 +234,24 @@ same size. That is 768 B x 146,484 /s = 112.5 MB/s. The bus gives
 4 B x 125 MHz = 500 MB/s raw, and 350 MB/s at the requirements' 70%
 efficiency, so the index takes 32% of it.
 
-A miss takes about 218 cycles at 125 MHz, 1.74 us. The SDRAM figures are
-assumed (a PC133-class part at 125 MHz) until the SDRAM specification gives
-the part's own:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Cycles
-   * - Write-back: activate, tRCD 3 (assumed), 96 words, tWR 2 (assumed),
-       precharge tRP 3 (assumed)
-     - 104
-   * - Fill: activate, tRCD 3, read, CAS latency 3 (assumed), 96 words,
-       precharge tRP 3
-     - 105
-   * - One refresh, tRFC (assumed)
-     - 9
-   * - Total
-     - 218
+A miss holds the bus for one fill and one write-back. The SDRAM controller
+specification measures the sequences in simulation: a fill takes 102 cycles
+from activate to activate, a write-back 103 when its words are queued ahead
+and up to 137 when they stream in at the core clock, and a refresh 9 to 10.
+A miss therefore takes 205 to 249 cycles at 125 MHz, 1.64 to 1.99 us, where
+the plan estimated about 210 cycles and 1.7 us. The timing parameters behind
+these counts are assumed figures of a 133 MHz, CAS latency 3 part.
 
 A bucket never crosses a row, so each transfer needs one activation. Misses
 arrive on average every 6.827 us and never closer than 4.59 us (the frame
-time), so the SDRAM is busy 26% of the time and a miss waits for at most one
-other miss (1.74 us). Refresh costs 9 cycles every 7.8 us (8,192 rows in
-64 ms, assumed), under 1% of the bus.
+time), so the SDRAM is busy 24% to 29% of the time and a miss waits for at
+most one other miss. Refresh keeps every gap under 7.8125 us and takes about
+1.2% of the bus.
 
-The index clear after a core reset writes all 2^25 words of the SDRAM,
-2^25 x 8 ns = 0.268 s, plus about 2 ms of row activations and the refresh
-overhead, about 0.27 s in all. The testbench shortens it with
-``CLEAR_BUCKETS`` (for example 64 buckets, 8,192 words, 66 us), and a test
-that does so says it.
+The index clear after a core reset writes zero to all 128 words of each of
+the 2^18 slots, 135 cycles a slot, which is 0.29 s with the refreshes. The
+testbench shortens it with ``CLEAR_BUCKETS`` (64 buckets take about 70 us),
+and a test that does so says it.
 
 
 Latency
@@ -285,19 +272,19 @@ result, at full rate with every lookup missing.
    * - Hashing
      - 47.67 us
      - 58.31 us
-   * - Miss, including a wait for one older miss
-     - 3.5 us
-     - 3.5 us
+   * - Miss, including a wait for one older miss (2 x 1.99 us)
+     - 4.0 us
+     - 4.0 us
    * - Result store, crossing to tx, 50-byte frame behind one result and one
        status frame
      - 0.8 us
      - 0.8 us
    * - Total
-     - 52.1 us
-     - 62.7 us
+     - 52.6 us
+     - 63.2 us
    * - Margin against 100 us
-     - 47.9 us
-     - 37.3 us
+     - 47.4 us
+     - 36.8 us
 
 The plan's rounder figures were about 53 us for A and 64 us for B. Results
 leave in order, so a chunk also waits for an older chunk's miss. That wait is
@@ -699,7 +686,7 @@ Each domain alone
    * - core
      - Resets the core, rx, the descriptor FIFO, staging and the result store,
        and clears the counters. The return status shows ``ready`` clear while
-       the index is cleared (about 0.27 s). The first chunk afterwards sets the
+       the index is cleared (about 0.29 s). The first chunk afterwards sets the
        sequence base.
      - ``ready`` clears. Chunks whose results had not been sent get none, and
        the host treats them as unresolved.
@@ -759,52 +746,21 @@ SDRAM
 ~~~~~
 
 The SDRAM runs at 125 MHz (8.0 ns). Address, command and data are registered
-in the I/O cells on ``sdram_clk``, and the two clock pins are driven by
-ODDRX1F from the PLL's second output, which lags ``sdram_clk`` by a phase
-``phi``. A write sees clock and data through the same kind of output cell, so
-only the skew between pins counts. Read data comes back after a round trip,
-out through the clock pin and back through the data pins, so the output and
-input delays count in full.
+in the I/O cells on ``sdram_clk``, and the clock pins are driven by ODDRX1F
+from the PLL's second output, which lags ``sdram_clk`` by a phase ``phi``.
+Read data is caught on the fourth ``sdram_clk`` edge after the READ leaves,
+32 ns later. A write sees clock and data through the same kind of pad, so
+only the skews count, while read data makes a round trip through the clock
+pad, the board, the SDRAM and the input pad.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (all assumed)
-     - Value
-   * - FPGA output delay, clock edge to pin, for an I/O register or ODDRX1F
-     - 3.0 to 4.0 ns
-   * - Skew between output pins
-     - within 0.5 ns
-   * - Board flight, each way
-     - 0.5 ns
-   * - FPGA input delay, pin to I/O register
-     - 0.5 to 1.0 ns
-   * - I/O register setup and hold
-     - 0.5 ns each
-   * - SDRAM input setup and hold (tIS, tIH)
-     - 1.5 ns, 0.8 ns
-   * - SDRAM access time and output hold at CAS latency 3 (tAC, tOH)
-     - 5.4 ns, 2.5 ns
-
-A command or write word changes within 0.5 ns of its launch edge and the
-SDRAM samples it ``phi`` later, so ``phi`` must lie between
-0.5 + 1.5 = 2.0 ns and 8.0 - 0.5 - 0.8 = 6.7 ns.
-
-For a read, the SDRAM takes the command at ``phi`` + 4.5 ns at the latest
-(output delay and flight), drives the data from 16 + 5.4 ns after that edge
-and holds it until 24 + 2.5 ns after it. At the input register the word is
-therefore valid from ``phi`` + 27.4 ns (all delays at their longest) to
-``phi`` + 31.0 ns (all at their shortest). It is captured on the fourth
-internal edge after the command leaves, at 32 ns, which needs
-``phi`` + 27.4 + 0.5 <= 32 and ``phi`` + 31.0 >= 32.5, so ``phi`` must lie
-between 1.5 and 4.1 ns.
-
-Both hold for ``phi`` from 2.0 to 4.1 ns. The shell's default of 180 degrees
-(4.0 ns) is inside, with 0.1 ns to spare on the read side. A phase of
-135 degrees (3.0 ns) would leave at least 1.0 ns on every side, and the
-625 MHz VCO gives steps of 9 degrees (0.2 ns). These figures are assumptions
-until the SDRAM specification replaces them with the part's own and with the
-I/O delays that nextpnr reports, and settles the phase.
+The SDRAM controller specification derives the window from the Trellis
+timing database for the FPGA's pads and registers, and from assumed board
+and SDRAM figures (tIS 1.5 ns, tIH 0.8 ns, tAC 5.4 ns, tOH 2.5 ns, flight
+0.3 to 0.8 ns each way). Commands need ``phi`` from 2.38 to 6.88 ns and
+reads from 1.88 to 4.57 ns, so both hold from 2.38 to 4.57 ns. The phase is
+3.4 ns (153 degrees), with at least 1.0 ns of margin on every side. The
+``clock_reset`` default of 180 degrees would leave 0.6 ns of read setup, so
+the top level sets the phase.
 
 SPI
 ~~~
@@ -950,7 +906,7 @@ Departures from the plan
    * - Index clear
      - whole SDRAM
      - ``CLEAR_BUCKETS`` buckets, default 2^18
-     - Lets the testbench shorten the 0.27 s clear. A shortened clear is a
+     - Lets the testbench shorten the 0.29 s clear. A shortened clear is a
        test setting and is named where used.
    * - Fingerprint validity
      - not defined
@@ -1097,8 +1053,8 @@ Open points
   tools accept but which has not been confirmed for the device.
 - B's LUT estimate must include its distributed message RAM (768 LUT sites a
   lane), or the hash region grows.
-- The SDRAM margins rest on assumed figures and are small. At the shell's
-  default SDRAM clock phase of 180 degrees the read side keeps 0.1 ns.
+- The SDRAM window rests on assumed board and part figures, and the top
+  level must set the 153-degree phase rather than the 180-degree default.
 - The controller's pacing, reaction time and jitter are assumed figures.
 - The result store's read path on ``tx_clk`` keeps less than the third of
   margin asked of a unit run (ooc-shell).
