@@ -63,6 +63,12 @@ def block_of(name):
     return name.split(".", 1)[0] if "." in name else None
 
 
+# cells whose sites sit outside every logic region: pins, I/O logic, clock cells, and block RAMs, which
+# get sites of their own below
+UNREGIONED_TYPES = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCCA",
+                    "TRELLIS_ECLKBUF", "DP16KD"}
+
+
 def apply(ctx):
     for region, (x0, y0, x1, y1) in REGIONS.items():
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
@@ -72,7 +78,7 @@ def apply(ctx):
     ebrs = {}
     for name, cell in ctx.cells:
         block = block_of(name)
-        if block in BLOCKS:
+        if block in BLOCKS and cell.type not in UNREGIONED_TYPES:
             ctx.constrainCellToRegion(name, BLOCKS[block])
             constrained += 1
         if name in CLOCK_SITES:
