@@ -1006,8 +1006,11 @@ slots.
 The design review (*Design review*) names the case that covers each of its
 findings.
 
-CI runs lint, the unit tests, the short top-level run (``PAYLOAD_BYTES`` of
-256 and a shortened clear), synthesis and packing of both variants, and the
+The verification tree has one entry point. In CI it runs the model's
+self-test, the primitive models, the unit testbenches and the short top-level
+scenarios for both variants, and for a release all scenarios with 4,096-byte
+chunks. CI as a whole runs lint, these tests (``PAYLOAD_BYTES`` of 256 and a
+shortened clear), synthesis and packing of both variants, and the
 planted-fault check, which plants at least three faults in copies of the
 design (one in the constraints or flow settings) and fails unless a check
 catches each. The protocol models of the engine are model-checked with
