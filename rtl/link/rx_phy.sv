@@ -2,12 +2,13 @@
 module rx_phy #(
   parameter int PAIRS = 12
 ) (
-  input  logic              rx_clk_pin,
-  input  logic [PAIRS-1:0]  rx_data_pin,
-  input  logic              rst,
-  output logic              rx_clk,
-  output logic [4*PAIRS-1:0] word,
-  output logic              aligned
+  input  logic                  rx_clk_pin,
+  input  logic [PAIRS-1:0]      rx_data_pin,
+  output logic                  rx_clk,
+  output logic [PAIRS-1:0][3:0] nibble,
+  input  logic                  delay_load_n,
+  input  logic [PAIRS-1:0]      delay_move,
+  input  logic                  delay_direction
 );
 
   // edge clock and divided clock
@@ -30,10 +31,6 @@ module rx_phy #(
   );
 
   // per-pair delay and gearing
-  logic [PAIRS-1:0][3:0] nibble;
-  logic [PAIRS-1:0]      delay_move;
-  logic                  delay_load_n, delay_direction;
-
   // The delay is always stepped from tap zero, so its end flag is not needed.
   /* verilator lint_off PINCONNECTEMPTY */
   for (genvar p = 0; p < PAIRS; p++) begin : pair
@@ -62,16 +59,5 @@ module rx_phy #(
     );
   end
   /* verilator lint_on PINCONNECTEMPTY */
-
-  rx_align #(.PAIRS(PAIRS)) align (
-    .clk             (rx_clk),
-    .rst             (rst),
-    .nibble          (nibble),
-    .delay_load_n    (delay_load_n),
-    .delay_move      (delay_move),
-    .delay_direction (delay_direction),
-    .word            (word),
-    .aligned         (aligned)
-  );
 
 endmodule
