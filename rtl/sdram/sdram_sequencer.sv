@@ -96,13 +96,14 @@ module sdram_sequencer
   // The up FIFO is never full when an operation starts, so it is not ready
   // only while one of its sides is in reset. A core reset therefore also
   // abandons the operation, and no fill words reach a core side that never
-  // asked for them.
+  // asked for them. The reset joins the same register, so its long route from
+  // the shell ends at a flip-flop and not in the command decision.
   logic up_room;
-  logic up_blocked;
+  logic abort;
 
   always_ff @(posedge clk) begin
-    up_room    <= !up_half_full;
-    up_blocked <= !up_ready;
+    up_room <= !up_half_full;
+    abort   <= rst || cold_rst || !up_ready;
   end
 
   // Two-entry ring on the down FIFO. Its block RAM output is slow, and the
@@ -134,7 +135,7 @@ module sdram_sequencer
     if (down_ready) skid_read <= !skid_read;
     skid_count <= skid_count + 2'(skid_load) - 2'(down_ready);
     // commands from a core side that has since been reset must not run
-    if (rst || cold_rst || up_blocked) begin
+    if (rst || cold_rst || abort) begin
       skid_count <= '0;
       skid_read  <= 1'b0;
       skid_write <= 1'b0;
@@ -142,7 +143,6 @@ module sdram_sequencer
   end
 
   // command decision
-  logic abort;
   logic op_startable;
   logic issue_precharge;
   logic issue_refresh;
@@ -151,10 +151,10 @@ module sdram_sequencer
   logic issue_read;
   logic issue_write;
   logic burst_go;
+  logic op_load;
   logic close_go;
   logic respond;
 
-  assign abort        = rst || up_blocked;
   assign op_startable = (op_kind == SDRAM_FILL) ? up_room :
                         (op_kind == SDRAM_WRITEBACK) ? down_word : 1'b1;
   assign burst_go     = state == BURST && wait_done && !abort && !refresh_late;
@@ -169,8 +169,9 @@ module sdram_sequencer
   assign issue_read      = burst_go && op_kind == SDRAM_FILL;
   assign issue_write     = burst_go && (op_kind == SDRAM_CLEAR || (op_kind == SDRAM_WRITEBACK && down_word));
 
-  // a write-back word is taken as written; a word or command met while idle
-  // is taken to start an operation or dropped as a stray word
+  // A write-back word is taken as it is written. While idle, a command is
+  // taken to start an operation and a stray word is dropped.
+  assign op_load    = state == IDLE && !op_active && !abort && down_command;
   assign down_ready = (issue_write && op_kind == SDRAM_WRITEBACK) ||
                       (state == IDLE && !op_active && !abort && down_valid);
 
@@ -254,7 +255,7 @@ module sdram_sequencer
         end else if (op_active && op_kind == SDRAM_WRITEBACK && down_command) begin
           // the core side lost this write-back's words, so it is never done
           op_active <= 1'b0;
-        end else if (down_ready && down_command) begin
+        end else if (op_load) begin
           op_active       <= 1'b1;
           op_kind         <= down_data[23:22];
           op_slot         <= down_data[21:20];

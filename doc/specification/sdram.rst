@@ -1,0 +1,479 @@
+SDRAM controller
+================
+
+The SDRAM controller (``sdram_ctrl``) keeps the hot index in two x16 SDR
+SDRAMs of 512 Mbit that run in lockstep as one 32-bit bus at 125 MHz. The
+engine hands it fill, write-back and clear commands in the core domain. The
+controller carries them out in the sdram domain, in the order given, and
+sends back fill words and responses. The bucket layout and the core-side
+ports are those of *Interface of the fingerprint engine*, sections "SDRAM
+layout" and "SDRAM controller (core side)".
+
+The unit has three parts:
+
+- ``sdram_ctrl`` holds the core side and the two crossings.
+- ``sdram_sequencer`` issues the SDRAM commands.
+- ``sdram_phy`` holds the I/O registers and the clock forwarding.
+
+Every SDRAM command goes through one fabric register and then an I/O
+register, so the pins change two ``sdram_clk`` cycles after the sequencer
+decides.
+
+
+How a command runs
+------------------
+
+The mode register sets burst length one and CAS latency 3. Each word of a
+bucket is its own READ or WRITE, issued on consecutive cycles in one open
+row. A bucket never crosses a row, so a fill or write-back is one ACTIVE, 96
+column commands and one PRECHARGE. With a burst length of one we can stop
+after any word and carry on later from the same column. The sequencer uses
+this for three things. It waits when write-back data is late, it lets a
+refresh in, and it abandons an operation on a reset.
+
+.. list-table:: Command sequences at 125 MHz, measured in simulation
+   :header-rows: 1
+
+   * - Operation
+     - Sequence
+     - Activate to activate
+   * - Fill
+     - ACTIVE, tRCD, 96 READ, PRECHARGE on the next cycle, tRP
+     - 102 cycles
+   * - Write-back, words already queued
+     - ACTIVE, tRCD, 96 WRITE, tWR, PRECHARGE, tRP
+     - 103 cycles
+   * - Write-back, words arriving at one per core cycle
+     - as above, with a NOP wherever the next word has not crossed yet
+     - 136 to 137 cycles
+   * - Clear of one bucket
+     - ACTIVE, tRCD, 128 WRITE of zero (the whole 512-byte slot), tWR,
+       PRECHARGE, tRP
+     - 135 cycles
+   * - Refresh
+     - AUTO REFRESH (all banks are precharged between operations), tRFC
+     - 9 cycles
+
+Every PRECHARGE closes all banks (A10 high), and only one row is ever open.
+A write-back is not activated until its first word is in the sequencer, so a
+row is not held open for a write-back whose data has not started to come.
+
+Read data comes back on the fourth ``sdram_clk`` edge after the READ leaves
+its I/O register (parameter ``READ_LATENCY``, 4). A marker for each READ
+travels down a pipeline of the same length. It meets its word at the input
+register's output, and the pair goes into the up FIFO. Responses use the
+same pipeline, entering at the PRECHARGE that ends their operation, so fill
+done always follows the fill's last word.
+
+The core side turns the up FIFO's entries into ``fill_valid`` words and
+``rsp_valid`` pulses. It reads the FIFO on every cycle, because the engine
+keeps room for every fill it has asked for.
+
+
+Commands and order
+------------------
+
+One down FIFO carries commands and write-back words from the core side to
+the sequencer. Bit 32 of an entry marks a command
+(``{1, 8'b0, op, slot, 2'b0, bucket}``) and a clear bit 32 marks a write-back
+word. The core side takes a write-back command and then its 96 words before
+it takes the next command. Because words and commands share one FIFO, the
+sequencer always knows which words belong to which write-back. A data word
+that arrives while no write-back is open is dropped. A command that arrives
+in the middle of a write-back abandons it unacknowledged, because the words
+ahead of it were lost in a reset.
+
+The sequencer executes commands strictly in the order given. A fill that
+follows a write-back of the same bucket reads the data just written.
+
+``cmd_ready`` is low while any of the following holds:
+
+- the core side is in reset
+- the SDRAM is not ready
+- a write-back's words are still being taken
+- a clear is waiting to be sent again
+- four fills are outstanding
+- the two-entry buffer in front of the down FIFO is full
+
+The limit of four fills matches the engine's four miss slots.
+
+A clear of N buckets (``cmd_bucket`` = N - 1) writes zero to every word of
+buckets 0 to N - 1 and then answers ``clear done`` once. The full clear
+after a core reset takes 2^18 x 135 cycles plus refreshes, 0.29 s. The
+testbench shortens it with ``CLEAR_BUCKETS``.
+
+
+Refresh
+-------
+
+The part needs 8,192 refreshes in every 64 ms. We keep every gap between two
+refreshes below 7.8125 us, because that also meets the rule for parts that
+do not allow refreshes to be postponed.
+
+A counter measures the time since the last refresh. From 800 cycles on
+(``REFRESH_EARLY``), the sequencer refreshes at the next operation boundary
+instead of starting an operation. Any operation starts before 800 cycles,
+and lasts at most 137 cycles when nothing stalls, so it ends by 937 cycles.
+A write-back that is still waiting for words at 960 cycles
+(``REFRESH_LATE``) is cut at its next word. The sequencer closes the row,
+refreshes, opens the row again and goes on from the same column.
+
+The latest refresh comes 4 cycles after the 960-cycle mark. One cycle
+leaves the burst and closes the row, because the last WRITE was at least two
+cycles earlier and tWR is over, and tRP takes the other three. That is 964
+cycles, or 7.71 us, which is also the worst gap the simulation measured. The
+refresh share of the bus is 9 to 10 cycles in 800, about 1.2%.
+
+
+Rates
+-----
+
+With every lookup missing, a chunk costs one fill and one write-back of 384
+bytes each. That is 768 B x 146,484 chunks/s = 112.5 MB/s, against 350 MB/s
+at the requirements' 70% efficiency.
+
+From the table above, a miss holds the bus for the following time:
+
+- at least 102 + 103 = 205 cycles (1.64 us), when the write-back's words are
+  queued ahead
+- 102 + 137 + 10 = 249 cycles (1.99 us) at most, when the words stream at
+  the core clock and a refresh falls in between
+
+At 146,484 misses a second that is 24% to 29% of the bus time. The bucket
+words themselves take 192 of the 205 to 249 cycles, so the bus runs at 77%
+to 94% efficiency, above the 70% assumed.
+
+On an idle controller a fill's last word and its ``fill done`` reach the
+engine 1.26 us after the command. That covers the crossing down, the
+activate, 96 reads, the read pipeline and the crossing back.
+
+
+Resets
+------
+
+The sdram domain has two reset inputs. ``sdram_rst`` is the domain's reset,
+from power-on, PLL lock or the ``SOFT_RESET`` register. ``sdram_cold_rst``
+is asserted only at power-on and while the sdram PLL is unlocked, and
+``sdram_rst`` must be asserted whenever it is. A soft reset must last at
+least 4 ``sdram_clk`` cycles, so that the core side sees ``sdram_ready``
+fall before the down FIFO's reset handshake can end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What the controller does
+     - What the engine sees
+   * - ``sdram_rst`` alone (soft reset)
+     - The operation under way stops at its current word. The sequencer
+       precharges once tRAS and tWR allow. The crossings empty, and the
+       sequencer's command buffer and read pipeline clear. Initialization is
+       not repeated, and the refresh timer keeps running. The sequencer
+       refreshes at the usual times throughout the reset, so no row misses
+       its deadline. ``sdram_ready`` stays low for the reset and 31 cycles
+       after it.
+     - ``sdram_ready`` falls. Every outstanding fill is answered
+       ``fill failed``, oldest first, one per cycle, after whatever words
+       had already arrived. Outstanding write-backs get no response, and a
+       write-back whose words were still being taken has the rest of its
+       words accepted and dropped. A clear in progress is sent again from
+       bucket zero once ``sdram_ready`` rises, and answered once.
+   * - ``sdram_cold_rst`` (PLL lock lost, power-on)
+     - CKE goes low and the command pins show INHIBIT. When the reset ends,
+       the controller runs the whole initialization again: 100 us of NOP
+       with CKE high, PRECHARGE ALL, two AUTO REFRESH and the mode register.
+     - As for a soft reset, and the SDRAM contents are lost. The shell
+       follows a loss of the sdram PLL's lock with a core reset, which
+       clears the index.
+   * - ``core_rst``
+     - The core side and the core halves of both crossings reset. The up
+       FIFO is then not ready, so the sequencer abandons its operation and
+       drops the commands it had buffered, and the refresh goes on. No fill
+       word or response of the old core side reaches the new one.
+     - Nothing is outstanding after the reset. ``sdram_ready`` follows
+       ``sdram_clk``'s ready level again from the first cycle after the
+       reset.
+
+A command can be presented in the first cycle after any of these resets
+ends. It is accepted once ``cmd_ready`` rises.
+
+After a soft reset, a write-back that was cut part way leaves its bucket
+partly written. The engine issues it again (see *Interface of the
+fingerprint engine*, "SDRAM controller (core side)"), so the bucket is
+whole before anything reads it.
+
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - From, to
+     - What
+     - Kind
+   * - ``down_fifo``
+     - core, sdram
+     - commands and write-back words, 33 bits, 512 deep
+     - ``cdc_fifo``, one EBR
+   * - ``up_fifo``
+     - sdram, core
+     - fill words and responses, 36 bits, 512 deep
+     - ``cdc_fifo``, one EBR
+   * - ``ready_sync``
+     - sdram, core
+     - the sequencer's ready level
+     - ``cdc_sync``
+
+The core side pushes the down FIFO from a two-entry buffer, on a registered
+copy of the FIFO's ready. The copy keeps two places spare for its cycle of
+lag. The sequencer reads the down FIFO into a two-entry ring whose ready
+depends only on its count. It starts a fill only while the up FIFO is less
+than half full (a registered test of the level's top bits), which leaves room
+for 97 entries and the markers in flight. The up FIFO is therefore never
+full, so a low ``wr_ready`` on it means that one of its sides is in reset.
+The sequencer uses exactly that to abandon its work when the core side
+resets.
+
+
+Pins and I/O cells
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Register
+   * - ``sdram_clk_pin[1:0]``
+     - out
+     - ODDRX1F on ``sdram_clk_shifted``, D0 = 1, D1 = 0
+   * - ``sdram_cke``, ``sdram_cs_n``, ``sdram_ras_n``, ``sdram_cas_n``, ``sdram_we_n``, ``sdram_ba[1:0]``, ``sdram_a[12:0]``
+     - out
+     - I/O register on ``sdram_clk``
+   * - ``sdram_dq[31:0]``
+     - inout
+     - I/O register for output and for input on ``sdram_clk``, drive
+       enable from a fabric register
+   * - ``sdram_dqm[3:0]``
+     - out
+     - fabric register, high until the mode register is set, then low
+
+The I/O registers are ordinary flip-flops with the ``syn_useioff``
+attribute. nextpnr packs such a register into the pin's IOLOGIC (SIOLOGIC on
+the top banks) when it drives only the pad or is loaded only from it. All
+registers of one pin must share clock, clock enable and set/reset. So the
+I/O registers have no reset, and their initial values (CKE low, commands
+INHIBIT) hold the bus idle until the first clock edge.
+
+Two signals stay in the fabric:
+
+- Yosys merges registers with the same input, so the four DQM registers and
+  the 32 drive enables would become one register each, and a single register
+  cannot sit in 32 I/O cells. The masks are constant after initialization,
+  and the sequencer drives the bus from the cycle after ACTIVE until
+  PRECHARGE in every write operation. The drive is on at least two cycles
+  before the first WRITE and off at least six cycles before the next read
+  data can arrive, so it needs no I/O register.
+- A tristate register could only be packed through an instantiated ``BB``,
+  because nextpnr puts an inverter between a ``$_TBUF_`` enable and the
+  pad. The flow declares only Yosys's ``cells_bb.v`` primitives, which do not
+  include ``BB``, and we do not need it.
+
+The in-context check placed ``sdram_ctrl`` with a PLL on the pins of the
+shared constraint file. All 54 I/O cells were packed: 20 command and
+address, 32 data and the 2 clock ODDRX1F. The design routed at 141.6 MHz
+against 125 MHz (nextpnr-ecp5 0.11.1, seed 1).
+
+Parameter ``OUT_OF_CONTEXT`` (default 0) replaces the ODDRX1F and the
+tristate by plain logic. It exists for the out-of-context timing run only,
+where nextpnr has no I/O cells.
+
+
+Interface timing
+----------------
+
+The commands and the read data reach the SDRAM and return through these
+paths:
+
+- Commands and write data leave their I/O registers on the ``sdram_clk``
+  edge.
+- The SDRAM clock pins are driven from ``sdram_clk_shifted``, which lags
+  ``sdram_clk`` by a phase ``phi``.
+- Read data is caught by the input registers on the fourth ``sdram_clk``
+  edge after the READ left, 32 ns later.
+
+The FPGA figures come from the Project Trellis timing database for speed
+grade 8, which nextpnr uses. Each range runs from the fastest to the slowest
+corner. The board and SDRAM figures are assumed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Output register to pad (OREG CLK to IOLDO, LVCMOS33 PADDO to PAD)
+     - 1.02 + 1.82 to 2.19 ns
+     - timing database
+   * - Clock ODDRX1F to pad
+     - 0.74 + 1.82 to 2.19 ns
+     - timing database
+   * - Pad to input register (PAD to PADDI)
+     - 0.92 to 0.97 ns
+     - timing database
+   * - Input register setup and hold (IREG)
+     - 0.32 ns, 0.26 ns
+     - timing database
+   * - Skew between the two PLL outputs at the I/O cells
+     - within 0.2 ns
+     - assumed
+   * - Skew between pad delays of two pins in one bank at one corner
+     - within 0.1 ns
+     - assumed
+   * - Board flight, each way
+     - 0.3 to 0.8 ns
+     - assumed
+   * - Board skew between clock and command traces
+     - within 0.3 ns
+     - assumed
+   * - SDRAM tIS, tIH
+     - 1.5 ns, 0.8 ns
+     - assumed
+   * - SDRAM tAC, tOH at CAS latency 3
+     - 5.4 ns, 2.5 ns
+     - assumed
+
+**Command and write data.** A command pin and a clock pin go through the
+same kind of pad at the same corner. Relative to the clock pin's edge at
+``phi``, the command therefore changes after a difference ``d`` of
+1.02 - 0.74 = 0.28 ns, give or take 0.1 (pads), 0.3 (board) and 0.2
+(PLL outputs). So ``d`` lies between -0.32 and 0.88 ns. The SDRAM samples
+the command one ``phi`` later, which needs:
+
+- setup: ``phi`` - 0.88 >= 1.5, so ``phi`` >= 2.38 ns
+- hold: 8 - ``phi`` - 0.32 >= 0.8, so ``phi`` <= 6.88 ns
+
+**Read data.** The SDRAM's clock edge arrives ``phi`` + 2.66 to
+``phi`` + 3.94 ns after the launch. That is 0.74 + 1.82 to 2.19 through the
+pad, 0.3 to 0.8 of board, and the 0.2 of PLL skew. The word is valid at the
+SDRAM from two clocks plus tAC after that edge to three clocks plus tOH
+after it. At the input register it is valid:
+
+- from ``phi`` + 3.94 + 16 + 5.4 + 0.8 + 0.97 = ``phi`` + 27.11 ns, at the
+  slowest
+- until ``phi`` + 2.66 + 24 + 2.5 + 0.3 + 0.92 = ``phi`` + 30.38 ns, at the
+  fastest
+
+Capture at 32 ns needs:
+
+- setup: ``phi`` + 27.11 + 0.32 <= 32, so ``phi`` <= 4.57 ns
+- hold: ``phi`` + 30.38 >= 32 + 0.26, so ``phi`` >= 1.88 ns
+
+**Phase.** Both paths hold for ``phi`` from 2.38 to 4.57 ns. We take
+3.4 ns (153 degrees), which is 2 1/8 periods of a 625 MHz VCO and so an
+exact PLL setting. The least margin is then 1.0 ns (command setup), and the
+read path keeps 1.2 ns of setup and 1.5 ns of hold. A phase of 4.0 ns
+(180 degrees) would still work with 0.6 ns of read setup.
+
+A simulation without I/O and board delays does not see these windows. With
+the phase at 3.4 ns and no delays, the model's read word is valid only from
+25 to 30 ns after the launch, and the capture at 32 ns misses it. A
+testbench must therefore delay the clock pins by about 3.3 ns and the
+command pins by about 3.5 ns, and add about 1.5 ns to the model's tAC and
+tOH for the return. With those delays the controller passes our own
+simulation, and the model reports no setup or hold error.
+
+
+Parameters
+----------
+
+The timing parameters are in ``sdram_clk`` cycles. They take the assumed
+figures of a 512 Mbit x16 SDRAM of the 133 MHz, CAS latency 3 grade and
+round each up to whole 8 ns cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Assumed part figure
+   * - ``CAS_LATENCY``
+     - 3
+     - CAS latency 3 at 125 MHz
+   * - ``READ_LATENCY``
+     - 4
+     - from the timing budget above
+   * - ``T_RCD``
+     - 3
+     - 20 ns
+   * - ``T_RP``
+     - 3
+     - 20 ns
+   * - ``T_RC``
+     - 9
+     - 66 ns
+   * - ``T_RAS``
+     - 6
+     - 44 ns (at most 120 us, which the refresh cut bounds)
+   * - ``T_RFC``
+     - 9
+     - 66 ns
+   * - ``T_WR``
+     - 2
+     - 15 ns
+   * - ``T_MRD``
+     - 2
+     - 2 clocks
+   * - ``INIT_CYCLES``
+     - 12,500
+     - 100 us start-up wait
+   * - ``REFRESH_EARLY``, ``REFRESH_LATE``
+     - 800, 960
+     - 8,192 rows in 64 ms, so 7.8125 us a refresh
+
+
+Resources
+---------
+
+Yosys maps the unit, with both crossings, to 505 LUT4s, 85 carry cells, 9
+distributed RAMs of 16 x 4, 757 flip-flops, 2 DP16KD and 2 ODDRX1F. That
+is about 700 LUTs in all, against the 1,500 LUTs and 4 RAMs estimated for
+the unit.
+
+
+Timing alone
+------------
+
+We placed the unit out of context in its floorplan region, with its two
+EBRs on the floorplan's sites in row 22 (run record *Out-of-context timing
+of the SDRAM controller*). The core side meets 120 MHz. The sdram side does not yet
+reach the 167 MHz that a third of margin asks for. Its worst paths run
+through the Gray-pointer arithmetic inside ``cdc_fifo`` (up to 8.7 ns),
+and our own sequencer's decision logic is at about 6.5 ns.
+
+
+Verification
+------------
+
+We checked the controller against the project's SDRAM model, under
+Verilator, with the delays above and the model's timing checks on. The run
+covered:
+
+- initialization and a clear
+- 400 random fills and write-backs, some with write-back words stalled
+- an sdram reset during fills, during a write-back and during a clear
+- a core reset during a write-back
+- a core reset with fills queued behind a write-back
+
+It also measured every refresh gap. Each check was seen to fail on a
+deliberately wrong setting:
+
+- a read latency of 5
+- a tRP of 1 cycle
+- refresh thresholds of 1,000 and 1,010 cycles
+- the buffered commands kept across a core reset
+
+That testbench is a development check and is not part of the repository. The
+project's unit and top-level testbenches are the committed checks.
