@@ -160,6 +160,12 @@ build_top() {
     local design
     if [[ $top == stub ]]; then
         design=(tests/tb/stub/mildew_top_stub.sv)
+    elif [[ $top == receive ]]; then
+        local lower
+        lower=$(echo "$variant" | tr AB ab)
+        mapfile -t design < <(ls rtl/*_pkg.sv rtl/*/*_pkg.sv | sort; ls rtl/common/*.sv rtl/link/*.sv rtl/hash/*.sv |
+            grep -v '_pkg\.sv$' | grep -v '^rtl/hash/hash_region_'; echo "rtl/hash/hash_region_$lower.sv";
+            echo rtl/shell/result_framer.sv; echo rtl/shell/tx_phy.sv; echo tests/tb/receive_path/mildew_top_receive_path.sv)
     else
         [[ -f rtl/mildew_top.sv ]] || { echo "rtl/mildew_top.sv is not there yet"; return 1; }
         mapfile -t design < <(rtl_files "$variant")
@@ -170,15 +176,29 @@ build_top() {
         tests/tb/mildew_tb.sv > "$dir/build.log" 2>&1 || { tail -n 40 "$dir/build.log"; return 1; }
 }
 
-# one scenario: build stimulus, simulate, check
+# one scenario: build stimulus, simulate, check (results, or requests for the receive path)
 run_case() {
-    local binary=$1 case=$2 dir=$3 variant=$4 payload=$5
+    local binary=$1 case=$2 dir=$3 variant=$4 payload=$5 checker=${6:-check}
+    local extra=()
+    [[ $checker == requests ]] && extra=(+receive_path)
     mkdir -p "$dir"
     python3 -m tests.model build "$case" "$dir" --variant "$variant" --payload-bytes "$payload" || return 1
     (cd "$dir" && "$binary" +stimulus=stimulus.txt +log=tb.log +timeout_us="${TIMEOUT_US:-20000}" \
-        +verilator+rand+reset+2 +verilator+seed+"${SEED:-7}" > sim.log 2>&1)
+        +verilator+rand+reset+2 +verilator+seed+"${SEED:-7}" "${extra[@]}" > sim.log 2>&1)
     tail -n 3 "$dir/sim.log"
-    python3 -m tests.model check "$dir"
+    python3 -m tests.model "$checker" "$dir"
+}
+
+# scenarios that need nothing beyond the receive path: frames, pauses and drains
+receive_cases() {
+    python3 -c '
+import sys, yaml
+for path in sys.argv[1:]:
+    spec = yaml.safe_load(open(path)) or {}
+    steps = {name for step in spec.get("steps", []) for name in step}
+    if spec.get("tier", "ci") == "ci" and steps <= {"write", "release", "define", "pause", "drain"}:
+        print(path)
+' "$@"
 }
 
 case_tier() {
@@ -230,6 +250,36 @@ run_top() {
     done
 }
 
+run_receive() {
+    local variant=$1 payload=$2
+    shift 2
+    local dir=$out/receive-$variant-$payload
+    local cases=("$@")
+    [[ ${#cases[@]} -eq 0 ]] && mapfile -t cases < <(receive_cases tests/cases/*.yaml)
+    echo "=== receive-$variant-$payload: build"
+    if ! build_top "$variant" "$payload" 64 "$dir" receive > "$out/receive-$variant-$payload-build.log" 2>&1; then
+        fail "receive-$variant-$payload-build" "see $out/receive-$variant-$payload-build.log"
+        tail -n 20 "$out/receive-$variant-$payload-build.log"
+        return
+    fi
+    pass "receive-$variant-$payload-build"
+    export -f run_case
+    printf '%s\n' "${cases[@]}" | xargs -P "$jobs" -I{} bash -c \
+        'run_case "$0" "$1" "$2/$(basename "$1" .yaml)" "$3" "$4" requests > "$2/$(basename "$1" .yaml).log" 2>&1' \
+        "$root/$dir/obj/Vmildew_tb" {} "$dir" "$variant" "$payload"
+    for case in "${cases[@]}"; do
+        local name
+        name=$(basename "$case" .yaml)
+        local log=$dir/$name.log
+        if grep -Eq '^[0-9]+ passed, 0 failed$' "$log" 2> /dev/null; then
+            pass "receive-$variant-$payload-$name"
+        else
+            fail "receive-$variant-$payload-$name" "$(grep -E '^[0-9]+ passed' "$log" 2> /dev/null || echo 'no result'), see $log"
+            grep -m 5 '^FAIL' "$log" 2> /dev/null | sed 's/^/    /'
+        fi
+    done
+}
+
 run_stub() {
     local dir=$out/stub
     local case=${1:-tests/cases/smoke.yaml}
@@ -267,6 +317,8 @@ case $mode in
         step unit-hash-B-256 run_unit_hash B 256 ;;
     top)
         run_top "${VARIANT:-A}" "${PAYLOAD_BYTES:-256}" "${CLEAR_BUCKETS:-64}" all "$@" ;;
+    receive)
+        run_receive "${VARIANT:-A}" "${PAYLOAD_BYTES:-256}" "$@" ;;
     stub)
         step stub run_stub "$@" ;;
     ci)

@@ -5,7 +5,7 @@ import sys
 import unittest
 from pathlib import Path
 
-from . import checker, emulate, scenario, vectors
+from . import checker, emulate, requests, scenario, vectors
 
 
 
@@ -32,6 +32,8 @@ def main(argv=None):
     build.add_argument("--payload-bytes", type=int, default=256)
     check = commands.add_parser("check", help="check a testbench log against the model")
     check.add_argument("out")
+    req = commands.add_parser("requests", help="check the engine requests of a receive-path run")
+    req.add_argument("out")
     emu = commands.add_parser("emulate", help="write the log of an ideal engine")
     emu.add_argument("out")
     emu.add_argument("--corrupt", default=None)
@@ -53,6 +55,8 @@ def main(argv=None):
         return 0
     if args.command == "check":
         return 0 if checker.check(args.out) else 1
+    if args.command == "requests":
+        return 0 if requests.check(args.out) else 1
     if args.command == "emulate":
         emulate.emulate(args.out, args.corrupt)
         return 0

@@ -30,6 +30,31 @@ module DELAYF #(
 
   assign CFLAG = (DIRECTION === 1'b0) ? (taps == LAST_TAP) : (taps == 0);
 
-  always @(A) Z <= #(taps * TAP_NS) A;
+  // A transport delay longer than a bit time must keep every edge, and a delayed
+  // nonblocking assignment does not do that in every simulator, so the edges queue here.
+  realtime due [$];
+  logic    level [$];
+  realtime last_due = 0;
+  event    pushed;
+
+  always @(A) begin
+    realtime when;
+    when = $realtime + taps * TAP_NS;
+    if (when < last_due) when = last_due;
+    last_due = when;
+    due.push_back(when);
+    level.push_back(A);
+    -> pushed;
+  end
+
+  initial forever begin
+    if (due.size() == 0) @(pushed);
+    while (due.size() > 0) begin
+      if (due[0] > $realtime) #(due[0] - $realtime);
+      Z = level[0];
+      void'(due.pop_front());
+      void'(level.pop_front());
+    end
+  end
 
 endmodule

@@ -136,6 +136,11 @@ module primitives_tb;
       #2 move = 1'b0;
     end
     check(limit === 1'b1, "CFLAG at the last tap");
+
+    // 127 taps are more than a bit time, and every edge must still come through
+    repeat (30) @(posedge sclk);
+    matches_counter(ok, lag);
+    check(ok, "loop-back through 127 taps (3.2 ns) keeps every bit");
     load_n = 1'b0;
     #5 load_n = 1'b1;
     check(limit === 1'b0, "LOADN reloads DEL_VALUE");

@@ -98,6 +98,7 @@ module mildew_tb;
   int      pacing_cycles = 79;
   real     reaction_ns = 625.0;
   real     pair_delay_ns [12];
+  int      pair_word_delay [12];
   real     drift_ppm = 150.0;
   real     drift_period_ns = 40000.0;
   longint  next_seq = 0;
@@ -172,7 +173,6 @@ module mildew_tb;
   bit          frame_go = 0;
   int          training_position = 0;
   int          words_since_start = 1 << 20;
-  logic [47:0] current_word = '0;
   int          bit_index = 0;
   logic [11:0] ideal = '0;
 
@@ -222,18 +222,44 @@ module mildew_tb;
     return idle_word(next_seq[31:0]);
   endfunction
 
+  // Whole-word skew is applied here, each pair taking its bits from an older word
+  logic [47:0] word_history [8];
+
   always @(posedge ctl_clk or negedge ctl_clk) begin
     if (!link_down) begin
-      if (ctl_clk && bit_index == 0) current_word = next_link_word();
-      for (int pair = 0; pair < 12; pair++) ideal[pair] = current_word[4 * pair + 3 - bit_index];
+      if (ctl_clk && bit_index == 0) begin
+        for (int n = 7; n > 0; n--) word_history[n] = word_history[n - 1];
+        word_history[0] = next_link_word();
+      end
+      for (int pair = 0; pair < 12; pair++)
+        ideal[pair] = word_history[pair_word_delay[pair]][4 * pair + 3 - bit_index];
       bit_index = (bit_index + 1) % 4;
     end
   end
 
   always @(link_down) if (link_down) bit_index = 0;
 
+  // Sub-word skew is a transport delay that keeps every edge
   for (genvar pair = 0; pair < 12; pair++) begin : pairs
-    always @(ideal[pair]) rx_data_pin[pair] <= #(pair_delay_ns[pair]) ideal[pair];
+    realtime due [$];
+    logic    level [$];
+    event    pushed;
+
+    always @(ideal[pair]) begin
+      due.push_back($realtime + pair_delay_ns[pair]);
+      level.push_back(ideal[pair]);
+      -> pushed;
+    end
+
+    initial forever begin
+      if (due.size() == 0) @(pushed);
+      while (due.size() > 0) begin
+        if (due[0] > $realtime) #(due[0] - $realtime);
+        rx_data_pin[pair] = level[0];
+        void'(due.pop_front());
+        void'(level.pop_front());
+      end
+    end
   end
 
   task automatic lose_link(input real duration_ns);
@@ -557,15 +583,19 @@ module mildew_tb;
     string counters;
     logic [31:0] value;
     drain(20_000.0);
-    counters = "counters";
-    for (int address = 'h10; address <= 'h24; address++) begin
-      spi_read(address, value);
-      counters = {counters, $sformatf(" %0x=%0x", address, value)};
+
+    // the receive-path harness has no registers and no SDRAM
+    if (!$test$plusargs("receive_path")) begin
+      counters = "counters";
+      for (int address = 'h10; address <= 'h24; address++) begin
+        spi_read(address, value);
+        counters = {counters, $sformatf(" %0x=%0x", address, value)};
+      end
+      tb_log::event_line(counters);
+      if (sdram_low.commands != sdram_high.commands || sdram_low.command_digest != sdram_high.command_digest)
+        tb_log::error("the two SDRAMs saw different commands");
+      if (sdram_low.commands == 0) tb_log::error("no SDRAM command was seen");
     end
-    tb_log::event_line(counters);
-    if (sdram_low.commands != sdram_high.commands || sdram_low.command_digest != sdram_high.command_digest)
-      tb_log::error("the two SDRAMs saw different commands");
-    if (sdram_low.commands == 0) tb_log::error("no SDRAM command was seen");
     tb_log::line($sformatf("note %0d %0d results, %0d status frames, %0d SDRAM commands",
                            tb_log::now_ps(), result_count, status_frames, sdram_low.commands));
     tb_log::line($sformatf("done %0d", tb_log::now_ps()));
@@ -596,7 +626,8 @@ module mildew_tb;
         "skew": begin
           int pair, ps, words;
           code = $sscanf(line, "skew %d %d %d", pair, ps, words);
-          pair_delay_ns[pair] = ps / 1000.0 + words * WORD_NS;
+          pair_delay_ns[pair] = ps / 1000.0;
+          pair_word_delay[pair] = words;
         end
         "drift": begin
           int ppm, period_us;
@@ -696,7 +727,10 @@ module mildew_tb;
   initial begin
     string stimulus_path, log_path;
     real timeout_us;
-    for (int pair = 0; pair < 12; pair++) pair_delay_ns[pair] = 0.0;
+    for (int pair = 0; pair < 12; pair++) begin
+      pair_delay_ns[pair] = 0.0;
+      pair_word_delay[pair] = 0;
+    end
     if (!$value$plusargs("stimulus=%s", stimulus_path)) stimulus_path = "stimulus.txt";
     if (!$value$plusargs("log=%s", log_path)) log_path = "tb.log";
     if (!$value$plusargs("timeout_us=%f", timeout_us)) timeout_us = 20000.0;
