@@ -83,6 +83,8 @@ class Log:
             self.notes.append((time, " ".join(words[2:])))
         elif kind == "done":
             self.done = time
+        elif kind == "request":
+            pass
         else:
             raise ValueError(kind)
 

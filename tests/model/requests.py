@@ -68,6 +68,7 @@ def check(out_dir):
             passed += 1
         else:
             failures.append(text)
+        return condition
 
     verify(not log.unparsed, f"unparsed log lines: {log.unparsed[:3]}")
     verify(log.done is not None, "testbench did not reach the end of the scenario")
