@@ -82,9 +82,13 @@ The padding block is not read. Its words come from a small table: ``W0`` is
 ``0x80000000``, ``W14`` and ``W15`` hold the message length in bits
 (``PAYLOAD_BYTES x 8``), and the rest are zero.
 
-The schedule window is a shift register of 16 words. From ``n = 17`` the new
-word is ``sigma1(W[t-2]) + W[t-7] + sigma0(W[t-15]) + W[t-16]``, reduced with
-two carry-save stages in front of one adder.
+The schedule window is a shift register of 15 words. From ``n = 17`` the new
+word is ``sigma1(W[t-2]) + W[t-7] + sigma0(W[t-15]) + W[t-16]``. The last
+three terms are already in the window a cycle earlier, so their sum is
+registered then, and the cycle that needs the word adds only
+``sigma1(W[t-2])`` to it. The padding word and the index of ``K`` are
+registered a cycle ahead as well, which keeps the slot counter's decode out
+of the datapath.
 
 Round
 ~~~~~
@@ -125,10 +129,12 @@ chaining value, and loads the initial value as its state. This lets the
 chaining value register hold the previous chunk's digest while the next
 chunk's first block runs.
 
-The feed-forward controls and the chaining-value select fan out to all 256
-state bits. Each word has its own copy of them, kept apart in synthesis. With
-one register for all words, the routing of that one net took 2 to 4 ns of the
-cycle.
+The feed-forward controls, the chaining-value select and the clock enable
+fan out to all 256 state bits. Each word, or each byte for the select, has
+its own registered copy of them, kept apart in synthesis. The clock enable is
+computed a cycle ahead from the next values of the sequencing registers, so
+its copies come straight from flip-flops. With one register for all words,
+the routing of that one net took 2 to 4 ns of the cycle.
 
 Chunks, digests and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

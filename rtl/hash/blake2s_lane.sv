@@ -37,6 +37,10 @@ module blake2s_lane #(
     32'h510e527f, 32'h9b05688c, 32'h1f83d9ab, 32'h5be0cd19
   };
 
+  // chaining value before the first block: IV with the parameter block of an
+  // unkeyed 32-byte digest
+  localparam logic [255:0] H_INIT = IV_WORDS ^ {32'h0101_0020, 224'h0};
+
   if (PAYLOAD_BYTES % 64 != 0 || PAYLOAD_BYTES < 64 || PAYLOAD_BYTES > 4096) begin : g_bad_payload
     $error("blake2s_lane: PAYLOAD_BYTES must be a multiple of 64 from 64 to 4096");
   end
@@ -47,12 +51,6 @@ module blake2s_lane #(
 
   function automatic logic [31:0] iv(input int index);
     return IV_WORDS[255-32*index -: 32];
-  endfunction
-
-  // chaining value before the first block: IV with the parameter block of an
-  // unkeyed 32-byte digest
-  function automatic logic [31:0] h_init(input int index);
-    return index == 0 ? iv(0) ^ 32'h0101_0020 : iv(index);
   endfunction
 
   function automatic logic [31:0] byte_swap(input logic [31:0] x);
@@ -106,6 +104,7 @@ module blake2s_lane #(
 
   // stage 1 inputs
   logic [3:0][31:0] s1_a, s1_b, s1_c, s1_d;
+  logic [3:0][31:0] s1_m;
   logic [7:0][31:0] s1_h;
   logic             s1_valid;
   logic             s1_final;
@@ -113,23 +112,52 @@ module blake2s_lane #(
   logic [3:0]       s1_round;
   logic             s1_diagonal;
   logic             s1_half;
-  logic [15:0]      s1_address;
 
-  // stage 2 inputs
+  // stage 2 inputs, with the step that stage 1 takes next
   logic [3:0][31:0] s2_a, s2_b, s2_c, s2_d;
   logic [7:0][31:0] s2_h;
   logic             s2_valid;
   logic             s2_load;
   logic [5:0]       s2_block;
-  logic [3:0]       s2_round;
   logic             s2_diagonal;
   logic             s2_half;
+  logic [3:0]       s2_next_round;
+  logic             s2_next_diagonal;
+  logic             s2_next_half;
+  logic             s2_next_final;
+  logic [15:0]      s2_address;
 
   // chunk entry, oldest first
-  logic enter;
-  assign enter = advance && !s1_valid && slot_active[phase] && !slot_entered[phase]
-                 && slot_loaded[phase] != '0
-                 && (phase == older || !slot_active[~phase] || slot_entered[~phase]);
+  // Entry is decided a cycle ahead for the phase that comes next, and the
+  // set-up select is copied per G unit, because both fan out to every state
+  // bit of stage 1. A hold cancels a pending entry, which is then decided again.
+  logic       enter_ahead;
+  logic       enter_armed;
+  logic       enter;
+  logic [4:0] enter_copy;
+  logic [4:0] setup_copy;
+
+  assign enter_ahead = advance && !s2_valid && slot_active[~phase] && !slot_entered[~phase]
+                       && slot_loaded[~phase] != '0
+                       && (~phase == older || !slot_active[phase] || slot_entered[phase]);
+  assign enter = enter_armed && advance;
+
+  always_ff @(posedge clk) begin
+    if (rst) enter_armed <= 1'b0;
+    else enter_armed <= enter_ahead;
+  end
+
+  for (genvar k = 0; k < 5; k++) begin : g_setup_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) begin
+        enter_copy[k] <= 1'b0;
+        setup_copy[k] <= 1'b0;
+      end else begin
+        enter_copy[k] <= enter_ahead;
+        setup_copy[k] <= enter_ahead || (advance ? s2_next_final : s1_final);
+      end
+    end
+  end
 
   logic finish;
   assign finish = advance && s1_valid && s1_final && s1_block == LAST_BLOCK;
@@ -141,13 +169,14 @@ module blake2s_lane #(
   logic [3:0][31:0] message_word;
 
   for (genvar unit = 0; unit < 4; unit++) begin : g_message
-    logic [31:0] message [64];
+    (* ram_style = "distributed" *) logic [31:0] message [64];
 
     always_ff @(posedge clk) begin
       if (message_write) message[message_write_address] <= message_write_data;
     end
 
-    assign message_word[unit] = message[{phase, s1_block[0], s1_address[4*unit +: 4]}];
+    // read in the stage 2 cycle for the chunk's next stage 1
+    assign message_word[unit] = message[{~phase, s2_block[0], s2_address[4*unit +: 4]}];
   end
 
   // loader: one block at a time, 16 words, address held two cycles per word
@@ -173,16 +202,16 @@ module blake2s_lane #(
   logic [3:0][31:0] a_setup, b_setup, c_setup, d_setup;
   logic             setup;
 
-  assign setup       = enter || s1_final;
-  assign next_block  = enter ? 6'd0 : s1_block + 6'd1;
+  assign setup       = setup_copy[4];
+  assign next_block  = enter_copy[4] ? 6'd0 : s1_block + 6'd1;
   assign counter_low = {20'd0, next_block, 6'd0} + 32'd64;
   assign final_block = next_block == LAST_BLOCK;
 
   for (genvar w = 0; w < 8; w++) begin : g_chain
     if (w < 4) begin : g_low
-      assign h_next[w] = enter ? h_init(w) : s1_h[w] ^ s1_a[w] ^ s1_c[w];
+      assign h_next[w] = enter_copy[w % 4] ? H_INIT[255-32*w -: 32] : s1_h[w] ^ s1_a[w] ^ s1_c[w];
     end else begin : g_high
-      assign h_next[w] = enter ? h_init(w) : s1_h[w] ^ s1_b[w-4] ^ s1_d[w-4];
+      assign h_next[w] = enter_copy[w % 4] ? H_INIT[255-32*w -: 32] : s1_h[w] ^ s1_b[w-4] ^ s1_d[w-4];
     end
   end
 
@@ -190,7 +219,11 @@ module blake2s_lane #(
     logic [31:0] sum;
     logic [31:0] mixed;
 
-    assign sum           = s1_a[unit] + s1_b[unit] + message_word[unit];
+    logic [63:0] partial;
+    assign partial       = {s1_a[unit] ^ s1_b[unit] ^ s1_m[unit],
+                            ((s1_a[unit] & s1_b[unit]) | (s1_a[unit] & s1_m[unit])
+                             | (s1_b[unit] & s1_m[unit])) << 1};
+    assign sum           = partial[63:32] + partial[31:0];
     assign mixed         = s1_d[unit] ^ sum;
     assign a_round[unit] = sum;
     assign d_round[unit] = s1_half ? ror(mixed, 8) : ror(mixed, 16);
@@ -219,28 +252,29 @@ module blake2s_lane #(
     assign b_round[unit] = s2_half ? ror(mixed, 7) : ror(mixed, 12);
   end
 
+  // the step after this stage 1
   logic [3:0] next_round;
   logic       next_diagonal;
   logic       next_half;
   logic       next_final;
 
   always_comb begin
-    next_round    = s2_round;
-    next_diagonal = s2_diagonal;
+    next_round    = s1_round;
+    next_diagonal = s1_diagonal;
     next_half     = 1'b1;
     next_final    = 1'b0;
-    if (s2_load) begin
+    if (setup) begin
       next_round    = 4'd0;
       next_diagonal = 1'b0;
       next_half     = 1'b0;
-    end else if (s2_half) begin
+    end else if (s1_half) begin
       next_half = 1'b0;
-      if (!s2_diagonal) begin
+      if (!s1_diagonal) begin
         next_diagonal = 1'b1;
       end else begin
         next_diagonal = 1'b0;
-        next_round    = s2_round + 4'd1;
-        next_final    = s2_round == 4'd9;
+        next_round    = s1_round + 4'd1;
+        next_final    = s1_round == 4'd9;
       end
     end
   end
@@ -249,7 +283,7 @@ module blake2s_lane #(
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int unit = 0; unit < 4; unit++) begin
-        if (setup) begin
+        if (setup_copy[unit]) begin
           s2_a[unit] <= a_setup[unit];
           s2_b[unit] <= b_setup[unit];
           s2_c[unit] <= c_setup[unit];
@@ -279,18 +313,29 @@ module blake2s_lane #(
         end
       end
 
-      s2_h        <= setup ? h_next : s1_h;
-      s2_block    <= setup ? next_block : s1_block;
-      s2_round    <= s1_round;
-      s2_diagonal <= s1_diagonal;
-      s2_half     <= setup ? 1'b0 : s1_half;
+      // The chaining value only changes at a block's end, so it is updated in
+      // place instead of being selected from h_next.
+      for (int w = 0; w < 8; w++) begin
+        if (enter_copy[w % 4]) s2_h[w] <= H_INIT[255-32*w -: 32];
+        else if (s1_final) s2_h[w] <= h_next[w];
+        else s2_h[w] <= s1_h[w];
+      end
+
+      s2_block         <= setup ? next_block : s1_block;
+      s2_diagonal      <= s1_diagonal;
+      s2_half          <= setup ? 1'b0 : s1_half;
+      s2_next_round    <= next_round;
+      s2_next_diagonal <= next_diagonal;
+      s2_next_half     <= next_half;
+      s2_next_final    <= next_final;
+      s2_address       <= message_address(next_round, next_diagonal, next_half);
 
       s1_h        <= s2_h;
+      s1_m        <= message_word;
       s1_block    <= s2_block;
-      s1_round    <= next_round;
-      s1_diagonal <= next_diagonal;
-      s1_half     <= next_half;
-      s1_address  <= message_address(next_round, next_diagonal, next_half);
+      s1_round    <= s2_next_round;
+      s1_diagonal <= s2_next_diagonal;
+      s1_half     <= s2_next_half;
     end
   end
 
@@ -305,7 +350,7 @@ module blake2s_lane #(
       s2_valid <= enter || (s1_valid && !finish);
       s2_load  <= setup;
       s1_valid <= s2_valid;
-      s1_final <= next_final;
+      s1_final <= s2_next_final;
       phase    <= ~phase;
     end
   end
@@ -313,8 +358,7 @@ module blake2s_lane #(
   // Hold the whole pipeline while a finished chunk waits for the digest
   // register. The decision is taken a cycle ahead from stage 2's step.
   logic finish_ahead;
-  assign finish_ahead = s2_valid && !s2_load && s2_half && s2_diagonal && s2_round == 4'd9
-                        && s2_block == LAST_BLOCK;
+  assign finish_ahead = s2_valid && s2_next_final && s2_block == LAST_BLOCK;
 
   always_ff @(posedge clk) begin
     if (rst) freeze <= 1'b0;

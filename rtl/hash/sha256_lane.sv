@@ -121,6 +121,34 @@ module sha256_lane #(
   assign advance = running & ~freeze;
   assign start_ready = ~queued_valid & ~rst;
 
+  logic running_next;
+  logic freeze_next;
+
+  always_comb begin
+    running_next = running;
+    if (!running && !passing && queued_valid && !queued_pass) running_next = 1'b1;
+    if (advance && slot_cycle == 7'd2 && !front_valid) running_next = 1'b0;
+  end
+
+  // The lane holds in cycle 1, ahead of the first block's feed-forward,
+  // while the last digest waits. An odd cycle is chosen because the staging
+  // address is then the same as in the cycle before, so the held read
+  // returns the same word.
+  assign freeze_next = running && (advance ? slot_cycle == 7'd0 : freeze)
+                       && back_valid && back_first && digest_valid && !digest_ready;
+
+  // Registered copies of advance drive the clock enables of the datapath, one
+  // copy per group of 32 to 64 flip-flops, kept apart in synthesis.
+  localparam int STEP_COPIES = 20;
+  logic [STEP_COPIES-1:0] step;
+
+  for (genvar k = 0; k < STEP_COPIES; k++) begin : g_step
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) step[k] <= 1'b0;
+      else step[k] <= running_next && !freeze_next;
+    end
+  end
+
   logic front_more;
   logic queued_hash;
   assign front_more  = front_valid & (front_block != PAD_BLOCK);
@@ -139,6 +167,8 @@ module sha256_lane #(
       back_first   <= 1'b0;
       back_last    <= 1'b0;
     end else begin
+      running <= running_next;
+
       if (start_valid && start_ready) begin
         queued_valid  <= 1'b1;
         queued_buffer <= start_buffer;
@@ -153,7 +183,6 @@ module sha256_lane #(
         end
       end else if (!running) begin
         if (queued_hash) begin
-          running      <= 1'b1;
           queued_valid <= 1'b0;
           front_valid  <= 1'b1;
           front_buffer <= queued_buffer;
@@ -187,10 +216,7 @@ module sha256_lane #(
           back_valid <= front_valid;
           back_first <= front_block == '0;
           back_last  <= front_block == PAD_BLOCK;
-          if (!front_valid) begin
-            running    <= 1'b0;
-            slot_cycle <= '0;
-          end
+          if (!front_valid) slot_cycle <= '0;
         end
       end
     end
@@ -206,6 +232,8 @@ module sha256_lane #(
       window_shift      <= 1'b0;
       freeze            <= 1'b0;
     end else begin
+      freeze <= freeze_next;
+
       if (advance) begin
         feed_cycle        <= slot_cycle == 7'd1;
         next_first        <= front_block == '0;
@@ -213,13 +241,6 @@ module sha256_lane #(
         word_from_pad     <= slot_cycle <= 7'd15 && front_block == PAD_BLOCK;
         window_shift      <= slot_cycle <= 7'd63;
       end
-
-      // The lane holds in cycle 1, ahead of the first block's feed-forward,
-      // while the last digest waits. An odd cycle is chosen because the staging
-      // address is then the same as in the cycle before, so the held read
-      // returns the same word.
-      freeze <= running && (advance ? slot_cycle == 7'd0 : freeze)
-                && back_valid && back_first && digest_valid && !digest_ready;
     end
   end
 
@@ -228,7 +249,7 @@ module sha256_lane #(
                            : {front_buffer, front_block[5:0], slot_cycle[3:1]};
 
   // message schedule
-  logic [15:0][31:0] window;
+  logic [14:0][31:0] window;
   logic [31:0]       word_loaded;
   logic [31:0]       word_pad;
   logic [31:0]       word_next;
@@ -236,19 +257,15 @@ module sha256_lane #(
   logic [63:0]       schedule_partial;
   logic [63:0]       schedule_sum;
 
-  always_comb begin
-    case (slot_cycle)
-      7'd1:  word_pad = 32'h8000_0000;
-      7'd15: word_pad = MESSAGE_BITS[63:32];
-      7'd16: word_pad = MESSAGE_BITS[31:0];
-      default: word_pad = 32'h0;
-    endcase
-  end
 
   assign word_loaded = slot_cycle[0] ? rd_data[63:32] : rd_data[31:0];
 
-  assign schedule_partial = csa(small_sigma1(window[1]), window[6], small_sigma0(window[14]));
-  assign schedule_sum     = csa(schedule_partial[63:32], schedule_partial[31:0], window[15]);
+  // W[t-7] + sigma0(W[t-15]) + W[t-16] is added a cycle ahead, so only
+  // sigma1(W[t-2]) is left for the cycle that needs the word.
+  logic [31:0] schedule_older;
+
+  assign schedule_partial = csa(window[5], small_sigma0(window[13]), window[14]);
+  assign schedule_sum     = {small_sigma1(window[1]), schedule_older};
   assign word_computed    = schedule_sum[63:32] + schedule_sum[31:0];
 
   always_comb begin
@@ -261,9 +278,35 @@ module sha256_lane #(
   logic [31:0] kw;
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      if (window_shift) window <= {window[14:0], word_next};
-      constant_k <= round_constant(6'(slot_cycle - 7'd1));
+    if (step[0]) begin
+      if (window_shift) window <= {window[13:0], word_next};
+      schedule_older <= schedule_partial[63:32] + schedule_partial[31:0];
+    end
+  end
+
+  // The padding word and the constant's index are registered a cycle ahead,
+  // which keeps the slot counter's decode out of the datapath.
+  logic [5:0] round_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      round_index <= 6'd63;
+    end else if (!running) begin
+      round_index <= 6'd63;
+    end else if (advance) begin
+      round_index <= slot_cycle == SLOT_END ? 6'd63 : slot_cycle[5:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      case (slot_cycle)
+        7'd0:  word_pad <= 32'h8000_0000;
+        7'd14: word_pad <= MESSAGE_BITS[63:32];
+        7'd15: word_pad <= MESSAGE_BITS[31:0];
+        default: word_pad <= 32'h0;
+      endcase
+      constant_k <= round_constant(round_index);
       kw <= constant_k + window[0];
     end
   end
@@ -271,23 +314,28 @@ module sha256_lane #(
   // The chaining value, the words added into it and the state-load controls
   // fan out to every state word, so each word has its own copy of them, kept
   // apart in synthesis.
-  logic [7:0] word_feed;
-  logic [7:0] word_load;
-  logic [7:0] word_clear;
-  logic [7:0] word_base_iv;
+  logic [7:0]  word_feed;
+  logic [7:0]  word_load;
+  logic [7:0]  word_clear;
+  logic [31:0] byte_base_iv;
 
   for (genvar w = 0; w < 8; w++) begin : g_control_copy
     (* keep *) always_ff @(posedge clk) begin
       if (rst) begin
-        word_feed[w]    <= 1'b0;
-        word_load[w]    <= 1'b0;
-        word_clear[w]   <= 1'b0;
-        word_base_iv[w] <= 1'b0;
-      end else if (advance) begin
+        word_feed[w]  <= 1'b0;
+        word_load[w]  <= 1'b0;
+        word_clear[w] <= 1'b0;
+      end else if (step[2 + w]) begin
         word_feed[w]  <= slot_cycle == 7'd1 && back_valid;
         word_load[w]  <= slot_cycle == 7'd2;
         word_clear[w] <= slot_cycle == 7'd1;
-        if (slot_cycle == 7'd2) word_base_iv[w] <= front_block == '0;
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_byte
+      (* keep *) always_ff @(posedge clk) begin
+        if (rst) byte_base_iv[4*w+k] <= 1'b0;
+        else if (step[2 + w] && feed_cycle) byte_base_iv[4*w+k] <= next_first;
       end
     end
   end
@@ -303,8 +351,11 @@ module sha256_lane #(
   assign state = '{a, b, c, d, e, f, g, h};
 
   for (genvar w = 0; w < 8; w++) begin : g_feed
-    assign base[w] = word_base_iv[w] ? IV[255-32*w -: 32] : chain[255-32*w -: 32];
-    assign sum[w]  = base[w] + state[w];
+    for (genvar k = 0; k < 4; k++) begin : g_byte
+      assign base[w][8*k +: 8] = byte_base_iv[4*w+k] ? IV[224-32*w+8*k +: 8]
+                                                      : chain[224-32*w+8*k +: 8];
+    end
+    assign sum[w] = base[w] + state[w];
   end
 
   // round: five terms for a, three for e
@@ -340,7 +391,7 @@ module sha256_lane #(
   // In the feed-forward cycle the state is cleared and p carries the next
   // block's a and e, so the load cycle's round returns them unchanged.
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (step[10]) begin
       if (feed_cycle) begin
         p_a <= next_first ? IV[255:224] : sum[0];
         p_e <= next_first ? IV[127:96] : sum[4];
@@ -352,22 +403,35 @@ module sha256_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (advance) begin
-      a <= word_clear[0] ? 32'h0 : a_next;
-      e <= word_clear[4] ? 32'h0 : e_next;
+    if (step[11]) a <= word_clear[0] ? 32'h0 : a_next;
+  end
 
+  always_ff @(posedge clk) begin
+    if (step[12]) e <= word_clear[4] ? 32'h0 : e_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (step[13]) begin
       if (word_clear[1]) b <= 32'h0;
       else b <= word_load[1] ? base[1] : a;
 
       if (word_clear[2]) c <= 32'h0;
       else c <= word_load[2] ? base[2] : b;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (step[14]) begin
       if (word_clear[3]) d <= 32'h0;
       else d <= word_load[3] ? base[3] : c;
 
       if (word_clear[5]) f <= 32'h0;
       else f <= word_load[5] ? base[5] : e;
+    end
+  end
 
+  always_ff @(posedge clk) begin
+    if (step[15]) begin
       if (word_clear[6]) g <= 32'h0;
       else g <= word_load[6] ? base[6] : f;
 
@@ -379,7 +443,7 @@ module sha256_lane #(
   // chaining value, shifted in from staging for a release
   for (genvar w = 0; w < 8; w++) begin : g_chain
     always_ff @(posedge clk) begin
-      if (advance && word_feed[w]) begin
+      if (step[16 + w / 2] && word_feed[w]) begin
         chain[255-32*w -: 32] <= sum[w];
       end else if (passing && slot_cycle != 7'd0) begin
         if (w < 6) chain[255-32*w -: 32] <= chain[191-32*w -: 32];
