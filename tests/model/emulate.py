@@ -83,3 +83,49 @@ def emulate(out_dir, corrupt=None):
 def _fix_crc(data: bytes) -> bytes:
     from .crc import crc16
     return data[:46] + crc16(data[:46]).to_bytes(2, "big")
+
+
+def emulate_requests(out_dir, corrupt=None):
+    """Write tb.log as a correct receive path would answer the scenario.
+
+    corrupt names one fault to plant: 'digest', 'extra_gap', 'missing' or 'order'.
+    """
+    out = Path(out_dir)
+    meta = json.loads((out / "frames.json").read_text())
+    engine = Engine()
+    time = STEP_PS
+    lines, requests = [], []
+    last = None
+    for frame in meta["frames"]:
+        start, time = time, time + STEP_PS
+        lines.append(f"sent {time} {frame['index']} {frame['seq']} end {start}")
+        if frame["error"] in ("header_crc", "reserved_type"):
+            continue
+        last = frame
+        lost, resync = engine.sequence(frame["seq"], True)
+        if lost:
+            requests.append((3, 0, lost[0].seq, len(lost), 0, 0, "0" * 64, 0, 0))
+        if frame["error"] == "body_crc":
+            requests.append((2, REASON_CRC, frame["seq"], 0, frame["block"], frame["tenant"], "0" * 64, 0, 0))
+        else:
+            kind = 0 if frame["kind"] == "write" else 1
+            requests.append((kind, 0, frame["seq"], 0, frame["block"], frame["tenant"], frame["fingerprint"], 1,
+                             int(resync)))
+    if last is not None:
+        lost, _ = engine.sequence((last["seq"] + 1) & 0xFFFFFFFF, False)
+        if lost:
+            requests.append((3, 0, lost[0].seq, len(lost), 0, 0, "0" * 64, 0, 0))
+    if corrupt == "digest":
+        kind, reason, seq, count, block, tenant, fp, valid, resync = requests[0]
+        requests[0] = (kind, reason, seq, count, block, tenant, "f" + fp[1:], valid, resync)
+    elif corrupt == "extra_gap":
+        requests.insert(1, (3, 0, requests[0][2], 1, 0, 0, "0" * 64, 0, 0))
+    elif corrupt == "missing":
+        requests.pop()
+    elif corrupt == "order":
+        requests[0], requests[1] = requests[1], requests[0]
+    for kind, reason, seq, count, block, tenant, fp, valid, resync in requests:
+        time += STEP_PS
+        lines.append(f"request {time} {kind} {reason} {seq} {count} {block:012x} {tenant:04x} 0 {fp} {valid} {resync}")
+    lines.append(f"done {time + STEP_PS}")
+    (out / "tb.log").write_text("\n".join(lines) + "\n")

@@ -75,8 +75,10 @@ def check(out_dir):
     for time, message in log.errors:
         verify(False, f"testbench at {time / 1e6:.3f} us: {message}")
     observed = flatten(read_requests(out / "tb.log"))
+
+    # the expected stream, one item per sequence number
     engine = Engine()
-    position = 0
+    expected = []
     last = None
     for frame in meta["frames"]:
         sent = log.sent.get(frame["index"])
@@ -86,18 +88,26 @@ def check(out_dir):
             continue
         last = frame
         lost, resync = engine.sequence(frame["seq"], True)
-        for expected in lost:
-            got = observed[position] if position < len(observed) else None
-            verify(got is not None and got["kind"] == "lost" and got["seq"] == expected.seq,
-                   f"want lost {expected.seq}, got {describe(got) if got else 'nothing'}")
-            position += 1
-        got = observed[position] if position < len(observed) else None
-        position += 1
-        label = f"frame {frame['label']} (seq {frame['seq']})"
-        if got is None:
-            verify(False, f"{label}: no request")
+        expected.extend({"kind": "lost", "seq": item.seq} for item in lost)
+        expected.append({"kind": "frame", "seq": frame["seq"], "frame": frame, "resync": resync})
+    if last is not None:
+        lost, _ = engine.sequence((last["seq"] + 1) & 0xFFFFFFFF, False)
+        expected.extend({"kind": "lost", "seq": item.seq} for item in lost)
+
+    # content of each frame's request, found by its number
+    by_seq = {}
+    for item in observed:
+        if item["kind"] != "lost":
+            by_seq.setdefault(item["seq"], item)
+    for want in expected:
+        if want["kind"] != "frame":
             continue
-        common = got["seq"] == frame["seq"] and got["tenant"] == frame["tenant"]
+        frame = want["frame"]
+        got = by_seq.get(frame["seq"])
+        label = f"frame {frame['label']} (seq {frame['seq']})"
+        if not verify(got is not None, f"{label}: no request"):
+            continue
+        common = got["tenant"] == frame["tenant"]
         if frame.get("ignore_hold_off") and got["kind"] == "immediate" and got["reason"] == REASON_OVERRUN:
             verify(common and not got["fp_valid"], f"{label}: {describe(got)}")
         elif frame["error"] == "body_crc":
@@ -106,18 +116,22 @@ def check(out_dir):
         else:
             kind = "write" if frame["kind"] == "write" else "release"
             good = (common and got["kind"] == kind and got["fp_valid"] == 1 and got["fp"] == frame["fingerprint"]
-                    and got["block"] == frame["block"] and (resync or got["resync"] == 0))
+                    and got["block"] == frame["block"] and (want["resync"] or got["resync"] == 0))
             verify(good, f"{label}: want {kind} block {frame['block']:#x} tenant {frame['tenant']:#x} "
                          f"fp {frame['fingerprint'][:12]}.., got {describe(got)}")
-    if last is not None:
-        lost, _ = engine.sequence((last["seq"] + 1) & 0xFFFFFFFF, False)
-        for expected in lost:
-            got = observed[position] if position < len(observed) else None
-            verify(got is not None and got["kind"] == "lost" and got["seq"] == expected.seq,
-                   f"want lost {expected.seq} from the idle words, got {describe(got) if got else 'nothing'}")
-            position += 1
-    for extra in observed[position:]:
-        verify(False, f"unexpected request {describe(extra)}")
+
+    # lost numbers, and the order of the whole stream
+    want_lost = [item["seq"] for item in expected if item["kind"] == "lost"]
+    got_lost = [item["seq"] for item in observed if item["kind"] == "lost"]
+    for seq in want_lost:
+        verify(seq in got_lost, f"no lost request for {seq}")
+    for seq in got_lost:
+        verify(seq in want_lost, f"unexpected lost request for {seq}")
+    want_order = [(item["kind"] == "lost", item["seq"]) for item in expected]
+    got_order = [(item["kind"] == "lost", item["seq"]) for item in observed]
+    verify(want_order == got_order, "requests out of order or missing: first difference at item "
+           f"{next((n for n, pair in enumerate(zip(want_order, got_order)) if pair[0] != pair[1]), min(len(want_order), len(got_order)))}")
+
     for text in failures:
         print(f"FAIL {text}")
     print(f"{passed} passed, {len(failures)} failed")

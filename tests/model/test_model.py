@@ -6,7 +6,7 @@ import unittest
 from pathlib import Path
 
 from tests.model import bucket as bk
-from tests.model import checker, emulate, scenario, secded
+from tests.model import checker, emulate, requests, scenario, secded
 from tests.model.crc import crc16, crc32c, idle_check
 from tests.model.engine import Engine
 from tests.model.frames import (FLAG_COUNT_REPAIRED, FLAG_ECC_CORRECTED, FLAG_ECC_DROPPED,
@@ -261,6 +261,25 @@ steps:
 
     def test_planted_faults_are_caught(self):
         for fault in ("verdict", "order", "missing", "crc", "repeat", "flag", "counter"):
+            with self.subTest(fault=fault):
+                self.assertFalse(self.run_checker(fault))
+
+
+class RequestCheckerTest(unittest.TestCase):
+    def run_checker(self, corrupt=None):
+        with tempfile.TemporaryDirectory() as out:
+            path = Path(out) / "case.yaml"
+            path.write_text(CheckerTest.CASE)
+            scenario.build(path, out, "A", 256)
+            emulate.emulate_requests(out, corrupt)
+            with contextlib.redirect_stdout(io.StringIO()):
+                return requests.check(out)
+
+    def test_ideal_receive_path_passes(self):
+        self.assertTrue(self.run_checker())
+
+    def test_planted_faults_are_caught(self):
+        for fault in ("digest", "extra_gap", "missing", "order"):
             with self.subTest(fault=fault):
                 self.assertFalse(self.run_checker(fault))
 
