@@ -139,6 +139,8 @@ module sdram_ctrl
   // lost anyway, and the core side treats it as lost when ready falls.
   logic [32:0] skid [2];
   logic [1:0]  skid_count;
+  logic        skid_read;
+  logic        skid_write;
   logic        skid_push;
   logic [32:0] skid_data;
   logic        skid_pop;
@@ -151,9 +153,8 @@ module sdram_ctrl
   assign skid_room     = skid_count != 2'd2;
   assign skid_pop      = skid_count != 0 && down_room;
   assign down_wr_valid = skid_pop;
-  assign down_wr_data  = skid[0];
+  assign down_wr_data  = skid[skid_read];
 
-  assign collecting  = wb_remaining != 0;
   assign down_event  = was_up && !core_up;
   assign cmd_ready   = !core_rst && core_up && !flushing && !collecting && !clear_replay &&
                        skid_room && fill_count != 3'(FILL_QUEUE);
@@ -181,21 +182,31 @@ module sdram_ctrl
   end
 
   always_ff @(posedge core_clk) begin
-    if (skid_pop) skid[0] <= skid[1];
-    if (skid_push) skid[1'(skid_count - 2'(skid_pop))] <= skid_data;
+    if (skid_push) begin
+      skid[skid_write] <= skid_data;
+      skid_write <= !skid_write;
+    end
+    if (skid_pop) skid_read <= !skid_read;
     skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
     // words still here belong to commands the sdram side has lost
-    if (down_event || core_rst) skid_count <= '0;
+    if (down_event || core_rst) begin
+      skid_count <= '0;
+      skid_read  <= 1'b0;
+      skid_write <= 1'b0;
+    end
   end
 
   always_ff @(posedge core_clk) begin
     was_up <= core_up;
 
     if (accept_cmd && cmd_op == SDRAM_WRITEBACK) begin
-      wb_remaining <= 7'(BUCKET_WORDS);
+      collecting   <= 1'b1;
+      wb_remaining <= 7'(BUCKET_WORDS - 1);
       wb_poisoned  <= 1'b0;
-    end else if (wb_valid && wb_ready)
+    end else if (wb_valid && wb_ready) begin
       wb_remaining <= wb_remaining - 1'b1;
+      if (wb_remaining == 0) collecting <= 1'b0;
+    end
 
     if (accept_cmd && cmd_op == SDRAM_CLEAR) begin
       clear_pending <= 1'b1;
@@ -233,6 +244,7 @@ module sdram_ctrl
 
     if (core_rst) begin
       was_up        <= 1'b0;
+      collecting    <= 1'b0;
       wb_remaining  <= '0;
       wb_poisoned   <= 1'b0;
       clear_pending <= 1'b0;
