@@ -141,6 +141,21 @@ run_unit_spi_regs() {
     "$dir/obj/Vspi_regs_tb"
 }
 
+run_unit_entry_code() {
+    need verilator python3 || return 1
+    local dir=$out/unit/entry-code
+    mkdir -p "$dir"
+    for file in rtl/engine/entry_code_pkg.sv rtl/engine/cache_bank.sv; do
+        [[ -f $file ]] || { echo "$file is not there yet"; return 1; }
+    done
+    python3 -m tests.model vectors secded "$dir/secded.txt" &&
+        python3 -m tests.model vectors entry "$dir/entry.txt" &&
+        "${VERILATOR_SIM[@]}" --top-module entry_code_tb -Mdir "$dir/obj" rtl/mildew_pkg.sv \
+            rtl/engine/entry_code_pkg.sv rtl/engine/cache_bank.sv tests/unit/entry_code_tb.sv > "$dir/build.log" 2>&1 ||
+        { tail -n 30 "$dir/build.log"; return 1; }
+    "$dir/obj/Ventry_code_tb" +secded="$dir/secded.txt" +entry="$dir/entry.txt"
+}
+
 run_unit_sdram_model() {
     need verilator || return 1
     local dir=$out/unit/sdram-model
@@ -312,6 +327,7 @@ case $mode in
     unit)
         step unit-crc run_unit_crc
         step unit-spi-regs run_unit_spi_regs
+        step unit-entry-code run_unit_entry_code
         step unit-sdram-model run_unit_sdram_model
         step unit-hash-A-256 run_unit_hash A 256
         step unit-hash-B-256 run_unit_hash B 256 ;;
@@ -327,6 +343,7 @@ case $mode in
         step primitives-verilator run_primitives_verilator
         step unit-crc run_unit_crc
         step unit-spi-regs run_unit_spi_regs
+        step unit-entry-code run_unit_entry_code
         step unit-sdram-model run_unit_sdram_model
         step unit-hash-A-256 run_unit_hash A 256
         step unit-hash-B-256 run_unit_hash B 256

@@ -3,6 +3,7 @@
 import random
 from pathlib import Path
 
+from . import bucket as bk
 from . import secded
 from .crc import crc16, crc32c, idle_check
 from .frames import digest, result_bytes, status_frame, result_frame
@@ -78,7 +79,34 @@ def result_vectors(out, variant, payload_bytes):
     Path(out).write_text("\n".join(lines) + "\n")
 
 
+def entry_vectors(out, variant, payload_bytes):
+    """Reference counts and recency orders: 'count <18 bits> <good>' and
+    'order <field> <decoded> <way> <front> <back>', all in hex."""
+    rng = random.Random(11)
+    lines = []
+    counts = [0, 1, 0xFFFF, 0x0100, 0x00FF] + [rng.getrandbits(16) for _ in range(40)]
+    for count in counts:
+        word = bk.count_encode(count)
+        lines.append(f"count {word:05x} 1")
+        for bit in rng.sample(range(18), 3):
+            lines.append(f"count {word ^ (1 << bit):05x} 0")
+    fields = [0, bk.order_encode(range(8)), bk.order_encode([7, 6, 5, 4, 3, 2, 1, 0])]
+    fields += [rng.getrandbits(24) for _ in range(20)]
+    for _ in range(40):
+        ways = list(range(8))
+        rng.shuffle(ways)
+        fields.append(bk.order_encode(ways))
+    for field in fields:
+        decoded = bk.order_decode(field)
+        for way in rng.sample(range(8), 3):
+            lines.append(f"order {field:06x} {bk.order_encode(decoded):06x} {way:x} "
+                         f"{bk.order_encode(bk.move_front(decoded, way)):06x} "
+                         f"{bk.order_encode(bk.move_back(decoded, way)):06x}")
+    Path(out).write_text("\n".join(lines) + "\n")
+
+
 WRITERS = {
+    "entry": entry_vectors,
     "crc": crc_vectors,
     "secded": secded_vectors,
     "lane": lane_vectors,
