@@ -616,9 +616,9 @@ Each domain has its own active-high reset (``rx_rst``, ``tx_rst``,
 ``sdram_rst``, ``core_rst``), asserted asynchronously and released
 synchronously. The sources are power-on, PLL lock, link loss (rx only) and
 the ``SOFT_RESET`` register. A soft reset lasts 512 cycles of its domain's
-clock (shell specification, "Resets"). No port accepts a transfer while
-the logic behind it is in reset, which for a valid/ready port means
-``ready`` stays low.
+clock (shell specification, "Resets"). No port accepts a transfer while the
+logic behind it is in reset, which for a valid/ready port means ``ready``
+stays low.
 
 At power-on each domain stays in reset until its PLL has locked (rx until
 its forwarded clock is active). The core then clears the index and raises
@@ -641,9 +641,8 @@ a descriptor or a result across a reset of one side:
   the core. An rx reset or a link loss leaves them alone, so a descriptor
   written just before the loss still reaches the collector.
 - Results stay in the core-side result store until the tx side reports the
-  frame fully sent. The ``cdc_fifo`` that carries them to tx is emptied by a
-  tx reset, and the tx side then restarts from the oldest result not yet
-  acknowledged.
+  frame fully sent. The tx side reads them straight from the store, and after
+  a tx reset it starts again from the oldest result not yet acknowledged.
 
 Each domain alone
 ~~~~~~~~~~~~~~~~~
@@ -655,13 +654,13 @@ Each domain alone
      - What it does
      - What the host sees
    * - rx (soft reset or link loss)
-     - Resets the receiver and the staging write side. The link epoch
-       advances and the receiver retrains. Chunks that have not left the reorder
-       buffer when the core sees the new epoch are answered unresolved
-       (``link``) and change nothing. Descriptors of the old epoch
-       that reach the collector later become immediate unresolved requests
-       (``link``) and their buffers are freed without hashing. The frame cut
-       by the reset never gets a descriptor.
+     - Resets the receiver. Staging gives back only the buffer that a frame
+       had open. The link epoch advances and the receiver retrains. Chunks
+       that have not left the reorder buffer when the core sees the new
+       epoch are answered unresolved (``link``) and change nothing.
+       Descriptors of the old epoch that reach the collector later become
+       immediate unresolved requests (``link``), and their buffers are freed
+       without hashing. The frame cut by the reset never gets a descriptor.
      - ``aligned`` clears. Chunks in flight come back unresolved, never
        duplicate. The cut frame shows up as a sequence gap (``lost``) after
        retraining.
@@ -674,10 +673,10 @@ Each domain alone
      - The frame that was cut is sent again whole, and a result can arrive
        twice with the same content. The host drops the repeat.
    * - sdram
-     - Resets the controller. Refresh keeps running, or the controller
-       enters self-refresh first, so no row misses its deadline. Fills in
-       flight fail and their sets are invalidated, so a half-filled set is
-       never written back. While ``sdram_ready`` is low, a lookup whose bucket
+     - Resets the controller, but not its initialization or refresh timer, so
+       refresh keeps running and no row misses its deadline. Fills in flight
+       fail and their sets are invalidated, so a half-filled set is never
+       written back. While ``sdram_ready`` is low, a lookup whose bucket
        is not cached is decided unresolved (``sdram``) at once. The engine
        keeps each write-back that was not acknowledged and issues it again
        once ``sdram_ready`` rises.
@@ -685,18 +684,17 @@ Each domain alone
        decided.
    * - core
      - Resets the core, rx, the descriptor FIFO, staging and the result store,
-       and clears the counters. The return status shows ``ready`` clear while
-       the index is cleared (about 0.29 s). The first chunk afterwards sets the
-       sequence base.
+       and clears the counters. An SPI transfer under way is ignored. The
+       return status shows ``ready`` clear while the index is cleared (about
+       0.29 s). The first chunk afterwards sets the sequence base.
      - ``ready`` clears. Chunks whose results had not been sent get none, and
        the host treats them as unresolved.
 
 Losing the SDRAM PLL's lock loses the index, and is handled as a core reset
 once the lock returns.
 
-The testbench resets each domain alone in mid-traffic and makes an access in
-the first cycle after each reset ends (a frame, an SPI transfer, a result
-read and an SDRAM command).
+The top-level testbench resets each domain alone in mid-traffic and sends a
+frame or makes an SPI transfer in the first cycle after the reset ends.
 
 
 External timing budgets
