@@ -283,8 +283,8 @@ Two signals stay in the fabric:
 
 The in-context check placed ``sdram_ctrl`` with a PLL on the pins of the
 shared constraint file. All 54 I/O cells were packed: 20 command and
-address, 32 data and the 2 clock ODDRX1F. The design routed at 141.6 MHz
-against 125 MHz (nextpnr-ecp5 0.11.1, seed 1).
+address, 32 data and the 2 clock ODDRX1F. The design routed at 126.2 to
+146.1 MHz against 125 MHz on four seeds (nextpnr-ecp5 0.11.1).
 
 Parameter ``OUT_OF_CONTEXT`` (default 0) replaces the ODDRX1F and the
 tristate by plain logic. It exists for the out-of-context timing run only,
@@ -437,8 +437,8 @@ round each up to whole 8 ns cycles.
 Resources
 ---------
 
-Yosys maps the unit, with both crossings, to 505 LUT4s, 85 carry cells, 9
-distributed RAMs of 16 x 4, 757 flip-flops, 2 DP16KD and 2 ODDRX1F. That
+Yosys maps the unit, with both crossings, to 477 LUT4s, 85 carry cells, 18
+distributed RAMs of 16 x 4, 696 flip-flops, 2 DP16KD and 2 ODDRX1F. That
 is about 700 LUTs in all, against the 1,500 LUTs and 4 RAMs estimated for
 the unit.
 
@@ -448,10 +448,13 @@ Timing alone
 
 We placed the unit out of context in its floorplan region, with its two
 EBRs on the floorplan's sites in row 22 (run record *Out-of-context timing
-of the SDRAM controller*). The core side meets 120 MHz. The sdram side does not yet
-reach the 167 MHz that a third of margin asks for. Its worst paths run
-through the Gray-pointer arithmetic inside ``cdc_fifo`` (up to 8.7 ns),
-and our own sequencer's decision logic is at about 6.5 ns.
+of the SDRAM controller*). The core side meets 120 MHz on four seeds. The
+sdram side reaches 127 to 143 MHz, short of the 167 MHz that a third of
+margin asks for. Its worst paths lie inside ``cdc_fifo``, from the Gray
+pointer conversion through ``wr_ready`` to the block RAM (7.0 to 7.9 ns).
+With that conversion registered the unit reaches 155 to 162 MHz, limited by
+the FIFO's unregistered block RAM output and by our own address path
+(6.25 ns).
 
 
 Verification

@@ -88,6 +88,7 @@ module sdram_sequencer
   logic [6:0]  op_word;
   logic        op_at_last;
   logic        op_complete;
+  logic        op_writes;
 
   // Registered, so the FIFO's pointer arithmetic stays out of the command
   // decision. A fill starts only while the up FIFO is less than half full,
@@ -175,7 +176,7 @@ module sdram_sequencer
   assign down_ready = (issue_write && op_kind == SDRAM_WRITEBACK) ||
                       (state == IDLE && !op_active && !abort && down_valid);
 
-  assign respond = close_go && op_complete && !abort && (op_kind != SDRAM_CLEAR || op_last_bucket);
+  assign respond = close_go && op_active && op_complete && !abort && (op_kind != SDRAM_CLEAR || op_last_bucket);
 
   always_comb begin
     phy_cke      = 1'b1;
@@ -189,7 +190,7 @@ module sdram_sequencer
                                   {2'b00, issue_precharge, op_bucket[2:0], op_word};
     phy_dqm      = !initialized;
     phy_dq_out   = (op_kind == SDRAM_WRITEBACK) ? down_data[31:0] : 32'b0;
-    phy_dq_drive = (state == BURST || state == CLOSE) && op_kind != SDRAM_FILL;
+    phy_dq_drive = (state == BURST || state == CLOSE) && op_writes;
   end
 
   // sequencer state
@@ -202,6 +203,7 @@ module sdram_sequencer
     if (wr_count != 0) wr_count <= wr_count - 1'b1;
 
     if (issue_active) begin
+      op_writes  <= op_kind != SDRAM_FILL;
       wait_count <= 4'(T_RCD - 1);
       wait_done  <= (T_RCD <= 1);
       rc_count   <= 4'(T_RC - 1);
@@ -256,14 +258,7 @@ module sdram_sequencer
           // the core side lost this write-back's words, so it is never done
           op_active <= 1'b0;
         end else if (op_load) begin
-          op_active       <= 1'b1;
-          op_kind         <= down_data[23:22];
-          op_slot         <= down_data[21:20];
-          op_bucket       <= (down_data[23:22] == SDRAM_CLEAR) ? 18'd0 : down_data[17:0];
-          op_buckets_left <= (down_data[23:22] == SDRAM_CLEAR) ? down_data[17:0] : 18'd0;
-          op_last_bucket  <= down_data[23:22] != SDRAM_CLEAR || down_data[17:0] == 0;
-          op_word         <= 7'd0;
-          op_at_last      <= 1'b0;
+          op_active <= 1'b1;
         end
 
       BURST:
@@ -294,7 +289,22 @@ module sdram_sequencer
       default: ;
     endcase
 
-    if (abort) op_active <= 1'b0;
+    if (abort) begin
+      op_active   <= 1'b0;
+      op_complete <= 1'b0;
+    end
+
+    // While no operation is open the operation registers follow the head of
+    // the command buffer, so that starting one needs nothing but op_active.
+    if (!op_active) begin
+      op_kind         <= down_data[23:22];
+      op_slot         <= down_data[21:20];
+      op_bucket       <= (down_data[23:22] == SDRAM_CLEAR) ? 18'd0 : down_data[17:0];
+      op_buckets_left <= (down_data[23:22] == SDRAM_CLEAR) ? down_data[17:0] : 18'd0;
+      op_last_bucket  <= down_data[23:22] != SDRAM_CLEAR || down_data[17:0] == 0;
+      op_word         <= 7'd0;
+      op_at_last      <= 1'b0;
+    end
 
     if (cold_rst) begin
       state           <= INIT_WAIT;
@@ -318,6 +328,7 @@ module sdram_sequencer
       op_word         <= '0;
       op_at_last      <= 1'b0;
       op_complete     <= 1'b0;
+      op_writes       <= 1'b0;
     end
   end
 
