@@ -96,64 +96,87 @@ module collector
         queue_read <= queue_read + 1'b1;
     end
 
-  // sequence check of the descriptor at the FIFO head
+  // Intake register. A descriptor is taken only into an empty register, and
+  // its distance from the expected number is worked out on the way in, so the
+  // FIFO handshake and the subtraction stay off the decision path. The
+  // expected number cannot move in between, because only the held
+  // descriptor moves it. One descriptor every two cycles is far more than
+  // the link delivers.
+  descriptor_t held;
+  logic        held_valid, held_gap, held_resync, take, consume;
+  logic [10:0] held_count;
   logic        have_base;
   logic [31:0] expected;
   logic [31:0] delta;
-  logic        is_mark, is_frame, in_gap, is_resync, gap_done;
-  logic        current_epoch, hashed;
 
-  assign delta         = desc_data.seq - expected;
-  assign is_mark       = desc_data.kind == DESC_MARK;
+  assign delta      = desc_data.seq - expected;
+  assign desc_ready = !held_valid;
+  assign take       = desc_valid && !held_valid;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      held_valid <= 1'b0;
+    else if (take)
+      held_valid <= 1'b1;
+    else if (consume)
+      held_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (take) begin
+      held        <= desc_data;
+      held_gap    <= have_base && delta != 0 && delta <= 32'(GAP_LIMIT);
+      held_resync <= have_base && delta != 0 && delta > 32'(GAP_LIMIT);
+      held_count  <= 11'(delta);
+    end
+
+  logic is_mark, is_frame, current_epoch, hashed, gap_done;
+
+  assign is_mark       = held.kind == DESC_MARK;
   assign is_frame      = !is_mark;
-  assign in_gap        = have_base && delta != 0 && delta <= 32'(GAP_LIMIT);
-  assign is_resync     = have_base && delta != 0 && delta > 32'(GAP_LIMIT);
-  assign current_epoch = desc_data.epoch == epoch;
-  assign hashed        = (desc_data.kind == DESC_WRITE || desc_data.kind == DESC_RELEASE) && current_epoch;
+  assign current_epoch = held.epoch == epoch;
+  assign hashed        = (held.kind == DESC_WRITE || held.kind == DESC_RELEASE) && current_epoch;
 
   // A frame behind a gap takes two steps: the gap entry first, then the
   // frame, which may also wait for its lane to take the start.
   logic need_gap, can_push, frame_step, lane_ready;
 
-  assign need_gap   = in_gap && !gap_done;
+  assign need_gap   = held_gap && !gap_done;
   assign can_push   = !queue_full;
-  assign lane_ready = start_ready[desc_data.lane];
-  assign frame_step = desc_valid && is_frame && !need_gap && can_push && (!hashed || lane_ready);
+  assign lane_ready = start_ready[held.lane];
+  assign frame_step = held_valid && is_frame && !need_gap && can_push && (!hashed || lane_ready);
 
   always_comb begin
     push_entry        = '0;
-    push_entry.seq    = desc_data.seq;
-    push_entry.block  = desc_data.block;
-    push_entry.tenant = desc_data.tenant;
-    push_entry.epoch  = desc_data.epoch;
-    push_entry.lane   = desc_data.lane;
-    push_entry.resync = is_resync;
-    push             = 1'b0;
-    desc_ready       = 1'b0;
+    push_entry.seq    = held.seq;
+    push_entry.block  = held.block;
+    push_entry.tenant = held.tenant;
+    push_entry.epoch  = held.epoch;
+    push_entry.lane   = held.lane;
+    push_entry.resync = held_resync;
+    push              = 1'b0;
+    consume           = 1'b0;
 
-    if (desc_valid && need_gap) begin
+    if (held_valid && need_gap) begin
       push_entry.kind   = REQ_GAP;
       push_entry.seq    = expected;
-      push_entry.count  = 11'(delta);
+      push_entry.count  = held_count;
       push_entry.epoch  = epoch;
       push_entry.block  = '0;
       push_entry.tenant = '0;
       push_entry.resync = 1'b0;
-      push             = can_push;
-      desc_ready       = is_mark && can_push;
-    end else if (desc_valid && is_mark) begin
-      desc_ready = 1'b1;
+      push              = can_push;
+      consume           = is_mark && can_push;
+    end else if (held_valid && is_mark) begin
+      consume = 1'b1;
     end else if (frame_step) begin
-      push       = 1'b1;
-      desc_ready = 1'b1;
+      push    = 1'b1;
+      consume = 1'b1;
       if (hashed) begin
-        push_entry.kind   = desc_data.kind == DESC_RELEASE ? REQ_RELEASE : REQ_WRITE;
+        push_entry.kind   = held.kind == DESC_RELEASE ? REQ_RELEASE : REQ_WRITE;
         push_entry.hashed = 1'b1;
       end else begin
         push_entry.kind   = REQ_IMMEDIATE;
-        push_entry.reason = desc_data.kind == DESC_DROP ? desc_data.reason : REASON_LINK;
-        if (!current_epoch)
-          push_entry.reason = REASON_LINK;
+        push_entry.reason = (held.kind == DESC_DROP && current_epoch) ? held.reason : REASON_LINK;
       end
     end
   end
@@ -164,12 +187,12 @@ module collector
       expected  <= '0;
       gap_done  <= 1'b0;
     end else begin
-      if (desc_valid && need_gap && can_push && !is_mark)
+      if (held_valid && need_gap && can_push && !is_mark)
         gap_done <= 1'b1;
-      if (desc_valid && desc_ready) begin
+      if (consume) begin
         gap_done  <= 1'b0;
         have_base <= 1'b1;
-        expected  <= is_mark ? desc_data.seq : desc_data.seq + 1'b1;
+        expected  <= is_mark ? held.seq : held.seq + 1'b1;
       end
     end
   end
@@ -179,10 +202,10 @@ module collector
     start_valid  = '0;
     start_buffer = '0;
     start_pass   = '0;
-    if (desc_valid && is_frame && !need_gap && can_push && hashed) begin
-      start_valid[desc_data.lane]  = 1'b1;
-      start_buffer[desc_data.lane] = desc_data.buffer;
-      start_pass[desc_data.lane]   = desc_data.kind == DESC_RELEASE;
+    if (held_valid && is_frame && !need_gap && can_push && hashed) begin
+      start_valid[held.lane]  = 1'b1;
+      start_buffer[held.lane] = held.buffer;
+      start_pass[held.lane]   = held.kind == DESC_RELEASE;
     end
   end
 
@@ -191,9 +214,9 @@ module collector
       drop_valid <= 1'b0;
     end else begin
       drop_valid <= frame_step && !current_epoch &&
-                    (desc_data.kind == DESC_WRITE || desc_data.kind == DESC_RELEASE);
-      drop_lane   <= desc_data.lane;
-      drop_buffer <= desc_data.buffer;
+                    (held.kind == DESC_WRITE || held.kind == DESC_RELEASE);
+      drop_lane   <= held.lane;
+      drop_buffer <= held.buffer;
     end
 
   // counters
@@ -210,9 +233,8 @@ module collector
       resync_event   <= 1'b0;
       lost_backlog   <= '0;
     end else begin
-      frame_accepted <= desc_valid && desc_ready &&
-                        (desc_data.kind == DESC_WRITE || desc_data.kind == DESC_RELEASE);
-      resync_event   <= desc_valid && desc_ready && is_resync;
+      frame_accepted <= consume && (held.kind == DESC_WRITE || held.kind == DESC_RELEASE);
+      resync_event   <= consume && held_resync;
       lost_backlog   <= lost_backlog + lost_added - 16'(lost_backlog != 0);
     end
 
@@ -220,17 +242,34 @@ module collector
 
   assign next_seq = expected;
 
-  // output register, loaded from the queue head
-  logic head_ready, load;
+  // queue head, prefetched into registers to keep the RAM read off the
+  // request handshake
+  entry_t head_entry;
+  logic   head_valid, head_take, head_ready, load;
 
-  assign head_ready = !queue_empty && (!head.hashed || digest_valid[head.lane]);
+  assign head_take = !queue_empty && (!head_valid || load);
+  assign pop       = head_take;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      head_valid <= 1'b0;
+    else if (head_take)
+      head_valid <= 1'b1;
+    else if (load)
+      head_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (head_take)
+      head_entry <= head;
+
+  // output register
+  assign head_ready = head_valid && (!head_entry.hashed || digest_valid[head_entry.lane]);
   assign load       = head_ready && (!req_valid || req_ready);
-  assign pop        = load;
 
   always_comb begin
     digest_ready = '0;
-    if (load && head.hashed)
-      digest_ready[head.lane] = 1'b1;
+    if (load && head_entry.hashed)
+      digest_ready[head_entry.lane] = 1'b1;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -243,16 +282,16 @@ module collector
 
   always_ff @(posedge clk)
     if (load) begin
-      req_kind     <= head.kind;
-      req_reason   <= head.reason;
-      req_seq      <= head.seq;
-      req_count    <= head.count;
-      req_block    <= head.block;
-      req_tenant   <= head.tenant;
-      req_epoch    <= head.epoch;
-      req_resync   <= head.resync;
-      req_fp_valid <= head.hashed;
-      req_fp       <= head.hashed ? digest[head.lane] : '0;
+      req_kind     <= head_entry.kind;
+      req_reason   <= head_entry.reason;
+      req_seq      <= head_entry.seq;
+      req_count    <= head_entry.count;
+      req_block    <= head_entry.block;
+      req_tenant   <= head_entry.tenant;
+      req_epoch    <= head_entry.epoch;
+      req_resync   <= head_entry.resync;
+      req_fp_valid <= head_entry.hashed;
+      req_fp       <= head_entry.hashed ? digest[head_entry.lane] : '0;
     end
 
 endmodule

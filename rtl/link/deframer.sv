@@ -47,9 +47,20 @@ module deframer
   localparam int WRITE_RAM      = PAYLOAD_BYTES / 8;
   localparam int RELEASE_RAM    = 4;
 
+  // CRC update matrices
+  localparam logic [31:0][63:0] DATA_FULL       = crc_pkg::crc32c_data_matrix(6);
+  localparam logic [31:0][63:0] DATA_TWO        = crc_pkg::crc32c_data_matrix(2);
+  localparam logic [31:0][63:0] DATA_WRITE_LAST = crc_pkg::crc32c_data_matrix(WRITE_LAST);
+  localparam logic [31:0][63:0] STATE_FULL      = crc_pkg::crc32c_state_matrix(6);
+  localparam logic [31:0][63:0] STATE_TWO       = crc_pkg::crc32c_state_matrix(2);
+  localparam logic [31:0][63:0] STATE_WRITE     = crc_pkg::crc32c_state_matrix(WRITE_LAST);
+  localparam logic [31:0][63:0] STATE_RELEASE   = crc_pkg::crc32c_state_matrix(RELEASE_LAST);
+  localparam logic [15:0][63:0] IDLE_DATA       = crc_pkg::crc16_data_matrix(4);
+  localparam logic [15:0]       IDLE_CONSTANT   = crc_pkg::crc16_bytes(crc_pkg::CRC16_INIT, 64'd0, 4) ^ IDLE_XOR;
+
   // input stage: word class and CRC terms of the word alone
-  // CRC-32C is linear in register and data, so the data part of each update is
-  // taken a cycle early and only the register part stays in the loop.
+  // Only the register part of each CRC update stays in the loop. The data
+  // part is taken here, a cycle early.
   logic [47:0] in_word;
   logic        in_aligned, in_start, in_idle, in_training;
   logic [31:0] term_full, term_two, term_write_last;
@@ -57,11 +68,11 @@ module deframer
   always_ff @(posedge clk) begin
     in_word         <= word;
     in_start        <= word == START_WORD;
-    in_idle         <= crc_pkg::idle_check(word[47:16]) == word[15:0];
+    in_idle         <= (crc_pkg::crc16_apply(IDLE_DATA, {word[47:16], 32'd0}) ^ IDLE_CONSTANT) == word[15:0];
     in_training     <= word == TRAIN_MARKER || word == TRAIN_FILL;
-    term_full       <= crc_pkg::crc32c_bytes('0, {word, 16'd0}, 6);
-    term_two        <= crc_pkg::crc32c_bytes('0, {word, 16'd0}, 2);
-    term_write_last <= crc_pkg::crc32c_bytes('0, {word, 16'd0}, WRITE_LAST);
+    term_full       <= crc_pkg::crc32c_apply(DATA_FULL, {word, 16'd0});
+    term_two        <= crc_pkg::crc32c_apply(DATA_TWO, {word, 16'd0});
+    term_write_last <= crc_pkg::crc32c_apply(DATA_WRITE_LAST, {word, 16'd0});
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -125,26 +136,26 @@ module deframer
   end
 
   // CRC registers
-  function automatic logic [31:0] advance(input logic [31:0] crc, input int count);
-    return crc_pkg::crc32c_bytes(crc, 64'd0, count);
+  function automatic logic [31:0] advance(input logic [31:0][63:0] matrix, input logic [31:0] crc);
+    return crc_pkg::crc32c_apply(matrix, {32'd0, crc});
   endfunction
 
   always_ff @(posedge clk) begin
     if (state != HEADER)
       header_crc_running <= crc_pkg::CRC32C_INIT;
     else if (index[1:0] != 2'd3)
-      header_crc_running <= advance(header_crc_running, 6) ^ term_full;
+      header_crc_running <= advance(STATE_FULL, header_crc_running) ^ term_full;
     else
-      header_crc_computed <= ~(advance(header_crc_running, 2) ^ term_two);
+      header_crc_computed <= ~(advance(STATE_TWO, header_crc_running) ^ term_two);
 
     if (state != BODY)
       body_crc <= crc_pkg::CRC32C_INIT;
     else
-      body_crc <= advance(body_crc, 6) ^ term_full;
+      body_crc <= advance(STATE_FULL, body_crc) ^ term_full;
 
     if (state == BODY && last_body_word)
-      end_crc <= ~(release_frame ? advance(body_crc, RELEASE_LAST) ^ term_two
-                                 : advance(body_crc, WRITE_LAST) ^ term_write_last);
+      end_crc <= ~(release_frame ? advance(STATE_RELEASE, body_crc) ^ term_two
+                                 : advance(STATE_WRITE, body_crc) ^ term_write_last);
   end
 
   // sequencer

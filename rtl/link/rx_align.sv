@@ -112,12 +112,14 @@ module rx_align #(
   logic [PAIRS-1:0][5:0]          run_signature;
   logic                           eyes_open;
 
-  always_comb begin
-    eyes_open = 1'b1;
+  // Registered a cycle after the runs, and read only once the load timer of
+  // the centring step has run down.
+  always_ff @(posedge clk) begin
+    eyes_open <= 1'b1;
     for (int p = 0; p < PAIRS; p++) begin
-      center[p] = best_start[p] + TAP_BITS'(best_length[p] >> 1);
+      center[p] <= best_start[p] + TAP_BITS'(best_length[p] >> 1);
       if (best_length[p] < (TAP_BITS+1)'(MIN_EYE_TAPS))
-        eyes_open = 1'b0;
+        eyes_open <= 1'b0;
     end
   end
 
@@ -286,7 +288,7 @@ module rx_align #(
         end
 
         CENTER_LOAD:
-          if (!eyes_open) begin
+          if (timer == 0 && !eyes_open) begin
             state <= LOAD;
             timer <= 7'd3;
           end else if (timer == 0) begin
