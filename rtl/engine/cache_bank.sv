@@ -1,0 +1,110 @@
+// One way of all 512 cache sets, with its SECDED decoder and fingerprint compare.
+//
+// The bank holds way w of every set as a 360-bit entry. A read returns the raw
+// entry one cycle later, and three register stages after that the decoded
+// status, valid bit, block address and a full 256-bit match against the
+// looked-up fingerprint. Only those few bits leave the bank, so the eight
+// decoders can sit next to their RAMs. The fingerprint input must hold from
+// the read until the result is taken.
+module cache_bank
+  import mildew_pkg::*;
+  import entry_code_pkg::*;
+(
+  input  logic                  clk,
+
+  input  logic                  wr_enable,
+  input  logic [SET_BITS-1:0]   wr_set,
+  input  logic [ENTRY_BITS-1:0] wr_entry,
+
+  input  logic                  rd_enable,
+  input  logic [SET_BITS-1:0]   rd_set,
+  output logic [ENTRY_BITS-1:0] rd_entry,
+
+  input  logic [255:0]          fingerprint,
+  output logic                  corrected,
+  output logic                  uncorrectable,
+  output logic                  valid,
+  output logic                  match,
+  output logic [47:0]           block
+);
+
+  logic [ENTRY_BITS-1:0] ram [1 << SET_BITS];
+
+  always_ff @(posedge clk) begin
+    if (wr_enable)
+      ram[wr_set] <= wr_entry;
+    if (rd_enable)
+      rd_entry <= ram[rd_set];
+  end
+
+  // syndrome and raw difference
+  logic [8:0]   syndrome;
+  logic         parity_bad;
+  logic [255:0] difference;
+  logic [48:0]  upper;
+
+  always_ff @(posedge clk) begin
+    syndrome   <= rd_entry[ENTRY_CHECK_LO +: 9] ^ hamming(rd_entry[ENTRY_DATA-1:0]);
+    parity_bad <= ^rd_entry;
+    difference <= rd_entry[255:0] ^ fingerprint;
+    upper      <= rd_entry[ENTRY_VALID:ENTRY_BLOCK_LO];
+  end
+
+  // Correction is a one-hot flip of the data bit at position k = syndrome.
+  // The syndrome is split in two predecoded halves, so every flip is one AND.
+  logic [15:0] low_hot;
+  logic [31:0] high_hot;
+  logic        single;
+
+  assign low_hot  = 16'(1) << syndrome[3:0];
+  assign high_hot = 32'(1) << syndrome[8:4];
+  assign single   = parity_bad && syndrome != 9'd0;
+
+  function automatic int position_of(input int index);
+    int k;
+    k = index + 3;
+    while (k - 1 - $clog2(k + 1) != index || (k & (k - 1)) == 0)
+      k++;
+    return k;
+  endfunction
+
+  logic [255:0] mismatch;
+  logic [48:0]  upper_next;
+
+  always_comb begin
+    for (int i = 0; i < 256; i++)
+      mismatch[i] = difference[i]
+                    ^ (single && low_hot[position_of(i) % 16] && high_hot[position_of(i) / 16]);
+    for (int i = 0; i < 49; i++)
+      upper_next[i] = upper[i]
+                      ^ (single && low_hot[position_of(ENTRY_BLOCK_LO + i) % 16]
+                                && high_hot[position_of(ENTRY_BLOCK_LO + i) / 16]);
+  end
+
+  logic [63:0] mismatch_group;
+  logic [48:0] upper_fixed;
+  logic [1:0]  status;
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 64; group++)
+      mismatch_group[group] <= |mismatch[4 * group +: 4];
+    upper_fixed <= upper_next;
+
+    // corrected and uncorrectable; a syndrome past the last position names no bit
+    if (!parity_bad)
+      status <= syndrome == 9'd0 ? 2'b00 : 2'b10;
+    else if (syndrome < 9'(ENTRY_BITS))
+      status <= 2'b01;
+    else
+      status <= 2'b10;
+  end
+
+  always_ff @(posedge clk) begin
+    match         <= ~|mismatch_group;
+    corrected     <= status[0];
+    uncorrectable <= status[1];
+    valid         <= upper_fixed[48];
+    block         <= upper_fixed[47:0];
+  end
+
+endmodule

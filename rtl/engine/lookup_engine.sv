@@ -1,0 +1,992 @@
+// Lookup engine: bucket cache, miss slots, reorder buffer and commit.
+//
+// Requests enter a 32-entry reorder buffer in sequence order, and one
+// sequencer takes them in that order. On a hit it reads the eight ways and
+// counts and decides; on a miss it takes one of four miss slots, copies a
+// dirty victim to the slot's write-back buffer, asks the SDRAM controller for
+// the bucket and goes on with younger lookups. A lookup whose cache set is
+// held by an older, unretired lookup waits, and everything behind it waits
+// too. Results leave from the head in order, and each result's change is
+// written to the cache once the result port has taken the result.
+module lookup_engine
+  import mildew_pkg::*;
+  import entry_code_pkg::*;
+#(
+  parameter int CLEAR_BUCKETS = 1 << BUCKET_BITS
+) (
+  input  logic         core_clk,
+  input  logic         core_rst,
+
+  input  logic [7:0]   epoch,
+  input  logic         sdram_ready,
+  input  logic         lookup_enable,
+  output logic         index_ready,
+
+  // requests from the collector
+  input  logic         req_valid,
+  output logic         req_ready,
+  input  logic [1:0]   req_kind,
+  input  logic [3:0]   req_reason,
+  input  logic [31:0]  req_seq,
+  input  logic [10:0]  req_count,
+  input  logic [47:0]  req_block,
+  input  logic [15:0]  req_tenant,
+  input  logic [7:0]   req_epoch,
+  input  logic [255:0] req_fp,
+  input  logic         req_fp_valid,
+  input  logic         req_resync,
+
+  // results to the framer
+  output logic         res_valid,
+  input  logic         res_ready,
+  output logic [367:0] res_data,
+
+  // SDRAM controller, core side
+  output logic         cmd_valid,
+  input  logic         cmd_ready,
+  output logic [1:0]   cmd_op,
+  output logic [1:0]   cmd_slot,
+  output logic [17:0]  cmd_bucket,
+  output logic         wb_valid,
+  input  logic         wb_ready,
+  output logic [31:0]  wb_data,
+  input  logic         fill_valid,
+  input  logic [31:0]  fill_data,
+  input  logic [1:0]   fill_slot,
+  input  logic         fill_last,
+  input  logic         rsp_valid,
+  input  logic [1:0]   rsp_kind,
+  input  logic [1:0]   rsp_slot,
+
+  // counter events, one cycle each
+  output logic         event_ecc_corrected,
+  output logic         event_ecc_uncorrectable,
+  output logic         event_count_parity_error,
+  output logic         event_replacement,
+  output logic         event_fill_failed,
+  output logic         event_wb_reissued,
+  output logic         event_new,
+  output logic         event_duplicate,
+  output logic         event_unresolved,
+  output logic         event_release
+);
+
+  localparam int ROB_LOG2  = 5;
+  localparam int ROB_DEPTH = 1 << ROB_LOG2;
+  localparam int SLOTS     = 4;
+  localparam int SETS      = 1 << SET_BITS;
+
+  typedef logic [ROB_LOG2-1:0] entry_t;
+
+  typedef struct packed {
+    logic [1:0]   kind;
+    logic [3:0]   reason;
+    logic [31:0]  seq;
+    logic [10:0]  count;
+    logic [47:0]  block;
+    logic [15:0]  tenant;
+    logic [7:0]   epoch;
+    logic [255:0] fp;
+    logic         fp_valid;
+    logic         resync;
+  } request_t;
+
+  // commit operations
+  localparam logic [1:0] OP_NONE   = 2'd0;
+  localparam logic [1:0] OP_INSERT = 2'd1;
+  localparam logic [1:0] OP_UPDATE = 2'd2;
+  localparam logic [1:0] OP_CLEAR  = 2'd3;
+
+  typedef struct packed {
+    logic [3:0]  verdict;
+    logic [3:0]  reason;
+    logic [7:0]  flags;
+    logic [47:0] stored_block;
+    logic [1:0]  op;
+    logic [2:0]  way;
+    logic [17:0] count;
+    logic [23:0] recency;
+  } decision_t;
+
+  // reorder buffer entry states
+  localparam logic [2:0] ENTRY_FREE    = 3'd0;
+  localparam logic [2:0] ENTRY_ISSUE   = 3'd1;
+  localparam logic [2:0] ENTRY_FILL    = 3'd2;
+  localparam logic [2:0] ENTRY_DECIDED = 3'd3;
+  localparam logic [2:0] ENTRY_FAILED  = 3'd4;
+
+  // miss slot states
+  localparam logic [1:0] FILL_IDLE  = 2'd0;
+  localparam logic [1:0] FILL_ALLOC = 2'd1;
+  localparam logic [1:0] FILL_SENT  = 2'd2;
+  localparam logic [1:0] FILL_DONE  = 2'd3;
+  localparam logic [1:0] WB_NONE    = 2'd0;
+  localparam logic [1:0] WB_SENT    = 2'd1;
+  localparam logic [1:0] WB_REISSUE = 2'd2;
+
+  // index clear states
+  localparam logic [1:0] CLEAR_WAIT = 2'd0;
+  localparam logic [1:0] CLEAR_SENT = 2'd1;
+  localparam logic [1:0] CLEAR_DONE = 2'd2;
+
+  typedef enum logic [3:0] {
+    SEQ_TAG_CLEAR,
+    SEQ_IDLE,
+    SEQ_COMMIT_ENCODE,
+    SEQ_COMMIT_WRITE,
+    SEQ_INSTALL_READ,
+    SEQ_INSTALL_WRITE,
+    SEQ_ROB_READ,
+    SEQ_ROB_WAIT,
+    SEQ_CHECK,
+    SEQ_BANK_WAIT,
+    SEQ_DECIDE_MATCH,
+    SEQ_DECIDE_CHANGE,
+    SEQ_DECISION_WRITE,
+    SEQ_VICTIM,
+    SEQ_MISS_END
+  } sequencer_t;
+
+  // ---------------------------------------------------------------------
+  // Storage
+
+  // reorder buffer contents
+  (* ram_style = "distributed" *) request_t  request_ram  [ROB_DEPTH];
+  (* ram_style = "distributed" *) decision_t decision_ram [ROB_DEPTH];
+  logic      rob_read;
+  entry_t    rob_read_entry;
+  request_t  rob_request;
+  decision_t rob_decision;
+  logic      decision_write;
+  entry_t    decision_entry;
+  decision_t decision;
+  logic      request_write;
+  entry_t    request_entry;
+  request_t  request_in;
+
+  always_ff @(posedge core_clk) begin
+    if (request_write)
+      request_ram[request_entry] <= request_in;
+    if (decision_write)
+      decision_ram[decision_entry] <= decision;
+    if (rob_read) begin
+      rob_request  <= request_ram[rob_read_entry];
+      rob_decision <= decision_ram[rob_read_entry];
+    end
+  end
+
+  // tag, valid, dirty and recency of each set
+  logic [34:0]         tag_ram [SETS];
+  logic                tag_write;
+  logic [SET_BITS-1:0] tag_write_set;
+  logic [34:0]         tag_write_data;
+  logic                tag_read;
+  logic [SET_BITS-1:0] tag_read_set;
+  logic [34:0]         tag_read_data;
+
+  always_ff @(posedge core_clk) begin
+    if (tag_write)
+      tag_ram[tag_write_set] <= tag_write_data;
+    if (tag_read)
+      tag_read_data <= tag_ram[tag_read_set];
+  end
+
+  // reference counts of the eight ways of each set
+  logic [143:0]        count_ram [SETS];
+  logic [WAYS-1:0]     count_write;
+  logic [SET_BITS-1:0] count_write_set;
+  logic [143:0]        count_write_data;
+  logic                bucket_read;
+  logic [SET_BITS-1:0] bucket_read_set;
+  logic [143:0]        count_read_data;
+
+  always_ff @(posedge core_clk) begin
+    for (int way = 0; way < WAYS; way++)
+      if (count_write[way])
+        count_ram[count_write_set][18 * way +: 18] <= count_write_data[18 * way +: 18];
+    if (bucket_read)
+      count_read_data <= count_ram[bucket_read_set];
+  end
+
+  // fill and write-back buffers, 128 words per slot
+  logic [31:0] fill_ram [SLOTS * 128];
+  logic        fill_ram_write;
+  logic [8:0]  fill_ram_write_address;
+  logic        fill_ram_read;
+  logic [8:0]  fill_ram_read_address;
+  logic [31:0] fill_ram_data;
+
+  always_ff @(posedge core_clk) begin
+    if (fill_ram_write)
+      fill_ram[fill_ram_write_address] <= fill_data;
+    if (fill_ram_read)
+      fill_ram_data <= fill_ram[fill_ram_read_address];
+  end
+
+  logic [31:0] writeback_ram [SLOTS * 128];
+  logic        writeback_ram_write;
+  logic [8:0]  writeback_ram_write_address;
+  logic [31:0] writeback_ram_write_data;
+  logic        writeback_ram_read;
+  logic [8:0]  writeback_ram_read_address;
+
+  always_ff @(posedge core_clk) begin
+    if (writeback_ram_write)
+      writeback_ram[writeback_ram_write_address] <= writeback_ram_write_data;
+    if (writeback_ram_read)
+      wb_data <= writeback_ram[writeback_ram_read_address];
+  end
+
+  // cache banks
+  logic [WAYS-1:0]                  bank_write;
+  logic [SET_BITS-1:0]              bank_write_set;
+  logic [ENTRY_BITS-1:0]            bank_write_entry;
+  logic [WAYS-1:0][ENTRY_BITS-1:0]  bank_entry;
+  logic [WAYS-1:0]                  bank_corrected;
+  logic [WAYS-1:0]                  bank_uncorrectable;
+  logic [WAYS-1:0]                  bank_valid;
+  logic [WAYS-1:0]                  bank_match;
+  logic [WAYS-1:0][47:0]            bank_block;
+  logic [255:0]                     lookup_fp;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_bank
+    cache_bank bank (
+      .clk           (core_clk),
+      .wr_enable     (bank_write[way]),
+      .wr_set        (bank_write_set),
+      .wr_entry      (bank_write_entry),
+      .rd_enable     (bucket_read),
+      .rd_set        (bucket_read_set),
+      .rd_entry      (bank_entry[way]),
+      .fingerprint   (lookup_fp),
+      .corrected     (bank_corrected[way]),
+      .uncorrectable (bank_uncorrectable[way]),
+      .valid         (bank_valid[way]),
+      .match         (bank_match[way]),
+      .block         (bank_block[way])
+    );
+  end
+
+  // ---------------------------------------------------------------------
+  // Control state
+
+  logic [ROB_LOG2:0]                  tail;
+  logic [ROB_LOG2:0]                  head;
+  logic [ROB_LOG2:0]                  issue;
+  logic [ROB_DEPTH-1:0][2:0]          entry_state;
+  logic [ROB_DEPTH-1:0]               entry_hold;
+  logic [ROB_DEPTH-1:0][SET_BITS-1:0] entry_set;
+
+  sequencer_t          state;
+  logic [8:0]          step;
+  entry_t              lookup_entry;
+  logic                lookup_replay;
+  logic [1:0]          lookup_kind;
+  logic [47:0]         lookup_block;
+  logic [7:0]          lookup_epoch;
+  logic [1:0]          lookup_slot;
+  logic                lookup_dirty;
+  logic [17:0]         victim_bucket;
+  logic [23:0]         lookup_recency;
+  decision_t           decision_next;
+  logic [WAYS-1:0]     hit;
+  logic [WAYS-1:0]     usable;
+  logic                any_corrected;
+  logic                any_uncorrectable;
+  order_t              order;
+  logic [3071:0]       install_bits;
+
+  logic [SLOTS-1:0][1:0]  slot_fill;
+  logic [SLOTS-1:0][1:0]  slot_wb;
+  logic [SLOTS-1:0]       slot_last;
+  logic [SLOTS-1:0]       slot_done;
+  logic [SLOTS-1:0][6:0]  slot_words;
+  logic [SLOTS-1:0][17:0] slot_bucket;
+  logic [SLOTS-1:0][17:0] slot_wb_bucket;
+  logic [SLOTS-1:0][ROB_LOG2-1:0] slot_owner;
+  logic [2:0]             fills_failed;
+
+  logic       engine_ready;
+  logic [1:0] clear_state;
+
+  logic [7:0][21:0] queue;
+  logic [2:0]       queue_head;
+  logic [3:0]       queue_count;
+  logic             streaming;
+  logic [1:0]       stream_slot;
+  logic [6:0]       stream_index;
+  logic             stream_loaded;
+
+  logic          load_wait;
+  logic          commit_pending;
+  logic [1:0]    commit_op;
+  logic [17:0]   commit_bucket;
+  logic [2:0]    commit_way;
+  logic [17:0]   commit_count;
+  logic [23:0]   commit_recency;
+  logic [255:0]  commit_fp;
+  logic [47:0]   commit_block;
+  logic [ENTRY_BITS-1:0] commit_entry;
+  logic [10:0]   gap_left;
+  logic          gap_result;
+  logic [3:0]    out_verdict;
+  logic          out_replaced;
+
+  // ---------------------------------------------------------------------
+  // Shared conditions
+
+  logic [ROB_LOG2:0] occupancy;
+  entry_t            head_entry;
+  entry_t            issue_entry;
+  logic              head_ready;
+  logic              reissue_waiting;
+  logic              usable_sdram;
+  logic              sdram_lost;
+  logic [2:0]        free_slot;
+  logic [1:0]        reissue_slot;
+  logic [2:0]        done_slot;
+  logic              loader_read;
+  logic              set_held;
+  logic              tag_hit;
+  logic [SET_BITS-1:0] lookup_set;
+
+  assign occupancy   = tail - head;
+  assign head_entry  = head[ROB_LOG2-1:0];
+  assign issue_entry = issue[ROB_LOG2-1:0];
+  assign head_ready  = occupancy != 0
+                       && (entry_state[head_entry] == ENTRY_DECIDED
+                           || entry_state[head_entry] == ENTRY_FAILED);
+
+  assign sdram_lost   = engine_ready && !sdram_ready;
+  assign usable_sdram = engine_ready && sdram_ready && !reissue_waiting;
+
+  always_comb begin
+    reissue_waiting = 1'b0;
+    free_slot       = 3'd4;
+    reissue_slot    = 2'd0;
+    done_slot       = 3'd4;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (slot_wb[slot] == WB_REISSUE) begin
+        reissue_waiting = 1'b1;
+        reissue_slot    = 2'(slot);
+      end
+      if (slot_fill[slot] == FILL_IDLE && slot_wb[slot] == WB_NONE)
+        free_slot = 3'(slot);
+      if (slot_fill[slot] == FILL_DONE)
+        done_slot = 3'(slot);
+    end
+  end
+
+  assign index_ready = clear_state == CLEAR_DONE && state != SEQ_TAG_CLEAR;
+  assign req_ready   = !core_rst && index_ready && occupancy != (ROB_LOG2 + 1)'(ROB_DEPTH);
+
+  // the output register is refilled only after the previous commit is written
+  assign loader_read = !res_valid && !load_wait && !commit_pending && head_ready;
+
+  assign lookup_set = lookup_fp[SET_BITS-1:0];
+  assign tag_hit    = tag_read_data[9] && tag_read_data[8:0] == lookup_fp[17:9];
+
+  // same-set stall: any older lookup still holding the set, or its commit
+  always_comb begin
+    set_held = commit_pending && commit_bucket[SET_BITS-1:0] == lookup_set;
+    for (int entry = 0; entry < ROB_DEPTH; entry++)
+      if (entry_hold[entry] && entry_set[entry] == lookup_set)
+        set_held = 1'b1;
+  end
+
+  // ---------------------------------------------------------------------
+  // RAM ports
+
+  logic [17:0]   install_bucket;
+  logic [3071:0] victim_bits;
+
+  assign install_bucket = slot_bucket[lookup_slot];
+  assign victim_bits = {24'd0, lookup_recency, count_read_data, bank_entry};
+
+  always_comb begin
+    request_write  = req_valid && req_ready;
+    request_entry  = tail[ROB_LOG2-1:0];
+    request_in     = {req_kind, req_reason, req_seq, req_count, req_block, req_tenant,
+                      req_epoch, req_fp, req_fp_valid, req_resync};
+
+    rob_read       = loader_read || state == SEQ_ROB_READ;
+    rob_read_entry = loader_read ? head_entry : lookup_entry;
+
+    decision_write = state == SEQ_DECISION_WRITE;
+    decision_entry = lookup_entry;
+
+    tag_read       = state == SEQ_ROB_WAIT;
+    tag_read_set   = rob_request.fp[SET_BITS-1:0];
+    tag_write      = 1'b0;
+    tag_write_set  = lookup_set;
+    tag_write_data = '0;
+
+    bucket_read     = 1'b0;
+    bucket_read_set = lookup_set;
+
+    bank_write       = '0;
+    bank_write_set   = commit_bucket[SET_BITS-1:0];
+    bank_write_entry = commit_entry;
+    count_write      = '0;
+    count_write_set  = commit_bucket[SET_BITS-1:0];
+    count_write_data = {WAYS{commit_count}};
+
+    fill_ram_write         = engine_ready && fill_valid;
+    fill_ram_write_address = {fill_slot, slot_words[fill_slot]};
+    fill_ram_read          = state == SEQ_INSTALL_READ && step < 9'd96;
+    fill_ram_read_address  = {lookup_slot, step[6:0]};
+
+    writeback_ram_write         = state == SEQ_VICTIM;
+    writeback_ram_write_address = {lookup_slot, step[6:0]};
+    writeback_ram_write_data    = victim_bits[32 * step[6:0] +: 32];
+
+    case (state)
+      SEQ_TAG_CLEAR: begin
+        tag_write     = 1'b1;
+        tag_write_set = step[SET_BITS-1:0];
+      end
+      SEQ_COMMIT_WRITE: begin
+        bank_write[commit_way]  = commit_op == OP_INSERT || commit_op == OP_CLEAR;
+        count_write[commit_way] = 1'b1;
+        tag_write      = 1'b1;
+        tag_write_set  = commit_bucket[SET_BITS-1:0];
+        tag_write_data = {commit_recency, 1'b1, 1'b1, commit_bucket[17:9]};
+      end
+      SEQ_INSTALL_WRITE: begin
+        bank_write[step[2:0]] = 1'b1;
+        bank_write_set        = install_bucket[SET_BITS-1:0];
+        bank_write_entry      = install_bits[ENTRY_BITS * step[2:0] +: ENTRY_BITS];
+        if (step[2:0] == 3'd0) begin
+          count_write      = '1;
+          count_write_set  = install_bucket[SET_BITS-1:0];
+          count_write_data = install_bits[COUNT_LO +: 144];
+          tag_write        = 1'b1;
+          tag_write_set    = install_bucket[SET_BITS-1:0];
+          tag_write_data   = {install_bits[RECENCY_LO +: 24], 1'b0, 1'b1,
+                              install_bucket[17:9]};
+        end
+      end
+      SEQ_CHECK: bucket_read = 1'b1;
+      SEQ_MISS_END: begin
+        tag_write      = usable_sdram && queue_count <= 4'd6;
+        tag_write_data = {24'd0, 1'b0, 1'b0, lookup_fp[17:9]};
+      end
+      default: ;
+    endcase
+  end
+
+  // ---------------------------------------------------------------------
+  // Decision
+
+  logic [2:0]  hit_way;
+  logic [2:0]  free_way;
+  logic        any_hit;
+  logic        any_free;
+  logic [17:0] hit_count;
+  logic [15:0] raised_count;
+  logic [2:0]  new_way;
+
+  always_comb begin
+    hit_way  = 3'd0;
+    free_way = 3'd0;
+    any_hit  = |hit;
+    any_free = ~&usable;
+    for (int way = WAYS - 1; way >= 0; way--) begin
+      if (hit[way])
+        hit_way = 3'(way);
+      if (!usable[way])
+        free_way = 3'(way);
+    end
+    hit_count = count_read_data[18 * hit_way +: 18];
+    if (!count_good(hit_count) || hit_count[15:0] == COUNT_MAX)
+      raised_count = COUNT_MAX;
+    else
+      raised_count = hit_count[15:0] + 16'd1;
+    new_way = any_free ? free_way : order[WAYS - 1];
+
+    decision_next = '0;
+    decision_next.flags[FLAG_ECC_CORRECTED] = any_corrected;
+    decision_next.flags[FLAG_ECC_DROPPED]   = any_uncorrectable;
+    if (lookup_kind == REQ_WRITE) begin
+      if (any_hit) begin
+        decision_next.verdict      = VERDICT_DUPLICATE;
+        decision_next.stored_block = bank_block[hit_way];
+        decision_next.op           = OP_UPDATE;
+        decision_next.way          = hit_way;
+        decision_next.count        = count_encode(raised_count);
+        decision_next.recency      = move_front(order, hit_way);
+        decision_next.flags[FLAG_COUNT_REPAIRED] = !count_good(hit_count);
+        decision_next.flags[FLAG_SATURATED]      = raised_count == COUNT_MAX;
+      end else begin
+        decision_next.verdict = VERDICT_NEW;
+        decision_next.op      = OP_INSERT;
+        decision_next.way     = new_way;
+        decision_next.count   = count_encode(16'd1);
+        decision_next.recency = move_front(order, new_way);
+        decision_next.flags[FLAG_REPLACED] = !any_free;
+      end
+    end else begin
+      if (any_hit) begin
+        decision_next.verdict = VERDICT_RELEASED;
+        decision_next.op      = OP_CLEAR;
+        decision_next.way     = hit_way;
+        decision_next.recency = move_back(order, hit_way);
+      end else begin
+        decision_next.verdict = VERDICT_ABSENT;
+      end
+    end
+  end
+
+  function automatic decision_t unresolved(input logic [3:0] reason);
+    decision_t result;
+    result         = '0;
+    result.verdict = VERDICT_UNRESOLVED;
+    result.reason  = reason;
+    return result;
+  endfunction
+
+  // The head's request and decision become the result. A frame of an older
+  // link epoch leaves unresolved and its change is dropped.
+  logic [3:0]   load_verdict;
+  logic [3:0]   load_reason;
+  logic [7:0]   load_flags;
+  logic [47:0]  load_block;
+  logic [1:0]   load_op;
+  logic [367:0] load_data;
+
+  always_comb begin
+    load_flags                = '0;
+    load_flags[FLAG_FP_VALID] = rob_request.fp_valid;
+    load_flags[FLAG_RESYNC]   = rob_request.resync;
+    load_block = '0;
+    load_op    = OP_NONE;
+
+    if (rob_request.kind == REQ_GAP) begin
+      load_verdict = VERDICT_UNRESOLVED;
+      load_reason  = REASON_LOST;
+      load_flags   = '0;
+    end else if (rob_request.epoch != epoch) begin
+      load_verdict = VERDICT_UNRESOLVED;
+      load_reason  = REASON_LINK;
+    end else if (rob_request.kind == REQ_IMMEDIATE) begin
+      load_verdict = VERDICT_UNRESOLVED;
+      load_reason  = rob_request.reason;
+    end else if (entry_state[head_entry] == ENTRY_FAILED) begin
+      load_verdict = VERDICT_UNRESOLVED;
+      load_reason  = REASON_SDRAM;
+    end else begin
+      load_verdict = rob_decision.verdict;
+      load_reason  = rob_decision.reason;
+      load_flags   = load_flags | rob_decision.flags;
+      load_op      = rob_decision.op;
+      if (rob_decision.verdict == VERDICT_NEW)
+        load_block = rob_request.block;
+      else if (rob_decision.verdict == VERDICT_DUPLICATE)
+        load_block = rob_decision.stored_block;
+    end
+
+    load_data = {rob_request.seq, load_reason, load_verdict, load_flags,
+                 rob_request.kind == REQ_GAP ? 16'd0 : rob_request.tenant,
+                 load_flags[FLAG_FP_VALID] ? rob_request.fp : 256'd0,
+                 load_block};
+  end
+
+  // ---------------------------------------------------------------------
+  // Sequencer, miss slots, command queue and result register
+
+  logic       cmd_taken;
+  logic       stream_read;
+  logic       result_taken;
+
+  assign cmd_valid    = engine_ready && sdram_ready && queue_count != 4'd0 && !streaming;
+  assign {cmd_op, cmd_slot, cmd_bucket} = queue[queue_head];
+  assign cmd_taken    = cmd_valid && cmd_ready;
+  assign wb_valid     = streaming && stream_loaded && engine_ready && sdram_ready;
+  assign stream_read  = streaming && stream_index != 7'd96 && (!stream_loaded || (wb_valid && wb_ready));
+  assign writeback_ram_read         = stream_read;
+  assign writeback_ram_read_address = {stream_slot, stream_index};
+  assign result_taken = res_valid && res_ready;
+
+  always_ff @(posedge core_clk) begin : control
+    logic        queue_push_first;
+    logic        queue_push_second;
+    logic [21:0] queue_first;
+    logic [21:0] queue_second;
+    logic [2:0]  failed_now;
+
+    // defaults for one-cycle outputs
+    event_ecc_corrected      <= 1'b0;
+    event_ecc_uncorrectable  <= 1'b0;
+    event_count_parity_error <= 1'b0;
+    event_replacement        <= 1'b0;
+    event_wb_reissued        <= 1'b0;
+    event_new                <= 1'b0;
+    event_duplicate          <= 1'b0;
+    event_unresolved         <= 1'b0;
+    event_release            <= 1'b0;
+    queue_push_first  = 1'b0;
+    queue_push_second = 1'b0;
+    queue_first       = '0;
+    queue_second      = '0;
+    failed_now        = '0;
+
+    // requests
+    if (request_write) begin
+      entry_state[tail[ROB_LOG2-1:0]] <= req_kind == REQ_WRITE || req_kind == REQ_RELEASE
+                                         ? ENTRY_ISSUE : ENTRY_DECIDED;
+      entry_hold[tail[ROB_LOG2-1:0]]  <= 1'b0;
+      tail <= tail + 1'b1;
+    end
+
+    // sequencer
+    case (state)
+      SEQ_TAG_CLEAR: begin
+        step <= step + 1'b1;
+        if (step == 9'(SETS - 1))
+          state <= SEQ_IDLE;
+      end
+
+      SEQ_IDLE: begin
+        step <= '0;
+        if (commit_pending) begin
+          state <= SEQ_COMMIT_ENCODE;
+        end else if (done_slot != 3'd4) begin
+          lookup_slot <= done_slot[1:0];
+          state       <= SEQ_INSTALL_READ;
+        end else if (issue != tail) begin
+          if (entry_state[issue_entry] != ENTRY_ISSUE) begin
+            issue <= issue + 1'b1;
+          end else begin
+            lookup_entry  <= issue_entry;
+            lookup_replay <= 1'b0;
+            state         <= SEQ_ROB_READ;
+          end
+        end
+      end
+
+      SEQ_COMMIT_ENCODE: begin
+        commit_entry <= commit_op == OP_INSERT
+                        ? entry_encode({45'd0, 1'b1, commit_block, commit_fp}) : '0;
+        state <= SEQ_COMMIT_WRITE;
+      end
+
+      SEQ_COMMIT_WRITE: begin
+        commit_pending <= 1'b0;
+        state          <= SEQ_IDLE;
+      end
+
+      SEQ_INSTALL_READ: begin
+        step <= step + 1'b1;
+        if (step != 9'd0)
+          install_bits[32 * (step[6:0] - 7'd1) +: 32] <= fill_ram_data;
+        if (step == 9'd96) begin
+          step  <= '0;
+          state <= SEQ_INSTALL_WRITE;
+        end
+      end
+
+      SEQ_INSTALL_WRITE: begin
+        step <= step + 1'b1;
+        if (step[2:0] == 3'd7) begin
+          slot_fill[lookup_slot] <= FILL_IDLE;
+          slot_last[lookup_slot] <= 1'b0;
+          slot_done[lookup_slot] <= 1'b0;
+          lookup_entry  <= slot_owner[lookup_slot];
+          lookup_replay <= 1'b1;
+          state         <= SEQ_ROB_READ;
+        end
+      end
+
+      SEQ_ROB_READ: begin
+        if (!loader_read)
+          state <= SEQ_ROB_WAIT;
+      end
+
+      SEQ_ROB_WAIT: begin
+        lookup_kind  <= rob_request.kind;
+        lookup_fp    <= rob_request.fp;
+        lookup_block <= rob_request.block;
+        lookup_epoch <= rob_request.epoch;
+        state        <= SEQ_CHECK;
+      end
+
+      SEQ_CHECK: begin
+        lookup_recency <= tag_read_data[34:11];
+        step           <= '0;
+        if (lookup_epoch != epoch) begin
+          decision <= unresolved(REASON_LINK);
+          state    <= SEQ_DECISION_WRITE;
+          if (!lookup_replay)
+            issue <= issue + 1'b1;
+        end else if (lookup_replay) begin
+          // the set was installed for this lookup, which still holds it
+          state <= SEQ_BANK_WAIT;
+        end else if (!lookup_enable) begin
+          decision <= unresolved(REASON_SDRAM);
+          state    <= SEQ_DECISION_WRITE;
+          issue    <= issue + 1'b1;
+        end else if (set_held) begin
+          state <= SEQ_IDLE;
+        end else if (tag_hit) begin
+          entry_hold[lookup_entry] <= 1'b1;
+          entry_set[lookup_entry]  <= lookup_set;
+          issue <= issue + 1'b1;
+          state <= SEQ_BANK_WAIT;
+        end else if (!usable_sdram) begin
+          decision <= unresolved(REASON_SDRAM);
+          state    <= SEQ_DECISION_WRITE;
+          issue    <= issue + 1'b1;
+        end else if (free_slot != 3'd4) begin
+          lookup_slot   <= free_slot[1:0];
+          slot_fill[free_slot[1:0]] <= FILL_ALLOC;
+          lookup_dirty  <= tag_read_data[9] && tag_read_data[10];
+          victim_bucket <= {tag_read_data[8:0], lookup_set};
+          entry_hold[lookup_entry] <= 1'b1;
+          entry_set[lookup_entry]  <= lookup_set;
+          issue <= issue + 1'b1;
+          if (tag_read_data[9] && tag_read_data[10])
+            state <= SEQ_VICTIM;
+          else
+            state <= SEQ_MISS_END;
+        end else begin
+          state <= SEQ_IDLE;
+        end
+      end
+
+      SEQ_BANK_WAIT: begin
+        step <= step + 1'b1;
+        if (step == 9'd3)
+          state <= SEQ_DECIDE_MATCH;
+      end
+
+      SEQ_DECIDE_MATCH: begin
+        for (int way = 0; way < WAYS; way++) begin
+          usable[way] <= bank_valid[way] && !bank_uncorrectable[way];
+          hit[way]    <= bank_valid[way] && !bank_uncorrectable[way] && bank_match[way]
+                         && (lookup_kind == REQ_WRITE || bank_block[way] == lookup_block);
+        end
+        any_corrected     <= |bank_corrected;
+        any_uncorrectable <= |bank_uncorrectable;
+        order <= order_decode(lookup_recency);
+        state <= SEQ_DECIDE_CHANGE;
+      end
+
+      SEQ_DECIDE_CHANGE: begin
+        decision <= decision_next;
+        event_ecc_corrected      <= any_corrected;
+        event_ecc_uncorrectable  <= any_uncorrectable;
+        event_count_parity_error <= lookup_kind == REQ_WRITE && any_hit && !count_good(hit_count);
+        state <= SEQ_DECISION_WRITE;
+      end
+
+      SEQ_DECISION_WRITE: begin
+        entry_state[lookup_entry] <= ENTRY_DECIDED;
+        state <= SEQ_IDLE;
+      end
+
+      SEQ_VICTIM: begin
+        step <= step + 1'b1;
+        if (step == 9'd95)
+          state <= SEQ_MISS_END;
+      end
+
+      SEQ_MISS_END: begin
+        if (!usable_sdram) begin
+          // the SDRAM went away during the victim copy; the set stays as it was
+          slot_fill[lookup_slot]   <= FILL_IDLE;
+          entry_hold[lookup_entry] <= 1'b0;
+          decision <= unresolved(REASON_SDRAM);
+          state    <= SEQ_DECISION_WRITE;
+        end else if (queue_count <= 4'd6) begin
+          if (lookup_dirty) begin
+            queue_push_first = 1'b1;
+            queue_first      = {SDRAM_WRITEBACK, lookup_slot, victim_bucket};
+            queue_push_second = 1'b1;
+            queue_second      = {SDRAM_FILL, lookup_slot, lookup_fp[17:0]};
+            slot_wb[lookup_slot]        <= WB_SENT;
+            slot_wb_bucket[lookup_slot] <= victim_bucket;
+          end else begin
+            queue_push_first = 1'b1;
+            queue_first      = {SDRAM_FILL, lookup_slot, lookup_fp[17:0]};
+          end
+          slot_fill[lookup_slot]   <= FILL_SENT;
+          slot_bucket[lookup_slot] <= lookup_fp[17:0];
+          slot_owner[lookup_slot]  <= lookup_entry;
+          slot_words[lookup_slot]  <= '0;
+          slot_last[lookup_slot]   <= 1'b0;
+          slot_done[lookup_slot]   <= 1'b0;
+          entry_state[lookup_entry] <= ENTRY_FILL;
+          state <= SEQ_IDLE;
+        end
+      end
+
+      default: state <= SEQ_IDLE;
+    endcase
+
+    // index clear after a core reset
+    if (clear_state == CLEAR_WAIT && usable_sdram && state != SEQ_TAG_CLEAR && queue_count == 4'd0) begin
+      queue_push_first = 1'b1;
+      queue_first      = {SDRAM_CLEAR, 2'd0, 18'(CLEAR_BUCKETS - 1)};
+      clear_state <= CLEAR_SENT;
+    end
+
+    // write-backs lost with an SDRAM reset go out again before any new fill
+    if (engine_ready && sdram_ready && reissue_waiting) begin
+      queue_push_first = 1'b1;
+      queue_first      = {SDRAM_WRITEBACK, reissue_slot, slot_wb_bucket[reissue_slot]};
+      slot_wb[reissue_slot] <= WB_SENT;
+      event_wb_reissued <= 1'b1;
+    end
+
+    // fill words and responses
+    if (engine_ready && fill_valid) begin
+      slot_words[fill_slot] <= slot_words[fill_slot] + 1'b1;
+      if (fill_last) begin
+        slot_words[fill_slot] <= '0;
+        slot_last[fill_slot]  <= 1'b1;
+      end
+    end
+    if (engine_ready && rsp_valid) begin
+      case (rsp_kind)
+        RSP_FILL_DONE: slot_done[rsp_slot] <= 1'b1;
+        RSP_FILL_FAILED:
+          if (slot_fill[rsp_slot] == FILL_SENT) begin
+            slot_fill[rsp_slot] <= FILL_IDLE;
+            entry_state[slot_owner[rsp_slot]] <= ENTRY_FAILED;
+            failed_now = 3'd1;
+          end
+        RSP_WB_DONE: slot_wb[rsp_slot] <= WB_NONE;
+        RSP_CLEAR_DONE: if (clear_state == CLEAR_SENT) clear_state <= CLEAR_DONE;
+        default: ;
+      endcase
+    end
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (slot_fill[slot] == FILL_SENT && slot_last[slot] && slot_done[slot])
+        slot_fill[slot] <= FILL_DONE;
+
+    // SDRAM ready as the engine sees it; a fill whose data and done have both
+    // arrived is still installed
+    engine_ready <= sdram_ready;
+    if (sdram_lost) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (slot_fill[slot] == FILL_SENT) begin
+          slot_fill[slot] <= FILL_IDLE;
+          slot_last[slot] <= 1'b0;
+          slot_done[slot] <= 1'b0;
+          entry_state[slot_owner[slot]] <= ENTRY_FAILED;
+        end
+        if (slot_wb[slot] == WB_SENT)
+          slot_wb[slot] <= WB_REISSUE;
+      end
+      failed_now = 3'(slot_fill[0] == FILL_SENT) + 3'(slot_fill[1] == FILL_SENT)
+                 + 3'(slot_fill[2] == FILL_SENT) + 3'(slot_fill[3] == FILL_SENT);
+      if (clear_state == CLEAR_SENT)
+        clear_state <= CLEAR_WAIT;
+    end
+
+    // one counter pulse per failed fill
+    event_fill_failed <= fills_failed != 3'd0;
+    fills_failed <= fills_failed + failed_now - 3'(fills_failed != 3'd0);
+
+    // command queue and write-back stream
+    if (cmd_taken) begin
+      queue_head <= queue_head + 1'b1;
+      if (cmd_op == SDRAM_WRITEBACK) begin
+        streaming     <= 1'b1;
+        stream_slot   <= cmd_slot;
+        stream_index  <= '0;
+        stream_loaded <= 1'b0;
+      end
+    end
+    if (stream_read) begin
+      stream_index  <= stream_index + 1'b1;
+      stream_loaded <= 1'b1;
+    end else if (wb_valid && wb_ready) begin
+      stream_loaded <= 1'b0;
+      if (stream_index == 7'd96)
+        streaming <= 1'b0;
+    end
+    if (queue_push_first)
+      queue[queue_head + queue_count[2:0]] <= queue_first;
+    if (queue_push_second)
+      queue[queue_head + queue_count[2:0] + 3'd1] <= queue_second;
+    queue_count <= queue_count + 4'(queue_push_first) + 4'(queue_push_second) - 4'(cmd_taken);
+    if (sdram_lost) begin
+      queue_count <= '0;
+      streaming   <= 1'b0;
+    end
+
+    // result register
+    if (loader_read)
+      load_wait <= 1'b1;
+    if (load_wait) begin
+      load_wait      <= 1'b0;
+      res_valid      <= 1'b1;
+      res_data       <= load_data;
+      out_verdict    <= load_verdict;
+      out_replaced   <= load_verdict == VERDICT_NEW && load_flags[FLAG_REPLACED];
+      gap_result     <= rob_request.kind == REQ_GAP;
+      gap_left       <= rob_request.count;
+      commit_op      <= load_op;
+      commit_bucket  <= rob_request.fp[17:0];
+      commit_way     <= rob_decision.way;
+      commit_count   <= rob_decision.count;
+      commit_recency <= rob_decision.recency;
+      commit_fp      <= rob_request.fp;
+      commit_block   <= rob_request.block;
+    end
+    if (result_taken) begin
+      event_new        <= out_verdict == VERDICT_NEW;
+      event_duplicate  <= out_verdict == VERDICT_DUPLICATE;
+      event_unresolved <= out_verdict == VERDICT_UNRESOLVED;
+      event_release    <= out_verdict == VERDICT_RELEASED || out_verdict == VERDICT_ABSENT;
+      event_replacement <= out_replaced;
+      if (gap_result && gap_left > 11'd1) begin
+        gap_left <= gap_left - 1'b1;
+        res_data[367:336] <= res_data[367:336] + 1'b1;
+      end else begin
+        res_valid <= 1'b0;
+        commit_pending <= commit_op != OP_NONE;
+        entry_state[head_entry] <= ENTRY_FREE;
+        entry_hold[head_entry]  <= 1'b0;
+        head <= head + 1'b1;
+      end
+    end
+
+    if (core_rst) begin
+      tail           <= '0;
+      head           <= '0;
+      issue          <= '0;
+      entry_state    <= '0;
+      entry_hold     <= '0;
+      state          <= SEQ_TAG_CLEAR;
+      step           <= '0;
+      slot_fill      <= '0;
+      slot_wb        <= '0;
+      slot_last      <= '0;
+      slot_done      <= '0;
+      slot_words     <= '0;
+      fills_failed   <= '0;
+      engine_ready   <= 1'b0;
+      clear_state    <= CLEAR_WAIT;
+      queue_head     <= '0;
+      queue_count    <= '0;
+      streaming      <= 1'b0;
+      stream_loaded  <= 1'b0;
+      load_wait      <= 1'b0;
+      commit_pending <= 1'b0;
+      res_valid      <= 1'b0;
+      event_ecc_corrected      <= 1'b0;
+      event_ecc_uncorrectable  <= 1'b0;
+      event_count_parity_error <= 1'b0;
+      event_replacement        <= 1'b0;
+      event_fill_failed        <= 1'b0;
+      event_wb_reissued        <= 1'b0;
+      event_new                <= 1'b0;
+      event_duplicate          <= 1'b0;
+      event_unresolved         <= 1'b0;
+      event_release            <= 1'b0;
+    end
+  end
+
+endmodule
