@@ -110,8 +110,8 @@ module collector
   logic [31:0] delta;
 
   assign delta      = desc_data.seq - expected;
-  assign desc_ready = !held_valid;
-  assign take       = desc_valid && !held_valid;
+  assign desc_ready = !held_valid && !rst;
+  assign take       = desc_valid && desc_ready;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)

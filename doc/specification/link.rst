@@ -1,0 +1,526 @@
+Link specification
+==================
+
+The receive link takes the 12 LVDS pairs and the forwarded clock from the
+array controller and hands the lookup engine one request per sequence number,
+in sequence order. On the way it trains the pairs, finds frames, checks their
+CRCs, writes each payload into a staging buffer, sends a descriptor across to
+the core clock, starts the hash lane that owns the buffer and collects the
+digests in order. Formats and the unit ports that other units see are in the
+interface specification (*Interface of the fingerprint engine*, "Receive link"
+and "Internal unit ports"). This document explains how the receiver meets
+them.
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Job
+   * - ``rx_phy``
+     - rx_eclk, rx
+     - per pair a ``DELAYF`` and an ``IDDRX2F``, the forwarded clock through
+       ``ECLKSYNCB`` and ``CLKDIVF`` (divide by 2) to make ``rx_clk``
+   * - ``rx_align``
+     - rx
+     - eye search, bit alignment, word deskew, final check, ``aligned``
+   * - ``deframer``
+     - rx
+     - idle words, frames, both CRCs, staging writes, descriptors, link-loss
+       detection, receive events
+   * - ``staging``
+     - rx, core
+     - eight lane RAMs of two buffers each, buffer dealing, hold-off
+   * - ``cdc_fifo`` (descriptor FIFO)
+     - rx, core
+     - 32 descriptors of 114 bits
+   * - ``link_monitor``
+     - core
+     - link epoch, forwarded-clock watch
+   * - ``collector``
+     - core
+     - sequence check, lane starts, request queue, engine requests
+   * - ``receive_logic``
+     - rx, core
+     - everything above except ``rx_phy``, so it can be timed alone
+   * - ``receive_link``
+     - all
+     - ``rx_phy`` and ``receive_logic``, the unit that the top level
+       instantiates
+
+The CRC functions are in ``crc_pkg``, which the result framer shares. Both
+CRCs are linear in register and data, so the wide updates are built as
+constant matrices and applied as flat parities. The bytewise loop that
+defines them would otherwise map to a chain about 14 LUTs deep.
+
+
+Training
+--------
+
+The receiver trains whenever the rx domain leaves reset. While ``aligned`` is
+clear the controller repeats the 16-word training block, so on every pair the
+64-bit pattern ``1100`` followed by fifteen ``1010`` comes round every 16 rx
+cycles. The pattern holds exactly one ``11``, and where that pair of bits
+lands tells us both the bit phase and the word phase of a pair.
+
+Eye search
+~~~~~~~~~~
+
+All twelve ``DELAYF`` cells are loaded to tap 0 and then stepped up together,
+one tap (25 ps) at a time, over all 128 taps. At each tap we wait 16 cycles
+for the delay to settle and then watch 64 cycles, four periods of the
+pattern. A tap is good for a pair when the ``11`` appears exactly once in
+each period, at the same cycle of the period and the same bit of the nibble.
+That pair of numbers is the tap's signature. Sampling near a data edge gives
+random bits, which either add ``11`` pairs or move the one there is, so both
+a noisy tap and a tap that has slipped by a bit end a run of good taps.
+
+For each pair we keep the longest run of consecutive good taps with one
+signature and move the pair to the middle of it. The 128 taps cover 3.2 ns,
+almost two bit times (1,667 ps), so every pair sees at least one whole eye.
+For example, a pair whose data edges fall 0.73 ns after the clock edges, with
+the sampling window of the model (120 ps either side of an edge), has good
+taps 0 to 32 and 43 to 99 and settles at tap 71. A run that starts at tap 0
+may be cut short by the end of the range, and its middle then lies closer to
+the far edge of the eye than to the near one, which still leaves the sampling
+point inside the eye. The search fails unless every pair has a run of at
+least 8 taps.
+
+Each tap takes 85 rx cycles (16 to settle, 64 to watch, one to record, four to
+step), so the sweep takes 128 x 85 x 6.667 ns = 72.5 us.
+
+Bit and word alignment
+~~~~~~~~~~~~~~~~~~~~~~
+
+After centring, the receiver watches the pattern once more and reads, for
+each pair, the bit of the nibble at which the ``11`` starts. A fabric shifter
+then takes each pair's nibble from the last eight bits received, so that the
+marker nibble ``1100`` falls on a nibble boundary. The ``IDDRX2F`` word
+boundary, the divider phase and the ``ALIGNWD`` inputs are left alone,
+because the shifter absorbs any of them.
+
+The receiver then records the cycle of the period in which each pair shows
+``1100``. The offsets from pair 0, taken modulo 16 into -8 to 7, give each
+pair a delay of 0 to 7 whole words that brings all markers into one word. A
+spread of more than seven words fails the search. Because the block repeats
+every 16 words, a skew of nine words looks like a skew of minus seven. The
+controller's skew must therefore stay within the seven words that the
+interface allows.
+
+Final check and failures
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The assembled words are checked for two training blocks: the marker word
+exactly once every 16 words and the fill word everywhere else. Only then is
+``aligned`` set. Any failed step starts the whole search again from tap 0.
+From the end of the rx reset to ``aligned`` takes about 11,600 rx cycles
+(77 us), of which centring, alignment and the check take about 5 us.
+
+Training words that arrive while the receiver is aligned are ignored. There
+is no tracking of the eye once aligned. The forwarded clock and the data come
+from the same source, so a drift of the controller's clock moves both.
+
+
+Frames
+------
+
+The deframer works on the assembled words one cycle after they leave the
+aligner. Every word is first classed as the start word, a valid idle word or
+a training word, and the data part of each CRC update is taken for it. Only
+the register part of each update then sits in the CRC loop.
+
+.. list-table:: Frame pipeline (cycles of the word stream)
+   :header-rows: 1
+
+   * - Word
+     - Work
+   * - start word
+     - enter the header
+   * - header words 0 to 3
+     - header fields and the CRC-32C of header bytes 0 to 19
+   * - body word 0
+     - header CRC and frame type checked; a bad header discards the frame
+   * - body word 1
+     - staging buffer taken, or the frame marked as an overrun
+   * - body words 1 to the last
+     - 64-bit staging words out of the gearbox, one cycle later
+   * - word after the last body word
+     - payload CRC compared, descriptor written, buffer kept or given back
+       (a start word may already arrive here)
+
+The gearbox turns four 48-bit words into three 64-bit staging words. Only
+the first ``PAYLOAD_BYTES / 8`` staging words are written (four for a release
+frame), so the padding bytes never reach the RAM.
+
+A header that fails its CRC or names a reserved type gives no length that can
+be trusted. The deframer then skips up to one write body
+(``ceil(PAYLOAD_BYTES / 6)`` words) without counting any of it as link word
+errors, and stops early at a start word. A start word inside a payload can
+begin a false header, which then fails its CRC in turn. A release frame that
+follows a bad header within one write body is lost, and so is any frame whose
+start word falls inside the skip. Those frames are reported later as
+``lost`` by the sequence check.
+
+Descriptors
+~~~~~~~~~~~
+
+A frame whose header is good always produces exactly one descriptor: write
+or release with its lane and buffer, drop with reason ``crc`` (the buffer is
+given back at once), or drop with reason ``overrun``. Between frames, a valid
+idle word whose number differs from the number that the last written
+descriptor implies (a frame's ``seq`` + 1, or a mark's ``seq``) produces a mark
+descriptor. The test sees a descriptor written in the same cycle, so one
+idle number gives one mark. After an rx reset the next idle word always
+produces a mark.
+
+The descriptor FIFO takes 32 descriptors. When it is full the descriptor is
+dropped, and with it the frame's buffer. The frame then shows up as a gap at
+the next header or idle word and gets its ``lost`` result, so every sequence
+number still gets exactly one result. A mark that is dropped is sent again at
+the next idle word, because the number it carried was not recorded.
+
+Errors and loss of the link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Between frames, a word that is neither a valid idle word, a start word nor a
+training word is a link word error. A run of 33 of them without a good word
+in between raises ``rx_link_loss``, which the shell turns into an rx reset of
+512 rx cycles. The run covers 220 ns of a dead link, and a frame in flight
+delays it by at most one frame (4.59 us). A forwarded clock that stops is
+seen by ``link_monitor``, which watches a toggle that the rx clock flips every
+four cycles. After 64 core cycles (711 ns) without a change it raises
+``core_link_loss``, which holds the rx domain in reset until the clock moves
+again.
+
+.. list-table:: Receive events (rx domain, one pulse each)
+   :header-rows: 1
+
+   * - Bit of ``rx_events``
+     - Event
+     - Counter
+   * - 0
+     - header CRC or type error
+     - header errors
+   * - 1
+     - payload CRC error of a frame that had a buffer
+     - payload CRC errors
+   * - 2
+     - overrun
+     - overruns
+   * - 3
+     - link word error
+     - link word errors
+   * - 4
+     - ``aligned`` set
+     - retrains completed
+
+
+Staging
+-------
+
+Each of the eight lanes has one RAM of 1,024 x 64 bits (four ``DP16KD`` in
+1,024 x 18 mode), written on the rx clock and read on the core clock. Bit 9
+of the address selects the buffer. The 32 RAMs are inferred.
+
+Frames are dealt to the lanes in turn. The lane whose turn it is gives its
+free buffer (buffer 0 if both are free), and the turn moves on. If that lane
+has no free buffer the frame is an overrun and the turn stays, so the next
+frame tries the same lane again. Release frames take a buffer like write
+frames.
+
+The busy flags live on the rx side. A buffer is given back by the core side
+flipping that buffer's toggle, either when its hash lane pulses
+``free_valid`` or when the collector drops a descriptor of an older epoch.
+Each toggle crosses through its own ``cdc_sync``, and the rx side clears a
+busy flag when it sees the toggle change. The allocation state and the
+toggles are reset only with the core. An rx reset only gives back the buffer
+of a frame that was open when it came.
+
+Hold-off
+~~~~~~~~
+
+``hold_off`` is set while fewer than four of the 16 buffers are free. The
+status byte carrying it leaves within 206 tx cycles (four result frames and a
+status frame, 1.37 us), and the controller is assumed to stop starting frames
+within 10 us of seeing it. In those 11.4 us at most two more write frames
+start at line rate, against three free buffers, so one buffer is spare.
+
+Release frames are not paced by the controller's write-frame spacing. At
+line rate one arrives every 11 words, and each holds its buffer until its lane
+has finished the write chunks started before it, so a burst of release frames
+overruns after a few frames whatever ``hold_off`` says. Their results are
+``unresolved`` (``overrun``) and the host can send them again.
+
+
+Collector
+---------
+
+The collector takes one descriptor at a time into an intake register, and
+works out the distance of its number from the expected one on the way in. It
+can take a new descriptor every two core cycles.
+
+Sequence check
+~~~~~~~~~~~~~~
+
+The first descriptor after a core reset sets the expected number. For each
+later descriptor, with ``d`` its number minus the expected one modulo 2^32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``d``
+     - Mark
+     - Frame (write, release or drop)
+   * - 0
+     - nothing
+     - the frame's request
+   * - 1 to 1,024
+     - a gap request for the ``d`` numbers from the expected one
+     - the gap request, then the frame's request
+   * - otherwise
+     - resync, no request
+     - resync, the frame's request with ``resync`` set
+
+The expected number becomes the mark's number, or the frame's number plus
+one. A resync caused by a mark sets no flag on the next frame. The lost-number
+counter gets one event a cycle from a backlog, so a gap of 1,024 numbers
+takes 1,024 core cycles to count, far less than the time between gaps.
+
+Requests
+~~~~~~~~
+
+.. list-table:: Descriptor to request
+   :header-rows: 1
+
+   * - Descriptor
+     - Epoch
+     - Request
+   * - write or release
+     - current
+     - the lane is started, and the request waits for the lane's digest
+       (``fp_valid`` set)
+   * - write or release
+     - older
+     - immediate, reason ``link``, and the buffer is given back without
+       hashing
+   * - drop
+     - current
+     - immediate with the drop's reason
+   * - drop
+     - older
+     - immediate, reason ``link``
+
+A started lane and every request, hashed or not, take one entry in a 32-entry
+queue in sequence order. The head of the queue is prefetched into registers
+and becomes the request when the engine can take it. A hashed entry waits for
+``digest_valid`` of its own lane and takes the digest with ``digest_ready``.
+Lanes deliver digests in start order, and every entry ahead of a waiting one
+belongs to a lane that was started earlier, so the queue never waits on
+itself. A full queue stops the intake, and the descriptor FIFO then fills.
+
+A lane that cannot take a start (``start_ready`` low) holds the intake, which
+only delays younger descriptors. A hashed request keeps the epoch of its
+descriptor. If the link is lost while it waits, the engine sees the older
+epoch and answers it ``link``.
+
+
+Link loss, epochs and resets
+----------------------------
+
+The link epoch is an 8-bit count in the core domain. ``link_monitor``
+advances it on every rising edge of the rx reset, whatever caused it: link
+loss, the forwarded clock stopping, or an rx soft reset. The rx reset that a
+core reset brings is not counted, because the core leaves reset first and the
+edge detector starts high. The rx side takes the epoch through ``cdc_sync``
+and writes it into each descriptor. The epoch changes only while the rx
+domain is in reset, and training takes 77 us before the first descriptor, so
+the rx copy is always settled when it is used.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Effect on the receive link
+   * - rx alone (link loss, lost clock, soft reset)
+     - Training, deframer and events start again. A frame cut by the reset
+       writes no descriptor, gives back its buffer and is reported ``lost``
+       later. The descriptor FIFO, the staging allocation and the buffers
+       still held by lanes are kept. The epoch advances, so descriptors and
+       requests of the old epoch are answered ``link``.
+   * - core (also resets rx)
+     - Everything is cleared: epoch 0, no sequence base, all buffers free,
+       both sides of the descriptor FIFO empty. The first descriptor
+       afterwards sets the sequence base.
+   * - tx or sdram alone
+     - none
+
+No port takes a transfer while the logic behind it is in reset. The
+collector's ``desc_ready`` and ``digest_ready`` are low during a core reset,
+the descriptor FIFO holds both sides not ready until both have left reset,
+and the deframer writes no descriptor while the rx domain is in reset. In the
+first cycle after a reset every port works normally.
+
+
+Retrain time
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time
+   * - Loss seen: bad-word run after at most one frame, or forwarded clock
+       quiet for 64 core cycles
+     - up to 4.8 us
+   * - rx reset (512 rx cycles) and status frame with ``aligned`` clear
+     - 4.8 us
+   * - Controller reacts and sends training (assumed)
+     - up to 100 us
+   * - One sweep wasted if training starts during it, then the search
+     - up to 2 x 77 us
+   * - Controller sees ``aligned`` and resumes frames (assumed)
+     - up to 100 us
+   * - Total
+     - about 364 us against 1 ms
+
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+     - Synchronizer (instance)
+     - Why it is safe
+   * - rx
+     - core
+     - descriptors
+     - ``cdc_fifo`` (``descriptor_fifo``)
+     - Gray pointers, reset only with the core on both sides
+   * - rx
+     - core
+     - staging payload
+     - dual-clock RAM (``buffers.lane[l].memory``)
+     - the lane reads a buffer only after its descriptor has crossed
+   * - core
+     - rx
+     - buffer given back
+     - ``cdc_sync`` of 16 toggles (``buffers.toggle_sync``)
+     - each toggle is one bit and changes once per use of its buffer
+   * - core
+     - rx
+     - link epoch
+     - ``cdc_sync`` (``epoch_sync``)
+     - changes only while rx is in reset
+   * - rx
+     - core
+     - rx reset state, clock activity toggle
+     - ``cdc_sync`` (``monitor.rx_state_sync``)
+     - single bits
+   * - rx
+     - core, tx
+     - ``aligned``, ``hold_off``, ``rx_events``
+     - in the register block and the result framer
+     - levels, and events by snapshot
+
+The staging RAM needs one bound. The last staging word of a frame is written
+one rx cycle after its descriptor enters the FIFO, and the descriptor needs
+two synchronizer stages and the FIFO's output register in the core domain
+before the collector can take it. The lane's first read therefore comes at
+least 3 core cycles minus 1 rx cycle, 26.7 ns, after the last write. The
+routed delay from the write-side pointer flops to the RAM must stay well
+inside that. The reuse of a buffer is the other way round: the rx side
+writes it again only after its toggle has crossed, which is after the lane's
+last read.
+
+
+Ports
+-----
+
+.. list-table:: ``receive_link``
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Meaning
+   * - ``rx_clk_pin``, ``rx_data_pin[11:0]``
+     - in
+     - pins
+     - forwarded clock and data pairs (true pins)
+   * - ``rx_clk``
+     - out
+     - rx
+     - the 150 MHz receive clock from ``CLKDIVF``
+   * - ``rx_rst``
+     - in
+     - rx
+     - rx reset (link loss, lost clock, soft reset, core reset)
+   * - ``rx_core_rst``
+     - in
+     - rx
+     - the core reset, synchronized to ``rx_clk``
+   * - ``rx_aligned``, ``rx_hold_off``
+     - out
+     - rx
+     - status levels
+   * - ``rx_link_loss``
+     - out
+     - rx
+     - a run of bad words, held until the rx reset
+   * - ``rx_events[4:0]``
+     - out
+     - rx
+     - receive event pulses (table above)
+   * - ``core_clk``, ``core_rst``
+     - in
+     - core
+     -
+   * - ``core_link_loss``
+     - out
+     - core
+     - the forwarded clock has stopped; holds rx in reset
+   * - ``rx_clock_active``
+     - out
+     - core
+     - the forwarded clock is running (``STATUS`` bit 4)
+   * - ``epoch[7:0]``
+     - out
+     - core
+     - current link epoch (engine, ``STATUS`` bits 15:8)
+   * - ``next_seq[31:0]``
+     - out
+     - core
+     - the expected sequence number (``NEXT_SEQ``)
+   * - ``frame_accepted``, ``lost_event``, ``resync_event``,
+       ``link_loss_event``
+     - out
+     - core
+     - counter pulses (frames accepted, lost numbers, resyncs, link losses)
+   * - hash region ports
+     - in, out
+     - core
+     - as in the interface specification, "Hash region"
+   * - ``req_*``
+     - out, in
+     - core
+     - as in the interface specification, "Engine request"
+
+
+Timing and size
+---------------
+
+``receive_logic`` is timed alone out of context at 200 MHz on the rx clock
+and 120 MHz on the core clock, a third above 150 and 90 MHz. The run record
+of the receive link's out-of-context timing gives the figures and the fixes
+that led to them. ``rx_phy`` holds only I/O cells and clock cells and is
+placed with the pins in the full build.
+
+The receive logic maps to about 5,100 LUT4, 3,000 flip-flops, 340 carry
+cells, 122 distributed RAM cells (the collector's queue) and 32 ``DP16KD``.
+The aligner's per-pair run tracking takes about 1,500 LUTs, the deframer
+about 1,600 and the collector about 1,700, of which the 256-bit digest
+multiplexer is about 700.
