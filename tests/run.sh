@@ -19,12 +19,31 @@ passed=0
 failed=0
 failures=()
 
+# Known misses: a listed test still runs and is reported, but does not fail the run
+known_file=tests/known_issues.md
+known=0
+known_names=()
+unlisted_passes=()
+
+listed() {
+    grep -Eq "^\| \`$1\` \|" "$known_file" 2> /dev/null
+}
+
 pass() {
     passed=$((passed + 1))
     echo "--- $1 passed"
+    if listed "$1"; then
+        unlisted_passes+=("$1")
+    fi
 }
 
 fail() {
+    if listed "$1"; then
+        known=$((known + 1))
+        known_names+=("$1")
+        echo "--- $1 FAILED (known miss, listed in $known_file): $2"
+        return
+    fi
     failed=$((failed + 1))
     failures+=("$1")
     echo "--- $1 FAILED: $2"
@@ -240,11 +259,8 @@ run_top() {
     fi
     echo "=== top-$variant-$payload: build"
     if ! build_top "$variant" "$payload" "$clear" "$dir" > "$out/top-$variant-$payload-build.log" 2>&1; then
-        fail "top-$variant-$payload-build" "see $out/top-$variant-$payload-build.log"
+        fail "top-$variant-$payload-build" "see $out/top-$variant-$payload-build.log, so ${#cases[@]} scenarios did not run"
         tail -n 20 "$out/top-$variant-$payload-build.log"
-        for case in "${cases[@]}"; do
-            fail "top-$variant-$payload-$(basename "$case" .yaml)" "not run, the testbench did not build"
-        done
         return
     fi
     pass "top-$variant-$payload-build"
@@ -295,6 +311,51 @@ run_receive() {
     done
 }
 
+# the lookup engine alone, with requests from the model and an SDRAM controller model
+run_engine() {
+    local variant=$1
+    shift
+    local dir=$out/engine-$variant
+    local cases=("$@")
+    [[ ${#cases[@]} -eq 0 ]] && cases=(tests/cases/*.yaml)
+    echo "=== engine-$variant: build"
+    mkdir -p "$dir"
+    local sources
+    sources=$(ls rtl/engine/*.sv 2> /dev/null | grep -v '_pkg\.sv$')
+    if [[ -z $sources ]] || ! "${VERILATOR_SIM[@]}" --top-module engine_tb -GCLEAR_BUCKETS=64 -Mdir "$dir/obj" \
+            tests/tb/tb_log.sv rtl/mildew_pkg.sv rtl/engine/*_pkg.sv rtl/common/*.sv $sources \
+            tests/unit/engine_tb.sv > "$out/engine-$variant-build.log" 2>&1; then
+        fail "engine-$variant-build" "see $out/engine-$variant-build.log"
+        tail -n 20 "$out/engine-$variant-build.log"
+        return
+    fi
+    pass "engine-$variant-build"
+    local list=()
+    for case in "${cases[@]}"; do
+        local fixed
+        fixed=$(case_payload "$case")
+        [[ -n $fixed && $fixed != 256 ]] && continue
+        list+=("$case")
+    done
+    printf '%s\n' "${list[@]}" | xargs -P "$jobs" -I{} bash -c \
+        'name=$(basename "$1" .yaml); mkdir -p "$2/$name" &&
+         python3 -m tests.model build "$1" "$2/$name" --variant "$3" --engine > "$2/$name.log" 2>&1 &&
+         (cd "$2/$name" && "$0" +stimulus=engine_stimulus.txt +log=tb.log +verilator+rand+reset+2 > sim.log 2>&1);
+         python3 -m tests.model check "$2/$name" >> "$2/$name.log" 2>&1' \
+        "$root/$dir/obj/Vengine_tb" {} "$dir" "$variant"
+    for case in "${list[@]}"; do
+        local name
+        name=$(basename "$case" .yaml)
+        local log=$dir/$name.log
+        if grep -Eq '^[0-9]+ passed, 0 failed$' "$log" 2> /dev/null; then
+            pass "engine-$variant-$name"
+        else
+            fail "engine-$variant-$name" "$(grep -E '^[0-9]+ passed' "$log" 2> /dev/null || echo 'no result'), see $log"
+            grep -m 5 '^FAIL' "$log" 2> /dev/null | sed 's/^/    /'
+        fi
+    done
+}
+
 run_stub() {
     local dir=$out/stub
     local case=${1:-tests/cases/smoke.yaml}
@@ -326,8 +387,8 @@ case $mode in
         step primitives-verilator run_primitives_verilator ;;
     unit)
         step unit-crc run_unit_crc
-        step unit-spi-regs run_unit_spi_regs
         step unit-entry-code run_unit_entry_code
+        step unit-spi-regs run_unit_spi_regs
         step unit-sdram-model run_unit_sdram_model
         step unit-hash-A-256 run_unit_hash A 256
         step unit-hash-B-256 run_unit_hash B 256 ;;
@@ -335,6 +396,8 @@ case $mode in
         run_top "${VARIANT:-A}" "${PAYLOAD_BYTES:-256}" "${CLEAR_BUCKETS:-64}" all "$@" ;;
     receive)
         run_receive "${VARIANT:-A}" "${PAYLOAD_BYTES:-256}" "$@" ;;
+    engine)
+        run_engine "${VARIANT:-A}" "$@" ;;
     stub)
         step stub run_stub "$@" ;;
     ci)
@@ -348,6 +411,8 @@ case $mode in
         step unit-hash-A-256 run_unit_hash A 256
         step unit-hash-B-256 run_unit_hash B 256
         step stub run_stub
+        run_engine A
+        run_receive A 256
         run_top A 256 64 ci
         run_top B 256 64 ci tests/cases/smoke.yaml tests/cases/r11_lanes_double_buffered.yaml \
             tests/cases/twins_in_flight.yaml ;;
@@ -363,6 +428,15 @@ case $mode in
         exit 2 ;;
 esac
 
+# a listed miss that passes must leave the list, or the list stops meaning anything
+for name in "${unlisted_passes[@]}"; do
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "--- $name passes but is still listed in $known_file"
+done
+if [[ $known -ne 0 ]]; then
+    echo "known misses ($known, see $known_file): ${known_names[*]}"
+fi
 if [[ $failed -ne 0 ]]; then
     echo "failed: ${failures[*]}"
 fi

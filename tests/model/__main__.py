@@ -5,7 +5,7 @@ import sys
 import unittest
 from pathlib import Path
 
-from . import checker, emulate, requests, scenario, vectors
+from . import checker, emulate, engine_stimulus, requests, scenario, vectors
 
 
 
@@ -30,6 +30,7 @@ def main(argv=None):
     build.add_argument("out")
     build.add_argument("--variant", choices=("A", "B"), default="A")
     build.add_argument("--payload-bytes", type=int, default=256)
+    build.add_argument("--engine", action="store_true", help="also write the engine's request stimulus")
     check = commands.add_parser("check", help="check a testbench log against the model")
     check.add_argument("out")
     req = commands.add_parser("requests", help="check the engine requests of a receive-path run")
@@ -49,6 +50,8 @@ def main(argv=None):
     if args.command == "build":
         try:
             scenario.build(args.case, args.out, args.variant, args.payload_bytes)
+            if args.engine:
+                engine_stimulus.translate(args.out)
         except scenario.ScenarioError as error:
             print(f"{args.case}: {error}", file=sys.stderr)
             return 2

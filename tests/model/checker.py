@@ -230,6 +230,11 @@ class Checker:
             frame = self.frames[index]
             self._apply_events(index, applied)
             sent = self.log.sent.get(index)
+            unanswerable = frame["error"] in ("header_crc", "reserved_type") or frame.get("cut")
+            if sent is None and unanswerable:
+                # the engine testbench sends no request for a frame the receiver would discard
+                last_frame = frame
+                continue
             if not self.check(sent is not None, f"frame {frame['label']} was never sent"):
                 continue
             last_frame = frame
@@ -365,10 +370,15 @@ class Checker:
         if not self.check(bool(final), "counter registers were not read at the end"):
             return
         observed = self.segment_results[-1] if self.segment_results else []
+        # the engine testbench reports only the counters its unit drives
         for address, (name, predicate) in COUNTERS.items():
+            if address not in final:
+                continue
             count = sum(1 for r in observed if predicate(r.fields))
             self.check(final.get(address) == count,
                        f"counter {address:#04x} ({name}) reads {final.get(address)}, {count} results")
+        if 0x16 not in final:
+            return
         header_errors = sum(1 for f in self.frames[self._last_segment_first():]
                             if f["error"] in ("header_crc", "reserved_type")
                             and self.log.sent.get(f["index"], {}).get("state") == "end")

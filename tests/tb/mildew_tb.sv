@@ -556,9 +556,14 @@ module mildew_tb;
     end
   endtask
 
+  int stalls_active = 0;
+
   task automatic drain(input real quiet_ns);
     realtime start;
     start = $realtime;
+
+    // results held by a stall are not yet due
+    wait (stalls_active == 0);
     #(quiet_ns);
     while ($realtime - last_result_time < quiet_ns) begin
       #(quiet_ns / 4);
@@ -570,12 +575,14 @@ module mildew_tb;
   endtask
 
   task automatic stall(input string domain, input real duration_ns);
+    stalls_active++;
     tb_log::event_line($sformatf("stall_start %s", domain));
     if (domain == "sdram") hold_sdram = 1'b1;
     else hold_tx = 1'b1;
     #(duration_ns);
     hold_sdram = 1'b0;
     hold_tx = 1'b0;
+    stalls_active--;
     tb_log::event_line($sformatf("stall_end %s", domain));
   endtask
 
