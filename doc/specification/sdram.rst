@@ -449,9 +449,10 @@ Timing alone
 We placed the unit out of context in its floorplan region, with its two
 EBRs on the floorplan's sites in row 22 (run record *Out-of-context timing
 of the SDRAM controller*). The core side meets 120 MHz on four seeds. The
-sdram side reaches 127 to 143 MHz, short of the 167 MHz that a third of
-margin asks for. Its worst paths lie inside ``cdc_fifo``, from the Gray
-pointer conversion through ``wr_ready`` to the block RAM (7.0 to 7.9 ns).
+sdram side reaches 122.8 to 135.2 MHz, short of the 167 MHz that a third of
+margin asks for, and on one seed short of 125 MHz. Its worst paths lie
+inside ``cdc_fifo``, from the Gray pointer conversion through ``wr_ready`` to
+the block RAM (7.4 to 8.1 ns).
 With that conversion registered the unit reaches 155 to 162 MHz, limited by
 the FIFO's unregistered block RAM output and by our own address path
 (6.25 ns).

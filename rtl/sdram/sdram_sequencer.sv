@@ -296,14 +296,18 @@ module sdram_sequencer
 
     // While no operation is open the operation registers follow the head of
     // the command buffer, so that starting one needs nothing but op_active.
-    if (!op_active) begin
+    // An empty buffer is not followed, to keep unknown values off the
+    // address pins.
+    if (!op_active && down_valid) begin
       op_kind         <= down_data[23:22];
       op_slot         <= down_data[21:20];
       op_bucket       <= (down_data[23:22] == SDRAM_CLEAR) ? 18'd0 : down_data[17:0];
       op_buckets_left <= (down_data[23:22] == SDRAM_CLEAR) ? down_data[17:0] : 18'd0;
       op_last_bucket  <= down_data[23:22] != SDRAM_CLEAR || down_data[17:0] == 0;
-      op_word         <= 7'd0;
-      op_at_last      <= 1'b0;
+    end
+    if (!op_active) begin
+      op_word    <= 7'd0;
+      op_at_last <= 1'b0;
     end
 
     if (cold_rst) begin

@@ -19,26 +19,26 @@ two targets with `ctx.addClock`.
 
 | Seed | `sdram_clk` (167 MHz) | `core_clk` (120 MHz) |
 |---|---|---|
-| 1 | 142.53 MHz, fail | 134.61 MHz, pass |
-| 2 | 133.89 MHz, fail | 147.04 MHz, pass |
-| 3 | 138.35 MHz, fail | 142.17 MHz, pass |
-| 4 | 126.97 MHz, fail | 128.73 MHz, pass |
+| 1 | 135.15 MHz, fail | 134.52 MHz, pass |
+| 2 | 127.84 MHz, fail | 144.40 MHz, pass |
+| 3 | 129.33 MHz, fail | 132.26 MHz, pass |
+| 4 | 122.80 MHz, fail | 124.69 MHz, pass |
 
 ```
-ERROR: Max frequency for clock 'sdram_clk': 126.97 MHz (FAIL at 167.00 MHz)
-Info: Max frequency for clock  'core_clk': 128.73 MHz (PASS at 120.00 MHz)
+ERROR: Max frequency for clock 'sdram_clk': 122.80 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock  'core_clk': 124.69 MHz (PASS at 120.00 MHz)
 Info:   clk-to-q  0.40  0.40 Source up_fifo.rd_gray_sync.sync_stage_TRELLIS_FF_Q_19.Q
-Info:      setup  0.00  7.88 Source up_fifo.wr_binary_TRELLIS_FF_Q_1.CE
+Info:      setup  0.20  8.14 Source up_fifo.memory.0.0.ADA1
 ```
 
-The core side keeps its third on every seed. The sdram side misses 167 MHz on
-every seed. It meets 125 MHz with 1.6% to 14% to spare, and that margin is
-short of the third that the full device takes back.
+The core side meets 120 MHz on every seed. The sdram side misses 167 MHz on
+every seed. Seed 4 even falls short of 125 MHz, and the others have 2% to 8%
+to spare, far short of the third that the full device takes back.
 
 On all four seeds the worst `sdram_clk` path lies wholly inside the up FIFO's
 write side. It goes from the synchronized read pointer through the Gray to
 binary conversion and the subtract to `wr_ready`, and on to the block RAM's
-write enable and address (7.0 to 7.9 ns). Our own logic does not appear
+write enable and address (7.4 to 8.1 ns). Our own logic does not appear
 among the worst paths.
 
 ## How we got there
@@ -50,7 +50,13 @@ worst path of the slower seed.
 |---|---|---|---|
 | First version, no region, one 167 MHz target for both clocks (seed 1 only) | 90.9 MHz | 105.3 MHz | FIFO level compared in the command decision, FIFO `wr_ready` in the core-side write mux |
 | First run in the region, after the FIFO room and the FIFO's reset state were registered and skid buffers put at both FIFO ends | 136.4 to 155.3 MHz | 118.3 to 136.1 MHz | FIFO `wr_ready` to write enable (inside `cdc_fifo`), and the down FIFO's `wr_ready` into the core-side buffer |
-| Registered wait, start-up and last-bucket flags, a ring instead of a shifting buffer in the sequencer, reset folded into the registered abort, operation registers follow the buffer head | 127 to 143 MHz | 129 to 147 MHz | inside `cdc_fifo` only |
+| Registered wait, start-up and last-bucket flags, rings instead of shifting buffers, reset folded into the registered abort, operation registers follow the buffer head | 122.8 to 135.2 MHz | 124.7 to 144.4 MHz | inside `cdc_fifo` only |
+
+Between the second and third rows the sdram-side worst paths moved from our
+decision logic (7 to 9 LUT levels, mostly routing in the long thin region)
+into the FIFO. The figures of the third row are lower than some seeds of the
+second only because the FIFO path now sets them and varies more from seed to
+seed.
 
 The first row had no region and a 167 MHz target on both clocks, so it
 compares only roughly with the others.
