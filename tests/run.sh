@@ -1,10 +1,5 @@
 #!/usr/bin/env bash
-# Tests of the verification tree: tests/run.sh [ci|full|model|primitives|unit|top|stub] [case ...]
-#
-# ci     model self-test, primitive models, unit testbenches, short top-level scenarios (A and B)
-# full   the same with 4,096-byte chunks and every scenario, for release
-# top    top-level scenarios only; VARIANT (A), PAYLOAD_BYTES (256) and CLEAR_BUCKETS (64) apply
-# stub   one scenario against the stand-in top, which must fail: it checks the testbench itself
+# Tests of the verification tree: tests/run.sh MODE [case ...], with the modes in tests/README.md
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -356,6 +351,24 @@ run_engine() {
     done
 }
 
+# no unknown output after reset, in Icarus, on the design or on the stand-in
+run_four_state() {
+    local top=${1:-rtl} variant=${2:-A}
+    need iverilog vvp || return 1
+    local dir=$out/four-state-$top-$variant
+    mkdir -p "$dir"
+    local design
+    if [[ $top == stub ]]; then
+        design=(tests/tb/stub/mildew_top_stub.sv)
+    else
+        [[ -f rtl/mildew_top.sv ]] || { echo "rtl/mildew_top.sv is not there yet"; return 1; }
+        mapfile -t design < <(rtl_files "$variant")
+    fi
+    iverilog -g2012 -s four_state_tb -P four_state_tb.VARIANT=\"$variant\" -o "$dir/four_state.vvp" \
+        "${PRIMITIVE_MODELS[@]}" "${design[@]}" tests/tb/four_state_tb.sv &&
+        vvp -n "$dir/four_state.vvp" +settle_us="${SETTLE_US:-150}" +watch_us="${WATCH_US:-100}"
+}
+
 run_stub() {
     local dir=$out/stub
     local case=${1:-tests/cases/smoke.yaml}
@@ -398,6 +411,8 @@ case $mode in
         run_receive "${VARIANT:-A}" "${PAYLOAD_BYTES:-256}" "$@" ;;
     engine)
         run_engine "${VARIANT:-A}" "$@" ;;
+    four-state)
+        step "four-state-${1:-rtl}" run_four_state "${1:-rtl}" "${VARIANT:-A}" ;;
     stub)
         step stub run_stub "$@" ;;
     ci)
@@ -411,6 +426,7 @@ case $mode in
         step unit-hash-A-256 run_unit_hash A 256
         step unit-hash-B-256 run_unit_hash B 256
         step stub run_stub
+        step four-state-stub run_four_state stub A
         run_engine A
         run_receive A 256
         run_top A 256 64 ci
@@ -421,7 +437,9 @@ case $mode in
         step unit-hash-A-4096 run_unit_hash A 4096
         step unit-hash-B-4096 run_unit_hash B 4096
         run_top A 4096 64 full
-        run_top B 4096 64 full ;;
+        run_top B 4096 64 full
+        step four-state-rtl-A run_four_state rtl A
+        step four-state-rtl-B run_four_state rtl B ;;
     *)
         echo "unknown mode $mode"
         echo "0 passed, 1 failed"

@@ -2,7 +2,7 @@
 // used to exercise the testbench itself. It decides no chunk, so every scenario fails on it.
 `timescale 1ns / 1fs
 module mildew_top #(
-  parameter string VARIANT = "A",
+  parameter VARIANT = "A",
   parameter int PAYLOAD_BYTES = 4096,
   parameter int CLEAR_BUCKETS = 1 << 18
 ) (

@@ -1,0 +1,68 @@
+# Verification
+
+Every test here compares the design with one reference, the sequential model in `tests/model/`. The model builds link frames, fingerprints them with `hashlib`, and runs the lookup rules of the interface one frame at a time. A scenario file in `tests/cases/` describes the traffic and the events around it, and the model turns it into stimulus for a testbench and a record of every frame. After a run, the model replays the frames against what the testbench logged and decides every result.
+
+## Entry point
+
+`tests/run.sh MODE` runs one set of tests and ends with `N passed, N failed`. `make test` calls it with `ci`.
+
+| Mode | What runs |
+|---|---|
+| `ci` | model self-test, primitive models (Icarus and Verilator), unit testbenches, the stand-in check, the lookup engine on every scenario, the receive path, and the short top-level scenarios for A and B |
+| `full` | 4,096-byte hash lanes of both variants, every top-level scenario with 4,096-byte chunks, and the four-state run of both variants |
+| `model`, `primitives`, `unit` | those parts alone |
+| `engine`, `receive`, `top` | those harnesses alone, optionally with scenario files as arguments |
+| `stub` | one scenario against the stand-in top, which must be rejected |
+| `four-state [rtl\|stub]` | Icarus, four-state: no output pin of the top may be unknown after reset |
+
+`VARIANT`, `PAYLOAD_BYTES`, `CLEAR_BUCKETS`, `JOBS`, `SEED` and `TIMEOUT_US` change the defaults of the `top`, `receive` and `engine` modes. Logs and build products go to `build/verif/`.
+
+A listed miss in `known_issues.md` still runs and is printed, but does not fail the run. A listed test that passes fails the run until its row is removed.
+
+## Harnesses
+
+| Harness | Design under test | Stimulus | Checked by |
+|---|---|---|---|
+| `tb/mildew_tb.sv` | `mildew_top` | the controller on the receive pairs, SPI, index images in the SDRAM models | `python3 -m tests.model check` |
+| `tb/mildew_tb.sv` with `tb/receive_path/` | receive link, hash region and the framer's status path | as above | `python3 -m tests.model requests` |
+| `unit/engine_tb.sv` | `lookup_engine` | the request stream of the scenario, and a behavioural SDRAM controller on the core-side port | `python3 -m tests.model check` |
+| `unit/hash_region_tb.sv` | `hash_region` of either variant | staging RAM models with random digest back-pressure | digests from the model |
+| `unit/entry_code_tb.sv` | `entry_code_pkg`, `cache_bank` | entries with single and double errors, counts, orders | model vectors |
+| `unit/spi_regs_tb.sv` | `spi_regs` | SPI transfers at 10 MHz | the register map |
+| `unit/crc_tb.sv` | `crc_pkg` | messages fed in uneven steps | model vectors |
+| `unit/sdram_model_tb.sv` | the SDRAM model | a legal sequence and planted violations | expected error counts |
+| `primitives/primitives_tb.sv` | the primitive models | PLL, divider and gearing loop-back | frequencies, phases, bit slips |
+| `tb/four_state_tb.sv` | `mildew_top` in Icarus | the oscillator and a training pattern on the pairs | no pin unknown from `SETTLE_US` (150 us) on, for `WATCH_US` (100 us) |
+
+The top-level testbench drives the pins only. The controller forwards a 300 MHz clock whose period wanders by the scenario's `drift_ppm`, delays each pair by whole words and by a transport delay below one bit, trains until the status frames report alignment, sends idle words that carry the next sequence number, and paces frames as the interface assumes. It obeys `hold_off` after the reaction time unless a frame is sent with `ignore_hold_off`. The return-link decoder finds the byte phase from a status frame, checks every frame's sync byte and status CRC, and logs each result with its time. Soft resets are written over SPI, and the testbench watches the domain's reset (`TB_RX_RST` and the like, by default `dut.rx_rst`) to make its access in the first cycle after the reset ends.
+
+An SDRAM stall and a result-link stall stop the outputs of the PLL that makes the sdram or tx clock, found by its output frequency, while `LOCK` stays high. This is how the testbench delays fills and holds results, since neither interface can be stalled from the board.
+
+## Models and their figures
+
+The SDRAM model is a 512 Mbit x16 part with the -7 figures below, all assumed. It checks the start-up sequence, every command against the bank state, the timings, a refresh debt of at most eight commands, setup and hold of the inputs at its clock pin, write data against read data on the bus, and that both devices see the same commands. It drives read data from tOH to tAC after the clock edge with a random word, then the true word, so a capture outside the valid window shows as corrupt data.
+
+| Figure | Value |
+|---|---|
+| tCK | 8 ns |
+| tRCD, tRP | 15 ns |
+| tRC, tRFC | 60 ns |
+| tRAS | 42 ns to 100 us |
+| tRRD, tWR | 14 ns |
+| tMRD | 2 cycles |
+| tREFI | 7.8125 us |
+| tIS, tIH | 1.5 ns, 0.8 ns |
+| tAC, tOH | 5.4 ns, 2.7 ns |
+| start-up wait | 100 us |
+
+A location never written reads as zero. The index clear of a shortened `CLEAR_BUCKETS` covers only the first buckets, so the testbench clears the rest of the SDRAM models itself once `ready` returns after a core reset, and says so in its log.
+
+The primitive models follow the ports and parameters of Yosys's ECP5 cell library. `EHXPLLL` derives its outputs from the divider and phase parameters and locks after `pll_lock_ns`. `IDDRX2F` gives Q0 as the oldest bit, moves the word boundary one bit later per `ALIGNWD`, and returns a random bit for a data edge within 0.12 ns of a sampling edge. `DELAYF` has 128 taps of 25 ps, and `DIRECTION` low adds delay. `ODDRX2F` sends D0 first. `CLKDIVF` divides by 2 or 4 and swallows one input cycle per `ALIGNWD`. Delays longer than a bit time queue their edges, because a delayed nonblocking assignment drops edges in Verilator.
+
+## Outcomes left to timing
+
+`cases/README.md` gives the scenario format and the windows in which the checker accepts either of two outcomes that the specification leaves to timing. Outside those windows every result must match the model bit for bit, in order, exactly once.
+
+## Not covered yet
+
+The top-level testbench runs in Verilator only. Icarus 13 does not accept its semaphore and its calls of package functions, so the four-state run has its own small testbench. Line coverage and the gate-level smoke test are not set up here.
