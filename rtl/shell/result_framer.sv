@@ -1,9 +1,10 @@
 // Result store and return-link framer. The core writes each 46-byte result
-// into a 64-entry store (eight 64-bit words a slot, six used), and the tx side
-// sends result frames straight from the store, with status frames between
-// them. A slot is freed only when tx reports its frame fully sent, by a
-// four-phase handshake that names the slot, so after a tx reset we restart
-// from the oldest unacknowledged slot and the cut frame goes out again whole.
+// into a 64-slot store, and copies the oldest unsent results, one at a time,
+// into two frame buffers that the tx side reads. Each buffer is handed over
+// and given back by a toggle on each side, and a slot is freed only when tx
+// gives its buffer back after the frame has left the pins. The toggles and
+// the buffer order survive a tx reset, so tx then sends the same buffer again
+// whole.
 module result_framer
   import mildew_pkg::*;
 #(
@@ -33,20 +34,8 @@ module result_framer
 
   typedef logic [STORE_LOG2:0] pointer_t;
 
-  function automatic pointer_t to_gray(pointer_t value);
-    return value ^ (value >> 1);
-  endfunction
-
-  function automatic pointer_t from_gray(pointer_t value);
-    pointer_t result;
-    result[STORE_LOG2] = value[STORE_LOG2];
-    for (int i = STORE_LOG2 - 1; i >= 0; i--)
-      result[i] = result[i+1] ^ value[i];
-    return result;
-  endfunction
-
-  // Store reset handshake. Only a core reset clears the store. The tx half
-  // never requests, because a tx reset must keep every unacknowledged result.
+  // Store reset handshake. Only a core reset clears the store and the frame
+  // buffers. The tx half never requests, because a tx reset must keep them.
   logic core_request, core_echo, core_hold;
   logic tx_request, tx_echo, tx_hold;
 
@@ -72,10 +61,9 @@ module result_framer
     .hold         (tx_hold)
   );
 
-  logic [63:0] store [SLOTS * 8];
-
-  // core side: write pointer, acknowledge pointer
-  pointer_t     write_pointer, write_gray, ack_pointer, ack_gray;
+  // store writes
+  logic [63:0]  store [SLOTS * 8];
+  pointer_t     write_pointer, feed_pointer, ack_pointer;
   logic         writing;
   logic [2:0]   write_word;
   logic [367:0] write_result;
@@ -87,12 +75,10 @@ module result_framer
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       write_pointer <= '0;
-      write_gray    <= '0;
       writing       <= 1'b0;
       write_word    <= '0;
     end else if (core_hold) begin
       write_pointer <= '0;
-      write_gray    <= '0;
       writing       <= 1'b0;
       write_word    <= '0;
     end else if (res_valid && res_ready) begin
@@ -103,7 +89,6 @@ module result_framer
       if (write_word == 3'd5) begin
         writing       <= 1'b0;
         write_pointer <= write_pointer + 1'b1;
-        write_gray    <= to_gray(write_pointer + 1'b1);
       end
     end
   end
@@ -121,52 +106,106 @@ module result_framer
     if (writing)
       store[{write_pointer[STORE_LOG2-1:0], write_word}] <= write_result[367:304];
 
-  // Sent reports. The slot named by the report is checked against the
-  // oldest unacknowledged one, so a report that repeats after a tx reset
-  // frees nothing. The slot bus is set a cycle before the request rises and
-  // held until the echo falls, which gives it two core cycles to settle.
-  logic     sent_request, sent_echo, sent_echo_last;
-  pointer_t sent_slot;
+  // Frame buffers. Buffer b holds a result while filled[b] differs from the
+  // tx side's given_back[b]. The toggles have power-up values and no reset,
+  // so a reset on one side is never taken for a hand-over by the other.
+  logic [1:0]  filled, given_back_core, given_back_seen;
+  logic [63:0] frame_buffer [16];
+  logic        fill_buffer, feeding, feed_write, feed_done;
+  logic [2:0]  feed_word, feed_write_word;
+  logic [63:0] feed_data;
+  logic [1:0]  buffer_free;
 
-  cdc_sync #(.WIDTH(1)) sent_request_sync (
+  initial begin
+    filled          = '0;
+    given_back_seen = '0;
+  end
+
+  logic [1:0] given_back;
+
+  cdc_sync #(.WIDTH(2)) given_back_sync (
     .clk (core_clk),
-    .d   (sent_request),
-    .q   (sent_echo)
+    .d   (given_back),
+    .q   (given_back_core)
   );
 
-  initial sent_echo_last = 1'b0;
-
-  always_ff @(posedge core_clk)
-    sent_echo_last <= sent_echo;
+  assign buffer_free = ~(filled ^ given_back_core);
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      ack_pointer <= '0;
-      ack_gray    <= '0;
+      feed_pointer    <= '0;
+      fill_buffer     <= 1'b0;
+      feeding         <= 1'b0;
+      feed_word       <= '0;
+      feed_write      <= 1'b0;
+      feed_write_word <= '0;
+      feed_done       <= 1'b0;
     end else if (core_hold) begin
-      ack_pointer <= '0;
-      ack_gray    <= '0;
-    end else if (sent_echo && !sent_echo_last && sent_slot == ack_pointer
-                 && ack_pointer != write_pointer) begin
-      ack_pointer <= ack_pointer + 1'b1;
-      ack_gray    <= to_gray(ack_pointer + 1'b1);
+      feed_pointer    <= '0;
+      fill_buffer     <= 1'b0;
+      feeding         <= 1'b0;
+      feed_word       <= '0;
+      feed_write      <= 1'b0;
+      feed_write_word <= '0;
+      feed_done       <= 1'b0;
+    end else begin
+      feed_write      <= feeding;
+      feed_write_word <= feed_word;
+      feed_done       <= feed_write && feed_write_word == 3'd5;
+
+      if (!feeding && !feed_write && !feed_done && feed_pointer != write_pointer
+          && buffer_free[fill_buffer]) begin
+        feeding   <= 1'b1;
+        feed_word <= '0;
+      end else if (feeding) begin
+        feed_word <= feed_word + 1'b1;
+        if (feed_word == 3'd5)
+          feeding <= 1'b0;
+      end
+
+      if (feed_done) begin
+        fill_buffer  <= !fill_buffer;
+        feed_pointer <= feed_pointer + 1'b1;
+      end
     end
   end
 
-  // tx side: pointers and status from the other domains
-  pointer_t write_gray_tx, ack_gray_tx, write_pointer_tx, ack_pointer_tx;
-  logic     aligned_tx, hold_off_tx, force_hold_off_tx, ready_tx, sdram_ready_tx;
+  always_ff @(posedge core_clk)
+    if (feeding)
+      feed_data <= store[{feed_pointer[STORE_LOG2-1:0], feed_word}];
 
-  cdc_sync #(.WIDTH(STORE_LOG2 + 1)) write_gray_sync (
-    .clk (tx_clk),
-    .d   (write_gray),
-    .q   (write_gray_tx)
-  );
+  always_ff @(posedge core_clk)
+    if (feed_write)
+      frame_buffer[{fill_buffer, feed_write_word}] <= feed_data;
 
-  cdc_sync #(.WIDTH(STORE_LOG2 + 1)) ack_gray_sync (
+  // The hand-over toggles a cycle after the last word is written, so the
+  // buffer has settled long before tx sees the toggle.
+  always_ff @(posedge core_clk)
+    if (feed_done && !core_hold)
+      filled[fill_buffer] <= !filled[fill_buffer];
+
+  // A buffer given back frees the oldest slot. Buffers come back in the order
+  // they were filled, one per result frame.
+  always_ff @(posedge core_clk)
+    given_back_seen <= given_back_core;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)
+      ack_pointer <= '0;
+    else if (core_hold)
+      ack_pointer <= '0;
+    else if (given_back_core != given_back_seen)
+      ack_pointer <= ack_pointer + 1'b1;
+  end
+
+  // tx side: hand-over and status from the other domains
+  logic [1:0] filled_tx, buffer_full;
+  logic       aligned_tx, hold_off_tx, force_hold_off_tx, ready_tx, sdram_ready_tx;
+
+  cdc_sync #(.WIDTH(2)) filled_sync (
     .clk (tx_clk),
-    .d   (ack_gray),
-    .q   (ack_gray_tx)
+    .d   (filled),
+    .q   (filled_tx)
   );
 
   cdc_sync #(.WIDTH(5)) status_sync (
@@ -175,27 +214,11 @@ module result_framer
     .q   ({aligned_tx, hold_off_tx, force_hold_off_tx, ready_tx, sdram_ready_tx})
   );
 
-  assign write_pointer_tx = from_gray(write_gray_tx);
-  assign ack_pointer_tx   = from_gray(ack_gray_tx);
+  assign buffer_full = filled_tx ^ given_back;
 
   logic [7:0] status_byte;
 
   assign status_byte = {4'b0000, sdram_ready_tx, ready_tx, hold_off_tx || force_hold_off_tx, aligned_tx};
-
-  // Start-up guard. After a tx reset we wait until any sent report cut by
-  // the reset has echoed back and the acknowledge pointer has crossed, then
-  // take the send pointer from it.
-  logic [4:0] startup_count;
-  logic       started_up;
-
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst)
-      startup_count <= '0;
-    else if (!started_up)
-      startup_count <= startup_count + 1'b1;
-  end
-
-  assign started_up = (startup_count == '1);
 
   // frame sequencer
   typedef enum logic [2:0] {IDLE, SYNC, TYPE, BODY, CRC_HIGH, CRC_LOW} phase_t;
@@ -203,36 +226,37 @@ module result_framer
   phase_t      phase;
   logic [5:0]  body_left;
   logic [2:0]  byte_index, word_index;
-  logic        frame_result, frame_resend, result_waiting;
+  logic        frame_result, frame_resend, frame_buffer_index;
   logic [2:0]  results_since_status;
-  pointer_t    send_pointer, frame_slot;
   logic [15:0] crc, crc_next;
   logic        body_byte_sent;
-  logic [63:0] word_buffer, read_data;
+  logic [63:0] word_buffer;
   logic [7:0]  status_latched, next_byte, body_byte;
-  logic        boundary, result_available, start_result;
-  logic        report_pending, sent_acked;
-  logic        frame_done;
-  pointer_t    done_slot;
-
+  logic        boundary, start_result, load_word, give_back;
   logic [PHY_LATENCY-1:0] sent_delay, resend_delay;
 
-  // The high-water mark of started slots is kept through a tx reset on
-  // purpose, so a frame sent again afterwards is counted as a resend.
-  pointer_t started_pointer;
+  // The oldest buffer, and whether each buffer's frame was started, are kept
+  // through a tx reset on purpose, so the frame cut by the reset is sent
+  // again and counted as resent.
+  logic       next_buffer;
+  logic [1:0] started;
+
+  logic tx_running;
+
+  always_ff @(posedge tx_clk or posedge tx_rst) begin
+    if (tx_rst)
+      tx_running <= 1'b0;
+    else
+      tx_running <= 1'b1;
+  end
 
   assign boundary = (phase == IDLE) || (phase == CRC_LOW);
 
-  // One result frame at a time is in flight between its start and the end of
-  // its sent report, so the report never needs a queue. The return link
-  // still carries over 2 million results a second this way.
-  assign result_available = started_up && !tx_hold && !(phase != IDLE && frame_result)
-                            && sent_delay == '0 && !report_pending && !sent_request
-                            && !sent_acked && result_waiting;
-  assign start_result     = result_available && results_since_status != 3'd4;
-
-  always_ff @(posedge tx_clk)
-    result_waiting <= (send_pointer != write_pointer_tx);
+  // A result frame waits until the previous one has been given back, so a
+  // status frame always follows a result frame. The return link still
+  // carries over 2.5 million results a second this way.
+  assign start_result = tx_running && !tx_hold && buffer_full[next_buffer] && !(phase != IDLE && frame_result)
+                        && sent_delay == '0 && results_since_status != 3'd4;
 
   // The CRC register trails the output by a byte, so the high CRC byte is
   // taken from crc_next, which already includes the last body byte.
@@ -254,11 +278,17 @@ module result_framer
       byte_index           <= '0;
       frame_result         <= 1'b0;
       frame_resend         <= 1'b0;
-      frame_slot           <= '0;
+      frame_buffer_index   <= 1'b0;
       results_since_status <= 3'd4;
       crc                  <= 16'hFFFF;
       body_byte_sent       <= 1'b0;
       status_latched       <= '0;
+    end else if (tx_hold && frame_result && phase != IDLE) begin
+      // A core reset cuts the result frame under way, because its buffer is
+      // about to be refilled.
+      tx_byte      <= 8'h00;
+      phase        <= IDLE;
+      frame_result <= 1'b0;
     end else begin
       tx_byte        <= next_byte;
       body_byte_sent <= (phase == BODY);
@@ -278,16 +308,13 @@ module result_framer
       endcase
 
       if (boundary) begin
-        if (started_up)
-          phase <= SYNC;
-        else
-          phase <= IDLE;
-        frame_result <= start_result;
-        frame_resend <= start_result && send_pointer != started_pointer;
-        frame_slot   <= send_pointer;
+        phase              <= SYNC;
+        frame_result       <= start_result;
+        frame_resend       <= start_result && started[next_buffer];
+        frame_buffer_index <= next_buffer;
         if (start_result)
           results_since_status <= results_since_status + 1'b1;
-        else if (started_up)
+        else
           results_since_status <= '0;
       end else if (phase == SYNC)
         phase <= TYPE;
@@ -300,109 +327,67 @@ module result_framer
     end
   end
 
-  // send pointer
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst)
-      send_pointer <= '0;
-    else if (tx_hold)
-      send_pointer <= '0;
-    else if (startup_count == 5'd30)
-      send_pointer <= ack_pointer_tx;
-    else if (boundary && start_result)
-      send_pointer <= send_pointer + 1'b1;
-  end
-
-  initial started_pointer = '0;
+  // Buffer reads. The buffer is distributed RAM read without a clock, so each
+  // word is taken into word_buffer just before its first byte goes out.
+  assign load_word = frame_result && ((phase == TYPE) || (phase == BODY && byte_index == 3'd7 && body_left > 6'd1));
 
   always_ff @(posedge tx_clk) begin
-    if (tx_hold)
-      started_pointer <= '0;
-    else if (boundary && start_result && send_pointer == started_pointer)
-      started_pointer <= started_pointer + 1'b1;
-  end
-
-  // Store reads. Word w is read six bytes before its first byte goes out
-  // and taken a cycle later. The RAM output goes straight into word_buffer,
-  // because the block RAM's clock-to-output leaves no room for logic in
-  // front of it at 150 MHz.
-  logic read_enable, load_word;
-
-  assign read_enable = frame_result && ((phase == SYNC) || (phase == BODY && byte_index == 3'd6 && body_left > 6'd2));
-  assign load_word   = frame_result && ((phase == TYPE) || (phase == BODY && byte_index == 3'd7 && body_left > 6'd1));
-
-  always_ff @(posedge tx_clk) begin
-    if (phase == SYNC)
+    if (phase == TYPE)
       word_index <= 3'd1;
-    else if (read_enable)
+    else if (load_word)
       word_index <= word_index + 1'b1;
   end
 
   always_ff @(posedge tx_clk)
-    if (read_enable)
-      read_data <= store[{frame_slot[STORE_LOG2-1:0], (phase == SYNC) ? 3'd0 : word_index}];
-
-  always_ff @(posedge tx_clk)
     if (load_word)
-      word_buffer <= read_data;
+      word_buffer <= frame_buffer[{frame_buffer_index, (phase == TYPE) ? 3'd0 : word_index}];
 
-  // Sent report, raised once the last byte has left the PHY
-
-  assign frame_done = frame_result && (phase == CRC_LOW);
-
+  // Give back the buffer once the last byte has left the ODDRX2F. A tx reset
+  // before that cancels it, and the frame is sent again.
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
       sent_delay   <= '0;
       resend_delay <= '0;
+    end else if (tx_hold) begin
+      sent_delay   <= '0;
+      resend_delay <= '0;
     end else begin
-      sent_delay   <= {sent_delay[PHY_LATENCY-2:0], frame_done};
-      resend_delay <= {resend_delay[PHY_LATENCY-2:0], frame_done && frame_resend};
+      sent_delay   <= {sent_delay[PHY_LATENCY-2:0], frame_result && phase == CRC_LOW};
+      resend_delay <= {resend_delay[PHY_LATENCY-2:0], frame_result && phase == CRC_LOW && frame_resend};
     end
   end
 
-  always_ff @(posedge tx_clk)
-    if (frame_done)
-      done_slot <= frame_slot;
+  assign give_back = sent_delay[PHY_LATENCY-1];
 
-  cdc_sync #(.WIDTH(1)) sent_echo_sync (
-    .clk (tx_clk),
-    .d   (sent_echo),
-    .q   (sent_acked)
-  );
-
-  // The request and the slot bus are not reset, so the four phases stay
-  // intact through a tx reset.
   initial begin
-    sent_request = 1'b0;
-    sent_slot    = '0;
+    given_back  = '0;
+    next_buffer = 1'b0;
+    started     = '0;
   end
 
-  always_ff @(posedge tx_clk or posedge tx_rst) begin
-    if (tx_rst)
-      report_pending <= 1'b0;
-    else if (tx_hold)
-      report_pending <= 1'b0;
-    else if (sent_delay[PHY_LATENCY-1])
-      report_pending <= 1'b1;
-    else if (sent_request && sent_acked)
-      report_pending <= 1'b0;
-  end
-
+  // While the store is held for a core reset, every full buffer is given
+  // back unsent, because its result belongs to the index before the reset.
   always_ff @(posedge tx_clk) begin
-    if (sent_request == sent_acked) begin
-      if (!sent_request && report_pending && sent_slot == done_slot)
-        sent_request <= 1'b1;
-      else if (sent_request)
-        sent_request <= 1'b0;
+    if (tx_hold) begin
+      given_back  <= filled_tx;
+      next_buffer <= 1'b0;
+      started     <= '0;
+    end else begin
+      if (boundary && start_result)
+        started[next_buffer] <= 1'b1;
+      if (give_back) begin
+        given_back[frame_buffer_index] <= !given_back[frame_buffer_index];
+        started[frame_buffer_index]    <= 1'b0;
+        next_buffer                    <= !next_buffer;
+      end
     end
-    if (!sent_request && !sent_acked)
-      sent_slot <= done_slot;
   end
 
   // event pulses
   cdc_pulse sent_pulse (
     .src_clk   (tx_clk),
     .src_rst   (tx_rst),
-    .src_pulse (sent_delay[PHY_LATENCY-1]),
+    .src_pulse (give_back),
     .dst_clk   (core_clk),
     .dst_rst   (core_rst),
     .dst_pulse (core_result_sent)
