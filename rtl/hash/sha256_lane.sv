@@ -382,8 +382,38 @@ module sha256_lane #(
   logic [63:0] p_e_tree;
   logic [31:0] p_a_next, p_e_next;
 
-  assign h_ahead  = word_load[0] ? base[7] : g;
-  assign d_ahead  = word_load[4] ? base[3] : c;
+  // Per-byte copies of the load and feed-forward flags for this path. Byte 0
+  // of h and d uses the word copies of the load flag.
+  logic [5:0] byte_load;
+  logic [7:0] byte_feed;
+
+  for (genvar k = 0; k < 8; k++) begin : g_ahead_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) byte_feed[k] <= 1'b0;
+      else if (step[10]) byte_feed[k] <= slot_cycle == 7'd1;
+    end
+
+    if (k < 6) begin : g_load
+      (* keep *) always_ff @(posedge clk) begin
+        if (rst) byte_load[k] <= 1'b0;
+        else if (step[10]) byte_load[k] <= slot_cycle == 7'd2;
+      end
+    end
+
+    if (k < 4) begin : g_byte
+      logic load_h, load_d;
+      if (k == 0) begin : g_word
+        assign load_h = word_load[0];
+        assign load_d = word_load[4];
+      end else begin : g_copy
+        assign load_h = byte_load[k - 1];
+        assign load_d = byte_load[k + 2];
+      end
+      assign h_ahead[8*k +: 8] = load_h ? base[7][8*k +: 8] : g[8*k +: 8];
+      assign d_ahead[8*k +: 8] = load_d ? base[3][8*k +: 8] : c[8*k +: 8];
+    end
+  end
+
   assign p_e_tree = csa(d_ahead, h_ahead, kw);
   assign p_a_next = h_ahead + kw;
   assign p_e_next = p_e_tree[63:32] + p_e_tree[31:0];
@@ -392,12 +422,11 @@ module sha256_lane #(
   // block's a and e, so the load cycle's round returns them unchanged.
   always_ff @(posedge clk) begin
     if (step[10]) begin
-      if (feed_cycle) begin
-        p_a <= next_first ? IV[255:224] : sum[0];
-        p_e <= next_first ? IV[127:96] : sum[4];
-      end else begin
-        p_a <= p_a_next;
-        p_e <= p_e_next;
+      for (int k = 0; k < 4; k++) begin
+        if (byte_feed[k]) p_a[8*k +: 8] <= next_first ? IV[224+8*k +: 8] : sum[0][8*k +: 8];
+        else p_a[8*k +: 8] <= p_a_next[8*k +: 8];
+        if (byte_feed[4+k]) p_e[8*k +: 8] <= next_first ? IV[96+8*k +: 8] : sum[4][8*k +: 8];
+        else p_e[8*k +: 8] <= p_e_next[8*k +: 8];
       end
     end
   end
