@@ -235,7 +235,7 @@ number skipped, in order, ahead of the frame's own result. A number that is
 behind the expected one, or ahead by more than 1,024, sets the expected number
 anew (a resync) and produces no results for the numbers in between. When a
 frame causes the resync, its result carries the ``resync`` flag. When an idle
-word causes it, the flag on the next frame's result is not defined. Sequence
+word causes it, no result carries the flag. Sequence
 numbers wrap modulo 2^32, so number 0 follows 0xFFFFFFFF.
 
 For example, with 17 expected, an idle word naming 20 produces ``lost`` results

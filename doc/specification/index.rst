@@ -296,34 +296,18 @@ Retrain
 ~~~~~~~
 
 After link loss the link must retrain and carry traffic again within 1 ms,
-without reloading the device.
+without reloading the device. The link specification gives the steps
+("Retrain time"). A loss is seen within 4.8 us (a run of bad words after at
+most one frame, or a forwarded clock quiet for 64 core cycles), and the rx
+reset and the status frame that shows ``aligned`` clear take another 4.8 us.
+Training takes 77 us, of which the eye sweep is 128 taps x 85 rx cycles =
+72.5 us, and one sweep can be wasted if the training pattern starts in the
+middle of it. With the controller's reaction assumed at up to 100 us in each
+direction, the total is about 364 us against 1 ms.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Time
-   * - Loss detected (rx clock activity or alignment lost)
-     - 10 us
-   * - Controller sees ``aligned`` clear and sends training (assumed)
-     - up to 100 us
-   * - Eye search, 128 DELAYF taps in all pairs at once, 82 rx cycles a tap
-       (16 to settle, 64 to observe, 2 to record and step), 128 x 82 x
-       6.667 ns
-     - 70 us
-   * - Centring, bit alignment on the training marker, word deskew and a
-       final check
-     - up to 10 us
-   * - Controller sees ``aligned`` set and resumes frames (assumed)
-     - up to 100 us
-   * - Total
-     - about 290 us
-
-The plan reached about 150 us with a 30 us eye search and the controller's
-reaction counted once. The receiver as built observes each tap for four
-training blocks, and counting the reaction in both directions still leaves
-710 us of the 1 ms. The status byte reaches the controller within 1.4 us,
-which is inside the rounding.
+The plan reached about 150 us. It counted the controller's reaction once and
+took 30 us for the eye search, where the receiver as built watches each tap
+for four training blocks.
 
 
 Resources
@@ -493,8 +477,12 @@ together:
 - A bus that is read on the rising edge of a synchronized request (the sent
   slot of the result store, the rx counter snapshot) is held from before the
   request until after its echo, and must arrive within one core period.
+- A staging buffer is read no sooner than 26.7 ns after its last write
+  (three core cycles less one rx cycle, link specification, "Clock
+  crossings"), and the write must land inside that.
 - A single-bit level, a toggle, a bus that changes only while its reader is
-  in reset, and a block RAM read behind a crossed pointer need no bound.
+  in reset, and the result store (read two or more tx cycles after its
+  pointer has crossed) need no bound.
   The assertion of a reset is asynchronous and its release is timed in the
   destination domain.
 
@@ -515,7 +503,7 @@ together:
      - core
      - staging payload
      - dual-clock EBR, read after the descriptor has crossed
-     - none
+     - 26.7 ns (last write to first read)
    * - core
      - rx
      - staging buffer released
@@ -725,10 +713,10 @@ bit time:
      - 150
    * - Drift after training, voltage and temperature (assumed)
      - 200
-   * - DELAYF tap step, half on each side (assumed)
-     - 50
+   * - Centring error, half a 25 ps DELAYF tap either way (assumed)
+     - 25
    * - Margin left
-     - 867
+     - 892
 
 Return link
 ~~~~~~~~~~~
@@ -951,9 +939,10 @@ Departures from the plan
      - A descriptor written just before the loss can cross after the flush.
    * - Retrain budget
      - about 150 us
-     - about 290 us
-     - The controller's reaction is counted in both directions, and the
-       eye search observes each tap for four training blocks.
+     - about 364 us
+     - The controller's reaction is counted in both directions, one sweep
+       can be wasted, and the eye search watches each tap for four training
+       blocks.
 
 
 Verification
