@@ -77,23 +77,32 @@ module collector
   logic                  push, pop;
   entry_t                push_entry, head;
 
-  assign queue_full  = (queue_write - queue_read) == (QUEUE_LOG2+1)'(QUEUE_DEPTH);
-  assign queue_empty = queue_write == queue_read;
-  assign head        = queue[queue_read[QUEUE_LOG2-1:0]];
+  logic [QUEUE_LOG2:0]   queue_count, queue_count_next;
+
+  assign head             = queue[queue_read[QUEUE_LOG2-1:0]];
+  assign queue_count_next = queue_count + (QUEUE_LOG2+1)'(push) - (QUEUE_LOG2+1)'(pop);
 
   always_ff @(posedge clk)
     if (push)
       queue[queue_write[QUEUE_LOG2-1:0]] <= push_entry;
 
+  // Full and empty are registered from the next count, to keep the pointer
+  // arithmetic off the push and pop decisions.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       queue_write <= '0;
       queue_read  <= '0;
+      queue_count <= '0;
+      queue_full  <= 1'b0;
+      queue_empty <= 1'b1;
     end else begin
       if (push)
         queue_write <= queue_write + 1'b1;
       if (pop)
         queue_read <= queue_read + 1'b1;
+      queue_count <= queue_count_next;
+      queue_full  <= queue_count_next == (QUEUE_LOG2+1)'(QUEUE_DEPTH);
+      queue_empty <= queue_count_next == '0;
     end
 
   // Intake register. A descriptor is taken only into an empty register, and

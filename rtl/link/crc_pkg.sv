@@ -52,53 +52,54 @@ package crc_pkg;
   // Matrix forms for wide updates. Both CRCs are linear in register and
   // data, so each output bit of an update is the parity of a fixed set of
   // input bits. Built as constants and applied as flat parities, they map to
-  // shallow XOR trees, where the bytewise loop leaves a long chain.
-  function automatic logic [31:0][63:0] crc32c_data_matrix(input int count);
-    logic [31:0][63:0] matrix;
+  // shallow XOR trees, where the bytewise loop leaves a long chain. Row i,
+  // the inputs of output bit i, is bits 64i+63 to 64i of a flat vector.
+  function automatic logic [32*64-1:0] crc32c_data_matrix(input int count);
+    logic [32*64-1:0] matrix;
     for (int k = 0; k < 64; k++) begin
       logic [31:0] column;
       column = crc32c_bytes('0, 64'd1 << k, count);
       for (int i = 0; i < 32; i++)
-        matrix[i][k] = column[i];
+        matrix[64*i + k] = column[i];
     end
     return matrix;
   endfunction
 
   // register bit k enters as column k
-  function automatic logic [31:0][63:0] crc32c_state_matrix(input int count);
-    logic [31:0][63:0] matrix;
+  function automatic logic [32*64-1:0] crc32c_state_matrix(input int count);
+    logic [32*64-1:0] matrix;
     matrix = '0;
     for (int k = 0; k < 32; k++) begin
       logic [31:0] column;
       column = crc32c_bytes(32'd1 << k, 64'd0, count);
       for (int i = 0; i < 32; i++)
-        matrix[i][k] = column[i];
+        matrix[64*i + k] = column[i];
     end
     return matrix;
   endfunction
 
-  function automatic logic [31:0] crc32c_apply(input logic [31:0][63:0] matrix, input logic [63:0] bits);
+  function automatic logic [31:0] crc32c_apply(input logic [32*64-1:0] matrix, input logic [63:0] bits);
     logic [31:0] result;
     for (int i = 0; i < 32; i++)
-      result[i] = ^(bits & matrix[i]);
+      result[i] = ^(bits & matrix[64*i +: 64]);
     return result;
   endfunction
 
-  function automatic logic [15:0][63:0] crc16_data_matrix(input int count);
-    logic [15:0][63:0] matrix;
+  function automatic logic [16*64-1:0] crc16_data_matrix(input int count);
+    logic [16*64-1:0] matrix;
     for (int k = 0; k < 64; k++) begin
       logic [15:0] column;
       column = crc16_bytes('0, 64'd1 << k, count);
       for (int i = 0; i < 16; i++)
-        matrix[i][k] = column[i];
+        matrix[64*i + k] = column[i];
     end
     return matrix;
   endfunction
 
-  function automatic logic [15:0] crc16_apply(input logic [15:0][63:0] matrix, input logic [63:0] bits);
+  function automatic logic [15:0] crc16_apply(input logic [16*64-1:0] matrix, input logic [63:0] bits);
     logic [15:0] result;
     for (int i = 0; i < 16; i++)
-      result[i] = ^(bits & matrix[i]);
+      result[i] = ^(bits & matrix[64*i +: 64]);
     return result;
   endfunction
 

@@ -48,38 +48,68 @@ module deframer
   localparam int RELEASE_RAM    = 4;
 
   // CRC update matrices
-  localparam logic [31:0][63:0] DATA_FULL       = crc_pkg::crc32c_data_matrix(6);
-  localparam logic [31:0][63:0] DATA_TWO        = crc_pkg::crc32c_data_matrix(2);
-  localparam logic [31:0][63:0] DATA_WRITE_LAST = crc_pkg::crc32c_data_matrix(WRITE_LAST);
-  localparam logic [31:0][63:0] STATE_FULL      = crc_pkg::crc32c_state_matrix(6);
-  localparam logic [31:0][63:0] STATE_TWO       = crc_pkg::crc32c_state_matrix(2);
-  localparam logic [31:0][63:0] STATE_WRITE     = crc_pkg::crc32c_state_matrix(WRITE_LAST);
-  localparam logic [31:0][63:0] STATE_RELEASE   = crc_pkg::crc32c_state_matrix(RELEASE_LAST);
-  localparam logic [15:0][63:0] IDLE_DATA       = crc_pkg::crc16_data_matrix(4);
+  localparam logic [32*64-1:0] DATA_FULL       = crc_pkg::crc32c_data_matrix(6);
+  localparam logic [32*64-1:0] DATA_TWO        = crc_pkg::crc32c_data_matrix(2);
+  localparam logic [32*64-1:0] DATA_WRITE_LAST = crc_pkg::crc32c_data_matrix(WRITE_LAST);
+  localparam logic [32*64-1:0] STATE_FULL      = crc_pkg::crc32c_state_matrix(6);
+  localparam logic [32*64-1:0] STATE_TWO       = crc_pkg::crc32c_state_matrix(2);
+  localparam logic [32*64-1:0] STATE_WRITE     = crc_pkg::crc32c_state_matrix(WRITE_LAST);
+  localparam logic [32*64-1:0] STATE_RELEASE   = crc_pkg::crc32c_state_matrix(RELEASE_LAST);
+  localparam logic [16*64-1:0] IDLE_DATA       = crc_pkg::crc16_data_matrix(4);
   localparam logic [15:0]       IDLE_CONSTANT   = crc_pkg::crc16_bytes(crc_pkg::CRC16_INIT, 64'd0, 4) ^ IDLE_XOR;
 
-  // input stage: word class and CRC terms of the word alone
+  // input stages: word class and CRC terms of the word alone
   // Only the register part of each CRC update stays in the loop. The data
-  // part is taken here, a cycle early.
+  // part is taken two cycles early, first as parities of three 16-bit slices
+  // and then combined. A single stage left chains of eight LUTs, because the
+  // mapper shares terms across the CRC-32C and CRC-16 trees.
+  function automatic logic [2:0][31:0] slice_terms(input logic [32*64-1:0] matrix, input logic [47:0] bits);
+    logic [2:0][31:0] terms;
+    for (int slice = 0; slice < 3; slice++)
+      terms[slice] = crc_pkg::crc32c_apply(matrix, {bits & (48'hFFFF << (16 * slice)), 16'd0});
+    return terms;
+  endfunction
+
+  logic [47:0]      early_word;
+  logic             early_start, early_training;
+  logic [2:0][31:0] early_full, early_two, early_write_last;
+  logic [1:0][15:0] early_idle;
+
+  always_ff @(posedge clk) begin
+    early_word       <= word;
+    early_start      <= word == START_WORD;
+    early_training   <= word == TRAIN_MARKER || word == TRAIN_FILL;
+    early_full       <= slice_terms(DATA_FULL, word);
+    early_two        <= slice_terms(DATA_TWO, word);
+    early_write_last <= slice_terms(DATA_WRITE_LAST, word);
+    early_idle[0]    <= crc_pkg::crc16_apply(IDLE_DATA, {word[47:32], 48'd0});
+    early_idle[1]    <= crc_pkg::crc16_apply(IDLE_DATA, {16'd0, word[31:16], 32'd0});
+  end
+
   logic [47:0] in_word;
   logic        in_aligned, in_start, in_idle, in_training;
   logic [31:0] term_full, term_two, term_write_last;
 
   always_ff @(posedge clk) begin
-    in_word         <= word;
-    in_start        <= word == START_WORD;
-    in_idle         <= (crc_pkg::crc16_apply(IDLE_DATA, {word[47:16], 32'd0}) ^ IDLE_CONSTANT) == word[15:0];
-    in_training     <= word == TRAIN_MARKER || word == TRAIN_FILL;
-    term_full       <= crc_pkg::crc32c_apply(DATA_FULL, {word, 16'd0});
-    term_two        <= crc_pkg::crc32c_apply(DATA_TWO, {word, 16'd0});
-    term_write_last <= crc_pkg::crc32c_apply(DATA_WRITE_LAST, {word, 16'd0});
+    in_word         <= early_word;
+    in_start        <= early_start;
+    in_training     <= early_training;
+    in_idle         <= (early_idle[0] ^ early_idle[1] ^ IDLE_CONSTANT) == early_word[15:0];
+    term_full       <= early_full[0] ^ early_full[1] ^ early_full[2];
+    term_two        <= early_two[0] ^ early_two[1] ^ early_two[2];
+    term_write_last <= early_write_last[0] ^ early_write_last[1] ^ early_write_last[2];
   end
 
+  logic early_aligned;
+
   always_ff @(posedge clk or posedge rst)
-    if (rst)
-      in_aligned <= 1'b0;
-    else
-      in_aligned <= aligned;
+    if (rst) begin
+      early_aligned <= 1'b0;
+      in_aligned    <= 1'b0;
+    end else begin
+      early_aligned <= aligned;
+      in_aligned    <= early_aligned;
+    end
 
   // frame state
   typedef enum logic [1:0] {HUNT, HEADER, BODY, DISCARD} state_t;
@@ -136,7 +166,7 @@ module deframer
   end
 
   // CRC registers
-  function automatic logic [31:0] advance(input logic [31:0][63:0] matrix, input logic [31:0] crc);
+  function automatic logic [31:0] advance(input logic [32*64-1:0] matrix, input logic [31:0] crc);
     return crc_pkg::crc32c_apply(matrix, {32'd0, crc});
   endfunction
 
