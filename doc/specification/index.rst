@@ -473,16 +473,15 @@ together:
 - A Gray pointer must reach its first synchronizer flop within the shorter of
   the two clock periods, so a sample sees the old or the new value and
   nothing in between. The same bound holds for a ``cdc_fifo`` whose RAM is
-  distributed.
-- A bus that is read on the rising edge of a synchronized request (the sent
-  slot of the result store, the rx counter snapshot) is held from before the
-  request until after its echo, and must arrive within one core period.
+  distributed and for the result framer's frame buffers.
+- A bus that is read on the rising edge of a synchronized request (the rx
+  counter snapshot) is held from before the request until after its echo,
+  and must arrive within one core period.
 - A staging buffer is read no sooner than 26.7 ns after its last write
   (three core cycles less one rx cycle, link specification, "Clock
   crossings"), and the write must land inside that.
-- A single-bit level, a toggle, a bus that changes only while its reader is
-  in reset, and the result store (read two or more tx cycles after its
-  pointer has crossed) need no bound.
+- A single-bit level, a toggle and a bus that changes only while its reader
+  is in reset need no bound.
   The assertion of a reset is asynchronous and its release is timed in the
   destination domain.
 
@@ -547,14 +546,14 @@ together:
    * - core
      - tx
      - results
-     - dual-clock EBR store, Gray write and acknowledge pointers through
-       ``cdc_sync``
-     - 6.667 ns (pointers)
+     - two frame buffers in distributed RAM, each handed over by a toggle
+       through ``cdc_sync``
+     - 6.667 ns (buffer words)
    * - tx
      - core
-     - frame sent, with its slot
-     - four-phase handshake, slot bus read on the request
-     - 11.111 ns (slot bus)
+     - frame sent (buffer given back)
+     - a toggle per frame buffer through ``cdc_sync``
+     - none
    * - rx and core
      - tx
      - status byte (``aligned``, ``hold_off``, ``force_hold_off``, ``ready``,
@@ -629,8 +628,9 @@ a descriptor or a result across a reset of one side:
   the core. An rx reset or a link loss leaves them alone, so a descriptor
   written just before the loss still reaches the collector.
 - Results stay in the core-side result store until the tx side reports the
-  frame fully sent. The tx side reads them straight from the store, and after
-  a tx reset it starts again from the oldest result not yet acknowledged.
+  frame fully sent. The core copies the oldest unsent results into two frame
+  buffers that tx sends from, and a tx reset leaves the buffers and their
+  hand-over alone, so the frame that the reset cut is sent again whole.
 
 Each domain alone
 ~~~~~~~~~~~~~~~~~
@@ -655,9 +655,9 @@ Each domain alone
    * - tx
      - Resets the framer. The forwarded clock keeps running, and the result
        store keeps the results not yet acknowledged. From the register write
-       to the first byte sent again takes 3.70 us, less than one chunk
-       interval (6.827 us), so the store holds at most one extra result and
-       staging never backs up.
+       to the first byte sent again takes less than one chunk interval
+       (6.827 us, shell specification, "Resets"), so the store holds at most
+       one extra result and staging never backs up.
      - The frame that was cut is sent again whole, and a result can arrive
        twice with the same content. The host drops the repeat.
    * - sdram
