@@ -98,7 +98,11 @@ follows a write-back of the same bucket reads the data just written.
 The limit of four fills matches the engine's four miss slots.
 
 A clear of N buckets (``cmd_bucket`` = N - 1) writes zero to every word of
-buckets 0 to N - 1 and then answers ``clear done`` once. The full clear
+buckets 0 to N - 1 and then answers ``clear done`` once. A clear command that
+arrives while a clear is still outstanding is merged with it, and keeps the
+outstanding clear's count. An engine may therefore send its clear again after
+an sdram reset, which the controller is replaying anyway, and still gets
+exactly one ``clear done``. The full clear
 after a core reset takes 2^18 x 135 cycles plus refreshes, 0.29 s. The
 testbench shortens it with ``CLEAR_BUCKETS``.
 
@@ -177,7 +181,10 @@ fall before the down FIFO's reset handshake can end.
        had already arrived. Outstanding write-backs get no response, and a
        write-back whose words were still being taken has the rest of its
        words accepted and dropped. A clear in progress is sent again from
-       bucket zero once ``sdram_ready`` rises, and answered once.
+       bucket zero once ``sdram_ready`` rises, and answered once. All fill
+       failed responses come while ``sdram_ready`` is low, so an engine that
+       fails its fills on the falling ready and ignores responses while it is
+       low loses nothing.
    * - ``sdram_cold_rst`` (PLL lock lost, power-on)
      - CKE goes low and the command pins show INHIBIT. When the reset ends,
        the controller runs the whole initialization again: 100 us of NOP

@@ -121,6 +121,7 @@ module sdram_ctrl
   logic        replay_push;
   logic        take;
   logic        fill_push;
+  logic        clear_merge;
   logic        fill_pop;
 
   // The up FIFO's block RAM output is registered once before any decision.
@@ -163,6 +164,11 @@ module sdram_ctrl
   assign replay_push = !core_rst && clear_replay && core_up && !flushing && !collecting && skid_room;
   assign take        = up_valid && core_up && !flushing;
 
+  // A clear that comes while another is outstanding, as when the engine
+  // sends its clear again after an sdram reset that we are already
+  // replaying, is merged with it and answered by the one clear done.
+  assign clear_merge = accept_cmd && cmd_op == SDRAM_CLEAR && clear_pending;
+
   assign fill_push = accept_cmd && cmd_op == SDRAM_FILL;
   assign fill_pop  = (flushing && fill_count != 0) ||
                      (take && up_data[35] && up_data[1:0] == RSP_FILL_DONE);
@@ -176,7 +182,7 @@ module sdram_ctrl
       skid_push = 1'b1;
       skid_data = {1'b1, 8'b0, SDRAM_CLEAR, clear_slot, 2'b0, clear_count};
     end else begin
-      skid_push = accept_cmd;
+      skid_push = accept_cmd && !clear_merge;
       skid_data = {1'b1, 8'b0, cmd_op, cmd_slot, 2'b0, cmd_bucket};
     end
   end
@@ -208,7 +214,7 @@ module sdram_ctrl
       if (wb_remaining == 0) collecting <= 1'b0;
     end
 
-    if (accept_cmd && cmd_op == SDRAM_CLEAR) begin
+    if (accept_cmd && cmd_op == SDRAM_CLEAR && !clear_pending) begin
       clear_pending <= 1'b1;
       clear_slot    <= cmd_slot;
       clear_count   <= cmd_bucket;
