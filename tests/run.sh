@@ -84,7 +84,7 @@ rtl_files() {
 
 PRIMITIVE_MODELS=(tests/primitives/tb_clock_control.sv tests/primitives/EHXPLLL.sv tests/primitives/CLKDIVF.sv
                   tests/primitives/ECLKSYNCB.sv tests/primitives/DELAYF.sv tests/primitives/IDDRX2F.sv
-                  tests/primitives/ODDRX2F.sv)
+                  tests/primitives/ODDRX2F.sv tests/primitives/ODDRX1F.sv)
 
 # Model
 
@@ -170,6 +170,18 @@ run_unit_entry_code() {
     "$dir/obj/Ventry_code_tb" +secded="$dir/secded.txt" +entry="$dir/entry.txt"
 }
 
+run_unit_sdram_ctrl() {
+    need verilator || return 1
+    local dir=$out/unit/sdram-ctrl
+    mkdir -p "$dir"
+    [[ -f rtl/sdram/sdram_ctrl.sv && -f rtl/shell/clock_reset.sv ]] || { echo "sdram_ctrl or clock_reset is not there yet"; return 1; }
+    "${VERILATOR_SIM[@]}" --top-module sdram_ctrl_tb -Mdir "$dir/obj" "${PRIMITIVE_MODELS[@]}" \
+        tests/tb/tb_log.sv tests/tb/sdram_model.sv tests/tb/sdram_board.sv rtl/mildew_pkg.sv rtl/common/*.sv \
+        rtl/shell/clock_reset.sv rtl/shell/reset_stretch.sv rtl/sdram/*.sv tests/unit/sdram_ctrl_tb.sv \
+        > "$dir/build.log" 2>&1 || { tail -n 30 "$dir/build.log"; return 1; }
+    (cd "$dir" && ./obj/Vsdram_ctrl_tb +verilator+rand+reset+2)
+}
+
 run_unit_sdram_model() {
     need verilator || return 1
     local dir=$out/unit/sdram-model
@@ -201,7 +213,7 @@ build_top() {
     fi
     "${VERILATOR_SIM[@]}" --top-module mildew_tb -GPAYLOAD_BYTES="$payload" -GCLEAR_BUCKETS="$clear" \
         -GVARIANT="\"$variant\"" -Mdir "$dir/obj" \
-        "${PRIMITIVE_MODELS[@]}" tests/tb/tb_log.sv tests/tb/sdram_model.sv "${design[@]}" \
+        "${PRIMITIVE_MODELS[@]}" tests/tb/tb_log.sv tests/tb/sdram_model.sv tests/tb/sdram_board.sv "${design[@]}" \
         tests/tb/mildew_tb.sv > "$dir/build.log" 2>&1 || { tail -n 40 "$dir/build.log"; return 1; }
 }
 
@@ -403,6 +415,7 @@ case $mode in
         step unit-entry-code run_unit_entry_code
         step unit-spi-regs run_unit_spi_regs
         step unit-sdram-model run_unit_sdram_model
+        step unit-sdram-ctrl run_unit_sdram_ctrl
         step unit-hash-A-256 run_unit_hash A 256
         step unit-hash-B-256 run_unit_hash B 256 ;;
     top)
@@ -423,6 +436,7 @@ case $mode in
         step unit-spi-regs run_unit_spi_regs
         step unit-entry-code run_unit_entry_code
         step unit-sdram-model run_unit_sdram_model
+        step unit-sdram-ctrl run_unit_sdram_ctrl
         step unit-hash-A-256 run_unit_hash A 256
         step unit-hash-B-256 run_unit_hash B 256
         step stub run_stub

@@ -60,6 +60,9 @@ module primitives_tb;
     result = $realtime - first;
   endtask
 
+  logic forwarded;
+  ODDRX1F clock_forward (.SCLK(sdram_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(forwarded));
+
   // Gearing loop-back: tx edge clock, divided clock, ODDRX2F, DELAYF, IDDRX2F
   logic load_n = 1'b1, move = 1'b0, direction = 1'b0, limit;
   logic [3:0] out_word = '0;
@@ -110,6 +113,14 @@ module primitives_tb;
     check(period > 3.33 && period < 3.34, $sformatf("tx edge period %f ns, want 3.333", period));
     period_of(3, period);
     check(period > 6.66 && period < 6.67, $sformatf("divided period %f ns, want 6.667", period));
+
+    // a clock forwarded through ODDRX1F follows its clock
+    repeat (3) @(posedge sdram_clk);
+    #0.5;
+    check(forwarded === 1'b1, "ODDRX1F high half a nanosecond after the rising edge");
+    @(negedge sdram_clk);
+    #0.5;
+    check(forwarded === 1'b0, "ODDRX1F low half a nanosecond after the falling edge");
 
     // shifted output: (3 + 4/8) - 2 = 1.5 VCO periods of 1.6 ns after CLKOP
     @(posedge sdram_clk);

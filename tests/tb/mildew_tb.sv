@@ -81,15 +81,10 @@ module mildew_tb;
     .spi_miso   (spi_miso)
   );
 
-  sdram_model #(.NAME("sdram low")) sdram_low (
-    .clk(sdram_clk[0]), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
-    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm[1:0]),
-    .dq(sdram_dq[15:0]));
-
-  sdram_model #(.NAME("sdram high")) sdram_high (
-    .clk(sdram_clk[1]), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n),
-    .cas_n(sdram_cas_n), .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm[3:2]),
-    .dq(sdram_dq[31:16]));
+  sdram_board board (
+    .fpga_clk(sdram_clk), .fpga_cke(sdram_cke), .fpga_cs_n(sdram_cs_n), .fpga_ras_n(sdram_ras_n),
+    .fpga_cas_n(sdram_cas_n), .fpga_we_n(sdram_we_n), .fpga_ba(sdram_ba), .fpga_a(sdram_a),
+    .fpga_dqm(sdram_dqm), .dq(sdram_dq));
 
   // Oscillator
   always #20 clk_25m = ~clk_25m;
@@ -439,10 +434,10 @@ module mildew_tb;
     bank = (bucket >> 3) & 3;
     row = bucket >> 5;
     column = ((bucket & 7) << 7) | word;
-    old = {sdram_high.peek(bank, row, column), sdram_low.peek(bank, row, column)};
+    old = {board.sdram_high.peek(bank, row, column), board.sdram_low.peek(bank, row, column)};
     if (xor_in) value ^= old;
-    sdram_low.poke(bank, row, column, value[15:0]);
-    sdram_high.poke(bank, row, column, value[31:16]);
+    board.sdram_low.poke(bank, row, column, value[15:0]);
+    board.sdram_high.poke(bank, row, column, value[31:16]);
   endtask
 
   // Buckets from CLEAR_BUCKETS up are cleared here, standing in for the rest of the index clear
@@ -456,13 +451,13 @@ module mildew_tb;
 
   task automatic clear_upper_buckets();
     int unsigned keys [$];
-    foreach (sdram_low.memory[key]) if (upper_bucket(key)) keys.push_back(key);
-    foreach (keys[n]) sdram_low.memory.delete(keys[n]);
+    foreach (board.sdram_low.memory[key]) if (upper_bucket(key)) keys.push_back(key);
+    foreach (keys[n]) board.sdram_low.memory.delete(keys[n]);
     tb_log::line($sformatf("note %0d testbench cleared %0d words from bucket %0d up", tb_log::now_ps(),
                            keys.size(), CLEAR_BUCKETS));
     keys.delete();
-    foreach (sdram_high.memory[key]) if (upper_bucket(key)) keys.push_back(key);
-    foreach (keys[n]) sdram_high.memory.delete(keys[n]);
+    foreach (board.sdram_high.memory[key]) if (upper_bucket(key)) keys.push_back(key);
+    foreach (keys[n]) board.sdram_high.memory.delete(keys[n]);
   endtask
 
   // ------------------------------------------------------------------
@@ -599,12 +594,12 @@ module mildew_tb;
         counters = {counters, $sformatf(" %0x=%0x", address, value)};
       end
       tb_log::event_line(counters);
-      if (sdram_low.commands != sdram_high.commands || sdram_low.command_digest != sdram_high.command_digest)
+      if (board.sdram_low.commands != board.sdram_high.commands || board.sdram_low.command_digest != board.sdram_high.command_digest)
         tb_log::error("the two SDRAMs saw different commands");
-      if (sdram_low.commands == 0) tb_log::error("no SDRAM command was seen");
+      if (board.sdram_low.commands == 0) tb_log::error("no SDRAM command was seen");
     end
     tb_log::line($sformatf("note %0d %0d results, %0d status frames, %0d SDRAM commands",
-                           tb_log::now_ps(), result_count, status_frames, sdram_low.commands));
+                           tb_log::now_ps(), result_count, status_frames, board.sdram_low.commands));
     tb_log::line($sformatf("done %0d", tb_log::now_ps()));
     $display("testbench: %0d results, %0d errors", result_count, tb_log::errors);
     $fclose(tb_log::fd);

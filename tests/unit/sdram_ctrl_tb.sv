@@ -1,0 +1,271 @@
+// SDRAM controller with the clocks and resets of the shell, against two SDRAM models: clear,
+// write-backs and fills across banks and rows, a fill behind a write-back of its bucket, an sdram
+// soft reset during fills, and a long idle spell for refresh
+`timescale 1ns / 1fs
+module sdram_ctrl_tb;
+
+  import mildew_pkg::*;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string text);
+    if (condition) passed++;
+    else begin
+      failed++;
+      if (failed < 30) $display("FAIL %s", text);
+    end
+  endtask
+
+  logic clk_25m = 1'b0;
+  always #20 clk_25m = ~clk_25m;
+
+  logic       core_clk, sdram_clk, sdram_clk_shifted, tx_eclk, tx_clk;
+  logic       core_rst, sdram_rst, sdram_cold_rst, tx_rst, tx_phy_rst, rx_rst, rx_core_rst;
+  logic [2:0] pll_lock;
+  logic [3:0] soft_reset = '0;
+
+  clock_reset clocks (
+    .clk_25m(clk_25m), .core_clk(core_clk), .sdram_clk(sdram_clk), .sdram_clk_shifted(sdram_clk_shifted),
+    .tx_eclk(tx_eclk), .tx_clk(tx_clk), .rx_clk(1'b0), .core_soft_reset(soft_reset), .rx_link_loss(1'b0),
+    .core_link_loss(1'b0), .core_rst(core_rst), .sdram_rst(sdram_rst), .sdram_cold_rst(sdram_cold_rst),
+    .tx_rst(tx_rst), .tx_phy_rst(tx_phy_rst), .rx_rst(rx_rst), .rx_core_rst(rx_core_rst),
+    .core_pll_lock(pll_lock));
+
+  logic        cmd_valid = 1'b0, cmd_ready;
+  logic [1:0]  cmd_op = '0, cmd_slot = '0;
+  logic [17:0] cmd_bucket = '0;
+  logic        wb_valid = 1'b0, wb_ready;
+  logic [31:0] wb_data = '0;
+  logic        fill_valid, fill_last;
+  logic [31:0] fill_data;
+  logic [1:0]  fill_slot;
+  logic        rsp_valid;
+  logic [1:0]  rsp_kind, rsp_slot;
+  logic        sdram_ready;
+
+  wire  [1:0]  sdram_clk_pin;
+  wire         sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  wire  [1:0]  sdram_ba;
+  wire  [12:0] sdram_a;
+  wire  [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+
+  sdram_ctrl controller (
+    .core_clk(core_clk), .core_rst(core_rst), .cmd_valid(cmd_valid), .cmd_ready(cmd_ready),
+    .cmd_op(cmd_op), .cmd_slot(cmd_slot), .cmd_bucket(cmd_bucket), .wb_valid(wb_valid),
+    .wb_ready(wb_ready), .wb_data(wb_data), .fill_valid(fill_valid), .fill_data(fill_data),
+    .fill_slot(fill_slot), .fill_last(fill_last), .rsp_valid(rsp_valid), .rsp_kind(rsp_kind),
+    .rsp_slot(rsp_slot), .sdram_ready(sdram_ready), .sdram_clk(sdram_clk),
+    .sdram_clk_shifted(sdram_clk_shifted), .sdram_rst(sdram_rst), .sdram_cold_rst(sdram_cold_rst),
+    .sdram_clk_pin(sdram_clk_pin), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
+    .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba),
+    .sdram_a(sdram_a), .sdram_dqm(sdram_dqm), .sdram_dq(sdram_dq));
+
+  sdram_board board (
+    .fpga_clk(sdram_clk_pin), .fpga_cke(sdram_cke), .fpga_cs_n(sdram_cs_n), .fpga_ras_n(sdram_ras_n),
+    .fpga_cas_n(sdram_cas_n), .fpga_we_n(sdram_we_n), .fpga_ba(sdram_ba), .fpga_a(sdram_a),
+    .fpga_dqm(sdram_dqm), .dq(sdram_dq));
+
+
+  // what each bucket should hold
+  logic [31:0] image [int unsigned];
+
+  function automatic logic [31:0] expected_word(input int bucket, input int word);
+    int unsigned key;
+    key = 32'(bucket) * 128 + 32'(word);
+    return image.exists(key) ? image[key] : 32'h0;
+  endfunction
+
+  // responses and fill words, in arrival order
+  typedef struct {
+    logic [1:0] kind;
+    logic [1:0] slot;
+  } response_t;
+
+  response_t   responses [$];
+  logic [31:0] fill_words [$];
+  logic [1:0]  fill_slots [$];
+  int          fill_lasts = 0;
+
+  always @(posedge core_clk) if (!core_rst) begin
+    if (rsp_valid) begin
+      response_t response;
+      response.kind = rsp_kind;
+      response.slot = rsp_slot;
+      responses.push_back(response);
+    end
+    if (fill_valid) begin
+      fill_words.push_back(fill_data);
+      fill_slots.push_back(fill_slot);
+      if (fill_last) fill_lasts++;
+    end
+  end
+
+  // no port accepts a transfer while the controller is in reset
+  always @(posedge core_clk)
+    if (core_rst && (cmd_ready === 1'b1 || wb_ready === 1'b1))
+      check(0, "cmd_ready or wb_ready high during a core reset");
+
+  task automatic command(input logic [1:0] op, input logic [1:0] slot, input int bucket);
+    @(negedge core_clk);
+    cmd_valid = 1'b1;
+    cmd_op = op;
+    cmd_slot = slot;
+    cmd_bucket = 18'(bucket);
+    do @(posedge core_clk); while (cmd_ready !== 1'b1);
+    #1 cmd_valid = 1'b0;
+  endtask
+
+  task automatic write_back(input logic [1:0] slot, input int bucket, input int seed);
+    command(SDRAM_WRITEBACK, slot, bucket);
+    for (int word = 0; word < BUCKET_WORDS; word++) begin
+      logic [31:0] value;
+      value = {16'(seed), 8'(bucket), 8'(word)} ^ 32'($urandom);
+      image[32'(bucket) * 128 + 32'(word)] = value;
+      @(negedge core_clk);
+      wb_valid = 1'b1;
+      wb_data = value;
+      do @(posedge core_clk); while (wb_ready !== 1'b1);
+      #1 wb_valid = 1'b0;
+    end
+  endtask
+
+  task automatic wait_responses(input int count, input real limit_ns);
+    realtime start;
+    start = $realtime;
+    while (responses.size() < count && $realtime - start < limit_ns) @(posedge core_clk);
+    check(responses.size() >= count, $sformatf("%0d of %0d responses within %.0f ns", responses.size(),
+                                               count, limit_ns));
+  endtask
+
+  task automatic expect_response(input logic [1:0] kind, input logic [1:0] slot, input string what);
+    response_t response;
+    if (responses.size() == 0) begin
+      check(0, $sformatf("%s: no response", what));
+      return;
+    end
+    response = responses.pop_front();
+    check(response.kind == kind && response.slot == slot,
+          $sformatf("%s: response %0d slot %0d, want %0d slot %0d", what, response.kind, response.slot, kind, slot));
+  endtask
+
+  task automatic expect_fill(input int bucket, input logic [1:0] slot, input string what);
+    int wrong;
+    wrong = 0;
+    if (fill_words.size() < BUCKET_WORDS) begin
+      check(0, $sformatf("%s: %0d fill words", what, fill_words.size()));
+      fill_words.delete();
+      fill_slots.delete();
+      return;
+    end
+    for (int word = 0; word < BUCKET_WORDS; word++) begin
+      logic [31:0] value;
+      logic [1:0] tag;
+      value = fill_words.pop_front();
+      tag = fill_slots.pop_front();
+      if (value !== expected_word(bucket, word) || tag !== slot) begin
+        if (wrong == 0)
+          $display("  %s: word %0d is %08x slot %0d, want %08x slot %0d", what, word, value, tag,
+                   expected_word(bucket, word), slot);
+        wrong++;
+      end
+    end
+    check(wrong == 0, $sformatf("%s: %0d wrong fill words", what, wrong));
+  endtask
+
+  int buckets [] = '{0, 1, 7, 8, 31, 32, 5000, 'h15555, 'h2AAAA, 'h3FFFF, 'h3FFFE, 'h20000};
+
+  initial begin
+    realtime start;
+    wait (core_rst === 1'b0);
+    start = $realtime;
+    wait (sdram_ready === 1'b1);
+    check(1, $sformatf("sdram_ready after %.1f us", ($realtime - start) / 1000.0));
+
+    // clear: earlier data is gone
+    for (int word = 0; word < BUCKET_WORDS; word++) begin
+      board.sdram_low.poke(0, 0, 128 + word, 16'hDEAD);
+      board.sdram_high.poke(0, 0, 128 + word, 16'hBEEF);
+    end
+    command(SDRAM_CLEAR, 2'd0, 63);
+    wait_responses(1, 2_000_000.0);
+    expect_response(RSP_CLEAR_DONE, 2'd0, "clear");
+    command(SDRAM_FILL, 2'd3, 1);
+    wait_responses(1, 100_000.0);
+    expect_response(RSP_FILL_DONE, 2'd3, "fill of a cleared bucket");
+    expect_fill(1, 2'd3, "fill of a cleared bucket");
+    check(fill_lasts == 1, $sformatf("fill_last seen %0d times for one fill", fill_lasts));
+
+    // write-backs across banks and rows, then fills in another order
+    foreach (buckets[n]) write_back(2'(n), buckets[n], n);
+    wait_responses(buckets.size(), 200_000.0);
+    foreach (buckets[n]) expect_response(RSP_WB_DONE, 2'(n), $sformatf("write-back of bucket %0x", buckets[n]));
+    for (int n = buckets.size() - 1; n >= 0; n--) command(SDRAM_FILL, 2'(n + 1), buckets[n]);
+    wait_responses(buckets.size(), 200_000.0);
+    for (int n = buckets.size() - 1; n >= 0; n--) begin
+      expect_response(RSP_FILL_DONE, 2'(n + 1), $sformatf("fill of bucket %0x", buckets[n]));
+      expect_fill(buckets[n], 2'(n + 1), $sformatf("fill of bucket %0x", buckets[n]));
+    end
+
+    // a fill right behind a write-back of its bucket reads the new data
+    write_back(2'd2, 'h15555, 99);
+    command(SDRAM_FILL, 2'd1, 'h15555);
+    wait_responses(2, 100_000.0);
+    expect_response(RSP_WB_DONE, 2'd2, "write-back before a fill");
+    expect_response(RSP_FILL_DONE, 2'd1, "fill after a write-back");
+    expect_fill('h15555, 2'd1, "fill after a write-back");
+
+    // an sdram soft reset during fills: every fill gets one response, done or failed
+    for (int n = 0; n < 4; n++) command(SDRAM_FILL, 2'(n), buckets[n + 4]);
+    wait (fill_words.size() > 10);
+    @(negedge core_clk) soft_reset = 4'b0100;
+    @(negedge core_clk) soft_reset = 4'b0000;
+    wait_responses(4, 300_000.0);
+    begin
+      int done_count, failed_count;
+      done_count = 0;
+      failed_count = 0;
+      for (int n = 0; n < 4; n++) begin
+        response_t response;
+        if (responses.size() == 0) break;
+        response = responses.pop_front();
+        check(response.slot == 2'(n), $sformatf("response %0d after the reset is for slot %0d", n, response.slot));
+        if (response.kind == RSP_FILL_DONE) done_count++;
+        else if (response.kind == RSP_FILL_FAILED) failed_count++;
+        else check(0, $sformatf("response kind %0d to a fill", response.kind));
+      end
+      check(done_count + failed_count == 4 && failed_count > 0,
+            $sformatf("fills across the reset: %0d done, %0d failed", done_count, failed_count));
+    end
+    fill_words.delete();
+    fill_slots.delete();
+    start = $realtime;
+    wait (sdram_ready === 1'b0 || $realtime - start > 50_000.0);
+    wait (sdram_ready === 1'b1);
+    check(1, "sdram_ready back after the soft reset");
+
+    // the index survives the reset and a long idle spell
+    #300_000;
+    foreach (buckets[n]) begin
+      command(SDRAM_FILL, 2'(n), buckets[n]);
+      wait_responses(1, 100_000.0);
+      expect_response(RSP_FILL_DONE, 2'(n), $sformatf("fill of bucket %0x after the reset", buckets[n]));
+      expect_fill(buckets[n], 2'(n), $sformatf("fill of bucket %0x after the reset", buckets[n]));
+    end
+
+    check(tb_log::errors == 0, $sformatf("%0d errors from the SDRAM models", tb_log::errors));
+    check(board.sdram_low.commands == board.sdram_high.commands && board.sdram_low.command_digest == board.sdram_high.command_digest,
+          "both SDRAMs saw the same commands");
+    $display("sdram_ctrl: %0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #5_000_000;
+    $display("FAIL time limit");
+    $display("sdram_ctrl: %0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
