@@ -212,3 +212,137 @@ overhead a block that the specification budgets, no more.
 A lane has 8 x 6.827 us = 54.61 us for each chunk at 600 MB/s, so it never
 falls behind at the paced rate. Its start queue only matters for bursts and
 for stalls of the digest side.
+
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+Placed and routed alone with the flow's settings, one lane uses 2,496 LUTs
+(carry cells included) and 1,269 flip-flops, against the plan's 2,600 LUTs
+and about 1,100 flip-flops. The flip-flops above the plan are the copies of
+the control registers and the schedule's registered partial sum. The lane
+reaches 120 to 133 MHz on four seeds, and the out-of-context run record for
+the SHA-256 lane gives the eight-lane region in its rectangle.
+
+
+BLAKE2s lane
+------------
+
+Pipeline
+~~~~~~~~
+
+The lane has four G units, one per column of the 16-word state, and each G
+unit is split into two stages with one carry chain apiece:
+
+- stage 1: ``a = a + b + m`` (a carry-save stage and one adder), then
+  ``d = (d ^ a) >>> 16`` in the first half of G or ``>>> 8`` in the second;
+- stage 2: ``c = c + d``, then ``b = (b ^ c) >>> 12`` or ``>>> 7``.
+
+A half of G goes through stage 1 and then stage 2, so a whole G takes four
+cycles, a column or diagonal step four cycles, a round eight and the ten
+rounds of a block 80. The lane keeps two chunks in flight, and they swap
+stages every cycle: while one chunk is in stage 1 the other is in stage 2.
+A chunk therefore keeps one phase of the pipeline, which we call its slot,
+from entry to digest. With one chunk alone, every other cycle of each stage
+is idle.
+
+The state words move between G units at the end of each step, so that the
+G units always work on columns of their inputs. After a column step, unit
+``i`` takes ``b`` from unit ``i + 1``, ``c`` from ``i + 2`` and ``d`` from
+``i + 3`` (modulo 4), and after a diagonal step the words move back. The
+move is made on the way out of stage 2, where ``a`` never moves.
+
+Blocks and set-up
+~~~~~~~~~~~~~~~~~
+
+After round 9 of a block the chunk spends one stage 1 cycle and one stage 2
+cycle on set-up, so a block takes 82 cycles. Stage 1 computes the new
+chaining value ``h' = h ^ v[0..7] ^ v[8..15]`` and the next block's state
+``{h', IV[0..3], IV[4..7] ^ (t, 0, f, 0)}``, with the byte counter
+``t = 64 (k + 1)`` for block ``k`` and ``f`` all ones on the last block. A
+chunk's first set-up uses the initial chaining value instead of ``h'``, which
+is the IV with ``0x01010020`` XORed into its first word (no key, 32-byte
+digest). To spare
+stage 2 a bypass, stage 1 writes ``c`` as ``IV - d`` and ``b`` pre-rotated
+and XORed with ``IV``, so that stage 2, run as an ordinary first half,
+returns exactly the set-up state. The chaining value travels with its chunk
+through both stages.
+
+Message blocks
+~~~~~~~~~~~~~~
+
+Each G unit has its own copy of the message RAM, 64 words of distributed RAM
+indexed by slot, block parity and word. A word is read in the cycle before
+stage 1 needs it and registered. The loader fills one block at a time, 16
+words in 17 cycles, holding each staging address for two cycles as the
+SHA-256 lane does. BLAKE2s reads its message words little-endian, so each
+32-bit half of a staging word is byte-swapped on its way into the RAM. A
+chunk's next block is loaded while the current one is compressed, and the
+loader serves the older chunk first. ``free_valid`` pulses when the last
+block of a chunk has been loaded, about one and a half blocks before its
+digest.
+
+Chunks and digests
+~~~~~~~~~~~~~~~~~~
+
+A start takes a free slot. The loader fetches block 0, and the chunk enters
+the pipeline at the next cycle of its phase, older chunks first, so digests
+leave in start order. The last block's set-up writes the digest,
+byte-swapped into the fingerprint's byte order, into a separate digest
+register and frees the slot. If that register is still full when a second
+chunk finishes, the whole pipeline holds until the first digest has been
+taken. The hold is decided a cycle ahead. The loader keeps running during a
+hold, because it never writes a block that the pipeline is reading.
+
+A release start waits until both slots are free, the loader is idle and the
+last digest has been taken. It then copies buffer words 0 to 3 into the digest
+register, as the SHA-256 lane does.
+
+``rst`` clears the slots, the start queue, the loader, the pipeline's valid
+flags and ``digest_valid``.
+
+Cycle counts
+~~~~~~~~~~~~
+
+Measured from the clock edge at which an idle lane accepts a start, with
+``B = PAYLOAD_BYTES / 64`` blocks. Entry waits for the chunk's phase, so a
+count can be one cycle longer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Cycles
+     - 4,096 bytes
+     - 256 bytes
+   * - ``free_valid``
+     - 82 B - 123
+     - 5,125
+     - 205
+   * - ``digest_valid``
+     - 82 B + 23
+     - 5,271
+     - 351
+   * - ``digest_valid`` and ``free_valid`` (release)
+     - 7
+     - 7
+     - 7
+
+A chunk takes 5,271 cycles, 58.57 us at 90 MHz, against the main
+specification's 58.31 us (64 blocks of 82 cycles). The 23 cycles of entry
+are the load of block 0 and the wait for the chunk's phase. Sixteen buffers
+give 16 x 4,096 B / (4.59 + 58.57) us = 1,038 MB/s, as the main
+specification derives.
+
+Size and timing
+~~~~~~~~~~~~~~~
+
+Placed and routed alone with the flow's settings, one lane uses 4,262 LUTs,
+256 of them as distributed RAM, and 2,036 flip-flops. That is far above the
+plan's estimate of about 2,400 LUTs and 1,700 flip-flops. The step shuffle
+costs about 640 LUTs, the message RAM with its read multiplexers about 610,
+and the digest register's release path about 250. The lane reaches 119 to
+127 MHz on four seeds. Eight lanes need about 34,100 LUTs, which is more than
+the hash rectangle holds (26,048), so variant B does not fit the region that
+was sized from the plan's estimate. This is open, and the out-of-context run
+record for the BLAKE2s lane gives the figures.
