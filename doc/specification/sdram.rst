@@ -380,7 +380,7 @@ Capture at 32 ns needs:
 
 **Phase.** Both paths hold for ``phi`` from 2.38 to 4.57 ns. We take
 3.4 ns (153 degrees), which is 2 1/8 periods of a 625 MHz VCO and so an
-exact PLL setting. The least margin is then 1.0 ns (command setup), and the
+exact PLL setting (``SDRAM_CLOCK_PHASE`` of 153 in ``clock_reset``). The least margin is then 1.0 ns (command setup), and the
 read path keeps 1.2 ns of setup and 1.5 ns of hold. A phase of 4.0 ns
 (180 degrees) would still work with 0.6 ns of read setup.
 
