@@ -188,10 +188,10 @@ clock is missing.
      - 512 cycles of 90 MHz, 5.69 us
 
 The tx length is set by the return link. From the write of ``SOFT_RESET``
-to the first byte of the resent frame takes about 555 tx cycles (3 to cross,
-512 in reset, 3 to release, 31 of start-up guard and a 6-byte status frame),
-3.70 us. That is under one chunk interval (6.827 us), so the store holds at
-most one extra result and staging never backs up.
+to the first byte of the resent frame takes about 524 tx cycles (3 to cross,
+512 in reset, 3 to release and a 6-byte status frame), 3.49 us. That is under
+one chunk interval (6.827 us), so the store holds at most one extra result
+and staging never backs up.
 
 Each domain alone
 ~~~~~~~~~~~~~~~~~
@@ -205,20 +205,20 @@ specifications give the rest.
    * - Reset
      - Shell units
    * - core
-     - The result store is emptied, and results not yet sent are lost. The tx
-       side is held by the store's reset handshake and sends only status
+     - The result store and both frame buffers are emptied, and results not
+       yet sent are lost. A result frame under way is cut, because its buffer
+       is about to be refilled, so the host sees one frame fail its CRC. The
+       tx side is held by the store's reset handshake and sends only status
        frames, with ``ready`` clear. Counters and ``CONTROL`` return to their
        reset values. An SPI transfer under way is ignored, and the slave
        waits for ``spi_cs_n`` to go high before it takes the next one.
        ``rx_rst`` and ``rx_core_rst`` follow the core reset.
    * - tx
      - The framer stops and the pairs send zero bytes, with the forwarded
-       clock still running. The store keeps every result that was not
-       acknowledged. After the reset, 31 cycles of zero bytes let any
-       acknowledge cut by the reset finish and the oldest unacknowledged
-       slot cross to tx. A status frame goes first, then the results from
-       that slot on. A frame that was fully sent but not yet acknowledged
-       is sent again and counted as resent.
+       clock still running. The store and the frame buffers keep every result
+       that was not given back. After the reset a status frame goes first,
+       then the oldest full buffer again, whole. A frame that was fully sent
+       but not yet given back is sent again and counted as resent.
    * - rx
      - Events already counted on the rx side are kept, because those
        counters have no reset. ``aligned`` clears in the status byte.
@@ -291,84 +291,85 @@ clock runs again.
 Result store and framer
 -----------------------
 
-The core side writes each result into a store of 64 slots, and the tx side
-sends result frames straight from the store. A slot is freed only when tx
-reports its frame fully sent, so a result is never held only in the
-crossing. The store is a dual-clock RAM of 512 words of 64 bits (two DP16KD),
+The core side writes each result into a store of 64 slots and copies the
+oldest unsent results, one at a time, into two frame buffers. The tx side
+sends each result frame from a frame buffer and gives the buffer back when
+the frame has left the pins. A slot is freed only then, so a result is never
+held only in the crossing. The store is 512 words of 64 bits (two DP16KD) on
+``core_clk``. The frame buffers are 16 words of 64 bits of distributed RAM,
 written on ``core_clk`` and read on ``tx_clk``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Word at ``{slot, w}``
+   * - Word ``w`` of a slot or a frame buffer
      - Content
-   * - ``w`` = 0 to 4
+   * - 0 to 4
      - result bytes ``8w`` to ``8w+7``, byte ``8w`` in bits 63:56
-   * - ``w`` = 5
+   * - 5
      - result bytes 40 to 45, then two zero bytes
-   * - ``w`` = 6, 7
+   * - 6, 7
      - not used
 
 The core takes a result when the store is not full, is not writing the
 previous one and is not held, and writes its six words in the next six
-cycles, so ``res_ready`` is low for six cycles after each transfer. The write
-pointer moves after the sixth word and crosses to tx as a Gray code. tx reads
-a slot only after it has seen the new write pointer, two or more tx cycles
-after the last word was written.
+cycles, so ``res_ready`` is low for six cycles after each transfer. 64 slots
+cover 437 us of return-link stall at full rate (one result every 6.827 us)
+before ``res_ready`` falls. A tx soft reset (3.49 us) fills at most one.
 
-64 slots cover 437 us of return-link stall at full rate (one result every
-6.827 us) before ``res_ready`` falls. A tx soft reset (3.70 us) fills at most
-one.
+Frame buffers
+~~~~~~~~~~~~~
+
+Buffer ``b`` holds a result while the core's ``filled[b]`` differs from the
+tx side's ``given_back[b]``. Each side only ever toggles its own bit, and
+each bit crosses through ``cdc_sync``. The core fills the buffers in turn,
+0, 1, 0 and so on: it reads the six words of the oldest unsent slot from the
+store, writes them into the buffer, and one cycle after the last word toggles
+``filled[b]``. The tx side sees the toggle two or three tx cycles later, when
+the buffer has long settled. When the frame has left the pins, tx toggles
+``given_back[b]``. The core sees the change, frees the oldest slot and may
+fill the buffer again. Buffers come back in the order they were filled, so
+no slot number has to cross.
+
+The toggles, the tx side's pointer to its oldest full buffer and a "started"
+bit per buffer have power-up values and no reset. A tx reset therefore
+leaves the hand-over intact. The buffer whose frame the reset cut is still
+full afterwards, and tx sends it again whole. If its frame had already been
+started before the reset, it is counted as resent.
+
+A core reset runs a reset handshake between the core half and the tx half of
+the store. The tx half never requests one, because a tx reset must keep the
+buffers. While the tx half is held it cuts any result frame under way and
+gives back every full buffer unsent, since those results belong to the index
+before the reset.
 
 Frames
 ~~~~~~
 
 Frames follow each other with no gap. At the end of each frame the tx side
-starts a result frame if a result is waiting, no result frame is still being
-reported (below) and fewer than four result frames have gone out since the
-last status frame. Otherwise it starts a status frame. The status byte is
+starts a result frame if its oldest buffer is full, the previous result frame
+has been given back, and fewer than four result frames have gone out since
+the last status frame. Otherwise it starts a status frame. The status byte is
 taken when the status frame starts, from ``aligned`` and ``hold_off`` (rx
 domain, ``hold_off`` ORed with ``force_hold_off``), ``ready`` (core, clear
 while the store is held) and ``sdram_ready`` (core), each through a
 synchronizer.
 
-Each word of a result frame is read from the store two byte times before
-its first byte is sent, and the block RAM output goes straight into a
-register.
-The CRC register follows the bytes already sent, so the high CRC byte is
-computed from the CRC and the last payload byte together.
+Each word of a result frame is read from the buffer just before its first
+byte goes out. The CRC register follows the bytes already sent, so the high
+CRC byte is computed from the CRC and the last payload byte together.
 
-Only one result frame is in flight between its start and the end of its
-report, so the report needs no queue. After each result frame the return link
-sends three status frames while the report completes, 68 tx cycles a result
-in all (seen in simulation with results always waiting). That is 2.2 million
-results a second, against 146,484 at 600 MB/s. A result that arrives just
-after a result frame has started waits at most 50 + 18 cycles and then takes
-50 of its own, 0.79 us.
+A buffer is given back four tx cycles after the last byte of its frame leaves
+the framer (``PHY_LATENCY``, which covers the ODDRX2F). A tx reset in those
+four cycles cancels it, and the frame is sent again. Since the next result
+frame waits for the give-back, a status frame always follows a result frame,
+56 tx cycles a result in all (seen in simulation with results always
+waiting). That is 2.7 million results a second, against 146,484 at 600 MB/s.
+A result that arrives just after a result frame has started waits at most
+56 cycles and then takes 50 of its own, 0.71 us, plus about 15 core cycles
+to be written and copied.
 
-Sent report
-~~~~~~~~~~~
-
-Four tx cycles after the last byte of a result frame leaves the framer
-(``PHY_LATENCY``, which covers the ODDRX2F), tx puts the frame's slot on the
-slot bus and then raises its request. The core synchronizes the request and,
-on its rising edge, frees the slot if it is the oldest unacknowledged one. The
-echo returns to tx, which drops the request and waits for the echo to fall.
-The slot bus holds from one cycle before the request rises until the echo
-has fallen, so the core reads it at least two core cycles after it settled.
-A report that names another slot frees nothing, which makes a repeat after a
-tx reset harmless. The request and the slot bus are not reset, so a tx reset
-never cuts a report in half.
-
-After a tx reset the tx side waits 31 cycles, takes the send pointer from the
-acknowledge pointer (which crosses to tx as a Gray code) and starts with a
-status frame. tx keeps the highest slot it has started in a register that a
-tx reset leaves alone, and a result frame for a lower slot is counted as
-resent. A core reset runs a reset handshake between the core half and the tx
-half of the store. The tx half never requests one, because a tx reset must
-keep the store.
-
-``core_result_sent`` pulses once for every result frame that was reported
+``core_result_sent`` pulses once for every buffer given back after its frame
 (resent ones too) and ``core_result_resent`` for every resent one, both in
 the core domain. They drive the counters at 0x11 and 0x21.
 
@@ -473,34 +474,20 @@ Crossings of the shell units
      - Routed bound
    * - core
      - tx
-     - store write pointer, Gray
-     - ``result_framer.write_gray_sync``
-     - 6.667 ns
-   * - core
-     - tx
-     - store acknowledge pointer, Gray
-     - ``result_framer.ack_gray_sync``
-     - 6.667 ns
-   * - core
-     - tx
-     - store words (dual-clock block RAM)
-     - ``result_framer.store``
-     - none, read only after the write pointer has crossed
+     - ``filled``, two toggles
+     - ``result_framer.filled_sync``
+     - none (levels)
    * - tx
      - core
-     - sent request
-     - ``result_framer.sent_request_sync``
-     - none (level)
+     - ``given_back``, two toggles
+     - ``result_framer.given_back_sync``
+     - none (levels)
    * - core
      - tx
-     - sent echo
-     - ``result_framer.sent_echo_sync``
-     - none (level)
-   * - tx
-     - core
-     - sent slot bus, read on the echo's rising edge
-     - ``result_framer.sent_slot``
-     - 11.111 ns
+     - frame buffer words (distributed RAM), read only after ``filled`` has
+       crossed
+     - ``result_framer.frame_buffer``
+     - 6.667 ns
    * - core and tx
      - tx and core
      - store reset handshake
@@ -579,11 +566,13 @@ Crossings of the shell units
      - ``wr_handshake``, ``rd_handshake``
      - none (levels)
 
-A bus read on the rising edge of a synchronized level (the sent slot and the
-rx snapshot) is held from before the level rises until after the echo has
-come back, and the reader takes it at least two of its cycles after the
-level changed at the source. One core period is the bound we ask of the
-route, which keeps a cycle in hand.
+The rx snapshot is read on the rising edge of a synchronized level. It is
+held from before the level rises until after the echo has come back, and the
+core takes it at least two of its cycles after the level changed at the
+source. One core period is the bound we ask of the route, which keeps a cycle
+in hand. The frame buffer words are written at least a core cycle before
+``filled`` toggles and read two or more tx cycles after, so the shorter
+period (tx) is their bound.
 
 
 Ports
@@ -735,8 +724,12 @@ specification:
 - Every result the engine hands over reaches the return link in order. After
   a tx reset, a repeat is allowed only for the last result before the reset,
   and no result is skipped. Four result frames at most follow each other
-  without a status frame.
-- ``core_result_sent`` counts every reported result frame, and no more than
-  the frames that reached the pins.
+  without a status frame. A result frame with a bad CRC appears only where a
+  core or tx reset cut it.
+- ``core_result_sent`` counts every result frame given back, and no more than
+  the frames that reached the pins. ``core_result_resent`` counts at least
+  every repeat the host sees.
+- With results always waiting and no reset, results keep leaving, at least
+  one every 56 tx cycles on average.
 - A write whose transfer is cut, or during which a core reset falls, changes
   no register. rx events on consecutive rx cycles are all counted.

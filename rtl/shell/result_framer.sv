@@ -208,9 +208,18 @@ module result_framer
     .q   (filled_tx)
   );
 
+  // Registered before it crosses, so the synchronizer never sees a glitch
+  // of the gate.
+  logic ready_core;
+
+  initial ready_core = 1'b0;
+
+  always_ff @(posedge core_clk)
+    ready_core <= core_ready && !core_hold;
+
   cdc_sync #(.WIDTH(5)) status_sync (
     .clk (tx_clk),
-    .d   ({rx_aligned, rx_hold_off, core_force_hold_off, core_ready && !core_hold, core_sdram_ready}),
+    .d   ({rx_aligned, rx_hold_off, core_force_hold_off, ready_core, core_sdram_ready}),
     .q   ({aligned_tx, hold_off_tx, force_hold_off_tx, ready_tx, sdram_ready_tx})
   );
 

@@ -18,9 +18,10 @@ its only paths (tx_byte into the ODDRX2F inputs) exist in the full device.
 
 ## Result framer
 
-The tx side misses its 200 MHz target on every seed. The limit is the block
-RAM's clock-to-output in nextpnr's timing model, 4.10 ns on DOA and 4.26 ns
-on DOB, which leaves under 0.75 ns for the route into the first register:
+The first three versions read the result store on `tx_clk` and missed the
+200 MHz target of the tx side on every seed. The limit was the block RAM's
+clock-to-output in nextpnr's timing model, 4.10 ns on DOA and 4.26 ns on DOB,
+which leaves under 0.75 ns for the route into the first register:
 
 ```
 Info:   clk-to-q  4.26  4.26 Source store.0.0.DOB12
@@ -32,29 +33,33 @@ Info: 4.26 ns logic, 1.02 ns routing
 The first version loaded the word buffer through a shift-or-load multiplexer,
 so a LUT sat between the RAM and the register. Taking the RAM output straight
 into a register moved the critical path to the byte-position decoding (a
-carry-chain compare and five LUT levels, 5.7 ns). We then replaced the
-position compares by a phase code, moved the CRC to the byte already sent,
-and registered the "result waiting" compare. The remaining path is the RAM
-output alone.
+carry-chain compare and five LUT levels, 5.7 ns). A phase-coded sequencer,
+the CRC taken from the byte already sent and a registered "result waiting"
+compare left the RAM output alone on the critical path. The DP16KD output
+register (`REGMODE_B = "OUTREG"`) does not help in nextpnr, which gives the
+same 4.10 ns clock-to-output with it (checked on a single DP16KD test
+design).
+
+The fix was to read the store on `core_clk` only and hand each result to tx
+through one of two frame buffers in distributed RAM, owned by a toggle on
+each side. tx reads the distributed RAM without a clock into a register, and
+its worst path is now 4.3 to 4.5 ns. The buffers also removed the slot bus
+and the Gray pointers between core and tx, and a result now takes 56 tx
+cycles on the link instead of 68.
 
 | Version | tx_clk, seeds 1 to 4 (MHz) | Critical path |
 |---|---|---|
 | word buffer loaded through a multiplexer | 179.1 (seed 1 only kept) | RAM output, one LUT, register (5.59 ns) |
 | RAM output straight into a register | 175.8, 175.3, 175.4, 171.8 | position compare and five LUT levels (5.7 ns) |
 | phase-coded sequencer | 189.3, 184.2, 194.1, 194.3 | RAM output into a register (5.15 to 5.43 ns) |
+| store read in the core, two frame buffers | 223.4, 228.3, 231.6, 225.7 | met |
 
-The core side passes on every seed (174.5, 184.9, 183.8 and 174.9 MHz
-against 120 MHz). The unit uses 662 LUTs, 629 flip-flops and 2 DP16KD. The
-largest crossing delays in the logs were 2.00 ns from core to tx and 3.70 ns
-from tx to core (the sent slot bus), against bounds of 6.667 ns and 11.111 ns.
-
-At 150 MHz the RAM path has 1.2 ns of slack on the worst seed, but the margin
-of a third that we keep for the full device is not met. The DP16KD output
-register (`REGMODE_B = "OUTREG"`) does not help in nextpnr, which gives the
-same 4.10 ns clock-to-output with it (checked on a single DP16KD test
-design). Moving the store read into the core domain, with a small crossing
-FIFO to tx, would remove the path and is the fix if the full-device run
-shows it failing. This stays on the known-issues list until then.
+The final version also registers the gated `ready` bit before its
+synchronizer. Its core side passes on every seed (160.1, 155.1, 158.1 and
+158.7 MHz against 120 MHz). The unit uses 795 LUT cells, 16 distributed
+RAM write cells (TRELLIS_RAMW), 717 flip-flops and 2 DP16KD. The largest crossing delays
+in the logs were 1.14 ns from core to tx and 1.39 ns from tx to core, and
+the tightest bound among these paths is 6.667 ns.
 
 ## SPI registers
 
