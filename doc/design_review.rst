@@ -8,10 +8,12 @@ changes, and the budgets) and reported only faults they could show with a
 failing case. A second review of the plan found five more faults, S1 to S5.
 Each row gives the failing case, its severity, the fix now in the design or
 the reason for none, and the test or run that covers it. A row reads "not yet
-covered" until that test or run exists. The top-level scenarios named below
-exist and the reference model builds each of them, but the top-level
-testbench that runs them on the RTL does not exist yet, so none has been
-run.
+covered" until that test or run exists. Each scenario named below also runs
+on the lookup engine's own testbench, which feeds the engine the request
+stream that the model derives from the scenario, and that run is part of the
+CI test set. The top-level testbench, which runs the scenarios from the pins,
+cannot run yet because the top level is not built. A row marked "not yet run
+at the top level" is therefore covered for the engine's part only.
 
 Severity is high for a wrong verdict, a lost or doubled result or count, or a
 missed requirement, medium for lost deduplication or a budget that fails only
@@ -43,7 +45,7 @@ First review
        unresolved (``link``). The descriptor FIFO itself is reset only with
        the core (see S3).
      - scenarios r01_rx_reset_descriptors, s3_reset_one_side and
-       link_loss_mid_frame, not yet run
+       link_loss_mid_frame, not yet run at the top level
    * - R2
      - Chunk 500 retires as a duplicate (count 1 to 2) and a tx reset then
        cuts its frame. The host never sees result 500, but the increment
@@ -53,7 +55,7 @@ First review
        reset the oldest unacknowledged result is sent again whole. The host
        drops a repeated sequence number. A tx reset must end within one chunk
        interval.
-     - scenarios r02_tx_reset_mid_frame and s3_reset_one_side, not yet run
+     - scenarios r02_tx_reset_mid_frame and s3_reset_one_side, not yet run at the top level
    * - R3
      - A core soft reset leaves rx writing staging buffers whose reader is in
        reset, and during the 0.3 s index clear about 44,000 chunks arrive and
@@ -62,7 +64,7 @@ First review
      - A core reset also resets rx and holds ``ready`` clear in the status
        until the clear is done. The first chunk afterwards sets the sequence
        base.
-     - scenario r03_core_reset_mid_traffic, not yet run
+     - scenario r03_core_reset_mid_traffic, not yet run at the top level
    * - R4
      - An sdram reset lands after ways 0 to 3 of bucket Y's fill. The set
        still names bucket X, and its next write-back puts Y's ways over X.
@@ -72,7 +74,7 @@ First review
      - A failed fill invalidates its set. An sdram soft reset keeps refresh
        running or enters self-refresh first. Losing the SDRAM PLL's lock
        counts as losing the index.
-     - scenario r04_sdram_reset_during_fill, not yet run. The refresh check
+     - scenario r04_sdram_reset_during_fill, not yet run at the top level. The refresh check
        of the SDRAM model is not yet covered.
    * - R5
      - A count reads 3 instead of 2 with a parity error. The matching chunk
@@ -82,7 +84,7 @@ First review
      - The plan's fix (unresolved, no change) was replaced by S4's: the
        count is rewritten as 65,535, the verdict is duplicate and
        ``count_repaired`` is set. A saturated count can never be too low.
-     - scenario r05_count_parity, not yet run. The table manager's unit
+     - scenario r05_count_parity, not yet run at the top level. The table manager's unit
        test is not yet covered.
    * - R6
      - With no replacement and no removal, about 55% of buckets are full
@@ -93,7 +95,7 @@ First review
      - A full bucket replaces its least recently used way and the result sets
        ``replaced``. A saturated count stays at 65,535 and the verdict stays
        duplicate.
-     - scenario r06_full_bucket, not yet run. The steady-state full-length
+     - scenario r06_full_bucket, not yet run at the top level. The steady-state full-length
        run is not yet covered.
    * - R7
      - A start word, a 16-byte header and 4,096 bytes are 4,118 bytes, but
@@ -102,7 +104,7 @@ First review
      - A frame is a start word, four header words (24 bytes, see R8) and
        683 body words, 688 in all, with two padding bytes.
      - scenarios r07_short_frame_length and r07_frame_length (full-length
-       only), not yet run. The deframer unit test is not yet covered.
+       only), not yet run at the top level. The deframer unit test is not yet covered.
    * - R8
      - A 16-byte header leaves 16 bits for flags and its own check, so a
        12-bit tenant tag cannot be added later without changing the shell.
@@ -110,7 +112,7 @@ First review
      - The header is 24 bytes with a 16-bit tenant field, carried now through
        the descriptor FIFO, the lane port and the engine port in both
        images.
-     - scenario r08_tenant_field, not yet run. Closing the tenant change
+     - scenario r08_tenant_field, not yet run at the top level. Closing the tenant change
        with the shell unchanged is not yet covered.
    * - R9
      - After an sdram reset with its 100 us start-up wait, the four miss
@@ -121,7 +123,7 @@ First review
        decided unresolved (``sdram``) at once. Only unacknowledged
        write-backs are held, and they are issued again once the SDRAM is
        ready.
-     - scenario r09_sdram_reset_latency, not yet run
+     - scenario r09_sdram_reset_latency, not yet run at the top level
    * - R10
      - The requirements cap the controller's rate, not its spacing. At line
        rate A's lanes take 32 chunks back to back, and the 33rd finds its
@@ -130,7 +132,7 @@ First review
      - The spacing is an assumed controller figure, and the status byte
        carries ``hold_off``. A chunk with no free buffer gets an unresolved
        result (``overrun``) and is counted.
-     - scenario r10_burst_overrun, not yet run
+     - scenario r10_burst_overrun, not yet run at the top level
    * - R11
      - A B lane with two chunks in flight and its message blocks in
        flip-flops holds about 2,560 flip-flops, and B reaches about 28,700,
@@ -139,7 +141,7 @@ First review
      - B's message blocks are in distributed RAM (about 1,700 flip-flops a
        lane), and the hash region is sized for the larger variant in LUTs and
        in flip-flops.
-     - scenario r11_lanes_double_buffered, not yet run. The out-of-context
+     - scenario r11_lanes_double_buffered, not yet run at the top level. The out-of-context
        run of a B lane and B's placement in the region are not yet covered.
    * - R12
      - At full rate only one lookup is in the engine at a time, so an
@@ -148,7 +150,7 @@ First review
      - medium
      - The testbench injects SDRAM delays and result-link stalls to reach
        them.
-     - scenario r12_ordering_stalls, not yet run
+     - scenario r12_ordering_stalls, not yet run at the top level
    * - R13
      - Small figures were wrong. The SDRAM needs 58 pins, not 57, and the
        32 staging EBRs do not fit left of the centre of row 70, which has
@@ -156,7 +158,7 @@ First review
      - low
      - The pin count is 58 (59 of the 72 top pins with the oscillator). The
        staging RAMs use the left halves of rows 70 and 82.
-     - scenario r13_sdram_pins, not yet run. The pin check exists, and the
+     - scenario r13_sdram_pins, not yet run at the top level. The pin check exists, and the
        placement of the staging RAMs is not yet covered.
 
 The reviewers recomputed and confirmed A's and B's hash rates, the latencies
@@ -188,7 +190,7 @@ Second review
        good CRC was hashed or a good release frame supplied the
        fingerprint. Otherwise the field is zero and the host must not use
        it.
-     - scenario s1_fp_valid, not yet run
+     - scenario s1_fp_valid, not yet run at the top level
    * - S2
      - Block 0x1000 holds chunk X and the index has X pointing at it. The
        host frees the block and writes chunk Y there. When a copy of X
@@ -199,7 +201,7 @@ Second review
        content. A usable way that matches the fingerprint and the block is
        cleared (``released``), otherwise nothing changes (``absent``). The
        controller completes a release before it reuses a block.
-     - scenario s2_release_reuse, not yet run
+     - scenario s2_release_reuse, not yet run at the top level
    * - S3
      - The plan's two-sided FIFO reset erases what it means to keep. A link
        loss with three finished frames in the descriptor FIFO drops their
@@ -212,7 +214,7 @@ Second review
        reports each frame sent (4-phase handshake per frame), and after a tx
        reset tx restarts from the oldest unacknowledged result. Sequence gaps
        are found in the core from the descriptors that arrive.
-     - scenarios s3_reset_one_side and r02_tx_reset_mid_frame, not yet run
+     - scenarios s3_reset_one_side and r02_tx_reset_mid_frame, not yet run at the top level
    * - S4
      - One way of a bucket has a double-bit error. The plan answers
        unresolved when a way is uncorrectable and nothing else matches, so
@@ -225,7 +227,7 @@ Second review
        first candidate for an insert, which overwrites it (``ecc_dropped``).
        A matching way whose count fails parity gives duplicate, and its
        count is rewritten as 65,535 (``count_repaired``).
-     - scenarios s4_ecc_ways and r05_count_parity, not yet run
+     - scenarios s4_ecc_ways and r05_count_parity, not yet run at the top level
    * - S5
      - The controller sends chunks 100 to 107 and pauses, and 107 is lost on
        the link. The plan finds the gap only when the next header arrives, so
@@ -234,4 +236,4 @@ Second review
      - Idle words carry the next sequence number with a check code. A valid
        idle word that names a number ahead of the expected one produces
        ``lost`` results for the numbers skipped.
-     - scenario s5_gap_end_of_burst, not yet run
+     - scenario s5_gap_end_of_burst, not yet run at the top level
