@@ -98,12 +98,12 @@ and there is no other choice, because 90 / 25 = 18 / 5 needs a reference
 divider of 5. We have not checked these limits against the device data sheet.
 
 The SDRAM clock pins take CLKOS of the SDRAM PLL. Its phase is the parameter
-``SDRAM_CLOCK_PHASE`` of ``clock_reset`` in degrees (default 180), and it
-moves in steps of an eighth of a VCO cycle, 0.2 ns or 9 degrees of 125 MHz.
-With ``n = SDRAM_CLOCK_PHASE / 9`` the settings are
-``CLKOS_CPHASE = 2 + n / 8`` and ``CLKOS_FPHASE = n % 8``. For example,
-135 degrees gives ``n = 15``, ``CLKOS_CPHASE = 3`` and ``CLKOS_FPHASE = 7``.
-The SDRAM specification's interface budget picks the phase.
+``SDRAM_CLOCK_PHASE`` of ``clock_reset`` in degrees, and it moves in steps of
+an eighth of a VCO cycle, 0.2 ns or 9 degrees of 125 MHz. With
+``n = SDRAM_CLOCK_PHASE / 9`` the settings are ``CLKOS_CPHASE = 2 + n / 8``
+and ``CLKOS_FPHASE = n % 8``, measured from CLKOP. The default of 153 degrees
+(3.4 ns) is the one the SDRAM specification's interface budget picks, and
+gives ``n = 17``, ``CLKOS_CPHASE = 4`` and ``CLKOS_FPHASE = 1``.
 
 The return link's 300 MHz goes through ECLKSYNCB (``tx_eclk``) and CLKDIVF,
 which divides it by two for ``tx_clk``. ODDRX2F needs its two clocks in a
@@ -616,7 +616,7 @@ Ports
      - lock of the core, SDRAM and tx PLLs (bits 2, 1, 0), synchronized to
        the core
 
-Parameters: ``SDRAM_CLOCK_PHASE`` (180), ``POWER_ON_CYCLES`` (4,096) and
+Parameters: ``SDRAM_CLOCK_PHASE`` (153), ``POWER_ON_CYCLES`` (4,096) and
 ``SOFT_RESET_CYCLES`` (512).
 
 ``result_framer``

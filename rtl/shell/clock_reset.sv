@@ -4,7 +4,7 @@
 // sources as an asynchronous request (power-on, PLL lock, soft reset, link
 // loss for rx), which a reset_sync releases on the domain's own clock.
 module clock_reset #(
-  parameter int SDRAM_CLOCK_PHASE = 180,
+  parameter int SDRAM_CLOCK_PHASE = 153,
   parameter int POWER_ON_CYCLES   = 4096,
   parameter int SOFT_RESET_CYCLES = 512
 ) (
