@@ -390,12 +390,17 @@ The hash region is sized for the larger variant at no more than 80% fill.
 A's lanes need 20,800 LUTs and B's 19,200, so the region needs
 20,800 / 0.8 = 26,000 LUTs, which is 3,250 logic tiles. In flip-flops B is
 larger, 8 x 1,700 = 13,600, which needs 2,125 tiles at 80%, so the LUTs set
-the size. B's message blocks are in distributed RAM. A 16 x 4 dual-port RAM
-cell takes six LUT sites and the one RAM write port of its tile (checked by
-packing a 16 x 32 RAM with nextpnr). A lane with four read ports, two chunks
-and a current and a next block per chunk needs 128 such cells, which is
-768 LUT sites. B's 2,400 LUTs a lane must include these, or B becomes the
-larger variant and the region grows.
+the size. B's message blocks are in distributed RAM. A lane with four read
+ports, two chunks and a current and a next block per chunk needs 128 cells of
+16 x 4 bits, and a cell also takes the one RAM write port of its logic tile.
+
+The BLAKE2s lane as built does not meet the plan's estimate. It takes about
+4,262 LUTs alone, and the eight lanes of variant B synthesize to 34,111 LUTs
+and 16,288 flip-flops, 131% of the hash region (run record ooc-hash-b). A
+region that holds B at 80% would need about 42,600 LUTs, 5,330 logic tiles,
+against the 3,256 that the floorplan gives. The requirements leave B's lane
+count and folding to the design but fix the region and 600 MB/s, so the
+lane's structure has to change. This is the first open point below.
 
 The engine (6,000 + 8 x 1,000 + 3,000 = 17,000 LUTs) needs 2,657 tiles at 80%,
 and the shell (2,400 + 8 x 500 + 1,500 + 1,000 + 2,500 = 11,400 LUTs) needs
@@ -1031,9 +1036,17 @@ run exists yet. The run records in ``runs/`` so far are these:
        of its LUTs and reach 96.47 MHz after routing, short of the 120 MHz
        unit target.
    * - ooc-shell
-     - The result framer's tx side reaches 184 to 194 MHz on four seeds
-       against a 200 MHz unit target, limited by the block RAM's output
-       delay. Its core side and the SPI registers pass.
+     - The result framer and the SPI registers alone, with the figures of
+       each version of the framer's tx side against its 200 MHz unit target.
+   * - ooc-hash-a
+     - The SHA-256 lane alone and the eight-lane region of variant A, on four
+       seeds against 120 MHz.
+   * - ooc-hash-b
+     - The BLAKE2s lane alone reaches 118.68 to 126.81 MHz on four seeds
+       against 120 MHz. The eight lanes do not fit the hash region.
+   * - ooc-sdram
+     - The SDRAM controller alone in its region, on four seeds against
+       167 MHz (sdram) and 120 MHz (core).
 
 
 Open points
@@ -1041,12 +1054,11 @@ Open points
 
 - The forwarded receive clock is an LVDS input on a C/D pair, which the
   tools accept but which has not been confirmed for the device.
-- B's LUT estimate must include its distributed message RAM (768 LUT sites a
-  lane), or the hash region grows.
+- Variant B does not fit the hash region. Its eight lanes need 131% of the
+  region's LUTs (ooc-hash-b), and the lane's structure must change before B
+  can be placed.
 - The SDRAM window rests on assumed board and part figures, and the top
   level must set the 153-degree phase rather than the 180-degree default.
 - The controller's pacing, reaction time and jitter are assumed figures.
-- The result store's read path on ``tx_clk`` keeps less than the third of
-  margin asked of a unit run (ooc-shell).
 - The hash region's first run missed its unit target (early-hash-region-a),
   on RTL that has changed since.
