@@ -182,7 +182,9 @@ cycles for the 10 rounds of a block. A chunk on its own uses each stage every
 other cycle, and the second chunk of the lane fills the gaps, so two chunks
 together still take 80 cycles a block each. BLAKE2s flags the last block
 instead of adding one, so a chunk is 64 blocks. The plan's figures, 58.3 us a
-chunk and 1,040 MB/s, agree with the ones above. B's capacity is set by
+chunk and 1,040 MB/s, agree with the ones above. The lane as built adds 23
+cycles of entry a chunk, so a chunk takes 58.57 us and B's capacity is
+1,038 MB/s (hash specification). B's capacity is set by
 buffer occupancy rather than by the lanes, because a buffer is busy from the
 start of its frame (4.59 us at line rate) until its chunk is hashed. Counting
 the lanes alone gives 16 x 4,096 B / 58.31 us = 1,124 MB/s.
