@@ -230,14 +230,14 @@ run_case() {
     python3 -m tests.model "$checker" "$dir"
 }
 
-# scenarios that need nothing beyond the receive path: frames, pauses and drains
+# scenarios that need nothing beyond the receive path: frames, pauses, drains and reads
 receive_cases() {
     python3 -c '
 import sys, yaml
 for path in sys.argv[1:]:
     spec = yaml.safe_load(open(path)) or {}
     steps = {name for step in spec.get("steps", []) for name in step}
-    if spec.get("tier", "ci") == "ci" and steps <= {"write", "release", "define", "pause", "drain"}:
+    if spec.get("tier", "ci") == "ci" and steps <= {"write", "release", "define", "pause", "drain", "spi_read"}:
         print(path)
 ' "$@"
 }
