@@ -55,7 +55,8 @@ First review
        reset the oldest unacknowledged result is sent again whole. The host
        drops a repeated sequence number. A tx reset must end within one chunk
        interval.
-     - scenarios r02_tx_reset_mid_frame and s3_reset_one_side, not yet run at the top level
+     - scenarios r02_tx_reset_mid_frame and s3_reset_one_side, not yet run at
+       the top level
    * - R3
      - A core soft reset leaves rx writing staging buffers whose reader is in
        reset, and during the 0.3 s index clear about 44,000 chunks arrive and
@@ -74,8 +75,9 @@ First review
      - A failed fill invalidates its set. An sdram soft reset keeps refresh
        running or enters self-refresh first. Losing the SDRAM PLL's lock
        counts as losing the index.
-     - scenario r04_sdram_reset_during_fill, not yet run at the top level. The refresh check
-       of the SDRAM model is not yet covered.
+     - scenario r04_sdram_reset_during_fill, not yet run at the top level. The
+       SDRAM model checks every refresh interval, and its own unit test plants
+       violations.
    * - R5
      - A count reads 3 instead of 2 with a parity error. The matching chunk
        gets a duplicate verdict and the retirement writes 4 with fresh
@@ -84,8 +86,8 @@ First review
      - The plan's fix (unresolved, no change) was replaced by S4's: the
        count is rewritten as 65,535, the verdict is duplicate and
        ``count_repaired`` is set. A saturated count can never be too low.
-     - scenario r05_count_parity, not yet run at the top level. The table manager's unit
-       test is not yet covered.
+     - scenario r05_count_parity, not yet run at the top level. The entry code
+       unit test checks count parity against the model.
    * - R6
      - With no replacement and no removal, about 55% of buckets are full
        after 14 s of distinct chunks at full rate, and almost every chunk is
@@ -95,16 +97,18 @@ First review
      - A full bucket replaces its least recently used way and the result sets
        ``replaced``. A saturated count stays at 65,535 and the verdict stays
        duplicate.
-     - scenario r06_full_bucket, not yet run at the top level. The steady-state full-length
-       run is not yet covered.
+     - scenario r06_full_bucket, not yet run at the top level. The steady-state
+       full-length run is not yet covered.
    * - R7
      - A start word, a 16-byte header and 4,096 bytes are 4,118 bytes, but
        686 words of 48 bits hold 4,116, so every chunk fails its CRC.
      - medium
      - A frame is a start word, four header words (24 bytes, see R8) and
        683 body words, 688 in all, with two padding bytes.
-     - scenarios r07_short_frame_length and r07_frame_length (full-length
-       only), not yet run at the top level. The deframer unit test is not yet covered.
+     - scenarios r07_short_frame_length and r07_frame_length (full length
+       only), not yet run at the top level. On the receive path alone
+       r07_short_frame_length is a listed miss, for a spurious gap after each
+       frame.
    * - R8
      - A 16-byte header leaves 16 bits for flags and its own check, so a
        12-bit tenant tag cannot be added later without changing the shell.
@@ -112,8 +116,8 @@ First review
      - The header is 24 bytes with a 16-bit tenant field, carried now through
        the descriptor FIFO, the lane port and the engine port in both
        images.
-     - scenario r08_tenant_field, not yet run at the top level. Closing the tenant change
-       with the shell unchanged is not yet covered.
+     - scenario r08_tenant_field, not yet run at the top level. Closing the
+       tenant change with the shell unchanged is not yet covered.
    * - R9
      - After an sdram reset with its 100 us start-up wait, the four miss
        slots fill in 27 us and the engine stalls, so a result comes about
@@ -141,8 +145,9 @@ First review
      - B's message blocks are in distributed RAM (about 1,700 flip-flops a
        lane), and the hash region is sized for the larger variant in LUTs and
        in flip-flops.
-     - scenario r11_lanes_double_buffered, not yet run at the top level. The out-of-context
-       run of a B lane and B's placement in the region are not yet covered.
+     - scenario r11_lanes_double_buffered, not yet run at the top level. The
+       run record ooc-hash-b shows that the fix is not enough: B's eight lanes
+       need 131% of the region's LUTs. Open.
    * - R12
      - At full rate only one lookup is in the engine at a time, so an
        ordinary run never reaches out-of-order fills, same-set stalls or full
@@ -158,8 +163,9 @@ First review
      - low
      - The pin count is 58 (59 of the 72 top pins with the oscillator). The
        staging RAMs use the left halves of rows 70 and 82.
-     - scenario r13_sdram_pins, not yet run at the top level. The pin check exists, and the
-       placement of the staging RAMs is not yet covered.
+     - scenario r13_sdram_pins, not yet run at the top level. The pin check and
+       the run record pin-probe cover the pins. The placement of the staging
+       RAMs is not yet covered.
 
 The reviewers recomputed and confirmed A's and B's hash rates, the latencies
 (about 53 us for A and 64 us for B), the SDRAM traffic of 112.5 MB/s at about
@@ -214,7 +220,8 @@ Second review
        reports each frame sent (4-phase handshake per frame), and after a tx
        reset tx restarts from the oldest unacknowledged result. Sequence gaps
        are found in the core from the descriptors that arrive.
-     - scenarios s3_reset_one_side and r02_tx_reset_mid_frame, not yet run at the top level
+     - scenarios s3_reset_one_side and r02_tx_reset_mid_frame, not yet run at
+       the top level
    * - S4
      - One way of a bucket has a double-bit error. The plan answers
        unresolved when a way is uncorrectable and nothing else matches, so
