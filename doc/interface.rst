@@ -221,9 +221,11 @@ figures, assumed here. The testbench scales both for short frames, as the
 test scenario format (*Test scenarios*) describes.
 
 ``hold_off`` is set while fewer than four staging buffers are free, or while
-``force_hold_off`` is set in ``CONTROL``. A write frame that finds no free
-staging buffer is dropped and counted, and gets an unresolved result (reason
-``overrun``).
+``force_hold_off`` is set in ``CONTROL``. A frame that finds no free staging
+buffer is dropped and counted, and gets an unresolved result (reason
+``overrun``). Release frames take a buffer too but are not covered by the
+pacing, so a burst of them can overrun whatever ``hold_off`` says. A release
+answered ``overrun`` is not complete, and the controller sends it again.
 
 Sequence numbers
 ~~~~~~~~~~~~~~~~
