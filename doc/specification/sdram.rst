@@ -102,9 +102,10 @@ buckets 0 to N - 1 and then answers ``clear done`` once. A clear command that
 arrives while a clear is still outstanding is merged with it, and keeps the
 outstanding clear's count. An engine may therefore send its clear again after
 an sdram reset, which the controller is replaying anyway, and still gets
-exactly one ``clear done``. The full clear
-after a core reset takes 2^18 x 135 cycles plus refreshes, 0.29 s. The
-testbench shortens it with ``CLEAR_BUCKETS``.
+exactly one ``clear done``.
+
+The full clear after a core reset takes 2^18 x 135 cycles plus refreshes,
+0.29 s. The testbench shortens it with ``CLEAR_BUCKETS``.
 
 
 Refresh
@@ -197,9 +198,8 @@ fall before the down FIFO's reset handshake can end.
        FIFO is then not ready, so the sequencer abandons its operation and
        drops the commands it had buffered, and the refresh goes on. No fill
        word or response of the old core side reaches the new one.
-     - Nothing is outstanding after the reset. ``sdram_ready`` follows
-       ``sdram_clk``'s ready level again from the first cycle after the
-       reset.
+     - Nothing is outstanding after the reset. From the first cycle after
+       it, ``sdram_ready`` again follows the sequencer's ready level.
 
 A command can be presented in the first cycle after any of these resets
 ends. It is accepted once ``cmd_ready`` rises.
@@ -272,7 +272,11 @@ attribute. nextpnr packs such a register into the pin's IOLOGIC (SIOLOGIC on
 the top banks) when it drives only the pad or is loaded only from it. All
 registers of one pin must share clock, clock enable and set/reset. So the
 I/O registers have no reset, and their initial values (CKE low, commands
-INHIBIT) hold the bus idle until the first clock edge.
+INHIBIT) hold the bus idle until the first clock edge. Yosys keeps
+``syn_useioff`` on the mapped register but drops ``ioff_dir``, and nextpnr
+then tries every such register as an input register first. A register fed
+straight from an input pin would be packed the wrong way. Ours all take their
+input from fabric registers.
 
 Two signals stay in the fabric:
 
