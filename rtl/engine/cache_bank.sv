@@ -60,25 +60,17 @@ module cache_bank
   assign high_hot = 32'(1) << syndrome[8:4];
   assign single   = parity_bad && syndrome != 9'd0;
 
-  function automatic int position_of(input int index);
-    int k;
-    k = index + 3;
-    while (k - 1 - $clog2(k + 1) != index || (k & (k - 1)) == 0)
-      k++;
-    return k;
-  endfunction
-
   logic [255:0] mismatch;
   logic [48:0]  upper_next;
 
   always_comb begin
     for (int i = 0; i < 256; i++)
       mismatch[i] = difference[i]
-                    ^ (single && low_hot[position_of(i) % 16] && high_hot[position_of(i) / 16]);
+                    ^ (single && low_hot[POSITION[9 * i +: 4]] && high_hot[POSITION[9 * i + 4 +: 5]]);
     for (int i = 0; i < 49; i++)
       upper_next[i] = upper[i]
-                      ^ (single && low_hot[position_of(ENTRY_BLOCK_LO + i) % 16]
-                                && high_hot[position_of(ENTRY_BLOCK_LO + i) / 16]);
+                      ^ (single && low_hot[POSITION[9 * (ENTRY_BLOCK_LO + i) +: 4]]
+                                && high_hot[POSITION[9 * (ENTRY_BLOCK_LO + i) + 4 +: 5]]);
   end
 
   logic [63:0] mismatch_group;

@@ -5,14 +5,35 @@ package entry_code_pkg;
 
   typedef logic [7:0][2:0] order_t;
 
-  // Data bit k - 1 - clog2(k + 1) sits at Hamming position k, for every k
-  // from 3 to 359 that is not a power of two.
-  function automatic logic [8:0] hamming(input logic [ENTRY_DATA-1:0] data);
-    logic [8:0] check;
-    check = '0;
+  // Data bit i sits at Hamming position POSITION[9i +: 9], the i-th number
+  // from 3 upwards that is not a power of two. Position k holds data bit
+  // k - 1 - clog2(k + 1). The tables are flat vectors because Icarus takes
+  // no packed array parameters.
+  function automatic logic [9*ENTRY_DATA-1:0] position_table();
+    logic [9*ENTRY_DATA-1:0] table_out;
+    table_out = '0;
     for (int k = 3; k < ENTRY_BITS; k++)
       if ((k & (k - 1)) != 0)
-        check = check ^ ({9{data[k - 1 - $clog2(k + 1)]}} & 9'(k));
+        table_out[9 * (k - 1 - $clog2(k + 1)) +: 9] = 9'(k);
+    return table_out;
+  endfunction
+
+  localparam logic [9*ENTRY_DATA-1:0] POSITION = position_table();
+
+  function automatic logic [9*ENTRY_DATA-1:0] mask_table();
+    logic [9*ENTRY_DATA-1:0] masks;
+    for (int j = 0; j < 9; j++)
+      for (int i = 0; i < ENTRY_DATA; i++)
+        masks[ENTRY_DATA * j + i] = POSITION[9 * i + j];
+    return masks;
+  endfunction
+
+  localparam logic [9*ENTRY_DATA-1:0] HAMMING_MASK = mask_table();
+
+  function automatic logic [8:0] hamming(input logic [ENTRY_DATA-1:0] data);
+    logic [8:0] check;
+    for (int j = 0; j < 9; j++)
+      check[j] = ^(data & HAMMING_MASK[ENTRY_DATA * j +: ENTRY_DATA]);
     return check;
   endfunction
 
