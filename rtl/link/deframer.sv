@@ -3,8 +3,9 @@
 // number into a mark descriptor. A frame's header is checked one word after it
 // ends, the staging buffer is taken one word later, and the payload goes to
 // staging 64 bits at a time through a 48-to-64-bit gearbox. The payload CRC is
-// compared in the cycle after the last body word, which also writes the
-// frame's descriptor, so a start word may follow the last body word at once.
+// compared in the cycle after the last body word and the descriptor written
+// in the next, while the next frame's start word and first header word may
+// already be arriving.
 module deframer
   import mildew_pkg::*;
   import link_pkg::*;
@@ -131,15 +132,22 @@ module deframer
 
   assign last_body_word = index == body_words - 1'b1;
 
-  // frame end, handled one cycle after the last body word
-  logic        end_pending;
+  // frame end: the payload CRC is compared one cycle after the last body
+  // word, and the descriptor is written in the cycle after that
+  logic        end_compare, end_pending, end_good;
   logic [31:0] end_crc;
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
+      end_compare <= 1'b0;
       end_pending <= 1'b0;
-    else
-      end_pending <= state == BODY && last_body_word && header_ok;
+    end else begin
+      end_compare <= state == BODY && last_body_word && header_ok;
+      end_pending <= end_compare;
+    end
+
+  always_ff @(posedge clk)
+    end_good <= end_crc == body_crc_expected;
 
   // header fields
   always_ff @(posedge clk) begin
@@ -320,7 +328,6 @@ module deframer
   logic [31:0] mark_seq;
   logic [31:0] last_next;
   logic        last_known;
-  logic        end_good;
   descriptor_t frame_descriptor, mark_descriptor;
 
   logic [31:0] written_next;
@@ -348,8 +355,6 @@ module deframer
 
   always_ff @(posedge clk)
     mark_seq <= in_word[47:16];
-
-  assign end_good = end_crc == body_crc_expected;
 
   always_comb begin
     frame_descriptor        = '0;

@@ -29,7 +29,7 @@ module rx_align #(
   localparam logic [3:0] MARK = 4'b1100;
 
   typedef enum logic [4:0] {
-    LOAD, SETTLE, OBSERVE_TAP, RECORD, STEP,
+    LOAD, SETTLE, OBSERVE_TAP, RECORD, BEST, STEP,
     CENTER_LOAD, CENTER_STEP, BIT_SETTLE, BIT_OBSERVE, BIT_CHECK,
     MARK_SETTLE, MARK_OBSERVE, MARK_CHECK, SKEW, VERIFY_SETTLE, VERIFY,
     VERIFY_CHECK, LOCKED
@@ -134,19 +134,14 @@ module rx_align #(
           run_length[p] <= '0;
         end else if (run_length[p] != '0 && signature[p] == run_signature[p]) begin
           run_length[p] <= run_length[p] + 1'b1;
-          if (run_length[p] + 1'b1 > best_length[p]) begin
-            best_length[p] <= run_length[p] + 1'b1;
-            best_start[p]  <= run_start[p];
-          end
         end else begin
           run_start[p]     <= tap;
           run_length[p]    <= 1;
           run_signature[p] <= signature[p];
-          if (best_length[p] == '0) begin
-            best_length[p] <= 1;
-            best_start[p]  <= tap;
-          end
         end
+      end else if (state == BEST && run_length[p] > best_length[p]) begin
+        best_length[p] <= run_length[p];
+        best_start[p]  <= run_start[p];
       end
     end
   end
@@ -270,6 +265,9 @@ module rx_align #(
             state <= RECORD;
 
         RECORD:
+          state <= BEST;
+
+        BEST:
           if (tap == TAP_BITS'(TAPS - 1)) begin
             state <= CENTER_LOAD;
             timer <= 7'd3;
