@@ -23,10 +23,12 @@ $(BUILD)/%.pass: %.m | $(BUILD)
 	grep -E "states, .* rules fired in" $(BUILD)/$*.log | tee $@
 
 # Planted protocol bugs: each copy must fail with the named message. A copy
-# that passes, fails to build, or fails for another reason stops the target.
+# that passes, fails to build, times out or fails for another reason stops
+# the target. The last two are not caught at these model sizes and limits.
 PLANTED := \
   msg_no_stall msg_no_victim_wb msg_no_reissue msg_ready_early \
-  pipe_no_stall pipe_commit_not_held pipe_miss_while_not_ready msg_fill_not_failed
+  pipe_no_stall pipe_commit_not_held pipe_miss_while_not_ready msg_fill_not_failed \
+  pipe_load_during_commit
 
 msg_no_stall.src           := engine_messages
 msg_no_stall.sed           := s/^\( *\)& !set_held(set_of(rob\[issued\]\.bkt))/\1\& true/
@@ -52,6 +54,9 @@ pipe_miss_while_not_ready.expect := index equals the sequential reference
 msg_fill_not_failed.src    := engine_messages
 msg_fill_not_failed.sed    := s/^    if slots\[k\]\.fill != F_IDLE then/    if false then/
 msg_fill_not_failed.expect := every request gets its result
+pipe_load_during_commit.src := engine_pipeline
+pipe_load_during_commit.sed := s/if !o_out_valid & !o_commit & o_head < accepted/if !o_out_valid \& o_head < accepted/
+pipe_load_during_commit.expect := index equals the sequential reference
 
 planted: $(PLANTED:%=$(BUILD)/planted/%.caught)
 

@@ -1,0 +1,385 @@
+Engine specification
+====================
+
+The lookup engine takes one request per sequence number from the collector,
+looks the fingerprint up in the index and gives one result per sequence
+number to the result framer, in sequence order. It keeps 512 buckets of the
+index on chip, fetches and writes back the rest through the SDRAM controller,
+and decides every request exactly as if requests were handled one at a time,
+each to completion. The lookup rules and all formats are in the interface
+specification (*Interface of the fingerprint engine*, "Lookup rules"). This
+document says how the engine keeps them while several requests are in
+flight, what it expects of the SDRAM controller, and what the protocol models
+checked.
+
+The RTL is ``rtl/engine/lookup_engine.sv`` with eight ``cache_bank``
+instances and the code functions in ``entry_code_pkg``. Everything runs on
+``core_clk`` (90 MHz).
+
+
+Structure
+---------
+
+A request goes into a 32-entry reorder buffer. One sequencer works through
+the buffer in order and does all reads and writes of the cache. A result
+register at the head of the buffer presents results to the framer, and a
+command queue with a write-back streamer talks to the SDRAM controller.
+
+.. list-table:: Storage
+   :header-rows: 1
+
+   * - Store
+     - Shape
+     - Cells
+     - Content
+   * - cache banks
+     - 8 x 512 x 360
+     - 80 EBR
+     - way ``w`` of every set, raw SECDED entries
+   * - tag RAM
+     - 512 x 35
+     - 1 EBR
+     - tag ``fp[17:9]``, valid, dirty and recency order of each set
+   * - count RAM
+     - 512 x 144
+     - 4 EBR
+     - the eight 18-bit reference counts of each set, written per way
+   * - fill buffer
+     - 4 x 128 x 32
+     - 1 EBR
+     - the 96 words of each miss slot's fill as they arrive
+   * - write-back buffer
+     - 4 x 128 x 32
+     - 1 EBR
+     - each miss slot's victim, kept until the controller acknowledges it
+   * - request and decision RAM
+     - 32 x 379 and 32 x 111
+     - distributed RAM
+     - each buffered request and, once decided, its verdict and pending change
+
+The cache is direct mapped. Bucket ``fp[17:0]`` lives in set ``fp[8:0]`` with
+tag ``fp[17:9]``. Each bank decodes its own way and compares all 256 bits
+next to its RAM, so only a match flag, the status, the valid bit and the
+corrected block address of each way reach the decision logic.
+
+The engine's ports beyond the interface specification's "Engine request",
+"Result" and "SDRAM controller (core side)" ports are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``core_clk``, ``core_rst``
+     - in
+     - clock and synchronous reset
+   * - ``epoch[7:0]``
+     - in
+     - current link epoch, already in the core domain
+   * - ``sdram_ready``
+     - in
+     - the controller's ready level, already in the core domain
+   * - ``lookup_enable``
+     - in
+     - ``CONTROL.lookup_enable``; when low, write and release requests are
+       answered unresolved (``sdram``) without a lookup
+   * - ``index_ready``
+     - out
+     - the tag RAM and the SDRAM index are clear after a core reset
+   * - ``event_*``
+     - out
+     - one-cycle counter pulses, listed under "Counter events"
+
+The ``CLEAR_BUCKETS`` parameter (default 262,144) sets how many buckets the
+clear after a core reset covers. Only a testbench sets it lower.
+
+
+Normal operation
+----------------
+
+Requests
+~~~~~~~~
+
+``req_ready`` is high once the index is clear and while the reorder buffer
+has a free entry. An immediate request (kind 2) or a gap (kind 3) is decided
+on entry. A write or release request waits for the sequencer.
+
+Lookup on a hit
+~~~~~~~~~~~~~~~
+
+The sequencer takes the oldest request that has not been looked up. It reads
+the request, then the set's tag. On a hit it marks the request as holding the
+set, reads the eight ways and the counts, waits four cycles for the banks'
+decode and compare, and decides in two more cycles. The decision (verdict,
+flags, the way, the new count and the new recency order) goes into the
+decision RAM. Nothing in the cache changes yet. From sequencer pick-up to
+decision written, a hit takes 11 cycles.
+
+Commit at retire
+~~~~~~~~~~~~~~~~
+
+When the head of the buffer is decided, its result is loaded into the result
+register (two cycles). When the framer takes it, the head entry is freed and
+the pending change, if any, is handed to the sequencer, which writes it
+before anything else (two cycles).
+
+.. list-table:: Changes written at commit
+   :header-rows: 1
+
+   * - Verdict
+     - Bank of the way
+     - Count of the way
+     - Tag RAM
+   * - new
+     - new entry with fresh check bits
+     - 1
+     - recency with the way in front, dirty
+   * - duplicate
+     - unchanged
+     - raised by one, or 65,535 if it was saturated or failed parity
+     - recency with the way in front, dirty
+   * - released
+     - zero
+     - zero
+     - recency with the way at the back, dirty
+   * - absent, unresolved
+     - no commit
+     -
+     -
+
+The result register is not loaded again until the commit is written. The
+decision of the next request to the same set is therefore always made on
+the committed set.
+
+Same-set stall
+~~~~~~~~~~~~~~
+
+A request holds its set from its tag check until its commit is written. A
+younger request whose set is held waits, and the sequencer does not look at
+anything behind it. It tries again whenever it is idle. Two identical chunks
+in flight are therefore decided one after the other, and the second sees the
+first's entry: new, then duplicate with a count of two.
+
+Miss
+~~~~
+
+On a tag miss the sequencer takes a free miss slot (there are four). If the
+set holds a dirty bucket, the sequencer first copies all 96 words of it (the
+raw ways, the counts and the recency order) into the slot's write-back
+buffer, 96 cycles. It then queues a write-back of the victim, if there is
+one, and a fill of the new bucket, marks the set invalid with the new tag,
+and goes on with younger requests. A request to another set can be decided,
+and even retire, while the miss is out. A younger request to the same set
+waits as above.
+
+Fill words go into the slot's fill buffer as they arrive, with no
+back-pressure. When the slot has both its last word and its ``fill done``,
+the sequencer installs the bucket: it reads the 96 words into a 3,072-bit
+register (97 cycles), writes the eight ways one per cycle, and the counts and
+tag (valid, clean, the stored recency) with way 0. It then looks the waiting
+request up again at once. A slot is free again when its fill is installed or
+failed and its write-back, if any, is acknowledged.
+
+Write-back buffer
+~~~~~~~~~~~~~~~~~
+
+Once the victim is copied, the cache no longer has it. The slot keeps the
+copy until ``write-back done``, so that a write-back lost to an SDRAM reset
+can be sent again. The commands of a miss go to the controller in the order
+queued, and a write-back's 96 words follow its command at up to one word
+per cycle. The next command waits until they are sent.
+
+Results
+~~~~~~~
+
+The result fields follow the interface specification. Fingerprint and
+``fp_valid`` come from the request, so an unresolved write that was hashed
+still carries its fingerprint. A gap request (kind 3) gives ``count``
+results with consecutive sequence numbers, reason ``lost`` and no flags.
+
+Index clear
+~~~~~~~~~~~
+
+After ``core_rst`` the sequencer clears all 512 tags (512 cycles). When the
+SDRAM is ready it sends one clear command for ``CLEAR_BUCKETS`` buckets.
+``index_ready`` and ``req_ready`` rise after ``clear done``. If the SDRAM goes
+away before that, the clear is sent again when it returns. The controller
+merges the two and answers once (see the SDRAM specification).
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+With every lookup missing and a dirty victim each time, the sequencer spends
+about 11 + 97 + 105 + 11 = 224 cycles per request, 2.5 us, against the 614
+cycles (6.83 us) between chunks at 600 MB/s. The request's latency through
+the engine adds the SDRAM round trip, about 1.7 us, for about 4.2 us. With a
+result port that never stalls, the engine never has more than one miss out
+at full rate. Several misses, out-of-order completion and same-set stalls
+only happen when the SDRAM or the return link stalls.
+
+
+SDRAM not ready and SDRAM resets
+--------------------------------
+
+The engine keeps a registered copy of ``sdram_ready``. On the cycle it sees
+the level low, it:
+
+- fails every fill that was sent but has not both its last word and its
+  ``fill done``. The set stays invalid and the request is answered unresolved
+  (``sdram``). A fill that had both is still installed.
+- marks every unacknowledged write-back for reissue.
+- empties its command queue and stops a write-back stream.
+- marks an outstanding clear for sending again.
+
+While the copy is low, fill words and responses are dropped. A request whose
+bucket is cached is still decided. A request whose bucket is not cached is
+answered unresolved (``sdram``) at once, without a slot. When the level is
+back, the engine queues the write-backs marked for reissue, one per cycle,
+before it lets any new miss queue a fill. A fill of the same bucket is
+therefore always carried out after the write-back.
+
+If the SDRAM goes away while the sequencer is copying a victim, the miss is
+dropped when the copy ends. The set keeps its old bucket, still dirty, and
+the request is answered unresolved.
+
+The engine relies on three properties of the controller. All of them are in
+the SDRAM specification.
+
+- Commands are carried out in the order given, so a fill after a write-back
+  of the same bucket reads the new data.
+- A fill's ``fill done`` comes after its last word.
+- No fill word or response of a command sent before ``sdram_ready`` fell
+  arrives after it rises again. The controller keeps ``sdram_ready`` low for
+  at least 31 cycles after the reset, and its fill failed responses all come
+  while it is low.
+
+
+Link loss
+---------
+
+The link epoch is compared in two places. A request whose epoch is not the
+current one when the sequencer picks it up is decided unresolved (``link``)
+without a lookup. When the head is loaded into the result register, any
+write, release or immediate request of an older epoch is answered unresolved
+(``link``), whatever was decided, and its change is dropped. Together these
+give the interface specification's rule that every frame still in the
+reorder buffer when the epoch changes is answered ``link`` and changes
+nothing. A result already in the result register has left the buffer and is
+sent as it stands. Gap results keep reason ``lost``. Fills and write-backs in
+flight complete, because they only move index content that is already there.
+
+
+Counter events
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Pulsed
+   * - ``event_ecc_corrected``
+     - once per lookup decided with at least one corrected way
+   * - ``event_ecc_uncorrectable``
+     - once per lookup decided with at least one uncorrectable way
+   * - ``event_count_parity_error``
+     - once per duplicate whose matching way's count failed parity
+   * - ``event_replacement``
+     - once per new result that replaced the least recently used way
+   * - ``event_fill_failed``
+     - once per failed fill, by response or because the SDRAM went away
+   * - ``event_wb_reissued``
+     - once per write-back sent again
+   * - ``event_new``, ``event_duplicate``, ``event_unresolved``, ``event_release``
+     - once per result taken by the framer, by verdict (``event_release`` for
+       released and absent)
+
+ECC and parity events are given when the lookup is decided, so a lookup
+whose result is later turned into ``link`` still counts them. Verdict events
+and replacements are given for the result actually sent.
+
+
+Protocol models
+---------------
+
+Before the RTL was written, the engine protocol was checked in two Murphi
+models with Rumur (``model/``, run by ``make model``). Both use the smallest
+size at which requests collide: two cache sets, three buckets of which two
+share set 0, two fingerprints per bucket, two miss slots, three requests, one
+link loss and one SDRAM reset. A bucket's content is abstracted to the
+reference count of each fingerprint, saturating at 2. Both check the same
+properties:
+
+- the index, read from wherever the next reader would get it (cache, pending
+  write-back, SDRAM), equals a sequential reference in every state
+- every resolved verdict equals the sequential reference's
+- at most one unretired request holds a set, a filling set is owned by its
+  slot and request, and at most one write-back per bucket is pending
+- results leave in order and every request gets its result from every
+  reachable state (a Rumur liveness property, which also rules out deadlock)
+
+``engine_messages.m`` models the messages. Commands and responses sit in
+ordered queues, the controller carries out commands in order, and a response
+that the engine's state does not expect fails an assertion. An SDRAM reset
+drops the commands, may damage the bucket of a write-back in progress, and
+may or may not keep the responses already queued.
+
+``engine_pipeline.m`` models the RTL's pipeline one clock cycle per rule,
+with the reorder buffer, tags, miss slots, the sequencer's operations, the
+result register with its pending commit, the command queue and both SDRAM
+ready handlers. Each cycle the request, the result port's ready, a
+controller step and one of link loss, SDRAM reset and SDRAM ready are chosen
+freely. The sequencer's multi-cycle operations (bank reads, victim copy,
+install) take one cycle in the model, which is sound because the sequencer
+does nothing else meanwhile and nothing else touches the cache RAMs.
+
+What the models leave out: ways, recency order, replacement, ECC and count
+parity (data-path functions checked by simulation against the reference
+model); release block-address matching; immediate and gap requests;
+``lookup_enable``; a full reorder buffer; more than one link loss or SDRAM
+reset; and, in the pipeline model, requests of an older epoch (the message
+model has them).
+
+Decisions the models forced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Writing and checking the models settled these points, all of which the RTL
+follows.
+
+- A miss copies a dirty victim out of the cache before the fill is queued,
+  and the slot keeps the copy until it is acknowledged. Without the copy the
+  victim is lost (planted fault ``msg_no_victim_wb``).
+- Write-backs lost to an SDRAM reset are sent again before any new fill.
+  Without that, a later fill of the bucket reads stale or damaged data
+  (``msg_no_reissue``, ``pipe_miss_while_not_ready``).
+- The engine takes no response from before a reset once the SDRAM is ready
+  again. If it did, a stale ``clear done`` or ``fill done`` met a state that
+  did not expect it (``msg_ready_early``).
+- A request holds its set until its commit is written, not only until its
+  result is taken. Otherwise a younger miss to the same set can evict the
+  set before the commit lands (``pipe_commit_not_held``).
+- The same-set stall itself (``msg_no_stall``, ``pipe_no_stall``).
+- A fill that has both its last word and ``fill done`` when the SDRAM goes
+  away is still installed, because its data is complete. The install then
+  replays its request at once.
+- A miss whose victim copy ends after the SDRAM went away is dropped, and the
+  set keeps its dirty bucket.
+
+Each of these is a planted fault of ``make -C model planted``, which passes
+only if every faulty copy fails with the expected message. Each counterexample
+is also a top-level scenario, ``tests/cases/engine_cex_*.yaml``. The run
+times, state counts and the planted-fault results are in the model run
+record in ``runs/``.
+
+
+Known limitations
+-----------------
+
+- A liveness fault (a fill that never fails when the SDRAM goes away) was
+  planted once but the liveness proof did not finish within the five-minute
+  limit, so that kind of fault is not shown to be caught.
+- The pipeline model has three requests, so it cannot reach a second result
+  being loaded while the first one's commit is pending. The RTL blocks that
+  by construction, but no model run shows the block is needed.
+- The engine does not scrub corrected ways. A corrected way is written back
+  as it was read.
