@@ -225,9 +225,10 @@ SDRAM not ready and SDRAM resets
 The engine keeps a registered copy of ``sdram_ready``. On the cycle it sees
 the level low, it:
 
-- fails every fill that was sent but has not both its last word and its
-  ``fill done``. The set stays invalid and the request is answered unresolved
-  (``sdram``). A fill that had both is still installed.
+- fails every fill that is still waiting for words or for ``fill done``.
+  The set stays invalid and the request is answered unresolved (``sdram``).
+  A fill already marked complete (its last word and ``fill done`` were both
+  registered a cycle or more earlier) is still installed.
 - marks every unacknowledged write-back for reissue.
 - empties its command queue and stops a write-back stream.
 - marks an outstanding clear for sending again.

@@ -969,6 +969,7 @@ module lookup_engine
       fills_failed   <= '0;
       engine_ready   <= 1'b0;
       clear_state    <= CLEAR_WAIT;
+      queue          <= '0;
       queue_head     <= '0;
       queue_count    <= '0;
       streaming      <= 1'b0;
