@@ -15,8 +15,12 @@ module cdc_pulse (
 
   initial toggle = 1'b0;
 
+  logic src_event;
+
+  assign src_event = src_pulse && !src_rst;
+
   always_ff @(posedge src_clk)
-    if (src_pulse && !src_rst)
+    if (src_event)
       toggle <= ~toggle;
 
   logic toggle_synced;
