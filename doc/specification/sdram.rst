@@ -481,14 +481,23 @@ covered:
 - an sdram reset during fills, during a write-back and during a clear
 - a core reset during a write-back
 - a core reset with fills queued behind a write-back
+- a clear sent again after an sdram reset cut it
+- a write-back slow enough to be cut by five or six refreshes
 
-It also measured every refresh gap. Each check was seen to fail on a
-deliberately wrong setting:
+It also measured every refresh gap. A separate short run in Icarus checked,
+four-state, that no control output and no address with a command is unknown
+once the resets are over. Each check was seen to fail on a deliberately
+wrong setting:
 
 - a read latency of 5
 - a tRP of 1 cycle
 - refresh thresholds of 1,000 and 1,010 cycles
 - the buffered commands kept across a core reset
+- a second clear not merged, which gave two ``clear done``
+- operation registers that follow an empty buffer, which put unknown
+  values on the address pins
+
+A cold reset in the middle of traffic was not simulated.
 
 That testbench is a development check and is not part of the repository. The
 project's unit and top-level testbenches are the committed checks.

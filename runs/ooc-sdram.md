@@ -99,6 +99,11 @@ The routed results on seeds 1 to 4:
 | `sdram_clk` | 125 MHz | 138.52, 146.09, 142.61, 126.20 MHz, all pass |
 | `core_clk` | 90 MHz | 134.17, 128.30, 135.85, 136.93 MHz, all pass |
 
+We also ran nextpnr with `--pack-only` on a synthesis of the whole of
+variant A (`mildew_top`, 42,147 LUT4s) with the shared constraint file. The
+same 54 SIOLOGIC were packed. The four command registers carry the names of
+their top-level ports there.
+
 ## Not checked
 
 - nextpnr reported no hold analysis in these runs, so hold is unchecked here.
