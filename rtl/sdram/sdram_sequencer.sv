@@ -1,13 +1,13 @@
 // SDRAM command sequencer
 //
 // Runs the two x16 SDRAMs as one 32-bit bus with burst length one, so a fill,
-// a write-back or the clear of one slot is a single row opened once and read
-// or written one column per cycle. Because every column is its own command, a
-// burst can stall for write data or stop for a refresh at any word and resume
-// later from the same column. Commands come in order from the down FIFO and
-// fill words and responses leave in order through the up FIFO. A soft reset
-// (rst) or a reset of the core side aborts the operation under way but never
-// the refresh timer; only cold_rst restarts initialization.
+// a write-back or the clear of one slot opens one row and reads or writes one
+// column per cycle. Because every column is its own command, a burst can stall
+// for write data or stop for a refresh at any word and resume from the same
+// column. Commands arrive in order through the down FIFO, and fill words and
+// responses leave in order through the up FIFO. A soft reset (rst) or a reset
+// of the core side aborts the operation under way, and only cold_rst stops the
+// refresh timer and restarts initialization.
 module sdram_sequencer
   import mildew_pkg::*;
 #(
