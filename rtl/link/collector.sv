@@ -140,9 +140,14 @@ module collector
 
   logic is_mark, is_frame, current_epoch, hashed, gap_done;
 
+  // The epoch test is registered and so one cycle late after a link loss.
+  // A descriptor caught in that cycle is hashed with its old epoch, and the
+  // engine answers it link all the same.
+  always_ff @(posedge clk)
+    current_epoch <= (take ? desc_data.epoch : held.epoch) == epoch;
+
   assign is_mark       = held.kind == DESC_MARK;
   assign is_frame      = !is_mark;
-  assign current_epoch = held.epoch == epoch;
   assign hashed        = (held.kind == DESC_WRITE || held.kind == DESC_RELEASE) && current_epoch;
 
   // A frame behind a gap takes two steps: the gap entry first, then the
@@ -251,25 +256,35 @@ module collector
 
   assign next_seq = expected;
 
-  // queue head, prefetched into registers to keep the RAM read off the
-  // request handshake
-  entry_t head_entry;
-  logic   head_valid, head_take, head_ready, load;
+  // Queue head, prefetched into two registers. Taking from the queue then
+  // depends only on how many are held, never on the request handshake of
+  // the same cycle.
+  entry_t      head_entry, next_entry;
+  logic [1:0]  head_count;
+  logic        head_valid, head_take, head_ready, load;
 
-  assign head_take = !queue_empty && (!head_valid || load);
-  assign pop       = head_take;
+  assign head_valid = head_count != 0;
+  assign head_take  = !queue_empty && head_count != 2'd2;
+  assign pop        = head_take;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      head_valid <= 1'b0;
-    else if (head_take)
-      head_valid <= 1'b1;
-    else if (load)
-      head_valid <= 1'b0;
+      head_count <= '0;
+    else
+      head_count <= head_count + 2'(head_take) - 2'(load);
 
-  always_ff @(posedge clk)
-    if (head_take)
-      head_entry <= head;
+  always_ff @(posedge clk) begin
+    if (load) begin
+      head_entry <= next_entry;
+      if (head_take)
+        head_entry <= head;
+    end else if (head_take) begin
+      if (head_count == 2'd0)
+        head_entry <= head;
+      else
+        next_entry <= head;
+    end
+  end
 
   // output register
   assign head_ready = head_valid && (!head_entry.hashed || digest_valid[head_entry.lane]);

@@ -333,8 +333,11 @@ module deframer
   logic [31:0] written_next;
   logic        written;
 
-  // The mark test sees a descriptor written in the same cycle, so one idle
-  // number gives one mark however the words line up with a frame's end.
+  // The mark test sees a descriptor offered in the same cycle, so one idle
+  // number gives one mark however the words line up with a frame's end. It
+  // takes the offer as written, to keep the FIFO's ready off this path. If
+  // the FIFO refused it, the number is not recorded and the next idle word
+  // makes the mark.
   assign written      = desc_valid && desc_ready;
   assign written_next = end_pending ? seq + 1'b1 : mark_seq;
 
@@ -344,8 +347,8 @@ module deframer
       last_known   <= 1'b0;
     end else begin
       mark_pending <= state == HUNT && in_aligned && !in_start && in_idle &&
-                      !(written ? in_word[47:16] == written_next
-                                : last_known && in_word[47:16] == last_next);
+                      !(desc_valid ? in_word[47:16] == written_next
+                                   : last_known && in_word[47:16] == last_next);
       if (written) begin
         last_known <= 1'b1;
         last_next  <= written_next;

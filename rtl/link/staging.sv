@@ -101,20 +101,17 @@ module staging
     end
   end
 
-  // hold-off level
-  logic [4:0] free_count;
-
-  always_comb begin
-    free_count = 5'(BUFFERS);
-    for (int i = 0; i < BUFFERS; i++)
-      free_count = free_count - 5'(busy[i]);
-  end
+  // hold-off level, counted and compared in separate cycles
+  logic [4:0] busy_count;
 
   always_ff @(posedge rx_clk or posedge alloc_rst)
-    if (alloc_rst)
-      hold_off <= 1'b0;
-    else
-      hold_off <= free_count < 5'(HOLD_OFF_FREE);
+    if (alloc_rst) begin
+      busy_count <= '0;
+      hold_off   <= 1'b0;
+    end else begin
+      busy_count <= 5'($countones(busy));
+      hold_off   <= 5'(BUFFERS) - busy_count < 5'(HOLD_OFF_FREE);
+    end
 
   // write pipeline
   logic [LANE_COUNT-1:0] write_lane;
