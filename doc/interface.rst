@@ -463,8 +463,8 @@ registers are 32 bits wide and sit in the core domain.
      - read/write
      - ``32'h0000_0002``
      - Bit 0 is ``force_hold_off``. Bit 1 is ``lookup_enable``, and while it
-       is clear every write frame is answered unresolved (reason ``sdram``).
-       Release frames are still decided. Other bits read as zero.
+       is clear every write and release frame is answered unresolved (reason
+       ``sdram``). Other bits read as zero.
    * - 0x02
      - ``SOFT_RESET``
      - write
@@ -687,10 +687,9 @@ same bucket or the same cache set are decided in sequence order. When the
 link is lost, every frame that has not yet left the engine's reorder buffer is
 answered unresolved (reason ``link``) and changes nothing.
 
-Whether a corrected or uncorrectable way is rewritten in its corrected or
-cleared form when its set is next written back is left to the engine. A later
-lookup in the same bucket may therefore report ``ecc_corrected`` or
-``ecc_dropped`` again, or not.
+The engine does not scrub. A corrected way is written back as it was read,
+and an uncorrectable way stays until an insert takes it, so a later lookup in
+the same bucket reports ``ecc_corrected`` or ``ecc_dropped`` again.
 
 Internal unit ports
 -------------------

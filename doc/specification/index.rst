@@ -274,24 +274,27 @@ result, at full rate with every lookup missing.
    * - Hashing
      - 47.67 us
      - 58.31 us
-   * - Miss, including a wait for one older miss (2 x 1.99 us)
-     - 4.0 us
-     - 4.0 us
+   * - Lookup with a miss: 224 cycles of the engine's sequencer (victim
+       copy, install, decision) and the SDRAM round trip (engine
+       specification, "Throughput and latency")
+     - 4.2 us
+     - 4.2 us
    * - Result store, crossing to tx, 50-byte frame behind one result and one
        status frame
      - 0.8 us
      - 0.8 us
    * - Total
-     - 52.6 us
-     - 63.2 us
+     - 52.8 us
+     - 63.4 us
    * - Margin against 100 us
-     - 47.4 us
-     - 36.8 us
+     - 47.2 us
+     - 36.6 us
 
 The plan's rounder figures were about 53 us for A and 64 us for B. Results
-leave in order, so a chunk also waits for an older chunk's miss. That wait is
-the one already counted, because at full rate only one lookup is in the engine
-at a time.
+leave in order, so a chunk could also wait for an older chunk's miss. At full
+rate with a result port that never stalls, the engine has at most one miss
+out, so that wait does not arise, and a stalled SDRAM or return link is
+outside the latency requirement.
 
 
 Retrain
@@ -1049,6 +1052,9 @@ run exists yet. The run records in ``runs/`` so far are these:
    * - ooc-sdram
      - The SDRAM controller alone in its region, on four seeds against
        167 MHz (sdram) and 120 MHz (core).
+   * - model-engine-protocol
+     - Both Murphi models of the engine protocol pass (141 s and 210 s). Of
+       nine planted protocol faults, seven are caught and two are not.
 
 
 Open points
@@ -1064,3 +1070,7 @@ Open points
 - The controller's pacing, reaction time and jitter are assumed figures.
 - The hash region's first run missed its unit target (early-hash-region-a),
   on RTL that has changed since.
+- Two planted faults of the engine protocol models are not caught: a fill
+  that is never failed when the SDRAM goes away (the liveness proof did not
+  end within five minutes) and a result register loaded while a commit is
+  pending (model-engine-protocol).
