@@ -386,17 +386,17 @@ area.
      - 1
 
 A needs 49,200 LUTs (59% of the device) and 134 EBRs (64%). B needs 47,600
-LUTs and the same EBRs by the plan's estimate.
+LUTs and the same EBRs by the plan's estimate. The EBR count is
+4 + 32 + 6 + 81 + 4 + 4 + 2 + 1. The cache takes 81 of them, eight banks of
+ten (360 bits / 36 bits a word) and one for the tags. A staging lane takes
+four, because its two buffers are 1,024 x 64 bits.
 
-The units measured so far compare with the estimates as follows. The
-SHA-256 lane takes 2,496 LUTs and 1,269 flip-flops alone (ooc-hash-a), about
-its estimate. The result framer takes 795 LUTs (ooc-shell), and the BLAKE2s
-lane 4,262 LUTs (ooc-hash-b), far above its estimate, as the next paragraphs
-show. A synthesis of the whole of variant A gave 42,147 LUT4 cells, carry and
-RAM cells not counted (ooc-sdram). The EBR count is 4 + 32 + 6 + 81 + 4 + 4 + 2 + 1.
-The cache takes 81 of them: eight banks of ten (360 bits / 36 bits a word)
-and one for the tags. A staging lane takes four, because its two buffers are
-1,024 x 64 bits.
+The units measured so far compare with the estimates as follows. The SHA-256
+lane takes 2,496 LUTs and 1,269 flip-flops alone (ooc-hash-a), about its
+estimate. The result framer takes 795 LUTs (ooc-shell), and the BLAKE2s lane
+4,262 LUTs (ooc-hash-b), far above its estimate, as shown below. A synthesis
+of the whole of variant A gave 42,147 LUT4 cells, carry and RAM cells not
+counted (ooc-sdram).
 
 The hash region is sized for the larger variant at no more than 80% fill.
 A's lanes need 20,800 LUTs and B's 19,200, so the region needs
