@@ -874,8 +874,9 @@ the centre).
 
 A logic tile holds 8 LUTs, so the fill is the LUT estimate over eight times
 the tiles. The hash and engine regions are at the 80% limit with the plan's
-estimates, and the first full placement will show whether they need more
-rows. B's 13,600 flip-flops fill the hash region to 52%.
+estimates. As built, the eight SHA-256 lanes fill the hash region to 76%
+(19,832 LUTs, ooc-hash-a), while the eight BLAKE2s lanes need 131% and do
+not fit (ooc-hash-b).
 
 The shell is held by one constraint set that both variants use. Its I/O
 cells, IOLOGIC, PLLs, edge-clock cells, clock buffers and EBRs are placed by
