@@ -924,7 +924,7 @@ Departures from the plan
        duplicate. The controller completes a release before it reuses a
        block.
    * - Idle words
-     - fixed pattern
+     - an idle word with no content
      - carry the next sequence number with a check
      - A chunk lost at the end of a burst gets its result without waiting for
        more traffic.
@@ -939,7 +939,7 @@ Departures from the plan
      - An rx reset would otherwise erase descriptors whose buffers are
        already allocated.
    * - Gap detection
-     - in the receiver
+     - not placed
      - in the collector (core), from the descriptors that arrive
      - The core sees what actually crossed, also across an rx reset.
    * - Uncorrectable way
