@@ -133,7 +133,9 @@ deskewed by delaying each one by whole words until all markers fall in the
 same word, which covers up to seven words of skew between pairs. Once
 aligned, the receiver says so in the status frames and the controller
 switches to idle words and frames. Training words that arrive while the
-receiver is aligned are ignored.
+receiver is aligned are ignored. A run of 33 link word errors, or a forwarded
+clock that stops, is a link loss. The receiver then clears ``aligned`` and
+trains again.
 
 Idle word
 ~~~~~~~~~
@@ -195,10 +197,10 @@ padding bytes of either frame type are covered by no CRC and are ignored.
 
 A header whose CRC fails, or whose type is reserved, discards its frame and is
 counted. Its sequence number is not trusted, so the chunk is reported later as
-missing. A write frame whose payload CRC fails gets an unresolved result
-(reason ``crc``) with ``fp_valid`` clear. Between frames, a word that is
-neither a valid idle word nor the start word is counted as a link word error.
-Inside a frame any word is accepted, and only the CRCs judge it.
+missing. A frame whose body CRC fails gets an unresolved result (reason
+``crc``) with ``fp_valid`` clear. Between frames, a word that is neither a
+valid idle word, the start word nor a training word is counted as a link word
+error. Inside a frame any word is accepted, and only the CRCs judge it.
 
 Short frames
 ~~~~~~~~~~~~
@@ -237,13 +239,13 @@ number skipped, in order, ahead of the frame's own result. A number that is
 behind the expected one, or ahead by more than 1,024, sets the expected number
 anew (a resync) and produces no results for the numbers in between. When a
 frame causes the resync, its result carries the ``resync`` flag. When an idle
-word causes it, no result carries the flag. Sequence
-numbers wrap modulo 2^32, so number 0 follows 0xFFFFFFFF.
+word causes it, no result carries the flag. Sequence numbers wrap modulo
+2^32, so number 0 follows 0xFFFFFFFF.
 
 For example, with 17 expected, an idle word naming 20 produces ``lost`` results
 for 17, 18 and 19 at once. A frame numbered 20 that follows gets its own
-result with no flag. A frame numbered 5000 instead would get its result with
-``resync`` set, and 21 to 4999 would get none.
+result with no flag. A frame numbered 5000 in its place would get its result
+with ``resync`` set, and 20 to 4999 would get none.
 
 Return link
 -----------
