@@ -368,7 +368,7 @@ Result
      - Meaning
    * - 1
      - ``crc``
-     - the payload CRC failed
+     - the body CRC failed (payload, or a release frame's fingerprint)
    * - 2
      - ``overrun``
      - no staging buffer was free
