@@ -69,18 +69,60 @@ UNREGIONED_TYPES = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "ECLKSYNCB",
                     "TRELLIS_ECLKBUF", "DP16KD"}
 
 
+# ports that tie cells into one placement cluster: carry chains, distributed RAM and wide multiplexers
+CLUSTER_PORTS = {"FCO": "FCI", "OFX": ("FXA", "FXB"), "WDO0": "WD0", "WDO1": "WD1", "WDO2": "WD0", "WDO3": "WD1",
+                 "WADO0": "WAD0", "WADO1": "WAD1", "WADO2": "WAD2", "WADO3": "WAD3"}
+
+
+def clusters(ctx):
+    """Groups of cells that nextpnr places together, by union over their cluster-forming nets."""
+    parent = {}
+
+    def find(name):
+        while parent.get(name, name) != name:
+            name = parent[name]
+        return name
+
+    for name, cell in ctx.cells:
+        for port_name, port in cell.ports:
+            if port_name not in CLUSTER_PORTS or port.net is None:
+                continue
+            for user in port.net.users:
+                parent.setdefault(name, name)
+                parent.setdefault(user.cell.name, user.cell.name)
+                parent[find(user.cell.name)] = find(name)
+
+    groups = {}
+    for name in parent:
+        groups.setdefault(find(name), []).append(name)
+    return list(groups.values())
+
+
 def apply(ctx):
     for region, (x0, y0, x1, y1) in REGIONS.items():
         ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
-    constrained = 0
+    # Synthesis names some cells after a net of the top, without their instance path. A cluster takes
+    # the region of its named members, because one member outside the others' region cannot be placed.
+    region_of = {}
+    for name, cell in ctx.cells:
+        block = block_of(name)
+        if block in BLOCKS and cell.type not in UNREGIONED_TYPES:
+            region_of[name] = BLOCKS[block]
+    for group in clusters(ctx):
+        regions = [region_of[name] for name in group if name in region_of]
+        if regions:
+            chosen = max(set(regions), key=regions.count)
+            for name in group:
+                region_of[name] = chosen
+
+    for name, region in region_of.items():
+        ctx.constrainCellToRegion(name, region)
+
     fixed = set()
     ebrs = {}
     for name, cell in ctx.cells:
         block = block_of(name)
-        if block in BLOCKS and cell.type not in UNREGIONED_TYPES:
-            ctx.constrainCellToRegion(name, BLOCKS[block])
-            constrained += 1
         if name in CLOCK_SITES:
             cell.setAttr("BEL", CLOCK_SITES[name])
             fixed.add(name)
@@ -101,7 +143,7 @@ def apply(ctx):
     missing = sorted(set(CLOCK_SITES) - fixed)
     if missing:
         raise RuntimeError(f"floorplan: clock cells not found: {', '.join(missing)}")
-    print(f"floorplan: {constrained} cells in regions, {sum(len(n) for n in ebrs.values())} EBRs")
+    print(f"floorplan: {len(region_of)} cells in regions, {sum(len(n) for n in ebrs.values())} EBRs")
 
 
 if "ctx" in globals():

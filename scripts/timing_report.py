@@ -15,7 +15,7 @@ from pathlib import Path
 
 # the specification's clocks: MHz and the net names each goes by; the edge clocks only drive I/O cells
 CLOCKS = {
-    "clk_25m": (25.0, ["clk_25m"]),
+    "clk_25m": (25.0, ["clk_25m", "clk_25m$TRELLIS_IO_IN"]),
     "rx_eclk": (300.0, ["rx_eclk", "receiver.phy.eclk"]),
     "rx_sclk": (150.0, ["rx_sclk"]),
     "tx_eclk": (300.0, ["tx_eclk"]),
