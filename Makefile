@@ -25,7 +25,7 @@ NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).json
 PNR_DIR := $(BUILD)/pnr-$(VARIANT)-s$(SEED)
 PROBE_DIR := $(BUILD)/flow/probe
 
-.PHONY: all lint test synth pack pnr seeds bit model faults ci full pins check-pins pin-probe unit \
+.PHONY: all lint lint-variant test synth pack pnr seeds bit model faults ci full pins check-pins pin-probe unit \
 	crossings shell-lock clean FORCE
 FORCE:
 
@@ -54,10 +54,11 @@ pin-probe: $(PROBE_DIR)/report.json
 
 # lint
 lint:
-	for variant in A B; do \
-		verilator $(VERILATOR_FLAGS) --top-module $(SYNTH_TOP) -GVARIANT="\"$$variant\"" \
-			flow/lint.vlt $(PRIMITIVES) $(RTL); \
-	done
+	$(MAKE) --no-print-directory lint-variant VARIANT=A
+	$(MAKE) --no-print-directory lint-variant VARIANT=B
+
+lint-variant:
+	verilator $(VERILATOR_FLAGS) --top-module $(SYNTH_TOP) -GVARIANT='"$(VARIANT)"' flow/lint.vlt $(PRIMITIVES) $(RTL)
 
 # tests of the verification tree
 test:
