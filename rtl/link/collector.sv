@@ -304,8 +304,11 @@ module collector
     else if (req_ready)
       req_valid <= 1'b0;
 
+  // The request fields follow the head whenever they are not held for the
+  // engine, so their enable depends on the handshake alone and not on the
+  // digest of the head's lane.
   always_ff @(posedge clk)
-    if (load) begin
+    if (!(req_valid && !req_ready)) begin
       req_kind     <= head_entry.kind;
       req_reason   <= head_entry.reason;
       req_seq      <= head_entry.seq;
