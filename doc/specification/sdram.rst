@@ -483,6 +483,9 @@ covered:
 - a core reset with fills queued behind a write-back
 - a clear sent again after an sdram reset cut it
 - a write-back slow enough to be cut by five or six refreshes
+- a cold reset during a fill, in a separate build with the start-up wait
+  cut to 2,000 cycles, so that the model's refresh rule holds across the
+  second initialization
 
 It also measured every refresh gap. A separate short run in Icarus checked,
 four-state, that no control output and no address with a command is unknown
@@ -496,8 +499,9 @@ wrong setting:
 - a second clear not merged, which gave two ``clear done``
 - operation registers that follow an empty buffer, which put unknown
   values on the address pins
+- a cold reset that does not restart initialization
 
-A cold reset in the middle of traffic was not simulated.
+The full 100 us start-up wait was simulated at power-on only.
 
 That testbench is a development check and is not part of the repository. The
 project's unit and top-level testbenches are the committed checks.
