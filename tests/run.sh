@@ -211,6 +211,8 @@ build_top() {
         [[ -f rtl/mildew_top.sv ]] || { echo "rtl/mildew_top.sv is not there yet"; return 1; }
         mapfile -t design < <(rtl_files "$variant")
     fi
+    # a fresh object directory, because a rebuild over an old one has failed in gcc's header cache
+    rm -rf "$dir/obj"
     "${VERILATOR_SIM[@]}" --top-module mildew_tb -GPAYLOAD_BYTES="$payload" -GCLEAR_BUCKETS="$clear" \
         -GVARIANT="\"$variant\"" -Mdir "$dir/obj" \
         "${PRIMITIVE_MODELS[@]}" tests/tb/tb_log.sv tests/tb/sdram_model.sv tests/tb/sdram_board.sv "${design[@]}" \

@@ -21,6 +21,8 @@ WINDOW_PS = 150 * PS_PER_US
 SETTLE_PS = 5 * PS_PER_US
 LATENCY_LIMIT_PS = 100 * PS_PER_US
 REPEAT_DEPTH = 8
+BIG_GAP = 64
+BIG_GAP_FRAMES = 20
 
 COUNTERS = {
     0x12: ("verdict new", lambda r: r["verdict"] == 0),
@@ -225,6 +227,7 @@ class Checker:
         applied = getattr(self, "_applied", set())
         self._applied = applied
         resync_pending = False
+        latency_free_until = -1
         last_frame = None
         for index in range(first, last):
             frame = self.frames[index]
@@ -244,6 +247,11 @@ class Checker:
                 continue
             lost, resync = self.engine.sequence(frame["seq"], True)
             resync_pending = resync_pending or resync
+
+            # a long run of lost results takes the return link for a while, so the frames
+            # behind it are not held to the latency limit
+            if len(lost) >= BIG_GAP:
+                latency_free_until = index + BIG_GAP_FRAMES
             for expected in lost:
                 position = self._expect_lost(expected, observed, position)
             if position >= len(observed):
@@ -252,6 +260,8 @@ class Checker:
                 continue
             result = observed[position]
             position += 1
+            if index <= latency_free_until:
+                options["latency"] = False
             self._compare_frame(frame, sent, options, result, resync_pending or resync)
             resync_pending = False
         if last_frame is not None and final:

@@ -100,7 +100,8 @@ module EHXPLLL #(
     return (is_sdram && tb_clock_control::hold_sdram) || (is_tx && tb_clock_control::hold_tx);
   endfunction
 
-  // Each output starts its phase offset after lock, counted in VCO periods
+  // Each output starts its phase offset after lock, counted in VCO periods. A held output keeps
+  // its time base and only skips its pulses, so it comes back in its old phase.
 `define PLL_OUTPUT(clock, divider, cphase, fphase, enabled) \
   initial begin \
     clock = 1'b0; \
@@ -108,15 +109,10 @@ module EHXPLLL #(
       wait (running); \
       #(vco_period * ((cphase) + (fphase) / 8.0)); \
       while (running) begin \
-        if (held()) begin \
-          clock = 1'b0; \
-          wait (!held() || !running); \
-        end else begin \
-          clock = 1'b1; \
-          #(vco_period * (divider) / 2.0); \
-          clock = 1'b0; \
-          #(vco_period * (divider) / 2.0); \
-        end \
+        clock = !held(); \
+        #(vco_period * (divider) / 2.0); \
+        clock = 1'b0; \
+        #(vco_period * (divider) / 2.0); \
       end \
       clock = 1'b0; \
     end \

@@ -15,13 +15,13 @@
   `define TB_CORE_RST dut.core_rst
 `endif
 `ifndef TB_RX_CLK
-  `define TB_RX_CLK dut.rx_clk
+  `define TB_RX_CLK dut.rx_sclk
 `endif
 `ifndef TB_TX_CLK
-  `define TB_TX_CLK dut.tx_clk
+  `define TB_TX_CLK dut.tx_sclk
 `endif
 `ifndef TB_SDRAM_CLK
-  `define TB_SDRAM_CLK dut.sdram_clk
+  `define TB_SDRAM_CLK dut.sdram_ctrl_clk
 `endif
 `ifndef TB_CORE_CLK
   `define TB_CORE_CLK dut.core_clk
@@ -176,6 +176,9 @@ module mildew_tb;
   realtime hold_off_since = -1;
   int      status_frames = 0;
   bit      await_not_ready = 0;
+
+  // the management controller waits for the first ready status before it uses the registers
+  bit      ever_ready = 0;
 
   function automatic bit frame_may_start();
     if (frame_after_reset) return frame_go;
@@ -378,6 +381,7 @@ module mildew_tb;
     if (status[7:4] != 4'h0) tb_log::error($sformatf("status reserved bits set: %02x", status));
     if (status[1] && !status_hold_off) hold_off_since = $realtime;
     if (!status[2]) await_not_ready = 0;
+    if (status[2]) ever_ready = 1;
     status_aligned = status[0];
     status_hold_off = status[1];
     status_ready = status[2];
@@ -703,6 +707,7 @@ module mildew_tb;
           int address;
           logic [31:0] value;
           code = $sscanf(line, "spi_write %d %h", address, value);
+          wait (ever_ready);
           spi_write(address, value);
         end
         "spi_read": begin
@@ -710,6 +715,7 @@ module mildew_tb;
           string expected;
           logic [31:0] value;
           code = $sscanf(line, "spi_read %d %s", address, expected);
+          wait (ever_ready);
           spi_read(address, value);
           tb_log::line($sformatf("spi %0d %0d %08x %s", tb_log::now_ps(), address, value, expected));
         end

@@ -32,8 +32,9 @@ module mildew_top #(
 
   // clocks
   logic tx_eclk, tx_lock, core_clk, core_lock;
-  logic sdram_clk_internal;
+  logic sdram_ctrl_clk;
   wire  rx_clk_divided;
+  wire  rx_sclk = rx_clk_divided;
 
   EHXPLLL #(.CLKI_DIV(1), .CLKFB_DIV(12), .CLKOP_DIV(2), .CLKOP_CPHASE(1)) tx_pll (
     .CLKI(clk_25m), .CLKFB(tx_eclk), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
@@ -48,6 +49,7 @@ module mildew_top #(
     .CLKOS(), .CLKOS2(), .CLKOS3(), .LOCK(core_lock), .INTLOCK(), .REFCLK(), .CLKINTFB());
 
   logic tx_clk_internal;
+  wire  tx_sclk = tx_clk_internal;
   CLKDIVF #(.DIV("2.0")) tx_divider (.CLKI(tx_eclk), .RST(~tx_lock), .ALIGNWD(1'b0),
                                      .CDIVX(tx_clk_internal));
 
@@ -62,7 +64,7 @@ module mildew_top #(
   logic core_rst, tx_rst, rx_rst, rx_core_rst;
   logic sdram_rst;
   assign sdram_rst = power_on_rst;
-  assign sdram_clk_internal = core_clk;
+  assign sdram_ctrl_clk = core_clk;
 
   reset_sync core_reset (.clk(core_clk), .rst_in(power_on_rst), .rst_out(core_rst));
   reset_sync tx_reset (.clk(tx_clk_internal), .rst_in(power_on_rst), .rst_out(tx_rst));

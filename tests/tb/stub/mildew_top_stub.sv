@@ -28,11 +28,11 @@ module mildew_top #(
 );
 
   logic tx_eclk, tx_lock, core_clk, core_lock, rx_eclk;
-  logic sdram_clk_internal;
+  logic sdram_ctrl_clk;
   logic rx_rst = 1'b1, tx_rst = 1'b1, sdram_rst = 1'b1, core_rst = 1'b1;
   wire  rx_clk_divided, tx_clk_divided;
-  wire  rx_clk_internal = rx_clk_divided;
-  wire  tx_clk_internal = tx_clk_divided;
+  wire  rx_sclk = rx_clk_divided;
+  wire  tx_sclk = tx_clk_divided;
 
   EHXPLLL #(.CLKI_DIV(1), .CLKFB_DIV(12), .CLKOP_DIV(2), .CLKOP_CPHASE(1)) tx_pll (
     .CLKI(clk_25m), .CLKFB(tx_eclk), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
@@ -50,7 +50,7 @@ module mildew_top #(
   CLKDIVF rx_divider (.CLKI(rx_eclk), .RST(1'b0), .ALIGNWD(1'b0), .CDIVX(rx_clk_divided));
   CLKDIVF tx_divider (.CLKI(tx_eclk), .RST(~tx_lock), .ALIGNWD(1'b0), .CDIVX(tx_clk_divided));
 
-  assign sdram_clk_internal = core_clk;
+  assign sdram_ctrl_clk = core_clk;
   assign sdram_clk = {core_clk, core_clk};
   assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} = 5'b01111;
   assign sdram_ba = '0;
