@@ -86,8 +86,9 @@ the far edge of the eye than to the near one, which still leaves the sampling
 point inside the eye. The search fails unless every pair has a run of at
 least 8 taps.
 
-Each tap takes 85 rx cycles (16 to settle, 64 to watch, one to record, four to
-step), so the sweep takes 128 x 85 x 6.667 ns = 72.5 us.
+Each tap takes 86 rx cycles (16 to settle, 64 to watch, one to extend the
+run, one to compare it with the best, four to step), so the sweep takes
+128 x 86 x 6.667 ns = 73.4 us.
 
 Bit and word alignment
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -113,8 +114,8 @@ Final check and failures
 The assembled words are checked for two training blocks: the marker word
 exactly once every 16 words and the fill word everywhere else. Only then is
 ``aligned`` set. Any failed step starts the whole search again from tap 0.
-From the end of the rx reset to ``aligned`` takes about 11,600 rx cycles
-(77 us), of which centring, alignment and the check take about 5 us.
+From the end of the rx reset to ``aligned`` takes about 11,750 rx cycles
+(78 us), of which centring, alignment and the check take about 5 us.
 
 Training words that arrive while the receiver is aligned are ignored. There
 is no tracking of the eye once aligned. The forwarded clock and the data come
@@ -124,10 +125,13 @@ from the same source, so a drift of the controller's clock moves both.
 Frames
 ------
 
-The deframer works on the assembled words one cycle after they leave the
-aligner. Every word is first classed as the start word, a valid idle word or
-a training word, and the data part of each CRC update is taken for it. Only
-the register part of each update then sits in the CRC loop.
+The deframer works on the assembled words two cycles after they leave the
+aligner. In those two cycles every word is classed as the start word, a valid
+idle word or a training word, and the data part of each CRC update is taken
+for it, first as parities of three 16-bit slices and then combined. Only the
+register part of each update then sits in the CRC loop. Taking the data part
+in one cycle left chains of eight LUTs, because the mapper shares terms
+between the CRC-32C and CRC-16 trees.
 
 .. list-table:: Frame pipeline (cycles of the word stream)
    :header-rows: 1
@@ -145,8 +149,9 @@ the register part of each update then sits in the CRC loop.
    * - body words 1 to the last
      - 64-bit staging words out of the gearbox, one cycle later
    * - word after the last body word
-     - payload CRC compared, descriptor written, buffer kept or given back
-       (a start word may already arrive here)
+     - payload CRC compared (a start word may already arrive here)
+   * - next word
+     - descriptor written, buffer kept or given back
 
 The gearbox turns four 48-bit words into three 64-bit staging words. Only
 the first ``PAYLOAD_BYTES / 8`` staging words are written (four for a release
@@ -169,9 +174,11 @@ or release with its lane and buffer, drop with reason ``crc`` (the buffer is
 given back at once), or drop with reason ``overrun``. Between frames, a valid
 idle word whose number differs from the number that the last written
 descriptor implies (a frame's ``seq`` + 1, or a mark's ``seq``) produces a mark
-descriptor. The test sees a descriptor written in the same cycle, so one
-idle number gives one mark. After an rx reset the next idle word always
-produces a mark.
+descriptor. The test sees a descriptor offered in the same cycle, so one
+idle number gives one mark. It counts the offer as written, which keeps the
+FIFO's ready off the path. If the FIFO refuses the offer, the number is not
+recorded and the next idle word makes the mark. After an rx reset the next
+idle word always produces a mark.
 
 The descriptor FIFO takes 32 descriptors. When it is full the descriptor is
 dropped, and with it the frame's buffer. The frame then shows up as a gap at
@@ -257,7 +264,10 @@ Collector
 
 The collector takes one descriptor at a time into an intake register, and
 works out the distance of its number from the expected one on the way in. It
-can take a new descriptor every two core cycles.
+can take a new descriptor every two core cycles. The epoch test on the held
+descriptor is registered, so for one cycle after a link loss a descriptor of
+the old epoch can still start a lane. Its request keeps the old epoch and the
+engine answers it ``link`` all the same.
 
 Sequence check
 ~~~~~~~~~~~~~~
@@ -311,8 +321,10 @@ Requests
      - immediate, reason ``link``
 
 A started lane and every request, hashed or not, take one entry in a 32-entry
-queue in sequence order. The head of the queue is prefetched into registers
-and becomes the request when the engine can take it. A hashed entry waits for
+queue in sequence order. The two oldest entries are prefetched into
+registers, and the oldest becomes the request when the engine can take it.
+The request fields follow the oldest entry whenever the engine is not holding
+them, so their enable depends on the handshake only. A hashed entry waits for
 ``digest_valid`` of its own lane and takes the digest with ``digest_ready``.
 Lanes deliver digests in start order, and every entry ahead of a waiting one
 belongs to a lane that was started earlier, so the queue never waits on
@@ -333,7 +345,7 @@ loss, the forwarded clock stopping, or an rx soft reset. The rx reset that a
 core reset brings is not counted, because the core leaves reset first and the
 edge detector starts high. The rx side takes the epoch through ``cdc_sync``
 and writes it into each descriptor. The epoch changes only while the rx
-domain is in reset, and training takes 77 us before the first descriptor, so
+domain is in reset, and training takes 78 us before the first descriptor, so
 the rx copy is always settled when it is used.
 
 .. list-table:: Resets
@@ -377,11 +389,11 @@ Retrain time
    * - Controller reacts and sends training (assumed)
      - up to 100 us
    * - One sweep wasted if training starts during it, then the search
-     - up to 2 x 77 us
+     - up to 2 x 78 us
    * - Controller sees ``aligned`` and resumes frames (assumed)
      - up to 100 us
    * - Total
-     - about 364 us against 1 ms
+     - about 366 us against 1 ms
 
 
 Clock crossings
@@ -427,12 +439,11 @@ Clock crossings
      - levels, and events by snapshot
 
 The staging RAM needs one bound. The last staging word of a frame is written
-one rx cycle after its descriptor enters the FIFO, and the descriptor needs
+in the cycle in which its descriptor enters the FIFO, and the descriptor needs
 two synchronizer stages and the FIFO's output register in the core domain
 before the collector can take it. The lane's first read therefore comes at
-least 3 core cycles minus 1 rx cycle, 26.7 ns, after the last write. The
-routed delay from the write-side pointer flops to the RAM must stay well
-inside that. The reuse of a buffer is the other way round: the rx side
+least 3 core cycles, 33.3 ns, after the last write, which no routed delay of
+the write port comes near. The reuse of a buffer is the other way round: the rx side
 writes it again only after its toggle has crossed, which is after the lane's
 last read.
 
