@@ -86,8 +86,9 @@ The schedule window is a shift register of 15 words. From ``n = 17`` the new
 word is ``sigma1(W[t-2]) + W[t-7] + sigma0(W[t-15]) + W[t-16]``. The last
 three terms are already in the window a cycle earlier, so their sum is
 registered then, and the cycle that needs the word adds only
-``sigma1(W[t-2])`` to it. The padding word and the index of ``K`` are
-registered a cycle ahead as well, which keeps the slot counter's decode out
+``sigma1(W[t-2])`` to it. The padding word is registered a cycle ahead as well,
+and ``K`` is looked up in two stages, one half of the table each and then
+the half, starting two cycles ahead. Both keep the slot counter's decode out
 of the datapath.
 
 Round
@@ -132,8 +133,9 @@ chunk's first block runs.
 The feed-forward controls, the chaining-value select and the clock enable
 fan out to all 256 state bits. Each word, or each byte for the select, has
 its own registered copy of them, kept apart in synthesis. The clock enable is
-computed a cycle ahead from the next values of the sequencing registers, so
-its copies come straight from flip-flops. With one register for all words,
+computed a cycle ahead from the next values of the sequencing registers, and
+the slot cycles it depends on are decoded into registers, so its copies come
+straight from flip-flops and their input is two LUT levels deep. With one register for all words,
 the routing of that one net took 2 to 4 ns of the cycle.
 
 Chunks, digests and stalls

@@ -124,17 +124,44 @@ module sha256_lane #(
   logic running_next;
   logic freeze_next;
 
+  // Slot cycles 0 and 2 are decoded into registers, so the enable computed
+  // from them is two LUT levels deep.
+  logic at_zero;
+  logic at_two;
+
+  logic [6:0] slot_next;
+
+  always_comb begin
+    slot_next = slot_cycle;
+    if (passing) begin
+      slot_next = slot_cycle == 7'd4 ? 7'd0 : slot_cycle + 7'd1;
+    end else if (advance) begin
+      slot_next = slot_cycle + 7'd1;
+      if (slot_cycle == SLOT_END || (at_two && !front_valid)) slot_next = 7'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      at_zero <= 1'b1;
+      at_two  <= 1'b0;
+    end else begin
+      at_zero <= slot_next == 7'd0;
+      at_two  <= slot_next == 7'd2;
+    end
+  end
+
   always_comb begin
     running_next = running;
     if (!running && !passing && queued_valid && !queued_pass) running_next = 1'b1;
-    if (advance && slot_cycle == 7'd2 && !front_valid) running_next = 1'b0;
+    if (advance && at_two && !front_valid) running_next = 1'b0;
   end
 
   // The lane holds in cycle 1, ahead of the first block's feed-forward,
   // while the last digest waits. An odd cycle is chosen because the staging
   // address is then the same as in the cycle before, so the held read
   // returns the same word.
-  assign freeze_next = running && (advance ? slot_cycle == 7'd0 : freeze)
+  assign freeze_next = running && (advance ? at_zero : freeze)
                        && back_valid && back_first && digest_valid && !digest_ready;
 
   // Registered copies of advance drive the clock enables of the datapath, one
@@ -167,7 +194,8 @@ module sha256_lane #(
       back_first   <= 1'b0;
       back_last    <= 1'b0;
     end else begin
-      running <= running_next;
+      running    <= running_next;
+      slot_cycle <= slot_next;
 
       if (start_valid && start_ready) begin
         queued_valid  <= 1'b1;
@@ -176,11 +204,7 @@ module sha256_lane #(
       end
 
       if (passing) begin
-        slot_cycle <= slot_cycle + 7'd1;
-        if (slot_cycle == 7'd4) begin
-          passing    <= 1'b0;
-          slot_cycle <= '0;
-        end
+        if (slot_cycle == 7'd4) passing <= 1'b0;
       end else if (!running) begin
         if (queued_hash) begin
           queued_valid <= 1'b0;
@@ -194,11 +218,8 @@ module sha256_lane #(
           front_block  <= '0;
         end
       end else if (advance) begin
-        slot_cycle <= slot_cycle + 7'd1;
-
         // next block: same chunk, then a queued chunk back to back
         if (slot_cycle == SLOT_END) begin
-          slot_cycle <= '0;
           if (front_more) begin
             front_block <= front_block + 7'd1;
           end else if (queued_hash) begin
@@ -212,11 +233,10 @@ module sha256_lane #(
         end
 
         // compression hands over to the loaded block after the feed-forward
-        if (slot_cycle == 7'd2) begin
+        if (at_two) begin
           back_valid <= front_valid;
           back_first <= front_block == '0;
           back_last  <= front_block == PAD_BLOCK;
-          if (!front_valid) slot_cycle <= '0;
         end
       end
     end
@@ -284,19 +304,12 @@ module sha256_lane #(
     end
   end
 
-  // The padding word and the constant's index are registered a cycle ahead,
-  // which keeps the slot counter's decode out of the datapath.
-  logic [5:0] round_index;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      round_index <= 6'd63;
-    end else if (!running) begin
-      round_index <= 6'd63;
-    end else if (advance) begin
-      round_index <= slot_cycle == SLOT_END ? 6'd63 : slot_cycle[5:0];
-    end
-  end
+  // The padding word is registered a cycle ahead, and K is looked up in two
+  // stages from the slot counter two cycles ahead: each half of the table
+  // first, then the half. This keeps the counter's decode and the 64-entry
+  // table out of one cycle.
+  logic [31:0] constant_low, constant_high;
+  logic        constant_upper;
 
   always_ff @(posedge clk) begin
     if (step[1]) begin
@@ -306,8 +319,11 @@ module sha256_lane #(
         7'd15: word_pad <= MESSAGE_BITS[31:0];
         default: word_pad <= 32'h0;
       endcase
-      constant_k <= round_constant(round_index);
-      kw <= constant_k + window[0];
+      constant_low   <= round_constant({1'b0, slot_cycle[4:0]});
+      constant_high  <= round_constant({1'b1, slot_cycle[4:0]});
+      constant_upper <= slot_cycle[5];
+      constant_k     <= constant_upper ? constant_high : constant_low;
+      kw             <= constant_k + window[0];
     end
   end
 
