@@ -99,9 +99,9 @@ def emulate_requests(out_dir, corrupt=None):
     for frame in meta["frames"]:
         start, time = time, time + STEP_PS
         lines.append(f"sent {time} {frame['index']} {frame['seq']} end {start}")
+        last = frame
         if frame["error"] in ("header_crc", "reserved_type"):
             continue
-        last = frame
         lost, resync = engine.sequence(frame["seq"], True)
         if lost:
             requests.append((3, 0, lost[0].seq, len(lost), 0, 0, "0" * 64, 0, 0))

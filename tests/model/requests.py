@@ -84,9 +84,9 @@ def check(out_dir):
         sent = log.sent.get(frame["index"])
         if not verify(sent is not None and sent["state"] == "end", f"frame {frame['label']} was not sent whole"):
             continue
+        last = frame
         if frame["error"] in ("header_crc", "reserved_type"):
             continue
-        last = frame
         lost, resync = engine.sequence(frame["seq"], True)
         expected.extend({"kind": "lost", "seq": item.seq} for item in lost)
         expected.append({"kind": "frame", "seq": frame["seq"], "frame": frame, "resync": resync})
