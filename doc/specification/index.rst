@@ -305,10 +305,10 @@ without reloading the device. The link specification gives the steps
 ("Retrain time"). A loss is seen within 4.8 us (a run of bad words after at
 most one frame, or a forwarded clock quiet for 64 core cycles), and the rx
 reset and the status frame that shows ``aligned`` clear take another 4.8 us.
-Training takes 77 us, of which the eye sweep is 128 taps x 85 rx cycles =
-72.5 us, and one sweep can be wasted if the training pattern starts in the
+Training takes 78 us, of which the eye sweep is 128 taps x 86 rx cycles =
+73.4 us, and one sweep can be wasted if the training pattern starts in the
 middle of it. With the controller's reaction assumed at up to 100 us in each
-direction, the total is about 364 us against 1 ms.
+direction, the total is about 366 us against 1 ms.
 
 The plan reached about 150 us. It counted the controller's reaction once and
 took 30 us for the eye search, where the receiver as built watches each tap
@@ -762,8 +762,9 @@ and SDRAM figures (tIS 1.5 ns, tIH 0.8 ns, tAC 5.4 ns, tOH 2.5 ns, flight
 0.3 to 0.8 ns each way). Commands need ``phi`` from 2.38 to 6.88 ns and
 reads from 1.88 to 4.57 ns, so both hold from 2.38 to 4.57 ns. The phase is
 3.4 ns (153 degrees), with at least 1.0 ns of margin on every side. The
-``clock_reset`` default of 180 degrees would leave 0.6 ns of read setup, so
-the top level sets the phase.
+``clock_reset`` default of 180 degrees leaves 0.6 ns of read setup, and the
+top level does not set the parameter yet, so the design runs at 180 degrees
+for now.
 
 SPI
 ~~~
@@ -957,7 +958,7 @@ Departures from the plan
      - A descriptor written just before the loss can cross after the flush.
    * - Retrain budget
      - about 150 us
-     - about 364 us
+     - about 366 us
      - The controller's reaction is counted in both directions, one sweep
        can be wasted, and the eye search watches each tap for four training
        blocks.
@@ -1073,8 +1074,9 @@ Open points
 - Variant B does not fit the hash region. Its eight lanes need 131% of the
   region's LUTs (ooc-hash-b), and the lane's structure must change before B
   can be placed.
-- The SDRAM window rests on assumed board and part figures, and the top
-  level must set the 153-degree phase rather than the 180-degree default.
+- The SDRAM window rests on assumed board and part figures. The top level
+  keeps the 180-degree default phase (0.6 ns of read setup) where the SDRAM
+  controller specification picks 153 degrees.
 - The controller's pacing, reaction time and jitter are assumed figures.
 - The hash region's first run missed its unit target (early-hash-region-a),
   on RTL that has changed since.
