@@ -191,7 +191,30 @@ class Checker:
                        if r.time >= start and (end is None or r.time < end)]
             self._segment(first, last, results, final=(end is None), number=number)
         self._spi()
+        self._rate()
         return self
+
+    # Rate and latency
+
+    def _rate(self):
+        latencies = [r.time - self.log.sent[i]["end"] for i, r in getattr(self, "frame_results", [])]
+        if latencies:
+            self.lines.append(f"latency: {max(latencies) / PS_PER_US:.1f} us at most, "
+                              f"{sum(latencies) / len(latencies) / PS_PER_US:.1f} us on average over "
+                              f"{len(latencies)} results")
+        fraction = self.meta.get("checks", {}).get("min_pacing_fraction")
+        if fraction is None:
+            return
+        sent = sorted((s["start"], s["end"]) for s in self.log.sent.values() if s["state"] == "end")
+        if not self.check(len(sent) >= 2, "too few frames to measure the rate"):
+            return
+        span = sent[-1][0] - sent[0][0]
+        limit = (len(sent) - 1) * self.meta["pacing_cycles"] * 6_666.667
+        rate = self.meta["payload_bytes"] * (len(sent) - 1) / (span / 1e12) / 1e6
+        self.lines.append(f"rate: {len(sent)} frames in {span / PS_PER_US:.1f} us, {rate:.0f} MB/s, "
+                          f"{limit / span:.3f} of the pacing limit")
+        self.check(limit / span >= fraction,
+                   f"frames went out at {limit / span:.3f} of the pacing limit, want {fraction} or more")
 
     # Results of one segment
 
@@ -361,6 +384,7 @@ class Checker:
             expected = self.engine.release(frame["seq"], fingerprint, frame["block"], tenant, resync)
         expected.dont_care |= resync_dont_care
         self._compare(expected, result, label)
+        self.frame_results = getattr(self, "frame_results", []) + [(frame["index"], result)]
         if options["latency"] and frame["error"] == "":
             latency = result.time - sent["end"]
             self.check(latency <= LATENCY_LIMIT_PS,

@@ -248,6 +248,7 @@ class Builder:
         skews = link.get("skew_ps") or [self.rng.randrange(0, 1500) for _ in range(12)]
         word_skews = link.get("word_skew") or [self.rng.randrange(0, 3) for _ in range(12)]
         pacing = int(round(pacing_cycles(self.payload_bytes) * float(link.get("pacing", 1.0))))
+        self.pacing = pacing
         reaction_ns = int(10000 * self.payload_bytes / 4096)
         self.commands.append(f"pace {self.payload_bytes} {pacing} {reaction_ns}")
         for pair in range(12):
@@ -339,6 +340,7 @@ def build(case_path, out_dir, variant="A", payload_bytes=256):
         "payload_bytes": builder.payload_bytes, "frames": builder.records(),
         "events": builder.events,
         "checks": spec.get("checks", {}) or {},
+        "pacing_cycles": builder.pacing,
     }
     (out / "frames.json").write_text(json.dumps(meta, indent=1))
     return builder
