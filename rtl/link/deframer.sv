@@ -121,7 +121,7 @@ module deframer
   logic        release_frame;
   logic [31:0] header_crc_running, body_crc;
   logic [31:0] header_crc_computed;
-  logic [31:0] seq;
+  logic [31:0] seq, seq_next;
   logic [47:0] block;
   logic [15:0] tenant;
   logic [1:0]  frame_type;
@@ -155,6 +155,7 @@ module deframer
       case (index[1:0])
         2'd0: begin
           seq          <= in_word[47:16];
+          seq_next     <= in_word[47:16] + 1'b1;
           block[47:32] <= in_word[15:0];
         end
         2'd1: begin
@@ -339,7 +340,7 @@ module deframer
   // the FIFO refused it, the number is not recorded and the next idle word
   // makes the mark.
   assign written      = desc_valid && desc_ready;
-  assign written_next = end_pending ? seq + 1'b1 : mark_seq;
+  assign written_next = end_pending ? seq_next : mark_seq;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -68,9 +68,20 @@ module staging
     .q   (toggle_synced)
   );
 
+  // The grant is registered, so a request sees the state of the cycle
+  // before. Busy flags only clear in between, because the previous grant
+  // is at least a header away, so the only cost is that a buffer given back
+  // in that very cycle is missed.
   assign lane_has_free = !busy[2*turn] || !busy[2*turn + 1];
-  assign take_buffer   = busy[2*turn];
-  assign alloc_grant   = !open && lane_has_free;
+
+  always_ff @(posedge rx_clk or posedge alloc_rst)
+    if (alloc_rst) begin
+      alloc_grant <= 1'b0;
+      take_buffer <= 1'b0;
+    end else begin
+      alloc_grant <= !open && lane_has_free && !(alloc_request && alloc_grant);
+      take_buffer <= busy[2*turn];
+    end
 
   // While in reset the seen toggles follow the synchronized ones, so a core
   // reset that clears the toggles is not taken for a wave of frees.
