@@ -13,7 +13,7 @@ import sys
 from pathlib import Path
 
 TABLE = Path("tests/faults/table.csv")
-FIELDS = ["id", "file", "anchor", "occurrence", "operator", "original", "replacement", "check"]
+FIELDS = ["id", "file", "anchor", "occurrence", "operator", "original", "replacement", "check", "note"]
 
 # operators on SystemVerilog lines: name, pattern, replacement function
 SV_OPERATORS = [
@@ -76,7 +76,11 @@ def read_table():
     if not TABLE.is_file():
         return []
     with TABLE.open(newline="") as handle:
-        return list(csv.DictReader(handle))
+        rows = list(csv.DictReader(handle))
+    for row in rows:
+        row.setdefault("note", "")
+        row["note"] = row["note"] or ""
+    return rows
 
 
 def draw(args):
@@ -93,7 +97,8 @@ def draw(args):
     next_id = max((int(row["id"]) for row in rows), default=0) + 1
     for path, anchor, occurrence, name, original, replacement in rng.sample(pool, args.count):
         rows.append({"id": str(next_id), "file": path, "anchor": anchor, "occurrence": str(occurrence),
-                     "operator": name, "original": original, "replacement": replacement, "check": args.check})
+                     "operator": name, "original": original, "replacement": replacement, "check": args.check,
+                     "note": ""})
         print(f"plant_faults: drew {next_id}: {path}: {name}: {anchor}")
         next_id += 1
     if not args.dry_run:

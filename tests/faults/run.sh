@@ -32,6 +32,13 @@ missed=0
 
 for id in $ids; do
     check=$(field "$id" check)
+    note=$(field "$id" note)
+
+    # a fault shown to be equivalent stays in the table and is not judged
+    if [[ $note == equivalent* ]]; then
+        echo "fault $id: listed as $note"
+        continue
+    fi
 
     # a check only counts if it passes on the clean tree
     if [[ -z ${baseline[$check]:-} ]]; then
