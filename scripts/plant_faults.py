@@ -17,7 +17,7 @@ FIELDS = ["id", "file", "anchor", "occurrence", "operator", "original", "replace
 
 # operators on SystemVerilog lines: name, pattern, replacement function
 SV_OPERATORS = [
-    ("invert_condition", re.compile(r"\bif \((?P<body>.+)\)"), lambda m: f"if (!({m['body']}))"),
+    ("invert_condition", re.compile(r"\bif \((?P<body>(?:[^()]|\([^()]*\))+)\)"), lambda m: f"if (!({m['body']}))"),
     ("flip_equality", re.compile(r" (?P<op>==|!=) "), lambda m: {" == ": " != ", " != ": " == "}[m[0]]),
     ("flip_logic", re.compile(r" (?P<op>&&|\|\|) "), lambda m: {" && ": " || ", " || ": " && "}[m[0]]),
     ("flip_bit", re.compile(r"1'b[01]"), lambda m: {"1'b0": "1'b1", "1'b1": "1'b0"}[m[0]]),
