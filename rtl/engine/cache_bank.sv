@@ -1,9 +1,9 @@
 // One way of all 512 cache sets, with its SECDED decoder and fingerprint compare.
 //
 // The bank holds way w of every set as a 360-bit entry. A read returns the raw
-// entry one cycle later, and three register stages after that the decoded
-// status, valid bit, block address and a full 256-bit match against the
-// looked-up fingerprint. Only those few bits leave the bank, so the eight
+// entry two cycles later (the RAM's output register and one in the fabric),
+// and three register stages after that the decoded status, valid bit, block
+// address and a full 256-bit match against the looked-up fingerprint. Only those few bits leave the bank, so the eight
 // decoders can sit next to their RAMs. The fingerprint input must hold from
 // the read until the result is taken.
 module cache_bank
@@ -29,12 +29,16 @@ module cache_bank
 );
 
   logic [ENTRY_BITS-1:0] ram [1 << SET_BITS];
+  logic [ENTRY_BITS-1:0] ram_data;
 
+  // The fabric register keeps the RAM's slow clock-to-output out of the
+  // syndrome trees and the victim copy.
   always_ff @(posedge clk) begin
     if (wr_enable)
       ram[wr_set] <= wr_entry;
     if (rd_enable)
-      rd_entry <= ram[rd_set];
+      ram_data <= ram[rd_set];
+    rd_entry <= ram_data;
   end
 
   // syndrome and raw difference

@@ -129,7 +129,7 @@ module lookup_engine
   localparam logic [1:0] CLEAR_SENT = 2'd1;
   localparam logic [1:0] CLEAR_DONE = 2'd2;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     SEQ_TAG_CLEAR,
     SEQ_IDLE,
     SEQ_COMMIT_ENCODE,
@@ -138,9 +138,11 @@ module lookup_engine
     SEQ_INSTALL_WRITE,
     SEQ_ROB_READ,
     SEQ_ROB_WAIT,
+    SEQ_TAG,
     SEQ_CHECK,
     SEQ_BANK_WAIT,
     SEQ_DECIDE_MATCH,
+    SEQ_DECIDE_SELECT,
     SEQ_DECIDE_CHANGE,
     SEQ_DECISION_WRITE,
     SEQ_VICTIM,
@@ -200,12 +202,15 @@ module lookup_engine
   logic [SET_BITS-1:0] bucket_read_set;
   logic [143:0]        count_read_data;
 
+  logic [143:0]        count_ram_data;
+
   always_ff @(posedge core_clk) begin
     for (int way = 0; way < WAYS; way++)
       if (count_write[way])
         count_ram[count_write_set][18 * way +: 18] <= count_write_data[18 * way +: 18];
     if (bucket_read)
-      count_read_data <= count_ram[bucket_read_set];
+      count_ram_data <= count_ram[bucket_read_set];
+    count_read_data <= count_ram_data;
   end
 
   // fill and write-back buffers, 128 words per slot
@@ -215,12 +220,14 @@ module lookup_engine
   logic        fill_ram_read;
   logic [8:0]  fill_ram_read_address;
   logic [31:0] fill_ram_data;
+  logic [31:0] fill_word;
 
   always_ff @(posedge core_clk) begin
     if (fill_ram_write)
       fill_ram[fill_ram_write_address] <= fill_data;
     if (fill_ram_read)
       fill_ram_data <= fill_ram[fill_ram_read_address];
+    fill_word <= fill_ram_data;
   end
 
   logic [31:0] writeback_ram [SLOTS * 128];
@@ -237,10 +244,13 @@ module lookup_engine
       wb_data <= writeback_ram[writeback_ram_read_address];
   end
 
-  // cache banks
+  // cache banks, written through one registered bus
   logic [WAYS-1:0]                  bank_write;
   logic [SET_BITS-1:0]              bank_write_set;
   logic [ENTRY_BITS-1:0]            bank_write_entry;
+  logic [WAYS-1:0]                  bank_write_q;
+  logic [SET_BITS-1:0]              bank_write_set_q;
+  logic [ENTRY_BITS-1:0]            bank_write_entry_q;
   logic [WAYS-1:0][ENTRY_BITS-1:0]  bank_entry;
   logic [WAYS-1:0]                  bank_corrected;
   logic [WAYS-1:0]                  bank_uncorrectable;
@@ -252,9 +262,9 @@ module lookup_engine
   for (genvar way = 0; way < WAYS; way++) begin : g_bank
     cache_bank bank (
       .clk           (core_clk),
-      .wr_enable     (bank_write[way]),
-      .wr_set        (bank_write_set),
-      .wr_entry      (bank_write_entry),
+      .wr_enable     (bank_write_q[way]),
+      .wr_set        (bank_write_set_q),
+      .wr_entry      (bank_write_entry_q),
       .rd_enable     (bucket_read),
       .rd_set        (bucket_read_set),
       .rd_entry      (bank_entry[way]),
@@ -265,6 +275,12 @@ module lookup_engine
       .match         (bank_match[way]),
       .block         (bank_block[way])
     );
+  end
+
+  always_ff @(posedge core_clk) begin
+    bank_write_q       <= core_rst ? '0 : bank_write;
+    bank_write_set_q   <= bank_write_set;
+    bank_write_entry_q <= bank_write_entry;
   end
 
   // ---------------------------------------------------------------------
@@ -347,6 +363,8 @@ module lookup_engine
   logic [2:0]        done_slot;
   logic              loader_read;
   logic              set_held;
+  logic              held;
+  logic [34:0]       tag;
   logic              tag_hit;
   logic [SET_BITS-1:0] lookup_set;
 
@@ -384,7 +402,7 @@ module lookup_engine
   assign loader_read = !res_valid && !load_wait && !commit_pending && head_ready;
 
   assign lookup_set = lookup_fp[SET_BITS-1:0];
-  assign tag_hit    = tag_read_data[9] && tag_read_data[8:0] == lookup_fp[17:9];
+  assign tag_hit    = tag[9] && tag[8:0] == lookup_fp[17:9];
 
   // same-set stall: any older lookup still holding the set, or its commit
   always_comb begin
@@ -399,6 +417,9 @@ module lookup_engine
 
   logic [17:0]   install_bucket;
   logic [3071:0] victim_bits;
+  logic          victim_write;
+  logic [6:0]    victim_index;
+  logic [31:0]   victim_word;
 
   assign install_bucket = slot_bucket[lookup_slot];
   assign victim_bits = {24'd0, lookup_recency, count_read_data, bank_entry};
@@ -436,9 +457,9 @@ module lookup_engine
     fill_ram_read          = state == SEQ_INSTALL_READ && step < 9'd96;
     fill_ram_read_address  = {lookup_slot, step[6:0]};
 
-    writeback_ram_write         = state == SEQ_VICTIM;
-    writeback_ram_write_address = {lookup_slot, step[6:0]};
-    writeback_ram_write_data    = victim_bits[32 * step[6:0] +: 32];
+    writeback_ram_write         = victim_write;
+    writeback_ram_write_address = {lookup_slot, victim_index};
+    writeback_ram_write_data    = victim_word;
 
     case (state)
       SEQ_TAG_CLEAR: begin
@@ -483,8 +504,14 @@ module lookup_engine
   logic        any_hit;
   logic        any_free;
   logic [17:0] hit_count;
-  logic [15:0] raised_count;
   logic [2:0]  new_way;
+  logic [2:0]  hit_way_q;
+  logic        any_hit_q;
+  logic [2:0]  new_way_q;
+  logic        any_free_q;
+  logic [17:0] hit_count_q;
+  logic [47:0] hit_block_q;
+  logic [15:0] raised_count;
 
   always_comb begin
     hit_way  = 3'd0;
@@ -498,39 +525,42 @@ module lookup_engine
         free_way = 3'(way);
     end
     hit_count = count_read_data[18 * hit_way +: 18];
-    if (!count_good(hit_count) || hit_count[15:0] == COUNT_MAX)
+    new_way   = any_free ? free_way : order[WAYS - 1];
+  end
+
+  always_comb begin
+    if (!count_good(hit_count_q) || hit_count_q[15:0] == COUNT_MAX)
       raised_count = COUNT_MAX;
     else
-      raised_count = hit_count[15:0] + 16'd1;
-    new_way = any_free ? free_way : order[WAYS - 1];
+      raised_count = hit_count_q[15:0] + 16'd1;
 
     decision_next = '0;
     decision_next.flags[FLAG_ECC_CORRECTED] = any_corrected;
     decision_next.flags[FLAG_ECC_DROPPED]   = any_uncorrectable;
     if (lookup_kind == REQ_WRITE) begin
-      if (any_hit) begin
+      if (any_hit_q) begin
         decision_next.verdict      = VERDICT_DUPLICATE;
-        decision_next.stored_block = bank_block[hit_way];
+        decision_next.stored_block = hit_block_q;
         decision_next.op           = OP_UPDATE;
-        decision_next.way          = hit_way;
+        decision_next.way          = hit_way_q;
         decision_next.count        = count_encode(raised_count);
-        decision_next.recency      = move_front(order, hit_way);
-        decision_next.flags[FLAG_COUNT_REPAIRED] = !count_good(hit_count);
+        decision_next.recency      = move_front(order, hit_way_q);
+        decision_next.flags[FLAG_COUNT_REPAIRED] = !count_good(hit_count_q);
         decision_next.flags[FLAG_SATURATED]      = raised_count == COUNT_MAX;
       end else begin
         decision_next.verdict = VERDICT_NEW;
         decision_next.op      = OP_INSERT;
-        decision_next.way     = new_way;
+        decision_next.way     = new_way_q;
         decision_next.count   = count_encode(16'd1);
-        decision_next.recency = move_front(order, new_way);
-        decision_next.flags[FLAG_REPLACED] = !any_free;
+        decision_next.recency = move_front(order, new_way_q);
+        decision_next.flags[FLAG_REPLACED] = !any_free_q;
       end
     end else begin
-      if (any_hit) begin
+      if (any_hit_q) begin
         decision_next.verdict = VERDICT_RELEASED;
         decision_next.op      = OP_CLEAR;
-        decision_next.way     = hit_way;
-        decision_next.recency = move_back(order, hit_way);
+        decision_next.way     = hit_way_q;
+        decision_next.recency = move_back(order, hit_way_q);
       end else begin
         decision_next.verdict = VERDICT_ABSENT;
       end
@@ -677,9 +707,9 @@ module lookup_engine
 
       SEQ_INSTALL_READ: begin
         step <= step + 1'b1;
-        if (step != 9'd0)
-          install_bits[32 * (step[6:0] - 7'd1) +: 32] <= fill_ram_data;
-        if (step == 9'd96) begin
+        if (step >= 9'd2)
+          install_bits[32 * (step[6:0] - 7'd2) +: 32] <= fill_word;
+        if (step == 9'd97) begin
           step  <= '0;
           state <= SEQ_INSTALL_WRITE;
         end
@@ -707,11 +737,19 @@ module lookup_engine
         lookup_fp    <= rob_request.fp;
         lookup_block <= rob_request.block;
         lookup_epoch <= rob_request.epoch;
-        state        <= SEQ_CHECK;
+        state        <= SEQ_TAG;
+      end
+
+      // Holds are only ever set by the sequencer itself, so a stall found
+      // here is still true in the next cycle.
+      SEQ_TAG: begin
+        tag   <= tag_read_data;
+        held  <= set_held;
+        state <= SEQ_CHECK;
       end
 
       SEQ_CHECK: begin
-        lookup_recency <= tag_read_data[34:11];
+        lookup_recency <= tag[34:11];
         step           <= '0;
         if (lookup_epoch != epoch) begin
           decision <= unresolved(REASON_LINK);
@@ -725,7 +763,7 @@ module lookup_engine
           decision <= unresolved(REASON_SDRAM);
           state    <= SEQ_DECISION_WRITE;
           issue    <= issue + 1'b1;
-        end else if (set_held) begin
+        end else if (held) begin
           state <= SEQ_IDLE;
         end else if (tag_hit) begin
           entry_hold[lookup_entry] <= 1'b1;
@@ -739,12 +777,12 @@ module lookup_engine
         end else if (free_slot != 3'd4) begin
           lookup_slot   <= free_slot[1:0];
           slot_fill[free_slot[1:0]] <= FILL_ALLOC;
-          lookup_dirty  <= tag_read_data[9] && tag_read_data[10];
-          victim_bucket <= {tag_read_data[8:0], lookup_set};
+          lookup_dirty  <= tag[9] && tag[10];
+          victim_bucket <= {tag[8:0], lookup_set};
           entry_hold[lookup_entry] <= 1'b1;
           entry_set[lookup_entry]  <= lookup_set;
           issue <= issue + 1'b1;
-          if (tag_read_data[9] && tag_read_data[10])
+          if (tag[9] && tag[10])
             state <= SEQ_VICTIM;
           else
             state <= SEQ_MISS_END;
@@ -755,7 +793,7 @@ module lookup_engine
 
       SEQ_BANK_WAIT: begin
         step <= step + 1'b1;
-        if (step == 9'd3)
+        if (step == 9'd4)
           state <= SEQ_DECIDE_MATCH;
       end
 
@@ -768,6 +806,16 @@ module lookup_engine
         any_corrected     <= |bank_corrected;
         any_uncorrectable <= |bank_uncorrectable;
         order <= order_decode(lookup_recency);
+        state <= SEQ_DECIDE_SELECT;
+      end
+
+      SEQ_DECIDE_SELECT: begin
+        hit_way_q   <= hit_way;
+        any_hit_q   <= any_hit;
+        new_way_q   <= new_way;
+        any_free_q  <= any_free;
+        hit_count_q <= hit_count;
+        hit_block_q <= bank_block[hit_way];
         state <= SEQ_DECIDE_CHANGE;
       end
 
@@ -775,7 +823,7 @@ module lookup_engine
         decision <= decision_next;
         event_ecc_corrected      <= any_corrected;
         event_ecc_uncorrectable  <= any_uncorrectable;
-        event_count_parity_error <= lookup_kind == REQ_WRITE && any_hit && !count_good(hit_count);
+        event_count_parity_error <= lookup_kind == REQ_WRITE && any_hit_q && !count_good(hit_count_q);
         state <= SEQ_DECISION_WRITE;
       end
 
@@ -786,7 +834,7 @@ module lookup_engine
 
       SEQ_VICTIM: begin
         step <= step + 1'b1;
-        if (step == 9'd95)
+        if (step == 9'd97)
           state <= SEQ_MISS_END;
       end
 
@@ -822,6 +870,11 @@ module lookup_engine
 
       default: state <= SEQ_IDLE;
     endcase
+
+    // victim words, one register stage after the bank outputs
+    victim_write <= state == SEQ_VICTIM && step >= 9'd1 && step <= 9'd96;
+    victim_index <= step[6:0] - 7'd1;
+    victim_word  <= victim_bits[32 * (step[6:0] - 7'd1) +: 32];
 
     // index clear after a core reset
     if (clear_state == CLEAR_WAIT && usable_sdram && state != SEQ_TAG_CLEAR && queue_count == 4'd0) begin
@@ -977,6 +1030,7 @@ module lookup_engine
       load_wait      <= 1'b0;
       commit_pending <= 1'b0;
       res_valid      <= 1'b0;
+      victim_write   <= 1'b0;
       event_ecc_corrected      <= 1'b0;
       event_ecc_uncorrectable  <= 1'b0;
       event_count_parity_error <= 1'b0;
