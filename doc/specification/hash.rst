@@ -219,12 +219,13 @@ for stalls of the digest side.
 Size and timing
 ~~~~~~~~~~~~~~~
 
-Placed and routed alone with the flow's settings, one lane uses 2,496 LUTs
-(carry cells included) and 1,269 flip-flops, against the plan's 2,600 LUTs
+Placed and routed alone with the flow's settings, one lane uses 2,549 LUTs
+(carry cells included) and 1,344 flip-flops, against the plan's 2,600 LUTs
 and about 1,100 flip-flops. The flip-flops above the plan are the copies of
-the control registers and the schedule's registered partial sum. The lane
-reaches 120 to 133 MHz on four seeds, and the out-of-context run record for
-the SHA-256 lane gives the eight-lane region in its rectangle.
+the control registers, the two-stage lookup of ``K`` and the schedule's
+registered partial sum. The lane reaches 125 to 131 MHz on four seeds. The
+out-of-context run record for the SHA-256 lane gives the eight-lane region in
+its rectangle, which is slower.
 
 
 BLAKE2s lane
@@ -339,12 +340,12 @@ specification derives.
 Size and timing
 ~~~~~~~~~~~~~~~
 
-Placed and routed alone with the flow's settings, one lane uses 4,262 LUTs,
-256 of them as distributed RAM, and 2,036 flip-flops. That is far above the
+Placed and routed alone with the flow's settings, one lane uses 4,254 LUTs,
+256 of them as distributed RAM, and 2,043 flip-flops. That is far above the
 plan's estimate of about 2,400 LUTs and 1,700 flip-flops. The step shuffle
 costs about 640 LUTs, the message RAM with its read multiplexers about 610,
-and the digest register's release path about 250. The lane reaches 119 to
-127 MHz on four seeds. Eight lanes need about 34,100 LUTs, which is more than
+and the digest register's release path about 250. The lane reaches 124 to
+133 MHz on four seeds. Eight lanes need about 34,100 LUTs, which is more than
 the hash rectangle holds (26,048), so variant B does not fit the region that
 was sized from the plan's estimate. This is open, and the out-of-context run
 record for the BLAKE2s lane gives the figures.

@@ -117,7 +117,6 @@ module blake2s_lane #(
   logic [3:0][31:0] s2_a, s2_b, s2_c, s2_d;
   logic [7:0][31:0] s2_h;
   logic             s2_valid;
-  logic             s2_load;
   logic [5:0]       s2_block;
   logic             s2_diagonal;
   logic             s2_half;
@@ -159,8 +158,27 @@ module blake2s_lane #(
     end
   end
 
-  logic finish;
-  assign finish = advance && s1_valid && s1_final && s1_block == LAST_BLOCK;
+  // A chunk's last set-up is known a cycle ahead, and the digest register's
+  // enable has one registered copy per word.
+  logic       finish_ahead;
+  logic       finish_armed;
+  logic       finish;
+  logic [7:0] finish_copy;
+
+  assign finish_ahead = s2_valid && s2_next_final && s2_block == LAST_BLOCK;
+  assign finish       = finish_armed && advance;
+
+  always_ff @(posedge clk) begin
+    if (rst) finish_armed <= 1'b0;
+    else if (advance) finish_armed <= finish_ahead;
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_finish_copy
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) finish_copy[w] <= 1'b0;
+      else if (advance) finish_copy[w] <= finish_ahead;
+    end
+  end
 
   // message blocks: slot, block parity and word, one copy per G unit
   logic        message_write;
@@ -298,7 +316,7 @@ module blake2s_lane #(
         // A column step ends by turning the state so the next step's
         // diagonals line up with the G units, and a diagonal step turns it back.
         s1_a[unit] <= s2_a[unit];
-        if (!s2_half || s2_load) begin
+        if (!s2_half) begin
           s1_b[unit] <= b_round[unit];
           s1_c[unit] <= c_round[unit];
           s1_d[unit] <= s2_d[unit];
@@ -344,11 +362,9 @@ module blake2s_lane #(
       s1_valid <= 1'b0;
       s1_final <= 1'b0;
       s2_valid <= 1'b0;
-      s2_load  <= 1'b0;
       phase    <= 1'b0;
     end else if (advance) begin
       s2_valid <= enter || (s1_valid && !finish);
-      s2_load  <= setup;
       s1_valid <= s2_valid;
       s1_final <= s2_next_final;
       phase    <= ~phase;
@@ -357,9 +373,6 @@ module blake2s_lane #(
 
   // Hold the whole pipeline while a finished chunk waits for the digest
   // register. The decision is taken a cycle ahead from stage 2's step.
-  logic finish_ahead;
-  assign finish_ahead = s2_valid && s2_next_final && s2_block == LAST_BLOCK;
-
   always_ff @(posedge clk) begin
     if (rst) freeze <= 1'b0;
     else freeze <= (advance ? finish_ahead : freeze)
@@ -467,10 +480,13 @@ module blake2s_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (finish) begin
-      for (int w = 0; w < 8; w++) digest[255-32*w -: 32] <= byte_swap(h_next[w]);
-    end else if (passing && pass_count != 3'd0) begin
-      digest <= {digest[191:0], rd_data};
+    for (int w = 0; w < 8; w++) begin
+      if (finish_copy[w] && advance) begin
+        digest[255-32*w -: 32] <= byte_swap(h_next[w]);
+      end else if (passing && pass_count != 3'd0) begin
+        digest[255-32*w -: 32] <= w < 6 ? digest[191-32*w -: 32]
+                                         : (w == 6 ? rd_data[63:32] : rd_data[31:0]);
+      end
     end
   end
 

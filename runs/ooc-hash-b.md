@@ -16,6 +16,7 @@ The lane alone, Fmax after routing in MHz:
 | first lane (45b7535) | 92.69 | 87.24 | | | 4,265 | 256 | 1,896 |
 | message read a cycle ahead, one carry chain in stage 1 | 118.18 | 110.05 | 113.02 | 97.61 | 4,235 | 256 | 2,027 |
 | entry decided a cycle ahead (6d378be) | 123.96 | 125.82 | 126.81 | 118.68 | 4,262 | 256 | 2,036 |
+| last set-up known a cycle ahead | 131.30 | 124.27 | 131.29 | 132.82 | 4,254 | 256 | 2,043 |
 
 LUTs are `TRELLIS_COMB` as nextpnr counts them, and include the 256 that the
 128 distributed RAM cells (16 x 4) occupy. Seeds 3 and 4 of the first lane
@@ -59,7 +60,20 @@ ERROR: Max frequency for clock 'clk': 110.05 MHz (FAIL at 120.00 MHz)
 ```
 
 Entry is now decided a cycle ahead and the select is registered with one copy
-per G unit. Seed 4 still misses 120 MHz by 1.1%.
+per G unit. Seed 4 then missed 120 MHz by 1.1%, on the enable of the digest
+register.
+
+```
+clk-to-q  0.40  0.40 s1_final_TRELLIS_FF_Q.Q
+...
+logic     0.18  5.06 digest_TRELLIS_FF_Q_CE_LUT4_Z.F
+routing   3.37  8.43 digest_TRELLIS_FF_Q_CE (81,56) -> (80,69)
+ERROR: Max frequency for clock 'clk': 118.68 MHz (FAIL at 120.00 MHz)
+```
+
+A chunk's last set-up is now known a cycle ahead and the enable has a copy
+per word, and a redundant term left the stage 2 shuffle select. All four
+seeds then pass, the slowest at 124.27 MHz.
 
 ## Where the LUTs go
 
