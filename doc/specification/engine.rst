@@ -110,11 +110,11 @@ Lookup on a hit
 
 The sequencer takes the oldest request that has not been looked up. It reads
 the request, then the set's tag. On a hit it marks the request as holding the
-set, reads the eight ways and the counts, waits four cycles for the banks'
-decode and compare, and decides in two more cycles. The decision (verdict,
+set, reads the eight ways and the counts, waits five cycles for the banks'
+decode and compare, and decides in three more cycles. The decision (verdict,
 flags, the way, the new count and the new recency order) goes into the
 decision RAM. Nothing in the cache changes yet. From sequencer pick-up to
-decision written, a hit takes 11 cycles.
+decision written, a hit takes 14 cycles.
 
 Commit at retire
 ~~~~~~~~~~~~~~~~
@@ -148,6 +148,10 @@ before anything else (two cycles).
      -
      -
 
+Bank writes go through one registered 360-bit bus shared by the eight banks,
+so they land a cycle after the sequencer gives them. The next read of the
+set comes at least four cycles later, so no read sees the old entry.
+
 The result register is not loaded again until the commit is written. The
 decision of the next request to the same set is therefore always made on
 the committed set.
@@ -167,7 +171,7 @@ Miss
 On a tag miss the sequencer takes a free miss slot (there are four). If the
 set holds a dirty bucket, the sequencer first copies all 96 words of it (the
 raw ways, the counts and the recency order) into the slot's write-back
-buffer, 96 cycles. It then queues a write-back of the victim, if there is
+buffer, 98 cycles. It then queues a write-back of the victim, if there is
 one, and a fill of the new bucket, marks the set invalid with the new tag,
 and goes on with younger requests. A request to another set can be decided,
 and even retire, while the miss is out. A younger request to the same set
@@ -176,7 +180,7 @@ waits as above.
 Fill words go into the slot's fill buffer as they arrive, with no
 back-pressure. When the slot has both its last word and its ``fill done``,
 the sequencer installs the bucket: it reads the 96 words into a 3,072-bit
-register (97 cycles), writes the eight ways one per cycle, and the counts and
+register (98 cycles), writes the eight ways one per cycle, and the counts and
 tag (valid, clean, the stored recency) with way 0. It then looks the waiting
 request up again at once. A slot is free again when its fill is installed or
 failed and its write-back, if any, is acknowledged.
@@ -211,9 +215,9 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With every lookup missing and a dirty victim each time, the sequencer spends
-about 11 + 97 + 105 + 11 = 224 cycles per request, 2.5 us, against the 614
+about 14 + 98 + 106 + 14 = 232 cycles per request, 2.6 us, against the 614
 cycles (6.83 us) between chunks at 600 MB/s. The request's latency through
-the engine adds the SDRAM round trip, about 1.7 us, for about 4.2 us. With a
+the engine adds the SDRAM round trip, about 1.7 us, for about 4.3 us. With a
 result port that never stalls, the engine never has more than one miss out
 at full rate. Several misses, out-of-order completion and same-set stalls
 only happen when the SDRAM or the return link stalls.
