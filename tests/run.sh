@@ -196,6 +196,8 @@ run_unit_sdram_model() {
 
 build_top() {
     local variant=$1 payload=$2 clear=$3 dir=$4 top=${5:-rtl}
+    local extra=()
+    [[ -n ${COVERAGE:-} ]] && extra=(--coverage-line)
     need verilator python3 || return 1
     mkdir -p "$dir"
     local design
@@ -213,7 +215,7 @@ build_top() {
     fi
     # a fresh object directory, because a rebuild over an old one has failed in gcc's header cache
     rm -rf "$dir/obj"
-    "${VERILATOR_SIM[@]}" --top-module mildew_tb -GPAYLOAD_BYTES="$payload" -GCLEAR_BUCKETS="$clear" \
+    "${VERILATOR_SIM[@]}" "${extra[@]}" --top-module mildew_tb -GPAYLOAD_BYTES="$payload" -GCLEAR_BUCKETS="$clear" \
         -GVARIANT="\"$variant\"" -Mdir "$dir/obj" \
         "${PRIMITIVE_MODELS[@]}" tests/tb/tb_log.sv tests/tb/sdram_model.sv tests/tb/sdram_board.sv "${design[@]}" \
         tests/tb/mildew_tb.sv > "$dir/build.log" 2>&1 || { tail -n 40 "$dir/build.log"; return 1; }
@@ -383,6 +385,55 @@ run_four_state() {
         vvp -n "$dir/four_state.vvp" +settle_us="${SETTLE_US:-150}" +watch_us="${WATCH_US:-100}"
 }
 
+# line coverage of the RTL over the top-level scenarios, merged, against the 90% target
+run_coverage() {
+    local variant=$1 payload=$2
+    need verilator verilator_coverage python3 || return 1
+    local dir=$out/coverage-$variant-$payload
+    rm -rf "$dir"
+    mkdir -p "$dir"
+    COVERAGE=1 build_top "$variant" "$payload" 64 "$dir" > "$dir/build.log" 2>&1 || { tail -n 30 "$dir/build.log"; return 1; }
+    local cases=()
+    for case in tests/cases/*.yaml; do
+        local fixed
+        fixed=$(case_payload "$case")
+        [[ -n $fixed && $fixed != "$payload" ]] && continue
+        cases+=("$case")
+    done
+    export -f run_case
+    printf '%s\n' "${cases[@]}" | xargs -P "$jobs" -I{} bash -c \
+        'run_case "$0" "$1" "$2/$(basename "$1" .yaml)" "$3" "$4" > "$2/$(basename "$1" .yaml).log" 2>&1' \
+        "$root/$dir/obj/Vmildew_tb" {} "$dir" "$variant" "$payload"
+    local data=()
+    mapfile -t data < <(ls "$dir"/*/coverage.dat 2> /dev/null)
+    [[ ${#data[@]} -gt 0 ]] || { echo "no coverage data was written"; return 1; }
+    verilator_coverage --write-info "$dir/merged.info" "${data[@]}" > /dev/null || return 1
+    python3 - "$dir/merged.info" "$root" << 'COVERAGE'
+import sys
+from collections import defaultdict
+lines = defaultdict(dict)
+current = None
+for text in open(sys.argv[1]):
+    text = text.strip()
+    if text.startswith("SF:"):
+        current = text[3:]
+    elif text.startswith("DA:") and current:
+        number, count = text[3:].split(",")[:2]
+        lines[current][int(number)] = max(lines[current].get(int(number), 0), int(count))
+total = hit = 0
+for path in sorted(lines):
+    if "/rtl/" not in path and not path.startswith("rtl/"):
+        continue
+    file_hit = sum(1 for count in lines[path].values() if count > 0)
+    total += len(lines[path])
+    hit += file_hit
+    print(f"{path.split('rtl/', 1)[1]:40s} {file_hit:5d} of {len(lines[path]):5d} lines")
+share = 100.0 * hit / total if total else 0.0
+print(f"RTL line coverage {share:.1f}% ({hit} of {total} lines), target 90%")
+print(f"{int(share >= 90.0)} passed, {int(share < 90.0)} failed")
+COVERAGE
+}
+
 run_stub() {
     local dir=$out/stub
     local case=${1:-tests/cases/smoke.yaml}
@@ -426,6 +477,8 @@ case $mode in
         run_receive "${VARIANT:-A}" "${PAYLOAD_BYTES:-256}" "$@" ;;
     engine)
         run_engine "${VARIANT:-A}" "$@" ;;
+    coverage)
+        step "coverage-${VARIANT:-A}" run_coverage "${VARIANT:-A}" "${PAYLOAD_BYTES:-256}" ;;
     four-state)
         step "four-state-${1:-rtl}" run_four_state "${1:-rtl}" "${VARIANT:-A}" ;;
     stub)
@@ -454,6 +507,7 @@ case $mode in
         step unit-hash-B-4096 run_unit_hash B 4096
         run_top A 4096 64 full
         run_top B 4096 64 full
+        step coverage-A run_coverage A 256
         step four-state-rtl-A run_four_state rtl A
         step four-state-rtl-B run_four_state rtl B ;;
     *)

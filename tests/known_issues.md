@@ -2,7 +2,7 @@
 
 A test listed here still runs and its failure is still printed, but it does not fail `tests/run.sh`. A listed test that passes fails the run until its row is removed, so the list only holds misses that are still open. Each row names the test as `tests/run.sh` prints it and gives the reason.
 
+No miss is listed at present.
+
 | Test | Reason |
 |---|---|
-| `top-A-256-build` | `rtl/mildew_top.sv` is not committed yet, so no top-level scenario runs from a clean checkout. |
-| `top-B-256-build` | As above, for variant B. |
