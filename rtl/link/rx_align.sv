@@ -29,10 +29,10 @@ module rx_align #(
   localparam logic [3:0] MARK = 4'b1100;
 
   typedef enum logic [4:0] {
-    LOAD, SETTLE, OBSERVE_TAP, RECORD, BEST, STEP,
-    CENTER_LOAD, CENTER_STEP, BIT_SETTLE, BIT_OBSERVE, BIT_CHECK,
-    MARK_SETTLE, MARK_OBSERVE, MARK_CHECK, SKEW, VERIFY_SETTLE, VERIFY,
-    VERIFY_CHECK, LOCKED
+    LOAD, SETTLE, OBSERVE_TAP, JUDGE, RECORD, BEST, STEP,
+    CENTER_LOAD, CENTER_STEP, BIT_SETTLE, BIT_OBSERVE, BIT_JUDGE, BIT_CHECK,
+    MARK_SETTLE, MARK_OBSERVE, MARK_JUDGE, MARK_CHECK, SKEW, VERIFY_SETTLE,
+    VERIFY, VERIFY_CHECK, LOCKED
   } state_t;
 
   state_t state;
@@ -59,7 +59,8 @@ module rx_align #(
   logic [PAIRS-1:0][2:0]          hit_count;
   logic [PAIRS-1:0][5:0]          signature;
   logic [PAIRS-1:0]               mismatch;
-  logic [PAIRS-1:0]               good;
+  logic [PAIRS-1:0]               good, good_judged;
+  logic                           all_good;
   logic                           observe_clear, observe_run;
 
   always_ff @(posedge clk)
@@ -86,6 +87,12 @@ module rx_align #(
           end
       good[p] = (hit_count[p] == 3'(OBSERVE / PERIOD)) && !mismatch[p];
     end
+  end
+
+  // The verdict of a window is registered in the cycle after it closes.
+  always_ff @(posedge clk) begin
+    good_judged <= good;
+    all_good    <= &good;
   end
 
   // A tap is good when the "11" lands at the same bit and phase in every period
@@ -130,7 +137,7 @@ module rx_align #(
         best_length[p] <= '0;
         best_start[p]  <= '0;
       end else if (state == RECORD) begin
-        if (!good[p]) begin
+        if (!good_judged[p]) begin
           run_length[p] <= '0;
         end else if (run_length[p] != '0 && signature[p] == run_signature[p]) begin
           run_length[p] <= run_length[p] + 1'b1;
@@ -262,7 +269,10 @@ module rx_align #(
 
         OBSERVE_TAP:
           if (timer == 0)
-            state <= RECORD;
+            state <= JUDGE;
+
+        JUDGE:
+          state <= RECORD;
 
         RECORD:
           state <= BEST;
@@ -314,11 +324,14 @@ module rx_align #(
 
         BIT_OBSERVE:
           if (timer == 0)
-            state <= BIT_CHECK;
+            state <= BIT_JUDGE;
+
+        BIT_JUDGE:
+          state <= BIT_CHECK;
 
         BIT_CHECK:
           begin
-            if (&good) begin
+            if (all_good) begin
               state <= MARK_SETTLE;
               timer <= 7'(SETTLE_CYCLES - 1);
             end else begin
@@ -335,11 +348,14 @@ module rx_align #(
 
         MARK_OBSERVE:
           if (timer == 0)
-            state <= MARK_CHECK;
+            state <= MARK_JUDGE;
+
+        MARK_JUDGE:
+          state <= MARK_CHECK;
 
         MARK_CHECK:
           begin
-            if (&good) begin
+            if (all_good) begin
               state <= SKEW;
             end else begin
                 state <= LOAD;
@@ -397,6 +413,6 @@ module rx_align #(
 
   assign observe_clear = state == SETTLE || state == BIT_SETTLE || state == MARK_SETTLE;
   assign observe_run   = state == OBSERVE_TAP || state == BIT_OBSERVE || state == MARK_OBSERVE;
-  assign marker_mode   = state == MARK_SETTLE || state == MARK_OBSERVE;
+  assign marker_mode   = state == MARK_SETTLE || state == MARK_OBSERVE || state == MARK_JUDGE;
 
 endmodule
