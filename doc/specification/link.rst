@@ -86,9 +86,9 @@ the far edge of the eye than to the near one, which still leaves the sampling
 point inside the eye. The search fails unless every pair has a run of at
 least 8 taps.
 
-Each tap takes 86 rx cycles (16 to settle, 64 to watch, one to extend the
-run, one to compare it with the best, four to step), so the sweep takes
-128 x 86 x 6.667 ns = 73.4 us.
+Each tap takes 87 rx cycles (16 to settle, 64 to watch, one to register the
+verdict, one to extend the run, one to compare it with the best, four to
+step), so the sweep takes 128 x 87 x 6.667 ns = 74.2 us.
 
 Bit and word alignment
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -114,8 +114,8 @@ Final check and failures
 The assembled words are checked for two training blocks: the marker word
 exactly once every 16 words and the fill word everywhere else. Only then is
 ``aligned`` set. Any failed step starts the whole search again from tap 0.
-From the end of the rx reset to ``aligned`` takes about 11,750 rx cycles
-(78 us), of which centring, alignment and the check take about 5 us.
+From the end of the rx reset to ``aligned`` takes about 11,900 rx cycles
+(79 us), of which centring, alignment and the check take about 5 us.
 
 Training words that arrive while the receiver is aligned are ignored. There
 is no tracking of the eye once aligned. The forwarded clock and the data come
@@ -233,7 +233,10 @@ Frames are dealt to the lanes in turn. The lane whose turn it is gives its
 free buffer (buffer 0 if both are free), and the turn moves on. If that lane
 has no free buffer the frame is an overrun and the turn stays, so the next
 frame tries the same lane again. Release frames take a buffer like write
-frames.
+frames. The grant is registered, so it shows the buffers of the cycle before
+the request. Busy flags only clear in that cycle, because the previous grant
+is at least a header away, and a buffer given back in that very cycle is
+simply seen one frame later.
 
 The busy flags live on the rx side. A buffer is given back by the core side
 flipping that buffer's toggle, either when its hash lane pulses
@@ -345,7 +348,7 @@ loss, the forwarded clock stopping, or an rx soft reset. The rx reset that a
 core reset brings is not counted, because the core leaves reset first and the
 edge detector starts high. The rx side takes the epoch through ``cdc_sync``
 and writes it into each descriptor. The epoch changes only while the rx
-domain is in reset, and training takes 78 us before the first descriptor, so
+domain is in reset, and training takes 79 us before the first descriptor, so
 the rx copy is always settled when it is used.
 
 .. list-table:: Resets
@@ -389,11 +392,11 @@ Retrain time
    * - Controller reacts and sends training (assumed)
      - up to 100 us
    * - One sweep wasted if training starts during it, then the search
-     - up to 2 x 78 us
+     - up to 2 x 79 us
    * - Controller sees ``aligned`` and resumes frames (assumed)
      - up to 100 us
    * - Total
-     - about 366 us against 1 ms
+     - about 368 us against 1 ms
 
 
 Clock crossings
