@@ -235,8 +235,8 @@ has no free buffer the frame is an overrun and the turn stays, so the next
 frame tries the same lane again. Release frames take a buffer like write
 frames. The grant is registered, so it shows the buffers of the cycle before
 the request. Busy flags only clear in that cycle, because the previous grant
-is at least a header away, and a buffer given back in that very cycle is
-simply seen one frame later.
+is at least a header away. A buffer given back in that very cycle is missed,
+and if it was the only free buffer of the lane the frame overruns.
 
 The busy flags live on the rx side. A buffer is given back by the core side
 flipping that buffer's toggle, either when its hash lane pulses
