@@ -1,15 +1,18 @@
 // One way of all 512 cache sets, with its SECDED decoder and fingerprint compare.
 //
-// The bank holds way w of every set as a 360-bit entry. A read returns the raw
+// The bank holds way w of every set as a 360-bit entry. A read gives the raw
 // entry two cycles later (the RAM's output register and one in the fabric),
 // and three register stages after that the decoded status, valid bit, block
-// address and a full 256-bit match against the looked-up fingerprint. Only those few bits leave the bank, so the eight
+// address and a full 256-bit match against the looked-up fingerprint. For
+// the victim copy it gives one 32-bit word of the bucket at a time. Only those few bits leave the bank, so the eight
 // decoders can sit next to their RAMs. The fingerprint input must hold from
 // the read until the result is taken.
 module cache_bank
   import mildew_pkg::*;
   import entry_code_pkg::*;
-(
+#(
+  parameter int WAY = 0
+) (
   input  logic                  clk,
 
   input  logic                  wr_enable,
@@ -18,7 +21,10 @@ module cache_bank
 
   input  logic                  rd_enable,
   input  logic [SET_BITS-1:0]   rd_set,
-  output logic [ENTRY_BITS-1:0] rd_entry,
+
+  // this way's bits of bucket word window_index, zero elsewhere
+  input  logic [6:0]            window_index,
+  output logic [31:0]           window,
 
   input  logic [255:0]          fingerprint,
   output logic                  corrected,
@@ -30,6 +36,7 @@ module cache_bank
 
   logic [ENTRY_BITS-1:0] ram [1 << SET_BITS];
   logic [ENTRY_BITS-1:0] ram_data;
+  logic [ENTRY_BITS-1:0] rd_entry;
 
   // The fabric register keeps the RAM's slow clock-to-output out of the
   // syndrome trees and the victim copy.
@@ -40,6 +47,22 @@ module cache_bank
       ram_data <= ram[rd_set];
     rd_entry <= ram_data;
   end
+
+  // The victim copy picks each 32-bit bucket word next to the RAM, so only
+  // one word per bank crosses the device.
+  logic [31:0] window_next;
+
+  always_comb begin
+    window_next = '0;
+    for (int word = 0; word < BUCKET_WORDS; word++)
+      for (int b = 0; b < 32; b++)
+        if (32 * word + b >= ENTRY_BITS * WAY && 32 * word + b < ENTRY_BITS * (WAY + 1))
+          if (window_index == 7'(word))
+            window_next[b] = rd_entry[32 * word + b - ENTRY_BITS * WAY];
+  end
+
+  always_ff @(posedge clk)
+    window <= window_next;
 
   // syndrome and raw difference
   logic [8:0]   syndrome;

@@ -137,6 +137,7 @@ module lookup_engine
     SEQ_INSTALL_READ,
     SEQ_INSTALL_WRITE,
     SEQ_ROB_READ,
+    SEQ_ROB_ISSUE,
     SEQ_ROB_WAIT,
     SEQ_TAG,
     SEQ_CHECK,
@@ -157,6 +158,8 @@ module lookup_engine
   (* ram_style = "distributed" *) decision_t decision_ram [ROB_DEPTH];
   logic      rob_read;
   entry_t    rob_read_entry;
+  logic      rob_read_q;
+  entry_t    rob_read_entry_q;
   request_t  rob_request;
   decision_t rob_decision;
   logic      decision_write;
@@ -171,10 +174,17 @@ module lookup_engine
       request_ram[request_entry] <= request_in;
     if (decision_write)
       decision_ram[decision_entry] <= decision;
-    if (rob_read) begin
-      rob_request  <= request_ram[rob_read_entry];
-      rob_decision <= decision_ram[rob_read_entry];
+    if (rob_read_q) begin
+      rob_request  <= request_ram[rob_read_entry_q];
+      rob_decision <= decision_ram[rob_read_entry_q];
     end
+  end
+
+  // The read address is registered because it fans out to every cell of
+  // both distributed RAMs.
+  always_ff @(posedge core_clk) begin
+    rob_read_q       <= rob_read && !core_rst;
+    rob_read_entry_q <= rob_read_entry;
   end
 
   // tag, valid, dirty and recency of each set
@@ -251,23 +261,25 @@ module lookup_engine
   logic [WAYS-1:0]                  bank_write_q;
   logic [SET_BITS-1:0]              bank_write_set_q;
   logic [ENTRY_BITS-1:0]            bank_write_entry_q;
-  logic [WAYS-1:0][ENTRY_BITS-1:0]  bank_entry;
   logic [WAYS-1:0]                  bank_corrected;
   logic [WAYS-1:0]                  bank_uncorrectable;
   logic [WAYS-1:0]                  bank_valid;
   logic [WAYS-1:0]                  bank_match;
   logic [WAYS-1:0][47:0]            bank_block;
   logic [255:0]                     lookup_fp;
+  logic [6:0]                       window_index;
+  logic [WAYS-1:0][31:0]            bank_window;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_bank
-    cache_bank bank (
+    cache_bank #(.WAY(way)) bank (
       .clk           (core_clk),
       .wr_enable     (bank_write_q[way]),
       .wr_set        (bank_write_set_q),
       .wr_entry      (bank_write_entry_q),
       .rd_enable     (bucket_read),
       .rd_set        (bucket_read_set),
-      .rd_entry      (bank_entry[way]),
+      .window_index  (window_index),
+      .window        (bank_window[way]),
       .fingerprint   (lookup_fp),
       .corrected     (bank_corrected[way]),
       .uncorrectable (bank_uncorrectable[way]),
@@ -333,6 +345,7 @@ module lookup_engine
   logic [6:0]       stream_index;
   logic             stream_loaded;
 
+  logic          load_issue;
   logic          load_wait;
   logic          commit_pending;
   logic [1:0]    commit_op;
@@ -399,7 +412,7 @@ module lookup_engine
   assign req_ready   = !core_rst && index_ready && occupancy != (ROB_LOG2 + 1)'(ROB_DEPTH);
 
   // the output register is refilled only after the previous commit is written
-  assign loader_read = !res_valid && !load_wait && !commit_pending && head_ready;
+  assign loader_read = !res_valid && !load_issue && !load_wait && !commit_pending && head_ready;
 
   assign lookup_set = lookup_fp[SET_BITS-1:0];
   assign tag_hit    = tag[9] && tag[8:0] == lookup_fp[17:9];
@@ -416,13 +429,31 @@ module lookup_engine
   // RAM ports
 
   logic [17:0]   install_bucket;
-  logic [3071:0] victim_bits;
-  logic          victim_write;
-  logic [6:0]    victim_index;
+  logic [31:0]   tail_window;
+  logic [1:0]    victim_write;
+  logic [1:0][6:0] victim_index;
   logic [31:0]   victim_word;
 
   assign install_bucket = slot_bucket[lookup_slot];
-  assign victim_bits = {24'd0, lookup_recency, count_read_data, bank_entry};
+  assign window_index = step[6:0] - 7'd1;
+
+  // words 90 to 95 hold the counts and the recency order
+  logic [167:0] tail_bits;
+  logic [31:0]  tail_next;
+  logic [31:0]  victim_next;
+
+  assign tail_bits = {lookup_recency, count_read_data};
+
+  always_comb begin
+    tail_next = '0;
+    for (int word = COUNT_LO / 32; word < BUCKET_WORDS; word++)
+      for (int b = 0; b < 32; b++)
+        if (window_index == 7'(word) && 32 * word + b - COUNT_LO < 168)
+          tail_next[b] = tail_bits[32 * word + b - COUNT_LO];
+    victim_next = tail_window;
+    for (int way = 0; way < WAYS; way++)
+      victim_next = victim_next | bank_window[way];
+  end
 
   always_comb begin
     request_write  = req_valid && req_ready;
@@ -457,8 +488,8 @@ module lookup_engine
     fill_ram_read          = state == SEQ_INSTALL_READ && step < 9'd96;
     fill_ram_read_address  = {lookup_slot, step[6:0]};
 
-    writeback_ram_write         = victim_write;
-    writeback_ram_write_address = {lookup_slot, victim_index};
+    writeback_ram_write         = victim_write[1];
+    writeback_ram_write_address = {lookup_slot, victim_index[1]};
     writeback_ram_write_data    = victim_word;
 
     case (state)
@@ -729,8 +760,10 @@ module lookup_engine
 
       SEQ_ROB_READ: begin
         if (!loader_read)
-          state <= SEQ_ROB_WAIT;
+          state <= SEQ_ROB_ISSUE;
       end
+
+      SEQ_ROB_ISSUE: state <= SEQ_ROB_WAIT;
 
       SEQ_ROB_WAIT: begin
         lookup_kind  <= rob_request.kind;
@@ -834,7 +867,7 @@ module lookup_engine
 
       SEQ_VICTIM: begin
         step <= step + 1'b1;
-        if (step == 9'd97)
+        if (step == 9'd98)
           state <= SEQ_MISS_END;
       end
 
@@ -872,9 +905,10 @@ module lookup_engine
     endcase
 
     // victim words, one register stage after the bank outputs
-    victim_write <= state == SEQ_VICTIM && step >= 9'd1 && step <= 9'd96;
-    victim_index <= step[6:0] - 7'd1;
-    victim_word  <= victim_bits[32 * (step[6:0] - 7'd1) +: 32];
+    victim_write <= {victim_write[0], state == SEQ_VICTIM && step >= 9'd1 && step <= 9'd96};
+    victim_index <= {victim_index[0], window_index};
+    tail_window  <= tail_next;
+    victim_word  <= victim_next;
 
     // index clear after a core reset
     if (clear_state == CLEAR_WAIT && usable_sdram && state != SEQ_TAG_CLEAR && queue_count == 4'd0) begin
@@ -970,7 +1004,8 @@ module lookup_engine
     end
 
     // result register
-    if (loader_read)
+    load_issue <= loader_read;
+    if (load_issue)
       load_wait <= 1'b1;
     if (load_wait) begin
       load_wait      <= 1'b0;
@@ -1027,10 +1062,11 @@ module lookup_engine
       queue_count    <= '0;
       streaming      <= 1'b0;
       stream_loaded  <= 1'b0;
+      load_issue     <= 1'b0;
       load_wait      <= 1'b0;
       commit_pending <= 1'b0;
       res_valid      <= 1'b0;
-      victim_write   <= 1'b0;
+      victim_write   <= '0;
       event_ecc_corrected      <= 1'b0;
       event_ecc_uncorrectable  <= 1'b0;
       event_count_parity_error <= 1'b0;
