@@ -114,13 +114,13 @@ set, reads the eight ways and the counts, waits five cycles for the banks'
 decode and compare, and decides in three more cycles. The decision (verdict,
 flags, the way, the new count and the new recency order) goes into the
 decision RAM. Nothing in the cache changes yet. From sequencer pick-up to
-decision written, a hit takes 14 cycles.
+decision written, a hit takes 15 cycles.
 
 Commit at retire
 ~~~~~~~~~~~~~~~~
 
 When the head of the buffer is decided, its result is loaded into the result
-register (two cycles). When the framer takes it, the head entry is freed and
+register (three cycles). When the framer takes it, the head entry is freed and
 the pending change, if any, is handed to the sequencer, which writes it
 before anything else (two cycles).
 
@@ -171,7 +171,8 @@ Miss
 On a tag miss the sequencer takes a free miss slot (there are four). If the
 set holds a dirty bucket, the sequencer first copies all 96 words of it (the
 raw ways, the counts and the recency order) into the slot's write-back
-buffer, 98 cycles. It then queues a write-back of the victim, if there is
+buffer, 99 cycles. Each bank picks its own part of every bucket word, so
+only 32 bits per bank travel to the buffer. It then queues a write-back of the victim, if there is
 one, and a fill of the new bucket, marks the set invalid with the new tag,
 and goes on with younger requests. A request to another set can be decided,
 and even retire, while the miss is out. A younger request to the same set
@@ -215,7 +216,7 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With every lookup missing and a dirty victim each time, the sequencer spends
-about 14 + 98 + 106 + 14 = 232 cycles per request, 2.6 us, against the 614
+about 15 + 99 + 106 + 15 = 235 cycles per request, 2.6 us, against the 614
 cycles (6.83 us) between chunks at 600 MB/s. The request's latency through
 the engine adds the SDRAM round trip, about 1.7 us, for about 4.3 us. With a
 result port that never stalls, the engine never has more than one miss out
