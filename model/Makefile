@@ -24,7 +24,9 @@ $(BUILD)/%.pass: %.m | $(BUILD)
 
 # Planted protocol bugs: each copy must fail with the named message. A copy
 # that passes, fails to build, times out or fails for another reason stops
-# the target. The last two are not caught at these model sizes and limits.
+# the target. A failing liveness proof takes far longer than a passing one,
+# so msg_fill_not_failed has its own limit. pipe_load_during_commit is not
+# caught at this model size.
 PLANTED := \
   msg_no_stall msg_no_victim_wb msg_no_reissue msg_ready_early \
   pipe_no_stall pipe_commit_not_held pipe_miss_while_not_ready msg_fill_not_failed \
@@ -54,6 +56,7 @@ pipe_miss_while_not_ready.expect := index equals the sequential reference
 msg_fill_not_failed.src    := engine_messages
 msg_fill_not_failed.sed    := s/^    if slots\[k\]\.fill != F_IDLE then/    if false then/
 msg_fill_not_failed.expect := every request gets its result
+msg_fill_not_failed.timeout := 1800
 pipe_load_during_commit.src := engine_pipeline
 pipe_load_during_commit.sed := s/if !o_out_valid & !o_commit & o_head < accepted/if !o_out_valid \& o_head < accepted/
 pipe_load_during_commit.expect := index equals the sequential reference
@@ -68,7 +71,7 @@ $(BUILD)/planted/%.caught: $$($$*.src).m | $(BUILD)
 	! cmp -s $< $(BUILD)/planted/$*.m
 	$(RUMUR) --deadlock-detection off $(BUILD)/planted/$*.m --output $(BUILD)/planted/$*.c
 	$(CC) $(CFLAGS) -o $(BUILD)/planted/$* $(BUILD)/planted/$*.c -lpthread
-	! timeout $(TIMEOUT) $(BUILD)/planted/$* > $(BUILD)/planted/$*.log 2>&1
+	! timeout $(or $($*.timeout),$(TIMEOUT)) $(BUILD)/planted/$* > $(BUILD)/planted/$*.log 2>&1
 	grep -q "$($*.expect)" $(BUILD)/planted/$*.log
 	grep -m1 -E "failed" $(BUILD)/planted/$*.log | tee $@
 

@@ -381,9 +381,9 @@ record in ``runs/``.
 Known limitations
 -----------------
 
-- A liveness fault (a fill that never fails when the SDRAM goes away) was
-  planted once but the liveness proof did not finish within the five-minute
-  limit, so that kind of fault is not shown to be caught.
+- A planted liveness fault (a fill that never fails when the SDRAM goes
+  away) is caught, but only after 791 s, because a failing liveness proof
+  runs far longer than a passing one.
 - The pipeline model has three requests, so it cannot reach a second result
   being loaded while the first one's commit is pending. The RTL blocks that
   by construction, but no model run shows the block is needed.

@@ -41,14 +41,17 @@ last run:
 | pipe_no_stall: no same-set stall | pipeline | invariant "one lookup holds a set" | yes |
 | pipe_commit_not_held: the pending commit does not hold its set | pipeline | assertion "commit without its bucket" | yes |
 | pipe_miss_while_not_ready: misses go to the SDRAM while it is away | pipeline | invariant "index equals the sequential reference" | yes |
-| msg_fill_not_failed: fills are not failed when the SDRAM goes away | messages | time-out at 300 s in the liveness proof | no |
+| msg_fill_not_failed: fills are not failed when the SDRAM goes away | messages | liveness "every request gets its result" violated, after 791 s | yes, with its own 1,800 s limit |
 | pipe_load_during_commit: the result register refills with a commit pending | pipeline | no error found | no |
 
-The two misses stay in the list. msg_fill_not_failed should fail the
-liveness property. Exploration ends in about 20 s, but Rumur's liveness
-proof still had about 6.8 million constraints open when the 300 s limit cut
-it. A run with a 1,500 s limit was started to see whether it ends at all.
-pipe_load_during_commit needs a second result loaded and taken while the
+msg_fill_not_failed first ran into the 300 s limit with about 6.8 million
+liveness constraints still open, and counted as not caught. Exploration ends
+in about 20 s, but a failing liveness proof iterates far longer than a
+passing one. With a 1,500 s limit it failed as expected after 791 s
+(8,786,678 states), so the fault now has its own limit of 1,800 s. This one
+fault makes `make -C model planted` take about 14 minutes.
+
+The remaining miss stays in the list. pipe_load_during_commit needs a second result loaded and taken while the
 first one's commit is still waiting for a busy sequencer. With three requests
 the model cannot reach that, because the third request would have to be
 decided while the first two are retiring. The RTL never loads the result
