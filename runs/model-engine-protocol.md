@@ -51,17 +51,21 @@ passing one. With a 1,500 s limit it failed as expected after 791 s
 (8,786,678 states), so the fault now has its own limit of 1,800 s. This one
 fault makes `make -C model planted` take about 14 minutes.
 
-The remaining miss stays in the list. pipe_load_during_commit needs a second result loaded and taken while the
-first one's commit is still waiting for a busy sequencer. With three requests
-the model cannot reach that, because the third request would have to be
-decided while the first two are retiring. The RTL never loads the result
-register with a commit pending, and the directed testbench cases cover the
-same-set order, but no model run shows the fault.
+The remaining miss stays in the list. pipe_load_during_commit needs a second
+result loaded and taken while the first one's commit is still waiting for a
+busy sequencer. With three requests the model cannot reach that, because the
+third request would have to be decided while the first two are retiring. The
+RTL never loads the result register with a commit pending, but no model run
+shows that this block is needed.
 
 ## Counterexamples kept as tests
 
-Each caught fault's trace was read and turned into a top-level scenario. All
-six build with the reference model's frame builder (`python3 -m tests.model
+Each caught fault became a top-level scenario that sets up the same
+collision. The pipe_commit_not_held trace was read step by step. The others
+were written from the fault and the property it broke, without reading their
+traces line by line. msg_fill_not_failed has no scenario of its own, because
+engine_cex_miss_not_ready already drops the SDRAM with fills out. All six
+build with the reference model's frame builder (`python3 -m tests.model
 build`). None has been run on the top-level testbench yet.
 
 | Scenario | Faults |
