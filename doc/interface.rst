@@ -426,8 +426,12 @@ fingerprint. This happens for reasons ``link`` and ``sdram`` when the chunk
 was hashed before the verdict was given up.
 
 Every sequence number that the engine accepts gets one result, in sequence
-order. After a tx reset a result can be sent again with the same content, and
-the host drops a result whose sequence number it has already seen.
+order. A tx reset can cut a result frame. The rest of the cut frame is zero
+bytes, so its CRC fails, and the host drops any result frame whose CRC fails
+and looks for the next sync byte. After the reset the cut result is sent
+again whole, and a result that was sent whole just before the reset can also
+come a second time with the same content. The host drops a result whose
+sequence number it has already seen.
 
 Registers
 ---------
