@@ -587,6 +587,11 @@ together:
      - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
      - ``cdc_sync``
      - none
+   * - pins
+     - sdram
+     - SDRAM read data
+     - I/O input registers
+     - the SDRAM window under "External timing budgets"
    * - PLLs
      - core, osc
      - lock
