@@ -110,8 +110,8 @@ The bucket index is 18 bits of the fingerprint. The on-chip cache is direct
 mapped on it: set ``bucket[8:0]`` and tag ``bucket[17:9]``, 512 sets. Way
 ``w`` of all 512 sets lives in cache bank ``w``, which is ten EBRs in 512 x 36
 mode holding one 360-bit SECDED word per set. One more EBR holds each set's
-tag, valid and dirty bits and recency order. The table manager keeps the
-cached reference counts in four EBRs (4,096 x 18, one count per set and way).
+tag, valid and dirty bits and recency order, and four more hold the cached
+reference counts (512 x 144, the eight 18-bit counts of each set).
 
 Variant B's lane has four G-function units, one per column of the BLAKE2s
 state. Each G unit is split into two pipeline stages with one 32-bit carry
