@@ -154,20 +154,18 @@ module rx_align #(
   end
 
   // bit offset and word delay per pair
-  logic [PAIRS-1:0][3:0] marker_phase;
-  logic [PAIRS-1:0][2:0] word_delay;
-  logic [$clog2(PAIRS+1)-1:0] skew_index;
-  logic signed [4:0]     skew_max, skew_min;
-  logic                  skew_done;
-  logic signed [4:0]     skew_offset;
+  logic [PAIRS-1:0][3:0]        marker_phase;
+  logic [PAIRS-1:0][4:0]        marker_offset, skew_queue;
+  logic [PAIRS-1:0][2:0]        word_delay;
+  logic [$clog2(PAIRS+1)-1:0]   skew_index;
+  logic signed [4:0]            skew_max, skew_min;
+  logic                         skew_done;
 
   function automatic logic signed [4:0] offset_to_first(input logic [3:0] phase_p, input logic [3:0] phase_0);
     logic [3:0] difference;
     difference = phase_p - phase_0;
     return {difference[3], difference};
   endfunction
-
-  assign skew_offset = offset_to_first(marker_phase[skew_index], marker_phase[0]);
 
   always_ff @(posedge clk) begin
     if (state == BIT_CHECK)
@@ -181,26 +179,37 @@ module rx_align #(
         marker_phase[p] <= 4'(signature[p] >> 2);
 
     // Offsets relative to pair 0 are taken modulo 16 into -8 to 7, so a skew of
-    // up to seven words either way is resolved without ambiguity.
+    // up to seven words either way is resolved without ambiguity. They pass
+    // the comparators one a cycle through a shift register.
+    if (state == SKEW && skew_index == 0 && !skew_done)
+      for (int p = 0; p < PAIRS; p++)
+        marker_offset[p] <= offset_to_first(marker_phase[p], marker_phase[0]);
+
     if (state != SKEW) begin
       skew_index <= '0;
       skew_max   <= '0;
       skew_min   <= '0;
       skew_done  <= 1'b0;
     end else if (!skew_done) begin
-      if (skew_offset > skew_max)
-        skew_max <= skew_offset;
-      if (skew_offset < skew_min)
-        skew_min <= skew_offset;
-      if (skew_index == ($clog2(PAIRS+1))'(PAIRS - 1))
-        skew_done <= 1'b1;
-      else
-        skew_index <= skew_index + 1'b1;
+      skew_index <= skew_index + 1'b1;
+      if (skew_index == 0) begin
+        skew_queue <= '0;
+        for (int p = 0; p < PAIRS; p++)
+          skew_queue[p] <= offset_to_first(marker_phase[p], marker_phase[0]);
+      end else begin
+        skew_queue <= skew_queue >> 5;
+        if (signed'(skew_queue[0]) > skew_max)
+          skew_max <= skew_queue[0];
+        if (signed'(skew_queue[0]) < skew_min)
+          skew_min <= skew_queue[0];
+        if (skew_index == ($clog2(PAIRS+1))'(PAIRS))
+          skew_done <= 1'b1;
+      end
     end
 
     if (state == SKEW && skew_done)
       for (int p = 0; p < PAIRS; p++)
-        word_delay[p] <= 3'(skew_max - offset_to_first(marker_phase[p], marker_phase[0]));
+        word_delay[p] <= 3'(skew_max - signed'(marker_offset[p]));
   end
 
   // deskew and word assembly

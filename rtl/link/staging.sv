@@ -83,6 +83,20 @@ module staging
       take_buffer <= busy[2*turn];
     end
 
+  // The end of a frame is taken a cycle late, to keep the descriptor FIFO's
+  // ready off the allocation state. The buffer stays open for that cycle,
+  // and the next request is a header away.
+  logic commit, abort;
+
+  always_ff @(posedge rx_clk or posedge alloc_rst)
+    if (alloc_rst) begin
+      commit <= 1'b0;
+      abort  <= 1'b0;
+    end else begin
+      commit <= alloc_commit;
+      abort  <= alloc_abort;
+    end
+
   // While in reset the seen toggles follow the synchronized ones, so a core
   // reset that clears the toggles is not taken for a wave of frees.
   always_ff @(posedge rx_clk or posedge alloc_rst) begin
@@ -105,9 +119,9 @@ module staging
         turn        <= turn + 1'b1;
       end
 
-      if (open && (alloc_commit || alloc_abort || rx_rst))
+      if (open && (commit || abort || rx_rst))
         open <= 1'b0;
-      if (open && (alloc_abort || rx_rst) && !alloc_commit)
+      if (open && (abort || rx_rst) && !commit)
         busy[2*open_lane + int'(open_buffer)] <= 1'b0;
     end
   end
