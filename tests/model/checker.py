@@ -218,9 +218,24 @@ class Checker:
 
     # Results of one segment
 
+    def _tx_reset_windows(self):
+        starts = self._event_times("reset_start", "tx") + self._event_times("reset_start", "core")
+        ends = self._event_times("reset_end", "tx") + self._event_times("reset_end", "core")
+        windows = []
+        for start in starts:
+            end = min([t for t in ends if t >= start], default=self.log.done or start)
+            windows.append((start - SETTLE_PS // 5, end + SETTLE_PS // 5))
+        return windows
+
     def _dedup(self, results):
         kept, repeats = [], 0
+        cut_windows = self._tx_reset_windows()
         for result in results:
+            # a frame that a tx reset cuts shows a bad CRC, and the host drops it as the
+            # engine sends it again whole
+            if not result.fields["crc_good"] and self._inside(cut_windows, result.time):
+                self.lines.append(f"dropped a result frame cut by a tx reset: {result.raw.hex()[:24]}..")
+                continue
             self.check(result.fields["crc_good"], f"result CRC bad: {result.raw.hex()}")
             recent = [r.raw for r in kept[-REPEAT_DEPTH:]]
             if result.raw in recent:
@@ -352,8 +367,8 @@ class Checker:
         fingerprint = bytes.fromhex(frame["fingerprint"])
         tenant = frame["tenant"]
         label = f"frame {frame['label']}"
-        if resync:
-            # a resync found from an idle word leaves no flag on the frame
+        if resync and frame.get("announced", True):
+            # an idle word may have found the resync first, which leaves the flag undefined
             resync_dont_care = FLAG_RESYNC
         else:
             resync_dont_care = 0

@@ -142,13 +142,15 @@ class Builder:
             "fingerprint": fingerprint.hex(), "fingerprint_bytes": fingerprint,
             "payload": payload, "words": words, "cut": cut,
             "after_reset": options.get("_after_reset", False),
+            "announced": bool(options.get("announce", True)),
         }
         self.frames.append(frame)
         self.labels[label] = index
         self.next_seq = (seq + 1) & 0xFFFFFFFF
         flags = (1 if burst else 0) | (2 if frame["after_reset"] else 0) | (4 if ignore_hold_off else 0)
         cut_word, loss_ns = cut if cut else (0, 0)
-        self.commands.append(f"next {seq}")
+        if frame["announced"]:
+            self.commands.append(f"next {seq}")
         self.commands.append(f"frame {index} {seq} {len(words)} {flags} {cut_word} {loss_ns}")
         self.commands.extend(f"{word:012x}" for word in words)
         self.commands.append(f"next {self.next_seq}")
@@ -316,7 +318,7 @@ class Builder:
 
     def records(self):
         keep = ("index", "label", "kind", "seq", "block", "tenant", "error", "burst", "ignore_hold_off",
-                "fingerprint", "cut", "after_reset")
+                "fingerprint", "cut", "after_reset", "announced")
         return [{key: frame[key] for key in keep} for frame in self.frames]
 
 

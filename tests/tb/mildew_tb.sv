@@ -337,6 +337,8 @@ module mildew_tb;
   function automatic void lose_framing(input string why);
     if ($realtime > framing_excused_until)
       tb_log::error($sformatf("return link: %s", why));
+    else
+      tb_log::line($sformatf("note %0d return link framing lost in a reset window: %s", tb_log::now_ps(), why));
     phase_lock = -1;
     frame_bytes.delete();
   endfunction

@@ -24,7 +24,7 @@ The frame spacing at `pacing: 1.0` is the controller's limit of one frame start 
 
 | Step | Options | Effect |
 |---|---|---|
-| `write` | payload, `count`, `label`, `block`, `tenant`, `error`, `skip`, `seq`, `burst`, `ignore_hold_off` | sends write frames |
+| `write` | payload, `count`, `label`, `block`, `tenant`, `error`, `skip`, `seq`, `announce`, `burst`, `ignore_hold_off` | sends write frames |
 | `release` | `of` or `fingerprint`, `block`, `label`, `tenant`, `error`, `skip`, `seq` | sends a release frame for a frame's or a defined payload's fingerprint, with its block unless `block` is given |
 | `define` | `label` and a payload | makes a named payload without sending it |
 | `pause` | `us` | idle words for that long |
@@ -37,13 +37,13 @@ The frame spacing at `pacing: 1.0` is the controller's limit of one frame start 
 | `spi_write` | `addr`, `data` | register write |
 | `spi_read` | `addr`, `expect` | register read, compared when `expect` is given (a number, `id` or `next_seq`) |
 
-A payload is one of: `payload: random` (the default), `zero`, `ones` or `counter`, `payload_seed: N`, `same_as: LABEL`, `bucket_of: LABEL` (another payload whose fingerprint falls in the same bucket), `set_of: LABEL` (same cache set, other bucket) or `bucket: N`. Frames are labelled `f0`, `f1` and so on unless `label` is given; with `count`, a label gets the frame's number appended. `error` is `header_crc`, `body_crc` or `reserved_type`. `skip: N` leaves out N sequence numbers before the frame, and `seq` sets the number outright. `burst: true` sends the frames back to back, ignoring the spacing, and `ignore_hold_off: true` also ignores `hold_off`.
+A payload is one of: `payload: random` (the default), `zero`, `ones` or `counter`, `payload_seed: N`, `same_as: LABEL`, `bucket_of: LABEL` (another payload whose fingerprint falls in the same bucket), `set_of: LABEL` (same cache set, other bucket) or `bucket: N`. Frames are labelled `f0`, `f1` and so on unless `label` is given; with `count`, a label gets the frame's number appended. `error` is `header_crc`, `body_crc` or `reserved_type`. `skip: N` leaves out N sequence numbers before the frame, and `seq` sets the number outright. With `announce: false` the idle words before the frame keep naming the number expected before it, so the frame itself causes its gap or resync. `burst: true` sends the frames back to back, ignoring the spacing, and `ignore_hold_off: true` also ignores `hold_off`.
 
 A bucket is named by `bucket_of: LABEL`, `bucket_of_seed: N`, `bucket: N`, or for `preload` by its first way. A way in `ways` is `null` (left empty) or a mapping with `payload: LABEL`, `payload_seed: N` or nothing (a random fingerprint in the bucket), and `block` and `count`. Ways are given in way order, and the recency order defaults to the listed ways in that order, most recent first. A bucket can only be preloaded or injected before any frame has looked it up since the last core reset, because the cache may hold it. The builder refuses the scenario otherwise.
 
 ## Outcomes left to timing
 
-The checker follows the specification where it leaves the outcome to timing. A frame sent from 150 us before a link loss or an rx reset until the receiver is aligned again may be answered unresolved (`link`) or reported `lost`. A frame sent from 150 us before an sdram reset until `sdram_ready` is back, and a write frame sent in the 150 us before a change of `lookup_enable`, may be unresolved (`sdram`). A frame sent with `ignore_hold_off` may be unresolved (`overrun`). A frame sent while the engine is not ready after a core reset may get no result, and a result may be sent twice after a tx reset. Every other result must match the sequential engine exactly. Whether a corrected or uncorrectable way is rewritten when its set is next written back is left to the engine, so the checker compares `ecc_corrected` and `ecc_dropped` only on the first lookup of a bucket after a fault is injected. Where a resync is seen on an idle word before the frame, the `resync` flag of that frame is not compared.
+The checker follows the specification where it leaves the outcome to timing. A frame sent from 150 us before a link loss or an rx reset until the receiver is aligned again may be answered unresolved (`link`) or reported `lost`. A frame sent from 150 us before an sdram reset until `sdram_ready` is back, and a write frame sent in the 150 us before a change of `lookup_enable`, may be unresolved (`sdram`). A frame sent with `ignore_hold_off` may be unresolved (`overrun`). A frame sent while the engine is not ready after a core reset may get no result, and a result may be sent twice after a tx reset. Every other result must match the sequential engine exactly. Whether a corrected or uncorrectable way is rewritten when its set is next written back is left to the engine, so the checker compares `ecc_corrected` and `ecc_dropped` only on the first lookup of a bucket after a fault is injected. Where the idle words announce a frame's number, a resync may be found on an idle word first, and the `resync` flag of that frame is not compared.
 
 ## Names
 
