@@ -508,6 +508,7 @@ case $mode in
         run_top A 4096 64 full
         run_top B 4096 64 full
         step coverage-A run_coverage A 256
+        step coverage-B run_coverage B 256
         step four-state-rtl-A run_four_state rtl A
         step four-state-rtl-B run_four_state rtl B ;;
     *)

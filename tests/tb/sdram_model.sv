@@ -22,7 +22,7 @@ module sdram_model #(
   parameter real   T_IS        = 1.5,
   parameter real   T_IH        = 0.8,
   parameter real   T_AC        = 5.4,
-  parameter real   T_OH        = 2.7
+  parameter real   T_OH        = 2.5
 ) (
   input  logic        clk,
   input  logic        cke,

@@ -9,9 +9,10 @@ Every test here compares the design with one reference, the sequential model in 
 | Mode | What runs |
 |---|---|
 | `ci` | model self-test, primitive models (Icarus and Verilator), unit testbenches, the stand-in check, the lookup engine on every scenario, the receive path, and the short top-level scenarios for A and B |
-| `full` | 4,096-byte hash lanes of both variants, every top-level scenario with 4,096-byte chunks, and the four-state run of both variants |
+| `full` | 4,096-byte hash lanes of both variants, every top-level scenario with 4,096-byte chunks, RTL line coverage of both variants over the short scenarios (target 90%), and the four-state run of both variants |
 | `model`, `primitives`, `unit` | those parts alone |
 | `engine`, `receive`, `top` | those harnesses alone, optionally with scenario files as arguments |
+| `coverage` | RTL line coverage of one variant over every short scenario |
 | `stub` | one scenario against the stand-in top, which must be rejected |
 | `four-state [rtl\|stub]` | Icarus, four-state: no output pin of the top may be unknown after reset |
 
@@ -31,6 +32,7 @@ A listed miss in `known_issues.md` still runs and is printed, but does not fail 
 | `unit/spi_regs_tb.sv` | `spi_regs` | SPI transfers at 10 MHz | the register map |
 | `unit/crc_tb.sv` | `crc_pkg` | messages fed in uneven steps | model vectors |
 | `unit/sdram_model_tb.sv` | the SDRAM model | a legal sequence and planted violations | expected error counts |
+| `unit/sdram_ctrl_tb.sv` | `sdram_ctrl` with `clock_reset`, behind the board delays | clear, write-backs and fills across banks and rows, an sdram soft reset during fills, a long idle spell | data, responses, and the SDRAM models' timing checks |
 | `primitives/primitives_tb.sv` | the primitive models | PLL, divider and gearing loop-back | frequencies, phases, bit slips |
 | `tb/four_state_tb.sv` | `mildew_top` in Icarus | the oscillator and a training pattern on the pairs | no pin unknown from `SETTLE_US` (150 us) on, for `WATCH_US` (100 us) |
 
@@ -40,7 +42,7 @@ An SDRAM stall and a result-link stall stop the outputs of the PLL that makes th
 
 ## Models and their figures
 
-The SDRAM model is a 512 Mbit x16 part with the -7 figures below, all assumed. It checks the start-up sequence, every command against the bank state, the timings, a refresh debt of at most eight commands, setup and hold of the inputs at its clock pin, write data against read data on the bus, and that both devices see the same commands. It drives read data from tOH to tAC after the clock edge with a random word, then the true word, so a capture outside the valid window shows as corrupt data.
+The SDRAM model is a 512 Mbit x16 part with the figures below, all assumed. It checks the start-up sequence, every command against the bank state, the timings, a refresh debt of at most eight commands, setup and hold of the inputs at its clock pin, write data against read data on the bus, and that both devices see the same commands. It drives read data from tOH to tAC after the clock edge with a random word, then the true word, so a capture outside the valid window shows as corrupt data.
 
 | Figure | Value |
 |---|---|
@@ -52,8 +54,10 @@ The SDRAM model is a 512 Mbit x16 part with the -7 figures below, all assumed. I
 | tMRD | 2 cycles |
 | tREFI | 7.8125 us |
 | tIS, tIH | 1.5 ns, 0.8 ns |
-| tAC, tOH | 5.4 ns, 2.7 ns |
+| tAC, tOH | 5.4 ns, 2.5 ns |
 | start-up wait | 100 us |
+
+Both models sit behind `tb/sdram_board.sv`, which applies the I/O and board delays of the SDRAM timing budget in the specification at the typical corner: the clock pins arrive 3.3 ns late, the command pins 3.5 ns late, and the read data returns 1.5 ns late, which the board folds into tAC and tOH. Without these delays no capture edge of the controller falls in the read window, as the specification explains.
 
 A location never written reads as zero. The index clear of a shortened `CLEAR_BUCKETS` covers only the first buckets, so the testbench clears the rest of the SDRAM models itself once `ready` returns after a core reset, and says so in its log.
 
@@ -61,7 +65,7 @@ The primitive models follow the ports and parameters of Yosys's ECP5 cell librar
 
 ## Outcomes left to timing
 
-`cases/README.md` gives the scenario format and the windows in which the checker accepts either of two outcomes that the specification leaves to timing. Outside those windows every result must match the model bit for bit, in order, exactly once.
+`cases/README.md` gives the scenario format and the windows in which the checker accepts either of two outcomes that the specification leaves to timing. Outside those windows every result must match the model bit for bit, in order, exactly once. A result frame with a bad CRC is dropped only inside a tx or core reset, because the reset cuts the frame it is sending and the engine sends it again whole. Frames behind a run of 64 or more lost results are not held to the 100 us latency limit, because those results take the return link for a while (1,024 of them take about 390 us). The checker prints the largest and the mean latency of every run.
 
 ## Not covered yet
 
