@@ -30,11 +30,14 @@ module sdram_board #(
   assign #(COMMAND_DELAY) {cke, cs_n, ras_n, cas_n, we_n, ba, a, dqm} =
     {fpga_cke, fpga_cs_n, fpga_ras_n, fpga_cas_n, fpga_we_n, fpga_ba, fpga_a, fpga_dqm};
 
-  sdram_model #(.NAME("sdram low"), .T_AC(5.4 + RETURN_DELAY), .T_OH(2.5 + RETURN_DELAY)) sdram_low (
+  // the controller promises a refresh at least every 7.8125 us, so that is checked as well
+  sdram_model #(.NAME("sdram low"), .T_AC(5.4 + RETURN_DELAY), .T_OH(2.5 + RETURN_DELAY),
+                .MAX_REFRESH_GAP(7812.5)) sdram_low (
     .clk(clk[0]), .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n), .ba(ba), .a(a),
     .dqm(dqm[1:0]), .dq(dq[15:0]));
 
-  sdram_model #(.NAME("sdram high"), .T_AC(5.4 + RETURN_DELAY), .T_OH(2.5 + RETURN_DELAY)) sdram_high (
+  sdram_model #(.NAME("sdram high"), .T_AC(5.4 + RETURN_DELAY), .T_OH(2.5 + RETURN_DELAY),
+                .MAX_REFRESH_GAP(7812.5)) sdram_high (
     .clk(clk[1]), .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n), .ba(ba), .a(a),
     .dqm(dqm[3:2]), .dq(dq[31:16]));
 

@@ -4,20 +4,22 @@
 `timescale 1ns / 1fs
 module sdram_model #(
   parameter string NAME        = "sdram",
-  // part figures, assumed (a 512 Mbit x16 part, -7 speed grade)
+  // part figures, assumed (a 512 Mbit x16 part of the 133 MHz, CAS latency 3 grade)
   parameter real   T_CK        = 8.0,
-  parameter real   T_RCD       = 15.0,
-  parameter real   T_RP        = 15.0,
-  parameter real   T_RC        = 60.0,
-  parameter real   T_RAS       = 42.0,
-  parameter real   T_RAS_MAX   = 100_000.0,
-  parameter real   T_RRD       = 14.0,
-  parameter real   T_WR        = 14.0,
-  parameter real   T_RFC       = 60.0,
+  parameter real   T_RCD       = 20.0,
+  parameter real   T_RP        = 20.0,
+  parameter real   T_RC        = 66.0,
+  parameter real   T_RAS       = 44.0,
+  parameter real   T_RAS_MAX   = 120_000.0,
+  parameter real   T_RRD       = 15.0,
+  parameter real   T_WR        = 15.0,
+  parameter real   T_RFC       = 66.0,
   parameter real   T_XSR       = 70.0,
   parameter int    T_MRD_CK    = 2,
   parameter real   T_REFI      = 7812.5,
   parameter int    REFRESH_DEBT = 8,
+  // longest gap between two refreshes, when the controller promises one (0 leaves it unchecked)
+  parameter real   MAX_REFRESH_GAP = 0.0,
   parameter real   T_INIT      = 100_000.0,
   parameter real   T_IS        = 1.5,
   parameter real   T_IH        = 0.8,
@@ -206,10 +208,16 @@ module sdram_model #(
     burst_auto_precharge = auto_precharge;
   endfunction
 
+  realtime last_refresh_any = 0;
+
   // refresh debt: the average interval may be stretched, but never by more than eight commands
   function automatic void check_refresh_debt();
     real owed;
     if (!mode_set || in_self_refresh) return;
+    if (MAX_REFRESH_GAP > 0 && $realtime - last_refresh_any > MAX_REFRESH_GAP) begin
+      fail($sformatf("no refresh for %.0f ns", $realtime - last_refresh_any));
+      last_refresh_any = $realtime;
+    end
     owed = ($realtime - refresh_origin) / T_REFI - refreshes;
     if (owed > REFRESH_DEBT + 1) begin
       fail($sformatf("refresh behind by %.1f commands", owed));
@@ -251,6 +259,7 @@ module sdram_model #(
     end else if (cke !== 1'b0 && in_self_refresh) begin
       in_self_refresh = 0;
       self_refresh_exit = edge_time;
+      last_refresh_any = edge_time;
       refresh_origin = edge_time;
       refreshes = 0;
     end
@@ -307,6 +316,7 @@ module sdram_model #(
             in_self_refresh = 1;
           end else begin
             last_refresh = edge_time;
+            last_refresh_any = edge_time;
             refreshes++;
             if (!mode_set) init_refreshes++;
           end
@@ -331,6 +341,7 @@ module sdram_model #(
           if (!mode_set) begin
             refresh_origin = edge_time;
             refreshes = 0;
+            last_refresh_any = edge_time;
           end
           mode_set = 1;
           mode_cycle = cycle;

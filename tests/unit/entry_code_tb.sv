@@ -22,17 +22,21 @@ module entry_code_tb;
 
   logic                  wr_enable = 1'b0, rd_enable = 1'b0;
   logic [SET_BITS-1:0]   wr_set = '0, rd_set = '0;
-  logic [ENTRY_BITS-1:0] wr_entry = '0, rd_entry;
+  logic [ENTRY_BITS-1:0] wr_entry = '0;
+  logic [6:0]            window_index = '0;
+  logic [31:0]           window;
   logic [255:0]          fingerprint = '0;
   logic                  corrected, uncorrectable, valid, match;
   logic [47:0]           block;
 
   cache_bank bank (
     .clk(clk), .wr_enable(wr_enable), .wr_set(wr_set), .wr_entry(wr_entry), .rd_enable(rd_enable),
-    .rd_set(rd_set), .rd_entry(rd_entry), .fingerprint(fingerprint), .corrected(corrected),
+    .rd_set(rd_set), .window_index(window_index), .window(window), .fingerprint(fingerprint),
+    .corrected(corrected),
     .uncorrectable(uncorrectable), .valid(valid), .match(match), .block(block));
 
-  // Writes a stored word, reads it back, and returns the decoder outputs four cycles after the read
+  // Writes a stored word, reads it back, and returns the decoder outputs once they have settled
+  // (the bank gives them five cycles after the read, and they hold until the next read)
   task automatic decode(input logic [ENTRY_BITS-1:0] word, input logic [255:0] probe, input int set,
                         output logic [3:0] flags, output logic [47:0] decoded_block);
     @(negedge clk);
@@ -46,10 +50,9 @@ module entry_code_tb;
     fingerprint = probe;
     @(negedge clk);
     rd_enable = 1'b0;
-    repeat (4) @(negedge clk);
+    repeat (7) @(negedge clk);
     flags = {corrected, uncorrectable, valid, match};
     decoded_block = block;
-    check(rd_entry === word, $sformatf("set %0d reads back %090x", set, rd_entry));
   endtask
 
   initial begin
