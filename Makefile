@@ -22,7 +22,8 @@ RTL := $(RTL_PACKAGES) $(RTL_UNITS) $(HASH_REGION)
 
 SYNTH_DIR := $(BUILD)/flow/synth-$(VARIANT)
 NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).json
-PNR_DIR := $(BUILD)/pnr-$(VARIANT)-s$(SEED)
+FLOORPLAN_REGIONS ?= 1
+PNR_DIR := $(BUILD)/pnr-$(VARIANT)-s$(SEED)$(if $(filter 0,$(FLOORPLAN_REGIONS)),-noregions)
 PROBE_DIR := $(BUILD)/flow/probe
 
 .PHONY: all lint lint-variant test synth pack pnr seeds bit model faults ci full pins check-pins pin-probe unit \
@@ -86,12 +87,12 @@ pack: $(NETLIST)
 
 # placement and routing
 $(PNR_DIR)/inputs.sha: $(NETLIST) FORCE
-	python3 scripts/content_stamp.py $@ --text "$(DEVICE_FLAGS) $(PLACE_FLAGS) $(ROUTE_FLAGS) $(SEED)" \
+	python3 scripts/content_stamp.py $@ --text "$(DEVICE_FLAGS) $(PLACE_FLAGS) $(ROUTE_FLAGS) $(SEED) $(FLOORPLAN_REGIONS)" \
 		$(NETLIST) constraints/mildew.lpf flow/floorplan.py
 
 $(PNR_DIR)/report.json: $(PNR_DIR)/inputs.sha
 	rm -f $@
-	/usr/bin/time -v -o $(PNR_DIR)/time.txt nextpnr-ecp5 $(DEVICE_FLAGS) --json $(NETLIST) \
+	FLOORPLAN_REGIONS=$(FLOORPLAN_REGIONS) /usr/bin/time -v -o $(PNR_DIR)/time.txt nextpnr-ecp5 $(DEVICE_FLAGS) --json $(NETLIST) \
 		--lpf constraints/mildew.lpf --pre-place flow/floorplan.py --seed $(SEED) $(PLACE_FLAGS) $(ROUTE_FLAGS) \
 		--report $@ --detailed-timing-report --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/mildew.config \
 		-l $(PNR_DIR)/nextpnr.log > /dev/null || test -s $@

@@ -4,6 +4,8 @@
 # cells and EBRs get fixed sites, so both variants share one shell placement.
 # The same tables are read by scripts/check_shell_lock.py.
 
+import os
+
 # rectangles in tiles (x0, y0, x1, y1), inclusive; logic rows are 2 to 93 without 10, 22, 34, 46, 58, 70, 82
 REGIONS = {
     "sdram": (18, 2, 112, 9),
@@ -116,8 +118,10 @@ def apply(ctx):
             for name in group:
                 region_of[name] = chosen
 
-    for name, region in region_of.items():
-        ctx.constrainCellToRegion(name, region)
+    # FLOORPLAN_REGIONS=0 keeps the fixed sites and drops the rectangles, to tell the two apart
+    if os.environ.get("FLOORPLAN_REGIONS", "1") != "0":
+        for name, region in region_of.items():
+            ctx.constrainCellToRegion(name, region)
 
     fixed = set()
     ebrs = {}
