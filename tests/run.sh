@@ -498,13 +498,18 @@ case $mode in
         step four-state-stub run_four_state stub A
         run_engine A
         run_receive A 256
-        run_top A 256 64 ci
-        run_top B 256 64 ci tests/cases/smoke.yaml tests/cases/r11_lanes_double_buffered.yaml \
-            tests/cases/twins_in_flight.yaml ;;
+        # every scenario runs on the engine alone above; at the top level CI takes one of each kind
+        run_top A 256 64 ci tests/cases/{smoke,header_errors,pauses_and_drift,link_loss_mid_frame}.yaml \
+            tests/cases/{r01_rx_reset_descriptors,r02_tx_reset_mid_frame,r03_core_reset_mid_traffic}.yaml \
+            tests/cases/{r04_sdram_reset_during_fill,r10_burst_overrun,r12_ordering_stalls}.yaml \
+            tests/cases/{s4_ecc_ways,s5_gap_end_of_burst,full_rate}.yaml
+        run_top B 256 64 ci tests/cases/{smoke,r11_lanes_double_buffered,twins_in_flight}.yaml ;;
     full)
         step model run_model
         step unit-hash-A-4096 run_unit_hash A 4096
         step unit-hash-B-4096 run_unit_hash B 4096
+        run_top A 256 64 all
+        run_top B 256 64 all
         run_top A 4096 64 full
         run_top B 4096 64 full
         step coverage-A run_coverage A 256

@@ -8,8 +8,8 @@ Every test here compares the design with one reference, the sequential model in 
 
 | Mode | What runs |
 |---|---|
-| `ci` | model self-test, primitive models (Icarus and Verilator), unit testbenches, the stand-in check, the lookup engine on every scenario, the receive path, and the short top-level scenarios for A and B |
-| `full` | 4,096-byte hash lanes of both variants, every top-level scenario with 4,096-byte chunks, RTL line coverage of both variants over the short scenarios (target 90%), and the four-state run of both variants |
+| `ci` | model self-test, primitive models (Icarus and Verilator), unit testbenches, the stand-in check, the four-state check of the stand-in, the lookup engine on every scenario, the receive path, and thirteen short top-level scenarios for A (one of each kind) and three for B |
+| `full` | 4,096-byte hash lanes of both variants, every top-level scenario of both variants with short and with 4,096-byte chunks, RTL line coverage of both variants over the short scenarios (target 90%), and the four-state run of both variants |
 | `model`, `primitives`, `unit` | those parts alone |
 | `engine`, `receive`, `top` | those harnesses alone, optionally with scenario files as arguments |
 | `coverage` | RTL line coverage of one variant over every short scenario |
