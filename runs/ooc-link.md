@@ -85,10 +85,11 @@ the first row), with the worst paths.
 From the sixth row on, the committed FIFO sets the rx figure on every seed,
 and its spread from seed to seed (about 15 MHz) is larger than what our later
 changes gained. From the seventh row on we therefore also ran the FIFO copy
-described above. With it the rx clock reached 150.6 to 163.5 MHz at the
-seventh row (staging grant and the sequence number adder worst), 159.4 to
-162.2 MHz at the ninth (eye window verdicts and skew offsets worst) and
-161.8 to 171.1 MHz at the last.
+described above. With it the rx clock reached 130.2 to 154.0 MHz at the
+seventh row (staging grant and the sequence number adder worst), 150.6 to
+163.5 MHz at the eighth (eye window verdicts worst), 159.4 to 162.2 MHz at
+the ninth (skew offsets and the end of a frame worst) and 161.8 to
+171.1 MHz at the last.
 
 ## Primitive support
 
