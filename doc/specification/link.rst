@@ -533,7 +533,12 @@ of the receive link's out-of-context timing gives the figures and the fixes
 that led to them. ``rx_phy`` holds only I/O cells and clock cells and is
 placed with the pins in the full build.
 
-The receive logic maps to about 5,100 LUT4, 3,000 flip-flops, 340 carry
+The core side meets its target on every seed. The rx side does not. The
+descriptor FIFO's write side limits it at 135 to 149 MHz, and with that
+FIFO's pointer conversion registered our own logic reaches 162 to 171 MHz
+against the 200 MHz target.
+
+The receive logic maps to about 5,000 LUT4, 3,400 flip-flops, 340 carry
 cells, 122 distributed RAM cells (the collector's queue) and 32 ``DP16KD``.
 The aligner's per-pair run tracking takes about 1,500 LUTs, the deframer
 about 1,600 and the collector about 1,700, of which the 256-bit digest
