@@ -87,8 +87,9 @@ word is ``sigma1(W[t-2]) + W[t-7] + sigma0(W[t-15]) + W[t-16]``. The last
 three terms are already in the window a cycle earlier, so their sum is
 registered then, and the cycle that needs the word adds only
 ``sigma1(W[t-2])`` to it. The padding word is registered a cycle ahead as well,
-and ``K`` is looked up in two stages, one half of the table each and then
-the half, starting two cycles ahead. Both keep the slot counter's decode out
+and ``K`` is looked up in two registered stages starting two cycles ahead:
+the four quarters of the table by the index's low four bits, one LUT a bit,
+and then the quarter. Both keep the slot counter's decode out
 of the datapath.
 
 Round
@@ -345,7 +346,7 @@ Placed and routed alone with the flow's settings, one lane uses 4,254 LUTs,
 plan's estimate of about 2,400 LUTs and 1,700 flip-flops. The step shuffle
 costs about 640 LUTs, the message RAM with its read multiplexers about 610,
 and the digest register's release path about 250. The lane reaches 124 to
-133 MHz on four seeds. Eight lanes need about 34,100 LUTs, which is more than
+133 MHz on four seeds. Eight lanes need about 34,000 LUTs, which is more than
 the hash rectangle holds (26,048), so variant B does not fit the region that
 was sized from the plan's estimate. This is open, and the out-of-context run
 record for the BLAKE2s lane gives the figures.

@@ -305,11 +305,11 @@ module sha256_lane #(
   end
 
   // The padding word is registered a cycle ahead, and K is looked up in two
-  // stages from the slot counter two cycles ahead: each half of the table
-  // first, then the half. This keeps the counter's decode and the 64-entry
-  // table out of one cycle.
-  logic [31:0] constant_low, constant_high;
-  logic        constant_upper;
+  // registered stages from the slot counter two cycles ahead: the four
+  // quarters of the table by the index's low four bits, one LUT each, then the
+  // quarter. A one-stage table was mapped up to six LUT levels deep.
+  logic [3:0][31:0] constant_quarter;
+  logic [1:0]       constant_select;
 
   always_ff @(posedge clk) begin
     if (step[1]) begin
@@ -319,11 +319,10 @@ module sha256_lane #(
         7'd15: word_pad <= MESSAGE_BITS[31:0];
         default: word_pad <= 32'h0;
       endcase
-      constant_low   <= round_constant({1'b0, slot_cycle[4:0]});
-      constant_high  <= round_constant({1'b1, slot_cycle[4:0]});
-      constant_upper <= slot_cycle[5];
-      constant_k     <= constant_upper ? constant_high : constant_low;
-      kw             <= constant_k + window[0];
+      for (int q = 0; q < 4; q++) constant_quarter[q] <= round_constant({2'(q), slot_cycle[3:0]});
+      constant_select <= slot_cycle[5:4];
+      constant_k      <= constant_quarter[constant_select];
+      kw              <= constant_k + window[0];
     end
   end
 
