@@ -540,6 +540,7 @@ against the 200 MHz target.
 
 The receive logic maps to about 5,000 LUT4, 3,400 flip-flops, 340 carry
 cells, 122 distributed RAM cells (the collector's queue) and 32 ``DP16KD``.
-The aligner's per-pair run tracking takes about 1,500 LUTs, the deframer
-about 1,600 and the collector about 1,700, of which the 256-bit digest
-multiplexer is about 700.
+Synthesized alone, the aligner takes about 1,300 LUTs (most of them the
+per-pair run tracking), the deframer about 1,600, the collector about 1,900,
+of which the 256-bit digest multiplexer is about 700, and the staging
+control about 150.
