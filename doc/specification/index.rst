@@ -1072,6 +1072,15 @@ R2). The run records in ``runs/`` so far are these:
    * - model-engine-protocol
      - Both Murphi models of the engine protocol pass (141 s and 210 s). Of
        nine planted protocol faults, seven are caught and two are not.
+   * - ooc-link
+     - The receive logic alone meets 120 MHz on the core side but reaches
+       only 135 to 149 MHz on ``rx_clk`` against its 200 MHz unit target,
+       limited inside the descriptor FIFO's write side.
+   * - early-shell-floorplan
+     - With all floorplan regions at once the legaliser hung on an early
+       netlist, and the fix was not yet shown to finish. Placed without
+       regions, that snapshot reached 66.73 MHz on ``core_clk`` and
+       65.58 MHz on ``rx_clk``.
 
 
 Open points
@@ -1088,6 +1097,11 @@ Open points
 - The controller's pacing, reaction time and jitter are assumed figures.
 - The hash region's first run missed its unit target (early-hash-region-a),
   on RTL that has changed since.
+- The receive logic misses its 200 MHz unit target on ``rx_clk`` (ooc-link),
+  and the crossing FIFO's write side is the limit there and in the SDRAM
+  controller.
+- Placement with all floorplan regions at once has not yet been shown to
+  finish (early-shell-floorplan).
 - Two planted faults of the engine protocol models are not caught: a fill
   that is never failed when the SDRAM goes away (the liveness proof did not
   end within five minutes) and a result register loaded while a commit is
