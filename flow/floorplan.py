@@ -6,13 +6,15 @@
 
 import os
 
-# rectangles in tiles (x0, y0, x1, y1), inclusive; logic rows are 2 to 93 without 10, 22, 34, 46, 58, 70, 82
+# regions as lists of rectangles in tiles (x0, y0, x1, y1), inclusive; logic rows are 2 to 93 without 10, 22,
+# 34, 46, 58, 70 and 82. The engine synthesizes to about 20,600 LUTs, more than the rows between the EBR rows
+# 22 and 46 hold at a placeable density, so it also takes rows 11 to 21 west of the upper shell.
 REGIONS = {
-    "sdram": (18, 2, 112, 9),
-    "upper_shell": (2, 11, 124, 21),
-    "engine": (2, 22, 124, 46),
-    "lower_shell": (2, 47, 50, 93),
-    "hash": (51, 47, 124, 93),
+    "sdram": [(18, 2, 97, 9)],
+    "upper_shell": [(98, 2, 124, 21)],
+    "engine": [(2, 22, 124, 46), (2, 11, 97, 21)],
+    "lower_shell": [(2, 47, 50, 93)],
+    "hash": [(51, 47, 124, 93)],
 }
 
 # top-level instances of mildew_top and the region of each
@@ -100,9 +102,25 @@ def clusters(ctx):
     return list(groups.values())
 
 
+def inside(region, x, y):
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in REGIONS[region])
+
+
+def create_regions(ctx):
+    extra = {}
+    for region, rectangles in REGIONS.items():
+        ctx.createRectangularRegion(region, *rectangles[0])
+        if len(rectangles) > 1:
+            extra[region] = rectangles[1:]
+    for bel in ctx.getBels():
+        location = ctx.getBelLocation(bel)
+        for region, rectangles in extra.items():
+            if any(x0 <= location.x <= x1 and y0 <= location.y <= y1 for x0, y0, x1, y1 in rectangles):
+                ctx.addBelToRegion(region, bel)
+
+
 def apply(ctx):
-    for region, (x0, y0, x1, y1) in REGIONS.items():
-        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    create_regions(ctx)
 
     # Synthesis names some cells after a net of the top, without their instance path. A cluster takes
     # the region of its named members, because one member outside the others' region cannot be placed.

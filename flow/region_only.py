@@ -3,10 +3,9 @@ import os
 import sys
 
 sys.path.insert(0, "flow")
-from floorplan import REGIONS
+from floorplan import create_regions
 
 region = os.environ["REGION"]
-x0, y0, x1, y1 = REGIONS[region]
-ctx.createRectangularRegion(region, x0, y0, x1, y1)
+create_regions(ctx)
 for name, cell in ctx.cells:
     ctx.constrainCellToRegion(name, region)

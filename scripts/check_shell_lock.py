@@ -13,7 +13,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-from floorplan import BLOCKS, REGIONS, SHELL_BLOCKS, block_of  # noqa: E402
+from floorplan import BLOCKS, SHELL_BLOCKS, block_of, inside  # noqa: E402
 
 FIXED_TYPES = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCCA",
                "TRELLIS_ECLKBUF", "DP16KD"}
@@ -50,10 +50,8 @@ def outside_region(cells):
         block = block_of(name)
         if block not in SHELL_BLOCKS or kind in FIXED_TYPES:
             continue
-        x0, y0, x1, y1 = REGIONS[BLOCKS[block]]
         match = BEL.match(bel)
-        x, y = int(match[1]), int(match[2])
-        if not (x0 <= x <= x1 and y0 <= y <= y1):
+        if not inside(BLOCKS[block], int(match[1]), int(match[2])):
             problems.append(f"{name} at {bel} is outside region {BLOCKS[block]}")
     return problems
 
