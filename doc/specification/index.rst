@@ -1027,7 +1027,8 @@ design (one in the constraints or flow settings) and fails unless a check
 catches each. The protocol models of the engine are model-checked with
 ``make model``, outside CI.
 
-The full-size runs are one make target, run outside CI: both variants through
+The build flow (*Build flow*) describes the make targets and the checks. The
+full-size runs are one make target, run outside CI: both variants through
 nextpnr on the committed seed and three others (all four reported, all
 clocks met including hold), the crossing, shell-lock and pin checks, bitstream
 packing, full-length Verilator runs that show the rates and latency above,
