@@ -62,6 +62,11 @@ module rx_align #(
   logic [PAIRS-1:0]               good, good_judged;
   logic                           all_good;
   logic                           observe_clear, observe_run;
+  logic [PAIRS-1:0][TAP_BITS-1:0] run_start, best_start, center;
+  logic [PAIRS-1:0][TAP_BITS:0]   run_length, best_length;
+  logic [PAIRS-1:0][5:0]          run_signature;
+  logic [PAIRS-1:0]               same_run;
+  logic                           eyes_open;
 
   always_ff @(posedge clk)
     previous <= nibble;
@@ -89,35 +94,45 @@ module rx_align #(
     end
   end
 
-  // The verdict of a window is registered in the cycle after it closes.
+  // Hits are registered before they are counted, so a window's counts are
+  // complete one cycle after it closes and its verdict one cycle later. The
+  // judging states wait two cycles for that.
+  logic [PAIRS-1:0]      hit_seen;
+  logic [PAIRS-1:0][1:0] position_seen;
+  logic [3:0]            phase_seen;
+  logic                  run_seen, clear_seen;
+
   always_ff @(posedge clk) begin
-    good_judged <= good;
-    all_good    <= &good;
+    hit_seen      <= hit;
+    position_seen <= hit_position;
+    phase_seen    <= phase;
+    run_seen      <= observe_run;
+    clear_seen    <= observe_clear;
+    good_judged   <= good;
+    all_good      <= &good;
+    for (int p = 0; p < PAIRS; p++)
+      same_run[p] <= run_length[p] != '0 && signature[p] == run_signature[p];
   end
 
   // A tap is good when the "11" lands at the same bit and phase in every period
   // of the window, so both jitter and a slipped bit end a run.
   always_ff @(posedge clk) begin
     for (int p = 0; p < PAIRS; p++) begin
-      if (observe_clear) begin
+      if (clear_seen) begin
         hit_count[p] <= '0;
         mismatch[p]  <= 1'b0;
-      end else if (observe_run && hit[p]) begin
+      end else if (run_seen && hit_seen[p]) begin
         if (hit_count[p] != 3'd7)
           hit_count[p] <= hit_count[p] + 1'b1;
         if (hit_count[p] == '0)
-          signature[p] <= {phase, hit_position[p]};
-        else if (signature[p] != {phase, hit_position[p]})
+          signature[p] <= {phase_seen, position_seen[p]};
+        else if (signature[p] != {phase_seen, position_seen[p]})
           mismatch[p] <= 1'b1;
       end
     end
   end
 
   // longest run of agreeing taps
-  logic [PAIRS-1:0][TAP_BITS-1:0] run_start, best_start, center;
-  logic [PAIRS-1:0][TAP_BITS:0]   run_length, best_length;
-  logic [PAIRS-1:0][5:0]          run_signature;
-  logic                           eyes_open;
 
   // Registered a cycle after the runs, and read only once the load timer of
   // the centring step has run down.
@@ -139,7 +154,7 @@ module rx_align #(
       end else if (state == RECORD) begin
         if (!good_judged[p]) begin
           run_length[p] <= '0;
-        end else if (run_length[p] != '0 && signature[p] == run_signature[p]) begin
+        end else if (same_run[p]) begin
           run_length[p] <= run_length[p] + 1'b1;
         end else begin
           run_start[p]     <= tap;
@@ -277,11 +292,14 @@ module rx_align #(
           end
 
         OBSERVE_TAP:
-          if (timer == 0)
+          if (timer == 0) begin
             state <= JUDGE;
+            timer <= 7'd1;
+          end
 
         JUDGE:
-          state <= RECORD;
+          if (timer == 0)
+            state <= RECORD;
 
         RECORD:
           state <= BEST;
@@ -332,11 +350,14 @@ module rx_align #(
           end
 
         BIT_OBSERVE:
-          if (timer == 0)
+          if (timer == 0) begin
             state <= BIT_JUDGE;
+            timer <= 7'd1;
+          end
 
         BIT_JUDGE:
-          state <= BIT_CHECK;
+          if (timer == 0)
+            state <= BIT_CHECK;
 
         BIT_CHECK:
           begin
@@ -356,11 +377,14 @@ module rx_align #(
           end
 
         MARK_OBSERVE:
-          if (timer == 0)
+          if (timer == 0) begin
             state <= MARK_JUDGE;
+            timer <= 7'd1;
+          end
 
         MARK_JUDGE:
-          state <= MARK_CHECK;
+          if (timer == 0)
+            state <= MARK_CHECK;
 
         MARK_CHECK:
           begin
