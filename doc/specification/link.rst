@@ -86,9 +86,10 @@ the far edge of the eye than to the near one, which still leaves the sampling
 point inside the eye. The search fails unless every pair has a run of at
 least 8 taps.
 
-Each tap takes 87 rx cycles (16 to settle, 64 to watch, one to register the
-verdict, one to extend the run, one to compare it with the best, four to
-step), so the sweep takes 128 x 87 x 6.667 ns = 74.2 us.
+Each tap takes 88 rx cycles (16 to settle, 64 to watch, two to count the
+last hits and register the verdict, one to extend the run, one to compare it
+with the best, four to step), so the sweep takes
+128 x 88 x 6.667 ns = 75.1 us.
 
 Bit and word alignment
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -114,8 +115,8 @@ Final check and failures
 The assembled words are checked for two training blocks: the marker word
 exactly once every 16 words and the fill word everywhere else. Only then is
 ``aligned`` set. Any failed step starts the whole search again from tap 0.
-From the end of the rx reset to ``aligned`` takes about 11,900 rx cycles
-(79 us), of which centring, alignment and the check take about 5 us.
+From the end of the rx reset to ``aligned`` takes about 12,000 rx cycles
+(80 us), of which centring, alignment and the check take about 5 us.
 
 Training words that arrive while the receiver is aligned are ignored. There
 is no tracking of the eye once aligned. The forwarded clock and the data come
@@ -348,7 +349,7 @@ loss, the forwarded clock stopping, or an rx soft reset. The rx reset that a
 core reset brings is not counted, because the core leaves reset first and the
 edge detector starts high. The rx side takes the epoch through ``cdc_sync``
 and writes it into each descriptor. The epoch changes only while the rx
-domain is in reset, and training takes 79 us before the first descriptor, so
+domain is in reset, and training takes 80 us before the first descriptor, so
 the rx copy is always settled when it is used.
 
 .. list-table:: Resets
@@ -392,11 +393,11 @@ Retrain time
    * - Controller reacts and sends training (assumed)
      - up to 100 us
    * - One sweep wasted if training starts during it, then the search
-     - up to 2 x 79 us
+     - up to 2 x 80 us
    * - Controller sees ``aligned`` and resumes frames (assumed)
      - up to 100 us
    * - Total
-     - about 368 us against 1 ms
+     - about 370 us against 1 ms
 
 
 Clock crossings

@@ -133,9 +133,8 @@ module rx_align #(
   end
 
   // longest run of agreeing taps
-
-  // Registered a cycle after the runs, and read only once the load timer of
-  // the centring step has run down.
+  // The eye test and the centres are registered a cycle after the runs, and
+  // read only once the load timer of the centring step has run down.
   always_ff @(posedge clk) begin
     eyes_open <= 1'b1;
     for (int p = 0; p < PAIRS; p++) begin
