@@ -435,7 +435,9 @@ module lookup_engine
   logic [31:0]   victim_word;
 
   assign install_bucket = slot_bucket[lookup_slot];
-  assign window_index = step[6:0] - 7'd1;
+  // one step behind, registered because it fans out into every bank
+  always_ff @(posedge core_clk)
+    window_index <= step[6:0];
 
   // words 90 to 95 hold the counts and the recency order
   logic [167:0] tail_bits;
