@@ -117,7 +117,7 @@ module deframer
 
   state_t      state;
   logic [9:0]  index;
-  logic [9:0]  body_words;
+  logic [9:0]  body_last;
   logic        release_frame;
   logic [31:0] header_crc_running, body_crc;
   logic [31:0] header_crc_computed;
@@ -130,7 +130,7 @@ module deframer
   logic [5:0]  bad_run;
   logic        last_body_word;
 
-  assign last_body_word = index == body_words - 1'b1;
+  assign last_body_word = index == body_last;
 
   // frame end: the payload CRC is compared one cycle after the last body
   // word, and the descriptor is written in the cycle after that
@@ -204,7 +204,7 @@ module deframer
     if (rst) begin
       state         <= HUNT;
       index         <= '0;
-      body_words    <= '0;
+      body_last     <= '0;
       release_frame <= 1'b0;
       header_ok     <= 1'b0;
       granted       <= 1'b0;
@@ -236,7 +236,7 @@ module deframer
           end
           if (index[1:0] == 2'd2) begin
             release_frame <= in_word[33:32] == TYPE_RELEASE;
-            body_words    <= (in_word[33:32] == TYPE_RELEASE) ? 10'(RELEASE_WORDS) : 10'(WRITE_WORDS);
+            body_last     <= (in_word[33:32] == TYPE_RELEASE) ? 10'(RELEASE_WORDS - 1) : 10'(WRITE_WORDS - 1);
           end
         end
 
@@ -275,7 +275,13 @@ module deframer
     end
   end
 
-  assign alloc_request = state == BODY && index == 1 && header_ok;
+  // The request is registered from the header check, so it reaches the
+  // staging allocation straight from a flop on body word 1.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      alloc_request <= 1'b0;
+    else
+      alloc_request <= state == BODY && index == 0 && !header_error;
   assign header_error  = state == BODY && index == 0 &&
                          (header_crc_computed != header_crc_expected ||
                           !(frame_type == TYPE_WRITE || frame_type == TYPE_RELEASE));
