@@ -13,9 +13,14 @@ fi
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
+# Every copy is taken from one commit, so the clean run and the planted runs see the same files even while
+# the working tree changes.
+revision=$(git rev-parse HEAD)
+echo "faults: planting into copies of $revision"
+
 copy_tree() {
     mkdir -p "$1/build"
-    git ls-files -z | tar --null -T - -cf - | tar -xf - -C "$1"
+    git archive "$revision" | tar -xf - -C "$1"
 }
 
 field() {
