@@ -77,7 +77,9 @@ rtl_files() {
     local variant=$1
     local lower
     lower=$(echo "$variant" | tr AB ab)
-    ls rtl/*_pkg.sv rtl/*/*_pkg.sv 2> /dev/null | sort
+    # the shared package first, because the others import it
+    echo rtl/mildew_pkg.sv
+    ls rtl/*/*_pkg.sv 2> /dev/null | sort
     ls rtl/*.sv rtl/*/*.sv 2> /dev/null | sort | grep -v '_pkg\.sv$' | grep -v '^rtl/hash/hash_region_'
     echo "rtl/hash/hash_region_$lower.sv"
 }
@@ -206,7 +208,7 @@ build_top() {
     elif [[ $top == receive ]]; then
         local lower
         lower=$(echo "$variant" | tr AB ab)
-        mapfile -t design < <(ls rtl/*_pkg.sv rtl/*/*_pkg.sv | sort; ls rtl/common/*.sv rtl/link/*.sv rtl/hash/*.sv |
+        mapfile -t design < <(echo rtl/mildew_pkg.sv; ls rtl/*/*_pkg.sv | sort; ls rtl/common/*.sv rtl/link/*.sv rtl/hash/*.sv |
             grep -v '_pkg\.sv$' | grep -v '^rtl/hash/hash_region_'; echo "rtl/hash/hash_region_$lower.sv";
             echo rtl/shell/result_framer.sv; echo rtl/shell/tx_phy.sv; echo tests/tb/receive_path/mildew_top_receive_path.sv)
     else
@@ -380,7 +382,7 @@ run_four_state() {
         [[ -f rtl/mildew_top.sv ]] || { echo "rtl/mildew_top.sv is not there yet"; return 1; }
         mapfile -t design < <(rtl_files "$variant")
     fi
-    iverilog -g2012 -s four_state_tb -P four_state_tb.VARIANT=\"$variant\" -o "$dir/four_state.vvp" \
+    iverilog -g2012 -s four_state_tb -o "$dir/four_state.vvp" \
         "${PRIMITIVE_MODELS[@]}" "${design[@]}" tests/tb/four_state_tb.sv &&
         vvp -n "$dir/four_state.vvp" +settle_us="${SETTLE_US:-150}" +watch_us="${WATCH_US:-100}"
 }

@@ -4,7 +4,6 @@ module four_state_tb;
 
   parameter int PAYLOAD_BYTES = 256;
   parameter int CLEAR_BUCKETS = 64;
-  parameter VARIANT = "A";
 
   logic        clk_25m = 1'b0;
   logic        rx_clk = 1'b0;
@@ -20,7 +19,9 @@ module four_state_tb;
   logic        spi_sck = 1'b0, spi_cs_n = 1'b1, spi_mosi = 1'b0;
   wire         spi_miso;
 
-  mildew_top #(.VARIANT(VARIANT), .PAYLOAD_BYTES(PAYLOAD_BYTES), .CLEAR_BUCKETS(CLEAR_BUCKETS)) dut (
+  // VARIANT is left at its default: Icarus takes no string parameter, and the hash region of the
+  // variant comes from the file list anyway
+  mildew_top #(.PAYLOAD_BYTES(PAYLOAD_BYTES), .CLEAR_BUCKETS(CLEAR_BUCKETS)) dut (
     .clk_25m(clk_25m), .rx_clk(rx_clk), .rx_data(rx_data), .tx_clk(tx_clk), .tx_data(tx_data),
     .sdram_clk(sdram_clk), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n), .sdram_ras_n(sdram_ras_n),
     .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba), .sdram_a(sdram_a),
