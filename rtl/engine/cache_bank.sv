@@ -4,7 +4,8 @@
 // entry two cycles later (the RAM's output register and one in the fabric),
 // and three register stages after that the decoded status, valid bit, block
 // address and a full 256-bit match against the looked-up fingerprint. For
-// the victim copy it gives one 32-bit word of the bucket at a time. Only those few bits leave the bank, so the eight
+// the victim copy it gives one 32-bit word of the bucket at a time, and for
+// an install it gathers its own way from the bucket words as they pass. Only those few bits leave the bank, so the eight
 // decoders can sit next to their RAMs. The fingerprint input must hold from
 // the read until the result is taken.
 module cache_bank
@@ -16,8 +17,13 @@ module cache_bank
   input  logic                  clk,
 
   input  logic                  wr_enable,
+  input  logic                  wr_install,
   input  logic [SET_BITS-1:0]   wr_set,
   input  logic [ENTRY_BITS-1:0] wr_entry,
+
+  input  logic                  install_capture,
+  input  logic [6:0]            install_index,
+  input  logic [31:0]           install_word,
 
   input  logic                  rd_enable,
   input  logic [SET_BITS-1:0]   rd_set,
@@ -40,9 +46,20 @@ module cache_bank
 
   // The fabric register keeps the RAM's slow clock-to-output out of the
   // syndrome trees and the victim copy.
+  // this way's bits of each bucket word of a fill
+  logic [ENTRY_BITS-1:0] install_entry;
+
+  always_ff @(posedge clk)
+    if (install_capture)
+      for (int word = 0; word < BUCKET_WORDS; word++)
+        for (int b = 0; b < 32; b++)
+          if (32 * word + b >= ENTRY_BITS * WAY && 32 * word + b < ENTRY_BITS * (WAY + 1))
+            if (install_index == 7'(word))
+              install_entry[32 * word + b - ENTRY_BITS * WAY] <= install_word[b];
+
   always_ff @(posedge clk) begin
     if (wr_enable)
-      ram[wr_set] <= wr_entry;
+      ram[wr_set] <= wr_install ? install_entry : wr_entry;
     if (rd_enable)
       ram_data <= ram[rd_set];
     rd_entry <= ram_data;

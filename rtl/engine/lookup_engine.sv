@@ -258,9 +258,14 @@ module lookup_engine
   logic [WAYS-1:0]                  bank_write;
   logic [SET_BITS-1:0]              bank_write_set;
   logic [ENTRY_BITS-1:0]            bank_write_entry;
+  logic                             bank_write_install;
   logic [WAYS-1:0]                  bank_write_q;
+  logic                             bank_write_install_q;
   logic [SET_BITS-1:0]              bank_write_set_q;
   logic [ENTRY_BITS-1:0]            bank_write_entry_q;
+  logic                             install_capture;
+  logic [6:0]                       install_index;
+  logic [31:0]                      install_word;
   logic [WAYS-1:0]                  bank_corrected;
   logic [WAYS-1:0]                  bank_uncorrectable;
   logic [WAYS-1:0]                  bank_valid;
@@ -274,10 +279,14 @@ module lookup_engine
     cache_bank #(.WAY(way)) bank (
       .clk           (core_clk),
       .wr_enable     (bank_write_q[way]),
+      .wr_install    (bank_write_install_q),
       .wr_set        (bank_write_set_q),
       .wr_entry      (bank_write_entry_q),
       .rd_enable     (bucket_read),
       .rd_set        (bucket_read_set),
+      .install_capture (install_capture),
+      .install_index   (install_index),
+      .install_word    (install_word),
       .window_index  (window_index),
       .window        (bank_window[way]),
       .fingerprint   (lookup_fp),
@@ -290,9 +299,10 @@ module lookup_engine
   end
 
   always_ff @(posedge core_clk) begin
-    bank_write_q       <= core_rst ? '0 : bank_write;
-    bank_write_set_q   <= bank_write_set;
-    bank_write_entry_q <= bank_write_entry;
+    bank_write_q         <= core_rst ? '0 : bank_write;
+    bank_write_install_q <= bank_write_install;
+    bank_write_set_q     <= bank_write_set;
+    bank_write_entry_q   <= bank_write_entry;
   end
 
   // ---------------------------------------------------------------------
@@ -322,7 +332,7 @@ module lookup_engine
   logic                any_corrected;
   logic                any_uncorrectable;
   order_t              order;
-  logic [3071:0]       install_bits;
+  logic [167:0]        install_tail;
 
   logic [SLOTS-1:0][1:0]  slot_fill;
   logic [SLOTS-1:0][1:0]  slot_wb;
@@ -425,6 +435,19 @@ module lookup_engine
         set_held = 1'b1;
   end
 
+  // Fill words pass every bank, which keeps its own way. The counts and the
+  // recency order are kept here.
+  always_ff @(posedge core_clk) begin
+    install_capture <= state == SEQ_INSTALL_READ && step >= 9'd2 && step <= 9'd97;
+    install_index   <= step[6:0] - 7'd2;
+    install_word    <= fill_word;
+    if (install_capture)
+      for (int word = COUNT_LO / 32; word < BUCKET_WORDS; word++)
+        for (int b = 0; b < 32; b++)
+          if (install_index == 7'(word) && 32 * word + b - COUNT_LO < 168)
+            install_tail[32 * word + b - COUNT_LO] <= install_word[b];
+  end
+
   // ---------------------------------------------------------------------
   // RAM ports
 
@@ -479,6 +502,7 @@ module lookup_engine
     bucket_read_set = lookup_set;
 
     bank_write       = '0;
+    bank_write_install = 1'b0;
     bank_write_set   = commit_bucket[SET_BITS-1:0];
     bank_write_entry = commit_entry;
     count_write      = '0;
@@ -507,18 +531,15 @@ module lookup_engine
         tag_write_data = {commit_recency, 1'b1, 1'b1, commit_bucket[17:9]};
       end
       SEQ_INSTALL_WRITE: begin
-        bank_write[step[2:0]] = 1'b1;
-        bank_write_set        = install_bucket[SET_BITS-1:0];
-        bank_write_entry      = install_bits[ENTRY_BITS * step[2:0] +: ENTRY_BITS];
-        if (step[2:0] == 3'd0) begin
-          count_write      = '1;
-          count_write_set  = install_bucket[SET_BITS-1:0];
-          count_write_data = install_bits[COUNT_LO +: 144];
-          tag_write        = 1'b1;
-          tag_write_set    = install_bucket[SET_BITS-1:0];
-          tag_write_data   = {install_bits[RECENCY_LO +: 24], 1'b0, 1'b1,
-                              install_bucket[17:9]};
-        end
+        bank_write         = '1;
+        bank_write_install = 1'b1;
+        bank_write_set     = install_bucket[SET_BITS-1:0];
+        count_write        = '1;
+        count_write_set    = install_bucket[SET_BITS-1:0];
+        count_write_data   = install_tail[143:0];
+        tag_write          = 1'b1;
+        tag_write_set      = install_bucket[SET_BITS-1:0];
+        tag_write_data     = {install_tail[167:144], 1'b0, 1'b1, install_bucket[17:9]};
       end
       SEQ_CHECK: bucket_read = 1'b1;
       SEQ_MISS_END: begin
@@ -740,24 +761,19 @@ module lookup_engine
 
       SEQ_INSTALL_READ: begin
         step <= step + 1'b1;
-        if (step >= 9'd2)
-          install_bits[32 * (step[6:0] - 7'd2) +: 32] <= fill_word;
-        if (step == 9'd97) begin
+        if (step == 9'd98) begin
           step  <= '0;
           state <= SEQ_INSTALL_WRITE;
         end
       end
 
       SEQ_INSTALL_WRITE: begin
-        step <= step + 1'b1;
-        if (step[2:0] == 3'd7) begin
-          slot_fill[lookup_slot] <= FILL_IDLE;
-          slot_last[lookup_slot] <= 1'b0;
-          slot_done[lookup_slot] <= 1'b0;
-          lookup_entry  <= slot_owner[lookup_slot];
-          lookup_replay <= 1'b1;
-          state         <= SEQ_ROB_READ;
-        end
+        slot_fill[lookup_slot] <= FILL_IDLE;
+        slot_last[lookup_slot] <= 1'b0;
+        slot_done[lookup_slot] <= 1'b0;
+        lookup_entry  <= slot_owner[lookup_slot];
+        lookup_replay <= 1'b1;
+        state         <= SEQ_ROB_READ;
       end
 
       SEQ_ROB_READ: begin
