@@ -180,9 +180,11 @@ waits as above.
 
 Fill words go into the slot's fill buffer as they arrive, with no
 back-pressure. When the slot has both its last word and its ``fill done``,
-the sequencer installs the bucket: it reads the 96 words into a 3,072-bit
-register (98 cycles), writes the eight ways one per cycle, and the counts and
-tag (valid, clean, the stored recency) with way 0. It then looks the waiting
+the sequencer installs the bucket. It reads the 96 words out of the fill
+buffer and passes each one to all eight banks, and every bank keeps the bits
+of its own way (99 cycles). The counts and recency order are kept next to the
+sequencer. One more cycle writes the eight ways, the counts and the tag
+(valid, clean, the stored recency). The sequencer then looks the waiting
 request up again at once. A slot is free again when its fill is installed or
 failed and its write-back, if any, is acknowledged.
 
@@ -216,7 +218,7 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With every lookup missing and a dirty victim each time, the sequencer spends
-about 15 + 99 + 106 + 15 = 235 cycles per request, 2.6 us, against the 614
+about 15 + 99 + 100 + 15 = 229 cycles per request, 2.5 us, against the 614
 cycles (6.83 us) between chunks at 600 MB/s. The request's latency through
 the engine adds the SDRAM round trip, about 1.7 us, for about 4.3 us. With a
 result port that never stalls, the engine never has more than one miss out
