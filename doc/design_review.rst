@@ -11,11 +11,11 @@ the reason for none, and the test or run that covers it. A row reads "not yet
 covered" until that test or run exists. The scenarios named below run on
 the top-level testbench from the pins, with 256-byte chunks and a shortened
 index clear (``CLEAR_BUCKETS`` of 64, a test setting), and on the lookup
-engine's own testbench. From a clean export of the repository every one of
-them passes at the top level on variant A. On variant B all pass except
-r02_tx_reset_mid_frame, whose checker takes the frame cut by the tx reset
-(which fails its CRC) for a result. Full-length runs with 4,096-byte chunks
-have not been made.
+engine's own testbench. From a clean export of the repository every one of them
+passes at the top level on both variants except r12_ordering_stalls. There the
+SDRAM model reports an 11.1 us gap between refreshes, because the testbench
+stalls the SDRAM by stopping its clock for longer than the refresh interval.
+Full-length runs with 4,096-byte chunks have not been made.
 
 Severity is high for a wrong verdict, a lost or doubled result or count, or a
 missed requirement, medium for lost deduplication or a budget that fails only
@@ -58,7 +58,7 @@ First review
        drops a repeated sequence number. A tx reset must end within one chunk
        interval.
      - scenarios r02_tx_reset_mid_frame and s3_reset_one_side, passing at the
-       top level on A. r02_tx_reset_mid_frame fails on B (checker, see above).
+       top level
    * - R3
      - A core soft reset leaves rx writing staging buffers whose reader is in
        reset, and during the 0.3 s index clear about 44,000 chunks arrive and
@@ -155,7 +155,9 @@ First review
      - medium
      - The testbench injects SDRAM delays and result-link stalls to reach
        them.
-     - scenario r12_ordering_stalls, passing at the top level
+     - scenario r12_ordering_stalls, failing at the top level on both variants
+       for a refresh gap during the SDRAM stall (see above). It passes on the
+       lookup engine's testbench.
    * - R13
      - Small figures were wrong. The SDRAM needs 58 pins, not 57, and the
        32 staging EBRs do not fit left of the centre of row 70, which has
@@ -221,7 +223,7 @@ Second review
        reset tx restarts from the oldest unacknowledged result. Sequence gaps
        are found in the core from the descriptors that arrive.
      - scenarios s3_reset_one_side and r02_tx_reset_mid_frame, passing at the
-       top level on A. r02_tx_reset_mid_frame fails on B (checker, see above).
+       top level
    * - S4
      - One way of a bucket has a double-bit error. The plan answers
        unresolved when a way is uncorrectable and nothing else matches, so

@@ -1042,9 +1042,9 @@ Runs so far
 The figures in the earlier sections are arithmetic on the plan's estimates
 and the stated assumptions. No full-device place and route, coverage run or
 gate-level run exists yet, and no full-length top-level run. With 256-byte
-chunks the top-level scenarios pass on variant A, and on variant B all but
-one, whose checker miscounts a frame cut by a tx reset (design review,
-R2). The run records in ``runs/`` so far are these:
+chunks the top-level scenarios pass on both variants except one, where the
+testbench's SDRAM stall outlasts the refresh interval (design review, R12).
+The run records in ``runs/`` so far are these:
 
 .. list-table::
    :header-rows: 1
