@@ -535,11 +535,11 @@ that led to them. ``rx_phy`` holds only I/O cells and clock cells and is
 placed with the pins in the full build.
 
 The core side meets its target on every seed. The rx side does not. The
-descriptor FIFO's write side limits it at 135 to 149 MHz, and with that
-FIFO's pointer conversion registered our own logic reaches 162 to 171 MHz
+descriptor FIFO's write side limits it at 135 to 147 MHz, and with that
+FIFO's pointer conversion registered our own logic reaches 156 to 163 MHz
 against the 200 MHz target.
 
-The receive logic maps to about 5,000 LUT4, 3,400 flip-flops, 340 carry
+The receive logic maps to about 5,100 LUT4, 3,600 flip-flops, 345 carry
 cells, 122 distributed RAM cells (the collector's queue) and 32 ``DP16KD``.
 Synthesized alone, the aligner takes about 1,300 LUTs (most of them the
 per-pair run tracking), the deframer about 1,600, the collector about 1,900,

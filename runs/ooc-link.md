@@ -19,28 +19,26 @@ The RTL is as of the commit that added this record.
 
 | Seed | `rx_clk` (200 MHz) | `core_clk` (120 MHz) |
 |---|---|---|
-| 1 | 145.60 MHz, fail | 131.91 MHz, pass |
-| 2 | 135.08 MHz, fail | 137.70 MHz, pass |
-| 3 | 148.85 MHz, fail | 134.25 MHz, pass |
+| 1 | 135.06 MHz, fail | 136.18 MHz, pass |
+| 2 | 146.54 MHz, fail | 138.24 MHz, pass |
+| 3 | 146.43 MHz, fail | 145.20 MHz, pass |
 
 ```
-ERROR: Max frequency for clock   'rx_clk': 135.08 MHz (FAIL at 200.00 MHz)
-Info: Max frequency for clock 'core_clk': 137.70 MHz (PASS at 120.00 MHz)
-Info:   clk-to-q  0.40  0.40 Source descriptor_fifo.rd_gray_sync.sync_stage_TRELLIS_FF_Q_10.Q
-Info:      logic  0.18  5.03 Source descriptor_fifo.wr_accept_LUT4_Z.F
-Info:      setup  0.27  7.40 Source descriptor_fifo.memory.0.57$DPRAM_COMB3.WRE
+ERROR: Max frequency for clock   'rx_clk': 135.06 MHz (FAIL at 200.00 MHz)
+Info: Max frequency for clock 'core_clk': 136.18 MHz (PASS at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source descriptor_fifo.rd_gray_sync.sync_stage_TRELLIS_FF_Q_8.Q
+Info:      logic  0.18  4.96 Source descriptor_fifo.wr_accept_LUT4_Z.F
 ```
 
 The core side meets 120 MHz on every seed. The rx side misses 200 MHz on
-every seed, and on seed 2 it misses 150 MHz itself. The receive logic maps to
-5,000 LUT4, 3,400 flip-flops, 342 carry cells, 122 distributed RAM cells and
+every seed, and on seed 1 it misses 150 MHz itself. The receive logic maps to
+5,100 LUT4, 3,600 flip-flops, 345 carry cells, 122 distributed RAM cells and
 32 DP16KD.
 
-On all three seeds the worst rx path lies inside the descriptor FIFO's write
-side, from the synchronized read pointer through the Gray to binary
-conversion and the subtract to `wr_ready`, and on to the write enable of its
-distributed RAM (7.4 ns on seed 2). The SDRAM controller's run found the same
-path in its own FIFOs.
+On every seed the worst rx path lies inside the descriptor FIFO's write side,
+from the synchronized read pointer through the Gray to binary conversion and
+the subtract to `wr_ready`, and on to the write enable of its distributed RAM
+(7.4 ns). The SDRAM controller's run found the same path in its own FIFOs.
 
 ## What the FIFO leaves
 
@@ -50,19 +48,22 @@ of its own, one cycle later and so on the safe side.
 
 | Seed | `rx_clk` (200 MHz) | `core_clk` (120 MHz) |
 |---|---|---|
-| 1 | 161.79 MHz, fail | 136.72 MHz, pass |
-| 2 | 166.33 MHz, fail | 134.23 MHz, pass |
-| 3 | 171.14 MHz, fail | 136.91 MHz, pass |
+| 1 | 155.74 MHz, fail | 136.78 MHz, pass |
+| 2 | 162.89 MHz, fail | 132.70 MHz, pass |
+| 3 | 159.13 MHz, fail | 143.16 MHz, pass |
 
-Our own logic then sets the rx figure, 5.8 to 6.2 ns on the three seeds, with
+Our own logic then sets the rx figure, 6.1 to 6.4 ns on the three seeds, with
 six or seven LUT levels and most of the time in routing:
 
-- the end of a frame, from the payload CRC verdict through the abort of its
-  buffer into the staging allocation state (seed 1),
-- the aligner's run tracking, from the run length through the signature test
-  to the run's enables (seed 2),
-- the aligner's hit detection, from the previous nibble through the bit
-  shifter and the ``11`` search to the mismatch flag (seed 3).
+- the aligner's final check, where the mapper merges the 48-bit compare of
+  the assembled word with the marker into the deframer's start-word compare
+  and feeds the marker counter's enables (seeds 1 and 3),
+- the header check, from the stored header CRC through the compare into the
+  frame-end flag (seed 2).
+
+The last three rows of the history below moved our own worst path around
+rather than shortening it, and the figures move by 10 to 15 MHz from seed to
+seed, so we stopped here.
 
 ## How we got there
 
@@ -80,7 +81,9 @@ the first row), with the worst paths.
 | Request fields follow the head unless held | 127.5 to 142.0 MHz | 134.6 to 143.3 MHz | rx: descriptor FIFO write side |
 | Registered staging grant, next sequence number kept with the header | 139.7 to 145.0 MHz | 130.2 to 141.5 MHz | rx: descriptor FIFO write side |
 | Window verdicts registered | 148.6 to 151.0 MHz | 140.8 to 143.1 MHz | rx: descriptor FIFO write side |
-| Skew offsets through a shift register, frame end taken by staging a cycle late (this record) | 135.1 to 148.9 MHz | 131.9 to 134.3 MHz | rx: descriptor FIFO write side |
+| Skew offsets through a shift register, frame end taken by staging a cycle late | 135.1 to 148.9 MHz | 131.9 to 137.7 MHz | rx: descriptor FIFO write side |
+| Training hits registered before counting, run test registered while judging | 128.1 to 132.9 MHz | 121.5 to 135.0 MHz | rx: descriptor FIFO write side |
+| Staging request registered from the header check, last body word by equality (this record) | 135.1 to 146.5 MHz | 136.2 to 145.2 MHz | rx: descriptor FIFO write side |
 
 From the sixth row on, the committed FIFO sets the rx figure on every seed,
 and its spread from seed to seed (about 15 MHz) is larger than what our later
@@ -88,8 +91,9 @@ changes gained. From the seventh row on we therefore also ran the FIFO copy
 described above. With it the rx clock reached 130.2 to 154.0 MHz at the
 seventh row (staging grant and the sequence number adder worst), 150.6 to
 163.5 MHz at the eighth (eye window verdicts worst), 159.4 to 162.2 MHz at
-the ninth (skew offsets and the end of a frame worst) and 161.8 to
-171.1 MHz at the last.
+the ninth (skew offsets and the end of a frame worst), 161.8 to 171.1 MHz
+at the tenth, 149.8 to 159.8 MHz at the eleventh (the staging request worst)
+and 155.7 to 162.9 MHz at the last.
 
 ## Primitive support
 
@@ -114,9 +118,9 @@ whole bank there. Yosys needs the ECP5 cell library as a library file of
 ## What failed or went unchecked
 
 - The rx target of 200 MHz is not met on any seed. With the committed FIFO
-  the rx clock is limited inside `cdc_fifo` at 135 to 149 MHz, which is also
-  below 150 MHz on two seeds. With the FIFO's pointer conversion registered
-  our logic reaches 162 to 171 MHz.
+  the rx clock is limited inside `cdc_fifo` at 135 to 147 MHz, which is also
+  below 150 MHz on every seed. With the FIFO's pointer conversion registered
+  our logic reaches 156 to 163 MHz.
 - No region was given, so the figures are out of context and unconstrained in
   placement. The staging RAMs were placed freely, not on their floorplan
   sites.
