@@ -57,7 +57,7 @@ module deframer
   localparam logic [32*64-1:0] STATE_WRITE     = crc_pkg::crc32c_state_matrix(WRITE_LAST);
   localparam logic [32*64-1:0] STATE_RELEASE   = crc_pkg::crc32c_state_matrix(RELEASE_LAST);
   localparam logic [16*64-1:0] IDLE_DATA       = crc_pkg::crc16_data_matrix(4);
-  localparam logic [15:0]       IDLE_CONSTANT   = crc_pkg::crc16_bytes(crc_pkg::CRC16_INIT, 64'd0, 4) ^ IDLE_XOR;
+  localparam logic [15:0]      IDLE_CONSTANT   = crc_pkg::crc16_bytes(crc_pkg::CRC16_INIT, 64'd0, 4) ^ IDLE_XOR;
 
   // input stages: word class and CRC terms of the word alone
   // Only the register part of each CRC update stays in the loop. The data
