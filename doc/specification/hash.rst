@@ -115,14 +115,17 @@ Feed-forward and load
 ~~~~~~~~~~~~~~~~~~~~~
 
 In the feed-forward cycle (``n = 2``) each of the eight words has its own
-adder, and the chaining value takes ``H + state``. In the same cycle the
-state registers are cleared through their synchronous reset, and ``p_a`` and
-``p_e`` take the new ``H0`` and ``H4``. In the load cycle (``n = 3``) the
-round therefore returns ``p_a`` and ``p_e`` unchanged as the new ``a`` and
-``e``, because every ``Sigma``, ``Ch`` and ``Maj`` term of an all-zero state
-is zero. The other six words are loaded from the chaining value, and ``p_a``
-and ``p_e`` take the first round's ``H7 + K[0] + W[0]`` and
-``H3 + H7 + K[0] + W[0]``. This costs one cycle a block more than a
+adder, and the chaining value takes ``H + state``. In the same cycle
+``a``, ``b``, ``d``, ``e``, ``f`` and ``g`` are cleared through their
+synchronous reset, ``c`` and ``h`` take the new ``H3`` and ``H7``, and
+``p_a`` and ``p_e`` take the new ``H0`` and ``H4``. In the load cycle
+(``n = 3``) the round therefore returns ``p_a`` and ``p_e`` unchanged as the
+new ``a`` and ``e``: with ``a``, ``b``, ``e`` and ``g`` at zero, every
+``Sigma``, ``Ch`` and ``Maj`` term is zero whatever ``c`` and ``h`` hold. The
+other six words are loaded from the chaining value, and ``p_a`` and ``p_e``
+take the first round's ``H7 + K[0] + W[0]`` and ``H3 + H7 + K[0] + W[0]``
+from ``h`` and ``c``. An ordinary round also finds the next round's ``d`` in
+``c``, so only ``h`` needs a select on this path. This costs one cycle a block more than a
 single-cycle feed-forward, and it keeps every multiplexer out of the round
 loop.
 
@@ -220,11 +223,11 @@ for stalls of the digest side.
 Size and timing
 ~~~~~~~~~~~~~~~
 
-Placed and routed alone with the flow's settings, one lane uses 2,549 LUTs
-(carry cells included) and 1,344 flip-flops, against the plan's 2,600 LUTs
+Placed and routed alone with the flow's settings, one lane uses 2,455 LUTs
+(carry cells included) and 1,405 flip-flops, against the plan's 2,600 LUTs
 and about 1,100 flip-flops. The flip-flops above the plan are the copies of
 the control registers, the two-stage lookup of ``K`` and the schedule's
-registered partial sum. The lane reaches 125 to 131 MHz on four seeds. The
+registered partial sum. The lane reaches 126 to 136 MHz on four seeds. The
 out-of-context run record for the SHA-256 lane gives the eight-lane region in
 its rectangle, which is slower.
 

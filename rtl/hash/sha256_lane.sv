@@ -397,10 +397,16 @@ module sha256_lane #(
   logic [63:0] p_e_tree;
   logic [31:0] p_a_next, p_e_next;
 
-  // Per-byte copies of the load and feed-forward flags for this path. Byte 0
-  // of h and d uses the word copies of the load flag.
-  logic [5:0] byte_load;
+  // In the feed-forward cycle c and h take the next block's d and h, which the
+  // zero round of the load cycle does not use, so the load cycle's p needs no
+  // select of the chaining value. Per-byte copies of the flags serve this path.
+  // The words a and e have no load select, so their copies of the load flag
+  // serve bytes 0 and 1 of h here.
+  logic [1:0] load_copy;
+  logic [3:0] byte_load;
   logic [7:0] byte_feed;
+
+  assign byte_load = {load_copy, word_load[4], word_load[0]};
 
   for (genvar k = 0; k < 8; k++) begin : g_ahead_copy
     (* keep *) always_ff @(posedge clk) begin
@@ -408,26 +414,19 @@ module sha256_lane #(
       else if (step[10]) byte_feed[k] <= slot_cycle == 7'd1;
     end
 
-    if (k < 6) begin : g_load
+    if (k < 2) begin : g_load
       (* keep *) always_ff @(posedge clk) begin
-        if (rst) byte_load[k] <= 1'b0;
-        else if (step[10]) byte_load[k] <= slot_cycle == 7'd2;
+        if (rst) load_copy[k] <= 1'b0;
+        else if (step[10]) load_copy[k] <= slot_cycle == 7'd2;
       end
     end
 
     if (k < 4) begin : g_byte
-      logic load_h, load_d;
-      if (k == 0) begin : g_word
-        assign load_h = word_load[0];
-        assign load_d = word_load[4];
-      end else begin : g_copy
-        assign load_h = byte_load[k - 1];
-        assign load_d = byte_load[k + 2];
-      end
-      assign h_ahead[8*k +: 8] = load_h ? base[7][8*k +: 8] : g[8*k +: 8];
-      assign d_ahead[8*k +: 8] = load_d ? base[3][8*k +: 8] : c[8*k +: 8];
+      assign h_ahead[8*k +: 8] = byte_load[k] ? h[8*k +: 8] : g[8*k +: 8];
     end
   end
+
+  assign d_ahead = c;
 
   assign p_e_tree = csa(d_ahead, h_ahead, kw);
   assign p_a_next = h_ahead + kw;
@@ -459,7 +458,7 @@ module sha256_lane #(
       if (word_clear[1]) b <= 32'h0;
       else b <= word_load[1] ? base[1] : a;
 
-      if (word_clear[2]) c <= 32'h0;
+      if (word_clear[2]) c <= next_first ? IV[159:128] : sum[3];
       else c <= word_load[2] ? base[2] : b;
     end
   end
@@ -479,7 +478,7 @@ module sha256_lane #(
       if (word_clear[6]) g <= 32'h0;
       else g <= word_load[6] ? base[6] : f;
 
-      if (word_clear[7]) h <= 32'h0;
+      if (word_clear[7]) h <= next_first ? IV[31:0] : sum[7];
       else h <= word_load[7] ? base[7] : g;
     end
   end
