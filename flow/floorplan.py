@@ -8,13 +8,15 @@ import os
 
 # regions as lists of rectangles in tiles (x0, y0, x1, y1), inclusive; logic rows are 2 to 93 without 10, 22,
 # 34, 46, 58, 70 and 82. The engine synthesizes to about 20,600 LUTs, more than the rows between the EBR rows
-# 22 and 46 hold at a placeable density, so it also takes rows 11 to 21 west of the upper shell.
+# 22 and 46 hold at a placeable density, so it also takes rows 11 to 21 west of the upper shell. The static
+# placer's legaliser did not finish with the hash region at 80% of its LUTs, so the region reaches column 39
+# and the lower shell, at about 4,700 LUTs, keeps columns 2 to 38.
 REGIONS = {
     "sdram": [(18, 2, 97, 9)],
     "upper_shell": [(98, 2, 124, 21)],
     "engine": [(2, 22, 124, 46), (2, 11, 97, 21)],
-    "lower_shell": [(2, 47, 50, 93)],
-    "hash": [(51, 47, 124, 93)],
+    "lower_shell": [(2, 47, 38, 93)],
+    "hash": [(39, 47, 124, 93)],
 }
 
 # top-level instances of mildew_top and the region of each
@@ -49,7 +51,7 @@ EBR_COLUMNS = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 
 
 # EBR sites handed out in order, by block; the staging RAMs take the left halves of rows 70 and 82
 EBR_SITES = {
-    "receiver": [(x, row) for row in (70, 82) for x in EBR_COLUMNS[:20]],
+    "receiver": [(x, row) for row in (70, 82) for x in EBR_COLUMNS[:16]],
     "sdram_controller": [(x, 22) for x in EBR_COLUMNS[24:28]],
     "registers": [(x, 22) for x in EBR_COLUMNS[49:50]],
     "result_framer": [(x, 22) for x in EBR_COLUMNS[50:52]],
