@@ -1,9 +1,10 @@
 // One way of all 512 cache sets, with its SECDED decoder and fingerprint compare.
 //
-// The bank holds way w of every set as a 360-bit entry. A read gives the raw
-// entry two cycles later (the RAM's output register and one in the fabric),
-// and three register stages after that the decoded status, valid bit, block
-// address and a full 256-bit match against the looked-up fingerprint. For
+// The bank holds way w of every set as a 360-bit entry. Its read and write
+// controls are registered here, and a read gives the raw entry three cycles
+// after the request. Three register stages after that come the decoded
+// status, valid bit, block address, a full 256-bit match against the
+// looked-up fingerprint and a match of the block against a release frame's. For
 // the victim copy it gives one 32-bit word of the bucket at a time, and for
 // an install it gathers its own way from the bucket words as they pass. Only those few bits leave the bank, so the eight
 // decoders can sit next to their RAMs. The fingerprint input must hold from
@@ -33,10 +34,12 @@ module cache_bank
   output logic [31:0]           window,
 
   input  logic [255:0]          fingerprint,
+  input  logic [47:0]           release_block,
   output logic                  corrected,
   output logic                  uncorrectable,
   output logic                  valid,
   output logic                  match,
+  output logic                  block_match,
   output logic [47:0]           block
 );
 
@@ -44,8 +47,6 @@ module cache_bank
   logic [ENTRY_BITS-1:0] ram_data;
   logic [ENTRY_BITS-1:0] rd_entry;
 
-  // The fabric register keeps the RAM's slow clock-to-output out of the
-  // syndrome trees and the victim copy.
   // this way's bits of each bucket word of a fill
   logic [ENTRY_BITS-1:0] install_entry;
 
@@ -57,11 +58,30 @@ module cache_bank
             if (install_index == 7'(word))
               install_entry[32 * word + b - ENTRY_BITS * WAY] <= install_word[b];
 
+  // The sequencer's controls cross the device once, into these registers,
+  // and the fabric register after the RAM keeps its slow clock-to-output out
+  // of the syndrome trees and the victim copy.
+  logic                  wr_enable_q;
+  logic                  wr_install_q;
+  logic [SET_BITS-1:0]   wr_set_q;
+  logic [ENTRY_BITS-1:0] wr_entry_q;
+  logic                  rd_enable_q;
+  logic [SET_BITS-1:0]   rd_set_q;
+
   always_ff @(posedge clk) begin
-    if (wr_enable)
-      ram[wr_set] <= wr_install ? install_entry : wr_entry;
-    if (rd_enable)
-      ram_data <= ram[rd_set];
+    wr_enable_q  <= wr_enable;
+    wr_install_q <= wr_install;
+    wr_set_q     <= wr_set;
+    wr_entry_q   <= wr_entry;
+    rd_enable_q  <= rd_enable;
+    rd_set_q     <= rd_set;
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_enable_q)
+      ram[wr_set_q] <= wr_install_q ? install_entry : wr_entry_q;
+    if (rd_enable_q)
+      ram_data <= ram[rd_set_q];
     rd_entry <= ram_data;
   end
 
@@ -135,7 +155,11 @@ module cache_bank
       status <= 2'b10;
   end
 
+  logic [47:0] release_block_q;
+
   always_ff @(posedge clk) begin
+    release_block_q <= release_block;
+    block_match   <= upper_fixed[47:0] == release_block_q;
     match         <= ~|mismatch_group;
     corrected     <= status[0];
     uncorrectable <= status[1];

@@ -254,15 +254,11 @@ module lookup_engine
       wb_data <= writeback_ram[writeback_ram_read_address];
   end
 
-  // cache banks, written through one registered bus
+  // cache banks
   logic [WAYS-1:0]                  bank_write;
   logic [SET_BITS-1:0]              bank_write_set;
   logic [ENTRY_BITS-1:0]            bank_write_entry;
   logic                             bank_write_install;
-  logic [WAYS-1:0]                  bank_write_q;
-  logic                             bank_write_install_q;
-  logic [SET_BITS-1:0]              bank_write_set_q;
-  logic [ENTRY_BITS-1:0]            bank_write_entry_q;
   logic                             install_capture;
   logic [6:0]                       install_index;
   logic [31:0]                      install_word;
@@ -270,18 +266,20 @@ module lookup_engine
   logic [WAYS-1:0]                  bank_uncorrectable;
   logic [WAYS-1:0]                  bank_valid;
   logic [WAYS-1:0]                  bank_match;
+  logic [WAYS-1:0]                  bank_block_match;
   logic [WAYS-1:0][47:0]            bank_block;
   logic [255:0]                     lookup_fp;
+  logic [47:0]                      lookup_block;
   logic [6:0]                       window_index;
   logic [WAYS-1:0][31:0]            bank_window;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_bank
     cache_bank #(.WAY(way)) bank (
       .clk           (core_clk),
-      .wr_enable     (bank_write_q[way]),
-      .wr_install    (bank_write_install_q),
-      .wr_set        (bank_write_set_q),
-      .wr_entry      (bank_write_entry_q),
+      .wr_enable     (bank_write[way]),
+      .wr_install    (bank_write_install),
+      .wr_set        (bank_write_set),
+      .wr_entry      (bank_write_entry),
       .rd_enable     (bucket_read),
       .rd_set        (bucket_read_set),
       .install_capture (install_capture),
@@ -293,16 +291,11 @@ module lookup_engine
       .corrected     (bank_corrected[way]),
       .uncorrectable (bank_uncorrectable[way]),
       .valid         (bank_valid[way]),
+      .release_block (lookup_block),
       .match         (bank_match[way]),
+      .block_match   (bank_block_match[way]),
       .block         (bank_block[way])
     );
-  end
-
-  always_ff @(posedge core_clk) begin
-    bank_write_q         <= core_rst ? '0 : bank_write;
-    bank_write_install_q <= bank_write_install;
-    bank_write_set_q     <= bank_write_set;
-    bank_write_entry_q   <= bank_write_entry;
   end
 
   // ---------------------------------------------------------------------
@@ -320,7 +313,6 @@ module lookup_engine
   entry_t              lookup_entry;
   logic                lookup_replay;
   logic [1:0]          lookup_kind;
-  logic [47:0]         lookup_block;
   logic [7:0]          lookup_epoch;
   logic [1:0]          lookup_slot;
   logic                lookup_dirty;
@@ -458,9 +450,9 @@ module lookup_engine
   logic [31:0]   victim_word;
 
   assign install_bucket = slot_bucket[lookup_slot];
-  // one step behind, registered because it fans out into every bank
+  // two steps behind, registered because it fans out into every bank
   always_ff @(posedge core_clk)
-    window_index <= step[6:0];
+    window_index <= step[6:0] - 7'd1;
 
   // words 90 to 95 hold the counts and the recency order
   logic [167:0] tail_bits;
@@ -844,7 +836,7 @@ module lookup_engine
 
       SEQ_BANK_WAIT: begin
         step <= step + 1'b1;
-        if (step == 9'd4)
+        if (step == 9'd5)
           state <= SEQ_DECIDE_MATCH;
       end
 
@@ -852,7 +844,7 @@ module lookup_engine
         for (int way = 0; way < WAYS; way++) begin
           usable[way] <= bank_valid[way] && !bank_uncorrectable[way];
           hit[way]    <= bank_valid[way] && !bank_uncorrectable[way] && bank_match[way]
-                         && (lookup_kind == REQ_WRITE || bank_block[way] == lookup_block);
+                         && (lookup_kind == REQ_WRITE || bank_block_match[way]);
         end
         any_corrected     <= |bank_corrected;
         any_uncorrectable <= |bank_uncorrectable;
@@ -885,7 +877,7 @@ module lookup_engine
 
       SEQ_VICTIM: begin
         step <= step + 1'b1;
-        if (step == 9'd98)
+        if (step == 9'd99)
           state <= SEQ_MISS_END;
       end
 
@@ -923,7 +915,7 @@ module lookup_engine
     endcase
 
     // victim words, one register stage after the bank outputs
-    victim_write <= {victim_write[0], state == SEQ_VICTIM && step >= 9'd1 && step <= 9'd96};
+    victim_write <= {victim_write[0], state == SEQ_VICTIM && step >= 9'd2 && step <= 9'd97};
     victim_index <= {victim_index[0], window_index};
     tail_window  <= tail_next;
     victim_word  <= victim_next;
