@@ -110,11 +110,11 @@ Lookup on a hit
 
 The sequencer takes the oldest request that has not been looked up. It reads
 the request, then the set's tag. On a hit it marks the request as holding the
-set, reads the eight ways and the counts, waits five cycles for the banks'
+set, reads the eight ways and the counts, waits six cycles for the banks'
 decode and compare, and decides in three more cycles. The decision (verdict,
 flags, the way, the new count and the new recency order) goes into the
 decision RAM. Nothing in the cache changes yet. From sequencer pick-up to
-decision written, a hit takes 15 cycles.
+decision written, a hit takes 16 cycles.
 
 Commit at retire
 ~~~~~~~~~~~~~~~~
@@ -148,9 +148,9 @@ before anything else (two cycles).
      -
      -
 
-Bank writes go through one registered 360-bit bus shared by the eight banks,
-so they land a cycle after the sequencer gives them. The next read of the
-set comes at least four cycles later, so no read sees the old entry.
+Each bank registers its read and write controls next to its RAM, so a write
+lands a cycle after the sequencer gives it. The next read of the set comes at
+least four cycles later, so no read sees the old entry.
 
 The result register is not loaded again until the commit is written. The
 decision of the next request to the same set is therefore always made on
@@ -171,7 +171,7 @@ Miss
 On a tag miss the sequencer takes a free miss slot (there are four). If the
 set holds a dirty bucket, the sequencer first copies all 96 words of it (the
 raw ways, the counts and the recency order) into the slot's write-back
-buffer, 99 cycles. Each bank picks its own part of every bucket word, so
+buffer, 100 cycles. Each bank picks its own part of every bucket word, so
 only 32 bits per bank travel to the buffer. It then queues a write-back of the victim, if there is
 one, and a fill of the new bucket, marks the set invalid with the new tag,
 and goes on with younger requests. A request to another set can be decided,
@@ -218,7 +218,7 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With every lookup missing and a dirty victim each time, the sequencer spends
-about 15 + 99 + 100 + 15 = 229 cycles per request, 2.5 us, against the 614
+about 16 + 100 + 100 + 16 = 232 cycles per request, 2.6 us, against the 614
 cycles (6.83 us) between chunks at 600 MB/s. The request's latency through
 the engine adds the SDRAM round trip, about 1.7 us, for about 4.3 us. With a
 result port that never stalls, the engine never has more than one miss out
