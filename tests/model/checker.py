@@ -205,6 +205,9 @@ class Checker:
         fraction = self.meta.get("checks", {}).get("min_pacing_fraction")
         if fraction is None:
             return
+        if self._event_times("unpaced"):
+            self.lines.append("rate: not measured, the harness sends requests unpaced")
+            return
         sent = sorted((s["start"], s["end"]) for s in self.log.sent.values() if s["state"] == "end")
         if not self.check(len(sent) >= 2, "too few frames to measure the rate"):
             return

@@ -208,15 +208,16 @@ module sdram_model #(
     burst_auto_precharge = auto_precharge;
   endfunction
 
-  realtime last_refresh_any = 0;
+  // the gap is counted in clock cycles, so a testbench that stops the clock does not open it
+  int cycles_since_refresh = 0;
 
   // refresh debt: the average interval may be stretched, but never by more than eight commands
   function automatic void check_refresh_debt();
     real owed;
     if (!mode_set || in_self_refresh) return;
-    if (MAX_REFRESH_GAP > 0 && $realtime - last_refresh_any > MAX_REFRESH_GAP) begin
-      fail($sformatf("no refresh for %.0f ns", $realtime - last_refresh_any));
-      last_refresh_any = $realtime;
+    if (MAX_REFRESH_GAP > 0 && cycles_since_refresh * T_CK > MAX_REFRESH_GAP) begin
+      fail($sformatf("no refresh for %0d cycles of %.0f ns", cycles_since_refresh, T_CK));
+      cycles_since_refresh = 0;
     end
     owed = ($realtime - refresh_origin) / T_REFI - refreshes;
     if (owed > REFRESH_DEBT + 1) begin
@@ -231,6 +232,7 @@ module sdram_model #(
     realtime edge_time;
     edge_time = $realtime;
     cycle++;
+    if (mode_set && !in_self_refresh) cycles_since_refresh++;
     if (edge_time - last_input_change < T_IS && edge_time > T_INIT)
       fail($sformatf("input changed %.3f ns before the clock edge (setup %.1f ns)",
                      edge_time - last_input_change, T_IS));
@@ -259,7 +261,7 @@ module sdram_model #(
     end else if (cke !== 1'b0 && in_self_refresh) begin
       in_self_refresh = 0;
       self_refresh_exit = edge_time;
-      last_refresh_any = edge_time;
+      cycles_since_refresh = 0;
       refresh_origin = edge_time;
       refreshes = 0;
     end
@@ -316,7 +318,7 @@ module sdram_model #(
             in_self_refresh = 1;
           end else begin
             last_refresh = edge_time;
-            last_refresh_any = edge_time;
+            cycles_since_refresh = 0;
             refreshes++;
             if (!mode_set) init_refreshes++;
           end
@@ -341,7 +343,7 @@ module sdram_model #(
           if (!mode_set) begin
             refresh_origin = edge_time;
             refreshes = 0;
-            last_refresh_any = edge_time;
+            cycles_since_refresh = 0;
           end
           mode_set = 1;
           mode_cycle = cycle;

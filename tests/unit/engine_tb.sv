@@ -404,6 +404,9 @@ module engine_tb;
     end
     tb_log::line($sformatf("note 0 engine alone, CLEAR_BUCKETS %0d (a shortened index clear, a test setting)",
                            CLEAR_BUCKETS));
+
+    // requests go in as fast as the engine takes them, so the pacing of the link is not measured here
+    tb_log::event_line("unpaced");
     repeat (10) @(negedge core_clk);
     core_rst = 1'b0;
     #1000 sdram_ready = 1'b1;

@@ -25,7 +25,7 @@ module sdram_model_tb;
   wire  [15:0] dq;
   assign dq = dq_drive ? dq_out : 16'hzzzz;
 
-  sdram_model #(.NAME("unit"), .T_INIT(2000.0)) memory (
+  sdram_model #(.NAME("unit"), .T_INIT(2000.0), .MAX_REFRESH_GAP(7812.5)) memory (
     .clk(clk), .cke(cke), .cs_n(cs_n), .ras_n(ras_n), .cas_n(cas_n), .we_n(we_n), .ba(ba), .a(a),
     .dqm(dqm), .dq(dq));
 
@@ -162,10 +162,13 @@ module sdram_model_tb;
     nops(10);
     expect_errors(errors_before, 2, "command inside the setup and hold window");
 
-    // refresh debt: no refresh for twelve intervals
+    // refresh gap and debt: no refresh for twelve intervals gives a gap error every interval
+    // and one debt error past eight owed
     errors_before = tb_log::errors;
     #(12 * 7812.5);
-    expect_errors(errors_before, 1, "refresh behind");
+    check(tb_log::errors - errors_before >= 12,
+          $sformatf("refresh behind: %0d model errors, want a gap error an interval and a debt error",
+                    tb_log::errors - errors_before));
 
     $display("sdram_model: %0d passed, %0d failed", passed, failed);
     $finish;
