@@ -39,10 +39,30 @@ SEQUENTIAL = {
     "IOLOGIC": [("CLK", r"TXDATA\d|TSDATA\d|CE|LSR|MOVE|LOADN|DIRECTION", r"RXDATA\d|CFLAG")],
     "SIOLOGIC": [("CLK", r"TXDATA\d|TSDATA\d|CE|LSR|MOVE|LOADN|DIRECTION", r"RXDATA\d|CFLAG")],
     "TRELLIS_RAMW": [("WCK", r"A0|B0|C0|D0|A1|B1|C1|D1", r"")],
+    # the same cells before packing, so the list can be drawn from the synthesized netlist
+    "TRELLIS_DPR16X4": [("WCK", r"DI\d|WAD\d|WRE", r"")],
+    "IDDRX2F": [("SCLK", r"RST|ALIGNWD", r"Q\d")],
+    "ODDRX2F": [("SCLK", r"D\d|RST", r"")],
+    "ODDRX1F": [("SCLK", r"D\d|RST", r"")],
 }
 # a distributed RAM read is combinational in its address and sequential in its contents
 RAM_WRITE_PORTS = re.compile(r"WCK|WRE|WAD\d|WD|WD\d")
 SYNCHRONIZERS = {"cdc_sync", "cdc_pulse", "reset_sync", "cdc_fifo", "cdc_reset_handshake"}
+
+
+def parameter_int(cell, name):
+    value = str(cell.get("parameters", {}).get(name, "0"))
+    return int(value, 2) if len(value) == 32 and set(value) <= {"0", "1"} else int(value)
+
+
+def ports_of(cell):
+    """Sequential port groups of a cell: (clock port, input pattern, output pattern)."""
+    if cell["type"] == "DP16KD" and 36 in (parameter_int(cell, "DATA_WIDTH_A"), parameter_int(cell, "DATA_WIDTH_B")):
+        # In the 36-bit mode port A only writes, with both data-in halves, and port B only reads, with both
+        # data-out halves.
+        return [("CLKA", r"DI[AB]\d+|ADA\d+|CEA|WEA|CSA\d|RSTA", r""),
+                ("CLKB", r"ADB\d+|CEB|OCEB|CSB\d|RSTB", r"DO[AB]\d+")]
+    return SEQUENTIAL.get(cell["type"], [])
 
 
 def clock_domain(net_name):
@@ -54,15 +74,27 @@ class Netlist:
     def __init__(self, path):
         netlist = json.loads(Path(path).read_text())
         modules = list(netlist["modules"].values())
+        if len(modules) > 1:
+            modules = [m for m in modules if int(m.get("attributes", {}).get("top", "0"), 2)]
         if len(modules) != 1:
-            sys.exit("check_crossings: expected one flattened module in the routed netlist")
+            sys.exit("check_crossings: expected one flattened top module in the netlist")
         module = modules[0]
         self.cells = module["cells"]
+        # a bit has one name for each level it passes; a clock's global net or the top's name wins
         self.net_name = {}
+
+        def rank(name):
+            base = name.replace("$glbnet$", "")
+            return (base not in DOMAINS, name.count("."), len(name))
+
         for name, net in module["netnames"].items():
             for bit in net["bits"]:
-                if isinstance(bit, int) and (bit not in self.net_name or name.startswith("$glbnet$")):
+                if isinstance(bit, int) and (bit not in self.net_name or rank(name) < rank(self.net_name[bit])):
                     self.net_name[bit] = name
+        self.pins = set()
+        for port in module.get("ports", {}).values():
+            if port["direction"] in ("input", "inout"):
+                self.pins.update(bit for bit in port["bits"] if isinstance(bit, int))
         self.driver = {}
         for name, cell in self.cells.items():
             for port, bits in cell["connections"].items():
@@ -84,7 +116,10 @@ def source_clock(netlist, cell_name, port):
             and cell.get("parameters", {}).get("MODE") == "DPRAM":
         clock = netlist.bit(cell_name, "WCK")
         return netlist.net_name.get(clock, "?") if clock is not None else None
-    for clock_port, _, outputs in SEQUENTIAL.get(kind, []):
+    if kind == "TRELLIS_DPR16X4" and port.startswith("DO"):
+        clock = netlist.bit(cell_name, "WCK")
+        return netlist.net_name.get(clock, "?") if clock is not None else None
+    for clock_port, _, outputs in ports_of(cell):
         if outputs and re.fullmatch(outputs, port):
             clock = netlist.bit(cell_name, clock_port)
             return netlist.net_name.get(clock, "?") if clock is not None else "unclocked"
@@ -100,6 +135,9 @@ def cone(netlist, bit, delays, memo, depth=0):
     if bit in memo:
         return memo[bit]
     memo[bit] = {}
+    if bit in netlist.pins and bit not in netlist.driver:
+        memo[bit] = {"pin": (0.0, netlist.net_name.get(bit, "pin"), 0)}
+        return memo[bit]
     if bit not in netlist.driver or depth > 200:
         return memo[bit]
     cell_name, port = netlist.driver[bit]
@@ -108,9 +146,12 @@ def cone(netlist, bit, delays, memo, depth=0):
     if clock is not None:
         result[clock] = (CLOCK_TO_OUT_NS, cell_name, 0)
     cell = netlist.cells[cell_name]
-    if cell["type"] == "TRELLIS_COMB":
+    combinational = cell["type"] in ("TRELLIS_COMB", "LUT4", "CCU2C", "PFUMX", "L6MUX21", "$_TBUF_") \
+        or (cell["type"] == "TRELLIS_DPR16X4" and port.startswith("DO"))
+    if combinational:
         for input_port, bits in cell["connections"].items():
-            if cell["port_directions"].get(input_port) != "input" or RAM_WRITE_PORTS.fullmatch(input_port):
+            if cell["port_directions"].get(input_port) != "input" or RAM_WRITE_PORTS.fullmatch(input_port) \
+                    or (cell["type"] == "TRELLIS_DPR16X4" and not input_port.startswith("RAD")):
                 continue
             for input_bit in bits:
                 if not isinstance(input_bit, int):
@@ -126,6 +167,8 @@ def cone(netlist, bit, delays, memo, depth=0):
 
 def load_delays(report_path, netlist):
     """(bit, sink cell, sink port) -> max routing delay, from --detailed-timing-report."""
+    if report_path is None:
+        return {}
     report = json.loads(Path(report_path).read_text())
     if "detailed_net_timings" not in report:
         sys.exit("check_crossings: report has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
@@ -149,8 +192,9 @@ def module_of(cell):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--netlist", required=True, help="routed JSON from nextpnr --write")
-    parser.add_argument("--report", required=True, help="nextpnr --report JSON with detailed net timings")
+    parser.add_argument("--netlist", required=True, help="routed JSON from nextpnr --write, or Yosys's netlist")
+    parser.add_argument("--report", help="nextpnr --report JSON with detailed net timings; without it no bound "
+                                         "is checked and the run cannot pass")
     parser.add_argument("--list", default="flow/crossings.csv", help="documented crossings")
     args = parser.parse_args()
 
@@ -166,7 +210,7 @@ def main():
     memo = {}
     found = {}
     for name, cell in netlist.cells.items():
-        for clock_port, inputs, _ in SEQUENTIAL.get(cell["type"], []):
+        for clock_port, inputs, _ in ports_of(cell):
             clock_bit = netlist.bit(name, clock_port)
             if clock_bit is None:
                 continue
@@ -211,9 +255,14 @@ def main():
     for (source, sink, cell_name, port), (total, origin, levels) in sorted(found.items()):
         module = module_of(netlist.cells[cell_name])
         ebr = netlist.cells[cell_name]["type"] == "DP16KD"
-        row = next((r for r in documented if r["pattern"].search(cell_name)
-                    and ((r["from"], r["to"]) == (source, sink) or (ebr and (r["to"], r["from"]) == (source, sink)))),
-                   None)
+        # Synthesis names some cells after a net of their parent, so a row may name the source end instead,
+        # which counts only when no row names the destination.
+        def fits(row, name):
+            return row["pattern"].search(name) and ((row["from"], row["to"]) == (source, sink)
+                                                    or (ebr and (row["to"], row["from"]) == (source, sink)))
+
+        row = next((r for r in documented if fits(r, cell_name)), None) \
+            or next((r for r in documented if fits(r, origin)), None)
         bound = row["bound_ns"] if row else "-"
         print(f"| {source} | {sink} | {cell_name}.{port} | {module} | {levels} | {total:.2f} | {bound} |")
         if row is None:
@@ -221,7 +270,7 @@ def main():
             continue
         row["hits"] += 1
         allowed = set(row["module"].split("|"))
-        if module not in allowed:
+        if module != "?" and module not in allowed:
             errors.append(f"{cell_name}: crossing lands in {module}, documented {row['module']}")
         if row["bound_ns"] not in ("", "none") and total > float(row["bound_ns"]):
             errors.append(f"{cell_name}.{port}: {total:.2f} ns from {origin}, bound {row['bound_ns']} ns")
@@ -230,6 +279,8 @@ def main():
         if row["hits"] == 0:
             errors.append(f"documented crossing {row['from']} -> {row['to']} ({row['signals']}) not found")
 
+    if args.report is None:
+        errors.append("no routed report given, so the bounds were not checked")
     for error in errors:
         print(f"check_crossings: {error}")
     print(f"check_crossings: {len(found)} crossing endpoints, {len(documented)} documented crossings, "
