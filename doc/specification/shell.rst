@@ -255,6 +255,26 @@ view of the entries in RAM, which may count entries already taken on the
 read side. Each side keeps a binary and a Gray pointer, and the Gray pointer
 crosses through ``cdc_sync``.
 
+No pointer arithmetic lies between a synchronizer and the RAM enables. The
+write side converts the synchronized read pointer to binary in a register of
+its own, and decides ``full`` into a flop for the pointer after the current
+cycle's write. The read side decides "not empty" into a flop in the same way,
+comparing the synchronized Gray write pointer with its own pointer after the
+current cycle's load. ``wr_ready`` and the read enable are then flops and one
+gate for ``wr_valid`` or ``rd_ready``. Both flags are decided from a copy of
+the other pointer that is one cycle older than it was without the flops. An
+older read pointer can only make the FIFO look fuller, and an older write
+pointer can only make it look emptier, so the flags only turn ready or valid
+a cycle later and never let an entry be overwritten or read twice. A stream
+still moves one entry a cycle, because each flag is decided for the pointer
+after the current cycle's transfer.
+
+With ``DEPTH_LOG2`` of 7 or more (parameter ``OUTPUT_REGISTER``), a fabric
+register follows the RAM's read register. A DP16KD output reaches the fabric
+4.10 ns after the clock in nextpnr's timing model, which leaves too little of
+a 167 MHz cycle for whatever reads ``rd_data``. Such a FIFO holds one more
+entry, and an entry takes one more read cycle to come out.
+
 Reset handshake
 ~~~~~~~~~~~~~~~
 
@@ -279,10 +299,21 @@ side is reset for three cycles:
    register. The write side sees the echo, drops its request and clears its
    pending bit.
 3. The read side drops the echo, and leaves hold once it also sees the
-   write reset level low. The write side leaves hold when the echo is low.
+   write reset level low. The write side leaves hold when the echo is low,
+   and can take a write two cycles later.
 
 Both sides leave hold with both pointers at zero, and neither leaves before
-the other's pointer was cleared. A transfer accepted by the other side in the
+the other's pointer was cleared.
+
+The write side's binary copy of the read pointer is one register further
+from the read side than the echo that ends hold. With a read clock much
+slower than the write clock, the read side clears its pointer and drops its
+echo on the same read edge, and the write side then sees the cleared pointer
+in its binary copy on the same edge on which it leaves hold. We therefore
+keep ``full`` set for one more write cycle after hold (``wr_settling``), so
+the first decision of ``full`` uses a copy with a cycle to spare, as before
+the register was added. The read side decides from the synchronized Gray
+pointer itself, so its margin is unchanged. A transfer accepted by the other side in the
 three cycles before it sees the reset is emptied with the rest. If the other
 side's clock is stopped, the side that was reset stays in hold until that
 clock runs again.
@@ -351,9 +382,15 @@ starts a result frame if its oldest buffer is full, the previous result frame
 has been given back, and fewer than four result frames have gone out since
 the last status frame. Otherwise it starts a status frame. The status byte is
 taken when the status frame starts, from ``aligned`` and ``hold_off`` (rx
-domain, ``hold_off`` ORed with ``force_hold_off``), ``ready`` (core, clear
-while the store is held) and ``sdram_ready`` (core), each through a
-synchronizer.
+domain), ``force_hold_off``, ``ready`` (core, clear while the store is held)
+and ``sdram_ready`` (core), each through a synchronizer.
+
+The ``hold_off`` bit is the OR of the receiver's ``hold_off``,
+``force_hold_off`` and a clear ``ready``. After a core reset the receiver is
+aligned again within about 80 us, but the index clear takes 0.29 s, and a
+controller that watched only ``aligned`` and ``hold_off`` would send chunks
+into a core that is still clearing. Bit 1 of ``STATUS`` is the same OR, so
+that the register and the status frame agree.
 
 Each word of a result frame is read from the buffer just before its first
 byte goes out. The CRC register follows the bytes already sent, so the high
@@ -731,5 +768,10 @@ specification:
   every repeat the host sees.
 - With results always waiting and no reset, results keep leaving, at least
   one every 56 tx cycles on average.
+- Every status frame sent while ``ready`` is clear has ``hold_off`` set, and
+  so does ``STATUS``.
+- A ``cdc_fifo`` side takes no write and gives no entry in the cycle in which
+  it leaves hold, and when the write side leaves hold its binary copy of the
+  read pointer is already zero.
 - A write whose transfer is cut, or during which a core reset falls, changes
   no register. rx events on consecutive rx cycles are all counted.

@@ -1,12 +1,13 @@
 // Dual-clock FIFO with Gray-coded pointers. Each side keeps a binary and a
-// Gray pointer, and the Gray pointer crosses through a synchronizer to give
-// the other side its full or empty test. A reset of either side runs a
+// Gray pointer, and the Gray pointer crosses through a synchronizer to the
+// other side, where full or empty is decided into a flop one cycle later, so
+// the RAM enables see no pointer arithmetic. A reset of either side runs a
 // handshake that clears both pointers, and neither side is ready until both
-// sides have seen the other leave reset. The read side has an output
-// register, so the RAM read is synchronous and can map to block RAM.
+// have seen the other leave reset.
 module cdc_fifo #(
-  parameter int WIDTH      = 32,
-  parameter int DEPTH_LOG2 = 4
+  parameter int WIDTH           = 32,
+  parameter int DEPTH_LOG2      = 4,
+  parameter bit OUTPUT_REGISTER = (DEPTH_LOG2 >= 7)
 ) (
   input  logic                wr_clk,
   input  logic                wr_rst,
@@ -65,9 +66,11 @@ module cdc_fifo #(
 
   logic [WIDTH-1:0] memory [DEPTH];
 
-  pointer_t wr_binary, wr_gray, rd_gray_synced, wr_fill;
-  pointer_t rd_binary, rd_gray, wr_gray_synced;
-  logic     wr_accept, rd_full, rd_load;
+  pointer_t         wr_binary, wr_gray, wr_fill, rd_gray_synced, rd_binary_synced;
+  logic             wr_full, wr_settling, wr_accept;
+  pointer_t         rd_binary, rd_gray, rd_gray_ahead, wr_gray_synced;
+  logic             rd_waiting, rd_load, ram_full, ram_take;
+  logic [WIDTH-1:0] ram_data;
 
   // write side
 
@@ -77,21 +80,40 @@ module cdc_fifo #(
     .q   (rd_gray_synced)
   );
 
-  assign wr_fill   = wr_binary - from_gray(rd_gray_synced);
-  assign wr_ready  = !wr_hold && !wr_fill[DEPTH_LOG2];
-  assign wr_accept = wr_valid && wr_ready;
-  assign wr_level  = wr_hold ? '0 : wr_fill;
+  initial rd_binary_synced = '0;
 
+  always_ff @(posedge wr_clk)
+    rd_binary_synced <= from_gray(rd_gray_synced);
+
+  assign wr_fill   = wr_binary - rd_binary_synced;
+  assign wr_ready  = !wr_hold && !wr_full;
+  assign wr_accept = wr_valid && wr_ready;
+  assign wr_level  = wr_hold || wr_settling ? '0 : wr_fill;
+
+  // Full is decided for the pointer after this cycle's write, against the
+  // read pointer as last seen, which can only lag the true one. It is held
+  // set for one cycle after hold as well, because the binary copy of the
+  // read pointer is a cycle later than the handshake that ends hold.
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
-      wr_binary <= '0;
-      wr_gray   <= '0;
+      wr_binary   <= '0;
+      wr_gray     <= '0;
+      wr_full     <= 1'b1;
+      wr_settling <= 1'b1;
     end else if (wr_hold) begin
-      wr_binary <= '0;
-      wr_gray   <= '0;
-    end else if (wr_accept) begin
-      wr_binary <= wr_binary + 1'b1;
-      wr_gray   <= to_gray(wr_binary + 1'b1);
+      wr_binary   <= '0;
+      wr_gray     <= '0;
+      wr_full     <= 1'b1;
+      wr_settling <= 1'b1;
+    end else if (wr_settling) begin
+      wr_full     <= 1'b1;
+      wr_settling <= 1'b0;
+    end else begin
+      if (wr_accept) begin
+        wr_binary <= wr_binary + 1'b1;
+        wr_gray   <= to_gray(wr_binary + 1'b1);
+      end
+      wr_full <= wr_accept ? wr_fill == pointer_t'(DEPTH - 1) : wr_fill[DEPTH_LOG2];
     end
   end
 
@@ -106,29 +128,70 @@ module cdc_fifo #(
     .q   (wr_gray_synced)
   );
 
-  assign rd_load  = !rd_hold && (rd_gray != wr_gray_synced) && (!rd_full || rd_ready);
-  assign rd_valid = rd_full && !rd_hold;
+  assign rd_load = !rd_hold && rd_waiting && (!ram_full || ram_take);
 
+  // Not empty is decided the same way, for the pointer after this cycle's
+  // load against the write pointer as last seen.
   always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
-      rd_binary <= '0;
-      rd_gray   <= '0;
-      rd_full   <= 1'b0;
+      rd_binary     <= '0;
+      rd_gray       <= '0;
+      rd_gray_ahead <= to_gray(pointer_t'(1));
+      rd_waiting    <= 1'b0;
+      ram_full      <= 1'b0;
     end else if (rd_hold) begin
-      rd_binary <= '0;
-      rd_gray   <= '0;
-      rd_full   <= 1'b0;
-    end else if (rd_load) begin
-      rd_binary <= rd_binary + 1'b1;
-      rd_gray   <= to_gray(rd_binary + 1'b1);
-      rd_full   <= 1'b1;
-    end else if (rd_ready) begin
-      rd_full   <= 1'b0;
+      rd_binary     <= '0;
+      rd_gray       <= '0;
+      rd_gray_ahead <= to_gray(pointer_t'(1));
+      rd_waiting    <= 1'b0;
+      ram_full      <= 1'b0;
+    end else begin
+      if (rd_load) begin
+        rd_binary     <= rd_binary + 1'b1;
+        rd_gray       <= rd_gray_ahead;
+        rd_gray_ahead <= to_gray(rd_binary + pointer_t'(2));
+      end
+      rd_waiting <= rd_load ? rd_gray_ahead != wr_gray_synced : rd_gray != wr_gray_synced;
+      if (rd_load)
+        ram_full <= 1'b1;
+      else if (ram_take)
+        ram_full <= 1'b0;
     end
   end
 
   always_ff @(posedge rd_clk)
     if (rd_load)
-      rd_data <= memory[rd_binary[DEPTH_LOG2-1:0]];
+      ram_data <= memory[rd_binary[DEPTH_LOG2-1:0]];
+
+  // A block RAM's output reaches the fabric late, so a deep FIFO takes it
+  // into a register of its own before anyone else sees it.
+  if (OUTPUT_REGISTER) begin : output_stage
+    logic             out_full;
+    logic [WIDTH-1:0] out_data;
+
+    assign ram_take = ram_full && (!out_full || rd_ready);
+
+    always_ff @(posedge rd_clk or posedge rd_rst) begin
+      if (rd_rst)
+        out_full <= 1'b0;
+      else if (rd_hold)
+        out_full <= 1'b0;
+      else if (ram_take)
+        out_full <= 1'b1;
+      else if (rd_ready)
+        out_full <= 1'b0;
+    end
+
+    always_ff @(posedge rd_clk)
+      if (ram_take)
+        out_data <= ram_data;
+
+    assign rd_valid = out_full && !rd_hold;
+    assign rd_data  = out_data;
+  end else begin : no_output_stage
+    assign ram_take = rd_ready;
+    assign rd_valid = ram_full && !rd_hold;
+    assign rd_data  = ram_data;
+  end
 
 endmodule

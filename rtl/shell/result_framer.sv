@@ -227,7 +227,10 @@ module result_framer
 
   logic [7:0] status_byte;
 
-  assign status_byte = {4'b0000, sdram_ready_tx, ready_tx, hold_off_tx || force_hold_off_tx, aligned_tx};
+  // Hold-off is also raised while the core is not ready, because after a core
+  // reset the receiver aligns long before the index clear ends.
+  assign status_byte = {4'b0000, sdram_ready_tx, ready_tx, hold_off_tx || force_hold_off_tx || !ready_tx,
+                        aligned_tx};
 
   // frame sequencer
   typedef enum logic [2:0] {IDLE, SYNC, TYPE, BODY, CRC_HIGH, CRC_LOW} phase_t;

@@ -213,7 +213,7 @@ module spi_regs #(
   logic [31:0] status_word;
 
   assign status_word = {16'h0000, link_epoch, pll_lock, rx_clock_active, sdram_ready, ready,
-                        hold_off || force_hold_off, aligned};
+                        hold_off || force_hold_off || !ready, aligned};
 
   always_comb begin
     read_value = '0;
