@@ -99,5 +99,6 @@ change the architecture and are left open.
 The region was not placed, so nothing is known of B's timing in it. Hold
 time was not reviewed. The lane's function was checked in simulation against
 Python's `hashlib`, with 64-, 128-, 256- and 4,096-byte chunks, release
-frames, stalled digests and random start gaps, and through the eight-lane
-region with 128-byte chunks.
+frames, stalled digests, random start gaps and a reset in mid-chunk in
+Icarus, and through the eight-lane region with 128-byte chunks. A run with
+stalled digests also passed in Verilator.
