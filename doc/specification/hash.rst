@@ -86,11 +86,11 @@ The schedule window is a shift register of 15 words. From ``n = 17`` the new
 word is ``sigma1(W[t-2]) + W[t-7] + sigma0(W[t-15]) + W[t-16]``. The last
 three terms are already in the window a cycle earlier, so their sum is
 registered then, and the cycle that needs the word adds only
-``sigma1(W[t-2])`` to it. The padding word is registered a cycle ahead as well,
-and ``K`` is looked up in two registered stages starting two cycles ahead:
-the four quarters of the table by the index's low four bits, one LUT a bit,
-and then the quarter. Both keep the slot counter's decode out
-of the datapath.
+``sigma1(W[t-2])`` to it. The padding word is registered a cycle ahead as
+well, and ``K`` is looked up in two registered stages starting two cycles
+ahead: the four quarters of the table by the index's low four bits, one LUT a
+bit, and then the quarter. Both keep the slot counter's decode out of the
+datapath.
 
 Round
 ~~~~~
@@ -115,32 +115,31 @@ Feed-forward and load
 ~~~~~~~~~~~~~~~~~~~~~
 
 In the feed-forward cycle (``n = 2``) each of the eight words has its own
-adder, and the chaining value takes ``H + state``. In the same cycle
-``a``, ``b``, ``d``, ``e``, ``f`` and ``g`` are cleared through their
-synchronous reset, ``c`` and ``h`` take the new ``H3`` and ``H7``, and
-``p_a`` and ``p_e`` take the new ``H0`` and ``H4``. In the load cycle
-(``n = 3``) the round therefore returns ``p_a`` and ``p_e`` unchanged as the
-new ``a`` and ``e``: with ``a``, ``b``, ``e`` and ``g`` at zero, every
-``Sigma``, ``Ch`` and ``Maj`` term is zero whatever ``c`` and ``h`` hold. The
-other six words are loaded from the chaining value, and ``p_a`` and ``p_e``
-take the first round's ``H7 + K[0] + W[0]`` and ``H3 + H7 + K[0] + W[0]``
-from ``h`` and ``c``. An ordinary round also finds the next round's ``d`` in
-``c``, so only ``h`` needs a select on this path. This costs one cycle a block more than a
-single-cycle feed-forward, and it keeps every multiplexer out of the round
-loop.
+adder, and the chaining value takes ``H + state``. In the same cycle ``a``,
+``b``, ``d``, ``e``, ``f`` and ``g`` are cleared through their synchronous
+reset, ``c`` and ``h`` take the new ``H3`` and ``H7``, and ``p_a`` and ``p_e``
+take the new ``H0`` and ``H4``. In the load cycle (``n = 3``) the round
+therefore returns ``p_a`` and ``p_e`` unchanged as the new ``a`` and ``e``:
+with ``a``, ``b``, ``e`` and ``g`` at zero, every ``Sigma``, ``Ch`` and
+``Maj`` term is zero whatever ``c`` and ``h`` hold. The other six words are
+loaded from the chaining value, and ``p_a`` and ``p_e`` take the first round's
+``H7 + K[0] + W[0]`` and ``H3 + H7 + K[0] + W[0]`` from ``h`` and ``c``. An
+ordinary round also finds the next round's ``d`` in ``c``, so only ``h`` needs
+a select on this path. This costs one cycle a block more than a single-cycle
+feed-forward, and it keeps every multiplexer out of the round loop.
 
 The first block of a chunk adds the constant initial value instead of the
 chaining value, and loads the initial value as its state. This lets the
 chaining value register hold the previous chunk's digest while the next
 chunk's first block runs.
 
-The feed-forward controls, the chaining-value select and the clock enable
-fan out to all 256 state bits. Each word, or each byte for the select, has
-its own registered copy of them, kept apart in synthesis. The clock enable is
-computed a cycle ahead from the next values of the sequencing registers, and
-the slot cycles it depends on are decoded into registers, so its copies come
-straight from flip-flops and their input is two LUT levels deep. With one register for all words,
-the routing of that one net took 2 to 4 ns of the cycle.
+The feed-forward controls, the chaining-value select and the clock enable fan
+out to all 256 state bits. Each word, or each byte for the select, has its own
+registered copy of them, kept apart in synthesis. The clock enable is computed
+a cycle ahead from the next values of the sequencing registers, and the slot
+cycles it depends on are decoded into registers, so its copies come straight
+from flip-flops and their input is two LUT levels deep. With one register for
+all words, the routing of that one net took 2 to 4 ns of the cycle.
 
 Chunks, digests and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -224,12 +223,12 @@ Size and timing
 ~~~~~~~~~~~~~~~
 
 Placed and routed alone with the flow's settings, one lane uses 2,455 LUTs
-(carry cells included) and 1,405 flip-flops, against the plan's 2,600 LUTs
-and about 1,100 flip-flops. The flip-flops above the plan are the copies of
-the control registers, the two-stage lookup of ``K`` and the schedule's
-registered partial sum. The lane reaches 126 to 136 MHz on four seeds. The
-out-of-context run record for the SHA-256 lane gives the eight-lane region in
-its rectangle, which is slower.
+(carry cells included) and 1,405 flip-flops, against the main specification's
+estimate of 2,600 LUTs and about 1,100 flip-flops. The flip-flops above it are
+the copies of the control registers, the two-stage lookup of ``K`` and the
+schedule's registered partial sum. The lane reaches 126 to 136 MHz on four
+seeds. The out-of-context run record for the SHA-256 lane gives the eight-lane
+region in its rectangle, which is slower.
 
 
 BLAKE2s lane
@@ -346,10 +345,10 @@ Size and timing
 
 Placed and routed alone with the flow's settings, one lane uses 4,254 LUTs,
 256 of them as distributed RAM, and 2,043 flip-flops. That is far above the
-plan's estimate of about 2,400 LUTs and 1,700 flip-flops. The step shuffle
-costs about 640 LUTs, the message RAM with its read multiplexers about 610,
-and the digest register's release path about 250. The lane reaches 124 to
-133 MHz on four seeds. Eight lanes need about 34,000 LUTs, which is more than
-the hash rectangle holds (26,048), so variant B does not fit the region that
-was sized from the plan's estimate. This is open, and the out-of-context run
-record for the BLAKE2s lane gives the figures.
+main specification's estimate of about 2,400 LUTs and 1,700 flip-flops. The
+step shuffle costs about 640 LUTs, the message RAM with its read multiplexers
+about 610, and the digest register's release path about 250. The lane reaches
+124 to 133 MHz on four seeds. Eight lanes need about 34,000 LUTs, which is
+more than the hash rectangle holds (26,048), so variant B does not fit the
+region that was sized from that estimate. This is open, and the out-of-context
+run record for the BLAKE2s lane gives the figures.

@@ -25,8 +25,8 @@ were not run.
 The region was synthesized at 34,111 LUTs and 16,288 flip-flops. The hash
 rectangle holds 26,048 LUTs, so the eight lanes need 131% of it, and the
 static placer had not legalized the placement (65% overlap) when we stopped
-it. Variant B does not fit the region that the plan sized from its estimate
-of about 2,400 LUTs a lane.
+it. Variant B does not fit a region sized from the main specification's
+estimate of about 2,400 LUTs a lane.
 
 ## First lane: the message read in the stage
 
@@ -46,7 +46,7 @@ The word is now read in the stage 2 cycle before it is needed and
 registered, and `a + b + m` goes through a carry-save stage and one carry
 chain. Yosys then took the registered read for a block RAM (four DP16KD a
 lane), so the RAM carries `ram_style = "distributed"` to keep it in LUTs, as
-the plan has it and the EBR budget assumes.
+the specification's design of variant B and its EBR budget assume.
 
 ## Second step: the set-up select
 
@@ -78,8 +78,8 @@ seeds then pass, the slowest at 124.27 MHz.
 ## Where the LUTs go
 
 We removed one feature at a time from a copy of the lane and synthesized it,
-to see which parts exceed the plan's estimate (Yosys LUT4 counts, 3,106 for
-the whole lane):
+to see which parts exceed the estimate (Yosys LUT4 counts, 3,106 for the
+whole lane):
 
 | Removed | LUT4 saved | Other cells saved |
 |---|---|---|
@@ -87,7 +87,7 @@ the whole lane):
 | message RAM and its read multiplexers | 356 | 128 DPR16X4 (256 LUTs) |
 | release path into the digest register | 250 | |
 
-The shuffle and the message RAM are parts of the plan's structure (four G
+The shuffle and the message RAM are parts of the specified structure (four G
 units on columns, four read ports), and the release path is needed by the
 interface. A region that holds B at the specification's 80% fill needs about
 34,100 / 0.8 = 42,600 LUTs, or 5,330 logic tiles. Moving the message blocks
