@@ -2,7 +2,7 @@
 //
 // The lane hashes one staging buffer at a time in 66-cycle block slots: 64
 // rounds, a feed-forward cycle and a cycle that loads the next block's state.
-// Message words are read from staging just in time into a 16-word schedule
+// Message words are read from staging just in time into a 15-word schedule
 // window. K + W is added two cycles ahead of its round, and h + K + W (for a)
 // and d + h + K + W (for e) one cycle ahead, so each round is a carry-save tree
 // in front of a single carry-propagate add. The chaining value doubles as the
@@ -307,7 +307,7 @@ module sha256_lane #(
   // The padding word is registered a cycle ahead, and K is looked up in two
   // registered stages from the slot counter two cycles ahead: the four
   // quarters of the table by the index's low four bits, one LUT each, then the
-  // quarter. A one-stage table was mapped up to six LUT levels deep.
+  // quarter. A lookup by table halves was mapped up to six LUT levels deep.
   logic [3:0][31:0] constant_quarter;
   logic [1:0]       constant_select;
 
@@ -432,7 +432,7 @@ module sha256_lane #(
   assign p_a_next = h_ahead + kw;
   assign p_e_next = p_e_tree[63:32] + p_e_tree[31:0];
 
-  // In the feed-forward cycle the state is cleared and p carries the next
+  // In the feed-forward cycle a, b, e and g are cleared and p carries the next
   // block's a and e, so the load cycle's round returns them unchanged.
   always_ff @(posedge clk) begin
     if (step[10]) begin
