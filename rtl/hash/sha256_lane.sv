@@ -432,7 +432,7 @@ module sha256_lane #(
   assign p_a_next = h_ahead + kw;
   assign p_e_next = p_e_tree[63:32] + p_e_tree[31:0];
 
-  // In the feed-forward cycle a, b, e and g are cleared and p carries the next
+  // In the feed-forward cycle a, b, d, e, f and g are cleared and p carries the next
   // block's a and e, so the load cycle's round returns them unchanged.
   always_ff @(posedge clk) begin
     if (step[10]) begin
