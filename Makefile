@@ -40,18 +40,26 @@ check-pins: $(NETLIST)
 	python3 scripts/check_pins.py --lpf constraints/mildew.lpf --netlist $(NETLIST)
 
 $(PROBE_DIR)/inputs.sha: FORCE
-	python3 scripts/content_stamp.py $@ --text "$(DEVICE_FLAGS) $(PLACE_FLAGS)" flow/pin_probe.sv flow/synth.tcl constraints/mildew.lpf
+	python3 scripts/content_stamp.py $@ --text "$(DEVICE_FLAGS) $(PLACE_FLAGS) $(ROUTE_FLAGS)" flow/pin_probe.sv \
+		flow/synth.tcl flow/floorplan.py constraints/mildew.lpf
 
-$(PROBE_DIR)/report.json: $(PROBE_DIR)/inputs.sha
+$(PROBE_DIR)/pin_probe.json: $(PROBE_DIR)/inputs.sha
 	VARIANT=$(VARIANT) PAYLOAD_BYTES=$(PAYLOAD_BYTES) CLEAR_BUCKETS=$(CLEAR_BUCKETS) SYNTH_DIR=$(PROBE_DIR) \
 		TOP=pin_probe RTL_SOURCES="flow/pin_probe.sv" $(YOSYS) -q -l $(PROBE_DIR)/yosys.log -c flow/synth.tcl
-	python3 scripts/check_pins.py --lpf constraints/mildew.lpf --netlist $(PROBE_DIR)/pin_probe.json
-	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(PROBE_DIR)/pin_probe.json --lpf constraints/mildew.lpf \
-		--seed 1 $(PLACE_FLAGS) --report $@ --textcfg $(PROBE_DIR)/pin_probe.config -l $(PROBE_DIR)/nextpnr.log > /dev/null
-	ecppack $(ECPPACK_FLAGS) $(PROBE_DIR)/pin_probe.config $(PROBE_DIR)/pin_probe.bit
+	python3 scripts/check_pins.py --lpf constraints/mildew.lpf --netlist $@
 
-pin-probe: $(PROBE_DIR)/report.json
-	python3 scripts/timing_report.py --report $< --log $(PROBE_DIR)/nextpnr.log | tee $(PROBE_DIR)/timing.md
+# two seeds, so the shell-lock check has a pair of images to compare
+$(PROBE_DIR)/s%/report.json: $(PROBE_DIR)/pin_probe.json
+	mkdir -p $(@D)
+	rm -f $@
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/mildew.lpf --pre-place flow/floorplan.py \
+		--seed $* $(PLACE_FLAGS) $(ROUTE_FLAGS) --report $@ --write $(@D)/routed.json \
+		--textcfg $(@D)/pin_probe.config -l $(@D)/nextpnr.log > /dev/null
+	ecppack $(ECPPACK_FLAGS) $(@D)/pin_probe.config $(@D)/pin_probe.bit
+
+pin-probe: $(PROBE_DIR)/s1/report.json $(PROBE_DIR)/s2/report.json
+	python3 scripts/timing_report.py --report $< --log $(PROBE_DIR)/s1/nextpnr.log | tee $(PROBE_DIR)/timing.md
+	python3 scripts/check_shell_lock.py $(PROBE_DIR)/s1/routed.json $(PROBE_DIR)/s2/routed.json
 
 # lint
 lint:
