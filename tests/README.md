@@ -42,7 +42,7 @@ An SDRAM stall and a result-link stall stop the outputs of the PLL that makes th
 
 ## Models and their figures
 
-The SDRAM model is a 512 Mbit x16 part with the figures below, all assumed. It checks the start-up sequence, every command against the bank state, the timings, a refresh debt of at most eight commands, every gap between refreshes against the 7.8125 us the controller promises, setup and hold of the inputs at its clock pin, write data against read data on the bus, and that both devices see the same commands. It drives read data from tOH to tAC after the clock edge with a random word, then the true word, so a capture outside the valid window shows as corrupt data.
+The SDRAM model is a 512 Mbit x16 part with the figures below, all assumed. It checks the start-up sequence, every command against the bank state, the timings, a refresh debt of at most eight commands, every gap between refreshes against the 7.8125 us the controller promises (counted in its clock cycles, so a stall of the testbench does not count), setup and hold of the inputs at its clock pin, write data against read data on the bus, and that both devices see the same commands. It drives read data from tOH to tAC after the clock edge with a random word, then the true word, so a capture outside the valid window shows as corrupt data.
 
 | Figure | Value |
 |---|---|
