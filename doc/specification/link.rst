@@ -144,9 +144,10 @@ between the CRC-32C and CRC-16 trees.
    * - header words 0 to 3
      - header fields and the CRC-32C of header bytes 0 to 19
    * - body word 0
-     - header CRC and frame type checked; a bad header discards the frame
+     - header CRC and frame type checked, staging buffer requested
    * - body word 1
-     - staging buffer taken, or the frame marked as an overrun
+     - staging buffer taken, or the frame marked as an overrun, and a bad
+       header turns to discarding
    * - body words 1 to the last
      - 64-bit staging words out of the gearbox, one cycle later
    * - word after the last body word
@@ -161,7 +162,12 @@ frame), so the padding bytes never reach the RAM.
 A header that fails its CRC or names a reserved type gives no length that can
 be trusted. The deframer then skips up to one write body
 (``ceil(PAYLOAD_BYTES / 6)`` words) without counting any of it as link word
-errors, and stops early at a start word. A start word inside a payload can
+errors, and stops early at a start word from body word 1 on. The received
+header CRC is folded, inverted, into the CRC term of the last header word, so
+that the check on body word 0 is a zero test of one 32-bit register. Its
+verdict goes straight into flops (the staging request, ``header_ok`` and the
+event), and the state turns to discarding a word later, so that the test
+stays out of the state and index logic. A start word inside a payload can
 begin a false header, which then fails its CRC in turn. A release frame that
 follows a bad header within one write body is lost, and so is any frame whose
 start word falls inside the skip. Those frames are reported later as
@@ -172,14 +178,46 @@ Descriptors
 
 A frame whose header is good always produces exactly one descriptor: write
 or release with its lane and buffer, drop with reason ``crc`` (the buffer is
-given back at once), or drop with reason ``overrun``. Between frames, a valid
-idle word whose number differs from the number that the last written
-descriptor implies (a frame's ``seq`` + 1, or a mark's ``seq``) produces a mark
-descriptor. The test sees a descriptor offered in the same cycle, so one
-idle number gives one mark. It counts the offer as written, which keeps the
-FIFO's ready off the path. If the FIFO refuses the offer, the number is not
-recorded and the next idle word makes the mark. After an rx reset the next
-idle word always produces a mark.
+given back at once), or drop with reason ``overrun``.
+
+Between frames, each valid idle word is compared with the number that the
+last written descriptor implies (a frame's ``seq`` + 1, or a mark's
+``seq``). That number is exactly the collector's expected number, because
+the collector moves its number only on the descriptors that we write, in
+the same way. It is therefore kept through an rx reset and cleared only
+with the core.
+
+.. list-table:: Idle words
+   :header-rows: 1
+
+   * - Idle number minus the last written one (modulo 2^32)
+     - Action
+   * - 0
+     - nothing
+   * - 1 to 1,024
+     - mark descriptor
+   * - otherwise
+     - link word error, otherwise ignored
+   * - anything, with no descriptor written since the core reset
+     - mark descriptor, which sets the collector's base
+
+Idle words never resync. Before this rule, a random word that passed the
+idle check during the bad-word run of a dying link (33 of 65,536 values
+pass) resynced the collector, and the frame cut by the loss then got no
+result. Now only a frame header can move the expected number by more than
+1,024. Out-of-range idle words count as link word errors but neither extend
+nor end the run of 33, because a controller that resyncs on purpose
+announces its new number with idle words until the frame goes out. Such a
+controller therefore adds one link word error per idle word.
+
+The idle test takes two cycles. The distance less one is registered in the
+first (``idle_offset``, a gap of 1 to 1,024 has its top 22 bits zero), and
+the verdict is taken in the second. The first cycle counts a descriptor
+offered in that same cycle as written, which keeps the FIFO's ready off the
+path. If a descriptor is offered in the second cycle, the reference has
+moved again, so that idle word is passed over and the next one decides. If
+the FIFO refuses an offered mark, its number is not recorded and a later
+idle word makes the mark again.
 
 The descriptor FIFO takes 32 descriptors. When it is full the descriptor is
 dropped, and with it the frame's buffer. The frame then shows up as a gap at
@@ -194,7 +232,17 @@ Between frames, a word that is neither a valid idle word, a start word nor a
 training word is a link word error. A run of 33 of them without a good word
 in between raises ``rx_link_loss``, which the shell turns into an rx reset of
 512 rx cycles. The run covers 220 ns of a dead link, and a frame in flight
-delays it by at most one frame (4.59 us). A forwarded clock that stops is
+delays it by at most one frame (4.59 us).
+
+A link that is damaged but not dead can pass that test forever. For example,
+a pair that flips one bit in every 20th word leaves 19 good idle words
+between errors, while every frame fails its CRC. Four frames in a row that
+fail their header CRC or their payload CRC, in any mix, therefore also raise
+``rx_link_loss``. A frame that passes both CRCs starts the count again, and
+a frame with a reserved type and a good header CRC leaves it as it is. When the
+fourth failure is a payload CRC, that frame still writes its descriptor
+(drop, reason ``crc``) in the cycle before the loss is raised. At the
+controller's spacing the four frames take 27.3 us. A forwarded clock that stops is
 seen by ``link_monitor``, which watches a toggle that the rx clock flips every
 four cycles. After 64 core cycles (711 ns) without a change it raises
 ``core_link_loss``, which holds the rx domain in reset until the clock moves
@@ -216,7 +264,7 @@ again.
      - overrun
      - overruns
    * - 3
-     - link word error
+     - link word error, including an out-of-range idle word
      - link word errors
    * - 4
      - ``aligned`` set
@@ -234,10 +282,10 @@ Frames are dealt to the lanes in turn. The lane whose turn it is gives its
 free buffer (buffer 0 if both are free), and the turn moves on. If that lane
 has no free buffer the frame is an overrun and the turn stays, so the next
 frame tries the same lane again. Release frames take a buffer like write
-frames. The grant is registered, so it shows the buffers of the cycle before
-the request. Busy flags only clear in that cycle, because the previous grant
-is at least a header away. A buffer given back in that very cycle is missed,
-and if it was the only free buffer of the lane the frame overruns.
+frames. The grant is registered from the busy flags as they will be in the
+request's cycle (``busy_next``), so a buffer given back in the cycle before
+the request is seen. A buffer is marked free one cycle after its toggle
+change is seen, which keeps the XOR of the toggles out of the grant.
 
 The busy flags live on the rx side. A buffer is given back by the core side
 flipping that buffer's toggle, either when its hash lane pulses
@@ -292,11 +340,12 @@ later descriptor, with ``d`` its number minus the expected one modulo 2^32:
      - a gap request for the ``d`` numbers from the expected one
      - the gap request, then the frame's request
    * - otherwise
-     - resync, no request
+     - ignored
      - resync, the frame's request with ``resync`` set
 
 The expected number becomes the mark's number, or the frame's number plus
-one. A resync caused by a mark sets no flag on the next frame. The lost-number
+one. The deframer sends no out-of-range mark, and the collector ignores one
+all the same, so that only frames resync. The lost-number
 counter gets one event a cycle from a backlog, so a gap of 1,024 numbers
 takes 1,024 core cycles to count, far less than the time between gaps.
 
@@ -360,9 +409,10 @@ the rx copy is always settled when it is used.
    * - rx alone (link loss, lost clock, soft reset)
      - Training, deframer and events start again. A frame cut by the reset
        writes no descriptor, gives back its buffer and is reported ``lost``
-       later. The descriptor FIFO, the staging allocation and the buffers
-       still held by lanes are kept. The epoch advances, so descriptors and
-       requests of the old epoch are answered ``link``.
+       later. The descriptor FIFO, the staging allocation, the buffers still
+       held by lanes and the deframer's last written number are kept. The
+       epoch advances, so descriptors and requests of the old epoch are
+       answered ``link``.
    * - core (also resets rx)
      - Everything is cleared: epoch 0, no sequence base, all buffers free,
        both sides of the descriptor FIFO empty. The first descriptor
@@ -385,9 +435,9 @@ Retrain time
 
    * - Step
      - Time
-   * - Loss seen: bad-word run after at most one frame, or forwarded clock
-       quiet for 64 core cycles
-     - up to 4.8 us
+   * - Loss seen: bad-word run after at most one frame, four frames that
+       fail a CRC, or forwarded clock quiet for 64 core cycles
+     - up to 27.3 us
    * - rx reset (512 rx cycles) and status frame with ``aligned`` clear
      - 4.8 us
    * - Controller reacts and sends training (assumed)
@@ -397,7 +447,7 @@ Retrain time
    * - Controller sees ``aligned`` and resumes frames (assumed)
      - up to 100 us
    * - Total
-     - about 370 us against 1 ms
+     - about 390 us against 1 ms
 
 
 Clock crossings

@@ -203,10 +203,14 @@ module collector
     end else begin
       if (held_valid && need_gap && can_push && !is_mark)
         gap_done <= 1'b1;
+      // A mark that is behind or too far ahead is ignored, because idle
+      // words never resync.
       if (consume) begin
-        gap_done  <= 1'b0;
-        have_base <= 1'b1;
-        expected  <= is_mark ? held.seq : held.seq + 1'b1;
+        gap_done <= 1'b0;
+        if (!(is_mark && held_resync)) begin
+          have_base <= 1'b1;
+          expected  <= is_mark ? held.seq : held.seq + 1'b1;
+        end
       end
     end
   end
@@ -248,7 +252,7 @@ module collector
       lost_backlog   <= '0;
     end else begin
       frame_accepted <= consume && (held.kind == DESC_WRITE || held.kind == DESC_RELEASE);
-      resync_event   <= consume && held_resync;
+      resync_event   <= consume && held_resync && is_frame;
       lost_backlog   <= lost_backlog + lost_added - 16'(lost_backlog != 0);
     end
 

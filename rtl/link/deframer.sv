@@ -1,20 +1,22 @@
 // Frame and idle-word decoder of the receive link.
-// Between frames it checks idle words and turns a change of their sequence
-// number into a mark descriptor. A frame's header is checked one word after it
-// ends, the staging buffer is taken one word later, and the payload goes to
-// staging 64 bits at a time through a 48-to-64-bit gearbox. The payload CRC is
-// compared in the cycle after the last body word and the descriptor written
-// in the next, while the next frame's start word and first header word may
-// already be arriving.
+// Between frames it checks idle words, and one that names a gap of 1 to 1,024
+// numbers becomes a mark descriptor. A frame's header is checked one word
+// after it ends, the staging buffer is taken one word later, and the payload
+// goes to staging 64 bits at a time through a 48-to-64-bit gearbox. The
+// payload CRC is compared in the cycle after the last body word and the
+// descriptor written in the next. A run of bad words, or of frames that fail
+// a CRC, is taken as a lost link.
 module deframer
   import mildew_pkg::*;
   import link_pkg::*;
 #(
   parameter int PAYLOAD_BYTES = 4096,
-  parameter int LOSS_RUN      = 32
+  parameter int LOSS_RUN      = 32,
+  parameter int LOSS_FRAMES   = 4
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       core_rst,
   input  logic [47:0]                word,
   input  logic                       aligned,
   input  logic [7:0]                 epoch,
@@ -89,7 +91,7 @@ module deframer
 
   logic [47:0] in_word;
   logic        in_aligned, in_start, in_idle, in_training;
-  logic [31:0] term_full, term_two, term_write_last;
+  logic [31:0] term_full, term_two, term_write_last, term_header;
 
   always_ff @(posedge clk) begin
     in_word         <= early_word;
@@ -98,6 +100,7 @@ module deframer
     in_idle         <= (early_idle[0] ^ early_idle[1] ^ IDLE_CONSTANT) == early_word[15:0];
     term_full       <= early_full[0] ^ early_full[1] ^ early_full[2];
     term_two        <= early_two[0] ^ early_two[1] ^ early_two[2];
+    term_header     <= early_two[0] ^ early_two[1] ^ early_two[2] ^ ~early_word[31:0];
     term_write_last <= early_write_last[0] ^ early_write_last[1] ^ early_write_last[2];
   end
 
@@ -117,37 +120,34 @@ module deframer
 
   state_t      state;
   logic [9:0]  index;
-  logic [9:0]  body_last;
+  logic [9:0]  body_before_last;
   logic        release_frame;
   logic [31:0] header_crc_running, body_crc;
-  logic [31:0] header_crc_computed;
+  logic [7:0]  header_crc_nonzero;
   logic [31:0] seq, seq_next;
   logic [47:0] block;
   logic [15:0] tenant;
-  logic [1:0]  frame_type;
-  logic [31:0] body_crc_expected, header_crc_expected;
-  logic        header_ok, granted;
-  logic [5:0]  bad_run;
-  logic        last_body_word;
-
-  assign last_body_word = index == body_last;
+  logic        type_ok;
+  logic [31:0] body_crc_expected;
+  logic        header_ok, header_bad, granted;
+  logic        body_first, last_body_word;
 
   // frame end: the payload CRC is compared one cycle after the last body
   // word, and the descriptor is written in the cycle after that
   logic        end_compare, end_pending, end_good;
-  logic [31:0] end_crc;
+  logic [31:0] end_crc_write, end_crc_release;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       end_compare <= 1'b0;
       end_pending <= 1'b0;
     end else begin
-      end_compare <= state == BODY && last_body_word && header_ok;
+      end_compare <= last_body_word && header_ok;
       end_pending <= end_compare;
     end
 
   always_ff @(posedge clk)
-    end_good <= end_crc == body_crc_expected;
+    end_good <= (release_frame ? end_crc_release : end_crc_write) == body_crc_expected;
 
   // header fields
   always_ff @(posedge clk) begin
@@ -163,13 +163,11 @@ module deframer
           tenant      <= in_word[15:0];
         end
         2'd2: begin
-          frame_type               <= in_word[33:32];
+          type_ok                  <= in_word[33:32] == TYPE_WRITE || in_word[33:32] == TYPE_RELEASE;
           body_crc_expected[31:16] <= in_word[15:0];
         end
-        default: begin
+        default:
           body_crc_expected[15:0] <= in_word[47:32];
-          header_crc_expected     <= in_word[31:0];
-        end
       endcase
     end
   end
@@ -179,53 +177,70 @@ module deframer
     return crc_pkg::crc32c_apply(matrix, {32'd0, crc});
   endfunction
 
+  // The received header CRC is folded into the last header term, inverted,
+  // so a good header leaves zero. It is kept as one bit a nibble, and the
+  // check on body word 0 is an OR of eight flops.
+  function automatic logic [7:0] nibbles_nonzero(input logic [31:0] value);
+    logic [7:0] result;
+    for (int n = 0; n < 8; n++)
+      result[n] = |value[4*n +: 4];
+    return result;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (state != HEADER)
       header_crc_running <= crc_pkg::CRC32C_INIT;
     else if (index[1:0] != 2'd3)
       header_crc_running <= advance(STATE_FULL, header_crc_running) ^ term_full;
     else
-      header_crc_computed <= ~(advance(STATE_TWO, header_crc_running) ^ term_two);
+      header_crc_nonzero <= nibbles_nonzero(advance(STATE_TWO, header_crc_running) ^ term_header);
 
     if (state != BODY)
       body_crc <= crc_pkg::CRC32C_INIT;
     else
       body_crc <= advance(STATE_FULL, body_crc) ^ term_full;
 
-    if (state == BODY && last_body_word)
-      end_crc <= ~(release_frame ? advance(STATE_RELEASE, body_crc) ^ term_two
-                                 : advance(STATE_WRITE, body_crc) ^ term_write_last);
+    // Both frame types are finished, and the type picks one at the compare.
+    if (last_body_word) begin
+      end_crc_write   <= ~(advance(STATE_WRITE, body_crc) ^ term_write_last);
+      end_crc_release <= ~(advance(STATE_RELEASE, body_crc) ^ term_two);
+    end
   end
 
   // sequencer
-  logic header_error, word_error, overrun;
+  // Body words are marked by flags registered a cycle ahead, and the header
+  // check acts in two steps. The check itself and what hangs straight off it
+  // (staging request, header_ok, events) take body word 0. The change of
+  // state to discard follows on body word 1 from a registered verdict, to
+  // keep the compare out of the state and index logic.
+  logic header_error, header_crc_bad, word_error, overrun;
+
+  assign header_crc_bad = body_first && header_crc_nonzero != '0;
+  assign header_error   = header_crc_bad || (body_first && !type_ok);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state         <= HUNT;
-      index         <= '0;
-      body_last     <= '0;
-      release_frame <= 1'b0;
-      header_ok     <= 1'b0;
-      granted       <= 1'b0;
-      bad_run       <= '0;
-      link_failed   <= 1'b0;
+      state            <= HUNT;
+      index            <= '0;
+      body_before_last <= '0;
+      release_frame    <= 1'b0;
+      body_first       <= 1'b0;
+      last_body_word   <= 1'b0;
+      header_ok        <= 1'b0;
+      header_bad       <= 1'b0;
+      granted          <= 1'b0;
     end else begin
+      body_first     <= state == HEADER && index[1:0] == 2'd3;
+      last_body_word <= state == BODY && index == body_before_last;
+      header_bad     <= header_error;
+      if (body_first)
+        header_ok <= !header_error;
+
       case (state)
         HUNT:
-          if (in_aligned) begin
-            if (in_start) begin
-              state   <= HEADER;
-              index   <= '0;
-              bad_run <= '0;
-            end else if (in_idle) begin
-              bad_run <= '0;
-            end else if (!in_training) begin
-              if (bad_run != 6'(LOSS_RUN))
-                bad_run <= bad_run + 1'b1;
-              else
-                link_failed <= 1'b1;
-            end
+          if (in_aligned && in_start) begin
+            state <= HEADER;
+            index <= '0;
           end
 
         HEADER: begin
@@ -235,25 +250,25 @@ module deframer
             index <= '0;
           end
           if (index[1:0] == 2'd2) begin
-            release_frame <= in_word[33:32] == TYPE_RELEASE;
-            body_last     <= (in_word[33:32] == TYPE_RELEASE) ? 10'(RELEASE_WORDS - 1) : 10'(WRITE_WORDS - 1);
+            release_frame    <= in_word[33:32] == TYPE_RELEASE;
+            body_before_last <= (in_word[33:32] == TYPE_RELEASE) ? 10'(RELEASE_WORDS - 2) : 10'(WRITE_WORDS - 2);
           end
         end
 
         BODY: begin
           index <= index + 1'b1;
-          if (index == 0) begin
-            header_ok <= header_crc_computed == header_crc_expected &&
-                         (frame_type == TYPE_WRITE || frame_type == TYPE_RELEASE);
-            granted   <= 1'b0;
-            if (header_crc_computed != header_crc_expected ||
-                !(frame_type == TYPE_WRITE || frame_type == TYPE_RELEASE)) begin
-              state <= DISCARD;
-              index <= 10'(WRITE_WORDS - 1);
+          if (body_first)
+            granted <= 1'b0;
+          if (alloc_request)
+            granted <= alloc_grant;
+          if (header_bad) begin
+            state <= DISCARD;
+            index <= 10'(WRITE_WORDS - 2);
+            if (in_start) begin
+              state <= HEADER;
+              index <= '0;
             end
           end
-          if (index == 1)
-            granted <= alloc_grant;
           if (last_body_word)
             state <= HUNT;
         end
@@ -281,10 +296,7 @@ module deframer
     if (rst)
       alloc_request <= 1'b0;
     else
-      alloc_request <= state == BODY && index == 0 && !header_error;
-  assign header_error  = state == BODY && index == 0 &&
-                         (header_crc_computed != header_crc_expected ||
-                          !(frame_type == TYPE_WRITE || frame_type == TYPE_RELEASE));
+      alloc_request <= body_first && !header_error;
   assign word_error    = state == HUNT && in_aligned && !in_start && !in_idle && !in_training;
   assign overrun       = alloc_request && !alloc_grant;
 
@@ -337,34 +349,61 @@ module deframer
   logic        last_known;
   descriptor_t frame_descriptor, mark_descriptor;
 
-  logic [31:0] written_next;
+  logic [31:0] written_next, reference;
   logic        written;
 
-  // The mark test sees a descriptor offered in the same cycle, so one idle
-  // number gives one mark however the words line up with a frame's end. It
-  // takes the offer as written, to keep the FIFO's ready off this path. If
-  // the FIFO refused it, the number is not recorded and the next idle word
-  // makes the mark.
   assign written      = desc_valid && desc_ready;
   assign written_next = end_pending ? seq_next : mark_seq;
+  assign reference    = desc_valid ? written_next : last_next;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      mark_pending <= 1'b0;
-      last_known   <= 1'b0;
-    end else begin
-      mark_pending <= state == HUNT && in_aligned && !in_start && in_idle &&
-                      !(desc_valid ? in_word[47:16] == written_next
-                                   : last_known && in_word[47:16] == last_next);
-      if (written) begin
-        last_known <= 1'b1;
-        last_next  <= written_next;
-      end
+  // The number last written is what the collector expects next, so it is
+  // kept through an rx reset and cleared only with the core.
+  always_ff @(posedge clk or posedge core_rst)
+    if (core_rst) begin
+      last_known <= 1'b0;
+      last_next  <= '0;
+    end else if (written) begin
+      last_known <= 1'b1;
+      last_next  <= written_next;
     end
+
+  // idle words, judged a cycle after they arrive
+  // The offset is the distance from the expected number, less one, so a
+  // gap of 1 to 1,024 is a zero in its top 22 bits. The reference takes an
+  // offer of the same cycle as written, to keep the FIFO's ready off this
+  // path. An offer in the judging cycle moves the reference again, so that
+  // idle word is passed over and the next one decides.
+  logic        idle_seen, idle_known;
+  logic [31:0] idle_seq, idle_offset;
+  logic        idle_near, idle_same, idle_judged, idle_far;
+
+  always_ff @(posedge clk) begin
+    idle_seq    <= in_word[47:16];
+    idle_offset <= in_word[47:16] + ~reference;
   end
 
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      idle_seen  <= 1'b0;
+      idle_known <= 1'b0;
+    end else begin
+      idle_seen  <= state == HUNT && in_aligned && !in_start && in_idle;
+      idle_known <= desc_valid || last_known;
+    end
+
+  assign idle_near   = idle_offset[31:10] == '0;
+  assign idle_same   = idle_offset == '1;
+  assign idle_judged = idle_seen && !desc_valid;
+  assign idle_far    = idle_judged && idle_known && !idle_near && !idle_same;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      mark_pending <= 1'b0;
+    else
+      mark_pending <= idle_judged && (!idle_known || idle_near);
+
   always_ff @(posedge clk)
-    mark_seq <= in_word[47:16];
+    mark_seq <= idle_seq;
 
   always_comb begin
     frame_descriptor        = '0;
@@ -398,6 +437,63 @@ module deframer
   assign alloc_commit = end_pending && granted && end_good && desc_ready;
   assign alloc_abort  = end_pending && granted && !(end_good && desc_ready);
 
+  // link loss: a run of bad words, or of frames that fail a CRC
+  // Word classes are delayed to line up with the idle verdicts, a cycle
+  // after those are taken.
+  logic [1:0] hunt_error, hunt_start;
+  logic       idle_good, idle_bad;
+  logic       run_bad, run_good;
+  logic       header_crc_failed, frame_bad;
+  logic [5:0] bad_run;
+  logic [2:0] bad_frames;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      hunt_error        <= '0;
+      hunt_start        <= '0;
+      idle_good         <= 1'b0;
+      idle_bad          <= 1'b0;
+      header_crc_failed <= 1'b0;
+    end else begin
+      hunt_error        <= {hunt_error[0], word_error};
+      hunt_start        <= {hunt_start[0], state == HUNT && in_aligned && in_start};
+      idle_good         <= idle_seen && !idle_far;
+      idle_bad          <= idle_far;
+      header_crc_failed <= header_crc_bad;
+    end
+
+  // An idle word that names a number behind the expected one or too far
+  // ahead is counted as a word error but leaves the run alone, because a
+  // controller that resyncs on purpose announces the new number for a while.
+  assign run_bad   = hunt_error[1];
+  assign run_good  = hunt_start[1] || idle_good;
+  assign frame_bad = header_crc_failed || (end_pending && !end_good);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      bad_run     <= '0;
+      bad_frames  <= '0;
+      link_failed <= 1'b0;
+    end else begin
+      if (run_good)
+        bad_run <= '0;
+      else if (run_bad) begin
+        if (bad_run != 6'(LOSS_RUN))
+          bad_run <= bad_run + 1'b1;
+        else
+          link_failed <= 1'b1;
+      end
+
+      if (end_pending && end_good)
+        bad_frames <= '0;
+      else if (frame_bad) begin
+        if (bad_frames != 3'(LOSS_FRAMES - 1))
+          bad_frames <= bad_frames + 1'b1;
+        else
+          link_failed <= 1'b1;
+      end
+    end
+
   // events
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -407,7 +503,7 @@ module deframer
       events[EVENT_HEADER_ERROR] <= header_error;
       events[EVENT_CRC_ERROR]    <= end_pending && granted && !end_good;
       events[EVENT_OVERRUN]      <= overrun;
-      events[EVENT_WORD_ERROR]   <= word_error;
+      events[EVENT_WORD_ERROR]   <= hunt_error[1] || idle_bad;
     end
 
 endmodule

@@ -103,6 +103,7 @@ module receive_logic
   deframer #(.PAYLOAD_BYTES(PAYLOAD_BYTES)) frames (
     .clk           (rx_clk),
     .rst           (rx_rst),
+    .core_rst      (rx_core_rst),
     .word          (word),
     .aligned       (rx_aligned),
     .epoch         (rx_epoch),

@@ -40,6 +40,7 @@ module rx_align #(
   logic [3:0]          phase;
   logic [6:0]          timer;
   logic [TAP_BITS-1:0] tap;
+  logic                tap_last;
   logic [1:0]          move_step;
   logic                marker_mode;
 
@@ -49,6 +50,11 @@ module rx_align #(
       phase <= '0;
     else
       phase <= phase + 1'b1;
+
+  // The last-tap test is registered. The tap moves at most once in four
+  // cycles, and the test is read at least three cycles after a move.
+  always_ff @(posedge clk)
+    tap_last <= tap == TAP_BITS'(TAPS - 1);
 
   // per-pair capture and observation
   logic [PAIRS-1:0][3:0]          previous;
@@ -241,21 +247,28 @@ module rx_align #(
   end
 
   // assembled word check
+  // The word compares are registered and counted a cycle later, against the
+  // phase of the cycle before, and the check waits one more cycle for them.
   logic [4:0] marker_count;
   logic       verify_error;
   logic [3:0] marker_seen_phase;
+  logic       verify_seen, word_marker, word_fill;
 
   always_ff @(posedge clk) begin
+    verify_seen <= state == VERIFY;
+    word_marker <= word == mildew_pkg::TRAIN_MARKER;
+    word_fill   <= word == mildew_pkg::TRAIN_FILL;
+
     if (state == VERIFY_SETTLE) begin
       marker_count <= '0;
       verify_error <= 1'b0;
-    end else if (state == VERIFY) begin
-      if (word == mildew_pkg::TRAIN_MARKER) begin
+    end else if (verify_seen) begin
+      if (word_marker) begin
         marker_count <= marker_count + 1'b1;
-        if (marker_count != 0 && marker_seen_phase != phase)
+        if (marker_count != 0 && marker_seen_phase != phase_seen)
           verify_error <= 1'b1;
-        marker_seen_phase <= phase;
-      end else if (word != mildew_pkg::TRAIN_FILL) begin
+        marker_seen_phase <= phase_seen;
+      end else if (!word_fill) begin
         verify_error <= 1'b1;
       end
     end
@@ -304,7 +317,7 @@ module rx_align #(
           state <= BEST;
 
         BEST:
-          if (tap == TAP_BITS'(TAPS - 1)) begin
+          if (tap_last) begin
             state <= CENTER_LOAD;
             timer <= 7'd3;
           end else begin
@@ -335,7 +348,7 @@ module rx_align #(
           move_step <= move_step + 1'b1;
           if (move_step == 2'd3) begin
             tap <= tap + 1'b1;
-            if (tap == TAP_BITS'(TAPS - 1)) begin
+            if (tap_last) begin
               state <= BIT_SETTLE;
               timer <= 7'(SETTLE_CYCLES - 1);
             end
@@ -364,7 +377,7 @@ module rx_align #(
               state <= MARK_SETTLE;
               timer <= 7'(SETTLE_CYCLES - 1);
             end else begin
-                state <= LOAD;
+              state <= LOAD;
               timer <= 7'd3;
             end
           end
@@ -390,7 +403,7 @@ module rx_align #(
             if (all_good) begin
               state <= SKEW;
             end else begin
-                state <= LOAD;
+              state <= LOAD;
               timer <= 7'd3;
             end
           end
@@ -398,7 +411,7 @@ module rx_align #(
         SKEW:
           if (skew_done) begin
             if (skew_max - skew_min > 5'(MAX_SKEW)) begin
-                state <= LOAD;
+              state <= LOAD;
               timer <= 7'd3;
             end else begin
               state <= VERIFY_SETTLE;
@@ -413,16 +426,18 @@ module rx_align #(
           end
 
         VERIFY:
-          if (timer == 0)
+          if (timer == 0) begin
             state <= VERIFY_CHECK;
+            timer <= 7'd1;
+          end
 
         VERIFY_CHECK:
-          begin
+          if (timer == 0) begin
             if (!verify_error && marker_count == 5'd2) begin
               state   <= LOCKED;
               aligned <= 1'b1;
             end else begin
-                state <= LOAD;
+              state <= LOAD;
               timer <= 7'd3;
             end
           end

@@ -56,11 +56,11 @@ module staging
   end
 
   // receive side
-  logic [BUFFERS-1:0] toggle_synced, toggle_seen, busy;
-  logic [2:0]         turn;
-  logic               open;
-  logic               take_buffer;
-  logic               lane_has_free;
+  logic [BUFFERS-1:0]    toggle_synced, toggle_seen, freed, busy, busy_ahead;
+  logic [LANE_COUNT-1:0] lane_free, first_busy;
+  logic [2:0]            turn;
+  logic                  open;
+  logic                  take_buffer;
 
   cdc_sync #(.WIDTH(BUFFERS)) toggle_sync (
     .clk (rx_clk),
@@ -68,19 +68,27 @@ module staging
     .q   (toggle_synced)
   );
 
-  // The grant is registered, so a request sees the state of the cycle
-  // before. Busy flags only clear in between, because the previous grant
-  // is at least a header away, so the only cost is that a buffer given back
-  // in that very cycle is missed.
-  assign lane_has_free = !busy[2*turn] || !busy[2*turn + 1];
+  // The grant is registered from the busy flags as they will be in the
+  // request's cycle, so a buffer given back just before it is seen. Each
+  // lane's share of that is worked out a cycle ahead, with the frees still
+  // in the synchronizer, and only the lane's turn is selected before the
+  // grant. Grants and aborts move the flags in between, but the next request
+  // is a header away.
+  assign busy_ahead = busy & ~freed & ~(toggle_synced ^ toggle_seen);
+
+  always_ff @(posedge rx_clk)
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      lane_free[l]  <= !busy_ahead[2*l] || !busy_ahead[2*l + 1];
+      first_busy[l] <= busy_ahead[2*l];
+    end
 
   always_ff @(posedge rx_clk or posedge alloc_rst)
     if (alloc_rst) begin
       alloc_grant <= 1'b0;
       take_buffer <= 1'b0;
     end else begin
-      alloc_grant <= !open && lane_has_free && !(alloc_request && alloc_grant);
-      take_buffer <= busy[2*turn];
+      alloc_grant <= !open && lane_free[turn] && !(alloc_request && alloc_grant);
+      take_buffer <= first_busy[turn];
     end
 
   // The end of a frame is taken a cycle late, to keep the descriptor FIFO's
@@ -97,8 +105,8 @@ module staging
       abort  <= alloc_abort;
     end
 
-  // While in reset the seen toggles follow the synchronized ones, so a core
-  // reset that clears the toggles is not taken for a wave of frees.
+  // A core reset clears the toggles on both sides. A change still in the
+  // synchronizer as it ends can only free a buffer that is free already.
   always_ff @(posedge rx_clk or posedge alloc_rst) begin
     if (alloc_rst) begin
       busy        <= '0;
@@ -107,9 +115,11 @@ module staging
       open_lane   <= '0;
       open_buffer <= 1'b0;
       toggle_seen <= '0;
+      freed       <= '0;
     end else begin
       toggle_seen <= toggle_synced;
-      busy        <= busy & ~(toggle_synced ^ toggle_seen);
+      freed       <= toggle_synced ^ toggle_seen;
+      busy        <= busy & ~freed;
 
       if (alloc_request && alloc_grant) begin
         busy[2*turn + int'(take_buffer)] <= 1'b1;
@@ -126,16 +136,20 @@ module staging
     end
   end
 
-  // hold-off level, counted and compared in separate cycles
-  logic [4:0] busy_count;
+  // hold-off level, counted by halves, summed and compared in three cycles
+  logic [1:0][3:0] busy_half;
+  logic [4:0]      busy_count;
 
   always_ff @(posedge rx_clk or posedge alloc_rst)
     if (alloc_rst) begin
+      busy_half  <= '0;
       busy_count <= '0;
       hold_off   <= 1'b0;
     end else begin
-      busy_count <= 5'($countones(busy));
-      hold_off   <= 5'(BUFFERS) - busy_count < 5'(HOLD_OFF_FREE);
+      busy_half[0] <= 4'($countones(busy[BUFFERS/2-1:0]));
+      busy_half[1] <= 4'($countones(busy[BUFFERS-1:BUFFERS/2]));
+      busy_count   <= 5'(busy_half[0]) + 5'(busy_half[1]);
+      hold_off     <= 5'(BUFFERS) - busy_count < 5'(HOLD_OFF_FREE);
     end
 
   // write pipeline
