@@ -43,7 +43,8 @@ register, which raised the placed estimate from about 59 MHz to at most
 77 MHz, but did not relieve the congestion.
 
 Version 5 was run with router2's congestion heat maps. Summed over the first
-pass, the overuse by net is led by the banks' own wiring:
+pass of the heap-placed run, the overuse by net is led by the banks' own
+wiring:
 
 | Nets | Overuse |
 |---|---|
