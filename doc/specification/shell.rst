@@ -271,8 +271,8 @@ after the current cycle's transfer.
 
 With ``DEPTH_LOG2`` of 7 or more (parameter ``OUTPUT_REGISTER``), a fabric
 register follows the RAM's read register. A DP16KD output reaches the fabric
-4.10 ns after the clock in nextpnr's timing model, which leaves too little of
-a 167 MHz cycle for whatever reads ``rd_data``. Such a FIFO holds one more
+4.1 to 4.3 ns after the clock in nextpnr's timing model, which leaves too
+little of a 167 MHz cycle for whatever reads ``rd_data``. Such a FIFO holds one more
 entry, and an entry takes one more read cycle to come out.
 
 Reset handshake
@@ -300,10 +300,13 @@ side is reset for three cycles:
    pending bit.
 3. The read side drops the echo, and leaves hold once it also sees the
    write reset level low. The write side leaves hold when the echo is low,
-   and can take a write two cycles later.
+   and can take a write from its third cycle out of hold.
 
 Both sides leave hold with both pointers at zero, and neither leaves before
-the other's pointer was cleared.
+the other's pointer was cleared. A transfer accepted by the other side in the
+three cycles before it sees the reset is emptied with the rest. If the other
+side's clock is stopped, the side that was reset stays in hold until that
+clock runs again.
 
 The write side's binary copy of the read pointer is one register further
 from the read side than the echo that ends hold. With a read clock much
@@ -313,10 +316,7 @@ in its binary copy on the same edge on which it leaves hold. We therefore
 keep ``full`` set for one more write cycle after hold (``wr_settling``), so
 the first decision of ``full`` uses a copy with a cycle to spare, as before
 the register was added. The read side decides from the synchronized Gray
-pointer itself, so its margin is unchanged. A transfer accepted by the other side in the
-three cycles before it sees the reset is emptied with the rest. If the other
-side's clock is stopped, the side that was reset stays in hold until that
-clock runs again.
+pointer itself, so its margin is unchanged.
 
 
 Result store and framer
