@@ -1,0 +1,133 @@
+# Out-of-context timing of the crossing FIFO
+
+The receive logic and the SDRAM controller both missed their out-of-context
+targets inside `cdc_fifo`. In the receive logic the worst `rx_clk` path ran
+from the synchronized read pointer of the descriptor FIFO through the Gray to
+binary conversion and the subtract into `wr_ready`, and from there to the
+write enable of every distributed RAM cell. The SDRAM controller had the same
+path in the write side of its up FIFO, ending at the block RAM's address and
+write enable.
+
+We changed the FIFO in three places:
+
+- The write side converts the synchronized read pointer to binary in a
+  register of its own, and decides `full` into a flop for the pointer after
+  the current cycle's write. `wr_ready` is then two flops and a gate.
+- The read side decides "not empty" into a flop, comparing the synchronized
+  Gray write pointer with its own pointer after the current cycle's load.
+- A FIFO with `DEPTH_LOG2` of 7 or more takes the block RAM output into a
+  fabric register before `rd_data`. With only the conversion registered, the
+  SDRAM controller's earlier run found the down FIFO's block RAM output
+  (4.10 ns clock to output) going straight into the sequencer's skid buffer
+  as the worst `sdram_clk` path of seed 1.
+
+Both flags use a copy of the other pointer one cycle older than before, which
+only delays full and empty. The write side keeps `full` set for one cycle
+after its reset hold, so it never decides from a copy that the handshake has
+not yet covered. The shell specification gives the reasoning.
+
+## Runs
+
+Each unit was synthesized and placed from the repository at the commit
+before this record, with the old and the new `cdc_fifo` in turn. We used
+Yosys 0.69 (`read_slang`, `synth_ecp5 -nowidelut`) and nextpnr-ecp5 0.11.1 with
+`--85k --package CABGA554 --speed 8 --out-of-context --placer static` on
+seeds 1 to 4, side by side.
+
+- `receive_logic`, with a pre-pack script setting `ctx.addClock("rx_clk", 200)`
+  and `ctx.addClock("core_clk", 120)`. No region was given.
+- `sdram_ctrl`, synthesized with `-G OUT_OF_CONTEXT=1` and then
+  `setattr -unset syn_useioff t:TRELLIS_FF`, routed with `--router router2`.
+  A pre-place script confined the logic to the floorplan's `sdram` rectangle
+  (X 18 to 97, Y 2 to 9), put the two DP16KD on the floorplan's first two
+  `sdram_controller` sites in EBR row 22, and set 167 MHz on `sdram_clk` and
+  120 MHz on `core_clk`.
+- `cdc_fifo` alone, with no region, in the shapes of the three instances:
+  the descriptor FIFO (114 bits, 32 entries, write 200 MHz, read 120 MHz), the
+  down FIFO (33 bits, 512 entries, write 120 MHz, read 167 MHz) and the up
+  FIFO (36 bits, 512 entries, write 167 MHz, read 120 MHz), seeds 1 and 2.
+
+## Result
+
+| Unit and clock | Target | Old FIFO, seeds 1 to 4 | New FIFO, seeds 1 to 4 |
+|---|---|---|---|
+| `receive_logic` `rx_clk` | 200 MHz | 135.1, 146.5, 146.4, 142.9 | 169.8, 159.4, 167.3, 161.5 |
+| `receive_logic` `core_clk` | 120 MHz | 136.2, 138.2, 145.2, 125.9 | 134.2, 124.8, 142.8, 140.6 |
+| `sdram_ctrl` `sdram_clk` | 167 MHz | 135.4, 129.6, 122.9, 116.4 | 167.1, 149.4, 170.5, 159.1 |
+| `sdram_ctrl` `core_clk` | 120 MHz | 130.3, 147.8, 129.0, 129.8 | 162.4, 165.7, 167.1, 165.2 |
+
+```
+old  ERROR: Max frequency for clock   'rx_clk': 135.06 MHz (FAIL at 200.00 MHz)
+     clk-to-q  0.40  0.40 Source descriptor_fifo.rd_gray_sync.sync_stage_TRELLIS_FF_Q_8.Q
+     setup     0.27  7.40 Source descriptor_fifo.memory.0.13$DPRAM_COMB3.WRE
+old  ERROR: Max frequency for clock 'sdram_clk': 116.43 MHz (FAIL at 167.00 MHz)
+     clk-to-q  0.40  0.40 Source up_fifo.rd_gray_sync.sync_stage_TRELLIS_FF_Q_1.Q
+     setup     0.20  8.59 Source up_fifo.memory.0.0.ADA3
+new  Info: Max frequency for clock 'sdram_clk': 170.50 MHz (PASS at 167.00 MHz)
+     clk-to-q  4.26  4.26 Source down_fifo.memory.0.0.DOB6
+     setup     0.00  5.86 Source down_fifo.output_stage.out_data_TRELLIS_FF_Q_24.M
+```
+
+With the old FIFO its write side sets the worst path of `rx_clk` and of
+`sdram_clk` on every seed (6.8 to 8.6 ns). With the new FIFO no path of
+`cdc_fifo` is the worst of `rx_clk` on any seed. The rx figure is now set by
+the aligner's marker check and the deframer's header check (5.9 to 6.3 ns,
+six or seven LUT levels, about three quarters routing). The `sdram_clk`
+figure is set by the sequencer's skid buffer, refresh and wait counters on
+seeds 1, 2 and 4 (6.0 to 6.7 ns). On seed 3 the worst path is the down FIFO's
+block RAM into its new output register, 4.26 ns in the RAM and 1.60 ns of
+route from EBR row 22 down into the region, and it passes.
+
+Alone, the new FIFO meets every target on both seeds, and the old one misses
+the descriptor FIFO's 200 MHz write side.
+
+| Shape and clock | Target | Old FIFO | New FIFO |
+|---|---|---|---|
+| descriptor, write | 200 MHz | 170.5, 165.7 | 243.8, 255.5 |
+| down, read | 167 MHz | 211.1, 236.1 | 190.4, 197.2 |
+| up, write | 167 MHz | 174.5, 165.9 | 241.8, 257.7 |
+
+The down FIFO's read side is slower alone than before because its worst path
+is now the block RAM output into the new register (5.25 ns), which had been
+the consumer's problem before.
+
+The changes cost 14 LUT4 and 16 flip-flops in `receive_logic` (5,077 to
+5,091 LUT4) and 65 LUT4 and 119 flip-flops in `sdram_ctrl` (515 to 580 LUT4),
+most of it the two 36-bit and 33-bit output registers.
+
+## Behaviour
+
+A testbench of the FIFO (kept outside the repository) writes counting
+values with random valid and ready, resets either side 300 times for 1 to 12
+cycles, sometimes twice in a row, and checks that no value is read twice, out
+of order or from before a reset, that none written after a reset is lost,
+that `wr_level` never exceeds the depth, that neither side is ready or valid
+in its first cycle out of hold, and that the write side's binary copy of the
+read pointer is zero when it leaves hold. It ran in Icarus at write to read
+clock frequency ratios of 1.7, 0.6, 6 and 0.17 with 8 entries, 0.83 with 32
+entries, and 1.2 and 0.83 with 512 entries, and passed all seven. Three planted faults were
+each caught:
+
+| Fault | Caught in |
+|---|---|
+| `full` decided without the current write | all seven runs (overflow, `wr_level` above the depth) |
+| "not empty" decided without the current load | five of the seven, all but the two with the write clock 1.7 and 6 times the read clock (entries read twice or out of order) |
+| one more register in the binary copy of the read pointer | the run with a write clock six times the read clock (stale pointer out of hold) |
+
+The third fault is caught only where the read clock is much slower, which is
+the case the extra cycle of `full` after hold is there for. The unit
+testbenches (`tests/run.sh unit`, seven tests) passed with the new FIFO.
+
+## Not checked
+
+- The rx target of 200 MHz is still missed on every seed, now in the receive
+  logic's own paths, and the `sdram_clk` target on seeds 2 and 4 in the
+  sequencer's own paths.
+- The receive logic was placed without a region, so its figures are on the
+  optimistic side.
+- The down FIFO's block RAM sits in EBR row 22, outside the `sdram` rectangle
+  (rows 2 to 9), and its output register is placed inside. That route (1.6 to
+  1.9 ns) is the floorplan's, and the FIFO cannot shorten it.
+- nextpnr reported no hold analysis in these runs.
+- The synchronizer flops themselves see no metastability in simulation, so
+  the testbench checks the handshake's cycle counts, not a late capture.
