@@ -210,14 +210,14 @@ nor end the run of 33, because a controller that resyncs on purpose
 announces its new number with idle words until the frame goes out. Such a
 controller therefore adds one link word error per idle word.
 
-The idle test takes two cycles. The distance less one is registered in the
-first (``idle_offset``, a gap of 1 to 1,024 has its top 22 bits zero), and
-the verdict is taken in the second. The first cycle counts a descriptor
-offered in that same cycle as written, which keeps the FIFO's ready off the
-path. If a descriptor is offered in the second cycle, the reference has
-moved again, so that idle word is passed over and the next one decides. If
-the FIFO refuses an offered mark, its number is not recorded and a later
-idle word makes the mark again.
+The idle test takes two cycles. The first registers the top 22 bits of the
+distance less one (``idle_offset``, zero for a gap of 1 to 1,024) and an
+equality flag, both against the registered number only, and the second takes
+the verdict. A descriptor offered in either cycle moves that number, so the
+idle word is passed over and a later one decides. Idle words repeat until
+the next frame, so the only cost is a mark that comes two words later, and a
+frame header reports any gap itself. If the FIFO refuses an offered mark,
+its number is not recorded and a later idle word makes the mark again.
 
 The descriptor FIFO takes 32 descriptors. When it is full the descriptor is
 dropped, and with it the frame's buffer. The frame then shows up as a gap at

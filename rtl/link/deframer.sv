@@ -349,12 +349,11 @@ module deframer
   logic        last_known;
   descriptor_t frame_descriptor, mark_descriptor;
 
-  logic [31:0] written_next, reference;
+  logic [31:0] written_next;
   logic        written;
 
   assign written      = desc_valid && desc_ready;
   assign written_next = end_pending ? seq_next : mark_seq;
-  assign reference    = desc_valid ? written_next : last_next;
 
   // The number last written is what the collector expects next, so it is
   // kept through an rx reset and cleared only with the core.
@@ -368,32 +367,35 @@ module deframer
     end
 
   // idle words, judged a cycle after they arrive
-  // The offset is the distance from the expected number, less one, so a
-  // gap of 1 to 1,024 is a zero in its top 22 bits. The reference takes an
-  // offer of the same cycle as written, to keep the FIFO's ready off this
-  // path. An offer in the judging cycle moves the reference again, so that
-  // idle word is passed over and the next one decides.
-  logic        idle_seen, idle_known;
-  logic [31:0] idle_seq, idle_offset;
-  logic        idle_near, idle_same, idle_judged, idle_far;
+  // The offset is the top 22 bits of the distance from the number last
+  // written, less one, so a gap of 1 to 1,024 leaves it zero. A descriptor
+  // offered in either cycle moves that number, so the idle word is passed
+  // over and a later one decides. Idle words repeat until the next frame,
+  // and a frame header reports any gap itself.
+  logic        idle_seen, idle_known, idle_offered, idle_same;
+  logic [31:0] idle_seq;
+  logic [21:0] idle_offset;
+  logic        idle_near, idle_judged, idle_far;
 
   always_ff @(posedge clk) begin
     idle_seq    <= in_word[47:16];
-    idle_offset <= in_word[47:16] + ~reference;
+    idle_offset <= 22'((in_word[47:16] + ~last_next) >> 10);
+    idle_same   <= in_word[47:16] == last_next;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      idle_seen  <= 1'b0;
-      idle_known <= 1'b0;
+      idle_seen    <= 1'b0;
+      idle_known   <= 1'b0;
+      idle_offered <= 1'b0;
     end else begin
-      idle_seen  <= state == HUNT && in_aligned && !in_start && in_idle;
-      idle_known <= desc_valid || last_known;
+      idle_seen    <= state == HUNT && in_aligned && !in_start && in_idle;
+      idle_known   <= last_known;
+      idle_offered <= desc_valid;
     end
 
-  assign idle_near   = idle_offset[31:10] == '0;
-  assign idle_same   = idle_offset == '1;
-  assign idle_judged = idle_seen && !desc_valid;
+  assign idle_near   = idle_offset == '0;
+  assign idle_judged = idle_seen && !idle_offered && !desc_valid;
   assign idle_far    = idle_judged && idle_known && !idle_near && !idle_same;
 
   always_ff @(posedge clk or posedge rst)

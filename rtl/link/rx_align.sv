@@ -179,7 +179,7 @@ module rx_align #(
   logic [PAIRS-1:0][2:0]        word_delay;
   logic [$clog2(PAIRS+1)-1:0]   skew_index;
   logic signed [4:0]            skew_max, skew_min;
-  logic                         skew_done;
+  logic                         in_skew, skew_first, skew_done;
 
   function automatic logic signed [4:0] offset_to_first(input logic [3:0] phase_p, input logic [3:0] phase_0);
     logic [3:0] difference;
@@ -187,6 +187,8 @@ module rx_align #(
     return {difference[3], difference};
   endfunction
 
+  // The sequencer keeps in_skew equal to state == SKEW, so that the skew
+  // steps below decode no state bits.
   always_ff @(posedge clk) begin
     if (state == BIT_CHECK)
       for (int p = 0; p < PAIRS; p++)
@@ -201,18 +203,20 @@ module rx_align #(
     // Offsets relative to pair 0 are taken modulo 16 into -8 to 7, so a skew of
     // up to seven words either way is resolved without ambiguity. They pass
     // the comparators one a cycle through a shift register.
-    if (state == SKEW && skew_index == 0 && !skew_done)
+    if (in_skew && skew_first && !skew_done)
       for (int p = 0; p < PAIRS; p++)
         marker_offset[p] <= offset_to_first(marker_phase[p], marker_phase[0]);
 
-    if (state != SKEW) begin
+    if (!in_skew) begin
       skew_index <= '0;
+      skew_first <= 1'b1;
       skew_max   <= '0;
       skew_min   <= '0;
       skew_done  <= 1'b0;
     end else if (!skew_done) begin
       skew_index <= skew_index + 1'b1;
-      if (skew_index == 0) begin
+      skew_first <= 1'b0;
+      if (skew_first) begin
         skew_queue <= '0;
         for (int p = 0; p < PAIRS; p++)
           skew_queue[p] <= offset_to_first(marker_phase[p], marker_phase[0]);
@@ -227,7 +231,7 @@ module rx_align #(
       end
     end
 
-    if (state == SKEW && skew_done)
+    if (in_skew && skew_done)
       for (int p = 0; p < PAIRS; p++)
         word_delay[p] <= 3'(skew_max - signed'(marker_offset[p]));
   end
@@ -284,6 +288,7 @@ module rx_align #(
       tap           <= '0;
       move_step     <= '0;
       aligned       <= 1'b0;
+      in_skew       <= 1'b0;
     end else begin
       if (timer != 0)
         timer <= timer - 1'b1;
@@ -401,7 +406,8 @@ module rx_align #(
         MARK_CHECK:
           begin
             if (all_good) begin
-              state <= SKEW;
+              state   <= SKEW;
+              in_skew <= 1'b1;
             end else begin
               state <= LOAD;
               timer <= 7'd3;
@@ -410,6 +416,7 @@ module rx_align #(
 
         SKEW:
           if (skew_done) begin
+            in_skew <= 1'b0;
             if (skew_max - skew_min > 5'(MAX_SKEW)) begin
               state <= LOAD;
               timer <= 7'd3;
