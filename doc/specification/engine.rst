@@ -391,3 +391,8 @@ Known limitations
   by construction, but no model run shows the block is needed.
 - The engine does not scrub corrected ways. A corrected way is written back
   as it was read.
+- The engine does not yet meet its out-of-context timing target of 120 MHz.
+  The best placed estimate is 81.7 MHz, and routing is congested around the
+  banks and has not completed (see the engine's out-of-context run record).
+- With ``lookup_enable`` clear, release frames are answered unresolved
+  (``sdram``) as well as write frames, because neither consults the index.
