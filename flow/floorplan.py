@@ -132,6 +132,12 @@ def apply(ctx):
         if block in BLOCKS and cell.type not in UNREGIONED_TYPES:
             region_of[name] = BLOCKS[block]
     for group in clusters(ctx):
+        # A distributed RAM needs three free slices of one tile, which a dense region runs out of late in
+        # strict legalisation, so it is left free and lands next to the logic that uses it.
+        if any(ctx.cells[name].type == "TRELLIS_RAMW" for name in group):
+            for name in group:
+                region_of.pop(name, None)
+            continue
         regions = [region_of[name] for name in group if name in region_of]
         if regions:
             chosen = max(set(regions), key=regions.count)

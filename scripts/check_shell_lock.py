@@ -30,7 +30,11 @@ def load(path):
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
         if not bel:
             sys.exit(f"check_shell_lock: {path}: {name} is not placed")
-        cells[name] = (cell["type"], bel)
+        kind = cell["type"]
+        # distributed RAM is left out of the regions by the floorplan
+        if kind == "TRELLIS_RAMW" or cell.get("parameters", {}).get("MODE") == "DPRAM":
+            kind = "DPRAM"
+        cells[name] = (kind, bel)
     return cells
 
 
@@ -48,7 +52,7 @@ def outside_region(cells):
     problems = []
     for name, (kind, bel) in cells.items():
         block = block_of(name)
-        if block not in SHELL_BLOCKS or kind in FIXED_TYPES:
+        if block not in SHELL_BLOCKS or kind in FIXED_TYPES or kind == "DPRAM":
             continue
         match = BEL.match(bel)
         if not inside(BLOCKS[block], int(match[1]), int(match[2])):
