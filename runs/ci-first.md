@@ -48,3 +48,21 @@ row 4 was drawn in its place.
 
 Synthesis and packing of both variants passed, with the pin check on the
 real top. The short top-level run built and passed for variant B as well.
+
+## Fault step after the unit suite was repaired
+
+Once the entry-code testbench followed the cache bank's new read latency,
+we ran `tests/faults/run.sh` again on commit afcf5c8, with every copy taken
+from that commit. The unit suite passed on the clean copy, and each planted
+fault was caught by the testbench of its own unit:
+
+```
+fault 1: caught by 'make pin-probe'            (check_pins: rx_clk: IO_TYPE LVCMOS25, planned LVDS)
+fault 2: listed as equivalent
+fault 3: caught by 'bash tests/run.sh unit'    (failed: unit-hash-B-256)
+fault 4: caught by 'bash tests/run.sh unit'    (failed: unit-hash-A-256)
+faults: 3 caught, 0 missed
+```
+
+The whole `.ci/run` was not repeated after that, so its total time on the
+current tree is not known.
