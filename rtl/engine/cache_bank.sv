@@ -19,8 +19,9 @@ module cache_bank
 
   input  logic                  wr_enable,
   input  logic                  wr_install,
+  input  logic                  wr_clear,
   input  logic [SET_BITS-1:0]   wr_set,
-  input  logic [ENTRY_BITS-1:0] wr_entry,
+  input  logic [ENTRY_BITS-1:ENTRY_CHECK_LO] wr_check,
 
   input  logic                  install_capture,
   input  logic [6:0]            install_index,
@@ -63,23 +64,35 @@ module cache_bank
   // of the syndrome trees and the victim copy.
   logic                  wr_enable_q;
   logic                  wr_install_q;
+  logic                  wr_clear_q;
   logic [SET_BITS-1:0]   wr_set_q;
-  logic [ENTRY_BITS-1:0] wr_entry_q;
+  logic [ENTRY_BITS-1:ENTRY_CHECK_LO] wr_check_q;
   logic                  rd_enable_q;
   logic [SET_BITS-1:0]   rd_set_q;
+  logic [255:0]          fingerprint_q;
+  logic [47:0]           release_block_q;
 
   always_ff @(posedge clk) begin
-    wr_enable_q  <= wr_enable;
-    wr_install_q <= wr_install;
-    wr_set_q     <= wr_set;
-    wr_entry_q   <= wr_entry;
-    rd_enable_q  <= rd_enable;
-    rd_set_q     <= rd_set;
+    wr_enable_q     <= wr_enable;
+    wr_install_q    <= wr_install;
+    wr_clear_q      <= wr_clear;
+    wr_set_q        <= wr_set;
+    wr_check_q      <= wr_check;
+    rd_enable_q     <= rd_enable;
+    rd_set_q        <= rd_set;
+    fingerprint_q   <= fingerprint;
+    release_block_q <= release_block;
   end
+
+  // a commit writes the bank's own copy of the fingerprint and block
+  logic [ENTRY_BITS-1:0] commit_entry;
+
+  assign commit_entry = wr_clear_q ? '0
+                        : {wr_check_q, 45'd0, 1'b1, release_block_q, fingerprint_q};
 
   always_ff @(posedge clk) begin
     if (wr_enable_q)
-      ram[wr_set_q] <= wr_install_q ? install_entry : wr_entry_q;
+      ram[wr_set_q] <= wr_install_q ? install_entry : commit_entry;
     if (rd_enable_q)
       ram_data <= ram[rd_set_q];
     rd_entry <= ram_data;
@@ -110,7 +123,7 @@ module cache_bank
   always_ff @(posedge clk) begin
     syndrome   <= rd_entry[ENTRY_CHECK_LO +: 9] ^ hamming(rd_entry[ENTRY_DATA-1:0]);
     parity_bad <= ^rd_entry;
-    difference <= rd_entry[255:0] ^ fingerprint;
+    difference <= rd_entry[255:0] ^ fingerprint_q;
     upper      <= rd_entry[ENTRY_VALID:ENTRY_BLOCK_LO];
   end
 
@@ -155,10 +168,7 @@ module cache_bank
       status <= 2'b10;
   end
 
-  logic [47:0] release_block_q;
-
   always_ff @(posedge clk) begin
-    release_block_q <= release_block;
     block_match   <= upper_fixed[47:0] == release_block_q;
     match         <= ~|mismatch_group;
     corrected     <= status[0];

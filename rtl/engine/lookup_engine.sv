@@ -106,6 +106,7 @@ module lookup_engine
     logic [2:0]  way;
     logic [17:0] count;
     logic [23:0] recency;
+    logic [WAYS-1:0] scrub;
   } decision_t;
 
   // reorder buffer entry states
@@ -256,8 +257,8 @@ module lookup_engine
 
   // cache banks
   logic [WAYS-1:0]                  bank_write;
+  logic [WAYS-1:0]                  bank_write_clear;
   logic [SET_BITS-1:0]              bank_write_set;
-  logic [ENTRY_BITS-1:0]            bank_write_entry;
   logic                             bank_write_install;
   logic                             install_capture;
   logic [6:0]                       install_index;
@@ -278,8 +279,9 @@ module lookup_engine
       .clk           (core_clk),
       .wr_enable     (bank_write[way]),
       .wr_install    (bank_write_install),
+      .wr_clear      (bank_write_clear[way]),
       .wr_set        (bank_write_set),
-      .wr_entry      (bank_write_entry),
+      .wr_check      (commit_check),
       .rd_enable     (bucket_read),
       .rd_set        (bucket_read_set),
       .install_capture (install_capture),
@@ -323,6 +325,7 @@ module lookup_engine
   logic [WAYS-1:0]     usable;
   logic                any_corrected;
   logic                any_uncorrectable;
+  logic [WAYS-1:0]     uncorrectable_ways;
   order_t              order;
   logic [167:0]        install_tail;
 
@@ -355,9 +358,10 @@ module lookup_engine
   logic [2:0]    commit_way;
   logic [17:0]   commit_count;
   logic [23:0]   commit_recency;
+  logic [WAYS-1:0] commit_scrub;
   logic [255:0]  commit_fp;
   logic [47:0]   commit_block;
-  logic [ENTRY_BITS-1:0] commit_entry;
+  logic [ENTRY_BITS-1:ENTRY_CHECK_LO] commit_check;
   logic [10:0]   gap_left;
   logic          gap_result;
   logic [3:0]    out_verdict;
@@ -493,13 +497,14 @@ module lookup_engine
     bucket_read     = 1'b0;
     bucket_read_set = lookup_set;
 
-    bank_write       = '0;
+    bank_write         = '0;
+    bank_write_clear   = '0;
     bank_write_install = 1'b0;
-    bank_write_set   = commit_bucket[SET_BITS-1:0];
-    bank_write_entry = commit_entry;
-    count_write      = '0;
-    count_write_set  = commit_bucket[SET_BITS-1:0];
-    count_write_data = {WAYS{commit_count}};
+    bank_write_set     = commit_bucket[SET_BITS-1:0];
+    count_write        = '0;
+    count_write_set    = commit_bucket[SET_BITS-1:0];
+    for (int way = 0; way < WAYS; way++)
+      count_write_data[18 * way +: 18] = commit_scrub[way] ? 18'd0 : commit_count;
 
     fill_ram_write         = engine_ready && fill_valid;
     fill_ram_write_address = {fill_slot, slot_words[fill_slot]};
@@ -516,8 +521,14 @@ module lookup_engine
         tag_write_set = step[SET_BITS-1:0];
       end
       SEQ_COMMIT_WRITE: begin
-        bank_write[commit_way]  = commit_op == OP_INSERT || commit_op == OP_CLEAR;
-        count_write[commit_way] = 1'b1;
+        bank_write       = commit_scrub;
+        bank_write_clear = commit_scrub;
+        count_write      = commit_scrub;
+        if (commit_op != OP_NONE) begin
+          bank_write[commit_way]       = commit_op != OP_UPDATE;
+          bank_write_clear[commit_way] = commit_op == OP_CLEAR;
+          count_write[commit_way]      = 1'b1;
+        end
         tag_write      = 1'b1;
         tag_write_set  = commit_bucket[SET_BITS-1:0];
         tag_write_data = {commit_recency, 1'b1, 1'b1, commit_bucket[17:9]};
@@ -581,6 +592,7 @@ module lookup_engine
       raised_count = hit_count_q[15:0] + 16'd1;
 
     decision_next = '0;
+    decision_next.recency = lookup_recency;
     decision_next.flags[FLAG_ECC_CORRECTED] = any_corrected;
     decision_next.flags[FLAG_ECC_DROPPED]   = any_uncorrectable;
     if (lookup_kind == REQ_WRITE) begin
@@ -611,6 +623,13 @@ module lookup_engine
         decision_next.verdict = VERDICT_ABSENT;
       end
     end
+
+    // An uncorrectable way is cleared at commit whatever the verdict. Left
+    // alone in a clean set, it would come back clean from the SDRAM after an
+    // eviction without write-back, and a released block could match again.
+    decision_next.scrub = uncorrectable_ways;
+    if (decision_next.op != OP_NONE)
+      decision_next.scrub[decision_next.way] = 1'b0;
   end
 
   function automatic decision_t unresolved(input logic [3:0] reason);
@@ -628,6 +647,7 @@ module lookup_engine
   logic [7:0]   load_flags;
   logic [47:0]  load_block;
   logic [1:0]   load_op;
+  logic [WAYS-1:0] load_scrub;
   logic [367:0] load_data;
 
   always_comb begin
@@ -636,6 +656,7 @@ module lookup_engine
     load_flags[FLAG_RESYNC]   = rob_request.resync;
     load_block = '0;
     load_op    = OP_NONE;
+    load_scrub = '0;
 
     if (rob_request.kind == REQ_GAP) begin
       load_verdict = VERDICT_UNRESOLVED;
@@ -655,6 +676,7 @@ module lookup_engine
       load_reason  = rob_decision.reason;
       load_flags   = load_flags | rob_decision.flags;
       load_op      = rob_decision.op;
+      load_scrub   = rob_decision.scrub;
       if (rob_decision.verdict == VERDICT_NEW)
         load_block = rob_request.block;
       else if (rob_decision.verdict == VERDICT_DUPLICATE)
@@ -740,9 +762,12 @@ module lookup_engine
         end
       end
 
+      // The banks build the new entry from their own copies of the
+      // fingerprint and block, so only the check bits travel with the write.
       SEQ_COMMIT_ENCODE: begin
-        commit_entry <= commit_op == OP_INSERT
-                        ? entry_encode({45'd0, 1'b1, commit_block, commit_fp}) : '0;
+        lookup_fp    <= commit_fp;
+        lookup_block <= commit_block;
+        commit_check <= entry_encode({45'd0, 1'b1, commit_block, commit_fp})[ENTRY_BITS-1:ENTRY_CHECK_LO];
         state <= SEQ_COMMIT_WRITE;
       end
 
@@ -846,8 +871,9 @@ module lookup_engine
           hit[way]    <= bank_valid[way] && !bank_uncorrectable[way] && bank_match[way]
                          && (lookup_kind == REQ_WRITE || bank_block_match[way]);
         end
-        any_corrected     <= |bank_corrected;
-        any_uncorrectable <= |bank_uncorrectable;
+        any_corrected      <= |bank_corrected;
+        any_uncorrectable  <= |bank_uncorrectable;
+        uncorrectable_ways <= bank_uncorrectable;
         order <= order_decode(lookup_recency);
         state <= SEQ_DECIDE_SELECT;
       end
@@ -1030,6 +1056,7 @@ module lookup_engine
       commit_way     <= rob_decision.way;
       commit_count   <= rob_decision.count;
       commit_recency <= rob_decision.recency;
+      commit_scrub   <= load_scrub;
       commit_fp      <= rob_request.fp;
       commit_block   <= rob_request.block;
     end
@@ -1044,7 +1071,7 @@ module lookup_engine
         res_data[367:336] <= res_data[367:336] + 1'b1;
       end else begin
         res_valid <= 1'b0;
-        commit_pending <= commit_op != OP_NONE;
+        commit_pending <= commit_op != OP_NONE || commit_scrub != '0;
         entry_state[head_entry] <= ENTRY_FREE;
         entry_hold[head_entry]  <= 1'b0;
         head <= head + 1'b1;
