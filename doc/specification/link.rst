@@ -283,9 +283,13 @@ free buffer (buffer 0 if both are free), and the turn moves on. If that lane
 has no free buffer the frame is an overrun and the turn stays, so the next
 frame tries the same lane again. Release frames take a buffer like write
 frames. The grant is registered from the busy flags as they will be in the
-request's cycle (``busy_next``), so a buffer given back in the cycle before
-the request is seen. A buffer is marked free one cycle after its toggle
-change is seen, which keeps the XOR of the toggles out of the grant.
+request's cycle, so a buffer given back in the cycle before the request is
+seen. To keep the toggles and the lane select apart, each lane's free state
+is registered a cycle ahead (``lane_free``), from the busy flags and the
+toggle changes still on their way in, and only the lane whose turn it is
+is selected before the grant register. A grant or an abort moves the busy
+flags in between without showing in ``lane_free`` for two cycles, which is
+harmless because the next request is at least a header away.
 
 The busy flags live on the rx side. A buffer is given back by the core side
 flipping that buffer's toggle, either when its hash lane pulses
@@ -584,12 +588,13 @@ of the receive link's out-of-context timing gives the figures and the fixes
 that led to them. ``rx_phy`` holds only I/O cells and clock cells and is
 placed with the pins in the full build.
 
-The core side meets its target on every seed. The rx side does not. The
-descriptor FIFO's write side limits it at 135 to 147 MHz, and with that
-FIFO's pointer conversion registered our own logic reaches 156 to 163 MHz
-against the 200 MHz target.
+The core side meets its target on every seed. The rx side does not. It
+reaches 186 to 194 MHz against the 200 MHz target, limited by the aligner's
+eye search and sequencer. The deframer's header and frame-end checks, the
+idle test and the staging grant, which limited it before, are no longer the
+worst path on any of the three seeds.
 
-The receive logic maps to about 5,100 LUT4, 3,600 flip-flops, 345 carry
+The receive logic maps to about 5,100 LUT4, 3,700 flip-flops, 364 carry
 cells, 122 distributed RAM cells (the collector's queue) and 32 ``DP16KD``.
 Synthesized alone, the aligner takes about 1,300 LUTs (most of them the
 per-pair run tracking), the deframer about 1,600, the collector about 1,900,

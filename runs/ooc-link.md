@@ -115,12 +115,79 @@ Rows 50 and 89 are at the two ends of bank 6, so one edge clock reaches the
 whole bank there. Yosys needs the ECP5 cell library as a library file of
 `read_slang` (`-v .../ecp5/cells_bb.v`) to keep the parameters of these cells.
 
+## Second round: loss rules and the remaining rx paths
+
+Two link rules changed in this round, and both touch the deframer. Four
+frames in a row that fail a CRC now declare a link loss, and idle words no
+longer resync, so the deframer compares each idle number with the number last
+written instead of testing for a change. We timed the receive logic before
+and after with the same copy of `cdc_fifo` (kept in the build folder, with
+the read pointer converted in a register of its own, as it stood just before
+that change was committed), so the rows below show our own logic. The
+commands and options are those of the first round.
+
+The paths that limited the rx clock, and what we did about each:
+
+- Header check. The 32-bit compare of the computed and received header CRC
+  fed the state, index, staging request and event logic, six or seven LUTs
+  deep. The received CRC is now folded, inverted, into the last header word's
+  CRC term, so a good header leaves zero, kept as eight nibble flags. The
+  verdict goes only into flops on body word 0, and the state turns to
+  discarding a word later from a registered copy.
+- Frame end. `last_body_word` was an index compare in front of
+  `end_compare`. It is now a flop set one word ahead. The two end CRCs
+  (write and release) are both registered, and the frame type picks one at
+  the compare.
+- Aligner final check. The compares of the assembled word with the marker
+  and fill words are registered and counted a cycle later. The last-tap test
+  is a flop, and the skew steps use a flag of their own instead of a state
+  decode (the shift register's reset and enable came from five LUTs).
+- Staging grant. Fixing the missed free (a buffer given back in the cycle
+  before a request) first put the toggle XOR and an 8-way select in front of
+  the grant register. Each lane's free state is now registered a cycle ahead
+  from the toggles still in the synchronizer, and only the turn's lane is
+  selected. The hold-off count is taken by halves.
+- Idle test. The idle distance is taken against the registered number only,
+  and an idle word next to a descriptor offer is passed over instead of
+  muxing the offered number in.
+
+| RTL | Seed 1 `rx_clk` | Seed 2 `rx_clk` | Seed 3 `rx_clk` | `core_clk` | Worst rx path |
+|---|---|---|---|---|---|
+| Before (first round's last commit) | 169.46 | 166.78 | 159.74 | 134.9 to 149.5 | header CRC compare, skew shift register, frame end |
+| Loss rules, grant fix, header verdict and training check registered | 167.14 | 171.23 | 171.61 | 131.2 to 149.5 | header compare into `header_ok`, aligner sequencer, idle verdict into the run |
+| Header CRC folded to a zero test, idle verdicts staged, last tap registered | 190.44 | 172.86 | 181.79 | 137.7 to 146.1 | staging grant select, header zero test |
+| Lane free state ahead, hold-off by halves, nibble flags | 171.06 | 183.79 | 192.34 | 127.2 to 142.3 | end CRC mux, last header term |
+| End CRCs both registered | 181.88 | 184.77 | 172.06 | 134.6 to 141.0 | idle verdict, skew shift register, aligner sequencer |
+| Idle test on the registered number, skew flag | 181.16 | 179.05 | 186.39 | 131.4 to 134.3 | aligner sequencer (state, timer and step counters) on every seed |
+| Same RTL with the committed `cdc_fifo` | 190.77 | 193.95 | 186.46 | 138.1 to 149.0 | aligner eye search: window mismatch enable, eye-width test, sequencer |
+
+Figures are MHz against 200 (rx) and 120 (core). Every row fails 200 MHz on
+every seed, and every row meets 120 MHz on the core clock.
+
+The last row is the committed state. Its worst rx paths are all in the
+aligner's eye search and sequencer, six to eight LUTs with about 3.5 ns of
+routing, and no deframer, staging or FIFO path is the worst on any seed:
+
+```
+ERROR: Max frequency for clock   'rx_clk': 190.77 MHz (FAIL at 200.00 MHz)
+Info: Max frequency for clock 'core_clk': 142.35 MHz (PASS at 120.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source align.best_length_TRELLIS_FF_Q_21.Q
+Info:      setup  0.29  5.36 Source align.eyes_open_TRELLIS_FF_Q.LSR
+```
+
+The receive logic now maps to 5,121 LUT4, 3,748 flip-flops, 364 carry
+cells, 122 distributed RAM cells and 32 DP16KD (5,093, 3,624 and 348 before
+this round). The extra flip-flops are the staged checks.
+
 ## What failed or went unchecked
 
-- The rx target of 200 MHz is not met on any seed. With the committed FIFO
-  the rx clock is limited inside `cdc_fifo` at 135 to 147 MHz, which is also
-  below 150 MHz on every seed. With the FIFO's pointer conversion registered
-  our logic reaches 156 to 163 MHz.
+- The rx target of 200 MHz is not met on any seed. After the second round,
+  with the committed FIFO, the rx clock reaches 186 to 194 MHz, limited by
+  the aligner's eye search and sequencer. These run only while training,
+  but they are on the same clock and must still meet it. We did not try a
+  one-hot sequencer or a staged eye-width test, which are the next steps.
+- The seed-to-seed spread is still about 8 to 20 MHz, as large as the gain
+  of some single changes above, so single rows should not be read alone.
 - No region was given, so the figures are out of context and unconstrained in
   placement. The staging RAMs were placed freely, not on their floorplan
   sites.
