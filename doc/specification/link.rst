@@ -163,15 +163,14 @@ A header that fails its CRC or names a reserved type gives no length that can
 be trusted. The deframer then skips up to one write body
 (``ceil(PAYLOAD_BYTES / 6)`` words) without counting any of it as link word
 errors, and stops early at a start word from body word 1 on. The received
-header CRC is folded, inverted, into the CRC term of the last header word, so
-that the check on body word 0 is a zero test of one 32-bit register. Its
+header CRC is folded, inverted, into the CRC term of the last header word,
+so that the check on body word 0 is a zero test of eight nibble flags. Its
 verdict goes straight into flops (the staging request, ``header_ok`` and the
 event), and the state turns to discarding a word later, so that the test
-stays out of the state and index logic. A start word inside a payload can
-begin a false header, which then fails its CRC in turn. A release frame that
-follows a bad header within one write body is lost, and so is any frame whose
-start word falls inside the skip. Those frames are reported later as
-``lost`` by the sequence check.
+stays out of the state and index logic. A start word inside a payload can begin a false header, which then
+fails its CRC in turn. A release frame that follows a bad header within one
+write body is lost, and so is any frame whose start word falls inside the
+skip. Those frames are reported later as ``lost`` by the sequence check.
 
 Descriptors
 ~~~~~~~~~~~
@@ -201,10 +200,10 @@ with the core.
    * - anything, with no descriptor written since the core reset
      - mark descriptor, which sets the collector's base
 
-Idle words never resync. Before this rule, a random word that passed the
-idle check during the bad-word run of a dying link (33 of 65,536 values
-pass) resynced the collector, and the frame cut by the loss then got no
-result. Now only a frame header can move the expected number by more than
+Idle words never resync. A random word can pass the idle check during the
+bad-word run of a dying link (33 values in 65,536, about one loss in 2,000),
+and if it resynced the collector, the frame cut by the loss would get no
+result. Only a frame header can move the expected number by more than
 1,024. Out-of-range idle words count as link word errors but neither extend
 nor end the run of 33, because a controller that resyncs on purpose
 announces its new number with idle words until the frame goes out. Such a
@@ -232,21 +231,21 @@ Between frames, a word that is neither a valid idle word, a start word nor a
 training word is a link word error. A run of 33 of them without a good word
 in between raises ``rx_link_loss``, which the shell turns into an rx reset of
 512 rx cycles. The run covers 220 ns of a dead link, and a frame in flight
-delays it by at most one frame (4.59 us).
-
-A link that is damaged but not dead can pass that test forever. For example,
-a pair that flips one bit in every 20th word leaves 19 good idle words
-between errors, while every frame fails its CRC. Four frames in a row that
-fail their header CRC or their payload CRC, in any mix, therefore also raise
-``rx_link_loss``. A frame that passes both CRCs starts the count again, and
-a frame with a reserved type and a good header CRC leaves it as it is. When the
-fourth failure is a payload CRC, that frame still writes its descriptor
-(drop, reason ``crc``) in the cycle before the loss is raised. At the
-controller's spacing the four frames take 27.3 us. A forwarded clock that stops is
-seen by ``link_monitor``, which watches a toggle that the rx clock flips every
-four cycles. After 64 core cycles (711 ns) without a change it raises
+delays it by at most one frame (4.59 us). A forwarded clock that stops is
+seen by ``link_monitor``, which watches a toggle that the rx clock flips
+every four cycles. After 64 core cycles (711 ns) without a change it raises
 ``core_link_loss``, which holds the rx domain in reset until the clock moves
 again.
+
+A link that is damaged but not dead can pass the word test forever. For
+example, a pair that flips one bit in every 20th word leaves 19 good idle
+words between errors, while every frame fails its CRC. Four frames in a row
+that fail their header CRC or their payload CRC, in any mix, therefore also
+raise ``rx_link_loss``. A frame that passes both CRCs starts the count
+again, and a frame with a reserved type and a good header CRC leaves it as
+it is. When the fourth failure is a payload CRC, that frame still writes its
+descriptor (drop, reason ``crc``) in the cycle before the loss is raised. At
+the controller's spacing the four frames take 27.3 us.
 
 .. list-table:: Receive events (rx domain, one pulse each)
    :header-rows: 1
