@@ -160,14 +160,14 @@ the first ``PAYLOAD_BYTES / 8`` staging words are written (four for a release
 frame), so the padding bytes never reach the RAM.
 
 A header that fails its CRC or names a reserved type gives no length that can
-be trusted. The deframer then skips up to one write body
-(``ceil(PAYLOAD_BYTES / 6)`` words) without counting any of it as link word
-errors, and stops early at a start word from body word 1 on. The received
-header CRC is folded, inverted, into the CRC term of the last header word,
-so that the check on body word 0 is a zero test of eight nibble flags. Its
-verdict goes straight into flops (the staging request, ``header_ok`` and the
-event), and the state turns to discarding a word later, so that the test
-stays out of the state and index logic. A start word inside a payload can begin a false header, which then
+be trusted. The deframer then skips up to one write body (``ceil(PAYLOAD_BYTES
+/ 6)`` words) without counting any of it as link word errors, and stops early
+at a start word from body word 1 on. The received header CRC is folded,
+inverted, into the CRC term of the last header word, so that the check on body
+word 0 is a zero test of eight nibble flags. Its verdict goes straight into
+flops (the staging request, ``header_ok`` and the event), and the state turns
+to discarding a word later, so that the test stays out of the state and index
+logic. A start word inside a payload can begin a false header, which then
 fails its CRC in turn. A release frame that follows a bad header within one
 write body is lost, and so is any frame whose start word falls inside the
 skip. Those frames are reported later as ``lost`` by the sequence check.
@@ -497,12 +497,12 @@ Clock crossings
 
 The staging RAM needs one bound. The last staging word of a frame is written
 in the cycle in which its descriptor enters the FIFO, and the descriptor needs
-two synchronizer stages and the FIFO's output register in the core domain
+two synchronizer stages and the FIFO's registered read in the core domain
 before the collector can take it. The lane's first read therefore comes at
 least 3 core cycles, 33.3 ns, after the last write, which no routed delay of
-the write port comes near. The reuse of a buffer is the other way round: the rx side
-writes it again only after its toggle has crossed, which is after the lane's
-last read.
+the write port comes near. The reuse of a buffer is the other way round: the
+rx side writes it again only after its toggle has crossed, which is after the
+lane's last read.
 
 
 Ports
