@@ -114,50 +114,78 @@ module cache_bank
   always_ff @(posedge clk)
     window <= window_next;
 
-  // syndrome and raw difference
-  logic [8:0]   syndrome;
-  logic         parity_bad;
-  logic [255:0] difference;
-  logic [48:0]  upper;
+  // First decode stage, next to the RAM outputs. Each raw bit goes into the
+  // XOR of its group of sixteen Hamming positions and into at most four
+  // partial XORs of that group, instead of into every syndrome tree, so the
+  // RAM outputs fan out less and the trees start from 115 local flops.
+  localparam int GROUPS = (ENTRY_BITS - 1 + 15) / 16;
+
+  function automatic int position_of(input int raw_bit);
+    if (raw_bit < ENTRY_DATA)
+      return int'(POSITION[9 * raw_bit +: 9]);
+    return 1 << (raw_bit - ENTRY_DATA);
+  endfunction
+
+  logic [GROUPS-1:0]      group_all_next;
+  logic [GROUPS-1:0][3:0] group_low_next;
+
+  always_comb begin
+    int position;
+    group_all_next = '0;
+    group_low_next = '0;
+    for (int raw_bit = 0; raw_bit < ENTRY_BITS - 1; raw_bit++) begin
+      position = position_of(raw_bit);
+      group_all_next[position / 16] = group_all_next[position / 16] ^ rd_entry[raw_bit];
+      for (int j = 0; j < 4; j++)
+        if (position % 16 / (1 << j) % 2 == 1)
+          group_low_next[position / 16][j] = group_low_next[position / 16][j] ^ rd_entry[raw_bit];
+    end
+  end
+
+  logic [GROUPS-1:0]      group_all;
+  logic [GROUPS-1:0][3:0] group_low;
+  logic                   overall_check;
+  logic [255:0]           difference;
+  logic [48:0]            upper;
 
   always_ff @(posedge clk) begin
-    syndrome   <= rd_entry[ENTRY_CHECK_LO +: 9] ^ hamming(rd_entry[ENTRY_DATA-1:0]);
-    parity_bad <= ^rd_entry;
-    difference <= rd_entry[255:0] ^ fingerprint_q;
-    upper      <= rd_entry[ENTRY_VALID:ENTRY_BLOCK_LO];
+    group_all     <= group_all_next;
+    group_low     <= group_low_next;
+    overall_check <= rd_entry[ENTRY_BITS-1];
+    difference    <= rd_entry[255:0] ^ fingerprint_q;
+    upper         <= rd_entry[ENTRY_VALID:ENTRY_BLOCK_LO];
+  end
+
+  // syndrome from the group XORs
+  logic [8:0] syndrome;
+  logic       parity_bad;
+
+  always_comb begin
+    syndrome = '0;
+    for (int group = 0; group < GROUPS; group++) begin
+      for (int j = 0; j < 4; j++)
+        syndrome[j] ^= group_low[group][j];
+      for (int j = 4; j < 9; j++)
+        if (group / (1 << (j - 4)) % 2 == 1)
+          syndrome[j] ^= group_all[group];
+    end
+    parity_bad = ^{group_all, overall_check};
   end
 
   // Correction is a one-hot flip of the data bit at position k = syndrome.
-  // The syndrome is split in two predecoded halves, so every flip is one AND.
-  logic [15:0] low_hot;
-  logic [31:0] high_hot;
-  logic        single;
-
-  assign low_hot  = 16'(1) << syndrome[3:0];
-  assign high_hot = 32'(1) << syndrome[8:4];
-  assign single   = parity_bad && syndrome != 9'd0;
-
-  logic [255:0] mismatch;
-  logic [48:0]  upper_next;
-
-  always_comb begin
-    for (int i = 0; i < 256; i++)
-      mismatch[i] = difference[i]
-                    ^ (single && low_hot[POSITION[9 * i +: 4]] && high_hot[POSITION[9 * i + 4 +: 5]]);
-    for (int i = 0; i < 49; i++)
-      upper_next[i] = upper[i]
-                      ^ (single && low_hot[POSITION[9 * (ENTRY_BLOCK_LO + i) +: 4]]
-                                && high_hot[POSITION[9 * (ENTRY_BLOCK_LO + i) + 4 +: 5]]);
-  end
-
-  logic [63:0] mismatch_group;
-  logic [48:0] upper_fixed;
-  logic [1:0]  status;
+  // The syndrome is registered as two predecoded halves, the low one zero
+  // unless there is a single error, so every flip is one AND.
+  logic [15:0]  low_hot;
+  logic [31:0]  high_hot;
+  logic [1:0]   status;
+  logic [255:0] difference_q;
+  logic [48:0]  upper_q;
 
   always_ff @(posedge clk) begin
-    for (int group = 0; group < 64; group++)
-      mismatch_group[group] <= |mismatch[4 * group +: 4];
-    upper_fixed <= upper_next;
+    low_hot      <= parity_bad && syndrome != 9'd0 ? 16'(1) << syndrome[3:0] : '0;
+    high_hot     <= 32'(1) << syndrome[8:4];
+    difference_q <= difference;
+    upper_q      <= upper;
 
     // corrected and uncorrectable; a syndrome past the last position names no bit
     if (!parity_bad)
@@ -168,11 +196,35 @@ module cache_bank
       status <= 2'b10;
   end
 
+  logic [255:0] mismatch;
+  logic [48:0]  upper_next;
+
+  always_comb begin
+    for (int i = 0; i < 256; i++)
+      mismatch[i] = difference_q[i]
+                    ^ (low_hot[POSITION[9 * i +: 4]] && high_hot[POSITION[9 * i + 4 +: 5]]);
+    for (int i = 0; i < 49; i++)
+      upper_next[i] = upper_q[i]
+                      ^ (low_hot[POSITION[9 * (ENTRY_BLOCK_LO + i) +: 4]]
+                         && high_hot[POSITION[9 * (ENTRY_BLOCK_LO + i) + 4 +: 5]]);
+  end
+
+  logic [63:0] mismatch_group;
+  logic [48:0] upper_fixed;
+  logic [1:0]  status_q;
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < 64; group++)
+      mismatch_group[group] <= |mismatch[4 * group +: 4];
+    upper_fixed <= upper_next;
+    status_q    <= status;
+  end
+
   always_ff @(posedge clk) begin
     block_match   <= upper_fixed[47:0] == release_block_q;
     match         <= ~|mismatch_group;
-    corrected     <= status[0];
-    uncorrectable <= status[1];
+    corrected     <= status_q[0];
+    uncorrectable <= status_q[1];
     valid         <= upper_fixed[48];
     block         <= upper_fixed[47:0];
   end

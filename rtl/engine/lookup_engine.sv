@@ -861,7 +861,7 @@ module lookup_engine
 
       SEQ_BANK_WAIT: begin
         step <= step + 1'b1;
-        if (step == 9'd5)
+        if (step == 9'd6)
           state <= SEQ_DECIDE_MATCH;
       end
 
