@@ -132,10 +132,15 @@ it sees the nibble ``1100`` between two ``1010`` nibbles. The pairs are then
 deskewed by delaying each one by whole words until all markers fall in the
 same word, which covers up to seven words of skew between pairs. Once
 aligned, the receiver says so in the status frames and the controller
-switches to idle words and frames. Training words that arrive while the
-receiver is aligned are ignored. A run of 33 link word errors, or a forwarded
-clock that stops, is a link loss. The receiver then clears ``aligned`` and
-trains again.
+switches to idle words. It starts frames only while the status shows both
+``aligned`` and ``ready`` (see Pacing and hold-off). Training words that
+arrive while the receiver is aligned are ignored.
+
+A run of 33 link word errors, four frames in a row that fail their header or
+body CRC (in any mix), or a forwarded clock that stops, is a link loss. A
+frame that passes both CRCs ends such a run, and a frame with a good header
+CRC and a reserved type leaves the count of failing frames as it is. After a
+link loss the receiver clears ``aligned`` and trains again.
 
 Idle word
 ~~~~~~~~~
@@ -149,10 +154,16 @@ the four bytes of ``next_seq``. An idle word whose check fails is counted as
 a link word error. Training words and the start word are never valid idle
 words.
 
-A valid idle word reports missing chunks in the same way as a frame header
-(see Sequence numbers). If the last chunk before a pause is lost, the idle
-words that follow name the number after it, so the lost chunk gets its
-unresolved result without waiting for more traffic.
+A valid idle word that names a number 1 to 1,024 ahead of the expected one
+reports the skipped numbers as missing (see Sequence numbers). If the last
+chunk before a pause is lost, the idle words that follow name the number
+after it, so the lost chunk gets its unresolved result without waiting for
+more traffic. A valid idle word that names a number behind the expected one,
+or more than 1,024 ahead of it, is counted as a link word error and otherwise
+ignored. It neither adds to nor ends a run of link word errors. Idle words
+never resync, because random data on a failing link passes the 16-bit check
+now and then, and a resync to its number would cost the frame that the loss
+cut its ``lost`` result.
 
 Frame
 ~~~~~
@@ -197,7 +208,9 @@ padding bytes of either frame type are covered by no CRC and are ignored.
 
 A header whose CRC fails, or whose type is reserved, discards its frame and is
 counted. Its sequence number is not trusted, so the chunk is reported later as
-missing. A frame whose body CRC fails gets an unresolved result (reason
+missing. The receiver then skips at most one write body, and stops early at
+the next start word, so a frame that follows a bad header is received as
+usual, release frames included. A frame whose body CRC fails gets an unresolved result (reason
 ``crc``) with ``fp_valid`` clear. Between frames, a word that is neither a
 valid idle word, the start word nor a training word is counted as a link word
 error. Inside a frame any word is accepted, and only the CRCs judge it.
@@ -216,18 +229,27 @@ Pacing and hold-off
 ~~~~~~~~~~~~~~~~~~~
 
 The controller paces chunks to at most 600 MB/s. It is assumed to start a
-write frame no sooner than 1,024 receive cycles (6.827 us) after the previous
-one, averaged over any eight frames, and to stop starting frames within
-10 us of seeing ``hold_off`` set in a status frame. Both are the controller's
-figures, assumed here. The testbench scales both for short frames, as the
-test scenario format (*Test scenarios*) describes.
+frame, write or release, no sooner than 1,024 receive cycles (6.827 us) after
+the previous one, averaged over any eight frames, and to stop starting frames
+within 10 us of seeing ``hold_off`` set in a status frame. Both are the
+controller's figures, assumed here. Release frames count like write frames,
+because a release holds its staging buffer until its hash lane has finished
+the chunks started before it. The testbench scales both figures for short
+frames, as the test scenario format (*Test scenarios*) describes.
 
-``hold_off`` is set while fewer than four staging buffers are free, or while
-``force_hold_off`` is set in ``CONTROL``. A frame that finds no free staging
-buffer is dropped and counted, and gets an unresolved result (reason
-``overrun``). Release frames take a buffer too but are not covered by the
-pacing, so a burst of them can overrun whatever ``hold_off`` says. A release
-answered ``overrun`` is not complete, and the controller sends it again.
+``hold_off`` is set while fewer than four staging buffers are free, while
+``force_hold_off`` is set in ``CONTROL``, or while ``ready`` is clear. After
+a core reset ``ready`` stays clear until the index clear has finished (about
+0.29 s), although the receiver is aligned again within about 80 us. The
+controller therefore starts a frame only while ``aligned`` and ``ready`` are
+set and ``hold_off`` is clear. A frame sent before ``ready`` is set gets no
+latency bound. Its result may come only after the clear, and a frame sent
+while no sequence base exists yet may get no result at all.
+
+A frame that finds no free staging buffer is dropped and counted, and gets an
+unresolved result (reason ``overrun``). With the pacing and ``hold_off``
+obeyed this does not happen. A release answered ``overrun`` is not complete,
+and the controller sends it again.
 
 Sequence numbers
 ~~~~~~~~~~~~~~~~
@@ -235,17 +257,18 @@ Sequence numbers
 After a core reset, the first valid header or idle word sets the expected
 sequence number. A frame or idle word whose number is ahead of the expected
 one by 1 to 1,024 produces one unresolved result (reason ``lost``) for each
-number skipped, in order, ahead of the frame's own result. A number that is
-behind the expected one, or ahead by more than 1,024, sets the expected number
-anew (a resync) and produces no results for the numbers in between. When a
-frame causes the resync, its result carries the ``resync`` flag. When an idle
-word causes it, no result carries the flag. Sequence numbers wrap modulo
-2^32, so number 0 follows 0xFFFFFFFF.
+number skipped, in order, ahead of the frame's own result. A frame whose
+number is behind the expected one, or ahead by more than 1,024, sets the
+expected number anew (a resync), produces no results for the numbers in
+between, and gets its result with the ``resync`` flag. Only frames resync.
+An idle word with such a number changes nothing (see Idle word). Sequence
+numbers wrap modulo 2^32, so number 0 follows 0xFFFFFFFF.
 
 For example, with 17 expected, an idle word naming 20 produces ``lost`` results
 for 17, 18 and 19 at once. A frame numbered 20 that follows gets its own
 result with no flag. A frame numbered 5000 in its place would get its result
-with ``resync`` set, and 20 to 4999 would get none.
+with ``resync`` set, and 20 to 4999 would get none. An idle word naming 5000
+instead of 20 would add one to the link word errors and leave 17 expected.
 
 Return link
 -----------
@@ -290,7 +313,8 @@ every four result frames.
      - the receiver is aligned and accepts frames
    * - 1
      - ``hold_off``
-     - fewer than four staging buffers are free, or ``force_hold_off`` is set
+     - fewer than four staging buffers are free, ``force_hold_off`` is set,
+       or ``ready`` is clear
    * - 2
      - ``ready``
      - the core is out of reset and the index is clear, so frames are
@@ -412,8 +436,8 @@ Result
      - a single-bit error was corrected in a way of the bucket
    * - 5
      - ``ecc_dropped``
-     - a way of the bucket was uncorrectable and was treated as free (and
-       overwritten if this insert chose it)
+     - a way of the bucket was uncorrectable, so it was treated as free and
+       cleared (or overwritten, if this insert chose it)
    * - 6
      - ``resync``
      - this frame's sequence number set the expected number anew
@@ -481,7 +505,8 @@ registers are 32 bits wide and sit in the core domain.
      - ``STATUS``
      - read
      - none
-     - bit 0 aligned, bit 1 hold_off, bit 2 ready, bit 3 sdram_ready, bit 4
+     - bit 0 aligned, bit 1 hold_off (as in the status byte), bit 2 ready,
+       bit 3 sdram_ready, bit 4
        rx clock active, bit 5 tx PLL locked, bit 6 sdram PLL locked, bit 7
        core PLL locked, bits 15:8 link epoch, other bits zero
    * - 0x04
@@ -531,7 +556,7 @@ registers are 32 bits wide and sit in the core domain.
    * - 0x1E
      - retrains completed
    * - 0x1F
-     - link word errors
+     - link word errors, including valid idle words out of range
    * - 0x20
      - replacements in full buckets
    * - 0x21
@@ -539,7 +564,7 @@ registers are 32 bits wide and sit in the core domain.
    * - 0x22
      - SDRAM fill failures
    * - 0x23
-     - resyncs
+     - resyncs (by frames only)
    * - 0x24
      - SDRAM write-backs reissued
 
@@ -668,7 +693,11 @@ each to completion, including its change to the index. A bucket is the eight
 ways at ``fp[17:0]``. Ways are examined after ECC decoding.
 
 - A way is usable if it decodes clean or corrected and its valid bit is set.
-  An uncorrectable way is treated as free.
+  An uncorrectable way is treated as free, and every write or release frame
+  that is decided (new, duplicate, released or absent) clears each
+  uncorrectable way of its bucket to zero, entry and count, unless its insert
+  takes that way. The bucket then counts as changed and is written back to
+  the SDRAM when it leaves the cache.
 - Write frame. If a usable way matches all 256 fingerprint bits, the verdict
   is duplicate with that way's block address. Its count rises by one unless
   saturated, and the way moves to the front. If its count fails parity, the
@@ -680,7 +709,8 @@ ways at ``fp[17:0]``. Ways are examined after ECC decoding.
 - Release frame. If a usable way matches the fingerprint and its block
   address equals the frame's ``block``, that way is cleared to zero (entry and
   count) and moves to the back, and the verdict is released. Otherwise the
-  verdict is absent and nothing changes.
+  verdict is absent, and nothing changes apart from the clearing of
+  uncorrectable ways.
 - An entry written by the engine has its tenant and reserved bits zero.
 - When the SDRAM is not ready, a frame whose bucket is not cached is
   unresolved (reason ``sdram``) and changes nothing. A bucket that is cached
@@ -693,9 +723,14 @@ same bucket or the same cache set are decided in sequence order. When the
 link is lost, every frame that has not yet left the engine's reorder buffer is
 answered unresolved (reason ``link``) and changes nothing.
 
-The engine does not scrub. A corrected way is written back as it was read,
-and an uncorrectable way stays until an insert takes it, so a later lookup in
-the same bucket reports ``ecc_corrected`` or ``ecc_dropped`` again.
+The clearing of uncorrectable ways keeps a release safe. Without it, a way
+made uncorrectable by an upset in the cache's copy of a clean bucket would
+hide its entry from a release (absent), and after an eviction without
+write-back the good copy in the SDRAM would bring the entry back as a false
+duplicate. A result answered unresolved (``link``) clears nothing, and the
+next decided lookup of the bucket clears the way. Corrected ways are not
+rewritten. A corrected way is written back as it was read, so a later lookup
+in the same bucket reports ``ecc_corrected`` again.
 
 Internal unit ports
 -------------------
