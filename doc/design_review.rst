@@ -6,15 +6,19 @@ it and were given only the requirements and the plan. They worked concrete
 cases through it (ordinary traffic, limits and errors, resets and mode
 changes, and the budgets) and reported only faults they could show with a
 failing case. A second review of the plan found five more faults, S1 to S5.
+A third review, of the design as its documents then stood, found nine more,
+V1 to V9. The first full-size runs then forced changes to the floorplan,
+F1 to F3, which have not been through a review yet.
+
 Each row gives the failing case, its severity, the fix now in the design or
 the reason for none, and the test or run that covers it. A row reads "not yet
 covered" until that test or run exists. The scenarios named below run on
 the top-level testbench from the pins, with 256-byte chunks and a shortened
 index clear (``CLEAR_BUCKETS`` of 64, a test setting), and on the lookup
-engine's own testbench. From a clean export of the repository every one of them
-passes at the top level on both variants except r12_ordering_stalls. There the
-SDRAM model reports an 11.1 us gap between refreshes, because the testbench
-stalls the SDRAM by stopping its clock for longer than the refresh interval.
+engine's own testbench. "Passing" means passing when the scenarios were last
+run together from a clean export, at commit 5aa5bec. At that commit every one
+of them passed at the top level on both variants except r12_ordering_stalls.
+The fixes for the third review came later and have not been through that run.
 Full-length runs with 4,096-byte chunks have not been made.
 
 Severity is high for a wrong verdict, a lost or doubled result or count, or a
@@ -146,8 +150,9 @@ First review
        lane), and the hash region is sized for the larger variant in LUTs and
        in flip-flops.
      - scenario r11_lanes_double_buffered, passing at the top level. The run
-       record ooc-hash-b shows that the fix is not enough: B's eight lanes need
-       131% of the region's LUTs. Open.
+       record *Out-of-context runs of the BLAKE2s lane and the variant B hash
+       region* shows that the fix is not enough: B's eight lanes needed 131%
+       of the region's LUTs. Open (see F3).
    * - R12
      - At full rate only one lookup is in the engine at a time, so an
        ordinary run never reaches out-of-order fills, same-set stalls or full
@@ -155,9 +160,12 @@ First review
      - medium
      - The testbench injects SDRAM delays and result-link stalls to reach
        them.
-     - scenario r12_ordering_stalls, failing at the top level on both variants
-       for a refresh gap during the SDRAM stall (see above). It passes on the
-       lookup engine's testbench.
+     - scenario r12_ordering_stalls. It failed at the top level on both
+       variants because the SDRAM model timed the refresh gap in nanoseconds
+       while the testbench stopped the SDRAM clock (an 11.1 us gap). The
+       model now counts the gap in SDRAM clock cycles, and the scenario has
+       not been run at the top level since. It passes on the lookup engine's
+       testbench.
    * - R13
      - Small figures were wrong. The SDRAM needs 58 pins, not 57, and the
        32 staging EBRs do not fit left of the centre of row 70, which has
@@ -166,7 +174,7 @@ First review
      - The pin count is 58 (59 of the 72 top pins with the oscillator). The
        staging RAMs use the left halves of rows 70 and 82.
      - scenario r13_sdram_pins, passing at the top level. The pin check and the
-       run record pin-probe cover the pins. The placement of the staging RAMs
+       run record *Pin probe: pinout and clock cells in nextpnr* cover the pins. The placement of the staging RAMs
        is not yet covered.
 
 The reviewers recomputed and confirmed A's and B's hash rates, the latencies
@@ -246,3 +254,192 @@ Second review
        idle word that names a number ahead of the expected one produces
        ``lost`` results for the numbers skipped.
      - scenario s5_gap_end_of_burst, passing at the top level
+
+
+Third review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - Entry X at block B sits in way 3 of a clean cached bucket. An upset
+       in bank 3's RAM makes that way uncorrectable in the cache only. A
+       release of X at B finds no usable match and is answered absent, so
+       the controller reuses B for chunk Y. A conflict miss then evicts the
+       clean set without a write-back, a later write of X refills the bucket
+       from the SDRAM, where way 3 is still good, and X is answered
+       duplicate at B. The host maps the new write onto Y's data.
+     - high
+     - Every decided lookup that sees an uncorrectable way clears it to zero
+       (entry and count) at commit, whatever the verdict, and marks the set
+       dirty, so the eviction writes the cleared way over the SDRAM copy. A
+       result turned into unresolved (``link``) clears nothing, and the
+       release is sent again.
+     - not yet covered. The protocol models have a switch for the extra
+       commit of an absent release.
+   * - V2
+     - With ``lookup_enable`` clear, the interface said release frames were
+       still decided, while the engine answered them unresolved (``sdram``).
+       A release of an existing entry then got a verdict other than the one
+       documented. The scenario for ``lookup_enable`` sent no release, so
+       nothing showed it.
+     - high (a wrong verdict, although it fails safe)
+     - The documents now follow the design. With ``lookup_enable`` clear,
+       write and release frames are both answered unresolved (``sdram``),
+       because neither consults the index.
+     - not yet covered (lookup_disabled sends no release)
+   * - V3
+     - In variant A, writes go out at the paced rate and nine release frames
+       follow straight after write 39. Each release holds a staging buffer
+       until its lane has finished the writes started before it, and the
+       dealing stays on a lane whose buffers are both busy. Write 40 is dealt
+       to lane 1, finds both its buffers busy and overruns, although
+       ``hold_off`` rose only 1.8 us earlier and the controller obeyed it.
+       Variant B fails the same way with seven or eight releases.
+     - medium
+     - The pacing rule counts every frame, release or write: no frame starts
+       sooner than 1,024 receive cycles after the previous one, averaged over
+       any eight frames. This keeps staging, the lanes and the descriptor as
+       they are. Carrying the fingerprint in the descriptor instead would
+       have changed the shell's crossing.
+     - not yet covered
+   * - V4
+     - The return link sends at most one result per 56 tx cycles (0.37 us),
+       because a status frame follows every result frame. A burst of 400
+       unpaced releases, or an idle word 1,024 ahead of the expected number,
+       queues hundreds of results ahead of the next write, whose result
+       then leaves 116 us or 378 us after its last byte.
+     - medium
+     - The burst of releases is gone with V3's pacing. A gap cannot be
+       bounded by the design, so the 100 us latency is stated for traffic
+       without sequence gaps, and each lost number delays the results behind
+       it by up to 0.37 us. This is a known limit of the specification.
+     - not yet covered. The top-level checker does not hold frames behind 64
+       or more lost results to the latency limit.
+   * - V5
+     - After a core reset the receiver is aligned again within about 80 us,
+       but the index clear takes 0.29 s. A controller that follows only
+       ``aligned`` and ``hold_off`` sends frames into a core that cannot
+       take requests, and about 23 chunks get their results some 0.29 s
+       after their last byte.
+     - medium
+     - ``hold_off`` is also set while ``ready`` is clear, in the status byte
+       and in ``STATUS``, and the controller waits for ``ready`` as well as
+       ``aligned``. A frame sent before ``ready`` gets no latency bound.
+     - not yet covered
+   * - V6
+     - After alignment, one pair flips a bit in every 20th word (a 5% word
+       error rate). Idle words never make a run of 33 bad words, so the link
+       is never declared lost, while every write fails its payload CRC and
+       about a quarter of the headers fail too. Every chunk comes back
+       unresolved or ``lost`` until the host resets the receiver over SPI.
+     - medium
+     - Four frames in a row that fail their header or body CRC, in any mix,
+       also declare a link loss, and a frame that passes both CRCs ends the
+       run. At the paced rate the four frames take 27.3 us, and the retrain
+       budget counts them.
+     - not yet covered
+   * - V7
+     - A dying link delivers random words, and about 33 in 65,536 of them
+       pass the 16-bit idle check before the run of 33 bad words ends, so
+       roughly one link loss in 2,000 sees a valid idle word with a random
+       number. That word resynced the collector, the real idle words after
+       retraining resynced it again, and the frame cut by the loss got no
+       result.
+     - high (a lost result, in rare cases)
+     - Idle words never resync. A valid idle word 1 to 1,024 ahead reports
+       the skipped numbers as lost. One behind, or further ahead, counts as a
+       link word error and is otherwise ignored, and it neither adds to nor
+       ends the run of 33. Only a frame header resyncs.
+     - not yet covered
+   * - V8
+     - The latency table counted a miss as two bus operations (4.0 us) and
+       left out the victim copy, the write-back that goes ahead of the fill
+       and the install. It also used the planned lane times, not the lanes
+       as built (47.72 and 58.57 us).
+     - low
+     - Figures corrected: a miss behind one older miss takes about 7.0 us,
+       and the totals are about 55.7 us for A and 66.6 us for B, still under
+       100 us.
+     - not yet covered (a full-length run at full rate with every lookup
+       missing would show it)
+   * - V9
+     - The documents contradicted each other or the RTL. The link
+       specification said that a release frame sent straight after a bad
+       header is lost, while the receiver's skip stops at the next start
+       word, so the release is decided. The main specification said the top
+       level ran the SDRAM clock pins at 180 degrees, while the top level
+       takes the ``clock_reset`` default of 153 degrees (3.4 ns).
+     - low
+     - Sentences corrected. The skip stops at a start word, and the phase is
+       153 degrees.
+     - header_errors sends frames straight after bad headers. A release in
+       that place is not yet covered.
+
+The third review worked from the documents and a few RTL files, with
+arithmetic and small timing models and no simulation. Besides the faults
+above, it recomputed and confirmed the chunk interval, frame length and lane
+rates of both variants, the burst arithmetic with and without ``hold_off``
+for write frames, the SDRAM traffic, operation times, refresh gap, clear time
+and clock window, the PLL settings, the receive, return and SPI budgets, the
+result store depth and the tx reset time, the retrain budget, the idle check
+against the other fixed words, the SECDED numbering, the bucket layout and
+the EBR and region counts.
+
+
+Floorplan changes
+-----------------
+
+These come from the first full-size place and route of variant A (run record
+*First full-size place and route of variant A*) and from the out-of-context
+runs of the hash regions. They change the plan's floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - F1
+     - The engine as synthesized takes about 20,600 LUTs against the plan's
+       17,000. The plan's engine region, the logic rows between EBR rows 22
+       and 46, holds 21,648 LUTs, so it was 95% full, and global placement
+       stalled with the overlap near 41% after 1,185 iterations.
+     - high (the design cannot be placed)
+     - The engine region also takes rows 11 to 21 west of column 97, which
+       brings it to 68%. The SDRAM region ends at column 97, and the clocks,
+       registers, result framer and return-link gearing move to the
+       top-right corner next to bank 2.
+     - run record *First full-size place and route of variant A*: global
+       placement converges. No timing figure yet.
+   * - F2
+     - With the hash region at about 80% of its LUTs, strict legalisation
+       ran for more than 20 minutes without finishing.
+     - high (the design cannot be placed)
+     - The hash region reaches column 39 (69% for A) and the lower shell
+       keeps columns 2 to 38 (36%), with the 32 staging EBRs in columns 4 to
+       37 of rows 70 and 82. Distributed RAM cells are left out of the
+       regions, because legalisation stalled on them in dense regions, so
+       the shell-lock check does not see where they sit.
+     - not yet covered. The run with the widened regions had not finished
+       when it was recorded.
+   * - F3
+     - The eight BLAKE2s lanes synthesize to 34,111 LUTs. The widened hash
+       region holds 30,272 (113% for B), and at the 80% fill that the
+       region was sized for B needs about 42,600. Variant B cannot be placed
+       in A's region.
+     - high (a missed requirement)
+     - Open. The BLAKE2s lane's structure must change (fewer LUTs a lane, or
+       fewer and faster lanes) while 600 MB/s is kept. This extends R11.
+     - run record *Out-of-context runs of the BLAKE2s lane and the variant B
+       hash region*
