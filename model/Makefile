@@ -9,18 +9,33 @@ TIMEOUT ?= 300
 MODELS := engine_messages engine_pipeline
 
 .PHONY: all planted clean
-all: $(MODELS:%=$(BUILD)/%.pass)
+all: $(MODELS:%=$(BUILD)/%.pass) $(MODELS:%=$(BUILD)/%_scrub.pass)
 
 $(BUILD):
 	mkdir -p $@
 
 # A run passes only when the verifier exits cleanly and prints its verdict.
+define verify
+	$(RUMUR) --deadlock-detection off $< --output $(@:.pass=.c)
+	$(CC) $(CFLAGS) -o $(@:.pass=) $(@:.pass=.c) -lpthread
+	timeout $(TIMEOUT) $(@:.pass=) > $(@:.pass=.log) 2>&1 || { tail -n 60 $(@:.pass=.log); exit 1; }
+	grep -q "No error found" $(@:.pass=.log)
+	grep -E "states, .* rules fired in" $(@:.pass=.log) | tee $@
+endef
+
 $(BUILD)/%.pass: %.m | $(BUILD)
-	$(RUMUR) --deadlock-detection off $< --output $(BUILD)/$*.c
-	$(CC) $(CFLAGS) -o $(BUILD)/$* $(BUILD)/$*.c -lpthread
-	timeout $(TIMEOUT) $(BUILD)/$* > $(BUILD)/$*.log 2>&1 || { tail -n 60 $(BUILD)/$*.log; exit 1; }
-	grep -q "No error found" $(BUILD)/$*.log
-	grep -E "states, .* rules fired in" $(BUILD)/$*.log | tee $@
+	$(verify)
+
+# Each model runs a second time with every absent release committing, the
+# only protocol change that clearing uncorrectable ways brings.
+$(BUILD)/%_scrub.m: %.m | $(BUILD)
+	sed -e 's/^  SCRUB : false;/  SCRUB : true;/' $< > $@
+	! cmp -s $< $@
+
+$(BUILD)/%_scrub.pass: $(BUILD)/%_scrub.m
+	$(verify)
+
+.SECONDARY: $(MODELS:%=$(BUILD)/%_scrub.m)
 
 # Planted protocol bugs: each copy must fail with the named message. A copy
 # that passes, fails to build, times out or fails for another reason stops

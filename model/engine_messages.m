@@ -19,6 +19,9 @@ const
   NLOSS : 1;
   NSRST : 1;
   QLEN  : 4;
+  -- every absent release dirties its set at retire, as one that found an
+  -- uncorrectable way does (the model has no ways, so it cannot tell which)
+  SCRUB : false;
 
 type
   seq_t    : 0..NSEQ-1;
@@ -416,6 +419,8 @@ begin
       cache[s] := apply(cache[s], rob[retired].kind, rob[retired].fp);
       tag[s].dirty := true;
       ref[b] := apply(ref[b], rob[retired].kind, rob[retired].fp);
+    elsif SCRUB then
+      tag[s].dirty := true;
     endif;
   endif;
 

@@ -21,6 +21,9 @@ const
   NLOSS : 1;
   NSRST : 1;
   QLEN  : 4;
+  -- every absent release commits and dirties its set, as one that found an
+  -- uncorrectable way does (the model has no ways, so it cannot tell which)
+  SCRUB : false;
 
 type
   seq_t    : 0..NSEQ-1;
@@ -361,7 +364,7 @@ begin
 
   -- output register: handshake, then load at the head
   if o_out_valid & take then
-    if changes(out_verdict) then
+    if changes(out_verdict) | (SCRUB & out_verdict = V_ABSENT) then
       commit := true;
       commit_entry := rob[out_entry];
       commit_entry.verdict := out_verdict;
@@ -399,7 +402,9 @@ begin
     if o_commit then
       s := set_of(commit_entry.bkt);
       assert tag[s].valid & tag[s].bkt = commit_entry.bkt "commit without its bucket";
-      cache[s] := apply(cache[s], commit_entry.kind, commit_entry.fp);
+      if changes(commit_entry.verdict) then
+        cache[s] := apply(cache[s], commit_entry.kind, commit_entry.fp);
+      endif;
       tag[s].dirty := true;
       commit := false;
       undefine commit_entry;

@@ -53,7 +53,7 @@ command queue with a write-back streamer talks to the SDRAM controller.
      - 1 EBR
      - each miss slot's victim, kept until the controller acknowledges it
    * - request and decision RAM
-     - 32 x 379 and 32 x 111
+     - 32 x 379 and 32 x 119
      - distributed RAM
      - each buffered request and, once decided, its verdict and pending change
 
@@ -61,6 +61,38 @@ The cache is direct mapped. Bucket ``fp[17:0]`` lives in set ``fp[8:0]`` with
 tag ``fp[17:9]``. Each bank decodes its own way and compares all 256 bits
 next to its RAM, so only a match flag, the status, the valid bit and the
 corrected block address of each way reach the decision logic.
+
+A bank read goes through seven register stages, all inside the bank.
+
+.. list-table:: Bank read pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Registered
+   * - 1
+     - read enable and set, from the sequencer
+   * - 2
+     - RAM output
+   * - 3
+     - raw entry in fabric flops next to the RAM
+   * - 4
+     - per group of 16 Hamming positions, the XOR of the group and four
+       partial XORs (115 bits), the overall check bit, the raw fingerprint
+       difference and the block and valid bits
+   * - 5
+     - the syndrome as two one-hot halves (the low half zero unless a single
+       error is seen), the status, and the delayed difference
+   * - 6
+     - 64 mismatch flags of four bits each after correction, the corrected
+       block and valid bits
+   * - 7
+     - match, block match, corrected, uncorrectable, valid, block
+
+Stage 4 is there to keep the RAM outputs local. Each raw bit feeds one group
+XOR and at most four partial XORs of its own group, and the nine syndrome
+trees then start from those 115 flops instead of from 360 bits spread over
+ten RAMs. Yosys cannot map the RAM output register (``REGMODE`` ``OUTREG``)
+of the DP16KD from inferred RAM, so stage 3 stays in fabric.
 
 The engine's ports beyond the interface specification's "Engine request",
 "Result" and "SDRAM controller (core side)" ports are these.
@@ -110,11 +142,11 @@ Lookup on a hit
 
 The sequencer takes the oldest request that has not been looked up. It reads
 the request, then the set's tag. On a hit it marks the request as holding the
-set, reads the eight ways and the counts, waits six cycles for the banks'
+set, reads the eight ways and the counts, waits seven cycles for the banks'
 decode and compare, and decides in three more cycles. The decision (verdict,
-flags, the way, the new count and the new recency order) goes into the
-decision RAM. Nothing in the cache changes yet. From sequencer pick-up to
-decision written, a hit takes 16 cycles.
+flags, the way, the new count, the new recency order and the ways to clear)
+goes into the decision RAM. Nothing in the cache changes yet. From sequencer
+pick-up to decision written, a hit takes 17 cycles.
 
 Commit at retire
 ~~~~~~~~~~~~~~~~
@@ -143,18 +175,48 @@ before anything else (two cycles).
      - zero
      - zero
      - recency with the way at the back, dirty
-   * - absent, unresolved
+   * - absent
+     - no commit, unless an uncorrectable way is cleared (see below)
+     -
+     -
+   * - unresolved
      - no commit
      -
      -
 
 Each bank registers its read and write controls next to its RAM, so a write
 lands a cycle after the sequencer gives it. The next read of the set comes at
-least four cycles later, so no read sees the old entry.
+least four cycles later, so no read sees the old entry. A bank builds a new
+entry from its own registered copies of the fingerprint and block, which the
+sequencer drives with the commit's values, so only the ten check bits and a
+clear flag per bank travel with the write.
 
 The result register is not loaded again until the commit is written. The
 decision of the next request to the same set is therefore always made on
 the committed set.
+
+Uncorrectable ways
+~~~~~~~~~~~~~~~~~~
+
+A lookup that finds an uncorrectable way clears it at commit, whatever the
+verdict. The way's entry and count are written as zero, and the tag RAM marks
+the set dirty and keeps its recency order unless the verdict changes it. A new
+entry that goes into the uncorrectable way replaces it as before. An absent
+release with an uncorrectable way therefore still commits, and so does a
+duplicate whose bucket also holds an uncorrectable way. The decision RAM
+carries the ways to clear as an eight-bit mask next to the pending change.
+
+We clear the way because leaving it is unsafe. Take entry X at block B in a
+clean cached set, and an upset in the bank RAM that makes X's way
+uncorrectable. A release of X at B is answered absent, so the controller may
+reuse B. If the set is then evicted without a write-back, the next fill brings
+the good copy of X back from the SDRAM, and a later write of X is answered
+duplicate at B. The clear makes the set dirty, so the eviction writes the zero
+way back over the SDRAM copy.
+
+A result that leaves as unresolved (``link``) drops the clear together with
+the rest of its change. A release answered that way is sent again by the
+controller, and the repeat clears the way.
 
 Same-set stall
 ~~~~~~~~~~~~~~
@@ -218,7 +280,7 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 With every lookup missing and a dirty victim each time, the sequencer spends
-about 16 + 100 + 100 + 16 = 232 cycles per request, 2.6 us, against the 614
+about 17 + 100 + 100 + 17 = 234 cycles per request, 2.6 us, against the 614
 cycles (6.83 us) between chunks at 600 MB/s. The request's latency through
 the engine adds the SDRAM round trip, about 1.7 us, for about 4.3 us. With a
 result port that never stalls, the engine never has more than one miss out
@@ -348,6 +410,14 @@ model); release block-address matching; immediate and gap requests;
 reset; and, in the pipeline model, requests of an older epoch (the message
 model has them).
 
+Because the models have no ways, they cannot see an uncorrectable way. The
+clearing of such ways (see "Uncorrectable ways") changes the protocol in one
+respect only, since an absent release may now commit and make its set dirty.
+Each model has a constant ``SCRUB`` for this. With it set, every absent
+release commits (the pipeline model) or dirties its set at retire (the
+message model). ``make -C model all`` runs both models with ``SCRUB`` clear
+and set, and all four runs must pass.
+
 Decisions the models forced
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -390,7 +460,8 @@ Known limitations
   being loaded while the first one's commit is pending. The RTL blocks that
   by construction, but no model run shows the block is needed.
 - The engine does not scrub corrected ways. A corrected way is written back
-  as it was read.
+  as it was read, and every lookup of its bucket reports ``ecc_corrected``
+  again.
 - The engine does not yet meet its out-of-context timing target of 120 MHz.
   The best placed estimate is 81.7 MHz, and routing is congested around the
   banks and has not completed (see the engine's out-of-context run record).
