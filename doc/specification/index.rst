@@ -16,14 +16,14 @@ Formats, ports and registers are given in the interface specification
 meets the requirements and derives its main sizes and margins. Each unit has
 its own specification with the detail:
 
-- `Link specification <link.rst>`_ (receiver, deframer, staging, descriptor
-  FIFO, collector)
-- `Hash specification <hash.rst>`_ (SHA-256 and BLAKE2s lanes)
-- `Engine specification <engine.rst>`_ (lookup, bucket cache, table manager,
-  reorder buffer, and the protocol models)
-- `SDRAM controller <sdram.rst>`_ (controller and index clear)
-- `Shell specification <shell.rst>`_ (clocks, resets, crossing library,
-  result framer, return link, SPI registers)
+- *Link specification* (receiver, deframer, staging, descriptor FIFO,
+  collector)
+- *Hash specification* (SHA-256 and BLAKE2s lanes)
+- *Engine specification* (lookup, bucket cache, table manager, reorder
+  buffer, and the protocol models)
+- *SDRAM controller* (controller and index clear)
+- *Shell specification* (clocks, resets, crossing library, result framer,
+  return link, SPI registers)
 
 
 The design
@@ -219,12 +219,21 @@ and the 41st overruns. A B lane frees the buffer of chunk k - 2 at
 bursts at line rate without limit.
 
 ``hold_off`` covers the bursts. It is set while fewer than four staging
-buffers are free. The status byte waits at most for four result frames and a
-status frame (206 bytes, 1.37 us at 150 MHz), and the controller is assumed
-to stop starting frames within 10 us of seeing it. In those 11.4 us at most
-two more frames start at line rate (at 4.59 and 9.17 us), against three free
-buffers, so one buffer is spare. A frame that still finds no free buffer is
-dropped, counted and answered unresolved with reason ``overrun``.
+buffers are free, and also while ``force_hold_off`` is set or ``ready`` is
+clear. The status byte waits at most for four result frames and a status
+frame (206 bytes, 1.37 us at 150 MHz), and the controller is assumed to stop
+starting frames within 10 us of seeing it. In those 11.4 us at most two more
+frames start at line rate (at 4.59 and 9.17 us), against three free buffers,
+so one buffer is spare. A frame that still finds no free buffer is dropped,
+counted and answered unresolved with reason ``overrun``.
+
+That count holds only if release frames are paced too, so the pacing rule
+covers every frame, release or write. A release takes a staging buffer and
+holds it until its lane has finished the chunks started before it, which can
+be most of a lane time. For example, if nine unpaced releases followed write
+39 of a paced run in variant A, write 40 would be dealt to lane 1 while both
+of its buffers were still busy, and it would overrun although ``hold_off``
+had been obeyed (design review, V3).
 
 
 SDRAM traffic and miss time
@@ -271,30 +280,71 @@ result, at full rate with every lookup missing.
    * - CRC check, descriptor crossing, lane start
      - 0.1 us
      - 0.1 us
-   * - Hashing
-     - 47.67 us
-     - 58.31 us
-   * - Lookup with a miss: 224 cycles of the engine's sequencer (victim
-       copy, install, decision) and the SDRAM round trip (engine
-       specification, "Throughput and latency")
-     - 4.2 us
-     - 4.2 us
-   * - Result store, crossing to tx, 50-byte frame behind one result and one
-       status frame
-     - 0.8 us
-     - 0.8 us
+   * - Hashing, from the lane's start to its digest (4,295 and 5,271 core
+       cycles, hash specification)
+     - 47.72 us
+     - 58.57 us
+   * - Lookup with a miss and a dirty victim, behind older misses (below)
+     - 7.7 us
+     - 7.7 us
+   * - Result store, crossing to tx, 50-byte frame behind one result frame
+       and one status frame (shell specification, "Frames")
+     - 0.9 us
+     - 0.9 us
    * - Total
-     - 52.8 us
-     - 63.4 us
+     - 56.4 us
+     - 67.3 us
    * - Margin against 100 us
-     - 47.2 us
-     - 36.6 us
+     - 43.6 us
+     - 32.7 us
 
-The plan's rounder figures were about 53 us for A and 64 us for B. Results
-leave in order, so a chunk could also wait for an older chunk's miss. At full
-rate with a result port that never stalls, the engine has at most one miss
-out, so that wait does not arise, and a stalled SDRAM or return link is
-outside the latency requirement.
+A lone miss with a dirty victim goes through these steps (engine
+specification, "Miss" and "Commit at retire", and the SDRAM controller
+specification, "How a command runs" and "Rates"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Time
+   * - Sequencer pick-up to the tag miss, at most as long as a hit
+     - 17 core
+     - 0.19 us
+   * - Victim copy into the slot's write-back buffer
+     - 100 core
+     - 1.11 us
+   * - Write-back on the bus, its words streaming at the core clock, and a
+       refresh
+     - 137 + 10 sdram
+     - 1.18 us
+   * - Fill, from its command to its last word and ``fill done`` at the
+       engine, as measured on an idle controller
+     -
+     - 1.26 us
+   * - Install through the banks, lookup again, result register
+     - 100 + 17 + 3 core
+     - 1.33 us
+   * - Total
+     -
+     - 5.07 us
+
+The fill's 1.26 us includes its command's crossing, which in fact overlaps the
+write-back, so the sum is slightly high. Misses reach the engine at least one
+frame time (4.59 us) apart, which is less than 5.07 us, so a miss can find
+the sequencer busy with an older miss. It waits at most once before its tag
+check (an older install, 1.33 us) and once before its own install (a younger
+victim copy, 1.30 us), which gives 5.07 + 1.33 + 1.30 = 7.7 us. Results leave
+in order, and the older result has left by then. The plan counted a miss as
+one fill and one write-back on the bus and reached about 53 us for A and
+64 us for B.
+
+The budget is stated for traffic without sequence gaps. Each ``lost`` result
+takes a result frame of its own on the return link, 50 bytes and the status
+frame that follows it (56 tx cycles, 0.37 us), so a gap of N numbers delays
+the results behind it by up to N x 0.37 us. A gap of 1,024 numbers takes
+382 us. This is a known limit. A stalled SDRAM or return link is outside the
+latency requirement as well.
 
 
 Retrain
@@ -302,13 +352,15 @@ Retrain
 
 After link loss the link must retrain and carry traffic again within 1 ms,
 without reloading the device. The link specification gives the steps
-("Retrain time"). A loss is seen within 4.8 us (a run of bad words after at
-most one frame, or a forwarded clock quiet for 64 core cycles), and the rx
-reset and the status frame that shows ``aligned`` clear take another 4.8 us.
-Training takes 78 us, of which the eye sweep is 128 taps x 86 rx cycles =
-73.4 us, and one sweep can be wasted if the training pattern starts in the
-middle of it. With the controller's reaction assumed at up to 100 us in each
-direction, the total is about 366 us against 1 ms.
+("Retrain time"). A loss is seen within 27.3 us, the time of four paced
+frames that fail a CRC. A run of bad words is seen within one frame
+(4.8 us), and a forwarded clock quiet for 64 core cycles within 0.7 us. The
+rx reset and the status frame that shows ``aligned`` clear take another
+4.8 us. Training takes about 80 us, of which the eye sweep is 128 taps x 88 rx
+cycles = 75.1 us, and one sweep can be wasted if the training pattern starts
+in the middle of it. With the controller's reaction assumed at up to 100 us
+in each direction, the total is 27.3 + 4.8 + 100 + 2 x 80 + 100, about
+390 us against 1 ms.
 
 The plan reached about 150 us. It counted the controller's reaction once and
 took 30 us for the eye search, where the receiver as built watches each tap
@@ -392,11 +444,16 @@ ten (360 bits / 36 bits a word) and one for the tags. A staging lane takes
 four, because its two buffers are 1,024 x 64 bits.
 
 The units measured so far compare with the estimates as follows. The SHA-256
-lane takes 2,496 LUTs and 1,269 flip-flops alone (ooc-hash-a), about its
-estimate. The result framer takes 795 LUTs (ooc-shell), and the BLAKE2s lane
-4,262 LUTs (ooc-hash-b), far above its estimate, as shown below. A synthesis
-of the whole of variant A gave 42,147 LUT4 cells, carry and RAM cells not
-counted (ooc-sdram).
+lane takes 2,455 LUTs and 1,405 flip-flops alone, about its estimate. The
+result framer takes 795 LUTs, and the BLAKE2s lane 4,254 LUTs, far above its
+estimate, as shown below. The first full-size placement of variant A used
+50,415 LUT sites, 25,995 flip-flops and 123 EBRs. Counted per block from its
+netlist, the engine takes about 20,600 LUTs against the plan's 17,000 and the
+hash region about 20,900 against 20,800. The run records give these figures
+(*Out-of-context runs of the SHA-256 lane and the variant A hash region*, the
+same for the BLAKE2s lane and variant B, *Out-of-context timing of the result
+framer and the SPI registers* and *First full-size place and route of
+variant A*).
 
 The hash region is sized for the larger variant at no more than 80% fill.
 A's lanes need 20,800 LUTs and B's 19,200, so the region needs
@@ -407,16 +464,19 @@ ports, two chunks and a current and a next block per chunk needs 128 cells of
 16 x 4 bits, and a cell also takes the one RAM write port of its logic tile.
 
 The BLAKE2s lane as built does not meet the plan's estimate. It takes about
-4,262 LUTs alone, and the eight lanes of variant B synthesize to 34,111 LUTs
-and 16,288 flip-flops, 131% of the hash region (run record ooc-hash-b). A
-region that holds B at 80% would need about 42,600 LUTs, 5,330 logic tiles,
-against the 3,256 that the floorplan gives. The requirements leave B's lane
-count and folding to the design but fix the region and 600 MB/s, so the
-lane's structure has to change. This is the first open point below.
+4,254 LUTs alone, and the eight lanes of variant B synthesize to 34,111 LUTs
+and 16,288 flip-flops. That is 131% of the planned hash region and 113% of
+the widened one (see Floorplan). A region that holds B at 80% would need
+about 42,600 LUTs, 5,330 logic tiles, against the 3,784 that the floorplan
+now gives. The requirements leave B's lane count and folding to the design
+but fix the region and 600 MB/s, so the lane's structure has to change. This
+is the first open point below.
 
-The engine (6,000 + 8 x 1,000 + 3,000 = 17,000 LUTs) needs 2,657 tiles at 80%,
-and the shell (2,400 + 8 x 500 + 1,500 + 1,000 + 2,500 = 11,400 LUTs) needs
-1,782. The three together take 7,689 of the 10,455 tiles.
+By the plan's estimates the engine (6,000 + 8 x 1,000 + 3,000 = 17,000 LUTs)
+needs 2,657 tiles at 80%, and the shell (2,400 + 8 x 500 + 1,500 + 1,000 +
+2,500 = 11,400 LUTs) needs 1,782. The three together take 7,689 of the
+10,455 tiles. The engine as built, at about 20,600 LUTs, needs 3,219 tiles
+at 80%.
 
 
 Clocks
@@ -494,9 +554,9 @@ together:
 - A bus that is read on the rising edge of a synchronized request (the rx
   counter snapshot) is held from before the request until after its echo,
   and must arrive within one core period.
-- A staging buffer is read no sooner than 26.7 ns after its last write
-  (three core cycles less one rx cycle, link specification, "Clock
-  crossings"), and the write must land inside that.
+- A staging buffer is read no sooner than three core cycles (33.3 ns) after
+  its last write (link specification, "Clock crossings"), and the write must
+  land inside that.
 - A single-bit level, a toggle and a bus that changes only while its reader
   is in reset need no bound.
   The assertion of a reset is asynchronous and its release is timed in the
@@ -519,7 +579,7 @@ together:
      - core
      - staging payload
      - dual-clock EBR, read after the descriptor has crossed
-     - 26.7 ns (last write to first read)
+     - 33.3 ns (last write to first read)
    * - core
      - rx
      - staging buffer released
@@ -624,7 +684,9 @@ Resets
 Each domain has its own active-high reset (``rx_rst``, ``tx_rst``,
 ``sdram_rst``, ``core_rst``), asserted asynchronously and released
 synchronously. The sources are power-on, PLL lock, link loss (rx only) and
-the ``SOFT_RESET`` register. A soft reset lasts 512 cycles of its domain's
+the ``SOFT_RESET`` register. Link loss is a run of 33 bad words, four frames
+in a row that fail a CRC, or a forwarded clock that stops (interface
+specification, "Training"). A soft reset lasts 512 cycles of its domain's
 clock (shell specification, "Resets"). No port accepts a transfer while the
 logic behind it is in reset, which for a valid/ready port means ``ready``
 stays low.
@@ -695,10 +757,11 @@ Each domain alone
    * - core
      - Resets the core, rx, the descriptor FIFO, staging and the result store,
        and clears the counters. An SPI transfer under way is ignored. The
-       return status shows ``ready`` clear while the index is cleared (about
-       0.29 s). The first chunk afterwards sets the sequence base.
-     - ``ready`` clears. Chunks whose results had not been sent get none, and
-       the host treats them as unresolved.
+       return status shows ``ready`` clear and ``hold_off`` set while the
+       index is cleared (about 0.29 s). The first chunk afterwards sets the
+       sequence base.
+     - ``ready`` clears and ``hold_off`` is set. Chunks whose results had not
+       been sent get none, and the host treats them as unresolved.
 
 Losing the SDRAM PLL's lock loses the index, and is handled as a core reset
 once the lock returns.
@@ -766,19 +829,17 @@ timing database for the FPGA's pads and registers, and from assumed board
 and SDRAM figures (tIS 1.5 ns, tIH 0.8 ns, tAC 5.4 ns, tOH 2.5 ns, flight
 0.3 to 0.8 ns each way). Commands need ``phi`` from 2.38 to 6.88 ns and
 reads from 1.88 to 4.57 ns, so both hold from 2.38 to 4.57 ns. The phase is
-3.4 ns (153 degrees), with at least 1.0 ns of margin on every side. The
-``clock_reset`` default of 180 degrees leaves 0.6 ns of read setup, and the
-top level does not set the parameter yet, so the design runs at 180 degrees
-for now.
+3.4 ns (153 degrees), with at least 1.0 ns of margin on every side. It is
+the default of ``SDRAM_CLOCK_PHASE`` in ``clock_reset``, and the top level
+keeps the default, so the design runs at 153 degrees.
 
 SPI
 ~~~
 
-SPI runs in mode 0 at up to 10 MHz, and the pins are sampled on
-``core_clk``. The engine shifts ``spi_miso`` within three core cycles of a
-rising edge of ``spi_sck``, and the master samples it on the next rising
-edge. The shell specification gives the budget, 45.3 ns of the 100 ns at
-10 MHz with assumed output, board and master figures.
+The SPI pins are sampled on ``core_clk``, and ``spi_miso`` is driven from a
+core register. The interface specification gives the timing at the pins
+("Registers"), and the shell specification gives the budget with its
+assumed output, board and master figures ("SPI registers").
 
 
 Pins and banks
@@ -837,52 +898,65 @@ Floorplan and the locked shell
 The device is 126 by 95 tiles. Logic rows run from 2 to 93, broken by the EBR
 rows at 22, 46, 70 and 82 and the multiplier rows at 10, 34 and 58, and
 logic columns run from 2 to 124. The SDRAM controller sits along the top next
-to banks 0 and 1, the clocks, registers and result framer in the band below
-it, and the engine between EBR rows 22 and 46, whose RAMs hold the cache
-banks. Below row 46 the receiver, staging and collector take the left 49
-columns next to bank 6, and the hash region takes the rest. The staging RAMs
-are the 16 leftmost sites of EBR rows 70 and 82 (32 of the 56 sites left of
-the centre).
+to banks 0 and 1, and the clocks, registers, result framer and return-link
+gearing in the top-right corner next to bank 2. The engine takes the rows
+between EBR rows 22 and 46, whose RAMs hold the cache banks, and the rows
+above them up to row 11 west of column 97. Below row 46 the receiver,
+staging and collector take columns 2 to 38 next to bank 6, and the hash
+region takes the rest. The staging RAMs are the 16 leftmost sites of EBR
+rows 70 and 82, in columns 4 to 37.
 
 .. list-table:: Regions (x0, y0 to x1, y1, inclusive)
    :header-rows: 1
 
    * - Region
-     - Rectangle
+     - Rectangles
      - Logic tiles
-     - LUTs estimated
-     - Fill
+     - LUTs, plan
+     - Fill, plan
+     - Fill as built
    * - SDRAM
-     - 18, 2 to 112, 9
-     - 760
+     - 18, 2 to 97, 9
+     - 640
      - 1,500
-     - 25%
+     - 29%
+     - see below
    * - Upper shell (clocks, registers, result framer, return link)
-     - 2, 11 to 124, 21
-     - 1,353
+     - 98, 2 to 124, 21
+     - 513
      - 3,500
-     - 32%
+     - 85%
+     - see below
    * - Engine
-     - 2, 22 to 124, 46
-     - 2,706
+     - 2, 22 to 124, 46 and 2, 11 to 97, 21
+     - 3,762
      - 17,000
-     - 79%
+     - 56%
+     - 68%
    * - Lower shell (receiver, staging, collector)
-     - 2, 47 to 50, 93
-     - 2,156
+     - 2, 47 to 38, 93
+     - 1,628
      - 6,400
-     - 37%
+     - 49%
+     - 36%
    * - Hash
-     - 51, 47 to 124, 93
-     - 3,256
+     - 39, 47 to 124, 93
+     - 3,784
      - 20,800 (A), 19,200 (B)
-     - 80% (A), 74% (B)
+     - 69% (A), 63% (B)
+     - 69% (A), 113% (B)
 
-A logic tile holds 8 LUTs, so the fill is the LUT estimate over eight times
-the tiles. The hash and engine regions are at the 80% limit with the plan's
-estimates. As built, the eight SHA-256 lanes fill the hash region to 76%
-(19,832 LUTs, ooc-hash-a), while the eight BLAKE2s lanes need 131% and do
-not fit (ooc-hash-b).
+A logic tile holds 8 LUTs, so the fill is the LUT count over eight times the
+tiles. The as-built fills take the block counts of the first full-size run
+of variant A, and B's synthesized lanes. The SDRAM controller and the upper
+shell came to about 1,700 LUTs together, far below the plan's 5,000, so the
+upper shell's 85% by the plan's figure does not arise.
+
+The plan's floorplan was tighter. Its engine region held only rows 23 to 45
+(2,706 tiles), which the engine as built filled to 95%, and global placement
+did not converge. Its hash region started at column 51 (3,256 tiles), and at
+about 80% full strict legalisation did not finish. The regions above are the
+result (design review, F1 and F2). Variant B still does not fit (F3).
 
 The shell is held by one constraint set that both variants use. Its I/O
 cells, IOLOGIC, PLLs, edge-clock cells, clock buffers and EBRs are placed by
@@ -931,9 +1005,10 @@ Departures from the plan
        block.
    * - Idle words
      - an idle word with no content
-     - carry the next sequence number with a check
+     - carry the next sequence number with a check, and never resync
      - A chunk lost at the end of a burst gets its result without waiting for
-       more traffic.
+       more traffic. A random word that passed the check on a dying link
+       could otherwise resync and lose a result (V7).
    * - Result FIFO
      - reset by either side, releases a result when sent
      - result store in the core keeps each result until tx acknowledges it
@@ -963,10 +1038,37 @@ Departures from the plan
      - A descriptor written just before the loss can cross after the flush.
    * - Retrain budget
      - about 150 us
-     - about 366 us
+     - about 390 us
      - The controller's reaction is counted in both directions, one sweep
-       can be wasted, and the eye search watches each tap for four training
-       blocks.
+       can be wasted, the eye search watches each tap for four training
+       blocks, and a loss by four failing frames takes 27.3 us to see.
+   * - Pacing
+     - the controller's rate limit, for write data
+     - every frame, release or write, at least 1,024 rx cycles apart on
+       average over any eight
+     - A release holds a staging buffer until its lane is free, so unpaced
+       releases made paced writes overrun (design review, V3).
+   * - ``hold_off``
+     - fewer than four staging buffers free
+     - also while ``force_hold_off`` is set or ``ready`` is clear
+     - A controller that watched only ``aligned`` sent frames into the
+       0.29 s index clear (V5).
+   * - Link loss
+     - a run of bad words or a stopped clock
+     - also four frames in a row that fail a CRC
+     - A link with a steady bit error rate passed the word test and was
+       never retrained (V6).
+   * - Uncorrectable way in a decided lookup
+     - left in place
+     - cleared to zero at commit, whatever the verdict
+     - A way that is uncorrectable only in the cache hid its entry from a
+       release, and a refill brought it back as a false duplicate (V1).
+   * - Floorplan
+     - engine between EBR rows 22 and 46, hash region from column 51
+     - engine also in rows 11 to 21 west of column 97, hash region from
+       column 39
+     - The engine region was 95% full and the hash region did not legalise
+       (F1, F2).
 
 
 Verification
@@ -1039,71 +1141,90 @@ unknown value on a control output after reset.
 Runs so far
 ~~~~~~~~~~~
 
-The figures in the earlier sections are arithmetic on the plan's estimates
-and the stated assumptions. No full-device place and route, coverage run or
-gate-level run exists yet, and no full-length top-level run. With 256-byte
-chunks the top-level scenarios pass on both variants except one, where the
-testbench's SDRAM stall outlasts the refresh interval (design review, R12).
-The run records in ``runs/`` so far are these:
+The figures in the earlier sections are arithmetic on the plan's estimates,
+the cycle counts that the unit specifications measured, and the stated
+assumptions. No full-device run has reached a timing figure with the
+floorplan, and no coverage run, gate-level run or full-length top-level run
+exists yet. The top-level scenarios with 256-byte chunks were last run
+together before the changes for the third review (design review). The run
+records in ``runs/`` so far are these:
 
 .. list-table::
    :header-rows: 1
 
    * - Record
      - What it showed
-   * - pin-probe
+   * - *Pin probe: pinout and clock cells in nextpnr*
      - The pinout and every kind of fixed shell cell place, route and pack
        with nextpnr and ecppack.
-   * - early-hash-region-a
+   * - *Early run: variant A hash region alone in its floorplan region*
      - The eight SHA-256 lanes of an earlier RTL fill the hash region to 72%
        of its LUTs and reach 96.47 MHz after routing, short of the 120 MHz
        unit target.
-   * - ooc-shell
-     - The result framer and the SPI registers alone, with the figures of
-       each version of the framer's tx side against its 200 MHz unit target.
-   * - ooc-hash-a
-     - The SHA-256 lane alone and the eight-lane region of variant A, on four
-       seeds against 120 MHz.
-   * - ooc-hash-b
-     - The BLAKE2s lane alone reaches 118.68 to 126.81 MHz on four seeds
-       against 120 MHz. The eight lanes do not fit the hash region.
-   * - ooc-sdram
-     - The SDRAM controller alone in its region, on four seeds against
-       167 MHz (sdram) and 120 MHz (core).
-   * - model-engine-protocol
-     - Both Murphi models of the engine protocol pass (141 s and 210 s). Of
-       nine planted protocol faults, seven are caught and two are not.
-   * - ooc-link
-     - The receive logic alone meets 120 MHz on the core side but reaches
-       only 135 to 149 MHz on ``rx_clk`` against its 200 MHz unit target,
-       limited inside the descriptor FIFO's write side.
-   * - early-shell-floorplan
+   * - *Out-of-context timing of the result framer and the SPI registers*
+     - Both units meet their unit targets on every seed in their final
+       versions.
+   * - *Out-of-context runs of the SHA-256 lane and the variant A hash
+       region*
+     - The lane alone reaches 126 to 136 MHz on four seeds against 120 MHz.
+       The eight-lane region reaches 105 to 119 MHz, limited by routing
+       congestion.
+   * - *Out-of-context runs of the BLAKE2s lane and the variant B hash
+       region*
+     - The lane alone reaches 124 to 133 MHz on four seeds against 120 MHz.
+       The eight lanes do not fit the hash region.
+   * - *Out-of-context timing of the SDRAM controller*
+     - The core side meets 120 MHz. The sdram side reached 122.8 to
+       135.2 MHz against 167 MHz, limited inside the crossing FIFO.
+   * - *Out-of-context timing of the crossing FIFO*
+     - With the FIFO's flags decided into flops, the receive logic's rx side
+       reaches 159 to 170 MHz and the SDRAM controller's sdram side 149 to
+       171 MHz, and no FIFO path is the worst of either clock.
+   * - *Engine protocol models*
+     - Both Murphi models pass (141 s and 210 s). Of nine planted protocol
+       faults, eight are caught, one of them only with its own 1,800 s
+       limit. No run with the clearing of uncorrectable ways switched on is
+       recorded yet.
+   * - *Out-of-context timing of the receive link*
+     - The core side meets 120 MHz on every seed. The rx side reaches 186 to
+       194 MHz against 200 MHz, limited in the aligner.
+   * - *Lookup engine out of context*
+     - The engine misses 120 MHz. The best placed estimate is 81.7 MHz, and
+       no run finished routing.
+   * - *Early runs: the shell with a stand-in engine, and the floorplan's
+       legaliser hang*
      - With all floorplan regions at once the legaliser hung on an early
-       netlist, and the fix was not yet shown to finish. Placed without
-       regions, that snapshot reached 66.73 MHz on ``core_clk`` and
-       65.58 MHz on ``rx_clk``.
+       netlist. Placed without regions, that snapshot reached 66.73 MHz on
+       ``core_clk`` and 65.58 MHz on ``rx_clk``.
+   * - *First complete CI run*
+     - The CI steps ran in 37 minutes on a loaded machine, with three
+       failing tests of other units. After the repair the planted-fault
+       step caught all three judged faults.
+   * - *First full-size place and route of variant A*
+     - Variant A uses 60% of the LUT sites. Placement forced the floorplan
+       changes F1 and F2, and no run has reached a timing figure.
 
 
 Open points
 -----------
 
+- Variant B does not fit the hash region. Its eight lanes need 113% of the
+  widened region's LUTs, and the lane's structure must change before B can
+  be placed.
+- No full-size run has reached a timing figure. Placement with all
+  floorplan regions has converged for variant A, but legalisation with the
+  widened regions had not finished when recorded.
+- The engine misses its 120 MHz unit target (best placed estimate
+  81.7 MHz), and the hash region of variant A reaches 105 to 119 MHz against
+  120 MHz.
+- The receive logic misses its 200 MHz unit target on ``rx_clk`` (186 to
+  194 MHz).
+- The 100 us latency holds only for traffic without sequence gaps. A gap of
+  N numbers delays the results behind it by up to N x 0.37 us.
 - The forwarded receive clock is an LVDS input on a C/D pair, which the
   tools accept but which has not been confirmed for the device.
-- Variant B does not fit the hash region. Its eight lanes need 131% of the
-  region's LUTs (ooc-hash-b), and the lane's structure must change before B
-  can be placed.
-- The SDRAM window rests on assumed board and part figures. The top level
-  keeps the 180-degree default phase (0.6 ns of read setup) where the SDRAM
-  controller specification picks 153 degrees.
+- The SDRAM window rests on assumed board and part figures.
 - The controller's pacing, reaction time and jitter are assumed figures.
-- The hash region's first run missed its unit target (early-hash-region-a),
-  on RTL that has changed since.
-- The receive logic misses its 200 MHz unit target on ``rx_clk`` (ooc-link),
-  and the crossing FIFO's write side is the limit there and in the SDRAM
-  controller.
-- Placement with all floorplan regions at once has not yet been shown to
-  finish (early-shell-floorplan).
-- Two planted faults of the engine protocol models are not caught: a fill
-  that is never failed when the SDRAM goes away (the liveness proof did not
-  end within five minutes) and a result register loaded while a commit is
-  pending (model-engine-protocol).
+- One planted fault of the engine protocol models is not caught, a result
+  register loaded while a commit is pending, because three requests cannot
+  reach that state.
