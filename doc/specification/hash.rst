@@ -211,8 +211,8 @@ Rates
 
 A chunk takes 65 x 66 = 4,290 cycles, 47.67 us at 90 MHz, and eight lanes
 give 8 x 4,096 B / 47.67 us = 687 MB/s, 14.6% above the 600 MB/s needed.
-These are the main specification's figures. The lane uses the two cycles of
-overhead a block that the specification budgets, no more.
+These are the figures of the fingerprint engine specification. The lane
+uses the two cycles of overhead a block that it budgets, no more.
 
 A lane has 8 x 6.827 us = 54.61 us for each chunk at 600 MB/s, so it never
 falls behind at the paced rate. Its start queue only matters for bursts and
@@ -223,12 +223,12 @@ Size and timing
 ~~~~~~~~~~~~~~~
 
 Placed and routed alone with the flow's settings, one lane uses 2,455 LUTs
-(carry cells included) and 1,405 flip-flops, against the main specification's
-estimate of 2,600 LUTs and about 1,100 flip-flops. The flip-flops above it are
-the copies of the control registers, the two-stage lookup of ``K`` and the
-schedule's registered partial sum. The lane reaches 126 to 136 MHz on four
-seeds. The out-of-context run record for the SHA-256 lane gives the eight-lane
-region in its rectangle, which is slower.
+(carry cells included) and 1,405 flip-flops, against the fingerprint engine
+specification's estimate of 2,600 LUTs and about 1,100 flip-flops. The
+flip-flops above it are the copies of the control registers, the two-stage
+lookup of ``K`` and the schedule's registered partial sum. The lane reaches
+126 to 136 MHz on four seeds. The out-of-context run record for the SHA-256
+lane gives the eight-lane region in its rectangle, which is slower.
 
 
 BLAKE2s lane
@@ -334,10 +334,10 @@ count can be one cycle longer.
      - 7
      - 7
 
-A chunk takes 5,271 cycles, 58.57 us at 90 MHz, against the main
-specification's 58.31 us (64 blocks of 82 cycles). The 23 cycles of entry
-are the load of block 0 and the wait for the chunk's phase. Sixteen buffers
-give 16 x 4,096 B / (4.59 + 58.57) us = 1,038 MB/s, as the main
+A chunk takes 5,271 cycles, 58.57 us at 90 MHz, against the 58.31 us
+(64 blocks of 82 cycles) of the fingerprint engine specification. The 23
+cycles of entry are the load of block 0 and the wait for the chunk's phase.
+Sixteen buffers give 16 x 4,096 B / (4.59 + 58.57) us = 1,038 MB/s, as that
 specification derives.
 
 Size and timing
@@ -345,10 +345,11 @@ Size and timing
 
 Placed and routed alone with the flow's settings, one lane uses 4,254 LUTs,
 256 of them as distributed RAM, and 2,043 flip-flops. That is far above the
-main specification's estimate of about 2,400 LUTs and 1,700 flip-flops. The
-step shuffle costs about 640 LUTs, the message RAM with its read multiplexers
-about 610, and the digest register's release path about 250. The lane reaches
-124 to 133 MHz on four seeds. Eight lanes need about 34,000 LUTs, which is
-more than the hash rectangle holds (26,048), so variant B does not fit the
+fingerprint engine specification's estimate of about 2,400 LUTs and 1,700
+flip-flops. The step shuffle costs about 640 LUTs, the message RAM with its
+read multiplexers about 610, and the digest register's release path about
+250. The lane reaches 124 to 133 MHz on four seeds. Eight lanes need about
+34,000 LUTs, which is more than the hash region holds (26,048 as planned,
+30,272 since it was widened to column 39), so variant B does not fit the
 region that was sized from that estimate. This is open, and the out-of-context
 run record for the BLAKE2s lane gives the figures.

@@ -168,9 +168,9 @@ word 0 is a zero test of eight nibble flags. Its verdict goes straight into
 flops (the staging request, ``header_ok`` and the event), and the state turns
 to discarding a word later, so that the test stays out of the state and index
 logic. A start word inside a payload can begin a false header, which then
-fails its CRC in turn. A release frame that follows a bad header within one
-write body is lost, and so is any frame whose start word falls inside the
-skip. Those frames are reported later as ``lost`` by the sequence check.
+fails its CRC in turn. A frame that follows a bad header, a short release
+frame included, is received as usual, because its start word ends the
+skip.
 
 Descriptors
 ~~~~~~~~~~~
@@ -301,17 +301,19 @@ of a frame that was open when it came.
 Hold-off
 ~~~~~~~~
 
-``hold_off`` is set while fewer than four of the 16 buffers are free. The
-status byte carrying it leaves within 206 tx cycles (four result frames and a
-status frame, 1.37 us), and the controller is assumed to stop starting frames
-within 10 us of seeing it. In those 11.4 us at most two more write frames
+``rx_hold_off`` is set while fewer than four of the 16 buffers are free. The
+status byte ORs in ``force_hold_off`` and a clear ``ready`` (shell
+specification, "Frames"). It leaves within 206 tx cycles (four result frames
+and a status frame, 1.37 us), and the controller is assumed to stop starting
+frames within 10 us of seeing it. In those 11.4 us at most two more frames
 start at line rate, against three free buffers, so one buffer is spare.
 
-Release frames are not paced by the controller's write-frame spacing. At
-line rate one arrives every 11 words, and each holds its buffer until its lane
-has finished the write chunks started before it, so a burst of release frames
-overruns after a few frames whatever ``hold_off`` says. Their results are
-``unresolved`` (``overrun``) and the host can send them again.
+That holds because the controller paces release frames like write frames. A
+release holds its buffer until its lane has finished the chunks started
+before it, and the dealing stays on a lane whose buffers are both busy, so a
+burst of unpaced releases would make a later paced write overrun although
+``hold_off`` was obeyed. A frame that overruns is answered ``unresolved``
+(``overrun``), and a release answered that way is sent again.
 
 
 Collector

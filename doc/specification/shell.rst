@@ -6,7 +6,7 @@ clock crossing through a small library of cells, keep the results until the
 host has them, send them on the return link, and give the management
 controller its registers over SPI. They are the same RTL in both variants.
 The receiver, staging and collector are in the link specification, and the
-SDRAM controller in the SDRAM specification.
+SDRAM controller in its own specification (*SDRAM controller*).
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +102,9 @@ The SDRAM clock pins take CLKOS of the SDRAM PLL. Its phase is the parameter
 an eighth of a VCO cycle, 0.2 ns or 9 degrees of 125 MHz. With
 ``n = SDRAM_CLOCK_PHASE / 9`` the settings are ``CLKOS_CPHASE = 2 + n / 8``
 and ``CLKOS_FPHASE = n % 8``, measured from CLKOP. The default of 153 degrees
-(3.4 ns) is the one the SDRAM specification's interface budget picks, and
-gives ``n = 17``, ``CLKOS_CPHASE = 4`` and ``CLKOS_FPHASE = 1``.
+(3.4 ns) is the one that the SDRAM controller's interface budget picks, and
+gives ``n = 17``, ``CLKOS_CPHASE = 4`` and ``CLKOS_FPHASE = 1``. The top
+level keeps the default.
 
 The return link's 300 MHz goes through ECLKSYNCB (``tx_eclk``) and CLKDIVF,
 which divides it by two for ``tx_clk``. ODDRX2F needs its two clocks in a
