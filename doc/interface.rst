@@ -159,9 +159,9 @@ reports the skipped numbers as missing (see Sequence numbers). If the last
 chunk before a pause is lost, the idle words that follow name the number
 after it, so the lost chunk gets its unresolved result without waiting for
 more traffic. A valid idle word that names a number behind the expected one,
-or more than 1,024 ahead of it, is counted as a link word error and otherwise
-ignored. It neither adds to nor ends a run of link word errors. Idle words
-never resync, because random data on a failing link passes the 16-bit check
+or more than 1,024 ahead of it, is counted in the link word error counter and
+otherwise ignored. It neither adds to nor ends the run of 33 link word errors
+that declares a link loss. Idle words never resync, because random data on a failing link passes the 16-bit check
 now and then, and a resync to its number would cost the frame that the loss
 cut its ``lost`` result.
 
@@ -210,8 +210,8 @@ A header whose CRC fails, or whose type is reserved, discards its frame and is
 counted. Its sequence number is not trusted, so the chunk is reported later as
 missing. The receiver then skips at most one write body, and stops early at
 the next start word, so a frame that follows a bad header is received as
-usual, release frames included. A frame whose body CRC fails gets an unresolved result (reason
-``crc``) with ``fp_valid`` clear. Between frames, a word that is neither a
+usual, release frames included. A frame whose body CRC fails gets an
+unresolved result (reason ``crc``) with ``fp_valid`` clear. Between frames, a word that is neither a
 valid idle word, the start word nor a training word is counted as a link word
 error. Inside a frame any word is accepted, and only the CRCs judge it.
 
@@ -506,9 +506,9 @@ registers are 32 bits wide and sit in the core domain.
      - read
      - none
      - bit 0 aligned, bit 1 hold_off (as in the status byte), bit 2 ready,
-       bit 3 sdram_ready, bit 4
-       rx clock active, bit 5 tx PLL locked, bit 6 sdram PLL locked, bit 7
-       core PLL locked, bits 15:8 link epoch, other bits zero
+       bit 3 sdram_ready, bit 4 rx clock active, bit 5 tx PLL locked, bit 6
+       sdram PLL locked, bit 7 core PLL locked, bits 15:8 link epoch, other
+       bits zero
    * - 0x04
      - ``NEXT_SEQ``
      - read
@@ -696,8 +696,8 @@ ways at ``fp[17:0]``. Ways are examined after ECC decoding.
   An uncorrectable way is treated as free, and every write or release frame
   that is decided (new, duplicate, released or absent) clears each
   uncorrectable way of its bucket to zero, entry and count, unless its insert
-  takes that way. The bucket then counts as changed and is written back to
-  the SDRAM when it leaves the cache.
+  takes that way. The set is then marked dirty, so the cleared way reaches
+  the SDRAM when the bucket leaves the cache.
 - Write frame. If a usable way matches all 256 fingerprint bits, the verdict
   is duplicate with that way's block address. Its count rises by one unless
   saturated, and the way moves to the front. If its count fails parity, the
