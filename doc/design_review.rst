@@ -365,9 +365,10 @@ Third review
        and the install. It also used the planned lane times, not the lanes
        as built (47.72 and 58.57 us).
      - low
-     - Figures corrected: a miss behind one older miss takes about 7.0 us,
-       and the totals are about 55.7 us for A and 66.6 us for B, still under
-       100 us.
+     - Figures corrected. A lone miss with a dirty victim takes about
+       5.1 us, and up to 7.7 us when it waits for the sequencer behind older
+       misses. The totals are about 56.4 us for A and 67.3 us for B, still
+       under 100 us.
      - not yet covered (a full-length run at full rate with every lookup
        missing would show it)
    * - V9
