@@ -44,8 +44,9 @@ the bucket that the fingerprint selects from an on-chip cache, fills the set
 from SDRAM on a miss (writing the old bucket back first if it is dirty),
 compares all 256 bits against the eight ways and decides the verdict. Decided
 lookups wait in a reorder buffer. When one reaches the head, its change to
-the index (insert, count increment, recency order) is written to the cache
-and its result goes to the result store. The result framer sends it on the
+the index (insert, count increment, recency order, and the clearing of any
+uncorrectable way it saw) is written to the cache and its result goes to the
+result store. The result framer sends it on the
 2-pair return link and the store keeps it until the tx side reports it sent.
 
 We check the engine against one rule: it behaves as if chunks were handled one
