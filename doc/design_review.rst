@@ -178,10 +178,11 @@ First review
        is not yet covered.
 
 The reviewers recomputed and confirmed A's and B's hash rates, the latencies
-(about 53 us for A and 64 us for B), the SDRAM traffic of 112.5 MB/s at about
-1.7 us a miss, the 134 EBRs, the three PLLs, and the pin and pair counts of
-banks 0, 1, 2, 4 and 6. The retrain budget was added after the review and was
-not reviewed.
+(about 53 us for A and 64 us for B, since corrected in V8), the SDRAM traffic
+of 112.5 MB/s at about 1.7 us a miss, the 134 EBRs, the three PLLs, and the
+pin and pair counts of banks 0, 1, 2, 4 and 6. The retrain budget was added
+after the first review. The third review recomputed it before the loss by
+failing frames (V6) was added.
 
 Second review
 -------------
