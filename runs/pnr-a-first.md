@@ -43,21 +43,34 @@ floorplan and must go through the design review.
 
 ## Results
 
-The run with the widened regions had reached strict legalisation of 53,739
-cells when this record was written. A second run with the fixed sites only
-(`FLOORPLAN_REGIONS=0`, PLLs, edge clocks and EBRs locked, no rectangles)
-placed in 938 s of SA refinement and was routing, with router2's overuse
-falling slowly:
+Neither run finished in this session, so this record claims no timing
+figure.
+
+The run with the widened regions reached strict legalisation of 53,739
+cells and stayed there for more than 20 minutes. Our guess was that the 402
+distributed RAMs, which each need three free slices of one tile, run out of
+room late in a dense region, so the floorplan now leaves distributed-RAM
+clusters out of the regions. The run on that floorplan (commit 030bcb8)
+reached strict legalisation again and had not finished it after 15 minutes
+when this record was written, so the guess is not confirmed, and the cause
+of the stall is open.
+
+A second run with the fixed sites only (`FLOORPLAN_REGIONS=0`, PLLs, edge
+clocks and EBRs locked, no rectangles) legalised within about eight
+minutes, spent 938 s in SA refinement, and then did not converge in
+routing. Router2's overuse fell for ten iterations and then grew again:
 
 ```
 Info:     iter=1 wires=926549 overused=79811 overuse=99744 archfail=NA
 Info:     iter=5 wires=1003907 overused=22310 overuse=23067 archfail=NA
-Info:     iter=9 wires=1029494 overused=17023 overuse=17380 archfail=NA
+Info:     iter=10 wires=1037003 overused=16521 overuse=16850 archfail=NA
+Info:     iter=13 wires=1053496 overused=18973 overuse=19326 archfail=NA
 ```
 
-Neither run has a timing figure yet, so this record claims none. The
-overuse after nine iterations points at routing congestion that the
-placement without regions does not relieve.
+So the placement without regions does not relieve the congestion, which the
+engine's and the hash region's own out-of-context records also report. The
+next step is router2's congestion heat map (`--router2-heatmap`) on this
+placement, to find which nets crowd where, before any more floorplan change.
 
 ## Not run
 
