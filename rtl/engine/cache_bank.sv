@@ -126,8 +126,8 @@ module cache_bank
     return 1 << (raw_bit - ENTRY_DATA);
   endfunction
 
-  logic [GROUPS-1:0]      group_all_next;
-  logic [GROUPS-1:0][3:0] group_low_next;
+  logic [GROUPS-1:0]   group_all_next;
+  logic [4*GROUPS-1:0] group_low_next;
 
   always_comb begin
     int position;
@@ -138,15 +138,15 @@ module cache_bank
       group_all_next[position / 16] = group_all_next[position / 16] ^ rd_entry[raw_bit];
       for (int j = 0; j < 4; j++)
         if (position % 16 / (1 << j) % 2 == 1)
-          group_low_next[position / 16][j] = group_low_next[position / 16][j] ^ rd_entry[raw_bit];
+          group_low_next[4 * (position / 16) + j] = group_low_next[4 * (position / 16) + j] ^ rd_entry[raw_bit];
     end
   end
 
-  logic [GROUPS-1:0]      group_all;
-  logic [GROUPS-1:0][3:0] group_low;
-  logic                   overall_check;
-  logic [255:0]           difference;
-  logic [48:0]            upper;
+  logic [GROUPS-1:0]   group_all;
+  logic [4*GROUPS-1:0] group_low;
+  logic                overall_check;
+  logic [255:0]        difference;
+  logic [48:0]         upper;
 
   always_ff @(posedge clk) begin
     group_all     <= group_all_next;
@@ -164,7 +164,7 @@ module cache_bank
     syndrome = '0;
     for (int group = 0; group < GROUPS; group++) begin
       for (int j = 0; j < 4; j++)
-        syndrome[j] ^= group_low[group][j];
+        syndrome[j] ^= group_low[4 * group + j];
       for (int j = 4; j < 9; j++)
         if (group / (1 << (j - 4)) % 2 == 1)
           syndrome[j] ^= group_all[group];

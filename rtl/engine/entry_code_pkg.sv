@@ -37,10 +37,14 @@ package entry_code_pkg;
     return check;
   endfunction
 
-  function automatic logic [ENTRY_BITS-1:0] entry_encode(input logic [ENTRY_DATA-1:0] data);
+  function automatic logic [ENTRY_BITS-1:ENTRY_DATA] check_bits(input logic [ENTRY_DATA-1:0] data);
     logic [8:0] check;
     check = hamming(data);
-    return {^{data, check}, check, data};
+    return {^{data, check}, check};
+  endfunction
+
+  function automatic logic [ENTRY_BITS-1:0] entry_encode(input logic [ENTRY_DATA-1:0] data);
+    return {check_bits(data), data};
   endfunction
 
   function automatic logic count_good(input logic [17:0] count);

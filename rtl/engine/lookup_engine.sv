@@ -258,6 +258,7 @@ module lookup_engine
   // cache banks
   logic [WAYS-1:0]                  bank_write;
   logic [WAYS-1:0]                  bank_write_clear;
+  logic [ENTRY_BITS-1:ENTRY_CHECK_LO] commit_check;
   logic [SET_BITS-1:0]              bank_write_set;
   logic                             bank_write_install;
   logic                             install_capture;
@@ -361,7 +362,6 @@ module lookup_engine
   logic [WAYS-1:0] commit_scrub;
   logic [255:0]  commit_fp;
   logic [47:0]   commit_block;
-  logic [ENTRY_BITS-1:ENTRY_CHECK_LO] commit_check;
   logic [10:0]   gap_left;
   logic          gap_result;
   logic [3:0]    out_verdict;
@@ -629,7 +629,7 @@ module lookup_engine
     // eviction without write-back, and a released block could match again.
     decision_next.scrub = uncorrectable_ways;
     if (decision_next.op != OP_NONE)
-      decision_next.scrub[decision_next.way] = 1'b0;
+      decision_next.scrub = uncorrectable_ways & ~(WAYS'(1) << decision_next.way);
   end
 
   function automatic decision_t unresolved(input logic [3:0] reason);
@@ -767,7 +767,7 @@ module lookup_engine
       SEQ_COMMIT_ENCODE: begin
         lookup_fp    <= commit_fp;
         lookup_block <= commit_block;
-        commit_check <= entry_encode({45'd0, 1'b1, commit_block, commit_fp})[ENTRY_BITS-1:ENTRY_CHECK_LO];
+        commit_check <= check_bits({45'd0, 1'b1, commit_block, commit_fp});
         state <= SEQ_COMMIT_WRITE;
       end
 
