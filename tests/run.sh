@@ -146,6 +146,16 @@ run_unit_hash() {
     "$dir/obj/Vhash_region_tb" +vectors="$dir/lane.txt"
 }
 
+run_unit_cdc_fifo() {
+    local depth=$1
+    need iverilog vvp || return 1
+    local dir=$out/unit/cdc-fifo-$depth
+    mkdir -p "$dir"
+    iverilog -g2012 -P cdc_fifo_tb.DEPTH_LOG2="$depth" -o "$dir/cdc_fifo.vvp" rtl/common/cdc_sync.sv \
+        rtl/common/cdc_reset_handshake.sv rtl/common/cdc_fifo.sv tests/unit/cdc_fifo_tb.sv &&
+        vvp -n "$dir/cdc_fifo.vvp" +seed="${SEED:-7}"
+}
+
 run_unit_spi_regs() {
     need verilator || return 1
     local dir=$out/unit/spi-regs
@@ -467,6 +477,8 @@ case $mode in
         step primitives-verilator run_primitives_verilator ;;
     unit)
         step unit-crc run_unit_crc
+        step unit-cdc-fifo-4 run_unit_cdc_fifo 4
+        step unit-cdc-fifo-7 run_unit_cdc_fifo 7
         step unit-entry-code run_unit_entry_code
         step unit-spi-regs run_unit_spi_regs
         step unit-sdram-model run_unit_sdram_model
@@ -490,6 +502,8 @@ case $mode in
         step primitives-icarus run_primitives_icarus
         step primitives-verilator run_primitives_verilator
         step unit-crc run_unit_crc
+        step unit-cdc-fifo-4 run_unit_cdc_fifo 4
+        step unit-cdc-fifo-7 run_unit_cdc_fifo 7
         step unit-spi-regs run_unit_spi_regs
         step unit-entry-code run_unit_entry_code
         step unit-sdram-model run_unit_sdram_model

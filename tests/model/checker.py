@@ -12,9 +12,10 @@ from dataclasses import dataclass
 from pathlib import Path
 
 from .engine import Engine, Result, unresolved
-from .frames import (FLAG_FP_VALID, FLAG_RESYNC, FLAG_NAMES, REASON_CRC, REASON_LINK,
-                     REASON_LOST, REASON_NAMES, REASON_OVERRUN, REASON_SDRAM, VERDICT_NAMES,
-                     VERDICT_UNRESOLVED, parse_result)
+from .frames import (FLAG_COUNT_REPAIRED, FLAG_ECC_CORRECTED, FLAG_ECC_DROPPED, FLAG_FP_VALID,
+                     FLAG_NAMES, FLAG_REPLACED, FLAG_RESYNC, REASON_CRC, REASON_LINK, REASON_LOST,
+                     REASON_NAMES, REASON_OVERRUN, REASON_SDRAM, VERDICT_NAMES, VERDICT_UNRESOLVED,
+                     parse_result)
 
 PS_PER_US = 1_000_000
 WINDOW_PS = 150 * PS_PER_US
@@ -23,6 +24,9 @@ LATENCY_LIMIT_PS = 100 * PS_PER_US
 REPEAT_DEPTH = 8
 BIG_GAP = 64
 BIG_GAP_FRAMES = 20
+CRC_RUN_LOSS = 4
+LOSS_SEEN_PS = 30 * PS_PER_US
+RETRAIN_LIMIT_PS = 1000 * PS_PER_US
 
 COUNTERS = {
     0x12: ("verdict new", lambda r: r["verdict"] == 0),
@@ -32,6 +36,11 @@ COUNTERS = {
     0x17: ("payload CRC errors", lambda r: r["verdict"] == 2 and r["reason"] == REASON_CRC),
     0x18: ("overruns", lambda r: r["verdict"] == 2 and r["reason"] == REASON_OVERRUN),
     0x19: ("lost sequence numbers", lambda r: r["verdict"] == 2 and r["reason"] == REASON_LOST),
+    0x1A: ("ECC corrected", lambda r: bool(r["flags"] & FLAG_ECC_CORRECTED)),
+    0x1B: ("ECC uncorrectable", lambda r: bool(r["flags"] & FLAG_ECC_DROPPED)),
+    0x1C: ("count parity errors", lambda r: bool(r["flags"] & FLAG_COUNT_REPAIRED)),
+    0x20: ("replacements in full buckets", lambda r: bool(r["flags"] & FLAG_REPLACED)),
+    0x23: ("resyncs", lambda r: bool(r["flags"] & FLAG_RESYNC)),
 }
 
 
@@ -75,7 +84,10 @@ class Log:
         elif kind == "status":
             self.status.append((time, int(words[2], 16)))
         elif kind == "spi":
-            expect = None if words[4] == "-" else int(words[4], 16)
+            # expect is '-', a hex value, '@name' to record the value, or '@name+N' for a change
+            expect = words[4]
+            if expect != "-" and not expect.startswith("@"):
+                int(expect, 16)
             self.spi.append((time, int(words[2]), int(words[3], 16), expect))
         elif kind == "event":
             self.events.append((time, words[2], words[3:]))
@@ -127,9 +139,27 @@ class Checker:
                 return when
         return self.log.done or time
 
+    def _aligned_falls(self):
+        falls, previous = [], None
+        for time, status in self.log.status:
+            aligned = status & 1
+            if previous == 1 and aligned == 0:
+                falls.append(time)
+            previous = aligned
+        return falls
+
+    def _noise_windows(self):
+        windows = []
+        for start in self._event_times("noise_start"):
+            end = min([t for t in self._event_times("noise_end") if t >= start], default=self.log.done or start)
+            windows.append((start, end))
+        return windows
+
     def _windows(self):
         link, sdram = [], []
-        for start in self._event_times("link_loss_start") + self._event_times("reset_start", "rx"):
+        self.falls = self._aligned_falls()
+        for start in (self._event_times("link_loss_start") + self._event_times("reset_start", "rx")
+                      + self.falls):
             link.append((start - WINDOW_PS, self._first_status_after(start + 1, 0, 1) + SETTLE_PS))
         for start in self._event_times("reset_start", "core"):
             link.append((start - WINDOW_PS, start + WINDOW_PS))
@@ -137,6 +167,8 @@ class Checker:
             ready = self._first_status_after(self._first_status_after(start, 3, 0), 3, 1)
             sdram.append((start - WINDOW_PS, ready + SETTLE_PS))
         quiet = list(link) + list(sdram)
+        self.noise = self._noise_windows()
+        quiet.extend((start - WINDOW_PS, end + 4 * WINDOW_PS) for start, end in self.noise)
         for name in ("reset_start", "stall_start", "link_loss_start"):
             for start in self._event_times(name):
                 quiet.append((start - WINDOW_PS, start + 4 * WINDOW_PS))
@@ -190,9 +222,76 @@ class Checker:
             results = [r for r in self.log.results
                        if r.time >= start and (end is None or r.time < end)]
             self._segment(first, last, results, final=(end is None), number=number)
+        # the engine harness has no receiver, so it shows neither hold_off nor a loss of its own
+        if not self._event_times("unpaced"):
+            self._status_rule()
+            self._losses()
         self._spi()
         self._rate()
         return self
+
+    # Status and link losses
+
+    def _status_rule(self):
+        for time, status in self.log.status:
+            if not status >> 2 & 1:
+                self.check(status >> 1 & 1, f"status {status:02x} at {time / PS_PER_US:.3f} us: "
+                           "ready clear without hold_off")
+        for frame in self.frames:
+            sent = self.log.sent.get(frame["index"])
+            if not frame.get("ready_blind") or sent is None:
+                continue
+            before = [status for time, status in self.log.status if time <= sent["start"]]
+            self.check(bool(before) and before[-1] >> 2 & 1,
+                       f"frame {frame['label']} started at {sent['start'] / PS_PER_US:.3f} us "
+                       "before a status frame showed ready")
+
+    def _predicted_losses(self):
+        """End times of frames that complete four CRC failures in a row."""
+        breaks = sorted(self._event_times("link_loss_start") + self._event_times("reset_start", "rx")
+                        + self._event_times("reset_start", "core") + self.falls)
+        run, previous_end, predicted = 0, None, []
+        for frame in self.frames:
+            sent = self.log.sent.get(frame["index"])
+            if sent is None or sent["state"] != "end":
+                continue
+            if previous_end is not None and any(previous_end <= t <= sent["start"] for t in breaks):
+                run = 0
+            previous_end = sent["end"]
+            if frame.get("truncated") or self._inside(self.noise, sent["start"]):
+                run = None
+            elif frame["error"] in ("header_crc", "body_crc"):
+                if run is not None:
+                    run += 1
+                    if run == CRC_RUN_LOSS:
+                        predicted.append(sent["end"])
+                        run = 0
+            elif frame["error"] == "":
+                run = 0
+        return predicted
+
+    def _losses(self):
+        predicted = self._predicted_losses()
+        for end in predicted:
+            self.check(any(end <= fall <= end + LOSS_SEEN_PS for fall in self.falls),
+                       f"four frames in a row failed a CRC by {end / PS_PER_US:.3f} us, "
+                       "and no link loss followed")
+        expected = [(t - PS_PER_US, t + LOSS_SEEN_PS) for t in
+                    self._event_times("link_loss_start") + self._event_times("reset_start", "rx")
+                    + self._event_times("reset_start", "core") + self._event_times("raw_loss")]
+        own = [(start, end + LOSS_SEEN_PS) for start, end in self.noise]
+        own += [(end, end + LOSS_SEEN_PS) for end in predicted]
+        own += [(t, t + LOSS_SEEN_PS) for t in self._event_times("raw_loss")]
+        for fall in self.falls:
+            self.check(self._inside(expected + own, fall),
+                       f"link loss at {fall / PS_PER_US:.3f} us with no cause in the scenario")
+            if self._inside(own, fall):
+                back = self._first_status_after(fall + 1, 0, 1)
+                self.check(back - fall <= RETRAIN_LIMIT_PS,
+                           f"link lost at {fall / PS_PER_US:.3f} us was aligned again only "
+                           f"{(back - fall) / PS_PER_US:.1f} us later")
+                self.lines.append(f"retrain: aligned again {(back - fall) / PS_PER_US:.1f} us after the loss "
+                                  f"at {fall / PS_PER_US:.1f} us")
 
     # Rate and latency
 
@@ -274,7 +373,8 @@ class Checker:
             frame = self.frames[index]
             self._apply_events(index, applied)
             sent = self.log.sent.get(index)
-            unanswerable = frame["error"] in ("header_crc", "reserved_type") or frame.get("cut")
+            unanswerable = (frame["error"] in ("header_crc", "reserved_type")
+                            or (frame.get("cut") and not frame.get("truncated")))
             if sent is None and unanswerable:
                 # the engine testbench sends no request for a frame the receiver would discard
                 last_frame = frame
@@ -320,18 +420,24 @@ class Checker:
         lookup = self._lookup_state(sent["end"])
         ready_before = [s for t, s in self.log.status if t <= sent["start"]]
         not_ready = not ready_before or not (ready_before[-1] >> 2 & 1)
+        # a frame hit by noise or cut short by a bad-word run fails a CRC, or is lost or cut by the loss
+        noisy = bool(frame.get("truncated")) or self._inside(self.noise, sent["start"]) or \
+            self._inside(self.noise, sent["end"])
         return {
-            "may_link": link,
-            "may_lost": link or frame["after_reset"],
-            "may_sdram": sdram or (lookup == "either" and frame["kind"] == "write"),
-            "must_sdram": lookup == "off" and frame["kind"] == "write",
+            "noisy": noisy,
+            "may_link": link or noisy,
+            "may_lost": link or noisy or frame["after_reset"],
+            "may_sdram": sdram or lookup == "either",
+            "must_sdram": lookup == "off",
             "may_overrun": bool(frame.get("ignore_hold_off")),
             "may_missing": not_ready or frame["after_reset"] or first_of_segment,
             "latency": not (self._inside(self.latency_exempt, sent["end"]) or frame["burst"]),
         }
 
     def _accepted(self, frame, sent, options, observed, position):
-        if sent["state"] == "cut" or frame["error"] in ("header_crc", "reserved_type"):
+        if frame["error"] in ("header_crc", "reserved_type"):
+            return False
+        if sent["state"] == "cut" and not frame.get("truncated"):
             return False
         if not (options["may_lost"] or options["may_missing"]):
             return True
@@ -370,12 +476,13 @@ class Checker:
         fingerprint = bytes.fromhex(frame["fingerprint"])
         tenant = frame["tenant"]
         label = f"frame {frame['label']}"
-        if resync and frame.get("announced", True):
-            # an idle word may have found the resync first, which leaves the flag undefined
-            resync_dont_care = FLAG_RESYNC
-        else:
-            resync_dont_care = 0
+        # idle words never resync, so the flag is always compared
+        resync_dont_care = 0
         unresolved_reason = fields["reason"] if fields["verdict"] == VERDICT_UNRESOLVED else None
+        if options["noisy"] and unresolved_reason == REASON_CRC:
+            expected = unresolved(frame["seq"], REASON_CRC, tenant, resync=resync)
+            self._compare(expected, result, label + " (noise, payload CRC)")
+            return
         if options["may_overrun"] and unresolved_reason == REASON_OVERRUN:
             expected = unresolved(frame["seq"], REASON_OVERRUN, tenant, resync=resync)
             expected.dont_care |= resync_dont_care
@@ -411,10 +518,21 @@ class Checker:
     # Registers
 
     def _spi(self):
+        marks = {}
         for time, address, value, expect in self.log.spi:
-            if expect is not None:
-                self.check(value == expect, f"SPI read {address:#04x} at {time / PS_PER_US:.1f} us: "
-                           f"{value:#010x}, want {expect:#010x}")
+            where = f"SPI read {address:#04x} at {time / PS_PER_US:.1f} us"
+            if expect == "-":
+                continue
+            if expect.startswith("@") and "+" not in expect:
+                marks[expect[1:]] = value
+            elif expect.startswith("@"):
+                name, delta = expect[1:].split("+")
+                if self.check(name in marks, f"{where}: no earlier read named {name}"):
+                    change = (value - marks[name]) & 0xFFFFFFFF
+                    self.check(change == int(delta), f"{where}: {value:#x} is {change} on from read "
+                               f"{name}, want {int(delta)}")
+            else:
+                self.check(value == int(expect, 16), f"{where}: {value:#010x}, want {int(expect, 16):#010x}")
         final = {}
         for time, event, args in self.log.events:
             if event == "counters":
@@ -422,20 +540,30 @@ class Checker:
         if not self.check(bool(final), "counter registers were not read at the end"):
             return
         observed = self.segment_results[-1] if self.segment_results else []
+        links = sum(1 for r in observed if r.fields["verdict"] == VERDICT_UNRESOLVED
+                    and r.fields["reason"] == REASON_LINK)
         # the engine testbench reports only the counters its unit drives
         for address, (name, predicate) in COUNTERS.items():
             if address not in final:
                 continue
             count = sum(1 for r in observed if predicate(r.fields))
-            self.check(final.get(address) == count,
-                       f"counter {address:#04x} ({name}) reads {final.get(address)}, {count} results")
+            # a payload CRC error is counted when the frame ends, and a link loss just after can
+            # still turn its result into link
+            spare = links if address == 0x17 else 0
+            self.check(count <= final.get(address) <= count + spare,
+                       f"counter {address:#04x} ({name}) reads {final.get(address)}, {count} results"
+                       + (f" and {spare} link results" if spare else ""))
         if 0x16 not in final:
             return
         header_errors = sum(1 for f in self.frames[self._last_segment_first():]
                             if f["error"] in ("header_crc", "reserved_type")
                             and self.log.sent.get(f["index"], {}).get("state") == "end")
-        self.check(final.get(0x16) == header_errors,
-                   f"counter 0x16 (header errors) reads {final.get(0x16)}, {header_errors} sent")
+        noisy = sum(1 for f in self.frames[self._last_segment_first():]
+                    if f["index"] in self.log.sent and (self._inside(self.noise, self.log.sent[f["index"]]["start"])
+                                                         or f.get("truncated")))
+        self.check(header_errors <= final.get(0x16) <= header_errors + noisy,
+                   f"counter 0x16 (header errors) reads {final.get(0x16)}, {header_errors} sent"
+                   + (f" and {noisy} hit by noise" if noisy else ""))
 
     def _last_segment_first(self):
         resets = [event["before_frame"] for event in self.meta["events"]

@@ -4,7 +4,8 @@ import json
 from pathlib import Path
 
 from .engine import Engine, unresolved
-from .frames import REASON_CRC
+from .frames import (FLAG_COUNT_REPAIRED, FLAG_ECC_CORRECTED, FLAG_ECC_DROPPED, FLAG_REPLACED,
+                     FLAG_RESYNC, REASON_CRC)
 
 STEP_PS = 1_000_000
 
@@ -13,13 +14,18 @@ def emulate(out_dir, corrupt=None):
     """Write tb.log as a correct engine would answer the scenario.
 
     corrupt names one fault to plant: 'verdict', 'order', 'missing', 'crc',
-    'repeat', 'flag' or 'counter'.
+    'repeat', 'flag', 'counter', 'resync' (the flag left off, as an engine that
+    resyncs on idle words gives it), 'no_scrub' (uncorrectable ways kept),
+    'hold_off' (ready clear without hold_off), 'no_loss' (four CRC failures in
+    a row and the link stays up) or 'extra_loss' (a loss after a good frame).
     """
     out = Path(out_dir)
     meta = json.loads((out / "frames.json").read_text())
-    engine = Engine()
+    engine = UnscrubbedEngine() if corrupt == "no_scrub" else Engine()
     time = STEP_PS
-    lines = [f"status {time} 0f"]
+    lines = [f"status 0 {'01' if corrupt == 'hold_off' else '03'}", f"status {time} 0f"]
+    crc_run = 0
+    extra_done = False
     results = []
     done_events = set()
     for frame in meta["frames"]:
@@ -35,6 +41,19 @@ def emulate(out_dir, corrupt=None):
                 raise ValueError("the emulator does not model resets")
         start, time = time, time + STEP_PS
         lines.append(f"sent {time} {frame['index']} {frame['seq']} end {start}")
+
+        # four frames in a row failing a CRC take the link down, which comes back 5 us later
+        if frame["error"] in ("header_crc", "body_crc"):
+            crc_run += 1
+        elif frame["error"] == "":
+            crc_run = 0
+        loss = crc_run == 4 if corrupt != "no_loss" else False
+        if corrupt == "extra_loss" and frame["error"] == "" and not extra_done:
+            loss = extra_done = True
+        if loss:
+            crc_run = 0
+            lines.append(f"status {time + STEP_PS // 2} 0e")
+            lines.append(f"status {time + 5 * STEP_PS} 0f")
         if frame["error"] in ("header_crc", "reserved_type"):
             continue
         lost, resync = engine.sequence(frame["seq"], True)
@@ -63,6 +82,8 @@ def emulate(out_dir, corrupt=None):
         raw[0] = raw[0][:47] + bytes([raw[0][47] ^ 1])
     elif corrupt == "repeat" and raw:
         raw.insert(1, raw[0])
+    elif corrupt == "resync":
+        raw = [_fix_crc(r[:5] + bytes([r[5] & ~FLAG_RESYNC]) + r[6:]) for r in raw]
     for data in raw:
         time += STEP_PS
         lines.append(f"result {time} {data.hex()}")
@@ -73,11 +94,22 @@ def emulate(out_dir, corrupt=None):
         if verdict == 2:
             counts[{1: 0x17, 2: 0x18, 3: 0x19}.get(result.reason, 0x14)] += result.reason in (1, 2, 3)
     counts[0x16] = sum(1 for f in meta["frames"] if f["error"] in ("header_crc", "reserved_type"))
+    for address, flag in ((0x1A, FLAG_ECC_CORRECTED), (0x1B, FLAG_ECC_DROPPED), (0x1C, FLAG_COUNT_REPAIRED),
+                          (0x20, FLAG_REPLACED), (0x23, FLAG_RESYNC)):
+        counts[address] = sum(1 for result in results if result.flags & flag)
     if corrupt == "counter":
         counts[0x12] += 1
     lines.append(f"event {time} counters " + " ".join(f"{a:x}={v:x}" for a, v in counts.items()))
     lines.append(f"done {time + STEP_PS}")
     (out / "tb.log").write_text("\n".join(lines) + "\n")
+
+
+class UnscrubbedEngine(Engine):
+    """The engine before uncorrectable ways were cleared by every lookup."""
+
+    @staticmethod
+    def _clear_uncorrectable(stored, ways):
+        pass
 
 
 def _fix_crc(data: bytes) -> bytes:

@@ -55,6 +55,9 @@ class Engine:
                 lost = [Result((self.expected + n) & SEQ_MASK, VERDICT_UNRESOLVED, REASON_LOST)
                         for n in range(ahead)]
             elif ahead != 0:
+                # an idle word out of range is a link word error and moves nothing
+                if not is_frame:
+                    return [], False
                 resync = True
         self.expected = (seq + 1) & SEQ_MASK if is_frame else seq
         return lost, resync
@@ -85,15 +88,24 @@ class Engine:
                 flags |= FLAG_ECC_DROPPED
             fields = bk.entry_fields(data)
             fields["usable"] = status != secded.UNCORRECTABLE and fields["valid"] == 1
+            fields["status"] = status
             ways.append(fields)
         dont_care = 0
         if index in self.ecc_fresh:
             self.ecc_fresh.discard(index)
         else:
-            # whether a corrected or dropped way is scrubbed on write-back is left open
-            dont_care = FLAG_ECC_CORRECTED | FLAG_ECC_DROPPED
+            # a corrected way may come back corrected or as it was read, but an uncorrectable
+            # one is always cleared by the lookup that saw it
+            dont_care = FLAG_ECC_CORRECTED
             flags &= ~dont_care
         return stored, ways, flags, dont_care
+
+    @staticmethod
+    def _clear_uncorrectable(stored, ways):
+        for way, fields in enumerate(ways):
+            if fields["status"] == secded.UNCORRECTABLE:
+                stored.entries[way] = 0
+                stored.counts[way] = 0
 
     def write(self, seq, fingerprint: bytes, block: int, tenant: int, resync=False) -> Result:
         fp = int.from_bytes(fingerprint, "big")
@@ -114,6 +126,7 @@ class Engine:
                 flags |= FLAG_SATURATED
             stored.counts[match] = bk.count_encode(count)
             stored.order = bk.order_encode(bk.move_front(order, match))
+            self._clear_uncorrectable(stored, ways)
             return Result(seq, VERDICT_DUPLICATE, 0, flags, tenant, fingerprint,
                           ways[match]["block"], dont_care, extra={"way": match, "count": count})
         free = [w for w, way in enumerate(ways) if not way["usable"]]
@@ -122,6 +135,7 @@ class Engine:
         else:
             target = order[-1]
             flags |= FLAG_REPLACED
+        self._clear_uncorrectable(stored, ways)
         stored.entries[target] = bk.make_entry(fp, block)
         stored.counts[target] = bk.count_encode(1)
         stored.order = bk.order_encode(bk.move_front(order, target))
@@ -136,6 +150,7 @@ class Engine:
         flags |= FLAG_FP_VALID | (FLAG_RESYNC if resync else 0)
         match = next((w for w, way in enumerate(ways)
                       if way["usable"] and way["fingerprint"] == fp and way["block"] == block), None)
+        self._clear_uncorrectable(stored, ways)
         if match is None:
             return Result(seq, VERDICT_ABSENT, 0, flags, tenant, fingerprint, 0, dont_care)
         stored.entries[match] = 0

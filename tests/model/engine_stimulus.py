@@ -10,6 +10,7 @@ holds res_ready low, and an sdram reset drops sdram_ready in the SDRAM model.
 import json
 from pathlib import Path
 
+from .crc import idle_check
 from .engine import Engine
 from .frames import REASON_CRC
 
@@ -55,10 +56,13 @@ def translate(out_dir):
             index, seq, count, flags, cut, loss_ns = (int(word) for word in words[1:7])
             position += count
             frame = frames[index]
-            if cut:
+            if cut and not frame.get("truncated"):
                 lines.append("epoch")
                 lines.append(f"wait {loss_ns}")
                 continue
+            if frame.get("truncated"):
+                # the rest of the body is made of the words that follow, so the payload CRC fails
+                frame = dict(frame, error="body_crc")
             if frame["error"] in ("header_crc", "reserved_type"):
                 continue
             lost, resync = collector.sequence(seq, True)
@@ -72,6 +76,18 @@ def translate(out_dir):
                 kind = KIND_WRITE if frame["kind"] == "write" else KIND_RELEASE
                 lines.append(_request(index, kind, 0, seq, 0, frame["block"], frame["tenant"],
                                       frame["fingerprint"], 1, int(resync)))
+        elif command == "raw":
+            count, loss = int(words[1]), int(words[2])
+            for text in source[position:position + count]:
+                word = int(text, 16)
+                if word & 0xFFFF == idle_check(word >> 16):
+                    lost, _ = collector.sequence(word >> 16, False)
+                    lines.extend(_gaps(lost))
+            position += count
+            if loss:
+                lines.append("epoch")
+        elif command == "noise":
+            pass
         elif command == "idle":
             lines.append(f"wait {words[1]}")
         elif command == "drain":

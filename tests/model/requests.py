@@ -116,7 +116,7 @@ def check(out_dir):
         else:
             kind = "write" if frame["kind"] == "write" else "release"
             good = (common and got["kind"] == kind and got["fp_valid"] == 1 and got["fp"] == frame["fingerprint"]
-                    and got["block"] == frame["block"] and (want["resync"] or got["resync"] == 0))
+                    and got["block"] == frame["block"] and got["resync"] == int(want["resync"]))
             verify(good, f"{label}: want {kind} block {frame['block']:#x} tenant {frame['tenant']:#x} "
                          f"fp {frame['fingerprint'][:12]}.., got {describe(got)}")
 

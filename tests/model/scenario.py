@@ -8,7 +8,9 @@ import yaml
 
 from . import bucket as bk
 from .engine import Engine
-from .frames import (body_words, bucket_of, digest, release_frame, write_frame)
+from .crc import idle_check
+from .frames import (START_WORD, TRAIN_FILL, TRAIN_MARKER, bucket_of, digest, idle_word,
+                     release_frame, write_frame)
 
 DOMAINS = ("rx", "tx", "sdram", "core")
 ACCESSES = ("none", "frame", "spi")
@@ -104,7 +106,7 @@ class Builder:
 
     # Frames
 
-    def _frame(self, kind, options, burst, ignore_hold_off=False):
+    def _frame(self, kind, options, burst, ignore_hold_off=False, ready_blind=False):
         index = len(self.frames)
         label = options.get("label", f"f{index}")
         if label in self.labels or label in self.defined:
@@ -136,6 +138,13 @@ class Builder:
         self.touched.add(bucket_of(fingerprint))
         cut = self.pending_cut
         self.pending_cut = None
+        truncated = "truncate" in options
+        if truncated:
+            if cut:
+                raise ScenarioError("a frame is either cut by a link loss or truncated")
+            cut = (int(options["truncate"]), 0)
+            if not 5 < cut[0] < len(words):
+                raise ScenarioError("truncate must leave the header and part of the body")
         frame = {
             "index": index, "label": label, "kind": kind, "seq": seq, "block": block,
             "tenant": tenant, "error": error, "burst": burst, "ignore_hold_off": ignore_hold_off,
@@ -143,11 +152,13 @@ class Builder:
             "payload": payload, "words": words, "cut": cut,
             "after_reset": options.get("_after_reset", False),
             "announced": bool(options.get("announce", True)),
+            "truncated": truncated, "ready_blind": ready_blind,
         }
         self.frames.append(frame)
         self.labels[label] = index
         self.next_seq = (seq + 1) & 0xFFFFFFFF
-        flags = (1 if burst else 0) | (2 if frame["after_reset"] else 0) | (4 if ignore_hold_off else 0)
+        flags = ((1 if burst else 0) | (2 if frame["after_reset"] else 0) | (4 if ignore_hold_off else 0)
+                 | (8 if ready_blind else 0))
         cut_word, loss_ns = cut if cut else (0, 0)
         if frame["announced"]:
             self.commands.append(f"next {seq}")
@@ -160,13 +171,17 @@ class Builder:
         count = int(options.pop("count", 1))
         burst = bool(options.pop("burst", False))
         ignore = bool(options.pop("ignore_hold_off", False))
+        obey = options.pop("obey", "all")
+        if obey not in ("all", "hold_off"):
+            raise ScenarioError(f"unknown obey {obey!r}")
+        blind = obey == "hold_off"
         if count > 1 and "label" in options:
             base = options.pop("label")
             for n in range(count):
-                self._frame(kind, dict(options, label=f"{base}{n}"), burst, ignore)
+                self._frame(kind, dict(options, label=f"{base}{n}"), burst, ignore, blind)
         else:
             for _ in range(count):
-                self._frame(kind, options, burst, ignore)
+                self._frame(kind, options, burst, ignore, blind)
 
     # Index images
 
@@ -223,17 +238,38 @@ class Builder:
         self._write_image(index, words)
         self.engine.store(index, words)
 
+    def _garbage(self):
+        """A word that is neither a valid idle word, a start word nor a training word."""
+        while True:
+            word = self.rng.getrandbits(48)
+            if word in (START_WORD, TRAIN_MARKER, TRAIN_FILL) or word & 0xFFFF == idle_check(word >> 16):
+                continue
+            return word
+
+    def _raw(self, options):
+        items = options.get("words") or [{key: value for key, value in options.items() if key != "loss"}]
+        words = []
+        for item in items:
+            if "garbage" in item:
+                words.extend(self._garbage() for _ in range(int(item["garbage"])))
+            elif "idle_offset" in item:
+                number = (self.next_seq + int(item["idle_offset"])) & 0xFFFFFFFF
+                words.extend([idle_word(number)] * int(item.get("count", 1)))
+            else:
+                raise ScenarioError(f"unknown raw words {item!r}")
+        self.commands.append(f"raw {len(words)} {int(bool(options.get('loss', False)))}")
+        self.commands.extend(f"{word:012x}" for word in words)
+
     def _inject(self, options):
         index = self._bucket_target(options)
+        # behind the cache: only the SDRAM copy changes, as a bank RAM upset would leave it
+        if options.get("behind_cache"):
+            if index not in self.touched:
+                raise ScenarioError("behind_cache needs a bucket that a frame has looked up")
+            self._inject_sdram_only(index, options)
+            return
         words = self.engine.bucket(index).to_words()
-        way = int(options.get("way", 0))
-        masks = {}
-        for bit in options.get("entry_bits", []):
-            word, offset = bk.entry_bit_location(way, int(bit))
-            masks[word] = masks.get(word, 0) ^ (1 << offset)
-        for bit in options.get("count_bits", []):
-            word, offset = bk.count_bit_location(way, int(bit))
-            masks[word] = masks.get(word, 0) ^ (1 << offset)
+        masks = self._masks(options)
         if index in self.touched:
             raise ScenarioError(f"bucket {index:#x} is changed after a frame has looked it up")
         for word, mask in sorted(masks.items()):
@@ -242,6 +278,22 @@ class Builder:
             self.events.append({"before_frame": len(self.frames), "op": "xor", "bucket": index,
                                 "word": word, "mask": mask})
             words[word] ^= mask
+
+    @staticmethod
+    def _masks(options):
+        way = int(options.get("way", 0))
+        masks = {}
+        for bit in options.get("entry_bits", []):
+            word, offset = bk.entry_bit_location(way, int(bit))
+            masks[word] = masks.get(word, 0) ^ (1 << offset)
+        for bit in options.get("count_bits", []):
+            word, offset = bk.count_bit_location(way, int(bit))
+            masks[word] = masks.get(word, 0) ^ (1 << offset)
+        return masks
+
+    def _inject_sdram_only(self, index, options):
+        for word, mask in sorted(self._masks(options).items()):
+            self.commands.append(f"sdram_xor {index} {word} {mask:08x}")
 
     # Steps
 
@@ -274,6 +326,10 @@ class Builder:
             self.commands.append(f"idle {int(float(options['us']) * 1000)}")
         elif name == "drain":
             self.commands.append(f"drain {int(float(options.get('us', 20)) * 1000)}")
+        elif name == "raw":
+            self._raw(options)
+        elif name == "noise":
+            self.commands.append(f"noise {int(options.get('pair', 11))} {int(options.get('every', 20))}")
         elif name == "stall":
             domain = options["domain"]
             if domain not in ("sdram", "tx"):
@@ -307,6 +363,12 @@ class Builder:
                                 "addr": int(options["addr"]), "data": int(options["data"])})
         elif name == "spi_read":
             expect = options.get("expect")
+            if "label" in options:
+                self.commands.append(f"spi_read {int(options['addr'])} @{options['label']}")
+                return
+            if "since" in options:
+                self.commands.append(f"spi_read {int(options['addr'])} @{options['since']}+{int(options['change'])}")
+                return
             if expect == "id":
                 expect = ID_VALUES[self.variant]
             elif expect == "next_seq":
@@ -318,7 +380,7 @@ class Builder:
 
     def records(self):
         keep = ("index", "label", "kind", "seq", "block", "tenant", "error", "burst", "ignore_hold_off",
-                "fingerprint", "cut", "after_reset", "announced")
+                "fingerprint", "cut", "after_reset", "announced", "truncated", "ready_blind")
         return [{key: frame[key] for key in keep} for frame in self.frames]
 
 

@@ -209,6 +209,29 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(engine.sequence(104 + 1024 + 1025, True), ([], True))
         self.assertEqual(engine.sequence(5, True), ([], True))
 
+    def test_idle_words_never_resync(self):
+        engine = Engine()
+        engine.sequence(100, True)
+        self.assertEqual(engine.sequence(101 + 5000, False), ([], False))
+        self.assertEqual(engine.sequence(50, False), ([], False))
+        self.assertEqual(engine.sequence(101, True), ([], False))
+        self.assertEqual(engine.sequence(5000, True), ([], True))
+
+    def test_uncorrectable_way_cleared_by_any_lookup(self):
+        engine = Engine()
+        kept, dropped = fingerprint_in(16, 1), fingerprint_in(16, 2)
+        engine.write(1, kept, 0x21, 0)
+        engine.write(2, dropped, 0x22, 0)
+        engine.inject(16, 11, 0b11 << 8)
+        result = engine.release(3, fingerprint_in(16, 3), 0x23, 0)
+        self.assertEqual(result.verdict, VERDICT_ABSENT)
+        self.assertTrue(result.flags & FLAG_ECC_DROPPED)
+        self.assertEqual((engine.bucket(16).entries[1], engine.bucket(16).counts[1]), (0, 0))
+        again = engine.write(4, kept, 0x24, 0)
+        self.assertEqual(again.verdict, VERDICT_DUPLICATE)
+        self.assertFalse(again.flags & FLAG_ECC_DROPPED)
+        self.assertFalse(again.dont_care & FLAG_ECC_DROPPED)
+
     def test_sequence_wraps(self):
         engine = Engine()
         engine.sequence(0xFFFFFFFF, True)
@@ -263,6 +286,52 @@ steps:
         for fault in ("verdict", "order", "missing", "crc", "repeat", "flag", "counter"):
             with self.subTest(fault=fault):
                 self.assertFalse(self.run_checker(fault))
+
+
+class RuleCheckerTest(unittest.TestCase):
+    """Idle words never resync, four CRC failures take the link down, hold_off covers ready, and
+    every lookup clears an uncorrectable way."""
+
+    CASE = """
+seed: 6
+steps:
+  - define: {label: kept, payload_seed: 601}
+  - define: {label: broken, bucket_of: kept}
+  - preload: {ways: [{payload: kept, block: 0x10}, null, {payload: broken, block: 0x11}]}
+  - inject: {bucket_of: kept, way: 2, entry_bits: [3, 200]}
+  - write: {same_as: kept}
+  - write: {same_as: kept}
+  - write: {skip: 5000}
+  - write: {error: body_crc}
+  - write: {error: header_crc}
+  - write: {error: reserved_type}
+  - write: {error: body_crc}
+  - write: {error: body_crc}
+  - write: {}
+"""
+
+    def run_checker(self, corrupt=None, case=None):
+        with tempfile.TemporaryDirectory() as out:
+            path = Path(out) / "case.yaml"
+            path.write_text(case or self.CASE)
+            scenario.build(path, out, "A", 256)
+            emulate.emulate(out, corrupt)
+            with contextlib.redirect_stdout(io.StringIO()):
+                return checker.check(out)
+
+    def test_ideal_engine_passes(self):
+        self.assertTrue(self.run_checker())
+
+    def test_planted_faults_are_caught(self):
+        for fault in ("resync", "no_scrub", "hold_off", "no_loss", "extra_loss"):
+            with self.subTest(fault=fault):
+                self.assertFalse(self.run_checker(fault))
+
+    def test_three_failures_and_a_good_frame_keep_the_link(self):
+        case = "steps:\n" + "  - write: {error: body_crc}\n" * 3 + "  - write: {}\n" + \
+            "  - write: {error: header_crc}\n" * 3
+        self.assertTrue(self.run_checker(case=case))
+        self.assertFalse(self.run_checker("extra_loss", case=case))
 
 
 class RequestCheckerTest(unittest.TestCase):

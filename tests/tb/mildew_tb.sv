@@ -162,6 +162,7 @@ module mildew_tb;
   bit          frame_ignore_pacing = 0;
   bit          frame_ignore_hold_off = 0;
   bit          frame_after_reset = 0;
+  bit          frame_ready_blind = 0;
   realtime     frame_start_time = 0;
   int          cut_after = 0;
   bit          frame_was_cut = 0;
@@ -170,6 +171,15 @@ module mildew_tb;
   int          words_since_start = 1 << 20;
   int          bit_index = 0;
   logic [11:0] ideal = '0;
+
+  // raw words go out between frames ahead of idle and training words
+  logic [47:0] raw_words [$];
+
+  // noise flips the first bit of one pair in every n-th word until aligned drops
+  bit          noise_active = 0;
+  int          noise_pair = 0;
+  int          noise_every = 20;
+  int          noise_count = 0;
 
   // status seen on the return link
   logic    status_aligned = 0, status_hold_off = 0, status_ready = 0, status_sdram_ready = 0;
@@ -182,6 +192,13 @@ module mildew_tb;
 
   function automatic bit frame_may_start();
     if (frame_after_reset) return frame_go;
+
+    // a controller that reads only aligned and hold_off, and obeys hold_off at once
+    if (frame_ready_blind) begin
+      if (!status_aligned || await_not_ready || status_hold_off) return 0;
+      return frame_ignore_pacing || words_since_start >= pacing_cycles;
+    end
+
     if (!status_aligned || !status_ready || await_not_ready) return 0;
     if (!frame_ignore_pacing && words_since_start < pacing_cycles) return 0;
     if (!frame_ignore_hold_off && status_hold_off && $realtime - hold_off_since > reaction_ns) return 0;
@@ -189,6 +206,16 @@ module mildew_tb;
   endfunction
 
   function automatic logic [47:0] next_link_word();
+    logic [47:0] word;
+    word = source_link_word();
+    if (noise_active) begin
+      noise_count++;
+      if (noise_count % noise_every == 0) word[4 * noise_pair + 3] = ~word[4 * noise_pair + 3];
+    end
+    return word;
+  endfunction
+
+  function automatic logic [47:0] source_link_word();
     logic [47:0] word;
     words_since_start++;
     if (!frame_active && frame_request && frame_may_start()) begin
@@ -211,6 +238,7 @@ module mildew_tb;
       end
       return word;
     end
+    if (raw_words.size() > 0) return raw_words.pop_front();
     if (!status_aligned || $realtime - link_up_at < 32 * WORD_NS) begin
       word = (training_position == 0) ? 48'hCCCC_CCCC_CCCC : 48'hAAAA_AAAA_AAAA;
       training_position = (training_position + 1) % 16;
@@ -384,6 +412,10 @@ module mildew_tb;
     if (status[1] && !status_hold_off) hold_off_since = $realtime;
     if (!status[2]) await_not_ready = 0;
     if (status[2]) ever_ready = 1;
+    if (!status[0] && noise_active) begin
+      noise_active = 0;
+      tb_log::event_line("noise_end");
+    end
     status_aligned = status[0];
     status_hold_off = status[1];
     status_ready = status[2];
@@ -538,7 +570,8 @@ module mildew_tb;
     frame_ignore_pacing = flags[0];
     frame_after_reset = flags[1];
     frame_ignore_hold_off = flags[2];
-    if (!frame_after_reset) wait_status($sformatf("frame %0d", index), 5_000_000.0);
+    frame_ready_blind = flags[3];
+    if (!frame_after_reset && !frame_ready_blind) wait_status($sformatf("frame %0d", index), 5_000_000.0);
     cut_after = cut;
     frame_was_cut = 0;
     frame_started = 0;
@@ -548,7 +581,9 @@ module mildew_tb;
     if (frame_was_cut) begin
       tb_log::line($sformatf("sent %0d %0d %0d cut %0d", tb_log::now_ps(), index, seq,
                              longint'(frame_start_time * 1000.0)));
-      lose_link(loss_ns);
+
+      // a cut with no loss time leaves the clock running, and raw words follow
+      if (loss_ns > 0) lose_link(loss_ns);
     end else begin
       // the last word is on the pairs for one more word time
       #(WORD_NS);
@@ -660,6 +695,27 @@ module mildew_tb;
             frame_words.push_back(word);
           end
           send_frame(index, seq, flags, cut, loss);
+        end
+        "raw": begin
+          int count, loss;
+          logic [47:0] word;
+          code = $sscanf(line, "raw %d %d", count, loss);
+          for (int n = 0; n < count; n++) begin
+            code = $fgets(line, stimulus);
+            code = $sscanf(line, "%h", word);
+            raw_words.push_back(word);
+          end
+          tb_log::event_line($sformatf("raw_start %0d", count));
+          if (loss) tb_log::event_line("raw_loss");
+          while (raw_words.size() > 0) #(WORD_NS);
+          tb_log::event_line("raw_end");
+        end
+        "noise": begin
+          code = $sscanf(line, "noise %d %d", noise_pair, noise_every);
+          wait_status("noise", 5_000_000.0);
+          noise_count = 0;
+          noise_active = 1;
+          tb_log::event_line($sformatf("noise_start %0d %0d", noise_pair, noise_every));
         end
         "idle": begin
           int duration;

@@ -24,27 +24,35 @@ The frame spacing at `pacing: 1.0` is the controller's limit of one frame start 
 
 | Step | Options | Effect |
 |---|---|---|
-| `write` | payload, `count`, `label`, `block`, `tenant`, `error`, `skip`, `seq`, `announce`, `burst`, `ignore_hold_off` | sends write frames |
+| `write` | payload, `count`, `label`, `block`, `tenant`, `error`, `skip`, `seq`, `announce`, `burst`, `ignore_hold_off`, `obey`, `truncate` | sends write frames |
 | `release` | `of` or `fingerprint`, `block`, `label`, `tenant`, `error`, `skip`, `seq` | sends a release frame for a frame's or a defined payload's fingerprint, with its block unless `block` is given |
 | `define` | `label` and a payload | makes a named payload without sending it |
 | `pause` | `us` | idle words for that long |
 | `drain` | `us` (default 20) | waits until no result has arrived for that long |
 | `stall` | `domain` (`sdram` or `tx`), `us` | stops that PLL's output clocks for that long, while the scenario goes on |
 | `link_loss` | `us`, `at_word` | stops the forwarded clock and data for `us`; with `at_word`, the next frame is cut after that many words |
+| `raw` | `words`, or one item of it, and `loss` | sends link words between frames, ahead of idle and training words |
+| `noise` | `pair` (default 11), `every` (default 20) | flips the first bit of that pair in every n-th word from the next aligned status until a status shows `aligned` clear |
 | `soft_reset` | `domain` (`rx`, `tx`, `sdram`, `core`), `access` (`none`, `frame`, `spi`), `frame` | writes `SOFT_RESET`, waits for the domain's reset to rise and fall, and makes the access in the first cycle of that domain's clock after it ends |
 | `preload` | `ways`, `order`, a bucket | writes a bucket image into the SDRAM model once the index clear is done |
-| `inject` | a bucket, `way`, `entry_bits`, `count_bits` | flips bits of the bucket image in the SDRAM model |
+| `inject` | a bucket, `way`, `entry_bits`, `count_bits`, `behind_cache` | flips bits of the bucket image in the SDRAM model |
 | `spi_write` | `addr`, `data` | register write |
-| `spi_read` | `addr`, `expect` | register read, compared when `expect` is given (a number, `id` or `next_seq`) |
+| `spi_read` | `addr`, `expect`, `label`, `since`, `change` | register read, compared when `expect` is given (a number, `id` or `next_seq`); `label` names the value, and `since: LABEL` with `change: N` wants it N more than the named read, modulo 2^32 |
 
-A payload is one of: `payload: random` (the default), `zero`, `ones` or `counter`, `payload_seed: N`, `same_as: LABEL`, `bucket_of: LABEL` (another payload whose fingerprint falls in the same bucket), `set_of: LABEL` (same cache set, other bucket) or `bucket: N`. Frames are labelled `f0`, `f1` and so on unless `label` is given; with `count`, a label gets the frame's number appended. `error` is `header_crc`, `body_crc` or `reserved_type`. `skip: N` leaves out N sequence numbers before the frame, and `seq` sets the number outright. With `announce: false` the idle words before the frame keep naming the number expected before it, so the frame itself causes its gap or resync. `burst: true` sends the frames back to back, ignoring the spacing, and `ignore_hold_off: true` also ignores `hold_off`.
+A payload is one of: `payload: random` (the default), `zero`, `ones` or `counter`, `payload_seed: N`, `same_as: LABEL`, `bucket_of: LABEL` (another payload whose fingerprint falls in the same bucket), `set_of: LABEL` (same cache set, other bucket) or `bucket: N`. Frames are labelled `f0`, `f1` and so on unless `label` is given; with `count`, a label gets the frame's number appended. `error` is `header_crc`, `body_crc` or `reserved_type`. `skip: N` leaves out N sequence numbers before the frame, and `seq` sets the number outright. With `announce: false` the idle words before the frame keep naming the number expected before it, so the frame itself causes its gap or resync. `burst: true` sends the frames back to back, ignoring the spacing, and `ignore_hold_off: true` also ignores `hold_off`. With `obey: hold_off` the controller reads only `aligned` and `hold_off`, obeys `hold_off` at once and does not wait for `ready`, and the checker fails the frame if it started before a status frame showed `ready`. `truncate: N` sends the first N words of the frame and leaves the clock running, so the words that follow (usually a `raw` step) become the rest of its body.
+
+An item of `raw` is `garbage: N` (N words that are neither a valid idle word, the start word nor a training word) or `idle_offset: D` with `count` (valid idle words naming the expected number plus D, modulo 2^32; the expected number is the one after the last frame). `loss: true` says that the words take the link down, which the checker then accepts as the cause of the loss.
+
+`behind_cache: true` changes only the SDRAM copy of a bucket that a frame has already looked up, and not the model's index, to stand for an upset of the cache RAM that the SDRAM copy does not share. It is only sound where the engine must write the cached set back over it before the bucket is read again.
 
 A bucket is named by `bucket_of: LABEL`, `bucket_of_seed: N`, `bucket: N`, or for `preload` by its first way. A way in `ways` is `null` (left empty) or a mapping with `payload: LABEL`, `payload_seed: N` or nothing (a random fingerprint in the bucket), and `block` and `count`. Ways are given in way order, and the recency order defaults to the listed ways in that order, most recent first. A bucket can only be preloaded or injected before any frame has looked it up since the last core reset, because the cache may hold it. The builder refuses the scenario otherwise.
 
 ## Outcomes left to timing
 
-The checker follows the specification where it leaves the outcome to timing. A frame sent from 150 us before a link loss or an rx reset until the receiver is aligned again may be answered unresolved (`link`) or reported `lost`. A frame sent from 150 us before an sdram reset until `sdram_ready` is back, and a write frame sent in the 150 us before a change of `lookup_enable`, may be unresolved (`sdram`). A frame sent with `ignore_hold_off` may be unresolved (`overrun`). A frame sent while the engine is not ready after a core reset may get no result, and a result may be sent twice after a tx reset. Every other result must match the sequential engine exactly. Whether a corrected or uncorrectable way is rewritten when its set is next written back is left to the engine, so the checker compares `ecc_corrected` and `ecc_dropped` only on the first lookup of a bucket after a fault is injected. Where the idle words announce a frame's number, a resync may be found on an idle word first, and the `resync` flag of that frame is not compared.
+The checker follows the specification where it leaves the outcome to timing. A frame sent from 150 us before a link loss or an rx reset until the receiver is aligned again may be answered unresolved (`link`) or reported `lost`. A frame sent from 150 us before an sdram reset until `sdram_ready` is back, and a write frame sent in the 150 us before a change of `lookup_enable`, may be unresolved (`sdram`). A frame sent with `ignore_hold_off` may be unresolved (`overrun`). A frame sent while the engine is not ready after a core reset may get no result, and a result may be sent twice after a tx reset. A frame sent while `noise` is on, and a truncated frame, may be unresolved (`crc` with `fp_valid` clear, or `link`) or reported `lost`. Every other result must match the sequential engine exactly. Whether a corrected way is rewritten as corrected or as it was read is left to the engine, so the checker compares `ecc_corrected` only on the first lookup of a bucket after a fault is injected. Every lookup clears the uncorrectable ways it finds, so `ecc_dropped` is always compared. Idle words never resync, so the `resync` flag is always compared.
+
+Beyond the results, the checker holds every run to these rules. A status frame with `ready` clear must have `hold_off` set. Four frames in a row that fail their header or payload CRC (a reserved type with a good header leaves the count alone, and a good frame starts it again) must be followed by a status frame with `aligned` clear within 30 us. Every such loss must have a cause in the scenario (a `link_loss`, an rx or core reset, `noise`, a `raw` step with `loss`, or the four failures), and a loss of the link's own making must be aligned again within 1 ms. The counters of verdicts, error reasons, header errors, ECC events, count parity errors, replacements and resyncs must match the results of the last core reset's segment.
 
 ## Names
 
-Scenarios named `rNN_*` cover the design-review finding of the same number, and `sN_*` the second-review cases (S1 `fp_valid`, S2 release frames, S3 crossing FIFOs across a reset of one side, S4 uncorrectable and count-parity ways, S5 a gap at the end of a burst). `engine_cex_*` files replay counterexamples of the engine protocol model. Other files are named by what they exercise.
+Scenarios named `rNN_*` cover the design-review finding of the same number, and `sN_*` the second-review cases (S1 `fp_valid`, S2 release frames, S3 crossing FIFOs across a reset of one side, S4 uncorrectable and count-parity ways, S5 a gap at the end of a burst). `vN_*` the third review's findings (V1 an uncorrectable way in a clean cached set, V5 `hold_off` while not ready, V6 a link that fails every CRC without a dead word run, V7 idle words out of range). `engine_cex_*` files replay counterexamples of the engine protocol model. Other files are named by what they exercise.
