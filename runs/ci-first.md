@@ -66,3 +66,23 @@ faults: 3 caught, 0 missed
 
 The whole `.ci/run` was not repeated after that, so its total time on the
 current tree is not known.
+
+## Second complete run
+
+`.ci/run` in a fresh clone of commit 182c177, at lower priority on the same
+loaded machine, passed every step in 25 min 40 s:
+
+| Step | Result | Time |
+|---|---|---|
+| lint | passed | 33 s |
+| test | passed | 604 s |
+| synth | passed | 417 s |
+| pin-probe (now two seeds and the shell-lock comparison) | passed | 52 s |
+| faults | passed, 3 caught, 1 listed as equivalent | 432 s |
+
+```
+5 passed, 0 failed
+```
+
+That is still above the twenty minutes CI aims at, and an idle machine was
+not available to measure the real figure.
