@@ -51,9 +51,9 @@ cells and stayed there for more than 20 minutes. Our guess was that the 402
 distributed RAMs, which each need three free slices of one tile, run out of
 room late in a dense region, so the floorplan now leaves distributed-RAM
 clusters out of the regions. The run on that floorplan (commit 030bcb8)
-reached strict legalisation again and had not finished it after 15 minutes
-when this record was written, so the guess is not confirmed, and the cause
-of the stall is open.
+reached strict legalisation again and had not finished it after 27 minutes,
+when we stopped it, so the guess is not confirmed, and the cause of the
+stall is open.
 
 A second run with the fixed sites only (`FLOORPLAN_REGIONS=0`, PLLs, edge
 clocks and EBRs locked, no rectangles) legalised within about eight
@@ -65,7 +65,10 @@ Info:     iter=1 wires=926549 overused=79811 overuse=99744 archfail=NA
 Info:     iter=5 wires=1003907 overused=22310 overuse=23067 archfail=NA
 Info:     iter=10 wires=1037003 overused=16521 overuse=16850 archfail=NA
 Info:     iter=13 wires=1053496 overused=18973 overuse=19326 archfail=NA
+Info:     iter=14 wires=1059600 overused=19395 overuse=19769 archfail=NA
 ```
+
+We stopped it after iteration 14, 1 h 41 min after it started.
 
 So the placement without regions does not relieve the congestion, which the
 engine's and the hash region's own out-of-context records also report. The
