@@ -518,7 +518,8 @@ case $mode in
         run_top A 256 64 ci tests/cases/{smoke,header_errors,pauses_and_drift,link_loss_mid_frame}.yaml \
             tests/cases/{r01_rx_reset_descriptors,r02_tx_reset_mid_frame,r03_core_reset_mid_traffic}.yaml \
             tests/cases/{r04_sdram_reset_during_fill,r10_burst_overrun,r12_ordering_stalls}.yaml \
-            tests/cases/{s4_ecc_ways,s5_gap_end_of_burst,full_rate}.yaml
+            tests/cases/{s4_ecc_ways,s5_gap_end_of_burst,full_rate}.yaml \
+            tests/cases/{v1_scrub_uncorrectable,v5_hold_off_until_ready,v6_crc_run_loss,v7_idle_out_of_range}.yaml
         run_top B 256 64 ci tests/cases/{smoke,r11_lanes_double_buffered,twins_in_flight}.yaml ;;
     full)
         step model run_model

@@ -69,7 +69,7 @@ module sdram_model #(
   realtime     last_refresh = -1.0e9;
   realtime     last_mode_set = -1.0e9;
   realtime     self_refresh_exit = -1.0e9;
-  realtime     refresh_origin = 0;
+  longint      refresh_origin = 0;
   int          refreshes = 0;
   int          init_refreshes = 0;
   bit          init_precharged = 0;
@@ -211,7 +211,8 @@ module sdram_model #(
   // the gap is counted in clock cycles, so a testbench that stops the clock does not open it
   int cycles_since_refresh = 0;
 
-  // refresh debt: the average interval may be stretched, but never by more than eight commands
+  // refresh debt: the average interval may be stretched, but never by more than eight commands,
+  // counted in clock cycles like the gap
   function automatic void check_refresh_debt();
     real owed;
     if (!mode_set || in_self_refresh) return;
@@ -219,10 +220,10 @@ module sdram_model #(
       fail($sformatf("no refresh for %0d cycles of %.0f ns", cycles_since_refresh, T_CK));
       cycles_since_refresh = 0;
     end
-    owed = ($realtime - refresh_origin) / T_REFI - refreshes;
+    owed = (cycle - refresh_origin) * T_CK / T_REFI - refreshes;
     if (owed > REFRESH_DEBT + 1) begin
       fail($sformatf("refresh behind by %.1f commands", owed));
-      refresh_origin = $realtime;
+      refresh_origin = cycle;
       refreshes = 0;
     end
   endfunction
@@ -262,7 +263,7 @@ module sdram_model #(
       in_self_refresh = 0;
       self_refresh_exit = edge_time;
       cycles_since_refresh = 0;
-      refresh_origin = edge_time;
+      refresh_origin = cycle;
       refreshes = 0;
     end
 
@@ -341,7 +342,7 @@ module sdram_model #(
           if (a[3]) fail("interleaved bursts are not modelled");
           single_write = a[9];
           if (!mode_set) begin
-            refresh_origin = edge_time;
+            refresh_origin = cycle;
             refreshes = 0;
             cycles_since_refresh = 0;
           end

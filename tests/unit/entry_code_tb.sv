@@ -21,28 +21,40 @@ module entry_code_tb;
   always #5.555 clk = ~clk;
 
   logic                  wr_enable = 1'b0, rd_enable = 1'b0;
+  logic                  install_capture = 1'b0;
+  logic [6:0]            install_index = '0;
+  logic [31:0]           install_word = '0;
   logic [SET_BITS-1:0]   wr_set = '0, rd_set = '0;
-  logic [ENTRY_BITS-1:0] wr_entry = '0;
   logic [6:0]            window_index = '0;
   logic [31:0]           window;
   logic [255:0]          fingerprint = '0;
-  logic                  corrected, uncorrectable, valid, match;
+  logic                  corrected, uncorrectable, valid, match, block_match;
   logic [47:0]           block;
 
   cache_bank bank (
-    .clk(clk), .wr_enable(wr_enable), .wr_set(wr_set), .wr_entry(wr_entry), .rd_enable(rd_enable),
-    .rd_set(rd_set), .window_index(window_index), .window(window), .fingerprint(fingerprint),
-    .corrected(corrected),
-    .uncorrectable(uncorrectable), .valid(valid), .match(match), .block(block));
+    .clk(clk), .wr_enable(wr_enable), .wr_install(1'b1), .wr_clear(1'b0), .wr_set(wr_set),
+    .wr_check('0), .install_capture(install_capture), .install_index(install_index),
+    .install_word(install_word), .rd_enable(rd_enable), .rd_set(rd_set), .window_index(window_index),
+    .window(window), .fingerprint(fingerprint), .release_block(48'd0), .corrected(corrected),
+    .uncorrectable(uncorrectable), .valid(valid), .match(match), .block_match(block_match),
+    .block(block));
 
-  // Writes a stored word, reads it back, and returns the decoder outputs once they have settled
-  // (the bank gives them five cycles after the read, and they hold until the next read)
+  // Installs a stored word as way 0 of a bucket fill, reads it back, and returns the decoder
+  // outputs once they have settled (they hold until the next read)
   task automatic decode(input logic [ENTRY_BITS-1:0] word, input logic [255:0] probe, input int set,
                         output logic [3:0] flags, output logic [47:0] decoded_block);
+    logic [383:0] words;
+    words = 384'(word);
+    for (int index = 0; index < 12; index++) begin
+      @(negedge clk);
+      install_capture = 1'b1;
+      install_index = 7'(index);
+      install_word = words[32 * index +: 32];
+    end
     @(negedge clk);
+    install_capture = 1'b0;
     wr_enable = 1'b1;
     wr_set = SET_BITS'(set);
-    wr_entry = word;
     @(negedge clk);
     wr_enable = 1'b0;
     rd_enable = 1'b1;

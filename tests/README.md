@@ -8,7 +8,7 @@ Every test here compares the design with one reference, the sequential model in 
 
 | Mode | What runs |
 |---|---|
-| `ci` | model self-test, primitive models (Icarus and Verilator), unit testbenches, the stand-in check, the four-state check of the stand-in, the lookup engine on every scenario, the receive path, and thirteen short top-level scenarios for A (one of each kind) and three for B |
+| `ci` | model self-test, primitive models (Icarus and Verilator), unit testbenches, the stand-in check, the four-state check of the stand-in, the lookup engine on every scenario, the receive path, and seventeen short top-level scenarios for A (one of each kind, and the third review's four) and three for B |
 | `full` | 4,096-byte hash lanes of both variants, every top-level scenario of both variants with short and with 4,096-byte chunks, RTL line coverage of both variants over the short scenarios (target 90%), and the four-state run of both variants |
 | `model`, `primitives`, `unit` | those parts alone |
 | `engine`, `receive`, `top` | those harnesses alone, optionally with scenario files as arguments |
@@ -31,18 +31,19 @@ A listed miss in `known_issues.md` still runs and is printed, but does not fail 
 | `unit/entry_code_tb.sv` | `entry_code_pkg`, `cache_bank` | entries with single and double errors, counts, orders | model vectors |
 | `unit/spi_regs_tb.sv` | `spi_regs` | SPI transfers at 10 MHz | the register map |
 | `unit/crc_tb.sv` | `crc_pkg` | messages fed in uneven steps | model vectors |
+| `unit/cdc_fifo_tb.sv` | `cdc_fifo` with `DEPTH_LOG2` 4 and 7, in Icarus | a counting stream with random valid and ready, clock ratios from 1:6 to 6:1, resets of either side or both at random times for 1 to 8 cycles | order, no entry twice, no entry lost except across a reset, nothing from before a reset read after it, `wr_ready` and `rd_valid` low in either side's reset, held entries kept, `wr_level` within the depth |
 | `unit/sdram_model_tb.sv` | the SDRAM model | a legal sequence and planted violations | expected error counts |
 | `unit/sdram_ctrl_tb.sv` | `sdram_ctrl` with `clock_reset`, behind the board delays | clear, write-backs and fills across banks and rows, an sdram soft reset during fills, a long idle spell | data, responses, and the SDRAM models' timing checks |
 | `primitives/primitives_tb.sv` | the primitive models | PLL, divider and gearing loop-back | frequencies, phases, bit slips |
 | `tb/four_state_tb.sv` | `mildew_top` in Icarus | the oscillator and a training pattern on the pairs | no pin unknown from `SETTLE_US` (150 us) on, for `WATCH_US` (100 us) |
 
-The top-level testbench drives the pins only. The controller forwards a 300 MHz clock whose period wanders by the scenario's `drift_ppm`, delays each pair by whole words and by a transport delay below one bit, trains until the status frames report alignment, sends idle words that carry the next sequence number, and paces frames as the interface assumes. It obeys `hold_off` after the reaction time unless a frame is sent with `ignore_hold_off`. The return-link decoder finds the byte phase from a status frame, checks every frame's sync byte and status CRC, and logs each result with its time. Soft resets are written over SPI, and the testbench watches the domain's reset (`TB_RX_RST` and the like, by default `dut.rx_rst`) to make its access in the first cycle after the reset ends.
+The top-level testbench drives the pins only. The controller forwards a 300 MHz clock whose period wanders by the scenario's `drift_ppm`, delays each pair by whole words and by a transport delay below one bit, trains until the status frames report alignment, sends idle words that carry the next sequence number, and paces frames as the interface assumes. It obeys `hold_off` after the reaction time unless a frame is sent with `ignore_hold_off`, and waits for `ready` unless a frame is sent with `obey: hold_off`. It can also send raw words between frames, cut a frame short with the clock running, and flip one bit of one pair in every n-th word until the status shows `aligned` clear. The return-link decoder finds the byte phase from a status frame, checks every frame's sync byte and status CRC, and logs each result with its time. Soft resets are written over SPI, and the testbench watches the domain's reset (`TB_RX_RST` and the like, by default `dut.rx_rst`) to make its access in the first cycle after the reset ends.
 
 An SDRAM stall and a result-link stall stop the outputs of the PLL that makes the sdram or tx clock, found by its output frequency, while `LOCK` stays high. This is how the testbench delays fills and holds results, since neither interface can be stalled from the board.
 
 ## Models and their figures
 
-The SDRAM model is a 512 Mbit x16 part with the figures below, all assumed. It checks the start-up sequence, every command against the bank state, the timings, a refresh debt of at most eight commands, every gap between refreshes against the 7.8125 us the controller promises (counted in its clock cycles, so a stall of the testbench does not count), setup and hold of the inputs at its clock pin, write data against read data on the bus, and that both devices see the same commands. It drives read data from tOH to tAC after the clock edge with a random word, then the true word, so a capture outside the valid window shows as corrupt data.
+The SDRAM model is a 512 Mbit x16 part with the figures below, all assumed. It checks the start-up sequence, every command against the bank state, the timings, a refresh debt of at most eight commands and every gap between refreshes against the 7.8125 us the controller promises (both counted in its clock cycles, so a stall of the testbench does not count), setup and hold of the inputs at its clock pin, write data against read data on the bus, and that both devices see the same commands. It drives read data from tOH to tAC after the clock edge with a random word, then the true word, so a capture outside the valid window shows as corrupt data.
 
 | Figure | Value |
 |---|---|
