@@ -430,11 +430,14 @@ runs of the hash regions. They change the plan's floorplan.
      - high (the design cannot be placed)
      - The hash region reaches column 39 (69% for A) and the lower shell
        keeps columns 2 to 38 (36%), with the 32 staging EBRs in columns 4 to
-       37 of rows 70 and 82. Distributed RAM cells are left out of the
-       regions, because legalisation stalled on them in dense regions, so
-       the shell-lock check does not see where they sit.
-     - not yet covered. The run with the widened regions had not finished
-       when it was recorded.
+       37 of rows 70 and 82. Legalisation still stalled with the widened
+       regions. Distributed RAM cells, which need three free slices of one
+       tile, were then left out of the regions, and the shell-lock check
+       skips them too, but the stall remained. Open, and the cause is not
+       known.
+     - run record *First full-size place and route of variant A*: both runs
+       stopped in strict legalisation. A run without regions legalised but
+       did not converge in routing.
    * - F3
      - The eight BLAKE2s lanes synthesize to 34,111 LUTs. The widened hash
        region holds 30,272 (113% for B), and at the 80% fill that the

@@ -957,7 +957,8 @@ The plan's floorplan was tighter. Its engine region held only rows 23 to 45
 (2,706 tiles), which the engine as built filled to 95%, and global placement
 did not converge. Its hash region started at column 51 (3,256 tiles), and at
 about 80% full strict legalisation did not finish. The regions above are the
-result (design review, F1 and F2). Variant B still does not fit (F3).
+result (design review, F1 and F2), but strict legalisation has not finished
+with them either. Variant B still does not fit (F3).
 
 The shell is held by one constraint set that both variants use. Its I/O
 cells, IOLOGIC, PLLs, edge-clock cells, clock buffers and EBRs are placed by
@@ -1198,12 +1199,15 @@ records in ``runs/`` so far are these:
        netlist. Placed without regions, that snapshot reached 66.73 MHz on
        ``core_clk`` and 65.58 MHz on ``rx_clk``.
    * - *First complete CI run*
-     - The CI steps ran in 37 minutes on a loaded machine, with three
-       failing tests of other units. After the repair the planted-fault
-       step caught all three judged faults.
+     - The first run took 37 minutes on a loaded machine, with three failing
+       tests. A second run passed every step in 26 minutes, still above the
+       twenty that CI aims at, and its planted-fault step caught all three
+       judged faults.
    * - *First full-size place and route of variant A*
      - Variant A uses 60% of the LUT sites. Placement forced the floorplan
-       changes F1 and F2, and no run has reached a timing figure.
+       changes F1 and F2. With the regions, strict legalisation stalled.
+       Without them, routing did not converge. No run has reached a timing
+       figure.
 
 
 Open points
@@ -1212,9 +1216,9 @@ Open points
 - Variant B does not fit the hash region. Its eight lanes need 113% of the
   widened region's LUTs, and the lane's structure must change before B can
   be placed.
-- No full-size run has reached a timing figure. Placement with all
-  floorplan regions has converged for variant A, but legalisation with the
-  widened regions had not finished when recorded.
+- No full-size run has reached a timing figure. With the floorplan
+  regions, strict legalisation of variant A stalls for a reason not yet
+  known. Without them, routing does not converge.
 - The engine misses its 120 MHz unit target (best placed estimate
   81.7 MHz), and the hash region of variant A reaches 105 to 119 MHz against
   120 MHz.
