@@ -5,7 +5,7 @@ from pathlib import Path
 
 from .engine import Engine, unresolved
 from .frames import (FLAG_COUNT_REPAIRED, FLAG_ECC_CORRECTED, FLAG_ECC_DROPPED, FLAG_REPLACED,
-                     FLAG_RESYNC, REASON_CRC)
+                     FLAG_RESYNC, REASON_CRC, REASON_SDRAM)
 
 STEP_PS = 1_000_000
 
@@ -17,7 +17,8 @@ def emulate(out_dir, corrupt=None):
     'repeat', 'flag', 'counter', 'resync' (the flag left off, as an engine that
     resyncs on idle words gives it), 'no_scrub' (uncorrectable ways kept),
     'hold_off' (ready clear without hold_off), 'no_loss' (four CRC failures in
-    a row and the link stays up) or 'extra_loss' (a loss after a good frame).
+    a row and the link stays up), 'extra_loss' (a loss after a good frame) or
+    'release_lookup' (release frames decided while lookup_enable is clear).
     """
     out = Path(out_dir)
     meta = json.loads((out / "frames.json").read_text())
@@ -26,6 +27,9 @@ def emulate(out_dir, corrupt=None):
     lines = [f"status 0 {'01' if corrupt == 'hold_off' else '03'}", f"status {time} 0f"]
     crc_run = 0
     extra_done = False
+    lookup = True
+    # each result leaves half a step after its frame
+    ready_at = []
     results = []
     done_events = set()
     for frame in meta["frames"]:
@@ -39,6 +43,12 @@ def emulate(out_dir, corrupt=None):
                 engine.inject(event["bucket"], event["word"], event["mask"])
             elif event["op"] == "reset":
                 raise ValueError("the emulator does not model resets")
+            elif event["op"] == "spi_write" and event["addr"] == 1:
+                # well clear of the window in which either outcome is allowed
+                time += 200 * STEP_PS
+                lines.append(f"event {time} spi_write 1 {event['data']:08x}")
+                time += 10 * STEP_PS
+                lookup = bool(event["data"] >> 1 & 1)
         start, time = time, time + STEP_PS
         lines.append(f"sent {time} {frame['index']} {frame['seq']} end {start}")
 
@@ -61,10 +71,13 @@ def emulate(out_dir, corrupt=None):
         fingerprint = bytes.fromhex(frame["fingerprint"])
         if frame["error"] == "body_crc":
             results.append(unresolved(frame["seq"], REASON_CRC, frame["tenant"], resync=resync))
+        elif not lookup and (frame["kind"] == "write" or corrupt != "release_lookup"):
+            results.append(unresolved(frame["seq"], REASON_SDRAM, frame["tenant"], fingerprint, resync=resync))
         elif frame["kind"] == "write":
             results.append(engine.write(frame["seq"], fingerprint, frame["block"], frame["tenant"], resync))
         else:
             results.append(engine.release(frame["seq"], fingerprint, frame["block"], frame["tenant"], resync))
+        ready_at.extend([time + STEP_PS // 2] * (len(results) - len(ready_at)))
     if meta["frames"]:
         lost, _ = engine.sequence((meta["frames"][-1]["seq"] + 1) & 0xFFFFFFFF, False)
         results.extend(lost)
@@ -84,9 +97,12 @@ def emulate(out_dir, corrupt=None):
         raw.insert(1, raw[0])
     elif corrupt == "resync":
         raw = [_fix_crc(r[:5] + bytes([r[5] & ~FLAG_RESYNC]) + r[6:]) for r in raw]
-    for data in raw:
-        time += STEP_PS
-        lines.append(f"result {time} {data.hex()}")
+    ready_at.extend([time + STEP_PS] * (len(raw) + 1 - len(ready_at)))
+    last = 0
+    for position, data in enumerate(raw):
+        last = max(last + 1, ready_at[position])
+        lines.append(f"result {last} {data.hex()}")
+    time = max(time, last) + STEP_PS
     counts = {address: 0 for address in (0x12, 0x13, 0x14, 0x15, 0x16, 0x17, 0x18, 0x19)}
     for result in results:
         verdict = result.verdict

@@ -327,6 +327,13 @@ steps:
             with self.subTest(fault=fault):
                 self.assertFalse(self.run_checker(fault))
 
+    def test_release_with_lookups_disabled(self):
+        case = ("steps:\n  - write: {label: a}\n  - spi_write: {addr: 1, data: 0}\n"
+                "  - write: {same_as: a}\n  - release: {of: a}\n  - spi_write: {addr: 1, data: 2}\n"
+                "  - write: {same_as: a}\n")
+        self.assertTrue(self.run_checker(case=case))
+        self.assertFalse(self.run_checker("release_lookup", case=case))
+
     def test_three_failures_and_a_good_frame_keep_the_link(self):
         case = "steps:\n" + "  - write: {error: body_crc}\n" * 3 + "  - write: {}\n" + \
             "  - write: {error: header_crc}\n" * 3
