@@ -44,6 +44,10 @@ module cache_bank
   output logic [47:0]           block
 );
 
+  // The sequencer never reads and writes a set in the same cycle. Without the
+  // attribute, Yosys keeps the old data on such a collision by adding a
+  // 360-bit register of the write data and a multiplexer after the RAM.
+  (* no_rw_check *)
   logic [ENTRY_BITS-1:0] ram [1 << SET_BITS];
   logic [ENTRY_BITS-1:0] ram_data;
   logic [ENTRY_BITS-1:0] rd_entry;
@@ -61,10 +65,15 @@ module cache_bank
 
   // The sequencer's controls cross the device once, into these registers,
   // and the fabric register after the RAM keeps its slow clock-to-output out
-  // of the syndrome trees and the victim copy.
+  // of the syndrome trees and the victim copy. The keep attribute stops
+  // synthesis from merging the eight banks' copies into one register, which
+  // would again drive all 80 RAMs from one place. The install and clear
+  // selects get a copy per RAM (36 bits each).
+  localparam int SLICES = ENTRY_BITS / 36;
+
   logic                  wr_enable_q;
-  logic                  wr_install_q;
-  logic                  wr_clear_q;
+  logic [SLICES-1:0]     wr_install_q;
+  logic [SLICES-1:0]     wr_clear_q;
   logic [SET_BITS-1:0]   wr_set_q;
   logic [ENTRY_BITS-1:ENTRY_CHECK_LO] wr_check_q;
   logic                  rd_enable_q;
@@ -72,10 +81,11 @@ module cache_bank
   logic [255:0]          fingerprint_q;
   logic [47:0]           release_block_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     wr_enable_q     <= wr_enable;
-    wr_install_q    <= wr_install;
-    wr_clear_q      <= wr_clear;
+    wr_install_q    <= {SLICES{wr_install}};
+    wr_clear_q      <= {SLICES{wr_clear}};
     wr_set_q        <= wr_set;
     wr_check_q      <= wr_check;
     rd_enable_q     <= rd_enable;
@@ -86,13 +96,17 @@ module cache_bank
 
   // a commit writes the bank's own copy of the fingerprint and block
   logic [ENTRY_BITS-1:0] commit_entry;
+  logic [ENTRY_BITS-1:0] write_entry;
 
-  assign commit_entry = wr_clear_q ? '0
-                        : {wr_check_q, 45'd0, 1'b1, release_block_q, fingerprint_q};
+  assign commit_entry = {wr_check_q, 45'd0, 1'b1, release_block_q, fingerprint_q};
+
+  always_comb
+    for (int i = 0; i < ENTRY_BITS; i++)
+      write_entry[i] = wr_install_q[i / 36] ? install_entry[i] : commit_entry[i] && !wr_clear_q[i / 36];
 
   always_ff @(posedge clk) begin
     if (wr_enable_q)
-      ram[wr_set_q] <= wr_install_q ? install_entry : commit_entry;
+      ram[wr_set_q] <= write_entry;
     if (rd_enable_q)
       ram_data <= ram[rd_set_q];
     rd_entry <= ram_data;
