@@ -252,6 +252,11 @@ class Builder:
         for item in items:
             if "garbage" in item:
                 words.extend(self._garbage() for _ in range(int(item["garbage"])))
+            elif "body_rest" in item:
+                last = self.frames[-1] if self.frames else None
+                if last is None or not last["truncated"]:
+                    raise ScenarioError("body_rest follows a truncated frame")
+                words.extend(self._garbage() for _ in range(len(last["words"]) - last["cut"][0]))
             elif "idle_offset" in item:
                 number = (self.next_seq + int(item["idle_offset"])) & 0xFFFFFFFF
                 words.extend([idle_word(number)] * int(item.get("count", 1)))

@@ -41,7 +41,7 @@ The frame spacing at `pacing: 1.0` is the controller's limit of one frame start 
 
 A payload is one of: `payload: random` (the default), `zero`, `ones` or `counter`, `payload_seed: N`, `same_as: LABEL`, `bucket_of: LABEL` (another payload whose fingerprint falls in the same bucket), `set_of: LABEL` (same cache set, other bucket) or `bucket: N`. Frames are labelled `f0`, `f1` and so on unless `label` is given; with `count`, a label gets the frame's number appended. `error` is `header_crc`, `body_crc` or `reserved_type`. `skip: N` leaves out N sequence numbers before the frame, and `seq` sets the number outright. With `announce: false` the idle words before the frame keep naming the number expected before it, so the frame itself causes its gap or resync. `burst: true` sends the frames back to back, ignoring the spacing, and `ignore_hold_off: true` also ignores `hold_off`. With `obey: hold_off` the controller reads only `aligned` and `hold_off`, obeys `hold_off` at once and does not wait for `ready`, and the checker fails the frame if it started before a status frame showed `ready`. `truncate: N` sends the first N words of the frame and leaves the clock running, so the words that follow (usually a `raw` step) become the rest of its body.
 
-An item of `raw` is `garbage: N` (N words that are neither a valid idle word, the start word nor a training word) or `idle_offset: D` with `count` (valid idle words naming the expected number plus D, modulo 2^32; the expected number is the one after the last frame). `loss: true` says that the words take the link down, which the checker then accepts as the cause of the loss.
+An item of `raw` is `garbage: N` (N words that are neither a valid idle word, the start word nor a training word), `body_rest: true` (such words for the rest of the truncated frame just sent), or `idle_offset: D` with `count` (valid idle words naming the expected number plus D, modulo 2^32; the expected number is the one after the last frame). `loss: true` says that the words take the link down, which the checker then accepts as the cause of the loss.
 
 `behind_cache: true` changes only the SDRAM copy of a bucket that a frame has already looked up, and not the model's index, to stand for an upset of the cache RAM that the SDRAM copy does not share. It is only sound where the engine must write the cached set back over it before the bucket is read again.
 
