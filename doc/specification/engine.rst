@@ -88,6 +88,11 @@ A bank read goes through seven register stages, all inside the bank.
    * - 7
      - match, block match, corrected, uncorrectable, valid, block
 
+The sequencer never reads and writes one set in the same cycle, so the bank
+RAMs carry Yosys's ``no_rw_check`` attribute. Without it, synthesis keeps the
+old data on a collision with a 360-bit register and multiplexer after every
+bank.
+
 Stage 4 is there to keep the RAM outputs local. Each raw bit feeds one group
 XOR and at most four partial XORs of its own group, and the nine syndrome
 trees then start from those 115 flops instead of from 360 bits spread over
