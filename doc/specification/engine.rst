@@ -468,7 +468,7 @@ Known limitations
   as it was read, and every lookup of its bucket reports ``ecc_corrected``
   again.
 - The engine does not yet meet its out-of-context timing target of 120 MHz.
-  The best placed estimate is 81.7 MHz, and routing is congested around the
+  The best placed estimate is 87.5 MHz, and routing is congested around the
   banks and has not completed (see the engine's out-of-context run record).
 - With ``lookup_enable`` clear, release frames are answered unresolved
   (``sdram``) as well as write frames, because neither consults the index.

@@ -2,13 +2,14 @@
 //
 // The bank holds way w of every set as a 360-bit entry. Its read and write
 // controls are registered here, and a read gives the raw entry three cycles
-// after the request. Three register stages after that come the decoded
+// after the request. Four register stages after that come the decoded
 // status, valid bit, block address, a full 256-bit match against the
-// looked-up fingerprint and a match of the block against a release frame's. For
-// the victim copy it gives one 32-bit word of the bucket at a time, and for
-// an install it gathers its own way from the bucket words as they pass. Only those few bits leave the bank, so the eight
-// decoders can sit next to their RAMs. The fingerprint input must hold from
-// the read until the result is taken.
+// looked-up fingerprint and a match of the block against a release frame's.
+// For the victim copy it gives one 32-bit word of the bucket at a time, and
+// for an install it gathers its own way from the bucket words as they pass.
+// Only those few bits leave the bank, so the eight decoders can sit next to
+// their RAMs. The fingerprint input must hold from the read until the result
+// is taken, and during a commit it carries the new entry's fingerprint.
 module cache_bank
   import mildew_pkg::*;
   import entry_code_pkg::*;
