@@ -15,11 +15,10 @@ the reason for none, and the test or run that covers it. A row reads "not yet
 covered" until that test or run exists. The scenarios named below run on
 the top-level testbench from the pins, with 256-byte chunks and a shortened
 index clear (``CLEAR_BUCKETS`` of 64, a test setting), and on the lookup
-engine's own testbench. "Passing" means passing when the scenarios were last
-run together from a clean export, at commit 5aa5bec. At that commit every one
-of them passed at the top level on both variants except r12_ordering_stalls.
-The fixes for the third review came later and have not been through that run.
-Full-length runs with 4,096-byte chunks have not been made.
+engine's own testbench. "Passing" means passing in the last run of every
+short scenario at the top level, from a clean export of commit a278e07, on
+both variants. All 38 scenarios passed on A and on B. Full-length runs with
+4,096-byte chunks have not been made.
 
 Severity is high for a wrong verdict, a lost or doubled result or count, or a
 missed requirement, medium for lost deduplication or a budget that fails only
@@ -160,12 +159,10 @@ First review
      - medium
      - The testbench injects SDRAM delays and result-link stalls to reach
        them.
-     - scenario r12_ordering_stalls. It failed at the top level on both
-       variants because the SDRAM model timed the refresh gap in nanoseconds
-       while the testbench stopped the SDRAM clock (an 11.1 us gap). The
-       model now counts the gap in SDRAM clock cycles, and the scenario has
-       not been run at the top level since. It passes on the lookup engine's
-       testbench.
+     - scenario r12_ordering_stalls, passing at the top level. It failed
+       there earlier because the SDRAM model timed the refresh gap in
+       nanoseconds while the testbench stopped the SDRAM clock, and the model
+       now counts the gap in SDRAM clock cycles.
    * - R13
      - Small figures were wrong. The SDRAM needs 58 pins, not 57, and the
        32 staging EBRs do not fit left of the centre of row 70, which has
@@ -283,8 +280,9 @@ Third review
        dirty, so the eviction writes the cleared way over the SDRAM copy. A
        result turned into unresolved (``link``) clears nothing, and the
        release is sent again.
-     - not yet covered. The protocol models have a switch for the extra
-       commit of an absent release.
+     - scenario v1_scrub_uncorrectable, passing at the top level. The
+       protocol models have a switch for the extra commit of an absent
+       release, and no run with it set is recorded yet.
    * - V2
      - With ``lookup_enable`` clear, the interface said release frames were
        still decided, while the engine answered them unresolved (``sdram``).
@@ -295,7 +293,8 @@ Third review
      - The documents now follow the design. With ``lookup_enable`` clear,
        write and release frames are both answered unresolved (``sdram``),
        because neither consults the index.
-     - not yet covered (lookup_disabled sends no release)
+     - scenario lookup_disabled, which now sends a release, passing at the
+       top level
    * - V3
      - In variant A, writes go out at the paced rate and nine release frames
        follow straight after write 39. Each release holds a staging buffer
@@ -334,7 +333,7 @@ Third review
      - ``hold_off`` is also set while ``ready`` is clear, in the status byte
        and in ``STATUS``, and the controller waits for ``ready`` as well as
        ``aligned``. A frame sent before ``ready`` gets no latency bound.
-     - not yet covered
+     - scenario v5_hold_off_until_ready, passing at the top level
    * - V6
      - After alignment, one pair flips a bit in every 20th word (a 5% word
        error rate). Idle words never make a run of 33 bad words, so the link
@@ -346,7 +345,7 @@ Third review
        also declare a link loss, and a frame that passes both CRCs ends the
        run. At the paced rate the four frames take 27.3 us, and the retrain
        budget counts them.
-     - not yet covered
+     - scenario v6_crc_run_loss, passing at the top level
    * - V7
      - A dying link delivers random words, and about 33 in 65,536 of them
        pass the 16-bit idle check before the run of 33 bad words ends, so
@@ -359,7 +358,7 @@ Third review
        the skipped numbers as lost. One behind, or further ahead, counts as a
        link word error and is otherwise ignored, and it neither adds to nor
        ends the run of 33. Only a frame header resyncs.
-     - not yet covered
+     - scenario v7_idle_out_of_range, passing at the top level
    * - V8
      - The latency table counted a miss as two bus operations (4.0 us) and
        left out the victim copy, the write-back that goes ahead of the fill
@@ -382,8 +381,9 @@ Third review
      - low
      - Sentences corrected. The skip stops at a start word, and the phase is
        153 degrees.
-     - header_errors sends frames straight after bad headers. A release in
-       that place is not yet covered.
+     - scenario header_errors, passing at the top level, sends frames
+       straight after bad headers. A release in that place is not yet
+       covered.
 
 The third review worked from the documents and a few RTL files, with
 arithmetic and small timing models and no simulation. Besides the faults

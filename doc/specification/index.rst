@@ -1147,8 +1147,8 @@ The figures in the earlier sections are arithmetic on the plan's estimates,
 the cycle counts that the unit specifications measured, and the stated
 assumptions. No full-device run has reached a timing figure with the
 floorplan, and no coverage run, gate-level run or full-length top-level run
-exists yet. The top-level scenarios with 256-byte chunks were last run
-together before the changes for the third review (design review). The run
+exists yet. All 38 top-level scenarios with 256-byte chunks passed on both
+variants from a clean export of commit a278e07 (design review). The run
 records in ``runs/`` so far are these:
 
 .. list-table::
