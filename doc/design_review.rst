@@ -304,9 +304,9 @@ Third review
        ``hold_off`` rose only 1.8 us earlier and the controller obeyed it.
        Variant B fails the same way with seven or eight releases.
      - medium
-     - The pacing rule counts every frame, release or write: no frame starts
-       sooner than 1,024 receive cycles after the previous one, averaged over
-       any eight frames. This keeps staging, the lanes and the descriptor as
+     - The pacing rule now counts every frame, release or write. No frame
+       starts sooner than 1,024 receive cycles after the previous one,
+       averaged over any eight frames. This keeps staging, the lanes and the descriptor as
        they are. Carrying the fingerprint in the descriptor instead would
        have changed the shell's crossing.
      - not yet covered
@@ -375,9 +375,10 @@ Third review
      - The documents contradicted each other or the RTL. The link
        specification said that a release frame sent straight after a bad
        header is lost, while the receiver's skip stops at the next start
-       word, so the release is decided. The main specification said the top
-       level ran the SDRAM clock pins at 180 degrees, while the top level
-       takes the ``clock_reset`` default of 153 degrees (3.4 ns).
+       word, so the release is decided. The fingerprint engine specification
+       said that the top level ran the SDRAM clock pins at 180 degrees, while
+       the top level takes the ``clock_reset`` default of 153 degrees
+       (3.4 ns).
      - low
      - Sentences corrected. The skip stops at a start word, and the phase is
        153 degrees.
