@@ -6,7 +6,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 mode=${1:-ci}
 shift || true
-out=build/verif
+# one output folder per concurrent run, because each run rebuilds its binaries in place
+out=${VERIF_OUT:-build/verif}
 mkdir -p "$out"
 jobs=${JOBS:-$(( $(nproc) > 2 ? $(nproc) - 1 : 1 ))}
 

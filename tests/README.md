@@ -16,7 +16,7 @@ Every test here compares the design with one reference, the sequential model in 
 | `stub` | one scenario against the stand-in top, which must be rejected |
 | `four-state [rtl\|stub]` | Icarus, four-state: no output pin of the top may be unknown after reset |
 
-`VARIANT`, `PAYLOAD_BYTES`, `CLEAR_BUCKETS`, `JOBS`, `SEED` and `TIMEOUT_US` change the defaults of the `top`, `receive` and `engine` modes. Logs and build products go to `build/verif/`.
+`VARIANT`, `PAYLOAD_BYTES`, `CLEAR_BUCKETS`, `JOBS`, `SEED` and `TIMEOUT_US` change the defaults of the `top`, `receive` and `engine` modes. Logs and build products go to `build/verif/`, or to `VERIF_OUT` when it is set. Two runs in one tree must not share that folder, because each rebuilds the top-level binary in place.
 
 A listed miss in `known_issues.md` still runs and is printed, but does not fail the run. A listed test that passes fails the run until its row is removed.
 
