@@ -26,7 +26,7 @@ routed figure, no critical path read from a routed run, and no hold check.
 | 6 | commit entry built in the banks from their own fingerprint and block (ten check bits travel instead of 360), first decode stage of group XORs next to the RAM, uncorrectable ways cleared at commit | 21,021 | 22,968 | 87 | 84.3 and 74.9 MHz (static, free), 58.7 MHz (floorplanned) | router2, free: 43,848 and 45,935 after the first pass, then flat at 17,000 to 19,000 from the fifth to the ninth; floorplanned: 55,516 after the first pass, 45,493 after the second; all stopped |
 | 6, bank regions | version 6, each bank's logic in a region of about 300 tiles next to its ten EBRs | 21,021 | 22,968 | 87 | none: global placement stuck at 40% flip-flop overlap after 950 iterations | not reached |
 | 7 | bank input registers kept per bank (`keep`), install and clear selects copied per RAM | 21,514 | 25,398 | 87 | not placed, superseded by version 8 | |
-| 8 | `no_rw_check` on the bank RAMs, so Yosys drops its read-first bypass | 18,941 | 19,550 | 87 | 87.5 and 58.9 MHz (static, free, seeds 1 and 2), 73.3 MHz (floorplanned, seed 1) | router2, free: 42,144 and 41,599 after the first pass, 16,482 after the sixth (seed 1); floorplanned: 41,957 after the first pass (version 6: 55,516), 17,453 after the seventh; stopped |
+| 8 | `no_rw_check` on the bank RAMs, so Yosys drops its read-first bypass | 18,941 | 19,550 | 87 | 87.5 and 58.9 MHz (static, free, seeds 1 and 2), 73.3 MHz (floorplanned, seed 1) | router2, free: 42,144 and 41,599 after the first pass, 16,482 after the sixth and 17,157 after the eleventh (seed 1); floorplanned: 41,957 after the first pass (version 6: 55,516), 18,103 after the eleventh; stopped after about 30 min |
 
 The EBR count is as planned: 80 for the eight banks, 4 for the counts, one
 each for the tags, the fill buffers and the write-back buffers. Yosys maps all
