@@ -1,9 +1,11 @@
 // One side of the reset handshake between the two halves of a crossing FIFO.
-// A local reset leaves a pending request, which is passed to the other side
-// as a four-phase handshake whose acknowledge is simply our request
-// synchronized back. Each side holds its pointers at zero while it is in
-// reset, while its own request is out, while it echoes the other side's
-// request, and while the other side is in reset.
+// A local reset raises a request to the other side, a four-phase handshake
+// whose acknowledge is simply our request synchronized back. The request
+// stays up until the reset has ended, so a reset of any length makes one
+// handshake and the other side, which holds while it echoes, holds all
+// through. Each side holds its pointers at zero while it is in reset, while
+// its own request is out, while it echoes the other side's request, and while
+// the other side is in reset.
 module cdc_reset_handshake #(
   parameter int STAGES = 2
 ) (
@@ -28,27 +30,36 @@ module cdc_reset_handshake #(
   );
 
   // request phases
+  logic in_reset;
   logic pending;
+  logic request_flop;
 
+  initial in_reset = 1'b1;
   initial pending = 1'b1;
+  initial request_flop = 1'b0;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      in_reset <= 1'b1;
+    else
+      in_reset <= 1'b0;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       pending <= 1'b1;
-    else if (request && acked)
+    else if (request_flop && acked && !in_reset)
       pending <= 1'b0;
   end
 
-  // The request is not reset. Forcing it would break the four phases, and
-  // a reset that lands mid-handshake only leaves pending set, so another
-  // full handshake follows once the current one has closed.
-  logic request_flop;
-
-  initial request_flop = 1'b0;
-
+  // The request is not reset, because forcing it would break the four
+  // phases. Once acknowledged it stays up until the cycle after the reset
+  // ends, so a reset of any length makes one handshake. A reset that lands
+  // in the return phase leaves pending set, and the next request follows as
+  // soon as the acknowledge has fallen.
   always_ff @(posedge clk) begin
     if (request_flop == acked)
-      request_flop <= !request_flop && pending;
+      request_flop <= request_flop ? in_reset : pending;
   end
 
   assign request = request_flop;
