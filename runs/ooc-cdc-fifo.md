@@ -131,3 +131,106 @@ testbenches (`tests/run.sh unit`, seven tests) passed with the new FIFO.
 - nextpnr reported no hold analysis in these runs.
 - The synchronizer flops themselves see no metastability in simulation, so
   the testbench checks the handshake's cycle counts, not a late capture.
+
+# Reset handshake after a long reset
+
+The unit testbench of the FIFO (`unit-cdc-fifo-4` and `unit-cdc-fifo-7`) lost
+entries after a reset had ended. A reset longer than one handshake round trip
+kept the pending bit set, while the request went on toggling through more
+handshakes. When the reset ended between two of them, the other side saw the
+reset level low and no echo, left hold and took writes, and then the next
+handshake cleared its pointer and dropped them. The soft resets of the
+design last 512 cycles, so the descriptor FIFO and both SDRAM FIFOs were
+exposed after any domain reset.
+
+The request now stays up, once echoed, until the cycle after the reset ends,
+and the pending bit is cleared as it falls. A reset of any length makes one
+handshake, and the other side holds all through it, because it holds while
+it echoes. This costs one flop a side (`in_reset`). The port lists of
+`cdc_reset_handshake` and `cdc_fifo` are unchanged.
+
+## Behaviour
+
+Both tests ran in Icarus from the repository's testbench, first with the
+committed handshake and then with the new one.
+
+| Run | Old handshake | New handshake |
+|---|---|---|
+| `unit-cdc-fifo-4`, seed 7 | 46 failures, all lost entries | passed |
+| `unit-cdc-fifo-7`, seed 7 | 44 failures, all lost entries | passed |
+| seeds 100 to 159, both depths, resets of 1 to 8 cycles | not run | 120 of 120 passed |
+| seeds 200 to 259, both depths, resets of 1 cycle | not run | 120 of 120 passed |
+| seeds 300 to 319, both depths, resets of 1 to 40 cycles | 55 to 87 lost entries a run (three seeds read in full) | no lost entry, but see below |
+
+With resets of up to 40 cycles both handshakes also fail the check
+`wr_ready high while the read side is in reset`, in the phases with a 36 ns
+write clock and a 6 ns read clock. The check allows two write and three read
+periods. The write side takes a read reset through two synchronizer flops and
+the hold flop, so it can accept a write on the third write edge after the
+read reset rises (seen at 236,135 ns with seed 304, the read reset having
+risen between 236,027 and 236,045 ns). With the default resets of at most
+eight cycles the check never comes into force. The specification gives three
+cycles of the side's own clock for each direction.
+
+A directed testbench (kept outside the repository) resets the read side for
+eight cycles and then again for one cycle just after its request has fallen,
+in the return phase. The write side then leaves hold between the two
+handshakes while the read side's pending bit is set, and the second handshake
+drops what it took.
+
+| Write and read period | Write cycles out of hold | Writes dropped |
+|---|---|---|
+| 10 ns, 6 ns | 2 | 0 |
+| 36 ns, 6 ns | 2 | 1 |
+| 10 ns, 10 ns | 4 | 2 |
+| 6 ns, 36 ns | 12 | 10 |
+
+This case needs a reset shorter than about three cycles of each clock within
+a round trip of the previous handshake, which only two brief losses of PLL
+lock in a row could cause in this design. Closing it needs the pending bit,
+not the reset, as the level that the other side synchronizes, which adds an
+output to `cdc_reset_handshake` and so changes the result framer's instances
+as well. The specification lists it as open.
+
+## Timing
+
+The FIFO alone and `sdram_ctrl` were run as in the two sections above, with
+the committed handshake and the new one, on seeds 1 to 4 side by side
+(Yosys 0.69 `read_slang`, `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11.1
+`--85k --package CABGA554 --speed 8 --out-of-context --placer static`, and
+`--router router2` with the `sdram` region and EBR sites for `sdram_ctrl`).
+
+| Shape and clock | Target | Old handshake | New handshake |
+|---|---|---|---|
+| descriptor, write | 200 MHz | 243.8, 255.5, 256.2, 270.1 | 257.0, 262.7, 245.4, 264.9 |
+| descriptor, read | 120 MHz | 301.8, 250.1, 283.5, 244.0 | 269.3, 246.2, 308.0, 289.6 |
+| down, write | 120 MHz | 258.0, 235.3, 229.7, 265.3 | 244.4, 236.9, 251.8, 251.1 |
+| down, read | 167 MHz | 190.4, 197.2, 197.8, 196.2 | 195.7, 197.0, 197.0, 197.3 |
+| up, write | 167 MHz | 241.8, 257.7, 242.6, 229.2 | 242.0, 246.1, 258.9, 262.5 |
+| up, read | 120 MHz | 193.8, 194.0, 195.2, 193.8 | 195.7, 195.9, 195.7, 197.1 |
+| `sdram_ctrl` `sdram_clk` | 167 MHz | 167.1, 149.4, 170.5, 159.1 | 158.8, 169.2, 169.3, 161.8 |
+| `sdram_ctrl` `core_clk` | 120 MHz | 162.4, 165.7, 167.1, 165.2 | 162.5, 166.3, 163.9, 160.9 |
+
+```
+new  Info: Max frequency for clock 'wr_clk': 245.40 MHz (PASS at 200.00 MHz)
+     clk-to-q  0.40  0.40 Source wr_handshake.hold_flop_TRELLIS_FF_Q.Q
+     setup     0.27  4.07 Source memory.0.22$DPRAM_COMB3.WRE
+new  ERROR: Max frequency for clock 'sdram_clk': 158.81 MHz (FAIL at 167.00 MHz)
+     clk-to-q  0.40  0.40 Source sequencer.skid_read_LUT4_C_Z_TRELLIS_FF_DI.Q
+     setup     0.00  6.30 Source sequencer.refresh_age_TRELLIS_FF_Q_4.DI
+```
+
+The changes are within seed noise. The hold flop drives `wr_ready` as
+before, and the new flop lies only on the request, which no fast path reads.
+The `sdram_clk` target is missed on two seeds with either handshake, in the
+sequencer's own paths (skid buffer into the refresh and wait counters) or, on
+one seed, the down FIFO's block RAM into its output register (5.91 ns, which
+passes). No worst path of either unit runs through a handshake. The descriptor
+FIFO grows from 189 to 190 LUT4 and from 195 to 197 flip-flops, and
+`sdram_ctrl` from 580 to 583 LUT4 and from 815 to 817 flip-flops.
+
+## Not checked
+
+- The receive logic was not re-timed with the new handshake.
+- The case of a short reset in the return phase is open, as above.
+- nextpnr reported no hold analysis in these runs.
