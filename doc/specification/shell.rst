@@ -296,21 +296,24 @@ return phase, after the request has fallen but before its echo has, leaves
 the pending bit set, and a second handshake starts as soon as the echo is
 low.
 
-A side holds its pointers at zero, and its ``wr_ready`` or ``rd_valid``
-low, while any of these is true: its own reset, its pending bit, its request
-or the echo of it, the echo it is sending for the other side's request, or
-the other side's reset level (synchronized). For example, when the write
-side is reset for 40 cycles:
+Each side also sends the other a busy level, its reset stretched until the
+first request that was still up after the reset has fallen. A side holds its
+pointers at zero, and its ``wr_ready`` or ``rd_valid`` low, while any of
+these is true: its own reset, its pending bit, its request or the echo of
+it, the echo it is sending for the other side's request, or the other side's
+busy level (synchronized). For example, when the write side is reset for 40
+cycles:
 
 1. The write side clears its pointer and raises its request. Within three
-   read cycles the read side sees the write reset level and holds too.
+   read cycles the read side sees the write side busy and holds too.
 2. The read side echoes the request and clears its pointer and output
    register. The write side sees the echo and keeps its request up.
 3. In the cycle after its reset ends, the write side drops its request and
    clears its pending bit.
-4. The read side drops the echo, and leaves hold once it also sees the
-   write reset level low. The write side leaves hold when the echo is low,
-   and can take a write from its third cycle out of hold.
+4. The write side's busy level falls a cycle later. The read side drops
+   the echo, and leaves hold once it also sees the write side no longer
+   busy. The write side leaves hold when the echo is low, and can take a
+   write from its third cycle out of hold.
 
 Both sides leave hold with both pointers at zero, and neither leaves before
 the other's pointer was cleared. Each side sees a reset of the other within
@@ -318,16 +321,12 @@ three of its own cycles, and a transfer that it accepts in those cycles is
 emptied with the rest. If the other side's clock is stopped, the side that
 was reset stays in hold until that clock runs again.
 
-One case is left open. The other side sees a reset in the return phase only
-through the reset level, until the second request arrives. If that reset
-ends before the other side has sampled its level, the other side can leave
-hold for a few cycles between the two handshakes, and transfers it takes
-then are emptied by the second one. This needs a reset shorter than about
-three cycles of each clock within one round trip of the previous reset's
-handshake. The soft resets and power-on reset of every domain are far
-longer, so only two brief losses of PLL lock in quick succession could cause
-it. Closing it needs the pending bit itself, not the reset, as the level that
-the other side synchronizes.
+The busy level matters for a reset that lands in the return phase. The
+other side has dropped its echo by then, and the second request comes only
+after a round trip. A reset level shorter than one of its cycles could be
+missed, and it would leave hold in between and take transfers that the
+second handshake empties. Busy stays up until the second handshake closes,
+so the other side holds through both.
 
 The write side's binary copy of the read pointer is one register further
 from the read side than the echo that ends hold. With a read clock much

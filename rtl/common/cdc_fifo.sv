@@ -39,15 +39,15 @@ module cdc_fifo #(
   endfunction
 
   // reset handshake
-  logic wr_request, wr_echo, wr_hold;
-  logic rd_request, rd_echo, rd_hold;
+  logic wr_request, wr_echo, wr_hold, wr_busy;
+  logic rd_request, rd_echo, rd_hold, rd_busy;
 
   cdc_reset_handshake wr_handshake (
     .clk          (wr_clk),
     .rst          (wr_rst),
     .peer_request (rd_request),
     .peer_echo    (rd_echo),
-    .peer_reset   (rd_rst),
+    .peer_reset   (rd_busy),
     .request      (wr_request),
     .echo         (wr_echo),
     .hold         (wr_hold)
@@ -58,11 +58,43 @@ module cdc_fifo #(
     .rst          (rd_rst),
     .peer_request (wr_request),
     .peer_echo    (wr_echo),
-    .peer_reset   (wr_rst),
+    .peer_reset   (wr_busy),
     .request      (rd_request),
     .echo         (rd_echo),
     .hold         (rd_hold)
   );
+
+  // Each side's reset level is stretched until the fall of the first request
+  // that was still up after the reset, and the other side holds on that. A
+  // reset in the return phase of the previous handshake would otherwise reach
+  // the other side only as a short level, which it can miss, and it would
+  // leave hold until the next request came.
+  logic wr_request_after_reset, rd_request_after_reset;
+
+  initial wr_busy = 1'b1;
+  initial rd_busy = 1'b1;
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) begin
+      wr_busy                <= 1'b1;
+      wr_request_after_reset <= 1'b0;
+    end else begin
+      wr_request_after_reset <= wr_request;
+      if (wr_request_after_reset && !wr_request)
+        wr_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) begin
+      rd_busy                <= 1'b1;
+      rd_request_after_reset <= 1'b0;
+    end else begin
+      rd_request_after_reset <= rd_request;
+      if (rd_request_after_reset && !rd_request)
+        rd_busy <= 1'b0;
+    end
+  end
 
   logic [WIDTH-1:0] memory [DEPTH];
 

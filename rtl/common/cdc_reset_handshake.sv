@@ -5,7 +5,7 @@
 // handshake and the other side, which holds while it echoes, holds all
 // through. Each side holds its pointers at zero while it is in reset, while
 // its own request is out, while it echoes the other side's request, and while
-// the other side is in reset.
+// the other side's reset (or a longer level covering it) is high.
 module cdc_reset_handshake #(
   parameter int STAGES = 2
 ) (
