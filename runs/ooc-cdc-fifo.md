@@ -143,26 +143,33 @@ handshake cleared its pointer and dropped them. The soft resets of the
 design last 512 cycles, so the descriptor FIFO and both SDRAM FIFOs were
 exposed after any domain reset.
 
-The request now stays up, once echoed, until the cycle after the reset ends,
-and the pending bit is cleared as it falls. A reset of any length makes one
-handshake, and the other side holds all through it, because it holds while
-it echoes. This costs one flop a side (`in_reset`). The port lists of
-`cdc_reset_handshake` and `cdc_fifo` are unchanged.
+We fixed it in two steps. First the request stays up, once echoed, until the
+cycle after the reset ends, and the pending bit is cleared as it falls, so a
+reset of any length makes one handshake and the other side holds all through
+it. That left one way out of hold: a second reset in the return phase, after
+the request has fallen but before its echo has. The other side has dropped
+its echo by then, and sees the new reset only through its level until the
+second request arrives, a round trip later. A reset shorter than one of its
+cycles can be missed altogether. So each side of `cdc_fifo` now sends the
+other a busy level in place of its bare reset, set by the reset and cleared
+when the first request that was still up after the reset falls. The port
+lists of `cdc_reset_handshake` and `cdc_fifo` are unchanged, and the result
+framer's store handshake gets the first step only.
 
 ## Behaviour
 
-Both tests ran in Icarus from the repository's testbench, first with the
-committed handshake and then with the new one.
+The repository's testbench ran in Icarus with the committed handshake, with
+the first step alone, and with both.
 
-| Run | Old handshake | New handshake |
-|---|---|---|
-| `unit-cdc-fifo-4`, seed 7 | 46 failures, all lost entries | passed |
-| `unit-cdc-fifo-7`, seed 7 | 44 failures, all lost entries | passed |
-| seeds 100 to 159, both depths, resets of 1 to 8 cycles | not run | 120 of 120 passed |
-| seeds 200 to 259, both depths, resets of 1 cycle | not run | 120 of 120 passed |
-| seeds 300 to 319, both depths, resets of 1 to 40 cycles | 55 to 87 lost entries a run (three seeds read in full) | no lost entry, but see below |
+| Run | Old handshake | First step | Both steps |
+|---|---|---|---|
+| `unit-cdc-fifo-4`, seed 7 | 46 failures, all lost entries | passed | passed |
+| `unit-cdc-fifo-7`, seed 7 | 44 failures, all lost entries | passed | passed |
+| seeds 100 to 159, both depths, resets of 1 to 8 cycles | not run | 120 of 120 passed | 120 of 120 passed |
+| seeds 200 to 259, both depths, resets of 1 cycle | not run | 120 of 120 passed | 120 of 120 passed |
+| seeds 300 to 319, both depths, resets of 1 to 40 cycles | 55 to 87 lost entries a run (three seeds read in full) | no lost entry | no lost entry |
 
-With resets of up to 40 cycles both handshakes also fail the check
+With resets of up to 40 cycles every version also fails the check
 `wr_ready high while the read side is in reset`, in the phases with a 36 ns
 write clock and a 6 ns read clock. The check allows two write and three read
 periods. The write side takes a read reset through two synchronizer flops and
@@ -173,64 +180,66 @@ eight cycles the check never comes into force. The specification gives three
 cycles of the side's own clock for each direction.
 
 A directed testbench (kept outside the repository) resets the read side for
-eight cycles and then again for one cycle just after its request has fallen,
-in the return phase. The write side then leaves hold between the two
-handshakes while the read side's pending bit is set, and the second handshake
-drops what it took.
+eight cycles, and then for one cycle again, zero or two read cycles after its
+request has fallen. It counts the write cycles out of hold, and the writes
+taken, while the read side's pending bit is set after the second reset.
 
-| Write and read period | Write cycles out of hold | Writes dropped |
+| Write and read period | First step: cycles, writes | Both steps: cycles, writes |
 |---|---|---|
-| 10 ns, 6 ns | 2 | 0 |
-| 36 ns, 6 ns | 2 | 1 |
-| 10 ns, 10 ns | 4 | 2 |
-| 6 ns, 36 ns | 12 | 10 |
+| 10 ns, 6 ns | 2, 0 | 0, 0 |
+| 36 ns, 6 ns | 2, 1 | 1, 1 |
+| 10 ns, 10 ns | 4, 2 | 0 or 1, 0 |
+| 6 ns, 36 ns | 12, 10 | 0, 0 |
 
-This case needs a reset shorter than about three cycles of each clock within
-a round trip of the previous handshake, which only two brief losses of PLL
-lock in a row could cause in this design. Closing it needs the pending bit,
-not the reset, as the level that the other side synchronizes, which adds an
-output to `cdc_reset_handshake` and so changes the result framer's instances
-as well. The specification lists it as open.
+With both steps the only cycle left out of hold comes when the second reset
+follows the close of the handshake so closely that the write side leaves
+hold in the normal way and then sees the new reset within its three cycles.
 
 ## Timing
 
-The FIFO alone and `sdram_ctrl` were run as in the two sections above, with
-the committed handshake and the new one, on seeds 1 to 4 side by side
-(Yosys 0.69 `read_slang`, `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11.1
-`--85k --package CABGA554 --speed 8 --out-of-context --placer static`, and
-`--router router2` with the `sdram` region and EBR sites for `sdram_ctrl`).
+The FIFO alone and `sdram_ctrl` were run as in the two sections above on
+seeds 1 to 4 side by side (Yosys 0.69 `read_slang`, `synth_ecp5 -nowidelut`,
+nextpnr-ecp5 0.11.1 `--85k --package CABGA554 --speed 8 --out-of-context
+--placer static`, and `--router router2` with the `sdram` region and EBR
+sites for `sdram_ctrl`).
 
-| Shape and clock | Target | Old handshake | New handshake |
-|---|---|---|---|
-| descriptor, write | 200 MHz | 243.8, 255.5, 256.2, 270.1 | 257.0, 262.7, 245.4, 264.9 |
-| descriptor, read | 120 MHz | 301.8, 250.1, 283.5, 244.0 | 269.3, 246.2, 308.0, 289.6 |
-| down, write | 120 MHz | 258.0, 235.3, 229.7, 265.3 | 244.4, 236.9, 251.8, 251.1 |
-| down, read | 167 MHz | 190.4, 197.2, 197.8, 196.2 | 195.7, 197.0, 197.0, 197.3 |
-| up, write | 167 MHz | 241.8, 257.7, 242.6, 229.2 | 242.0, 246.1, 258.9, 262.5 |
-| up, read | 120 MHz | 193.8, 194.0, 195.2, 193.8 | 195.7, 195.9, 195.7, 197.1 |
-| `sdram_ctrl` `sdram_clk` | 167 MHz | 167.1, 149.4, 170.5, 159.1 | 158.8, 169.2, 169.3, 161.8 |
-| `sdram_ctrl` `core_clk` | 120 MHz | 162.4, 165.7, 167.1, 165.2 | 162.5, 166.3, 163.9, 160.9 |
+| Shape and clock | Target | Old handshake | First step | Both steps |
+|---|---|---|---|---|
+| descriptor, write | 200 MHz | 243.8, 255.5, 256.2, 270.1 | 257.0, 262.7, 245.4, 264.9 | 266.7, 236.9, 257.8, 256.1 |
+| descriptor, read | 120 MHz | 301.8, 250.1, 283.5, 244.0 | 269.3, 246.2, 308.0, 289.6 | 289.3, 248.8, 283.7, 271.3 |
+| down, write | 120 MHz | 258.0, 235.3, 229.7, 265.3 | 244.4, 236.9, 251.8, 251.1 | 225.1, 241.4, 229.2, 235.2 |
+| down, read | 167 MHz | 190.4, 197.2, 197.8, 196.2 | 195.7, 197.0, 197.0, 197.3 | 196.5, 197.2, 193.4, 195.5 |
+| up, write | 167 MHz | 241.8, 257.7, 242.6, 229.2 | 242.0, 246.1, 258.9, 262.5 | 235.4, 253.7, 258.3, 256.3 |
+| up, read | 120 MHz | 193.8, 194.0, 195.2, 193.8 | 195.7, 195.9, 195.7, 197.1 | 194.1, 195.4, 196.2, 194.9 |
+| `sdram_ctrl` `sdram_clk` | 167 MHz | 167.1, 149.4, 170.5, 159.1 | 158.8, 169.2, 169.3, 161.8 | 166.6, 162.4, 160.8, 163.1 |
+| `sdram_ctrl` `core_clk` | 120 MHz | 162.4, 165.7, 167.1, 165.2 | 162.5, 166.3, 163.9, 160.9 | 169.2, 169.4, 169.6, 159.5 |
 
 ```
-new  Info: Max frequency for clock 'wr_clk': 245.40 MHz (PASS at 200.00 MHz)
-     clk-to-q  0.40  0.40 Source wr_handshake.hold_flop_TRELLIS_FF_Q.Q
-     setup     0.27  4.07 Source memory.0.22$DPRAM_COMB3.WRE
-new  ERROR: Max frequency for clock 'sdram_clk': 158.81 MHz (FAIL at 167.00 MHz)
-     clk-to-q  0.40  0.40 Source sequencer.skid_read_LUT4_C_Z_TRELLIS_FF_DI.Q
-     setup     0.00  6.30 Source sequencer.refresh_age_TRELLIS_FF_Q_4.DI
+both  Info: Max frequency for clock 'wr_clk': 236.91 MHz (PASS at 200.00 MHz)
+      clk-to-q  0.40  0.40 Source wr_handshake.hold_flop_TRELLIS_FF_Q.Q
+      setup     0.00  4.22 Source wr_ready_LUT4_Z_C_TRELLIS_FF_Q.DI
+both  ERROR: Max frequency for clock 'sdram_clk': 160.82 MHz (FAIL at 167.00 MHz)
+      clk-to-q  4.26  4.26 Source down_fifo.memory.0.0.DOB0
+      setup     0.00  6.22 Source down_fifo.output_stage.out_data_TRELLIS_FF_Q_18.M
 ```
 
-The changes are within seed noise. The hold flop drives `wr_ready` as
-before, and the new flop lies only on the request, which no fast path reads.
-The `sdram_clk` target is missed on two seeds with either handshake, in the
-sequencer's own paths (skid buffer into the refresh and wait counters) or, on
-one seed, the down FIFO's block RAM into its output register (5.91 ns, which
-passes). No worst path of either unit runs through a handshake. The descriptor
-FIFO grows from 189 to 190 LUT4 and from 195 to 197 flip-flops, and
-`sdram_ctrl` from 580 to 583 LUT4 and from 815 to 817 flip-flops.
+The descriptor FIFO's write side stays at 237 to 267 MHz, above the 200 MHz
+target on every seed. Its worst path is the hold flop into `wr_ready`, as
+before, and neither new flop lies on a fast path. The `sdram_clk` target is
+missed on every seed with both steps, and on two of four with the old
+handshake. Its worst paths are the down FIFO's block RAM into its output
+register (4.26 ns in the RAM and 1.9 ns of route from EBR row 22 into the
+region) on two seeds, and the sequencer and SDRAM PHY's own paths on the
+others. No worst path of either unit runs through a handshake, and the
+spread of the four seeds (160.8 to 166.6 MHz against 149.4 to 170.5 MHz) is
+within what the placer gives from seed to seed. The descriptor FIFO grows
+from 189 to 192 LUT4 and from 195 to 201 flip-flops, and `sdram_ctrl` from
+580 to 590 LUT4 and from 815 to 829 flip-flops.
 
 ## Not checked
 
 - The receive logic was not re-timed with the new handshake.
-- The case of a short reset in the return phase is open, as above.
+- The result framer's store handshake has the first step only. Its core
+  side's resets are soft, power-on or PLL resets, and a second short one in
+  the return phase would let the tx side leave hold for a round trip.
 - nextpnr reported no hold analysis in these runs.
