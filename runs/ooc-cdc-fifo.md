@@ -195,6 +195,12 @@ With both steps the only cycle left out of hold comes when the second reset
 follows the close of the handshake so closely that the write side leaves
 hold in the normal way and then sees the new reset within its three cycles.
 
+`tests/run.sh ci` and `tests/run.sh unit` then ran with both steps, in a
+copy of the tree. Every step passed (91 in CI, 9 in the unit run, the
+top-level scenarios with resets of each domain among them), and each run
+failed only on `unit-cdc-fifo-4` and `unit-cdc-fifo-7`, which pass while the
+known-issues list still names them.
+
 ## Timing
 
 The FIFO alone and `sdram_ctrl` were run as in the two sections above on
