@@ -282,7 +282,8 @@ Third review
        release is sent again.
      - scenario v1_scrub_uncorrectable, passing at the top level. The
        protocol models have a switch for the extra commit of an absent
-       release, and no run with it set is recorded yet.
+       release, and the model run record does not yet give a run with it
+       set.
    * - V2
      - With ``lookup_enable`` clear, the interface said release frames were
        still decided, while the engine answered them unresolved (``sdram``).

@@ -1185,8 +1185,8 @@ records in ``runs/`` so far are these:
    * - *Engine protocol models*
      - Both Murphi models pass (141 s and 210 s). Of nine planted protocol
        faults, eight are caught, one of them only with its own 1,800 s
-       limit. No run with the clearing of uncorrectable ways switched on is
-       recorded yet.
+       limit. The record does not yet give a run with the clearing of
+       uncorrectable ways switched on.
    * - *Out-of-context timing of the receive link*
      - The core side meets 120 MHz on every seed. The rx side reaches 186 to
        194 MHz against 200 MHz, limited in the aligner.
