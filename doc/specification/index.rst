@@ -1191,8 +1191,8 @@ records in ``runs/`` so far are these:
      - The core side meets 120 MHz on every seed. The rx side reaches 186 to
        194 MHz against 200 MHz, limited in the aligner.
    * - *Lookup engine out of context*
-     - The engine misses 120 MHz. The best placed estimate is 81.7 MHz, and
-       no run finished routing.
+     - The engine misses 120 MHz. The best placed estimate is 87.5 MHz, and
+       no run finished routing (near 17,000 overused wires when stopped).
    * - *Early runs: the shell with a stand-in engine, and the floorplan's
        legaliser hang*
      - With all floorplan regions at once the legaliser hung on an early
@@ -1220,7 +1220,7 @@ Open points
   regions, strict legalisation of variant A stalls for a reason not yet
   known. Without them, routing does not converge.
 - The engine misses its 120 MHz unit target (best placed estimate
-  81.7 MHz), and the hash region of variant A reaches 105 to 119 MHz against
+  87.5 MHz, routing congested), and the hash region of variant A reaches 105 to 119 MHz against
   120 MHz.
 - The receive logic misses its 200 MHz unit target on ``rx_clk`` (186 to
   194 MHz).
