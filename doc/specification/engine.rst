@@ -279,7 +279,7 @@ After ``core_rst`` the sequencer clears all 512 tags (512 cycles). When the
 SDRAM is ready it sends one clear command for ``CLEAR_BUCKETS`` buckets.
 ``index_ready`` and ``req_ready`` rise after ``clear done``. If the SDRAM goes
 away before that, the clear is sent again when it returns. The controller
-merges the two and answers once (see the SDRAM specification).
+merges the two and answers once (see the SDRAM controller specification).
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -287,9 +287,11 @@ Throughput and latency
 With every lookup missing and a dirty victim each time, the sequencer spends
 about 17 + 100 + 100 + 17 = 234 cycles per request, 2.6 us, against the 614
 cycles (6.83 us) between chunks at 600 MB/s. The request's latency through
-the engine adds the SDRAM round trip, about 1.7 us, for about 4.3 us. With a
-result port that never stalls, the engine never has more than one miss out
-at full rate. Several misses, out-of-order completion and same-set stalls
+the engine adds the write-back that goes ahead of its fill (about 1.2 us
+with a refresh) and the fill itself (1.26 us), for about 5.1 us. The
+fingerprint engine specification derives the latency behind older misses
+("Latency"). With a result port that never stalls, the engine never has more
+than one miss out at full rate. Several misses, out-of-order completion and same-set stalls
 only happen when the SDRAM or the return link stalls.
 
 
@@ -319,7 +321,7 @@ dropped when the copy ends. The set keeps its old bucket, still dirty, and
 the request is answered unresolved.
 
 The engine relies on three properties of the controller. All of them are in
-the SDRAM specification.
+the SDRAM controller specification.
 
 - Commands are carried out in the order given, so a fill after a write-back
   of the same bucket reads the new data.
