@@ -32,7 +32,7 @@ above, one colour a lane). The run missed its 120 MHz target and met 90 MHz
 by 7%, which is less than the third that a unit run should keep for the full
 device. The critical path runs from the lane's `feed_forward` register
 through four LUT levels into the carry chain of `a_next`, with 2.79 ns of
-routing on its first net. That is the hash owner's to close, and later RTL
+routing on its first net. That path belongs to the lane's own timing work, and later RTL
 has already changed the lane, so this figure is not the lane's current one.
 
 For the flow we learned that one region of this size takes about nine

@@ -63,7 +63,7 @@ ERROR: Max frequency for clock               '$glbnet$rx_sclk': 65.58 MHz (FAIL 
 
 The worst paths were inside units (the collector's request queue, the
 deframer's header CRC, the SDRAM controller's FIFO pointers), all of which
-their owners have reworked since, so we did not pursue them here. The run
+have been reworked since, so we did not pursue them here. The run
 also showed that the oscillator's clock net is named
 `$glbnet$clk_25m$TRELLIS_IO_IN` once it drives the power-on counter, and the
 timing summary now knows that name.

@@ -117,5 +117,5 @@ about this design until a run routes.
   positions, and an install that writes each RAM's 36 bits as soon as its
   words have passed (byte enables on the DP16KD) would remove the 360-bit
   gather register and its write multiplexer from every bank.
-- Ask the flow owner whether the engine can take EBR sites in rows 70 and
+- Check whether the engine can take EBR sites in rows 70 and
   82, which would halve the pin load per EBR row.

@@ -77,7 +77,7 @@ The worst path then starts at the down FIFO's block RAM output, which has no
 output register, so its clock-to-out is 4.10 to 4.26 ns. The path ends in the
 sequencer's two-entry ring (6.2 to 6.5 ns). On seed 4 the worst path is our
 own, from the ring's read pointer to the address stage register (6.25 ns).
-We proposed both FIFO changes to the owner of the CDC library: the
+Both FIFO changes were proposed for the crossing library: the
 registered conversion, and the block RAM's output register.
 
 ## In context
