@@ -108,7 +108,7 @@ var
   rspn       : qlen_t;
   clear_state : clear_t;
 
--- helpers
+-- functions
 
 function set_of(b : bkt_t) : set_t;
 begin
