@@ -58,6 +58,25 @@ third request would have to be decided while the first two are retiring. The
 RTL never loads the result register with a commit pending, but no model run
 shows that this block is needed.
 
+## Run with uncorrectable-way clearing
+
+Clearing an uncorrectable way at commit lets an absent release commit and
+dirty its set, which is the only protocol change it brings, since the models
+have no ways. `make -C model all` now also runs each model with the constant
+`SCRUB` set, so every absent release commits. All four runs passed on a clean
+export of commit aae2fbe, one after another, on the shared machine (load
+average about 13), in 11 min 10 s of wall time:
+
+| Model | States | Rules fired | Time |
+|---|---|---|---|
+| engine_messages.m | 6,741,014 | 23,593,048 | 145 s |
+| engine_messages.m, `SCRUB` set | 7,001,509 | 24,406,603 | 139 s |
+| engine_pipeline.m | 2,202,078 | 26,516,560 | 155 s |
+| engine_pipeline.m, `SCRUB` set | 2,506,722 | 30,124,192 | 188 s |
+
+The planted faults were not run again for the `SCRUB` copies, and a run in
+which some absent releases commit and others do not is not explored.
+
 ## Counterexamples kept as tests
 
 Each caught fault became a top-level scenario that sets up the same
@@ -66,7 +85,8 @@ were written from the fault and the property it broke, without reading their
 traces line by line. msg_fill_not_failed has no scenario of its own, because
 engine_cex_miss_not_ready already drops the SDRAM with fills out. All six
 build with the reference model's frame builder (`python3 -m tests.model
-build`). None has been run on the top-level testbench yet.
+build`), and CI runs all six on the lookup engine's testbench (they passed in
+the clean-clone CI run of commit 4539029, run record "Landing checks").
 
 | Scenario | Faults |
 |---|---|
