@@ -21,8 +21,9 @@ other runs (load average 8 to 46 on 15 cores).
 | b | 6e9efbc | static, 2 | 717 s of SA refinement | pass 13, 19,633 wires overused |
 | c | 786814e | static, 1 | 579 s of SA refinement | pass 12, 17,553 wires overused |
 | d | 786814e | static, 1, `--no-route` | as c | not routed, placement written for the picture |
+| e | 786814e | static, 1, router1 | as c | still routing when recorded, see below |
 
-Runs a and b were stopped after 50 minutes, and run c after 40 minutes of
+Runs a and b were stopped after 50 minutes, and run c after 50 minutes of
 routing, because the overuse had stopped falling. No run produced a routed
 timing figure, a hold check, a crossing bound or a bitstream.
 
@@ -65,6 +66,22 @@ Info:     iter=12 wires=1124584 overused=17553 overuse=17823 archfail=NA
 | rx_sclk after placement | 91.08 MHz | 98.30 MHz | 91.03 MHz |
 | Overused wires, pass 1 | 79,811 | 53,181 (pass 2) | 80,604 |
 | Overused wires, lowest seen | 16,521 (pass 10) | 17,881 (pass 8) | 16,933 (pass 8) |
+
+Run e takes the same placement to nextpnr's older router, router1, which
+rips up and reroutes arc by arc instead of in passes. It had not finished
+when this record was written. Its progress (iterations, arcs rerouted,
+arcs remaining, seconds):
+
+```
+Info: Routing 228339 arcs.
+Info:      40000 |     4858      35141 |  153   847 |    202430|       2.78      64.59|
+Info:     120000 |    14857     104951 |  155   842 |    150957|       4.07     357.76|
+Info:     200000 |    30113     169454 |  166   823 |    106236|       4.20     680.47|
+Info:     280000 |    53778     225324 |  376   624 |     78678|       8.26    1169.01|
+```
+
+The remaining arcs fall more slowly as rip-ups grow, so run e gives no
+figure yet either.
 
 ## Cause
 
