@@ -19,12 +19,13 @@ other runs (load average 8 to 46 on 15 cores).
 |---|---|---|---|---|
 | a | 6e9efbc | heap, 1 | 567 s of SA refinement | pass 9, 31,471 wires overused |
 | b | 6e9efbc | static, 2 | 717 s of SA refinement | pass 13, 19,633 wires overused |
-| c | 786814e | static, 1 | 579 s of SA refinement | pass 12, 17,553 wires overused |
+| c | 786814e | static, 1 | 579 s of SA refinement | pass 15, 20,252 wires overused |
 | d | 786814e | static, 1, `--no-route` | as c | not routed, placement written for the picture |
 | e | 786814e | static, 1, router1 | as c | still routing when recorded, see below |
 
-Runs a and b were stopped after 50 minutes, and run c after 50 minutes of
-routing, because the overuse had stopped falling. No run produced a routed
+Runs a and b were stopped about 55 minutes after they started, with about
+half an hour of routing, and run c after 33 minutes of routing, because the
+overuse had stopped falling. No run produced a routed
 timing figure, a hold check, a crossing bound or a bitstream.
 
 ## Figures
@@ -58,6 +59,7 @@ Info:     iter=1 wires=998407 overused=80604 overuse=98725 archfail=NA
 Info:     iter=4 wires=1066501 overused=25291 overuse=26016 archfail=NA
 Info:     iter=8 wires=1099907 overused=16933 overuse=17203 archfail=NA
 Info:     iter=12 wires=1124584 overused=17553 overuse=17823 archfail=NA
+Info:     iter=15 wires=1141423 overused=20252 overuse=20556 archfail=NA
 ```
 
 | Figure | First record (e262f74, no regions) | Run b (6e9efbc) | Run c (786814e) |
