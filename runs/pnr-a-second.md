@@ -21,7 +21,7 @@ other runs (load average 8 to 46 on 15 cores).
 | b | 6e9efbc | static, 2 | 717 s of SA refinement | pass 13, 19,633 wires overused |
 | c | 786814e | static, 1 | 579 s of SA refinement | pass 15, 20,252 wires overused |
 | d | 786814e | static, 1, `--no-route` | as c | not routed, placement written for the picture |
-| e | 786814e | static, 1, router1 | as c | still routing when recorded, see below |
+| e | 786814e | static, 1, router1 | as c | 35,916 of 228,339 arcs left after 47 min, ended with the session |
 
 Runs a and b were stopped about 55 minutes after they started, with about
 half an hour of routing, and run c after 33 minutes of routing, because the
@@ -80,10 +80,15 @@ Info:      40000 |     4858      35141 |  153   847 |    202430|       2.78     
 Info:     120000 |    14857     104951 |  155   842 |    150957|       4.07     357.76|
 Info:     200000 |    30113     169454 |  166   823 |    106236|       4.20     680.47|
 Info:     280000 |    53778     225324 |  376   624 |     78678|       8.26    1169.01|
+Info:     384000 |    90264     291274 |  368   632 |     53416|       7.72    1942.53|
+Info:     494000 |   133826     357365 |  305   689 |     35916|       4.92    2838.85|
 ```
 
-The remaining arcs fall more slowly as rip-ups grow, so run e gives no
-figure yet either.
+The remaining arcs fell by about 1,900 a minute early on and by about 1,200
+a minute at the end, as rip-ups grew. Run e ended unfinished, so it gives no
+routed figure either. Whether router1 converges on this placement, and in
+what time, is the first thing to find out next; it is the only router that
+was still making progress.
 
 ## Cause
 
