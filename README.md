@@ -84,7 +84,7 @@ clock of the full design has a routed figure.
 
 | Issue | Reason |
 |---|---|
-| Variant A at full size does not route | Placement completes without floorplan regions, but router2 levels off near 17,000 overused wires, 90% of them in the engine's half of the device (runs "First full-size place and route of variant A" and "Second full-size place and route of variant A"). The engine alone does not route either ("Lookup engine out of context"). Its bank write controls and its fill path, which carries every fill word to all 80 bank RAMs, need restructuring. |
+| Variant A at full size does not route | Placement completes without floorplan regions, but router2 levels off near 17,000 overused wires, 90% of them in the engine's half of the device (runs "First full-size place and route of variant A" and "Second full-size place and route of variant A"). The engine alone does not route either ("Lookup engine out of context"). Its bank write controls and its fill path, which carries every fill word to all 80 bank RAMs, need restructuring. router1 on the same placement was still making progress when it ended (35,916 of 228,339 arcs left after 47 minutes). |
 | No routed figure for any clock of the full design, no hold check | Follows from the row above. Placement estimates of the latest run are 48 MHz for the core clock (90 MHz needed) and 91 MHz for the receive clock (150 MHz needed). nextpnr prints hold violations only after routing. |
 | Floorplan regions stall legalisation | With the engine's region enlarged and the hash region widened, strict legalisation did not finish. These floorplan changes (F1 to F3 in the design review) have not been through a review. |
 | Engine misses its unit timing target | Best placed estimate 87.5 MHz against 120 MHz, routing does not converge ("Lookup engine out of context"). |
