@@ -8,18 +8,20 @@ import os
 import sys
 
 # regions as lists of rectangles in tiles (x0, y0, x1, y1), inclusive; logic rows are 2 to 93 without 10, 22,
-# 34, 46, 58, 70 and 82. The engine synthesizes to about 22,100 LUTs. In rows 11 to 46 it filled 74% of the
-# LUTs and router2 did not converge, while without regions it spread over rows 2 to 53 at 68% and routed. It
-# therefore also takes rows 7 to 9, the corner west of the SDRAM region and columns 98 to 105 of rows 7 to 21,
-# which leaves the SDRAM region and the upper shell at about a third and two fifths of their LUTs. The static
-# placer's legaliser did not finish with the hash region at 80% of its LUTs, so the region reaches column 39
-# and the lower shell, at about 5,900 LUTs, keeps columns 2 to 38.
+# 34, 46, 58, 70 and 82. Regions may overlap, and a cell may take any site of its own region. The engine
+# (about 20,000 LUTs) takes the whole upper half and shares it with the SDRAM controller and the upper shell,
+# which keep their own rectangles. The collector takes 256 bits of digest from each of the eight lanes and
+# sends the engine its requests, so it gets a band across the meeting line of the engine and the hash region,
+# shared with both. Kept in the lower shell, it drew 2,076 digest nets onto the lower shell's edge, and router2
+# did not converge. The static placer's legaliser did not finish with the hash region at 80% of its LUTs, so
+# the region reaches column 39 and the lower shell keeps columns 2 to 38.
 REGIONS = {
     "sdram": [(18, 2, 97, 6)],
     "upper_shell": [(106, 2, 124, 21)],
-    "engine": [(2, 22, 124, 46), (2, 11, 105, 21), (2, 7, 105, 9), (2, 2, 17, 6)],
+    "engine": [(2, 2, 124, 46)],
     "lower_shell": [(2, 47, 38, 93)],
     "hash": [(39, 47, 124, 93)],
+    "collector": [(2, 36, 124, 58)],
 }
 
 # top-level instances of mildew_top and the region of each
@@ -32,6 +34,11 @@ BLOCKS = {
     "receiver": "lower_shell",
     "hash_region": "hash",
     "engine": "engine",
+}
+
+# instances that take a region apart from their top-level block
+INSTANCE_REGIONS = {
+    "receiver.logic_behind_pins.requests.": "collector",
 }
 
 SHELL_BLOCKS = ["clock_reset", "registers", "result_framer", "tx_phy", "sdram_controller", "receiver"]
@@ -108,6 +115,14 @@ def ebr_bel(x, y):
 def block_of(name):
     name = name.lstrip("\\")
     return name.split(".", 1)[0] if "." in name else None
+
+
+def region_of_name(name):
+    name = name.lstrip("\\")
+    for prefix, region in INSTANCE_REGIONS.items():
+        if name.startswith(prefix):
+            return region
+    return BLOCKS.get(block_of(name))
 
 
 # cells whose sites sit outside every logic region: pins, I/O logic, clock cells, and block RAMs, which
@@ -242,9 +257,9 @@ def apply(ctx):
     # otherwise the region of most of its named cells.
     region_of = {}
     for name, cell in ctx.cells:
-        block = block_of(name)
-        if block in BLOCKS and cell.type not in UNREGIONED_TYPES:
-            region_of[name] = BLOCKS[block]
+        region = region_of_name(name)
+        if region is not None and cell.type not in UNREGIONED_TYPES:
+            region_of[name] = region
     straddling = 0
     for group in clusters(ctx):
         regions = [region_of[name] for name in group if name in region_of]

@@ -13,7 +13,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-from floorplan import BLOCKS, SHELL_BLOCKS, block_of, inside  # noqa: E402
+from floorplan import SHELL_BLOCKS, block_of, inside, region_of_name  # noqa: E402
 
 FIXED_TYPES = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCCA",
                "TRELLIS_ECLKBUF", "DP16KD"}
@@ -55,8 +55,9 @@ def outside_region(cells):
         if block not in SHELL_BLOCKS or kind in FIXED_TYPES or kind == "DPRAM":
             continue
         match = BEL.match(bel)
-        if not inside(BLOCKS[block], int(match[1]), int(match[2])):
-            problems.append(f"{name} at {bel} is outside region {BLOCKS[block]}")
+        region = region_of_name(name)
+        if not inside(region, int(match[1]), int(match[2])):
+            problems.append(f"{name} at {bel} is outside region {region}")
     return problems
 
 
