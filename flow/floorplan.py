@@ -138,8 +138,8 @@ CLUSTER_PORTS = {"FCO": ("FCI",), "F": ("DI",), "OFX": ("FXA", "FXB"), "WDO0": (
                  "WADO3": ("WAD3",)}
 
 
-def clusters(ctx):
-    """Groups of cells that nextpnr places together, by union over their cluster-forming nets."""
+def group_clusters(links):
+    """Groups of cells joined by (driver cell, user cell) links, by union."""
     parent = {}
 
     def find(name):
@@ -147,21 +147,54 @@ def clusters(ctx):
             name = parent[name]
         return name
 
-    for name, cell in ctx.cells:
-        for port_name, port in cell.ports:
-            if port_name not in CLUSTER_PORTS or port.net is None:
-                continue
-            for user in port.net.users:
-                if user.port not in CLUSTER_PORTS[port_name]:
-                    continue
-                parent.setdefault(name, name)
-                parent.setdefault(user.cell.name, user.cell.name)
-                parent[find(user.cell.name)] = find(name)
+    for driver, user in links:
+        parent.setdefault(driver, driver)
+        parent.setdefault(user, user)
+        parent[find(user)] = find(driver)
 
     groups = {}
     for name in parent:
         groups.setdefault(find(name), []).append(name)
     return list(groups.values())
+
+
+def cluster_links(ctx):
+    """Cluster-forming links of the packed design in nextpnr."""
+    for name, cell in ctx.cells:
+        for port_name, port in cell.ports:
+            if port_name not in CLUSTER_PORTS or port.net is None:
+                continue
+            for user in port.net.users:
+                if user.port in CLUSTER_PORTS[port_name]:
+                    yield name, user.cell.name
+
+
+def assign_regions(cells, groups):
+    """Region of every regioned cell, from its name and then its cluster.
+
+    Synthesis names a register after its output net, so a LUT and the flip-flop on its direct input can
+    carry the names of two blocks. nextpnr places such a pair in one slice, and a cluster whose members are
+    confined to two regions never legalises: the static placer's strict legaliser keeps retrying it. A
+    cluster takes the region of its shell cells, so that the shell stays in its own regions, and otherwise
+    the region of most of its named cells. Returns the regions and the number of clusters that straddled.
+    """
+    region_of = {}
+    for name, kind in cells:
+        region = region_of_name(name)
+        if region is not None and kind not in UNREGIONED_TYPES:
+            region_of[name] = region
+    straddling = 0
+    for group in groups:
+        regions = [region_of[name] for name in group if name in region_of]
+        if not regions:
+            continue
+        shell = [region_of[name] for name in group if name in region_of and block_of(name) in SHELL_BLOCKS]
+        candidates = shell or regions
+        chosen = max(sorted(set(candidates)), key=candidates.count)
+        straddling += len(set(regions)) > 1
+        for name in group:
+            region_of[name] = chosen
+    return region_of, straddling
 
 
 def inside(region, x, y):
@@ -250,27 +283,11 @@ def report_fill(counts):
 def apply(ctx):
     create_regions(ctx)
 
-    # Synthesis names a register after its output net, so a LUT and the flip-flop on its direct input can
-    # carry the names of two blocks. nextpnr places such a pair in one slice, and a cluster whose members
-    # are confined to two regions never legalises: the static placer's strict legaliser keeps retrying it.
-    # A cluster takes the region of its shell cells, so that the shell stays in its own regions, and
-    # otherwise the region of most of its named cells.
-    region_of = {}
+    # nextpnr's cell map iterates only in a plain for loop
+    cells = []
     for name, cell in ctx.cells:
-        region = region_of_name(name)
-        if region is not None and cell.type not in UNREGIONED_TYPES:
-            region_of[name] = region
-    straddling = 0
-    for group in clusters(ctx):
-        regions = [region_of[name] for name in group if name in region_of]
-        if not regions:
-            continue
-        shell = [region_of[name] for name in group if name in region_of and block_of(name) in SHELL_BLOCKS]
-        candidates = shell or regions
-        chosen = max(sorted(set(candidates)), key=candidates.count)
-        straddling += len(set(regions)) > 1
-        for name in group:
-            region_of[name] = chosen
+        cells.append((name, cell.type))
+    region_of, straddling = assign_regions(cells, group_clusters(cluster_links(ctx)))
     say(f"{straddling} clusters had cells of two regions")
 
     counts = fill(ctx, region_of)
