@@ -41,7 +41,7 @@ check-pins: $(NETLIST)
 
 $(PROBE_DIR)/inputs.sha: FORCE
 	python3 scripts/content_stamp.py $@ --text "$(DEVICE_FLAGS) $(PLACE_FLAGS) $(ROUTE_FLAGS)" flow/pin_probe.sv \
-		flow/synth.tcl flow/floorplan.py constraints/mildew.lpf
+		flow/synth.tcl flow/floorplan.py flow/region_fix.py constraints/mildew.lpf
 
 $(PROBE_DIR)/pin_probe.json: $(PROBE_DIR)/inputs.sha
 	VARIANT=$(VARIANT) PAYLOAD_BYTES=$(PAYLOAD_BYTES) CLEAR_BUCKETS=$(CLEAR_BUCKETS) SYNTH_DIR=$(PROBE_DIR) \
@@ -53,7 +53,7 @@ $(PROBE_DIR)/s%/report.json: $(PROBE_DIR)/pin_probe.json
 	mkdir -p $(@D)
 	rm -f $@
 	nextpnr-ecp5 $(DEVICE_FLAGS) --json $< --lpf constraints/mildew.lpf --pre-place flow/floorplan.py \
-		--seed $* $(PLACE_FLAGS) $(ROUTE_FLAGS) --report $@ --write $(@D)/routed.json \
+		--pre-route flow/region_fix.py --seed $* $(PLACE_FLAGS) $(ROUTE_FLAGS) --report $@ --write $(@D)/routed.json \
 		--textcfg $(@D)/pin_probe.config -l $(@D)/nextpnr.log > /dev/null
 	ecppack $(ECPPACK_FLAGS) $(@D)/pin_probe.config $(@D)/pin_probe.bit
 
@@ -96,12 +96,13 @@ pack: $(NETLIST)
 # placement and routing
 $(PNR_DIR)/inputs.sha: $(NETLIST) FORCE
 	python3 scripts/content_stamp.py $@ --text "$(DEVICE_FLAGS) $(PLACE_FLAGS) $(ROUTE_FLAGS) $(SEED) $(FLOORPLAN_REGIONS)" \
-		$(NETLIST) constraints/mildew.lpf flow/floorplan.py
+		$(NETLIST) constraints/mildew.lpf flow/floorplan.py flow/region_fix.py
 
 $(PNR_DIR)/report.json: $(PNR_DIR)/inputs.sha
 	rm -f $@
 	FLOORPLAN_REGIONS=$(FLOORPLAN_REGIONS) /usr/bin/time -v -o $(PNR_DIR)/time.txt nextpnr-ecp5 $(DEVICE_FLAGS) --json $(NETLIST) \
-		--lpf constraints/mildew.lpf --pre-place flow/floorplan.py --seed $(SEED) $(PLACE_FLAGS) $(ROUTE_FLAGS) \
+		--lpf constraints/mildew.lpf --pre-place flow/floorplan.py $(if $(filter 0,$(FLOORPLAN_REGIONS)),,--pre-route flow/region_fix.py) \
+		--seed $(SEED) $(PLACE_FLAGS) $(ROUTE_FLAGS) \
 		--report $@ --detailed-timing-report --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/mildew.config \
 		-l $(PNR_DIR)/nextpnr.log > /dev/null || test -s $@
 

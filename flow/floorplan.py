@@ -36,9 +36,15 @@ BLOCKS = {
     "engine": "engine",
 }
 
-# instances that take a region apart from their top-level block
+# Instances that take a region apart from their top-level block. The receive clock's reset synchronizers
+# sit with the receiver, because their outputs load most of its flip-flops and the upper shell is a
+# receive-clock period away.
 INSTANCE_REGIONS = {
     "receiver.logic_behind_pins.requests.": "collector",
+    "clock_reset.rx_reset_sync.": "lower_shell",
+    "clock_reset.rx_core_reset_sync.": "lower_shell",
+    "clock_reset.rx_soft_stretch.": "lower_shell",
+    "clock_reset.link_loss_stretch.": "lower_shell",
 }
 
 SHELL_BLOCKS = ["clock_reset", "registers", "result_framer", "tx_phy", "sdram_controller", "receiver"]
