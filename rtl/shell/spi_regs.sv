@@ -185,21 +185,34 @@ module spi_regs #(
 
   assign snapshot_take = snapshot_ack_core && !snapshot_ack_last;
 
+  // The snapshot crosses into a plain register first, so that the crossing's
+  // delay bound covers a wire and no subtractor, and is counted a cycle later.
+  logic [COUNTERS-1:0][RX_COUNT_BITS-1:0] snapshot_core;
+  logic                                   snapshot_added;
+
+  always_ff @(posedge clk)
+    if (snapshot_take)
+      snapshot_core <= rx_snapshot;
+
   // The first snapshot after a reset only sets the base.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      snapshot_added  <= 1'b0;
       snapshot_primed <= 1'b0;
       snapshot_seen   <= '0;
-    end else if (snapshot_take) begin
-      snapshot_primed <= 1'b1;
-      snapshot_seen   <= rx_snapshot;
+    end else begin
+      snapshot_added <= snapshot_take;
+      if (snapshot_added) begin
+        snapshot_primed <= 1'b1;
+        snapshot_seen   <= snapshot_core;
+      end
     end
   end
 
   for (genvar i = 0; i < COUNTERS; i++) begin : event_counter
     logic [RX_COUNT_BITS-1:0] rx_steps;
 
-    assign rx_steps = (snapshot_take && snapshot_primed) ? rx_snapshot[i] - snapshot_seen[i] : '0;
+    assign rx_steps = (snapshot_added && snapshot_primed) ? snapshot_core[i] - snapshot_seen[i] : '0;
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst)
