@@ -100,6 +100,7 @@ module sdram_sequencer
   logic [17:0] op_bucket;
   logic [17:0] op_buckets_left;
   logic        op_last_bucket;
+  logic        op_advance;
   logic [6:0]  op_word;
   logic        op_at_last;
   logic        op_complete;
@@ -192,7 +193,7 @@ module sdram_sequencer
                            (in_idle && wait_done && refresh_early);
   assign issue_mode      = in_init_mode && wait_done;
   assign issue_active    = in_idle && wait_done && !refresh_early && op_active && !abort &&
-                           op_startable && rc_done;
+                           op_startable && rc_done && (T_RP > 1 || !op_advance);
   assign issue_read      = burst_go && op_is_fill;
   assign issue_write     = burst_go && (op_is_clear || (op_is_writeback && down_word));
 
@@ -230,16 +231,19 @@ module sdram_sequencer
   always_ff @(posedge clk) begin
     refresh_early <= refresh_age >= 10'(REFRESH_EARLY - 1);
     refresh_late  <= refresh_age >= 10'(REFRESH_LATE - 1);
-    if (initialized && refresh_age != 10'h3FF) refresh_age <= refresh_age + 1'b1;
+    // the age stops once the late flag is up, which keeps both flags set
+    if (initialized && !refresh_late) refresh_age <= refresh_age + 1'b1;
+    // No PRECHARGE or mode register command comes with a REFRESH, so the age
+    // is loaded outside the wait counter's chain of loads. The flags lag the
+    // age by a cycle, which tRFC covers.
+    if (issue_refresh) refresh_age <= 10'd1;
 
     if (issue_precharge) begin
       wait_count <= 4'(T_RP - 1);
       wait_done  <= (T_RP <= 1);
     end else if (issue_refresh) begin
-      // the flags lag the age by a cycle, which tRFC covers
-      wait_count  <= 4'(T_RFC - 1);
-      wait_done   <= (T_RFC <= 1);
-      refresh_age <= 10'd1;
+      wait_count <= 4'(T_RFC - 1);
+      wait_done  <= (T_RFC <= 1);
     end else if (issue_mode) begin
       wait_count <= 4'(T_MRD - 1);
       wait_done  <= (T_MRD <= 1);
@@ -321,12 +325,17 @@ module sdram_sequencer
       op_word     <= 7'd0;
       op_at_last  <= 1'b0;
       op_complete <= 1'b0;
-      if (!op_last_bucket) begin
-        op_bucket       <= op_bucket + 1'b1;
-        op_buckets_left <= op_buckets_left - 1'b1;
-        op_last_bucket  <= op_buckets_left == 1;
-      end else
-        op_active <= 1'b0;
+      if (op_last_bucket) op_active <= 1'b0;
+    end
+
+    // The next bucket of a clear is taken in the first idle cycle, which a
+    // tRP of two or more keeps free of ACTIVE, so the wide enable is decided
+    // from one flop.
+    op_advance <= close_go && op_complete && !op_last_bucket && !abort;
+    if (op_advance) begin
+      op_bucket       <= op_bucket + 1'b1;
+      op_buckets_left <= op_buckets_left - 1'b1;
+      op_last_bucket  <= op_buckets_left == 1;
     end
 
     if (abort) begin
@@ -386,6 +395,7 @@ module sdram_sequencer
       op_bucket         <= '0;
       op_buckets_left   <= '0;
       op_last_bucket    <= 1'b1;
+      op_advance        <= 1'b0;
       op_word           <= '0;
       op_at_last        <= 1'b0;
       op_complete       <= 1'b0;

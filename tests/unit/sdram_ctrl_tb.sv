@@ -1,6 +1,7 @@
 // SDRAM controller with the clocks and resets of the shell, against two SDRAM models: clear,
-// write-backs and fills across banks and rows, a fill behind a write-back of its bucket, an sdram
-// soft reset during fills, and a long idle spell for refresh
+// write-backs and fills across banks and rows, a fill behind a write-back of its bucket, sdram soft
+// resets during fills and write-backs, commands taken as the sdram side goes down, write-backs held
+// up behind a long clear, a core reset in a write-back, and a long idle spell for refresh
 `timescale 1ns / 1fs
 module sdram_ctrl_tb;
 
@@ -107,6 +108,27 @@ module sdram_ctrl_tb;
     if (core_rst && (cmd_ready === 1'b1 || wb_ready === 1'b1))
       check(0, "cmd_ready or wb_ready high during a core reset");
 
+  // The ready flops must follow the controller's state exactly: high whenever
+  // the buffers have room and the state allows a transfer, and low otherwise.
+  int ready_mismatches = 0;
+  int word_stalls = 0;
+  int command_stalls = 0;
+
+  always @(posedge core_clk) begin
+    logic command_room, word_room;
+    command_room = !core_rst && controller.sdram_ready && !controller.collecting && !controller.clear_replay &&
+                   controller.skid_count != 2'd2 && !controller.fill_level[4];
+    word_room    = !core_rst && controller.collecting && (controller.wb_poisoned || controller.skid_count != 2'd2);
+    if (cmd_ready !== command_room || wb_ready !== word_room) begin
+      ready_mismatches++;
+      if (ready_mismatches <= 5)
+        $display("  %.1f ns: cmd_ready %b wb_ready %b, state allows %b %b", $realtime, cmd_ready, wb_ready,
+                 command_room, word_room);
+    end
+    if (!core_rst && controller.collecting && controller.skid_count == 2'd2 && !wb_ready) word_stalls++;
+    if (!core_rst && controller.sdram_ready && controller.fill_level[4] && !cmd_ready) command_stalls++;
+  end
+
   task automatic command(input logic [1:0] op, input logic [1:0] slot, input int bucket);
     @(negedge core_clk);
     cmd_valid = 1'b1;
@@ -117,18 +139,58 @@ module sdram_ctrl_tb;
     #1 cmd_valid = 1'b0;
   endtask
 
-  task automatic write_back(input logic [1:0] slot, input int bucket, input int seed);
-    command(SDRAM_WRITEBACK, slot, bucket);
-    for (int word = 0; word < BUCKET_WORDS; word++) begin
+  // Words of a write-back that is not carried out stay out of the image. With stop set, the
+  // words stop when sdram_ready falls, as the engine's do.
+  task automatic write_words(input int bucket, input int seed, input int words, input bit gaps,
+                             input bit record, input bit stop = 1'b0);
+    for (int word = 0; word < words; word++) begin
       logic [31:0] value;
+      bit taken;
       value = {16'(seed), 8'(bucket), 8'(word)} ^ 32'($urandom);
-      image[32'(bucket) * 128 + 32'(word)] = value;
+      if (record) image[32'(bucket) * 128 + 32'(word)] = value;
       @(negedge core_clk);
+      if (gaps) while ($urandom_range(3) == 0) @(negedge core_clk);
+      if (stop && sdram_ready !== 1'b1) return;
       wb_valid = 1'b1;
       wb_data = value;
-      do @(posedge core_clk); while (wb_ready !== 1'b1);
+      do @(posedge core_clk);
+      while (wb_ready !== 1'b1 && core_rst !== 1'b1 && !(stop && sdram_ready !== 1'b1));
+      taken = wb_ready === 1'b1 && core_rst !== 1'b1;
       #1 wb_valid = 1'b0;
+      if (!taken) return;
     end
+  endtask
+
+  task automatic write_back(input logic [1:0] slot, input int bucket, input int seed, input bit gaps = 1'b0);
+    command(SDRAM_WRITEBACK, slot, bucket);
+    write_words(bucket, seed, BUCKET_WORDS, gaps, 1'b1);
+  endtask
+
+  task automatic sdram_soft_reset();
+    @(negedge core_clk) soft_reset = 4'b0100;
+    @(negedge core_clk) soft_reset = 4'b0000;
+  endtask
+
+  task automatic wait_sdram_cycle(input realtime limit_ns);
+    realtime start;
+    start = $realtime;
+    wait (sdram_ready === 1'b0 || $realtime - start > limit_ns);
+    wait (sdram_ready === 1'b1);
+  endtask
+
+  // present a command in the cycle in which the controller sees the sdram side go down,
+  // which is the last cycle that cmd_ready, decided a cycle earlier, can still be high
+  task automatic command_as_sdram_goes_down(input logic [1:0] op, input logic [1:0] slot, input int bucket,
+                                            input string what);
+    sdram_soft_reset();
+    do @(negedge core_clk); while (!(controller.was_up && !controller.core_up));
+    check(cmd_ready === 1'b1, $sformatf("%s: cmd_ready high as the sdram side goes down", what));
+    cmd_valid = 1'b1;
+    cmd_op = op;
+    cmd_slot = slot;
+    cmd_bucket = 18'(bucket);
+    @(posedge core_clk);
+    #1 cmd_valid = 1'b0;
   endtask
 
   task automatic wait_responses(input int count, input real limit_ns);
@@ -254,6 +316,133 @@ module sdram_ctrl_tb;
       expect_fill(buckets[n], 2'(n), $sformatf("fill of bucket %0x after the reset", buckets[n]));
     end
 
+    // an sdram reset cuts a write-back: the rest of its words are taken and dropped, it gets
+    // no response, and sent again it lands whole
+    command(SDRAM_WRITEBACK, 2'd1, 'h2AAAA);
+    write_words('h2AAAA, 7, 30, 1'b1, 1'b0);
+    fork
+      write_words('h2AAAA, 7, BUCKET_WORDS - 30, 1'b1, 1'b0);
+      sdram_soft_reset();
+    join
+    wait_sdram_cycle(50_000.0);
+    #20_000;
+    check(responses.size() == 0, $sformatf("%0d responses to a write-back cut by an sdram reset", responses.size()));
+    responses.delete();
+    write_back(2'd1, 'h2AAAA, 8);
+    command(SDRAM_FILL, 2'd2, 'h2AAAA);
+    wait_responses(2, 100_000.0);
+    expect_response(RSP_WB_DONE, 2'd1, "write-back sent again after an sdram reset");
+    expect_response(RSP_FILL_DONE, 2'd2, "fill after the write-back sent again");
+    expect_fill('h2AAAA, 2'd2, "fill after the write-back sent again");
+
+    // the same with words that stop as sdram_ready falls: the write-back can be sent again
+    command(SDRAM_WRITEBACK, 2'd3, 'h2AAAA);
+    fork
+      write_words('h2AAAA, 12, BUCKET_WORDS, 1'b1, 1'b0, 1'b1);
+      begin
+        repeat (40) @(posedge core_clk);
+        sdram_soft_reset();
+      end
+    join
+    check(controller.collecting === 1'b1, "the cut write-back is still being taken when its words stop");
+    wait_sdram_cycle(50_000.0);
+    #20_000;
+    check(responses.size() == 0, $sformatf("%0d responses to a write-back whose words stopped", responses.size()));
+    responses.delete();
+    write_back(2'd3, 'h2AAAA, 13);
+    command(SDRAM_FILL, 2'd0, 'h2AAAA);
+    wait_responses(2, 100_000.0);
+    expect_response(RSP_WB_DONE, 2'd3, "write-back sent again after its words stopped");
+    expect_response(RSP_FILL_DONE, 2'd0, "fill after the write-back sent again");
+    expect_fill('h2AAAA, 2'd0, "fill after the write-back sent again");
+
+    // commands taken in the cycle in which the sdram side goes down: the fill fails, the
+    // write-back's words are dropped, and the clear runs once the SDRAM is ready again
+    command_as_sdram_goes_down(SDRAM_FILL, 2'd3, 'h3FFFF, "fill");
+    wait_responses(1, 50_000.0);
+    check(sdram_ready === 1'b0, "fill failed before sdram_ready rises");
+    expect_response(RSP_FILL_FAILED, 2'd3, "fill taken as the sdram side goes down");
+    check(fill_words.size() == 0, $sformatf("%0d words of a failed fill", fill_words.size()));
+    wait (sdram_ready === 1'b1);
+
+    command_as_sdram_goes_down(SDRAM_WRITEBACK, 2'd0, 'h3FFFE, "write-back");
+    write_words('h3FFFE, 9, BUCKET_WORDS, 1'b0, 1'b0);
+    wait (sdram_ready === 1'b1);
+    #20_000;
+    check(responses.size() == 0, $sformatf("%0d responses to a write-back taken as the sdram side goes down",
+                                           responses.size()));
+    responses.delete();
+    command(SDRAM_FILL, 2'd0, 'h3FFFE);
+    wait_responses(1, 100_000.0);
+    expect_response(RSP_FILL_DONE, 2'd0, "fill of a bucket whose write-back was dropped");
+    expect_fill('h3FFFE, 2'd0, "fill of a bucket whose write-back was dropped");
+
+    write_back(2'd2, 0, 10);
+    wait_responses(1, 100_000.0);
+    expect_response(RSP_WB_DONE, 2'd2, "write-back of bucket 0");
+    command_as_sdram_goes_down(SDRAM_CLEAR, 2'd1, 0, "clear");
+    wait (sdram_ready === 1'b1);
+    wait_responses(1, 100_000.0);
+    expect_response(RSP_CLEAR_DONE, 2'd1, "clear taken as the sdram side goes down");
+    for (int word = 0; word < BUCKET_WORDS; word++) image.delete(word);
+    #20_000;
+    check(responses.size() == 0, $sformatf("%0d responses after one clear", responses.size()));
+    command(SDRAM_FILL, 2'd1, 0);
+    wait_responses(1, 100_000.0);
+    expect_response(RSP_FILL_DONE, 2'd1, "fill of the bucket cleared after the reset");
+    expect_fill(0, 2'd1, "fill of the bucket cleared after the reset");
+
+    // back-pressure: write-backs behind a clear of 64 buckets fill the down FIFO and the buffer
+    // in front of it, and a fifth fill waits for the first of four to finish
+    command(SDRAM_CLEAR, 2'd0, 63);
+    for (int key = 0; key < 64 * 128; key++) image.delete(key);
+    for (int n = 0; n < 9; n++) write_back(2'(n), 100 + n * 9, 20 + n, 1'b1);
+    for (int n = 0; n < 5; n++) command(SDRAM_FILL, 2'(n), 100 + n * 9);
+    wait_responses(15, 2_000_000.0);
+    expect_response(RSP_CLEAR_DONE, 2'd0, "clear ahead of the write-backs");
+    for (int n = 0; n < 9; n++) expect_response(RSP_WB_DONE, 2'(n), $sformatf("write-back %0d behind the clear", n));
+    for (int n = 0; n < 5; n++) begin
+      expect_response(RSP_FILL_DONE, 2'(n), $sformatf("fill %0d behind the write-backs", n));
+      expect_fill(100 + n * 9, 2'(n), $sformatf("fill %0d behind the write-backs", n));
+    end
+    check(word_stalls > 0, "write-back words held with the buffer full");
+    check(command_stalls > 0, "a fifth fill held");
+
+    // a core reset in a write-back: nothing of the old core side comes back, and a command
+    // presented from the first cycle after the reset is taken
+    command(SDRAM_FILL, 2'd3, 7);
+    command(SDRAM_WRITEBACK, 2'd2, 'h15555);
+    fork
+      write_words('h15555, 11, 40, 1'b1, 1'b0);
+      begin
+        #150;
+        @(negedge core_clk) soft_reset = 4'b1000;
+        @(negedge core_clk) soft_reset = 4'b0000;
+      end
+    join
+    wait (core_rst === 1'b1);
+    wb_valid = 1'b0;
+    responses.delete();
+    fill_words.delete();
+    fill_slots.delete();
+    image.delete(32'('h15555) * 128);
+    for (int word = 0; word < BUCKET_WORDS; word++) image.delete(32'('h15555) * 128 + 32'(word));
+    cmd_valid = 1'b1;
+    cmd_op = SDRAM_FILL;
+    cmd_slot = 2'd0;
+    cmd_bucket = 18'(100);
+    wait (core_rst === 1'b0);
+    do @(posedge core_clk); while (cmd_ready !== 1'b1);
+    #1 cmd_valid = 1'b0;
+    wait_responses(1, 100_000.0);
+    expect_response(RSP_FILL_DONE, 2'd0, "fill presented as the core reset ends");
+    expect_fill(100, 2'd0, "fill presented as the core reset ends");
+    #20_000;
+    check(responses.size() == 0 && fill_words.size() == 0,
+          $sformatf("%0d responses and %0d words after a core reset", responses.size(), fill_words.size()));
+
+    check(ready_mismatches == 0, $sformatf("cmd_ready and wb_ready differ from the state in %0d cycles",
+                                           ready_mismatches));
     check(tb_log::errors == 0, $sformatf("%0d errors from the SDRAM models", tb_log::errors));
     check(board.sdram_low.commands == board.sdram_high.commands && board.sdram_low.command_digest == board.sdram_high.command_digest,
           "both SDRAMs saw the same commands");
@@ -262,7 +451,7 @@ module sdram_ctrl_tb;
   end
 
   initial begin
-    #5_000_000;
+    #8_000_000;
     $display("FAIL time limit");
     $display("sdram_ctrl: %0d passed, %0d failed", passed, failed + 1);
     $finish;
