@@ -912,9 +912,12 @@ SDRAM controller (core side)
      - in, out
      - Op 0 is fill, 1 write-back and 2 clear. For a clear, ``cmd_bucket`` is
        the number of buckets to clear from bucket zero, minus one.
+       ``cmd_ready`` comes from a register and is high only while
+       ``sdram_ready`` is high.
    * - ``wb_valid``, ``wb_ready``, ``wb_data[31:0]``
      - in, out
-     - the 96 words of each write-back, in order, after its command
+     - The 96 words of each write-back, in order, after its command.
+       ``wb_ready`` comes from a register.
    * - ``fill_valid``, ``fill_data[31:0]``, ``fill_slot[1:0]``, ``fill_last``
      - out
      - The 96 words of a fill, in order. There is no back-pressure, because
@@ -925,12 +928,15 @@ SDRAM controller (core side)
        each
    * - ``sdram_ready``
      - out
-     - level, initialized and not in reset
+     - level from a register, initialized and not in reset
 
 Commands are carried out in the order given, so a fill that follows a
 write-back of the same bucket reads the written data. Every fill gets one
 response, fill done or fill failed, also across an sdram reset. A fill failed
 response replaces the rest of a fill's words. A write-back that an sdram
 reset interrupts gets no response, and the engine issues it again once
-``sdram_ready`` rises. A clear that an sdram reset interrupts is started
-again by the controller.
+``sdram_ready`` rises. Until then the controller takes and drops the rest of
+its words, so the engine may stop them when ``sdram_ready`` falls. A clear
+that an sdram reset interrupts is started again by the controller. Neither
+ready depends on a valid of the same cycle, and a command taken in the last
+cycle before ``sdram_ready`` falls counts as interrupted like the others.

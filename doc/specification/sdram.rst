@@ -25,7 +25,10 @@ Its state is one-hot, and each timing counter has a flag that is set as the
 counter reaches zero. tRCD has a counter of its own, so the ACTIVE decision
 loads only the counters that start with an ACTIVE. The two-entry buffer in
 front of it keeps, beside each entry, whether the entry is a command and
-whether it covers a single bucket.
+whether it covers a single bucket. A clear moves on to its next bucket in
+the first cycle after the PRECHARGE, which tRP keeps free of ACTIVE (with a
+tRP of one cycle the ACTIVE waits for it), so the bucket's wide enable comes
+from one flop.
 The address and bank pins follow the state rather than the command: the row
 while idle, the mode register in its own state, and otherwise the column,
 with A10 high outside a burst. They therefore change on cycles without a
@@ -103,13 +106,28 @@ follows a write-back of the same bucket reads the data just written.
 ``cmd_ready`` is low while any of the following holds:
 
 - the core side is in reset
-- the SDRAM is not ready
+- ``sdram_ready`` is low
 - a write-back's words are still being taken
 - a clear is waiting to be sent again
 - four fills are outstanding
 - the two-entry buffer in front of the down FIFO is full
 
-The limit of four fills matches the engine's four miss slots.
+``wb_ready`` is high while a write-back's words are being taken and that
+buffer has room, or while the words of a write-back cut by an sdram reset
+are being dropped. The limit of four fills matches the engine's four miss
+slots.
+
+``cmd_ready``, ``wb_ready`` and ``sdram_ready`` are flip-flop outputs, so the
+engine's decisions on them start at a register and neither ready depends on
+a valid of the same cycle. Each ready is decided at the clock edge from the
+state that the edge produces, counts and flags included, so it follows the
+conditions above cycle for cycle. No buffer needed another entry for this,
+because the flags are set from the count after the cycle's push and pop and
+not from an almost-full level a cycle old. ``cmd_ready`` is therefore high
+only while ``sdram_ready`` is high. Both readies are cleared asynchronously
+by ``core_rst``, so they fall in the same cycle as the reset rises, and rise
+at the earliest in the second cycle after it ends. The unit testbench
+compares both readies with the state on every cycle.
 
 A clear of N buckets (``cmd_bucket`` = N - 1) writes zero to every word of
 buckets 0 to N - 1 and then answers ``clear done`` once. A clear command that
@@ -193,13 +211,22 @@ fall before the down FIFO's reset handshake can end.
        after it.
      - ``sdram_ready`` falls. Every outstanding fill is answered
        ``fill failed``, oldest first, one per cycle, after whatever words
-       had already arrived. Outstanding write-backs get no response, and a
+       had already arrived. Outstanding write-backs get no response. A
        write-back whose words were still being taken has the rest of its
-       words accepted and dropped. A clear in progress is sent again from
-       bucket zero once ``sdram_ready`` rises, and answered once. All fill
+       words accepted and dropped until ``sdram_ready`` rises again, and its
+       collection then ends, so an engine that stops the words when
+       ``sdram_ready`` falls can send the write-back again. A clear in
+       progress is sent again from bucket zero once ``sdram_ready`` rises,
+       and answered once. All fill
        failed responses come while ``sdram_ready`` is low, so an engine that
        fails its fills on the falling ready and ignores responses while it is
        low loses nothing.
+
+       A command can still be taken in the last cycle before
+       ``sdram_ready`` falls, because ``cmd_ready`` was decided a cycle
+       earlier. It is treated like the commands before it: a fill is
+       answered ``fill failed``, a write-back gets no response and a clear is
+       sent again.
    * - ``sdram_cold_rst`` (PLL lock lost, power-on)
      - CKE goes low and the command pins show INHIBIT. When the reset ends,
        the controller runs the whole initialization again: 100 us of NOP
@@ -212,8 +239,9 @@ fall before the down FIFO's reset handshake can end.
        FIFO is then not ready, so the sequencer abandons its operation and
        drops the commands it had buffered, and the refresh goes on. No fill
        word or response of the old core side reaches the new one.
-     - Nothing is outstanding after the reset. From the first cycle after
-       it, ``sdram_ready`` again follows the sequencer's ready level.
+     - ``cmd_ready`` and ``wb_ready`` fall as the reset rises. Nothing is
+       outstanding after the reset. From the second cycle after it,
+       ``sdram_ready`` again follows the sequencer's ready level.
 
 A command can be presented in the first cycle after any of these resets
 ends. It is accepted once ``cmd_ready`` rises.
@@ -463,8 +491,8 @@ Resources
 ---------
 
 Yosys maps the unit, with both crossings and with ``OUT_OF_CONTEXT`` set, to
-593 LUT4s, 95 carry cells, 17 distributed RAMs of 16 x 4, 777 flip-flops
-and 4 DP16KD. That is about 840 LUTs in all, against the 1,500 LUTs and 4
+589 LUT4s, 91 carry cells, 17 distributed RAMs of 16 x 4, 789 flip-flops
+and 4 DP16KD. That is about 820 LUTs in all, against the 1,500 LUTs and 4
 RAMs estimated for the unit. Each crossing FIFO takes two DP16KD because it
 reads through the blocks' output registers in the 18-bit shape (*Shell
 specification*, "Crossing library"). In the design the two ODDRX1F are added.
@@ -473,22 +501,22 @@ specification*, "Crossing library"). In the design the two ODDRX1F are added.
 Timing alone
 ------------
 
-We placed the unit out of context in its floorplan region, with its four
-EBRs on the floorplan's sites in row 22 (run record *Out-of-context timing
-of the SDRAM controller*, section on the block RAM's output register). The
-targets are a third above each clock, 167 MHz on ``sdram_clk`` and 120 MHz
-on ``core_clk``. On seeds 1 to 4 the sdram side reaches 187.6, 186.5, 201.4
-and 205.7 MHz, and the core side 176.8 to 179.5 MHz.
+We placed the unit out of context in its floorplan region (X 18 to 97, Y 2
+to 6), with its four EBRs on the floorplan's sites in row 22, and set
+167 MHz on both ``sdram_clk`` and ``core_clk`` (run record *Out-of-context
+timing of the SDRAM controller*, section on the registered ready flags). On
+seeds 1 to 4 the sdram side reaches 194.6, 177.1, 185.7 and 196.7 MHz, and
+the core side 191.8, 185.6, 196.6 and 194.4 MHz. The controller with
+combinational readies missed 167 MHz on three of those eight figures, at
+157.8 MHz at worst on the core side.
 
-The worst ``sdram_clk`` paths are now the sequencer's and the down FIFO's own
-read decision, 4.9 to 5.4 ns through three to five LUT levels, most of it
-routing. Both FIFOs read through the block RAM's output register, so their
-data leaves row 22 about 0.7 ns after the clock. The longest of those routes
-into the region took 2.6 ns on seed 1, which leaves about 2.7 ns of the
-5.99 ns cycle.
-Without that register the down FIFO's data took 4.26 ns in the RAM and
-missed 167 MHz on every seed by up to 0.37 ns. In the full design the clock
-is 125 MHz.
+The worst paths are three to five LUT levels with 3.7 to 4.3 ns of routing:
+the up FIFO's write decision and the sequencer's close, refresh and buffer
+decisions on ``sdram_clk``, and the inputs of the two ready flops and of the
+buffer in front of the down FIFO on ``core_clk``. Both FIFOs read through
+the block RAM's output register. Without it the down FIFO's data took
+4.26 ns in the RAM and missed 167 MHz on every seed. In the full design the
+clocks are 125 and 90 MHz.
 
 
 Verification
@@ -527,3 +555,26 @@ The full 100 us start-up wait was simulated at power-on only.
 
 That testbench is a development check and is not part of the repository. The
 project's unit and top-level testbenches are the committed checks.
+
+The committed unit testbench runs the controller with the shell's clocks and
+resets against the same models. Besides the clear, write-backs and fills and
+an sdram reset during fills, it covers:
+
+- an sdram reset in a write-back, once with the words carried on and once
+  with the words stopped as ``sdram_ready`` falls, each followed by the
+  write-back sent again and a fill of its bucket
+- a fill, a write-back and a clear taken in the last cycle before
+  ``sdram_ready`` falls (fill failed, no response, the clear done once)
+- nine write-backs behind a clear of 64 buckets, so that ``wb_ready`` falls
+  with the buffer full, and a fifth fill held until a fill is done
+- a core reset in a write-back, with a fill presented from the first cycle
+  after the reset
+- on every core cycle, ``cmd_ready`` and ``wb_ready`` against the conditions
+  of "Commands and order", evaluated on the controller's state
+
+The last check failed as it should with ``cmd_ready`` decided from the fill
+count before the cycle's push and pop, which took a fifth fill, and with
+``wb_ready`` low whenever the buffer held a word. With the collection of a cut write-back kept open until
+its last word, as it was before, the write-back whose words stop as
+``sdram_ready`` falls could not be sent again, because ``cmd_ready`` stayed
+low, and the testbench ran into its time limit.

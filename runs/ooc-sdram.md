@@ -332,3 +332,153 @@ every seed (5.95 to 6.09 ns), and is now the down FIFO's level into
 - nextpnr reported no hold analysis in these runs.
 - The unit takes all four EBR sites the floorplan gives it, so it has no
   spare one left in row 22.
+
+# Registered ready flags on the core side
+
+At full size the core clock's paths ran from the engine into the controller
+and back within one cycle: `cmd_ready` and `wb_ready` were two LUTs deep
+from the controller's buffer counts, and the engine's `cmd_valid` and
+`wb_valid` came back into the buffer's write. Both readies are now
+flip-flops, decided at the edge from the state that the edge produces, so
+they follow the same conditions cycle for cycle. `sdram_ready` already was a
+flip-flop and is unchanged. No buffer needed another entry, because the
+flags are set from the counts after the cycle's push and pop. The readies
+are cleared asynchronously by `core_rst`, so they still fall in the cycle in
+which the reset rises.
+
+Because `cmd_ready` is decided a cycle ahead, a command can now be taken in
+the cycle in which the core side sees the sdram side go down. Such a command
+is treated like those before it: the fill fails, the write-back's words are
+dropped and the clear is sent again.
+
+## A write-back that could not be sent again
+
+While writing the new unit test we found a fault in the controller as it
+was. After an sdram reset it kept a cut write-back's collection open
+until the last of its 96 words, taking and dropping them. The engine stops
+the words as `sdram_ready` falls (its `wb_valid` is gated by it) and issues
+the write-back again once `sdram_ready` rises, but `cmd_ready` stayed low
+while the collection was open. The unit testbench with words that stop at
+the falling `sdram_ready` ran into its time limit on that controller (99
+checks passed, then `FAIL time limit`). The collection now ends when
+`sdram_ready` rises again, so both kinds of engine work. The top-level
+scenarios passed on that controller, so none of them hit this window.
+
+## Timing alone
+
+Setup as in the section above, with two differences. The `sdram` region is
+now X 18 to 97, Y 2 to 6 (the floorplan of a459d33, whose `sdram` rectangle
+c66c155 keeps), and both clocks are set to 167 MHz with `ctx.addClock`. `make unit` cannot run this
+unit, because its synthesis neither sets `OUT_OF_CONTEXT` nor removes
+`syn_useioff`. `make unit UNIT=sdram_ctrl REGION=sdram UNIT_MHZ=167
+UNIT_INSTANCE=sdram_controller` on c66c155 with this change stops in
+packing:
+
+```
+ERROR: Failed to pack flipflop 'sdram_we_n_TRELLIS_FF_Q' with 'syn_useioff' set into IOLOGIC.
+```
+
+Yosys 0.69, nextpnr-ecp5 0.11.1,
+`--85k --package CABGA554 --speed 8 --out-of-context --placer static
+--router router2`, seeds 1 to 4, three at a time. Figures are `sdram_clk` /
+`core_clk` in MHz after routing.
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| before, combinational readies | 200.40 / 157.83 | 201.61 / 180.28 | 186.64 / 163.56 | 165.10 / 175.65 |
+| 1. registered readies | 173.25 / 175.35 | 187.72 / 172.53 | 191.20 / 164.42 | 208.72 / 170.18 |
+| 2. fill and buffer flags, replay on `sdram_ready`, refresh age | 188.93 / 161.68 | 186.60 / 175.99 | 175.90 / 175.96 | 185.74 / 172.18 |
+| 3. own select flops for the buffer's data | 181.69 / 175.10 | 173.49 / 177.21 | 190.84 / 173.64 | 167.06 / 194.97 |
+| 4. cut write-back ends at the rising ready | 203.38 / 179.73 | 202.72 / 190.91 | 166.58 / 189.14 | 194.55 / 163.72 |
+| 5. one-hot fill count, a clear's next bucket a cycle later | 193.24 / 177.43 | 186.60 / 163.67 | 202.35 / 194.21 | 187.23 / 186.25 |
+| 6. down FIFO room tested on the level's bits, committed | 194.59 / 191.79 | 177.12 / 185.63 | 185.74 / 196.62 | 196.73 / 194.44 |
+
+The controller before this change missed 167 MHz on the core clock on seeds
+1 and 3 and on the sdram clock on seed 4. Its worst core path was the old
+handshake, from the buffer count through `cmd_ready` or `wb_ready` and the
+engine's valid into the buffer's write (1.29 ns of logic, 5.04 ns of
+routing):
+
+```
+clk-to-q  0.40  0.40 Source skid_count_TRELLIS_FF_Q_1.Q
+logic     0.18  2.41 Source wb_ready_LUT4_Z.F
+logic     0.18  4.32 Source skid_push_LUT4_Z.F
+setup     0.00  6.34 Source skid_count_TRELLIS_FF_Q_1.DI
+```
+
+Each later step answered the worst path of the run before it:
+
+1. With the readies registered, the worst core paths were the readies' own
+   inputs, through `flushing` and the clear replay into `cmd_ready`, five
+   LUTs in the thin region.
+2. The replay now waits for `sdram_ready`, the buffer and fill counts have
+   flags, and the refresh age is loaded outside the wait counter's chain
+   and stops at the late threshold, which leaves both refresh flags as they
+   were. Seed 1 then failed on `collecting`, whose route took 2.58 ns
+   because it also selected the buffer's 33 data bits.
+3. Two flops of their own now select the data. All eight figures passed,
+   seed 4's sdram clock by 0.06 MHz.
+4. The fix of the write-back above added a term to the collection. Seed 3's
+   sdram clock failed on the close decision into the 18-bit enable of the
+   clear's bucket, and seed 4's core clock on `flushing` through the fill
+   count into its full flag.
+5. The fill count is one-hot, the fill and clear responses are decoded as
+   the up FIFO's word is registered, and a clear's next bucket is taken in
+   the first idle cycle from one flop (tRP keeps that cycle free of
+   ACTIVE). Seed 2 then failed on the down FIFO's level compare, a carry
+   chain behind the FIFO's own subtract.
+6. Room in the down FIFO is now the level's top bit and an AND of the bits
+   below, with no second carry chain.
+
+With step 6 every seed passes both clocks by 6% or more. The worst paths are
+3 to 5 LUTs with 3.7 to 4.3 ns of routing: the up FIFO's write decision and
+the sequencer's close, refresh and buffer decisions on `sdram_clk`, and the
+inputs of the two ready flops and the buffer's data on `core_clk`.
+
+```
+clk-to-q  0.40  0.40 Source collecting_TRELLIS_FF_Q.Q
+logic     0.18  2.81 Source skid_push_LUT4_Z.F
+logic     0.18  4.29 Source skid_count_next_LUT4_Z.F
+setup     0.00  5.21 Source wb_ready_TRELLIS_FF_Q.DI
+```
+
+| Resource | Before | Step 6 |
+|---|---|---|
+| LUT4 | 593 | 589 |
+| carry cells | 95 | 91 |
+| distributed RAM (16 x 4) | 17 | 17 |
+| flip-flops | 777 | 789 |
+| DP16KD | 4 | 4 |
+
+## Behaviour
+
+The unit testbench now checks `cmd_ready` and `wb_ready` against the
+controller's state on every core cycle, and adds the scenarios listed in the
+SDRAM specification's verification section. The check failed as it should
+on two planted faults in copies outside the repository, each on the RTL of
+step 6:
+
+- `cmd_ready` decided from the fill count before the cycle's push and pop.
+  The check first reported `cmd_ready` high with four fills outstanding at
+  348,649 ns. A fifth fill was then taken, the one-hot count lost it, and
+  the run went on to fail three response checks and its time limit.
+- `wb_ready` low whenever the buffer held a word. The readies differed from
+  the state in 7,680 cycles, and the check that words were held with the
+  buffer full failed too.
+
+In a clean export of a459d33 with step 6, `tests/run.sh unit` passed 11 of
+11 (`unit-sdram-ctrl` with 152 checks), `VARIANT=A tests/run.sh top` 41 of
+41 and `VARIANT=B tests/run.sh top` 41 of 41 (the build and 40 scenarios
+with 256-byte chunks each), and `make lint` was clean. The other commits
+since a459d33 touch only the flow and its scripts.
+
+## Not checked
+
+- The paths from the engine's valids into the ready flops cross the
+  boundary and are not timed out of context, where the valids are ports.
+  They run through the accept, the buffer's push and its count into the
+  ready flops, up to four LUT levels.
+- An engine with registered valids was not simulated with this controller.
+- nextpnr reported no hold analysis in these runs.
+- The in-context run with the PLL and the pins was not repeated, and no
+  full-size run was made.

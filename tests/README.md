@@ -37,7 +37,7 @@ A listed miss in `known_issues.md` still runs and is printed, but does not fail 
 | `unit/cdc_fifo_tb.sv` with `SYNTHESIS` | `cdc_fifo` with `DEPTH_LOG2` 7 as synthesis reads it, whose instantiated DP16KD blocks (output register on) run on the DP16KD model, in Verilator | as above | as above |
 | `unit/result_framer_tb.sv` | `result_framer`, in Icarus, with tx periods of 6.7, 3.0 and 20 ns against the core's 11.1 ns | results as fast as the store takes them, a 512-cycle core reset in mid-traffic, and pairs of core resets with the second (one or two cycles) zero to five core cycles after the store's request fell | every result frame in order with a good CRC, none skipped except across a core reset, the store full without loss, `res_ready` low in a core reset, the tx half in hold from three tx cycles after each core reset until it echoes the request that follows |
 | `unit/sdram_model_tb.sv` | the SDRAM model | a legal sequence and planted violations | expected error counts |
-| `unit/sdram_ctrl_tb.sv` | `sdram_ctrl` with `clock_reset`, behind the board delays | clear, write-backs and fills across banks and rows, an sdram soft reset during fills, a long idle spell | data, responses, and the SDRAM models' timing checks |
+| `unit/sdram_ctrl_tb.sv` | `sdram_ctrl` with `clock_reset`, behind the board delays | clear, write-backs and fills across banks and rows, an sdram soft reset during fills and two during write-backs (words carried on, and words stopped as `sdram_ready` falls), a fill, a write-back and a clear taken as the sdram side goes down, nine write-backs behind a clear of 64 buckets, a core reset in a write-back, a long idle spell | data, responses, the SDRAM models' timing checks, and `cmd_ready` and `wb_ready` against the controller's state on every core cycle |
 | `primitives/primitives_tb.sv` | the primitive models | PLL, divider and gearing loop-back | frequencies, phases, bit slips |
 | `primitives/ram_shapes_tb.sv` | `primitives/ram_shapes.sv` as written, and as `synth_ecp5` maps it to two 18-bit and one 36-bit DP16KD, on the DP16KD model | random writes with byte enables, reads on the same and on a second clock | every read word equal in both, the shapes in the netlist, and the model elaborated in place of the black box |
 | `tb/four_state_tb.sv` | `mildew_top` in Icarus | the oscillator and a training pattern on the pairs | no pin unknown from `SETTLE_US` (150 us) on, for `WATCH_US` (100 us) |
