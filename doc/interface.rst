@@ -893,11 +893,34 @@ engine has seen the new epoch becomes an immediate request (reason ``link``,
 Result (core, lookup engine to result framer)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine hands results to the result store with ``res_valid``,
-``res_ready`` and ``res_data[367:0]``, which holds result bytes 0 to 45 (byte
-0 in bits 367:360). The framer appends the CRC. The store keeps each result
-until the tx side reports its frame fully sent, and after a tx reset the tx
-side starts again from the oldest result not yet reported.
+The engine hands each result to the result store as six 64-bit words, word 0
+first. A word moves in a cycle in which ``res_valid`` and ``res_ready`` are
+both high, and the engine may leave cycles between the words of a result.
+Directions are the engine's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``res_valid``, ``res_data[63:0]``
+     - out
+     - one word of a result
+   * - ``res_first``
+     - out
+     - the word is word 0 of its result
+   * - ``res_ready``
+     - in
+     - the store takes a word in this cycle; a flop of the store gated by its
+       reset hold, never derived from ``res_valid``
+
+Word ``w`` holds result bytes ``8w`` to ``8w+7``, byte ``8w`` in bits 63:56,
+and word 5 holds bytes 40 to 45 followed by two zero bytes. The store writes
+each word into its slot as it comes and counts the result as taken with its
+word 5. The framer appends the CRC. The store keeps each result until the tx
+side reports its frame fully sent, and after a tx reset the tx side starts
+again from the oldest result not yet reported.
 
 SDRAM controller (core side)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -149,8 +149,8 @@ module mildew_top
   );
 
   // lookup engine
-  logic         res_valid, res_ready;
-  logic [367:0] res_data;
+  logic         res_valid, res_ready, res_first;
+  logic [63:0]  res_data;
   logic         cmd_valid, cmd_ready;
   logic [1:0]   cmd_op, cmd_slot;
   logic [17:0]  cmd_bucket;
@@ -186,6 +186,7 @@ module mildew_top
     .req_resync               (req_resync),
     .res_valid                (res_valid),
     .res_ready                (res_ready),
+    .res_first                (res_first),
     .res_data                 (res_data),
     .cmd_valid                (cmd_valid),
     .cmd_ready                (cmd_ready),
@@ -268,6 +269,7 @@ module mildew_top
     .core_rst            (core_rst),
     .res_valid           (res_valid),
     .res_ready           (res_ready),
+    .res_first           (res_first),
     .res_data            (res_data),
     .core_ready          (core_ready),
     .core_sdram_ready    (sdram_ready),

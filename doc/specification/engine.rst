@@ -22,8 +22,9 @@ Structure
 
 A request goes into a 32-entry reorder buffer. One sequencer works through
 the buffer in order and does all reads and writes of the cache. A result
-register at the head of the buffer presents results to the framer, and a
-command queue with a write-back streamer talks to the SDRAM controller.
+register at the head of the buffer holds each result while its six words go
+to the framer, and a command queue with a write-back streamer talks to the
+SDRAM controller.
 
 .. list-table:: Storage
    :header-rows: 1
@@ -41,9 +42,10 @@ command queue with a write-back streamer talks to the SDRAM controller.
      - 1 EBR
      - tag ``fp[17:9]``, valid, dirty and recency order of each set
    * - count RAM
-     - 512 x 144
+     - 4 x 512 x 36
      - 4 EBR
-     - the eight 18-bit reference counts of each set, written per way
+     - the eight 18-bit reference counts of each set, two ways to a RAM,
+       written per way
    * - fill buffer
      - 4 x 128 x 32
      - 1 EBR
@@ -110,7 +112,11 @@ through the decode stages instead, which cost 610 flip-flops per bank.
 The sequencer never reads and writes one set in the same cycle, so the bank
 RAMs carry Yosys's ``no_rw_check`` attribute. Without it, synthesis keeps the
 old data on a collision with a 360-bit register and multiplexer after every
-bank.
+bank. The tag RAM carries it too, since the sequencer never reads and writes
+it in the same cycle either. The count RAMs do not, although the same holds
+for them, because with the attribute on them the engine did not route in
+its region (two seeds, about 1,600 overused wires after 53 and 62 router2
+passes, in the engine's out-of-context run record).
 
 Stage 5 is there to keep the RAM outputs local. Each raw bit feeds one group
 XOR and at most four partial XORs of its own group, and the nine syndrome
@@ -168,11 +174,11 @@ decision logic is cut into short steps.
 - The sequencer state is one-hot (Yosys's ``fsm_encoding`` attribute), and
   the tag and bank read strobes and the loads of the lookup fingerprint are
   registered in the state before.
-- The reorder buffer is kept in distributed RAM parts of 64 bits. Each part
+- The reorder buffer is kept in distributed RAM parts of 32 bits. Each part
   registers its own write enable, write address, write data and read
-  address, so no control net reaches all 250 RAM cells. A write lands a
-  cycle after the request is taken, and no read of the entry can reach the
-  RAM before then.
+  address, so no address bit reaches more than 32 RAM cells or output
+  multiplexers. A write lands a cycle after the request is taken, and no
+  read of the entry can reach the RAM before then.
 - The buffer's fill level and full flag are registers, so ``req_ready``
   comes from flops. Entry states are written through one-hot copies of the
   tail, issue, head, lookup and slot-owner pointers instead of five-bit
@@ -196,6 +202,71 @@ decision logic is cut into short steps.
 - The check bits of a commit are XORed over 32-bit chunks in every cycle
   and folded when the commit is encoded.
 
+No flop of the engine drives more than 48 loads (cell inputs) in the
+synthesized netlist. ``scripts/check_fanout.py`` counts them and fails above
+a limit. A control with a wider load has one copy per group of loads, each
+in a process of its own with Yosys's ``keep`` attribute, because Yosys
+merges equal flops and equal bits of one register otherwise. Where a
+control is the one-hot bit of a state that is always entered from the same
+state, its copies are set in that state.
+
+.. list-table:: Controls with copies
+   :header-rows: 1
+
+   * - Control
+     - Copies
+   * - ``core_rst``, registered
+     - 10, by group of state (entries 0 to 7, 8 to 15 and so on, the tail
+       and issue rings, the sequencer, the slots, the queue and result
+       loader, the events and chains)
+   * - bucket read strobe
+     - one per bank and one per count RAM
+   * - bank result capture
+     - two per bank (block, flags)
+   * - result load
+     - one per 42 bits of the result, one for its sequence number, one per
+       38 bits of the commit's fingerprint and block, two for the rest of
+       the change
+   * - lookup fingerprint load
+     - one per 38 bits
+   * - lookup set
+     - the register itself, the same-set compares of entries 0 to 15 and of
+       16 to 31, the entry sets
+   * - tag check, set check, gather, count and decision steps, commit and
+       install writes
+     - two to six, one per group of about 48 loads
+   * - fill and victim tail strobes
+     - one per 32 bits
+   * - result word select
+     - one per 32 bits of the word
+
+``core_rst`` is registered once in each copy, so the engine's state is
+cleared a cycle after ``core_rst`` rises and released a cycle after it
+falls. ``req_ready`` takes ``core_rst`` itself, and ``index_ready`` is low
+from the first cleared cycle until the index clear ends, so the ports
+behave as before from the first cycle after the reset.
+
+The sequencer's own changes to the lookup's entry (its hold, taken at the
+check and dropped when a miss is abandoned, and the decided state) and the
+tag write of a miss land a cycle after the state that makes them, each from
+a flop of its own. The lookup entry's one-hot decode still names the entry
+then, because the sequencer passes through a state that does not move it,
+and no other lookup reads a hold or a tag sooner than three cycles later. A
+lookup that waits for its fill keeps its entry in the issue state, since
+only the issue pointer reads that state and it has moved past. A decision is
+written in two parts. Verdict and reason are set on every path, the rest
+only for a lookup decided on the banks, and the result loader ignores the
+rest of an unresolved decision.
+
+``cmd_valid`` and ``wb_valid`` are flops. The command register takes the
+head of the queue whenever it is empty or its command is taken, and the
+command after a write-back waits until the write-back's words are sent.
+``wb_valid`` is set from the stream's next state and the registered
+``sdram_ready``. Either can therefore be high in the one cycle in which
+``sdram_ready`` is first seen low. A command or word taken then belongs to
+the SDRAM reset's losses: the fill fails, and the write-back is sent again
+whole.
+
 The engine's ports beyond the interface specification's "Engine request",
 "Result" and "SDRAM controller (core side)" ports are these.
 
@@ -207,7 +278,7 @@ The engine's ports beyond the interface specification's "Engine request",
      - Meaning
    * - ``core_clk``, ``core_rst``
      - in
-     - clock and synchronous reset
+     - clock and synchronous reset, registered inside before use
    * - ``epoch[7:0]``
      - in
      - current link epoch, already in the core domain
@@ -248,14 +319,16 @@ set, reads the eight ways and the counts, waits nine cycles for the banks'
 decode and compare, and decides in six more cycles. The decision (verdict,
 flags, the way, the new count, the new recency order and the ways to clear)
 goes into the decision RAM. Nothing in the cache changes yet. From sequencer
-pick-up to decision written, a hit takes 22 cycles.
+pick-up to decision written, a hit takes 22 cycles, and the entry is marked
+decided one cycle later.
 
 Commit at retire
 ~~~~~~~~~~~~~~~~
 
 When the head of the buffer is decided, its result is loaded into the result
-register (five cycles). When the framer takes it, the head entry is freed and
-the pending change, if any, is handed to the sequencer, which writes it
+register (five cycles) and goes to the framer as six words, at most one a
+cycle. In the cycle after the framer takes word 5, the head entry is freed
+and the pending change, if any, is handed to the sequencer, which writes it
 before anything else (two cycles).
 
 .. list-table:: Changes written at commit
@@ -368,10 +441,12 @@ per cycle. The next command waits until they are sent.
 Results
 ~~~~~~~
 
-The result fields follow the interface specification. Fingerprint and
-``fp_valid`` come from the request, so an unresolved write that was hashed
-still carries its fingerprint. A gap request (kind 3) gives ``count``
-results with consecutive sequence numbers, reason ``lost`` and no flags.
+The result fields and the six words follow the interface specification.
+Fingerprint and ``fp_valid`` come from the request, so an unresolved write
+that was hashed still carries its fingerprint. A gap request (kind 3) gives
+``count`` results with consecutive sequence numbers, reason ``lost`` and no
+flags. Each of them is sent as six words, and only the sequence number
+changes between them.
 
 Index clear
 ~~~~~~~~~~~

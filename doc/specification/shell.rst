@@ -381,11 +381,17 @@ written on ``core_clk`` and read on ``tx_clk``.
    * - 6, 7
      - not used
 
-The core takes a result when the store is not full, is not writing the
-previous one and is not held, and writes its six words in the next six
-cycles, so ``res_ready`` is low for six cycles after each transfer. 64 slots
-cover 437 us of return-link stall at full rate (one result every 6.827 us)
-before ``res_ready`` falls. A tx soft reset (3.49 us) fills at most one.
+The engine hands each result over as its six words (*Interface of the
+fingerprint engine*, "Result (core, lookup engine to result framer)"). The
+core side writes each word into the slot at the write pointer a cycle after
+it is taken, from a register, because the engine's region is far from the
+store's block RAMs. Word 5 completes the slot and moves the write pointer.
+``res_ready`` is a flop that is high while a slot is free, decided from the
+pointers of the next cycle, and gated only by the store's reset hold, so it
+never depends on ``res_valid``. A result takes at least six core cycles. 64
+slots cover 437 us of return-link stall at full rate (one result every
+6.827 us) before ``res_ready`` falls. A tx soft reset (3.49 us) fills at
+most one.
 
 Frame buffers
 ~~~~~~~~~~~~~
@@ -718,10 +724,10 @@ Parameters: ``SDRAM_CLOCK_PHASE`` (153), ``POWER_ON_CYCLES`` (4,096) and
      - Direction
      - Clock
      - Meaning
-   * - ``res_valid``, ``res_ready``, ``res_data[367:0]``
-     - in, out, in
+   * - ``res_valid``, ``res_ready``, ``res_first``, ``res_data[63:0]``
+     - in, out, in, in
      - core
-     - result bytes 0 to 45 from the engine
+     - the six words of each result from the engine
    * - ``core_ready``, ``core_sdram_ready``, ``core_force_hold_off``
      - in
      - core

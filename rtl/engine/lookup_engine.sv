@@ -36,10 +36,11 @@ module lookup_engine
   input  logic         req_fp_valid,
   input  logic         req_resync,
 
-  // results to the framer
+  // results to the framer, six words each
   output logic         res_valid,
   input  logic         res_ready,
-  output logic [367:0] res_data,
+  output logic         res_first,
+  output logic [63:0]  res_data,
 
   // SDRAM controller, core side
   output logic         cmd_valid,
@@ -109,10 +110,11 @@ module lookup_engine
     logic [WAYS-1:0] scrub;
   } decision_t;
 
-  // reorder buffer entry states
+  // Reorder buffer entry states. A lookup that waits for its fill stays in
+  // the issue state, because only the issue pointer reads that state and it
+  // has moved past the lookup.
   localparam logic [2:0] ENTRY_FREE    = 3'd0;
   localparam logic [2:0] ENTRY_ISSUE   = 3'd1;
-  localparam logic [2:0] ENTRY_FILL    = 3'd2;
   localparam logic [2:0] ENTRY_DECIDED = 3'd3;
   localparam logic [2:0] ENTRY_FAILED  = 3'd4;
 
@@ -158,14 +160,15 @@ module lookup_engine
   // ---------------------------------------------------------------------
   // Storage
 
-  // Reorder buffer contents, in distributed RAMs of 64 bits a part. Each part
+  // Reorder buffer contents, in distributed RAMs of 32 bits a part. Each part
   // has its own registered copies of the write enable, write address, write
   // data and read address, because one copy had to reach 250 RAM cells spread
-  // over much of the engine and did not meet timing. A write lands a cycle
-  // after it is given, before any read of the entry can reach the RAM. The
-  // read address holds between reads, so the read registers need no enable
-  // and keep the entry last read.
-  localparam int PART_BITS      = 64;
+  // over much of the engine and did not meet timing. With 32 bits a part, no
+  // address bit drives more than 32 cells or multiplexers. A write lands a
+  // cycle after it is given, before any read of the entry can reach the RAM.
+  // The read address holds between reads, so the read registers need no
+  // enable and keep the entry last read.
+  localparam int PART_BITS      = 32;
   localparam int REQUEST_BITS   = $bits(request_t);
   localparam int DECISION_BITS  = $bits(decision_t);
   localparam int REQUEST_PARTS  = (REQUEST_BITS + PART_BITS - 1) / PART_BITS;
@@ -241,7 +244,12 @@ module lookup_engine
     end
   end
 
-  // tag, valid, dirty and recency of each set
+  // Tag, valid, dirty and recency of each set. The sequencer never reads
+  // and writes the tag RAM in the same cycle, so it carries no_rw_check like
+  // the banks, and Yosys adds no read-first logic after it. The count RAMs
+  // keep that logic, because the engine did not route in its region with
+  // the attribute on them too.
+  (* no_rw_check *)
   logic [34:0]         tag_ram [SETS];
   logic                tag_write;
   logic [SET_BITS-1:0] tag_write_set;
@@ -257,25 +265,32 @@ module lookup_engine
       tag_read_data <= tag_ram[tag_read_set];
   end
 
-  // reference counts of the eight ways of each set
-  logic [143:0]        count_ram [SETS];
+  // Reference counts of the eight ways of each set, two ways to a RAM. Each
+  // RAM has its own copy of the read strobe, because the read register after
+  // it is in fabric and one strobe would reach all 144 of its flops.
   logic [WAYS-1:0]     count_write;
   logic [SET_BITS-1:0] count_write_set;
   logic [143:0]        count_write_data;
-  logic                bucket_read;
+  logic [3:0]          count_read;
   logic [SET_BITS-1:0] bucket_read_set;
   logic [143:0]        count_read_data;
 
   logic [143:0]        count_ram_data;
 
-  always_ff @(posedge core_clk) begin
-    for (int way = 0; way < WAYS; way++)
-      if (count_write[way])
-        count_ram[count_write_set][18 * way +: 18] <= count_write_data[18 * way +: 18];
-    if (bucket_read)
-      count_ram_data <= count_ram[bucket_read_set];
-    count_read_data <= count_ram_data;
+  for (genvar pair = 0; pair < 4; pair++) begin : g_count
+    logic [35:0] ram [SETS];
+
+    always_ff @(posedge core_clk) begin
+      for (int half = 0; half < 2; half++)
+        if (count_write[2 * pair + half])
+          ram[count_write_set][18 * half +: 18] <= count_write_data[36 * pair + 18 * half +: 18];
+      if (count_read[pair])
+        count_ram_data[36 * pair +: 36] <= ram[bucket_read_set];
+    end
   end
+
+  always_ff @(posedge core_clk)
+    count_read_data <= count_ram_data;
 
   // fill and write-back buffers, 128 words per slot
   logic [31:0] fill_ram [SLOTS * 128];
@@ -309,6 +324,7 @@ module lookup_engine
   end
 
   // cache banks
+  logic [WAYS-1:0]                  bank_read;
   logic [WAYS-1:0]                  bank_write;
   logic [WAYS-1:0]                  bank_write_clear;
   logic [ENTRY_BITS-1:ENTRY_CHECK_LO] commit_check;
@@ -342,7 +358,7 @@ module lookup_engine
       .wr_clear      (bank_write_clear[way]),
       .wr_set        (bank_write_set),
       .wr_check      (commit_check),
-      .rd_enable     (bucket_read),
+      .rd_enable     (bank_read[way]),
       .rd_set        (bucket_read_set),
       .fill_shift    (fill_shift),
       .fill_in       (fill_link[way + 1]),
@@ -425,6 +441,7 @@ module lookup_engine
 
   logic [7:0][21:0] queue;
   logic [2:0]       queue_head;
+  logic [7:0]       queue_head_hot;
   logic [2:0]       queue_tail;
   logic [3:0]       queue_count;
   logic             streaming;
@@ -439,7 +456,6 @@ module lookup_engine
   logic [3:0]    final_verdict;
   logic [3:0]    final_reason;
   logic [7:0]    final_flags;
-  logic [1:0]    final_block;
   logic [1:0]    final_op;
   logic [WAYS-1:0] final_scrub;
   logic          final_gap;
@@ -463,6 +479,25 @@ module lookup_engine
   logic          gap_more;
   logic [3:0]    out_verdict;
   logic          out_replaced;
+  logic [367:0]  result;
+  logic          result_valid;
+  logic          result_done;
+
+  // Local copies of the core reset, one per group of the flops it clears,
+  // so that no single net reaches all of them. The control state is cleared
+  // a cycle after core_rst rises and released a cycle after it falls.
+  // req_ready takes core_rst itself, and index_ready is low from the first
+  // cleared cycle until the index clear ends, so the ports behave as before
+  // from the first cycle after the reset.
+  localparam int RESETS = 10;
+
+  logic [RESETS-1:0] reset_local;
+
+  for (genvar copy = 0; copy < RESETS; copy++) begin : g_reset
+    (* keep *)
+    always_ff @(posedge core_clk)
+      reset_local[copy] <= core_rst;
+  end
 
   // ---------------------------------------------------------------------
   // Shared conditions
@@ -490,6 +525,13 @@ module lookup_engine
   logic              tag_hit;
   logic              tag_hit_q;
   logic [SET_BITS-1:0] lookup_set;
+  logic [2:0][SET_BITS-1:0] lookup_set_copy;
+
+  logic [ROB_DEPTH-1:0] entry_failed;
+
+  always_comb
+    for (int entry = 0; entry < ROB_DEPTH; entry++)
+      entry_failed[entry] = entry_state[entry] == ENTRY_FAILED;
 
   assign head_entry  = head[ROB_LOG2-1:0];
   assign issue_entry = issue[ROB_LOG2-1:0];
@@ -525,86 +567,190 @@ module lookup_engine
   assign index_ready = clear_state == CLEAR_DONE && state != SEQ_TAG_CLEAR;
   assign req_ready   = !core_rst && index_ready && !rob_full;
 
-  // the output register is refilled only after the previous commit is written
-  assign loader_read = !res_valid && !load_issue && !load_wait && !load_final && !commit_pending && head_ready_q;
+  // The result register is refilled only after the previous commit is
+  // written, and not in the cycle in which its last word was taken, because
+  // the head retires only in the cycle after.
+  assign loader_read = !result_valid && !load_issue && !load_wait && !load_final && !commit_pending && head_ready_q;
 
   assign lookup_set = lookup_fp[SET_BITS-1:0];
   assign tag_hit    = tag[9] && tag[8:0] == lookup_fp[17:9];
 
   // same-set stall: any older lookup still holding the set, or its commit
-  assign set_held = |set_match || (commit_pending && commit_bucket[SET_BITS-1:0] == lookup_set);
+  assign set_held = |set_match || (commit_pending && commit_bucket[SET_BITS-1:0] == lookup_set_copy[1]);
+
+  // ---------------------------------------------------------------------
+  // Strobes of the sequencer's wide loads
+
+  // A state that is always entered from the same state has its wide loads
+  // enabled by flops set in the state before, one copy per group of about
+  // 48 loads. Each copy has a process of its own and the keep attribute,
+  // because Yosys merges equal flops, and equal bits of one register even
+  // when it is kept.
+  logic [1:0] tag_capture;
+  logic [1:0] check_capture;
+  logic [1:0] gather_step;
+  logic [1:0] count_step;
+  logic [1:0] committing;
+  logic [5:0] installing;
+  logic [1:0] decided;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_strobe_pair
+    (* keep *)
+    always_ff @(posedge core_clk)
+      tag_capture[copy] <= state == SEQ_ROB_WAIT;
+
+    (* keep *)
+    always_ff @(posedge core_clk)
+      check_capture[copy] <= state == SEQ_MATCH;
+
+    (* keep *)
+    always_ff @(posedge core_clk)
+      gather_step[copy] <= state == SEQ_DECIDE_PICK;
+
+    (* keep *)
+    always_ff @(posedge core_clk)
+      count_step[copy] <= state == SEQ_DECIDE_GATHER;
+
+    (* keep *)
+    always_ff @(posedge core_clk)
+      committing[copy] <= state == SEQ_COMMIT_ENCODE;
+
+    (* keep *)
+    always_ff @(posedge core_clk)
+      decided[copy] <= state == SEQ_DECISION_WRITE;
+  end
+
+  for (genvar copy = 0; copy < 6; copy++) begin : g_installing
+    (* keep *)
+    always_ff @(posedge core_clk)
+      installing[copy] <= state == SEQ_INSTALL_READ && step == 9'd98;
+  end
 
   // ---------------------------------------------------------------------
   // RAM ports
 
-  logic [17:0]   install_bucket;
+  // the tag write of a miss, a cycle after its state
+  logic miss_tag_write;
 
-  assign install_bucket = slot_bucket[lookup_slot];
+  always_ff @(posedge core_clk)
+    miss_tag_write <= state == SEQ_MISS_END && usable_sdram && queue_room;
+
+  // The bucket to install is registered when the sequencer picks the slot,
+  // so the tag write does not wait for a slot multiplexer. A slot that is
+  // done keeps its bucket until it is installed.
+  logic [17:0] install_bucket;
+
+  always_ff @(posedge core_clk)
+    if (state == SEQ_IDLE)
+      install_bucket <= slot_bucket[done_slot_q[1:0]];
 
   // Fill and victim chains. Each bank registers its shift enable twice more,
   // so the tails here shift on copies delayed as far, in step with the banks.
   // A fill shifts 96 words in at the tail, word 0 first, and after the last
   // step word k sits in bucket bits 32k to 32k+31. A victim copy loads the
-  // raw ways and the tail in parallel and shifts word 95 out first.
+  // raw ways and the tail in parallel and shifts word 95 out first. Every
+  // 32 bits of a tail have their own copies of its strobes.
   logic [191:0] fill_tail;
   logic [191:0] victim_tail;
-  logic [1:0]   fill_tail_shift;
+  logic         fill_tail_shift;
+  logic [5:0]   fill_tail_step;
   logic [31:0]  fill_word_q;
-  logic [1:0]   victim_tail_shift;
-  logic         victim_tail_load;
+  logic         victim_tail_shift;
+  logic [5:0]   victim_tail_step;
+  logic [5:0]   victim_tail_load;
   logic [1:0]   victim_write;
   logic [1:0][6:0] victim_index;
+  logic [191:0] victim_tail_next;
 
   assign fill_link[WAYS] = fill_tail[31:0];
+  assign victim_tail_next = {24'd0, lookup_recency, count_read_data};
 
   always_ff @(posedge core_clk) begin
     fill_shift        <= state == SEQ_INSTALL_READ && step <= 9'd95;
-    fill_tail_shift   <= {fill_tail_shift[0], fill_shift};
+    fill_tail_shift   <= fill_shift;
     fill_word_q       <= fill_word;
-    if (fill_tail_shift[1])
-      fill_tail <= {fill_word_q, fill_tail[191:32]};
 
     victim_shift      <= state == SEQ_VICTIM && step <= 9'd94;
-    victim_tail_shift <= {victim_tail_shift[0], victim_shift};
-    victim_tail_load  <= state == SEQ_VICTIM && step == 9'd0;
-    if (victim_tail_load)
-      victim_tail <= {24'd0, lookup_recency, count_read_data};
-    else if (victim_tail_shift[1])
-      victim_tail <= {victim_tail[159:0], victim_link[WAYS]};
+    victim_tail_shift <= victim_shift;
 
     victim_write <= {victim_write[0], state == SEQ_VICTIM && step >= 9'd1 && step <= 9'd96};
     victim_index <= {victim_index[0], 7'd96 - step[6:0]};
 
-    if (core_rst) begin
+    if (reset_local[9]) begin
       fill_shift        <= 1'b0;
-      fill_tail_shift   <= '0;
+      fill_tail_shift   <= 1'b0;
       victim_shift      <= 1'b0;
-      victim_tail_shift <= '0;
-      victim_tail_load  <= 1'b0;
+      victim_tail_shift <= 1'b0;
       victim_write      <= '0;
+    end
+  end
+
+  for (genvar group = 0; group < 6; group++) begin : g_tail
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      fill_tail_step[group]   <= fill_tail_shift;
+      victim_tail_step[group] <= victim_tail_shift;
+      victim_tail_load[group] <= state == SEQ_VICTIM && step == 9'd0;
+    end
+
+    logic [31:0] fill_in;
+    logic [31:0] victim_in;
+
+    if (group == 5) begin : g_top
+      assign fill_in = fill_word_q;
+    end else begin : g_inner
+      assign fill_in = fill_tail[32 * group + 32 +: 32];
+    end
+
+    if (group == 0) begin : g_bottom
+      assign victim_in = victim_link[WAYS];
+    end else begin : g_upper
+      assign victim_in = victim_tail[32 * group - 32 +: 32];
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (fill_tail_step[group])
+        fill_tail[32 * group +: 32] <= fill_in;
+
+      if (victim_tail_load[group])
+        victim_tail[32 * group +: 32] <= victim_tail_next[32 * group +: 32];
+      else if (victim_tail_step[group])
+        victim_tail[32 * group +: 32] <= victim_in;
     end
   end
 
   // Read strobes and the loads of the lookup fingerprint and block come from
   // flops set in the state before, so that the wide loads start from a flop.
-  // The loads take one copy of their strobes per 76 bits.
-  always_ff @(posedge core_clk) begin
-    tag_read    <= state == SEQ_ROB_ISSUE && !core_rst;
-    bucket_read <= state == SEQ_MATCH && !core_rst;
+  // Every bank and every count RAM has its own bucket read strobe.
+  (* keep *)
+  always_ff @(posedge core_clk)
+    tag_read <= state == SEQ_ROB_ISSUE && !core_rst;
+
+  for (genvar way = 0; way < WAYS; way++) begin : g_bank_read
+    (* keep *)
+    always_ff @(posedge core_clk)
+      bank_read[way] <= state == SEQ_MATCH && !core_rst;
   end
 
+  for (genvar pair = 0; pair < 4; pair++) begin : g_count_read
+    (* keep *)
+    always_ff @(posedge core_clk)
+      count_read[pair] <= state == SEQ_MATCH && !core_rst;
+  end
+
+  // The loads take one copy of their strobes per 38 bits.
   logic [303:0] lookup_next;
   logic [303:0] lookup_word;
   logic [303:0] rob_word;
   logic [303:0] commit_word;
-  logic [3:0]   load_from_rob;
-  logic [3:0]   load_from_commit;
+  logic [7:0]   load_from_rob;
+  logic [7:0]   load_from_commit;
 
   assign lookup_word = {lookup_block, lookup_fp};
   assign rob_word    = {rob_request.block, rob_request.fp};
   assign commit_word = {commit_block, commit_fp};
 
-  for (genvar group = 0; group < 4; group++) begin : g_lookup_load
+  for (genvar group = 0; group < 8; group++) begin : g_lookup_load
     (* keep *)
     always_ff @(posedge core_clk) begin
       load_from_rob[group]    <= state == SEQ_ROB_ISSUE;
@@ -613,15 +759,27 @@ module lookup_engine
 
     always_comb
       if (load_from_rob[group])
-        lookup_next[76 * group +: 76] = rob_word[76 * group +: 76];
+        lookup_next[38 * group +: 38] = rob_word[38 * group +: 38];
       else if (load_from_commit[group])
-        lookup_next[76 * group +: 76] = commit_word[76 * group +: 76];
+        lookup_next[38 * group +: 38] = commit_word[38 * group +: 38];
       else
-        lookup_next[76 * group +: 76] = lookup_word[76 * group +: 76];
+        lookup_next[38 * group +: 38] = lookup_word[38 * group +: 38];
   end
 
+  (* keep *)
   always_ff @(posedge core_clk)
     {lookup_block, lookup_fp} <= lookup_next;
+
+  // The set bits also feed the same-set compares of all 32 entries and the
+  // entry sets, so these take copies of their own: one for the compares of
+  // entries 0 to 15, one for entries 16 to 31 and the commit, one for the
+  // entry sets and the slot. The lookup register itself is kept too, or
+  // Yosys would merge it into one of the copies.
+  for (genvar copy = 0; copy < 3; copy++) begin : g_lookup_set
+    (* keep *)
+    always_ff @(posedge core_clk)
+      lookup_set_copy[copy] <= lookup_next[SET_BITS-1:0];
+  end
 
   always_comb begin
     request_write  = req_valid && req_ready;
@@ -635,21 +793,56 @@ module lookup_engine
     decision_write = state == SEQ_DECISION_WRITE;
     decision_entry = lookup_entry;
 
-    tag_read_set   = rob_request.fp[SET_BITS-1:0];
+    tag_read_set    = rob_request.fp[SET_BITS-1:0];
+    bucket_read_set = lookup_set;
+
+    // Tag RAM: a miss, the clear after reset, a commit and an install, which
+    // never meet. A miss marks its set invalid with the new tag a cycle after
+    // the state that decides it, while the lookup still names the set, and
+    // no tag read or other tag write comes sooner than three cycles later.
     tag_write      = 1'b0;
     tag_write_set  = lookup_set;
     tag_write_data = '0;
+    if (miss_tag_write) begin
+      tag_write           = 1'b1;
+      tag_write_data[8:0] = lookup_fp[17:9];
+    end
+    if (state == SEQ_TAG_CLEAR) begin
+      tag_write      = 1'b1;
+      tag_write_set  = step[SET_BITS-1:0];
+      tag_write_data = '0;
+    end
+    if (committing[1]) begin
+      tag_write      = 1'b1;
+      tag_write_set  = commit_bucket[SET_BITS-1:0];
+      tag_write_data = {commit_recency, 1'b1, 1'b1, commit_bucket[17:9]};
+    end
+    if (installing[4]) begin
+      tag_write      = 1'b1;
+      tag_write_set  = install_bucket[SET_BITS-1:0];
+      tag_write_data = {fill_tail[167:144], 1'b0, 1'b1, install_bucket[17:9]};
+    end
 
-    bucket_read_set = lookup_set;
-
+    // banks and counts: commit and install
     bank_write         = '0;
     bank_write_clear   = '0;
-    bank_write_install = 1'b0;
+    bank_write_install = installing[5];
     bank_write_set     = write_set;
     count_write        = '0;
     count_write_set    = write_set;
-    for (int way = 0; way < WAYS; way++)
-      count_write_data[18 * way +: 18] = commit_scrub[way] ? 18'd0 : commit_count;
+    if (committing[0]) begin
+      bank_write       = commit_bank_ways;
+      bank_write_clear = commit_clear_ways;
+      count_write      = commit_count_ways;
+    end
+    if (installing[5])
+      bank_write = '1;
+    for (int way = 0; way < WAYS; way++) begin
+      if (installing[way / 2])
+        count_write[way] = 1'b1;
+      count_write_data[18 * way +: 18] = installing[way / 2] ? fill_tail[18 * way +: 18]
+                                       : commit_scrub[way] ? 18'd0 : commit_count;
+    end
 
     fill_ram_write         = engine_ready && fill_valid;
     fill_ram_write_address = {fill_slot, slot_words[fill_slot]};
@@ -659,35 +852,30 @@ module lookup_engine
     writeback_ram_write         = victim_write[1];
     writeback_ram_write_address = {lookup_slot, victim_index[1]};
     writeback_ram_write_data    = victim_tail[191:160];
+  end
 
-    case (state)
-      SEQ_TAG_CLEAR: begin
-        tag_write     = 1'b1;
-        tag_write_set = step[SET_BITS-1:0];
-      end
-      SEQ_COMMIT_WRITE: begin
-        bank_write       = commit_bank_ways;
-        bank_write_clear = commit_clear_ways;
-        count_write      = commit_count_ways;
-        tag_write      = 1'b1;
-        tag_write_set  = commit_bucket[SET_BITS-1:0];
-        tag_write_data = {commit_recency, 1'b1, 1'b1, commit_bucket[17:9]};
-      end
-      SEQ_INSTALL_WRITE: begin
-        bank_write         = '1;
-        bank_write_install = 1'b1;
-        count_write        = '1;
-        count_write_data   = fill_tail[143:0];
-        tag_write          = 1'b1;
-        tag_write_set      = install_bucket[SET_BITS-1:0];
-        tag_write_data     = {fill_tail[167:144], 1'b0, 1'b1, install_bucket[17:9]};
-      end
-      SEQ_MISS_END: begin
-        tag_write      = usable_sdram && queue_room;
-        tag_write_data = {24'd0, 1'b0, 1'b0, lookup_fp[17:9]};
-      end
-      default: ;
-    endcase
+  // tag check: the tag and the same-set compares of all entries
+  always_ff @(posedge core_clk) begin
+    if (tag_capture[0])
+      tag <= tag_read_data;
+    if (tag_capture[1])
+      for (int entry = 0; entry < ROB_DEPTH; entry++)
+        set_match[entry] <= entry_hold[entry] && entry_set[entry] == lookup_set_copy[entry / 16];
+  end
+
+  // The set, the victim and the recency order are recorded at the check
+  // whatever the outcome, so that their wide enables do not wait for it.
+  // They only count for an entry that holds its set, and on the miss path.
+  always_ff @(posedge core_clk) begin
+    if (check_capture[0])
+      for (int entry = 0; entry < ROB_DEPTH; entry++)
+        if (lookup_hot[entry])
+          entry_set[entry] <= lookup_set_copy[2];
+    if (check_capture[1]) begin
+      lookup_recency <= tag[34:11];
+      lookup_dirty   <= tag[9] && tag[10];
+      victim_bucket  <= {tag[8:0], lookup_set};
+    end
   end
 
   // ---------------------------------------------------------------------
@@ -697,6 +885,7 @@ module lookup_engine
   logic [2:0]  free_way;
   logic [WAYS-1:0] first_hit;
   logic [WAYS-1:0] first_hit_q;
+  logic [WAYS-1:0] first_hit_block;
   logic [WAYS-1:0] hit_at;
   logic [WAYS-1:0] new_at;
   logic        any_hit;
@@ -706,6 +895,7 @@ module lookup_engine
   logic [2:0]  new_way;
   logic [2:0]  hit_way_q;
   logic        any_hit_q;
+  logic        any_hit_change;
   logic [2:0]  new_way_q;
   logic        any_free_q;
   logic [17:0] hit_count_q;
@@ -723,8 +913,34 @@ module lookup_engine
   logic [WAYS-1:0]       way_block_match;
   logic [WAYS-1:0][47:0] way_block;
 
+  // The banks' results cross to the sequencer without logic on the way,
+  // because the far banks are half the device away. Each bank's results
+  // are taken on two copies of the capture strobe of their own.
+  for (genvar way = 0; way < WAYS; way++) begin : g_way
+    logic [1:0] capture;
+
+    for (genvar copy = 0; copy < 2; copy++) begin : g_capture
+      (* keep *)
+      always_ff @(posedge core_clk)
+        capture[copy] <= state == SEQ_BANK_WAIT && step == 9'd8;
+    end
+
+    always_ff @(posedge core_clk) begin
+      if (capture[0])
+        way_block[way] <= bank_block[way];
+      if (capture[1]) begin
+        way_valid[way]         <= bank_valid[way];
+        way_uncorrectable[way] <= bank_uncorrectable[way];
+        way_corrected[way]     <= bank_corrected[way];
+        way_match[way]         <= bank_match[way];
+        way_block_match[way]   <= bank_block_match[way];
+      end
+    end
+  end
+
   // The lowest hitting way wins. Its count and block are picked a cycle
-  // later by AND-OR with a registered one-hot select.
+  // later by AND-OR with a registered one-hot select, which has a copy for
+  // the block.
   always_comb begin
     hit_way   = 3'd0;
     free_way  = 3'd0;
@@ -742,11 +958,58 @@ module lookup_engine
     for (int way = 0; way < WAYS; way++) begin
       first_hit[way] = hit[way] && (hit & ((WAYS'(1) << way) - WAYS'(1))) == '0;
       hit_count = hit_count | (first_hit_q[way] ? count_read_data[18 * way +: 18] : 18'd0);
-      hit_block = hit_block | (first_hit_q[way] ? way_block[way] : 48'd0);
+      hit_block = hit_block | (first_hit_block[way] ? way_block[way] : 48'd0);
     end
     new_way = any_free ? free_way : order[WAYS - 1];
   end
 
+  // The hit flags of the pick step are kept apart from their copies, or
+  // Yosys would merge them back into one.
+  (* keep *)
+  always_ff @(posedge core_clk)
+    if (state == SEQ_DECIDE_PICK)
+      first_hit_q <= first_hit;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    if (state == SEQ_DECIDE_PICK)
+      first_hit_block <= first_hit;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    if (state == SEQ_DECIDE_PICK)
+      any_hit_q <= any_hit;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    if (state == SEQ_DECIDE_PICK)
+      any_hit_change <= any_hit;
+
+  // gather and count steps, each on its own copies of the state strobe
+  always_ff @(posedge core_clk) begin
+    if (gather_step[0])
+      hit_block_q <= hit_block;
+    if (gather_step[1]) begin
+      hit_count_q <= hit_count;
+      for (int position = 0; position < WAYS; position++) begin
+        hit_at[position] <= order[position] == hit_way_q;
+        new_at[position] <= order[position] == new_way_q;
+      end
+    end
+
+    if (count_step[0]) begin
+      front_hit <= move_front_at(order, hit_way_q, hit_at);
+      back_hit  <= move_back_at(order, hit_way_q, hit_at);
+    end
+    if (count_step[1]) begin
+      count_repaired <= !count_good(hit_count_q);
+      raised_count   <= raised_count_next;
+      front_new      <= move_front_at(order, new_way_q, new_at);
+    end
+  end
+
+  // The stored block is only read back for a duplicate, so it is taken from
+  // the hit way whatever the verdict. It is zero without a hit.
   always_comb begin
     if (!count_good(hit_count_q) || hit_count_q[15:0] == COUNT_MAX)
       raised_count_next = COUNT_MAX;
@@ -754,17 +1017,17 @@ module lookup_engine
       raised_count_next = hit_count_q[15:0] + 16'd1;
 
     decision_next = '0;
-    decision_next.recency = lookup_recency;
+    decision_next.recency      = lookup_recency;
+    decision_next.stored_block = hit_block_q;
     decision_next.flags[FLAG_ECC_CORRECTED] = any_corrected;
     decision_next.flags[FLAG_ECC_DROPPED]   = any_uncorrectable;
+    // the recency order selects on a copy of the hit flag
     if (lookup_kind == REQ_WRITE) begin
       if (any_hit_q) begin
         decision_next.verdict      = VERDICT_DUPLICATE;
-        decision_next.stored_block = hit_block_q;
         decision_next.op           = OP_UPDATE;
         decision_next.way          = hit_way_q;
         decision_next.count        = count_encode(raised_count);
-        decision_next.recency      = front_hit;
         decision_next.flags[FLAG_COUNT_REPAIRED] = count_repaired;
         decision_next.flags[FLAG_SATURATED]      = raised_count == COUNT_MAX;
       end else begin
@@ -772,18 +1035,19 @@ module lookup_engine
         decision_next.op      = OP_INSERT;
         decision_next.way     = new_way_q;
         decision_next.count   = count_encode(16'd1);
-        decision_next.recency = front_new;
         decision_next.flags[FLAG_REPLACED] = !any_free_q;
       end
+      decision_next.recency = any_hit_change ? front_hit : front_new;
     end else begin
       if (any_hit_q) begin
         decision_next.verdict = VERDICT_RELEASED;
         decision_next.op      = OP_CLEAR;
         decision_next.way     = hit_way_q;
-        decision_next.recency = back_hit;
       end else begin
         decision_next.verdict = VERDICT_ABSENT;
       end
+      if (any_hit_change)
+        decision_next.recency = back_hit;
     end
 
     // An uncorrectable way is cleared at commit whatever the verdict. Left
@@ -794,13 +1058,30 @@ module lookup_engine
       decision_next.scrub = uncorrectable_ways & ~(WAYS'(1) << decision_next.way);
   end
 
-  function automatic decision_t unresolved(input logic [3:0] reason);
-    decision_t result;
-    result         = '0;
-    result.verdict = VERDICT_UNRESOLVED;
-    result.reason  = reason;
-    return result;
-  endfunction
+  // The decision is written in two parts. Verdict and reason are set by
+  // every path, and the rest only by a lookup decided on the banks, on three
+  // copies of the strobe of the state before. An unresolved decision
+  // leaves the rest as it was, and the result loader ignores it.
+  localparam int DECISION_BODY = DECISION_BITS - 8;
+
+  logic [7:0]               decision_head;
+  logic [DECISION_BODY-1:0] decision_body;
+  logic [DECISION_BODY-1:0] decision_body_next;
+  logic [2:0]               change_step;
+
+  assign decision_body_next = decision_next[DECISION_BODY-1:0];
+  assign decision           = {decision_head, decision_body};
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_change_step
+    (* keep *)
+    always_ff @(posedge core_clk)
+      change_step[copy] <= state == SEQ_DECIDE_COUNT;
+  end
+
+  always_ff @(posedge core_clk)
+    for (int index = 0; index < DECISION_BODY; index++)
+      if (change_step[index * 3 / DECISION_BODY])
+        decision_body[index] <= decision_body_next[index];
 
   // The head's request and decision become the result in two steps. The
   // verdict, reason, flags and block source are decided first, then the
@@ -817,23 +1098,49 @@ module lookup_engine
   logic [1:0]   load_block;
   logic [1:0]   load_op;
   logic [WAYS-1:0] load_scrub;
+  logic [1:0]   final_block_low;
+  logic [1:0]   final_block_high;
   logic [47:0]  final_block_value;
   logic [255:0] final_fp;
   logic [255:0] request_fp;
+  logic [47:0]  request_block;
+  logic [47:0]  stored_block;
   logic [7:0]   final_fp_keep;
 
   // The fingerprint's valid flag clears 256 result bits, so it gets one
-  // registered copy per 32 bits.
+  // registered copy per 32 bits, and the block source one per 24.
   for (genvar group = 0; group < 8; group++) begin : g_fp_keep
     (* keep *)
     always_ff @(posedge core_clk)
       if (load_wait)
         final_fp_keep[group] <= load_flags[FLAG_FP_VALID];
   end
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    if (load_wait)
+      final_block_low <= load_block;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    if (load_wait)
+      final_block_high <= load_block;
+
   logic [367:0] load_data;
 
-  // a plain vector, because Icarus takes no variable index into a structure member
-  assign request_fp = rob_request.fp;
+  // plain vectors, because Icarus takes no variable index into a structure member
+  assign request_fp    = rob_request.fp;
+  assign request_block = rob_request.block;
+  assign stored_block  = rob_decision.stored_block;
+
+  function automatic logic block_bit(input logic [1:0] source, input logic from_request,
+                                     input logic from_store);
+    case (source)
+      BLOCK_REQUEST: return from_request;
+      BLOCK_STORED:  return from_store;
+      default:       return 1'b0;
+    endcase
+  endfunction
 
   always_comb begin
     load_flags                = '0;
@@ -856,6 +1163,9 @@ module lookup_engine
     end else if (head_failed) begin
       load_verdict = VERDICT_UNRESOLVED;
       load_reason  = REASON_SDRAM;
+    end else if (rob_decision.verdict == VERDICT_UNRESOLVED) begin
+      load_verdict = VERDICT_UNRESOLVED;
+      load_reason  = rob_decision.reason;
     end else begin
       load_verdict = rob_decision.verdict;
       load_reason  = rob_decision.reason;
@@ -868,11 +1178,11 @@ module lookup_engine
         load_block = BLOCK_STORED;
     end
 
-    case (final_block)
-      BLOCK_REQUEST: final_block_value = rob_request.block;
-      BLOCK_STORED:  final_block_value = rob_decision.stored_block;
-      default:       final_block_value = '0;
-    endcase
+    for (int index = 0; index < 24; index++) begin
+      final_block_value[index]      = block_bit(final_block_low, request_block[index], stored_block[index]);
+      final_block_value[index + 24] = block_bit(final_block_high, request_block[index + 24],
+                                                stored_block[index + 24]);
+    end
     for (int index = 0; index < 256; index++)
       final_fp[index] = request_fp[index] && final_fp_keep[index / 32];
     load_data = {rob_request.seq, final_reason, final_verdict, final_flags,
@@ -910,22 +1220,212 @@ module lookup_engine
         commit_hamming[j] ^= commit_partial[9 * chunk + j];
     end
 
+
   // ---------------------------------------------------------------------
-  // Sequencer, miss slots, command queue and result register
+  // Result and commit registers
+
+  // The result and the commit's change are loaded on copies of the load
+  // strobe: one per 42 bits of the result and one for its sequence number,
+  // one per 38 bits of the commit's fingerprint and block, and two for the
+  // rest of the change.
+  logic [31:0]  result_seq;
+  logic [335:0] result_rest;
+  logic [7:0]   result_load;
+  logic [7:0]   commit_load;
+  logic [1:0]   change_load;
+  logic         seq_load;
+  logic [303:0] commit_data;
+
+  // The copies are set from a twin of load_wait, whose own loads are the
+  // final fields.
+  logic load_wait_twin;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    load_wait_twin <= load_issue;
+
+  for (genvar group = 0; group < 8; group++) begin : g_load
+    (* keep *)
+    always_ff @(posedge core_clk)
+      result_load[group] <= load_wait_twin;
+
+    (* keep *)
+    always_ff @(posedge core_clk)
+      commit_load[group] <= load_wait_twin;
+
+    always_ff @(posedge core_clk) begin
+      if (result_load[group])
+        result_rest[42 * group +: 42] <= load_data[42 * group +: 42];
+      if (commit_load[group])
+        commit_data[38 * group +: 38] <= rob_word[38 * group +: 38];
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_change_load
+    (* keep *)
+    always_ff @(posedge core_clk)
+      change_load[copy] <= load_wait_twin;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    seq_load <= load_wait_twin;
+
+  assign {commit_block, commit_fp} = commit_data;
+
+  always_ff @(posedge core_clk) begin
+    if (change_load[0]) begin
+      commit_bucket <= rob_request.fp[17:0];
+      commit_way    <= rob_decision.way;
+      commit_count  <= rob_decision.count;
+    end
+    if (change_load[1]) begin
+      commit_op      <= final_op;
+      commit_recency <= rob_decision.recency;
+      commit_scrub   <= final_scrub;
+    end
+
+    // a gap's next result differs only in its sequence number
+    if (seq_load)
+      result_seq <= load_data[367:336];
+    else if (result_done && gap_more)
+      result_seq <= result_seq + 1'b1;
+  end
+
+  assign result = {result_seq, result_rest};
+
+  // ---------------------------------------------------------------------
+  // Result port
+
+  // A result leaves as six words of 64 bits, bytes 8w to 8w+7 in word w
+  // (byte 8w in bits 63:56) and bytes 40 to 45 and two zero bytes in word 5,
+  // so about 70 nets reach the framer instead of 368. The word register is
+  // refilled whenever it is empty or its word is taken. The words are picked
+  // by a one-hot select, with a copy for each half of the word.
+  localparam int WORDS = 6;
+
+  logic [64*WORDS-1:0] result_words;
+  logic                sending;
+  logic [WORDS-1:0]    word_hot;
+  logic [WORDS-1:0]    word_next;
+  logic [WORDS-1:0]    word_select_low;
+  logic [WORDS-1:0]    word_select_high;
+  logic                word_advance;
+  logic                res_last;
+  logic [63:0]         word_data;
+
+  assign result_words = {result, 16'd0};
+  assign word_advance = sending && (!res_valid || res_ready);
+
+  always_comb begin
+    word_next = word_hot;
+    if (word_advance)
+      word_next = {word_hot[WORDS-2:0], word_hot[WORDS-1]};
+    if (load_final || (result_done && gap_more))
+      word_next = WORDS'(1);
+
+    word_data = '0;
+    for (int word = 0; word < WORDS; word++) begin
+      if (word_select_low[word])
+        word_data[31:0] = word_data[31:0] | result_words[64 * (WORDS - 1 - word) +: 32];
+      if (word_select_high[word])
+        word_data[63:32] = word_data[63:32] | result_words[64 * (WORDS - 1 - word) + 32 +: 32];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    word_select_low <= word_next;
+
+  (* keep *)
+  always_ff @(posedge core_clk)
+    word_select_high <= word_next;
+
+  always_ff @(posedge core_clk) begin
+    word_hot <= word_next;
+
+    if (word_advance) begin
+      res_valid <= 1'b1;
+      res_first <= word_hot[0];
+      res_last  <= word_hot[WORDS-1];
+      res_data  <= word_data;
+    end else if (res_ready) begin
+      res_valid <= 1'b0;
+    end
+    result_done <= res_valid && res_ready && res_last;
+
+    if (load_final || (result_done && gap_more))
+      sending <= 1'b1;
+    else if (word_advance && word_hot[WORDS-1])
+      sending <= 1'b0;
+
+    if (reset_local[8]) begin
+      res_valid   <= 1'b0;
+      result_done <= 1'b0;
+      sending     <= 1'b0;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // Sequencer, miss slots, command queue and write-back stream
 
   logic       cmd_taken;
+  logic       cmd_pop;
+  logic [21:0] queue_out;
   logic       stream_read;
-  logic       result_taken;
+  logic       streaming_next;
+  logic       stream_loaded_next;
+  logic [SLOTS-1:0] slot_failing;
+  logic       hold_take;
+  logic       hold_drop;
 
-  assign cmd_valid    = engine_ready && sdram_ready && queue_count != 4'd0 && !streaming;
-  assign {cmd_op, cmd_slot, cmd_bucket} = queue[queue_head];
-  assign cmd_taken    = cmd_valid && cmd_ready;
-  assign wb_valid     = streaming && stream_loaded && engine_ready && sdram_ready;
-  assign stream_read  = streaming && stream_index != 7'd96 && (!stream_loaded || (wb_valid && wb_ready));
+  // The command register takes the head of the queue whenever it is empty
+  // or its command is taken, so cmd_valid is a flop. The command after a
+  // write-back waits until the write-back's words are sent.
+  assign cmd_taken = cmd_valid && cmd_ready;
+  assign cmd_pop   = engine_ready && sdram_ready && !queue_empty && !streaming
+                     && (!cmd_valid || (cmd_taken && cmd_op != SDRAM_WRITEBACK));
+
+  always_comb begin
+    queue_out = '0;
+    for (int index = 0; index < 8; index++)
+      if (queue_head_hot[index])
+        queue_out = queue_out | queue[index];
+  end
+
+  // wb_valid is a flop too, set from the stream's next state. It can stay
+  // high for the one cycle in which sdram_ready is first seen low, and a
+  // word taken then is dropped by the controller with the rest of the
+  // write-back, which is sent again.
+  assign stream_read = streaming && stream_index != 7'd96 && (!stream_loaded || (wb_valid && wb_ready));
   assign writeback_ram_read         = stream_read;
   assign writeback_ram_read_address = {stream_slot, stream_index};
-  assign result_taken = res_valid && res_ready;
-  assign retire       = result_taken && !gap_more;
+
+  always_comb begin
+    streaming_next     = streaming;
+    stream_loaded_next = stream_loaded;
+    if (cmd_taken && cmd_op == SDRAM_WRITEBACK) begin
+      streaming_next     = 1'b1;
+      stream_loaded_next = 1'b0;
+    end
+    if (stream_read) begin
+      stream_loaded_next = 1'b1;
+    end else if (wb_valid && wb_ready) begin
+      stream_loaded_next = 1'b0;
+      if (stream_index == 7'd96)
+        streaming_next = 1'b0;
+    end
+    if (sdram_lost)
+      streaming_next = 1'b0;
+  end
+
+  // fill failed responses, decoded per slot
+  always_comb
+    for (int slot = 0; slot < SLOTS; slot++)
+      slot_failing[slot] = engine_ready && rsp_valid && rsp_kind == RSP_FILL_FAILED
+                           && rsp_slot == 2'(slot) && slot_fill[slot] == FILL_SENT;
+
+  assign retire = result_done && !gap_more;
 
   always_ff @(posedge core_clk) begin : control
     logic        queue_push_first;
@@ -938,6 +1438,8 @@ module lookup_engine
     logic        issue_step;
 
     // defaults for one-cycle outputs
+    hold_take                <= 1'b0;
+    hold_drop                <= 1'b0;
     event_ecc_corrected      <= 1'b0;
     event_ecc_uncorrectable  <= 1'b0;
     event_count_parity_error <= 1'b0;
@@ -1046,12 +1548,7 @@ module lookup_engine
       // Holds are only ever set by the sequencer itself, so a stall found
       // here is still true when the lookup is checked. A hold that a retiring
       // head hands over to its commit is seen in one or the other.
-      SEQ_TAG: begin
-        tag <= tag_read_data;
-        for (int entry = 0; entry < ROB_DEPTH; entry++)
-          set_match[entry] <= entry_hold[entry] && entry_set[entry] == lookup_set;
-        state <= SEQ_MATCH;
-      end
+      SEQ_TAG: state <= SEQ_MATCH;
 
       // The tag compare and the epoch check get a cycle of their own, so
       // the decision below starts from flops.
@@ -1062,20 +1559,11 @@ module lookup_engine
         state     <= SEQ_CHECK;
       end
 
-      // The set, the slot and the victim are recorded whatever the outcome,
-      // so that their wide enables do not wait for it. They only count for
-      // an entry that holds its set, and on the miss path.
       SEQ_CHECK: begin
-        lookup_recency <= tag[34:11];
-        step           <= '0;
-        lookup_slot    <= free_slot_q[1:0];
-        lookup_dirty   <= tag[9] && tag[10];
-        victim_bucket  <= {tag[8:0], lookup_set};
-        for (int entry = 0; entry < ROB_DEPTH; entry++)
-          if (lookup_hot[entry])
-            entry_set[entry] <= lookup_set;
+        step        <= '0;
+        lookup_slot <= free_slot_q[1:0];
         if (stale) begin
-          decision <= unresolved(REASON_LINK);
+          decision_head <= {VERDICT_UNRESOLVED, REASON_LINK};
           state    <= SEQ_DECISION_WRITE;
           if (!lookup_replay)
             issue_step = 1'b1;
@@ -1083,26 +1571,22 @@ module lookup_engine
           // the set was installed for this lookup, which still holds it
           state <= SEQ_BANK_WAIT;
         end else if (!lookup_enable) begin
-          decision <= unresolved(REASON_SDRAM);
+          decision_head <= {VERDICT_UNRESOLVED, REASON_SDRAM};
           state    <= SEQ_DECISION_WRITE;
           issue_step = 1'b1;
         end else if (held) begin
           state <= SEQ_IDLE;
         end else if (tag_hit_q) begin
-          for (int entry = 0; entry < ROB_DEPTH; entry++)
-            if (lookup_hot[entry])
-              entry_hold[entry] <= 1'b1;
+          hold_take  <= 1'b1;
           issue_step = 1'b1;
           state <= SEQ_BANK_WAIT;
         end else if (!usable_sdram) begin
-          decision <= unresolved(REASON_SDRAM);
+          decision_head <= {VERDICT_UNRESOLVED, REASON_SDRAM};
           state    <= SEQ_DECISION_WRITE;
           issue_step = 1'b1;
         end else if (free_slot_q != 3'd4) begin
           slot_fill[free_slot_q[1:0]] <= FILL_ALLOC;
-          for (int entry = 0; entry < ROB_DEPTH; entry++)
-            if (lookup_hot[entry])
-              entry_hold[entry] <= 1'b1;
+          hold_take  <= 1'b1;
           issue_step = 1'b1;
           if (tag[9] && tag[10])
             state <= SEQ_VICTIM;
@@ -1119,15 +1603,7 @@ module lookup_engine
           state <= SEQ_DECIDE_MATCH;
       end
 
-      // The banks' results cross to the sequencer without logic on the way,
-      // because the far banks are half the device away.
       SEQ_DECIDE_MATCH: begin
-        way_valid         <= bank_valid;
-        way_uncorrectable <= bank_uncorrectable;
-        way_corrected     <= bank_corrected;
-        way_match         <= bank_match;
-        way_block_match   <= bank_block_match;
-        way_block         <= bank_block;
         order <= order_decode(lookup_recency);
         state <= SEQ_DECIDE_SELECT;
       end
@@ -1146,46 +1622,27 @@ module lookup_engine
 
       SEQ_DECIDE_PICK: begin
         hit_way_q   <= hit_way;
-        any_hit_q   <= any_hit;
         new_way_q   <= new_way;
         any_free_q  <= any_free;
-        first_hit_q <= first_hit;
         state <= SEQ_DECIDE_GATHER;
       end
 
-      SEQ_DECIDE_GATHER: begin
-        hit_count_q <= hit_count;
-        hit_block_q <= hit_block;
-        for (int position = 0; position < WAYS; position++) begin
-          hit_at[position] <= order[position] == hit_way_q;
-          new_at[position] <= order[position] == new_way_q;
-        end
-        state <= SEQ_DECIDE_COUNT;
-      end
+      SEQ_DECIDE_GATHER: state <= SEQ_DECIDE_COUNT;
 
-      SEQ_DECIDE_COUNT: begin
-        count_repaired <= !count_good(hit_count_q);
-        raised_count   <= raised_count_next;
-        front_hit      <= move_front_at(order, hit_way_q, hit_at);
-        back_hit       <= move_back_at(order, hit_way_q, hit_at);
-        front_new      <= move_front_at(order, new_way_q, new_at);
-        state <= SEQ_DECIDE_CHANGE;
-      end
+      SEQ_DECIDE_COUNT: state <= SEQ_DECIDE_CHANGE;
 
       SEQ_DECIDE_CHANGE: begin
-        decision <= decision_next;
+        decision_head <= {decision_next.verdict, decision_next.reason};
         event_ecc_corrected      <= any_corrected;
         event_ecc_uncorrectable  <= any_uncorrectable;
         event_count_parity_error <= lookup_kind == REQ_WRITE && any_hit_q && !count_good(hit_count_q);
         state <= SEQ_DECISION_WRITE;
       end
 
-      SEQ_DECISION_WRITE: begin
-        for (int entry = 0; entry < ROB_DEPTH; entry++)
-          if (lookup_hot[entry])
-            entry_state[entry] <= ENTRY_DECIDED;
-        state <= SEQ_IDLE;
-      end
+      // The entry is marked decided in the next cycle, on copies of this
+      // state, when its decision lands in the decision RAM. The lookup
+      // entry's decode still names it then, because the sequencer is idle.
+      SEQ_DECISION_WRITE: state <= SEQ_IDLE;
 
       SEQ_VICTIM: begin
         step <= step + 1'b1;
@@ -1197,10 +1654,8 @@ module lookup_engine
         if (!usable_sdram) begin
           // the SDRAM went away during the victim copy; the set stays as it was
           slot_fill[lookup_slot]   <= FILL_IDLE;
-          for (int entry = 0; entry < ROB_DEPTH; entry++)
-            if (lookup_hot[entry])
-              entry_hold[entry] <= 1'b0;
-          decision <= unresolved(REASON_SDRAM);
+          hold_drop <= 1'b1;
+          decision_head <= {VERDICT_UNRESOLVED, REASON_SDRAM};
           state    <= SEQ_DECISION_WRITE;
         end else if (queue_room) begin
           if (lookup_dirty) begin
@@ -1215,21 +1670,32 @@ module lookup_engine
             queue_first      = {SDRAM_FILL, lookup_slot, lookup_fp[17:0]};
           end
           slot_fill[lookup_slot]   <= FILL_SENT;
-          slot_bucket[lookup_slot] <= lookup_fp[17:0];
+          slot_bucket[lookup_slot] <= {lookup_fp[17:9], lookup_set_copy[2]};
           slot_owner[lookup_slot]  <= lookup_entry;
           slot_owner_hot[lookup_slot] <= lookup_hot;
           slot_words[lookup_slot]  <= '0;
           slot_last[lookup_slot]   <= 1'b0;
           slot_done[lookup_slot]   <= 1'b0;
-          for (int entry = 0; entry < ROB_DEPTH; entry++)
-            if (lookup_hot[entry])
-              entry_state[entry] <= ENTRY_FILL;
           state <= SEQ_IDLE;
         end
       end
 
       default: state <= SEQ_IDLE;
     endcase
+
+    // The sequencer's own changes to the lookup's entry land a cycle after
+    // the state that makes them, each on a flop of its own, so that no state
+    // flop reaches all 32 entries. The lookup entry's decode still names the
+    // entry then, and no other lookup reads a hold sooner than five cycles
+    // later.
+    for (int entry = 0; entry < ROB_DEPTH; entry++) begin
+      if (decided[entry / 16] && lookup_hot[entry])
+        entry_state[entry] <= ENTRY_DECIDED;
+      if (hold_take && lookup_hot[entry])
+        entry_hold[entry] <= 1'b1;
+      if (hold_drop && lookup_hot[entry])
+        entry_hold[entry] <= 1'b0;
+    end
 
     if (issue_step) begin
       issue     <= issue + 1'b1;
@@ -1262,20 +1728,21 @@ module lookup_engine
     if (engine_ready && rsp_valid) begin
       case (rsp_kind)
         RSP_FILL_DONE: slot_done[rsp_slot] <= 1'b1;
-        RSP_FILL_FAILED:
-          if (slot_fill[rsp_slot] == FILL_SENT) begin
-            slot_fill[rsp_slot] <= FILL_IDLE;
-            owners = slot_owner_hot[rsp_slot];
-            for (int entry = 0; entry < ROB_DEPTH; entry++)
-              if (owners[entry])
-                entry_state[entry] <= ENTRY_FAILED;
-            failed_now = 3'd1;
-          end
         RSP_WB_DONE: slot_wb[rsp_slot] <= WB_NONE;
         RSP_CLEAR_DONE: if (clear_state == CLEAR_SENT) clear_state <= CLEAR_DONE;
         default: ;
       endcase
     end
+    owners = '0;
+    for (int slot = 0; slot < SLOTS; slot++)
+      if (slot_failing[slot]) begin
+        slot_fill[slot] <= FILL_IDLE;
+        owners = owners | slot_owner_hot[slot];
+        failed_now = 3'd1;
+      end
+    for (int entry = 0; entry < ROB_DEPTH; entry++)
+      if (owners[entry])
+        entry_state[entry] <= ENTRY_FAILED;
     for (int slot = 0; slot < SLOTS; slot++)
       if (slot_fill[slot] == FILL_SENT && slot_last[slot] && slot_done[slot])
         slot_fill[slot] <= FILL_DONE;
@@ -1307,40 +1774,41 @@ module lookup_engine
     event_fill_failed <= fills_failed != 3'd0;
     fills_failed <= fills_failed + failed_now - 3'(fills_failed != 3'd0);
 
-    // command queue and write-back stream
-    if (cmd_taken) begin
-      queue_head <= queue_head + 1'b1;
-      if (cmd_op == SDRAM_WRITEBACK) begin
-        streaming     <= 1'b1;
-        stream_slot   <= cmd_slot;
-        stream_index  <= '0;
-        stream_loaded <= 1'b0;
-      end
+    // command register, queue and write-back stream
+    if (cmd_pop) begin
+      cmd_valid <= 1'b1;
+      {cmd_op, cmd_slot, cmd_bucket} <= queue_out;
+      queue_head     <= queue_head + 1'b1;
+      queue_head_hot <= {queue_head_hot[6:0], queue_head_hot[7]};
+    end else if (cmd_taken) begin
+      cmd_valid <= 1'b0;
     end
-    if (stream_read) begin
-      stream_index  <= stream_index + 1'b1;
-      stream_loaded <= 1'b1;
-    end else if (wb_valid && wb_ready) begin
-      stream_loaded <= 1'b0;
-      if (stream_index == 7'd96)
-        streaming <= 1'b0;
+    if (cmd_taken && cmd_op == SDRAM_WRITEBACK) begin
+      stream_slot  <= cmd_slot;
+      stream_index <= '0;
     end
+    if (stream_read)
+      stream_index <= stream_index + 1'b1;
+    streaming     <= streaming_next;
+    stream_loaded <= stream_loaded_next;
+    wb_valid      <= streaming_next && stream_loaded_next && sdram_ready;
+
     if (queue_push_first)
       queue[queue_tail] <= queue_first;
     if (queue_push_second)
       queue[queue_tail + 3'd1] <= queue_second;
     queue_tail  <= queue_tail + 3'(queue_push_first) + 3'(queue_push_second);
     // room for a miss's two commands, and an empty queue, as flags
-    count_next = queue_count + 4'(queue_push_first) + 4'(queue_push_second) - 4'(cmd_taken);
+    count_next = queue_count + 4'(queue_push_first) + 4'(queue_push_second) - 4'(cmd_pop);
     queue_count <= count_next;
     queue_room  <= count_next <= 4'd6;
     queue_empty <= count_next == 4'd0;
     if (sdram_lost) begin
+      cmd_valid   <= 1'b0;
       queue_tail  <= queue_head;
       queue_count <= '0;
       queue_room  <= 1'b1;
       queue_empty <= 1'b1;
-      streaming   <= 1'b0;
     end
 
     // The full flag is registered, so that req_ready and the write enable of
@@ -1364,7 +1832,7 @@ module lookup_engine
     load_issue <= loader_read;
     if (load_issue) begin
       load_wait   <= 1'b1;
-      head_failed <= entry_state[head_entry] == ENTRY_FAILED;
+      head_failed <= |(head_hot & entry_failed);
     end
     if (load_wait) begin
       load_wait     <= 1'b0;
@@ -1372,29 +1840,19 @@ module lookup_engine
       final_verdict <= load_verdict;
       final_reason  <= load_reason;
       final_flags   <= load_flags;
-      final_block   <= load_block;
       final_op      <= load_op;
       final_scrub   <= load_scrub;
       final_gap     <= rob_request.kind == REQ_GAP;
     end
     if (load_final) begin
-      load_final     <= 1'b0;
-      res_valid      <= 1'b1;
-      res_data       <= load_data;
-      out_verdict    <= final_verdict;
-      out_replaced   <= final_verdict == VERDICT_NEW && final_flags[FLAG_REPLACED];
-      gap_more       <= final_gap && rob_request.count > 11'd1;
-      gap_left       <= rob_request.count;
-      commit_op      <= final_op;
-      commit_bucket  <= rob_request.fp[17:0];
-      commit_way     <= rob_decision.way;
-      commit_count   <= rob_decision.count;
-      commit_recency <= rob_decision.recency;
-      commit_scrub   <= final_scrub;
-      commit_fp      <= rob_request.fp;
-      commit_block   <= rob_request.block;
+      load_final   <= 1'b0;
+      result_valid <= 1'b1;
+      out_verdict  <= final_verdict;
+      out_replaced <= final_verdict == VERDICT_NEW && final_flags[FLAG_REPLACED];
+      gap_more     <= final_gap && rob_request.count > 11'd1;
+      gap_left     <= rob_request.count;
     end
-    if (result_taken) begin
+    if (result_done) begin
       event_new        <= out_verdict == VERDICT_NEW;
       event_duplicate  <= out_verdict == VERDICT_DUPLICATE;
       event_unresolved <= out_verdict == VERDICT_UNRESOLVED;
@@ -1403,9 +1861,8 @@ module lookup_engine
       if (gap_more) begin
         gap_left <= gap_left - 1'b1;
         gap_more <= gap_left > 11'd2;
-        res_data[367:336] <= res_data[367:336] + 1'b1;
       end else begin
-        res_valid <= 1'b0;
+        result_valid   <= 1'b0;
         commit_pending <= commit_op != OP_NONE || commit_scrub != '0;
         for (int entry = 0; entry < ROB_DEPTH; entry++)
           if (head_hot[entry]) begin
@@ -1416,43 +1873,58 @@ module lookup_engine
       end
     end
 
-    if (core_rst) begin
-      tail           <= '0;
-      tail_hot       <= ROB_DEPTH'(1);
-      issue_hot      <= ROB_DEPTH'(1);
-      head           <= '0;
-      issue          <= '0;
-      entry_state    <= '0;
-      entry_hold     <= '0;
-      state          <= SEQ_TAG_CLEAR;
-      step           <= '0;
+    // resets, each group on its own copy
+    for (int entry = 0; entry < ROB_DEPTH; entry++)
+      if (reset_local[entry / 8]) begin
+        entry_state[entry] <= ENTRY_FREE;
+        entry_hold[entry]  <= 1'b0;
+      end
+    if (reset_local[4]) begin
+      tail     <= '0;
+      tail_hot <= ROB_DEPTH'(1);
+    end
+    if (reset_local[5]) begin
+      issue     <= '0;
+      issue_hot <= ROB_DEPTH'(1);
+    end
+    if (reset_local[6]) begin
+      state        <= SEQ_TAG_CLEAR;
+      step         <= '0;
+      clear_state  <= CLEAR_WAIT;
+      engine_ready <= 1'b0;
+      head         <= '0;
+    end
+    if (reset_local[7]) begin
       slot_fill      <= '0;
       slot_wb        <= '0;
       slot_last      <= '0;
       slot_done      <= '0;
-      slot_words     <= '0;
       fills_failed   <= '0;
-      engine_ready   <= 1'b0;
-      clear_state    <= CLEAR_WAIT;
-      queue          <= '0;
+      free_slot_q    <= 3'd4;
+      done_slot_q    <= 3'd4;
+      head_ready_q   <= 1'b0;
+      commit_pending <= 1'b0;
+    end
+    if (reset_local[8]) begin
+      cmd_valid      <= 1'b0;
+      wb_valid       <= 1'b0;
       queue_head     <= '0;
+      queue_head_hot <= 8'd1;
+      queue_tail     <= '0;
       queue_count    <= '0;
+      queue_room     <= 1'b1;
+      queue_empty    <= 1'b1;
       streaming      <= 1'b0;
       stream_loaded  <= 1'b0;
       load_issue     <= 1'b0;
       load_wait      <= 1'b0;
       load_final     <= 1'b0;
+      result_valid   <= 1'b0;
+      gap_more       <= 1'b0;
       rob_full       <= 1'b0;
       occupancy      <= '0;
-      gap_more       <= 1'b0;
-      head_ready_q   <= 1'b0;
-      free_slot_q    <= 3'd4;
-      done_slot_q    <= 3'd4;
-      queue_room     <= 1'b1;
-      queue_empty    <= 1'b1;
-      queue_tail     <= '0;
-      commit_pending <= 1'b0;
-      res_valid      <= 1'b0;
+    end
+    if (reset_local[9]) begin
       event_ecc_corrected      <= 1'b0;
       event_ecc_uncorrectable  <= 1'b0;
       event_count_parity_error <= 1'b0;

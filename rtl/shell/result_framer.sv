@@ -1,6 +1,7 @@
 // Result store and return-link framer. The core writes each 46-byte result
-// into a 64-slot store, and copies the oldest unsent results, one at a time,
-// into two frame buffers that the tx side reads. Each buffer is handed over
+// into a 64-slot store word by word as the engine hands over its six words,
+// and copies the oldest unsent results, one at a time, into two frame
+// buffers that the tx side reads. Each buffer is handed over
 // and given back by a toggle on each side, and a slot is freed only when tx
 // gives its buffer back after the frame has left the pins. The toggles and
 // the buffer order survive a tx reset, so tx then sends the same buffer again
@@ -15,7 +16,8 @@ module result_framer
   input  logic         core_rst,
   input  logic         res_valid,
   output logic         res_ready,
-  input  logic [367:0] res_data,
+  input  logic         res_first,
+  input  logic [63:0]  res_data,
   input  logic         core_ready,
   input  logic         core_sdram_ready,
   input  logic         core_force_hold_off,
@@ -80,55 +82,72 @@ module result_framer
     end
   end
 
-  // store writes
+  // Store writes. A word is written into the slot at the write pointer as
+  // it comes, and the slot is complete with word 5. The ready flag is a
+  // register decided from the pointers after this cycle, so it never depends
+  // on the engine's valid, and each word is registered once more before the
+  // store because the engine sits far from the store's block RAMs.
   logic [63:0]  store [SLOTS * 8];
   pointer_t     write_pointer, feed_pointer, ack_pointer;
-  logic         writing;
-  logic [2:0]   write_word;
-  logic [367:0] write_result;
-  logic         store_full;
+  pointer_t     write_pointer_next, ack_pointer_next;
+  logic [2:0]   write_word, arriving_word;
+  logic         room, accept;
+  logic [1:0]   given_back_core, given_back_seen;
+  logic                  store_write;
+  logic [STORE_LOG2+2:0] store_address;
+  logic [63:0]           store_data;
 
-  assign store_full = (pointer_t'(write_pointer - ack_pointer) == pointer_t'(SLOTS));
-  assign res_ready  = !core_hold && !writing && !store_full;
+  assign res_ready     = room && !core_hold;
+  assign accept        = res_valid && res_ready;
+  assign arriving_word = res_first ? 3'd0 : write_word;
+
+  always_comb begin
+    write_pointer_next = write_pointer;
+    ack_pointer_next   = ack_pointer;
+    if (core_hold) begin
+      write_pointer_next = '0;
+      ack_pointer_next   = '0;
+    end else begin
+      if (accept && arriving_word == 3'd5)
+        write_pointer_next = write_pointer + 1'b1;
+      // a buffer given back frees the oldest slot
+      if (given_back_core != given_back_seen)
+        ack_pointer_next = ack_pointer + 1'b1;
+    end
+  end
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       write_pointer <= '0;
-      writing       <= 1'b0;
+      ack_pointer   <= '0;
       write_word    <= '0;
-    end else if (core_hold) begin
-      write_pointer <= '0;
-      writing       <= 1'b0;
-      write_word    <= '0;
-    end else if (res_valid && res_ready) begin
-      writing    <= 1'b1;
-      write_word <= '0;
-    end else if (writing) begin
-      write_word <= write_word + 1'b1;
-      if (write_word == 3'd5) begin
-        writing       <= 1'b0;
-        write_pointer <= write_pointer + 1'b1;
-      end
+      room          <= 1'b0;
+      store_write   <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer_next;
+      ack_pointer   <= ack_pointer_next;
+      room          <= pointer_t'(write_pointer_next - ack_pointer_next) != pointer_t'(SLOTS);
+      store_write   <= accept;
+      if (core_hold)
+        write_word <= '0;
+      else if (accept)
+        write_word <= arriving_word == 3'd5 ? 3'd0 : arriving_word + 1'b1;
     end
   end
 
-  // The result is shifted up a word per write, so word 5 comes out as bytes
-  // 40 to 45 followed by two zero bytes.
   always_ff @(posedge core_clk) begin
-    if (res_valid && res_ready)
-      write_result <= res_data;
-    else if (writing)
-      write_result <= write_result << 64;
+    store_address <= {write_pointer[STORE_LOG2-1:0], arriving_word};
+    store_data    <= res_data;
   end
 
   always_ff @(posedge core_clk)
-    if (writing)
-      store[{write_pointer[STORE_LOG2-1:0], write_word}] <= write_result[367:304];
+    if (store_write)
+      store[store_address] <= store_data;
 
   // Frame buffers. Buffer b holds a result while filled[b] differs from the
   // tx side's given_back[b]. The toggles have power-up values and no reset,
   // so a reset on one side is never taken for a hand-over by the other.
-  logic [1:0]  filled, given_back_core, given_back_seen;
+  logic [1:0]  filled;
   logic [63:0] frame_buffer [16];
   logic        fill_buffer, feeding, feed_write, feed_done;
   logic [2:0]  feed_word, feed_write_word;
@@ -203,19 +222,9 @@ module result_framer
     if (feed_done && !core_hold)
       filled[fill_buffer] <= !filled[fill_buffer];
 
-  // A buffer given back frees the oldest slot. Buffers come back in the order
-  // they were filled, one per result frame.
+  // Buffers come back in the order they were filled, one per result frame.
   always_ff @(posedge core_clk)
     given_back_seen <= given_back_core;
-
-  always_ff @(posedge core_clk or posedge core_rst) begin
-    if (core_rst)
-      ack_pointer <= '0;
-    else if (core_hold)
-      ack_pointer <= '0;
-    else if (given_back_core != given_back_seen)
-      ack_pointer <= ack_pointer + 1'b1;
-  end
 
   // tx side: hand-over and status from the other domains
   logic [1:0] filled_tx, buffer_full;
