@@ -469,8 +469,9 @@ step 6:
 In a clean export of a459d33 with step 6, `tests/run.sh unit` passed 11 of
 11 (`unit-sdram-ctrl` with 152 checks), `VARIANT=A tests/run.sh top` 41 of
 41 and `VARIANT=B tests/run.sh top` 41 of 41 (the build and 40 scenarios
-with 256-byte chunks each), and `make lint` was clean. The other commits
-since a459d33 touch only the flow and its scripts.
+with 256-byte chunks each), and `make lint` was clean. The same four checks
+gave the same counts in a clean export of d5340b2, which adds the registers'
+counter snapshot of 311e80f and the flow's changes since a459d33.
 
 ## Not checked
 
