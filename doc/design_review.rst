@@ -8,7 +8,7 @@ changes, and the budgets) and reported only faults they could show with a
 failing case. A second review of the plan found five more faults, S1 to S5.
 A third review, of the design as its documents then stood, found nine more,
 V1 to V9. The first full-size runs then forced changes to the floorplan,
-F1 to F4, and the rebuilt BLAKE2s lane of variant B brought B1 to B4.
+F1 to F6, and the rebuilt BLAKE2s lane of variant B brought B1 to B4.
 None of these has been through a review yet. The B rows come from checking
 the lane against its documents, simulation and the runs named.
 
@@ -409,9 +409,9 @@ Floorplan and lane changes
 --------------------------
 
 These come from the full-size runs of variant A (run records *First*,
-*Second* and *Third full-size place and route of variant A*) and from the
-out-of-context runs of the hash regions. They change the plan's floorplan
-and, in B1 to B4, variant B's lane.
+*Second*, *Third* and *Fourth full-size place and route of variant A*) and
+from the out-of-context runs of the hash regions. They change the plan's
+floorplan and, in B1 to B4, variant B's lane.
 
 .. list-table::
    :header-rows: 1
@@ -436,10 +436,11 @@ and, in B1 to B4, variant B's lane.
        overused after 10 passes). It now also takes rows 7 to 9, the corner
        west of the SDRAM region and columns 98 to 105 of rows 7 to 21, and
        the SDRAM region and the upper shell are narrowed to a third and two
-       fifths of their LUTs.
+       fifths of their LUTs. Since F4's fix the engine's region is the whole
+       upper half, shared with those two rectangles.
      - run records *First full-size place and route of variant A* (global
-       placement converges) and *Third full-size place and route of variant
-       A* (routing with each version of the region)
+       placement converges), *Third* and *Fourth full-size place and route
+       of variant A* (routing with each version of the region)
    * - F2
      - With the hash region at about 80% of its LUTs, strict legalisation
        ran for more than 20 minutes without finishing.
@@ -479,17 +480,43 @@ and, in B1 to B4, variant B's lane.
        (2,076 nets) and sends the engine its requests (671 nets), more than
        any other pair of blocks exchanges. Confined to the receiver's region
        in the lower-left corner, all of these nets must reach that region's
-       edge, while in the run without regions, which routed, the collector
-       was placed next to the engine.
-     - medium (routing of the full device)
-     - Open. A region of its own above EBR row 46 (columns 40 to 85 of rows
-       35 to 45, taken from the engine) made routing worse, for the engine
-       alone and for the full device, and was taken out again. A narrower
-       digest port (the digest over several cycles, or the lane select in
-       the hash region) would cut the nets, but changes the port between
-       the shell and the hash region.
-     - run record *Third full-size place and route of variant A*, runs g
-       to j
+       edge, and router2 did not converge with regions. Its congestion
+       table put the overuse where the digest nets meet the lower shell's
+       edge. In the run without regions, which routed, the collector was
+       placed next to the engine.
+     - high (the design cannot be routed with its floorplan)
+     - The collector has a band of its own, rows 36 to 58 across the whole
+       width, which it shares with the engine above and the hash region and
+       lower shell below, and the engine's region is the whole upper half,
+       shared with the SDRAM controller's and the upper shell's rectangles.
+       An earlier narrow region of its own (columns 40 to 85 of rows 35 to
+       45, on the engine's banks) made routing worse and was taken out.
+     - run record *Fourth full-size place and route of variant A*: with the
+       band, seed 1 routed in 137 passes. Seeds 2 and 3 were stopped near
+       convergence, so the margin is small.
+   * - F5
+     - nextpnr's placement left 184 of 87,138 regioned cells outside their
+       regions (180 of them LUTs, 170 within four tiles of an edge). The
+       shell-lock check found them once it rebuilt the floorplan's own
+       assignment from the routed image, and fails on them.
+     - medium (a shell cell outside its region breaks the locked shell)
+     - A pre-route step (``flow/region_fix.py``) moves each such cell that
+       is not tied to others by a placement cluster to the nearest free
+       legal site of its type inside its region. Cells in clusters are
+       reported and left.
+     - pin probe with three planted cells (all moved, check passes); run
+       record *Fourth full-size place and route of variant A*, run g (186
+       cells moved, none left, but that run did not route)
+   * - F6
+     - The floorplan takes a cell's block from its name, and synthesis
+       names many LUTs and flip-flops after a neighbouring net, so some
+       cells of the register block are confined to the collector's band or
+       the engine's region, and some engine cells to the collector's band.
+     - low (placement and crossing bounds, no effect on function)
+     - Open. The block could come from the synthesized cell's own
+       hierarchy. The collector's band and the engine's region overlap the
+       blocks concerned, which limits the effect.
+     - not yet covered
    * - B1
      - A 4,096-byte chunk takes 5,400 cycles in the rebuilt lane: 84 a block
        (80 for the rounds, then a feed-forward half and a load half) and 24
