@@ -990,13 +990,17 @@ The device is 126 by 95 tiles. Logic rows run from 2 to 93, broken by the EBR
 rows at 22, 46, 70 and 82 and the multiplier rows at 10, 34 and 58, and
 logic columns run from 2 to 124. The SDRAM controller sits along the top next
 to banks 0 and 1, and the clocks, registers, result framer and return-link
-gearing in the top-right corner next to bank 2. The engine takes the rows
-between EBR rows 22 and 46, whose RAMs hold the cache banks, rows 7 to 21
-west of column 106 above them, and the corner west of the SDRAM region.
-Below row 46 the receiver, staging and collector take columns 2 to 38 next
-to bank 6, and the hash region takes the rest. The staging RAMs are the 16
-leftmost sites of EBR rows 70 and 82, in columns 4 to 37. B's 32 message
-RAMs have no fixed sites yet (design review, B2).
+gearing in the top-right corner next to bank 2. The engine's region is the
+whole upper half down to EBR row 46, whose RAMs and those of row 22 hold the
+cache banks, and it shares that half with the two shell rectangles. Below
+row 46 the receiver and staging take columns 2 to 38 next to bank 6, and the
+hash region takes the rest. The collector has a band of its own across rows
+36 to 58 from column 2, which it shares with the engine above and the hash
+region below, so that each digest multiplexer can sit next to its lanes and
+each request register next to the engine. Regions may overlap, and a cell
+may take any site of its own region. The staging RAMs are the 16 leftmost
+sites of EBR rows 70 and 82, in columns 4 to 37. B's 32 message RAMs have no
+fixed sites yet (design review, B2).
 
 .. list-table:: Regions (x0, y0 to x1, y1, inclusive)
    :header-rows: 1
@@ -1020,18 +1024,23 @@ RAMs have no fixed sites yet (design review, B2).
      - 121%
      - 41%
    * - Engine
-     - 2, 22 to 124, 46 and 2, 11 to 105, 21 and 2, 7 to 105, 9 and
-       2, 2 to 17, 6
-     - 4,242
+     - 2, 2 to 124, 46 (with the two regions above)
+     - 5,043
      - 17,000
-     - 50%
-     - 59%
-   * - Lower shell (receiver, staging, collector)
+     - 42%
+     - 49%
+   * - Collector
+     - 2, 36 to 124, 58 (with the engine and the hash region)
+     - 2,583
+     - -
+     - -
+     - 17%
+   * - Lower shell (receiver, staging)
      - 2, 47 to 38, 93
      - 1,628
      - 6,400
      - 49%
-     - 46%
+     - 34%
    * - Hash
      - 39, 47 to 124, 93
      - 3,784
@@ -1040,9 +1049,10 @@ RAMs have no fixed sites yet (design review, B2).
      - 69% (A), 67% (B)
 
 A logic tile holds 8 LUTs, so the fill is the LUT count over eight times the
-tiles. The as-built fills of variant A are the block counts of the third
-full-size run, at commit af52e2f for the shell and the hash region and at
-commit 65ecd62 for the engine. B's is its region placed alone. The SDRAM
+tiles of the rectangle alone, also where regions share tiles. The as-built
+fills of variant A are the block counts of the fourth full-size run (netlist
+of a459d33), except the hash region's (third run, af52e2f). B's is its
+region placed alone. The SDRAM
 controller and the upper shell came to about 2,200 LUTs together, far below
 the plan's 5,000, so the upper shell's 121% by the plan's figure does not
 arise.
@@ -1051,16 +1061,20 @@ The plan's floorplan was tighter. Its engine region held only rows 23 to 45
 (2,706 tiles), which the engine as built filled to 95%, and global placement
 did not converge. Its hash region started at column 51 (3,256 tiles), and at
 about 80% full strict legalisation did not finish. The regions above are the
-result (design review, F1 and F2). Strict legalisation now finishes with
-them, but routing has not converged (see "Runs so far"). Variant B's rebuilt
-lanes fit the hash region (F3).
+result (design review, F1 and F2). With the collector in the lower shell,
+routing did not converge, because the 2,076 digest nets all had to reach
+that region's edge (F4). With the collector's band the full device routes
+(see "Runs so far"). Variant B's rebuilt lanes fit the hash region (F3).
 
 The shell is held by one constraint set that both variants use. Its I/O
 cells, IOLOGIC, PLLs, edge-clock cells, clock buffers and EBRs are placed by
 LOC, and its logic is confined to rectangular regions given to nextpnr before
 placement. The engine has its own region and fixed EBRs. The shell-lock check
 reads the routed A and B images and fails unless each fixed cell sits at the
-same site in both and each shell cell lies inside its region.
+same site in both and each cell lies inside the region that the floorplan
+gave it. Placement can leave a few cells just outside their regions, so a
+step before routing moves each of them to the nearest free legal site inside
+(F5).
 
 
 Departures from the plan
@@ -1260,10 +1274,10 @@ these have been made:
   and a planted fault in that netlist is caught. No gate-level run has been
   made for B or for a 4,096-byte netlist.
 
-Variant A has routed on the full device only without the floorplan's
-regions, and misses the core and receive clocks there. With the regions it
-has not routed. Variant B has not been placed on the full device. The run
-records in ``runs/`` so far are these:
+Variant A has routed on the full device with the floorplan's regions on
+one seed of three, and misses the core and receive clocks. Variant B has not
+been placed on the full device. The run records in ``runs/`` so far are
+these:
 
 .. list-table::
    :header-rows: 1
@@ -1328,6 +1342,11 @@ records in ``runs/`` so far are these:
    * - *Second full-size place and route of variant A*
      - Without regions and with a lighter engine, routing still did not
        converge (19,633 overused wires at best when stopped).
+   * - *Fourth full-size place and route of variant A*
+     - With the collector's band the full device routes with its regions
+       (seed 1, 137 router2 passes), at 49.49 MHz on the core clock and
+       113.52 MHz on the receive clock. Seeds 2 and 3 came within a few
+       dozen overused wires and did not finish.
    * - *Third full-size place and route of variant A*
      - Without regions, commit af52e2f routed: ``core_clk`` 53.25 MHz
        against 90 MHz, ``rx_sclk`` 108.24 against 150, ``sdram_ctrl_clk``
@@ -1353,12 +1372,10 @@ records in ``runs/`` so far are these:
 Open points
 -----------
 
-- The full device has routed only without the floorplan's regions, where
-  the core clock reached 53.25 MHz against 90 MHz and the receive clock
-  108.24 MHz against 150 MHz. With the regions router2 levels off between
-  about 6,000 and 15,000 overused wires, with the congestion in the
-  engine's region. The collector's wide ports to the hash region and the
-  engine are an open point of their own (F4).
+- The full device routes with the floorplan's regions on one seed of
+  three, at 49.49 MHz on the core clock against 90 MHz and 113.52 MHz on
+  the receive clock against 150 MHz. The other seeds stop a few dozen
+  overused wires short, next to the engine's tag and count RAMs.
 - Variant B has not been placed on the full device, and its message RAMs
   have no fixed sites (B2).
 - The engine misses its 120 MHz unit target (112.26 MHz at best after
