@@ -479,7 +479,11 @@ counter snapshot of 311e80f and the flow's changes since a459d33.
   boundary and are not timed out of context, where the valids are ports.
   They run through the accept, the buffer's push and its count into the
   ready flops, up to four LUT levels.
-- An engine with registered valids was not simulated with this controller.
+- The engine with registered valids (9db11a8) was run with this controller
+  only at the top level. In a clean export of 76fbacd, which holds both,
+  `tests/run.sh unit` passed 11 of 11, `top` 41 of 41 for A and for B, and
+  `make lint` was clean. The unit testbench drives the controller from its
+  own tasks, not from the engine.
 - nextpnr reported no hold analysis in these runs.
 - The in-context run with the PLL and the pins was not repeated, and no
   full-size run was made.
