@@ -231,7 +231,7 @@ state, its copies are set in that state.
      - one per 38 bits
    * - lookup set
      - the register itself, the same-set compares of entries 0 to 15 and of
-       16 to 31, the entry sets
+       16 to 31, the entry sets, and one per count RAM for its read address
    * - tag check, set check, gather, count and decision steps, commit and
        install writes
      - two to six, one per group of about 48 loads
@@ -646,11 +646,15 @@ Known limitations
   as it was read, and every lookup of its bucket reports ``ecc_corrected``
   again.
 - The engine does not yet meet its out-of-context timing target of 120 MHz.
-  In its region as it stood before the collector got a rectangle of its
-  own, it routes on seeds 1 and 2 at 102.8 and 112.3 MHz (version 13 in the
-  engine's out-of-context run record). The remaining paths are the entry
-  states set by a failed fill and the command queue's write. With the
-  collector's rectangle over the fabric above EBR row 46, the engine does
-  not route at all.
+  In the engine region of the floorplan as it stood before the engine got
+  the whole upper half, version 16 routes at 108.61, 102.70 and 114.48 MHz
+  on seeds 1 to 3, and version 13 at 106.88 and 103.44 MHz on seeds 1 and 2
+  (engine's out-of-context run record). The remaining paths are the
+  reorder buffer's read address, the entry-state updates from the
+  sequencer state and the command queue's write.
+- The fanout limit of 48 loads is checked by hand with
+  ``scripts/check_fanout.py`` on the engine synthesized alone, not in CI,
+  and it counts flops only, so a multiplexer output with a wide load (the
+  reorder buffer's read address reaches 80 flop inputs) passes it.
 - With ``lookup_enable`` clear, release frames are answered unresolved
   (``sdram``) as well as write frames, because neither consults the index.

@@ -267,11 +267,14 @@ module lookup_engine
 
   // Reference counts of the eight ways of each set, two ways to a RAM. Each
   // RAM has its own copy of the read strobe, because the read register after
-  // it is in fabric and one strobe would reach all 144 of its flops.
+  // it is in fabric and one strobe would reach all 144 of its flops, and its
+  // own copy of the set, which Yosys's read-first logic next to the RAM
+  // compares with the write address.
   logic [WAYS-1:0]     count_write;
   logic [SET_BITS-1:0] count_write_set;
   logic [143:0]        count_write_data;
   logic [3:0]          count_read;
+  logic [3:0][SET_BITS-1:0] count_read_set;
   logic [SET_BITS-1:0] bucket_read_set;
   logic [143:0]        count_read_data;
 
@@ -285,7 +288,7 @@ module lookup_engine
         if (count_write[2 * pair + half])
           ram[count_write_set][18 * half +: 18] <= count_write_data[36 * pair + 18 * half +: 18];
       if (count_read[pair])
-        count_ram_data[36 * pair +: 36] <= ram[bucket_read_set];
+        count_ram_data[36 * pair +: 36] <= ram[count_read_set[pair]];
     end
   end
 
@@ -779,6 +782,12 @@ module lookup_engine
     (* keep *)
     always_ff @(posedge core_clk)
       lookup_set_copy[copy] <= lookup_next[SET_BITS-1:0];
+  end
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_count_set
+    (* keep *)
+    always_ff @(posedge core_clk)
+      count_read_set[pair] <= lookup_next[SET_BITS-1:0];
   end
 
   always_comb begin
