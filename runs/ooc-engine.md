@@ -350,3 +350,121 @@ working tree stopped half-way without a summary.
 - Run the full device with version 13, where the engine's region also holds
   the cells that straddle it, and read whether the core clock's 90 MHz holds
   with the third in hand that these runs assume.
+
+## Version 16: wide loads spread, result port in words
+
+In the full device with regions, router2's congestion map put the overuse
+on the engine's single flops with wide loads (the reorder buffer's read
+address, the request entry, the tag and bucket read strobes, core_rst) and
+on the 368-bit result bus to the upper shell. Version 16 takes these apart.
+The numbering skips 14 and 15, which were trial versions above.
+
+`scripts/check_fanout.py` counts the loads (cell inputs and output port
+bits) of every flip-flop in the Yosys JSON netlist and fails above a limit.
+On the engine of a459d33 (version 13) synthesized alone it failed with 49
+drivers over 48 loads. Two things hid behind the names. Yosys had merged
+registers that equal a state bit of the one-hot sequencer (the bucket read
+strobe with the check state, the tag read strobe with the state after it),
+and it also merged a plain register into a kept copy with the same input, so
+every copy, the original included, has a process of its own with `keep`.
+
+| Driver (version 13 name) | Version 13 | Version 16 |
+|---|---|---|
+| `load_final` (result and commit loads) | 745 | 22, and copies of 19 to 44 |
+| `core_rst` (input port) | 522 | 14, and ten local copies of 10 to 45 |
+| decide-match state (bank result capture) | 451 | two copies per bank, 48 and 5 |
+| bucket read strobe, merged with the check state | 268 | a strobe per bank (1) and per count RAM (39), check copies 32 and 43 |
+| install-write state (count data select) | 225 | five copies, 38 to 44 |
+| `victim_tail_load`, `fill_tail_shift[1]` | 193, 192 | six copies each, 33 and 32 |
+| lookup set bits `lookup_fp[8:0]` | 106 to 121 | 28, three copies of at most 36, one per count RAM of 3 |
+| `queue_head[1]`, `queue_head[0]` (command multiplexer) | 91, 70 | one-hot head, 23 each |
+| gather, tag, count and commit states | 82, 69, 68, 65 | two copies each, at most 48 |
+| `load_from_rob[0..3]` | 77 | eight copies, 39 |
+| `decision_write` (entry states) | 69 | two copies a cycle later, 20 and 26 |
+| `first_hit_q` | 66 | 18, and a copy for the block of 48 |
+| reorder buffer read address, bit 4 of each part | 64 | 32 (parts of 32 bits) |
+| `lookup_slot` | 63 | 24 and 25 (install bucket taken at the pick) |
+| `any_hit_q` | 55 | 16, and a copy of 48 |
+| `final_block` | 50 | two copies, 26 and 27 |
+| `tag_read` | 49 | 1 (the tag RAM's output register is in the DP16KD) |
+| drivers over 48 | 49 | 0 |
+
+The result now leaves the engine as six 64-bit words with `res_first`, from a
+word register whose select has a copy per half word, so the port has 67
+nets instead of 370. In variant A's full synthesized netlist the 64 data
+bits reach the framer straight from flops of the engine. `cmd_valid` and
+`wb_valid` are flops. The engine run (build and 40 scenarios) and top A and
+B with 256-byte chunks (build and 40 scenarios each) passed on 16b and on
+16e, which simulate alike with 16c and 16d.
+
+All runs are `lookup_engine` synthesized as by `make unit` and placed and
+routed with the same nextpnr command at 120 MHz, by hand from a copy of the
+flow folder of a459d33, so that the engine's region stayed the one committed
+when the work started (97d1fa7 changed it during the runs). Version 13 was
+run again in that region for a fair comparison.
+
+| Netlist | LUT4 | FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|
+| version 13 (35ee334) | 17,705 | 19,680 | 106.88 MHz, 57 passes, 35 failing inputs | 103.44 MHz, 59 passes, 82 | not run |
+| 16a: copies and word port | 17,551 | 20,054 | 105.41, 76 passes, 23 | 106.16, 67 passes, 21 | not run |
+| 16b: as 16a, head failure flag one-hot, `no_rw_check` on tag and count RAMs | 17,301 | 19,669 | stopped, 1,613 overused wires after 53 passes and rising | stopped, 1,566 after 62 and rising | not run |
+| 16c: as 16b, no `no_rw_check` on tag and count RAMs | 17,486 | 20,054 | 112.68, 77 passes, 17 | 105.44, 79 passes, 19 | not run |
+| 16d: as 16b, `no_rw_check` on the tag RAM only (9db11a8) | 17,495 | 19,973 | 95.68, 80 passes, 40 | 113.88, 98 passes, 8 | 113.33, 68 passes, 23 |
+| 16e: as 16d, each count RAM with its own copy of the read set | 17,620 | 20,009 | 108.61, 107 passes, 62 | 102.70, 88 passes, 29 | 114.48, 71 passes, 2 |
+
+Failing inputs are register and RAM inputs whose arrival in the detailed
+timing report is past 8.33 ns, out of about 38,300. Router2 fell to no
+overuse in every routed run. In 16b the overuse fell to 383 to 568 wires by
+pass 30 and then rose, as in version 9. The only difference from 16d is the
+attribute on the count RAMs, whose read-first logic then no longer sits
+next to them. The heat map was not taken.
+
+The worst paths of 16a were the head's failure flag, read through a 32-way
+multiplexer of the binary head pointer (seed 1, eight LUT levels), and the
+count RAMs' read-first logic from the lookup set (seed 2):
+
+```
+Info:   clk-to-q  0.40  0.40 Source head_TRELLIS_FF_Q_1.Q
+Info:                          Sink head_failed_TRELLIS_FF_Q.DI
+Info: 1.84 ns logic, 7.65 ns routing
+Info:   clk-to-q  0.40  0.40 Source lookup_fp_TRELLIS_FF_Q_248.Q
+Info:    routing  4.68  5.07 Net bucket_read_set[1] (37,29) -> (88,29)
+Info:                          Sink g_count[3].ram.0.0_DOA0_TRELLIS_FF_Q.DI
+```
+
+16b reads the flag through the one-hot head. In 16c and 16d the count RAMs'
+read-first logic was still the worst path on seed 1 (16d: 6.18 ns from the
+lookup register at column 44 to the compare next to count RAM 0 at column
+113, 95.68 MHz). 16e gives each count RAM its own copy of the set, loaded
+with the lookup register, and the path left the top of every seed. Its
+worst paths are an entry state from the sequencer state (seed 1), the read
+address that the loader or the sequencer gives the reorder buffer (seed 2,
+8.80 ns of routing; it is a multiplexer output, so the fanout check does not
+see it, and with parts of 32 bits it reaches 16 parts instead of 10), and
+the copies of the count RAMs' set (seed 3):
+
+```
+Info:   clk-to-q  0.40  0.40 Source commit_pending_TRELLIS_FF_Q.Q
+Info:                          Sink g_request_part[9].read_entry_TRELLIS_FF_Q.M
+Info: 0.94 ns logic, 8.80 ns routing
+ERROR: Max frequency for clock 'core_clk': 102.70 MHz (FAIL at 120.00 MHz)
+```
+
+**The target of 120 MHz is still not met.** In the region of a459d33,
+version 16 (16e) routes at 108.61, 102.70 and 114.48 MHz on seeds 1 to 3,
+against 106.88 and 103.44 MHz for version 13 on seeds 1 and 2, with 2 to 62
+failing inputs against 35 and 82, in 71 to 107 router2 passes against 57
+and 59. The figures of version 13 in the region of 65ecd62 (102.76 and
+112.26 MHz) were not reached again on seed 2 in this region by either
+version, and seed to seed the figures of one netlist spread by up to 18
+MHz (16d), so the difference between the versions is within that spread.
+The next paths to cut are the reorder buffer's read address (a registered
+copy per group of parts), the entry-state updates from the sequencer, and the
+command queue's write (16d, seed 2, version 13's remaining path).
+
+What was not run: the full device with version 16, version 13 in the
+region of 65ecd62 again, seed 3 of version 13, the heat map of 16b, and the
+gate-level, coverage and four-state runs of the top level. The fanout limit
+is checked by hand on the engine alone and is not in CI. The net count to
+the framer was read on a full synthesis of variant A with 16a's port, which
+is the same in 16e.
