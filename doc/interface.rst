@@ -785,7 +785,7 @@ Staging lane read port (core)
 
 Each of the eight lanes has two 4 KiB buffers in a RAM of 1,024 x 64 bits. The
 lane drives ``rd_addr[9:0]`` (bit 9 the buffer, bits 8:0 the 64-bit word) and
-receives ``rd_data[63:0]`` one core cycle later. Word ``i`` of a buffer holds
+receives ``rd_data[63:0]`` two core cycles later. Word ``i`` of a buffer holds
 payload bytes ``8i`` to ``8i+7``, with byte ``8i`` in bits 63:56. A release
 frame's fingerprint is in words 0 to 3.
 
@@ -818,7 +818,7 @@ Hash region (core)
    * - ``rd_data``
      - in
      - ``[7:0][63:0]``
-     - staging read data per lane, one cycle after the address
+     - staging read data per lane, two cycles after the address
    * - ``free_valid``
      - out
      - ``[7:0]``

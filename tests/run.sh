@@ -199,6 +199,20 @@ run_unit_cdc_fifo_block() {
     "$dir/obj/Vcdc_fifo_tb" +seed="${SEED:-7}"
 }
 
+# The staging buffers' read port, as simulation reads the RAMs and, with SYNTHESIS, as synthesis
+# instantiates them on the DP16KD model
+run_unit_staging() {
+    local form=$1
+    need verilator || return 1
+    local dir=$out/unit/staging-$form
+    mkdir -p "$dir"
+    local build=(rtl/mildew_pkg.sv rtl/common/cdc_sync.sv rtl/link/staging.sv tests/unit/staging_tb.sv)
+    [[ $form == dp16kd ]] && build=(-DSYNTHESIS tests/primitives/DP16KD.sv "${build[@]}")
+    "${VERILATOR_SIM[@]}" --top-module staging_tb -Mdir "$dir/obj" "${build[@]}" > "$dir/build.log" 2>&1 ||
+        { tail -n 30 "$dir/build.log"; return 1; }
+    "$dir/obj/Vstaging_tb"
+}
+
 # three tx periods around the core's 11.1 ns: the design's 6.7 ns, a faster 3 ns and a slower 20 ns
 run_unit_result_framer() {
     need iverilog vvp || return 1
@@ -629,6 +643,8 @@ case $mode in
         step unit-cdc-fifo-4 run_unit_cdc_fifo 4
         step unit-cdc-fifo-7 run_unit_cdc_fifo 7
         step unit-cdc-fifo-7-dp16kd run_unit_cdc_fifo_block
+        step unit-staging run_unit_staging rtl
+        step unit-staging-dp16kd run_unit_staging dp16kd
         step unit-entry-code run_unit_entry_code
         step unit-spi-regs run_unit_spi_regs
         step unit-result-framer run_unit_result_framer
@@ -659,6 +675,8 @@ case $mode in
         step unit-cdc-fifo-4 run_unit_cdc_fifo 4
         step unit-cdc-fifo-7 run_unit_cdc_fifo 7
         step unit-cdc-fifo-7-dp16kd run_unit_cdc_fifo_block
+        step unit-staging run_unit_staging rtl
+        step unit-staging-dp16kd run_unit_staging dp16kd
         step unit-spi-regs run_unit_spi_regs
         step unit-result-framer run_unit_result_framer
         step unit-entry-code run_unit_entry_code

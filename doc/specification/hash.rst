@@ -30,10 +30,12 @@ set up. A 4,096-byte chunk is 64 data blocks and one padding block, because
 the message fills its last block and the ``0x80`` byte and the 64-bit length
 need a block of their own.
 
-Work on a block is spread over two slots. The message words are fetched in
-the first 17 cycles of the block's own slot, and the rounds run from cycle 4
-of that slot to cycle 1 of the next. The slot counter ``slot_cycle`` (``n``
-below) belongs to the block whose words are being fetched.
+Work on a block is spread over two slots. The message words enter the
+schedule window in cycles 1 to 16 of the block's own slot, and the rounds run
+from cycle 4 of that slot to cycle 1 of the next. The slot counter
+``slot_cycle`` (``n`` below) belongs to the block whose words enter the
+window. Their staging addresses go out three cycles ahead, from cycle 64 of
+the slot before.
 
 .. list-table:: One slot
    :header-rows: 1
@@ -42,7 +44,7 @@ below) belongs to the block whose words are being fetched.
      - Message side (block k)
      - Round side
    * - 0
-     - address word 0 of the block
+     -
      - round 62 of block k - 1
    * - 1
      - W0 enters the schedule window
@@ -69,14 +71,27 @@ block, so chunks follow each other with no gap.
 Message words
 ~~~~~~~~~~~~~
 
-The lane reads its buffer through the staging read port. Each 64-bit word
-holds two message words, the high half first. The address changes every
-other cycle and is held for two, so that the word read with it comes back
-twice: the high half is taken in the first of the two cycles and the low half
-in the second, and no word-wide holding register is needed. This relies on
-the staging RAM returning, one cycle after every clock edge, the word whose
-address was presented before that edge, which is the staging read port's
-contract.
+The lane reads its buffer through the staging read port, which returns a
+word two core cycles after its address. The lane drives the address from a
+register (``rd_addr``), and the word comes from the block RAM's output
+register, so both long wires between the staging RAMs (EBR rows 70 and 82,
+left of column 38) and a lane up to 85 columns away start at a flop. A word
+therefore reaches the lane's logic three cycles after its address is
+decided. The lane decides the first address of a block in cycle 64 of the
+slot before, and so it moves on to the next block, or to a queued chunk, in
+cycle 63 instead of at the end of the slot. The word then goes through two
+LUTs, the half select and the schedule window's select, into the window.
+We tried a register for the word at the lane's input as well. It made
+variant B's region slower and harder to route, and variant A's no faster
+(section "Staging read port registered" of the run records *Out-of-context
+runs of the SHA-256 lane and the variant A hash region* and *Out-of-context
+runs of the BLAKE2s lane and the variant B hash region*). The output
+register already starts the long wire at a flop, so it is not used.
+
+Each 64-bit word holds two message words, the high half first. The address
+changes every other cycle and is held for two, so that the word read with it
+comes back twice. The high half is taken in the first of the two cycles and
+the low half in the second, and no word-wide holding register is needed.
 
 The padding block is not read. Its words come from a small table: ``W0`` is
 ``0x80000000``, ``W14`` and ``W15`` hold the message length in bits
@@ -148,18 +163,23 @@ Chunks, digests and stalls
 
 ``start_ready`` is high while the lane's one-entry start queue is empty, so a
 lane accepts a second start while it hashes the first, and a third once the
-second has begun. A start waits in the queue until the running chunk's
-padding block slot ends, and then begins at once.
+second has begun. A start that is in the queue by cycle 63 of the running
+chunk's padding block slot begins in the next slot, with no gap. A later one
+waits until the lane has stopped after the padding block's feed-forward. An
+idle lane begins a chunk in cycle 64 of an empty slot, so that the first
+words are on their way when the chunk's own slot starts.
 
 The digest is the chaining value itself, ``{H0, ..., H7}`` with ``H0`` in
 bits 255:224, which is the fingerprint's bit order. ``digest_valid`` rises
 the cycle after the padding block's feed-forward. The next chunk's first
 block runs meanwhile, and its feed-forward, 66 cycles later, would overwrite
 the chaining value. If the digest has not been taken by then, the whole lane
-holds in the cycle before that feed-forward (``n = 1``) until
-``digest_ready`` is seen. The hold is decided one cycle ahead from registered
-signals. The staging address in cycle 1 is the same as in cycle 0, so the
-word being read is returned again when the lane moves on.
+holds in cycle 64 of the first block's slot, four cycles before that
+feed-forward, until ``digest_ready`` is seen. The hold is decided one cycle
+ahead from registered signals. The staging reads do not stop with the lane,
+so the hold has to fall where no word is on its way. In cycle 64 the block's
+last word has arrived, and the address being held is the next block's first,
+which is the word the lane takes three cycles after it moves on.
 
 A release start (``start_pass``) waits until the lane is idle and its last
 digest has been taken. The lane then reads buffer words 0 to 3 into the
@@ -192,17 +212,17 @@ edge at which an idle lane accepts a start.
      - 4,096 bytes
      - 256 bytes
    * - ``free_valid``
-     - 66 B - 47
-     - 4,177
-     - 217
+     - 66 B - 45
+     - 4,179
+     - 219
    * - ``digest_valid`` (hashed)
-     - 66 (B + 1) + 5
-     - 4,295
-     - 335
+     - 66 (B + 1) + 7
+     - 4,297
+     - 337
    * - ``digest_valid`` and ``free_valid`` (release)
-     - 7
-     - 7
-     - 7
+     - 9
+     - 9
+     - 9
    * - Digest to digest, chunks back to back
      - 66 (B + 1)
      - 4,290
@@ -224,15 +244,17 @@ for stalls of the digest side.
 Size and timing
 ~~~~~~~~~~~~~~~
 
-Placed and routed alone with the flow's settings, one lane uses 2,455 LUTs
-(carry cells included) and 1,405 flip-flops, against the fingerprint engine
-specification's estimate of 2,600 LUTs and about 1,100 flip-flops. The
-flip-flops above it are the copies of the control registers, the two-stage
-lookup of ``K`` and the schedule's registered partial sum. The lane reaches
-126 to 136 MHz on four seeds. In the hash region the eight lanes reach
-117.08 to 125.58 MHz on four seeds, and 120 MHz on seeds 1, 2 and 4 (run
-record *Out-of-context runs of the SHA-256 lane and the variant A hash
-region*).
+Placed and routed alone with the flow's settings, before the staging read
+port was registered, one lane used 2,455 LUTs (carry cells included) and
+1,405 flip-flops, against the fingerprint engine specification's estimate of
+2,600 LUTs and about 1,100 flip-flops. The flip-flops above it are the copies
+of the control registers, the two-stage lookup of ``K`` and the schedule's
+registered partial sum. That lane reached 126 to 136 MHz on four seeds. In
+the hash region the eight lanes now take 19,707 LUTs and 11,320 flip-flops
+and reach 107.52 to 126.47 MHz on seeds 1 to 8, and 120 MHz on five of them,
+as the lane before did (112.28 to 125.94 MHz, run record *Out-of-context
+runs of the SHA-256 lane and the variant A hash region*). Every failing seed
+fails in the round loop.
 
 
 BLAKE2s lane
@@ -409,8 +431,11 @@ travel with the chunk in registers (``s1_ahead_step`` and
 through one LUT. The word indices follow the message schedule of section
 2.7, with the unit-to-G mapping of odd rounds above.
 
-The loader fills one block at a time, 16 words in 17 cycles, holding each
-staging address for two cycles as the SHA-256 lane does. BLAKE2s reads its
+The loader fills one block at a time, holding each staging address for two
+cycles as the SHA-256 lane does, and with the same registers at both ends of
+the staging read. A word reaches the RAM's write port three cycles after its
+address, so the 16 words of a block are written from the loader's count 3 to
+18, and a block takes 19 cycles. BLAKE2s reads its
 message words little-endian, so each 32-bit half of a staging word is
 byte-swapped on its way into the RAM. The loader serves the older chunk
 first, and a chunk may have its current and its next block in the RAM.
@@ -423,8 +448,9 @@ same word, and its data is never used.
 Nothing holds the pipeline for a block that has not been loaded, so the
 loader must keep up by construction. Block ``k + 1`` may be loaded from the
 feed-forward half of block ``k - 1`` on, and it is first read 84 cycles
-later. The loader takes 18 cycles a block, so even behind a load in progress
-and one block of the other chunk it is done within about 54 cycles.
+later. The loader takes 20 cycles a block, with the cycle in which it picks
+the next one, so even behind a load in progress and one block of the other
+chunk it is done within about 60 cycles.
 
 Chunks and digests
 ~~~~~~~~~~~~~~~~~~
@@ -445,7 +471,7 @@ taken. The hold is decided a cycle ahead. The loader keeps running during a
 hold, because it never writes a block that the pipeline is reading.
 
 ``free_valid`` pulses when the last block of a chunk has been loaded,
-151 cycles before its digest at 4,096 bytes. A chunk of one or two blocks
+149 cycles before its digest at 4,096 bytes. A chunk of one or two blocks
 is loaded whole before it enters.
 
 A release start waits until both slots are free, the loader is idle and the
@@ -476,40 +502,40 @@ the chunk's phase, so a count can be one cycle longer.
      - 4,096 bytes
      - 256 bytes
    * - ``free_valid``, 3 blocks or more
-     - 84 B - 127
-     - 5,249
-     - 209
+     - 84 B - 123
+     - 5,253
+     - 213
    * - ``free_valid``, 1 or 2 blocks
-     - 18 B + 2
+     - 20 B + 2
      -
      -
    * - ``digest_valid``
-     - 84 B + 24
-     - 5,400
-     - 360
+     - 84 B + 26
+     - 5,402
+     - 362
    * - ``digest_valid`` and ``free_valid`` (release)
-     - 7
-     - 7
-     - 7
+     - 9
+     - 9
+     - 9
 
-The 24 cycles of entry are the dispatch and the load of block 0 (about 20
+The 26 cycles of entry are the dispatch and the load of block 0 (about 22
 cycles), the registered entry decision, the wait for the chunk's phase and
 the feed-forward half that the chunk enters as. A second chunk started
-right behind the first finishes 35 cycles after it, because its block 0 is
-loaded after the first chunk's blocks 0 and 1.
+right behind the first finishes 39 to 41 cycles after it, because its block 0
+is loaded after the first chunk's blocks 0 and 1.
 
 Rates
 ~~~~~
 
-A chunk takes 5,400 cycles, 60.00 us at 90 MHz, against the 58.31 us
+A chunk takes 5,402 cycles, 60.02 us at 90 MHz, against the 58.31 us
 (64 blocks of 82 cycles) of the fingerprint engine specification. Sixteen
-buffers give 16 x 4,096 B / (4.59 + 60.00) us = 1,015 MB/s, 69% above the
+buffers give 16 x 4,096 B / (4.59 + 60.02) us = 1,014 MB/s, 69% above the
 600 MB/s needed. A lane gets a chunk every 54.61 us at the paced rate and
-holds a buffer for 4.59 + 58.32 us (to ``free_valid``), so it takes chunk
+holds a buffer for 4.59 + 58.37 us (to ``free_valid``), so it takes chunk
 ``n + 8`` as its second chunk and has finished chunk ``n`` long before chunk
 ``n + 16`` arrives 109.2 us after it.
 
-In the latency budget the hashing step grows from 58.57 us to 60.00 us, so
+In the latency budget the hashing step grows from 58.57 us to 60.02 us, so
 with the engine's miss time of 8.0 us B's total becomes about 69.0 us and
 its margin against 100 us about 31.0 us.
 
@@ -517,16 +543,17 @@ Size and timing
 ~~~~~~~~~~~~~~~
 
 Placed and routed in the hash rectangle with the flow's settings, the eight
-lanes take 20,137 LUTs (carry cells included), 17,632 flip-flops and 32
-DP16KD, which is 67% and 58% of the region's 30,272 and 32 of its 72 EBR
-sites. A lane takes about 2,520 LUTs and 2,200 flip-flops, against the
+lanes take 20,133 LUTs (carry cells included), 17,712 flip-flops and 32
+DP16KD, which is 67% and 59% of the region's 30,272 and 32 of its 72 EBR
+sites. A lane takes about 2,520 LUTs and 2,210 flip-flops, against the
 fingerprint engine specification's estimate of about 2,400 LUTs and 1,700
 flip-flops and no block RAM. Variant B therefore fits the region that was
-sized from A, with about A's LUTs (19,637) and about half as many
+sized from A, with about A's LUTs (19,707) and about half as many
 flip-flops again.
 
-The region reaches 111 to 131 MHz on four seeds against the 120 MHz unit
-target, and 120 MHz on one of them. The failing seeds are limited by the
+The region reaches 106.71 to 123.70 MHz on seeds 1 to 4 against the
+120 MHz unit target, and 120 MHz on seed 1, against 111.16 to 131.48 MHz
+before the staging read port was registered. Every seed is limited by the
 ``c + d`` chain and the select of row ``b``, most of it routing, and the
 out-of-context run record for the BLAKE2s lane gives the figures. The lane
 has not been placed alone in this form.

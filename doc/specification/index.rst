@@ -967,13 +967,11 @@ signal between the blocks, with the LUT levels on both sides.
      - none
      - controller
 
-The staging read port is not a handshake. The lane's address reaches the
-block RAM's own address register, and the read data leaves the RAM without
-its output register, 4.3 ns after the clock, into the lane's logic. A fabric
-flop at either end would need the lanes to take the data two cycles after
-the address. The index state (``index_ready``) leaves the engine through
-logic and takes one flop in the top level before the result framer and the
-registers, which only report it.
+The staging read port is not a handshake. It is registered at both ends:
+the lane's address leaves a flop, and the read data leaves the block RAM's
+output register two cycles after the address. The index state
+(``index_ready``) leaves the engine through logic and takes one flop in the
+top level before the result framer and the registers, which only report it.
 
 Registering the collector's side costs latency in three places, none of it
 visible in the latency budget above. A lane start reaches its lane one core

@@ -275,7 +275,17 @@ Staging
 
 Each of the eight lanes has one RAM of 1,024 x 64 bits (four ``DP16KD`` in
 1,024 x 18 mode), written on the rx clock and read on the core clock. Bit 9
-of the address selects the buffer. The 32 RAMs are inferred.
+of the address selects the buffer.
+
+The read port returns a word two core cycles after its address, because
+each block drives ``rd_data`` from its output register (``REGMODE_B`` of
+``OUTREG``), and the lane drives ``rd_addr`` from a flop. Without the output
+register a ``DP16KD`` drives its data about 4.1 ns after the clock, and one
+core cycle would have had to hold that, two wires between EBR rows 70 and 82
+and the hash region, and the lane's logic. Yosys never maps the output
+register, so the 32 blocks are instantiated (``lane[l].slice[b].ram``) in the
+true dual-port 18-bit shape of the crossing FIFO. Simulation of the RTL uses
+a behavioural RAM with the same two read stages.
 
 Frames are dealt to the lanes in turn. The lane whose turn it is gives its
 free buffer (buffer 0 if both are free), and the turn moves on. If that lane
@@ -526,7 +536,7 @@ Clock crossings
    * - rx
      - core
      - staging payload
-     - dual-clock RAM (``buffers.lane[l].memory``)
+     - dual-clock RAM (``buffers.lane[l].slice[b].ram``)
      - the lane reads a buffer only after its descriptor has crossed
    * - core
      - rx

@@ -308,7 +308,23 @@ module blake2s_lane #(
     end
   end
 
-  // loader: one block at a time, 16 words, address held two cycles per word
+  // Loader: one block at a time, 16 words, address held two cycles per word.
+  // The staging address leaves a flop and the word comes from the block RAM's
+  // output register, because both cross from the staging RAMs' EBR rows. A
+  // word therefore arrives three cycles after its address is decided, and
+  // the writes of a block run from count 3 to 18.
+  localparam logic [4:0] LOAD_DELAY = 5'd3;
+  localparam logic [4:0] LOAD_LAST  = 5'd18;
+
+  logic [9:0]  fetch_address;
+  logic [63:0] staging_word;
+
+  assign staging_word = rd_data;
+
+  always_ff @(posedge clk) begin
+    rd_addr <= fetch_address;
+  end
+
   logic [1:0] load_need;
   for (genvar slot = 0; slot < 2; slot++) begin : g_need
     assign load_need[slot] = slot_active[slot] && slot_loaded[slot] != ALL_BLOCKS
@@ -316,12 +332,12 @@ module blake2s_lane #(
   end
 
   // the word of zeros is written throughout reset
-  assign message_write         = rst || (load_busy && load_count != '0);
-  assign message_write_address = rst ? ZERO_WORD : {1'b0, load_slot, load_block[0], 4'(load_count - 5'd1)};
-  assign message_write_data    = rst ? 32'd0 : byte_swap(load_count[0] ? rd_data[63:32] : rd_data[31:0]);
+  assign message_write         = rst || (load_busy && load_count >= LOAD_DELAY);
+  assign message_write_address = rst ? ZERO_WORD : {1'b0, load_slot, load_block[0], 4'(load_count - LOAD_DELAY)};
+  assign message_write_data    = rst ? 32'd0 : byte_swap(load_count[0] ? staging_word[63:32] : staging_word[31:0]);
 
-  assign rd_addr = passing ? {queued_buffer, 7'd0, pass_count[1:0]}
-                           : {slot_buffer[load_slot], load_block, load_count[3:1]};
+  assign fetch_address = passing ? {queued_buffer, 7'd0, pass_count[1:0]}
+                                 : {slot_buffer[load_slot], load_block, load_count[3:1]};
 
   // stage 1: a = (a + m) + b, d = (d ^ a) >>> 16 or 8, with a + m added and
   // d turned on their way into stage 1
@@ -466,7 +482,7 @@ module blake2s_lane #(
 
       if (passing) begin
         pass_count <= pass_count + 3'd1;
-        if (pass_count == 3'd4) begin
+        if (pass_count == 3'd6) begin
           passing      <= 1'b0;
           queued_valid <= 1'b0;
           free_valid   <= 1'b1;
@@ -497,7 +513,7 @@ module blake2s_lane #(
         end
       end else if (load_busy) begin
         load_count <= load_count + 5'd1;
-        if (load_count == 5'd16) begin
+        if (load_count == LOAD_LAST) begin
           load_busy              <= 1'b0;
           slot_loaded[load_slot] <= slot_loaded[load_slot] + 7'd1;
           if (slot_loaded[load_slot] == ALL_BLOCKS - 7'd1) begin
@@ -516,7 +532,7 @@ module blake2s_lane #(
     end else begin
       if (digest_valid && digest_ready) digest_valid <= 1'b0;
       if (finish) digest_valid <= 1'b1;
-      if (passing && pass_count == 3'd4) digest_valid <= 1'b1;
+      if (passing && pass_count == 3'd6) digest_valid <= 1'b1;
     end
   end
 
@@ -524,9 +540,9 @@ module blake2s_lane #(
     for (int w = 0; w < 8; w++) begin
       if (finish_copy[w] && advance) begin
         digest[255-32*w -: 32] <= byte_swap(s2_h[w]);
-      end else if (passing && pass_count != 3'd0) begin
+      end else if (passing && pass_count >= 3'd3) begin
         digest[255-32*w -: 32] <= w < 6 ? digest[191-32*w -: 32]
-                                         : (w == 6 ? rd_data[63:32] : rd_data[31:0]);
+                                         : (w == 6 ? staging_word[63:32] : staging_word[31:0]);
       end
     end
   end

@@ -93,7 +93,12 @@ module sha256_lane #(
   endfunction
 
   // slot sequencing
-  localparam logic [6:0] SLOT_END = 7'd65;
+  // A staging word reaches the lane three cycles after its address is
+  // decided, so a block's first address is decided in cycle 64 of the slot
+  // before, and the front moves on to the next block in cycle 63.
+  localparam logic [6:0] SLOT_END    = 7'd65;
+  localparam logic [6:0] FETCH_START = 7'd64;
+  localparam logic [6:0] FRONT_TURN  = 7'd63;
 
   logic [6:0] slot_cycle;
   logic       running;
@@ -108,6 +113,8 @@ module sha256_lane #(
   logic       front_valid;
   logic       front_buffer;
   logic [6:0] front_block;
+  logic       front_more;
+  logic       queued_hash;
   logic       back_valid;
   logic       back_first;
   logic       back_last;
@@ -124,9 +131,9 @@ module sha256_lane #(
   logic running_next;
   logic freeze_next;
 
-  // Slot cycles 0 and 2 are decoded into registers, so the enable computed
+  // Slot cycles 63 and 2 are decoded into registers, so the enable computed
   // from them is two LUT levels deep.
-  logic at_zero;
+  logic at_hold;
   logic at_two;
 
   logic [6:0] slot_next;
@@ -134,7 +141,9 @@ module sha256_lane #(
   always_comb begin
     slot_next = slot_cycle;
     if (passing) begin
-      slot_next = slot_cycle == 7'd4 ? 7'd0 : slot_cycle + 7'd1;
+      slot_next = slot_cycle == 7'd6 ? 7'd0 : slot_cycle + 7'd1;
+    end else if (!running) begin
+      if (queued_hash) slot_next = FETCH_START;
     end else if (advance) begin
       slot_next = slot_cycle + 7'd1;
       if (slot_cycle == SLOT_END || (at_two && !front_valid)) slot_next = 7'd0;
@@ -143,10 +152,10 @@ module sha256_lane #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      at_zero <= 1'b1;
+      at_hold <= 1'b0;
       at_two  <= 1'b0;
     end else begin
-      at_zero <= slot_next == 7'd0;
+      at_hold <= slot_next == FRONT_TURN;
       at_two  <= slot_next == 7'd2;
     end
   end
@@ -157,11 +166,12 @@ module sha256_lane #(
     if (advance && at_two && !front_valid) running_next = 1'b0;
   end
 
-  // The lane holds in cycle 1, ahead of the first block's feed-forward,
-  // while the last digest waits. An odd cycle is chosen because the staging
-  // address is then the same as in the cycle before, so the held read
-  // returns the same word.
-  assign freeze_next = running && (advance ? at_zero : freeze)
+  // The lane holds in cycle 64 of the first block's slot, ahead of that
+  // block's feed-forward, while the last digest waits. The staging reads do
+  // not stop with the lane, so the hold must fall where no word is on its way:
+  // the current block's last word has arrived, and the next block's first
+  // address is the one held.
+  assign freeze_next = running && (advance ? at_hold : freeze)
                        && back_valid && back_first && digest_valid && !digest_ready;
 
   // Registered copies of advance drive the clock enables of the datapath, one
@@ -176,8 +186,6 @@ module sha256_lane #(
     end
   end
 
-  logic front_more;
-  logic queued_hash;
   assign front_more  = front_valid & (front_block != PAD_BLOCK);
   assign queued_hash = queued_valid & ~queued_pass;
 
@@ -204,7 +212,7 @@ module sha256_lane #(
       end
 
       if (passing) begin
-        if (slot_cycle == 7'd4) passing <= 1'b0;
+        if (slot_cycle == 7'd6) passing <= 1'b0;
       end else if (!running) begin
         if (queued_hash) begin
           queued_valid <= 1'b0;
@@ -219,7 +227,7 @@ module sha256_lane #(
         end
       end else if (advance) begin
         // next block: same chunk, then a queued chunk back to back
-        if (slot_cycle == SLOT_END) begin
+        if (slot_cycle == FRONT_TURN) begin
           if (front_more) begin
             front_block <= front_block + 7'd1;
           end else if (queued_hash) begin
@@ -264,9 +272,21 @@ module sha256_lane #(
     end
   end
 
-  // staging read, one address held for two cycles per 64-bit word
-  assign rd_addr = passing ? {front_buffer, 7'd0, slot_cycle[1:0]}
-                           : {front_buffer, front_block[5:0], slot_cycle[3:1]};
+  // Staging read, one address held for two cycles per 64-bit word. The
+  // address leaves a flop and the word comes from the block RAM's output
+  // register, because both cross from the staging RAMs' EBR rows. Word n of
+  // the slot (cycles 1 to 16) thus comes from the address decided in cycle
+  // n - 3.
+  logic [2:0]  fetch_word;
+  logic [63:0] staging_word;
+  assign staging_word = rd_data;
+
+  assign fetch_word = 3'((slot_cycle >= FETCH_START ? slot_cycle - FETCH_START : slot_cycle + 7'd2) >> 1);
+
+  always_ff @(posedge clk) begin
+    rd_addr      <= passing ? {front_buffer, 7'd0, slot_cycle[1:0]}
+                            : {front_buffer, front_block[5:0], fetch_word};
+  end
 
   // message schedule
   logic [14:0][31:0] window;
@@ -278,7 +298,7 @@ module sha256_lane #(
   logic [63:0]       schedule_sum;
 
 
-  assign word_loaded = slot_cycle[0] ? rd_data[63:32] : rd_data[31:0];
+  assign word_loaded = slot_cycle[0] ? staging_word[63:32] : staging_word[31:0];
 
   // W[t-7] + sigma0(W[t-15]) + W[t-16] is added a cycle ahead, so only
   // sigma1(W[t-2]) is left for the cycle that needs the word.
@@ -488,9 +508,9 @@ module sha256_lane #(
     always_ff @(posedge clk) begin
       if (step[16 + w / 2] && word_feed[w]) begin
         chain[255-32*w -: 32] <= sum[w];
-      end else if (passing && slot_cycle != 7'd0) begin
+      end else if (passing && slot_cycle >= 7'd3) begin
         if (w < 6) chain[255-32*w -: 32] <= chain[191-32*w -: 32];
-        else chain[255-32*w -: 32] <= w == 6 ? rd_data[63:32] : rd_data[31:0];
+        else chain[255-32*w -: 32] <= w == 6 ? staging_word[63:32] : staging_word[31:0];
       end
     end
   end
@@ -510,7 +530,7 @@ module sha256_lane #(
       if (digest_valid && digest_ready) digest_valid <= 1'b0;
 
       if (advance && feed_cycle && back_valid && back_last) digest_valid <= 1'b1;
-      if (passing && slot_cycle == 7'd4) begin
+      if (passing && slot_cycle == 7'd6) begin
         digest_valid <= 1'b1;
         free_valid   <= 1'b1;
       end

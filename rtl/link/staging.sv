@@ -165,15 +165,73 @@ module staging
   end
 
   // lane RAMs
+  // The read port is registered at both ends. The lane presents its address
+  // from a flop, and the data leaves the block RAM's output register, two core
+  // cycles after the address. Without that register a DP16KD drives its data
+  // about 4.1 ns after the clock, which left the long wire to the lane and the
+  // lane's logic too little of the cycle.
   for (genvar l = 0; l < LANE_COUNT; l++) begin : lane
+`ifdef SYNTHESIS
+    // Yosys never maps the output register, so the four 1,024 x 18 blocks of
+    // a lane are instantiated, in the crossing FIFO's shape.
+    logic [71:0] write_word, read_word;
+
+    assign write_word = 72'(write_data);
+    assign rd_data[l] = read_word[63:0];
+
+    for (genvar b = 0; b < 4; b++) begin : slice
+      logic [17:0] write_bits, read_bits;
+
+      assign write_bits = write_word[18*b +: 18];
+      assign read_word[18*b +: 18] = read_bits;
+
+      DP16KD #(
+        .DATA_WIDTH_A(18), .DATA_WIDTH_B(18), .REGMODE_A("NOREG"), .REGMODE_B("OUTREG"),
+        .RESETMODE("SYNC"), .ASYNC_RESET_RELEASE("SYNC"), .CSDECODE_A("0b000"), .CSDECODE_B("0b000"),
+        .WRITEMODE_A("NORMAL"), .WRITEMODE_B("NORMAL"), .CLKAMUX("CLKA"), .CLKBMUX("CLKB"), .GSR("AUTO")
+      ) ram (
+        // port A writes on the receive clock, both byte enables on ADA1 and ADA0
+        .CLKA(rx_clk), .CEA(write_lane[l]), .WEA(1'b1), .OCEA(1'b1), .RSTA(1'b0),
+        .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+        .ADA13(write_address[9]), .ADA12(write_address[8]), .ADA11(write_address[7]),
+        .ADA10(write_address[6]), .ADA9(write_address[5]), .ADA8(write_address[4]),
+        .ADA7(write_address[3]), .ADA6(write_address[2]), .ADA5(write_address[1]),
+        .ADA4(write_address[0]), .ADA3(1'b0), .ADA2(1'b0), .ADA1(1'b1), .ADA0(1'b1),
+        .DIA17(write_bits[17]), .DIA16(write_bits[16]), .DIA15(write_bits[15]), .DIA14(write_bits[14]),
+        .DIA13(write_bits[13]), .DIA12(write_bits[12]), .DIA11(write_bits[11]), .DIA10(write_bits[10]),
+        .DIA9(write_bits[9]), .DIA8(write_bits[8]), .DIA7(write_bits[7]), .DIA6(write_bits[6]),
+        .DIA5(write_bits[5]), .DIA4(write_bits[4]), .DIA3(write_bits[3]), .DIA2(write_bits[2]),
+        .DIA1(write_bits[1]), .DIA0(write_bits[0]),
+
+        // port B reads on the core clock, read latch and output register always enabled
+        .CLKB(core_clk), .CEB(1'b1), .WEB(1'b0), .OCEB(1'b1), .RSTB(1'b0),
+        .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+        .ADB13(rd_addr[l][9]), .ADB12(rd_addr[l][8]), .ADB11(rd_addr[l][7]), .ADB10(rd_addr[l][6]),
+        .ADB9(rd_addr[l][5]), .ADB8(rd_addr[l][4]), .ADB7(rd_addr[l][3]), .ADB6(rd_addr[l][2]),
+        .ADB5(rd_addr[l][1]), .ADB4(rd_addr[l][0]), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0), .ADB0(1'b0),
+        .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0),
+        .DIB11(1'b0), .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0),
+        .DIB5(1'b0), .DIB4(1'b0), .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0),
+        .DOB17(read_bits[17]), .DOB16(read_bits[16]), .DOB15(read_bits[15]), .DOB14(read_bits[14]),
+        .DOB13(read_bits[13]), .DOB12(read_bits[12]), .DOB11(read_bits[11]), .DOB10(read_bits[10]),
+        .DOB9(read_bits[9]), .DOB8(read_bits[8]), .DOB7(read_bits[7]), .DOB6(read_bits[6]),
+        .DOB5(read_bits[5]), .DOB4(read_bits[4]), .DOB3(read_bits[3]), .DOB2(read_bits[2]),
+        .DOB1(read_bits[1]), .DOB0(read_bits[0])
+      );
+    end
+`else
     logic [63:0] memory [1024];
+    logic [63:0] read_latch;
 
     always_ff @(posedge rx_clk)
       if (write_lane[l])
         memory[write_address] <= write_data;
 
-    always_ff @(posedge core_clk)
-      rd_data[l] <= memory[rd_addr[l]];
+    always_ff @(posedge core_clk) begin
+      read_latch <= memory[rd_addr[l]];
+      rd_data[l] <= read_latch;
+    end
+`endif
   end
 
 endmodule

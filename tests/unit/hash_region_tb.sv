@@ -6,6 +6,8 @@ module hash_region_tb;
   import mildew_pkg::*;
 
   parameter int PAYLOAD_BYTES = 256;
+  // staging read latency in core cycles: the block RAM's read latch and its output register
+  parameter int READ_STAGES = 2;
   localparam int MAX_WORDS = 512;
   localparam int CHUNKS = 64;
 
@@ -61,7 +63,14 @@ module hash_region_tb;
   int          long_waits = 0;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
-    always @(posedge clk) rd_data[lane] <= ram[lane][rd_addr[lane]];
+    logic [63:0] read_stage [READ_STAGES];
+
+    always @(posedge clk) begin
+      read_stage[0] <= ram[lane][rd_addr[lane]];
+      for (int n = 1; n < READ_STAGES; n++) read_stage[n] <= read_stage[n-1];
+    end
+
+    assign rd_data[lane] = read_stage[READ_STAGES-1];
   end
 
   function automatic void read_vectors(input string path);

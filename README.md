@@ -82,8 +82,9 @@ Met:
   at 150.4 MHz (125 needed) and the return-link clock at 169.1 MHz (150
   needed), no hold violation, and the image packs into a bitstream.
 - Out of context, with a third in hand over each clock: the SHA-256 lane and
-  the variant A hash region (124.2 to 125.6 MHz on three seeds of four,
-  "Out-of-context runs of the SHA-256 lane and the variant A hash region"),
+  the variant A hash region (120 MHz met on five seeds of eight, 107.5 to
+  126.5 MHz, "Out-of-context runs of the SHA-256 lane and the variant A hash
+  region"),
   the SDRAM controller (186.5 to 205.7 MHz on four seeds against 167,
   "Out-of-context timing of the SDRAM controller"), the result framer and
   SPI registers, the crossing FIFO, and the receive logic's core side (126.4
@@ -103,9 +104,8 @@ its target at full size.
 | Crossing bounds not met in the only routed image | 153 endpoints over their bound in the run without regions (descriptor FIFO and counter snapshot, both from the spread receiver), and the SDRAM read data crossing is not traced through the I/O registers by the check. |
 | Engine misses its unit timing target | 95.6 to 98.9 MHz on three seeds (53e6d16), 102.8 and 112.3 MHz on two seeds (35ee334, in the region of 65ecd62), against 120 MHz, limited by the state into the command queue write ("Lookup engine out of context"). |
 | Receive logic's core side misses its unit target on one seed | 134.4, 138.1 and 99.7 MHz against 120 MHz, the miss on the collector's intake ("Core-clock handshakes between blocks"). |
-| Variant B's hash region misses its unit target | 111 to 131 MHz on four seeds against 120 MHz, met on one, on the c + d adder into the select of row b ("Out-of-context runs of the BLAKE2s lane and the variant B hash region"). B's lane now fits the region (67% of its LUTs), but its 32 message RAMs have no fixed sites (design review B2), and B has not been placed at full size. The rebuilt lane has not been through a design review (B1 to B4 come from checking it against its documents). |
+| Variant B's hash region misses its unit target | 106.7 to 123.7 MHz on four seeds against 120 MHz, met on one, on the c + d adder into the select of row b ("Out-of-context runs of the BLAKE2s lane and the variant B hash region"). B's lane now fits the region (67% of its LUTs), but its 32 message RAMs have no fixed sites (design review B2), and B has not been placed at full size. The rebuilt lane has not been through a design review (B1 to B4 come from checking it against its documents). |
 | Seeds, bitstream of a timed image and shell-lock comparison of the full design not run | They need a routed full design with regions. |
-| Staging read port has no register at either end | The lane's address is logic and the staging RAM's output has no register, so the read runs from lane logic through the RAM to the lane in one cycle. |
 | Gate-level smoke test slow and A only | 85 minutes, 68 of them in Verilator's C++ build, so it runs in the release tests and not in CI. Variant B's netlist has not run. |
 | Models not rerun | Both protocol models passed before the engine was pipelined further, and have not been run on the engine as it now is. The pipeline model with clearing took 188 s against the five-minute limit ("Engine protocol models"). One planted protocol fault is not caught: a result register loaded while a commit is pending cannot be reached with three requests in the pipeline model. |
 | Latency bound holds only without sequence gaps | Each lost result takes about 0.37 us of the return link, so a gap of N numbers delays later results by up to N x 0.37 us (design review V4, covered by scenario v4_gap_latency). |

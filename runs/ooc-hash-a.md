@@ -282,3 +282,75 @@ the 20 come out wrong. The committed lane and the rework pass it at 256 and
 Not checked: the rework was not run in the top-level testbench. Hold time
 was not reviewed. We made no run with a lower fill or with one rectangle per
 lane, and none of the full device.
+
+## Staging read port registered
+
+The staging RAMs now drive `rd_data` from their output register, and the
+lane drives `rd_addr` from a flop, so a word comes back two core cycles
+after its address. The lane decides its addresses three cycles ahead of the
+words, from cycle 64 of the slot before, and moves on to the next block in
+cycle 63 instead of 65. The digest hold moved from cycle 1 of the next slot
+to cycle 64, where no word is on its way, an idle lane starts a chunk in
+cycle 64 of an empty slot, and a release takes 9 cycles instead of 7. The
+round loop, the schedule window and the feed-forward are not touched. We
+first also took the word into a 64-bit register at the lane's input
+(`staging_word`), with the addresses four cycles ahead and the hold in
+cycle 63.
+
+Every run used `make unit UNIT=hash_region REGION=hash UNIT_MHZ=120
+VARIANT=A`, each form in a clean export of the tree. Because the first four
+seeds of the committed form came out below those of the lane before, we also
+ran seeds 5 to 8 of both, the lane before on the current tree, whose SHA-256
+lane is that of d77903a.
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Seed 5 | Seed 6 | Seed 7 | Seed 8 | LUTs | FFs | router2 passes |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| before (d77903a) | 125.58 | 125.28 | 117.08 | 124.21 | 112.28 | 112.89 | 123.40 | 125.94 | 19,637 | 11,240 | 19 to 43 |
+| with a register at the lane's input | 123.52 | 115.82 | 110.66 | 120.51 | | | | | 19,671 | 11,832 | 17 to 27 |
+| registered port, committed | 118.37 | 123.64 | 126.47 | 107.52 | 119.18 | 123.30 | 122.68 | 123.67 | 19,707 | 11,320 | 19 to 47 |
+
+Seeds 1 to 4 of the first row are those of the section above. Figures in
+MHz after routing, LUTs and FFs as `TRELLIS_COMB` and `TRELLIS_FF` in
+nextpnr's count.
+
+Every failing seed of both new forms fails in the round loop, from `e`
+through `Sigma1` or `Ch` and the carry-save stages into the adder of `a`,
+which the change does not touch. The worst, seed 4 of the committed form,
+spreads that path over 15 columns:
+
+```
+clk-to-q  0.40  0.40 g_lane[6].u_lane.e_TRELLIS_FF_Q_24.Q
+routing   2.32  2.71 g_lane[6].u_lane.e[8] (51,57) -> (54,56)
+routing   1.93  5.16 g_lane[6].u_lane.e_next_..._D[3] (54,56) -> (65,59)
+routing   1.10  8.50 g_lane[6].u_lane.a_next_CCU2C_S1_14_B1 (66,56) -> (61,55)
+ERROR: Max frequency for clock 'clk': 107.52 MHz (FAIL at 120.00 MHz)
+```
+
+Over the eight seeds both forms meet 120 MHz on five, with a mean of
+120.6 MHz for the committed form and 120.8 MHz for the lane before. The
+committed form's slowest seed is lower (107.52 against 112.28 MHz), and its
+first four seeds alone looked worse than they are. We read the region as
+unchanged within the seed-to-seed spread, which is larger than either
+difference, and A stays where it was: 120 MHz on most seeds, and the 90 MHz
+core clock with 19% or more to spare on every seed.
+
+The input register did not help A and cost B much (record of the BLAKE2s
+lane), so it is not used. In these unit runs `rd_data` and `rd_addr` are
+ports that nextpnr leaves unrouted, so the runs say nothing of the read path
+itself.
+
+The hash region test passes at 256 and 4,096 bytes (58 passed, 0 failed)
+with a staging model of two read cycles, and fails with a model of one or of
+three cycles (16 and 18 of 58 checks failed). With the hold put back in
+cycle 0 it fails too (3 digests wrong), so the bench reaches the hold. A
+single-lane bench measured `free_valid` at 66 B - 45 cycles and the digest
+at 66 (B + 1) + 7 from an idle lane, two cycles later than before, and
+4,290 cycles from digest to digest for chunks back to back, as before.
+
+The rework that spreads the feed-forward over four rounds (section above) was
+not taken up again. It was slower in every form we ran, and it holds the lane
+in cycle 65, where a staging word is now on its way.
+
+Not checked: no full-size run was made with the registered port, so the
+routed delay of the read path in the device is unknown. Hold time was not
+reviewed, and the lane was not placed alone.

@@ -262,3 +262,72 @@ out as Verilog, on the DP16KD model of the test tree) passed the hash region
 test, 58 passed and 0 failed, with no planted fault run to show that this
 check can fail. No top-level run at 4,096 bytes and no top-level run in
 Icarus was made with the committed lane.
+
+## Staging read port registered
+
+The staging RAMs now drive `rd_data` from their output register, and the
+lane drives `rd_addr` from a flop, so a word comes back two core cycles
+after its address. The loader therefore writes the message RAM from count 3
+to 18 instead of 1 to 16, a block takes 19 cycles instead of 17, and a
+release copies its fingerprint in 9 cycles instead of 7. The pipeline is not
+touched. We first also took the word into a 64-bit register at the lane's
+input, so that the loader's write data would leave a flop too, and the
+loader wrote from count 4 to 19.
+
+Both forms ran with `make unit UNIT=hash_region REGION=hash UNIT_MHZ=120
+VARIANT=B`, seeds 1 to 4 side by side, each in a clean export of the tree.
+The first row is the committed lane of the section above.
+
+| RTL | Seed 1 | Seed 2 | Seed 3 | Seed 4 | LUTs | FFs | router2 passes | wire length after placement |
+|---|---|---|---|---|---|---|---|---|
+| before (24bb64e) | 131.48 | 117.22 | 111.16 | 114.57 | 20,137 | 17,632 | 55 to 107 | 168,000 to 175,000 |
+| with a register at the lane's input | 93.66 | 93.90 | 98.37 | stopped | 20,094 | 18,224 | 107 to 129 | 180,000 to 189,000 |
+| registered port, committed | 123.70 | 106.71 | 109.52 | 108.03 | 20,133 | 17,712 | 64 to 82 | 167,000 to 175,000 |
+
+With the input register the region routed badly. router2 needed 107 to 129
+passes, the routed Fmax fell 40 to 50 MHz below the placement's estimate
+(143.86 MHz placed on seed 1), and seed 4 still had 3,785 overused wires
+after 56 passes when we stopped it. The worst paths lay in three different
+parts of the lane, each with one net routed far beyond its distance:
+
+```
+routing   5.44  5.83 g_lane[2].u_lane.s1_b[45] (116,76) -> (115,68)
+routing   4.21  7.40 g_lane[0].u_lane.enter (41,86) -> (44,85)
+routing   7.74  8.14 g_lane[6].u_lane.half2_copy[5] (47,49) -> (49,52)
+```
+
+In these unit runs `rd_data` is a port that nextpnr leaves unrouted, so the
+register adds 512 routed nets and 592 flip-flops that the other two forms do
+not have, and the placement's wire length grew by about 7%. Part of that
+cost would be paid in the full device anyway, where the port's nets are
+routed in every form. We did not keep the register, because the output
+register of the block RAM already starts the long wire at a flop and only
+the loader's byte select (one LUT) follows it.
+
+The committed form meets 120 MHz on seed 1 only, as before, and every seed
+fails on the `c + d` chain into the select of row `b`, as in the section
+above, with one net of 3.0 to 5.8 ns:
+
+```
+routing   5.82  8.13 g_lane[0].u_lane.c_round[97] (47,57) -> (49,55)
+ERROR: Max frequency for clock 'clk': 106.71 MHz (FAIL at 120.00 MHz)
+routing   3.75  8.96 g_lane[5].u_lane.s1_b_..._C[2] (121,68) -> (121,72)
+ERROR: Max frequency for clock 'clk': 108.03 MHz (FAIL at 120.00 MHz)
+```
+
+The logic of that path did not change, and the flop count grew by 80 (the
+address registers), so we read the lower figures on seeds 2 to 4 as the
+seed-to-seed spread this region has shown before, not as a cost of the
+change. Four seeds cannot show that, and we ran no more for B.
+
+The hash region test passes at 256 and 4,096 bytes (58 passed, 0 failed)
+with a staging model of two read cycles, and fails with a model of one or
+of three cycles (16 and 18 of 58 checks failed). The loader's counts were measured in a
+single-lane bench: `free_valid` 84 B - 123 cycles, the digest 84 B + 26
+(5,253 and 5,402 at 4,096 bytes), one cycle more when the chunk waits for its
+phase.
+
+Not checked: the read path from the staging RAM to the loader is not part
+of these runs, and no full-size run was made with it, so its routed delay in
+the device is unknown. Hold time was not reviewed, and the lane was not
+placed alone.
