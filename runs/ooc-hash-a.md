@@ -351,6 +351,17 @@ The rework that spreads the feed-forward over four rounds (section above) was
 not taken up again. It was slower in every form we ran, and it holds the lane
 in cycle 65, where a staging word is now on its way.
 
+On a clean export of ffa9846, which holds this change, `tests/run.sh unit`
+gave 13 passed and 0 failed (the staging test in both forms included),
+`VARIANT=A` and `VARIANT=B tests/run.sh top` 41 passed and 0 failed each,
+and `make lint` was clean. The full-rate scenario with 4,096-byte chunks
+(`VARIANT=A PAYLOAD_BYTES=4096 tests/run.sh top
+tests/cases/full_rate.yaml`) passed its 270 checks at 1.000 of the pacing
+limit, with a worst latency of 53.6 us against 53.5 us before and 51.5 us
+on average. A lane that starts idle now gives its digest two core cycles
+(22 ns) later, at 66 (B + 1) + 7 against 66 (B + 1) + 5, which moves the
+rounded worst figure. Chunks back to back take as long as before.
+
 Not checked: no full-size run was made with the registered port, so the
 routed delay of the read path in the device is unknown. Hold time was not
 reviewed, and the lane was not placed alone.

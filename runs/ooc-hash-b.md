@@ -327,6 +327,17 @@ single-lane bench: `free_valid` 84 B - 123 cycles, the digest 84 B + 26
 (5,253 and 5,402 at 4,096 bytes), one cycle more when the chunk waits for its
 phase.
 
+On a clean export of ffa9846, which holds this change, `tests/run.sh unit`
+gave 13 passed and 0 failed (the staging test in both forms included),
+`VARIANT=A` and `VARIANT=B tests/run.sh top` 41 passed and 0 failed each,
+and `make lint` was clean. The full-rate scenario with 4,096-byte chunks
+(`VARIANT=B PAYLOAD_BYTES=4096 tests/run.sh top
+tests/cases/full_rate.yaml`) passed its 270 checks at 1.000 of the pacing
+limit, with a worst latency of 65.8 us against 65.7 us before and 63.6 us on average. A chunk's
+digest now comes two core cycles (22 ns) later (84 B + 26 against 84 B + 24
+from an idle lane), which moves the rounded worst figure. A block still
+takes 84 cycles.
+
 Not checked: the read path from the staging RAM to the loader is not part
 of these runs, and no full-size run was made with it, so its routed delay in
 the device is unknown. Hold time was not reviewed, and the lane was not
