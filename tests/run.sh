@@ -426,7 +426,7 @@ run_engine() {
     sources=$(ls rtl/engine/*.sv 2> /dev/null | grep -v '_pkg\.sv$')
     if [[ -z $sources ]] || ! "${VERILATOR_SIM[@]}" --top-module engine_tb -GCLEAR_BUCKETS=64 -Mdir "$dir/obj" \
             tests/tb/tb_log.sv rtl/mildew_pkg.sv rtl/engine/*_pkg.sv rtl/common/*.sv $sources \
-            tests/unit/engine_tb.sv > "$out/engine-$variant-build.log" 2>&1; then
+            tests/unit/result_port_rules.sv tests/unit/engine_tb.sv > "$out/engine-$variant-build.log" 2>&1; then
         fail "engine-$variant-build" "see $out/engine-$variant-build.log"
         tail -n 20 "$out/engine-$variant-build.log"
         return

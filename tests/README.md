@@ -28,7 +28,7 @@ A listed miss in `known_issues.md` still runs and is printed, but does not fail 
 | `tb/mildew_tb.sv` | `mildew_top` | the controller on the receive pairs, SPI, index images in the SDRAM models | `python3 -m tests.model check` |
 | `tb/mildew_tb.sv` with `tb/receive_path/` | receive link, hash region and the framer's status path | as above | `python3 -m tests.model requests` |
 | `tb/mildew_tb.sv` with `TB_GATE` | variant A's netlist from `make synth` with 256-byte chunks and `CLEAR_BUCKETS` of 64, written out by Yosys | as above | `python3 -m tests.model check` |
-| `unit/engine_tb.sv` | `lookup_engine` | the request stream of the scenario, and a behavioural SDRAM controller on the core-side port | `python3 -m tests.model check` |
+| `unit/engine_tb.sv` | `lookup_engine` | the request stream of the scenario, and a behavioural SDRAM controller on the core-side port | `python3 -m tests.model check`, and `unit/result_port_rules.sv` bound into the engine: a result word not taken is offered again unchanged in the next cycle |
 | `unit/hash_region_tb.sv` | `hash_region` of either variant | staging RAM models with random digest back-pressure | digests from the model |
 | `unit/entry_code_tb.sv` | `entry_code_pkg`, `cache_bank` | entries with single and double errors, counts, orders | model vectors |
 | `unit/spi_regs_tb.sv` | `spi_regs` | SPI transfers at 10 MHz | the register map |
