@@ -195,3 +195,35 @@ scenario logs for their results. The run took 30 min with two jobs.
 Not run for B: the other scenarios with 4,096-byte chunks, its hash lanes at
 4,096 bytes (`unit-hash-B-4096`) and any gate-level run, since the gate mode
 synthesizes variant A only.
+
+## Release modes on ffa9846
+
+These runs test commit ffa9846, the first with the engine's result port in
+six 64-bit words, the SDRAM controller's readies as flops and the staging
+read port registered at both ends. Each ran in a clean export of that commit
+with at most six jobs of our own, beside two to four place-and-route runs
+(load average 7 to 14 on 15 cores). Commit 18c3631 adds run records only.
+
+| Run | Result | Time |
+|---|---|---|
+| `VARIANT=A tests/run.sh four-state rtl` | passed, every output pin sampled 2,500 times after reset, none unknown (32,500 passed, 0 failed) | 11 min |
+| `VARIANT=B tests/run.sh four-state rtl` | passed, 32,500 passed, 0 failed | 14 min |
+| `tests/run.sh gate` | failed before simulation, no plant point (below) | 6 min |
+
+The gate mode synthesized variant A (39,655 LUT4, 37,408 flip-flops, 125
+DP16KD, 3,040 CCU2C) and wrote it out as one flat module, and then stopped:
+
+```
+DP16KD x 36: DATA_WIDTH_A=18 DATA_WIDTH_B=18 REGMODE_A=NOREG REGMODE_B=OUTREG RESETMODE=SYNC WRITEMODE_A=NORMAL WRITEMODE_B=NORMAL
+DP16KD x 89: DATA_WIDTH_A=36 DATA_WIDTH_B=36 REGMODE_A=NOREG REGMODE_B=NOREG RESETMODE=ASYNC
+no LUT of the engine's verdict logic to plant a fault in
+0 passed, 1 failed
+```
+
+The mode plants its fault in the first LUT that Yosys names after
+`engine.out_verdict`. Since the engine of 9db11a8 the verdict reaches the
+result only through the result register, `out_verdict` feeds the counter
+events alone, and the netlist names just its 25 flip-flops after it. The
+netlist itself was therefore never simulated, and `gate` is a listed miss.
+The 32 staging blocks now show up with their output register on, beside the
+four of the crossing FIFOs.
