@@ -208,6 +208,7 @@ with at most six jobs of our own, beside two to four place-and-route runs
 |---|---|---|
 | `VARIANT=A tests/run.sh four-state rtl` | passed, every output pin sampled 2,500 times after reset, none unknown (32,500 passed, 0 failed) | 11 min |
 | `VARIANT=B tests/run.sh four-state rtl` | passed, 32,500 passed, 0 failed | 14 min |
+| `VARIANT=A tests/run.sh coverage` | passed, 97.6% of RTL lines (2,656 of 2,721) against 90%, and all 40 short scenarios passed their checks | 20 min |
 | `tests/run.sh gate` | failed before simulation, no plant point (below) | 6 min |
 
 The gate mode synthesized variant A (39,655 LUT4, 37,408 flip-flops, 125
@@ -227,3 +228,9 @@ events alone, and the netlist names just its 25 flip-flops after it. The
 netlist itself was therefore never simulated, and `gate` is a listed miss.
 The 32 staging blocks now show up with their output register on, beside the
 four of the crossing FIFOs.
+
+Coverage of A rose from 97.1% at aae2fbe (2,220 of 2,286 lines) with the
+larger engine. The lookup engine misses 15 of its 849 lines, the receive
+aligner 17 of 261 and the SHA-256 lane 17 of 216. The staging RAMs' block
+RAM branch sits behind `SYNTHESIS` and is not counted here, because the RTL
+simulation uses the behavioural RAM.
