@@ -229,8 +229,32 @@ netlist itself was therefore never simulated, and `gate` is a listed miss.
 The 32 staging blocks now show up with their output register on, beside the
 four of the crossing FIFOs.
 
-Coverage of A rose from 97.1% at aae2fbe (2,220 of 2,286 lines) with the
-larger engine. The lookup engine misses 15 of its 849 lines, the receive
+Coverage of A was 97.1% at aae2fbe (2,220 of 2,286 lines). The lookup engine misses 15 of its 849 lines, the receive
 aligner 17 of 261 and the SHA-256 lane 17 of 216. The staging RAMs' block
 RAM branch sits behind `SYNTHESIS` and is not counted here, because the RTL
 simulation uses the behavioural RAM.
+
+### Hold rule of the result port
+
+No test checked that the engine keeps a result word in place while the
+framer does not take it. The engine bench only checks `res_first` against
+the word count and the zero bytes of word 5, and the top level checks whole
+results, which a word changed during a stall need not spoil. The bench now
+binds `tests/unit/result_port_rules.sv` into the engine. It takes the rule
+from the interface specification ("Internal unit ports") and fails if a word
+offered and not taken is gone or changed in the next cycle, except in a core
+reset and the three cycles after it, since the engine takes its reset a
+cycle late.
+
+| Run (engine mode, variant A) | Result |
+|---|---|
+| ffa9846 with the check, all 40 scenarios | 41 passed, 0 failed, 7,384 stalled cycles checked (at least 2 a scenario) |
+| the same with `word_advance` ignoring `res_ready` | smoke 54 failed, r12_ordering_stalls 93 failed |
+
+```
+FAIL testbench at 9.716 us: result port: word changed while not taken, 0 38ede6d11d2df666 to 0 8fb1cd5e2c5aa764
+FAIL testbench at 11.083 us: result word 5 does not end in two zero bytes
+```
+
+On that fault the older word checks fail as well. The check runs wherever
+the engine mode runs, CI included, and not in the top-level builds.
