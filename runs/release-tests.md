@@ -210,6 +210,7 @@ with at most six jobs of our own, beside two to four place-and-route runs
 | `VARIANT=B tests/run.sh four-state rtl` | passed, 32,500 passed, 0 failed | 14 min |
 | `VARIANT=A tests/run.sh coverage` | passed, 97.6% of RTL lines (2,656 of 2,721) against 90%, and all 40 short scenarios passed their checks | 20 min |
 | `tests/run.sh gate` | failed before simulation, no plant point (below) | 6 min |
+| `tests/run.sh gate` with the plant point on the result word select | passed, clean netlist 82 passed and 0 failed, planted run 15 checks failed as it must | 29 min, synthesis reused |
 
 The gate mode synthesized variant A (39,655 LUT4, 37,408 flip-flops, 125
 DP16KD, 3,040 CCU2C) and wrote it out as one flat module, and then stopped:
@@ -225,7 +226,26 @@ The mode plants its fault in the first LUT that Yosys names after
 `engine.out_verdict`. Since the engine of 9db11a8 the verdict reaches the
 result only through the result register, `out_verdict` feeds the counter
 events alone, and the netlist names just its 25 flip-flops after it. The
-netlist itself was therefore never simulated, and `gate` is a listed miss.
+netlist itself was therefore never simulated by the mode as committed.
+
+We moved the plant point to the first LUT named after `engine.word_data`,
+the select of the result words, and changed nothing else. In a copy of the
+export with that one line, reusing the synthesis above, the clean netlist
+passed the smoke scenario and the planted run failed on every result:
+
+```
+plant point: output \engine.word_data [33] of \engine.word_data_LUT4_Z
+82 passed, 0 failed
+FAIL frame f0: got seq 1002 new flags[fp_valid] block 0x40020000 tenant 0, want seq 1000 new flags[fp_valid] block 0x40000000 tenant 0; ...
+the planted fault was caught: 15 failed checks
+```
+
+Bit 33 of a result word is bit 1 of the sequence number in word 0, a
+fingerprint bit in words 1 to 4 and bit 17 of the block address in word 5. The fix is in `tests/run.sh` now, and
+`gate` was listed as a known miss only until then. The C++ build took 27 min
+with four jobs this time (68 min on 65ecd62), and the two simulations 1.7
+min side by side.
+
 The 32 staging blocks now show up with their output register on, beside the
 four of the crossing FIFOs.
 
@@ -241,7 +261,7 @@ framer does not take it. The engine bench only checks `res_first` against
 the word count and the zero bytes of word 5, and the top level checks whole
 results, which a word changed during a stall need not spoil. The bench now
 binds `tests/unit/result_port_rules.sv` into the engine. It takes the rule
-from the interface specification ("Internal unit ports") and fails if a word
+from *Interface of the fingerprint engine* ("Internal unit ports") and fails if a word
 offered and not taken is gone or changed in the next cycle, except in a core
 reset and the three cycles after it, since the engine takes its reset a
 cycle late.

@@ -4,4 +4,3 @@ A test listed here still runs and its failure is still printed, but it does not 
 
 | Test | Reason |
 |---|---|
-| `gate` | The planted fault goes into the first LUT named after `engine.out_verdict`, and since 9db11a8 the netlist has no such LUT (only its flip-flops), so the mode stops before it builds the netlist's simulation (run record "Release tests", section "Release modes on ffa9846"). |
