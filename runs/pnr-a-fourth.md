@@ -6,9 +6,9 @@ router2 levelled off between about 6,000 and 19,000 overused wires. These
 runs find the cause and route variant A with the engine, the hash lanes and
 the shell in their regions.
 
-All runs place the netlist of a459d33 (variant A, `PAYLOAD_BYTES` 4096,
-39,826 LUT4, 37,240 flip-flops after synthesis) with `--placer static
---router router2`, on a machine shared with out-of-context runs and tests
+Runs a to k place the netlist of a459d33 (variant A, `PAYLOAD_BYTES` 4096,
+39,826 LUT4, 37,240 flip-flops after synthesis), and the later runs the
+netlists named, with `--placer static --router router2` unless named, on a machine shared with out-of-context runs and tests
 (load average 15 to 30 on 15 cores). Runs a to f and i to k ran the
 nextpnr command of `make pnr` by hand with `--router2-heatmap`, which only
 writes the congestion tables, and the floorplan named. Runs g and h are
@@ -26,6 +26,7 @@ a459d33, run h with the floorplan change named.
 | g | c66c155 (as c, cells moved back into their regions, receive resets with the receiver) | 1 | fell to 29 at pass 319, rose to 4,274 at pass 471, stopped |
 | h | as g, tag and count RAMs one site apart | 2 | 543 at pass 30, 6,759 at pass 59, stopped |
 | i, j, k | as g, collector band from column 39 | 1, 2, 3 | 3,649, 2,832 and 2,644 at pass 15 (run c: 1,046), stopped |
+| l to u | later netlists, see "The current engine at full size" | | did not route |
 
 ## Cause: the digest nets met on the lower shell's edge
 
@@ -172,6 +173,40 @@ were placed in the collector band and the engine's region. The crossing
 check's counter-snapshot misses run into such cells. Taking the block from
 the synthesized cell's own hierarchy would be more faithful, and has not
 been done.
+
+## The current engine at full size
+
+Between these runs the engine's wide controls got copies of at most 48 loads
+each and its result leaves as six 64-bit words (9db11a8, 9bf1bc8), the SDRAM
+controller's readies became flip-flops (14ef327), and the staging read port
+was registered at both ends (ffa9846). These netlists were placed with the
+floorplan of c66c155. None of them routed. Router2 fell to its lowest count
+near pass 20 and then climbed, while run c of a459d33 kept falling:
+
+| Run | Netlist | Seed | Pass 10 | Pass 20 | Pass 30 | Last |
+|---|---|---|---|---|---|---|
+| c | a459d33 | 1 | 3,030 | 441 | 160 | 0 (137) |
+| l | 9db11a8 | 1 | 5,104 | 3,193 | - | 7,844 (28) |
+| m | 9db11a8 | 2 | 4,865 | 2,784 | 9,283 | 9,283 (30) |
+| n | 9db11a8 | 3 | 4,529 | 2,427 | 5,682 | 6,608 (31) |
+| q | ffa9846 | 1 | 3,343 | 1,188 | 1,748 | 9,784 (43) |
+| r | ffa9846 | 2 | 3,205 | 1,671 | 3,242 | 10,060 (38) |
+| s | ffa9846 | 3 | 3,309 | 1,166 | 1,659 | 4,524 (38) |
+| t | ffa9846 | 4 | 3,710 | 1,719 | 3,580 | 6,181 (34) |
+| u | ffa9846 | 5 | 3,336 | 1,349 | 2,024 | 4,996 (37) |
+
+The placement estimates of the core clock rose from 44 to 47 MHz (a459d33)
+to 63 to 65 MHz (9db11a8) and 54 to 56 MHz (ffa9846). Router2's congestion
+table of run r after pass 30 puts the overuse in the left half of the
+engine's region, columns 24 to 72 of rows 8 to 47, on the engine's result
+and commit nets (first-hit block copies, reorder buffer read entries,
+install flags, result load and word select, bank 1's write register). In
+run c these nets had few overused wires. The result's word multiplexer,
+which the result framer's shift register used to do in the upper shell, now
+sits with them in the engine's crowded middle. Two runs with nextpnr's
+analytic placer at a maximum density of 0.7 (runs o and p, netlists of
+9db11a8 and a459d33) started with twice the overuse of the static placer
+(19,900 after 7 passes) and were stopped.
 
 ## What was not run
 
