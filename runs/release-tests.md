@@ -209,6 +209,7 @@ with at most six jobs of our own, beside two to four place-and-route runs
 | `VARIANT=A tests/run.sh four-state rtl` | passed, every output pin sampled 2,500 times after reset, none unknown (32,500 passed, 0 failed) | 11 min |
 | `VARIANT=B tests/run.sh four-state rtl` | passed, 32,500 passed, 0 failed | 14 min |
 | `VARIANT=A tests/run.sh coverage` | passed, 97.6% of RTL lines (2,656 of 2,721) against 90%, and all 40 short scenarios passed their checks | 20 min |
+| `VARIANT=B tests/run.sh coverage` | passed, 98.1% of RTL lines (2,672 of 2,724) against 90%, and all 40 short scenarios passed their checks | 22 min |
 | `tests/run.sh gate` | failed before simulation, no plant point (below) | 6 min |
 | `tests/run.sh gate` with the plant point on the result word select | passed, clean netlist 82 passed and 0 failed, planted run 15 checks failed as it must | 29 min, synthesis reused |
 
@@ -249,9 +250,11 @@ min side by side.
 The 32 staging blocks now show up with their output register on, beside the
 four of the crossing FIFOs.
 
-Coverage of A was 97.1% at aae2fbe (2,220 of 2,286 lines). The lookup engine misses 15 of its 849 lines, the receive
-aligner 17 of 261 and the SHA-256 lane 17 of 216. The staging RAMs' block
-RAM branch sits behind `SYNTHESIS` and is not counted here, because the RTL
+Coverage of A was 97.1% at aae2fbe (2,220 of 2,286 lines) and of B 97.8%
+at 073e6b5 (2,249 of 2,299). The lookup engine misses 15 of its 849 lines
+with A and 21 with B, the receive aligner 17 of 261 with either, and the
+SHA-256 lane 17 of 216, while B's BLAKE2s lane has every line covered. The
+staging RAMs' block RAM branch sits behind `SYNTHESIS` and is not counted here, because the RTL
 simulation uses the behavioural RAM.
 
 ### Hold rule of the result port
