@@ -212,6 +212,7 @@ with at most six jobs of our own, beside two to four place-and-route runs
 | `VARIANT=B tests/run.sh coverage` | passed, 98.1% of RTL lines (2,672 of 2,724) against 90%, and all 40 short scenarios passed their checks | 22 min |
 | `tests/run.sh gate` | failed before simulation, no plant point (below) | 6 min |
 | `tests/run.sh gate` with the plant point on the result word select | passed, clean netlist 82 passed and 0 failed, planted run 15 checks failed as it must | 29 min, synthesis reused |
+| `tests/run.sh gate` on 14ec5c0, which carries that change, with its own synthesis | passed, clean netlist 82 passed and 0 failed, planted run 15 checks failed | 36 min |
 
 The gate mode synthesized variant A (39,655 LUT4, 37,408 flip-flops, 125
 DP16KD, 3,040 CCU2C) and wrote it out as one flat module, and then stopped:
@@ -242,10 +243,13 @@ the planted fault was caught: 15 failed checks
 ```
 
 Bit 33 of a result word is bit 1 of the sequence number in word 0, a
-fingerprint bit in words 1 to 4 and bit 17 of the block address in word 5. The fix is in `tests/run.sh` now, and
-`gate` was listed as a known miss only until then. The C++ build took 27 min
-with four jobs this time (68 min on 65ecd62), and the two simulations 1.7
-min side by side.
+fingerprint bit in words 1 to 4 and bit 17 of the block address in word 5.
+The change went into commit 14ec5c0, and `gate` was a listed miss only
+until then. A clean export of 14ec5c0 then ran the whole mode, synthesis
+included, with the same netlist, plant point and figures. There the
+synthesis took 6 min, Verilator and the C++ build 29 min with four jobs
+(68 min for the build alone on 65ecd62), and the two simulations 1.6 min
+side by side.
 
 The 32 staging blocks now show up with their output register on, beside the
 four of the crossing FIFOs.
@@ -254,8 +258,8 @@ Coverage of A was 97.1% at aae2fbe (2,220 of 2,286 lines) and of B 97.8%
 at 073e6b5 (2,249 of 2,299). The lookup engine misses 15 of its 849 lines
 with A and 21 with B, the receive aligner 17 of 261 with either, and the
 SHA-256 lane 17 of 216, while B's BLAKE2s lane has every line covered. The
-staging RAMs' block RAM branch sits behind `SYNTHESIS` and is not counted here, because the RTL
-simulation uses the behavioural RAM.
+staging RAMs' block RAM branch sits behind `SYNTHESIS` and is not counted
+here, because the RTL simulation uses the behavioural RAM.
 
 ### Hold rule of the result port
 
@@ -264,15 +268,16 @@ framer does not take it. The engine bench only checks `res_first` against
 the word count and the zero bytes of word 5, and the top level checks whole
 results, which a word changed during a stall need not spoil. The bench now
 binds `tests/unit/result_port_rules.sv` into the engine. It takes the rule
-from *Interface of the fingerprint engine* ("Internal unit ports") and fails if a word
-offered and not taken is gone or changed in the next cycle, except in a core
-reset and the three cycles after it, since the engine takes its reset a
-cycle late.
+from *Interface of the fingerprint engine* ("Internal unit ports") and
+fails if a word offered and not taken is gone or changed in the next cycle,
+except in a core reset and the three cycles after it, since the engine takes
+its reset a cycle late.
 
 | Run (engine mode, variant A) | Result |
 |---|---|
 | ffa9846 with the check, all 40 scenarios | 41 passed, 0 failed, 7,384 stalled cycles checked (at least 2 a scenario) |
 | the same with `word_advance` ignoring `res_ready` | smoke 54 failed, r12_ordering_stalls 93 failed |
+| clean export of 14ec5c0, with the check committed | 41 passed, 0 failed, the same 7,384 stalled cycles, 3.7 min with two jobs |
 
 ```
 FAIL testbench at 9.716 us: result port: word changed while not taken, 0 38ede6d11d2df666 to 0 8fb1cd5e2c5aa764
