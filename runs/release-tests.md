@@ -200,8 +200,9 @@ synthesizes variant A only.
 
 These runs test commit ffa9846, the first with the engine's result port in
 six 64-bit words, the SDRAM controller's readies as flops and the staging
-read port registered at both ends. Each ran in a clean export of that commit
-with at most six jobs of our own, beside two to four place-and-route runs
+read port registered at both ends. Each ran in a clean export of that commit,
+or of 14ec5c0 where the table says so (same RTL, test changes only), with at
+most six jobs of our own, beside two to four place-and-route runs
 (load average 7 to 14 on 15 cores). Commit 18c3631 adds run records only.
 
 | Run | Result | Time |
