@@ -8,7 +8,7 @@ changes, and the budgets) and reported only faults they could show with a
 failing case. A second review of the plan found five more faults, S1 to S5.
 A third review, of the design as its documents then stood, found nine more,
 V1 to V9. The first full-size runs then forced changes to the floorplan,
-F1 to F6, and the rebuilt BLAKE2s lane of variant B brought B1 to B4.
+F1 to F7, and the rebuilt BLAKE2s lane of variant B brought B1 to B4.
 None of these has been through a review yet. The B rows come from checking
 the lane against its documents, simulation and the runs named.
 
@@ -517,6 +517,24 @@ floorplan and, in B1 to B4, variant B's lane.
        hierarchy. The collector's band and the engine's region overlap the
        blocks concerned, which limits the effect.
      - not yet covered
+   * - F7
+     - Routing of the full device has little margin. With the netlist of
+       a459d33 one seed of three routed. With the engine's wide-load copies
+       and result words (9db11a8) and the later shell changes, no seed of
+       eight routed, and the same shell changes with the earlier engine
+       climbed again on four seeds after falling as far as 35 overused
+       wires. Router2 falls to a few hundred or thousand
+       overused wires by pass 20 to 30 and then climbs, with the overuse in
+       the left half of the engine's region on its result, commit and
+       recency nets, next to the tag and count RAMs.
+     - high (the current design cannot be routed)
+     - Open. The wire demand of the engine's middle must fall or spread:
+       for example the control RAMs nearer the centre with the bank chain
+       laid out round them, fewer copies where a net stays inside one
+       area, or the result's word multiplexer back beside the result
+       framer. Each change has to be judged on several seeds at full size.
+     - run record *Fourth full-size place and route of variant A*, runs g
+       and l to y
    * - B1
      - A 4,096-byte chunk takes 5,400 cycles in the rebuilt lane: 84 a block
        (80 for the rounds, then a feed-forward half and a load half) and 24

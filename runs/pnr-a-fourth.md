@@ -26,7 +26,7 @@ a459d33, run h with the floorplan change named.
 | g | c66c155 (as c, cells moved back into their regions, receive resets with the receiver) | 1 | fell to 29 at pass 319, rose to 4,274 at pass 471, stopped |
 | h | as g, tag and count RAMs one site apart | 2 | 543 at pass 30, 6,759 at pass 59, stopped |
 | i, j, k | as g, collector band from column 39 | 1, 2, 3 | 3,649, 2,832 and 2,644 at pass 15 (run c: 1,046), stopped |
-| l to u | later netlists, see "The current engine at full size" | | did not route |
+| l to y | later netlists, see "The current engine at full size" | | did not route |
 
 ## Cause: the digest nets met on the lower shell's edge
 
@@ -208,8 +208,27 @@ analytic placer at a maximum density of 0.7 (runs o and p, netlists of
 9db11a8 and a459d33) started with twice the overuse of the static placer
 (19,900 after 7 passes) and were stopped.
 
+Runs v to y take the netlist of ffa9846 with the engine, the result framer
+and the top level of a459d33, so that only the shell changes remain
+(netlist of 39,802 LUT4 and 37,373 flip-flops). They fall as run c did to
+pass 30 and then climb as well, so the shell changes and the pre-route step
+are not the whole cause, and the margin of run c was small:
+
+| Run | Seed | Pre-route step | Pass 10 | Pass 20 | Pass 30 | Last |
+|---|---|---|---|---|---|---|
+| v | 1 | yes | 3,017 | 631 | 320 | 3,321 (67) |
+| w | 2 | yes | 3,303 | 930 | 721 | 2,700 (46) |
+| x | 3 | yes | 2,876 | 630 | 276 | 35 at pass 100, 1,128 (189) |
+| y | 1 | no | 3,117 | 880 | 469 | 702 (46) |
+
+Their placement estimates of the core clock were 57.9 to 59.6 MHz, against
+44 to 47 MHz for a459d33, from the registered SDRAM handshakes and the
+receive resets next to the receiver.
+
 ## What was not run
 
-Only seed 1 routed (seeds 2 and 3 were stopped near convergence). The
-crossing check's SDRAM read-data row, a timed image, variant B at full size
-and the shell-lock comparison of A and B were not run.
+Of 25 runs with regions, only run c routed, so the netlist of the current
+commit has no routed image, no routed clock figures and no crossing check.
+The crossing check's SDRAM read-data row, a timed image, variant B at full
+size and the shell-lock comparison of A and B were not run. Runs l to y ran
+on a machine with load averages of 3 to 30.
