@@ -287,3 +287,6 @@ FAIL testbench at 11.083 us: result word 5 does not end in two zero bytes
 
 On that fault the older word checks fail as well. The check runs wherever
 the engine mode runs, CI included, and not in the top-level builds.
+
+`tests/run.sh ci` on a clean export of 14ec5c0 then gave 103 passed and
+0 failed in 25.7 min with two jobs, with no known miss listed.
