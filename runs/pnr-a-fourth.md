@@ -219,7 +219,7 @@ are not the whole cause, and the margin of run c was small:
 | v | 1 | yes | 3,017 | 631 | 320 | 3,321 (67) |
 | w | 2 | yes | 3,303 | 930 | 721 | 2,700 (46) |
 | x | 3 | yes | 2,876 | 630 | 276 | 35 at pass 100, 1,128 (189) |
-| y | 1 | no | 3,117 | 880 | 469 | 702 (46) |
+| y | 1 | no | 3,117 | 880 | 469 | 811 (47) |
 
 Their placement estimates of the core clock were 57.9 to 59.6 MHz, against
 44 to 47 MHz for a459d33, from the registered SDRAM handshakes and the
