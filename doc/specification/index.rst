@@ -930,10 +930,10 @@ Our rule is therefore that every valid/ready handshake between two
 top-level blocks on the core clock is registered on at least one end. Either
 the signal leaves its block straight from a flop, or the receiving block
 takes it into its own flops and passes nothing on to a third block in the
-same cycle. The table gives the state of each handshake. The SDRAM command,
-the write-back words and the result's ready do not follow the rule yet. The
-run record *Core-clock handshakes between blocks* lists every core-clock
-signal between the blocks, with the LUT levels on both sides.
+same cycle. The table gives the state of each handshake. The run record
+*Core-clock handshakes between blocks* lists every core-clock signal between
+the blocks, with the LUT levels on both sides, as they were before the
+result, command and write-back handshakes were registered.
 
 .. list-table:: Core-clock handshakes between blocks
    :header-rows: 1
@@ -954,14 +954,14 @@ signal between the blocks, with the LUT levels on both sides.
      - flops in the collector
      - engine logic, into the collector's flops only
      - collector
-   * - Result, engine to result framer
+   * - Result words, engine to result framer
      - flops in the engine
-     - framer logic, into engine logic
-     - engine for valid and data, neither for ready (open)
+     - two framer flops through one AND gate
+     - both
    * - SDRAM command and write-back words, engine to SDRAM controller
-     - engine logic, also gated by ``sdram_ready``
-     - controller logic, into engine logic
-     - neither (open)
+     - flops in the engine
+     - flops in the controller
+     - both
    * - Fill words and responses, SDRAM controller to engine
      - flops in the controller
      - none

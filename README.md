@@ -47,72 +47,79 @@ changes.
 
 ## Status
 
-The figures below come from commit 1bef822 and the run records named. Later
-commits change documents and run records only.
+The test figures below come from commit ffa9846 and the full-size figures
+from the run records named, each of which names its commit.
 
 Met:
 
 - Both engine protocol models passed, with and without clearing of
-  uncorrectable ways (run record "Engine protocol models", before the
-  engine's latest pipelining). Each counterexample of a planted protocol
-  fault is a scenario in `tests/cases/engine_cex_*`.
+  uncorrectable ways (run record "Engine protocol models", on an earlier
+  engine). Each counterexample of a planted protocol fault is a scenario in
+  `tests/cases/engine_cex_*`.
 - Variant A's whole main path passes the self-checking top-level testbench
   from the pins with 256-byte chunks, and so does variant B: lint, model
   self-test, primitive models, the DP16KD model against Yosys's mapping,
   the unit testbenches, the engine on every scenario, the receive path,
   and the top-level scenarios that CI takes, including every design-review
-  case (`.ci/run` in a clean clone of 1bef822: five steps of five passed,
-  with `make test` at 101 passed, 0 failed).
+  case (`.ci/run` in a clean clone of ffa9846: five steps of five passed,
+  with `make test` at 103 passed, 0 failed).
 - At full length (4,096-byte chunks) through the real pins, both variants
   keep the pacing limit of 600 MB/s with every lookup missing, with a worst
-  latency of 53.5 us for A and 65.7 us for B against 100 us (run record
-  "Release tests"). The RTL line coverage of the short scenarios is 97.1%
-  for A and 97.8% for B, and the four-state runs (Icarus) find no unknown
-  output pin after reset in either variant ("Landing checks", "Release
-  tests"; A's run was repeated on 1bef822 with 32,500 samples, 0 failed).
-- The smoke test passes on variant A's synthesized netlist of 65ecd62 (82
-  checks), and fails as it must with one result-path LUT inverted
-  ("Release tests").
+  latency of 53.6 us for A and 65.8 us for B against 100 us (ffa9846, run
+  records "Out-of-context runs of the SHA-256 lane and the variant A hash
+  region" and "Out-of-context runs of the BLAKE2s lane and the variant B
+  hash region"). The RTL line coverage of the short scenarios is 97.6% for A
+  and 98.1% for B, and the four-state runs (Icarus) find no unknown output
+  pin after reset in either variant (ffa9846, run record "Release tests").
+- The smoke test passes on variant A's synthesized netlist (82 checks on
+  14ec5c0, whose RTL is that of ffa9846), and fails as it must with one LUT
+  of the result word select inverted ("Release tests").
 - Synthesis of both variants and packing for the device, with every port on
   its pin, bank and I/O standard ("Pin probe: pinout and clock cells in
   nextpnr"). The planted-fault table has three judged faults, one in the
   constraints, and CI catches each.
-- Variant A routes at full size without floorplan regions (run a of "Third
-  full-size place and route of variant A", commit af52e2f): the SDRAM clock
-  at 150.4 MHz (125 needed) and the return-link clock at 169.1 MHz (150
-  needed), no hold violation, and the image packs into a bitstream.
-- Out of context, with a third in hand over each clock: the SHA-256 lane and
-  the variant A hash region (120 MHz met on five seeds of eight, 107.5 to
-  126.5 MHz, "Out-of-context runs of the SHA-256 lane and the variant A hash
-  region"),
-  the SDRAM controller (186.5 to 205.7 MHz on four seeds against 167,
-  "Out-of-context timing of the SDRAM controller"), the result framer and
-  SPI registers, the crossing FIFO, and the receive logic's core side (126.4
-  to 141.5 MHz against 120, "Core-clock handshakes between blocks").
+- Variant A routes at full size with the engine, the hash lanes and the
+  shell in their floorplan regions (run c of "Fourth full-size place and
+  route of variant A", netlist of a459d33, floorplan of 97d1fa7, seed 1):
+  the SDRAM clock at 172.98 MHz (125 needed) and the return-link clock at
+  179.50 MHz (150 needed), no hold violation reported, 59% of the LUT sites,
+  and the image packs into a bitstream.
+- Out of context, with a third in hand over each clock: the SHA-256 lane,
+  the variant A hash region on five seeds of eight (107.5 to 126.5 MHz
+  against 120), the SDRAM controller on four seeds of four (177.1 to 196.7
+  MHz on both clocks against 167, "Out-of-context timing of the SDRAM
+  controller"), the result framer and SPI registers, the crossing FIFO, and
+  the receive logic's core side on two seeds of three.
 
-Open: see the known issues below. With the floorplan's regions the full
-device does not yet route, and no clock of the core or receive domain meets
-its target at full size.
+Open: see the known issues below. No clock of the core or receive domain
+meets its target at full size, the full device routes on one seed only, and
+the netlist of the current engine has not routed.
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| Variant A does not route at full size with its floorplan regions | Without regions it routes (af52e2f). With them router2 levels off between about 6,000 and 19,000 overused wires, in the engine's region next to the upper shell, on the engine's wide control nets (run record "Third full-size place and route of variant A", runs b to j, with router2's congestion map). Enlarging the engine region helped (from about 14,000 to about 6,000), the engine's further pipelining for its own clock (e3df3ac) made the full device worse again, and a region of its own for the collector made it worse still and was taken out. The latest netlist (d0db993) in the floorplan of 65ecd62 had about 19,100 overused wires after 5 passes. |
-| Core clock misses at full size | 53.25 MHz against 90 MHz in the run without regions, on a chain of handshakes from the engine's ready through the collector to the lanes' clock enables. The collector's side of these handshakes and the index ready are now registered (run record "Core-clock handshakes between blocks"), but no full-size run has routed since. The SDRAM command and write-back handshakes and the result's ready are still registered at neither end. |
-| Receive clock misses at full size | 108.24 MHz against 150 MHz in the run without regions, where the descriptor FIFO was pulled towards the engine (the receiver's region prevents that). The aligner alone reaches 186 to 194 MHz out of context against 200 MHz ("Out-of-context timing of the receive link"). |
-| Crossing bounds not met in the only routed image | 153 endpoints over their bound in the run without regions (descriptor FIFO and counter snapshot, both from the spread receiver), and the SDRAM read data crossing is not traced through the I/O registers by the check. |
-| Engine misses its unit timing target | 95.6 to 98.9 MHz on three seeds (53e6d16), 102.8 and 112.3 MHz on two seeds (35ee334, in the region of 65ecd62), against 120 MHz, limited by the state into the command queue write ("Lookup engine out of context"). |
+| Current netlist does not route at full size | With the engine's wide controls copied and its result in six words (9db11a8, 9bf1bc8), the SDRAM readies as flip-flops and the staging read port registered (ffa9846), no seed of eight routed: router2 falls to 1,100 to 3,200 overused wires near pass 20 and then climbs, with the overuse on the engine's result and commit nets in the left half of its region. The same shell changes with the engine, result framer and top level of a459d33 climbed again after pass 30 on four seeds as well (design review F7, "Fourth full-size place and route of variant A"). The last routed image is that of a459d33. |
+| Full-size routing has little margin | With the netlist of a459d33 and the floorplan of 97d1fa7, seed 1 routed in 137 router2 passes, seeds 2 and 3 were stopped at a few dozen overused wires, and the same floorplan with the cells moved back into their regions (c66c155) fell to 29 and then climbed to 4,274. The last overused wires lie around the engine's tag and count RAMs at the left end of EBR row 46 ("Fourth full-size place and route of variant A"). |
+| Core clock misses at full size | 49.49 MHz against 90 MHz (run c, a459d33), on a path from the engine's state through its index state, which leaves the engine and was placed next to the upper shell, back to the request write and the entry registers, with 18.4 ns of routing. The engine's index state is still logic. The SDRAM handshakes and the result's ready have been registered at both ends since (9db11a8, 14ef327), which no routed run has seen. |
+| Receive clock misses at full size | 113.52 MHz against 150 MHz (run c), on the synchronized core reset from the upper shell to the deframer (8.13 ns of routing). The receive resets now sit with the receiver (c66c155), which no routed run has seen. The aligner alone reaches 186 to 194 MHz out of context against 200 MHz. |
+| Crossing bounds not met in the routed image | 46 endpoints of the rx counter snapshot over their 11.111 ns bound in run c (worst 13.85 ns), which 311e80f moves onto a plain register, not yet seen routed. The check does not follow the SDRAM read data through the I/O registers. |
+| Cells outside their regions | nextpnr's placement left 184 of 87,138 cells outside their regions in run c, so the region check fails on that image. A pre-route step now moves them inside (132 to 229 cells a run, none left after the static placer, 15 clustered cells left in one run with the analytic placer), but no run with it has routed. |
+| Regions follow cell names | Synthesis names many cells after a neighbouring net, so some cells of the register block are confined to the collector's band or the engine's region (design review F6). |
+| Engine misses its unit timing target | 108.61, 102.70 and 114.48 MHz on three seeds (9bf1bc8) against 120 MHz, on the reorder buffer's read address, the entry-state updates and the command queue's write ("Lookup engine out of context"). |
+| Hash regions miss their unit target on some seeds | A: 107.5 to 126.5 MHz, met on five seeds of eight, on the round loop. B: 106.7 to 123.7 MHz, met on one seed of four, on the c + d adder into the select of row b. B's 32 message RAMs have no fixed sites (design review B2), and B has not been placed at full size. |
 | Receive logic's core side misses its unit target on one seed | 134.4, 138.1 and 99.7 MHz against 120 MHz, the miss on the collector's intake ("Core-clock handshakes between blocks"). |
-| Variant B's hash region misses its unit target | 106.7 to 123.7 MHz on four seeds against 120 MHz, met on one, on the c + d adder into the select of row b ("Out-of-context runs of the BLAKE2s lane and the variant B hash region"). B's lane now fits the region (67% of its LUTs), but its 32 message RAMs have no fixed sites (design review B2), and B has not been placed at full size. The rebuilt lane has not been through a design review (B1 to B4 come from checking it against its documents). |
-| Seeds, bitstream of a timed image and shell-lock comparison of the full design not run | They need a routed full design with regions. |
-| Gate-level smoke test slow and A only | 85 minutes, 68 of them in Verilator's C++ build, so it runs in the release tests and not in CI. Variant B's netlist has not run. |
-| Models not rerun | Both protocol models passed before the engine was pipelined further, and have not been run on the engine as it now is. The pipeline model with clearing took 188 s against the five-minute limit ("Engine protocol models"). One planted protocol fault is not caught: a result register loaded while a commit is pending cannot be reached with three requests in the pipeline model. |
+| Seeds, timed bitstream, variant B and shell-lock comparison at full size not run | They need routed full designs of both variants. |
+| SDRAM controller's unit run stops in packing | `make unit UNIT=sdram_ctrl` stops on the I/O registers' `syn_useioff` flip-flops, so its record uses its own script ("Out-of-context timing of the SDRAM controller"). |
+| Port documents and RTL differ in places | The interface's rule that data holds while valid is high and ready is low does not allow the engine to drop `cmd_valid` untaken in the first cycle it sees `sdram_ready` low, which the engine's specification describes. The engine specification says `core_rst` is registered before use, but the request ready uses it directly. `sdram_ready` is a plain flop, so it stays high for up to one cycle into a core reset and for 3 to 4 core cycles after an sdram reset while the reset crosses, and commands are still taken then; in that window `cmd_ready` can rise while the sdram side is in reset, against the rule that no port raises ready while its logic is in reset. Found by reading, not tested. |
+| Fanout check not in CI | `scripts/check_fanout.py` runs by hand on the engine only. |
+| Gate-level smoke test slow and A only | 36 minutes on 14ec5c0, 29 of them in Verilator's build, so it runs in the release tests and not in CI. Its planted fault goes into a LUT found by name, which moved once already with the engine. Variant B's netlist has not run. |
+| Models not rerun | Both protocol models passed on an earlier engine and have not been run on the engine as it now is. One planted protocol fault is not caught: a result register loaded while a commit is pending cannot be reached with three requests in the pipeline model. |
 | Latency bound holds only without sequence gaps | Each lost result takes about 0.37 us of the return link, so a gap of N numbers delays later results by up to N x 0.37 us (design review V4, covered by scenario v4_gap_latency). |
-| CI time | 29 min 29 s for `.ci/run` on 1bef822 in a clean clone, with two full-size runs on the same machine, against an aim of about twenty (tests 719 s, synthesis of both variants 522 s, planted faults 326 s). An idle machine was not measured. |
+| CI time | 31 min 2 s for `.ci/run` on ffa9846 in a clean clone, with full-size runs on the same machine (load average 12 to 25), against an aim of about twenty (tests 817 s, synthesis of both variants 401 s, planted faults 474 s). An idle machine was not measured. |
 | Release runs at full length not complete | Only the full-rate scenario ran with 4,096-byte chunks, and the hash region tests at 4,096 bytes. |
 | Assumed figures | SDRAM part and board delays, the controller's pacing and reaction time, and the host's receiver are assumed. The forwarded receive clock on a C/D pair is accepted by the tools but not confirmed for the device. The DP16KD model's output register (read latch on CEB, register on OCEB) follows the tools' models and has not been checked on a device. |
-| Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only, not each scenario's result. The four-state run of the RTL is a release test, not a CI step, and it did not elaborate in Icarus from the engine's reorder-buffer change (53e6d16) until 1bef822 without CI noticing. |
+| Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only, not each scenario's result. The four-state run of the RTL is a release test, not a CI step. |
 
 ## Tools
 
