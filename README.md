@@ -47,8 +47,9 @@ changes.
 
 ## Status
 
-The test figures below come from commit ffa9846 and the full-size figures
-from the run records named, each of which names its commit.
+The test figures below come from commit ffa9846, whose RTL the later
+commits keep, and CI from 7696087. The full-size figures come from the run
+records named, each of which names its commit.
 
 Met:
 
@@ -61,8 +62,8 @@ Met:
   self-test, primitive models, the DP16KD model against Yosys's mapping,
   the unit testbenches, the engine on every scenario, the receive path,
   and the top-level scenarios that CI takes, including every design-review
-  case (`.ci/run` in a clean clone of ffa9846: five steps of five passed,
-  with `make test` at 103 passed, 0 failed).
+  case (`.ci/run` in clean clones of ffa9846 and of 7696087: five steps of
+  five passed, with `make test` at 103 passed, 0 failed, each time).
 - At full length (4,096-byte chunks) through the real pins, both variants
   keep the pacing limit of 600 MB/s with every lookup missing, with a worst
   latency of 53.6 us for A and 65.8 us for B against 100 us (ffa9846, run
@@ -116,7 +117,7 @@ the netlist of the current engine has not routed.
 | Gate-level smoke test slow and A only | 36 minutes on 14ec5c0, 29 of them in Verilator's build, so it runs in the release tests and not in CI. Its planted fault goes into a LUT found by name, which moved once already with the engine. Variant B's netlist has not run. |
 | Models not rerun | Both protocol models passed on an earlier engine and have not been run on the engine as it now is. One planted protocol fault is not caught: a result register loaded while a commit is pending cannot be reached with three requests in the pipeline model. |
 | Latency bound holds only without sequence gaps | Each lost result takes about 0.37 us of the return link, so a gap of N numbers delays later results by up to N x 0.37 us (design review V4, covered by scenario v4_gap_latency). |
-| CI time | 31 min 2 s for `.ci/run` on ffa9846 in a clean clone, with full-size runs on the same machine (load average 12 to 25), against an aim of about twenty (tests 817 s, synthesis of both variants 401 s, planted faults 474 s). An idle machine was not measured. |
+| CI time | 31 min 2 s for `.ci/run` on ffa9846 and 32 min 5 s on 7696087 in clean clones, each with full-size runs on the same machine (load average 5 to 25), against an aim of about twenty (tests 817 and 859 s, synthesis of both variants 401 and 473 s, planted faults 474 and 426 s). An idle machine was not measured. |
 | Release runs at full length not complete | Only the full-rate scenario ran with 4,096-byte chunks, and the hash region tests at 4,096 bytes. |
 | Assumed figures | SDRAM part and board delays, the controller's pacing and reaction time, and the host's receiver are assumed. The forwarded receive clock on a C/D pair is accepted by the tools but not confirmed for the device. The DP16KD model's output register (read latch on CEB, register on OCEB) follows the tools' models and has not been checked on a device. |
 | Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only, not each scenario's result. The four-state run of the RTL is a release test, not a CI step. |

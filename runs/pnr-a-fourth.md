@@ -26,7 +26,7 @@ a459d33, run h with the floorplan change named.
 | g | c66c155 (as c, cells moved back into their regions, receive resets with the receiver) | 1 | fell to 29 at pass 319, rose to 4,274 at pass 471, stopped |
 | h | as g, tag and count RAMs one site apart | 2 | 543 at pass 30, 6,759 at pass 59, stopped |
 | i, j, k | as g, collector band from column 39 | 1, 2, 3 | 3,649, 2,832 and 2,644 at pass 15 (run c: 1,046), stopped |
-| l to y | later netlists, see "The current engine at full size" | | did not route |
+| l to z3 | later netlists, see "The current engine at full size" | | did not route |
 
 ## Cause: the digest nets met on the lower shell's edge
 
@@ -225,9 +225,15 @@ Their placement estimates of the core clock were 57.9 to 59.6 MHz, against
 44 to 47 MHz for a459d33, from the registered SDRAM handshakes and the
 receive resets next to the receiver.
 
+Runs z1 to z3 (netlist of ffa9846, seeds 1 to 3) gave the engine the top of
+the lower shell as well, columns 2 to 38 of rows 47 to 58, next to the
+crowded left half. Their annealing, which took about 8 minutes in the other
+runs, had not got past its fifth report after 30 minutes, and they were
+stopped unrouted.
+
 ## What was not run
 
-Of 25 runs with regions, only run c routed, so the netlist of the current
+Of 28 runs with regions, only run c routed, so the netlist of the current
 commit has no routed image, no routed clock figures and no crossing check.
 The crossing check's SDRAM read-data row, a timed image, variant B at full
 size and the shell-lock comparison of A and B were not run. Runs l to y ran
