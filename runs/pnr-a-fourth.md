@@ -8,8 +8,9 @@ the shell in their regions.
 
 Runs a to k place the netlist of a459d33 (variant A, `PAYLOAD_BYTES` 4096,
 39,826 LUT4, 37,240 flip-flops after synthesis), and the later runs the
-netlists named, with `--placer static --router router2` unless named, on a machine shared with out-of-context runs and tests
-(load average 15 to 30 on 15 cores). Runs a to f and i to k ran the
+netlists named, with `--placer static --router router2` unless named, on a
+machine shared with out-of-context runs and tests (load average 3 to 30 on
+15 cores). Runs a to f and i to k ran the
 nextpnr command of `make pnr` by hand with `--router2-heatmap`, which only
 writes the congestion tables, and the floorplan named. Runs g and h are
 `make pnr VARIANT=A` in clean exports of c66c155, whose RTL is that of
@@ -63,8 +64,8 @@ engine. With it, routing fell about twice as fast and converged:
 | last | 16,754 (6) | 17,242 (6) | 0 (137) | 50 (420) | 1,181 (76) |
 
 The earlier collector region of d2485c4 (columns 40 to 85 of rows 35 to
-45) was narrow and sat on the engine's banks 4 to 7, which is why it made
-routing worse. Run f keeps the old engine region with the band and
+45) was narrow and sat on the engine's banks 4 to 7, which we take to be
+why it made routing worse. Run f keeps the old engine region with the band and
 diverged after pass 40, so both changes of 97d1fa7 are kept. Runs d and e
 show that seed 1's convergence is narrow: the last overused wires in runs
 d and e lay in columns 1 to 34 of rows 36 to 47, where the engine's tag,
