@@ -37,7 +37,7 @@ A listed miss in `known_issues.md` still runs and is printed, but does not fail 
 | `unit/cdc_fifo_tb.sv` with `SYNTHESIS` | `cdc_fifo` with `DEPTH_LOG2` 7 as synthesis reads it, whose instantiated DP16KD blocks (output register on) run on the DP16KD model, in Verilator | as above | as above |
 | `unit/staging_tb.sv` | `staging`, in Verilator | sixteen frames on a 150 MHz receive clock, every lane reading a random word in every 90 MHz core cycle, then each lane's buffer 0 and later buffer 1 given back and written again while the other is read | every word two core cycles after its address, the order in which buffers are dealt, `hold_off` with every buffer busy and after eight come back |
 | `unit/staging_tb.sv` with `SYNTHESIS` | `staging` as synthesis reads it, whose instantiated DP16KD blocks (output register on) run on the DP16KD model | as above | as above, and two words found in their blocks |
-| `unit/result_framer_tb.sv` | `result_framer`, in Icarus, with tx periods of 6.7, 3.0 and 20 ns against the core's 11.1 ns | results as fast as the store takes them, a 512-cycle core reset in mid-traffic, and pairs of core resets with the second (one or two cycles) zero to five core cycles after the store's request fell | every result frame in order with a good CRC, none skipped except across a core reset, the store full without loss, `res_ready` low in a core reset, the tx half in hold from three tx cycles after each core reset until it echoes the request that follows |
+| `unit/result_framer_tb.sv` | `result_framer`, in Icarus, with tx periods of 6.7, 3.0 and 20 ns against the core's 11.1 ns | results in six words each with random gaps between words, a 512-cycle core reset in mid-traffic, and pairs of core resets with the second (one or two cycles) zero to five core cycles after the store's request fell | every result frame in order with a good CRC, none skipped except across a core reset, the store full without loss, `res_ready` low in a core reset, the tx half in hold from three tx cycles after each core reset until it echoes the request that follows |
 | `unit/sdram_model_tb.sv` | the SDRAM model | a legal sequence and planted violations | expected error counts |
 | `unit/sdram_ctrl_tb.sv` | `sdram_ctrl` with `clock_reset`, behind the board delays | clear, write-backs and fills across banks and rows, an sdram soft reset during fills and two during write-backs (words carried on, and words stopped as `sdram_ready` falls), a fill, a write-back and a clear taken as the sdram side goes down, nine write-backs behind a clear of 64 buckets, a core reset in a write-back, a long idle spell | data, responses, the SDRAM models' timing checks, and `cmd_ready` and `wb_ready` against the controller's state on every core cycle |
 | `primitives/primitives_tb.sv` | the primitive models | PLL, divider and gearing loop-back | frequencies, phases, bit slips |
