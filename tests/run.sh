@@ -694,7 +694,7 @@ case $mode in
             tests/cases/{r04_sdram_reset_during_fill,r10_burst_overrun,r12_ordering_stalls}.yaml \
             tests/cases/{s4_ecc_ways,s5_gap_end_of_burst,full_rate}.yaml \
             tests/cases/{v1_scrub_uncorrectable,v3_paced_releases,v4_gap_latency,v5_hold_off_until_ready}.yaml \
-            tests/cases/{v6_crc_run_loss,v7_idle_out_of_range}.yaml
+            tests/cases/{v6_crc_run_loss,v7_idle_out_of_range,w1_twins_in_chain,w1_release_then_miss}.yaml
         run_top B 256 64 ci tests/cases/{smoke,r11_lanes_double_buffered,twins_in_flight,v3_paced_releases}.yaml ;;
     full)
         step model run_model

@@ -11,6 +11,8 @@ import json
 from dataclasses import dataclass
 from pathlib import Path
 
+from . import bucket as bk
+from . import secded
 from .engine import Engine, Result, unresolved
 from .frames import (FLAG_COUNT_REPAIRED, FLAG_ECC_CORRECTED, FLAG_ECC_DROPPED, FLAG_FP_VALID,
                      FLAG_NAMES, FLAG_REPLACED, FLAG_RESYNC, REASON_CRC, REASON_LINK, REASON_LOST,
@@ -60,6 +62,7 @@ class Log:
         self.status = []
         self.spi = []
         self.events = []
+        self.buckets = []
         self.errors = []
         self.notes = []
         self.done = None
@@ -99,6 +102,11 @@ class Log:
             self.notes.append((time, " ".join(words[2:])))
         elif kind == "done":
             self.done = time
+        elif kind == "bucket":
+            image = [int(word, 16) for word in words[3:]]
+            if len(image) != 96:
+                raise ValueError("bucket image length")
+            self.buckets.append((time, int(words[2]), image))
         elif kind == "request":
             pass
         else:
@@ -111,6 +119,12 @@ def describe(fields):
     if fields["reason"]:
         text += f"/{REASON_NAMES.get(fields['reason'], fields['reason'])}"
     return f"{text} flags[{flags}] block {fields['block']:#x} tenant {fields['tenant']}"
+
+
+def describe_way(fields):
+    if not fields["valid"]:
+        return "no entry"
+    return f"fingerprint {fields['fingerprint']:064x}"[:28] + f".. block {fields['block']:#x}"
 
 
 class Checker:
@@ -364,6 +378,36 @@ class Checker:
                 self.engine.store(event["bucket"], event["words"])
             elif event["op"] == "xor":
                 self.engine.inject(event["bucket"], event["word"], event["mask"])
+            elif event["op"] == "check_bucket":
+                self._check_bucket(event)
+
+    def _check_bucket(self, event):
+        """The SDRAM image of a bucket that has left the cache, against the model's bucket."""
+        self.bucket_checks = getattr(self, "bucket_checks", 0) + 1
+        dumps = [item for item in self.log.buckets if item[1] == event["bucket"]]
+        seen = sum(1 for e in self.meta["events"][:self.meta["events"].index(event)]
+                   if e["op"] == "check_bucket" and e["bucket"] == event["bucket"])
+        label = event["label"]
+        if not self.check(seen < len(dumps), f"{label}: the testbench logged no image"):
+            return
+        image = bk.Bucket.from_words(dumps[seen][2])
+        want = self.engine.bucket(event["bucket"])
+        differences = []
+        for way in range(bk.WAYS):
+            got_fields = bk.entry_fields(secded.decode(image.entries[way])[1])
+            want_fields = bk.entry_fields(secded.decode(want.entries[way])[1])
+            if image.entries[way] != want.entries[way]:
+                differences.append(f"way {way} holds {describe_way(got_fields)}, want {describe_way(want_fields)}")
+            if image.counts[way] != want.counts[way]:
+                differences.append(f"way {way} count {image.counts[way]:#x}, want {want.counts[way]:#x}")
+        if bk.order_decode(image.order) != bk.order_decode(want.order):
+            differences.append(f"recency {bk.order_decode(image.order)}, want {bk.order_decode(want.order)}")
+        if image.spare != want.spare:
+            differences.append(f"spare bits {image.spare:#x}, want {want.spare:#x}")
+        self.check(not differences, f"{label}: " + "; ".join(differences))
+        if not differences:
+            used = [way for way in range(bk.WAYS) if bk.entry_fields(want.entries[way])["valid"]]
+            self.lines.append(f"{label}: image as the model has it, ways {used} in use")
 
     def _segment(self, first, last, results, final, number):
         self.engine.core_reset()
@@ -411,6 +455,8 @@ class Checker:
             lost, _ = self.engine.sequence((last_frame["seq"] + 1) & 0xFFFFFFFF, False)
             for expected in lost:
                 position = self._expect_lost(expected, observed, position)
+        if final:
+            self._apply_events(last, applied)
         for extra in observed[position:]:
             self.check(False, f"unexpected result {describe(extra.fields)}")
         self.lines.append(f"segment {number}: frames {first}-{last - 1}, {len(observed)} results, "
@@ -452,7 +498,8 @@ class Checker:
             "must_sdram": lookup == "off",
             "may_overrun": bool(frame.get("ignore_hold_off")),
             "may_missing": not_ready or frame["after_reset"] or first_of_segment,
-            "latency": not (self._inside(self.latency_exempt, sent["end"]) or frame["burst"]),
+            "latency": not (self._inside(self.latency_exempt, sent["end"])
+                            or (frame["burst"] and not self.meta["checks"].get("burst_latency"))),
         }
 
     def _accepted(self, frame, sent, options, observed, position):

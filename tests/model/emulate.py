@@ -18,7 +18,9 @@ def emulate(out_dir, corrupt=None):
     resyncs on idle words gives it), 'no_scrub' (uncorrectable ways kept),
     'hold_off' (ready clear without hold_off), 'no_loss' (four CRC failures in
     a row and the link stays up), 'extra_loss' (a loss after a good frame) or
-    'release_lookup' (release frames decided while lookup_enable is clear).
+    'release_lookup' (release frames decided while lookup_enable is clear),
+    'stale_bucket' (a checked bucket image holds its first entry still) or
+    'no_bucket' (no image logged for a checked bucket).
     """
     out = Path(out_dir)
     meta = json.loads((out / "frames.json").read_text())
@@ -32,12 +34,18 @@ def emulate(out_dir, corrupt=None):
     ready_at = []
     results = []
     done_events = set()
-    for frame in meta["frames"]:
+    for frame in meta["frames"] + [None]:
         for position, event in enumerate(meta["events"]):
-            if position in done_events or event["before_frame"] > frame["index"]:
+            if position in done_events or (frame is not None and event["before_frame"] > frame["index"]):
                 continue
             done_events.add(position)
-            if event["op"] == "store":
+            if event["op"] == "check_bucket":
+                words = engine.bucket(event["bucket"]).to_words()
+                if corrupt == "stale_bucket":
+                    words[0] ^= 1
+                if corrupt != "no_bucket":
+                    lines.append(f"bucket {time} {event['bucket']} " + " ".join(f"{w:08x}" for w in words))
+            elif event["op"] == "store":
                 engine.store(event["bucket"], event["words"])
             elif event["op"] == "xor":
                 engine.inject(event["bucket"], event["word"], event["mask"])
@@ -49,6 +57,8 @@ def emulate(out_dir, corrupt=None):
                 lines.append(f"event {time} spi_write 1 {event['data']:08x}")
                 time += 10 * STEP_PS
                 lookup = bool(event["data"] >> 1 & 1)
+        if frame is None:
+            break
         start, time = time, time + STEP_PS
         lines.append(f"sent {time} {frame['index']} {frame['seq']} end {start}")
 

@@ -108,7 +108,7 @@ def translate(out_dir):
             else:
                 lines.append("core_reset")
                 collector.core_reset()
-        elif command in ("sdram_write", "sdram_xor"):
+        elif command in ("sdram_write", "sdram_xor", "sdram_dump"):
             lines.append(" ".join(words))
         elif command == "spi_write":
             if int(words[1]) == 1:

@@ -43,6 +43,9 @@ class Builder:
         self.block_base = 0x0000_4000_0000
         self.engine = Engine()
         self.touched = set()
+        # the bucket each cache set took last, and the buckets that left their set since a drain
+        self.holder = {}
+        self.displaced = set()
         self.pending_cut = None
         self.events = []
         self.defined = {}
@@ -135,7 +138,7 @@ class Builder:
             block = int(options.get("block", source["block"] if source else 0))
             payload = b""
             words = release_frame(seq, block, tenant, fingerprint, error)
-        self.touched.add(bucket_of(fingerprint))
+        self._look_up(bucket_of(fingerprint))
         cut = self.pending_cut
         self.pending_cut = None
         truncated = "truncate" in options
@@ -184,6 +187,30 @@ class Builder:
                 self._frame(kind, options, burst, ignore, blind)
 
     # Index images
+
+    def _look_up(self, index):
+        self.touched.add(index)
+        self.displaced.discard(index)
+        previous = self.holder.get(index & 0x1FF)
+        if previous is not None and previous != index:
+            self.displaced.add(previous)
+        self.holder[index & 0x1FF] = index
+
+    def _drained(self):
+        # A bucket that another bucket of its set has displaced was written back before that
+        # lookup's result, so after a drain the SDRAM copy is the whole truth again. This holds
+        # only where the displacing frame was looked up, not answered unresolved.
+        self.touched -= self.displaced
+        self.displaced = set()
+
+    def _check_bucket(self, options):
+        index = self._bucket_target(options)
+        if index in self.touched:
+            raise ScenarioError(f"bucket {index:#x} may still be in the cache: look up another bucket "
+                                "of its set and drain before checking it")
+        self.commands.append(f"sdram_dump {index}")
+        self.events.append({"before_frame": len(self.frames), "op": "check_bucket", "bucket": index,
+                            "label": options.get("label", f"bucket {index:#x}")})
 
     def _seed_fingerprint(self, seed):
         return digest(random.Random(seed).randbytes(self.payload_bytes), self.variant)
@@ -331,6 +358,9 @@ class Builder:
             self.commands.append(f"idle {int(float(options['us']) * 1000)}")
         elif name == "drain":
             self.commands.append(f"drain {int(float(options.get('us', 20)) * 1000)}")
+            self._drained()
+        elif name == "check_bucket":
+            self._check_bucket(options)
         elif name == "raw":
             self._raw(options)
         elif name == "noise":
@@ -356,6 +386,8 @@ class Builder:
             if domain == "core":
                 self.engine.core_reset()
                 self.touched = set()
+                self.holder = {}
+                self.displaced = set()
             if access == "frame":
                 self._frames("write", dict(options.get("frame", {}), _after_reset=True))
         elif name == "preload":

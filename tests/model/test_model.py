@@ -341,6 +341,50 @@ steps:
         self.assertFalse(self.run_checker("extra_loss", case=case))
 
 
+class BucketImageTest(unittest.TestCase):
+    """A bucket image read from the SDRAM after its set took another bucket."""
+
+    CASE = """
+seed: 8
+steps:
+  - write: {label: kept}
+  - write: {same_as: kept}
+  - write: {label: gone}
+  - release: {of: gone}
+  - write: {set_of: kept}
+  - write: {set_of: gone}
+  - drain: {}
+  - check_bucket: {bucket_of: kept}
+  - check_bucket: {bucket_of: gone}
+  - write: {same_as: gone}
+"""
+
+    def run_checker(self, corrupt=None, case=None):
+        with tempfile.TemporaryDirectory() as out:
+            path = Path(out) / "case.yaml"
+            path.write_text(case or self.CASE)
+            scenario.build(path, out, "A", 256)
+            emulate.emulate(out, corrupt)
+            with contextlib.redirect_stdout(io.StringIO()):
+                return checker.check(out)
+
+    def test_ideal_engine_passes(self):
+        self.assertTrue(self.run_checker())
+
+    def test_planted_faults_are_caught(self):
+        for fault in ("stale_bucket", "no_bucket"):
+            with self.subTest(fault=fault):
+                self.assertFalse(self.run_checker(fault))
+
+    def test_cached_bucket_is_refused(self):
+        case = "steps:\n  - write: {label: a}\n  - drain: {}\n  - check_bucket: {bucket_of: a}\n"
+        with self.assertRaises(scenario.ScenarioError):
+            self.run_checker(case=case)
+        case = "steps:\n  - write: {label: a}\n  - write: {set_of: a}\n  - check_bucket: {bucket_of: a}\n"
+        with self.assertRaises(scenario.ScenarioError):
+            self.run_checker(case=case)
+
+
 class RequestCheckerTest(unittest.TestCase):
     def run_checker(self, corrupt=None):
         with tempfile.TemporaryDirectory() as out:

@@ -483,6 +483,21 @@ module mildew_tb;
     board.sdram_high.poke(bank, row, column, value[31:16]);
   endtask
 
+  // a bucket image as the SDRAM models hold it, for the checker to compare with the model's
+  task automatic dump_bucket(input int bucket);
+    int bank, row, column;
+    string words;
+    bank = (bucket >> 3) & 3;
+    row = bucket >> 5;
+    words = "";
+    for (int word = 0; word < 96; word++) begin
+      column = ((bucket & 7) << 7) | word;
+      words = {words, $sformatf(" %04x%04x", board.sdram_high.peek(bank, row, column),
+                                board.sdram_low.peek(bank, row, column))};
+    end
+    tb_log::line($sformatf("bucket %0d %0d%s", tb_log::now_ps(), bucket, words));
+  endtask
+
   // Buckets from CLEAR_BUCKETS up are cleared here, standing in for the rest of the index clear
   bit upper_clear_pending = 0;
 
@@ -765,6 +780,13 @@ module mildew_tb;
           wait_status("index image", 5_000_000.0);
           wait (!upper_clear_pending);
           bucket_word(bucket, word, value, command == "sdram_xor");
+        end
+        "sdram_dump": begin
+          int bucket;
+          code = $sscanf(line, "sdram_dump %d", bucket);
+          wait_status("bucket image", 5_000_000.0);
+          wait (!upper_clear_pending);
+          dump_bucket(bucket);
         end
         "spi_write": begin
           int address;

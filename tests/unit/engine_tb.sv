@@ -399,6 +399,15 @@ module engine_tb;
           if (command == "sdram_xor") value ^= word_of(bucket, word);
           memory[32'(bucket) * 128 + 32'(word)] = value;
         end
+        "sdram_dump": begin
+          int bucket;
+          string words;
+          void'($sscanf(line, "sdram_dump %d", bucket));
+          wait_ready();
+          words = "";
+          for (int word = 0; word < 96; word++) words = {words, $sformatf(" %08x", word_of(bucket, word))};
+          tb_log::line($sformatf("bucket %0d %0d%s", tb_log::now_ps(), bucket, words));
+        end
         "end": return;
         default: tb_log::error($sformatf("unknown engine stimulus line: %s", line));
       endcase

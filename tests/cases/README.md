@@ -13,7 +13,7 @@ Each YAML file here is one scenario for the top-level testbench. The reference m
 | `first_seq` | sequence number of the first frame (default 1000) |
 | `payload_bytes` | fixes the chunk size; the case is then only run on a build with that `PAYLOAD_BYTES` |
 | `link` | controller settings, below |
-| `checks` | extra checks of the run: `min_pacing_fraction` is the least share of the pacing limit at which the frames must have gone out |
+| `checks` | extra checks of the run: `min_pacing_fraction` is the least share of the pacing limit at which the frames must have gone out, and `burst_latency: true` holds frames sent with `burst` to the latency limit too |
 | `steps` | list of steps, each a one-key mapping, run in order |
 
 `link` takes `skew_ps` (twelve per-pair delays, default random below 1.5 ns), `word_skew` (twelve whole-word delays, 0 to 7, default random 0 to 2), `drift_ppm` (peak wander of the controller clock, default 150), `drift_period_us` (default 40) and `pacing` (factor on the frame spacing, default 1.0).
@@ -36,12 +36,15 @@ The frame spacing at `pacing: 1.0` is the controller's limit of one frame start 
 | `soft_reset` | `domain` (`rx`, `tx`, `sdram`, `core`), `access` (`none`, `frame`, `spi`), `frame` | writes `SOFT_RESET`, waits for the domain's reset to rise and fall, and makes the access in the first cycle of that domain's clock after it ends |
 | `preload` | `ways`, `order`, a bucket | writes a bucket image into the SDRAM model once the index clear is done |
 | `inject` | a bucket, `way`, `entry_bits`, `count_bits`, `behind_cache` | flips bits of the bucket image in the SDRAM model |
+| `check_bucket` | a bucket, `label` | reads the bucket's image out of the SDRAM models, which the checker compares with the model's bucket at that point |
 | `spi_write` | `addr`, `data` | register write |
 | `spi_read` | `addr`, `expect`, `label`, `since`, `change` | register read, compared when `expect` is given (a number, `id` or `next_seq`); `label` names the value, and `since: LABEL` with `change: N` wants it N more than the named read, modulo 2^32 |
 
 A payload is one of: `payload: random` (the default), `zero`, `ones` or `counter`, `payload_seed: N`, `same_as: LABEL`, `bucket_of: LABEL` (another payload whose fingerprint falls in the same bucket), `set_of: LABEL` (same cache set, other bucket) or `bucket: N`. Frames are labelled `f0`, `f1` and so on unless `label` is given; with `count`, a label gets the frame's number appended. `error` is `header_crc`, `body_crc` or `reserved_type`. `skip: N` leaves out N sequence numbers before the frame, and `seq` sets the number outright. With `announce: false` the idle words before the frame keep naming the number expected before it, so the frame itself causes its gap or resync. `burst: true` sends the frames back to back, ignoring the spacing, and `ignore_hold_off: true` also ignores `hold_off`. With `obey: hold_off` the controller reads only `aligned` and `hold_off`, obeys `hold_off` at once and does not wait for `ready`, and the checker fails the frame if it started before a status frame showed `ready`. `truncate: N` sends the first N words of the frame and leaves the clock running, so the words that follow (usually a `raw` step) become the rest of its body.
 
 An item of `raw` is `garbage: N` (N words that are neither a valid idle word, the start word nor a training word), `body_rest: true` (such words for the rest of the truncated frame just sent), or `idle_offset: D` with `count` (valid idle words naming the expected number plus D, modulo 2^32; the expected number is the one after the last frame). `loss: true` says that the words take the link down, which the checker then accepts as the cause of the loss.
+
+`check_bucket` shows which way a lookup wrote, what a count became and what a victim copy took, which the results alone do not. It can only name a bucket that has left the cache: another bucket of the same set must have been looked up since, and a `drain` must follow, because the write-back of the victim goes ahead of that lookup's fill. The builder refuses the scenario otherwise. The same holds for `preload` and `inject` on a bucket that frames have looked up before. This rests on the frames in between being looked up, not answered unresolved. Entries, counts, the spare bits and the recency order (as a permutation) must match exactly, so a bucket with a corrected way is not checked this way.
 
 `behind_cache: true` changes only the SDRAM copy of a bucket that a frame has already looked up, and not the model's index, to stand for an upset of the cache RAM that the SDRAM copy does not share. It is only sound where the engine must write the cached set back over it before the bucket is read again.
 
@@ -55,4 +58,4 @@ Beyond the results, the checker holds every run to these rules. A status frame w
 
 ## Names
 
-Scenarios named `rNN_*` cover the design-review finding of the same number, and `sN_*` the second-review cases (S1 `fp_valid`, S2 release frames, S3 crossing FIFOs across a reset of one side, S4 uncorrectable and count-parity ways, S5 a gap at the end of a burst). `vN_*` the third review's findings (V1 an uncorrectable way in a clean cached set, V3 releases at the pacing limit, V4 the latency behind a sequence gap, V5 `hold_off` while not ready, V6 a link that fails every CRC without a dead word run, V7 idle words out of range). `engine_cex_*` files replay counterexamples of the engine protocol model. Other files are named by what they exercise.
+Scenarios named `rNN_*` cover the design-review finding of the same number, and `sN_*` the second-review cases (S1 `fp_valid`, S2 release frames, S3 crossing FIFOs across a reset of one side, S4 uncorrectable and count-parity ways, S5 a gap at the end of a burst). `vN_*` the third review's findings (V1 an uncorrectable way in a clean cached set, V3 releases at the pacing limit, V4 the latency behind a sequence gap, V5 `hold_off` while not ready, V6 a link that fails every CRC without a dead word run, V7 idle words out of range). `wN_*` cover the review of the revision for wire demand (W1 a younger read overtaking an older write in the bank chain, W2 digests granted in sequence order, W3 the port rules in each reset, W5 a group of eight at line rate). `engine_cex_*` files replay counterexamples of the engine protocol model. Other files are named by what they exercise.
