@@ -886,6 +886,13 @@ field (``req_kind``, ``req_seq`` and so on).
      - 1
      - passed to the result's flags
 
+``req_valid`` and ``req_ready`` are flops of the collector and of the
+engine, and each side sees the other's signal only through one LUT into its
+own flops. The engine takes the fields into flops without logic. Its
+``req_ready`` is low from the first cycle of a core reset until the index
+clear after it is done, and while the reorder buffer has fewer than three
+free entries. It does not depend on ``req_valid``.
+
 A descriptor of an older link epoch that reaches the collector after the
 engine has seen the new epoch becomes an immediate request (reason ``link``,
 ``fp_valid`` clear), and its staging buffer is freed without hashing.
@@ -893,10 +900,9 @@ engine has seen the new epoch becomes an immediate request (reason ``link``,
 Result (core, lookup engine to result framer)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine hands each result to the result store as six 64-bit words, word 0
-first. A word moves in a cycle in which ``res_valid`` and ``res_ready`` are
-both high, and the engine may leave cycles between the words of a result.
-Directions are the engine's.
+The engine hands each result to the result store whole, in one transfer, in
+a cycle in which ``res_valid`` and ``res_ready`` are both high. Directions
+are the engine's.
 
 .. list-table::
    :header-rows: 1
@@ -904,23 +910,25 @@ Directions are the engine's.
    * - Port
      - Direction
      - Meaning
-   * - ``res_valid``, ``res_data[63:0]``
+   * - ``res_valid``, ``res_data[367:0]``
      - out
-     - one word of a result
-   * - ``res_first``
-     - out
-     - the word is word 0 of its result
+     - one result, bytes 0 to 45 of "Result" above, byte 0 in bits 367:360;
+       both are flops of the engine's result register
    * - ``res_ready``
      - in
-     - the store takes a word in this cycle; a flop of the store gated by its
-       reset hold, never derived from ``res_valid``
+     - a flop of the store, low while the store is in reset, while it is
+       full and while its capture register is busy
 
-Word ``w`` holds result bytes ``8w`` to ``8w+7``, byte ``8w`` in bits 63:56,
-and word 5 holds bytes 40 to 45 followed by two zero bytes. The store writes
-each word into its slot as it comes and counts the result as taken with its
-word 5. The framer appends the CRC. The store keeps each result until the tx
-side reports its frame fully sent, and after a tx reset the tx side starts
-again from the oldest result not yet reported.
+``res_valid`` is low while the engine is in reset, and ``res_ready`` is low
+while the store is in reset. Each side sees the other's signal only through
+one LUT into its own flops. After a transfer ``res_ready`` is low for at least
+eight cycles, while the store writes the result's six words, and the engine
+raises ``res_valid`` for the next result no sooner than two cycles after the
+transfer. The store writes word ``w`` of a result (bytes ``8w`` to
+``8w+7``, word 5 ending in two zero bytes) into the result's slot and the
+framer appends the CRC. The store keeps each result until the tx side
+reports its frame fully sent, and after a tx reset the tx side starts again
+from the oldest result not yet reported.
 
 SDRAM controller (core side)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

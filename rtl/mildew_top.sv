@@ -149,8 +149,8 @@ module mildew_top
   );
 
   // lookup engine
-  logic         res_valid, res_ready, res_first;
-  logic [63:0]  res_data;
+  logic         res_valid, res_ready;
+  logic [367:0] res_data;
   logic         cmd_valid, cmd_ready;
   logic [1:0]   cmd_op, cmd_slot;
   logic [17:0]  cmd_bucket;
@@ -161,7 +161,7 @@ module mildew_top
   logic [1:0]   fill_slot;
   logic         rsp_valid;
   logic [1:0]   rsp_kind, rsp_slot;
-  logic         sdram_ready, index_ready, core_ready, lookup_enable;
+  logic         sdram_ready, index_ready, lookup_enable;
   logic         ecc_corrected, ecc_uncorrectable, count_parity_error, replacement, fill_failed, wb_reissued;
   logic         verdict_new, verdict_duplicate, verdict_unresolved, verdict_release;
 
@@ -186,7 +186,6 @@ module mildew_top
     .req_resync               (req_resync),
     .res_valid                (res_valid),
     .res_ready                (res_ready),
-    .res_first                (res_first),
     .res_data                 (res_data),
     .cmd_valid                (cmd_valid),
     .cmd_ready                (cmd_ready),
@@ -214,15 +213,6 @@ module mildew_top
     .event_unresolved         (verdict_unresolved),
     .event_release            (verdict_release)
   );
-
-  // The index state leaves the engine through logic and is only reported by
-  // the result framer and the registers in the upper shell, so it takes one
-  // flop on the way.
-  always_ff @(posedge core_clk or posedge core_rst)
-    if (core_rst)
-      core_ready <= 1'b0;
-    else
-      core_ready <= index_ready;
 
   // SDRAM controller
   sdram_ctrl sdram_controller (
@@ -269,9 +259,8 @@ module mildew_top
     .core_rst            (core_rst),
     .res_valid           (res_valid),
     .res_ready           (res_ready),
-    .res_first           (res_first),
     .res_data            (res_data),
-    .core_ready          (core_ready),
+    .core_ready          (index_ready),
     .core_sdram_ready    (sdram_ready),
     .core_force_hold_off (force_hold_off),
     .core_result_sent    (result_sent),
@@ -338,7 +327,7 @@ module mildew_top
     .rx_aligned      (rx_aligned),
     .rx_hold_off     (rx_hold_off),
     .rx_event        (rx_counter_events),
-    .ready           (core_ready),
+    .ready           (index_ready),
     .sdram_ready     (sdram_ready),
     .rx_clock_active (rx_clock_active),
     .pll_lock        (pll_lock),

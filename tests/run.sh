@@ -527,7 +527,7 @@ COVERAGE
 
 # Gate level: variant A as the flow synthesizes it, with 256-byte chunks and the shortened index
 # clear, written out as Verilog and run through one short scenario twice, as it is and with one
-# LUT output of the engine's result word select inverted. The clean run must pass and the planted one
+# LUT output of the result framer's word select inverted. The clean run must pass and the planted one
 # must fail, so every gate run shows that the check can fail.
 run_gate() {
     local case=${1:-tests/cases/smoke.yaml}
@@ -559,9 +559,9 @@ shapes = collections.Counter(
     for block in re.findall(r"^  DP16KD #\((.*?)\n  \) ", text, re.M | re.S))
 for shape, count in sorted(shapes.items()):
     print(f"DP16KD x {count}: {shape}")
-found = re.search(r"(  LUT4 #\(\n    \.INIT\(16'h[0-9a-f]{4}\)\n  \) (\\engine\.word_data\S*) +\((?:\n    \.[A-D]\([^\n]*\),)*\n    \.Z\()([^\n]*)(\)\n  \);)", text)
+found = re.search(r"(  LUT4 #\(\n    \.INIT\(16'h[0-9a-f]{4}\)\n  \) (\\result_framer\.word_data\S*) +\((?:\n    \.[A-D]\([^\n]*\),)*\n    \.Z\()([^\n]*)(\)\n  \);)", text)
 if not found:
-    sys.exit("no LUT of the engine's result word select to plant a fault in")
+    sys.exit("no LUT of the result framer's word select to plant a fault in")
 print(f"plant point: output {found.group(3)} of {found.group(2)}")
 text = (text[:found.start()] + "  wire plant_output;\n  reg plant_fault;\n"
         + "  initial plant_fault = $test$plusargs(\"plant_fault\") != 0;\n"

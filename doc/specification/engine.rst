@@ -22,8 +22,8 @@ Structure
 
 A request goes into a 32-entry reorder buffer. One sequencer works through
 the buffer in order and does all reads and writes of the cache. A result
-register at the head of the buffer holds each result while its six words go
-to the framer, and a command queue with a write-back streamer talks to the
+register at the head of the buffer holds each result until the framer's
+store takes it, and a command queue with a write-back streamer talks to the
 SDRAM controller.
 
 .. list-table:: Storage
@@ -179,8 +179,8 @@ decision logic is cut into short steps.
   address, so no address bit reaches more than 32 RAM cells or output
   multiplexers. A write lands a cycle after the request is taken, and no
   read of the entry can reach the RAM before then.
-- The buffer's fill level and full flag are registers, so ``req_ready``
-  comes from flops. Entry states are written through one-hot copies of the
+- The buffer's fill level is a register, and ``req_ready`` is a flop
+  decided from it a cycle ahead. Entry states are written through one-hot copies of the
   tail, issue, head, lookup and slot-owner pointers instead of five-bit
   compares. The head's ready flag, the free slot and the slot to install
   are registered a cycle ahead of their use, which is safe because only the
@@ -237,14 +237,13 @@ state, its copies are set in that state.
      - two to six, one per group of about 48 loads
    * - fill and victim tail strobes
      - one per 32 bits
-   * - result word select
-     - one per 32 bits of the word
 
 ``core_rst`` is registered once in each copy, so the engine's state is
 cleared a cycle after ``core_rst`` rises and released a cycle after it
-falls. ``req_ready`` takes ``core_rst`` itself, and ``index_ready`` is low
-from the first cleared cycle until the index clear ends, so the ports
-behave as before from the first cycle after the reset.
+falls. The port flops listed under "Boundary registers" are cleared by
+``core_rst`` itself, asynchronously, and their next state is gated by a
+copy, so every port is quiet from the first cycle of a reset until the state
+behind it has been cleared.
 
 The sequencer's own changes to the lookup's entry (its hold, taken at the
 check and dropped when a miss is abandoned, and the decided state) and the
@@ -258,15 +257,6 @@ written in two parts. Verdict and reason are set on every path, the rest
 only for a lookup decided on the banks, and the result loader ignores the
 rest of an unresolved decision.
 
-``cmd_valid`` and ``wb_valid`` are flops. The command register takes the
-head of the queue whenever it is empty or its command is taken, and the
-command after a write-back waits until the write-back's words are sent.
-``wb_valid`` is set from the stream's next state and the registered
-``sdram_ready``. Either can therefore be high in the one cycle in which
-``sdram_ready`` is first seen low. A command or word taken then belongs to
-the SDRAM reset's losses: the fill fails, and the write-back is sent again
-whole.
-
 The engine's ports beyond the interface specification's "Engine request",
 "Result" and "SDRAM controller (core side)" ports are these.
 
@@ -278,23 +268,109 @@ The engine's ports beyond the interface specification's "Engine request",
      - Meaning
    * - ``core_clk``, ``core_rst``
      - in
-     - clock and synchronous reset, registered inside before use
+     - clock and reset; the reset clears the port flops asynchronously and
+       reaches the rest through its registered copies
    * - ``epoch[7:0]``
      - in
-     - current link epoch, already in the core domain
+     - current link epoch, already in the core domain, registered on entry
    * - ``sdram_ready``
      - in
-     - the controller's ready level, already in the core domain
+     - the controller's ready level, already in the core domain, registered
+       on entry and also used by ``cmd_valid`` and ``wb_valid`` directly
    * - ``lookup_enable``
      - in
-     - ``CONTROL.lookup_enable``; when low, write and release requests are
-       answered unresolved (``sdram``) without a lookup
+     - ``CONTROL.lookup_enable``, registered on entry; when low, write and
+       release requests are answered unresolved (``sdram``) without a lookup
    * - ``index_ready``
      - out
-     - the tag RAM and the SDRAM index are clear after a core reset
+     - a flop, high when the tag RAM and the SDRAM index are clear after a
+       core reset
    * - ``event_*``
      - out
      - one-cycle counter pulses, listed under "Counter events"
+
+Boundary registers
+~~~~~~~~~~~~~~~~~~
+
+Every port of the engine leaves a flop (or the output of a block RAM) and
+enters a flop, with at most one LUT between the other block's flop and ours.
+A handshake ready or valid from another block is used only in LUTs whose
+other inputs are our own flops or kept nets, so synthesis cannot push it
+deeper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Register in the engine
+   * - ``req_valid``
+     - in
+     - one LUT (``req_valid`` and ``req_ready``) into the write strobe of
+       each 32-bit part of the request RAM and into ``request_taken``
+   * - ``req_kind`` to ``req_resync``
+     - in
+     - the write data registers of the request RAM, without logic
+   * - ``req_ready``
+     - out
+     - flop, ``req_open`` of the cycle before, which does not depend on
+       ``req_valid``
+   * - ``res_valid``, ``res_data``
+     - out
+     - ``res_valid`` flop, one LUT of ``offer``, ``res_valid`` and
+       ``res_ready``; ``res_data`` is the result register
+   * - ``res_ready``
+     - in
+     - one LUT into ``res_valid`` and into ``result_done``
+   * - ``cmd_valid``, ``cmd_op``, ``cmd_slot``, ``cmd_bucket``
+     - out
+     - ``cmd_valid`` flop, one LUT of ``cmd_load``, ``cmd_valid``,
+       ``cmd_ready`` and ``sdram_ready``; the command register loaded by
+       the flop ``cmd_load``
+   * - ``cmd_ready``
+     - in
+     - one LUT into ``cmd_valid`` and into ``cmd_taken``
+   * - ``wb_valid``, ``wb_data``
+     - out
+     - flops
+   * - ``wb_ready``
+     - in
+     - one LUT each into ``wb_valid``, ``prefetched``, the enable of
+       ``wb_data``, the enable of the word index and the read enable of the
+       write-back RAM
+   * - ``fill_valid``, ``fill_data``, ``fill_slot``, ``fill_last``,
+       ``rsp_valid``, ``rsp_kind``, ``rsp_slot``
+     - in
+     - registered on entry
+   * - ``sdram_ready``
+     - in
+     - registered on entry, and one LUT into ``cmd_valid`` and ``wb_valid``
+   * - ``epoch``, ``lookup_enable``
+     - in
+     - registered on entry
+   * - ``index_ready``, ``event_*``
+     - out
+     - flops
+   * - ``core_rst``
+     - in
+     - asynchronous clear of the port flops above, and the data input of
+       the ten reset copies
+
+A request, a result, a command and a write-back word therefore each cost a
+cycle more than with ready used directly. ``res_valid`` is low for the
+cycle after each transfer, and a command is loaded only
+while ``cmd_valid`` is low, so commands go out at most one every three
+cycles. The write-back stream keeps one word a cycle while ``wb_ready`` is
+high, because the next word waits in the write-back RAM's output register
+and moves into ``wb_data`` in the cycle in which the word there is taken.
+
+The SDRAM controller's core side has one exception to the rule that a valid
+holds until its transfer. ``cmd_valid`` and ``wb_valid`` fall untaken at the
+end of the first cycle in which ``sdram_ready`` is low, and stay low while
+it is low. A command or word dropped in this way, or taken in that cycle,
+belongs to the SDRAM reset's losses: the fill fails, the write-back is sent
+again whole and the clear is sent again. The engine's own view of
+``sdram_ready`` is the registered copy, which falls a cycle later.
 
 The ``CLEAR_BUCKETS`` parameter (default 262,144) sets how many buckets the
 clear after a core reset covers. Only a testbench sets it lower.
@@ -307,7 +383,8 @@ Requests
 ~~~~~~~~
 
 ``req_ready`` is high once the index is clear and while the reorder buffer
-has a free entry. An immediate request (kind 2) or a gap (kind 3) is decided
+has three free entries, which covers the requests that may be taken while
+the flag is on its way, so requests can come back to back. An immediate request (kind 2) or a gap (kind 3) is decided
 on entry. A write or release request waits for the sequencer.
 
 Lookup on a hit
@@ -326,8 +403,8 @@ Commit at retire
 ~~~~~~~~~~~~~~~~
 
 When the head of the buffer is decided, its result is loaded into the result
-register (five cycles) and goes to the framer as six words, at most one a
-cycle. In the cycle after the framer takes word 5, the head entry is freed
+register (five cycles) and goes to the framer in one transfer. In the cycle
+after the transfer, the head entry is freed
 and the pending change, if any, is handed to the sequencer, which writes it
 before anything else (two cycles).
 
@@ -441,11 +518,11 @@ per cycle. The next command waits until they are sent.
 Results
 ~~~~~~~
 
-The result fields and the six words follow the interface specification.
+The result fields follow the interface specification.
 Fingerprint and ``fp_valid`` come from the request, so an unresolved write
 that was hashed still carries its fingerprint. A gap request (kind 3) gives
 ``count`` results with consecutive sequence numbers, reason ``lost`` and no
-flags. Each of them is sent as six words, and only the sequence number
+flags. Each of them is a transfer of its own, and only the sequence number
 changes between them.
 
 Index clear

@@ -36,11 +36,10 @@ module lookup_engine
   input  logic         req_fp_valid,
   input  logic         req_resync,
 
-  // results to the framer, six words each
+  // results to the framer, one whole result per transfer
   output logic         res_valid,
   input  logic         res_ready,
-  output logic         res_first,
-  output logic [63:0]  res_data,
+  output logic [367:0] res_data,
 
   // SDRAM controller, core side
   output logic         cmd_valid,
@@ -156,6 +155,36 @@ module lookup_engine
     SEQ_VICTIM,
     SEQ_MISS_END
   } sequencer_t;
+
+  // ---------------------------------------------------------------------
+  // Port registers
+
+  // Levels and the fill and response ports from other blocks go into a flop
+  // before any logic sees them. The readies of the handshakes are the only
+  // inputs used directly, each through one LUT into our own flops.
+  logic [7:0]  epoch_q;
+  logic        lookup_enable_q;
+  logic        sdram_ready_q;
+  logic        fill_valid_q;
+  logic [31:0] fill_data_q;
+  logic [1:0]  fill_slot_q;
+  logic        fill_last_q;
+  logic        rsp_valid_q;
+  logic [1:0]  rsp_kind_q;
+  logic [1:0]  rsp_slot_q;
+
+  always_ff @(posedge core_clk) begin
+    epoch_q         <= epoch;
+    lookup_enable_q <= lookup_enable;
+    sdram_ready_q   <= sdram_ready;
+    fill_valid_q    <= fill_valid;
+    fill_data_q     <= fill_data;
+    fill_slot_q     <= fill_slot;
+    fill_last_q     <= fill_last;
+    rsp_valid_q     <= rsp_valid;
+    rsp_kind_q      <= rsp_kind;
+    rsp_slot_q      <= rsp_slot;
+  end
 
   // ---------------------------------------------------------------------
   // Storage
@@ -306,13 +335,14 @@ module lookup_engine
 
   always_ff @(posedge core_clk) begin
     if (fill_ram_write)
-      fill_ram[fill_ram_write_address] <= fill_data;
+      fill_ram[fill_ram_write_address] <= fill_data_q;
     if (fill_ram_read)
       fill_ram_data <= fill_ram[fill_ram_read_address];
     fill_word <= fill_ram_data;
   end
 
   logic [31:0] writeback_ram [SLOTS * 128];
+  logic [31:0] writeback_word;
   logic        writeback_ram_write;
   logic [8:0]  writeback_ram_write_address;
   logic [31:0] writeback_ram_write_data;
@@ -323,7 +353,7 @@ module lookup_engine
     if (writeback_ram_write)
       writeback_ram[writeback_ram_write_address] <= writeback_ram_write_data;
     if (writeback_ram_read)
-      wb_data <= writeback_ram[writeback_ram_read_address];
+      writeback_word <= writeback_ram[writeback_ram_read_address];
   end
 
   // cache banks
@@ -450,7 +480,6 @@ module lookup_engine
   logic             streaming;
   logic [1:0]       stream_slot;
   logic [6:0]       stream_index;
-  logic             stream_loaded;
 
   logic          load_issue;
   logic          load_wait;
@@ -462,7 +491,12 @@ module lookup_engine
   logic [1:0]    final_op;
   logic [WAYS-1:0] final_scrub;
   logic          final_gap;
-  logic          rob_full;
+  logic          req_open;
+  logic          request_taken;
+  logic [1:0]    request_taken_entries;
+  logic [1:0]    request_kind_q;
+  logic          index_clear_done;
+  logic [ROB_LOG2:0] occupancy_next;
   logic          retire;
   logic [SET_BITS-1:0] write_set;
   logic [WAYS-1:0] commit_bank_ways;
@@ -488,10 +522,10 @@ module lookup_engine
 
   // Local copies of the core reset, one per group of the flops it clears,
   // so that no single net reaches all of them. The control state is cleared
-  // a cycle after core_rst rises and released a cycle after it falls.
-  // req_ready takes core_rst itself, and index_ready is low from the first
-  // cleared cycle until the index clear ends, so the ports behave as before
-  // from the first cycle after the reset.
+  // a cycle after core_rst rises and released a cycle after it falls. The
+  // port flops (req_ready, index_ready, res_valid, cmd_valid, wb_valid) are
+  // cleared by core_rst itself, asynchronously, and are held low by the
+  // copies until the state behind them is clear.
   localparam int RESETS = 10;
 
   logic [RESETS-1:0] reset_local;
@@ -547,8 +581,8 @@ module lookup_engine
         head_ready = 1'b1;
   end
 
-  assign sdram_lost   = engine_ready && !sdram_ready;
-  assign usable_sdram = engine_ready && sdram_ready && !reissue_waiting;
+  assign sdram_lost   = engine_ready && !sdram_ready_q;
+  assign usable_sdram = engine_ready && sdram_ready_q && !reissue_waiting;
 
   always_comb begin
     reissue_waiting = 1'b0;
@@ -567,8 +601,40 @@ module lookup_engine
     end
   end
 
-  assign index_ready = clear_state == CLEAR_DONE && state != SEQ_TAG_CLEAR;
-  assign req_ready   = !core_rst && index_ready && !rob_full;
+  // Request port. req_ready never looks at req_valid. It is req_open of the
+  // cycle before, which leaves room for the requests that may be taken in
+  // that cycle, in this one and in the next, so requests can come back to
+  // back. Each is written a cycle after it is taken, at the tail as moved on
+  // by the one taken before.
+  assign index_clear_done = clear_state == CLEAR_DONE && state != SEQ_TAG_CLEAR;
+  assign occupancy_next   = occupancy + (ROB_LOG2 + 1)'(request_taken) - (ROB_LOG2 + 1)'(retire);
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      index_ready <= 1'b0;
+      req_open    <= 1'b0;
+      req_ready   <= 1'b0;
+    end else begin
+      index_ready <= index_clear_done && !reset_local[6];
+      req_open    <= index_clear_done && !reset_local[6] && occupancy_next <= (ROB_LOG2 + 1)'(ROB_DEPTH - 3);
+      req_ready   <= req_open;
+    end
+  end
+
+  // Kept apart from the equal write strobes of the request RAM's parts, with
+  // one copy more for each half of the entries' states.
+  (* keep *)
+  always_ff @(posedge core_clk)
+    request_taken <= req_valid && req_ready;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_request_taken
+    (* keep *)
+    always_ff @(posedge core_clk)
+      request_taken_entries[copy] <= req_valid && req_ready;
+  end
+
+  always_ff @(posedge core_clk)
+    request_kind_q <= req_kind;
 
   // The result register is refilled only after the previous commit is
   // written, and not in the cycle in which its last word was taken, because
@@ -792,7 +858,7 @@ module lookup_engine
 
   always_comb begin
     request_write  = req_valid && req_ready;
-    request_entry  = tail[ROB_LOG2-1:0];
+    request_entry  = tail[ROB_LOG2-1:0] + ROB_LOG2'(request_taken);
     request_in     = {req_kind, req_reason, req_seq, req_count, req_block, req_tenant,
                       req_epoch, req_fp, req_fp_valid, req_resync};
 
@@ -853,8 +919,8 @@ module lookup_engine
                                        : commit_scrub[way] ? 18'd0 : commit_count;
     end
 
-    fill_ram_write         = engine_ready && fill_valid;
-    fill_ram_write_address = {fill_slot, slot_words[fill_slot]};
+    fill_ram_write         = engine_ready && fill_valid_q;
+    fill_ram_write_address = {fill_slot_q, slot_words[fill_slot_q]};
     fill_ram_read          = state == SEQ_INSTALL_READ && step < 9'd96;
     fill_ram_read_address  = {lookup_slot, step[6:0]};
 
@@ -1163,7 +1229,7 @@ module lookup_engine
       load_verdict = VERDICT_UNRESOLVED;
       load_reason  = REASON_LOST;
       load_flags   = '0;
-    end else if (rob_request.epoch != epoch) begin
+    end else if (rob_request.epoch != epoch_q) begin
       load_verdict = VERDICT_UNRESOLVED;
       load_reason  = REASON_LINK;
     end else if (rob_request.kind == REQ_IMMEDIATE) begin
@@ -1306,94 +1372,39 @@ module lookup_engine
   // ---------------------------------------------------------------------
   // Result port
 
-  // A result leaves as six words of 64 bits, bytes 8w to 8w+7 in word w
-  // (byte 8w in bits 63:56) and bytes 40 to 45 and two zero bytes in word 5,
-  // so about 70 nets reach the framer instead of 368. The word register is
-  // refilled whenever it is empty or its word is taken. The words are picked
-  // by a one-hot select, with a copy for each half of the word.
-  localparam int WORDS = 6;
+  // The result register drives res_data, and res_valid rises a cycle after
+  // the register is loaded. A transfer is seen a cycle late, in result_done,
+  // which also steps a gap on to its next sequence number.
+  logic offer;
 
-  logic [64*WORDS-1:0] result_words;
-  logic                sending;
-  logic [WORDS-1:0]    word_hot;
-  logic [WORDS-1:0]    word_next;
-  logic [WORDS-1:0]    word_select_low;
-  logic [WORDS-1:0]    word_select_high;
-  logic                word_advance;
-  logic                res_last;
-  logic [63:0]         word_data;
+  assign res_data = result;
 
-  assign result_words = {result, 16'd0};
-  assign word_advance = sending && (!res_valid || res_ready);
+  always_ff @(posedge core_clk)
+    offer <= !reset_local[8] && (load_final || (result_done && gap_more));
 
-  always_comb begin
-    word_next = word_hot;
-    if (word_advance)
-      word_next = {word_hot[WORDS-2:0], word_hot[WORDS-1]};
-    if (load_final || (result_done && gap_more))
-      word_next = WORDS'(1);
-
-    word_data = '0;
-    for (int word = 0; word < WORDS; word++) begin
-      if (word_select_low[word])
-        word_data[31:0] = word_data[31:0] | result_words[64 * (WORDS - 1 - word) +: 32];
-      if (word_select_high[word])
-        word_data[63:32] = word_data[63:32] | result_words[64 * (WORDS - 1 - word) + 32 +: 32];
-    end
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)
+      res_valid <= 1'b0;
+    else
+      res_valid <= offer || (res_valid && !res_ready);
   end
 
-  (* keep *)
-  always_ff @(posedge core_clk)
-    word_select_low <= word_next;
-
-  (* keep *)
-  always_ff @(posedge core_clk)
-    word_select_high <= word_next;
-
   always_ff @(posedge core_clk) begin
-    word_hot <= word_next;
-
-    if (word_advance) begin
-      res_valid <= 1'b1;
-      res_first <= word_hot[0];
-      res_last  <= word_hot[WORDS-1];
-      res_data  <= word_data;
-    end else if (res_ready) begin
-      res_valid <= 1'b0;
-    end
-    result_done <= res_valid && res_ready && res_last;
-
-    if (load_final || (result_done && gap_more))
-      sending <= 1'b1;
-    else if (word_advance && word_hot[WORDS-1])
-      sending <= 1'b0;
-
-    if (reset_local[8]) begin
-      res_valid   <= 1'b0;
+    result_done <= res_valid && res_ready;
+    if (reset_local[8])
       result_done <= 1'b0;
-      sending     <= 1'b0;
-    end
   end
 
   // ---------------------------------------------------------------------
   // Sequencer, miss slots, command queue and write-back stream
 
   logic       cmd_taken;
+  logic       cmd_load;
   logic       cmd_pop;
   logic [21:0] queue_out;
-  logic       stream_read;
-  logic       streaming_next;
-  logic       stream_loaded_next;
   logic [SLOTS-1:0] slot_failing;
   logic       hold_take;
   logic       hold_drop;
-
-  // The command register takes the head of the queue whenever it is empty
-  // or its command is taken, so cmd_valid is a flop. The command after a
-  // write-back waits until the write-back's words are sent.
-  assign cmd_taken = cmd_valid && cmd_ready;
-  assign cmd_pop   = engine_ready && sdram_ready && !queue_empty && !streaming
-                     && (!cmd_valid || (cmd_taken && cmd_op != SDRAM_WRITEBACK));
 
   always_comb begin
     queue_out = '0;
@@ -1402,37 +1413,83 @@ module lookup_engine
         queue_out = queue_out | queue[index];
   end
 
-  // wb_valid is a flop too, set from the stream's next state. It can stay
-  // high for the one cycle in which sdram_ready is first seen low, and a
-  // word taken then is dropped by the controller with the rest of the
-  // write-back, which is sent again.
-  assign stream_read = streaming && stream_index != 7'd96 && (!stream_loaded || (wb_valid && wb_ready));
-  assign writeback_ram_read         = stream_read;
-  assign writeback_ram_read_address = {stream_slot, stream_index};
+  // Command register. It is loaded from the head of the queue only while
+  // cmd_valid is low, on a flop decided a cycle before, so cmd_valid sees
+  // cmd_ready and sdram_ready through one LUT. The command after a
+  // write-back waits until the write-back's words are sent. cmd_valid falls
+  // untaken at the end of the first cycle in which sdram_ready is low, and
+  // a command dropped so is failed or sent again with the queue.
+  assign cmd_pop = cmd_load && !sdram_lost;
 
-  always_comb begin
-    streaming_next     = streaming;
-    stream_loaded_next = stream_loaded;
+  always_ff @(posedge core_clk) begin
+    cmd_load  <= !reset_local[8] && engine_ready && sdram_ready_q && !queue_empty && !streaming
+                 && !cmd_valid && !cmd_load && !cmd_taken;
+    cmd_taken <= cmd_valid && cmd_ready;
+    if (cmd_pop)
+      {cmd_op, cmd_slot, cmd_bucket} <= queue_out;
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)
+      cmd_valid <= 1'b0;
+    else
+      cmd_valid <= (cmd_load || (cmd_valid && !cmd_ready)) && sdram_ready;
+  end
+
+  // Write-back stream. The next word waits in the write-back RAM's output
+  // register (prefetched) and moves into wb_data when the word there is
+  // taken, so one word goes out a cycle. Every flop that sees wb_ready does
+  // so through one LUT: the RAM's read enable, the word index's enable,
+  // prefetched, wb_valid and the enable of wb_data. The stream ends once
+  // every word is read and the last one is taken.
+  (* keep *) logic stream_more;
+  logic        stream_read;
+  logic        prefetched;
+  logic [6:0]  stream_base;
+  logic [6:0]  stream_word;
+
+  // The word index only ever counts, so that wb_ready reaches its enable
+  // through one LUT, and a stream starts from wherever it stands.
+  assign stream_word = stream_index - stream_base;
+  assign stream_more = streaming && stream_word != 7'd96 && !reset_local[8];
+  assign stream_read = stream_more && (!prefetched || !wb_valid || wb_ready);
+  assign writeback_ram_read         = stream_read;
+  assign writeback_ram_read_address = {stream_slot, stream_word};
+
+  always_ff @(posedge core_clk) begin
     if (cmd_taken && cmd_op == SDRAM_WRITEBACK) begin
-      streaming_next     = 1'b1;
-      stream_loaded_next = 1'b0;
+      streaming    <= 1'b1;
+      stream_slot  <= cmd_slot;
+    end else if (sdram_lost || (stream_word == 7'd96 && !prefetched && !wb_valid)) begin
+      streaming    <= 1'b0;
     end
-    if (stream_read) begin
-      stream_loaded_next = 1'b1;
-    end else if (wb_valid && wb_ready) begin
-      stream_loaded_next = 1'b0;
-      if (stream_index == 7'd96)
-        streaming_next = 1'b0;
+    if (reset_local[8])
+      streaming <= 1'b0;
+
+    if (cmd_taken && cmd_op == SDRAM_WRITEBACK)
+      stream_base <= stream_index;
+    if (stream_read)
+      stream_index <= stream_index + 1'b1;
+
+    if (prefetched && (!wb_valid || wb_ready))
+      wb_data <= writeback_word;
+  end
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      prefetched <= 1'b0;
+      wb_valid   <= 1'b0;
+    end else begin
+      prefetched <= stream_read || (prefetched && wb_valid && !wb_ready);
+      wb_valid   <= ((prefetched && (!wb_valid || wb_ready)) || (wb_valid && !wb_ready)) && sdram_ready;
     end
-    if (sdram_lost)
-      streaming_next = 1'b0;
   end
 
   // fill failed responses, decoded per slot
   always_comb
     for (int slot = 0; slot < SLOTS; slot++)
-      slot_failing[slot] = engine_ready && rsp_valid && rsp_kind == RSP_FILL_FAILED
-                           && rsp_slot == 2'(slot) && slot_fill[slot] == FILL_SENT;
+      slot_failing[slot] = engine_ready && rsp_valid_q && rsp_kind_q == RSP_FILL_FAILED
+                           && rsp_slot_q == 2'(slot) && slot_fill[slot] == FILL_SENT;
 
   assign retire = result_done && !gap_more;
 
@@ -1466,12 +1523,13 @@ module lookup_engine
     issue_step        = 1'b0;
 
     // requests
-    if (request_write) begin
-      for (int entry = 0; entry < ROB_DEPTH; entry++)
-        if (tail_hot[entry]) begin
-          entry_state[entry] <= req_kind == REQ_WRITE || req_kind == REQ_RELEASE ? ENTRY_ISSUE : ENTRY_DECIDED;
-          entry_hold[entry]  <= 1'b0;
-        end
+    for (int entry = 0; entry < ROB_DEPTH; entry++)
+      if (request_taken_entries[entry / 16] && tail_hot[entry]) begin
+        entry_state[entry] <= request_kind_q == REQ_WRITE || request_kind_q == REQ_RELEASE ? ENTRY_ISSUE
+                                                                                         : ENTRY_DECIDED;
+        entry_hold[entry]  <= 1'b0;
+      end
+    if (request_taken) begin
       tail     <= tail + 1'b1;
       tail_hot <= {tail_hot[ROB_DEPTH-2:0], tail_hot[ROB_DEPTH-1]};
     end
@@ -1564,7 +1622,7 @@ module lookup_engine
       SEQ_MATCH: begin
         tag_hit_q <= tag_hit;
         held      <= set_held;
-        stale     <= lookup_epoch != epoch;
+        stale     <= lookup_epoch != epoch_q;
         state     <= SEQ_CHECK;
       end
 
@@ -1579,7 +1637,7 @@ module lookup_engine
         end else if (lookup_replay) begin
           // the set was installed for this lookup, which still holds it
           state <= SEQ_BANK_WAIT;
-        end else if (!lookup_enable) begin
+        end else if (!lookup_enable_q) begin
           decision_head <= {VERDICT_UNRESOLVED, REASON_SDRAM};
           state    <= SEQ_DECISION_WRITE;
           issue_step = 1'b1;
@@ -1719,7 +1777,7 @@ module lookup_engine
     end
 
     // write-backs lost with an SDRAM reset go out again before any new fill
-    if (engine_ready && sdram_ready && reissue_waiting) begin
+    if (engine_ready && sdram_ready_q && reissue_waiting) begin
       queue_push_first = 1'b1;
       queue_first      = {SDRAM_WRITEBACK, reissue_slot, slot_wb_bucket[reissue_slot]};
       slot_wb[reissue_slot] <= WB_SENT;
@@ -1727,17 +1785,17 @@ module lookup_engine
     end
 
     // fill words and responses
-    if (engine_ready && fill_valid) begin
-      slot_words[fill_slot] <= slot_words[fill_slot] + 1'b1;
-      if (fill_last) begin
-        slot_words[fill_slot] <= '0;
-        slot_last[fill_slot]  <= 1'b1;
+    if (engine_ready && fill_valid_q) begin
+      slot_words[fill_slot_q] <= slot_words[fill_slot_q] + 1'b1;
+      if (fill_last_q) begin
+        slot_words[fill_slot_q] <= '0;
+        slot_last[fill_slot_q]  <= 1'b1;
       end
     end
-    if (engine_ready && rsp_valid) begin
-      case (rsp_kind)
-        RSP_FILL_DONE: slot_done[rsp_slot] <= 1'b1;
-        RSP_WB_DONE: slot_wb[rsp_slot] <= WB_NONE;
+    if (engine_ready && rsp_valid_q) begin
+      case (rsp_kind_q)
+        RSP_FILL_DONE: slot_done[rsp_slot_q] <= 1'b1;
+        RSP_WB_DONE: slot_wb[rsp_slot_q] <= WB_NONE;
         RSP_CLEAR_DONE: if (clear_state == CLEAR_SENT) clear_state <= CLEAR_DONE;
         default: ;
       endcase
@@ -1758,7 +1816,7 @@ module lookup_engine
 
     // SDRAM ready as the engine sees it; a fill whose data and done have both
     // arrived is still installed
-    engine_ready <= sdram_ready;
+    engine_ready <= sdram_ready_q;
     if (sdram_lost) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (slot_fill[slot] == FILL_SENT) begin
@@ -1785,22 +1843,9 @@ module lookup_engine
 
     // command register, queue and write-back stream
     if (cmd_pop) begin
-      cmd_valid <= 1'b1;
-      {cmd_op, cmd_slot, cmd_bucket} <= queue_out;
       queue_head     <= queue_head + 1'b1;
       queue_head_hot <= {queue_head_hot[6:0], queue_head_hot[7]};
-    end else if (cmd_taken) begin
-      cmd_valid <= 1'b0;
     end
-    if (cmd_taken && cmd_op == SDRAM_WRITEBACK) begin
-      stream_slot  <= cmd_slot;
-      stream_index <= '0;
-    end
-    if (stream_read)
-      stream_index <= stream_index + 1'b1;
-    streaming     <= streaming_next;
-    stream_loaded <= stream_loaded_next;
-    wb_valid      <= streaming_next && stream_loaded_next && sdram_ready;
 
     if (queue_push_first)
       queue[queue_tail] <= queue_first;
@@ -1813,20 +1858,14 @@ module lookup_engine
     queue_room  <= count_next <= 4'd6;
     queue_empty <= count_next == 4'd0;
     if (sdram_lost) begin
-      cmd_valid   <= 1'b0;
       queue_tail  <= queue_head;
       queue_count <= '0;
       queue_room  <= 1'b1;
       queue_empty <= 1'b1;
     end
 
-    // The full flag is registered, so that req_ready and the write enable of
-    // the request RAM come from flops.
-    occupancy <= occupancy + (ROB_LOG2 + 1)'(request_write) - (ROB_LOG2 + 1)'(retire);
-    if (request_write && !retire)
-      rob_full <= occupancy == (ROB_LOG2 + 1)'(ROB_DEPTH - 1);
-    else if (retire && !request_write)
-      rob_full <= 1'b0;
+    // buffer fill level
+    occupancy <= occupancy_next;
 
     // The head's ready flag is registered, and cleared as the head retires
     // because the head decode lags by a cycle. The free and the installable
@@ -1915,22 +1954,17 @@ module lookup_engine
       commit_pending <= 1'b0;
     end
     if (reset_local[8]) begin
-      cmd_valid      <= 1'b0;
-      wb_valid       <= 1'b0;
       queue_head     <= '0;
       queue_head_hot <= 8'd1;
       queue_tail     <= '0;
       queue_count    <= '0;
       queue_room     <= 1'b1;
       queue_empty    <= 1'b1;
-      streaming      <= 1'b0;
-      stream_loaded  <= 1'b0;
       load_issue     <= 1'b0;
       load_wait      <= 1'b0;
       load_final     <= 1'b0;
       result_valid   <= 1'b0;
       gap_more       <= 1'b0;
-      rob_full       <= 1'b0;
       occupancy      <= '0;
     end
     if (reset_local[9]) begin

@@ -1,5 +1,5 @@
-// Result store and return-link framer. The core writes each 46-byte result
-// into a 64-slot store word by word as the engine hands over its six words,
+// Result store and return-link framer. The core takes each 46-byte result
+// from the engine whole, writes it into a 64-slot store as six words,
 // and copies the oldest unsent results, one at a time, into two frame
 // buffers that the tx side reads. Each buffer is handed over
 // and given back by a toggle on each side, and a slot is freed only when tx
@@ -16,8 +16,7 @@ module result_framer
   input  logic         core_rst,
   input  logic         res_valid,
   output logic         res_ready,
-  input  logic         res_first,
-  input  logic [63:0]  res_data,
+  input  logic [367:0] res_data,
   input  logic         core_ready,
   input  logic         core_sdram_ready,
   input  logic         core_force_hold_off,
@@ -82,24 +81,74 @@ module result_framer
     end
   end
 
-  // Store writes. A word is written into the slot at the write pointer as
-  // it comes, and the slot is complete with word 5. The ready flag is a
-  // register decided from the pointers after this cycle, so it never depends
-  // on the engine's valid, and each word is registered once more before the
-  // store because the engine sits far from the store's block RAMs.
+  // Capture register. A result is taken whole into it and then written into
+  // the store as six words, one a cycle, by a one-hot word select. res_ready
+  // is a flop that sees res_valid through one LUT. It falls after every
+  // transfer and rises again two cycles after the last word is written, if
+  // the store has room and is out of reset. Each 46 bits of the capture
+  // register have their own copy of res_ready, so no enable reaches more
+  // than 46 flops.
+  localparam int GROUPS = 8;
+
   logic [63:0]  store [SLOTS * 8];
   pointer_t     write_pointer, feed_pointer, ack_pointer;
   pointer_t     write_pointer_next, ack_pointer_next;
-  logic [2:0]   write_word, arriving_word;
-  logic         room, accept;
+  logic         store_open, capture_idle, capture_busy, capture_start;
+  logic [GROUPS-1:0] ready_copy;
+  logic [367:0] capture;
+  logic [5:0]   word_select;
+  logic         last_word;
+  logic [2:0]   store_word;
+  logic [63:0]  word_data;
+  logic [383:0] capture_words;
   logic [1:0]   given_back_core, given_back_seen;
   logic                  store_write;
   logic [STORE_LOG2+2:0] store_address;
   logic [63:0]           store_data;
 
-  assign res_ready     = room && !core_hold;
-  assign accept        = res_valid && res_ready;
-  assign arriving_word = res_first ? 3'd0 : write_word;
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      res_ready     <= 1'b0;
+      capture_idle  <= 1'b0;
+      capture_busy  <= 1'b0;
+      capture_start <= 1'b0;
+    end else begin
+      res_ready     <= capture_idle && !(res_valid && res_ready);
+      capture_idle  <= store_open && !capture_busy && !(res_valid && res_ready);
+      capture_busy  <= (res_valid && res_ready) || (capture_busy && !last_word);
+      capture_start <= res_valid && res_ready;
+    end
+  end
+
+  // Yosys merges equal flops, so each copy has a process of its own and
+  // the keep attribute.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_capture
+    (* keep *)
+    always_ff @(posedge core_clk or posedge core_rst)
+      if (core_rst)
+        ready_copy[group] <= 1'b0;
+      else
+        ready_copy[group] <= capture_idle && !(res_valid && res_ready);
+
+    always_ff @(posedge core_clk)
+      if (res_valid && ready_copy[group])
+        capture[46 * group +: 46] <= res_data[46 * group +: 46];
+  end
+
+  // Word w holds result bytes 8w to 8w+7, byte 8w in bits 63:56, and word 5
+  // ends in two zero bytes.
+  assign capture_words = {capture, 16'd0};
+  assign last_word     = word_select[5];
+
+  always_comb begin
+    word_data  = '0;
+    store_word = '0;
+    for (int word = 0; word < 6; word++)
+      if (word_select[word]) begin
+        word_data  = word_data | capture_words[64 * (5 - word) +: 64];
+        store_word = store_word | 3'(word);
+      end
+  end
 
   always_comb begin
     write_pointer_next = write_pointer;
@@ -108,7 +157,7 @@ module result_framer
       write_pointer_next = '0;
       ack_pointer_next   = '0;
     end else begin
-      if (accept && arriving_word == 3'd5)
+      if (last_word)
         write_pointer_next = write_pointer + 1'b1;
       // a buffer given back frees the oldest slot
       if (given_back_core != given_back_seen)
@@ -120,24 +169,21 @@ module result_framer
     if (core_rst) begin
       write_pointer <= '0;
       ack_pointer   <= '0;
-      write_word    <= '0;
-      room          <= 1'b0;
+      word_select   <= '0;
+      store_open    <= 1'b0;
       store_write   <= 1'b0;
     end else begin
       write_pointer <= write_pointer_next;
       ack_pointer   <= ack_pointer_next;
-      room          <= pointer_t'(write_pointer_next - ack_pointer_next) != pointer_t'(SLOTS);
-      store_write   <= accept;
-      if (core_hold)
-        write_word <= '0;
-      else if (accept)
-        write_word <= arriving_word == 3'd5 ? 3'd0 : arriving_word + 1'b1;
+      word_select   <= {word_select[4:0], capture_start};
+      store_open    <= pointer_t'(write_pointer_next - ack_pointer_next) != pointer_t'(SLOTS) && !core_hold;
+      store_write   <= |word_select && !core_hold;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    store_address <= {write_pointer[STORE_LOG2-1:0], arriving_word};
-    store_data    <= res_data;
+    store_address <= {write_pointer[STORE_LOG2-1:0], store_word};
+    store_data    <= word_data;
   end
 
   always_ff @(posedge core_clk)

@@ -29,8 +29,8 @@ module engine_tb;
   logic [7:0]   req_epoch = '0;
   logic [255:0] req_fp = '0;
   logic         req_fp_valid = 1'b0, req_resync = 1'b0;
-  logic         res_valid, res_ready = 1'b0, res_first;
-  logic [63:0]  res_data;
+  logic         res_valid, res_ready = 1'b0;
+  logic [367:0] res_data;
   logic         cmd_valid, cmd_ready = 1'b0;
   logic [1:0]   cmd_op, cmd_slot;
   logic [17:0]  cmd_bucket;
@@ -51,7 +51,7 @@ module engine_tb;
     .req_ready(req_ready), .req_kind(req_kind), .req_reason(req_reason), .req_seq(req_seq),
     .req_count(req_count), .req_block(req_block), .req_tenant(req_tenant), .req_epoch(req_epoch),
     .req_fp(req_fp), .req_fp_valid(req_fp_valid), .req_resync(req_resync), .res_valid(res_valid),
-    .res_ready(res_ready), .res_first(res_first), .res_data(res_data), .cmd_valid(cmd_valid), .cmd_ready(cmd_ready),
+    .res_ready(res_ready), .res_data(res_data), .cmd_valid(cmd_valid), .cmd_ready(cmd_ready),
     .cmd_op(cmd_op), .cmd_slot(cmd_slot), .cmd_bucket(cmd_bucket), .wb_valid(wb_valid),
     .wb_ready(wb_ready), .wb_data(wb_data), .fill_valid(fill_valid), .fill_data(fill_data),
     .fill_slot(fill_slot), .fill_last(fill_last), .rsp_valid(rsp_valid), .rsp_kind(rsp_kind),
@@ -211,27 +211,13 @@ module engine_tb;
   logic    aligned = 1'b1;
   logic [7:0] last_status = 8'hFF;
 
-  // a result is six words, word 0 flagged first
-  logic [383:0] result_words;
-  int           result_word = 0;
-
+  // one whole result per transfer
   always @(posedge core_clk) begin
     if (res_valid && res_ready) begin
-      if (res_first != (result_word == 0))
-        tb_log::error($sformatf("result word %0d with res_first %0b", result_word, res_first));
-      result_words = {result_words[319:0], res_data};
-      result_word++;
-      if (result_word == 6) begin
-        if (result_words[15:0] != 16'h0000)
-          tb_log::error("result word 5 does not end in two zero bytes");
-        tb_log::line($sformatf("result %0d %092x%04x", tb_log::now_ps(), result_words[383:16],
-                               crc16(result_words[383:16])));
-        last_result_time = $realtime;
-        result_count++;
-        result_word = 0;
-      end
+      tb_log::line($sformatf("result %0d %092x%04x", tb_log::now_ps(), res_data, crc16(res_data)));
+      last_result_time = $realtime;
+      result_count++;
     end
-    if (core_rst) result_word = 0;
     res_ready <= !tx_held && ($urandom % 8 != 0);
     // counters are cleared by a core reset, like the registers they feed
     if (core_rst) begin

@@ -11,15 +11,14 @@ module result_framer_tb;
   logic         core_clk = 1'b0, tx_clk = 1'b0;
   logic         core_rst = 1'b1, tx_rst = 1'b1;
   logic         res_valid = 1'b0;
-  logic         res_first = 1'b0;
-  logic [63:0]  res_data = '0;
+  logic [367:0] res_data = '0;
   wire          res_ready;
   wire          core_result_sent, core_result_resent;
   wire  [7:0]   tx_byte;
 
   result_framer dut (
     .core_clk(core_clk), .core_rst(core_rst), .res_valid(res_valid), .res_ready(res_ready),
-    .res_first(res_first), .res_data(res_data), .core_ready(1'b1), .core_sdram_ready(1'b1), .core_force_hold_off(1'b0),
+    .res_data(res_data), .core_ready(1'b1), .core_sdram_ready(1'b1), .core_force_hold_off(1'b0),
     .core_result_sent(core_result_sent), .core_result_resent(core_result_resent),
     .rx_aligned(1'b1), .rx_hold_off(1'b0), .tx_clk(tx_clk), .tx_rst(tx_rst), .tx_byte(tx_byte));
 
@@ -64,30 +63,13 @@ module result_framer_tb;
     return value;
   endfunction
 
-  // Each result goes over as six words, word 0 flagged. Some words are held
-  // back a cycle, and a core reset starts the result under way again.
-  int unsigned word = 0;
-
-  function automatic logic [63:0] word_of(input int unsigned number, input int unsigned index);
-    logic [383:0] words;
-    words = {result_of(number), 16'h0000};
-    return words[383 - 64 * index -: 64];
-  endfunction
-
+  // Each result goes over whole, and some are held back a cycle.
   always @(posedge core_clk) begin
     if (core_rst && res_ready) fail("res_ready high in a core reset");
-    if (res_valid && res_ready) begin
-      word++;
-      if (word == 6) begin
-        handed++;
-        word = 0;
-      end
-    end
-    if (core_rst) word = 0;
+    if (res_valid && res_ready) handed++;
     #0.1;
     res_valid = feeding && !core_rst && ($urandom % 5 != 0);
-    res_first = word == 0;
-    res_data = word_of(handed + 1, word);
+    res_data = result_of(handed + 1);
   end
 
   always @(posedge core_rst) begin

@@ -83,4 +83,4 @@ The top-level testbench runs in Verilator only. Icarus 13 does not accept its se
 
 `tests/run.sh gate` synthesizes variant A with `make synth` (the flow's own script) for 256-byte chunks and an index clear of 64 buckets, so that the run stays short, reads the JSON netlist back into Yosys and writes it out as Verilog. The top-level testbench then runs the smoke scenario on it in Verilator, with `TB_GATE` defined because the netlist takes no parameters. The netlist keeps the names of the top level's resets and clocks, so the testbench's defaults (`dut.rx_rst` and the like) still apply. The cells come from Yosys's ECP5 simulation library (`cells_sim.v` where Yosys installs it, and `simcells.v` for the tristate buffers) and from the primitive models here. That library declares DP16KD as a black box, so `tests/primitives/DP16KD.sv` models the two shapes that Yosys maps to (18 bits on both ports, and 36 bits written on port A and read on port B), with output registers in the 18-bit shape as the crossing FIFO's instantiated blocks use them, and stops on any other. The run checks that the netlist is one flat module of ECP5 cells, prints its DP16KD parameter sets, and checks that Verilator kept the model and dropped the black box. The simulation has no delays, so it checks the logic of the netlist, not its timing.
 
-The run shows each time that its check can fail. One LUT output of the result path (the first LUT named after `engine.word_data`, the select of the engine's result words) is routed through an XOR with a flag that `+plant_fault` sets, and the same binary runs the scenario twice, side by side. The clean run must pass every check, and the planted run must reach its end and fail the checker. We plant the fault at run time because a second build of the netlist would double the run time. The mode is in `full` only, because it took 85 minutes on a shared machine, 68 of them in the C++ build of the netlist (run record "Release tests").
+The run shows each time that its check can fail. One LUT output of the result path (the first LUT named after `result_framer.word_data`, the select of the result store's words) is routed through an XOR with a flag that `+plant_fault` sets, and the same binary runs the scenario twice, side by side. The clean run must pass every check, and the planted run must reach its end and fail the checker. We plant the fault at run time because a second build of the netlist would double the run time. The mode is in `full` only, because it took 85 minutes on a shared machine, 68 of them in the C++ build of the netlist (run record "Release tests").
