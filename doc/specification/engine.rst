@@ -13,15 +13,16 @@ flight, what it expects of the SDRAM controller, and what the protocol models
 checked.
 
 The RTL is ``rtl/engine/lookup_engine.sv`` with eight ``cache_bank``
-instances and the code functions in ``entry_code_pkg``. Everything runs on
-``core_clk`` (90 MHz).
+instances and the code functions and chain packets in ``entry_code_pkg``.
+Everything runs on ``core_clk`` (90 MHz).
 
 
 Structure
 ---------
 
 A request goes into a 32-entry reorder buffer. One sequencer works through
-the buffer in order and does all reads and writes of the cache. A result
+the buffer in order and does all reads and writes of the cache, the banks'
+through the bank chain below. A result
 register at the head of the buffer holds each result until the framer's
 store takes it, and a command queue with a write-back streamer talks to the
 SDRAM controller.
@@ -60,128 +61,251 @@ SDRAM controller.
      - each buffered request and, once decided, its verdict and pending change
 
 The cache is direct mapped. Bucket ``fp[17:0]`` lives in set ``fp[8:0]`` with
-tag ``fp[17:9]``. Each bank decodes its own way and compares all 256 bits
-next to its RAM, so only a match flag, the status, the valid bit and the
-corrected block address of each way reach the decision logic.
+tag ``fp[17:9]``. The sequencer, the reorder buffer and the tag, count, fill
+and write-back RAMs form the control centre. The eight banks are reached
+only through the bank chain, and each bank decodes its own way and compares
+all 256 bits next to its RAM.
 
-A bank read goes through nine register stages, all inside the bank.
+Bank chain
+~~~~~~~~~~
 
-.. list-table:: Bank read pipeline
+The banks and the control centre form a ring. Every bank operation leaves
+the centre's issue register as packets, enters bank 0, moves on one bank a
+cycle through banks 1 to 7 and comes back from bank 7 to the centre. Each
+hop ends in a register of the receiving bank (its chain register). The hop
+from bank 3 to bank 4, where the chain turns from EBR row 22 to row 46, has
+one more register, the relay. A packet that is in bank 0 in cycle A is
+therefore in bank ``w`` in cycle A + ``w`` for banks 0 to 3 and A + ``w`` + 1
+for banks 4 to 7. Nothing else connects the centre to a bank, and no bank
+talks to any but its two neighbours.
+
+The chain is meant to be placed as a loop, with the centre at the west end
+of the engine's region between the two rows, banks 0 to 3 running east
+along EBR row 22, and banks 4 to 7 coming back west along row 46. Bank 0
+and bank 7 then sit next to the centre and every hop joins neighbours. The
+floorplan finds the cells by hierarchy: ``engine.g_bank[w].bank`` is bank
+``w``, ``engine.g_bank[3].g_relay`` the relay, and ``tag_ram``, ``g_count``,
+``fill_ram``, ``writeback_ram`` and the rest of ``engine`` the centre.
+
+These rules keep the banks coherent.
+
+- One operation at a time. The sequencer issues the packets of an
+  operation only after the token of the operation before has come back from
+  bank 7. A packet can therefore never overtake another, every bank sees
+  every operation in issue order, and an operation is complete in all
+  banks before the next one starts.
+- Every operation ends with a packet marked ``last``, and a token trails it.
+  Each bank sends the token on to the next bank seven cycles (the read
+  depth) after the last packet was in its chain register. Bank 0 starts
+  from an empty token, and each bank adds the outcome of its own way. The
+  token from bank ``w`` - 1 reaches bank ``w`` in the cycle in which bank
+  ``w``'s own outcome is ready, because bank ``w`` - 1 saw the packet a
+  cycle earlier. The relay delays packets and tokens alike.
+- A set's hold is released, and the next operation on the set can be
+  issued, only when the token of its commit has come back. For a read the
+  token carries the outcome. For a commit, an install or a victim copy it
+  only says that the operation is done in bank 7, and so in every bank.
+- There are no bypasses. The sequencer stalls for each token and for the
+  same-set stall below.
+
+.. list-table:: Operations on the chain
    :header-rows: 1
 
-   * - Stage
+   * - Operation
+     - Packets
+     - What each bank does
+   * - read
+     - one read packet with the set, the key (fingerprint and release
+       block) and whether it is a release
+     - reads its way and loads its key register; its outcome goes into the
+       token seven cycles later
+   * - commit
+     - one commit packet with the set, the ways to write, the ways to
+       clear, the check bits and the key
+     - a bank whose way is written loads its write register with the new
+       entry (zero for a way to clear) and writes its RAM a cycle later
+   * - install
+     - 90 fill shift packets with bucket words 89 down to 0, then an
+       install packet with the set
+     - a fill shift moves the write register up by 32 bits and takes the
+       packet's word at the bottom, and the packet leaves with the
+       register's old top word; the install writes the register to the set
+   * - victim copy
+     - a victim read packet with the set, an empty cycle, then 90 victim
+       shift packets numbered 89 down to 0
+     - the victim read loads the raw register from the RAM; a victim shift
+       moves the raw register up by 32 bits and the packet leaves with its
+       old top word, so the packets leave bank 7 with bucket words 89 down
+       to 0 for the write-back buffer
+
+.. list-table:: Chain packet (352 bits)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - ``valid``, ``last``
+     - 2
+     - a packet, and the last one of its operation
+   * - ``op``
+     - 3
+     - read, commit, install, victim read, fill shift, victim shift
+   * - ``release_lookup``
+     - 1
+     - a read of a release, which needs the block to match as well
+   * - ``set``
+     - 9
+     - set of a read, commit, install or victim read
+   * - ``index``
+     - 7
+     - bucket word of a victim shift
+   * - ``write_ways``, ``clear_ways``
+     - 16
+     - ways a commit writes, and which of them it writes as zero
+   * - ``check``
+     - 10
+     - check bits of a committed entry
+   * - ``block``, ``fp``
+     - 304
+     - the key; ``fp[31:0]`` carries the bucket word of a shift packet
+
+.. list-table:: Token (93 bits)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - ``valid``
+     - 1
+     - the token of the last packet
+   * - ``match``, ``block_match``, ``entry_valid``, ``corrected``,
+       ``uncorrectable``
+     - 5 x 8
+     - each way's flags, bit ``w`` set by bank ``w``
+   * - ``hit``, ``hit_way``, ``hit_block``
+     - 52
+     - the lowest hitting way and its corrected block address, zero without
+       a hit
+
+A way hits when it is valid, not uncorrectable and matches all 256 bits,
+and for a release also the block. The first bank that hits sets ``hit``,
+and later banks leave it, so the token names the lowest hitting way. The
+centre decides from the flags of all eight ways: it finds the hits again,
+picks the way for a new entry (the first way that is free or
+uncorrectable, else the least recently used one), names the
+uncorrectable ways to clear, and checks the count parity of the hit way
+next to the count RAMs. Take ways 0 to 2 valid, way 3 uncorrectable and a
+new chunk. The token has ``uncorrectable[3]`` set and no hit, so way 3 is
+the first way that is not usable. The decision is new in way 3, and its
+commit writes the new entry there, over the uncorrectable one.
+
+A hop carries the whole key rather than 32-bit words of it. The hops are
+short, since they join neighbouring banks, and each bank needs its key
+register anyway. Sending the key as ten words would add ten cycles to every
+read and commit and a word counter to every bank.
+
+Inside a bank a read goes through these registers, counted from the cycle
+A in which the packet is in the bank's chain register.
+
+.. list-table:: Bank pipeline
+   :header-rows: 1
+
+   * - Cycle
      - Registered
-   * - 1
-     - every input from the sequencer, in arrival registers
-   * - 2
-     - read enable and set, in the bank's own copies
-   * - 3
-     - RAM output
-   * - 4
-     - raw entry in fabric flops next to the RAM, also the victim chain
-   * - 5
+   * - A
+     - the packet, and its operation decoded on arrival: shift, load and
+       clear selects with one copy per RAM, read and write enables, key
+       loads with one copy per 38 bits
+   * - A + 1
+     - RAM output, key register, the write register of a commit (the RAM
+       is written at the end of this cycle)
+   * - A + 2
+     - raw entry in fabric flops next to the RAM, also the victim's shift
+       register
+   * - A + 3
      - per group of 16 Hamming positions, the XOR of the group and four
        partial XORs (115 bits), and the overall check bit
-   * - 6
+   * - A + 4
      - the syndrome and the parity error
-   * - 7
+   * - A + 5
      - the syndrome as two one-hot halves (the low half zero unless a single
        error is seen), and the status
-   * - 8
+   * - A + 6
      - 64 mismatch flags of four bits each after correction, the corrected
        block and valid bits
-   * - 9
-     - match, block match, corrected, uncorrectable, valid, block
+   * - A + 7
+     - match, block match, corrected, uncorrectable, valid, block; merged
+       into the token at the end of the cycle
 
-The arrival registers of stage 1 take every input of the bank (read and
-write controls, check bits, shift enables, fingerprint and block) one
-register away from the sequencer. The placer puts them between the two, so
-no single route has to cross half the device. Without them, the route from
-the lookup fingerprint to the bank copy in the farthest bank alone took
-about 10 ns in the engine's region (version 10, seed 3, in the engine's
-out-of-context run record).
+The mismatch flags read the raw entry and the key register again, so each
+mismatch bit is one LUT of the raw bit, the fingerprint bit and the two
+syndrome halves. This is exact because only one operation is in the chain
+at a time, so the raw entry and the key hold from A + 2 to A + 7. Every
+path is still a single-cycle path.
 
-Stage 8 reads the raw entry of stage 4 and the bank's copy of the
-fingerprint again, so each mismatch bit is one LUT of the raw bit, the
-fingerprint bit and the two syndrome halves. This is exact because the
-sequencer waits for stage 9 before it reads, commits or shifts again, so the
-raw entry and the fingerprint hold from stage 4 to stage 9. Every path is
-still a single-cycle path. An earlier version carried the 256-bit difference
-through the decode stages instead, which cost 610 flip-flops per bank.
+Only one operation is in a bank at a time, so a bank never reads and writes
+one set in the same cycle, and the bank RAMs carry Yosys's ``no_rw_check``
+attribute. Without it, synthesis keeps the old data on a collision with a
+360-bit register and multiplexer after every bank. The tag RAM carries it
+too, since the sequencer never reads and writes it in the same cycle
+either. The count RAMs do not, although the same holds for them, because
+with the attribute on them the engine did not route in its region (two
+seeds, about 1,600 overused wires after 53 and 62 router2 passes, in the
+engine's out-of-context run record).
 
-The sequencer never reads and writes one set in the same cycle, so the bank
-RAMs carry Yosys's ``no_rw_check`` attribute. Without it, synthesis keeps the
-old data on a collision with a 360-bit register and multiplexer after every
-bank. The tag RAM carries it too, since the sequencer never reads and writes
-it in the same cycle either. The count RAMs do not, although the same holds
-for them, because with the attribute on them the engine did not route in
-its region (two seeds, about 1,600 overused wires after 53 and 62 router2
-passes, in the engine's out-of-context run record).
-
-Stage 5 is there to keep the RAM outputs local. Each raw bit feeds one group
-XOR and at most four partial XORs of its own group, and the nine syndrome
-trees then start from those 115 flops instead of from 360 bits spread over
-ten RAMs. Yosys cannot map the RAM output register (``REGMODE`` ``OUTREG``)
-of the DP16KD from inferred RAM, so stage 4 stays in fabric.
+The group XORs are there to keep the RAM outputs local. Each raw bit feeds
+one group XOR and at most four partial XORs of its own group, and the nine
+syndrome trees then start from those 115 flops instead of from 360 bits
+spread over ten RAMs. Yosys cannot map the RAM output register (``REGMODE``
+``OUTREG``) of the DP16KD from inferred RAM, so the raw entry stays in
+fabric.
 
 Fills and victim copies
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Nothing is broadcast to the banks during a fill or a victim copy. Each bank
-has two 360-bit registers next to its RAMs, and each kind of register is
-linked through the eight banks into a shift chain 32 bits wide, in way order,
-ending in a 192-bit tail of counts and recency order next to the sequencer.
-Way ``w`` holds bucket bits 360w to 360w+359 and a chain moves 32 bits a
-step, so the top 32 bits of a way come from the bottom of the next way (or
-from the tail, for way 7). The misalignment of 360 against 32 is therefore
-handled by the layout of the chain alone, and every bank is the same.
+Way ``w`` holds bucket bits 360w to 360w+359. The eight write registers in
+way order form one shift register of 2,880 bits, 90 words, and so do the
+eight raw registers. A shift moves through the banks as a wave, bank ``w``
+a cycle after bank ``w`` - 1, and the word that passes from bank ``w`` - 1
+to bank ``w`` rides in the packet, so the result is the same as shifting the
+whole register at once. The misalignment of 360 against 32 is handled by
+the layout alone, and every bank is the same. A fill sends word 89 first,
+and after 90 shifts word ``k`` sits in bucket bits 32k to 32k+31. The
+counts and the recency order (words 90 to 95) never leave the centre: an
+install reads them from the fill buffer into a 192-bit tail before the fill
+shifts, and a victim copy writes them to the write-back buffer from the
+lookup's count and tag reads while the ways' words go round the chain.
 
-.. list-table:: Chains
-   :header-rows: 1
+The raw register follows the RAM output between shifts, so a victim copy's
+shift packets come back to back, from two cycles after its read packet.
+While it shifts, the decoders see shifted data. That is harmless, because
+no read's token is due during a victim copy.
 
-   * - Chain
-     - Register in each bank
-     - Direction
-     - Use
-   * - fill
-     - write register, which drives the RAM data pins
-     - from the tail down to way 0
-     - install: word 0 enters first, and after 96 steps word ``k`` sits in
-       bucket bits 32k to 32k+31
-   * - victim
-     - raw entry of stage 3
-     - from way 0 up to the tail
-     - victim copy: loaded in parallel from the RAMs, the counts and the
-       recency order, then shifted out at the tail, word 95 first
-
-A commit loads the write register of each bank it touches with the new entry,
-or with zero for a clear, and an install finds its way already shifted in, so
-the RAM data pins always come straight from flops. While the victim chain
-shifts, the decoders behind stage 4 see shifted data, which is harmless
-because the sequencer decides nothing during a victim copy. Each bank
-registers its shift enables and write selects twice, in its arrival
-registers and then in a copy per RAM, and the two tails next to the
-sequencer shift on copies delayed by as many cycles.
+A commit loads the write register of each bank it writes with the new
+entry, or with zero for a clear, built from the packet's fingerprint, block
+and check bits. An install finds its way already shifted in. The RAM data
+pins therefore always come straight from flops.
 
 Sequencer timing
 ~~~~~~~~~~~~~~~~
 
-The sequencer and the reorder buffer sit in the middle of the engine's
-region, and at 120 MHz a route across that area can take most of a cycle.
+The control centre is a compact block, but at 120 MHz a route across it
+can still take much of a cycle.
 Every wide or far-reaching signal therefore starts at a flop, and the
 decision logic is cut into short steps.
 
 - The sequencer state is one-hot (Yosys's ``fsm_encoding`` attribute), and
-  the tag and bank read strobes and the loads of the lookup fingerprint are
-  registered in the state before.
+  the tag and count read strobes, the chain's issue register and the loads
+  of the lookup fingerprint are registered in the state before.
 - The reorder buffer is kept in distributed RAM parts of 32 bits. Each part
   registers its own write enable, write address, write data and read
   address, so no address bit reaches more than 32 RAM cells or output
   multiplexers. A write lands a cycle after the request is taken, and no
   read of the entry can reach the RAM before then.
 - The buffer's fill level is a register, and ``req_ready`` is a flop
-  decided from it a cycle ahead. Entry states are written through one-hot copies of the
-  tail, issue, head, lookup and slot-owner pointers instead of five-bit
+  decided from it a cycle ahead. Entry states are written through one-hot
+  copies of the tail, issue, head, lookup and slot-owner pointers instead of
+  five-bit
   compares. The head's ready flag, the free slot and the slot to install
   are registered a cycle ahead of their use, which is safe because only the
   sequencer takes or installs a slot and a head only stops being ready when
@@ -191,8 +315,8 @@ decision logic is cut into short steps.
 - The tag compare and the epoch check have a state of their own, and the
   same-set compare of all 32 entries is registered before the stall is
   decided.
-- The banks' results are captured unchanged. Hits, the first hit, the hit
-  way's count and block, the raised count and the new recency order then
+- The token is captured unchanged. Hits, the first hit, the hit way's
+  count, the raised count and the new recency order then
   take one state each. The positions of the hit way and of the new way in
   the recency order are compared a state before the order is moved.
 - A lookup records its set, slot and victim when it is checked, whatever
@@ -219,10 +343,14 @@ state, its copies are set in that state.
      - 10, by group of state (entries 0 to 7, 8 to 15 and so on, the tail
        and issue rings, the sequencer, the slots, the queue and result
        loader, the events and chains)
-   * - bucket read strobe
-     - one per bank and one per count RAM
-   * - bank result capture
-     - two per bank (block, flags)
+   * - count read strobe
+     - one per count RAM
+   * - token capture
+     - three (flags, block, sequencer)
+   * - shift, load and clear selects in a bank
+     - one per RAM (36 bits)
+   * - key load in a bank
+     - one per 38 bits
    * - result load
      - one per 42 bits of the result, one for its sequence number, one per
        38 bits of the commit's fingerprint and block, two for the rest of
@@ -392,21 +520,23 @@ Lookup on a hit
 
 The sequencer takes the oldest request that has not been looked up. It reads
 the request, then the set's tag. On a hit it marks the request as holding the
-set, reads the eight ways and the counts, waits nine cycles for the banks'
-decode and compare, and decides in six more cycles. The decision (verdict,
-flags, the way, the new count, the new recency order and the ways to clear)
-goes into the decision RAM. Nothing in the cache changes yet. From sequencer
-pick-up to decision written, a hit takes 22 cycles, and the entry is marked
-decided one cycle later.
+set, reads the counts and sends a read round the chain, waits 20 cycles for
+its token, and decides in six more cycles. The decision (verdict, flags, the
+way, the new count, the new recency order and the ways to clear) goes into
+the decision RAM. Nothing in the cache changes yet. From sequencer pick-up
+to decision written, a hit takes 33 cycles, and the entry is marked decided
+one cycle later.
 
 Commit at retire
 ~~~~~~~~~~~~~~~~
 
 When the head of the buffer is decided, its result is loaded into the result
 register (five cycles) and goes to the framer in one transfer. In the cycle
-after the transfer, the head entry is freed
-and the pending change, if any, is handed to the sequencer, which writes it
-before anything else (two cycles).
+after the transfer, the head entry is freed and the pending change, if any,
+is handed to the sequencer, which writes it before anything else. It
+encodes the commit, writes the counts and the tag in the centre and sends
+the commit packet round the chain (three cycles), and then waits for the
+commit's token (19 cycles).
 
 .. list-table:: Changes written at commit
    :header-rows: 1
@@ -436,20 +566,15 @@ before anything else (two cycles).
      -
      -
 
-Each bank takes its read and write controls into its arrival registers,
-copies them next to its RAM a cycle later, loads the new entry into its
-write register in the cycle after that, and writes the RAM in the next, so a
-commit lands three cycles after the sequencer gives it. An install write
-lands three cycles after it is given too. Reads pass through the same
-arrival registers, so the next read of the set reaches the RAM at least six
-cycles after a commit's write and five after an install's, and no read sees
-the old entry. A bank builds a new entry from its own registered copies of the
-fingerprint and block, which the sequencer drives with the commit's values,
-so only the ten check bits and a clear flag per bank travel with the write.
+Bank ``w`` writes a commit into its RAM at the end of the cycle after the
+packet reaches it, and bank 7, the last, 12 cycles after the sequencer
+issued the packet. The token comes back seven cycles later, and only then
+does the sequencer drop the commit's hold on the set and issue anything
+else. No read can therefore see the old entry.
 
-The result register is not loaded again until the commit is written. The
-decision of the next request to the same set is therefore always made on
-the committed set.
+The result register is not loaded again until the commit's token is back.
+The decision of the next request to the same set is therefore always made
+on the committed set.
 
 Uncorrectable ways
 ~~~~~~~~~~~~~~~~~~
@@ -477,8 +602,8 @@ controller, and the repeat clears the way.
 Same-set stall
 ~~~~~~~~~~~~~~
 
-A request holds its set from its tag check until its commit is written. A
-younger request whose set is held waits, and the sequencer does not look at
+A request holds its set from its tag check until the token of its commit
+has come back from bank 7. A younger request whose set is held waits, and the sequencer does not look at
 anything behind it. It tries again whenever it is idle. Two identical chunks
 in flight are therefore decided one after the other, and the second sees the
 first's entry: new, then duplicate with a count of two.
@@ -487,23 +612,24 @@ Miss
 ~~~~
 
 On a tag miss the sequencer takes a free miss slot (there are four). If the
-set holds a dirty bucket, the sequencer first copies all 96 words of it (the
-raw ways, the counts and the recency order) into the slot's write-back
-buffer through the victim chain, 100 cycles. It then queues a write-back of
-the victim, if there is one, and a fill of the new bucket, marks the set
-invalid with the new tag, and goes on with younger requests. A request to another set can be decided,
-and even retire, while the miss is out. A younger request to the same set
-waits as above.
+set holds a dirty bucket, the sequencer first copies all 96 words of it into
+the slot's write-back buffer: the counts and the recency order from the
+centre, and the raw ways round the chain as a victim copy (111 cycles with
+its token). It then queues a write-back of the victim, if there is one, and
+a fill of the new bucket, marks the set invalid with the new tag, and goes
+on with younger requests. A request to another set can be decided, and even
+retire, while the miss is out. A younger request to the same set waits as
+above.
 
 Fill words go into the slot's fill buffer as they arrive, with no
 back-pressure. When the slot has both its last word and its ``fill done``,
 the sequencer installs the bucket. It reads the 96 words out of the fill
-buffer into the fill chain, word 0 first, so that every bank's write register
-ends up holding its own way and the tail holds the counts and the recency
-order (99 cycles). One more cycle gives the write of the eight ways, the counts
-and the tag
-(valid, clean, the stored recency). The sequencer then looks the waiting
-request up again at once. A slot is free again when its fill is installed or
+buffer, words 90 to 95 into the tail in the centre and words 89 down to 0
+into fill shift packets, so that every bank's write register ends up
+holding its own way, and then sends the install packet (99 cycles). It
+writes the counts and the tag (valid, clean, the stored recency) in the
+next cycle and waits for the install's token (118 cycles in all). It then
+looks the waiting request up again at once. A slot is free again when its fill is installed or
 failed and its write-back, if any, is acknowledged.
 
 Write-back buffer
@@ -537,15 +663,89 @@ merges the two and answers once (see the SDRAM controller specification).
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With every lookup missing and a dirty victim each time, the sequencer spends
-about 22 + 100 + 100 + 22 = 244 cycles per request, 2.7 us, against the 614
-cycles (6.83 us) between chunks at 600 MB/s. The request's latency through
-the engine adds the write-back that goes ahead of its fill (about 1.2 us
-with a refresh) and the fill itself (1.26 us), for about 5.2 us. The
-fingerprint engine specification derives the latency behind older misses
-("Latency"). With a result port that never stalls, the engine never has more
-than one miss out at full rate. Several misses, out-of-order completion and same-set stalls
-only happen when the SDRAM or the return link stalls.
+The sequencer does one thing at a time, so its cycles per request are a
+sum. A read round the chain takes 20 cycles from its issue to the decision
+steps and a commit 22 with its token. Counted from the cycle in which the
+sequencer picks the request up:
+
+.. list-table:: Sequencer cycles per request
+   :header-rows: 1
+
+   * - Case
+     - Steps
+     - Cycles
+   * - hit
+     - pick-up, buffer and tag reads and check (7), read (20), decision (7),
+       commit at retire (22)
+     - 56
+   * - miss, clean victim
+     - pick-up to check (7), miss end (1); later install (1 + 118), look-up
+       again (33), commit (22)
+     - 182
+   * - miss, dirty victim
+     - as the clean miss, with the victim copy (111) before the miss end
+     - 293
+   * - same-set stall
+     - the younger request waits from its check until the older one's
+       commit token is back, and then starts again from pick-up
+     -
+
+At 600 MB/s a chunk comes every 614 core cycles, and the pacing limit lets
+a group of chunks come at line rate, 4.59 us (413 core cycles) apart. The
+worst case, 293 cycles, leaves 120 cycles of a line-rate spacing. The SDRAM
+side of a miss (a write-back and a fill, about 1.7 us or 153 core cycles)
+runs while the sequencer goes on with other requests. Neither the sequencer
+nor the SDRAM is therefore busy for longer than a chunk's spacing, so
+requests of a line-rate group do not queue behind each other in the
+engine, and the eighth chunk of a group waits no longer than the first.
+
+A request's latency through the engine, with every lookup missing and a
+dirty victim, is the sum of its own steps and the SDRAM's.
+
+.. list-table:: Engine latency of a miss with a dirty victim
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+     - us
+   * - request to check
+     - 7
+     - 0.08
+   * - victim copy and miss end
+     - 112
+     - 1.24
+   * - write-back ahead of the fill, with a refresh
+     -
+     - 1.2
+   * - fill
+     -
+     - 1.26
+   * - install, with its token
+     - 119
+     - 1.32
+   * - look-up again and decision
+     - 33
+     - 0.37
+   * - result load and transfer
+     - 8
+     - 0.09
+   * - total
+     -
+     - 5.6
+
+This is about 0.4 us more than before the chain. At worst a request also
+waits for one older request's install and commit (141 cycles, 1.6 us), for
+about 7.2 us. Added to the hash time and the return link, this puts A at
+about 55 us and B at about 66 us against 100 us, estimated from the
+full-length figures before the chain (53.6 and 65.8 us) and not yet
+measured with it. The fingerprint engine
+specification derives the latency behind older misses ("Latency"). With a
+result port that never stalls, the engine never has more than one miss out
+at full rate. Several misses, out-of-order completion and same-set stalls
+only happen when the SDRAM or the return link stalls, or when a stall has
+let several digests collect in the lanes. Eight requests that reach the
+engine together, all missing with dirty victims, take about 8 x 293 = 2,344
+cycles (26 us) for the last.
 
 
 SDRAM not ready and SDRAM resets
@@ -722,13 +922,17 @@ Known limitations
 - The engine does not scrub corrected ways. A corrected way is written back
   as it was read, and every lookup of its bucket reports ``ecc_corrected``
   again.
-- The engine does not yet meet its out-of-context timing target of 120 MHz.
-  In the engine region of the floorplan as it stood before the engine got
-  the whole upper half, version 16 routes at 108.61, 102.70 and 114.48 MHz
-  on seeds 1 to 3, and version 13 at 106.88 and 103.44 MHz on seeds 1 and 2
-  (engine's out-of-context run record). The remaining paths are the
-  reorder buffer's read address, the entry-state updates from the
-  sequencer state and the command queue's write.
+- The out-of-context timing of the engine with the bank chain is in the
+  run record "Lookup engine with the bank chain out of context". Before the
+  chain, the engine did not meet its target of 120 MHz (108.61, 102.70 and
+  114.48 MHz on seeds 1 to 3, engine's out-of-context run record).
+- The sequencer does one bank operation at a time, so a read waits for the
+  token of the commit before it even when the two sets differ. This costs
+  about 20 cycles a request against a line-rate spacing of 413, and keeps
+  the chain free of any ordering hazard.
+- The token of a commit, an install or a victim copy waits for the full
+  read depth in every bank, although those operations are done sooner. The
+  rule is the same for every operation, which keeps the banks alike.
 - The fanout limit of 48 loads is checked by hand with
   ``scripts/check_fanout.py`` on the engine synthesized alone, not in CI,
   and it counts flops only, so a multiplexer output with a wide load (the
