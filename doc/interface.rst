@@ -735,11 +735,25 @@ in the same bucket reports ``ecc_corrected`` again.
 Internal unit ports
 -------------------
 
-Internal ports are synchronous to the clock named. Where a port has
-``valid`` and ``ready``, a transfer happens on a rising edge with both high,
-``valid`` never waits for ``ready``, and the data holds while ``valid`` is
-high and ``ready`` low. No port raises ``ready`` while the logic behind it is
-in reset.
+Internal ports are synchronous to the clock named. Every signal between two
+top-level blocks leaves a flop (or a block RAM output) and enters a flop (or
+a block RAM input, or the first flop of a synchronizer), with at most one LUT
+on the whole path, counting both sides. A reset counts too: a block takes
+its reset stage's output into its flops' asynchronous reset or through one
+LUT. Where a port has ``valid`` and ``ready``, a transfer happens on a rising
+edge with both high. Both are flops. ``valid`` never waits for ``ready``, and
+the data holds while ``valid`` is high and ``ready`` low, unless the port
+names an exception. Each side sees the other's signal only in the last LUT
+in front of its own flops, for example the receiver's capture enable
+``valid && ready``, or a ready decided as ``room && !(valid && ready)``. A
+side that needs more logic registers the other side's signal first.
+
+No port raises ``ready`` while the logic behind it is in reset, and no port
+raises ``valid`` while its sender is in reset. Both are cleared
+asynchronously by the block's reset. Each port below says what the logic
+behind its ready is. The blocks of one clock domain leave reset on the same
+edge, but no port relies on the order (*Shell specification*, "Release
+order").
 
 Descriptor (rx to core, through the descriptor FIFO)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -943,12 +957,11 @@ SDRAM controller (core side)
      - in, out
      - Op 0 is fill, 1 write-back and 2 clear. For a clear, ``cmd_bucket`` is
        the number of buckets to clear from bucket zero, minus one.
-       ``cmd_ready`` comes from a register and is high only while
-       ``sdram_ready`` is high.
+       ``cmd_ready`` is low for at least one cycle after each command taken.
    * - ``wb_valid``, ``wb_ready``, ``wb_data[31:0]``
      - in, out
-     - The 96 words of each write-back, in order, after its command.
-       ``wb_ready`` comes from a register.
+     - The 96 words of each write-back, in order, after its command, at up
+       to one a cycle.
    * - ``fill_valid``, ``fill_data[31:0]``, ``fill_slot[1:0]``, ``fill_last``
      - out
      - The 96 words of a fill, in order. There is no back-pressure, because
@@ -959,15 +972,32 @@ SDRAM controller (core side)
        each
    * - ``sdram_ready``
      - out
-     - level from a register, initialized and not in reset
+     - level: the SDRAM is initialized and neither side of the controller is
+       in reset or about to be
+
+Every output is a flop of the controller, and the valids and readies among
+them are cleared asynchronously by its core reset. Every input is registered
+before any other use, except that the valids also enter the last LUT of the
+readies. ``cmd_ready`` and
+``wb_ready`` are high only while ``sdram_ready`` is high. The logic behind
+them is the controller's core side, the core half of its down FIFO and,
+through that FIFO, its sdram side. All three are low from the first cycle of
+a core reset. An sdram soft reset is announced to the controller, which drops
+all three before the sdram side is in reset, and keeps them low until the
+sdram side is ready again. Every other sdram reset comes with a core reset
+(*SDRAM controller*, "Resets").
 
 Commands are carried out in the order given, so a fill that follows a
 write-back of the same bucket reads the written data. Every fill gets one
 response, fill done or fill failed, also across an sdram reset. A fill failed
 response replaces the rest of a fill's words. A write-back that an sdram
-reset interrupts gets no response, and the engine issues it again once
-``sdram_ready`` rises. Until then the controller takes and drops the rest of
-its words, so the engine may stop them when ``sdram_ready`` falls. A clear
-that an sdram reset interrupts is started again by the controller. Neither
-ready depends on a valid of the same cycle, and a command taken in the last
-cycle before ``sdram_ready`` falls counts as interrupted like the others.
+reset interrupts gets no response, and the engine issues it again whole once
+``sdram_ready`` rises. The controller takes no more of its words. A clear
+that an sdram reset interrupts is started again by the controller and
+answered once.
+
+The controller never relies on a valid that waits. While ``sdram_ready`` is
+low, ``cmd_ready`` and ``wb_ready`` are low too, so the engine may keep or
+drop ``cmd_valid`` and ``wb_valid`` there, and either is correct. The
+engine's choice is in its own specification. Outside an sdram reset a
+write-back's words must follow its command until the 96th is taken.

@@ -36,30 +36,49 @@ module mildew_top
 
   // clocks and resets
   logic       core_clk, sdram_ctrl_clk, sdram_out_clk, tx_eclk, tx_sclk, rx_sclk;
-  logic       core_rst, sdram_rst, sdram_cold_rst, tx_rst, tx_phy_rst, rx_rst, rx_core_rst;
+  logic       hash_rst, receiver_core_rst, registers_rst, framer_core_rst;
+  logic       sdram_core_rst, sdram_stop, sdram_rst, sdram_cold_rst, framer_tx_rst, tx_phy_rst;
+  logic       receiver_rx_rst, receiver_rx_core_rst;
   logic [2:0] pll_lock;
   logic [3:0] soft_reset;
   logic       rx_link_loss, core_link_loss;
 
+  // The engine takes its reset both asynchronously and into registered copies.
+  /* verilator lint_off SYNCASYNCNET */
+  logic       engine_rst;
+  /* verilator lint_on SYNCASYNCNET */
+
+  // The collector's own reset waits for its port on the receiver.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic       collector_rst;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   clock_reset clock_reset (
-    .clk_25m           (clk_25m),
-    .core_clk          (core_clk),
-    .sdram_clk         (sdram_ctrl_clk),
-    .sdram_clk_shifted (sdram_out_clk),
-    .tx_eclk           (tx_eclk),
-    .tx_clk            (tx_sclk),
-    .rx_clk            (rx_sclk),
-    .core_soft_reset   (soft_reset),
-    .rx_link_loss      (rx_link_loss),
-    .core_link_loss    (core_link_loss),
-    .core_rst          (core_rst),
-    .sdram_rst         (sdram_rst),
-    .sdram_cold_rst    (sdram_cold_rst),
-    .tx_rst            (tx_rst),
-    .tx_phy_rst        (tx_phy_rst),
-    .rx_rst            (rx_rst),
-    .rx_core_rst       (rx_core_rst),
-    .core_pll_lock     (pll_lock)
+    .clk_25m              (clk_25m),
+    .core_clk             (core_clk),
+    .sdram_clk            (sdram_ctrl_clk),
+    .sdram_clk_shifted    (sdram_out_clk),
+    .tx_eclk              (tx_eclk),
+    .tx_clk               (tx_sclk),
+    .rx_clk               (rx_sclk),
+    .core_soft_reset      (soft_reset),
+    .rx_link_loss         (rx_link_loss),
+    .core_link_loss       (core_link_loss),
+    .engine_rst           (engine_rst),
+    .hash_rst             (hash_rst),
+    .collector_rst        (collector_rst),
+    .receiver_core_rst    (receiver_core_rst),
+    .registers_rst        (registers_rst),
+    .framer_core_rst      (framer_core_rst),
+    .sdram_core_rst       (sdram_core_rst),
+    .sdram_stop           (sdram_stop),
+    .sdram_rst            (sdram_rst),
+    .sdram_cold_rst       (sdram_cold_rst),
+    .framer_tx_rst        (framer_tx_rst),
+    .tx_phy_rst           (tx_phy_rst),
+    .receiver_rx_rst      (receiver_rx_rst),
+    .receiver_rx_core_rst (receiver_rx_core_rst),
+    .core_pll_lock        (pll_lock)
   );
 
   // receive link, staging and collector
@@ -90,14 +109,14 @@ module mildew_top
     .rx_clk_pin      (rx_clk),
     .rx_data_pin     (rx_data),
     .rx_clk          (rx_sclk),
-    .rx_rst          (rx_rst),
-    .rx_core_rst     (rx_core_rst),
+    .rx_rst          (receiver_rx_rst),
+    .rx_core_rst     (receiver_rx_core_rst),
     .rx_aligned      (rx_aligned),
     .rx_hold_off     (rx_hold_off),
     .rx_link_loss    (rx_link_loss),
     .rx_events       (rx_events),
     .core_clk        (core_clk),
-    .core_rst        (core_rst),
+    .core_rst        (receiver_core_rst),
     .core_link_loss  (core_link_loss),
     .rx_clock_active (rx_clock_active),
     .epoch           (epoch),
@@ -134,7 +153,7 @@ module mildew_top
   // hash lanes of the variant
   hash_region #(.PAYLOAD_BYTES(PAYLOAD_BYTES)) hash_region (
     .clk          (core_clk),
-    .rst          (core_rst),
+    .rst          (hash_rst),
     .start_valid  (start_valid),
     .start_ready  (start_ready),
     .start_buffer (start_buffer),
@@ -167,7 +186,7 @@ module mildew_top
 
   lookup_engine #(.CLEAR_BUCKETS(CLEAR_BUCKETS)) engine (
     .core_clk                 (core_clk),
-    .core_rst                 (core_rst),
+    .core_rst                 (engine_rst),
     .epoch                    (epoch),
     .sdram_ready              (sdram_ready),
     .lookup_enable            (lookup_enable),
@@ -217,7 +236,7 @@ module mildew_top
   // SDRAM controller
   sdram_ctrl sdram_controller (
     .core_clk          (core_clk),
-    .core_rst          (core_rst),
+    .core_rst          (sdram_core_rst),
     .cmd_valid         (cmd_valid),
     .cmd_ready         (cmd_ready),
     .cmd_op            (cmd_op),
@@ -236,6 +255,7 @@ module mildew_top
     .sdram_ready       (sdram_ready),
     .sdram_clk         (sdram_ctrl_clk),
     .sdram_clk_shifted (sdram_out_clk),
+    .sdram_stop        (sdram_stop),
     .sdram_rst         (sdram_rst),
     .sdram_cold_rst    (sdram_cold_rst),
     .sdram_clk_pin     (sdram_clk),
@@ -256,7 +276,7 @@ module mildew_top
 
   result_framer result_framer (
     .core_clk            (core_clk),
-    .core_rst            (core_rst),
+    .core_rst            (framer_core_rst),
     .res_valid           (res_valid),
     .res_ready           (res_ready),
     .res_data            (res_data),
@@ -268,7 +288,7 @@ module mildew_top
     .rx_aligned          (rx_aligned),
     .rx_hold_off         (rx_hold_off),
     .tx_clk              (tx_sclk),
-    .tx_rst              (tx_rst),
+    .tx_rst              (framer_tx_rst),
     .tx_byte             (tx_byte)
   );
 
@@ -314,7 +334,7 @@ module mildew_top
 
   spi_regs #(.ID(ID)) registers (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (registers_rst),
     .spi_sck         (spi_sck),
     .spi_cs_n        (spi_cs_n),
     .spi_mosi        (spi_mosi),

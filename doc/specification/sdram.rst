@@ -103,31 +103,39 @@ ahead of it were lost in a reset.
 The sequencer executes commands strictly in the order given. A fill that
 follows a write-back of the same bucket reads the data just written.
 
-``cmd_ready`` is low while any of the following holds:
+The core side registers the engine's ports before it uses them. A command
+or word taken at an edge sits in an input register for one cycle and moves
+on, with the commands of a clear replay, into a queue of four entries in
+front of the down FIFO. The queue pushes into the FIFO on a registered copy of
+the FIFO's ready, which keeps two places spare for its cycle of lag.
 
-- the core side is in reset
-- ``sdram_ready`` is low
-- a write-back's words are still being taken
-- a clear is waiting to be sent again
-- four fills are outstanding
-- the two-entry buffer in front of the down FIFO is full
+``cmd_ready`` is high in a cycle only when all of the following held when it
+was decided, at the edge before:
 
-``wb_ready`` is high while a write-back's words are being taken and that
-buffer has room, or while the words of a write-back cut by an sdram reset
-are being dropped. The limit of four fills matches the engine's four miss
-slots.
+- ``sdram_ready`` is high in the same cycle
+- the down FIFO's core half had room and was out of hold
+- no command was taken at that edge
+- no write-back's words are expected
+- no clear is waiting to be sent again
+- the queue has a free entry
+- fewer than four fills are outstanding
+
+So a command is taken at most every other cycle. ``wb_ready`` is high while
+``sdram_ready`` is high, a write-back's words are expected and the queue has
+room for the word that may come at this edge and for one more. Words are
+therefore taken one a cycle while the queue drains. ``wb_ready`` falls after
+the 96th word. The limit of four fills matches the engine's four miss slots.
 
 ``cmd_ready``, ``wb_ready`` and ``sdram_ready`` are flip-flop outputs, so the
-engine's decisions on them start at a register and neither ready depends on
-a valid of the same cycle. Each ready is decided at the clock edge from the
-state that the edge produces, counts and flags included, so it follows the
-conditions above cycle for cycle. No buffer needed another entry for this,
-because the flags are set from the count after the cycle's push and pop and
-not from an almost-full level a cycle old. ``cmd_ready`` is therefore high
-only while ``sdram_ready`` is high. Both readies are cleared asynchronously
-by ``core_rst``, so they fall in the same cycle as the reset rises, and rise
-at the earliest in the second cycle after it ends. The unit testbench
-compares both readies with the state on every cycle.
+engine's decisions on them start at a register and no ready depends on a
+valid of the same cycle. Each ready is decided from the state that the edge
+produces, and only in its last LUT from the engine's valid and the ready
+itself, which tell whether a command or word is taken at the edge (*Interface
+of the fingerprint engine*, "Internal unit ports"). ``cmd_ready`` and
+``wb_ready`` are high only while ``sdram_ready`` is high. All three are cleared
+asynchronously by ``core_rst``, so they fall in the same cycle as the reset
+rises, and rise at the earliest in the second cycle after it ends. The unit
+testbench compares both readies with the state on every cycle.
 
 A clear of N buckets (``cmd_bucket`` = N - 1) writes zero to every word of
 buckets 0 to N - 1 and then answers ``clear done`` once. A clear command that
@@ -188,12 +196,38 @@ activate, 96 reads, the read pipeline and the crossing back.
 Resets
 ------
 
-The sdram domain has two reset inputs. ``sdram_rst`` is the domain's reset,
-from power-on, PLL lock or the ``SOFT_RESET`` register. ``sdram_cold_rst``
-is asserted only at power-on and while the sdram PLL is unlocked, and
-``sdram_rst`` must be asserted whenever it is. A soft reset must last at
-least 4 ``sdram_clk`` cycles, so that the core side sees ``sdram_ready``
-fall before the down FIFO's reset handshake can end.
+The controller has three reset inputs, each from a reset stage of its own
+(*Shell specification*, "Reset plan"). ``core_rst`` resets the core side and
+the core halves of both crossing FIFOs. ``sdram_rst`` is the sdram domain's
+reset, from power-on, PLL lock or the ``SOFT_RESET`` register.
+``sdram_cold_rst`` is asserted only at power-on and while the sdram PLL is
+unlocked, and ``sdram_rst`` must be asserted whenever it is. A soft reset must
+last at least 4 ``sdram_clk`` cycles, so that the core side sees
+``sdram_ready`` fall before the down FIFO's reset handshake can end.
+
+The logic behind ``cmd_ready`` and ``wb_ready`` is the core side (its input
+register, queue and fill and clear tracking), the core half of the down FIFO
+and, through the FIFO, the sdram side. The core side is in reset while
+``core_rst`` is high, and the readies fall with it. The sdram side is in
+reset while ``sdram_rst`` is high, and the core side learns of it through
+the sequencer's ready level (``ready_sync``) and the FIFOs' reset handshake,
+two to three core cycles late. So that no ready is high while the sdram side
+is in reset, the shell announces an sdram soft reset on ``sdram_stop`` before
+it starts it. The controller registers the notice, and all three readies are
+low from the second core cycle after ``sdram_stop`` rises. The sdram side's
+reset starts at least three core cycles later (*Shell specification*, "Soft
+resets"). The other sdram resets, at power-on and on a loss of the SDRAM PLL's
+lock, come from a request that resets the core side too, at the same moment
+and asynchronously. The readies then fall with ``core_rst``. A command taken
+on a core edge that falls between the two assertions, a few nanoseconds
+apart, is cleared from the core side with everything else, and the engine,
+in the same reset, expects nothing of it.
+
+After an sdram reset the readies stay low until the sequencer's ready rises
+again, 31 ``sdram_clk`` cycles after the reset ends, and then for as long as
+the down FIFO's core half is still in hold. ``sdram_stop`` stays high for 32
+core cycles, long enough for the sequencer's low ready to have reached the
+core side by then.
 
 .. list-table::
    :header-rows: 1
@@ -207,41 +241,43 @@ fall before the down FIFO's reset handshake can end.
        sequencer's command buffer and read pipeline clear. Initialization is
        not repeated, and the refresh timer keeps running. The sequencer
        refreshes at the usual times throughout the reset, so no row misses
-       its deadline. ``sdram_ready`` stays low for the reset and 31 cycles
-       after it.
-     - ``sdram_ready`` falls. Every outstanding fill is answered
-       ``fill failed``, oldest first, one per cycle, after whatever words
-       had already arrived. Outstanding write-backs get no response. A
-       write-back whose words were still being taken has the rest of its
-       words accepted and dropped until ``sdram_ready`` rises again, and its
-       collection then ends, so an engine that stops the words when
-       ``sdram_ready`` falls can send the write-back again. A clear in
+       its deadline. ``sdram_ready`` stays low from the notice until 31
+       cycles after the reset.
+     - ``sdram_ready``, ``cmd_ready`` and ``wb_ready`` fall on the notice.
+       Every fill still outstanding when the sdram side goes down is
+       answered ``fill failed``, oldest first, one per cycle, after whatever
+       words had already arrived. A fill that completes between the notice
+       and the reset is answered ``fill done`` as usual, while
+       ``sdram_ready`` is low. Outstanding write-backs get no response. A
+       write-back whose words were still being taken ends when the sdram side
+       goes down. Its remaining words are not taken, and the engine sends the
+       write-back again whole once ``sdram_ready`` rises. A clear in
        progress is sent again from bucket zero once ``sdram_ready`` rises,
-       and answered once. All fill
-       failed responses come while ``sdram_ready`` is low, so an engine that
-       fails its fills on the falling ready and ignores responses while it is
-       low loses nothing.
-
-       A command can still be taken in the last cycle before
-       ``sdram_ready`` falls, because ``cmd_ready`` was decided a cycle
-       earlier. It is treated like the commands before it: a fill is
-       answered ``fill failed``, a write-back gets no response and a clear is
-       sent again.
+       and answered once. All fill failed responses come while
+       ``sdram_ready`` is low, so an engine that fails its fills on the
+       falling ready and ignores responses while it is low loses nothing.
    * - ``sdram_cold_rst`` (PLL lock lost, power-on)
      - CKE goes low and the command pins show INHIBIT. When the reset ends,
        the controller runs the whole initialization again: 100 us of NOP
        with CKE high, PRECHARGE ALL, two AUTO REFRESH and the mode register.
-     - As for a soft reset, and the SDRAM contents are lost. The shell
-       follows a loss of the sdram PLL's lock with a core reset, which
-       clears the index.
+     - As for a soft reset, and the SDRAM contents are lost. In the shell a
+       core reset comes with it and clears the index.
    * - ``core_rst``
      - The core side and the core halves of both crossings reset. The up
        FIFO is then not ready, so the sequencer abandons its operation and
        drops the commands it had buffered, and the refresh goes on. No fill
        word or response of the old core side reaches the new one.
-     - ``cmd_ready`` and ``wb_ready`` fall as the reset rises. Nothing is
-       outstanding after the reset. From the second cycle after it,
-       ``sdram_ready`` again follows the sequencer's ready level.
+     - All three readies fall as the reset rises. Nothing is outstanding
+       after the reset. From the second cycle after it, ``sdram_ready``
+       again follows the sequencer's ready level.
+
+An sdram reset without notice, which the shell never makes but a testbench
+can (``sdram_stop`` held low), reaches the readies four to five core cycles
+after it starts. A command taken in those cycles, or in the cycle after the
+core side sees the sdram side go down, which the input register delays by
+one, is lost with the sdram side's state. A fill is answered ``fill failed``,
+a write-back gets no response and a clear is sent again, as for the commands
+before it.
 
 A command can be presented in the first cycle after any of these resets
 ends. It is accepted once ``cmd_ready`` rises.
@@ -275,7 +311,7 @@ Crossings
      - the sequencer's ready level
      - ``cdc_sync``
 
-The core side pushes the down FIFO from a two-entry buffer, on a registered
+The core side pushes the down FIFO from its queue of four, on a registered
 copy of the FIFO's ready. The copy keeps two places spare for its cycle of
 lag. The sequencer reads the down FIFO into a two-entry ring whose ready
 depends only on its count. It starts a fill only while the up FIFO is less
@@ -284,6 +320,57 @@ for 97 entries and the markers in flight. The up FIFO is therefore never
 full, so a low ``wr_ready`` on it means that one of its sides is in reset.
 The sequencer uses exactly that to abandon its work when the core side
 resets.
+
+
+Block boundary
+--------------
+
+Every port between the controller and another block starts or ends at a
+register of the controller, with at most one LUT on the way (*Interface of
+the fingerprint engine*, "Internal unit ports").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Register in the controller
+     - Logic between
+   * - ``cmd_valid``, ``wb_valid``
+     - in
+     - ``command_taken``, ``word_taken``, and the ready flops
+     - one LUT each: ``valid && ready``, or the ready's last LUT
+   * - ``cmd_op``, ``cmd_slot``, ``cmd_bucket``, ``wb_data``
+     - in
+     - ``taken_op``, ``taken_slot``, ``taken_bucket``, ``taken_word``,
+       loaded on every edge
+     - none
+   * - ``cmd_ready``, ``wb_ready``, ``sdram_ready``
+     - out
+     - flops of the same names
+     - none
+   * - ``fill_valid``, ``fill_data``, ``fill_slot``, ``fill_last``,
+       ``rsp_valid``, ``rsp_kind``, ``rsp_slot``
+     - out
+     - flops of the same names
+     - none
+   * - ``sdram_stop``
+     - in
+     - ``stop_seen``
+     - none
+   * - ``core_rst``
+     - in
+     - asynchronous reset of the core side's control flops and of the core
+       halves of both FIFOs
+     - none
+   * - ``sdram_rst``, ``sdram_cold_rst``
+     - in
+     - the sequencer's ``abort`` and ``ready_hold``, its and the PHY's
+       synchronous resets, and the sdram halves of both FIFOs
+     - at most one LUT (``rst || cold_rst``)
+
+The data registers have no enable. They take the engine's fields on every
+edge, and the taken flags say when the value is a command or a word.
 
 
 Pins and I/O cells
@@ -560,21 +647,25 @@ The committed unit testbench runs the controller with the shell's clocks and
 resets against the same models. Besides the clear, write-backs and fills and
 an sdram reset during fills, it covers:
 
-- an sdram reset in a write-back, once with the words carried on and once
-  with the words stopped as ``sdram_ready`` falls, each followed by the
+- an sdram reset in a write-back, once with a word offered all through the
+  reset, which must not be taken while ``sdram_ready`` is low, and once with
+  the words stopped as ``sdram_ready`` falls, each followed by the
   write-back sent again and a fill of its bucket
-- a fill, a write-back and a clear taken in the last cycle before
-  ``sdram_ready`` falls (fill failed, no response, the clear done once)
+- a fill, a write-back and a clear taken in the cycle in which the core side
+  sees the sdram side go down, after an sdram reset without notice (fill
+  failed, no response, the clear done once)
 - nine write-backs behind a clear of 64 buckets, so that ``wb_ready`` falls
-  with the buffer full, and a fifth fill held until a fill is done
+  with the queue full, and a fifth fill held until a fill is done
 - a core reset in a write-back, with a fill presented from the first cycle
   after the reset
 - on every core cycle, ``cmd_ready`` and ``wb_ready`` against the conditions
   of "Commands and order", evaluated on the controller's state
+- on every core cycle, no ready high in a core reset, nor in an announced
+  sdram reset
 
-The last check failed as it should with ``cmd_ready`` decided from the fill
-count before the cycle's push and pop, which took a fifth fill, and with
-``wb_ready`` low whenever the buffer held a word. With the collection of a cut write-back kept open until
-its last word, as it was before, the write-back whose words stop as
-``sdram_ready`` falls could not be sent again, because ``cmd_ready`` stayed
-low, and the testbench ran into its time limit.
+The last check failed as it should on the controller before the notice,
+whose ``wb_ready`` stayed high while it dropped the words of a write-back
+cut by an sdram reset (450 cycles). The check before it failed as it should
+with ``cmd_ready`` decided from the fill count before the cycle's push and
+pop, which took a fifth fill, and with ``wb_ready`` low whenever the buffer
+held a word.

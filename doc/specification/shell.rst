@@ -23,6 +23,10 @@ SDRAM controller in its own specification (*SDRAM controller*).
    * - ``rtl/common/reset_sync.sv``
      - ``reset_sync``
      - asynchronous assertion, release on the third clock edge
+   * - ``rtl/common/reset_stage.sv``
+     - ``reset_stage``
+     - a block's own reset, asserted with the domain's, released two edges
+       later
    * - ``rtl/common/cdc_fifo.sv``
      - ``cdc_fifo``
      - dual-clock FIFO with Gray pointers and a two-sided reset
@@ -121,58 +125,215 @@ configuration, and each domain then waits for its own PLL.
 Resets
 ------
 
-Every reset is active high. A reset is asserted asynchronously by any of its
-sources and released by a ``reset_sync`` on the domain's own clock, three
-edges after the last source goes away. Every source is a flop or a PLL lock
-output, never decoded logic, so it cannot glitch the asynchronous input. This
-holds for ``core_link_loss`` too, which comes from the link unit and must be
-a flop output.
+Every reset is active high. Each clock domain has one reset request, which
+collects the domain's sources. The request is asserted asynchronously and
+released by a ``reset_sync`` on the domain's own clock, three edges after the
+last source goes away. Every source is a flop or a PLL lock output, never
+decoded logic, so it cannot glitch the asynchronous input. This holds for
+``core_link_loss`` too, which comes from the link unit and must be a flop
+output.
 
 .. list-table::
    :header-rows: 1
 
-   * - Reset
+   * - Domain reset
+     - Synchronizer
      - Released on
      - Sources
-   * - ``core_rst``
+   * - core
+     - ``core_reset_sync``
      - ``core_clk``
      - power-on, core PLL unlocked, SDRAM PLL unlocked, core soft reset
-   * - ``sdram_rst``
+   * - sdram
+     - ``sdram_reset_sync``
      - ``sdram_clk``
      - power-on, SDRAM PLL unlocked, sdram soft reset
-   * - ``sdram_cold_rst``
+   * - sdram cold
+     - ``sdram_cold_reset_sync``
      - ``sdram_clk``
      - power-on, SDRAM PLL unlocked
-   * - ``tx_rst``
+   * - tx
+     - ``tx_reset_sync``
      - ``tx_clk``
      - power-on, tx PLL unlocked, edge-clock start-up, tx soft reset
-   * - ``tx_phy_rst``
+   * - tx output gearing
+     - ``tx_phy_reset_sync``
      - ``tx_clk``
      - power-on, tx PLL unlocked, edge-clock start-up
-   * - ``rx_rst``
+   * - rx
+     - ``rx_reset_sync``
      - ``rx_clk``
-     - ``core_rst``, rx soft reset, link loss (``rx_link_loss``),
-       forwarded clock lost (``core_link_loss``)
-   * - ``rx_core_rst``
+     - core reset, rx soft reset, link loss (``rx_link_loss``), forwarded
+       clock lost (``core_link_loss``)
+   * - rx core
+     - ``rx_core_reset_sync``
      - ``rx_clk``
-     - ``core_rst`` only
+     - core reset only
 
-``sdram_cold_rst`` restarts the SDRAM initialization and refresh timer, so a
-soft reset of the sdram domain keeps refresh running. ``tx_phy_rst`` resets
-only the ODDRX2F cells, so a tx soft reset keeps the forwarded clock
-running. ``rx_core_rst`` is for the write side of the descriptor FIFO and the
-staging allocation state, which an rx reset or a link loss must leave alone.
-Losing the SDRAM PLL's lock loses the index, and is handled as a core reset.
+The sdram cold reset restarts the SDRAM initialization and refresh timer, so
+a soft reset of the sdram domain keeps refresh running. The tx output
+gearing reset reaches only the ODDRX2F cells, so a tx soft reset keeps the
+forwarded clock running. The rx core reset is for the write side of the
+descriptor FIFO and the staging allocation state, which an rx reset or a
+link loss must leave alone. Losing the SDRAM PLL's lock loses the index, and
+is handled as a core reset.
+
+Reset plan
+~~~~~~~~~~
+
+No block takes a domain reset directly. Every block, and every part of a
+block that is placed apart from it, takes its reset from a ``reset_stage`` of
+its own inside ``clock_reset``. A stage is two flops, set asynchronously by
+the domain reset and released through the two flops, so its output asserts
+with the domain reset, without waiting for a clock edge, and releases on the
+second clock edge after it. Every stage of a domain has the same depth and
+the same source, so all blocks of a domain leave reset on the same edge,
+five edges after the last source went away. The stages are shell RTL and the
+same in both variants. The floorplan puts each stage in a small shell
+rectangle at the edge of the region that it feeds, so the one long route of
+a reset is the single-cycle path from the domain's synchronizer to the
+stage, and the fanout into the region starts at the region's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage instance in ``clock_reset``
+     - Domain reset
+     - Output
+     - Consumer
+     - Region
+     - Depth
+   * - ``engine_reset_stage``
+     - core
+     - ``engine_rst``
+     - ``engine.core_rst``
+     - engine
+     - 2
+   * - ``hash_reset_stage``
+     - core
+     - ``hash_rst``
+     - ``hash_region.rst``
+     - hash
+     - 2
+   * - ``collector_reset_stage``
+     - core
+     - ``collector_rst``
+     - the collector, ``receiver.logic_behind_pins.requests``
+     - collector
+     - 2
+   * - ``receiver_core_reset_stage``
+     - core
+     - ``receiver_core_rst``
+     - ``receiver.core_rst``: the descriptor FIFO's read side, the staging
+       read side and the rest of the receiver's core side
+     - lower shell
+     - 2
+   * - ``registers_reset_stage``
+     - core
+     - ``registers_rst``
+     - ``registers.rst``
+     - upper shell
+     - 2
+   * - ``framer_core_reset_stage``
+     - core
+     - ``framer_core_rst``
+     - ``result_framer.core_rst``
+     - upper shell
+     - 2
+   * - ``sdram_core_reset_stage``
+     - core
+     - ``sdram_core_rst``
+     - ``sdram_controller.core_rst``
+     - sdram
+     - 2
+   * - ``sdram_reset_stage``
+     - sdram
+     - ``sdram_rst``
+     - ``sdram_controller.sdram_rst``
+     - sdram
+     - 2
+   * - ``sdram_cold_reset_stage``
+     - sdram cold
+     - ``sdram_cold_rst``
+     - ``sdram_controller.sdram_cold_rst``
+     - sdram
+     - 2
+   * - ``framer_tx_reset_stage``
+     - tx
+     - ``framer_tx_rst``
+     - ``result_framer.tx_rst``
+     - upper shell
+     - 2
+   * - ``tx_phy_reset_stage``
+     - tx output gearing
+     - ``tx_phy_rst``
+     - ``tx_phy.rst``
+     - upper shell
+     - 2
+   * - ``receiver_rx_reset_stage``
+     - rx
+     - ``receiver_rx_rst``
+     - ``receiver.rx_rst``
+     - lower shell
+     - 2
+   * - ``receiver_rx_core_reset_stage``
+     - rx core
+     - ``receiver_rx_core_rst``
+     - ``receiver.rx_core_rst``
+     - lower shell
+     - 2
+
+The depth is two so that a release that reaches a stage late, after a long
+route from the synchronizer, can only move that region's release by one
+cycle. The second flop resolves the first, and a region never gets a
+metastable reset. The route must still meet its period, because the timing
+target covers it. Each stage is its own hierarchy through synthesis. Flattened
+before mapping, Yosys merges the stages of one domain into a single pair of
+flops, since they are equal (seen on a two-stage test design).
+
+A block takes its stage's output straight into the asynchronous reset of
+its flops, or through one LUT, and never synchronizes it again. Inside
+``clock_reset`` the domain resets themselves still serve the soft-reset
+pulses and the rx request.
+
+Release order
+~~~~~~~~~~~~~
+
+The blocks of one domain leave reset on the same edge, but no port relies
+on it, because a stage whose release route runs late moves its block by a
+cycle. Every valid is a flop that the sender's reset clears, and every ready
+a flop that the receiver's reset clears, so a transfer waits for the later
+of the two blocks. Two ports act without a ready, and for each the order
+follows from the protocol:
+
+- The collector grants a lane its digest only for a buffer that the lane has
+  taken on the start port. The lane took that start after it left reset, so
+  it is out of reset when the grant comes.
+- The SDRAM controller answers only commands that the engine gave, and the
+  engine gives them only after it has left reset and seen ``sdram_ready``.
+
+Soft resets
+~~~~~~~~~~~
 
 A soft reset starts when the management controller writes a one to its bit
 of ``SOFT_RESET``. The core pulse crosses to the domain through
-``cdc_pulse`` and starts a ``reset_stretch`` there, which holds the request
-for ``SOFT_RESET_CYCLES`` (512) cycles of the domain's clock. The stretch
-counter has a power-up value and no reset, because the reset it drives would
-otherwise cut the count short. A link-loss pulse from the receiver is
-stretched the same way on ``rx_clk``. ``core_link_loss`` is a level from the
-core-side clock monitor and holds rx in reset for as long as the forwarded
-clock is missing.
+``cdc_pulse`` and starts a ``reset_stretch`` there, which registers the
+pulse and then holds the request for ``SOFT_RESET_CYCLES`` (512) cycles of
+the domain's clock. The stretch counter has a power-up value and no reset,
+because the reset it drives would otherwise cut the count short. A
+link-loss pulse from the receiver is stretched the same way on ``rx_clk``.
+``core_link_loss`` is a level from the core-side clock monitor and holds rx
+in reset for as long as the forwarded clock is missing.
+
+An sdram soft reset is announced to the SDRAM controller first.
+``sdram_stop`` rises two core cycles after the ``SOFT_RESET`` write's pulse
+and stays high for ``SDRAM_STOP_CYCLES`` (32) core cycles. The pulse itself
+goes through four more core flops before it crosses, so the sdram domain's
+request rises no sooner than about seven core cycles after the pulse, and
+the controller's readies are low by then (*SDRAM controller*, "Resets"). The
+sdram domain's reset reaches the controller's core side, through the
+sequencer's ready level, within about 13 core cycles of the pulse, well
+inside the 32.
 
 .. list-table::
    :header-rows: 1
@@ -189,10 +350,10 @@ clock is missing.
      - 512 cycles of 90 MHz, 5.69 us
 
 The tx length is set by the return link. From the write of ``SOFT_RESET``
-to the first byte of the resent frame takes about 524 tx cycles (3 to cross,
-512 in reset, 3 to release and a 6-byte status frame), 3.49 us. That is under
-one chunk interval (6.827 us), so the store holds at most one extra result
-and staging never backs up.
+to the first byte of the resent frame takes about 527 tx cycles (4 to cross
+and register, 512 in reset, 5 to release and a 6-byte status frame),
+3.51 us. That is under one chunk interval (6.827 us), so the store holds at
+most one extra result and staging never backs up.
 
 Each domain alone
 ~~~~~~~~~~~~~~~~~
@@ -213,7 +374,7 @@ specifications give the rest.
        frames, with ``ready`` clear. Counters and ``CONTROL`` return to their
        reset values. An SPI transfer under way is ignored, and the slave
        waits for ``spi_cs_n`` to go high before it takes the next one.
-       ``rx_rst`` and ``rx_core_rst`` follow the core reset.
+       The rx and rx core resets follow the core reset.
    * - tx
      - The framer stops and the pairs send zero bytes, with the forwarded
        clock still running. The store and the frame buffers keep every result
@@ -670,6 +831,96 @@ in hand. The frame buffer words are written at least a core cycle before
 period (tx) is their bound.
 
 
+Block boundaries
+----------------
+
+Every signal that leaves a shell block comes from a flop, and every signal
+that enters one goes into a flop or the first flop of a synchronizer, with
+at most one LUT on the whole path (*Interface of the fingerprint engine*,
+"Internal unit ports"). The registers at each boundary are these. The result
+port of the framer is in the engine's specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block and port
+     - Direction
+     - Register
+     - Logic between
+   * - ``clock_reset``, every reset output
+     - out
+     - the second flop of the port's ``reset_stage``
+     - none
+   * - ``clock_reset.sdram_stop``
+     - out
+     - ``sdram_stop_stretch.active``
+     - none
+   * - ``clock_reset.core_pll_lock``
+     - out
+     - ``lock_sync``, last stage
+     - none
+   * - ``clock_reset.core_soft_reset[3:0]``
+     - in
+     - ``started`` of each soft-reset stretch, the toggles of the soft-reset
+       pulses and the first flop of the sdram pulse's delay
+     - at most one LUT (the core reset's mask)
+   * - ``clock_reset.rx_link_loss``
+     - in
+     - ``link_loss_stretch.started``
+     - none
+   * - ``clock_reset.core_link_loss``
+     - in
+     - asynchronous set of ``rx_reset_sync``
+     - the rx request's OR
+   * - ``registers.force_hold_off``, ``lookup_enable``, ``soft_reset``
+     - out
+     - flops of the same names
+     - none
+   * - ``registers.ready``, ``sdram_ready``, ``rx_clock_active``,
+       ``pll_lock``, ``link_epoch``, ``next_seq``, ``core_event``
+     - in
+     - the same names with ``_seen``
+     - none
+   * - ``registers.rx_event``
+     - in
+     - ``rx_event_seen``, on ``rx_clk``
+     - none
+   * - ``registers.rx_aligned``, ``rx_hold_off``
+     - in
+     - ``rx_level_sync``, first stage
+     - none
+   * - ``registers.rst``
+     - in
+     - asynchronous reset of the slave, the registers, the counters and the
+       input registers
+     - none
+   * - ``result_framer.core_ready``
+     - in
+     - ``ready_core``
+     - one LUT (the store's hold)
+   * - ``result_framer.core_sdram_ready``, ``core_force_hold_off``,
+       ``rx_aligned``, ``rx_hold_off``
+     - in
+     - ``status_sync``, first stage
+     - none
+   * - ``result_framer.core_result_sent``, ``core_result_resent``
+     - out
+     - the last stage and the edge flop of each ``cdc_pulse``
+     - one LUT (the edge detector), and none on the registers' side
+   * - ``result_framer.tx_byte``
+     - out
+     - the framer's byte register
+     - none
+   * - ``tx_phy.data``
+     - in
+     - the ODDRX2F cells
+     - none
+   * - ``tx_phy.rst``
+     - in
+     - the ODDRX2F cells' reset
+     - none
+
+
 Ports
 -----
 
@@ -702,17 +953,24 @@ Ports
    * - ``core_link_loss``
      - in
      - core level, holds rx in reset
-   * - ``core_rst``, ``sdram_rst``, ``sdram_cold_rst``, ``tx_rst``,
-       ``tx_phy_rst``, ``rx_rst``, ``rx_core_rst``
+   * - ``engine_rst``, ``hash_rst``, ``collector_rst``,
+       ``receiver_core_rst``, ``registers_rst``, ``framer_core_rst``,
+       ``sdram_core_rst``, ``sdram_rst``, ``sdram_cold_rst``,
+       ``framer_tx_rst``, ``tx_phy_rst``, ``receiver_rx_rst``,
+       ``receiver_rx_core_rst``
      - out
-     - resets, as in the table above
+     - the reset stages' outputs, as in the reset plan
+   * - ``sdram_stop``
+     - out
+     - core level, high for 32 cycles from two cycles after an sdram soft
+       reset pulse, ahead of the sdram domain's reset
    * - ``core_pll_lock[2:0]``
      - out
      - lock of the core, SDRAM and tx PLLs (bits 2, 1, 0), synchronized to
        the core
 
-Parameters: ``SDRAM_CLOCK_PHASE`` (153), ``POWER_ON_CYCLES`` (4,096) and
-``SOFT_RESET_CYCLES`` (512).
+Parameters: ``SDRAM_CLOCK_PHASE`` (153), ``POWER_ON_CYCLES`` (4,096),
+``SOFT_RESET_CYCLES`` (512) and ``SDRAM_STOP_CYCLES`` (32).
 
 ``result_framer``
 ~~~~~~~~~~~~~~~~~
@@ -833,3 +1091,8 @@ specification:
   read pointer is already zero.
 - A write whose transfer is cut, or during which a core reset falls, changes
   no register. rx events on consecutive rx cycles are all counted.
+- Every stage's output is high whenever its domain reset is high, and falls
+  on the second edge of the domain's clock after the domain reset falls.
+- ``sdram_stop`` rises two core cycles after a ``SOFT_RESET`` pulse of the
+  sdram domain, and the sdram domain's reset rises no sooner than three core
+  cycles after ``sdram_stop``.

@@ -6,7 +6,8 @@
 // carries fill words with the responses up, so order is kept without any
 // handshake between the two. The core side remembers the fills and the clear
 // it has handed over, and when the sdram side goes through a soft reset it
-// answers those fills as failed and sends the clear again.
+// answers those fills as failed and sends the clear again. Its readies fall
+// on the shell's notice of that reset, before the sdram side is in reset.
 module sdram_ctrl
   import mildew_pkg::*;
 #(
@@ -51,6 +52,7 @@ module sdram_ctrl
   output logic [1:0]  rsp_slot,
 
   output logic        sdram_ready,
+  input  logic        sdram_stop,
 
   input  logic        sdram_clk,
   input  logic        sdram_clk_shifted,
@@ -104,32 +106,48 @@ module sdram_ctrl
 
   cdc_sync #(.WIDTH(1)) ready_sync (.clk(core_clk), .d(sdram_up), .q(core_up));
 
-  // core side
-  logic        collecting, collecting_next;
-  logic [6:0]  wb_remaining;
-  logic        wb_last;
-  logic        wb_poisoned, wb_poisoned_next;
-  logic [1:0]  fill_queue [FILL_QUEUE];
-  logic [FILL_QUEUE:0] fill_level, fill_level_next;
-  logic        fill_empty, fill_full_next;
-  logic        clear_pending;
-  logic        clear_replay, clear_replay_next;
-  logic [1:0]  clear_slot;
-  logic [17:0] clear_count;
-  logic        was_up;
-  logic        down_event;
-  logic        flushing, flushing_next;
-  logic        up_next;
-  logic        accept_cmd;
-  logic        accept_writeback;
-  logic        accept_clear;
-  logic        accept_fill;
-  logic        accept_word;
-  logic        replay_push;
-  logic        take;
-  logic        fill_push;
-  logic        clear_merge;
-  logic        fill_pop;
+  // engine's side
+  // Commands and words are registered as they come and used a cycle later,
+  // so nothing of the engine's reaches more than one LUT into our flops.
+  logic        command_taken, word_taken;
+  logic [1:0]  taken_op, taken_slot;
+  logic [17:0] taken_bucket;
+  logic [31:0] taken_word;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      command_taken <= 1'b0;
+      word_taken    <= 1'b0;
+    end else begin
+      command_taken <= cmd_valid && cmd_ready;
+      word_taken    <= wb_valid && wb_ready;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    taken_op     <= cmd_op;
+    taken_slot   <= cmd_slot;
+    taken_bucket <= cmd_bucket;
+    taken_word   <= wb_data;
+  end
+
+  // sdram side's state
+  // An sdram soft reset is announced a few cycles ahead, and the readies
+  // fall on the notice, before the sdram side is in reset.
+  logic stop_seen;
+  logic was_up;
+  logic down_event;
+  logic up;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      stop_seen <= 1'b0;
+      was_up    <= 1'b0;
+    end else begin
+      stop_seen <= sdram_stop;
+      was_up    <= core_up;
+    end
+  end
 
   // The up FIFO's block RAM output is registered once before any decision.
   logic        up_valid;
@@ -137,28 +155,79 @@ module sdram_ctrl
   logic        up_fill_done;
   logic        up_clear_done;
 
-  always_ff @(posedge core_clk) begin
-    up_valid      <= up_rd_valid && !core_rst;
-    up_data       <= up_rd_data;
-    up_fill_done  <= up_rd_valid && !core_rst && up_rd_data[35] && up_rd_data[1:0] == RSP_FILL_DONE;
-    up_clear_done <= up_rd_valid && !core_rst && up_rd_data[35] && up_rd_data[1:0] == RSP_CLEAR_DONE;
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      up_valid      <= 1'b0;
+      up_fill_done  <= 1'b0;
+      up_clear_done <= 1'b0;
+    end else begin
+      up_valid      <= up_rd_valid;
+      up_fill_done  <= up_rd_valid && up_rd_data[35] && up_rd_data[1:0] == RSP_FILL_DONE;
+      up_clear_done <= up_rd_valid && up_rd_data[35] && up_rd_data[1:0] == RSP_CLEAR_DONE;
+    end
   end
 
-  // A two-entry skid buffer feeds the down FIFO. It pushes on a registered
+  always_ff @(posedge core_clk)
+    up_data <= up_rd_data;
+
+  // core side
+  logic        collecting, collecting_next;
+  logic [6:0]  wb_remaining;
+  logic        wb_last, wb_second_last, wb_more_next;
+  logic [1:0]  fill_queue [FILL_QUEUE];
+  logic [FILL_QUEUE:0] fill_level, fill_level_next;
+  logic        fill_empty, fill_full_next;
+  logic        clear_pending;
+  logic        clear_replay, clear_replay_next;
+  logic [1:0]  clear_slot;
+  logic [17:0] clear_count;
+  logic        flushing, flushing_next;
+  logic        lost;
+  logic        accept_writeback;
+  logic        accept_clear;
+  logic        accept_fill;
+  logic        word_push;
+  logic        replay_push;
+  logic        take;
+  logic        clear_merge;
+  logic        fill_pop;
+
+  assign down_event = was_up && !core_up;
+  assign up         = core_up && !flushing && !stop_seen;
+  assign take       = up_valid && core_up && !flushing;
+
+  // A command that reaches us as the sdram side goes down, which only a
+  // reset without notice allows, is lost with everything the sdram side
+  // held: it never enters the queue, a fill is answered failed and a clear
+  // is sent again.
+  assign lost             = down_event || flushing;
+  assign accept_writeback = command_taken && taken_op == SDRAM_WRITEBACK;
+  assign accept_clear     = command_taken && taken_op == SDRAM_CLEAR;
+  assign accept_fill      = command_taken && taken_op == SDRAM_FILL;
+  assign word_push        = word_taken && collecting;
+
+  // A clear that comes while another is outstanding, as when the engine
+  // sends its clear again after an sdram reset that we are already
+  // replaying, is merged with it and answered by the one clear done.
+  assign clear_merge = accept_clear && clear_pending;
+
+  assign fill_empty = fill_level[0];
+  assign fill_pop   = flushing ? !fill_empty : core_up && up_fill_done;
+
+  // Queue of four entries in front of the down FIFO. It pops on a registered
   // copy of the FIFO's ready, which is a Gray decode and subtract, and the
   // copy keeps two places spare for its cycle of lag. The one push that can
   // meet a FIFO just gone into reset belongs to a command the sdram side has
-  // lost anyway, and the core side treats it as lost when ready falls.
-  logic [32:0] skid [2];
-  logic [1:0]  skid_count, skid_count_next;
-  logic        skid_one, skid_full, skid_full_next;
-  logic        skid_read;
-  logic        skid_write;
-  logic        skid_push;
-  logic [32:0] skid_data;
+  // lost anyway.
+  logic [32:0] queue [4];
+  logic [1:0]  queue_read, queue_write;
+  logic [2:0]  queue_count, queue_count_next;
+  logic        queue_any;
+  logic        queue_push;
+  logic        queue_pop;
+  logic [32:0] queue_data;
   logic        select_word;
   logic        select_replay;
-  logic        skid_pop;
   logic        down_room;
 
   // room while the level is below the depth less two, tested on its bits
@@ -167,182 +236,167 @@ module sdram_ctrl
   always_ff @(posedge core_clk)
     down_room <= down_wr_ready && !down_wr_level[FIFO_DEPTH_LOG2] && !(&down_wr_level[FIFO_DEPTH_LOG2-1:1]);
 
-  assign skid_pop      = (skid_one || skid_full) && down_room;
-  assign down_wr_valid = skid_pop;
-  assign down_wr_data  = skid[skid_read];
+  // The replay waits for sdram_ready, which is never high while flushing.
+  assign replay_push = clear_replay && sdram_ready && !collecting && queue_count <= 3'd3;
 
-  assign down_event       = was_up && !core_up;
-  assign accept_cmd       = cmd_valid && cmd_ready;
-  assign accept_writeback = accept_cmd && cmd_op == SDRAM_WRITEBACK;
-  assign accept_clear     = accept_cmd && cmd_op == SDRAM_CLEAR;
-  assign accept_fill      = accept_cmd && cmd_op == SDRAM_FILL;
-  assign accept_word      = wb_valid && wb_ready;
-  assign take             = up_valid && core_up && !flushing;
-
-  // The replay waits for sdram_ready, which is never high while flushing. In
-  // the one cycle where it is still high as the sdram side goes down, the
-  // push is dropped with the buffer and the replay stays set.
-  assign replay_push = clear_replay && sdram_ready && !collecting && !skid_full;
-
-  // A clear that comes while another is outstanding, as when the engine
-  // sends its clear again after an sdram reset that we are already
-  // replaying, is merged with it and answered by the one clear done.
-  assign clear_merge = accept_clear && clear_pending;
-
-  assign fill_push  = accept_fill;
-  assign fill_empty = fill_level[0];
-  assign fill_pop   = flushing ? !fill_empty : core_up && up_fill_done;
-
-  // Only one of the three pushes can come in a cycle, because cmd_ready is low
-  // while collecting or replaying. The data is therefore selected by two
-  // flops of its own, which keep the wide select off the state flops.
-  assign skid_push = (accept_word && !wb_poisoned) || replay_push || (accept_cmd && !clear_merge);
+  // Only one of the three pushes can come in a cycle, because cmd_ready is
+  // low while collecting or replaying and for a cycle after each command.
+  // The data is therefore selected by two flops of its own, which keep the
+  // wide select off the state flops.
+  assign queue_push    = word_push || replay_push || (command_taken && !clear_merge && !lost);
+  assign queue_pop     = queue_any && down_room;
+  assign down_wr_valid = queue_pop;
+  assign down_wr_data  = queue[queue_read];
 
   // down FIFO: {1, 7'b0, single, op, slot, 2'b0, bucket} or {0, word}, where
   // single marks a command that covers one bucket, so the sequencer need not
   // test the bucket count on its side
   always_comb begin
     if (select_word)
-      skid_data = {1'b0, wb_data};
+      queue_data = {1'b0, taken_word};
     else if (select_replay)
-      skid_data = {1'b1, 7'b0, clear_count == 18'd0, SDRAM_CLEAR, clear_slot, 2'b0, clear_count};
+      queue_data = {1'b1, 7'b0, clear_count == 18'd0, SDRAM_CLEAR, clear_slot, 2'b0, clear_count};
     else
-      skid_data = {1'b1, 7'b0, cmd_op != SDRAM_CLEAR || cmd_bucket == 18'd0, cmd_op, cmd_slot, 2'b0, cmd_bucket};
+      queue_data = {1'b1, 7'b0, taken_op != SDRAM_CLEAR || taken_bucket == 18'd0, taken_op, taken_slot, 2'b0,
+                    taken_bucket};
   end
 
-  always_ff @(posedge core_clk) begin
-    if (skid_push) begin
-      skid[skid_write] <= skid_data;
-      skid_write <= !skid_write;
-    end
-    if (skid_pop) skid_read <= !skid_read;
-    skid_count <= skid_count_next;
-    skid_one   <= skid_count_next == 2'd1;
-    skid_full  <= skid_count_next == 2'd2;
-    // words still here belong to commands the sdram side has lost
-    if (down_event || core_rst) begin
-      skid_read  <= 1'b0;
-      skid_write <= 1'b0;
-    end
-  end
+  always_ff @(posedge core_clk)
+    if (queue_push)
+      queue[queue_write] <= queue_data;
 
   // state after this cycle
-  assign up_next = !core_rst && core_up && !flushing;
-
   always_comb begin
-    skid_count_next = skid_count + 2'(skid_push) - 2'(skid_pop);
-    if (down_event) skid_count_next = '0;
+    // words still here belong to commands the sdram side has lost
+    queue_count_next = queue_count + 3'(queue_push) - 3'(queue_pop);
+    if (down_event) queue_count_next = '0;
 
-    // A write-back cut by an sdram reset takes and drops its remaining words
-    // until sdram_ready rises again, and no longer. An engine that stops the
-    // words when sdram_ready falls can then send the write-back again.
+    // A write-back cut by an sdram reset ends there. Its remaining words are
+    // not taken, and the engine sends the write-back again once sdram_ready
+    // is back.
     collecting_next = collecting;
-    if (accept_writeback)
+    if (accept_writeback && !lost)
       collecting_next = 1'b1;
-    else if ((accept_word && wb_last) || (wb_poisoned && up_next))
+    else if (word_push && wb_last)
       collecting_next = 1'b0;
+    if (down_event)
+      collecting_next = 1'b0;
+    wb_more_next = collecting_next && (accept_writeback || (word_push ? !wb_second_last : !wb_last));
 
     // When the sdram side goes down it has lost everything it held, so the
-    // fills still owed fail, the clear starts again and the rest of a
-    // write-back is dropped. Ready was decided a cycle earlier, so a command
-    // can still be taken in that cycle, and it is treated the same way.
-    wb_poisoned_next = wb_poisoned;
-    if (accept_writeback) wb_poisoned_next = 1'b0;
-    if (down_event) wb_poisoned_next = 1'b1;
-
+    // fills still owed fail and the clear starts again.
     clear_replay_next = clear_replay && !replay_push;
-    if (down_event && (clear_pending || accept_clear)) clear_replay_next = 1'b1;
+    if ((down_event && clear_pending) || (lost && accept_clear)) clear_replay_next = 1'b1;
 
     // one-hot count of the fills in flight
     fill_level_next = fill_level;
-    if (fill_push && !fill_pop)
+    if (accept_fill && !fill_pop)
       fill_level_next = fill_level << 1;
-    else if (fill_pop && !fill_push)
+    else if (fill_pop && !accept_fill)
       fill_level_next = fill_level >> 1;
-    fill_full_next = (fill_level[FILL_QUEUE] || (fill_level[FILL_QUEUE-1] && fill_push)) && !fill_pop;
+    fill_full_next = fill_level_next[FILL_QUEUE];
 
-    flushing_next = down_event || (flushing && !fill_empty);
+    flushing_next = down_event || (flushing && !fill_level_next[0]);
+  end
 
-    skid_full_next = skid_count_next == 2'd2;
+  // The readies are flops. Each is decided from the state after this cycle
+  // and, in its last LUT only, from the engine's valid and our own ready, so
+  // that a command or word taken at this edge is counted before it reaches
+  // the state. A command is taken at most every other cycle, and words one
+  // a cycle.
+  (* keep *) logic command_room;
+  (* keep *) logic word_room;
+  (* keep *) logic word_room_after_take;
 
+  assign command_room = up && down_room && !collecting_next && !clear_replay_next &&
+                        queue_count_next <= 3'd3 && !fill_full_next;
+  assign word_room            = up && collecting_next && queue_count_next <= 3'd3;
+  assign word_room_after_take = up && wb_more_next && queue_count_next <= 3'd2;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      skid_count_next   = '0;
-      skid_full_next    = 1'b0;
-      collecting_next   = 1'b0;
-      wb_poisoned_next  = 1'b0;
-      clear_replay_next = 1'b0;
-      fill_level_next   = (FILL_QUEUE+1)'(1);
-      fill_full_next    = 1'b0;
-      flushing_next     = 1'b0;
+      cmd_ready   <= 1'b0;
+      wb_ready    <= 1'b0;
+      sdram_ready <= 1'b0;
+    end else begin
+      cmd_ready   <= command_room && !(cmd_valid && cmd_ready);
+      wb_ready    <= (wb_valid && wb_ready) ? word_room_after_take : word_room;
+      sdram_ready <= up;
     end
   end
 
-  // Both ready flags are flops decided from the state after this cycle, so
-  // they match the state cycle for cycle and the engine's decisions start at
-  // a register. The reset clears them asynchronously, so that they fall with
-  // core_rst as before, and its release is synchronous.
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      cmd_ready <= 1'b0;
-      wb_ready  <= 1'b0;
+      queue_read     <= '0;
+      queue_write    <= '0;
+      queue_count    <= '0;
+      queue_any      <= 1'b0;
+      collecting     <= 1'b0;
+      wb_remaining   <= '0;
+      wb_last        <= 1'b0;
+      wb_second_last <= 1'b0;
+      clear_pending  <= 1'b0;
+      clear_replay   <= 1'b0;
+      fill_level     <= (FILL_QUEUE+1)'(1);
+      flushing       <= 1'b0;
+      select_word    <= 1'b0;
+      select_replay  <= 1'b0;
+      fill_valid     <= 1'b0;
+      rsp_valid      <= 1'b0;
     end else begin
-      cmd_ready <= up_next && !collecting_next && !clear_replay_next && !skid_full_next && !fill_full_next;
-      wb_ready  <= collecting_next && (wb_poisoned_next || !skid_full_next);
+      if (queue_push) queue_write <= queue_write + 1'b1;
+      if (queue_pop) queue_read <= queue_read + 1'b1;
+      if (down_event) begin
+        queue_read  <= '0;
+        queue_write <= '0;
+      end
+      queue_count <= queue_count_next;
+      queue_any   <= queue_count_next != '0;
+
+      if (accept_writeback) begin
+        wb_remaining   <= 7'(BUCKET_WORDS);
+        wb_last        <= BUCKET_WORDS == 1;
+        wb_second_last <= BUCKET_WORDS == 2;
+      end else if (word_push) begin
+        wb_remaining   <= wb_remaining - 1'b1;
+        wb_last        <= wb_remaining == 7'd2;
+        wb_second_last <= wb_remaining == 7'd3;
+      end
+
+      if (accept_clear && !clear_pending)
+        clear_pending <= 1'b1;
+      else if (core_up && !flushing && up_clear_done)
+        clear_pending <= 1'b0;
+
+      collecting    <= collecting_next;
+      clear_replay  <= clear_replay_next;
+      fill_level    <= fill_level_next;
+      flushing      <= flushing_next;
+      select_word   <= collecting_next;
+      select_replay <= clear_replay_next && !collecting_next;
+
+      fill_valid <= take && !up_data[35];
+      rsp_valid  <= (take && up_data[35]) || (flushing && !fill_empty);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    was_up <= core_up;
-
-    if (accept_writeback) begin
-      wb_remaining <= 7'(BUCKET_WORDS - 1);
-      wb_last      <= BUCKET_WORDS == 1;
-    end else if (accept_word) begin
-      wb_remaining <= wb_remaining - 1'b1;
-      wb_last      <= wb_remaining == 7'd1;
-    end
-
     if (accept_clear && !clear_pending) begin
-      clear_pending <= 1'b1;
-      clear_slot    <= cmd_slot;
-      clear_count   <= cmd_bucket;
-    end else if (core_up && !flushing && up_clear_done)
-      clear_pending <= 1'b0;
+      clear_slot  <= taken_slot;
+      clear_count <= taken_bucket;
+    end
 
     // fills in flight, oldest first
     if (fill_pop)
       for (int i = 0; i < FILL_QUEUE - 1; i++) fill_queue[i] <= fill_queue[i+1];
     for (int i = 0; i < FILL_QUEUE; i++)
-      if (fill_push && (fill_pop ? fill_level[i+1] : fill_level[i])) fill_queue[i] <= cmd_slot;
+      if (accept_fill && (fill_pop ? fill_level[i+1] : fill_level[i])) fill_queue[i] <= taken_slot;
 
-    collecting    <= collecting_next;
-    wb_poisoned   <= wb_poisoned_next;
-    clear_replay  <= clear_replay_next;
-    select_word   <= collecting_next && !wb_poisoned_next;
-    select_replay <= clear_replay_next && !collecting_next;
-    fill_level    <= fill_level_next;
-    flushing      <= flushing_next;
-
-    fill_valid <= take && !up_data[35];
-    fill_data  <= up_data[31:0];
-    fill_slot  <= up_data[33:32];
-    fill_last  <= up_data[34];
-    rsp_valid  <= (take && up_data[35]) || (flushing && !fill_empty);
-    rsp_kind   <= flushing ? RSP_FILL_FAILED : up_data[1:0];
-    rsp_slot   <= flushing ? fill_queue[0] : up_data[33:32];
-
-    sdram_ready <= up_next;
-
-    if (core_rst) begin
-      was_up        <= 1'b0;
-      wb_remaining  <= '0;
-      wb_last       <= 1'b0;
-      clear_pending <= 1'b0;
-      clear_slot    <= '0;
-      clear_count   <= '0;
-      fill_valid    <= 1'b0;
-      rsp_valid     <= 1'b0;
-    end
+    fill_data <= up_data[31:0];
+    fill_slot <= up_data[33:32];
+    fill_last <= up_data[34];
+    rsp_kind  <= flushing ? RSP_FILL_FAILED : up_data[1:0];
+    rsp_slot  <= flushing ? fill_queue[0] : up_data[33:32];
   end
 
   // sdram side

@@ -60,15 +60,22 @@ module sdram_phy #(
   // I/O registers
   // These have no reset, because the registers of one I/O cell must share
   // their clock, clock enable and set/reset. The initial values, loaded at
-  // configuration, keep the bus idle until the first clock edge.
+  // configuration, keep the bus idle until the first clock edge. Out of
+  // context there are no I/O cells to pack them into, so they stay ordinary
+  // flip-flops.
+  // read only by the attributes below
+  /* verilator lint_off UNUSEDPARAM */
+  localparam bit IO_REGISTERS = !OUT_OF_CONTEXT;
+  /* verilator lint_on UNUSEDPARAM */
+
   /* verilator lint_off PROCASSINIT */
-  (* syn_useioff *) logic        out_cke = 1'b0;
-  (* syn_useioff *) logic [3:0]  out_command = 4'b1111;
+  (* syn_useioff = IO_REGISTERS *) logic        out_cke = 1'b0;
+  (* syn_useioff = IO_REGISTERS *) logic [3:0]  out_command = 4'b1111;
   /* verilator lint_on PROCASSINIT */
-  (* syn_useioff *) logic [1:0]  out_ba;
-  (* syn_useioff *) logic [12:0] out_a;
-  (* syn_useioff *) logic [31:0] out_dq;
-  (* syn_useioff *) logic [31:0] in_dq;
+  (* syn_useioff = IO_REGISTERS *) logic [1:0]  out_ba;
+  (* syn_useioff = IO_REGISTERS *) logic [12:0] out_a;
+  (* syn_useioff = IO_REGISTERS *) logic [31:0] out_dq;
+  (* syn_useioff = IO_REGISTERS *) logic [31:0] in_dq;
   logic [31:0] dq_pad_in;
 
   // Byte masks and the bus drive stay in the fabric. Synthesis merges equal

@@ -150,8 +150,9 @@ module sdram_sequencer
   assign down_word    = skid_valid && !skid_mark[skid_read];
   assign down_command = skid_valid && skid_mark[skid_read];
 
-  // commands from a core side that has since been reset must not run
-  assign skid_count_next = (rst || cold_rst || abort) ? 2'd0 : skid_count + 2'(skid_load) - 2'(down_ready);
+  // Commands from a core side that has since been reset must not run. The
+  // resets reach the ring only through the registered abort.
+  assign skid_count_next = abort ? 2'd0 : skid_count + 2'(skid_load) - 2'(down_ready);
 
   always_ff @(posedge clk) begin
     if (skid_load) begin
@@ -164,7 +165,7 @@ module sdram_sequencer
     skid_count <= skid_count_next;
     skid_valid <= skid_count_next != 2'd0;
     fifo_ready <= skid_count_next != 2'd2;
-    if (rst || cold_rst || abort) begin
+    if (abort) begin
       skid_read  <= 1'b0;
       skid_write <= 1'b0;
     end

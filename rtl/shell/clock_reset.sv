@@ -2,11 +2,14 @@
 // link clocks from the 25 MHz oscillator, and the return link's 150 MHz clock
 // is divided from its 300 MHz edge clock. Each domain's reset collects its
 // sources as an asynchronous request (power-on, PLL lock, soft reset, link
-// loss for rx), which a reset_sync releases on the domain's own clock.
+// loss for rx), which a reset_sync releases on the domain's own clock. Every
+// block then takes its reset from a reset_stage of its own, which the
+// floorplan puts at the edge of the block's region.
 module clock_reset #(
   parameter int SDRAM_CLOCK_PHASE = 153,
   parameter int POWER_ON_CYCLES   = 4096,
-  parameter int SOFT_RESET_CYCLES = 512
+  parameter int SOFT_RESET_CYCLES = 512,
+  parameter int SDRAM_STOP_CYCLES = 32
 ) (
   input  logic       clk_25m,
 
@@ -21,13 +24,24 @@ module clock_reset #(
   input  logic       rx_link_loss,
   input  logic       core_link_loss,
 
-  output logic       core_rst,
+  // core domain, one stage each
+  output logic       engine_rst,
+  output logic       hash_rst,
+  output logic       collector_rst,
+  output logic       receiver_core_rst,
+  output logic       registers_rst,
+  output logic       framer_core_rst,
+  output logic       sdram_core_rst,
+  output logic       sdram_stop,
+
+  // sdram, tx and rx domains
   output logic       sdram_rst,
   output logic       sdram_cold_rst,
-  output logic       tx_rst,
+  output logic       framer_tx_rst,
   output logic       tx_phy_rst,
-  output logic       rx_rst,
-  output logic       rx_core_rst,
+  output logic       receiver_rx_rst,
+  output logic       receiver_rx_core_rst,
+
   output logic [2:0] core_pll_lock
 );
 
@@ -241,12 +255,13 @@ module clock_reset #(
   );
 
   // soft reset requests
+  logic       core_reset, sdram_reset, sdram_cold_reset, tx_reset, tx_phy_reset, rx_reset, rx_core_reset;
   logic [3:0] soft_active;
   logic [2:0] soft_start;
 
   cdc_pulse rx_soft_pulse (
     .src_clk   (core_clk),
-    .src_rst   (core_rst),
+    .src_rst   (core_reset),
     .src_pulse (core_soft_reset[0]),
     .dst_clk   (rx_clk),
     .dst_rst   (1'b0),
@@ -255,17 +270,33 @@ module clock_reset #(
 
   cdc_pulse tx_soft_pulse (
     .src_clk   (core_clk),
-    .src_rst   (core_rst),
+    .src_rst   (core_reset),
     .src_pulse (core_soft_reset[1]),
     .dst_clk   (tx_clk),
     .dst_rst   (1'b0),
     .dst_pulse (soft_start[1])
   );
 
+  // An sdram soft reset is announced to the controller's core side at once
+  // and starts in the sdram domain four core cycles later, so the core side's
+  // readies are low before the sdram side is in reset.
+  logic [3:0] sdram_soft_delay;
+
+  initial sdram_soft_delay = '0;
+
+  always_ff @(posedge core_clk)
+    sdram_soft_delay <= {sdram_soft_delay[2:0], core_soft_reset[2]};
+
+  reset_stretch #(.CYCLES(SDRAM_STOP_CYCLES)) sdram_stop_stretch (
+    .clk    (core_clk),
+    .start  (core_soft_reset[2]),
+    .active (sdram_stop)
+  );
+
   cdc_pulse sdram_soft_pulse (
     .src_clk   (core_clk),
-    .src_rst   (core_rst),
-    .src_pulse (core_soft_reset[2]),
+    .src_rst   (core_reset),
+    .src_pulse (sdram_soft_delay[3]),
     .dst_clk   (sdram_clk),
     .dst_rst   (1'b0),
     .dst_pulse (soft_start[2])
@@ -291,7 +322,7 @@ module clock_reset #(
 
   reset_stretch #(.CYCLES(SOFT_RESET_CYCLES)) core_soft_stretch (
     .clk    (core_clk),
-    .start  (core_soft_reset[3] && !core_rst),
+    .start  (core_soft_reset[3] && !core_reset),
     .active (soft_active[3])
   );
 
@@ -304,6 +335,7 @@ module clock_reset #(
     .active (link_loss_active)
   );
 
+  // domain resets
   // Every request term is a flop or a PLL lock, never a decoded count, so
   // the asynchronous set of a reset_sync sees no decoding glitches.
   logic core_request, sdram_request, sdram_cold_request, tx_request, tx_phy_request, rx_request;
@@ -313,18 +345,18 @@ module clock_reset #(
   assign sdram_request      = sdram_cold_request || soft_active[2];
   assign tx_phy_request     = power_on || !tx_lock || tx_stop;
   assign tx_request         = tx_phy_request || soft_active[1];
-  assign rx_request         = core_rst || soft_active[0] || link_loss_active || core_link_loss;
+  assign rx_request         = core_reset || soft_active[0] || link_loss_active || core_link_loss;
 
   reset_sync core_reset_sync (
     .clk     (core_clk),
     .rst_in  (core_request),
-    .rst_out (core_rst)
+    .rst_out (core_reset)
   );
 
   reset_sync sdram_reset_sync (
     .clk     (sdram_clk),
     .rst_in  (sdram_request),
-    .rst_out (sdram_rst)
+    .rst_out (sdram_reset)
   );
 
   // The SDRAM initialization and refresh timer restart only with the clock,
@@ -332,13 +364,13 @@ module clock_reset #(
   reset_sync sdram_cold_reset_sync (
     .clk     (sdram_clk),
     .rst_in  (sdram_cold_request),
-    .rst_out (sdram_cold_rst)
+    .rst_out (sdram_cold_reset)
   );
 
   reset_sync tx_reset_sync (
     .clk     (tx_clk),
     .rst_in  (tx_request),
-    .rst_out (tx_rst)
+    .rst_out (tx_reset)
   );
 
   // The output gearing is reset only when its clocks restart. A soft reset
@@ -346,19 +378,98 @@ module clock_reset #(
   reset_sync tx_phy_reset_sync (
     .clk     (tx_clk),
     .rst_in  (tx_phy_request),
-    .rst_out (tx_phy_rst)
+    .rst_out (tx_phy_reset)
   );
 
   reset_sync rx_reset_sync (
     .clk     (rx_clk),
     .rst_in  (rx_request),
-    .rst_out (rx_rst)
+    .rst_out (rx_reset)
   );
 
   reset_sync rx_core_reset_sync (
     .clk     (rx_clk),
-    .rst_in  (core_rst),
-    .rst_out (rx_core_rst)
+    .rst_in  (core_reset),
+    .rst_out (rx_core_reset)
+  );
+
+  // reset stages, one per block or separately placed part
+  reset_stage engine_reset_stage (
+    .clk     (core_clk),
+    .rst_in  (core_reset),
+    .rst_out (engine_rst)
+  );
+
+  reset_stage hash_reset_stage (
+    .clk     (core_clk),
+    .rst_in  (core_reset),
+    .rst_out (hash_rst)
+  );
+
+  reset_stage collector_reset_stage (
+    .clk     (core_clk),
+    .rst_in  (core_reset),
+    .rst_out (collector_rst)
+  );
+
+  reset_stage receiver_core_reset_stage (
+    .clk     (core_clk),
+    .rst_in  (core_reset),
+    .rst_out (receiver_core_rst)
+  );
+
+  reset_stage registers_reset_stage (
+    .clk     (core_clk),
+    .rst_in  (core_reset),
+    .rst_out (registers_rst)
+  );
+
+  reset_stage framer_core_reset_stage (
+    .clk     (core_clk),
+    .rst_in  (core_reset),
+    .rst_out (framer_core_rst)
+  );
+
+  reset_stage sdram_core_reset_stage (
+    .clk     (core_clk),
+    .rst_in  (core_reset),
+    .rst_out (sdram_core_rst)
+  );
+
+  reset_stage sdram_reset_stage (
+    .clk     (sdram_clk),
+    .rst_in  (sdram_reset),
+    .rst_out (sdram_rst)
+  );
+
+  reset_stage sdram_cold_reset_stage (
+    .clk     (sdram_clk),
+    .rst_in  (sdram_cold_reset),
+    .rst_out (sdram_cold_rst)
+  );
+
+  reset_stage framer_tx_reset_stage (
+    .clk     (tx_clk),
+    .rst_in  (tx_reset),
+    .rst_out (framer_tx_rst)
+  );
+
+  reset_stage tx_phy_reset_stage (
+    .clk     (tx_clk),
+    .rst_in  (tx_phy_reset),
+    .rst_out (tx_phy_rst)
+  );
+
+  reset_stage receiver_rx_reset_stage (
+    .clk     (rx_clk),
+    .rst_in  (rx_reset),
+    .rst_out (receiver_rx_rst)
+  );
+
+  reset_stage receiver_rx_core_reset_stage (
+    .clk     (rx_clk),
+    .rst_in  (rx_core_reset),
+    .rst_out (receiver_rx_core_rst)
   );
 
   // lock status

@@ -36,6 +36,38 @@ module spi_regs #(
 
   localparam int COUNTERS = 21;
 
+  // Status and events from other blocks are registered before any use.
+  logic                ready_seen, sdram_ready_seen, rx_clock_active_seen;
+  logic [2:0]          pll_lock_seen;
+  logic [7:0]          link_epoch_seen;
+  logic [31:0]         next_seq_seen;
+  logic [COUNTERS-1:0] core_event_seen, rx_event_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      ready_seen           <= 1'b0;
+      sdram_ready_seen     <= 1'b0;
+      rx_clock_active_seen <= 1'b0;
+      pll_lock_seen        <= '0;
+      link_epoch_seen      <= '0;
+      next_seq_seen        <= '0;
+      core_event_seen      <= '0;
+    end else begin
+      ready_seen           <= ready;
+      sdram_ready_seen     <= sdram_ready;
+      rx_clock_active_seen <= rx_clock_active;
+      pll_lock_seen        <= pll_lock;
+      link_epoch_seen      <= link_epoch;
+      next_seq_seen        <= next_seq;
+      core_event_seen      <= core_event;
+    end
+  end
+
+  initial rx_event_seen = '0;
+
+  always_ff @(posedge rx_clk)
+    rx_event_seen <= rx_event;
+
   // pin sampling
   logic sck, cs_n, mosi, sck_last;
 
@@ -170,7 +202,7 @@ module spi_regs #(
 
   always_ff @(posedge rx_clk) begin
     for (int i = 0; i < COUNTERS; i++)
-      if (rx_event[i])
+      if (rx_event_seen[i])
         rx_count[i] <= rx_count[i] + 1'b1;
     if (snapshot_request_rx && !snapshot_ack)
       rx_snapshot <= rx_count;
@@ -218,15 +250,15 @@ module spi_regs #(
       if (rst)
         counter[i] <= '0;
       else
-        counter[i] <= counter[i] + {31'd0, core_event[i]} + {{(32 - RX_COUNT_BITS){1'b0}}, rx_steps};
+        counter[i] <= counter[i] + {31'd0, core_event_seen[i]} + {{(32 - RX_COUNT_BITS){1'b0}}, rx_steps};
     end
   end
 
   // read mux
   logic [31:0] status_word;
 
-  assign status_word = {16'h0000, link_epoch, pll_lock, rx_clock_active, sdram_ready, ready,
-                        hold_off || force_hold_off || !ready, aligned};
+  assign status_word = {16'h0000, link_epoch_seen, pll_lock_seen, rx_clock_active_seen, sdram_ready_seen,
+                        ready_seen, hold_off || force_hold_off || !ready_seen, aligned};
 
   always_comb begin
     read_value = '0;
@@ -234,7 +266,7 @@ module spi_regs #(
       7'h00:   read_value = ID;
       7'h01:   read_value = {30'd0, lookup_enable, force_hold_off};
       7'h03:   read_value = status_word;
-      7'h04:   read_value = next_seq;
+      7'h04:   read_value = next_seq_seen;
       default:
         if (read_address >= 7'h10 && read_address < 7'h10 + 7'(COUNTERS))
           read_value = counter[read_address - 7'h10];

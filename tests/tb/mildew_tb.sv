@@ -3,16 +3,16 @@
 `timescale 1ns / 1fs
 
 `ifndef TB_RX_RST
-  `define TB_RX_RST dut.rx_rst
+  `define TB_RX_RST dut.receiver_rx_rst
 `endif
 `ifndef TB_TX_RST
-  `define TB_TX_RST dut.tx_rst
+  `define TB_TX_RST dut.framer_tx_rst
 `endif
 `ifndef TB_SDRAM_RST
   `define TB_SDRAM_RST dut.sdram_rst
 `endif
 `ifndef TB_CORE_RST
-  `define TB_CORE_RST dut.core_rst
+  `define TB_CORE_RST dut.engine_rst
 `endif
 `ifndef TB_RX_CLK
   `define TB_RX_CLK dut.rx_sclk

@@ -1,7 +1,7 @@
 // SDRAM controller with the clocks and resets of the shell, against two SDRAM models: clear,
 // write-backs and fills across banks and rows, a fill behind a write-back of its bucket, sdram soft
-// resets during fills and write-backs, commands taken as the sdram side goes down, write-backs held
-// up behind a long clear, a core reset in a write-back, and a long idle spell for refresh
+// resets during fills and write-backs, commands taken as the sdram side goes down without notice,
+// write-backs held up behind a long clear, a core reset in a write-back, and a long idle spell
 `timescale 1ns / 1fs
 module sdram_ctrl_tb;
 
@@ -22,16 +22,21 @@ module sdram_ctrl_tb;
   always #20 clk_25m = ~clk_25m;
 
   logic       core_clk, sdram_clk, sdram_clk_shifted, tx_eclk, tx_clk;
-  logic       core_rst, sdram_rst, sdram_cold_rst, tx_rst, tx_phy_rst, rx_rst, rx_core_rst;
+  logic       core_rst, sdram_rst, sdram_cold_rst, sdram_stop;
   logic [2:0] pll_lock;
   logic [3:0] soft_reset = '0;
+
+  // With stop_unannounced set, the controller does not see the notice of an sdram soft reset, as
+  // with a reset that comes without one.
+  bit         stop_unannounced = 0;
 
   clock_reset clocks (
     .clk_25m(clk_25m), .core_clk(core_clk), .sdram_clk(sdram_clk), .sdram_clk_shifted(sdram_clk_shifted),
     .tx_eclk(tx_eclk), .tx_clk(tx_clk), .rx_clk(1'b0), .core_soft_reset(soft_reset), .rx_link_loss(1'b0),
-    .core_link_loss(1'b0), .core_rst(core_rst), .sdram_rst(sdram_rst), .sdram_cold_rst(sdram_cold_rst),
-    .tx_rst(tx_rst), .tx_phy_rst(tx_phy_rst), .rx_rst(rx_rst), .rx_core_rst(rx_core_rst),
-    .core_pll_lock(pll_lock));
+    .core_link_loss(1'b0), .engine_rst(), .hash_rst(), .collector_rst(), .receiver_core_rst(),
+    .registers_rst(), .framer_core_rst(), .sdram_core_rst(core_rst), .sdram_stop(sdram_stop),
+    .sdram_rst(sdram_rst), .sdram_cold_rst(sdram_cold_rst), .framer_tx_rst(), .tx_phy_rst(),
+    .receiver_rx_rst(), .receiver_rx_core_rst(), .core_pll_lock(pll_lock));
 
   logic        cmd_valid = 1'b0, cmd_ready;
   logic [1:0]  cmd_op = '0, cmd_slot = '0;
@@ -57,7 +62,8 @@ module sdram_ctrl_tb;
     .cmd_op(cmd_op), .cmd_slot(cmd_slot), .cmd_bucket(cmd_bucket), .wb_valid(wb_valid),
     .wb_ready(wb_ready), .wb_data(wb_data), .fill_valid(fill_valid), .fill_data(fill_data),
     .fill_slot(fill_slot), .fill_last(fill_last), .rsp_valid(rsp_valid), .rsp_kind(rsp_kind),
-    .rsp_slot(rsp_slot), .sdram_ready(sdram_ready), .sdram_clk(sdram_clk),
+    .rsp_slot(rsp_slot), .sdram_ready(sdram_ready), .sdram_stop(sdram_stop && !stop_unannounced),
+    .sdram_clk(sdram_clk),
     .sdram_clk_shifted(sdram_clk_shifted), .sdram_rst(sdram_rst), .sdram_cold_rst(sdram_cold_rst),
     .sdram_clk_pin(sdram_clk_pin), .sdram_cke(sdram_cke), .sdram_cs_n(sdram_cs_n),
     .sdram_ras_n(sdram_ras_n), .sdram_cas_n(sdram_cas_n), .sdram_we_n(sdram_we_n), .sdram_ba(sdram_ba),
@@ -103,30 +109,47 @@ module sdram_ctrl_tb;
     end
   end
 
-  // no port accepts a transfer while the controller is in reset
-  always @(posedge core_clk)
-    if (core_rst && (cmd_ready === 1'b1 || wb_ready === 1'b1))
-      check(0, "cmd_ready or wb_ready high during a core reset");
+  // no ready is high while the controller's core side is in reset, nor, after an announced sdram
+  // reset, while its sdram side is
+  int ready_in_reset = 0;
 
-  // The ready flops must follow the controller's state exactly: high whenever
-  // the buffers have room and the state allows a transfer, and low otherwise.
+  always @(posedge core_clk) begin
+    if (core_rst && (cmd_ready !== 1'b0 || wb_ready !== 1'b0 || sdram_ready !== 1'b0)) begin
+      ready_in_reset++;
+      if (ready_in_reset <= 5) $display("  %.1f ns: a ready high during a core reset", $realtime);
+    end
+    if (sdram_rst && !stop_unannounced && (cmd_ready === 1'b1 || wb_ready === 1'b1 || sdram_ready === 1'b1)) begin
+      ready_in_reset++;
+      if (ready_in_reset <= 5) $display("  %.1f ns: a ready high during an announced sdram reset", $realtime);
+    end
+  end
+
+  // The ready flops must follow the controller's state exactly: high whenever the buffers have
+  // room for a transfer in the next cycle and the state allows one, and low otherwise. A command
+  // or word taken at an edge is in the controller's input register for a cycle, and the ready
+  // already counts it: cmd_ready then falls for a cycle, and wb_ready needs room for two words.
   int ready_mismatches = 0;
   int word_stalls = 0;
   int command_stalls = 0;
+  logic down_room_before = 1'b0;
 
   always @(posedge core_clk) begin
     logic command_room, word_room;
-    command_room = !core_rst && controller.sdram_ready && !controller.collecting && !controller.clear_replay &&
-                   controller.skid_count != 2'd2 && !controller.fill_level[4];
-    word_room    = !core_rst && controller.collecting && (controller.wb_poisoned || controller.skid_count != 2'd2);
+    command_room = !core_rst && controller.sdram_ready && down_room_before && !controller.command_taken &&
+                   !controller.collecting && !controller.clear_replay && controller.queue_count <= 3'd3 &&
+                   !controller.fill_level[4];
+    word_room    = !core_rst && controller.sdram_ready && controller.collecting &&
+                   (controller.word_taken ? !controller.wb_last && controller.queue_count <= 3'd2
+                                          : controller.queue_count <= 3'd3);
     if (cmd_ready !== command_room || wb_ready !== word_room) begin
       ready_mismatches++;
       if (ready_mismatches <= 5)
         $display("  %.1f ns: cmd_ready %b wb_ready %b, state allows %b %b", $realtime, cmd_ready, wb_ready,
                  command_room, word_room);
     end
-    if (!core_rst && controller.collecting && controller.skid_count == 2'd2 && !wb_ready) word_stalls++;
+    if (!core_rst && controller.collecting && controller.queue_count >= 3'd3 && !wb_ready) word_stalls++;
     if (!core_rst && controller.sdram_ready && controller.fill_level[4] && !cmd_ready) command_stalls++;
+    down_room_before = controller.down_room;
   end
 
   task automatic command(input logic [1:0] op, input logic [1:0] slot, input int bucket);
@@ -316,15 +339,28 @@ module sdram_ctrl_tb;
       expect_fill(buckets[n], 2'(n), $sformatf("fill of bucket %0x after the reset", buckets[n]));
     end
 
-    // an sdram reset cuts a write-back: the rest of its words are taken and dropped, it gets
-    // no response, and sent again it lands whole
+    // An sdram reset cuts a write-back. A word offered all through the reset is not taken while
+    // sdram_ready is low, the write-back gets no response, and sent again it lands whole.
     command(SDRAM_WRITEBACK, 2'd1, 'h2AAAA);
     write_words('h2AAAA, 7, 30, 1'b1, 1'b0);
-    fork
-      write_words('h2AAAA, 7, BUCKET_WORDS - 30, 1'b1, 1'b0);
-      sdram_soft_reset();
-    join
-    wait_sdram_cycle(50_000.0);
+    sdram_soft_reset();
+    @(negedge core_clk);
+    wb_valid = 1'b1;
+    wb_data = 32'h5EED_0001;
+    begin
+      int offered, taken;
+      offered = 0;
+      taken = 0;
+      while (sdram_ready !== 1'b0) @(posedge core_clk);
+      while (sdram_ready !== 1'b1) begin
+        @(posedge core_clk);
+        offered++;
+        if (wb_ready === 1'b1) taken++;
+      end
+      #1 wb_valid = 1'b0;
+      check(taken == 0 && offered > 100, $sformatf("a word offered through an sdram reset: taken %0d times in %0d cycles",
+                                                   taken, offered));
+    end
     #20_000;
     check(responses.size() == 0, $sformatf("%0d responses to a write-back cut by an sdram reset", responses.size()));
     responses.delete();
@@ -344,7 +380,6 @@ module sdram_ctrl_tb;
         sdram_soft_reset();
       end
     join
-    check(controller.collecting === 1'b1, "the cut write-back is still being taken when its words stop");
     wait_sdram_cycle(50_000.0);
     #20_000;
     check(responses.size() == 0, $sformatf("%0d responses to a write-back whose words stopped", responses.size()));
@@ -356,8 +391,10 @@ module sdram_ctrl_tb;
     expect_response(RSP_FILL_DONE, 2'd0, "fill after the write-back sent again");
     expect_fill('h2AAAA, 2'd0, "fill after the write-back sent again");
 
-    // commands taken in the cycle in which the sdram side goes down: the fill fails, the
-    // write-back's words are dropped, and the clear runs once the SDRAM is ready again
+    // Commands taken in the cycle in which the sdram side goes down, which only a reset without
+    // notice allows: the fill fails, the write-back's words are dropped, and the clear runs once
+    // the SDRAM is ready again.
+    stop_unannounced = 1;
     command_as_sdram_goes_down(SDRAM_FILL, 2'd3, 'h3FFFF, "fill");
     wait_responses(1, 50_000.0);
     check(sdram_ready === 1'b0, "fill failed before sdram_ready rises");
@@ -366,7 +403,7 @@ module sdram_ctrl_tb;
     wait (sdram_ready === 1'b1);
 
     command_as_sdram_goes_down(SDRAM_WRITEBACK, 2'd0, 'h3FFFE, "write-back");
-    write_words('h3FFFE, 9, BUCKET_WORDS, 1'b0, 1'b0);
+    write_words('h3FFFE, 9, BUCKET_WORDS, 1'b0, 1'b0, 1'b1);
     wait (sdram_ready === 1'b1);
     #20_000;
     check(responses.size() == 0, $sformatf("%0d responses to a write-back taken as the sdram side goes down",
@@ -391,6 +428,7 @@ module sdram_ctrl_tb;
     wait_responses(1, 100_000.0);
     expect_response(RSP_FILL_DONE, 2'd1, "fill of the bucket cleared after the reset");
     expect_fill(0, 2'd1, "fill of the bucket cleared after the reset");
+    stop_unannounced = 0;
 
     // back-pressure: write-backs behind a clear of 64 buckets fill the down FIFO and the buffer
     // in front of it, and a fifth fill waits for the first of four to finish
@@ -441,6 +479,7 @@ module sdram_ctrl_tb;
     check(responses.size() == 0 && fill_words.size() == 0,
           $sformatf("%0d responses and %0d words after a core reset", responses.size(), fill_words.size()));
 
+    check(ready_in_reset == 0, $sformatf("a ready high in reset in %0d cycles", ready_in_reset));
     check(ready_mismatches == 0, $sformatf("cmd_ready and wb_ready differ from the state in %0d cycles",
                                            ready_mismatches));
     check(tb_log::errors == 0, $sformatf("%0d errors from the SDRAM models", tb_log::errors));
