@@ -22,12 +22,13 @@ RTL := $(RTL_PACKAGES) $(RTL_UNITS) $(HASH_REGION)
 
 SYNTH_DIR := $(BUILD)/flow/synth-$(VARIANT)
 NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).json
+HIER_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).hier.json
 FLOORPLAN_REGIONS ?= 1
 PNR_DIR := $(BUILD)/pnr-$(VARIANT)-s$(SEED)$(if $(filter 0,$(FLOORPLAN_REGIONS)),-noregions)
 PROBE_DIR := $(BUILD)/flow/probe
 
 .PHONY: all lint lint-variant test synth pack pnr seeds bit model faults ci full pins check-pins pin-probe unit \
-	crossings shell-lock clean FORCE
+	crossings shell-lock check-boundaries clean FORCE
 FORCE:
 
 all: synth
@@ -87,6 +88,10 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 
 synth: $(NETLIST)
 	grep -A40 'Printing statistics' $(SYNTH_DIR)/utilization.txt | grep -E 'LUT4|TRELLIS_FF|DP16KD|CCU2C|DPR16X4|cells' || true
+
+# registered boundaries between the blocks of mildew_top, on the netlist before flattening
+check-boundaries: $(NETLIST)
+	python3 scripts/check_boundaries.py $(HIER_NETLIST)
 
 # packing only, for CI
 pack: $(NETLIST)
@@ -148,7 +153,7 @@ $(UNIT_DIR)/inputs.sha: FORCE
 		flow/synth.tcl $(RTL)
 
 $(UNIT_DIR)/$(UNIT).json: $(UNIT_DIR)/inputs.sha
-	VARIANT=$(VARIANT) PAYLOAD_BYTES=$(PAYLOAD_BYTES) CLEAR_BUCKETS=$(CLEAR_BUCKETS) SYNTH_DIR=$(UNIT_DIR) \
+	KEEP_BLOCKS=0 VARIANT=$(VARIANT) PAYLOAD_BYTES=$(PAYLOAD_BYTES) CLEAR_BUCKETS=$(CLEAR_BUCKETS) SYNTH_DIR=$(UNIT_DIR) \
 		TOP=$(UNIT) RTL_SOURCES="$(RTL)" $(YOSYS) -q -l $(UNIT_DIR)/yosys.log -c flow/synth.tcl
 
 .PRECIOUS: $(UNIT_DIR)/s%/inputs.sha

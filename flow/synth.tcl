@@ -1,4 +1,4 @@
-# Synthesis of mildew_top for one variant
+# Synthesis of one design for one variant
 yosys -import
 
 set variant $::env(VARIANT)
@@ -11,13 +11,31 @@ set primitives [file join [exec yosys-config --datdir] ecp5 cells_bb.v]
 
 # elaborate
 if {$top eq "mildew_top"} {
-    read_slang -v $primitives {*}$sources --top $top \
+    read_slang -v $primitives {*}$sources --top $top --keep-hierarchy \
         -G VARIANT="$variant" -G PAYLOAD_BYTES=$payload_bytes -G CLEAR_BUCKETS=$clear_buckets
 } else {
-    read_slang -v $primitives {*}$sources --top $top
+    read_slang -v $primitives {*}$sources --top $top --keep-hierarchy
 }
 hierarchy -check -top $top
 
-# map to the ECP5 and keep the netlist for nextpnr
-synth_ecp5 -nowidelut -top $top -json $out_dir/$top.json
+# Each instance of the top, the collector and every reset stage stay modules of their own until after
+# mapping, so no logic moves across their edges and every cell is named after its instance. A unit run
+# (KEEP_BLOCKS=0) keeps only the collector and the reset stages, as inside the full design.
+if {![info exists ::env(KEEP_BLOCKS)] || $::env(KEEP_BLOCKS) ne "0"} {
+    setattr -mod -set keep_hierarchy 1 $top/t:* %M
+}
+setattr -mod -set keep_hierarchy 1 {collector$*} {reset_stage$*}
+
+# map to the ECP5
+synth_ecp5 -nowidelut -top $top
+hierarchy -top $top -purge_lib
+yosys rename -enumerate -pattern unnamed_% t:*
+write_json $out_dir/$top.hier.json
+tee -q -o $out_dir/utilization-blocks.txt stat
+
+# flatten for nextpnr
+setattr -mod -unset keep_hierarchy
+flatten
+hierarchy -top $top -purge_lib
+write_json -noscopeinfo $out_dir/$top.json
 tee -q -o $out_dir/utilization.txt stat

@@ -631,6 +631,33 @@ run_stub() {
     echo "1 passed, 0 failed"
 }
 
+# the boundary check on two small designs synthesized by the flow: the good one must pass, and the bad
+# one must fail on each of its bad_* nets
+run_boundary_cases() {
+    need yosys python3 || return 1
+    local good=0 bad=0 top
+    for top in boundary_good boundary_bad; do
+        mkdir -p "$out/boundary/$top"
+        VARIANT=A PAYLOAD_BYTES=256 CLEAR_BUCKETS=64 SYNTH_DIR="$out/boundary/$top" TOP=$top \
+            RTL_SOURCES=tests/cases/boundary_blocks.sv yosys -q -l "$out/boundary/$top/yosys.log" -c flow/synth.tcl \
+            > /dev/null 2>&1 || { echo "synthesis of $top failed, see $out/boundary/$top/yosys.log"; return 1; }
+        python3 scripts/check_boundaries.py "$out/boundary/$top/$top.hier.json" > "$out/boundary/$top/check.log" 2>&1
+        echo "$top: exit $?, $(tail -n 1 "$out/boundary/$top/check.log")"
+    done
+    grep -q ', 0 violations$' "$out/boundary/boundary_good/check.log" && good=$((good + 1)) || bad=$((bad + 1))
+    for net in bad_two_levels bad_carry bad_ram_read bad_reset bad_lock; do
+        if grep -q "^check_boundaries: $net " "$out/boundary/boundary_bad/check.log"; then
+            good=$((good + 1))
+        else
+            echo "the check missed $net"
+            bad=$((bad + 1))
+        fi
+    done
+    grep -q ', 5 violations$' "$out/boundary/boundary_bad/check.log" && good=$((good + 1)) || bad=$((bad + 1))
+    echo "$good passed, $bad failed"
+    [[ $bad -eq 0 ]]
+}
+
 case $mode in
     model)
         step model run_model ;;
@@ -686,6 +713,7 @@ case $mode in
         step unit-hash-B-256 run_unit_hash B 256
         step stub run_stub
         step four-state-stub run_four_state stub A
+        step boundary-cases run_boundary_cases
         run_engine A
         run_receive A 256
         # every scenario runs on the engine alone above; at the top level CI takes one of each kind
