@@ -14,10 +14,12 @@ import sys
 # sends the engine its requests, so it gets a band across the meeting line of the engine and the hash region,
 # shared with both. Kept in the lower shell, it drew 2,076 digest nets onto the lower shell's edge, and router2
 # did not converge. The static placer's legaliser did not finish with the hash region at 80% of its LUTs, so
-# the region reaches column 39 and the lower shell keeps columns 2 to 38.
+# the region reaches column 39 and the lower shell keeps columns 2 to 38. The upper shell starts at column 98,
+# because the register block's event counters (about 1,400 carry LUTs) are its own since synthesis keeps
+# each block's names, which fills columns 106 to 124 to 98% of their LUTs.
 REGIONS = {
     "sdram": [(18, 2, 97, 6)],
-    "upper_shell": [(106, 2, 124, 21)],
+    "upper_shell": [(98, 2, 124, 21)],
     "engine": [(2, 2, 124, 46)],
     "lower_shell": [(2, 47, 38, 93)],
     "hash": [(39, 47, 124, 93)],
