@@ -340,9 +340,9 @@ state, its copies are set in that state.
    * - Control
      - Copies
    * - ``core_rst``, registered
-     - 10, by group of state (entries 0 to 7, 8 to 15 and so on, the tail
+     - 11, by group of state (entries 0 to 7, 8 to 15 and so on, the tail
        and issue rings, the sequencer, the slots, the queue and result
-       loader, the events and chains)
+       loader, the events and chains, the request and index ports)
    * - count read strobe
      - one per count RAM
    * - token capture
@@ -482,7 +482,7 @@ deeper.
    * - ``core_rst``
      - in
      - asynchronous clear of the port flops above, and the data input of
-       the ten reset copies
+       the eleven reset copies
 
 A request, a result, a command and a write-back word therefore each cost a
 cycle more than with ready used directly. ``res_valid`` is low for the

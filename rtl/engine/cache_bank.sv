@@ -1,165 +1,156 @@
-// One way of all 512 cache sets, with its SECDED decoder and fingerprint compare.
+// One way of all 512 cache sets, with its SECDED decoder and fingerprint
+// compare, as one link of the bank chain.
 //
-// The bank holds way w of every set as a 360-bit entry, and a read gives the
-// decoded status, valid bit, block address, a full 256-bit match against the
-// looked-up fingerprint and a match against a release frame's block. Fills and
-// victim copies never broadcast to the banks. Both go through two 32-bit-wide
-// shift chains that run through all eight banks in way order, the write
-// register for fills and the raw read register for victims, so every bank talks
-// only to its neighbours. The fingerprint input must hold from the read until
-// the result is taken, and during a commit it carries the new entry's
-// fingerprint.
+// Every operation reaches the bank as packets from the bank before it (or
+// from the control centre, for bank 0) and leaves for the next one a cycle
+// later, so the banks see each packet in way order. A read decodes the way
+// and compares all 256 bits next to the RAM, and the bank adds its outcome to
+// the token that arrives from the bank before it just as its own outcome is
+// ready. Fills and victim copies are shift packets, one per bucket word, that
+// each move the bank's write or raw register up by 32 bits and carry its top
+// word on to the next bank.
 module cache_bank
   import mildew_pkg::*;
   import entry_code_pkg::*;
-(
-  input  logic                  clk,
-
-  input  logic                  wr_enable,
-  input  logic                  wr_install,
-  input  logic                  wr_clear,
-  input  logic [SET_BITS-1:0]   wr_set,
-  input  logic [ENTRY_BITS-1:ENTRY_CHECK_LO] wr_check,
-
-  // fill chain, moving down towards way 0
-  input  logic                  fill_shift,
-  input  logic [31:0]           fill_in,
-  output logic [31:0]           fill_out,
-
-  // victim chain, moving up towards the tail
-  input  logic                  victim_shift,
-  input  logic [31:0]           victim_in,
-  output logic [31:0]           victim_out,
-
-  input  logic                  rd_enable,
-  input  logic [SET_BITS-1:0]   rd_set,
-
-  input  logic [255:0]          fingerprint,
-  input  logic [47:0]           release_block,
-  output logic                  corrected,
-  output logic                  uncorrectable,
-  output logic                  valid,
-  output logic                  match,
-  output logic                  block_match,
-  output logic [47:0]           block
+#(
+  parameter int WAY = 0
+) (
+  input  logic                   clk,
+  input  logic [PACKET_BITS-1:0] packet_in,
+  output logic [PACKET_BITS-1:0] packet_out,
+  input  logic [TOKEN_BITS-1:0]  token_in,
+  output logic [TOKEN_BITS-1:0]  token_out
 );
 
-  // The sequencer never reads and writes a set in the same cycle. Without the
-  // attribute, Yosys keeps the old data on such a collision by adding a
+  localparam int SLICES = ENTRY_BITS / 36;
+  localparam int KEYS   = 8;
+  localparam int DEPTH  = 7;
+
+  // Only the control centre issues reads and writes, one operation at a
+  // time, so the bank never reads and writes a set in the same cycle. Without
+  // the attribute, Yosys keeps the old data on such a collision by adding a
   // 360-bit register of the write data and a multiplexer after the RAM.
   (* no_rw_check *)
   logic [ENTRY_BITS-1:0] ram [1 << SET_BITS];
   logic [ENTRY_BITS-1:0] ram_data;
 
-  // The sequencer's controls reach the far banks through two registers. The
-  // arrival registers sit between the sequencer and the bank, because one
-  // route from the middle of the engine to the end of an EBR row alone took
-  // up to 10 ns. The keep attribute stops synthesis from merging the eight
-  // banks' copies. The selects that reach every bit get one copy per RAM (36
-  // bits), each in a process of its own, because Yosys merges equal bits of
-  // one register even when it is kept.
-  localparam int SLICES = ENTRY_BITS / 36;
+  // Chain register, and the packet's operation decoded on arrival. The
+  // selects that reach every bit have one copy per RAM (36 bits), each in a
+  // process of its own with the keep attribute, because Yosys merges equal
+  // flops and equal bits of one register otherwise.
+  chain_packet_t arriving;
+  chain_packet_t packet;
+  chain_packet_t leaving;
 
-  logic                  wr_enable_arrive;
-  logic                  wr_install_arrive;
-  logic                  wr_clear_arrive;
-  logic [SET_BITS-1:0]   wr_set_arrive;
-  logic [ENTRY_BITS-1:ENTRY_CHECK_LO] wr_check_arrive;
-  logic                  rd_enable_arrive;
-  logic [SET_BITS-1:0]   rd_set_arrive;
-  logic                  fill_shift_arrive;
-  logic                  victim_shift_arrive;
-  logic [255:0]          fingerprint_arrive;
-  logic [47:0]           release_block_arrive;
+  assign arriving = chain_packet_t'(packet_in);
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    wr_enable_arrive     <= wr_enable;
-    wr_install_arrive    <= wr_install;
-    wr_clear_arrive      <= wr_clear;
-    wr_set_arrive        <= wr_set;
-    wr_check_arrive      <= wr_check;
-    rd_enable_arrive     <= rd_enable;
-    rd_set_arrive        <= rd_set;
-    fill_shift_arrive    <= fill_shift;
-    victim_shift_arrive  <= victim_shift;
-    fingerprint_arrive   <= fingerprint;
-    release_block_arrive <= release_block;
-  end
+  always_ff @(posedge clk)
+    packet <= arriving;
 
-  logic                  enable_q;
-  logic [SLICES-1:0]     load_q;
-  logic [SLICES-1:0]     clear_q;
-  logic [SLICES-1:0]     fill_shift_q;
-  logic [SLICES-1:0]     victim_shift_q;
-  logic [SET_BITS-1:0]   wr_set_q;
-  logic [ENTRY_BITS-1:ENTRY_CHECK_LO] wr_check_q;
-  logic                  rd_enable_q;
-  logic [SET_BITS-1:0]   rd_set_q;
-  logic [255:0]          fingerprint_q;
-  logic [47:0]           release_block_q;
-
-  (* keep *)
-  always_ff @(posedge clk) begin
-    enable_q        <= wr_enable_arrive;
-    wr_set_q        <= wr_set_arrive;
-    wr_check_q      <= wr_check_arrive;
-    rd_enable_q     <= rd_enable_arrive;
-    rd_set_q        <= rd_set_arrive;
-    fingerprint_q   <= fingerprint_arrive;
-    release_block_q <= release_block_arrive;
-  end
+  logic [SLICES-1:0] fill_shift;
+  logic [SLICES-1:0] victim_shift;
+  logic [SLICES-1:0] load;
+  logic [SLICES-1:0] clear;
+  logic [KEYS-1:0]   key_load;
+  logic              read_enable;
+  logic              write_enable;
+  logic [1:0]        passing;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     (* keep *)
     always_ff @(posedge clk) begin
-      load_q[slice]         <= wr_enable_arrive && !wr_install_arrive;
-      clear_q[slice]        <= wr_clear_arrive;
-      fill_shift_q[slice]   <= fill_shift_arrive;
-      victim_shift_q[slice] <= victim_shift_arrive;
+      fill_shift[slice]   <= arriving.valid && arriving.op == CHAIN_FILL_SHIFT;
+      victim_shift[slice] <= arriving.valid && arriving.op == CHAIN_VICTIM_SHIFT;
+      load[slice]         <= arriving.valid && arriving.op == CHAIN_COMMIT && arriving.write_ways[WAY];
+      clear[slice]        <= arriving.clear_ways[WAY];
     end
   end
 
-  // Write register and fill chain. A commit loads the bank's own copy of the
-  // fingerprint and block (or zero for a clear), and an install finds the way
-  // already shifted in, so the RAM data pins are driven straight from flops.
-  // Way w holds bucket bits 360w to 360w+359, and the chain moves 32 bits a
-  // step, so the top 32 bits of a way come from the bottom of way w+1.
+  for (genvar group = 0; group < KEYS; group++) begin : g_key_load
+    (* keep *)
+    always_ff @(posedge clk)
+      key_load[group] <= arriving.valid && arriving.op == CHAIN_READ;
+  end
+
+  // which register, if any, gives the word that leaves with a shift packet
+  (* keep *)
+  always_ff @(posedge clk) begin
+    read_enable  <= arriving.valid && (arriving.op == CHAIN_READ || arriving.op == CHAIN_VICTIM_READ);
+    write_enable <= arriving.valid && (arriving.op == CHAIN_INSTALL
+                                       || (arriving.op == CHAIN_COMMIT && arriving.write_ways[WAY]));
+    passing      <= {arriving.valid && arriving.op == CHAIN_VICTIM_SHIFT,
+                     arriving.valid && arriving.op == CHAIN_FILL_SHIFT};
+  end
+
+  // Write register. A commit loads the new entry straight from the packet
+  // (or zero for a clear), a fill shift moves it up by one word, and an
+  // install writes whatever 90 fill shifts have left in it.
   logic [ENTRY_BITS-1:0] write_entry;
   logic [ENTRY_BITS-1:0] commit_entry;
   logic [ENTRY_BITS-1:0] fill_next;
   logic                  write_q;
   logic [SET_BITS-1:0]   write_set;
 
-  assign commit_entry = {wr_check_q, 45'd0, 1'b1, release_block_q, fingerprint_q};
-  assign fill_next    = {fill_in, write_entry[ENTRY_BITS-1:32]};
-  assign fill_out     = write_entry[31:0];
+  assign commit_entry = {packet.check, 45'd0, 1'b1, packet.block, packet.fp};
+  assign fill_next    = {write_entry[ENTRY_BITS-33:0], packet.fp[31:0]};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRY_BITS; i++)
-      if (fill_shift_q[i / 36])
+      if (fill_shift[i / 36])
         write_entry[i] <= fill_next[i];
-      else if (load_q[i / 36])
-        write_entry[i] <= commit_entry[i] && !clear_q[i / 36];
-    write_q   <= enable_q;
-    write_set <= wr_set_q;
+      else if (load[i / 36])
+        write_entry[i] <= commit_entry[i] && !clear[i / 36];
+    write_q   <= write_enable;
+    write_set <= packet.set;
   end
 
-  // RAM, with a fabric register after it that doubles as the victim chain
+  // RAM, with a fabric register after it that doubles as the victim's shift
+  // register. Between shifts it follows the RAM output, so the shift packets
+  // of a victim copy must come back to back, from two cycles after its read.
   logic [ENTRY_BITS-1:0] rd_entry;
   logic [ENTRY_BITS-1:0] victim_next;
 
-  assign victim_next = {rd_entry[ENTRY_BITS-33:0], victim_in};
-  assign victim_out  = rd_entry[ENTRY_BITS-1:ENTRY_BITS-32];
+  assign victim_next = {rd_entry[ENTRY_BITS-33:0], packet.fp[31:0]};
 
   always_ff @(posedge clk) begin
     if (write_q)
       ram[write_set] <= write_entry;
-    if (rd_enable_q)
-      ram_data <= ram[rd_set_q];
+    if (read_enable)
+      ram_data <= ram[packet.set];
     for (int i = 0; i < ENTRY_BITS; i++)
-      rd_entry[i] <= victim_shift_q[i / 36] ? victim_next[i] : ram_data[i];
+      rd_entry[i] <= victim_shift[i / 36] ? victim_next[i] : ram_data[i];
   end
+
+  // the packet goes on with this way's top word in place of the one it brought
+  always_comb begin
+    leaving = packet;
+    if (passing[0])
+      leaving.fp[31:0] = write_entry[ENTRY_BITS-1:ENTRY_BITS-32];
+    else if (passing[1])
+      leaving.fp[31:0] = rd_entry[ENTRY_BITS-1:ENTRY_BITS-32];
+  end
+
+  assign packet_out = PACKET_BITS'(leaving);
+
+  // Key of a read, held from the read until its outcome is in the token
+  logic [303:0] key_q;
+  logic [303:0] key_next;
+  logic [255:0] fingerprint_q;
+  logic [47:0]  release_block_q;
+  logic         release_q;
+
+  assign key_next = {packet.block, packet.fp};
+  assign {release_block_q, fingerprint_q} = key_q;
+
+  for (genvar group = 0; group < KEYS; group++) begin : g_key
+    always_ff @(posedge clk)
+      if (key_load[group])
+        key_q[38 * group +: 38] <= key_next[38 * group +: 38];
+  end
+
+  always_ff @(posedge clk)
+    if (key_load[0])
+      release_q <= packet.release_lookup;
 
   // First decode stage, next to the RAM outputs. Each raw bit goes into the
   // XOR of its group of sixteen Hamming positions and into at most four
@@ -271,6 +262,13 @@ module cache_bank
     status_q    <= status;
   end
 
+  logic        block_match;
+  logic        match;
+  logic        corrected;
+  logic        uncorrectable;
+  logic        valid;
+  logic [47:0] block;
+
   always_ff @(posedge clk) begin
     block_match   <= upper_fixed[47:0] == release_block_q;
     match         <= ~|mismatch_group;
@@ -279,5 +277,38 @@ module cache_bank
     valid         <= upper_fixed[48];
     block         <= upper_fixed[47:0];
   end
+
+  // Token. A read's outcome is in the registers above DEPTH cycles after its
+  // packet was here, which is when the token from the bank before arrives,
+  // because that bank saw the packet a cycle earlier. The lowest hitting way
+  // names the hit, so a hit already in the token stays.
+  logic [DEPTH-1:0] due;
+  logic             hit;
+  chain_token_t     passing_token;
+  chain_token_t     next_token;
+
+  assign passing_token = chain_token_t'(token_in);
+  assign hit = valid && !uncorrectable && match && (!release_q || block_match);
+
+  always_ff @(posedge clk)
+    due <= {due[DEPTH-2:0], packet.valid && packet.last};
+
+  always_comb begin
+    next_token                     = passing_token;
+    next_token.valid               = due[DEPTH-1];
+    next_token.match[WAY]          = match;
+    next_token.block_match[WAY]    = block_match;
+    next_token.entry_valid[WAY]    = valid;
+    next_token.corrected[WAY]      = corrected;
+    next_token.uncorrectable[WAY]  = uncorrectable;
+    if (!passing_token.hit && hit) begin
+      next_token.hit       = 1'b1;
+      next_token.hit_way   = 3'(WAY);
+      next_token.hit_block = block;
+    end
+  end
+
+  always_ff @(posedge clk)
+    token_out <= TOKEN_BITS'(next_token);
 
 endmodule

@@ -1,4 +1,4 @@
-// Entry check bits, count parity and recency order
+// Entry check bits, count parity, recency order and the bank chain's packets
 package entry_code_pkg;
 
   import mildew_pkg::*;
@@ -122,5 +122,46 @@ package entry_code_pkg;
     end
     return result;
   endfunction
+
+  // Bank chain. A packet moves one bank a cycle, bank 0 first, and a token
+  // trails the last packet of every operation by the banks' read depth,
+  // gathering each way's outcome on its way back to the control centre.
+  localparam logic [2:0] CHAIN_READ         = 3'd0;
+  localparam logic [2:0] CHAIN_COMMIT       = 3'd1;
+  localparam logic [2:0] CHAIN_INSTALL      = 3'd2;
+  localparam logic [2:0] CHAIN_VICTIM_READ  = 3'd3;
+  localparam logic [2:0] CHAIN_FILL_SHIFT   = 3'd4;
+  localparam logic [2:0] CHAIN_VICTIM_SHIFT = 3'd5;
+
+  // A shift packet carries its bucket word in fp[31:0], and each bank puts
+  // the top word of its own way there as the packet leaves.
+  typedef struct packed {
+    logic                valid;
+    logic                last;
+    logic [2:0]          op;
+    logic                release_lookup;
+    logic [SET_BITS-1:0] set;
+    logic [6:0]          index;
+    logic [WAYS-1:0]     write_ways;
+    logic [WAYS-1:0]     clear_ways;
+    logic [ENTRY_BITS-ENTRY_CHECK_LO-1:0] check;
+    logic [47:0]         block;
+    logic [255:0]        fp;
+  } chain_packet_t;
+
+  typedef struct packed {
+    logic            valid;
+    logic [WAYS-1:0] match;
+    logic [WAYS-1:0] block_match;
+    logic [WAYS-1:0] entry_valid;
+    logic [WAYS-1:0] corrected;
+    logic [WAYS-1:0] uncorrectable;
+    logic            hit;
+    logic [2:0]      hit_way;
+    logic [47:0]     hit_block;
+  } chain_token_t;
+
+  localparam int PACKET_BITS = $bits(chain_packet_t);
+  localparam int TOKEN_BITS  = $bits(chain_token_t);
 
 endpackage

@@ -136,8 +136,10 @@ module lookup_engine
     SEQ_IDLE,
     SEQ_COMMIT_ENCODE,
     SEQ_COMMIT_WRITE,
+    SEQ_COMMIT_WAIT,
     SEQ_INSTALL_READ,
     SEQ_INSTALL_WRITE,
+    SEQ_INSTALL_WAIT,
     SEQ_ROB_READ,
     SEQ_ROB_ISSUE,
     SEQ_ROB_WAIT,
@@ -153,6 +155,7 @@ module lookup_engine
     SEQ_DECIDE_CHANGE,
     SEQ_DECISION_WRITE,
     SEQ_VICTIM,
+    SEQ_VICTIM_WAIT,
     SEQ_MISS_END
   } sequencer_t;
 
@@ -304,7 +307,6 @@ module lookup_engine
   logic [143:0]        count_write_data;
   logic [3:0]          count_read;
   logic [3:0][SET_BITS-1:0] count_read_set;
-  logic [SET_BITS-1:0] bucket_read_set;
   logic [143:0]        count_read_data;
 
   logic [143:0]        count_ram_data;
@@ -356,58 +358,71 @@ module lookup_engine
       writeback_word <= writeback_ram[writeback_ram_read_address];
   end
 
-  // cache banks
-  logic [WAYS-1:0]                  bank_read;
-  logic [WAYS-1:0]                  bank_write;
-  logic [WAYS-1:0]                  bank_write_clear;
-  logic [ENTRY_BITS-1:ENTRY_CHECK_LO] commit_check;
-  logic [SET_BITS-1:0]              bank_write_set;
-  logic                             bank_write_install;
-  logic                             fill_shift;
-  logic                             victim_shift;
-  // the bottom word of bank 0 shifts out of the fill chain unread
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [WAYS:0][31:0]              fill_link;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [WAYS:0][31:0]              victim_link;
-  logic [WAYS-1:0]                  bank_corrected;
-  logic [WAYS-1:0]                  bank_uncorrectable;
-  logic [WAYS-1:0]                  bank_valid;
-  logic [WAYS-1:0]                  bank_match;
-  logic [WAYS-1:0]                  bank_block_match;
-  logic [WAYS-1:0][47:0]            bank_block;
-  logic [255:0]                     lookup_fp;
-  logic [47:0]                      lookup_block;
+  // Bank chain. Packets leave the control centre's issue register for bank
+  // 0 and go on bank by bank, and bank 7's packets and tokens come back to
+  // the centre. The hop from bank 3 to bank 4 crosses between the two EBR
+  // rows and has a relay register, for the token as well, so the token still
+  // reaches each bank just as its outcome is ready.
+  localparam int RELAY_AFTER = WAYS / 2 - 1;
 
-  // The two chains run bank 0, bank 1, ..., bank 7 and then the tail of
-  // counts and recency order, so link w is the bottom of bank w.
-  assign victim_link[0] = '0;
+  chain_packet_t                     chain_issue;
+  logic                              back_valid;
+  logic [2:0]                        back_op;
+  logic [6:0]                        back_index;
+  logic [31:0]                       back_word;
+  /* verilator lint_off UNUSEDSIGNAL */
+  chain_packet_t                     packet_end;
+  chain_token_t                      token_end;
+  chain_token_t                      token_back;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [WAYS:0][PACKET_BITS-1:0]    packet_link;
+  logic [WAYS:0][TOKEN_BITS-1:0]     token_link;
+  logic [WAYS-1:0][PACKET_BITS-1:0]  packet_from;
+  logic [WAYS-1:0][TOKEN_BITS-1:0]   token_from;
+  logic [255:0]                      lookup_fp;
+  logic [47:0]                       lookup_block;
+  logic [ENTRY_BITS-1:ENTRY_CHECK_LO] commit_check;
+
+  assign packet_link[0] = PACKET_BITS'(chain_issue);
+  assign token_link[0]  = '0;
 
   for (genvar way = 0; way < WAYS; way++) begin : g_bank
-    cache_bank bank (
-      .clk           (core_clk),
-      .wr_enable     (bank_write[way]),
-      .wr_install    (bank_write_install),
-      .wr_clear      (bank_write_clear[way]),
-      .wr_set        (bank_write_set),
-      .wr_check      (commit_check),
-      .rd_enable     (bank_read[way]),
-      .rd_set        (bucket_read_set),
-      .fill_shift    (fill_shift),
-      .fill_in       (fill_link[way + 1]),
-      .fill_out      (fill_link[way]),
-      .victim_shift  (victim_shift),
-      .victim_in     (victim_link[way]),
-      .victim_out    (victim_link[way + 1]),
-      .fingerprint   (lookup_fp),
-      .corrected     (bank_corrected[way]),
-      .uncorrectable (bank_uncorrectable[way]),
-      .valid         (bank_valid[way]),
-      .release_block (lookup_block),
-      .match         (bank_match[way]),
-      .block_match   (bank_block_match[way]),
-      .block         (bank_block[way])
+    cache_bank #(.WAY(way)) bank (
+      .clk        (core_clk),
+      .packet_in  (packet_link[way]),
+      .packet_out (packet_from[way]),
+      .token_in   (token_link[way]),
+      .token_out  (token_from[way])
     );
+
+    if (way == RELAY_AFTER) begin : g_relay
+      logic [PACKET_BITS-1:0] packet_relay;
+      logic [TOKEN_BITS-1:0]  token_relay;
+
+      always_ff @(posedge core_clk) begin
+        packet_relay <= packet_from[way];
+        token_relay  <= token_from[way];
+      end
+
+      assign packet_link[way + 1] = packet_relay;
+      assign token_link[way + 1]  = token_relay;
+    end else begin : g_hop
+      assign packet_link[way + 1] = packet_from[way];
+      assign token_link[way + 1]  = token_from[way];
+    end
+  end
+
+  // Only the victim words and the outcome flags come back to the centre. The
+  // hit is decided again from the flags, so its way is not needed here.
+  assign packet_end = chain_packet_t'(packet_link[WAYS]);
+  assign token_end  = chain_token_t'(token_link[WAYS]);
+
+  always_ff @(posedge core_clk) begin
+    back_valid <= packet_end.valid;
+    back_op    <= packet_end.op;
+    back_index <= packet_end.index;
+    back_word  <= packet_end.fp[31:0];
+    token_back <= token_end;
   end
 
   // ---------------------------------------------------------------------
@@ -526,7 +541,7 @@ module lookup_engine
   // port flops (req_ready, index_ready, res_valid, cmd_valid, wb_valid) are
   // cleared by core_rst itself, asynchronously, and are held low by the
   // copies until the state behind them is clear.
-  localparam int RESETS = 10;
+  localparam int RESETS = 11;
 
   logic [RESETS-1:0] reset_local;
 
@@ -615,8 +630,8 @@ module lookup_engine
       req_open    <= 1'b0;
       req_ready   <= 1'b0;
     end else begin
-      index_ready <= index_clear_done && !reset_local[6];
-      req_open    <= index_clear_done && !reset_local[6] && occupancy_next <= (ROB_LOG2 + 1)'(ROB_DEPTH - 3);
+      index_ready <= index_clear_done && !reset_local[10];
+      req_open    <= index_clear_done && !reset_local[10] && occupancy_next <= (ROB_LOG2 + 1)'(ROB_DEPTH - 3);
       req_ready   <= req_open;
     end
   end
@@ -713,52 +728,36 @@ module lookup_engine
     if (state == SEQ_IDLE)
       install_bucket <= slot_bucket[done_slot_q[1:0]];
 
-  // Fill and victim chains. Each bank registers its shift enable twice more,
-  // so the tails here shift on copies delayed as far, in step with the banks.
-  // A fill shifts 96 words in at the tail, word 0 first, and after the last
-  // step word k sits in bucket bits 32k to 32k+31. A victim copy loads the
-  // raw ways and the tail in parallel and shifts word 95 out first. Every
-  // 32 bits of a tail have their own copies of its strobes.
+  // Counts and recency order of a bucket (words 90 to 95) stay in the control
+  // centre. An install takes them from the fill buffer ahead of the fill
+  // shifts, and a victim copy writes them to the write-back buffer from the
+  // count and tag reads of its lookup, while the ways' words are still on
+  // their way round the chain. Every 32 bits of a tail have their own copies
+  // of its strobes.
   logic [191:0] fill_tail;
   logic [191:0] victim_tail;
-  logic         fill_tail_shift;
   logic [5:0]   fill_tail_step;
-  logic [31:0]  fill_word_q;
-  logic         victim_tail_shift;
   logic [5:0]   victim_tail_step;
   logic [5:0]   victim_tail_load;
-  logic [1:0]   victim_write;
-  logic [1:0][6:0] victim_index;
+  logic         victim_tail_write;
+  logic         victim_word_back;
+  logic [6:0]   victim_tail_index;
   logic [191:0] victim_tail_next;
 
-  assign fill_link[WAYS] = fill_tail[31:0];
   assign victim_tail_next = {24'd0, lookup_recency, count_read_data};
 
   always_ff @(posedge core_clk) begin
-    fill_shift        <= state == SEQ_INSTALL_READ && step <= 9'd95;
-    fill_tail_shift   <= fill_shift;
-    fill_word_q       <= fill_word;
-
-    victim_shift      <= state == SEQ_VICTIM && step <= 9'd94;
-    victim_tail_shift <= victim_shift;
-
-    victim_write <= {victim_write[0], state == SEQ_VICTIM && step >= 9'd1 && step <= 9'd96};
-    victim_index <= {victim_index[0], 7'd96 - step[6:0]};
-
-    if (reset_local[9]) begin
-      fill_shift        <= 1'b0;
-      fill_tail_shift   <= 1'b0;
-      victim_shift      <= 1'b0;
-      victim_tail_shift <= 1'b0;
-      victim_write      <= '0;
-    end
+    victim_tail_write <= state == SEQ_VICTIM && step >= 9'd1 && step <= 9'd6;
+    victim_tail_index <= 7'd89 + step[6:0];
+    if (reset_local[9])
+      victim_tail_write <= 1'b0;
   end
 
   for (genvar group = 0; group < 6; group++) begin : g_tail
     (* keep *)
     always_ff @(posedge core_clk) begin
-      fill_tail_step[group]   <= fill_tail_shift;
-      victim_tail_step[group] <= victim_tail_shift;
+      fill_tail_step[group]   <= state == SEQ_INSTALL_READ && step >= 9'd1 && step <= 9'd6;
+      victim_tail_step[group] <= state == SEQ_VICTIM && step >= 9'd1 && step <= 9'd6;
       victim_tail_load[group] <= state == SEQ_VICTIM && step == 9'd0;
     end
 
@@ -766,15 +765,11 @@ module lookup_engine
     logic [31:0] victim_in;
 
     if (group == 5) begin : g_top
-      assign fill_in = fill_word_q;
+      assign fill_in   = fill_word;
+      assign victim_in = '0;
     end else begin : g_inner
-      assign fill_in = fill_tail[32 * group + 32 +: 32];
-    end
-
-    if (group == 0) begin : g_bottom
-      assign victim_in = victim_link[WAYS];
-    end else begin : g_upper
-      assign victim_in = victim_tail[32 * group - 32 +: 32];
+      assign fill_in   = fill_tail[32 * group + 32 +: 32];
+      assign victim_in = victim_tail[32 * group + 32 +: 32];
     end
 
     always_ff @(posedge core_clk) begin
@@ -788,18 +783,73 @@ module lookup_engine
     end
   end
 
+  // Issue register of the chain. Bank reads of a lookup and of a victim use
+  // the lookup's set, and writes the set registered for the commit or the
+  // install. The fill words ride in the low word of the fingerprint field.
+  logic          fill_window;
+  chain_packet_t issue_next;
+
+  always_ff @(posedge core_clk)
+    fill_window <= state == SEQ_INSTALL_READ && step >= 9'd7 && step <= 9'd96;
+
+  always_comb begin
+    issue_next                = '0;
+    issue_next.release_lookup = lookup_kind == REQ_RELEASE;
+    issue_next.set            = write_set;
+    issue_next.write_ways     = commit_bank_ways;
+    issue_next.clear_ways     = commit_clear_ways;
+    issue_next.check          = commit_check;
+    issue_next.block          = lookup_block;
+    issue_next.fp             = {lookup_fp[255:32], fill_window ? fill_word : lookup_fp[31:0]};
+    case (state)
+      SEQ_BANK_WAIT: begin
+        issue_next.valid = step == 9'd0;
+        issue_next.last  = 1'b1;
+        issue_next.op    = CHAIN_READ;
+        issue_next.set   = lookup_set_copy[2];
+      end
+      SEQ_COMMIT_WRITE: begin
+        issue_next.valid = 1'b1;
+        issue_next.last  = 1'b1;
+        issue_next.op    = CHAIN_COMMIT;
+      end
+      SEQ_INSTALL_READ: begin
+        issue_next.valid = fill_window || step == 9'd98;
+        issue_next.last  = step == 9'd98;
+        issue_next.op    = step == 9'd98 ? CHAIN_INSTALL : CHAIN_FILL_SHIFT;
+      end
+      SEQ_VICTIM: begin
+        issue_next.valid = step != 9'd1;
+        issue_next.last  = step == 9'd91;
+        issue_next.op    = step == 9'd0 ? CHAIN_VICTIM_READ : CHAIN_VICTIM_SHIFT;
+        issue_next.set   = lookup_set_copy[2];
+        issue_next.index = 7'd91 - step[6:0];
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    chain_issue <= issue_next;
+    if (reset_local[9])
+      chain_issue.valid <= 1'b0;
+  end
+
+  // The token is taken on copies of its valid flag, one per group of loads.
+  logic [2:0] token_seen;
+
+  for (genvar copy = 0; copy < 3; copy++) begin : g_token_seen
+    (* keep *)
+    always_ff @(posedge core_clk)
+      token_seen[copy] <= token_end.valid && !reset_local[9];
+  end
+
   // Read strobes and the loads of the lookup fingerprint and block come from
   // flops set in the state before, so that the wide loads start from a flop.
   // Every bank and every count RAM has its own bucket read strobe.
   (* keep *)
   always_ff @(posedge core_clk)
     tag_read <= state == SEQ_ROB_ISSUE && !core_rst;
-
-  for (genvar way = 0; way < WAYS; way++) begin : g_bank_read
-    (* keep *)
-    always_ff @(posedge core_clk)
-      bank_read[way] <= state == SEQ_MATCH && !core_rst;
-  end
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_count_read
     (* keep *)
@@ -869,7 +919,6 @@ module lookup_engine
     decision_entry = lookup_entry;
 
     tag_read_set    = rob_request.fp[SET_BITS-1:0];
-    bucket_read_set = lookup_set;
 
     // Tag RAM: a miss, the clear after reset, a commit and an install, which
     // never meet. A miss marks its set invalid with the new tag a cycle after
@@ -898,20 +947,11 @@ module lookup_engine
       tag_write_data = {fill_tail[167:144], 1'b0, 1'b1, install_bucket[17:9]};
     end
 
-    // banks and counts: commit and install
-    bank_write         = '0;
-    bank_write_clear   = '0;
-    bank_write_install = installing[5];
-    bank_write_set     = write_set;
+    // counts: commit and install
     count_write        = '0;
     count_write_set    = write_set;
-    if (committing[0]) begin
-      bank_write       = commit_bank_ways;
-      bank_write_clear = commit_clear_ways;
+    if (committing[0])
       count_write      = commit_count_ways;
-    end
-    if (installing[5])
-      bank_write = '1;
     for (int way = 0; way < WAYS; way++) begin
       if (installing[way / 2])
         count_write[way] = 1'b1;
@@ -921,12 +961,15 @@ module lookup_engine
 
     fill_ram_write         = engine_ready && fill_valid_q;
     fill_ram_write_address = {fill_slot_q, slot_words[fill_slot_q]};
+    // words 90 to 95 first, for the tail, then 89 down to 0 for the chain
     fill_ram_read          = state == SEQ_INSTALL_READ && step < 9'd96;
-    fill_ram_read_address  = {lookup_slot, step[6:0]};
+    fill_ram_read_address  = {lookup_slot, step < 9'd6 ? 7'd90 + step[6:0] : 7'd95 - step[6:0]};
 
-    writeback_ram_write         = victim_write[1];
-    writeback_ram_write_address = {lookup_slot, victim_index[1]};
-    writeback_ram_write_data    = victim_tail[191:160];
+    // victim words as they come back from bank 7, and the tail's words
+    victim_word_back            = back_valid && back_op == CHAIN_VICTIM_SHIFT;
+    writeback_ram_write         = victim_word_back || victim_tail_write;
+    writeback_ram_write_address = {lookup_slot, victim_word_back ? back_index : victim_tail_index};
+    writeback_ram_write_data    = victim_word_back ? back_word : victim_tail[31:0];
   end
 
   // tag check: the tag and the same-set compares of all entries
@@ -960,7 +1003,6 @@ module lookup_engine
   logic [2:0]  free_way;
   logic [WAYS-1:0] first_hit;
   logic [WAYS-1:0] first_hit_q;
-  logic [WAYS-1:0] first_hit_block;
   logic [WAYS-1:0] hit_at;
   logic [WAYS-1:0] new_at;
   logic        any_hit;
@@ -986,42 +1028,32 @@ module lookup_engine
   logic [WAYS-1:0]       way_corrected;
   logic [WAYS-1:0]       way_match;
   logic [WAYS-1:0]       way_block_match;
-  logic [WAYS-1:0][47:0] way_block;
+  logic [47:0]           token_block;
 
-  // The banks' results cross to the sequencer without logic on the way,
-  // because the far banks are half the device away. Each bank's results
-  // are taken on two copies of the capture strobe of their own.
-  for (genvar way = 0; way < WAYS; way++) begin : g_way
-    logic [1:0] capture;
-
-    for (genvar copy = 0; copy < 2; copy++) begin : g_capture
-      (* keep *)
-      always_ff @(posedge core_clk)
-        capture[copy] <= state == SEQ_BANK_WAIT && step == 9'd8;
+  // A read's token is taken as it comes back from bank 7. It names the way
+  // flags of all eight banks and the corrected block of the lowest hitting
+  // way, zero without a hit.
+  always_ff @(posedge core_clk) begin
+    if (token_seen[0]) begin
+      way_valid         <= token_back.entry_valid;
+      way_uncorrectable <= token_back.uncorrectable;
+      way_corrected     <= token_back.corrected;
+      way_match         <= token_back.match;
+      way_block_match   <= token_back.block_match;
     end
-
-    always_ff @(posedge core_clk) begin
-      if (capture[0])
-        way_block[way] <= bank_block[way];
-      if (capture[1]) begin
-        way_valid[way]         <= bank_valid[way];
-        way_uncorrectable[way] <= bank_uncorrectable[way];
-        way_corrected[way]     <= bank_corrected[way];
-        way_match[way]         <= bank_match[way];
-        way_block_match[way]   <= bank_block_match[way];
-      end
-    end
+    if (token_seen[1])
+      token_block <= token_back.hit_block;
   end
 
-  // The lowest hitting way wins. Its count and block are picked a cycle
-  // later by AND-OR with a registered one-hot select, which has a copy for
-  // the block.
+  // The lowest hitting way wins. Its count is picked a cycle later by
+  // AND-OR with a registered one-hot select, and its block came with the
+  // token.
   always_comb begin
     hit_way   = 3'd0;
     free_way  = 3'd0;
     first_hit = '0;
     hit_count = '0;
-    hit_block = '0;
+    hit_block = token_block;
     any_hit   = |hit;
     any_free  = ~&usable;
     for (int way = WAYS - 1; way >= 0; way--) begin
@@ -1033,7 +1065,6 @@ module lookup_engine
     for (int way = 0; way < WAYS; way++) begin
       first_hit[way] = hit[way] && (hit & ((WAYS'(1) << way) - WAYS'(1))) == '0;
       hit_count = hit_count | (first_hit_q[way] ? count_read_data[18 * way +: 18] : 18'd0);
-      hit_block = hit_block | (first_hit_block[way] ? way_block[way] : 48'd0);
     end
     new_way = any_free ? free_way : order[WAYS - 1];
   end
@@ -1044,11 +1075,6 @@ module lookup_engine
   always_ff @(posedge core_clk)
     if (state == SEQ_DECIDE_PICK)
       first_hit_q <= first_hit;
-
-  (* keep *)
-  always_ff @(posedge core_clk)
-    if (state == SEQ_DECIDE_PICK)
-      first_hit_block <= first_hit;
 
   (* keep *)
   always_ff @(posedge core_clk)
@@ -1574,9 +1600,14 @@ module lookup_engine
         state <= SEQ_COMMIT_WRITE;
       end
 
-      SEQ_COMMIT_WRITE: begin
-        commit_pending <= 1'b0;
-        state          <= SEQ_IDLE;
+      SEQ_COMMIT_WRITE: state <= SEQ_COMMIT_WAIT;
+
+      // the set's hold ends when the commit's token is back from bank 7
+      SEQ_COMMIT_WAIT: begin
+        if (token_seen[2]) begin
+          commit_pending <= 1'b0;
+          state          <= SEQ_IDLE;
+        end
       end
 
       SEQ_INSTALL_READ: begin
@@ -1588,7 +1619,9 @@ module lookup_engine
         end
       end
 
-      SEQ_INSTALL_WRITE: begin
+      SEQ_INSTALL_WRITE: state <= SEQ_INSTALL_WAIT;
+
+      SEQ_INSTALL_WAIT: if (token_seen[2]) begin
         slot_fill[lookup_slot] <= FILL_IDLE;
         slot_last[lookup_slot] <= 1'b0;
         slot_done[lookup_slot] <= 1'b0;
@@ -1666,7 +1699,7 @@ module lookup_engine
 
       SEQ_BANK_WAIT: begin
         step <= step + 1'b1;
-        if (step == 9'd8)
+        if (token_seen[2])
           state <= SEQ_DECIDE_MATCH;
       end
 
@@ -1713,9 +1746,11 @@ module lookup_engine
 
       SEQ_VICTIM: begin
         step <= step + 1'b1;
-        if (step == 9'd99)
-          state <= SEQ_MISS_END;
+        if (step == 9'd91)
+          state <= SEQ_VICTIM_WAIT;
       end
+
+      SEQ_VICTIM_WAIT: if (token_seen[2]) state <= SEQ_MISS_END;
 
       SEQ_MISS_END: begin
         if (!usable_sdram) begin

@@ -20,89 +20,76 @@ module entry_code_tb;
   logic clk = 1'b0;
   always #5.555 clk = ~clk;
 
-  logic                  wr_enable = 1'b0, rd_enable = 1'b0;
-  logic                  fill_shift = 1'b0, victim_shift = 1'b0;
-  logic [31:0]           fill_in = '0;
-  logic [31:0]           fill_out, victim_out;
-  logic [SET_BITS-1:0]   wr_set = '0, rd_set = '0;
-  logic [255:0]          fingerprint = '0;
-  logic                  corrected, uncorrectable, valid, match, block_match;
-  logic [47:0]           block;
+  // One bank on its own, driven with chain packets as the control centre
+  // would send them. Its token and its outgoing packets are read back.
+  chain_packet_t packet = '0;
+  chain_packet_t leaving;
+  chain_token_t  token;
+  logic [PACKET_BITS-1:0] packet_out;
+  logic [TOKEN_BITS-1:0]  token_out;
 
-  cache_bank bank (
-    .clk(clk), .wr_enable(wr_enable), .wr_install(1'b1), .wr_clear(1'b0), .wr_set(wr_set),
-    .wr_check('0), .fill_shift(fill_shift), .fill_in(fill_in), .fill_out(fill_out),
-    .victim_shift(victim_shift), .victim_in(32'd0), .victim_out(victim_out), .rd_enable(rd_enable),
-    .rd_set(rd_set), .fingerprint(fingerprint), .release_block(48'd0), .corrected(corrected),
-    .uncorrectable(uncorrectable), .valid(valid), .match(match), .block_match(block_match),
-    .block(block));
+  assign leaving = chain_packet_t'(packet_out);
+  assign token   = chain_token_t'(token_out);
 
-  // Shifts a stored word into the bank as a one-way fill, installs it, reads it back, and returns
-  // the decoder outputs once they have settled (they hold until the next read) and the raw word
-  // as the victim chain shifts it out. Twelve chain steps carry 384 bits, so the word goes in
-  // with 24 bits of padding below it and comes out with 24 bits of victim_in below it.
-  //
-  // The bank registers its controls twice (arrival and select registers) before a chain moves,
-  // but takes fill_in as it is, so the fill words follow fill_shift by CONTROL_DELAY cycles and
-  // the victim words are read from CONTROL_DELAY cycles after victim_shift rises.
-  localparam int CONTROL_DELAY = 2;
+  cache_bank #(.WAY(0)) bank (
+    .clk(clk), .packet_in(PACKET_BITS'(packet)), .packet_out(packet_out), .token_in('0),
+    .token_out(token_out));
 
+  task automatic send(input logic [2:0] op, input int set, input logic last, input logic [255:0] fp);
+    packet = '0;
+    packet.valid = 1'b1;
+    packet.op = op;
+    packet.last = last;
+    packet.set = SET_BITS'(set);
+    packet.fp = fp;
+    @(negedge clk);
+    packet = '0;
+  endtask
+
+  // Shifts a stored word into the bank as twelve fill packets, installs it,
+  // reads it back and takes the outcome from the token, then copies the raw
+  // word out with a victim read and twelve shift packets. Twelve words carry
+  // 384 bits, so the word goes in behind 24 bits of padding, and comes out
+  // with 24 bits of the first shift's word below it.
   task automatic decode(input logic [ENTRY_BITS-1:0] word, input logic [255:0] probe, input int set,
                         output logic [3:0] flags, output logic [47:0] decoded_block,
                         output logic [ENTRY_BITS-1:0] victim);
     logic [383:0] words;
-    words = {word, 24'd0};
+    int waited;
+    words = {24'd0, word};
 
-    // fill
-    fork
-      begin
-        @(negedge clk);
-        fill_shift = 1'b1;
-        repeat (12) @(negedge clk);
-        fill_shift = 1'b0;
-      end
-      begin
-        @(negedge clk);
-        repeat (CONTROL_DELAY) @(negedge clk);
-        for (int index = 0; index < 12; index++) begin
-          fill_in = words[32 * index +: 32];
-          @(negedge clk);
-        end
-      end
-    join
-
-    // install, then read once the write has reached the RAM
-    wr_enable = 1'b1;
-    wr_set = SET_BITS'(set);
     @(negedge clk);
-    wr_enable = 1'b0;
-    repeat (CONTROL_DELAY + 2) @(negedge clk);
-    rd_enable = 1'b1;
-    rd_set = SET_BITS'(set);
-    fingerprint = probe;
-    @(negedge clk);
-    rd_enable = 1'b0;
-    repeat (14) @(negedge clk);
-    flags = {corrected, uncorrectable, valid, match};
-    decoded_block = block;
+    for (int index = 11; index >= 0; index--)
+      send(CHAIN_FILL_SHIFT, 0, 1'b0, 256'(words[32 * index +: 32]));
+    send(CHAIN_INSTALL, set, 1'b0, '0);
+    repeat (3) @(negedge clk);
 
-    // victim chain, top word first
-    fork
-      begin
-        victim_shift = 1'b1;
-        repeat (12) @(negedge clk);
-        victim_shift = 1'b0;
-      end
-      begin
-        repeat (CONTROL_DELAY) @(negedge clk);
-        for (int index = 11; index >= 0; index--) begin
-          words[32 * index +: 32] = victim_out;
-          @(negedge clk);
-        end
-      end
-    join
+    send(CHAIN_READ, set, 1'b1, probe);
+    waited = 0;
+    while (!token.valid && waited < 20) begin
+      @(posedge clk);
+      #0.1;
+      waited++;
+    end
+    check(waited == 8, $sformatf("token %0d cycles after the read, want 8", waited));
+    flags = {token.corrected[0], token.uncorrectable[0], token.entry_valid[0], token.match[0]};
+    decoded_block = bank.block;
+    @(negedge clk);
+
+    send(CHAIN_VICTIM_READ, set, 1'b0, '0);
+    @(negedge clk);
+    for (int index = 11; index >= 0; index--) begin
+      packet = '0;
+      packet.valid = 1'b1;
+      packet.op = CHAIN_VICTIM_SHIFT;
+      @(posedge clk);
+      #0.1;
+      words[32 * index +: 32] = leaving.fp[31:0];
+      @(negedge clk);
+    end
+    packet = '0;
     victim = words[383:24];
-    repeat (CONTROL_DELAY + 2) @(negedge clk);
+    repeat (10) @(negedge clk);
   endtask
 
   initial begin
