@@ -957,7 +957,7 @@ SDRAM controller (core side)
      - in, out
      - Op 0 is fill, 1 write-back and 2 clear. For a clear, ``cmd_bucket`` is
        the number of buckets to clear from bucket zero, minus one.
-       ``cmd_ready`` is low for at least one cycle after each command taken.
+       ``cmd_ready`` is never high in two cycles in a row.
    * - ``wb_valid``, ``wb_ready``, ``wb_data[31:0]``
      - in, out
      - The 96 words of each write-back, in order, after its command, at up

@@ -114,24 +114,27 @@ was decided, at the edge before:
 
 - ``sdram_ready`` is high in the same cycle
 - the down FIFO's core half had room and was out of hold
-- no command was taken at that edge
+- ``cmd_ready`` was low in the cycle before that edge
 - no write-back's words are expected
 - no clear is waiting to be sent again
 - the queue has a free entry
 - fewer than four fills are outstanding
 
-So a command is taken at most every other cycle. ``wb_ready`` is high while
-``sdram_ready`` is high, a write-back's words are expected and the queue has
-room for the word that may come at this edge and for one more. Words are
-therefore taken one a cycle while the queue drains. ``wb_ready`` falls after
-the 96th word. The limit of four fills matches the engine's four miss slots.
+So a command is taken at most every other cycle, and a command presented
+while the controller has room waits at most one cycle. ``wb_ready`` is high while
+``sdram_ready`` is high and a write-back's words are expected, and the queue
+has room for one more word. After a cycle in which ``wb_ready`` was high it
+also leaves room for the word that the edge may have brought, whether or not
+one came, so it never depends on ``wb_valid``. Words are therefore taken one
+a cycle while the queue drains, and a gap in the words can cost one cycle of
+``wb_ready``. ``wb_ready`` falls after the 96th word. The limit of four fills
+matches the engine's four miss slots.
 
 ``cmd_ready``, ``wb_ready`` and ``sdram_ready`` are flip-flop outputs, so the
 engine's decisions on them start at a register and no ready depends on a
 valid of the same cycle. Each ready is decided from the state that the edge
-produces, and only in its last LUT from the engine's valid and the ready
-itself, which tell whether a command or word is taken at the edge (*Interface
-of the fingerprint engine*, "Internal unit ports"). ``cmd_ready`` and
+produces and from the ready itself, and never from a valid (*Interface of the
+fingerprint engine*, "Internal unit ports"). ``cmd_ready`` and
 ``wb_ready`` are high only while ``sdram_ready`` is high. All three are cleared
 asynchronously by ``core_rst``, so they fall in the same cycle as the reset
 rises, and rise at the earliest in the second cycle after it ends. The unit
@@ -338,8 +341,8 @@ the fingerprint engine*, "Internal unit ports").
      - Logic between
    * - ``cmd_valid``, ``wb_valid``
      - in
-     - ``command_taken``, ``word_taken``, and the ready flops
-     - one LUT each: ``valid && ready``, or the ready's last LUT
+     - ``command_valid_seen``, ``word_valid_seen``
+     - none
    * - ``cmd_op``, ``cmd_slot``, ``cmd_bucket``, ``wb_data``
      - in
      - ``taken_op``, ``taken_slot``, ``taken_bucket``, ``taken_word``,

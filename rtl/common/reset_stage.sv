@@ -12,6 +12,9 @@ module reset_stage (
 
   initial stage = '1;
 
+  // Kept, because synthesis would otherwise merge the equal stages of a
+  // domain into one.
+  (* keep *)
   always_ff @(posedge clk or posedge rst_in) begin
     if (rst_in)
       stage <= '1;

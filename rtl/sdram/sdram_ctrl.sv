@@ -109,26 +109,40 @@ module sdram_ctrl
   // engine's side
   // Commands and words are registered as they come and used a cycle later,
   // so nothing of the engine's reaches more than one LUT into our flops.
+  // The valids are registered bare and matched with a copy of our own ready,
+  // so that the readies' last LUT is the only logic they meet.
+  logic        command_valid_seen, command_ready_seen, word_valid_seen, word_ready_seen;
   logic        command_taken, word_taken;
   logic [1:0]  taken_op, taken_slot;
   logic [17:0] taken_bucket;
   logic [31:0] taken_word;
+  logic        taken_fill, taken_writeback, taken_clear;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
-      command_taken <= 1'b0;
-      word_taken    <= 1'b0;
+      command_valid_seen <= 1'b0;
+      command_ready_seen <= 1'b0;
+      word_valid_seen    <= 1'b0;
+      word_ready_seen    <= 1'b0;
     end else begin
-      command_taken <= cmd_valid && cmd_ready;
-      word_taken    <= wb_valid && wb_ready;
+      command_valid_seen <= cmd_valid;
+      command_ready_seen <= cmd_ready;
+      word_valid_seen    <= wb_valid;
+      word_ready_seen    <= wb_ready;
     end
   end
 
+  assign command_taken = command_valid_seen && command_ready_seen;
+  assign word_taken    = word_valid_seen && word_ready_seen;
+
   always_ff @(posedge core_clk) begin
-    taken_op     <= cmd_op;
-    taken_slot   <= cmd_slot;
-    taken_bucket <= cmd_bucket;
-    taken_word   <= wb_data;
+    taken_op        <= cmd_op;
+    taken_fill      <= cmd_op == SDRAM_FILL;
+    taken_writeback <= cmd_op == SDRAM_WRITEBACK;
+    taken_clear     <= cmd_op == SDRAM_CLEAR;
+    taken_slot      <= cmd_slot;
+    taken_bucket    <= cmd_bucket;
+    taken_word      <= wb_data;
   end
 
   // sdram side's state
@@ -198,12 +212,13 @@ module sdram_ctrl
 
   // A command that reaches us as the sdram side goes down, which only a
   // reset without notice allows, is lost with everything the sdram side
-  // held: it never enters the queue, a fill is answered failed and a clear
-  // is sent again.
+  // held: a fill is answered failed and a clear is sent again. One taken in
+  // the cycle that sees the sdram side go down is emptied with the queue,
+  // and one in the cycle after never enters it.
   assign lost             = down_event || flushing;
-  assign accept_writeback = command_taken && taken_op == SDRAM_WRITEBACK;
-  assign accept_clear     = command_taken && taken_op == SDRAM_CLEAR;
-  assign accept_fill      = command_taken && taken_op == SDRAM_FILL;
+  assign accept_writeback = command_taken && taken_writeback;
+  assign accept_clear     = command_taken && taken_clear;
+  assign accept_fill      = command_taken && taken_fill;
   assign word_push        = word_taken && collecting;
 
   // A clear that comes while another is outstanding, as when the engine
@@ -222,7 +237,7 @@ module sdram_ctrl
   logic [32:0] queue [4];
   logic [1:0]  queue_read, queue_write;
   logic [2:0]  queue_count, queue_count_next;
-  logic        queue_any;
+  logic        queue_any, queue_room;
   logic        queue_push;
   logic        queue_pop;
   logic [32:0] queue_data;
@@ -237,13 +252,13 @@ module sdram_ctrl
     down_room <= down_wr_ready && !down_wr_level[FIFO_DEPTH_LOG2] && !(&down_wr_level[FIFO_DEPTH_LOG2-1:1]);
 
   // The replay waits for sdram_ready, which is never high while flushing.
-  assign replay_push = clear_replay && sdram_ready && !collecting && queue_count <= 3'd3;
+  assign replay_push = clear_replay && sdram_ready && !collecting && queue_room;
 
   // Only one of the three pushes can come in a cycle, because cmd_ready is
   // low while collecting or replaying and for a cycle after each command.
   // The data is therefore selected by two flops of its own, which keep the
   // wide select off the state flops.
-  assign queue_push    = word_push || replay_push || (command_taken && !clear_merge && !lost);
+  assign queue_push    = word_push || replay_push || (command_taken && !clear_merge && !flushing);
   assign queue_pop     = queue_any && down_room;
   assign down_wr_valid = queue_pop;
   assign down_wr_data  = queue[queue_read];
@@ -257,7 +272,7 @@ module sdram_ctrl
     else if (select_replay)
       queue_data = {1'b1, 7'b0, clear_count == 18'd0, SDRAM_CLEAR, clear_slot, 2'b0, clear_count};
     else
-      queue_data = {1'b1, 7'b0, taken_op != SDRAM_CLEAR || taken_bucket == 18'd0, taken_op, taken_slot, 2'b0,
+      queue_data = {1'b1, 7'b0, !taken_clear || taken_bucket == 18'd0, taken_op, taken_slot, 2'b0,
                     taken_bucket};
   end
 
@@ -275,7 +290,7 @@ module sdram_ctrl
     // not taken, and the engine sends the write-back again once sdram_ready
     // is back.
     collecting_next = collecting;
-    if (accept_writeback && !lost)
+    if (accept_writeback && !flushing)
       collecting_next = 1'b1;
     else if (word_push && wb_last)
       collecting_next = 1'b0;
@@ -299,11 +314,12 @@ module sdram_ctrl
     flushing_next = down_event || (flushing && !fill_level_next[0]);
   end
 
-  // The readies are flops. Each is decided from the state after this cycle
-  // and, in its last LUT only, from the engine's valid and our own ready, so
-  // that a command or word taken at this edge is counted before it reaches
-  // the state. A command is taken at most every other cycle, and words one
-  // a cycle.
+  // The readies are flops, decided from the state after this cycle and
+  // never from the engine's valids. A command or word taken at this edge
+  // reaches the state a cycle later, so a ready that was high counts it
+  // beforehand, whether it came or not: cmd_ready is never high two cycles
+  // in a row, and wb_ready leaves room for one more word. A command is taken
+  // at most every other cycle, and words one a cycle.
   (* keep *) logic command_room;
   (* keep *) logic word_room;
   (* keep *) logic word_room_after_take;
@@ -319,8 +335,8 @@ module sdram_ctrl
       wb_ready    <= 1'b0;
       sdram_ready <= 1'b0;
     end else begin
-      cmd_ready   <= command_room && !(cmd_valid && cmd_ready);
-      wb_ready    <= (wb_valid && wb_ready) ? word_room_after_take : word_room;
+      cmd_ready   <= command_room && !cmd_ready;
+      wb_ready    <= wb_ready ? word_room_after_take : word_room;
       sdram_ready <= up;
     end
   end
@@ -331,6 +347,7 @@ module sdram_ctrl
       queue_write    <= '0;
       queue_count    <= '0;
       queue_any      <= 1'b0;
+      queue_room     <= 1'b1;
       collecting     <= 1'b0;
       wb_remaining   <= '0;
       wb_last        <= 1'b0;
@@ -352,6 +369,7 @@ module sdram_ctrl
       end
       queue_count <= queue_count_next;
       queue_any   <= queue_count_next != '0;
+      queue_room  <= queue_count_next <= 3'd3;
 
       if (accept_writeback) begin
         wb_remaining   <= 7'(BUCKET_WORDS);

@@ -117,10 +117,20 @@ module sdram_sequencer
   // the shell ends at a flip-flop and not in the command decision.
   logic up_room;
   logic abort;
+  logic reset_seen, cold_reset_seen;
 
+  initial begin
+    reset_seen      = 1'b1;
+    cold_reset_seen = 1'b1;
+  end
+
+  // Both resets are registered once here, so each reaches the sequencer's
+  // flops from a flop of its own and through one LUT at most.
   always_ff @(posedge clk) begin
-    up_room <= !up_half_full;
-    abort   <= rst || cold_rst || !up_ready;
+    reset_seen      <= rst;
+    cold_reset_seen <= cold_rst;
+    up_room         <= !up_half_full;
+    abort           <= reset_seen || cold_reset_seen || !up_ready;
   end
 
   // Two-entry ring on the down FIFO. Its block RAM output is slow, and the
@@ -363,7 +373,7 @@ module sdram_sequencer
       op_at_last <= 1'b0;
     end
 
-    if (cold_rst) begin
+    if (cold_reset_seen) begin
       in_init_wait      <= 1'b1;
       in_init_precharge <= 1'b0;
       in_init_refresh   <= 1'b0;
@@ -406,9 +416,9 @@ module sdram_sequencer
 
   // the core side must see ready fall for every soft reset
   always_ff @(posedge clk) begin
-    if (rst || cold_rst) ready_hold <= '1;
+    if (reset_seen || cold_reset_seen) ready_hold <= '1;
     else if (ready_hold != 0) ready_hold <= ready_hold - 1'b1;
-    ready <= initialized && !rst && !cold_rst && ready_hold == 0;
+    ready <= initialized && !reset_seen && !cold_reset_seen && ready_hold == 0;
   end
 
   // read data and responses to the up FIFO
@@ -451,7 +461,7 @@ module sdram_sequencer
     up_valid <= track_out.valid;
     up_data  <= {track_out.response, track_out.last, track_out.slot,
                  track_out.response ? {30'b0, track_out.kind} : phy_dq_in};
-    if (abort || cold_rst) begin
+    if (abort || cold_reset_seen) begin
       for (int i = 0; i < TRACK_DEPTH; i++) track[i] <= '0;
       up_valid <= 1'b0;
     end

@@ -126,8 +126,9 @@ module sdram_ctrl_tb;
 
   // The ready flops must follow the controller's state exactly: high whenever the buffers have
   // room for a transfer in the next cycle and the state allows one, and low otherwise. A command
-  // or word taken at an edge is in the controller's input register for a cycle, and the ready
-  // already counts it: cmd_ready then falls for a cycle, and wb_ready needs room for two words.
+  // or word taken at an edge is in the controller's input register for a cycle, and a ready that
+  // was high counts it beforehand: cmd_ready is never high two cycles in a row, and wb_ready, after
+  // a cycle high, needs room for two words.
   int ready_mismatches = 0;
   int word_stalls = 0;
   int command_stalls = 0;
@@ -135,12 +136,12 @@ module sdram_ctrl_tb;
 
   always @(posedge core_clk) begin
     logic command_room, word_room;
-    command_room = !core_rst && controller.sdram_ready && down_room_before && !controller.command_taken &&
+    command_room = !core_rst && controller.sdram_ready && down_room_before && !controller.command_ready_seen &&
                    !controller.collecting && !controller.clear_replay && controller.queue_count <= 3'd3 &&
                    !controller.fill_level[4];
     word_room    = !core_rst && controller.sdram_ready && controller.collecting &&
-                   (controller.word_taken ? !controller.wb_last && controller.queue_count <= 3'd2
-                                          : controller.queue_count <= 3'd3);
+                   (controller.word_ready_seen ? !controller.wb_last && controller.queue_count <= 3'd2
+                                               : controller.queue_count <= 3'd3);
     if (cmd_ready !== command_room || wb_ready !== word_room) begin
       ready_mismatches++;
       if (ready_mismatches <= 5)
@@ -201,19 +202,26 @@ module sdram_ctrl_tb;
     wait (sdram_ready === 1'b1);
   endtask
 
-  // present a command in the cycle in which the controller sees the sdram side go down,
-  // which is the last cycle that cmd_ready, decided a cycle earlier, can still be high
+  // Present a command in the last two cycles before the controller sees the sdram side go down
+  // (its ready synchronizer's first flop already low). cmd_ready, high at most every other cycle,
+  // takes it in one of them, while the sdram side is already in reset.
   task automatic command_as_sdram_goes_down(input logic [1:0] op, input logic [1:0] slot, input int bucket,
                                             input string what);
+    bit taken;
     sdram_soft_reset();
-    do @(negedge core_clk); while (!(controller.was_up && !controller.core_up));
-    check(cmd_ready === 1'b1, $sformatf("%s: cmd_ready high as the sdram side goes down", what));
+    do @(negedge core_clk); while (!(controller.core_up && !controller.ready_sync.sync_stage[0]));
     cmd_valid = 1'b1;
     cmd_op = op;
     cmd_slot = slot;
     cmd_bucket = 18'(bucket);
-    @(posedge core_clk);
-    #1 cmd_valid = 1'b0;
+    taken = 0;
+    repeat (2) begin
+      @(posedge core_clk);
+      if (cmd_ready === 1'b1) taken = 1;
+      #1 if (taken) cmd_valid = 1'b0;
+    end
+    cmd_valid = 1'b0;
+    check(taken, $sformatf("%s: taken as the sdram side goes down", what));
   endtask
 
   task automatic wait_responses(input int count, input real limit_ns);

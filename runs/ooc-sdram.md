@@ -487,3 +487,102 @@ counter snapshot of 311e80f and the flow's changes since a459d33.
 - nextpnr reported no hold analysis in these runs.
 - The in-context run with the PLL and the pins was not repeated, and no
   full-size run was made.
+
+# Registered engine ports and the sdram reset notice
+
+The contract between blocks asks that every signal from the engine reach a
+flop of the controller through at most one LUT, and that no ready be high
+while the logic behind it is in reset. Before this change the engine's
+`cmd_valid` and `wb_valid` ran through the accept, the buffer's push and its
+count into the ready flops (up to four LUT levels, see "Not checked" above),
+and the 18-bit bucket test of a clear sat between `cmd_bucket` and the
+buffer. `sdram_ready` stayed high for a cycle into a core reset and for three
+to four core cycles after an sdram reset, and `wb_ready` stayed high while
+the words of a cut write-back were dropped.
+
+The controller now registers every engine input bare, decides the readies
+from its own state and from the ready itself, never from a valid, and feeds
+the down FIFO from a queue of four. `cmd_ready` is never high two cycles in a
+row. `wb_ready`, after a cycle high, leaves room for the word that may have
+come. The shell announces an sdram soft reset on `sdram_stop`, and all three
+readies fall on the notice, before the sdram side is in reset. The sequencer
+registers both of its resets once.
+
+## Runs
+
+`make unit UNIT=sdram_ctrl_unit REGION=sdram UNIT_MHZ=167
+UNIT_INSTANCE=sdram_controller`, which synthesizes the controller with
+`OUT_OF_CONTEXT` set through the new unit top. Its I/O registers carry
+`syn_useioff = 0` there, so packing no longer stops on them (the known issue
+of the earlier runs). Yosys 0.69, nextpnr-ecp5 0.11.1, `--placer static
+--router router2`, the `sdram` rectangle (X 18 to 97, Y 2 to 6) and EBR sites
+of the flow at each commit, 167 MHz on both clocks. Figures are
+`sdram_clk` / `core_clk` in MHz after routing.
+
+| Version | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| before (record above, own pre-place script) | 194.59 / 191.79 | 177.12 / 185.63 | 185.74 / 196.62 | 196.73 / 194.44 |
+| 1. registered ports, notice, queue of four (4a5a4b3) | 188.32 / 187.13 | 191.86 / 164.55 | - | - |
+| 2. commands dropped on `flushing` only, decoded op and queue room flops | 181.92 / 191.13 | 193.84 / 201.65 | 193.39 / 184.30 | - |
+| 3. `wb_ready` free of `wb_valid` | 173.10 / 202.02 | 198.97 / 191.86 | 196.19 / 211.06 | 184.74 / 181.55 |
+| 4. `cmd_ready` free of `cmd_valid`, committed | 181.62 / 189.90 | 157.31 / 195.27 | 188.86 / 191.72 | 175.38 / 181.23 |
+
+Step 1 missed the core clock on seed 2, from the synchronized sdram ready
+through the lost-command test into the queue's push and count (five LUT
+levels, 4.78 ns of routing):
+
+```
+clk-to-q  0.40  0.40 Source controller.core_up_TRELLIS_FF_Q.Q
+logic     0.18  3.85 Source controller.queue_push_LUT4_Z.F
+setup     0.00  6.08 Source controller.queue_count_next_LUT4_Z_B_LUT4_Z_C_TRELLIS_FF_Q.DI
+```
+
+Step 2 takes the down event out of the push, because the queue is emptied
+in that cycle anyway, and gates the push with the `flushing` flop only.
+
+Steps 3 and 4 came from a check of the synthesized unit, a script of our own
+kept outside the repository that follows every input port through the
+combinational cells to the first flop. After step 2, ABC had split `valid &&
+ready` into a LUT of its own and fed it into the ready's LUT, two levels
+from `cmd_valid` and `wb_valid`, and `sdram_rst` reached `abort` and `ready`
+through a shared `rst || cold_rst`. With steps 3 and 4 the script finds no
+input of the engine's side with more than zero LUTs before a flop,
+`cmd_op` and `sdram_cold_rst` with one, and every output driven by a flop.
+
+The committed version meets both clocks on seeds 1, 3 and 4 and the core
+clock on all four. Seed 2 misses the sdram clock at 157.31 MHz on the
+sequencer's ACTIVE decision into the timing counters' load, four LUT levels
+and 4.95 ns of routing across the rectangle, a path this change did not
+touch, which the same seed met at 198.97 MHz in step 3:
+
+```
+clk-to-q  0.40  0.40 Source controller.sequencer.refresh_early_TRELLIS_FF_Q.Q
+logic     0.18  3.18 Source controller.sequencer.issue_active_LUT4_Z.F
+setup     0.29  6.36 Source controller.sequencer.rcd_count_TRELLIS_FF_Q_3.LSR
+```
+
+The worst core paths of the committed version run into `cmd_ready`, the
+queue's write and the queue's distributed RAM (4.0 to 4.4 ns of routing).
+It has 609 LUT4s, 91 carry cells, 17 distributed RAMs, 853 flip-flops and 4
+DP16KD, against 593, 95, 17, 777 and 4 before.
+
+## Behaviour
+
+`tests/run.sh unit` passed with `unit-sdram-ctrl` at 153 checks on every
+step. The bench's new check, no ready high in a core reset or in an
+announced sdram reset, failed as it should on a first version with the
+notice whose `wb_ready` still took the words of a cut write-back (450
+cycles). Faults planted in copies of the controller made the bench fail as
+it should. On the committed version, `cmd_ready` high two cycles in a row
+failed 4 checks of 56 and `wb_ready` without the sdram side's state 3 of
+153, among them a word taken through an sdram reset. On step 3, `wb_ready`
+without room for the word in flight failed the ready model.
+
+## Not checked
+
+- Seed 2 misses `sdram_clk` at the committed version.
+- The boundary script is our own reading of the netlist, not the flow's
+  check, and it ran on this unit's synthesis only.
+- nextpnr reported no hold analysis in these runs.
+- The in-context run with the PLL and the pins was not repeated, and no
+  full-size run was made.
