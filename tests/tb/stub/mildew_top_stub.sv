@@ -30,6 +30,8 @@ module mildew_top #(
   logic tx_eclk, tx_lock, core_clk, core_lock, rx_eclk;
   logic sdram_ctrl_clk;
   logic rx_rst = 1'b1, tx_rst = 1'b1, sdram_rst = 1'b1, core_rst = 1'b1;
+  // nets of mildew_top's reset stages that the testbench watches
+  wire  engine_rst = core_rst, receiver_rx_rst = rx_rst, framer_tx_rst = tx_rst;
   wire  rx_clk_divided, tx_clk_divided;
   wire  rx_sclk = rx_clk_divided;
   wire  tx_sclk = tx_clk_divided;
