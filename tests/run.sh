@@ -302,13 +302,14 @@ build_top() {
     else
         [[ -f rtl/mildew_top.sv ]] || { echo "rtl/mildew_top.sv is not there yet"; return 1; }
         mapfile -t design < <(rtl_files "$variant")
+        extra+=(-DTB_PORT_RULES)
     fi
     # a fresh object directory, because a rebuild over an old one has failed in gcc's header cache
     rm -rf "$dir/obj"
     "${VERILATOR_SIM[@]}" "${extra[@]}" --top-module mildew_tb -GPAYLOAD_BYTES="$payload" -GCLEAR_BUCKETS="$clear" \
         -GVARIANT="\"$variant\"" -Mdir "$dir/obj" \
         "${PRIMITIVE_MODELS[@]}" tests/tb/tb_log.sv tests/tb/sdram_model.sv tests/tb/sdram_board.sv "${design[@]}" \
-        tests/tb/mildew_tb.sv > "$dir/build.log" 2>&1 || { tail -n 40 "$dir/build.log"; return 1; }
+        tests/tb/port_rules.sv tests/tb/mildew_tb.sv > "$dir/build.log" 2>&1 || { tail -n 40 "$dir/build.log"; return 1; }
 }
 
 # one scenario: build stimulus, simulate, check (results, or requests for the receive path)
@@ -608,6 +609,45 @@ NETLIST
     [[ $bad -eq 0 ]]
 }
 
+# Every port rule of the top-level testbench once with its port forced in a reset, in the scenario
+# that resets each domain alone: each run must finish and fail on that rule.
+PORT_RULES=(REQ_READY REQ_VALID RES_READY RES_VALID START_READY START_VALID FREE_VALID STAGING_READ
+            DIGEST_GRANT DIGEST_BEAT CMD_READY CMD_VALID WB_READY WB_VALID FILL_VALID RSP_VALID
+            SDRAM_READY INDEX_READY RX_ALIGNED)
+
+run_port_rules() {
+    local case=tests/cases/w3_each_reset_alone.yaml
+    local dir=$out/port-rules
+    local binary=$root/$out/top-A-256/obj/Vmildew_tb
+    mkdir -p "$dir"
+    if [[ ! -x $binary ]]; then
+        build_top A 256 64 "$dir" > "$dir-build.log" 2>&1 || { tail -n 20 "$dir-build.log"; return 1; }
+        binary=$root/$dir/obj/Vmildew_tb
+    fi
+    export -f run_case
+    printf '%s\n' clean "${PORT_RULES[@]}" | xargs -P "$jobs" -I{} bash -c \
+        'plant=+plant_port=$1; [[ $1 == clean ]] && plant=; CASE_PLUSARGS=$plant run_case "$0" "$2" "$3/$1" A 256 > "$3/$1.log" 2>&1' \
+        "$binary" {} "$case" "$dir"
+    echo "clean run: $(grep -E '^[0-9]+ passed' "$dir/clean.log" || echo 'no result')"
+    local good=0 bad=0
+    for rule in "${PORT_RULES[@]}"; do
+        local log=$dir/$rule.log
+        if grep -q ": port rule $rule:" "$dir/clean.log"; then
+            echo "$rule: not shown, because the run without a planted breach fails this rule too"
+            bad=$((bad + 1))
+        elif grep -q "^note .* planted breach of port rule $rule" "$dir/$rule/tb.log" 2> /dev/null &&
+                grep -q '^done ' "$dir/$rule/tb.log" && grep -q "^FAIL testbench .*: port rule $rule:" "$log"; then
+            echo "$rule: caught, $(grep -E '^[0-9]+ passed' "$log")"
+            good=$((good + 1))
+        else
+            echo "$rule: NOT caught, or the run did not finish, see $log"
+            bad=$((bad + 1))
+        fi
+    done
+    echo "$good passed, $bad failed"
+    [[ $bad -eq 0 ]]
+}
+
 run_stub() {
     local dir=$out/stub
     local case=${1:-tests/cases/smoke.yaml}
@@ -693,6 +733,8 @@ case $mode in
         step stub run_stub "$@" ;;
     gate)
         step gate run_gate "$@" ;;
+    port-rules)
+        step port-rules run_port_rules ;;
     ci)
         step model run_model
         step primitives-icarus run_primitives_icarus
@@ -722,7 +764,9 @@ case $mode in
             tests/cases/{r04_sdram_reset_during_fill,r10_burst_overrun,r12_ordering_stalls}.yaml \
             tests/cases/{s4_ecc_ways,s5_gap_end_of_burst,full_rate}.yaml \
             tests/cases/{v1_scrub_uncorrectable,v3_paced_releases,v4_gap_latency,v5_hold_off_until_ready}.yaml \
-            tests/cases/{v6_crc_run_loss,v7_idle_out_of_range,w1_twins_in_chain,w1_release_then_miss}.yaml
+            tests/cases/{v6_crc_run_loss,v7_idle_out_of_range,w1_twins_in_chain,w1_release_then_miss}.yaml \
+            tests/cases/w3_each_reset_alone.yaml
+        step port-rules run_port_rules
         run_top B 256 64 ci tests/cases/{smoke,r11_lanes_double_buffered,twins_in_flight,v3_paced_releases}.yaml ;;
     full)
         step model run_model

@@ -63,6 +63,7 @@ class Log:
         self.spi = []
         self.events = []
         self.buckets = []
+        self.grants = []
         self.errors = []
         self.notes = []
         self.done = None
@@ -107,6 +108,8 @@ class Log:
             if len(image) != 96:
                 raise ValueError("bucket image length")
             self.buckets.append((time, int(words[2]), image))
+        elif kind == "grant":
+            self.grants.append((time, int(words[2]), int(words[3]), int(words[4])))
         elif kind == "request":
             pass
         else:
@@ -244,7 +247,26 @@ class Checker:
             self._losses()
         self._spi()
         self._rate()
+        self._digest_backlog()
         return self
+
+    def _digest_backlog(self):
+        """The first grant with every lane holding a digest, and the lane it went to."""
+        want = self.meta.get("checks", {}).get("digest_backlog")
+        if want is None:
+            return
+        if self._event_times("unpaced"):
+            self.lines.append("digest backlog: not checked, the engine harness has no digest link")
+            return
+        full = [grant for grant in self.log.grants if grant[3] >= int(want["lanes"])]
+        if not self.check(bool(full), f"no grant found {want['lanes']} lanes holding a digest "
+                          f"({len(self.log.grants)} grants logged)"):
+            return
+        time, lane, buffer, holding = full[0]
+        self.lines.append(f"digest backlog: at {time / PS_PER_US:.3f} us {holding} lanes held a digest, "
+                          f"and lane {lane} buffer {buffer} was granted")
+        self.check(lane == int(want["lane"]), f"the first grant with {holding} lanes holding a digest "
+                   f"went to lane {lane}, want lane {want['lane']}")
 
     # Status and link losses
 

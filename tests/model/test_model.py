@@ -385,6 +385,33 @@ steps:
             self.run_checker(case=case)
 
 
+class DigestBacklogTest(unittest.TestCase):
+    """The grant that ends a stall with every lane holding a digest goes to the lane asked for."""
+
+    CASE = "checks:\n  digest_backlog: {lanes: 8, lane: 3}\nsteps:\n  - write: {count: 2}\n"
+
+    def run_checker(self, grants):
+        with tempfile.TemporaryDirectory() as out:
+            path = Path(out) / "case.yaml"
+            path.write_text(self.CASE)
+            scenario.build(path, out, "A", 256)
+            emulate.emulate(out)
+            log = Path(out) / "tb.log"
+            lines = log.read_text().splitlines()
+            lines[1:1] = [f"grant {100 + n} {lane} 0 {holding}" for n, (lane, holding) in enumerate(grants)]
+            log.write_text("\n".join(lines) + "\n")
+            with contextlib.redirect_stdout(io.StringIO()):
+                return checker.check(out)
+
+    def test_backlog_in_the_right_lane_passes(self):
+        self.assertTrue(self.run_checker([(2, 1), (3, 8), (4, 7)]))
+
+    def test_wrong_lane_or_no_backlog_fails(self):
+        self.assertFalse(self.run_checker([(4, 8), (3, 8)]))
+        self.assertFalse(self.run_checker([(3, 7)]))
+        self.assertFalse(self.run_checker([]))
+
+
 class RequestCheckerTest(unittest.TestCase):
     def run_checker(self, corrupt=None):
         with tempfile.TemporaryDirectory() as out:

@@ -94,6 +94,109 @@ module mildew_tb;
   // Oscillator
   always #20 clk_25m = ~clk_25m;
 
+`ifdef TB_PORT_RULES
+  // Port rules between the blocks, on the ports of the block instances
+  port_rules rules (
+    .core_clk          (dut.core_clk),
+    .rx_clk            (`TB_RX_CLK),
+    .engine_rst        (dut.engine.core_rst),
+    .hash_rst          (dut.hash_region.rst),
+    .collector_rst     (dut.receiver.logic_behind_pins.requests.rst),
+    .receiver_core_rst (dut.receiver.core_rst),
+    .framer_core_rst   (dut.result_framer.core_rst),
+    .sdram_core_rst    (dut.sdram_controller.core_rst),
+    .sdram_rst         (dut.sdram_controller.sdram_rst),
+    .receiver_rx_rst   (dut.receiver.rx_rst),
+    .req_valid         (dut.engine.req_valid),
+    .req_ready         (dut.engine.req_ready),
+    .res_valid         (dut.result_framer.res_valid),
+    .res_ready         (dut.result_framer.res_ready),
+    .start_valid       (dut.hash_region.start_valid),
+    .start_ready       (dut.hash_region.start_ready),
+    .free_valid        (dut.hash_region.free_valid),
+    .rd_addr           (dut.hash_region.rd_addr),
+    .digest_grant      (dut.hash_region.digest_ready),
+    .digest_beat_valid (dut.hash_region.digest_valid),
+    .cmd_valid         (dut.sdram_controller.cmd_valid),
+    .cmd_ready         (dut.sdram_controller.cmd_ready),
+    .wb_valid          (dut.sdram_controller.wb_valid),
+    .wb_ready          (dut.sdram_controller.wb_ready),
+    .fill_valid        (dut.sdram_controller.fill_valid),
+    .rsp_valid         (dut.sdram_controller.rsp_valid),
+    .sdram_ready       (dut.sdram_controller.sdram_ready),
+    .index_ready       (dut.engine.index_ready),
+    .rx_aligned        (dut.receiver.rx_aligned)
+  );
+
+  // the power-on reset ends first, then the next rise is a reset in mid-traffic
+  `define WAIT_SOFT_RESET(reset) \
+    wait (reset === 1'b1); \
+    wait (reset === 1'b0); \
+    wait (reset === 1'b1); \
+    @(posedge dut.core_clk);
+
+  // A planted breach of one port rule (+plant_port=RULE) for the runs that must fail: the port is
+  // forced for four core cycles of the first reset of its block after power-on.
+  task automatic planted_breach(input string rule);
+    case (rule)
+      "REQ_READY":    begin `WAIT_SOFT_RESET(dut.engine.core_rst)                  force dut.engine.req_ready = 1'b1; end
+      "REQ_VALID":    begin `WAIT_SOFT_RESET(dut.receiver.logic_behind_pins.requests.rst) force dut.engine.req_valid = 1'b1; end
+      "RES_READY":    begin `WAIT_SOFT_RESET(dut.result_framer.core_rst)           force dut.result_framer.res_ready = 1'b1; end
+      "RES_VALID":    begin `WAIT_SOFT_RESET(dut.engine.core_rst)                  force dut.result_framer.res_valid = 1'b1; end
+      "START_READY":  begin `WAIT_SOFT_RESET(dut.hash_region.rst)                  force dut.hash_region.start_ready = 8'h04; end
+      "START_VALID":  begin `WAIT_SOFT_RESET(dut.receiver.logic_behind_pins.requests.rst) force dut.hash_region.start_valid = 8'h20; end
+      "FREE_VALID":   begin `WAIT_SOFT_RESET(dut.hash_region.rst)                  force dut.hash_region.free_valid = 8'h02; end
+      "STAGING_READ": begin `WAIT_SOFT_RESET(dut.hash_region.rst)                  force dut.hash_region.rd_addr = {8{10'h155}}; end
+      "DIGEST_GRANT": begin `WAIT_SOFT_RESET(dut.receiver.logic_behind_pins.requests.rst) force dut.hash_region.digest_ready = 8'h08; end
+      "DIGEST_BEAT":  begin `WAIT_SOFT_RESET(dut.hash_region.rst)                  force dut.hash_region.digest_valid = 8'h40; end
+      "CMD_READY":    begin `WAIT_SOFT_RESET(dut.sdram_controller.sdram_rst)       force dut.sdram_controller.cmd_ready = 1'b1; end
+      "CMD_VALID":    begin `WAIT_SOFT_RESET(dut.engine.core_rst)                  force dut.sdram_controller.cmd_valid = 1'b1; end
+      "WB_READY":     begin `WAIT_SOFT_RESET(dut.sdram_controller.sdram_rst)       force dut.sdram_controller.wb_ready = 1'b1; end
+      "WB_VALID":     begin `WAIT_SOFT_RESET(dut.engine.core_rst)                  force dut.sdram_controller.wb_valid = 1'b1; end
+      "FILL_VALID":   begin `WAIT_SOFT_RESET(dut.engine.core_rst)                  force dut.sdram_controller.fill_valid = 1'b1; end
+      "RSP_VALID":    begin `WAIT_SOFT_RESET(dut.engine.core_rst)                  force dut.sdram_controller.rsp_valid = 1'b1; end
+      "SDRAM_READY":  begin `WAIT_SOFT_RESET(dut.sdram_controller.sdram_rst)       force dut.sdram_controller.sdram_ready = 1'b1; end
+      "INDEX_READY":  begin `WAIT_SOFT_RESET(dut.engine.core_rst)                  force dut.engine.index_ready = 1'b1; end
+      "RX_ALIGNED":   begin `WAIT_SOFT_RESET(dut.receiver.rx_rst)                  force dut.receiver.rx_aligned = 1'b1; end
+      default: begin
+        tb_log::error($sformatf("no planted breach named %s", rule));
+        return;
+      end
+    endcase
+    tb_log::line($sformatf("note %0d planted breach of port rule %s", tb_log::now_ps(), rule));
+    // the staging read rule holds only from the sixteenth edge of the reset on
+    if (rule == "STAGING_READ") repeat (20) @(posedge dut.core_clk);
+    repeat (4) @(posedge dut.core_clk);
+    case (rule)
+      "REQ_READY":    release dut.engine.req_ready;
+      "REQ_VALID":    release dut.engine.req_valid;
+      "RES_READY":    release dut.result_framer.res_ready;
+      "RES_VALID":    release dut.result_framer.res_valid;
+      "START_READY":  release dut.hash_region.start_ready;
+      "START_VALID":  release dut.hash_region.start_valid;
+      "FREE_VALID":   release dut.hash_region.free_valid;
+      "STAGING_READ": release dut.hash_region.rd_addr;
+      "DIGEST_GRANT": release dut.hash_region.digest_ready;
+      "DIGEST_BEAT":  release dut.hash_region.digest_valid;
+      "CMD_READY":    release dut.sdram_controller.cmd_ready;
+      "CMD_VALID":    release dut.sdram_controller.cmd_valid;
+      "WB_READY":     release dut.sdram_controller.wb_ready;
+      "WB_VALID":     release dut.sdram_controller.wb_valid;
+      "FILL_VALID":   release dut.sdram_controller.fill_valid;
+      "RSP_VALID":    release dut.sdram_controller.rsp_valid;
+      "SDRAM_READY":  release dut.sdram_controller.sdram_ready;
+      "INDEX_READY":  release dut.engine.index_ready;
+      "RX_ALIGNED":   release dut.receiver.rx_aligned;
+      default: ;
+    endcase
+  endtask
+
+  initial begin
+    string rule;
+    if ($value$plusargs("plant_port=%s", rule)) planted_breach(rule);
+  end
+`endif
+
   // Scenario settings
   int      pacing_cycles = 79;
   real     reaction_ns = 625.0;
@@ -659,6 +762,9 @@ module mildew_tb;
         tb_log::error("the two SDRAMs saw different commands");
       if (board.sdram_low.commands == 0) tb_log::error("no SDRAM command was seen");
     end
+`ifdef TB_PORT_RULES
+    rules.summary();
+`endif
     tb_log::line($sformatf("note %0d %0d results, %0d status frames, %0d SDRAM commands",
                            tb_log::now_ps(), result_count, status_frames, board.sdram_low.commands));
     tb_log::line($sformatf("done %0d", tb_log::now_ps()));

@@ -8,13 +8,14 @@ Every test here compares the design with one reference, the sequential model in 
 
 | Mode | What runs |
 |---|---|
-| `ci` | model self-test, primitive models (Icarus and Verilator) and the block RAM model against Yosys's mapping, unit testbenches, the stand-in check, the four-state check of the stand-in, the lookup engine on every scenario, the receive path, and twenty-one short top-level scenarios for A (one of each kind, the third review's six, and the two bank-chain cases of the wire-demand review) and four for B |
+| `ci` | model self-test, primitive models (Icarus and Verilator) and the block RAM model against Yosys's mapping, unit testbenches, the stand-in check, the four-state check of the stand-in, the lookup engine on every scenario, the receive path, twenty-two short top-level scenarios for A (one of each kind, the third review's six, and the bank-chain and reset cases of the wire-demand review), the port-rules mode, and four scenarios for B |
 | `full` | 4,096-byte hash lanes of both variants, every top-level scenario of both variants with short and with 4,096-byte chunks, RTL line coverage of both variants over the short scenarios (target 90%), the four-state run of both variants, and the gate-level smoke test |
 | `model`, `primitives`, `unit` | those parts alone |
 | `engine`, `receive`, `top` | those harnesses alone, optionally with scenario files as arguments |
 | `coverage` | RTL line coverage of one variant over every short scenario |
 | `stub` | one scenario against the stand-in top, which must be rejected |
 | `four-state [rtl\|stub]` | Icarus, four-state: no output pin of the top may be unknown after reset |
+| `port-rules` | the scenario that resets each domain alone, once as it is and once for every port rule with that rule's port forced in a reset; each forced run must finish and fail on its own rule, and the clean run on none |
 | `gate [case]` | the smoke scenario, or the one given, on variant A's synthesized netlist, once as synthesized, which must pass, and once with one LUT output of the result path inverted, which must fail |
 
 `VARIANT`, `PAYLOAD_BYTES`, `CLEAR_BUCKETS`, `JOBS`, `SEED` and `TIMEOUT_US` change the defaults of the `top`, `receive` and `engine` modes. Logs and build products go to `build/verif/`, or to `VERIF_OUT` when it is set. Two runs in one tree must not share that folder, because each rebuilds the top-level binary in place.
@@ -47,6 +48,27 @@ A listed miss in `known_issues.md` still runs and is printed, but does not fail 
 The top-level testbench drives the pins only. The controller forwards a 300 MHz clock whose period wanders by the scenario's `drift_ppm`, delays each pair by whole words and by a transport delay below one bit, trains until the status frames report alignment, sends idle words that carry the next sequence number, and paces frames as the interface assumes. It obeys `hold_off` after the reaction time unless a frame is sent with `ignore_hold_off`, and waits for `ready` unless a frame is sent with `obey: hold_off`. It can also send raw words between frames, cut a frame short with the clock running, and flip one bit of one pair in every n-th word until the status shows `aligned` clear. The return-link decoder finds the byte phase from a status frame, checks every frame's sync byte and status CRC, and logs each result with its time. Soft resets are written over SPI, and the testbench watches the domain's reset (`TB_RX_RST` and the like, by default `dut.rx_rst`) to make its access in the first cycle after the reset ends.
 
 An SDRAM stall and a result-link stall stop the outputs of the PLL that makes the sdram or tx clock, found by its output frequency, while `LOCK` stays high. This is how the testbench delays fills and holds results, since neither interface can be stalled from the board.
+
+## Port rules
+
+`tb/port_rules.sv` watches every port between the top-level blocks on the ports of the block instances, with each block's own reset from its reset stage. A rule fails the run at its first breach and the testbench counts the rest. Every value is taken as the capturing flops see it at the clock edge, and the first four edges of each clock after power-up are not judged, because the flops keep their random start values until then.
+
+| Rule | Breach |
+|---|---|
+| `REQ_READY`, `REQ_VALID` | `req_ready` while the engine is in reset, `req_valid` while the collector is |
+| `RES_READY`, `RES_VALID` | `res_ready` while the result framer's core side is in reset, `res_valid` while the engine is |
+| `START_READY`, `START_VALID` | a lane's `start_ready` in a hash region reset, a `start_valid` in a collector reset |
+| `FREE_VALID` | a `free_valid` while the hash region or the receiver's core side is in reset |
+| `STAGING_READ` | a lane's staging read address moving from the sixteenth edge of a hash region reset on |
+| `DIGEST_GRANT`, `DIGEST_BEAT` | a grant from the collector in reset, a beat from a lane in reset or into a collector in reset |
+| `CMD_READY`, `WB_READY` | the SDRAM controller's readies while its core side or its sdram side is in reset |
+| `CMD_VALID`, `WB_VALID` | a command or write-back word from the engine in reset |
+| `FILL_VALID`, `RSP_VALID` | a fill word or response while the SDRAM controller's core side or the engine is in reset |
+| `SDRAM_READY`, `INDEX_READY`, `RX_ALIGNED` | the status levels while the block that drives them is in reset |
+
+The staging read port has no handshake, and a read changes nothing, so its rule only asks that the lanes stop reading. The lanes' address pipelines are not reset, and an address was seen to move in the eighth cycle of a hash region reset, which the hash specification allows ("the staging reads do not stop with the lane"). Every rule runs in every top-level scenario of the RTL, and the testbench log ends with the number of cycles each rule was checked with its reset active. `w3_each_reset_alone` resets each domain alone in mid-traffic with an access in the first cycle after it.
+
+Each rule is shown to fail in the `port-rules` mode, which CI runs. The testbench forces the rule's port for four core cycles (twenty-four for `STAGING_READ`) early in the first reset of its block after power-on (`+plant_port=RULE`), and the run must finish and fail on that rule alone. On 4a5a4b3 with the shell's reset stages, the clean run passed 115 checks and each of the nineteen forced runs failed exactly one, its own rule. On 845b659, before the reset stages, the clean run of `w3_each_reset_alone` broke four rules: `FILL_VALID` and `SDRAM_READY` in the first cycle of a core reset, and `CMD_READY` in an sdram reset, which the reset stages and the SDRAM controller's changes fixed, and `STAGING_READ` in its stricter first form (the address held from the third edge).
 
 ## Models and their figures
 
