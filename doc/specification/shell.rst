@@ -287,9 +287,10 @@ The depth is two so that a release that reaches a stage late, after a long
 route from the synchronizer, can only move that region's release by one
 cycle. The second flop resolves the first, and a region never gets a
 metastable reset. The route must still meet its period, because the timing
-target covers it. Each stage is its own hierarchy through synthesis. Flattened
-before mapping, Yosys merges the stages of one domain into a single pair of
-flops, since they are equal (seen on a two-stage test design).
+target covers it. Each stage is its own hierarchy through synthesis, and its
+flops carry the ``keep`` attribute. Without either, Yosys merges the stages
+of one domain into a single pair of flops, since they are equal (seen on
+``clock_reset`` synthesized alone).
 
 A block takes its stage's output straight into the asynchronous reset of
 its flops, or through one LUT, and never synchronizes it again. Inside
@@ -1094,5 +1095,5 @@ specification:
 - Every stage's output is high whenever its domain reset is high, and falls
   on the second edge of the domain's clock after the domain reset falls.
 - ``sdram_stop`` rises two core cycles after a ``SOFT_RESET`` pulse of the
-  sdram domain, and the sdram domain's reset rises no sooner than three core
+  sdram domain, and the sdram domain's reset rises no sooner than five core
   cycles after ``sdram_stop``.

@@ -62,6 +62,8 @@ module mildew_top #(
   end
 
   logic core_rst, tx_rst, rx_rst, rx_core_rst;
+  // nets of mildew_top's reset stages that the testbench watches
+  wire  engine_rst = core_rst, receiver_rx_rst = rx_rst, framer_tx_rst = tx_rst;
   logic sdram_rst;
   assign sdram_rst = power_on_rst;
   assign sdram_ctrl_clk = core_clk;

@@ -75,3 +75,63 @@ the rx counting is removed as constant.
 nextpnr reports no hold figure in these runs. The crossing delays are the
 tool's "Max delay" lines between clocks, not a per-path check against each
 bound, which the full-device crossing check does.
+
+# Registered inputs and the unit runs in the upper shell
+
+The SPI registers now register every status level and event from other
+blocks before use (`ready`, `sdram_ready`, `rx_clock_active`, `pll_lock`,
+`link_epoch`, `next_seq` and `core_event` on the core clock, `rx_event` on
+`rx_clk`), so no input of another block reaches a flop through an adder or
+the read multiplexer. The result framer is unchanged by this step, but its
+store's input side changed with the engine's whole-result port, so we timed
+it again.
+
+Both units ran with `make unit`, which confines every cell to the
+floorplan's `upper_shell` rectangle (X 98 to 124, Y 2 to 21 at this commit)
+and sets one target for every clock, here 120 MHz. The framer's two DP16KD
+took its floorplan sites (`UNIT_INSTANCE=result_framer`). A first framer run
+without them put the block RAMs in the rectangle too, which has no EBR row,
+and the static placer kept legalising two cells with 73% overlap until we
+stopped it. Runs of the same netlists with a pre-pack script that sets 200
+MHz on `tx_clk` and `rx_clk` gave the same figures to the last digit. Yosys
+0.69, nextpnr-ecp5 0.11.1, `--placer static --router router2`.
+
+| Unit | Clock | Target | Seed 1 | Seed 2 |
+|---|---|---|---|---|
+| spi_regs | core | 120 MHz | 130.26 | 132.33 |
+| spi_regs | rx | 200 MHz | 214.92 | 162.15, fail |
+| result_framer | core | 120 MHz | 153.92 | 159.54 |
+| result_framer | tx | 200 MHz | 170.88, fail | 166.36, fail |
+
+The earlier runs of this record placed both units without a region and
+gave 156 to 178 MHz (SPI core), 299 MHz or more (SPI rx), 155 to 160 MHz
+(framer core) and 223 to 232 MHz (framer tx), so the two tables compare
+only roughly. The core clocks meet their targets in the rectangle. The
+misses are these:
+
+- The framer's tx side, on both seeds, from the tx side's buffer state
+  through the frame and byte decision into `tx_byte`, six LUT levels and 4.4
+  to 4.5 ns of routing. The tx logic is as before.
+- The SPI rx side on seed 2, from the synchronized snapshot request and
+  acknowledge into the clock enable of the 168 snapshot flops of 21
+  counters, 5.59 ns of routing. Alone the unit keeps all 21 counters with an
+  rx source. In the design only five counters have rx events, and the rest
+  of the rx counting is removed as constant, so this enable loads 40 flops
+  there.
+
+```
+clk-to-q  0.40  0.40 Source snapshot_ack_TRELLIS_FF_Q.Q
+setup     0.00  6.17 Source rx_snapshot_TRELLIS_FF_Q_103.CE
+0.57 ns logic, 5.59 ns routing
+```
+
+The SPI core clock's worst path runs from the synchronized MOSI and the
+command through the read multiplexer into the output register, 6.3 ns of
+routing across the rectangle, not through the new input registers.
+
+## Not checked
+
+- The framer's tx side misses 200 MHz in the rectangle on both seeds, and
+  the SPI rx side on one of two. Neither was fixed here.
+- No run with the SPI unit reduced to the design's five rx counters.
+- nextpnr reported no hold analysis in these runs.
