@@ -526,6 +526,7 @@ of the flow at each commit, 167 MHz on both clocks. Figures are
 | 2. commands dropped on `flushing` only, decoded op and queue room flops | 181.92 / 191.13 | 193.84 / 201.65 | 193.39 / 184.30 | - |
 | 3. `wb_ready` free of `wb_valid` | 173.10 / 202.02 | 198.97 / 191.86 | 196.19 / 211.06 | 184.74 / 181.55 |
 | 4. `cmd_ready` free of `cmd_valid`, committed | 181.62 / 189.90 | 157.31 / 195.27 | 188.86 / 191.72 | 175.38 / 181.23 |
+| 4 again, with the flow's synthesis by block (5440fb7) | 183.99 / 204.25 | 201.05 / 208.25 | 169.81 / 194.70 | 177.37 / 197.90 |
 
 Step 1 missed the core clock on seed 2, from the synchronized sdram ready
 through the lost-command test into the queue's push and count (five LUT
@@ -549,11 +550,12 @@ through a shared `rst || cold_rst`. With steps 3 and 4 the script finds no
 input of the engine's side with more than zero LUTs before a flop,
 `cmd_op` and `sdram_cold_rst` with one, and every output driven by a flop.
 
-The committed version meets both clocks on seeds 1, 3 and 4 and the core
-clock on all four. Seed 2 misses the sdram clock at 157.31 MHz on the
-sequencer's ACTIVE decision into the timing counters' load, four LUT levels
-and 4.95 ns of routing across the rectangle, a path this change did not
-touch, which the same seed met at 198.97 MHz in step 3:
+Steps 1 to 4 ran with the flow's flat synthesis of their time. With it, the
+committed version met both clocks on seeds 1, 3 and 4 and the core clock on
+all four. Seed 2 missed the sdram clock at 157.31 MHz on the sequencer's
+ACTIVE decision into the timing counters' load, four LUT levels and 4.95 ns
+of routing across the rectangle, a path this change did not touch, which the
+same seed met at 198.97 MHz in step 3:
 
 ```
 clk-to-q  0.40  0.40 Source controller.sequencer.refresh_early_TRELLIS_FF_Q.Q
@@ -561,10 +563,15 @@ logic     0.18  3.18 Source controller.sequencer.issue_active_LUT4_Z.F
 setup     0.29  6.36 Source controller.sequencer.rcd_count_TRELLIS_FF_Q_3.LSR
 ```
 
-The worst core paths of the committed version run into `cmd_ready`, the
-queue's write and the queue's distributed RAM (4.0 to 4.4 ns of routing).
-It has 609 LUT4s, 91 carry cells, 17 distributed RAMs, 853 flip-flops and 4
-DP16KD, against 593, 95, 17, 777 and 4 before.
+The same RTL through the flow's synthesis by block, which keeps the unit's
+instance and the reset stages as modules until after mapping, met both
+clocks on all four seeds. Its tightest path, on seed 3, is the same ACTIVE
+decision into `ras_count` (5.89 ns, 4.49 ns of routing). The worst core
+paths of the committed version run into `cmd_ready`, the queue's write and
+the queue's distributed RAM (4.0 to 4.4 ns of routing). It has 603 LUT4s, 91
+carry cells, 17 distributed RAMs, 853 flip-flops and 4 DP16KD, against 593,
+95, 17, 777 and 4 before. The boundary script gave the same result on this
+netlist.
 
 ## Behaviour
 
@@ -580,7 +587,9 @@ without room for the word in flight failed the ready model.
 
 ## Not checked
 
-- Seed 2 misses `sdram_clk` at the committed version.
+- With the earlier flat synthesis, seed 2 missed `sdram_clk`. The margin on
+  the ACTIVE decision is small on some placements (169.81 MHz on seed 3 with
+  the current flow).
 - The boundary script is our own reading of the netlist, not the flow's
   check, and it ran on this unit's synthesis only.
 - nextpnr reported no hold analysis in these runs.
