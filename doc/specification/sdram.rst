@@ -581,8 +581,8 @@ Resources
 ---------
 
 Yosys maps the unit, with both crossings and with ``OUT_OF_CONTEXT`` set, to
-589 LUT4s, 91 carry cells, 17 distributed RAMs of 16 x 4, 789 flip-flops
-and 4 DP16KD. That is about 820 LUTs in all, against the 1,500 LUTs and 4
+603 LUT4s, 91 carry cells, 17 distributed RAMs of 16 x 4, 853 flip-flops
+and 4 DP16KD. That is about 840 LUTs in all, against the 1,500 LUTs and 4
 RAMs estimated for the unit. Each crossing FIFO takes two DP16KD because it
 reads through the blocks' output registers in the 18-bit shape (*Shell
 specification*, "Crossing library"). In the design the two ODDRX1F are added.
@@ -591,22 +591,25 @@ specification*, "Crossing library"). In the design the two ODDRX1F are added.
 Timing alone
 ------------
 
-We placed the unit out of context in its floorplan region (X 18 to 97, Y 2
-to 6), with its four EBRs on the floorplan's sites in row 22, and set
-167 MHz on both ``sdram_clk`` and ``core_clk`` (run record *Out-of-context
-timing of the SDRAM controller*, section on the registered ready flags). On
-seeds 1 to 4 the sdram side reaches 194.6, 177.1, 185.7 and 196.7 MHz, and
-the core side 191.8, 185.6, 196.6 and 194.4 MHz. The controller with
-combinational readies missed 167 MHz on three of those eight figures, at
-157.8 MHz at worst on the core side.
+``make unit UNIT=sdram_ctrl_unit REGION=sdram UNIT_MHZ=167
+UNIT_INSTANCE=sdram_controller`` places the unit out of context in its
+floorplan region (X 18 to 97, Y 2 to 6), with its four EBRs on the
+floorplan's sites in row 22, and sets 167 MHz on both ``sdram_clk`` and
+``core_clk``. ``sdram_ctrl_unit`` is the controller with ``OUT_OF_CONTEXT``
+set, whose I/O registers then carry ``syn_useioff = 0``. With the registered
+engine ports and the flow's synthesis by block (run record *Out-of-context
+timing of the SDRAM controller*, section on the registered engine ports), the
+sdram side reaches 184.0, 201.1, 169.8 and 177.4 MHz on seeds 1 to 4, and the
+core side 204.3, 208.3, 194.7 and 197.9 MHz. With the flow's earlier flat
+synthesis the same RTL missed the sdram clock on seed 2 (157.3 MHz).
 
-The worst paths are three to five LUT levels with 3.7 to 4.3 ns of routing:
-the up FIFO's write decision and the sequencer's close, refresh and buffer
-decisions on ``sdram_clk``, and the inputs of the two ready flops and of the
-buffer in front of the down FIFO on ``core_clk``. Both FIFOs read through
-the block RAM's output register. Without it the down FIFO's data took
-4.26 ns in the RAM and missed 167 MHz on every seed. In the full design the
-clocks are 125 and 90 MHz.
+The worst paths are three to five LUT levels with 3.8 to 4.5 ns of routing:
+the sequencer's ACTIVE decision into its timing counters' load on
+``sdram_clk``, and the inputs of ``cmd_ready``, the queue's write and its
+distributed RAM on ``core_clk``. Both FIFOs read through the block RAM's
+output register. Without it the down FIFO's data took 4.26 ns in the RAM and
+missed 167 MHz on every seed. In the full design the clocks are 125 and
+90 MHz.
 
 
 Verification
