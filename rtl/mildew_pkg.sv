@@ -39,6 +39,7 @@ package mildew_pkg;
   localparam logic [3:0] REASON_LOST    = 4'd3;
   localparam logic [3:0] REASON_LINK    = 4'd4;
   localparam logic [3:0] REASON_SDRAM   = 4'd5;
+  localparam logic [3:0] REASON_DIGEST  = 4'd7;
 
   // result flag bits
   localparam int FLAG_FP_VALID       = 0;

@@ -92,8 +92,8 @@ module mildew_top
   logic [LANES-1:0][9:0]      rd_addr;
   logic [LANES-1:0][63:0]     rd_data;
   logic [LANES-1:0]           free_valid, free_buffer;
-  logic [LANES-1:0]           digest_valid, digest_ready;
-  logic [LANES-1:0][255:0]    digest;
+  logic [LANES-1:0]           digest_grant, digest_grant_buffer, digest_beat_valid;
+  logic [LANES-1:0][31:0]     digest_beat;
 
   logic                       req_valid, req_ready, req_fp_valid, req_resync;
   logic [1:0]                 req_kind;
@@ -133,9 +133,10 @@ module mildew_top
     .rd_data         (rd_data),
     .free_valid      (free_valid),
     .free_buffer     (free_buffer),
-    .digest_valid    (digest_valid),
-    .digest_ready    (digest_ready),
-    .digest          (digest),
+    .digest_grant        (digest_grant),
+    .digest_grant_buffer (digest_grant_buffer),
+    .digest_beat_valid   (digest_beat_valid),
+    .digest_beat         (digest_beat),
     .req_valid       (req_valid),
     .req_ready       (req_ready),
     .req_kind        (req_kind),
@@ -162,9 +163,10 @@ module mildew_top
     .rd_data      (rd_data),
     .free_valid   (free_valid),
     .free_buffer  (free_buffer),
-    .digest_valid (digest_valid),
-    .digest_ready (digest_ready),
-    .digest       (digest)
+    .digest_grant        (digest_grant),
+    .digest_grant_buffer (digest_grant_buffer),
+    .digest_beat_valid   (digest_beat_valid),
+    .digest_beat         (digest_beat)
   );
 
   // lookup engine

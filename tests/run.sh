@@ -174,6 +174,15 @@ run_unit_hash() {
     "$dir/obj/Vhash_region_tb" +vectors="$dir/lane.txt"
 }
 
+run_unit_collector() {
+    need verilator || return 1
+    local dir=$out/unit/collector
+    mkdir -p "$dir"
+    "${VERILATOR_SIM[@]}" --top-module collector_tb -Mdir "$dir/obj" rtl/mildew_pkg.sv rtl/link/link_pkg.sv \
+        rtl/link/collector.sv tests/unit/collector_tb.sv > "$dir/build.log" 2>&1 || { tail -n 30 "$dir/build.log"; return 1; }
+    "$dir/obj/Vcollector_tb"
+}
+
 run_unit_cdc_fifo() {
     local depth=$1
     need iverilog vvp || return 1
@@ -718,7 +727,8 @@ case $mode in
         step unit-sdram-model run_unit_sdram_model
         step unit-sdram-ctrl run_unit_sdram_ctrl
         step unit-hash-A-256 run_unit_hash A 256
-        step unit-hash-B-256 run_unit_hash B 256 ;;
+        step unit-hash-B-256 run_unit_hash B 256
+        step unit-collector run_unit_collector ;;
     top)
         run_top "${VARIANT:-A}" "${PAYLOAD_BYTES:-256}" "${CLEAR_BUCKETS:-64}" all "$@" ;;
     receive)
@@ -753,6 +763,7 @@ case $mode in
         step unit-sdram-ctrl run_unit_sdram_ctrl
         step unit-hash-A-256 run_unit_hash A 256
         step unit-hash-B-256 run_unit_hash B 256
+        step unit-collector run_unit_collector
         step stub run_stub
         step four-state-stub run_four_state stub A
         step boundary-cases run_boundary_cases

@@ -11,7 +11,11 @@ module blake2s_lane #(
   parameter int PAYLOAD_BYTES = 4096
 ) (
   input  logic         clk,
+  // The start queue takes rst asynchronously, so that start_ready is low
+  // from the moment the reset asserts, and the rest of the lane synchronously.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst,
+  /* verilator lint_on SYNCASYNCNET */
 
   input  logic         start_valid,
   output logic         start_ready,
@@ -25,8 +29,10 @@ module blake2s_lane #(
   output logic         free_buffer,
 
   output logic         digest_valid,
+  output logic         digest_buffer,
+  input  logic         digest_shift,
   input  logic         digest_ready,
-  output logic [255:0] digest
+  output logic [63:0]  digest_top
 );
 
   localparam int BLOCKS = PAYLOAD_BYTES / 64;
@@ -133,7 +139,6 @@ module blake2s_lane #(
   logic        phase;
 
   assign advance     = ~freeze;
-  assign start_ready = ~queued_valid & ~rst;
 
   // pipeline state: stage 1 inputs, then stage 2 inputs
   logic [3:0][31:0] s1_am, s1_b, s1_c, s1_d;
@@ -435,14 +440,35 @@ module blake2s_lane #(
                    && ((digest_valid && !digest_ready) || finish);
   end
 
-  // slots, start queue, loader and release
+  // Start queue, built as in the SHA-256 lane so that a start passes one LUT
+  (* keep *) logic queue_clear;
+  logic queue_empty;
+
+  assign queued_valid = !queue_empty;
+  assign queue_clear = passing ? pass_count == 3'd6 : queued_valid && !queued_pass && slot_active != 2'b11;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      start_ready <= 1'b0;
+      queue_empty <= 1'b1;
+    end else begin
+      start_ready <= !((start_valid && start_ready) || (queued_valid && !queue_clear));
+      queue_empty <= !((start_valid && start_ready) || (queued_valid && !queue_clear));
+    end
+
+  always_ff @(posedge clk)
+    if (start_ready) begin
+      queued_buffer <= start_buffer;
+      queued_pass   <= start_pass;
+    end
+
+  // slots, loader and release
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_active  <= '0;
       slot_entered <= '0;
       slot_buffer  <= '0;
       older        <= 1'b0;
-      queued_valid <= 1'b0;
       passing      <= 1'b0;
       pass_count   <= '0;
       load_busy    <= 1'b0;
@@ -453,12 +479,6 @@ module blake2s_lane #(
       free_buffer  <= 1'b0;
     end else begin
       free_valid <= 1'b0;
-
-      if (start_valid && start_ready) begin
-        queued_valid  <= 1'b1;
-        queued_buffer <= start_buffer;
-        queued_pass   <= start_pass;
-      end
 
       // dispatch
       if (queued_valid && !passing) begin
@@ -473,7 +493,6 @@ module blake2s_lane #(
               if (!slot_active[1 - slot]) older <= 1'(slot);
             end
           end
-          queued_valid <= 1'b0;
         end else if (queued_pass && slot_active == 2'b00 && !load_busy && !digest_valid) begin
           passing    <= 1'b1;
           pass_count <= '0;
@@ -484,7 +503,6 @@ module blake2s_lane #(
         pass_count <= pass_count + 3'd1;
         if (pass_count == 3'd6) begin
           passing      <= 1'b0;
-          queued_valid <= 1'b0;
           free_valid   <= 1'b1;
           free_buffer  <= queued_buffer;
         end
@@ -526,13 +544,23 @@ module blake2s_lane #(
   end
 
   // digest register
+  logic [255:0] digest;
+
+  assign digest_top = digest[255:192];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       digest_valid <= 1'b0;
     end else begin
       if (digest_valid && digest_ready) digest_valid <= 1'b0;
-      if (finish) digest_valid <= 1'b1;
-      if (passing && pass_count == 3'd6) digest_valid <= 1'b1;
+      if (finish) begin
+        digest_valid  <= 1'b1;
+        digest_buffer <= slot_buffer[~phase];
+      end
+      if (passing && pass_count == 3'd6) begin
+        digest_valid  <= 1'b1;
+        digest_buffer <= queued_buffer;
+      end
     end
   end
 
@@ -540,7 +568,7 @@ module blake2s_lane #(
     for (int w = 0; w < 8; w++) begin
       if (finish_copy[w] && advance) begin
         digest[255-32*w -: 32] <= byte_swap(s2_h[w]);
-      end else if (passing && pass_count >= 3'd3) begin
+      end else if ((passing && pass_count >= 3'd3) || digest_shift) begin
         digest[255-32*w -: 32] <= w < 6 ? digest[191-32*w -: 32]
                                          : (w == 6 ? staging_word[63:32] : staging_word[31:0]);
       end

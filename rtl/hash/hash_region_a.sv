@@ -1,4 +1,4 @@
-// Hash region, variant A: eight SHA-256 lanes
+// Hash region, variant A: eight SHA-256 lanes, each with its digest sender
 
 // Each variant has its own file defining hash_region, and the build reads one.
 /* verilator lint_off DECLFILENAME */
@@ -19,26 +19,46 @@ module hash_region #(
   output logic [mildew_pkg::LANES-1:0]  free_valid,
   output logic [mildew_pkg::LANES-1:0]  free_buffer,
 
-  output logic [mildew_pkg::LANES-1:0]  digest_valid,
-  input  logic [mildew_pkg::LANES-1:0]  digest_ready,
-  output logic [mildew_pkg::LANES-1:0][255:0] digest
+  input  logic [mildew_pkg::LANES-1:0]  digest_grant,
+  input  logic [mildew_pkg::LANES-1:0]  digest_grant_buffer,
+  output logic [mildew_pkg::LANES-1:0]  digest_beat_valid,
+  output logic [mildew_pkg::LANES-1:0][31:0] digest_beat
 );
 
   for (genvar lane = 0; lane < mildew_pkg::LANES; lane++) begin : g_lane
+    logic         digest_valid, digest_buffer, digest_shift, digest_ready;
+    logic [63:0]  digest_top;
+
     sha256_lane #(.PAYLOAD_BYTES(PAYLOAD_BYTES)) u_lane (
       .clk,
       .rst,
-      .start_valid  (start_valid[lane]),
-      .start_ready  (start_ready[lane]),
-      .start_buffer (start_buffer[lane]),
-      .start_pass   (start_pass[lane]),
-      .rd_addr      (rd_addr[lane]),
-      .rd_data      (rd_data[lane]),
-      .free_valid   (free_valid[lane]),
-      .free_buffer  (free_buffer[lane]),
-      .digest_valid (digest_valid[lane]),
-      .digest_ready (digest_ready[lane]),
-      .digest       (digest[lane])
+      .start_valid   (start_valid[lane]),
+      .start_ready   (start_ready[lane]),
+      .start_buffer  (start_buffer[lane]),
+      .start_pass    (start_pass[lane]),
+      .rd_addr       (rd_addr[lane]),
+      .rd_data       (rd_data[lane]),
+      .free_valid    (free_valid[lane]),
+      .free_buffer   (free_buffer[lane]),
+      .digest_valid  (digest_valid),
+      .digest_buffer (digest_buffer),
+      .digest_shift  (digest_shift),
+      .digest_ready  (digest_ready),
+      .digest_top    (digest_top)
+    );
+
+    digest_sender #(.LANE(3'(lane))) u_sender (
+      .clk,
+      .rst,
+      .grant         (digest_grant[lane]),
+      .grant_buffer  (digest_grant_buffer[lane]),
+      .beat_valid    (digest_beat_valid[lane]),
+      .beat          (digest_beat[lane]),
+      .digest_valid  (digest_valid),
+      .digest_buffer (digest_buffer),
+      .digest_top    (digest_top),
+      .digest_shift  (digest_shift),
+      .digest_ready  (digest_ready)
     );
   end
 

@@ -7,12 +7,17 @@
 // and d + h + K + W (for e) one cycle ahead, so each round is a carry-save tree
 // in front of a single carry-propagate add. The chaining value doubles as the
 // digest register, and the lane holds still before the next chunk's first
-// feed-forward until the digest has been taken.
+// feed-forward until the digest has been taken. The digest sender shifts it
+// out 64 bits at a time.
 module sha256_lane #(
   parameter int PAYLOAD_BYTES = 4096
 ) (
   input  logic         clk,
+  // The start queue takes rst asynchronously, so that start_ready is low
+  // from the moment the reset asserts, and the rest of the lane synchronously.
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         rst,
+  /* verilator lint_on SYNCASYNCNET */
 
   input  logic         start_valid,
   output logic         start_ready,
@@ -26,8 +31,10 @@ module sha256_lane #(
   output logic         free_buffer,
 
   output logic         digest_valid,
+  output logic         digest_buffer,
+  input  logic         digest_shift,
   input  logic         digest_ready,
-  output logic [255:0] digest
+  output logic [63:0]  digest_top
 );
 
   localparam int DATA_BLOCKS = PAYLOAD_BYTES / 64;
@@ -116,6 +123,7 @@ module sha256_lane #(
   logic       front_more;
   logic       queued_hash;
   logic       back_valid;
+  logic       back_buffer;
   logic       back_first;
   logic       back_last;
 
@@ -126,7 +134,6 @@ module sha256_lane #(
   logic       window_shift;
 
   assign advance = running & ~freeze;
-  assign start_ready = ~queued_valid & ~rst;
 
   logic running_next;
   logic freeze_next;
@@ -189,12 +196,39 @@ module sha256_lane #(
   assign front_more  = front_valid & (front_block != PAD_BLOCK);
   assign queued_hash = queued_valid & ~queued_pass;
 
+  // Start queue. start_ready is a flop, and a start reaches it through one
+  // LUT. The queue's full flag is kept inverted (queue_empty), which makes its
+  // next value the same function as start_ready's, so one LUT drives both and
+  // synthesis has no second function of the handshake to build. The two
+  // flops differ only in reset. The queued start is copied while start_ready
+  // is high, which needs no handshake at all.
+  (* keep *) logic queue_clear;
+  logic queue_empty;
+
+  assign queued_valid = !queue_empty;
+  assign queue_clear = !passing && (running ? advance && slot_cycle == FRONT_TURN && !front_more && queued_hash
+                                            : queued_valid && (!queued_pass || !digest_valid));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      start_ready <= 1'b0;
+      queue_empty <= 1'b1;
+    end else begin
+      start_ready <= !((start_valid && start_ready) || (queued_valid && !queue_clear));
+      queue_empty <= !((start_valid && start_ready) || (queued_valid && !queue_clear));
+    end
+
+  always_ff @(posedge clk)
+    if (start_ready) begin
+      queued_buffer <= start_buffer;
+      queued_pass   <= start_pass;
+    end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_cycle   <= '0;
       running      <= 1'b0;
       passing      <= 1'b0;
-      queued_valid <= 1'b0;
       front_valid  <= 1'b0;
       front_buffer <= 1'b0;
       front_block  <= '0;
@@ -205,23 +239,15 @@ module sha256_lane #(
       running    <= running_next;
       slot_cycle <= slot_next;
 
-      if (start_valid && start_ready) begin
-        queued_valid  <= 1'b1;
-        queued_buffer <= start_buffer;
-        queued_pass   <= start_pass;
-      end
-
       if (passing) begin
         if (slot_cycle == 7'd6) passing <= 1'b0;
       end else if (!running) begin
         if (queued_hash) begin
-          queued_valid <= 1'b0;
           front_valid  <= 1'b1;
           front_buffer <= queued_buffer;
           front_block  <= '0;
         end else if (queued_valid && !digest_valid) begin
           passing      <= 1'b1;
-          queued_valid <= 1'b0;
           front_buffer <= queued_buffer;
           front_block  <= '0;
         end
@@ -231,7 +257,6 @@ module sha256_lane #(
           if (front_more) begin
             front_block <= front_block + 7'd1;
           end else if (queued_hash) begin
-            queued_valid <= 1'b0;
             front_valid  <= 1'b1;
             front_buffer <= queued_buffer;
             front_block  <= '0;
@@ -242,7 +267,8 @@ module sha256_lane #(
 
         // compression hands over to the loaded block after the feed-forward
         if (at_two) begin
-          back_valid <= front_valid;
+          back_valid  <= front_valid;
+          back_buffer <= front_buffer;
           back_first <= front_block == '0;
           back_last  <= front_block == PAD_BLOCK;
         end
@@ -289,16 +315,21 @@ module sha256_lane #(
   end
 
   // message schedule
+  // The newest word of the window is held in two registers, one for a word
+  // from staging and one for a computed or padding word, and picked where it
+  // is read. A staging word thus passes one LUT between the block RAM's
+  // output register and a flop, as the port between the blocks requires.
   logic [14:0][31:0] window;
-  logic [31:0]       word_loaded;
+  logic [14:1][31:0] window_older;
+  logic [31:0]       newest_staged;
+  logic [31:0]       newest_other;
+  logic              newest_from_staging;
   logic [31:0]       word_pad;
-  logic [31:0]       word_next;
   logic [31:0]       word_computed;
   logic [63:0]       schedule_partial;
   logic [63:0]       schedule_sum;
 
-
-  assign word_loaded = slot_cycle[0] ? staging_word[63:32] : staging_word[31:0];
+  assign window = {window_older, newest_from_staging ? newest_staged : newest_other};
 
   // W[t-7] + sigma0(W[t-15]) + W[t-16] is added a cycle ahead, so only
   // sigma1(W[t-2]) is left for the cycle that needs the word.
@@ -308,18 +339,17 @@ module sha256_lane #(
   assign schedule_sum     = {small_sigma1(window[1]), schedule_older};
   assign word_computed    = schedule_sum[63:32] + schedule_sum[31:0];
 
-  always_comb begin
-    if (word_from_staging) word_next = word_loaded;
-    else if (word_from_pad) word_next = word_pad;
-    else word_next = word_computed;
-  end
-
   logic [31:0] constant_k;
   logic [31:0] kw;
 
   always_ff @(posedge clk) begin
     if (step[0]) begin
-      if (window_shift) window <= {window[13:0], word_next};
+      if (window_shift) begin
+        window_older        <= window[13:0];
+        newest_staged       <= slot_cycle[0] ? staging_word[63:32] : staging_word[31:0];
+        newest_other        <= word_from_pad ? word_pad : word_computed;
+        newest_from_staging <= word_from_staging;
+      end
       schedule_older <= schedule_partial[63:32] + schedule_partial[31:0];
     end
   end
@@ -503,19 +533,20 @@ module sha256_lane #(
     end
   end
 
-  // chaining value, shifted in from staging for a release
+  // chaining value, shifted in from staging for a release and shifted out to
+  // the digest sender
   for (genvar w = 0; w < 8; w++) begin : g_chain
     always_ff @(posedge clk) begin
       if (step[16 + w / 2] && word_feed[w]) begin
         chain[255-32*w -: 32] <= sum[w];
-      end else if (passing && slot_cycle >= 7'd3) begin
+      end else if ((passing && slot_cycle >= 7'd3) || digest_shift) begin
         if (w < 6) chain[255-32*w -: 32] <= chain[191-32*w -: 32];
         else chain[255-32*w -: 32] <= w == 6 ? staging_word[63:32] : staging_word[31:0];
       end
     end
   end
 
-  assign digest = chain;
+  assign digest_top = chain[255:192];
 
   // digest and buffer release
   always_ff @(posedge clk) begin
@@ -529,10 +560,14 @@ module sha256_lane #(
 
       if (digest_valid && digest_ready) digest_valid <= 1'b0;
 
-      if (advance && feed_cycle && back_valid && back_last) digest_valid <= 1'b1;
+      if (advance && feed_cycle && back_valid && back_last) begin
+        digest_valid  <= 1'b1;
+        digest_buffer <= back_buffer;
+      end
       if (passing && slot_cycle == 7'd6) begin
-        digest_valid <= 1'b1;
-        free_valid   <= 1'b1;
+        digest_valid  <= 1'b1;
+        digest_buffer <= front_buffer;
+        free_valid    <= 1'b1;
       end
 
       if (advance && front_valid && front_block == LAST_DATA_BLOCK && slot_cycle == 7'd16)

@@ -2,11 +2,11 @@
 // It takes descriptors in sequence order, checks each number against the
 // expected one, starts hash lanes, and keeps one queue entry per request in
 // the order the engine must see them. Gaps, drops and descriptors of an older
-// link epoch become requests that need no digest, and the queue head waits
-// only when it needs the digest of its own lane. Every handshake with the
-// hash region and the engine is registered on this side: starts wait in a
-// register per lane, digest_ready is a flop decided a cycle ahead, and
-// req_ready only reaches flops.
+// link epoch become requests that need no digest. A hashed entry at the head
+// grants its own lane on the digest link and takes the nine beats that come
+// back straight into the request register, so digests arrive in sequence
+// order and no other lane can block the head. Every signal to and from the
+// hash region and the engine leaves or enters a flop here.
 module collector
   import mildew_pkg::*;
   import link_pkg::*;
@@ -28,9 +28,10 @@ module collector
   input  logic [LANE_COUNT-1:0]           start_ready,
   output logic [LANE_COUNT-1:0]           start_buffer,
   output logic [LANE_COUNT-1:0]           start_pass,
-  input  logic [LANE_COUNT-1:0]           digest_valid,
-  output logic [LANE_COUNT-1:0]           digest_ready,
-  input  logic [LANE_COUNT-1:0][255:0]    digest,
+  output logic [LANE_COUNT-1:0]           digest_grant,
+  output logic [LANE_COUNT-1:0]           digest_grant_buffer,
+  input  logic [LANE_COUNT-1:0]           digest_beat_valid,
+  input  logic [LANE_COUNT-1:0][31:0]     digest_beat,
 
   // buffers given back without hashing
   output logic                            drop_valid,
@@ -69,6 +70,7 @@ module collector
     logic        resync;
     logic        hashed;
     logic [2:0]  lane;
+    logic        buffer;
   } entry_t;
 
   localparam int QUEUE_DEPTH = 1 << QUEUE_LOG2;
@@ -125,17 +127,19 @@ module collector
   logic [31:0] expected;
   logic [31:0] delta;
 
-  assign delta      = desc_data.seq - expected;
-  assign desc_ready = !held_valid && !rst;
-  assign take       = desc_valid && desc_ready;
+  assign delta = desc_data.seq - expected;
+  assign take  = desc_valid && desc_ready;
 
+  // desc_ready is the register's empty flag as a flop of its own, so that
+  // it is low throughout a reset without the reset passing through logic.
   always_ff @(posedge clk or posedge rst)
-    if (rst)
+    if (rst) begin
       held_valid <= 1'b0;
-    else if (take)
-      held_valid <= 1'b1;
-    else if (consume)
-      held_valid <= 1'b0;
+      desc_ready <= 1'b0;
+    end else begin
+      held_valid <= take || (held_valid && !consume);
+      desc_ready <= !(take || (held_valid && !consume));
+    end
 
   always_ff @(posedge clk)
     if (take) begin
@@ -173,6 +177,7 @@ module collector
     push_entry.tenant = held.tenant;
     push_entry.epoch  = held.epoch;
     push_entry.lane   = held.lane;
+    push_entry.buffer = held.buffer;
     push_entry.resync = held_resync;
     push              = 1'b0;
     consume           = 1'b0;
@@ -225,15 +230,18 @@ module collector
   // Lane starts. A start waits in its lane's register until the lane takes
   // it, so start_ready reaches only that register and never the intake. A
   // second start for the same lane holds the intake until the first is taken.
+  // The set term is a kept net, so start_ready passes one LUT.
+  (* keep *) logic [LANE_COUNT-1:0] start_set;
+
+  always_comb
+    for (int lane = 0; lane < LANE_COUNT; lane++)
+      start_set[lane] = frame_step && hashed && held.lane == 3'(lane);
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       start_valid <= '0;
     else
-      for (int lane = 0; lane < LANE_COUNT; lane++)
-        if (frame_step && hashed && held.lane == 3'(lane))
-          start_valid[lane] <= 1'b1;
-        else if (start_ready[lane])
-          start_valid[lane] <= 1'b0;
+      start_valid <= start_set | (start_valid & ~start_ready);
 
   always_ff @(posedge clk)
     for (int lane = 0; lane < LANE_COUNT; lane++)
@@ -318,64 +326,89 @@ module collector
       next_entry <= head;
   end
 
-  // The digest select fans out to 256 multiplexers, so each group of 32
-  // fingerprint bits takes its lane and hashed flag from a copy of its own,
-  // loaded with the head and kept apart in synthesis.
-  logic [7:0][2:0] select_lane;
-  logic [7:0]      select_hashed;
+  // Digest link. A grant goes out only for the head entry, while the request
+  // register is empty and no other grant is outstanding, so the nine beats
+  // always find room and no lane waits on another. Each lane's beat enters a
+  // register of its own, the granted lane's is picked a cycle later, and the
+  // words are shifted into req_fp from the bottom a cycle after that.
+  logic [LANE_COUNT-1:0]       lane_beat_valid;
+  logic [LANE_COUNT-1:0][31:0] lane_beat;
+  logic [2:0]                  granted_lane;
+  logic                        granted_buffer;
+  logic                        awaiting, grant_issue, lane_hit;
+  logic [3:0]                  beat_count;
+  logic                        picked_header, picked_last, header_bad;
+  logic [7:0]                  picked_word;
+  logic [31:0]                 picked_beat;
 
-  for (genvar k = 0; k < 8; k++) begin : g_select
-    (* keep *) always_ff @(posedge clk)
-      if (head_move) begin
-        select_lane[k]   <= head_source.lane;
-        select_hashed[k] <= head_source.hashed;
-      end
-  end
+  assign grant_issue = head_valid && head_entry.hashed && !awaiting && !req_valid && !loaded && !picked_last;
+  assign lane_hit    = awaiting && lane_beat_valid[granted_lane];
 
-  // Digest handshake. digest_ready is a flop, raised for the lane of the
-  // head that the next cycle will hold, and only when the request register
-  // is sure to be empty then, so a digest offered under it is always taken.
-  // The next head is taken from the two head registers only, never from the
-  // queue RAM, so an entry that has just reached an empty head waits one
-  // cycle before its lane sees digest_ready.
-  logic [LANE_COUNT-1:0] take_next;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      digest_grant <= '0;
+      awaiting     <= 1'b0;
+    end else begin
+      for (int lane = 0; lane < LANE_COUNT; lane++)
+        digest_grant[lane] <= grant_issue && head_entry.lane == 3'(lane);
+      if (grant_issue)
+        awaiting <= 1'b1;
+      else if (lane_hit && beat_count == 4'd8)
+        awaiting <= 1'b0;
+    end
 
-  // Both nets are kept, so that a digest_valid from the far side of the hash
-  // region passes four LUTs at most before the digest_ready flops, and
-  // req_ready two.
-  (* keep *) logic                  taken;
-  (* keep *) logic [LANE_COUNT-1:0] take_base;
-
-  always_comb begin
-    take_base = '0;
-    if (loaded) begin
-      if (head_count == 2'd2 && next_entry.hashed)
-        take_base[next_entry.lane] = 1'b1;
-    end else if (head_valid && head_entry.hashed) begin
-      take_base[head_entry.lane] = 1'b1;
+  always_ff @(posedge clk) begin
+    digest_grant_buffer <= {LANE_COUNT{head_entry.buffer}};
+    if (grant_issue) begin
+      granted_lane   <= head_entry.lane;
+      granted_buffer <= head_entry.buffer;
     end
   end
 
-  assign take_next = (!taken && (!req_valid || req_ready)) ? take_base : '0;
-
+  // beats
   always_ff @(posedge clk or posedge rst)
     if (rst)
-      digest_ready <= '0;
+      lane_beat_valid <= '0;
     else
-      digest_ready <= take_next;
+      lane_beat_valid <= digest_beat_valid;
 
-  // Request register. The digest handshake is reduced in pairs of lanes
-  // into kept nets, so that the synthesis maps it as a tree of two LUTs.
-  (* keep *) logic                    load_plain;
-  (* keep *) logic [LANE_COUNT/2-1:0] taken_pair;
+  always_ff @(posedge clk)
+    lane_beat <= digest_beat;
 
-  for (genvar k = 0; k < LANE_COUNT / 2; k++) begin : g_taken
-    assign taken_pair[k] = |(digest_valid[2 * k +: 2] & digest_ready[2 * k +: 2]);
-  end
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      beat_count    <= '0;
+      picked_header <= 1'b0;
+      picked_word   <= '0;
+      picked_last   <= 1'b0;
+    end else begin
+      picked_header <= lane_hit && beat_count == 4'd0;
+      picked_word   <= {8{lane_hit && beat_count != 4'd0}};
+      picked_last   <= lane_hit && beat_count == 4'd8;
+      if (grant_issue)
+        beat_count <= '0;
+      else if (lane_hit)
+        beat_count <= beat_count == 4'd8 ? 4'd0 : beat_count + 4'd1;
+    end
 
-  assign taken      = |taken_pair;
+  always_ff @(posedge clk)
+    picked_beat <= lane_beat[granted_lane];
+
+  // A header that does not name the granted lane and buffer can only come
+  // from a fault. The request then goes out unresolved (reason digest) with
+  // no fingerprint, and its words are not taken.
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      header_bad <= 1'b0;
+    else if (picked_header)
+      header_bad <= picked_beat != {28'd0, granted_buffer, granted_lane};
+
+  // Request register. It loads with the last beat of a digest, or with an
+  // entry that needs none.
+  (* keep *) logic load_plain;
+
   assign load_plain = head_valid && !head_entry.hashed && !req_valid;
-  assign load       = taken || load_plain;
+  assign load       = picked_last || load_plain;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -386,10 +419,9 @@ module collector
       req_valid <= 1'b0;
 
   // The request fields follow the head while the register is empty, so
-  // their enable is a flop and neither the digest handshake nor req_ready
-  // reaches it. The register loads at most every second cycle. Eleven
-  // copies of the empty flag drive the 379 enables, one copy per field group,
-  // kept apart in synthesis so that no single net fans out to all of them.
+  // their enable is a flop and req_ready reaches none of them. Eleven copies
+  // of the empty flag drive the 379 enables, one copy per field group, kept
+  // apart in synthesis so that no single net fans out to all of them.
   localparam int OPEN_COPIES = 11;
   logic [OPEN_COPIES-1:0] request_open;
 
@@ -401,6 +433,10 @@ module collector
         request_open[k] <= !(load || (req_valid && !req_ready));
   end
 
+  logic digest_bad;
+
+  assign digest_bad = head_entry.hashed && header_bad;
+
   always_ff @(posedge clk) begin
     if (request_open[8]) begin
       req_seq   <= head_entry.seq;
@@ -409,25 +445,27 @@ module collector
     if (request_open[9])
       req_block <= head_entry.block;
     if (request_open[10]) begin
-      req_kind     <= head_entry.kind;
-      req_reason   <= head_entry.reason;
+      req_kind     <= digest_bad ? REQ_IMMEDIATE : head_entry.kind;
+      req_reason   <= digest_bad ? REASON_DIGEST : head_entry.reason;
       req_tenant   <= head_entry.tenant;
       req_epoch    <= head_entry.epoch;
       req_resync   <= head_entry.resync;
-      req_fp_valid <= head_entry.hashed;
+      req_fp_valid <= head_entry.hashed && !header_bad;
     end
   end
 
+  // The fingerprint is cleared while the register is empty and no grant is
+  // outstanding, and the eight words then shift in, bits 255:224 first.
+  logic [255:0] fp_shifted;
+
+  assign fp_shifted = {req_fp[223:0], picked_beat};
+
   for (genvar k = 0; k < 8; k++) begin : g_fp
-    logic [LANE_COUNT-1:0][31:0] slice;
-
-    for (genvar lane = 0; lane < LANE_COUNT; lane++) begin : g_slice
-      assign slice[lane] = digest[lane][32 * k +: 32];
-    end
-
     always_ff @(posedge clk)
-      if (request_open[k])
-        req_fp[32 * k +: 32] <= select_hashed[k] ? slice[select_lane[k]] : '0;
+      if (picked_word[k] && !header_bad)
+        req_fp[32 * k +: 32] <= fp_shifted[32 * k +: 32];
+      else if (request_open[k] && !awaiting)
+        req_fp[32 * k +: 32] <= '0;
   end
 
 endmodule

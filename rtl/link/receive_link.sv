@@ -43,9 +43,10 @@ module receive_link
   output logic [LANES-1:0][63:0]      rd_data,
   input  logic [LANES-1:0]            free_valid,
   input  logic [LANES-1:0]            free_buffer,
-  input  logic [LANES-1:0]            digest_valid,
-  output logic [LANES-1:0]            digest_ready,
-  input  logic [LANES-1:0][255:0]     digest,
+  output logic [LANES-1:0]            digest_grant,
+  output logic [LANES-1:0]            digest_grant_buffer,
+  input  logic [LANES-1:0]            digest_beat_valid,
+  input  logic [LANES-1:0][31:0]      digest_beat,
 
   // engine requests
   output logic                        req_valid,

@@ -45,9 +45,10 @@ module receive_logic
   output logic [LANES-1:0][63:0]      rd_data,
   input  logic [LANES-1:0]            free_valid,
   input  logic [LANES-1:0]            free_buffer,
-  input  logic [LANES-1:0]            digest_valid,
-  output logic [LANES-1:0]            digest_ready,
-  input  logic [LANES-1:0][255:0]     digest,
+  output logic [LANES-1:0]            digest_grant,
+  output logic [LANES-1:0]            digest_grant_buffer,
+  input  logic [LANES-1:0]            digest_beat_valid,
+  input  logic [LANES-1:0][31:0]      digest_beat,
 
   // engine requests
   output logic                        req_valid,
@@ -123,18 +124,21 @@ module receive_logic
     .link_failed   (rx_link_loss)
   );
 
-  // retrain count
-  logic aligned_last;
+  // retrain count, from a flop like every other event to the register block
+  logic aligned_last, retrain_done;
 
   always_ff @(posedge rx_clk or posedge rx_rst)
-    if (rx_rst)
+    if (rx_rst) begin
       aligned_last <= 1'b0;
-    else
+      retrain_done <= 1'b0;
+    end else begin
       aligned_last <= rx_aligned;
+      retrain_done <= rx_aligned && !aligned_last;
+    end
 
   always_comb begin
     rx_events = frame_events;
-    rx_events[EVENT_RETRAIN_DONE] = rx_aligned && !aligned_last;
+    rx_events[EVENT_RETRAIN_DONE] = retrain_done;
   end
 
   // staging
@@ -218,9 +222,10 @@ module receive_logic
     .start_ready    (start_ready),
     .start_buffer   (start_buffer),
     .start_pass     (start_pass),
-    .digest_valid   (digest_valid),
-    .digest_ready   (digest_ready),
-    .digest         (digest),
+    .digest_grant        (digest_grant),
+    .digest_grant_buffer (digest_grant_buffer),
+    .digest_beat_valid   (digest_beat_valid),
+    .digest_beat         (digest_beat),
     .drop_valid     (drop_valid),
     .drop_lane      (drop_lane),
     .drop_buffer    (drop_buffer),

@@ -40,18 +40,22 @@ module staging
   localparam int BUFFERS = 2 * LANE_COUNT;
 
   // core side: one toggle per buffer
-  logic [BUFFERS-1:0] free_toggle;
+  // A lane's free enters a register of its own first, because it comes from
+  // the hash region and may pass only one LUT on its way in.
+  logic [BUFFERS-1:0] free_toggle, freeing;
 
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
+      freeing     <= '0;
       free_toggle <= '0;
     end else begin
       for (int l = 0; l < LANE_COUNT; l++) begin
-        if (free_valid[l])
-          free_toggle[2*l + int'(free_buffer[l])] <= !free_toggle[2*l + int'(free_buffer[l])];
-        if (drop_valid && drop_lane == 3'(l) && !(free_valid[l] && free_buffer[l] == drop_buffer))
-          free_toggle[2*l + int'(drop_buffer)] <= !free_toggle[2*l + int'(drop_buffer)];
+        freeing[2*l]     <= free_valid[l] && !free_buffer[l];
+        freeing[2*l + 1] <= free_valid[l] && free_buffer[l];
       end
+      for (int b = 0; b < BUFFERS; b++)
+        if (freeing[b] || (drop_valid && drop_lane == 3'(b / 2) && drop_buffer == 1'(b % 2)))
+          free_toggle[b] <= !free_toggle[b];
     end
   end
 

@@ -1,5 +1,6 @@
 // Hash region against hashlib: eight lanes, each with a double-buffered staging RAM model,
-// random digest back-pressure, and pass-through starts for release frames.
+// digest grants held back at random, grants that name the wrong buffer, and pass-through starts
+// for release frames.
 `timescale 1ns / 1ps
 module hash_region_tb;
 
@@ -30,14 +31,21 @@ module hash_region_tb;
   logic [LANES-1:0][9:0]   rd_addr;
   logic [LANES-1:0][63:0]  rd_data;
   logic [LANES-1:0]        free_valid, free_buffer;
-  logic [LANES-1:0]        digest_valid, digest_ready = '0;
-  logic [LANES-1:0][255:0] digest;
+  logic [LANES-1:0]        digest_grant = '0, digest_grant_buffer = '0, digest_beat_valid;
+  logic [LANES-1:0][31:0]  digest_beat;
+  logic [LANES-1:0]        digest_valid;
 
   hash_region #(.PAYLOAD_BYTES(PAYLOAD_BYTES)) dut (
     .clk(clk), .rst(rst), .start_valid(start_valid), .start_ready(start_ready),
     .start_buffer(start_buffer), .start_pass(start_pass), .rd_addr(rd_addr), .rd_data(rd_data),
-    .free_valid(free_valid), .free_buffer(free_buffer), .digest_valid(digest_valid),
-    .digest_ready(digest_ready), .digest(digest));
+    .free_valid(free_valid), .free_buffer(free_buffer), .digest_grant(digest_grant),
+    .digest_grant_buffer(digest_grant_buffer), .digest_beat_valid(digest_beat_valid),
+    .digest_beat(digest_beat));
+
+  // The lane's own digest flag is watched only to count digests that had to wait.
+  for (genvar lane = 0; lane < LANES; lane++) begin : taps
+    assign digest_valid[lane] = dut.g_lane[lane].digest_valid;
+  end
 
   // chunks from the vector file
   logic [63:0]  chunk_words [CHUNKS][MAX_WORDS];
@@ -61,6 +69,12 @@ module hash_region_tb;
   bit          hold [LANES];
   int          hold_length [LANES];
   int          long_waits = 0;
+  bit          granted [LANES];
+  bit          wrong_grant [LANES];
+  int          beat_index [LANES];
+  longint      grant_after [LANES];
+  logic [255:0] assembled [LANES];
+  int          wrong_grants = 0;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : lanes
     logic [63:0] read_stage [READ_STAGES];
@@ -115,32 +129,69 @@ module hash_region_tb;
           end
         end
 
-        // digests
+        // the lane's digest waits for its grant
         if (digest_valid[lane] && !offered[lane]) begin
           offered[lane] = 1;
           valid_since[lane] = cycle;
         end
-        if (digest_valid[lane] && digest_ready[lane]) begin
-          offered[lane] = 0;
-          hold[lane] = ($urandom % 4) == 0;
-          hold_length[lane] = 40 + $urandom % 160;
-          if (expected[lane].size() == 0) check(0, $sformatf("lane %0d gives an unexpected digest", lane));
+
+        // beats: a header, then eight words on consecutive cycles, and only after a grant
+        digest_grant[lane] <= 1'b0;
+        if (digest_beat_valid[lane]) begin
+          if (!granted[lane]) check(0, $sformatf("lane %0d sends a beat without a grant", lane));
+          else if (beat_index[lane] == 0) begin
+            int buffer;
+            buffer = expected_buffer[lane].size() != 0 ? expected_buffer[lane][0] : -1;
+            check(digest_beat[lane] === {28'd0, buffer[0], 3'(lane)},
+                  $sformatf("lane %0d header %08x, want buffer %0d", lane, digest_beat[lane], buffer));
+            beat_index[lane] = 1;
+          end else begin
+            assembled[lane] = {assembled[lane][223:0], digest_beat[lane]};
+            if (wrong_grant[lane])
+              check(digest_beat[lane] === '0, $sformatf("lane %0d sends digest words to a grant of the wrong buffer", lane));
+            beat_index[lane]++;
+          end
+        end else if (granted[lane] && beat_index[lane] != 0) begin
+          check(0, $sformatf("lane %0d pauses after beat %0d", lane, beat_index[lane] - 1));
+          granted[lane] = 0;
+        end
+
+        if (granted[lane] && beat_index[lane] == 9) begin
+          granted[lane] = 0;
+          if (wrong_grant[lane]) begin
+            wrong_grant[lane] = 0;
+            wrong_grants++;
+            grant_after[lane] = cycle + $urandom % 4;
+          end else if (expected[lane].size() == 0) check(0, $sformatf("lane %0d gives an unexpected digest", lane));
           else begin
             int chunk;
             chunk = expected[lane].pop_front();
-            check(digest[lane] === chunk_digest[chunk],
-                  $sformatf("lane %0d chunk %0d: digest %064x, want %064x", lane, chunk, digest[lane],
+            void'(expected_buffer[lane].pop_front());
+            check(assembled[lane] === chunk_digest[chunk],
+                  $sformatf("lane %0d chunk %0d: digest %064x, want %064x", lane, chunk, assembled[lane],
                             chunk_digest[chunk]));
             if (cycle - start_cycle[chunk] > longest) longest = cycle - start_cycle[chunk];
-            if (cycle - valid_since[lane] > 70) long_waits++;
+            if (cycle - valid_since[lane] > 80) long_waits++;
+            offered[lane] = 0;
             finished++;
+            // Every fourth grant or so is held back for up to 200 cycles, longer than a block
+            // slot, so a lane with its next chunk running must hold before that chunk overwrites
+            // the digest.
+            hold[lane] = ($urandom % 4) == 0;
+            hold_length[lane] = 40 + $urandom % 160;
+            grant_after[lane] = cycle + (hold[lane] ? hold_length[lane] : $urandom % 4);
           end
         end
 
-        // Every fourth digest or so is left for up to 200 cycles, longer than a block slot, so a
-        // lane with its next chunk running must hold before that chunk overwrites the digest.
-        digest_ready[lane] <= !(hold[lane] && !(offered[lane] && cycle - valid_since[lane] >= hold_length[lane]))
-                              && ($urandom % 4) != 0;
+        // One grant in five names the other buffer, which the lane must answer with a header
+        // naming the buffer it holds, zero words, and the digest kept for the next grant.
+        if (!granted[lane] && expected[lane].size() != 0 && cycle >= grant_after[lane]) begin
+          granted[lane] = 1;
+          beat_index[lane] = 0;
+          wrong_grant[lane] = ($urandom % 5) == 0;
+          digest_grant[lane] <= 1'b1;
+          digest_grant_buffer[lane] <= 1'(expected_buffer[lane][0]) ^ wrong_grant[lane];
+        end
       end
     end
   end
@@ -153,6 +204,7 @@ module hash_region_tb;
     buffer_busy[lane][buffer] = 1;
     for (int n = 0; n < chunk_length[chunk]; n++) ram[lane][{buffer[0], 9'(n)}] = chunk_words[chunk][n];
     expected[lane].push_back(chunk);
+    expected_buffer[lane].push_back(buffer);
     pending_free[lane].push_back(buffer);
     start_cycle[chunk] = cycle;
     @(negedge clk);
@@ -174,9 +226,11 @@ module hash_region_tb;
       buffer_busy[lane] = '{0, 0};
       hold[lane] = lane % 2 == 1;
       hold_length[lane] = 40 + $urandom % 160;
+      grant_after[lane] = hold[lane] ? 100 * PAYLOAD_BYTES / 64 + 120 + hold_length[lane] : 0;
     end
     repeat (10) @(posedge clk);
     check(start_ready === '0, "start_ready is low during reset");
+    check(digest_beat_valid === '0, "digest_beat_valid is low during reset");
     @(negedge clk) rst = 1'b0;
 
     // every lane gets chunks in turn, two at a time where buffers allow
@@ -199,8 +253,10 @@ module hash_region_tb;
       check(pending_free[lane].size() == 0, $sformatf("lane %0d never freed %0d buffers", lane, pending_free[lane].size()));
     end
     check(long_waits > 0, "no digest waited longer than a block slot");
+    check(wrong_grants > 0, "no grant named the wrong buffer");
     $display("hash_region: longest start to digest %0d cycles for %0d-byte chunks", longest, PAYLOAD_BYTES);
-    $display("hash_region: %0d digests waited more than 70 cycles", long_waits);
+    $display("hash_region: %0d digests waited more than 80 cycles, %0d grants named the wrong buffer",
+             long_waits, wrong_grants);
     $display("hash_region: %0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -78,8 +78,8 @@ module mildew_top #(
   logic [LANES-1:0][9:0]    rd_addr;
   logic [LANES-1:0][63:0]   rd_data;
   logic [LANES-1:0]         free_valid, free_buffer;
-  logic [LANES-1:0]         digest_valid, digest_ready;
-  logic [LANES-1:0][255:0]  digest;
+  logic [LANES-1:0]         digest_grant, digest_grant_buffer, digest_beat_valid;
+  logic [LANES-1:0][31:0]   digest_beat;
   logic                     rx_aligned, rx_hold_off, rx_link_loss, core_link_loss, rx_clock_active;
   logic [4:0]               rx_events;
   logic [7:0]               epoch;
@@ -104,8 +104,9 @@ module mildew_top #(
     .next_seq(next_seq), .frame_accepted(frame_accepted), .lost_event(lost_event),
     .resync_event(resync_event), .link_loss_event(link_loss_event), .start_valid(start_valid),
     .start_ready(start_ready), .start_buffer(start_buffer), .start_pass(start_pass), .rd_addr(rd_addr),
-    .rd_data(rd_data), .free_valid(free_valid), .free_buffer(free_buffer), .digest_valid(digest_valid),
-    .digest_ready(digest_ready), .digest(digest), .req_valid(req_valid), .req_ready(req_ready),
+    .rd_data(rd_data), .free_valid(free_valid), .free_buffer(free_buffer), .digest_grant(digest_grant),
+    .digest_grant_buffer(digest_grant_buffer), .digest_beat_valid(digest_beat_valid),
+    .digest_beat(digest_beat), .req_valid(req_valid), .req_ready(req_ready),
     .req_kind(req_kind), .req_reason(req_reason), .req_seq(req_seq), .req_count(req_count),
     .req_block(req_block), .req_tenant(req_tenant), .req_epoch(req_epoch), .req_fp(req_fp),
     .req_fp_valid(req_fp_valid), .req_resync(req_resync));
@@ -113,8 +114,9 @@ module mildew_top #(
   hash_region #(.PAYLOAD_BYTES(PAYLOAD_BYTES)) hashes (
     .clk(core_clk), .rst(core_rst), .start_valid(start_valid), .start_ready(start_ready),
     .start_buffer(start_buffer), .start_pass(start_pass), .rd_addr(rd_addr), .rd_data(rd_data),
-    .free_valid(free_valid), .free_buffer(free_buffer), .digest_valid(digest_valid),
-    .digest_ready(digest_ready), .digest(digest));
+    .free_valid(free_valid), .free_buffer(free_buffer), .digest_grant(digest_grant),
+    .digest_grant_buffer(digest_grant_buffer), .digest_beat_valid(digest_beat_valid),
+    .digest_beat(digest_beat));
 
   // requests are taken with random back-pressure and logged
   always @(posedge core_clk) begin
