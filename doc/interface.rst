@@ -408,6 +408,10 @@ Result
    * - 6
      - ``full``
      - reserved and never produced, because a full bucket replaces a way
+   * - 7
+     - ``digest``
+     - the digest link answered with the wrong lane or buffer, which only a
+       fault can cause
 
 .. list-table:: Flags
    :header-rows: 1
@@ -806,6 +810,9 @@ frame's fingerprint is in words 0 to 3.
 Hash region (core)
 ~~~~~~~~~~~~~~~~~~
 
+The hash region has the same ports in both variants. Every output leaves a
+flop, and every input reaches the region's flops through one LUT at most.
+
 .. list-table::
    :header-rows: 1
 
@@ -842,17 +849,51 @@ Hash region (core)
      - out
      - ``[7:0]``
      - the buffer that ``free_valid`` releases
-   * - ``digest_valid``, ``digest_ready``
-     - out, in
+   * - ``digest_grant``
+     - in
      - ``[7:0]``
-     - lane ``l``'s digest is ready
-   * - ``digest``
+     - one-cycle pulse, the collector wants lane ``l``'s next digest
+   * - ``digest_grant_buffer``
+     - in
+     - ``[7:0]``
+     - the buffer whose digest the grant asks for, read with the grant
+   * - ``digest_beat_valid``
      - out
-     - ``[7:0][255:0]``
-     - in the fingerprint's bit order
+     - ``[7:0]``
+     - a beat of the digest link in this cycle
+   * - ``digest_beat``
+     - out
+     - ``[7:0][31:0]``
+     - the beat
 
-A lane takes starts in order and delivers digests in the same order. It may
-accept a second start before its first digest is taken.
+A lane takes starts in order, finishes its chunks in the same order and holds
+one finished digest at a time. It may accept a second start before its first
+digest has been sent. ``start_ready`` is a flop, high while the lane's start
+queue is empty and low while the region is in reset.
+
+The digest link of lane ``l`` carries one digest per grant in nine beats on
+consecutive cycles, with no back-pressure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Contents
+   * - 0
+     - header: bits 2:0 the lane, bit 3 the buffer of the digest, bits 31:4
+       zero
+   * - 1 to 8
+     - the digest, ``fp[255:224]`` in beat 1 to ``fp[31:0]`` in beat 8
+
+Beat 0 comes in the second cycle after the grant, or in the cycle after the
+lane's digest is finished, whichever is later. The collector has at most one
+grant outstanding in the whole region and gives the next one only after the
+ninth beat, so a grant never meets a burst in progress. A lane whose
+finished digest belongs to the other buffer than the one granted answers
+with a header naming the buffer it holds and eight zero words, and keeps its
+digest. That can only follow a fault, and the collector answers the request
+unresolved (see "Engine request"). A reset of the region ends a burst at
+once, and a grant given during the reset is lost.
 
 Engine request (core, collector to lookup engine)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -910,6 +951,15 @@ free entries. It does not depend on ``req_valid``.
 A descriptor of an older link epoch that reaches the collector after the
 engine has seen the new epoch becomes an immediate request (reason ``link``,
 ``fp_valid`` clear), and its staging buffer is freed without hashing.
+
+A hashed request whose digest header does not name the lane and buffer of
+its descriptor becomes an immediate request with reason ``digest``,
+``fp_valid`` clear and a zero fingerprint. It is counted with the other
+unresolved results, and the requests after it go on as usual.
+
+On the collector's side ``req_valid`` and every field leave flops, and
+``req_ready`` passes one LUT at most before the collector's flops. The
+collector loads its request register at most every second cycle.
 
 Result (core, lookup engine to result framer)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

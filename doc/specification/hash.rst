@@ -2,9 +2,10 @@ Hash specification
 ==================
 
 The hash region holds eight lanes, one behind each staging lane. A lane reads
-a chunk from one of its two staging buffers, fingerprints it and offers the
-256-bit digest to the collector. For a release frame it copies the
-fingerprint out of the buffer instead of hashing. Variant A's lane computes
+a chunk from one of its two staging buffers, fingerprints it and holds the
+256-bit digest until its digest sender has sent it to the collector. For a
+release frame it copies the fingerprint out of the buffer instead of
+hashing. Variant A's lane computes
 SHA-256 (FIPS 180-4) and variant B's lane BLAKE2s-256 (RFC 7693). Both have
 the ports of the hash region in the interface specification (*Interface of
 the fingerprint engine*, "Hash region"), so the rest of the design cannot
@@ -12,9 +13,57 @@ tell them apart except by their timing.
 
 Each variant has its own file defining the module ``hash_region``
 (``rtl/hash/hash_region_a.sv`` and ``rtl/hash/hash_region_b.sv``), and a
-build reads exactly one of them. Both take the parameter ``PAYLOAD_BYTES``
+build reads exactly one of them. Both put the same digest sender
+(``digest_sender``) beside each lane, so the region's ports and the digest
+link are the same in both images. Both take the parameter ``PAYLOAD_BYTES``
 (a multiple of 64 from 64 to 4,096, default 4,096), which short test frames
 lower.
+
+
+Digest sender
+-------------
+
+Each lane has a digest sender, the same module in both variants, which
+answers the collector's grants on the lane's digest link (interface
+specification, "Hash region"). A grant is registered together with its
+buffer. Once the lane offers a finished digest (``digest_valid``), the
+sender sends the header with the lane's number and the digest's buffer
+(``digest_buffer``), then the eight words. It takes them from the top 64
+bits of the lane's digest register, which shifts up by 64 bits on the
+sender's ``digest_shift`` after every second word, through the path that a
+release already uses to shift the fingerprint in. The sender raises
+``digest_ready`` for one cycle while it loads the last word, so the lane
+clears ``digest_valid`` as that word leaves. The digest register is not read again by the lane after
+the digest is finished, so the shifting costs nothing but the enables.
+
+Every grant is answered. If the finished digest belongs to the other buffer
+than the one granted, the sender sends the header with the buffer it holds
+and eight zero words, does not shift, and leaves the digest in the lane for
+a later grant. The collector sees the mismatch in the header. Neither lane
+can produce it by itself, because both finish chunks in start order and
+hold one digest at a time.
+
+.. list-table:: Digest link timing, in core cycles
+   :header-rows: 1
+
+   * - From
+     - To
+     - Cycles
+   * - ``digest_grant`` high
+     - beat 0 leaves, digest already finished
+     - 2
+   * - ``digest_valid`` rises, grant already outstanding
+     - beat 0 leaves
+     - 1
+   * - beat 0
+     - beat 8
+     - 8
+   * - beat 8
+     - ``digest_valid`` low in the lane
+     - 0
+
+The sender and the lane are reset together, and the sender then drops a
+grant it holds and ends any burst at once.
 
 
 SHA-256 lane
@@ -79,9 +128,14 @@ left of column 38) and a lane up to 85 columns away start at a flop. A word
 therefore reaches the lane's logic three cycles after its address is
 decided. The lane decides the first address of a block in cycle 64 of the
 slot before, and so it moves on to the next block, or to a queued chunk, in
-cycle 63 instead of at the end of the slot. The word then goes through two
-LUTs, the half select and the schedule window's select, into the window.
-We tried a register for the word at the lane's input as well. It made
+cycle 63 instead of at the end of the slot. The word then goes through one
+LUT, the half select, into a register of its own. The window's newest word
+is kept in two registers, that one and one for a computed or padding word,
+and a flop chosen with them picks between the two where the word is read
+(the ``K + W`` adder and the shift into the window). So the path from the
+staging RAM's output register has one LUT, as every port between blocks
+must, and no cycle is added. We tried a register for the word at the lane's
+input as well. It made
 variant B's region slower and harder to route, and variant A's no faster
 (section "Staging read port registered" of the run records *Out-of-context
 runs of the SHA-256 lane and the variant A hash region* and *Out-of-context
@@ -161,8 +215,8 @@ all words, the routing of that one net took 2 to 4 ns of the cycle.
 Chunks, digests and stalls
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``start_ready`` is high while the lane's one-entry start queue is empty, so a
-lane accepts a second start while it hashes the first, and a third once the
+``start_ready`` is a flop, high while the lane's one-entry start queue is
+empty, so a lane accepts a second start while it hashes the first, and a third once the
 second has begun. A start that is in the queue by cycle 63 of the running
 chunk's padding block slot begins in the next slot, with no gap. A later one
 waits until the lane has stopped after the padding block's feed-forward. An
@@ -173,16 +227,16 @@ The digest is the chaining value itself, ``{H0, ..., H7}`` with ``H0`` in
 bits 255:224, which is the fingerprint's bit order. ``digest_valid`` rises
 the cycle after the padding block's feed-forward. The next chunk's first
 block runs meanwhile, and its feed-forward, 66 cycles later, would overwrite
-the chaining value. If the digest has not been taken by then, the whole lane
+the chaining value. If the digest has not been sent by then, the whole lane
 holds in cycle 64 of the first block's slot, four cycles before that
-feed-forward, until ``digest_ready`` is seen. The hold is decided one cycle
+feed-forward, until the sender's ``digest_ready`` is seen. The hold is decided one cycle
 ahead from registered signals. The staging reads do not stop with the lane,
 so the hold has to fall where no word is on its way. In cycle 64 the block's
 last word has arrived, and the address being held is the next block's first,
 which is the word the lane takes three cycles after it moves on.
 
 A release start (``start_pass``) waits until the lane is idle and its last
-digest has been taken. The lane then reads buffer words 0 to 3 into the
+digest has been sent. The lane then reads buffer words 0 to 3 into the
 chaining value and raises ``digest_valid`` without hashing.
 
 ``free_valid`` pulses once per start, after the lane has taken the last
@@ -194,7 +248,8 @@ Reset
 
 ``rst`` clears the start queue, the slot sequencing, ``digest_valid`` and the
 pending release pulse, so a chunk in progress is dropped without a digest or
-a ``free_valid``. ``start_ready`` is low while ``rst`` is high. The state,
+a ``free_valid``. ``start_ready`` is low from the first clock edge with
+``rst`` high until the first edge after it. The state,
 message and chaining registers are not reset, because nothing reads them
 before they are loaded.
 
@@ -467,7 +522,7 @@ The last block's feed-forward half writes the digest, byte-swapped into the
 fingerprint's byte order, into a separate digest register and frees the
 slot. If that register is still full when a second
 chunk finishes, the whole pipeline holds until the first digest has been
-taken. The hold is decided a cycle ahead. The loader keeps running during a
+sent. The hold is decided a cycle ahead. The loader keeps running during a
 hold, because it never writes a block that the pipeline is reading.
 
 ``free_valid`` pulses when the last block of a chunk has been loaded,
@@ -475,7 +530,7 @@ hold, because it never writes a block that the pipeline is reading.
 is loaded whole before it enters.
 
 A release start waits until both slots are free, the loader is idle and the
-last digest has been taken. It then copies buffer words 0 to 3 into the
+last digest has been sent. It then copies buffer words 0 to 3 into the
 digest register, as the SHA-256 lane does.
 
 Reset
@@ -483,8 +538,8 @@ Reset
 
 ``rst`` clears the slots, the start queue, the loader, the pipeline's valid
 flags, the hold and ``digest_valid``, so a chunk in progress is dropped
-without a digest or a ``free_valid``. ``start_ready`` is low while ``rst``
-is high. The block RAMs take the word of zeros at address 64 in every reset
+without a digest or a ``free_valid``. ``start_ready`` is low from the first
+clock edge with ``rst`` high until the first edge after it. The block RAMs take the word of zeros at address 64 in every reset
 cycle. The state, chaining and message registers are not reset.
 
 Cycle counts

@@ -303,7 +303,9 @@ harmless because the next request is at least a header away.
 The busy flags live on the rx side. A buffer is given back by the core side
 flipping that buffer's toggle, either when its hash lane pulses
 ``free_valid`` or when the collector drops a descriptor of an older epoch.
-Each toggle crosses through its own ``cdc_sync``, and the rx side clears a
+A lane's ``free_valid`` comes from the hash region, so it is registered
+per buffer before it reaches the toggle, which gives the buffer back one core
+cycle later than the pulse. Each toggle crosses through its own ``cdc_sync``, and the rx side clears a
 busy flag when it sees the toggle change. The allocation state and the
 toggles are reset only with the core. An rx reset only gives back the buffer
 of a frame that was open when it came.
@@ -389,38 +391,107 @@ Requests
      - immediate, reason ``link``
 
 A started lane and every request, hashed or not, take one entry in a 32-entry
-queue in sequence order. The two oldest entries are prefetched into
-registers, and the oldest is loaded into the request register when that
-register is empty and, for a hashed entry, when its digest is taken. The
+queue in sequence order. A hashed entry keeps its lane and buffer. The two
+oldest entries are prefetched into registers. An entry that needs no digest
+is loaded into the request register as soon as that register is empty. A
+hashed entry at the head first fetches its digest over the digest link. The
 register loads only while it is empty, so the collector offers the engine at
 most one request every two core cycles, the same rate as its intake. The
 request fields follow the oldest entry while the register is empty, so their
-enable is the register's own valid flop.
-
-A hashed entry takes the digest of its own lane with ``digest_ready``, which
-is a flop. It is raised a cycle ahead for the lane of the entry that will be
-the oldest in the next cycle, and only if that entry is already in one of
-the two head registers and the request register will be empty then. A digest
-offered under it is therefore always taken, straight into the request
-register. For example, when entry 5 (lane 3) is loaded, the head moves to
-entry 6 (lane 4) a cycle later, and ``digest_ready[4]`` rises in the cycle
-after the engine takes request 5. A digest that is already waiting then goes
-out as the next request in the cycle after that. An entry that reaches an
-empty head register from the queue waits one cycle before its lane sees
-``digest_ready``. Lanes deliver digests in start order, and every entry ahead
-of a waiting one belongs to a lane that was started earlier, so the queue
-never waits on itself. A full queue stops the intake, and the descriptor FIFO
-then fills.
+enable is a flop and ``req_ready`` reaches none of them. A full queue stops
+the intake, and the descriptor FIFO then fills.
 
 A start goes into a register of its lane, which drives ``start_valid``, and
 the descriptor is consumed in the same cycle. The lane sees the start one
 core cycle after the descriptor is consumed and takes it when its
-``start_ready`` is high. A second start for a lane whose register is still
-full holds the intake, which only delays younger descriptors. A hashed
+``start_ready`` flop is high. A second start for a lane whose register is
+still full holds the intake, which only delays younger descriptors. A hashed
 request keeps the epoch of its descriptor. If the link is lost while it
 waits, the engine sees the older epoch and answers it ``link``.
 
-.. list-table:: Collector handshakes with other blocks
+Digest link
+~~~~~~~~~~~
+
+The collector grants a lane only for the entry at the head, only while the
+request register is empty, and only when no other grant is outstanding. A
+lane finishes its chunks in start order and the head is the oldest request,
+so the granted lane's next digest is the one that the head needs. Digests
+therefore arrive in sequence order without a reorder store, and a lane that
+is slow holds up only the requests behind its own. The grant is a one-cycle
+pulse on ``digest_grant[l]`` with the entry's buffer on
+``digest_grant_buffer[l]``, and the lane answers with nine beats (interface
+specification, "Hash region").
+
+Each lane's beat enters a register of its own in the collector, so the link
+has no logic between the lane's flops and the collector's. In the next cycle
+the granted lane's register is picked. The header is compared with the
+entry's lane and buffer, and the eight words are shifted into ``req_fp``
+from the bottom, so that beat 1 ends in bits 255:224. The ninth beat loads
+the request register, and the head moves on in the next cycle. A header that
+does not match loads the request as immediate with reason ``digest``, a zero
+fingerprint and ``fp_valid`` clear, and the eight words are ignored. Only a
+fault can cause it, for example a lost start. The next request is handled as
+usual, and a lane that is out of step then answers each of its grants the
+same way until a core reset.
+
+For a digest that is already finished when its entry reaches the head, the
+steps are as follows, counted from the cycle in which the grant is decided:
+
+.. list-table:: One digest on the link
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - grant decided
+   * - 1
+     - ``digest_grant[l]`` high
+   * - 3
+     - beat 0 (header) leaves the lane
+   * - 4, 5
+     - beat 0 in the lane's register, then picked and checked
+   * - 11
+     - beat 8 leaves the lane
+   * - 13
+     - beat 8 shifted in, request register loads
+   * - 14
+     - ``req_valid`` high, taken if ``req_ready`` is high
+   * - 15
+     - next grant decided
+
+Eight digests that are finished together therefore drain in 8 x 15 = 120
+core cycles, 1.33 us at 90 MHz, when the engine takes every request in its
+first cycle. Chunks at line rate come 413 core cycles apart, so the link is
+busy for less than a third of that time. The usual write waits at the head
+with its grant outstanding while the lane hashes. Its beat 0 then leaves in
+the cycle after the digest is finished, and the request is valid 12 cycles
+after the digest, against one cycle with the earlier 256-bit port. The 11
+extra cycles (0.12 us) go into the latency budget.
+
+Stalled result port
+~~~~~~~~~~~~~~~~~~~
+
+Take chunks n to n + 7 with n in lane 3, so that lanes 3 to 7 and 0 to 2
+hold them, and the result port stalled until every lane holds its digest
+(design review W2). The engine stops taking requests, the request register
+holds n - 1, and the head entry is n. No grant goes out while the register
+is full, and every lane with a finished digest holds (the SHA-256 lane in
+cycle 64 of its next chunk's first block, the BLAKE2s pipeline as a whole).
+When the engine takes n - 1, the collector grants lane 3 and request n is
+valid 14 cycles later. Lanes 4, 5 and so on follow, one every 15 cycles, so
+n to n + 7 reach the engine in order within about 120 cycles. If the digest
+of n is the last to finish, the other lanes hold until it is, because no
+digest moves ahead of the head. That cannot deadlock, because a lane's
+digest depends only on chunks that are older than every entry waiting on
+it.
+
+Handshakes with other blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal between the collector and the hash region or the engine leaves
+a flop and reaches a flop through one LUT at most, counting both sides.
+
+.. list-table:: Collector ports to other blocks
    :header-rows: 1
 
    * - Signal
@@ -430,30 +501,20 @@ waits, the engine sees the older epoch and answers it ``link``.
      - a flop per lane
      -
    * - ``start_ready``
-     - the lane
-     - that lane's ``start_valid`` flop only
-   * - ``digest_ready``
-     - a flop per lane
+     - a flop of the lane
+     - that lane's ``start_valid`` flop only, with the set term a kept net
+   * - ``digest_grant``, ``digest_grant_buffer``
+     - flops
      -
-   * - ``digest_valid``, ``digest``
-     - the lane
-     - the request register's valid flop, the head and ``digest_ready``
-       (``digest_valid``), the request register (``digest``)
+   * - ``digest_beat_valid``, ``digest_beat``
+     - flops of the lane's digest sender
+     - a register per lane, with no logic before it
    * - ``req_valid`` and the request fields
      - flops
      -
    * - ``req_ready``
-     - the engine
-     - the flops of ``req_valid``, its copies and ``digest_ready`` only
-
-Compared with a collector that starts lanes and takes digests in the cycle of
-the decision, the start reaches a lane one core cycle later, and requests
-that follow each other leave at most every second cycle instead of every
-cycle. A request whose entry waits at the head leaves in the same cycle as
-before. That is the usual case for a write, because its entry is queued
-when the lane starts and its digest comes a chunk's hashing time later
-(4,295 core cycles in A). A hashed request whose digest is already valid
-when its entry reaches an empty head leaves one cycle later than before.
+     - the engine's flop
+     - the flops of ``req_valid`` and of its 11 copies only
 
 
 Link loss, epochs and resets
@@ -488,7 +549,7 @@ the rx copy is always settled when it is used.
      - none
 
 No port takes a transfer while the logic behind it is in reset. The
-collector's ``desc_ready`` and ``digest_ready`` are low during a core reset,
+collector's ``desc_ready`` is low and it gives no grant during a core reset,
 the descriptor FIFO holds both sides not ready until both have left reset,
 and the deframer writes no descriptor while the rx domain is in reset. In the
 first cycle after a reset every port works normally.
