@@ -48,10 +48,7 @@ module mildew_top
   logic       engine_rst;
   /* verilator lint_on SYNCASYNCNET */
 
-  // The collector's own reset waits for its port on the receiver.
-  /* verilator lint_off UNUSEDSIGNAL */
   logic       collector_rst;
-  /* verilator lint_on UNUSEDSIGNAL */
 
   clock_reset clock_reset (
     .clk_25m              (clk_25m),
@@ -117,6 +114,7 @@ module mildew_top
     .rx_events       (rx_events),
     .core_clk        (core_clk),
     .core_rst        (receiver_core_rst),
+    .collector_rst   (collector_rst),
     .core_link_loss  (core_link_loss),
     .rx_clock_active (rx_clock_active),
     .epoch           (epoch),

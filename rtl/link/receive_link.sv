@@ -25,6 +25,7 @@ module receive_link
   // core domain
   input  logic                        core_clk,
   input  logic                        core_rst,
+  input  logic                        collector_rst,
   output logic                        core_link_loss,
   output logic                        rx_clock_active,
   output logic [7:0]                  epoch,

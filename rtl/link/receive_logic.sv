@@ -27,6 +27,7 @@ module receive_logic
   // core domain
   input  logic                        core_clk,
   input  logic                        core_rst,
+  input  logic                        collector_rst,
   output logic                        core_link_loss,
   output logic                        rx_clock_active,
   output logic [7:0]                  epoch,
@@ -213,7 +214,7 @@ module receive_logic
   // requests
   collector requests (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (collector_rst),
     .epoch          (epoch),
     .desc_valid     (desc_read_valid),
     .desc_ready     (desc_read_ready),

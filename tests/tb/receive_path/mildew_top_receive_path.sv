@@ -100,6 +100,7 @@ module mildew_top #(
     .rx_clk_pin(rx_clk), .rx_data_pin(rx_data), .rx_clk(rx_clk_divided), .rx_rst(rx_rst),
     .rx_core_rst(rx_core_rst), .rx_aligned(rx_aligned), .rx_hold_off(rx_hold_off),
     .rx_link_loss(rx_link_loss), .rx_events(rx_events), .core_clk(core_clk), .core_rst(core_rst),
+    .collector_rst(core_rst),
     .core_link_loss(core_link_loss), .rx_clock_active(rx_clock_active), .epoch(epoch),
     .next_seq(next_seq), .frame_accepted(frame_accepted), .lost_event(lost_event),
     .resync_event(resync_event), .link_loss_event(link_loss_event), .start_valid(start_valid),
