@@ -564,11 +564,23 @@ module blake2s_lane #(
     end
   end
 
+  // A release shifts in pass cycles 3 to 6. That is registered a cycle
+  // ahead, one copy per word, so the sender's digest_shift meets only flops
+  // in the enable of each word.
+  logic [7:0] pass_shift;
+
+  for (genvar w = 0; w < 8; w++) begin : g_pass_shift
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) pass_shift[w] <= 1'b0;
+      else pass_shift[w] <= passing && pass_count != 3'd0 && pass_count != 3'd1 && pass_count != 3'd6;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int w = 0; w < 8; w++) begin
       if (finish_copy[w] && advance) begin
         digest[255-32*w -: 32] <= byte_swap(s2_h[w]);
-      end else if ((passing && pass_count >= 3'd3) || digest_shift) begin
+      end else if (pass_shift[w] || digest_shift) begin
         digest[255-32*w -: 32] <= w < 6 ? digest[191-32*w -: 32]
                                          : (w == 6 ? staging_word[63:32] : staging_word[31:0]);
       end

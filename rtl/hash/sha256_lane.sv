@@ -535,11 +535,21 @@ module sha256_lane #(
 
   // chaining value, shifted in from staging for a release and shifted out to
   // the digest sender
+  // A release shifts in slot cycles 3 to 6. That is registered a cycle ahead,
+  // one copy per word, so the sender's digest_shift meets only flops in the
+  // enable of each word.
+  logic [7:0] pass_shift;
+
   for (genvar w = 0; w < 8; w++) begin : g_chain
+    (* keep *) always_ff @(posedge clk) begin
+      if (rst) pass_shift[w] <= 1'b0;
+      else pass_shift[w] <= passing && slot_cycle[6:3] == 4'd0 && slot_cycle[2] != slot_cycle[1];
+    end
+
     always_ff @(posedge clk) begin
       if (step[16 + w / 2] && word_feed[w]) begin
         chain[255-32*w -: 32] <= sum[w];
-      end else if ((passing && slot_cycle >= 7'd3) || digest_shift) begin
+      end else if (pass_shift[w] || digest_shift) begin
         if (w < 6) chain[255-32*w -: 32] <= chain[191-32*w -: 32];
         else chain[255-32*w -: 32] <= w == 6 ? staging_word[63:32] : staging_word[31:0];
       end
