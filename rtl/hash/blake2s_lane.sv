@@ -567,12 +567,12 @@ module blake2s_lane #(
   // A release shifts in pass cycles 3 to 6. That is registered a cycle
   // ahead, one copy per word, so the sender's digest_shift meets only flops
   // in the enable of each word.
+  // The copies have no reset, because they only move data.
   logic [7:0] pass_shift;
 
   for (genvar w = 0; w < 8; w++) begin : g_pass_shift
     (* keep *) always_ff @(posedge clk) begin
-      if (rst) pass_shift[w] <= 1'b0;
-      else pass_shift[w] <= passing && pass_count != 3'd0 && pass_count != 3'd1 && pass_count != 3'd6;
+      pass_shift[w] <= passing && pass_count != 3'd0 && pass_count != 3'd1 && pass_count != 3'd6;
     end
   end
 

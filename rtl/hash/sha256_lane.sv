@@ -538,12 +538,12 @@ module sha256_lane #(
   // A release shifts in slot cycles 3 to 6. That is registered a cycle ahead,
   // one copy per word, so the sender's digest_shift meets only flops in the
   // enable of each word.
+  // The copies have no reset, because they only move data.
   logic [7:0] pass_shift;
 
   for (genvar w = 0; w < 8; w++) begin : g_chain
     (* keep *) always_ff @(posedge clk) begin
-      if (rst) pass_shift[w] <= 1'b0;
-      else pass_shift[w] <= passing && slot_cycle[6:3] == 4'd0 && slot_cycle[2] != slot_cycle[1];
+      pass_shift[w] <= passing && slot_cycle[6:3] == 4'd0 && slot_cycle[2] != slot_cycle[1];
     end
 
     always_ff @(posedge clk) begin

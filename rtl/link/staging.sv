@@ -109,6 +109,13 @@ module staging
       abort  <= alloc_abort;
     end
 
+  // The rx reset only ends the open frame here, so it is taken into a flop
+  // first, which keeps the reset stage's path to one LUT.
+  logic rx_reset_seen;
+
+  always_ff @(posedge rx_clk)
+    rx_reset_seen <= rx_rst;
+
   // A core reset clears the toggles on both sides. A change still in the
   // synchronizer as it ends can only free a buffer that is free already.
   always_ff @(posedge rx_clk or posedge alloc_rst) begin
@@ -133,9 +140,9 @@ module staging
         turn        <= turn + 1'b1;
       end
 
-      if (open && (commit || abort || rx_rst))
+      if (open && (commit || abort || rx_reset_seen))
         open <= 1'b0;
-      if (open && (abort || rx_rst) && !commit)
+      if (open && (abort || rx_reset_seen) && !commit)
         busy[2*open_lane + int'(open_buffer)] <= 1'b0;
     end
   end
@@ -163,7 +170,7 @@ module staging
 
   always_ff @(posedge rx_clk) begin
     for (int l = 0; l < LANE_COUNT; l++)
-      write_lane[l] <= stage_write && open && !rx_rst && open_lane == 3'(l);
+      write_lane[l] <= stage_write && open && !rx_reset_seen && open_lane == 3'(l);
     write_address <= {open_buffer, stage_index};
     write_data    <= stage_data;
   end
