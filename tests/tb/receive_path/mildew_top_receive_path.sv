@@ -73,12 +73,6 @@ module mildew_top #(
   reset_sync rx_reset (.clk(rx_clk_divided), .rst_in(power_on_rst), .rst_out(rx_rst));
   reset_sync rx_core_reset (.clk(rx_clk_divided), .rst_in(core_rst), .rst_out(rx_core_rst));
 
-  // the names under which the testbench watches each domain's reset in mildew_top
-  logic receiver_rx_rst, framer_tx_rst, engine_rst;
-  assign receiver_rx_rst = rx_rst;
-  assign framer_tx_rst   = tx_rst;
-  assign engine_rst      = core_rst;
-
   // receive link and hash region
   logic [LANES-1:0]         start_valid, start_ready, start_buffer, start_pass;
   logic [LANES-1:0][9:0]    rd_addr;
