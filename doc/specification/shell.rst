@@ -304,12 +304,14 @@ The blocks of one domain leave reset on the same edge, but no port relies
 on it, because a stage whose release route runs late moves its block by a
 cycle. Every valid is a flop that the sender's reset clears, and every ready
 a flop that the receiver's reset clears, so a transfer waits for the later
-of the two blocks. Two ports act without a ready, and for each the order
+of the two blocks. Three ports act without a ready, and for each the order
 follows from the protocol:
 
 - The collector grants a lane its digest only for a buffer that the lane has
   taken on the start port. The lane took that start after it left reset, so
   it is out of reset when the grant comes.
+- A lane frees a staging buffer, and reads it, only after it took that
+  buffer's start, which the receiver's core side gave after it left reset.
 - The SDRAM controller answers only commands that the engine gave, and the
   engine gives them only after it has left reset and seen ``sdram_ready``.
 
