@@ -57,6 +57,11 @@ def parameter_int(cell, name):
 
 def ports_of(cell):
     """Sequential port groups of a cell: (clock port, input pattern, output pattern)."""
+    mode = str(cell.get("parameters", {}).get("MODE", ""))
+    if cell["type"] in ("IOLOGIC", "SIOLOGIC") and ("IREG" in mode or "IDDR" in mode):
+        # An I/O cell with an input register or input gearing captures its pad (PADDI, or DI through the
+        # input delay), and the registered value leaves on INFF or RXDATA in the cell's own clock domain.
+        return [("CLK", r"TXDATA\d|TSDATA\d|CE|LSR|MOVE|LOADN|DIRECTION|PADDI|DI", r"RXDATA\d|CFLAG|INFF")]
     if cell["type"] == "DP16KD" and 36 in (parameter_int(cell, "DATA_WIDTH_A"), parameter_int(cell, "DATA_WIDTH_B")):
         # In the 36-bit mode port A only writes, with both data-in halves, and port B only reads, with both
         # data-out halves.

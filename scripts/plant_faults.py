@@ -102,11 +102,73 @@ def draw(args):
         print(f"plant_faults: drew {next_id}: {path}: {name}: {anchor}")
         next_id += 1
     if not args.dry_run:
-        TABLE.parent.mkdir(parents=True, exist_ok=True)
-        with TABLE.open("w", newline="") as handle:
-            writer = csv.DictWriter(handle, fieldnames=FIELDS, lineterminator="\n")
-            writer.writeheader()
-            writer.writerows(rows)
+        write_table(rows)
+
+
+def write_table(rows):
+    TABLE.parent.mkdir(parents=True, exist_ok=True)
+    with TABLE.open("w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=FIELDS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def find_line(root, row):
+    """Index and text of a row's anchor line in the tree at root, or an error message."""
+    path = Path(root) / row["file"]
+    if not path.is_file():
+        return None, f"row {row['id']}: {row['file']} is missing"
+    lines = path.read_text().split("\n")
+    count = 0
+    for index, line in enumerate(lines):
+        if line.strip() == row["anchor"]:
+            count += 1
+            if count == int(row["occurrence"]):
+                if row["operator"] != "drop_assignment" and row["original"] not in line:
+                    return None, f"row {row['id']}: '{row['original']}' is not in its line"
+                return (index, lines), None
+    return None, (f"row {row['id']}: anchor line not found in {row['file']}; if the line was renamed, moved "
+                  "or rewritten, move the row with 'plant_faults.py follow'")
+
+
+def check(args):
+    """Every row that is judged can still be planted in the tree."""
+    problems = []
+    rows = read_table()
+    for row in rows:
+        if row["note"].startswith("equivalent"):
+            continue
+        _, problem = find_line(args.root, row)
+        if problem:
+            problems.append(problem)
+    for problem in problems:
+        print(f"plant_faults: {problem}")
+    print(f"plant_faults: {len(rows)} rows, {len(problems)} that cannot be planted")
+    sys.exit(1 if problems else 0)
+
+
+def follow(args):
+    """Move a row to the new text or place of its line, with the same operator on the same code."""
+    rows = read_table()
+    row = next((r for r in rows if r["id"] == args.id), None)
+    if row is None:
+        sys.exit(f"plant_faults: no row {args.id}")
+    lines = Path(args.file).read_text().splitlines()
+    matching = [line for line in lines if line.strip() == args.anchor.strip()]
+    if len(matching) < args.occurrence:
+        sys.exit(f"plant_faults: {args.file} has {len(matching)} lines '{args.anchor.strip()}'")
+    found = [candidate for candidate in candidates(args.file)
+             if candidate[0] == args.anchor.strip() and candidate[1] == args.occurrence
+             and candidate[2] == row["operator"]]
+    if not found:
+        sys.exit(f"plant_faults: operator {row['operator']} does not apply to that line, so the fault cannot "
+                 "follow it; the row stays as it is")
+    anchor, occurrence, _, original, replacement = found[0]
+    print(f"plant_faults: row {row['id']} follows its line from {row['file']}: {row['anchor']} "
+          f"to {args.file}: {anchor} ({original} -> {replacement})")
+    row.update({"file": args.file, "anchor": anchor, "occurrence": str(occurrence), "original": original,
+                "replacement": replacement})
+    write_table(rows)
 
 
 def apply(args):
@@ -114,29 +176,19 @@ def apply(args):
     if row is None:
         sys.exit(f"plant_faults: no row {args.id}")
     path = Path(args.root) / row["file"]
-    if not path.is_file():
-        sys.exit(f"plant_faults: row {args.id}: {row['file']} is missing")
-    lines = path.read_text().split("\n")
-    count = 0
-    for index, line in enumerate(lines):
-        if line.strip() != row["anchor"]:
-            continue
-        count += 1
-        if count != int(row["occurrence"]):
-            continue
-        if row["operator"] == "drop_assignment":
-            # an empty statement keeps an unbraced if or case arm legal
-            indent = line[:len(line) - len(line.lstrip())]
-            lines[index] = "" if line.lstrip().startswith("assign") else indent + ";"
-        elif row["original"] not in line:
-            sys.exit(f"plant_faults: row {args.id}: '{row['original']}' not in its line")
-        else:
-            lines[index] = line.replace(row["original"], row["replacement"], 1)
-        path.write_text("\n".join(lines))
-        print(f"plant_faults: row {args.id} planted in {row['file']} line {index + 1}")
-        return
-    sys.exit(f"plant_faults: row {args.id}: anchor line not found in {row['file']}; "
-             "update the row to the line's new text")
+    found, problem = find_line(args.root, row)
+    if problem:
+        sys.exit(f"plant_faults: {problem}")
+    index, lines = found
+    line = lines[index]
+    if row["operator"] == "drop_assignment":
+        # an empty statement keeps an unbraced if or case arm legal
+        indent = line[:len(line) - len(line.lstrip())]
+        lines[index] = "" if line.lstrip().startswith("assign") else indent + ";"
+    else:
+        lines[index] = line.replace(row["original"], row["replacement"], 1)
+    path.write_text("\n".join(lines))
+    print(f"plant_faults: row {args.id} planted in {row['file']} line {index + 1}")
 
 
 def main():
@@ -151,8 +203,15 @@ def main():
     applying = commands.add_parser("apply", help="plant one row in a copy of the tree")
     applying.add_argument("--root", required=True)
     applying.add_argument("id")
+    checking = commands.add_parser("check", help="fail unless every judged row can be planted")
+    checking.add_argument("--root", default=".")
+    following = commands.add_parser("follow", help="move a row to its line's new text or file")
+    following.add_argument("id")
+    following.add_argument("file", help="file that now holds the line, relative to the top of the tree")
+    following.add_argument("anchor", help="the line's new text")
+    following.add_argument("--occurrence", type=int, default=1, help="which line of that text, from the top")
     args = parser.parse_args()
-    draw(args) if args.command == "draw" else apply(args)
+    {"draw": draw, "apply": apply, "check": check, "follow": follow}[args.command](args)
 
 
 if __name__ == "__main__":

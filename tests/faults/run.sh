@@ -10,6 +10,12 @@ if [[ ! -s $table ]]; then
     exit 1
 fi
 
+# a row whose line was renamed, moved or rewritten must be moved with it before anything runs
+if ! python3 scripts/plant_faults.py check; then
+    echo "faults: 0 caught, the table does not match the tree"
+    exit 1
+fi
+
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
@@ -17,6 +23,9 @@ trap 'rm -rf "$work"' EXIT
 # the working tree changes.
 revision=$(git rev-parse HEAD)
 echo "faults: planting into copies of $revision"
+
+# The clean and planted runs go side by side, so each Verilator build gets a few cores of its own.
+export JOBS=${JOBS:-4}
 
 copy_tree() {
     mkdir -p "$1/build"
@@ -29,12 +38,24 @@ row = next(r for r in csv.DictReader(open(sys.argv[1])) if r["id"] == sys.argv[2
 print(row[sys.argv[3]])' "$table" "$1" "$2"
 }
 
-ids=$(python3 -c 'import csv, sys; print(" ".join(r["id"] for r in csv.DictReader(open(sys.argv[1]))))' "$table")
-declare -A baseline=()
-checks=0
-caught=0
-missed=0
+# a check, run in a fresh copy, leaves its exit code beside its log
+run_in_copy() {
+    local name=$1 check=$2 id=${3:-}
+    local copy=$work/$name
+    copy_tree "$copy"
+    if [[ -n $id ]] && ! python3 scripts/plant_faults.py apply --root "$copy" "$id" > "$copy.plant" 2>&1; then
+        echo plant > "$copy.status"
+        return
+    fi
+    (cd "$copy" && eval "$check") > "$copy.log" 2>&1
+    echo $? > "$copy.status"
+    rm -rf "$copy"
+}
 
+ids=$(python3 -c 'import csv, sys; print(" ".join(r["id"] for r in csv.DictReader(open(sys.argv[1]))))' "$table")
+declare -A check_number=()
+judged=()
+checks=0
 for id in $ids; do
     check=$(field "$id" check)
     note=$(field "$id" note)
@@ -44,44 +65,43 @@ for id in $ids; do
         echo "fault $id: listed as $note"
         continue
     fi
+    judged+=("$id")
+    if [[ -z ${check_number[$check]:-} ]]; then
+        checks=$((checks + 1))
+        check_number[$check]=$checks
+        run_in_copy "clean-$checks" "$check" &
+    fi
+    run_in_copy "fault-$id" "$check" "$id" &
+done
+wait
+
+caught=0
+missed=0
+for id in "${judged[@]}"; do
+    check=$(field "$id" check)
+    clean=$work/clean-${check_number[$check]}
+    status=$(cat "$work/fault-$id.status" 2> /dev/null || echo none)
 
     # a check only counts if it passes on the clean tree
-    if [[ -z ${baseline[$check]:-} ]]; then
-        checks=$((checks + 1))
-        clean=$work/clean-$checks
-        copy_tree "$clean"
-        if (cd "$clean" && eval "$check") > "$clean.log" 2>&1; then
-            baseline[$check]=pass
-        else
-            baseline[$check]=fail
-            echo "faults: check '$check' fails on the clean tree:"
-            tail -n 20 "$clean.log"
-        fi
-        rm -rf "$clean"
-    fi
-    if [[ ${baseline[$check]} != pass ]]; then
-        echo "fault $id: not judged, its check fails without the fault"
+    if [[ $(cat "$clean.status" 2> /dev/null) != 0 ]]; then
+        echo "fault $id: not judged, its check '$check' fails without the fault:"
+        tail -n 20 "$clean.log" 2> /dev/null
         missed=$((missed + 1))
-        continue
-    fi
-
-    copy=$work/fault-$id
-    copy_tree "$copy"
-    if ! python3 scripts/plant_faults.py apply --root "$copy" "$id"; then
+    elif [[ $status == plant ]]; then
         echo "fault $id: could not be planted"
+        cat "$work/fault-$id.plant"
         missed=$((missed + 1))
-        rm -rf "$copy"
-        continue
-    fi
-    if (cd "$copy" && eval "$check") > "$copy.log" 2>&1; then
+    elif [[ ! $status =~ ^[0-9]+$ ]]; then
+        echo "fault $id: the planted run did not finish"
+        missed=$((missed + 1))
+    elif [[ $status == 0 ]]; then
         echo "fault $id: MISSED by '$check' ($(field "$id" file): $(field "$id" operator))"
         missed=$((missed + 1))
     else
         echo "fault $id: caught by '$check', last lines:"
-        tail -n 3 "$copy.log" | sed 's/^/    /'
+        tail -n 3 "$work/fault-$id.log" | sed 's/^/    /'
         caught=$((caught + 1))
     fi
-    rm -rf "$copy"
 done
 
 echo "faults: $caught caught, $missed missed"
