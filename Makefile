@@ -28,7 +28,7 @@ PNR_DIR := $(BUILD)/pnr-$(VARIANT)-s$(SEED)$(if $(filter 0,$(FLOORPLAN_REGIONS))
 PROBE_DIR := $(BUILD)/flow/probe
 
 .PHONY: all lint lint-variant test synth pack pnr seeds bit model faults ci full pins check-pins pin-probe unit \
-	crossings shell-lock check-boundaries clean FORCE
+	crossings shell-lock check-boundaries check-fanout clean FORCE
 FORCE:
 
 all: synth
@@ -59,7 +59,8 @@ $(PROBE_DIR)/s%/report.json: $(PROBE_DIR)/pin_probe.json
 	ecppack $(ECPPACK_FLAGS) $(@D)/pin_probe.config $(@D)/pin_probe.bit
 
 pin-probe: $(PROBE_DIR)/s1/report.json $(PROBE_DIR)/s2/report.json
-	python3 scripts/timing_report.py --report $< --log $(PROBE_DIR)/s1/nextpnr.log | tee $(PROBE_DIR)/timing.md
+	python3 scripts/timing_report.py --report $< --log $(PROBE_DIR)/s1/nextpnr.log \
+		--require core_clk rx_sclk tx_sclk sdram_ctrl_clk | tee $(PROBE_DIR)/timing.md
 	python3 scripts/check_shell_lock.py $(PROBE_DIR)/s1/routed.json $(PROBE_DIR)/s2/routed.json
 
 # lint
@@ -92,6 +93,10 @@ synth: $(NETLIST)
 # registered boundaries between the blocks of mildew_top, on the netlist before flattening
 check-boundaries: $(NETLIST)
 	python3 scripts/check_boundaries.py $(HIER_NETLIST)
+
+# loads of the engine's flip-flops, on the engine as synthesized in the design
+check-fanout: $(NETLIST)
+	python3 scripts/check_fanout.py $(HIER_NETLIST) --top 'lookup_engine$$mildew_top.engine' --port core_rst --list 10
 
 # packing only, for CI
 pack: $(NETLIST)
@@ -188,7 +193,7 @@ faults:
 
 # what CI runs, and the release runs
 ci: lint test
-	$(MAKE) synth check-pins pack VARIANT=A
+	$(MAKE) synth check-pins pack check-fanout VARIANT=A
 	$(MAKE) synth check-pins pack VARIANT=B
 	$(MAKE) pin-probe
 	$(MAKE) faults

@@ -49,6 +49,28 @@ INSTANCE_REGIONS = {
     "clock_reset.link_loss_stretch.": "lower_shell",
 }
 
+# Each block's reset stage sits in a shell rectangle of its own, two by two tiles at the edge of the region that
+# it feeds, so the one long reset route is the single-cycle path from the domain's synchronizer to the stage.
+# The stages are shell cells, so these rectangles are part of the locked shell in both variants.
+RESET_STAGES = {
+    "engine_reset_stage": (62, 44, 63, 45),
+    "collector_reset_stage": (64, 44, 65, 45),
+    "hash_reset_stage": (80, 47, 81, 48),
+    "receiver_core_reset_stage": (37, 47, 38, 48),
+    "receiver_rx_reset_stage": (2, 60, 3, 61),
+    "receiver_rx_core_reset_stage": (2, 62, 3, 63),
+    "registers_reset_stage": (98, 12, 99, 13),
+    "framer_core_reset_stage": (98, 14, 99, 15),
+    "framer_tx_reset_stage": (98, 16, 99, 17),
+    "tx_phy_reset_stage": (123, 19, 124, 20),
+    "sdram_core_reset_stage": (96, 3, 97, 4),
+    "sdram_reset_stage": (96, 5, 97, 6),
+    "sdram_cold_reset_stage": (94, 5, 95, 6),
+}
+for stage, rectangle in RESET_STAGES.items():
+    REGIONS[stage] = [rectangle]
+    INSTANCE_REGIONS[f"clock_reset.{stage}."] = stage
+
 SHELL_BLOCKS = ["clock_reset", "registers", "result_framer", "tx_phy", "sdram_controller", "receiver"]
 
 # fixed sites of the clock cells
@@ -279,10 +301,10 @@ def say(text):
 
 
 def report_fill(counts):
-    say("region      tiles    LUTs  LUT%     FFs  FF%  carry  tile sets  slice sets  FF tiles  tile%")
+    say(f"{'region':<28} tiles    LUTs  LUT%     FFs  FF%  carry  tile sets  slice sets  FF tiles  tile%")
     for region, entry in counts.items():
         tiles = max(entry["tiles"], 1)
-        say(f"{region:<11} {entry['tiles']:5d} {entry['luts']:7d} {100 * entry['luts'] / (8 * tiles):4.0f}% "
+        say(f"{region:<28} {entry['tiles']:5d} {entry['luts']:7d} {100 * entry['luts'] / (8 * tiles):4.0f}% "
               f"{entry['ffs']:7d} {100 * entry['ffs'] / (8 * tiles):3.0f}% {entry['carry']:6d} "
               f"{len(entry['tile_sets']):10d} {entry['slice_sets']:11d} {entry['ff_tiles']:9d} "
               f"{100 * entry['ff_tiles'] / tiles:5.0f}%")

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Draw a routed nextpnr-ecp5 netlist as a small PNG, one colour per top-level block."""
+"""Draw a routed nextpnr-ecp5 netlist as a small PNG, one colour per top-level block, the collector and the reset
+stages."""
 
 import argparse
 import colorsys
@@ -15,9 +16,20 @@ SCALE = 4
 BEL = re.compile(r"^X(\d+)/Y(\d+)/")
 
 
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
+from floorplan import INSTANCE_REGIONS, RESET_STAGES  # noqa: E402
+
+# parts placed apart from their block get a colour of their own
+PARTS = {prefix: ("reset stages" if region in RESET_STAGES else region)
+         for prefix, region in INSTANCE_REGIONS.items() if region == "collector" or region in RESET_STAGES}
+
+
 def block_of(name):
     # flattened names keep the instance path; cells of the top itself have none
     name = name.lstrip("\\")
+    for prefix, part in PARTS.items():
+        if name.startswith(prefix):
+            return part
     if "." not in name:
         return "top"
     return name.split(".", 1)[0]

@@ -30,6 +30,8 @@ FMAX = re.compile(r"^Info: Max frequency for clock\s+'(?P<clock>[^']+)': (?P<ach
                   r"\((?P<status>PASS|FAIL) at (?P<target>[\d.]+) MHz\)$")
 XDOMAIN = re.compile(r"^Info: Max delay (?P<source>.+?)\s+-> (?P<sink>.+?)\s*: (?P<delay>[\d.]+) ns$")
 HOLD = re.compile(r"^Info: (?P<count>\d+) Hold/min time violations")
+HOLD_PATH = re.compile(r"Hold/min time violation for (?:clock '(?P<clock>[^']+)'|path '(?P<source>[^']+)' -> "
+                       r"'(?P<sink>[^']+)'):$")
 CONSTRAIN = re.compile(r"^Info: constraining clock net '(?P<net>[^']+)' to (?P<mhz>[\d.]+) MHz$")
 DERIVED = re.compile(r"^Info:\s+Derived frequency constraint of (?P<mhz>[\d.]+) MHz for net (?P<net>\S+)$")
 MISSING_NET = re.compile(r"^Warning: net '(?P<net>[^']+)' does not exist in design, ignoring clock constraint$")
@@ -41,8 +43,8 @@ def clock_name(raw):
 
 
 def parse_log(path, errors):
-    result = {"fmax": {}, "xdomain": {}, "hold": 0, "analysed": False, "constrained": {}, "missing": [],
-              "errors": []}
+    result = {"fmax": {}, "xdomain": {}, "hold": 0, "hold_paths": {}, "analysed": False, "constrained": {},
+              "missing": [], "errors": []}
     for line in Path(path).read_text(errors="replace").splitlines():
         line = line.rstrip()
         if line.startswith("Info: Max frequency for clock"):
@@ -85,6 +87,15 @@ def parse_log(path, errors):
                 errors.append(f"unparsed line: {line}")
                 continue
             result["missing"].append(match["net"])
+        elif "Hold/min time violation for" in line:
+            # one line per path shown, of at most ten; nextpnr prints it as an error
+            match = HOLD_PATH.search(line)
+            if not match:
+                errors.append(f"unparsed line: {line}")
+                continue
+            clock = clock_name(match["clock"] or match["sink"])
+            result["hold_paths"][clock] = result["hold_paths"].get(clock, 0) + 1
+            result["errors"].append(line)
         elif line.startswith("ERROR:"):
             result["errors"].append(line)
     return result
@@ -94,7 +105,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--report", required=True, help="nextpnr --report JSON")
     parser.add_argument("--log", required=True, help="nextpnr log")
-    parser.add_argument("--require", nargs="*", default=["core_clk", "rx_sclk", "tx_sclk", "sdram_ctrl_clk"],
+    parser.add_argument("--require", nargs="*",
+                        default=["core_clk", "rx_sclk", "tx_sclk", "sdram_ctrl_clk", "clk_25m"],
                         help="clocks that must have register-to-register paths")
     args = parser.parse_args()
 
@@ -113,9 +125,17 @@ def main():
 
     fmax = {clock_name(k): v for k, v in report.get("fmax", {}).items()}
 
-    # clocks
-    print("| Clock | Target MHz | Achieved MHz | Setup slack ns | Result |")
-    print("|---|---|---|---|---|")
+    # clocks; nextpnr gives hold only as a count over the design and the worst ten paths by clock
+    def hold(clock):
+        if not log["hold"]:
+            return "met"
+        shown = log["hold_paths"].get(clock, 0)
+        return f"{shown} of the worst paths" if shown else "none of the worst paths"
+
+    print(f"Hold violations reported by nextpnr: {log['hold']}")
+    print()
+    print("| Clock | Target MHz | Achieved MHz | Setup slack ns | Setup | Hold |")
+    print("|---|---|---|---|---|---|")
     for clock in sorted(set(CLOCKS) | set(fmax)):
         wanted = CLOCKS[clock][0] if clock in CLOCKS else None
         entry = fmax.get(clock)
@@ -127,7 +147,7 @@ def main():
                 errors.append(f"{clock}: no FREQUENCY constraint reached nextpnr")
             elif wanted is not None and abs(constraint - wanted) > 0.05:
                 errors.append(f"{clock}: constrained to {constraint} MHz, specified {wanted} MHz")
-            print(f"| {clock} | {wanted if wanted else '-'} | - | - | I/O cells only |")
+            print(f"| {clock} | {wanted if wanted else '-'} | - | - | I/O cells only | - |")
             continue
         achieved, target = entry["achieved"], entry["constraint"]
         if wanted is None:
@@ -138,11 +158,10 @@ def main():
         met = achieved >= target
         if not met:
             errors.append(f"{clock}: {achieved:.2f} MHz, needs {target:.2f} MHz")
-        print(f"| {clock} | {target:.2f} | {achieved:.2f} | {slack:.3f} | {'met' if met else 'FAILED'} |")
+        print(f"| {clock} | {target:.2f} | {achieved:.2f} | {slack:.3f} | {'met' if met else 'FAILED'} | "
+              f"{hold(clock)} |")
 
     # hold and the log's own verdict
-    print()
-    print(f"Hold violations reported by nextpnr: {log['hold']}")
     if log["hold"]:
         errors.append(f"{log['hold']} hold violations")
     for net in log["missing"]:
