@@ -99,10 +99,11 @@ EBR_SITES = {
 }
 
 
-# Engine EBRs by name, each group on consecutive sites of one row (EBR column indices in placement order).
-# The banks follow bank order left to right along row 22 and right to left along row 46, so that banks next
-# to each other in the fill and victim chain are next to each other on the device, and the chain turns at
-# the right-hand edge. Engine RAMs that no group names take the free sites left over.
+# Engine EBRs by hierarchy, each group on consecutive sites of one row (EBR column indices in placement order).
+# The bank chain is laid out as a loop: the control centre's RAMs (fill, write-back, tag and count) at the west
+# end between the rows, banks 0 to 3 running east along row 22, the turn to row 46 at the east end, and banks
+# 4 to 7 coming back west, so that bank 0 and bank 7 sit next to the centre and every hop joins neighbours.
+# Engine RAMs that no group names take the free sites left over.
 ENGINE_EBR_ORDER = [
     ("fill_ram", 22, [0]),
     ("g_bank[0]", 22, range(1, 11)),
@@ -115,7 +116,10 @@ ENGINE_EBR_ORDER = [
     ("g_bank[7]", 46, range(21, 11, -1)),
     ("writeback_ram", 46, [11]),
     ("tag_ram", 46, [10]),
-    ("count_ram", 46, range(9, 5, -1)),
+    ("g_count[0]", 46, [9]),
+    ("g_count[1]", 46, [8]),
+    ("g_count[2]", 46, [7]),
+    ("g_count[3]", 46, [6]),
 ]
 
 
