@@ -4,47 +4,67 @@ BUILD   ?= ../build/engine/model
 RUMUR   ?= rumur
 CC      ?= cc
 CFLAGS  ?= -O2 -mcx16
+THREADS ?= 8
 TIMEOUT ?= 300
+EQUIVALENT_TIMEOUT ?= 1800
 
-MODELS := engine_messages engine_pipeline
+# Each run is a model file with its constants set by a sed script. A run that
+# changes nothing must come from the model file itself.
+RUNS := engine_messages engine_messages_scrub \
+  engine_pipeline engine_pipeline_scrub engine_pipeline_loss engine_pipeline_sets
 
-.PHONY: all planted clean
-all: $(MODELS:%=$(BUILD)/%.pass) $(MODELS:%=$(BUILD)/%_scrub.pass)
+engine_messages.src        := engine_messages
+engine_messages_scrub.src  := engine_messages
+engine_messages_scrub.sed  := s/^  SCRUB : false;/  SCRUB : true;/
+engine_pipeline.src        := engine_pipeline
+engine_pipeline_scrub.src  := engine_pipeline
+engine_pipeline_scrub.sed  := s/^  SCRUB : false;/  SCRUB : true;/
+
+# The pipeline model with link loss and an SDRAM reset together runs far
+# past the time limit, so link loss has a run of its own without the reset.
+engine_pipeline_loss.src   := engine_pipeline
+engine_pipeline_loss.sed   := s/^  NLOSS : 0;/  NLOSS : 1;/; s/^  NSRST : 1;/  NSRST : 0;/
+
+# Three sets and buckets, one bucket a set and no SDRAM reset: the smallest
+# size at which a result can retire while an older commit waits for the chain.
+engine_pipeline_sets.src   := engine_pipeline
+engine_pipeline_sets.sed   := s/^  NSET  : 2;/  NSET  : 3;/; s/^  NSRST : 1;/  NSRST : 0;/
+
+.PHONY: all planted equivalent clean
+.DELETE_ON_ERROR:
+all: $(RUNS:%=$(BUILD)/%.pass)
 
 $(BUILD):
 	mkdir -p $@
 
+# rumur comes from its Debian package when it is missing
+$(BUILD)/rumur.version: | $(BUILD)
+	command -v $(RUMUR) > /dev/null || { apt-get update && DEBIAN_FRONTEND=noninteractive apt-get install -y rumur; }
+	$(RUMUR) --version > $@
+
+.SECONDEXPANSION:
+
+$(BUILD)/%.m: $$($$*.src).m | $(BUILD)
+	sed -e '$($*.sed)' $< > $@
+	$(if $($*.sed),! cmp -s $< $@)
+
 # A run passes only when the verifier exits cleanly and prints its verdict.
-define verify
-	$(RUMUR) --deadlock-detection off $< --output $(@:.pass=.c)
+$(BUILD)/%.pass: $(BUILD)/%.m $(BUILD)/rumur.version
+	$(RUMUR) --threads $(THREADS) --deadlock-detection off $< --output $(@:.pass=.c)
 	$(CC) $(CFLAGS) -o $(@:.pass=) $(@:.pass=.c) -lpthread
 	timeout $(TIMEOUT) $(@:.pass=) > $(@:.pass=.log) 2>&1 || { tail -n 60 $(@:.pass=.log); exit 1; }
 	grep -q "No error found" $(@:.pass=.log)
 	grep -E "states, .* rules fired in" $(@:.pass=.log) | tee $@
-endef
 
-$(BUILD)/%.pass: %.m | $(BUILD)
-	$(verify)
+.SECONDARY: $(RUNS:%=$(BUILD)/%.m)
 
-# Each model runs a second time with every absent release committing, the
-# only protocol change that clearing uncorrectable ways brings.
-$(BUILD)/%_scrub.m: %.m | $(BUILD)
-	sed -e 's/^  SCRUB : false;/  SCRUB : true;/' $< > $@
-	! cmp -s $< $@
-
-$(BUILD)/%_scrub.pass: $(BUILD)/%_scrub.m
-	$(verify)
-
-.SECONDARY: $(MODELS:%=$(BUILD)/%_scrub.m)
-
-# Planted protocol bugs: each copy must fail with the named message. A copy
-# that passes, fails to build, times out or fails for another reason stops
-# the target. A failing liveness proof takes far longer than a passing one,
-# so msg_fill_not_failed has its own limit. pipe_load_during_commit is not
-# caught at this model size.
+# Planted protocol bugs: each copy of a run must fail with the named
+# message. A copy that passes, fails to build, times out or fails for another
+# reason stops the target. A failing liveness proof takes far longer than a
+# passing one, so msg_fill_not_failed has its own limit.
 PLANTED := \
-  msg_no_stall msg_no_victim_wb msg_no_reissue msg_ready_early \
-  pipe_no_stall pipe_commit_not_held pipe_miss_while_not_ready msg_fill_not_failed \
+  msg_no_stall msg_no_victim_wb msg_no_reissue msg_ready_early msg_fill_not_failed \
+  pipe_no_stall pipe_miss_while_not_ready pipe_read_overtakes_commit pipe_victim_overtakes_commit \
   pipe_load_during_commit
 
 msg_no_stall.src           := engine_messages
@@ -59,36 +79,76 @@ msg_no_reissue.expect      := index equals the sequential reference
 msg_ready_early.src        := engine_messages
 msg_ready_early.sed        := s/!eng_ready & ctrl_ready & rspn = 0/!eng_ready \& ctrl_ready/
 msg_ready_early.expect     := unexpected
-pipe_no_stall.src          := engine_pipeline
-pipe_no_stall.sed          := s/elsif set_held(s, e) then/elsif false then/
-pipe_no_stall.expect       := one lookup holds a set
-pipe_commit_not_held.src   := engine_pipeline
-pipe_commit_not_held.sed   := s/if commit & set_of(commit_entry.bkt) = s then return true; endif;//
-pipe_commit_not_held.expect := commit without its bucket
-pipe_miss_while_not_ready.src := engine_pipeline
-pipe_miss_while_not_ready.sed := s/elsif !usable then/elsif false then/; s/^    if usable & ctrl_ready then/    if true then/
-pipe_miss_while_not_ready.expect := index equals the sequential reference
 msg_fill_not_failed.src    := engine_messages
 msg_fill_not_failed.sed    := s/^    if slots\[k\]\.fill != F_IDLE then/    if false then/
 msg_fill_not_failed.expect := every request gets its result
 msg_fill_not_failed.timeout := 1800
-pipe_load_during_commit.src := engine_pipeline
-pipe_load_during_commit.sed := s/if !o_out_valid & !o_commit & o_head < accepted/if !o_out_valid \& o_head < accepted/
+pipe_no_stall.src          := engine_pipeline
+pipe_no_stall.sed          := s/elsif set_held(s, e) then/elsif false then/
+pipe_no_stall.expect       := one lookup holds a set
+pipe_miss_while_not_ready.src := engine_pipeline
+pipe_miss_while_not_ready.sed := s/elsif !usable then/elsif false then/
+pipe_miss_while_not_ready.expect := index equals the sequential reference
+
+no_token_wait := s/^  issuing := o_nops != 0;/  issuing := false;/
+hold_at_issue := /^    if i < nops & chain\[i\]\.kind = B_COMMIT & chain\[i\]\.set = s then return true; endif;/d
+
+# The chain as the design review broke it: the sequencer issues without
+# waiting for tokens, a commit releases its set when it is issued, and a
+# commit may take extra beats on a path of its own, on which a younger read
+# or victim copy can overtake it.
+overtake := $(no_token_wait); $(hold_at_issue); \
+  s/^    if j < i then a := j; endif;/    if j < i \& (chain[j].kind != B_COMMIT | chain[i].kind != OVERTAKER) then a := j; endif;/
+
+pipe_read_overtakes_commit.src    := engine_pipeline
+pipe_read_overtakes_commit.sed    := $(subst OVERTAKER,B_READ,$(overtake))
+pipe_read_overtakes_commit.expect := verdict differs from the reference
+pipe_victim_overtakes_commit.src    := engine_pipeline
+pipe_victim_overtakes_commit.sed    := $(subst OVERTAKER,B_VICTIM,$(overtake))
+pipe_victim_overtakes_commit.expect := index equals the sequential reference
+
+pipe_load_during_commit.src := engine_pipeline_sets
+pipe_load_during_commit.sed := s/if !o_out_valid & !o_commit & !commit_in_chain() & o_head < accepted/if !o_out_valid \& o_head < accepted/
 pipe_load_during_commit.expect := index equals the sequential reference
 
 planted: $(PLANTED:%=$(BUILD)/planted/%.caught)
 
-.SECONDEXPANSION:
+# Copies without one of the engine's guards that the pipeline model shows to
+# be covered by another guard. Each must pass, and each takes longer than a
+# run of the engine, since operations overlap in the chain.
+EQUIVALENT := pipe_commit_not_held pipe_hold_at_issue pipe_in_order_only pipe_hold_only
 
-$(BUILD)/planted/%.caught: $$($$*.src).m | $(BUILD)
+pipe_commit_not_held.src := engine_pipeline
+pipe_commit_not_held.sed := s/if commit & set_of(commit_entry.bkt) = s then return true; endif;//
+pipe_hold_at_issue.src   := engine_pipeline
+pipe_hold_at_issue.sed   := $(hold_at_issue)
+pipe_in_order_only.src   := engine_pipeline
+pipe_in_order_only.sed   := $(no_token_wait); $(hold_at_issue)
+pipe_hold_only.src       := engine_pipeline
+pipe_hold_only.sed       := $(no_token_wait); \
+  s/^    if j < i then a := j; endif;/    if j < i \& (chain[j].kind != B_COMMIT | chain[i].kind = B_COMMIT) then a := j; endif;/
+
+equivalent: $(EQUIVALENT:%=$(BUILD)/equivalent/%.pass)
+
+$(BUILD)/equivalent/%.pass: $(BUILD)/$$($$*.src).m $(BUILD)/rumur.version
+	mkdir -p $(BUILD)/equivalent
+	sed -e '$($*.sed)' $< > $(BUILD)/equivalent/$*.m
+	! cmp -s $< $(BUILD)/equivalent/$*.m
+	$(RUMUR) --threads $(THREADS) --deadlock-detection off $(BUILD)/equivalent/$*.m --output $(BUILD)/equivalent/$*.c
+	$(CC) $(CFLAGS) -o $(BUILD)/equivalent/$* $(BUILD)/equivalent/$*.c -lpthread
+	timeout $(EQUIVALENT_TIMEOUT) $(BUILD)/equivalent/$* > $(BUILD)/equivalent/$*.log 2>&1 || { tail -n 60 $(BUILD)/equivalent/$*.log; exit 1; }
+	grep -q "No error found" $(BUILD)/equivalent/$*.log
+	grep -E "states, .* rules fired in" $(BUILD)/equivalent/$*.log | tee $@
+
+$(BUILD)/planted/%.caught: $(BUILD)/$$($$*.src).m $(BUILD)/rumur.version
 	mkdir -p $(BUILD)/planted
 	sed -e '$($*.sed)' $< > $(BUILD)/planted/$*.m
 	! cmp -s $< $(BUILD)/planted/$*.m
-	$(RUMUR) --deadlock-detection off $(BUILD)/planted/$*.m --output $(BUILD)/planted/$*.c
+	$(RUMUR) --threads $(THREADS) --deadlock-detection off $(BUILD)/planted/$*.m --output $(BUILD)/planted/$*.c
 	$(CC) $(CFLAGS) -o $(BUILD)/planted/$* $(BUILD)/planted/$*.c -lpthread
 	! timeout $(or $($*.timeout),$(TIMEOUT)) $(BUILD)/planted/$* > $(BUILD)/planted/$*.log 2>&1
 	grep -q "$($*.expect)" $(BUILD)/planted/$*.log
-	grep -m1 -E "failed" $(BUILD)/planted/$*.log | tee $@
+	grep -m1 -F "$($*.expect)" $(BUILD)/planted/$*.log | tee $@
 
 clean:
 	rm -rf $(BUILD)

@@ -1,15 +1,10 @@
--- Lookup engine pipeline, one rule firing per core clock cycle.
+-- Lookup engine pipeline with the bank chain, one rule firing per core clock cycle.
 --
--- Every unit reads the state as it was at the clock edge and the rule writes
--- the next state: request input, the sequencer (one operation at a time:
--- commit, install and replay, issue), the output register with its pending
--- commit, the command queue, the response handler, and the SDRAM ready
--- handlers. Inputs that the engine does not control (a request, the result
--- port taking a result, the SDRAM controller moving, a reset or a link loss)
--- are chosen freely each cycle. Operations that take tens of cycles in the
--- RTL (bank reads, victim copy, install) take one here, which is safe because
--- the sequencer does nothing else meanwhile and the other units never touch
--- the cache RAMs.
+-- The control centre is modelled cycle by cycle. Its sequencer issues one bank
+-- operation at a time into the chain, an in-order queue that passes way 0 and
+-- way 1 and returns a token to the centre, each step after as many cycles as
+-- the rule's inputs choose. A bucket's content is the reference count of each
+-- fingerprint, and fingerprint f is kept in way f.
 
 const
   NSEQ  : 3;
@@ -18,11 +13,14 @@ const
   NFP   : 2;
   NSLOT : 2;
   CMAX  : 2;
-  NLOSS : 1;
+  -- link loss has a run of its own, without the SDRAM reset
+  NLOSS : 0;
   NSRST : 1;
   QLEN  : 4;
+  -- the engine has one operation in the chain, the planted chain faults more
+  NOPS  : 3;
   -- every absent release commits and dirties its set, as one that found an
-  -- uncorrectable way does (the model has no ways, so it cannot tell which)
+  -- uncorrectable way does (the model has no ECC, so it cannot tell which)
   SCRUB : false;
 
 type
@@ -36,11 +34,15 @@ type
   epoch_t  : 0..1;
   qidx_t   : 0..QLEN-1;
   qlen_t   : 0..QLEN;
+  op_t     : 0..NOPS-1;
+  opn_t    : 0..NOPS;
+  pos_t    : 0..NFP;
   bucket_t : array[fp_t] of cnt_t;
+  ways_t   : array[fp_t] of boolean;
 
   kind_t    : enum { K_WRITE, K_RELEASE };
   verdict_t : enum { V_NEW, V_DUP, V_RELEASED, V_ABSENT, V_SDRAM, V_LINK };
-  estate_t  : enum { E_ISSUE, E_LOOKUP, E_FILL, E_DECIDED, E_FAILED };
+  estate_t  : enum { E_ISSUE, E_LOOKUP, E_FILL, E_REPLAY, E_DECIDED, E_FAILED };
 
   req_t : record
     kind    : kind_t;
@@ -56,9 +58,10 @@ type
     state   : estate_t;
     hold    : boolean;
     verdict : verdict_t;
+    count   : cnt_t;
   end;
 
-  fstate_t : enum { F_IDLE, F_SENT, F_DATA, F_DONE };
+  fstate_t : enum { F_IDLE, F_COPY, F_SENT, F_DATA, F_DONE, F_INSTALL };
   wstate_t : enum { W_NONE, W_SENT, W_REISSUE };
 
   slot_rec : record
@@ -77,9 +80,28 @@ type
     bkt   : bkt_t;
   end;
 
-  op_t  : enum { C_FILL, C_WB, C_CLEAR };
+  -- a bank operation and the token that trails it
+  bop_t  : enum { B_READ, B_VICTIM, B_COMMIT, B_INSTALL };
+  plan_t : record
+    free : array[op_t] of boolean;
+    move : array[op_t] of boolean;
+  end;
+
+  bank_op : record
+    kind  : bop_t;
+    set   : set_t;
+    entry : seq_t;
+    slot  : slot_t;
+    way   : fp_t;
+    value : boolean;
+    flags : ways_t;
+    counts : bucket_t;
+    pos   : pos_t;
+  end;
+
+  cop_t  : enum { C_FILL, C_WB, C_CLEAR };
   cmd_t : record
-    op   : op_t;
+    op   : cop_t;
     slot : slot_t;
     bkt  : bkt_t;
     data : bucket_t;
@@ -93,8 +115,6 @@ type
   end;
 
   clear_t : enum { CL_WAIT, CL_SENT, CL_DONE };
-  seqop_t : enum { Q_IDLE, Q_LOOKUP, Q_VICTIM, Q_MISS };
-
   input_t : enum { I_NONE, I_LOSS, I_SRESET, I_SREADY };
 
 var
@@ -107,22 +127,21 @@ var
   ctrl_ready : boolean;
   sresets    : 0..NSRST;
 
-  -- engine tables
+  -- centre tables
   tag        : array[set_t] of tag_rec;
-  cache      : array[set_t] of bucket_t;
+  counts     : array[set_t] of bucket_t;
   slots      : array[slot_t] of slot_rec;
   rob        : array[seq_t] of entry_t;
   accepted   : seqn_t;
   issued     : seqn_t;
   head       : seqn_t;
 
-  -- sequencer
-  op         : seqop_t;
-  op_entry   : seq_t;
-  op_slot    : slot_t;
-  op_dirty   : boolean;
+  -- bank RAMs, entry present in way f of each set, and the chain
+  ways       : array[set_t] of ways_t;
+  chain      : array[op_t] of bank_op;
+  nops       : opn_t;
 
-  -- output register and its commit
+  -- result register and its commit
   out_valid  : boolean;
   out_entry  : seq_t;
   out_verdict: verdict_t;
@@ -185,11 +204,34 @@ begin
   return v = V_NEW | v = V_DUP | v = V_RELEASED;
 end;
 
+-- way w of set s once every write already in the chain has passed it
+function way_after(s : set_t; w : fp_t) : boolean;
+var v : boolean;
+begin
+  v := ways[s][w];
+  for i : op_t do
+    if i < nops & chain[i].set = s & chain[i].pos <= w then
+      if chain[i].kind = B_COMMIT & chain[i].way = w then v := chain[i].value; endif;
+      if chain[i].kind = B_INSTALL then v := chain[i].flags[w]; endif;
+    endif;
+  end;
+  return v;
+end;
+
+function cached(s : set_t) : bucket_t;
+var d : bucket_t;
+begin
+  for w : fp_t do
+    if way_after(s, w) then d[w] := counts[s][w]; else d[w] := 0; endif;
+  end;
+  return d;
+end;
+
 function current(b : bkt_t) : bucket_t;
 var s : set_t;
 begin
   s := set_of(b);
-  if tag[s].valid & tag[s].bkt = b then return cache[s]; endif;
+  if tag[s].valid & tag[s].bkt = b then return cached(s); endif;
   for k : slot_t do
     if slots[k].wb != W_NONE & slots[k].wbkt = b then return slots[k].wdata; endif;
   end;
@@ -203,14 +245,14 @@ var d : bucket_t;
 begin
   d := current(b);
   r := ref[b];
-  -- a committed change not yet written to the cache is still owed
+  -- a retired change that the sequencer has not issued yet is still owed
   if commit & commit_entry.bkt = b & changes(commit_entry.verdict) then
-    d := apply(d, commit_entry.kind, commit_entry.fp);
+    d[commit_entry.fp] := commit_entry.count;
   endif;
   return d = r;
 end;
 
-procedure push_cmd(op : op_t; k : slot_t; b : bkt_t; d : bucket_t);
+procedure push_cmd(op : cop_t; k : slot_t; b : bkt_t; d : bucket_t);
 begin
   assert cmdn < QLEN "command queue overflow";
   cmdq[cmdn].op := op;
@@ -255,14 +297,36 @@ begin
   undefine slots[k].data;
 end;
 
--- the same-set stall: an older lookup holds the set until its commit is done
+procedure issue_op(kind : bop_t; s : set_t);
+begin
+  assert nops < NOPS "chain overflow";
+  undefine chain[nops];
+  chain[nops].kind := kind;
+  chain[nops].set := s;
+  chain[nops].pos := 0;
+  nops := nops + 1;
+end;
+
+-- The same-set stall. A request holds its set from its tag check until it
+-- retires, its retired change holds it until the commit's token is back.
 function set_held(s : set_t; young : seq_t) : boolean;
 begin
   if commit & set_of(commit_entry.bkt) = s then return true; endif;
+  for i : op_t do
+    if i < nops & chain[i].kind = B_COMMIT & chain[i].set = s then return true; endif;
+  end;
   for i : seq_t do
     if i >= head & i < young & rob[i].hold & set_of(rob[i].bkt) = s then
       return true;
     endif;
+  end;
+  return false;
+end;
+
+function commit_in_chain() : boolean;
+begin
+  for i : op_t do
+    if i < nops & chain[i].kind = B_COMMIT then return true; endif;
   end;
   return false;
 end;
@@ -275,16 +339,73 @@ begin
   return NSEQ;
 end;
 
--- The first request is on set 0 or set 1 with fingerprint 0; buckets 0 and 2
--- and the two fingerprints are otherwise interchangeable.
+-- Chain steps. When the chain advances, every operation moves one step on
+-- unless it would catch up with the one issued before it, and a commit may
+-- take another beat on a hop, which holds up everything behind it. The chain
+-- may stand still for any number of cycles, which covers every bounded
+-- delay of the RTL.
+function ahead(i : op_t) : opn_t;
+var a : opn_t;
+begin
+  a := NOPS;
+  for j : op_t do
+    if j < i then a := j; endif;
+  end;
+  return a;
+end;
+
+function step_plan(advance : boolean; beat : boolean) : plan_t;
+var p : plan_t;
+    newpos : array[op_t] of 0..NFP+1;
+    a : opn_t;
+begin
+  for i : op_t do
+    p.free[i] := false;
+    p.move[i] := false;
+    if i < nops then
+      a := ahead(i);
+      p.free[i] := a = NOPS;
+      if !p.free[i] then p.free[i] := newpos[a] > chain[i].pos + 1; endif;
+      p.move[i] := p.free[i] & advance & !(beat & chain[i].kind = B_COMMIT);
+      if p.move[i] then newpos[i] := chain[i].pos + 1; else newpos[i] := chain[i].pos; endif;
+    endif;
+  end;
+  return p;
+end;
+
+function steps_allowed(advance : boolean; beat : boolean) : boolean;
+var commits : boolean;
+begin
+  if advance & nops = 0 then return false; endif;
+  commits := false;
+  for i : op_t do
+    if i + 1 < nops & chain[i].kind = B_COMMIT then commits := true; endif;
+  end;
+  return !beat | (advance & commits);
+end;
+
+-- Buckets 0 and 2 are interchangeable until one of them is used, and so are
+-- the two fingerprints of a bucket. Each stream is mapped onto the first of
+-- its kind, and the copies fall together, which leaves 232 of 1,728 streams.
 ruleset k0 : kind_t; b0 : 0..1;
         k1 : kind_t; b1 : bkt_t; f1 : fp_t;
         k2 : kind_t; b2 : bkt_t; f2 : fp_t do
 startstate "after core reset"
+var bucket1 : bkt_t;
+    bucket2 : bkt_t;
 begin
+  bucket1 := b1;
+  bucket2 := b2;
+  if b0 = 1 & b1 = 2 then
+    bucket1 := 0;
+    if b2 != 1 then bucket2 := 2 - b2; endif;
+  endif;
+  if b0 = 1 & bucket1 = 1 & bucket2 = 2 then bucket2 := 0; endif;
   reqs[0].kind := k0; reqs[0].bkt := b0; reqs[0].fp := 0;
-  reqs[1].kind := k1; reqs[1].bkt := b1; reqs[1].fp := f1;
-  reqs[2].kind := k2; reqs[2].bkt := b2; reqs[2].fp := f2;
+  reqs[1].kind := k1; reqs[1].bkt := bucket1; reqs[1].fp := f1;
+  reqs[2].kind := k2; reqs[2].bkt := bucket2; reqs[2].fp := f2;
+  if bucket1 != b0 then reqs[1].fp := 0; endif;
+  if bucket2 != b0 & bucket2 != bucket1 then reqs[2].fp := 0; endif;
   for b : bkt_t do
     mem[b] := garbage_bucket();
     ref[b] := empty_bucket();
@@ -295,7 +416,8 @@ begin
     tag[s].valid := false;
     tag[s].dirty := false;
     undefine tag[s].bkt;
-    undefine cache[s];
+    counts[s] := garbage_bucket();
+    for w : fp_t do ways[s][w] := true; end;
   end;
   for k : slot_t do
     slots[k].wb := W_NONE;
@@ -307,10 +429,8 @@ begin
   accepted := 0;
   issued := 0;
   head := 0;
-  op := Q_IDLE;
-  undefine op_entry;
-  undefine op_slot;
-  undefine op_dirty;
+  undefine chain;
+  nops := 0;
   out_valid := false;
   undefine out_entry;
   undefine out_verdict;
@@ -329,13 +449,16 @@ end;
 
 -- One clock cycle. The parameters are the cycle's inputs: whether the next
 -- request arrives, the result port's ready, whether the SDRAM controller
--- takes a step, and at most one of link loss, SDRAM reset or SDRAM ready.
+-- takes a step, whether the chain moves and a commit takes another beat, and
+-- at most one of link loss, SDRAM reset or SDRAM ready.
 
-ruleset req : boolean; take : boolean; step : boolean; ev : input_t do
+ruleset req : boolean; take : boolean; step : boolean; advance : boolean; beat : boolean;
+        ev : input_t do
 rule "clock"
   (ev != I_LOSS | losses < NLOSS)
   & (ev != I_SRESET | (sresets < NSRST & ctrl_ready))
   & (ev != I_SREADY | (!ctrl_ready & !eng_ready))
+  & steps_allowed(advance, beat)
 ==>
 var
   o_eng_ready : boolean;
@@ -345,12 +468,19 @@ var
   o_epoch     : epoch_t;
   o_rsp       : rsp_t;
   o_rspn      : qlen_t;
+  o_nops      : opn_t;
   usable      : boolean;
+  issuing     : boolean;
   e           : seq_t;
   s           : set_t;
   k           : slot_t;
   f           : seqn_t;
-  v           : verdict_t;
+  w           : fp_t;
+  plan        : plan_t;
+  ndone       : opn_t;
+  gone        : array[op_t] of boolean;
+  done        : array[op_t] of bank_op;
+  op          : bank_op;
   c           : cmd_t;
 begin
   o_eng_ready := eng_ready;
@@ -359,10 +489,11 @@ begin
   o_head := head;
   o_epoch := epoch;
   o_rspn := rspn;
+  o_nops := nops;
   if rspn > 0 then o_rsp := rspq[0]; else undefine o_rsp; endif;
   usable := eng_ready & ctrl_ready;
 
-  -- output register: handshake, then load at the head
+  -- result register: handshake, then load at the head
   if o_out_valid & take then
     if changes(out_verdict) | (SCRUB & out_verdict = V_ABSENT) then
       commit := true;
@@ -383,7 +514,7 @@ begin
     head := head + 1;
   endif;
 
-  if !o_out_valid & !o_commit & o_head < accepted
+  if !o_out_valid & !o_commit & !commit_in_chain() & o_head < accepted
      & (rob[o_head].state = E_DECIDED | rob[o_head].state = E_FAILED) then
     out_valid := true;
     out_entry := o_head;
@@ -396,120 +527,217 @@ begin
     if rob[o_head].epoch != o_epoch then out_verdict := V_LINK; endif;
   endif;
 
-  -- sequencer
-  switch op
-  case Q_IDLE:
-    if o_commit then
-      s := set_of(commit_entry.bkt);
-      assert tag[s].valid & tag[s].bkt = commit_entry.bkt "commit without its bucket";
-      if changes(commit_entry.verdict) then
-        cache[s] := apply(cache[s], commit_entry.kind, commit_entry.fp);
+  -- chain: every operation that moves acts on the way it reaches
+  plan := step_plan(advance, beat);
+  ndone := 0;
+  for i : op_t do
+    gone[i] := false;
+    if i < o_nops then
+      if plan.move[i] & chain[i].pos < NFP then
+        w := chain[i].pos;
+        s := chain[i].set;
+        switch chain[i].kind
+        case B_READ, B_VICTIM:
+          chain[i].flags[w] := ways[s][w];
+        case B_COMMIT:
+          if chain[i].way = w then ways[s][w] := chain[i].value; endif;
+        case B_INSTALL:
+          ways[s][w] := chain[i].flags[w];
+        endswitch;
+        chain[i].pos := w + 1;
+      elsif plan.move[i] then
+        done[ndone] := chain[i];
+        ndone := ndone + 1;
+        gone[i] := true;
       endif;
-      tag[s].dirty := true;
-      commit := false;
-      undefine commit_entry;
-    else
-      f := NSEQ;
-      for j : slot_t do
-        if f = NSEQ & slots[j].fill = F_DONE then f := j; endif;
-      end;
-      if f != NSEQ then
-        -- install a landed fill
-        k := f;
-        s := set_of(slots[k].bkt);
-        assert !tag[s].valid & tag[s].bkt = slots[k].bkt "fill lands on a set it does not own";
-        cache[s] := slots[k].data;
-        tag[s].valid := true;
-        tag[s].dirty := false;
-        -- the waiting lookup is replayed straight away
-        op := Q_LOOKUP;
-        op_entry := slots[k].owner;
-        rob[slots[k].owner].state := E_LOOKUP;
-        free_fill(k);
-      else
-        if issued < accepted then
-          e := issued;
-          s := set_of(rob[e].bkt);
-          if rob[e].epoch != o_epoch then
-            rob[e].state := E_DECIDED;
-            rob[e].verdict := V_LINK;
-            issued := issued + 1;
-          elsif set_held(s, e) then
-            -- same-set stall
-          elsif tag[s].valid & tag[s].bkt = rob[e].bkt then
-            op := Q_LOOKUP;
-            op_entry := e;
-            rob[e].state := E_LOOKUP;
-            rob[e].hold := true;
-            issued := issued + 1;
-          elsif !usable then
-            rob[e].state := E_DECIDED;
-            rob[e].verdict := V_SDRAM;
-            issued := issued + 1;
-          elsif free_slot() != NSEQ & cmdn <= QLEN - 2 then
-            op_entry := e;
-            op_slot := free_slot();
-            op_dirty := tag[s].valid & tag[s].dirty;
-            if op_dirty then op := Q_VICTIM; else op := Q_MISS; endif;
-            rob[e].hold := true;
-            issued := issued + 1;
+    endif;
+  end;
+  for i : op_t do
+    if gone[i] then undefine chain[i]; endif;
+  end;
+  nops := 0;
+  for i : op_t do
+    if i < o_nops & !gone[i] then
+      if nops != i then
+        chain[nops] := chain[i];
+        undefine chain[i];
+      endif;
+      nops := nops + 1;
+    endif;
+  end;
+
+  -- completion tokens, oldest first
+  for t : op_t do
+    if t < ndone then
+      op := done[t];
+      s := op.set;
+
+      switch op.kind
+      case B_READ:
+        e := op.entry;
+        if rob[e].epoch != o_epoch then
+          rob[e].verdict := V_LINK;
+        else
+          assert tag[s].valid & tag[s].bkt = rob[e].bkt "lookup without its bucket";
+          if rob[e].kind = K_WRITE then
+            if op.flags[rob[e].fp] then
+              rob[e].verdict := V_DUP;
+              if op.counts[rob[e].fp] < CMAX then
+                rob[e].count := op.counts[rob[e].fp] + 1;
+              else
+                rob[e].count := CMAX;
+              endif;
+            else
+              rob[e].verdict := V_NEW;
+              rob[e].count := 1;
+            endif;
+          else
+            if op.flags[rob[e].fp] then rob[e].verdict := V_RELEASED; else rob[e].verdict := V_ABSENT; endif;
+            rob[e].count := 0;
           endif;
         endif;
-      endif;
-    endif;
+        rob[e].state := E_DECIDED;
 
-  case Q_LOOKUP:
-    e := op_entry;
+      case B_VICTIM:
+        -- the victim's ways come back with the token, its counts were read at the check
+        e := op.entry;
+        k := op.slot;
+        assert tag[s].valid & tag[s].dirty "victim copy of a clean set";
+        for v : fp_t do
+          if op.flags[v] then slots[k].wdata[v] := op.counts[v]; else slots[k].wdata[v] := 0; endif;
+        end;
+        slots[k].wbkt := tag[s].bkt;
+        if usable then
+          slots[k].wb := W_SENT;
+          push_cmd(C_WB, k, slots[k].wbkt, slots[k].wdata);
+          push_cmd(C_FILL, k, rob[e].bkt, empty_bucket());
+          undefine cmdq[cmdn - 1].data;
+          slots[k].fill := F_SENT;
+          tag[s].valid := false;
+          tag[s].dirty := false;
+          tag[s].bkt := rob[e].bkt;
+          rob[e].state := E_FILL;
+        else
+          -- the SDRAM went away during the copy; the set keeps its dirty bucket
+          rob[e].state := E_DECIDED;
+          rob[e].verdict := V_SDRAM;
+          rob[e].hold := false;
+          free_fill(k);
+          undefine slots[k].wbkt;
+          undefine slots[k].wdata;
+        endif;
+
+      case B_COMMIT:
+        -- the set's hold ends here
+
+      case B_INSTALL:
+        k := op.slot;
+        rob[slots[k].owner].state := E_REPLAY;
+        free_fill(k);
+        endswitch;
+    endif;
+  end;
+
+  -- sequencer: one operation at a time, the next only once the token is back
+  issuing := o_nops != 0;
+  if !issuing & o_commit then
+    -- the retired change is written before anything else
+    s := set_of(commit_entry.bkt);
+    assert tag[s].valid & tag[s].bkt = commit_entry.bkt "commit without its bucket";
+    if changes(commit_entry.verdict) then
+      counts[s][commit_entry.fp] := commit_entry.count;
+    endif;
+    tag[s].dirty := true;
+    issue_op(B_COMMIT, s);
+    chain[nops - 1].way := commit_entry.fp;
+    chain[nops - 1].value := commit_entry.kind = K_WRITE & changes(commit_entry.verdict);
+    commit := false;
+    undefine commit_entry;
+    issuing := true;
+  endif;
+
+  if !issuing then
+    f := NSEQ;
+    for j : slot_t do
+      if f = NSEQ & slots[j].fill = F_DONE then f := j; endif;
+    end;
+    if f != NSEQ then
+      -- install a landed fill; its request is looked up again on the token
+      k := f;
+      s := set_of(slots[k].bkt);
+      assert !tag[s].valid & tag[s].bkt = slots[k].bkt "fill lands on a set it does not own";
+      counts[s] := slots[k].data;
+      tag[s].valid := true;
+      tag[s].dirty := false;
+      issue_op(B_INSTALL, s);
+      chain[nops - 1].slot := k;
+      for v : fp_t do chain[nops - 1].flags[v] := slots[k].data[v] > 0; end;
+      slots[k].fill := F_INSTALL;
+      undefine slots[k].data;
+      issuing := true;
+    endif;
+  endif;
+
+  if !issuing then
+    f := NSEQ;
+    for j : seq_t do
+      if f = NSEQ & j >= head & j < issued & rob[j].state = E_REPLAY then f := j; endif;
+    end;
+    if f != NSEQ then
+      e := f;
+      issue_op(B_READ, set_of(rob[e].bkt));
+      chain[nops - 1].entry := e;
+      chain[nops - 1].counts := counts[set_of(rob[e].bkt)];
+      rob[e].state := E_LOOKUP;
+      issuing := true;
+    endif;
+  endif;
+
+  if !issuing & issued < accepted then
+    e := issued;
     s := set_of(rob[e].bkt);
     if rob[e].epoch != o_epoch then
+      rob[e].state := E_DECIDED;
       rob[e].verdict := V_LINK;
-    else
-      assert tag[s].valid & tag[s].bkt = rob[e].bkt "lookup without its bucket";
-      rob[e].verdict := lookup(cache[s], rob[e].kind, rob[e].fp);
-    endif;
-    rob[e].state := E_DECIDED;
-    op := Q_IDLE;
-    undefine op_entry;
-
-  case Q_VICTIM:
-    -- the dirty victim is copied to the slot's write-back buffer
-    s := set_of(rob[op_entry].bkt);
-    slots[op_slot].wdata := cache[s];
-    slots[op_slot].wbkt := tag[s].bkt;
-    op := Q_MISS;
-
-  case Q_MISS:
-    e := op_entry;
-    k := op_slot;
-    s := set_of(rob[e].bkt);
-    if usable & ctrl_ready then
-      if op_dirty then
-        slots[k].wb := W_SENT;
-        push_cmd(C_WB, k, slots[k].wbkt, slots[k].wdata);
-      endif;
-      push_cmd(C_FILL, k, rob[e].bkt, empty_bucket());
-      undefine cmdq[cmdn - 1].data;
-      slots[k].fill := F_SENT;
-      slots[k].bkt := rob[e].bkt;
-      slots[k].owner := e;
-      tag[s].valid := false;
-      tag[s].dirty := false;
-      tag[s].bkt := rob[e].bkt;
-      undefine cache[s];
-      rob[e].state := E_FILL;
-    else
-      -- the SDRAM went away during the victim copy; the set is left as it was
+      issued := issued + 1;
+    elsif set_held(s, e) then
+      -- same-set stall
+    elsif tag[s].valid & tag[s].bkt = rob[e].bkt then
+      issue_op(B_READ, s);
+      chain[nops - 1].entry := e;
+      chain[nops - 1].counts := counts[s];
+      rob[e].state := E_LOOKUP;
+      rob[e].hold := true;
+      issued := issued + 1;
+    elsif !usable then
       rob[e].state := E_DECIDED;
       rob[e].verdict := V_SDRAM;
-      rob[e].hold := false;
-      undefine slots[k].wbkt;
-      undefine slots[k].wdata;
+      issued := issued + 1;
+    elsif free_slot() != NSEQ & cmdn <= QLEN - 2 then
+      k := free_slot();
+      rob[e].hold := true;
+      issued := issued + 1;
+      slots[k].bkt := rob[e].bkt;
+      slots[k].owner := e;
+      if tag[s].valid & tag[s].dirty then
+        -- the dirty victim is copied out through the chain first
+        issue_op(B_VICTIM, s);
+        chain[nops - 1].entry := e;
+        chain[nops - 1].slot := k;
+        chain[nops - 1].counts := counts[s];
+        slots[k].fill := F_COPY;
+        rob[e].state := E_FILL;
+      else
+        push_cmd(C_FILL, k, rob[e].bkt, empty_bucket());
+        undefine cmdq[cmdn - 1].data;
+        slots[k].fill := F_SENT;
+        tag[s].valid := false;
+        tag[s].dirty := false;
+        tag[s].bkt := rob[e].bkt;
+        rob[e].state := E_FILL;
+      endif;
     endif;
-    op := Q_IDLE;
-    undefine op_entry;
-    undefine op_slot;
-    undefine op_dirty;
-  endswitch;
+  endif;
 
   -- SDRAM ready as the engine sees it
   if o_eng_ready & !ctrl_ready then
@@ -627,6 +855,7 @@ begin
     rob[accepted].state := E_ISSUE;
     rob[accepted].hold := false;
     undefine rob[accepted].verdict;
+    undefine rob[accepted].count;
     accepted := accepted + 1;
   endif;
 end;
@@ -646,7 +875,7 @@ invariant "one lookup holds a set"
 
 invariant "a filling set is owned by its slot and lookup"
   forall k : slot_t do
-    slots[k].fill != F_IDLE ->
+    (slots[k].fill = F_SENT | slots[k].fill = F_DATA | slots[k].fill = F_DONE) ->
       (!tag[set_of(slots[k].bkt)].valid
        & tag[set_of(slots[k].bkt)].bkt = slots[k].bkt
        & rob[slots[k].owner].state = E_FILL
