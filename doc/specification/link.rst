@@ -153,6 +153,8 @@ between the CRC-32C and CRC-16 trees.
    * - word after the last body word
      - payload CRC compared (a start word may already arrive here)
    * - next word
+     - descriptor registered
+   * - next word
      - descriptor written, buffer kept or given back
 
 The gearbox turns four 48-bit words into three 64-bit staging words. Only
@@ -212,10 +214,12 @@ controller therefore adds one link word error per idle word.
 The idle test takes two cycles. The first registers the top 22 bits of the
 distance less one (``idle_offset``, zero for a gap of 1 to 1,024) and an
 equality flag, both against the registered number only, and the second takes
-the verdict. A descriptor offered in either cycle moves that number, so the
-idle word is passed over and a later one decides. Idle words repeat until
-the next frame, so the only cost is a mark that comes two words later, and a
-frame header reports any gap itself. If the FIFO refuses an offered mark,
+the verdict. A descriptor offered in either cycle, or registered in the
+second and offered in the next, moves that number before the idle word's own
+mark could be written, so the idle word is passed over and a later one
+decides. Idle words repeat until the next frame, so the only cost is a mark
+that comes up to three words later, and a frame header reports any gap
+itself. If the FIFO refuses an offered mark,
 its number is not recorded and a later idle word makes the mark again.
 
 The descriptor FIFO takes 32 descriptors. When it is full the descriptor is
@@ -244,7 +248,8 @@ that fail their header CRC or their payload CRC, in any mix, therefore also
 raise ``rx_link_loss``. A frame that passes both CRCs starts the count
 again, and a frame with a reserved type and a good header CRC leaves it as
 it is. When the fourth failure is a payload CRC, that frame still writes its
-descriptor (drop, reason ``crc``) in the cycle before the loss is raised. At
+descriptor (drop, reason ``crc``) in the cycle in which the loss is raised,
+well ahead of the rx reset that follows. At
 the controller's spacing the four frames take 27.3 us.
 
 .. list-table:: Receive events (rx domain, one pulse each)
@@ -621,7 +626,7 @@ Clock crossings
      - levels, and events by snapshot
 
 The staging RAM needs one bound. The last staging word of a frame is written
-in the cycle in which its descriptor enters the FIFO, and the descriptor needs
+a cycle before its descriptor enters the FIFO, and the descriptor needs
 two synchronizer stages and the FIFO's registered read in the core domain
 before the collector can take it. The lane's first read therefore comes at
 least 3 core cycles, 33.3 ns, after the last write, which no routed delay of

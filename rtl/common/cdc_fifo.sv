@@ -96,7 +96,7 @@ module cdc_fifo #(
     end
   end
 
-  pointer_t         wr_binary, wr_gray, wr_fill, rd_gray_synced, rd_binary_synced;
+  pointer_t         wr_binary, wr_ahead, wr_gray, wr_fill, wr_fill_ahead, rd_gray_synced, rd_binary_synced;
   logic             wr_full, wr_settling, wr_accept;
   pointer_t         rd_binary, rd_gray, rd_gray_ahead, wr_gray_synced;
   logic             rd_waiting, rd_load, ram_full, ram_take;
@@ -114,23 +114,39 @@ module cdc_fifo #(
   always_ff @(posedge wr_clk)
     rd_binary_synced <= from_gray(rd_gray_synced);
 
-  assign wr_fill   = wr_binary - rd_binary_synced;
-  assign wr_ready  = !wr_hold && !wr_full;
-  assign wr_accept = wr_valid && wr_ready;
-  assign wr_level  = wr_hold || wr_settling ? '0 : wr_fill;
+  assign wr_fill       = wr_binary - rd_binary_synced;
+  assign wr_fill_ahead = wr_ahead - rd_binary_synced;
+  assign wr_ready      = !wr_hold && !wr_full;
+  assign wr_accept     = wr_valid && wr_ready;
+  assign wr_level      = wr_hold || wr_settling ? '0 : wr_fill;
 
   // Full is decided for the pointer after this cycle's write, against the
   // read pointer as last seen, which can only lag the true one. It is held
   // set for one cycle after hold as well, because the binary copy of the
-  // read pointer is a cycle later than the handshake that ends hold.
+  // read pointer is a cycle later than the handshake that ends hold. The
+  // pointer is also kept one ahead, so that both outcomes are a subtract
+  // and a select, and the RAM takes its address from a copy of its own.
+  logic [DEPTH_LOG2-1:0] wr_address;
+
+  (* keep *)
+  always_ff @(posedge wr_clk or posedge wr_rst)
+    if (wr_rst)
+      wr_address <= '0;
+    else if (wr_hold)
+      wr_address <= '0;
+    else if (wr_accept)
+      wr_address <= wr_ahead[DEPTH_LOG2-1:0];
+
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
       wr_binary   <= '0;
+      wr_ahead    <= pointer_t'(1);
       wr_gray     <= '0;
       wr_full     <= 1'b1;
       wr_settling <= 1'b1;
     end else if (wr_hold) begin
       wr_binary   <= '0;
+      wr_ahead    <= pointer_t'(1);
       wr_gray     <= '0;
       wr_full     <= 1'b1;
       wr_settling <= 1'b1;
@@ -139,10 +155,11 @@ module cdc_fifo #(
       wr_settling <= 1'b0;
     end else begin
       if (wr_accept) begin
-        wr_binary <= wr_binary + 1'b1;
-        wr_gray   <= to_gray(wr_binary + 1'b1);
+        wr_binary <= wr_ahead;
+        wr_ahead  <= wr_ahead + 1'b1;
+        wr_gray   <= to_gray(wr_ahead);
       end
-      wr_full <= wr_accept ? wr_fill == pointer_t'(DEPTH - 1) : wr_fill[DEPTH_LOG2];
+      wr_full <= wr_accept ? wr_fill_ahead[DEPTH_LOG2] : wr_fill[DEPTH_LOG2];
     end
   end
 
@@ -221,7 +238,7 @@ module cdc_fifo #(
     end
 
     assign write_word = (18*BLOCKS)'(wr_data);
-    assign write_row  = 10'(wr_binary[DEPTH_LOG2-1:0]);
+    assign write_row  = 10'(wr_address);
     assign read_row   = 10'(rd_binary[DEPTH_LOG2-1:0]);
     assign rd_data    = read_word[WIDTH-1:0];
 
@@ -270,7 +287,7 @@ module cdc_fifo #(
 
     always_ff @(posedge wr_clk)
       if (wr_accept)
-        memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+        memory[wr_address] <= wr_data;
 
     always_ff @(posedge rd_clk) begin
       if (rd_load)
@@ -285,9 +302,13 @@ module cdc_fifo #(
     assign ram_take = rd_ready;
     assign rd_valid = ram_full && !rd_hold;
 
+    // The slot at the write pointer is written in every cycle that the FIFO
+    // is ready, whether or not an entry is offered, so the RAM's write
+    // enables come from flops and not from wr_valid. The slot lies beyond
+    // every entry the reader can see, and an accept moves the pointer past it.
     always_ff @(posedge wr_clk)
-      if (wr_accept)
-        memory[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+      if (wr_ready)
+        memory[wr_address] <= wr_data;
 
     always_ff @(posedge rd_clk)
       if (rd_load)

@@ -54,8 +54,9 @@ module deframer
   localparam logic [32*64-1:0] DATA_FULL       = crc_pkg::crc32c_data_matrix(6);
   localparam logic [32*64-1:0] DATA_TWO        = crc_pkg::crc32c_data_matrix(2);
   localparam logic [32*64-1:0] DATA_WRITE_LAST = crc_pkg::crc32c_data_matrix(WRITE_LAST);
+  localparam logic [32*64-1:0] DATA_EIGHT      = crc_pkg::crc32c_data_matrix(8);
   localparam logic [32*64-1:0] STATE_FULL      = crc_pkg::crc32c_state_matrix(6);
-  localparam logic [32*64-1:0] STATE_TWO       = crc_pkg::crc32c_state_matrix(2);
+  localparam logic [32*64-1:0] STATE_EIGHT     = crc_pkg::crc32c_state_matrix(8);
   localparam logic [32*64-1:0] STATE_WRITE     = crc_pkg::crc32c_state_matrix(WRITE_LAST);
   localparam logic [32*64-1:0] STATE_RELEASE   = crc_pkg::crc32c_state_matrix(RELEASE_LAST);
   localparam logic [16*64-1:0] IDLE_DATA       = crc_pkg::crc16_data_matrix(4);
@@ -73,16 +74,27 @@ module deframer
     return terms;
   endfunction
 
+  // The word classes are compared a nibble at a time here and reduced in
+  // the next stage, because a 48-bit compare alone is four LUTs deep.
+  function automatic logic [11:0] nibbles_equal(input logic [47:0] value, input logic [47:0] pattern);
+    logic [11:0] result;
+    for (int n = 0; n < 12; n++)
+      result[n] = value[4*n +: 4] == pattern[4*n +: 4];
+    return result;
+  endfunction
+
   logic [47:0]      early_word;
-  logic             early_start, early_training;
-  logic [2:0][31:0] early_full, early_two, early_write_last;
+  logic [11:0]      early_start, early_marker, early_fill;
+  logic [2:0][31:0] early_full, early_eight, early_two, early_write_last;
   logic [1:0][15:0] early_idle;
 
   always_ff @(posedge clk) begin
     early_word       <= word;
-    early_start      <= word == START_WORD;
-    early_training   <= word == TRAIN_MARKER || word == TRAIN_FILL;
+    early_start      <= nibbles_equal(word, START_WORD);
+    early_marker     <= nibbles_equal(word, TRAIN_MARKER);
+    early_fill       <= nibbles_equal(word, TRAIN_FILL);
     early_full       <= slice_terms(DATA_FULL, word);
+    early_eight      <= slice_terms(DATA_EIGHT, word);
     early_two        <= slice_terms(DATA_TWO, word);
     early_write_last <= slice_terms(DATA_WRITE_LAST, word);
     early_idle[0]    <= crc_pkg::crc16_apply(IDLE_DATA, {word[47:32], 48'd0});
@@ -91,14 +103,15 @@ module deframer
 
   logic [47:0] in_word;
   logic        in_aligned, in_start, in_idle, in_training;
-  logic [31:0] term_full, term_two, term_write_last, term_header;
+  logic [31:0] term_full, term_eight, term_two, term_write_last, term_header;
 
   always_ff @(posedge clk) begin
     in_word         <= early_word;
-    in_start        <= early_start;
-    in_training     <= early_training;
+    in_start        <= &early_start;
+    in_training     <= &early_marker || &early_fill;
     in_idle         <= (early_idle[0] ^ early_idle[1] ^ IDLE_CONSTANT) == early_word[15:0];
     term_full       <= early_full[0] ^ early_full[1] ^ early_full[2];
+    term_eight      <= early_eight[0] ^ early_eight[1] ^ early_eight[2];
     term_two        <= early_two[0] ^ early_two[1] ^ early_two[2];
     term_header     <= early_two[0] ^ early_two[1] ^ early_two[2] ^ ~early_word[31:0];
     term_write_last <= early_write_last[0] ^ early_write_last[1] ^ early_write_last[2];
@@ -122,7 +135,7 @@ module deframer
   logic [9:0]  index;
   logic [9:0]  body_before_last;
   logic        release_frame;
-  logic [31:0] header_crc_running, body_crc;
+  logic [31:0] header_crc_running, header_crc_last, body_crc, body_crc_end, body_crc_release;
   logic [7:0]  header_crc_nonzero;
   logic [31:0] seq, seq_next;
   logic [47:0] block;
@@ -146,8 +159,22 @@ module deframer
       end_pending <= end_compare;
     end
 
+  // The expected CRC is folded into both end values, so a good frame leaves
+  // zero. The zero test is reduced through kept nibble and half flags, which
+  // the mapper would otherwise chain six LUTs deep.
+  (* keep *) logic [7:0] write_nonzero, release_nonzero;
+  (* keep *) logic [1:0] write_any, release_any;
+
+  for (genvar n = 0; n < 8; n++) begin : end_nibble
+    assign write_nonzero[n]   = |end_crc_write[4*n +: 4];
+    assign release_nonzero[n] = |end_crc_release[4*n +: 4];
+  end
+
+  assign write_any   = {|write_nonzero[7:4], |write_nonzero[3:0]};
+  assign release_any = {|release_nonzero[7:4], |release_nonzero[3:0]};
+
   always_ff @(posedge clk)
-    end_good <= (release_frame ? end_crc_release : end_crc_write) == body_crc_expected;
+    end_good <= release_frame ? release_any == '0 : write_any == '0;
 
   // header fields
   always_ff @(posedge clk) begin
@@ -173,13 +200,49 @@ module deframer
   end
 
   // CRC registers
-  function automatic logic [31:0] advance(input logic [32*64-1:0] matrix, input logic [31:0] crc);
-    return crc_pkg::crc32c_apply(matrix, {32'd0, crc});
+  // Every register step is built from parities of four register bits, each
+  // kept as a net of its own, and the parities of one output bit are then
+  // combined. Left to itself, the mapper shares terms between output bits
+  // and chains them five LUTs deep.
+  function automatic logic [31:0] group_mask(input logic [32*64-1:0] matrix, input int row, input int group);
+    logic [31:0] mask;
+    int          found;
+    mask  = '0;
+    found = 0;
+    for (int k = 0; k < 32; k++)
+      if (matrix[64*row + k]) begin
+        if (found / 4 == group)
+          mask[k] = 1'b1;
+        found++;
+      end
+    return mask;
   endfunction
+
+  function automatic logic [31:0] combine(input logic [31:0][7:0] parts);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++)
+      result[i] = ^parts[i];
+    return result;
+  endfunction
+
+  (* keep *) logic [31:0][7:0] header_step, last_step, body_step, write_step, release_step;
+
+  for (genvar i = 0; i < 32; i++) begin : crc_row
+    for (genvar g = 0; g < 8; g++) begin : crc_group
+      assign header_step[i][g]  = ^(header_crc_running & group_mask(STATE_FULL, i, g));
+      assign last_step[i][g]    = ^(header_crc_running & group_mask(STATE_EIGHT, i, g));
+      assign body_step[i][g]    = ^(body_crc & group_mask(STATE_FULL, i, g));
+      assign write_step[i][g]   = ^(body_crc_end & group_mask(STATE_WRITE, i, g));
+      assign release_step[i][g] = ^(body_crc_release & group_mask(STATE_RELEASE, i, g));
+    end
+  end
 
   // The received header CRC is folded into the last header term, inverted,
   // so a good header leaves zero. It is kept as one bit a nibble, and the
-  // check on body word 0 is an OR of eight flops.
+  // check on body word 0 is an OR of eight flops. The register part of the
+  // last two bytes is taken a word early, together with header word 2, as
+  // one step of eight bytes (six of data and two of zeros), so that only the
+  // last word's term and the nibble test remain on header word 3.
   function automatic logic [7:0] nibbles_nonzero(input logic [31:0] value);
     logic [7:0] result;
     for (int n = 0; n < 8; n++)
@@ -190,22 +253,44 @@ module deframer
   always_ff @(posedge clk) begin
     if (state != HEADER)
       header_crc_running <= crc_pkg::CRC32C_INIT;
-    else if (index[1:0] != 2'd3)
-      header_crc_running <= advance(STATE_FULL, header_crc_running) ^ term_full;
     else
-      header_crc_nonzero <= nibbles_nonzero(advance(STATE_TWO, header_crc_running) ^ term_header);
+      header_crc_running <= combine(header_step) ^ term_full;
 
-    if (state != BODY)
-      body_crc <= crc_pkg::CRC32C_INIT;
-    else
-      body_crc <= advance(STATE_FULL, body_crc) ^ term_full;
+    if (state == HEADER && index[1:0] == 2'd2)
+      header_crc_last <= combine(last_step) ^ term_eight;
+    if (state == HEADER && index[1:0] == 2'd3)
+      header_crc_nonzero <= nibbles_nonzero(header_crc_last ^ term_header);
 
     // Both frame types are finished, and the type picks one at the compare.
     if (last_body_word) begin
-      end_crc_write   <= ~(advance(STATE_WRITE, body_crc) ^ term_write_last);
-      end_crc_release <= ~(advance(STATE_RELEASE, body_crc) ^ term_two);
+      end_crc_write   <= ~(combine(write_step) ^ term_write_last) ^ body_crc_expected;
+      end_crc_release <= ~(combine(release_step) ^ term_two) ^ body_crc_expected;
     end
   end
+
+  // Each frame-end step reads a copy of the body CRC of its own, which
+  // divides the load on each register bit. All three are kept, or synthesis
+  // merges them.
+  (* keep *)
+  always_ff @(posedge clk)
+    if (state != BODY)
+      body_crc <= crc_pkg::CRC32C_INIT;
+    else
+      body_crc <= combine(body_step) ^ term_full;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (state != BODY)
+      body_crc_end <= crc_pkg::CRC32C_INIT;
+    else
+      body_crc_end <= combine(body_step) ^ term_full;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    if (state != BODY)
+      body_crc_release <= crc_pkg::CRC32C_INIT;
+    else
+      body_crc_release <= combine(body_step) ^ term_full;
 
   // sequencer
   // Body words are marked by flags registered a cycle ahead, and the header
@@ -303,28 +388,50 @@ module deframer
   // gearbox, four link words to three staging words
   // The staging write comes from registers one cycle after the gearbox input,
   // so the grant taken on body word 1 is in place for the first staging word.
-  logic [47:0] hold;
-  logic [8:0]  gear_index;
-  logic        gear_valid;
-  logic [9:0]  ram_words;
+  // The word selects are one-hot flops set a cycle ahead, in three copies
+  // for their 112 loads. They also run on outside a body, where the words
+  // they move are never written, because gear_valid is exact.
+  logic [47:0]     hold;
+  logic [8:0]      gear_index;
+  logic            gear_valid;
+  logic [9:0]      ram_words;
+  logic [1:0]      phase_next;
+  logic [2:0][3:0] gear_phase;
+  logic [63:0]     word_one, word_two, word_three;
 
-  assign ram_words = release_frame ? 10'(RELEASE_RAM) : 10'(WRITE_RAM);
+  assign ram_words  = release_frame ? 10'(RELEASE_RAM) : 10'(WRITE_RAM);
+  assign phase_next = state == HEADER ? 2'd0 : index[1:0] + 1'b1;
+  assign word_one   = {hold, in_word[47:32]};
+  assign word_two   = {hold[31:0], in_word[47:16]};
+  assign word_three = {hold[15:0], in_word};
+
+  for (genvar c = 0; c < 3; c++) begin : gear_select
+    (* keep *)
+    always_ff @(posedge clk)
+      gear_phase[c] <= 4'b0001 << phase_next;
+  end
 
   always_ff @(posedge clk) begin
-    if (state == BODY) begin
-      case (index[1:0])
-        2'd0: hold <= in_word;
-        2'd1: begin
-          stage_data <= {hold, in_word[47:32]};
-          hold[31:0] <= in_word[31:0];
-        end
-        2'd2: begin
-          stage_data <= {hold[31:0], in_word[47:16]};
-          hold[15:0] <= in_word[15:0];
-        end
-        default: stage_data <= {hold[15:0], in_word};
-      endcase
-    end
+    if (gear_phase[0][0])
+      hold <= in_word;
+    if (gear_phase[0][1])
+      hold[31:0] <= in_word[31:0];
+    if (gear_phase[0][2])
+      hold[15:0] <= in_word[15:0];
+
+    if (gear_phase[1][1])
+      stage_data[63:32] <= word_one[63:32];
+    else if (gear_phase[1][2])
+      stage_data[63:32] <= word_two[63:32];
+    else if (gear_phase[1][3])
+      stage_data[63:32] <= word_three[63:32];
+
+    if (gear_phase[2][1])
+      stage_data[31:0] <= word_one[31:0];
+    else if (gear_phase[2][2])
+      stage_data[31:0] <= word_two[31:0];
+    else if (gear_phase[2][3])
+      stage_data[31:0] <= word_three[31:0];
 
     if (state != BODY)
       gear_index <= '0;
@@ -343,6 +450,9 @@ module deframer
   assign stage_write = gear_valid && granted;
 
   // descriptors: a frame's end wins over an idle word's mark
+  // The descriptor is registered on its way to the FIFO, so the FIFO's RAM
+  // and pointers see flops and not the end flag with its hundred loads. The
+  // frame's buffer is kept or given back in the same cycle as the write.
   logic        mark_pending;
   logic [31:0] mark_seq;
   logic [31:0] last_next;
@@ -350,10 +460,24 @@ module deframer
   descriptor_t frame_descriptor, mark_descriptor;
 
   logic [31:0] written_next;
-  logic        written;
+  logic        written, desc_open, desc_good;
 
-  assign written      = desc_valid && desc_ready;
-  assign written_next = end_pending ? seq_next : mark_seq;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      desc_valid <= 1'b0;
+      desc_open  <= 1'b0;
+    end else begin
+      desc_valid <= end_pending || mark_pending;
+      desc_open  <= end_pending && granted;
+    end
+
+  always_ff @(posedge clk) begin
+    desc_data    <= end_pending ? frame_descriptor : mark_descriptor;
+    desc_good    <= end_good;
+    written_next <= end_pending ? seq_next : mark_seq;
+  end
+
+  assign written = desc_valid && desc_ready;
 
   // The number last written is what the collector expects next, so it is
   // kept through an rx reset and cleared only with the core.
@@ -369,18 +493,37 @@ module deframer
   // idle words, judged a cycle after they arrive
   // The offset is the top 22 bits of the distance from the number last
   // written, less one, so a gap of 1 to 1,024 leaves it zero. A descriptor
-  // offered in either cycle moves that number, so the idle word is passed
-  // over and a later one decides. Idle words repeat until the next frame,
-  // and a frame header reports any gap itself.
+  // offered in either cycle, or pending for the next, moves that number
+  // before this idle word's mark could be written, so the idle word is
+  // passed over and a later one decides. Idle words repeat until the next
+  // frame, and a frame header reports any gap itself.
   logic        idle_seen, idle_known, idle_offered, idle_same;
   logic [31:0] idle_seq;
-  logic [21:0] idle_offset;
+  logic [23:0] idle_offset;
   logic        idle_near, idle_judged, idle_far;
+
+  // Both tests are reduced through kept partial flags. Left to itself, the
+  // mapper takes the equality from the offset's adder and chains it.
+  (* keep *) logic [15:0] idle_pair_same;
+  (* keep *) logic [3:0]  idle_quad_same;
+  (* keep *) logic [5:0]  idle_offset_set;
+
+  for (genvar n = 0; n < 16; n++) begin : idle_pair
+    assign idle_pair_same[n] = in_word[16 + 2*n +: 2] == last_next[2*n +: 2];
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : idle_quad
+    assign idle_quad_same[n] = &idle_pair_same[4*n +: 4];
+  end
+
+  for (genvar n = 0; n < 6; n++) begin : idle_offset_group
+    assign idle_offset_set[n] = |idle_offset[4*n +: 4];
+  end
 
   always_ff @(posedge clk) begin
     idle_seq    <= in_word[47:16];
-    idle_offset <= 22'((in_word[47:16] + ~last_next) >> 10);
-    idle_same   <= in_word[47:16] == last_next;
+    idle_offset <= 24'((in_word[47:16] + ~last_next) >> 10);
+    idle_same   <= &idle_quad_same;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -394,8 +537,8 @@ module deframer
       idle_offered <= desc_valid;
     end
 
-  assign idle_near   = idle_offset == '0;
-  assign idle_judged = idle_seen && !idle_offered && !desc_valid;
+  assign idle_near   = idle_offset_set == '0;
+  assign idle_judged = idle_seen && !idle_offered && !desc_valid && !end_pending && !mark_pending;
   assign idle_far    = idle_judged && idle_known && !idle_near && !idle_same;
 
   always_ff @(posedge clk or posedge rst)
@@ -434,10 +577,8 @@ module deframer
   // A descriptor that finds the FIFO full is dropped, and the frame's buffer
   // with it. The frame then shows up as a sequence gap, so it still gets
   // exactly one result.
-  assign desc_valid   = end_pending || mark_pending;
-  assign desc_data    = end_pending ? frame_descriptor : mark_descriptor;
-  assign alloc_commit = end_pending && granted && end_good && desc_ready;
-  assign alloc_abort  = end_pending && granted && !(end_good && desc_ready);
+  assign alloc_commit = desc_open && desc_good && desc_ready;
+  assign alloc_abort  = desc_open && !(desc_good && desc_ready);
 
   // link loss: a run of bad words, or of frames that fail a CRC
   // Word classes are delayed to line up with the idle verdicts, a cycle

@@ -27,25 +27,27 @@ module link_monitor #(
 
   logic [$clog2(TIMEOUT_CYCLES+1)-1:0] quiet;
 
+  // Both levels leave the monitor from flops of their own.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       activity_last <= 1'b0;
       quiet         <= '0;
       clock_lost    <= 1'b0;
+      clock_active  <= 1'b1;
     end else begin
       activity_last <= activity;
       if (activity != activity_last) begin
-        quiet      <= '0;
-        clock_lost <= 1'b0;
+        quiet        <= '0;
+        clock_lost   <= 1'b0;
+        clock_active <= 1'b1;
       end else if (quiet != ($clog2(TIMEOUT_CYCLES+1))'(TIMEOUT_CYCLES)) begin
         quiet <= quiet + 1'b1;
       end else begin
-        clock_lost <= 1'b1;
+        clock_lost   <= 1'b1;
+        clock_active <= 1'b0;
       end
     end
   end
-
-  assign clock_active = !clock_lost;
 
   // The rx reset that a core reset causes is still high when the core leaves
   // reset, so the edge detector starts high and that reset is not counted.

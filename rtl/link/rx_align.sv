@@ -106,6 +106,7 @@ module rx_align #(
   logic [PAIRS-1:0]      hit_seen;
   logic [PAIRS-1:0][1:0] position_seen;
   logic [3:0]            phase_seen;
+  logic [PAIRS-1:0][3:0] phase_copy;
   logic                  run_seen, clear_seen;
 
   always_ff @(posedge clk) begin
@@ -121,42 +122,68 @@ module rx_align #(
   end
 
   // A tap is good when the "11" lands at the same bit and phase in every period
-  // of the window, so both jitter and a slipped bit end a run.
+  // of the window, so both jitter and a slipped bit end a run. The signature
+  // compare is kept as a net of its own, or the mapper chains it with the
+  // counter test into six LUTs.
+  // Each pair also takes its own copy of the registered phase, because one
+  // register reaching all twelve routed at 4 ns.
+  (* keep *) logic [PAIRS-1:0] differs;
+
+  for (genvar p = 0; p < PAIRS; p++) begin : pair_compare
+    (* keep *)
+    always_ff @(posedge clk)
+      phase_copy[p] <= phase;
+
+    assign differs[p] = signature[p] != {phase_copy[p], position_seen[p]};
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < PAIRS; p++) begin
-      if (clear_seen) begin
+      if (clear_seen)
         hit_count[p] <= '0;
-        mismatch[p]  <= 1'b0;
-      end else if (run_seen && hit_seen[p]) begin
-        if (hit_count[p] != 3'd7)
-          hit_count[p] <= hit_count[p] + 1'b1;
-        if (hit_count[p] == '0)
-          signature[p] <= {phase_seen, position_seen[p]};
-        else if (signature[p] != {phase_seen, position_seen[p]})
-          mismatch[p] <= 1'b1;
-      end
+      else if (run_seen && hit_seen[p] && hit_count[p] != 3'd7)
+        hit_count[p] <= hit_count[p] + 1'b1;
+
+      if (run_seen && hit_seen[p] && hit_count[p] == '0)
+        signature[p] <= {phase_copy[p], position_seen[p]};
+
+      mismatch[p] <= !clear_seen && (mismatch[p] || (run_seen && hit_seen[p] && hit_count[p] != '0 && differs[p]));
     end
   end
 
   // longest run of agreeing taps
-  // The eye test and the centres are registered a cycle after the runs, and
-  // read only once the load timer of the centring step has run down.
+  // The centres are registered a cycle after the runs, and the eye test in
+  // two steps, a flag per pair and then all pairs. Both are read only once
+  // the load timer of the centring step has run down.
+  logic [PAIRS-1:0] eye_narrow;
+
   always_ff @(posedge clk) begin
-    eyes_open <= 1'b1;
     for (int p = 0; p < PAIRS; p++) begin
-      center[p] <= best_start[p] + TAP_BITS'(best_length[p] >> 1);
-      if (best_length[p] < (TAP_BITS+1)'(MIN_EYE_TAPS))
-        eyes_open <= 1'b0;
+      center[p]     <= best_start[p] + TAP_BITS'(best_length[p] >> 1);
+      eye_narrow[p] <= best_length[p] < (TAP_BITS+1)'(MIN_EYE_TAPS);
     end
+    eyes_open <= eye_narrow == '0;
+  end
+
+  // The per-pair steps take their own flops, a cycle after the state, since
+  // a state bit drove some 300 loads. Each step then acts one cycle later
+  // than its state, which the judging and centring waits cover.
+  logic runs_clear, runs_record, runs_best, offsets_take;
+
+  always_ff @(posedge clk) begin
+    runs_clear   <= state == LOAD;
+    runs_record  <= state == RECORD;
+    runs_best    <= state == BEST;
+    offsets_take <= state == BIT_CHECK;
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PAIRS; p++) begin
-      if (state == LOAD) begin
+      if (runs_clear) begin
         run_length[p]  <= '0;
         best_length[p] <= '0;
         best_start[p]  <= '0;
-      end else if (state == RECORD) begin
+      end else if (runs_record) begin
         if (!good_judged[p]) begin
           run_length[p] <= '0;
         end else if (same_run[p]) begin
@@ -166,7 +193,7 @@ module rx_align #(
           run_length[p]    <= 1;
           run_signature[p] <= signature[p];
         end
-      end else if (state == BEST && run_length[p] > best_length[p]) begin
+      end else if (runs_best && run_length[p] > best_length[p]) begin
         best_length[p] <= run_length[p];
         best_start[p]  <= run_start[p];
       end
@@ -179,7 +206,7 @@ module rx_align #(
   logic [PAIRS-1:0][2:0]        word_delay;
   logic [$clog2(PAIRS+1)-1:0]   skew_index;
   logic signed [4:0]            skew_max, skew_min;
-  logic                         in_skew, skew_first, skew_done;
+  logic                         in_skew, skew_first, skew_done, skew_judged, skew_wide;
 
   function automatic logic signed [4:0] offset_to_first(input logic [3:0] phase_p, input logic [3:0] phase_0);
     logic [3:0] difference;
@@ -190,10 +217,10 @@ module rx_align #(
   // The sequencer keeps in_skew equal to state == SKEW, so that the skew
   // steps below decode no state bits.
   always_ff @(posedge clk) begin
-    if (state == BIT_CHECK)
+    if (offsets_take)
       for (int p = 0; p < PAIRS; p++)
         bit_offset[p] <= 2'(signature[p]) - 2'd1;
-    else if (state == LOAD)
+    else if (runs_clear)
       bit_offset <= '0;
 
     if (state == MARK_CHECK)
@@ -234,18 +261,27 @@ module rx_align #(
     if (in_skew && skew_done)
       for (int p = 0; p < PAIRS; p++)
         word_delay[p] <= 3'(skew_max - signed'(marker_offset[p]));
+
+    // The spread is registered, and the sequencer reads it a cycle after
+    // the last offset has been taken.
+    skew_judged <= in_skew && skew_done;
+    skew_wide   <= skew_max - skew_min > 5'(MAX_SKEW);
   end
 
   // deskew and word assembly
+  // The bit shifter and the word delay select are split by a register, so
+  // every pair's word is one cycle later than its training hits.
+  logic [PAIRS-1:0][3:0]      shifted;
   logic [PAIRS-1:0][6:0][3:0] delay_line;
 
   always_ff @(posedge clk) begin
+    shifted <= aligned_nibble;
     for (int p = 0; p < PAIRS; p++) begin
       logic [6:0][3:0] line;
       logic [7:0][3:0] delay_taps;
       line       = delay_line[p];
-      delay_taps = {line, aligned_nibble[p]};
-      delay_line[p] <= {line[5:0], aligned_nibble[p]};
+      delay_taps = {line, shifted[p]};
+      delay_line[p] <= {line[5:0], shifted[p]};
       word[4*p +: 4] <= delay_taps[word_delay[p]];
     end
   end
@@ -254,99 +290,136 @@ module rx_align #(
   // The word compares are registered and counted a cycle later, against the
   // phase of the cycle before, and the check waits one more cycle for them.
   logic [4:0] marker_count;
-  logic       verify_error;
+  logic       verify_error, verify_clear, marker_found, marker_moved;
   logic [3:0] marker_seen_phase;
   logic       verify_seen, word_marker, word_fill;
 
-  always_ff @(posedge clk) begin
-    verify_seen <= state == VERIFY;
-    word_marker <= word == mildew_pkg::TRAIN_MARKER;
-    word_fill   <= word == mildew_pkg::TRAIN_FILL;
+  (* keep *) logic phase_moved;
 
-    if (state == VERIFY_SETTLE) begin
+  assign phase_moved = marker_seen_phase != phase_seen;
+  assign marker_moved = marker_found && phase_moved;
+
+  always_ff @(posedge clk) begin
+    verify_seen  <= state == VERIFY;
+    verify_clear <= state == VERIFY_SETTLE;
+    word_marker  <= word == mildew_pkg::TRAIN_MARKER;
+    word_fill    <= word == mildew_pkg::TRAIN_FILL;
+
+    if (verify_clear) begin
       marker_count <= '0;
-      verify_error <= 1'b0;
-    end else if (verify_seen) begin
-      if (word_marker) begin
-        marker_count <= marker_count + 1'b1;
-        if (marker_count != 0 && marker_seen_phase != phase_seen)
-          verify_error <= 1'b1;
-        marker_seen_phase <= phase_seen;
-      end else if (!word_fill) begin
-        verify_error <= 1'b1;
-      end
+      marker_found <= 1'b0;
+    end else if (verify_seen && word_marker) begin
+      marker_count      <= marker_count + 1'b1;
+      marker_found      <= 1'b1;
+      marker_seen_phase <= phase_seen;
     end
+
+    verify_error <= !verify_clear && (verify_error || (verify_seen && (word_marker ? marker_moved : !word_fill)));
   end
 
   // sequencer
-  logic move_pulse;
+  // The wait of a state is loaded into the timer in the state's first cycle
+  // (entered), from the state alone, and counts down from there. The state
+  // leaves when the timer is spent, which is a flop (timer_zero) gated with
+  // entered, so every exit is a flop test and the timer's load does not hang
+  // off the exit decisions. A state held for n cycles loads n - 2.
+  logic move_pulse, entered, timer_zero, expired, marker_pair;
+
+  assign expired = timer_zero && !entered;
+
+  always_ff @(posedge clk) begin
+    marker_pair <= marker_count == 5'd2;
+    if (entered)
+      timer <= (state == LOAD || state == CENTER_LOAD) ? 7'd2 :
+               (state == SETTLE || state == BIT_SETTLE || state == MARK_SETTLE || state == VERIFY_SETTLE) ?
+                 7'(SETTLE_CYCLES - 2) :
+               (state == OBSERVE_TAP || state == BIT_OBSERVE || state == MARK_OBSERVE) ? 7'(OBSERVE - 2) :
+               (state == VERIFY) ? 7'(2 * PERIOD - 2) :
+               (state == VERIFY_CHECK) ? 7'd1 : 7'd0;
+    else if (timer != 0)
+      timer <= timer - 1'b1;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      timer_zero <= 1'b0;
+    else if (entered)
+      timer_zero <= state == JUDGE || state == BIT_JUDGE || state == MARK_JUDGE;
+    else
+      timer_zero <= timer[6:1] == '0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state         <= LOAD;
-      timer         <= 7'd3;
+      entered       <= 1'b1;
       tap           <= '0;
       move_step     <= '0;
       aligned       <= 1'b0;
       in_skew       <= 1'b0;
     end else begin
-      if (timer != 0)
-        timer <= timer - 1'b1;
+      entered       <= 1'b0;
 
       case (state)
         LOAD: begin
           tap <= '0;
-          if (timer == 0) begin
-            state <= SETTLE;
-            timer <= 7'(SETTLE_CYCLES - 1);
+          if (expired) begin
+            state   <= SETTLE;
+            entered <= 1'b1;
           end
         end
 
         SETTLE:
-          if (timer == 0) begin
-            state <= OBSERVE_TAP;
-            timer <= 7'(OBSERVE - 1);
+          if (expired) begin
+            state   <= OBSERVE_TAP;
+            entered <= 1'b1;
           end
 
         OBSERVE_TAP:
-          if (timer == 0) begin
-            state <= JUDGE;
-            timer <= 7'd1;
+          if (expired) begin
+            state   <= JUDGE;
+            entered <= 1'b1;
           end
 
         JUDGE:
-          if (timer == 0)
-            state <= RECORD;
+          if (expired) begin
+            state   <= RECORD;
+            entered <= 1'b1;
+          end
 
-        RECORD:
-          state <= BEST;
+        RECORD: begin
+          state   <= BEST;
+          entered <= 1'b1;
+        end
 
-        BEST:
+        BEST: begin
+          entered <= 1'b1;
           if (tap_last) begin
             state <= CENTER_LOAD;
-            timer <= 7'd3;
           end else begin
-            state <= STEP;
+            state     <= STEP;
             move_step <= '0;
           end
+        end
 
         STEP: begin
           move_step <= move_step + 1'b1;
           if (move_step == 2'd3) begin
-            tap   <= tap + 1'b1;
-            state <= SETTLE;
-            timer <= 7'(SETTLE_CYCLES - 1);
+            tap     <= tap + 1'b1;
+            state   <= SETTLE;
+            entered <= 1'b1;
           end
         end
 
         CENTER_LOAD:
-          if (timer == 0 && !eyes_open) begin
-            state <= LOAD;
-            timer <= 7'd3;
-          end else if (timer == 0) begin
-            state      <= CENTER_STEP;
-            tap        <= '0;
-            move_step  <= '0;
+          if (expired) begin
+            entered <= 1'b1;
+            if (!eyes_open) begin
+              state <= LOAD;
+            end else begin
+              state     <= CENTER_STEP;
+              tap       <= '0;
+              move_step <= '0;
+            end
           end
 
         CENTER_STEP: begin
@@ -354,116 +427,126 @@ module rx_align #(
           if (move_step == 2'd3) begin
             tap <= tap + 1'b1;
             if (tap_last) begin
-              state <= BIT_SETTLE;
-              timer <= 7'(SETTLE_CYCLES - 1);
+              state   <= BIT_SETTLE;
+              entered <= 1'b1;
             end
           end
         end
 
         BIT_SETTLE:
-          if (timer == 0) begin
-            state <= BIT_OBSERVE;
-            timer <= 7'(OBSERVE - 1);
+          if (expired) begin
+            state   <= BIT_OBSERVE;
+            entered <= 1'b1;
           end
 
         BIT_OBSERVE:
-          if (timer == 0) begin
-            state <= BIT_JUDGE;
-            timer <= 7'd1;
+          if (expired) begin
+            state   <= BIT_JUDGE;
+            entered <= 1'b1;
           end
 
         BIT_JUDGE:
-          if (timer == 0)
-            state <= BIT_CHECK;
-
-        BIT_CHECK:
-          begin
-            if (all_good) begin
-              state <= MARK_SETTLE;
-              timer <= 7'(SETTLE_CYCLES - 1);
-            end else begin
-              state <= LOAD;
-              timer <= 7'd3;
-            end
+          if (expired) begin
+            state   <= BIT_CHECK;
+            entered <= 1'b1;
           end
 
+        BIT_CHECK: begin
+          entered <= 1'b1;
+          state   <= all_good ? MARK_SETTLE : LOAD;
+        end
+
         MARK_SETTLE:
-          if (timer == 0) begin
-            state <= MARK_OBSERVE;
-            timer <= 7'(OBSERVE - 1);
+          if (expired) begin
+            state   <= MARK_OBSERVE;
+            entered <= 1'b1;
           end
 
         MARK_OBSERVE:
-          if (timer == 0) begin
-            state <= MARK_JUDGE;
-            timer <= 7'd1;
+          if (expired) begin
+            state   <= MARK_JUDGE;
+            entered <= 1'b1;
           end
 
         MARK_JUDGE:
-          if (timer == 0)
-            state <= MARK_CHECK;
-
-        MARK_CHECK:
-          begin
-            if (all_good) begin
-              state   <= SKEW;
-              in_skew <= 1'b1;
-            end else begin
-              state <= LOAD;
-              timer <= 7'd3;
-            end
+          if (expired) begin
+            state   <= MARK_CHECK;
+            entered <= 1'b1;
           end
 
+        MARK_CHECK: begin
+          entered <= 1'b1;
+          if (all_good) begin
+            state   <= SKEW;
+            in_skew <= 1'b1;
+          end else begin
+            state <= LOAD;
+          end
+        end
+
         SKEW:
-          if (skew_done) begin
+          if (skew_judged) begin
             in_skew <= 1'b0;
-            if (skew_max - skew_min > 5'(MAX_SKEW)) begin
-              state <= LOAD;
-              timer <= 7'd3;
-            end else begin
-              state <= VERIFY_SETTLE;
-              timer <= 7'(SETTLE_CYCLES - 1);
-            end
+            entered <= 1'b1;
+            state   <= skew_wide ? LOAD : VERIFY_SETTLE;
           end
 
         VERIFY_SETTLE:
-          if (timer == 0) begin
-            state <= VERIFY;
-            timer <= 7'(2 * PERIOD - 1);
+          if (expired) begin
+            state   <= VERIFY;
+            entered <= 1'b1;
           end
 
         VERIFY:
-          if (timer == 0) begin
-            state <= VERIFY_CHECK;
-            timer <= 7'd1;
+          if (expired) begin
+            state   <= VERIFY_CHECK;
+            entered <= 1'b1;
           end
 
         VERIFY_CHECK:
-          if (timer == 0) begin
-            if (!verify_error && marker_count == 5'd2) begin
+          if (expired) begin
+            entered <= 1'b1;
+            if (!verify_error && marker_pair) begin
               state   <= LOCKED;
               aligned <= 1'b1;
             end else begin
               state <= LOAD;
-              timer <= 7'd3;
             end
           end
 
         LOCKED: ;
 
-        default: state <= LOAD;
+        default: begin
+          state   <= LOAD;
+          entered <= 1'b1;
+        end
       endcase
     end
   end
 
   // delay controls
+  // The delay cells take their controls from flops, a cycle after the
+  // state, so that a move is one clean pulse. The settle time covers it.
+  // The centring compare is registered too. The tap moves at the end of a
+  // step, and the pulse of the next step comes two cycles later.
+  logic [PAIRS-1:0] below_center;
+
   assign move_pulse      = (state == STEP || state == CENTER_STEP) && move_step[1] == 1'b0 && move_step[0];
-  assign delay_load_n    = !(state == LOAD || state == CENTER_LOAD);
   assign delay_direction = 1'b0;
 
-  always_comb
+  always_ff @(posedge clk)
     for (int p = 0; p < PAIRS; p++)
-      delay_move[p] = move_pulse && (state == STEP || tap < center[p]);
+      below_center[p] <= tap < center[p];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      delay_load_n <= 1'b0;
+      delay_move   <= '0;
+    end else begin
+      delay_load_n <= !(state == LOAD || state == CENTER_LOAD);
+      for (int p = 0; p < PAIRS; p++)
+        delay_move[p] <= move_pulse && (state == STEP || below_center[p]);
+    end
 
   assign observe_clear = state == SETTLE || state == BIT_SETTLE || state == MARK_SETTLE;
   assign observe_run   = state == OBSERVE_TAP || state == BIT_OBSERVE || state == MARK_OBSERVE;

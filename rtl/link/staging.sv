@@ -164,15 +164,23 @@ module staging
     end
 
   // write pipeline
-  logic [LANE_COUNT-1:0] write_lane;
-  logic [9:0]            write_address;
-  logic [63:0]           write_data;
+  // Each lane's four RAMs take address and data from register copies of
+  // their own, because one register reaching all 32 blocks over two EBR rows
+  // routed at 6 ns.
+  logic [LANE_COUNT-1:0]       write_lane;
+  logic [LANE_COUNT-1:0][9:0]  write_address;
+  logic [LANE_COUNT-1:0][63:0] write_data;
 
-  always_ff @(posedge rx_clk) begin
+  always_ff @(posedge rx_clk)
     for (int l = 0; l < LANE_COUNT; l++)
       write_lane[l] <= stage_write && open && !rx_reset_seen && open_lane == 3'(l);
-    write_address <= {open_buffer, stage_index};
-    write_data    <= stage_data;
+
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : write_copy
+    (* keep *)
+    always_ff @(posedge rx_clk) begin
+      write_address[l] <= {open_buffer, stage_index};
+      write_data[l]    <= stage_data;
+    end
   end
 
   // lane RAMs
@@ -187,7 +195,7 @@ module staging
     // a lane are instantiated, in the crossing FIFO's shape.
     logic [71:0] write_word, read_word;
 
-    assign write_word = 72'(write_data);
+    assign write_word = 72'(write_data[l]);
     assign rd_data[l] = read_word[63:0];
 
     for (genvar b = 0; b < 4; b++) begin : slice
@@ -204,10 +212,10 @@ module staging
         // port A writes on the receive clock, both byte enables on ADA1 and ADA0
         .CLKA(rx_clk), .CEA(write_lane[l]), .WEA(1'b1), .OCEA(1'b1), .RSTA(1'b0),
         .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
-        .ADA13(write_address[9]), .ADA12(write_address[8]), .ADA11(write_address[7]),
-        .ADA10(write_address[6]), .ADA9(write_address[5]), .ADA8(write_address[4]),
-        .ADA7(write_address[3]), .ADA6(write_address[2]), .ADA5(write_address[1]),
-        .ADA4(write_address[0]), .ADA3(1'b0), .ADA2(1'b0), .ADA1(1'b1), .ADA0(1'b1),
+        .ADA13(write_address[l][9]), .ADA12(write_address[l][8]), .ADA11(write_address[l][7]),
+        .ADA10(write_address[l][6]), .ADA9(write_address[l][5]), .ADA8(write_address[l][4]),
+        .ADA7(write_address[l][3]), .ADA6(write_address[l][2]), .ADA5(write_address[l][1]),
+        .ADA4(write_address[l][0]), .ADA3(1'b0), .ADA2(1'b0), .ADA1(1'b1), .ADA0(1'b1),
         .DIA17(write_bits[17]), .DIA16(write_bits[16]), .DIA15(write_bits[15]), .DIA14(write_bits[14]),
         .DIA13(write_bits[13]), .DIA12(write_bits[12]), .DIA11(write_bits[11]), .DIA10(write_bits[10]),
         .DIA9(write_bits[9]), .DIA8(write_bits[8]), .DIA7(write_bits[7]), .DIA6(write_bits[6]),
@@ -236,7 +244,7 @@ module staging
 
     always_ff @(posedge rx_clk)
       if (write_lane[l])
-        memory[write_address] <= write_data;
+        memory[write_address[l]] <= write_data[l];
 
     always_ff @(posedge core_clk) begin
       read_latch <= memory[rd_addr[l]];
