@@ -115,8 +115,8 @@ module mildew_tb;
     .start_ready       (dut.hash_region.start_ready),
     .free_valid        (dut.hash_region.free_valid),
     .rd_addr           (dut.hash_region.rd_addr),
-    .digest_grant      (dut.hash_region.digest_ready),
-    .digest_beat_valid (dut.hash_region.digest_valid),
+    .digest_grant      (dut.hash_region.digest_grant),
+    .digest_beat_valid (dut.hash_region.digest_beat_valid),
     .cmd_valid         (dut.sdram_controller.cmd_valid),
     .cmd_ready         (dut.sdram_controller.cmd_ready),
     .wb_valid          (dut.sdram_controller.wb_valid),
@@ -127,6 +127,33 @@ module mildew_tb;
     .index_ready       (dut.engine.index_ready),
     .rx_aligned        (dut.receiver.rx_aligned)
   );
+
+  // Digest link backlog: at every grant, the number of lanes whose oldest start not yet granted
+  // is at least twice a lane's time per chunk old, so that its digest must be finished
+  localparam longint DIGEST_AGE = 2 * 84 * (PAYLOAD_BYTES / 64 + 1);
+  longint lane_starts [8][$];
+  longint core_cycles = 0;
+
+  always @(posedge dut.core_clk) begin
+    core_cycles++;
+    if (dut.hash_region.rst === 1'b1) begin
+      for (int lane = 0; lane < 8; lane++) lane_starts[lane].delete();
+    end else begin
+      for (int lane = 0; lane < 8; lane++)
+        if (dut.hash_region.start_valid[lane] && dut.hash_region.start_ready[lane])
+          lane_starts[lane].push_back(core_cycles);
+      for (int lane = 0; lane < 8; lane++)
+        if (dut.hash_region.digest_grant[lane]) begin
+          int holding;
+          holding = 0;
+          for (int other = 0; other < 8; other++)
+            if (lane_starts[other].size() > 0 && core_cycles - lane_starts[other][0] >= DIGEST_AGE) holding++;
+          tb_log::line($sformatf("grant %0d %0d %0d %0d", tb_log::now_ps(), lane,
+                                 dut.hash_region.digest_grant_buffer[lane], holding));
+          if (lane_starts[lane].size() > 0) void'(lane_starts[lane].pop_front());
+        end
+    end
+  end
 
   // the power-on reset ends first, then the next rise is a reset in mid-traffic
   `define WAIT_SOFT_RESET(reset) \
@@ -147,8 +174,8 @@ module mildew_tb;
       "START_VALID":  begin `WAIT_SOFT_RESET(dut.receiver.logic_behind_pins.requests.rst) force dut.hash_region.start_valid = 8'h20; end
       "FREE_VALID":   begin `WAIT_SOFT_RESET(dut.hash_region.rst)                  force dut.hash_region.free_valid = 8'h02; end
       "STAGING_READ": begin `WAIT_SOFT_RESET(dut.hash_region.rst)                  force dut.hash_region.rd_addr = {8{10'h155}}; end
-      "DIGEST_GRANT": begin `WAIT_SOFT_RESET(dut.receiver.logic_behind_pins.requests.rst) force dut.hash_region.digest_ready = 8'h08; end
-      "DIGEST_BEAT":  begin `WAIT_SOFT_RESET(dut.hash_region.rst)                  force dut.hash_region.digest_valid = 8'h40; end
+      "DIGEST_GRANT": begin `WAIT_SOFT_RESET(dut.receiver.logic_behind_pins.requests.rst) force dut.hash_region.digest_grant = 8'h08; end
+      "DIGEST_BEAT":  begin `WAIT_SOFT_RESET(dut.hash_region.rst)                  force dut.hash_region.digest_beat_valid = 8'h40; end
       "CMD_READY":    begin `WAIT_SOFT_RESET(dut.sdram_controller.sdram_rst)       force dut.sdram_controller.cmd_ready = 1'b1; end
       "CMD_VALID":    begin `WAIT_SOFT_RESET(dut.engine.core_rst)                  force dut.sdram_controller.cmd_valid = 1'b1; end
       "WB_READY":     begin `WAIT_SOFT_RESET(dut.sdram_controller.sdram_rst)       force dut.sdram_controller.wb_ready = 1'b1; end
@@ -176,8 +203,8 @@ module mildew_tb;
       "START_VALID":  release dut.hash_region.start_valid;
       "FREE_VALID":   release dut.hash_region.free_valid;
       "STAGING_READ": release dut.hash_region.rd_addr;
-      "DIGEST_GRANT": release dut.hash_region.digest_ready;
-      "DIGEST_BEAT":  release dut.hash_region.digest_valid;
+      "DIGEST_GRANT": release dut.hash_region.digest_grant;
+      "DIGEST_BEAT":  release dut.hash_region.digest_beat_valid;
       "CMD_READY":    release dut.sdram_controller.cmd_ready;
       "CMD_VALID":    release dut.sdram_controller.cmd_valid;
       "WB_READY":     release dut.sdram_controller.wb_ready;

@@ -8,7 +8,7 @@ Every test here compares the design with one reference, the sequential model in 
 
 | Mode | What runs |
 |---|---|
-| `ci` | model self-test, primitive models (Icarus and Verilator) and the block RAM model against Yosys's mapping, unit testbenches, the stand-in check, the four-state check of the stand-in, the lookup engine on every scenario, the receive path, twenty-two short top-level scenarios for A (one of each kind, the third review's six, and the bank-chain and reset cases of the wire-demand review), the port-rules mode, and four scenarios for B |
+| `ci` | model self-test, primitive models (Icarus and Verilator) and the block RAM model against Yosys's mapping, unit testbenches, the stand-in check, the four-state check of the stand-in, the lookup engine on every scenario, the receive path, twenty-three short top-level scenarios for A (one of each kind, the third review's six, and the bank-chain, digest-link and reset cases of the wire-demand review), the port-rules mode, and five scenarios for B |
 | `full` | 4,096-byte hash lanes of both variants, every top-level scenario of both variants with short and with 4,096-byte chunks, RTL line coverage of both variants over the short scenarios (target 90%), the four-state run of both variants, and the gate-level smoke test |
 | `model`, `primitives`, `unit` | those parts alone |
 | `engine`, `receive`, `top` | those harnesses alone, optionally with scenario files as arguments |
@@ -69,6 +69,10 @@ An SDRAM stall and a result-link stall stop the outputs of the PLL that makes th
 The staging read port has no handshake, and a read changes nothing, so its rule only asks that the lanes stop reading. The lanes' address pipelines are not reset, and an address was seen to move in the eighth cycle of a hash region reset, which the hash specification allows ("the staging reads do not stop with the lane"). Every rule runs in every top-level scenario of the RTL, and the testbench log ends with the number of cycles each rule was checked with its reset active. `w3_each_reset_alone` resets each domain alone in mid-traffic with an access in the first cycle after it.
 
 Each rule is shown to fail in the `port-rules` mode, which CI runs. The testbench forces the rule's port for four core cycles (twenty-four for `STAGING_READ`) early in the first reset of its block after power-on (`+plant_port=RULE`), and the run must finish and fail on that rule alone. On 4a5a4b3 with the shell's reset stages, the clean run passed 115 checks and each of the nineteen forced runs failed exactly one, its own rule. On 845b659, before the reset stages, the clean run of `w3_each_reset_alone` broke four rules: `FILL_VALID` and `SDRAM_READY` in the first cycle of a core reset, and `CMD_READY` in an sdram reset, which the reset stages and the SDRAM controller's changes fixed, and `STAGING_READ` in its stricter first form (the address held from the third edge).
+
+## Digest link backlog
+
+At every grant on the digest link the testbench logs the lane, the buffer and how many lanes hold a digest, counting a lane whose oldest start not yet granted is at least twice a B lane's time per chunk old (840 core cycles for 256-byte chunks), since its digest must be finished by then. `w2_digest_order` stalls the result port until every lane holds one, and its `digest_backlog` check wants the first grant with all eight lanes holding a digest to go to the lane of the next sequence number. The engine harness has no digest link, and its checker says so instead of judging the check.
 
 ## Models and their figures
 

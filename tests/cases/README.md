@@ -13,7 +13,7 @@ Each YAML file here is one scenario for the top-level testbench. The reference m
 | `first_seq` | sequence number of the first frame (default 1000) |
 | `payload_bytes` | fixes the chunk size; the case is then only run on a build with that `PAYLOAD_BYTES` |
 | `link` | controller settings, below |
-| `checks` | extra checks of the run: `min_pacing_fraction` is the least share of the pacing limit at which the frames must have gone out, and `burst_latency: true` holds frames sent with `burst` to the latency limit too |
+| `checks` | extra checks of the run: `min_pacing_fraction` is the least share of the pacing limit at which the frames must have gone out, `burst_latency: true` holds frames sent with `burst` to the latency limit too, and `digest_backlog: {lanes: N, lane: L}` wants the first grant on the digest link with N lanes holding a digest to go to lane L |
 | `steps` | list of steps, each a one-key mapping, run in order |
 
 `link` takes `skew_ps` (twelve per-pair delays, default random below 1.5 ns), `word_skew` (twelve whole-word delays, 0 to 7, default random 0 to 2), `drift_ppm` (peak wander of the controller clock, default 150), `drift_period_us` (default 40) and `pacing` (factor on the frame spacing, default 1.0).
