@@ -25,13 +25,18 @@ engine_pipeline_scrub.sed  := s/^  SCRUB : false;/  SCRUB : true;/
 engine_pipeline_loss.src   := engine_pipeline
 engine_pipeline_loss.sed   := s/^  NLOSS : 0;/  NLOSS : 1;/; s/^  NSRST : 1;/  NSRST : 0;/
 
-# Three sets and buckets, one bucket a set and no SDRAM reset: the smallest
+# Three sets with a bucket each, no link loss and no SDRAM reset: the smallest
 # size at which a result can retire while an older commit waits for the chain.
 engine_pipeline_sets.src   := engine_pipeline
 engine_pipeline_sets.sed   := s/^  NSET  : 2;/  NSET  : 3;/; s/^  NSRST : 1;/  NSRST : 0;/
 
 .PHONY: all planted equivalent clean
 .DELETE_ON_ERROR:
+
+# Runs go one at a time, because each uses eight threads and must end within
+# its limit on a shared host.
+.NOTPARALLEL:
+
 all: $(RUNS:%=$(BUILD)/%.pass)
 
 $(BUILD):
@@ -64,7 +69,7 @@ $(BUILD)/%.pass: $(BUILD)/%.m $(BUILD)/rumur.version
 # passing one, so msg_fill_not_failed has its own limit.
 PLANTED := \
   msg_no_stall msg_no_victim_wb msg_no_reissue msg_ready_early msg_fill_not_failed \
-  pipe_no_stall pipe_miss_while_not_ready pipe_read_overtakes_commit pipe_victim_overtakes_commit \
+  pipe_no_stall pipe_miss_while_not_ready pipe_commit_not_held pipe_read_overtakes_commit pipe_victim_overtakes_commit \
   pipe_load_during_commit
 
 msg_no_stall.src           := engine_messages
@@ -89,6 +94,9 @@ pipe_no_stall.expect       := one lookup holds a set
 pipe_miss_while_not_ready.src := engine_pipeline
 pipe_miss_while_not_ready.sed := s/elsif !usable then/elsif false then/
 pipe_miss_while_not_ready.expect := index equals the sequential reference
+pipe_commit_not_held.src   := engine_pipeline
+pipe_commit_not_held.sed   := s/if commit & set_of(commit_entry.bkt) = s then return true; endif;//
+pipe_commit_not_held.expect := commit without its bucket
 
 no_token_wait := s/^  issuing := o_nops != 0;/  issuing := false;/
 hold_at_issue := /^    if i < nops & chain\[i\]\.kind = B_COMMIT & chain\[i\]\.set = s then return true; endif;/d
@@ -116,10 +124,8 @@ planted: $(PLANTED:%=$(BUILD)/planted/%.caught)
 # Copies without one of the engine's guards that the pipeline model shows to
 # be covered by another guard. Each must pass, and each takes longer than a
 # run of the engine, since operations overlap in the chain.
-EQUIVALENT := pipe_commit_not_held pipe_hold_at_issue pipe_in_order_only pipe_hold_only
+EQUIVALENT := pipe_hold_at_issue pipe_in_order_only pipe_hold_only
 
-pipe_commit_not_held.src := engine_pipeline
-pipe_commit_not_held.sed := s/if commit & set_of(commit_entry.bkt) = s then return true; endif;//
 pipe_hold_at_issue.src   := engine_pipeline
 pipe_hold_at_issue.sed   := $(hold_at_issue)
 pipe_in_order_only.src   := engine_pipeline

@@ -832,13 +832,14 @@ and replacements are given for the result actually sent.
 Protocol models
 ---------------
 
-Before the RTL was written, the engine protocol was checked in two Murphi
-models with Rumur (``model/``, run by ``make model``). Both use the smallest
-size at which requests collide: two cache sets, three buckets of which two
-share set 0, two fingerprints per bucket, two miss slots, three requests, one
-link loss and one SDRAM reset. A bucket's content is abstracted to the
-reference count of each fingerprint, saturating at 2. Both check the same
-properties:
+The engine protocol is checked in two Murphi models with Rumur (``model/``,
+run by ``make model``). The first versions were written and checked before
+the RTL, and the pipeline model has since been brought up to the engine with
+the bank chain. Both use the smallest size at which requests collide: two
+cache sets, three buckets of which two share set 0, two fingerprints per
+bucket, two miss slots and three requests. A bucket's content is abstracted
+to the reference count of each fingerprint, saturating at 2. Both check the
+same properties:
 
 - the index, read from wherever the next reader would get it (cache, pending
   write-back, SDRAM), equals a sequential reference in every state
@@ -848,35 +849,79 @@ properties:
 - results leave in order and every request gets its result from every
   reachable state (a Rumur liveness property, which also rules out deadlock)
 
-``engine_messages.m`` models the messages. Commands and responses sit in
-ordered queues, the controller carries out commands in order, and a response
-that the engine's state does not expect fails an assertion. An SDRAM reset
-drops the commands, may damage the bucket of a write-back in progress, and
-may or may not keep the responses already queued.
+``engine_messages.m`` models the messages, with one link loss and one SDRAM
+reset. Commands and responses sit in ordered queues, the controller carries
+out commands in order, and a response that the engine's state does not
+expect fails an assertion. An SDRAM reset drops the commands, may damage the
+bucket of a write-back in progress, and may or may not keep the responses
+already queued.
 
-``engine_pipeline.m`` models the RTL's pipeline one clock cycle per rule,
-with the reorder buffer, tags, miss slots, the sequencer's operations, the
-result register with its pending commit, the command queue and both SDRAM
-ready handlers. Each cycle the request, the result port's ready, a
-controller step and one of link loss, SDRAM reset and SDRAM ready are chosen
-freely. The sequencer's multi-cycle operations (bank reads, victim copy,
-install) take one cycle in the model, which is sound because the sequencer
-does nothing else meanwhile and nothing else touches the cache RAMs.
+``engine_pipeline.m`` models the control centre one clock cycle per rule:
+the reorder buffer, the tag and count RAMs, the miss slots, the sequencer,
+the result register with its pending commit, the command queue and both
+SDRAM ready handlers. The bank RAMs hold one flag per way, set when the way
+holds an entry. Fingerprint ``f`` always lives in way ``f``, because the
+model has no replacement. Every bank operation (read, victim copy, commit,
+install) goes round a chain of two banks, which is an in-order queue. A read
+or a victim copy picks up each way's flag as it passes the way's bank, and
+the token brings the flags back to the centre. A commit or an install writes
+its ways as it passes. In each cycle the chain either stands still or moves
+every operation one step on (issue to bank 0, bank 0 to bank 1, bank 1 back
+to the centre), so the delay from issue to each way and from the last bank
+to the token can be anything, which covers every bounded delay of the RTL.
 
-What the models leave out: ways, recency order, replacement, ECC and count
-parity (data-path functions checked by simulation against the reference
-model); release block-address matching; immediate and gap requests;
-``lookup_enable``; a full reorder buffer; more than one link loss or SDRAM
-reset; and, in the pipeline model, requests of an older epoch (the message
-model has them).
+The centre follows the engine. The counts are read when a read or a victim
+copy is issued. A commit and an install write the counts and the tag when
+they are issued and their ways when they reach the banks. The sequencer
+issues nothing until the last operation's token is back, and then gives a
+pending commit first, an install second and a lookup third. A retired change
+holds its set until its commit's token is back, and the result register is
+not loaded again before that. Each cycle the request, the result port's
+ready, a controller step, whether the chain moves, and one of link loss,
+SDRAM reset and SDRAM ready are chosen freely.
 
-Because the models have no ways, they cannot see an uncorrectable way. The
+The pipeline model runs in three configurations, because with link loss and
+an SDRAM reset together it ran for more than 15 minutes. The make file stops
+every run after five minutes.
+
+.. list-table:: Model runs
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+   * - ``engine_messages``
+     - one link loss, one SDRAM reset
+   * - ``engine_pipeline``
+     - one SDRAM reset, no link loss
+   * - ``engine_pipeline_loss``
+     - one link loss, no SDRAM reset
+   * - ``engine_pipeline_sets``
+     - three sets with one bucket each, no link loss, no SDRAM reset
+   * - ``engine_messages_scrub``, ``engine_pipeline_scrub``
+     - as ``engine_messages`` and ``engine_pipeline``, with ``SCRUB`` set
+
+Buckets 0 and 2 are interchangeable until one of them is used, and so are
+the two fingerprints of a bucket, so the pipeline model maps every request
+stream onto the first of its kind. That leaves 232 of the 1,728 streams of
+three requests.
+
+What the models leave out: ways other than one per fingerprint, recency
+order, replacement, ECC and count parity (data-path functions checked by
+simulation against the reference model); release block-address matching;
+immediate and gap requests; ``lookup_enable``; a full reorder buffer; and
+more than one link loss or SDRAM reset. The pipeline model also leaves out
+requests of an older epoch (the message model has them), link loss and an
+SDRAM reset in one run, six of the eight banks and the relay, the packets of
+an operation (one step per bank stands for all of them), and the cycles that
+the sequencer spends on steps of its own (pick-up, tag check, decision),
+which take one cycle each.
+
+Because the models have no ECC, they cannot see an uncorrectable way. The
 clearing of such ways (see "Uncorrectable ways") changes the protocol in one
 respect only, since an absent release may now commit and make its set dirty.
 Each model has a constant ``SCRUB`` for this. With it set, every absent
 release commits (the pipeline model) or dirties its set at retire (the
-message model). ``make -C model all`` runs both models with ``SCRUB`` clear
-and set, and all four runs must pass.
+message model).
 
 Decisions the models forced
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -893,21 +938,54 @@ follows.
 - The engine takes no response from before a reset once the SDRAM is ready
   again. If it did, a stale ``clear done`` or ``fill done`` met a state that
   did not expect it (``msg_ready_early``).
-- A request holds its set until its commit is written, not only until its
-  result is taken. Otherwise a younger miss to the same set can evict the
-  set before the commit lands (``pipe_commit_not_held``).
 - The same-set stall itself (``msg_no_stall``, ``pipe_no_stall``).
 - A fill that has both its last word and ``fill done`` when the SDRAM goes
   away is still installed, because its data is complete. The install then
   replays its request at once.
 - A miss whose victim copy ends after the SDRAM went away is dropped, and the
   set keeps its dirty bucket.
+- No bank operation may overtake an older one. We gave the model the chain
+  as the design review broke it: the sequencer issues without waiting for
+  tokens, a commit releases its set when it is issued, and a commit can take
+  extra beats on a path of its own. The model then fails in two ways. In the
+  first, identical writes in flight are decided new twice, because the second
+  one's read passes the first one's commit (``pipe_read_overtakes_commit``).
+  In the second, a write of X is new in way 0 of an empty set, and the next
+  request misses in the same set on another bucket. Its victim copy passes
+  X's commit in bank 0, so the write-back of X's bucket leaves X out
+  (``pipe_victim_overtakes_commit``).
+- A request's hold passes to its retired change in the cycle its result is
+  taken, and the change holds the set until its commit's token is back.
+  Without the pending commit's hold, a younger miss to the set can be
+  issued in that very cycle and evict the set before the commit is issued
+  (``pipe_commit_not_held``).
+- The result register is not loaded again until the commit's token is back.
+  Without this, a result can be taken while an older commit still waits
+  behind an install, and its commit takes the older one's place, so the
+  older change is lost (``pipe_load_during_commit``). It takes three sets to
+  get there, because the two requests involved hold two sets, and only a
+  request on a third set can keep the sequencer busy meanwhile. The first
+  pipeline model had two sets, so it could not reach the case.
+- The engine keeps three guards against overtaking: one operation at a
+  time, a commit's hold until its token is back, and the in-order chain. In
+  the model the in-order chain alone and the hold alone each keep the index
+  right, and one operation at a time leaves nothing to overtake. Copies
+  without the hold (``pipe_hold_at_issue``), without waiting for tokens and
+  without the hold (``pipe_in_order_only``), and without waiting for tokens
+  with overtaking (``pipe_hold_only``) all pass. We keep all three, because
+  the model moves a whole operation through a bank in one step, whereas in
+  a bank a read and a commit act in different cycles of its pipeline, and
+  only one operation at a time keeps the raw entry and the key still while
+  the outcome is decoded (see "Bank chain").
 
-Each of these is a planted fault of ``make -C model planted``, which passes
-only if every faulty copy fails with the expected message. Each counterexample
-is also a top-level scenario, ``tests/cases/engine_cex_*.yaml``. The run
-times, state counts and the planted-fault results are in the model run
-record in ``runs/``.
+``make -C model planted`` makes a copy of a run with one of these faults and
+passes only if every copy fails with the expected message, and ``make -C
+model equivalent`` runs the copies that must pass. Each counterexample of
+the first models is a top-level scenario, ``tests/cases/engine_cex_*.yaml``.
+The first chain case is the scenario ``w1_twins_in_chain``, and the second
+is close to ``w1_release_then_miss``, which has a release where the model
+has a new entry. The run times, state counts and the results of
+both targets are in the model run record in ``runs/``.
 
 
 Known limitations
@@ -916,9 +994,6 @@ Known limitations
 - A planted liveness fault (a fill that never fails when the SDRAM goes
   away) is caught, but only after 791 s, because a failing liveness proof
   runs far longer than a passing one.
-- The pipeline model has three requests, so it cannot reach a second result
-  being loaded while the first one's commit is pending. The RTL blocks that
-  by construction, but no model run shows the block is needed.
 - The engine does not scrub corrected ways. A corrected way is written back
   as it was read, and every lookup of its bucket reports ``ecc_corrected``
   again.
