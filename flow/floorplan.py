@@ -231,21 +231,34 @@ def assign_regions(cells, groups):
     return region_of, straddling
 
 
+def reserved(x, y):
+    return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in RESET_STAGES.values())
+
+
 def inside(region, x, y):
+    # The reset stages' rectangles belong to their stages alone. Shared with a block, its LUT and flip-flop
+    # pairs, which the static placer legalises first and never rips up, took every tile of a rectangle,
+    # and the stage's flip-flops, whose clock and reset differ, then found no legal site and the strict
+    # legaliser searched for ever.
+    if region not in RESET_STAGES and reserved(x, y):
+        return False
     return any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in REGIONS[region])
 
 
 def create_regions(ctx):
-    extra = {}
+    # nextpnr has no holes in a rectangle, so each region starts from one tile of its own and takes the rest
+    # bel by bel
+    regions_of_tile = {}
     for region, rectangles in REGIONS.items():
-        ctx.createRectangularRegion(region, *rectangles[0])
-        if len(rectangles) > 1:
-            extra[region] = rectangles[1:]
+        tiles = [(x, y) for x0, y0, x1, y1 in rectangles for x in range(x0, x1 + 1) for y in range(y0, y1 + 1)
+                 if inside(region, x, y)]
+        ctx.createRectangularRegion(region, *tiles[0], *tiles[0])
+        for tile in tiles[1:]:
+            regions_of_tile.setdefault(tile, []).append(region)
     for bel in ctx.getBels():
         location = ctx.getBelLocation(bel)
-        for region, rectangles in extra.items():
-            if any(x0 <= location.x <= x1 and y0 <= location.y <= y1 for x0, y0, x1, y1 in rectangles):
-                ctx.addBelToRegion(region, bel)
+        for region in regions_of_tile.get((location.x, location.y), []):
+            ctx.addBelToRegion(region, bel)
 
 
 def parameter(cell, key, default):
