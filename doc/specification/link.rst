@@ -337,8 +337,12 @@ Collector
 ---------
 
 The collector takes one descriptor at a time into an intake register, and
-works out the distance of its number from the expected one on the way in. It
-can take a new descriptor every two core cycles. The epoch test on the held
+works out the distance of its number from the expected one on the way in.
+The expected number moves in the cycle after a descriptor is consumed, from
+registered copies of its fields, so the consume decision ends in a few flops
+and not in the 32 enables of the expected number. The register stays closed
+for that cycle, and the collector can take a new descriptor every three core
+cycles. The epoch test on the held
 descriptor is registered, so for one cycle after a link loss a descriptor of
 the old epoch can still start a lane. Its request keeps the old epoch and the
 engine answers it ``link`` all the same.
@@ -401,7 +405,7 @@ oldest entries are prefetched into registers. An entry that needs no digest
 is loaded into the request register as soon as that register is empty. A
 hashed entry at the head first fetches its digest over the digest link. The
 register loads only while it is empty, so the collector offers the engine at
-most one request every two core cycles, the same rate as its intake. The
+most one request every two core cycles, faster than its intake. The
 request fields follow the oldest entry while the register is empty, so their
 enable is a flop and ``req_ready`` reaches none of them. A full queue stops
 the intake, and the descriptor FIFO then fills.

@@ -118,8 +118,10 @@ module collector
   // its distance from the expected number is worked out on the way in, so the
   // FIFO handshake and the subtraction stay off the decision path. The
   // expected number cannot move in between, because only the held
-  // descriptor moves it. One descriptor every two cycles is far more than
-  // the link delivers.
+  // descriptor moves it, and it moves a cycle after the descriptor is
+  // consumed, so that the consume decision reaches a flop and not the 32
+  // enables. The register stays closed for that cycle. One descriptor every
+  // three cycles is far more than the link delivers.
   descriptor_t held;
   logic        held_valid, held_gap, held_resync, take, consume;
   logic [10:0] held_count;
@@ -138,7 +140,7 @@ module collector
       desc_ready <= 1'b0;
     end else begin
       held_valid <= take || (held_valid && !consume);
-      desc_ready <= !(take || (held_valid && !consume));
+      desc_ready <= !(take || held_valid);
     end
 
   always_ff @(posedge clk)
@@ -207,22 +209,32 @@ module collector
     end
   end
 
+  // A mark that is behind or too far ahead is ignored, because idle words
+  // never resync.
+  logic        consumed, consumed_mark, consumed_ignored;
+  logic [31:0] consumed_seq;
+
+  always_ff @(posedge clk) begin
+    consumed_seq     <= held.seq;
+    consumed_mark    <= is_mark;
+    consumed_ignored <= is_mark && held_resync;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      consumed  <= 1'b0;
       have_base <= 1'b0;
       expected  <= '0;
       gap_done  <= 1'b0;
     end else begin
+      consumed <= consume;
       if (held_valid && need_gap && can_push && !is_mark)
         gap_done <= 1'b1;
-      // A mark that is behind or too far ahead is ignored, because idle
-      // words never resync.
-      if (consume) begin
+      if (consume)
         gap_done <= 1'b0;
-        if (!(is_mark && held_resync)) begin
-          have_base <= 1'b1;
-          expected  <= is_mark ? held.seq : held.seq + 1'b1;
-        end
+      if (consumed && !consumed_ignored) begin
+        have_base <= 1'b1;
+        expected  <= consumed_mark ? consumed_seq : consumed_seq + 1'b1;
       end
     end
   end
