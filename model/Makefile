@@ -70,7 +70,7 @@ $(BUILD)/%.pass: $(BUILD)/%.m $(BUILD)/rumur.version
 PLANTED := \
   msg_no_stall msg_no_victim_wb msg_no_reissue msg_ready_early msg_fill_not_failed \
   pipe_no_stall pipe_miss_while_not_ready pipe_commit_not_held pipe_read_overtakes_commit pipe_victim_overtakes_commit \
-  pipe_load_during_commit
+  pipe_victim_overtakes_release pipe_load_during_commit
 
 msg_no_stall.src           := engine_messages
 msg_no_stall.sed           := s/^\( *\)& !set_held(set_of(rob\[issued\]\.bkt))/\1\& true/
@@ -113,7 +113,16 @@ pipe_read_overtakes_commit.sed    := $(subst OVERTAKER,B_READ,$(overtake))
 pipe_read_overtakes_commit.expect := verdict differs from the reference
 pipe_victim_overtakes_commit.src    := engine_pipeline
 pipe_victim_overtakes_commit.sed    := $(subst OVERTAKER,B_VICTIM,$(overtake))
-pipe_victim_overtakes_commit.expect := index equals the sequential reference
+pipe_victim_overtakes_commit.expect := way and count of a victim copy disagree
+
+# The same with the request stream fixed to a write of X, its release, and a
+# miss on the other bucket of the set, the case the design review gave.
+pipe_victim_overtakes_release.src    := engine_pipeline
+pipe_victim_overtakes_release.sed    := $(pipe_victim_overtakes_commit.sed); \
+  s/^  reqs\[0\]\.kind := k0; reqs\[0\]\.bkt := b0;/  reqs[0].kind := K_WRITE; reqs[0].bkt := 0;/; \
+  s/^  reqs\[1\]\.kind := k1; reqs\[1\]\.bkt := bucket1; reqs\[1\]\.fp := f1;/  reqs[1].kind := K_RELEASE; reqs[1].bkt := 0; reqs[1].fp := 0;/; \
+  s/^  reqs\[2\]\.kind := k2; reqs\[2\]\.bkt := bucket2; reqs\[2\]\.fp := f2;/  reqs[2].kind := K_WRITE; reqs[2].bkt := 2; reqs[2].fp := 0;/
+pipe_victim_overtakes_release.expect := way and count of a victim copy disagree
 
 pipe_load_during_commit.src := engine_pipeline_sets
 pipe_load_during_commit.sed := s/if !o_out_valid & !o_commit & !commit_in_chain() & o_head < accepted/if !o_out_valid \& o_head < accepted/

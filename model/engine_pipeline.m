@@ -603,7 +603,11 @@ begin
         e := op.entry;
         k := op.slot;
         assert tag[s].valid & tag[s].dirty "victim copy of a clean set";
+        -- A way and a count that disagree would go back to the SDRAM as an
+        -- entry without its count or a count without its entry, which the
+        -- model's buckets cannot hold.
         for v : fp_t do
+          assert op.flags[v] = (op.counts[v] > 0) "way and count of a victim copy disagree";
           if op.flags[v] then slots[k].wdata[v] := op.counts[v]; else slots[k].wdata[v] := 0; endif;
         end;
         slots[k].wbkt := tag[s].bkt;

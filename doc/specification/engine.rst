@@ -953,7 +953,15 @@ follows.
   In the second, a write of X is new in way 0 of an empty set, and the next
   request misses in the same set on another bucket. Its victim copy passes
   X's commit in bank 0, so the write-back of X's bucket leaves X out
-  (``pipe_victim_overtakes_commit``).
+  (``pipe_victim_overtakes_commit``). With a release of X in place of the
+  write, the copy still finds X in bank 0 after the commit has written X's
+  count as zero, and the write-back would carry X with no count, which a
+  later lookup takes for a hit (``pipe_victim_overtakes_release``).
+- A victim copy must see each way and its count as they stand after the
+  same operations. The model checks that they agree, because it keeps a
+  bucket as one count per fingerprint, in which an entry with a count of
+  zero cannot be told from no entry. The release case above passed until we
+  added the check.
 - A request's hold passes to its retired change in the cycle its result is
   taken, and the change holds the set until its commit's token is back.
   Without the pending commit's hold, a younger miss to the set can be
@@ -982,9 +990,10 @@ follows.
 passes only if every copy fails with the expected message, and ``make -C
 model equivalent`` runs the copies that must pass. Each counterexample of
 the first models is a top-level scenario, ``tests/cases/engine_cex_*.yaml``.
-The first chain case is the scenario ``w1_twins_in_chain``, and the second
-is close to ``w1_release_then_miss``, which has a release where the model
-has a new entry. The run times, state counts and the results of
+Of the chain's cases, the overtaking read is the scenario
+``w1_twins_in_chain`` and the victim copy that passes a release's commit is
+``w1_release_then_miss``. No scenario yet has a victim copy meet a new
+entry's commit. The run times, state counts and the results of
 both targets are in the model run record in ``runs/``.
 
 

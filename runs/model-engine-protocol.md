@@ -6,24 +6,29 @@ with eight verifier threads and one run at a time (`make -C model all`, which
 `make model` calls). Rumur's deadlock check is off, because the environment
 always has an enabled rule. Progress is checked instead by the liveness
 property that every request gets its result from every reachable state. The
-host carried a load of 30 to 47 during these runs, and the planted faults
-ran beside the last four runs, so the times below are long against an idle
-machine. The figures are from the model files of commit b2b1667.
+host carried a load of 30 to 47 from other jobs during these runs, so the
+times below are long against an idle machine. The figures are from the
+model files committed with this record. The message model is unchanged
+since before the chain.
 
 | Run | States | Rules fired | Time |
 |---|---|---|---|
 | engine_messages | 6,741,014 | 23,593,048 | 224 s |
 | engine_messages_scrub | 7,001,509 | 24,406,603 | 177 s |
-| engine_pipeline | 270,048 | 4,255,144 | 144 s |
-| engine_pipeline_scrub | 316,579 | 5,113,288 | 261 s |
-| engine_pipeline_loss | 222,770 | 3,238,360 | 90 s |
-| engine_pipeline_sets | 55,192 | 705,920 | 21 s |
+| engine_pipeline | 270,048 | 4,255,144 | 156 s |
+| engine_pipeline_scrub | 316,579 | 5,113,288 | 182 s |
+| engine_pipeline_loss | 222,770 | 3,238,360 | 84 s |
+| engine_pipeline_sets | 55,192 | 705,920 | 18 s |
 
-The six runs took 917 s of verifier time one after another, about 16 minutes
-with compiling. `make model` installs Rumur from its Debian package when the
-command is missing, which we saw once with the package removed. With `RUMUR`
-set to a name that does not exist, the target stopped at the version check,
-as it must.
+The six runs took 841 s of verifier time. The four pipeline runs took
+8 min 6 s of wall time with compiling, and the two message runs, made
+earlier from the same model file, 401 s of verifier time. A first pass of
+the pipeline runs, before the victim copy checked its counts (below), gave
+the same state counts in 144, 261, 90 and 21 s, the 261 s with the planted
+faults running beside it. `make model` installs Rumur from its Debian
+package when the command is missing, which we saw once with the package
+removed. With `RUMUR` set to a name that does not exist, the target stopped
+at the version check, as it must.
 
 ## The pipeline model brought up to the bank chain
 
@@ -87,10 +92,10 @@ thread per core, so only the state counts compare directly.
 | engine_messages | 6,741,014 states, 145 s | 6,741,014 states, 224 s (model unchanged) |
 | engine_messages_scrub | 7,001,509 states, 139 s | 7,001,509 states, 177 s |
 | engine_pipeline, link loss and SDRAM reset | 2,202,078 states, 155 s, no chain | split into the two runs below |
-| engine_pipeline, SDRAM reset only | | 270,048 states, 144 s |
-| engine_pipeline, link loss only | | 222,770 states, 90 s |
-| engine_pipeline_scrub | 2,506,722 states, 188 s | 316,579 states, 261 s (SDRAM reset only) |
-| engine_pipeline_sets | | 55,192 states, 21 s |
+| engine_pipeline, SDRAM reset only | | 270,048 states, 156 s |
+| engine_pipeline, link loss only | | 222,770 states, 84 s |
+| engine_pipeline_scrub | 2,506,722 states, 188 s | 316,579 states, 182 s (SDRAM reset only) |
+| engine_pipeline_sets | | 55,192 states, 18 s |
 
 ## Planted faults
 
@@ -106,18 +111,19 @@ new model. Results on the models of this record:
 | msg_no_reissue: lost write-back not sent again | engine_messages | invariant "index equals the sequential reference" | 2,151,900 | 25 s |
 | msg_ready_early: responses taken before the reset's are drained | engine_messages | assertion "unexpected clear done" | 10,546 | 0 s |
 | msg_fill_not_failed: fills not failed when the SDRAM goes away | engine_messages | liveness "every request gets its result" violated | 8,786,678 | 681 s |
-| pipe_no_stall: no same-set stall | engine_pipeline | invariant "one lookup holds a set" | 3,227 | 0 s |
-| pipe_miss_while_not_ready: misses go to the SDRAM while it is away | engine_pipeline | invariant "index equals the sequential reference" | 156,772 | 12 s |
-| pipe_commit_not_held: the pending commit does not hold its set | engine_pipeline | assertion "commit without its bucket" | 131,400 | 10 s |
-| pipe_read_overtakes_commit: the chain as the review broke it, reads passing commits | engine_pipeline | assertion "verdict differs from the reference" | 276,001 | 30 s |
-| pipe_victim_overtakes_commit: the same, victim copies passing commits | engine_pipeline | invariant "index equals the sequential reference" | 234,763 | 27 s |
-| pipe_load_during_commit: the result register loaded with a commit pending or in the chain | engine_pipeline_sets | invariant "index equals the sequential reference" | 50,681 | 5 s |
+| pipe_no_stall: no same-set stall | engine_pipeline | invariant "one lookup holds a set" | 2,608 | 0 s |
+| pipe_miss_while_not_ready: misses go to the SDRAM while it is away | engine_pipeline | invariant "index equals the sequential reference" | 158,120 | 16 s |
+| pipe_commit_not_held: the pending commit does not hold its set | engine_pipeline | assertion "commit without its bucket" | 133,698 | 10 s |
+| pipe_read_overtakes_commit: the chain as the review broke it, reads passing commits | engine_pipeline | assertion "verdict differs from the reference" | 271,444 | 25 s |
+| pipe_victim_overtakes_commit: the same, victim copies passing commits | engine_pipeline | assertion "way and count of a victim copy disagree" | 234,771 | 29 s |
+| pipe_victim_overtakes_release: the same, with the stream fixed to write, release, same-set miss | engine_pipeline | assertion "way and count of a victim copy disagree" | 342 | 0 s |
+| pipe_load_during_commit: the result register loaded with a commit pending or in the chain | engine_pipeline_sets | invariant "index equals the sequential reference" | 46,360 | 3 s |
 
 msg_fill_not_failed still needs its own limit of 1,800 s, because a failing
 liveness proof runs far longer than a passing one. It failed after 681 s at
 the same 8,786,678 states as before.
 
-The two chain faults give the design that the review broke: the sequencer
+The three chain faults give the design that the review broke: the sequencer
 issues without waiting for tokens, a commit's set is released when the
 commit is issued, and a commit can take any number of extra beats on a path
 of its own, on which a younger read (or victim copy) can pass it. Their
@@ -134,12 +140,28 @@ counterexamples, read step by step:
   result taken, then a write to bucket 2, which shares set 0. The commit of
   X is issued and the set is free, so the second write misses on a dirty set
   and its victim copy enters the chain a cycle behind the commit. The copy
-  passes the commit at bank 0 and the write-back of bucket 0 leaves X out,
-  so the index has lost X.
+  passes the commit at bank 0 and finds way 0 empty, while the count RAM
+  already holds X's count of one, so the write-back of bucket 0 would lose
+  X.
+- pipe_victim_overtakes_release. Write X to bucket 0, then release X, then
+  write to bucket 2. The release is decided released and its commit clears
+  way 0 and writes X's count as zero at issue. The miss's victim copy passes
+  the commit at bank 0 and still finds X there, so the write-back would
+  carry X with no count, and a later fill of bucket 0 and a write of X would
+  be answered duplicate at a block the controller may have reused.
 
-The first corresponds to `w1_twins_in_chain`. The second is close to
-`w1_release_then_miss` with a new entry where that scenario has a release,
-and has no scenario of its own yet.
+The first corresponds to `w1_twins_in_chain` and the third to
+`w1_release_then_miss`. The second has a new entry where that scenario has
+a release and has no scenario of its own yet.
+
+The release case first passed. The model kept a bucket as one count per
+fingerprint, and the victim copy built each way's value from the way's flag
+and its count, so X present with a count of zero came out as zero, that is
+absent, which is what the reference holds. In the engine the entry goes
+back with its valid bit, and a lookup takes it for a hit whatever its
+count. The victim copy now requires each way's flag and count to agree, and
+the fault fails on that at once. The pipeline runs and planted faults above
+were run again after this change.
 
 pipe_load_during_commit runs on the three-set run. Its counterexample has
 writes of X, Y and a release of Z in three sets, all missing. X and Y are
@@ -158,9 +180,9 @@ of them, which must pass.
 
 | Copy | Guard left | Result | States | Time |
 |---|---|---|---|---|
-| pipe_hold_at_issue: a commit's set released when it is issued | one operation at a time, in-order chain | pass | 270,048 | 173 s |
-| pipe_in_order_only: no wait for tokens, set released at issue | in-order chain | pass | 323,132 | 232 s |
-| pipe_hold_only: no wait for tokens, reads and victim copies may pass commits | hold until the commit's token | pass | 318,128 | 203 s |
+| pipe_hold_at_issue: a commit's set released when it is issued | one operation at a time, in-order chain | pass | 270,048 | 129 s |
+| pipe_in_order_only: no wait for tokens, set released at issue | in-order chain | pass | 323,132 | 176 s |
+| pipe_hold_only: no wait for tokens, reads and victim copies may pass commits | hold until the commit's token | pass | 318,128 | 194 s |
 
 pipe_hold_at_issue has exactly the states of the engine's run, because with
 one operation at a time the sequencer never looks at a set while a commit is
@@ -171,7 +193,9 @@ must. We keep all three because the
 model moves a whole operation through a bank in one step, while in the RTL
 a read and a commit act in different cycles of a bank's pipeline, and one
 operation at a time is what keeps the raw entry and the key still while the
-outcome is decoded. A first attempt listed pipe_commit_not_held (the commit
+outcome is decoded. These copies were run again after the victim copy's
+check came in, with the same state counts (the first run took 173, 232 and
+203 s). A first attempt listed pipe_commit_not_held (the commit
 register not holding its set) among these copies. It failed with "commit
 without its bucket": in the cycle in which a result is taken, the sequencer
 can still issue a younger miss to the set, so the pending commit must hold
