@@ -89,24 +89,35 @@ floorplan finds the cells by hierarchy: ``engine.g_bank[w].bank`` is bank
 
 These rules keep the banks coherent.
 
-- One operation at a time. The sequencer issues the packets of an
-  operation only after the token of the operation before has come back from
-  bank 7. A packet can therefore never overtake another, every bank sees
-  every operation in issue order, and an operation is complete in all
-  banks before the next one starts.
+- Issue order. Packets leave the issue register one a cycle in the order
+  the sequencer gives them and cannot overtake each other, so every bank
+  sees every operation in issue order. A bank takes what it needs from a
+  packet in the cycle the packet is there (the key, a commit's entry into
+  its write register, a shift), so the next packet may follow in the next
+  cycle.
 - Every operation ends with a packet marked ``last``, and a token trails it.
   Each bank sends the token on to the next bank seven cycles (the read
   depth) after the last packet was in its chain register. Bank 0 starts
   from an empty token, and each bank adds the outcome of its own way. The
   token from bank ``w`` - 1 reaches bank ``w`` in the cycle in which bank
   ``w``'s own outcome is ready, because bank ``w`` - 1 saw the packet a
-  cycle earlier. The relay delays packets and tokens alike.
-- A set's hold is released, and the next operation on the set can be
-  issued, only when the token of its commit has come back. For a read the
-  token carries the outcome. For a commit, an install or a victim copy it
-  only says that the operation is done in bank 7, and so in every bank.
-- There are no bypasses. The sequencer stalls for each token and for the
-  same-set stall below.
+  cycle earlier. The relay delays packets and tokens alike. Each token
+  carries the operation of its last packet, because tokens of different
+  operations can be on their way at once, and they come back in issue
+  order.
+- The sequencer waits for a read's token before it decides and issues
+  nothing meanwhile, so the key register and the raw entry hold until the
+  read's outcome is taken. It waits for a victim copy's token before it
+  queues the write-back, so every victim word is in the write-back buffer
+  before the stream can read it. It does not wait for a commit's or an
+  install's token: the next operation follows it round the chain.
+- A set's hold is released, and a lookup of the set can be issued, only
+  when the token of its commit has come back, so the commit is then done in
+  bank 7 and in every bank before it. The result register is not loaded
+  again before that either. A lookup waiting for an install is issued right
+  behind it, and its read reaches every bank after the install's write.
+- There are no bypasses. The sequencer stalls for the tokens above and for
+  the same-set stall below.
 
 .. list-table:: Operations on the chain
    :header-rows: 1
@@ -169,15 +180,15 @@ These rules keep the banks coherent.
      - 304
      - the key; ``fp[31:0]`` carries the bucket word of a shift packet
 
-.. list-table:: Token (93 bits)
+.. list-table:: Token (96 bits)
    :header-rows: 1
 
    * - Field
      - Bits
      - Use
-   * - ``valid``
-     - 1
-     - the token of the last packet
+   * - ``valid``, ``op``
+     - 4
+     - the token of a last packet, and that packet's operation
    * - ``match``, ``block_match``, ``entry_valid``, ``corrected``,
        ``uncorrectable``
      - 5 x 8
@@ -201,8 +212,11 @@ commit writes the new entry there, over the uncorrectable one.
 
 A hop carries the whole key rather than 32-bit words of it. The hops are
 short, since they join neighbouring banks, and each bank needs its key
-register anyway. Sending the key as ten words would add ten cycles to every
-read and commit and a word counter to every bank.
+register anyway. We tried sending the key ahead of a read or commit as ten
+32-bit key packets, for hops of 80 bits, and out of context the placer then
+spread the engine to about twice the wirelength and a far lower clock (run
+record "Lookup engine with the bank chain out of context"), besides ten
+more cycles per read and per commit.
 
 Inside a bank a read goes through these registers, counted from the cycle
 A in which the packet is in the bank's chain register.
@@ -239,13 +253,15 @@ A in which the packet is in the bank's chain register.
 
 The mismatch flags read the raw entry and the key register again, so each
 mismatch bit is one LUT of the raw bit, the fingerprint bit and the two
-syndrome halves. This is exact because only one operation is in the chain
-at a time, so the raw entry and the key hold from A + 2 to A + 7. Every
-path is still a single-cycle path.
+syndrome halves. This is exact because the sequencer issues nothing after a
+read until its token is back, so the raw entry and the key hold from A + 2
+to A + 7. Every path is still a single-cycle path.
 
-Only one operation is in a bank at a time, so a bank never reads and writes
-one set in the same cycle, and the bank RAMs carry Yosys's ``no_rw_check``
-attribute. Without it, synthesis keeps the old data on a collision with a
+A bank writes its RAM a cycle after a commit or install packet. A lookup of
+a set whose commit is on its way is held, and the lookup behind an install
+sends its read at least seven cycles after the install packet, so a bank
+never reads and writes one set in the same cycle. The bank RAMs therefore
+carry Yosys's ``no_rw_check`` attribute. Without it, synthesis keeps the old data on a collision with a
 360-bit register and multiplexer after every bank. The tag RAM carries it
 too, since the sequencer never reads and writes it in the same cycle
 either. The count RAMs do not, although the same holds for them, because
@@ -342,7 +358,7 @@ state, its copies are set in that state.
    * - ``core_rst``, registered
      - 11, by group of state (entries 0 to 7, 8 to 15 and so on, the tail
        and issue rings, the sequencer, the slots, the queue and result
-       loader, the events and chains, the request and index ports)
+       loader, the events and chains, the head and the request and index ports)
    * - count read strobe
      - one per count RAM
    * - token capture
@@ -535,8 +551,10 @@ register (five cycles) and goes to the framer in one transfer. In the cycle
 after the transfer, the head entry is freed and the pending change, if any,
 is handed to the sequencer, which writes it before anything else. It
 encodes the commit, writes the counts and the tag in the centre and sends
-the commit packet round the chain (three cycles), and then waits for the
-commit's token (19 cycles).
+the commit packet round the chain (three cycles). It goes on without
+waiting for the commit's token, but the set stays held, and the result
+register is not loaded again, until the token is back, 19 cycles after the
+commit packet.
 
 .. list-table:: Changes written at commit
    :header-rows: 1
@@ -569,8 +587,9 @@ commit's token (19 cycles).
 Bank ``w`` writes a commit into its RAM at the end of the cycle after the
 packet reaches it, and bank 7, the last, 12 cycles after the sequencer
 issued the packet. The token comes back seven cycles later, and only then
-does the sequencer drop the commit's hold on the set and issue anything
-else. No read can therefore see the old entry.
+does the sequencer drop the commit's hold on the set. Any read of another
+set issued meanwhile follows the commit round the chain, and no read of
+the set itself is issued before, so no read can see the old entry.
 
 The result register is not loaded again until the commit's token is back.
 The decision of the next request to the same set is therefore always made
@@ -628,8 +647,8 @@ buffer, words 90 to 95 into the tail in the centre and words 89 down to 0
 into fill shift packets, so that every bank's write register ends up
 holding its own way, and then sends the install packet (99 cycles). It
 writes the counts and the tag (valid, clean, the stored recency) in the
-next cycle and waits for the install's token (118 cycles in all). It then
-looks the waiting request up again at once. A slot is free again when its fill is installed or
+next cycle (101 cycles in all) and then looks the waiting request up again
+at once, right behind the install in the chain. A slot is free again when its fill is installed or
 failed and its write-back, if any, is acknowledged.
 
 Write-back buffer
@@ -665,7 +684,8 @@ Throughput and latency
 
 The sequencer does one thing at a time, so its cycles per request are a
 sum. A read round the chain takes 20 cycles from its issue to the decision
-steps and a commit 22 with its token. Counted from the cycle in which the
+steps. A commit takes three, since the sequencer does not wait for its
+token. Counted from the cycle in which the
 sequencer picks the request up:
 
 .. list-table:: Sequencer cycles per request
@@ -676,15 +696,15 @@ sequencer picks the request up:
      - Cycles
    * - hit
      - pick-up, buffer and tag reads and check (7), read (20), decision (7),
-       commit at retire (22)
-     - 56
+       commit at retire (3)
+     - 37
    * - miss, clean victim
-     - pick-up to check (7), miss end (1); later install (1 + 118), look-up
-       again (33), commit (22)
-     - 182
+     - pick-up to check (7), miss end (1); later install (1 + 100), look-up
+       again (33), commit (3)
+     - 145
    * - miss, dirty victim
      - as the clean miss, with the victim copy (111) before the miss end
-     - 293
+     - 256
    * - same-set stall
      - the younger request waits from its check until the older one's
        commit token is back, and then starts again from pick-up
@@ -692,7 +712,7 @@ sequencer picks the request up:
 
 At 600 MB/s a chunk comes every 614 core cycles, and the pacing limit lets
 a group of chunks come at line rate, 4.59 us (413 core cycles) apart. The
-worst case, 293 cycles, leaves 120 cycles of a line-rate spacing. The SDRAM
+worst case, 256 cycles, leaves 157 cycles of a line-rate spacing. The SDRAM
 side of a miss (a write-back and a fill, about 1.7 us or 153 core cycles)
 runs while the sequencer goes on with other requests. Neither the sequencer
 nor the SDRAM is therefore busy for longer than a chunk's spacing, so
@@ -720,9 +740,9 @@ dirty victim, is the sum of its own steps and the SDRAM's.
    * - fill
      -
      - 1.26
-   * - install, with its token
-     - 119
-     - 1.32
+   * - install
+     - 101
+     - 1.12
    * - look-up again and decision
      - 33
      - 0.37
@@ -731,11 +751,11 @@ dirty victim, is the sum of its own steps and the SDRAM's.
      - 0.09
    * - total
      -
-     - 5.6
+     - 5.4
 
-This is about 0.4 us more than before the chain. At worst a request also
-waits for one older request's install and commit (141 cycles, 1.6 us), for
-about 7.2 us. Added to the hash time and the return link, this puts A at
+This is about 0.2 us more than before the chain. At worst a request also
+waits for one older request's install and commit (104 cycles, 1.2 us), for
+about 6.6 us. Added to the hash time and the return link, this puts A at
 about 55 us and B at about 66 us against 100 us, estimated from the
 full-length figures before the chain (53.6 and 65.8 us) and not yet
 measured with it. The fingerprint engine
@@ -744,8 +764,8 @@ result port that never stalls, the engine never has more than one miss out
 at full rate. Several misses, out-of-order completion and same-set stalls
 only happen when the SDRAM or the return link stalls, or when a stall has
 let several digests collect in the lanes. Eight requests that reach the
-engine together, all missing with dirty victims, take about 8 x 293 = 2,344
-cycles (26 us) for the last.
+engine together, all missing with dirty victims, take about 8 x 256 = 2,048
+cycles (23 us) for the last.
 
 
 SDRAM not ready and SDRAM resets
@@ -1010,10 +1030,9 @@ Known limitations
   run record "Lookup engine with the bank chain out of context". Before the
   chain, the engine did not meet its target of 120 MHz (108.61, 102.70 and
   114.48 MHz on seeds 1 to 3, engine's out-of-context run record).
-- The sequencer does one bank operation at a time, so a read waits for the
-  token of the commit before it even when the two sets differ. This costs
-  about 20 cycles a request against a line-rate spacing of 413, and keeps
-  the chain free of any ordering hazard.
+- The sequencer waits for each read's token (20 cycles) before it looks at
+  the next request, so lookups do not overlap in the chain. A miss with a
+  clean victim takes 145 cycles against 134 before the chain.
 - The token of a commit, an install or a victim copy waits for the full
   read depth in every bank, although those operations are done sooner. The
   rule is the same for every operation, which keeps the banks alike.

@@ -283,6 +283,7 @@ module cache_bank
   // because that bank saw the packet a cycle earlier. The lowest hitting way
   // names the hit, so a hit already in the token stays.
   logic [DEPTH-1:0] due;
+  logic [2:0]       due_op [DEPTH];
   logic             hit;
   chain_token_t     passing_token;
   chain_token_t     next_token;
@@ -290,12 +291,17 @@ module cache_bank
   assign passing_token = chain_token_t'(token_in);
   assign hit = valid && !uncorrectable && match && (!release_q || block_match);
 
-  always_ff @(posedge clk)
-    due <= {due[DEPTH-2:0], packet.valid && packet.last};
+  always_ff @(posedge clk) begin
+    due       <= {due[DEPTH-2:0], packet.valid && packet.last};
+    due_op[0] <= packet.op;
+    for (int stage = 1; stage < DEPTH; stage++)
+      due_op[stage] <= due_op[stage - 1];
+  end
 
   always_comb begin
     next_token                     = passing_token;
     next_token.valid               = due[DEPTH-1];
+    next_token.op                  = due_op[DEPTH-1];
     next_token.match[WAY]          = match;
     next_token.block_match[WAY]    = block_match;
     next_token.entry_valid[WAY]    = valid;

@@ -151,6 +151,7 @@ package entry_code_pkg;
 
   typedef struct packed {
     logic            valid;
+    logic [2:0]      op;
     logic [WAYS-1:0] match;
     logic [WAYS-1:0] block_match;
     logic [WAYS-1:0] entry_valid;

@@ -136,10 +136,8 @@ module lookup_engine
     SEQ_IDLE,
     SEQ_COMMIT_ENCODE,
     SEQ_COMMIT_WRITE,
-    SEQ_COMMIT_WAIT,
     SEQ_INSTALL_READ,
     SEQ_INSTALL_WRITE,
-    SEQ_INSTALL_WAIT,
     SEQ_ROB_READ,
     SEQ_ROB_ISSUE,
     SEQ_ROB_WAIT,
@@ -491,6 +489,14 @@ module lookup_engine
   logic [2:0]       queue_head;
   logic [7:0]       queue_head_hot;
   logic [2:0]       queue_tail;
+
+  // The queue's write selects are decoded once, as kept nets, so that the
+  // tail does not reach every entry bit.
+  (* keep *) logic [7:0] queue_slot_first;
+  (* keep *) logic [7:0] queue_slot_second;
+
+  assign queue_slot_first  = 8'(1) << queue_tail;
+  assign queue_slot_second = 8'(1) << (queue_tail + 3'd1);
   logic [3:0]       queue_count;
   logic             streaming;
   logic [1:0]       stream_slot;
@@ -519,6 +525,7 @@ module lookup_engine
   logic [WAYS-1:0] commit_count_ways;
   logic [ROB_DEPTH-1:0] set_match;
   logic          commit_pending;
+  logic          commit_waiting;
   logic [1:0]    commit_op;
   logic [17:0]   commit_bucket;
   logic [2:0]    commit_way;
@@ -873,7 +880,7 @@ module lookup_engine
     (* keep *)
     always_ff @(posedge core_clk) begin
       load_from_rob[group]    <= state == SEQ_ROB_ISSUE;
-      load_from_commit[group] <= state == SEQ_IDLE && commit_pending;
+      load_from_commit[group] <= state == SEQ_IDLE && commit_waiting;
     end
 
     always_comb
@@ -1572,7 +1579,7 @@ module lookup_engine
 
       SEQ_IDLE: begin
         step <= '0;
-        if (commit_pending) begin
+        if (commit_waiting) begin
           state <= SEQ_COMMIT_ENCODE;
         end else if (done_slot_q != 3'd4) begin
           lookup_slot <= done_slot_q[1:0];
@@ -1600,14 +1607,11 @@ module lookup_engine
         state <= SEQ_COMMIT_WRITE;
       end
 
-      SEQ_COMMIT_WRITE: state <= SEQ_COMMIT_WAIT;
-
-      // the set's hold ends when the commit's token is back from bank 7
-      SEQ_COMMIT_WAIT: begin
-        if (token_seen[2]) begin
-          commit_pending <= 1'b0;
-          state          <= SEQ_IDLE;
-        end
+      // The sequencer goes on at once, and the commit's hold on its set ends
+      // when its token is back.
+      SEQ_COMMIT_WRITE: begin
+        commit_waiting <= 1'b0;
+        state          <= SEQ_IDLE;
       end
 
       SEQ_INSTALL_READ: begin
@@ -1619,9 +1623,8 @@ module lookup_engine
         end
       end
 
-      SEQ_INSTALL_WRITE: state <= SEQ_INSTALL_WAIT;
-
-      SEQ_INSTALL_WAIT: if (token_seen[2]) begin
+      // the waiting lookup goes round the chain behind the install
+      SEQ_INSTALL_WRITE: begin
         slot_fill[lookup_slot] <= FILL_IDLE;
         slot_last[lookup_slot] <= 1'b0;
         slot_done[lookup_slot] <= 1'b0;
@@ -1699,7 +1702,7 @@ module lookup_engine
 
       SEQ_BANK_WAIT: begin
         step <= step + 1'b1;
-        if (token_seen[2])
+        if (token_seen[2] && token_back.op == CHAIN_READ)
           state <= SEQ_DECIDE_MATCH;
       end
 
@@ -1750,7 +1753,7 @@ module lookup_engine
           state <= SEQ_VICTIM_WAIT;
       end
 
-      SEQ_VICTIM_WAIT: if (token_seen[2]) state <= SEQ_MISS_END;
+      SEQ_VICTIM_WAIT: if (token_seen[2] && token_back.op == CHAIN_VICTIM_SHIFT) state <= SEQ_MISS_END;
 
       SEQ_MISS_END: begin
         if (!usable_sdram) begin
@@ -1882,10 +1885,12 @@ module lookup_engine
       queue_head_hot <= {queue_head_hot[6:0], queue_head_hot[7]};
     end
 
-    if (queue_push_first)
-      queue[queue_tail] <= queue_first;
-    if (queue_push_second)
-      queue[queue_tail + 3'd1] <= queue_second;
+    for (int index = 0; index < 8; index++) begin
+      if (queue_push_first && queue_slot_first[index])
+        queue[index] <= queue_first;
+      if (queue_push_second && queue_slot_second[index])
+        queue[index] <= queue_second;
+    end
     queue_tail  <= queue_tail + 3'(queue_push_first) + 3'(queue_push_second);
     // room for a miss's two commands, and an empty queue, as flags
     count_next = queue_count + 4'(queue_push_first) + 4'(queue_push_second) - 4'(cmd_pop);
@@ -1935,6 +1940,9 @@ module lookup_engine
       gap_more     <= final_gap && rob_request.count > 11'd1;
       gap_left     <= rob_request.count;
     end
+    // a commit's hold on its set ends with its token
+    if (token_seen[2] && token_back.op == CHAIN_COMMIT)
+      commit_pending <= 1'b0;
     if (result_done) begin
       event_new        <= out_verdict == VERDICT_NEW;
       event_duplicate  <= out_verdict == VERDICT_DUPLICATE;
@@ -1947,6 +1955,7 @@ module lookup_engine
       end else begin
         result_valid   <= 1'b0;
         commit_pending <= commit_op != OP_NONE || commit_scrub != '0;
+        commit_waiting <= commit_op != OP_NONE || commit_scrub != '0;
         for (int entry = 0; entry < ROB_DEPTH; entry++)
           if (head_hot[entry]) begin
             entry_state[entry] <= ENTRY_FREE;
@@ -1975,8 +1984,9 @@ module lookup_engine
       step         <= '0;
       clear_state  <= CLEAR_WAIT;
       engine_ready <= 1'b0;
-      head         <= '0;
     end
+    if (reset_local[10])
+      head <= '0;
     if (reset_local[7]) begin
       slot_fill      <= '0;
       slot_wb        <= '0;
@@ -1987,6 +1997,7 @@ module lookup_engine
       done_slot_q    <= 3'd4;
       head_ready_q   <= 1'b0;
       commit_pending <= 1'b0;
+      commit_waiting <= 1'b0;
     end
     if (reset_local[8]) begin
       queue_head     <= '0;
