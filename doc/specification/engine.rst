@@ -1026,10 +1026,12 @@ Known limitations
 - The engine does not scrub corrected ways. A corrected way is written back
   as it was read, and every lookup of its bucket reports ``ecc_corrected``
   again.
-- The out-of-context timing of the engine with the bank chain is in the
-  run record "Lookup engine with the bank chain out of context". Before the
-  chain, the engine did not meet its target of 120 MHz (108.61, 102.70 and
-  114.48 MHz on seeds 1 to 3, engine's out-of-context run record).
+- The engine with the bank chain does not meet its out-of-context target
+  of 120 MHz. It places at an estimated 119.65 and 125.14 MHz on seeds 1
+  and 2, but router2 bottoms out near 3,900 and 4,600 overused wires and
+  climbs again, so no run routed (run record "Lookup engine with the bank
+  chain out of context"). Before the chain it routed at 108.61, 102.70 and
+  114.48 MHz in a smaller region (engine's out-of-context run record).
 - The sequencer waits for each read's token (20 cycles) before it looks at
   the next request, so lookups do not overlap in the chain. A miss with a
   clean victim takes 145 cycles against 134 before the chain.
