@@ -8,20 +8,20 @@ always has an enabled rule. Progress is checked instead by the liveness
 property that every request gets its result from every reachable state. The
 host carried a load of 30 to 47 from other jobs during these runs, so the
 times below are long against an idle machine. The figures are from the
-model files committed with this record. The message model is unchanged
-since before the chain.
+model files of commit f384b94. The message model is unchanged since before
+the chain.
 
 | Run | States | Rules fired | Time |
 |---|---|---|---|
 | engine_messages | 6,741,014 | 23,593,048 | 224 s |
 | engine_messages_scrub | 7,001,509 | 24,406,603 | 177 s |
-| engine_pipeline | 270,048 | 4,255,144 | 156 s |
-| engine_pipeline_scrub | 316,579 | 5,113,288 | 182 s |
-| engine_pipeline_loss | 222,770 | 3,238,360 | 84 s |
-| engine_pipeline_sets | 55,192 | 705,920 | 18 s |
+| engine_pipeline | 270,048 | 4,255,144 | 132 s |
+| engine_pipeline_scrub | 316,579 | 5,113,288 | 197 s |
+| engine_pipeline_loss | 222,770 | 3,238,360 | 85 s |
+| engine_pipeline_sets | 55,192 | 705,920 | 22 s |
 
-The six runs took 841 s of verifier time. The four pipeline runs took
-8 min 6 s of wall time with compiling, and the two message runs, made
+The six runs took 837 s of verifier time. The four pipeline runs took
+8 min 1 s of wall time with compiling, and the two message runs, made
 earlier from the same model file, 401 s of verifier time. A first pass of
 the pipeline runs, before the victim copy checked its counts (below), gave
 the same state counts in 144, 261, 90 and 21 s, the 261 s with the planted
@@ -92,17 +92,20 @@ thread per core, so only the state counts compare directly.
 | engine_messages | 6,741,014 states, 145 s | 6,741,014 states, 224 s (model unchanged) |
 | engine_messages_scrub | 7,001,509 states, 139 s | 7,001,509 states, 177 s |
 | engine_pipeline, link loss and SDRAM reset | 2,202,078 states, 155 s, no chain | split into the two runs below |
-| engine_pipeline, SDRAM reset only | | 270,048 states, 156 s |
-| engine_pipeline, link loss only | | 222,770 states, 84 s |
-| engine_pipeline_scrub | 2,506,722 states, 188 s | 316,579 states, 182 s (SDRAM reset only) |
-| engine_pipeline_sets | | 55,192 states, 18 s |
+| engine_pipeline, SDRAM reset only | | 270,048 states, 132 s |
+| engine_pipeline, link loss only | | 222,770 states, 85 s |
+| engine_pipeline_scrub | 2,506,722 states, 188 s | 316,579 states, 197 s (SDRAM reset only) |
+| engine_pipeline_sets | | 55,192 states, 22 s |
 
 ## Planted faults
 
 `make -C model -k planted` makes a copy of a run with one protocol fault and
 requires the verifier to fail with the named message. A fault of the first
 pipeline model whose line is gone from the new one follows its rule into the
-new model. Results on the models of this record:
+new model. Results on the models of f384b94 (the message faults on the
+unchanged message model, run earlier). The state count of a failing run
+varies a little from run to run, because the verifier's threads meet the
+error in a different order.
 
 | Fault | Run | Failed with | States | Time |
 |---|---|---|---|---|
@@ -111,13 +114,13 @@ new model. Results on the models of this record:
 | msg_no_reissue: lost write-back not sent again | engine_messages | invariant "index equals the sequential reference" | 2,151,900 | 25 s |
 | msg_ready_early: responses taken before the reset's are drained | engine_messages | assertion "unexpected clear done" | 10,546 | 0 s |
 | msg_fill_not_failed: fills not failed when the SDRAM goes away | engine_messages | liveness "every request gets its result" violated | 8,786,678 | 681 s |
-| pipe_no_stall: no same-set stall | engine_pipeline | invariant "one lookup holds a set" | 2,608 | 0 s |
-| pipe_miss_while_not_ready: misses go to the SDRAM while it is away | engine_pipeline | invariant "index equals the sequential reference" | 158,120 | 16 s |
-| pipe_commit_not_held: the pending commit does not hold its set | engine_pipeline | assertion "commit without its bucket" | 133,698 | 10 s |
-| pipe_read_overtakes_commit: the chain as the review broke it, reads passing commits | engine_pipeline | assertion "verdict differs from the reference" | 271,444 | 25 s |
-| pipe_victim_overtakes_commit: the same, victim copies passing commits | engine_pipeline | assertion "way and count of a victim copy disagree" | 234,771 | 29 s |
-| pipe_victim_overtakes_release: the same, with the stream fixed to write, release, same-set miss | engine_pipeline | assertion "way and count of a victim copy disagree" | 342 | 0 s |
-| pipe_load_during_commit: the result register loaded with a commit pending or in the chain | engine_pipeline_sets | invariant "index equals the sequential reference" | 46,360 | 3 s |
+| pipe_no_stall: no same-set stall | engine_pipeline | invariant "one lookup holds a set" | 3,107 | 0 s |
+| pipe_miss_while_not_ready: misses go to the SDRAM while it is away | engine_pipeline | invariant "index equals the sequential reference" | 172,500 | 12 s |
+| pipe_commit_not_held: the pending commit does not hold its set | engine_pipeline | assertion "commit without its bucket" | 131,041 | 10 s |
+| pipe_read_overtakes_commit: the chain as the review broke it, reads passing commits | engine_pipeline | assertion "verdict differs from the reference" | 282,040 | 31 s |
+| pipe_victim_overtakes_commit: the same, victim copies passing commits | engine_pipeline | assertion "way and count of a victim copy disagree" | 219,323 | 24 s |
+| pipe_victim_overtakes_release: the same, with the stream fixed to write, release, same-set miss | engine_pipeline | assertion "way and count of a victim copy disagree" | 415 | 0 s |
+| pipe_load_during_commit: the result register loaded with a commit pending or in the chain | engine_pipeline_sets | invariant "index equals the sequential reference" | 40,313 | 2 s |
 
 msg_fill_not_failed still needs its own limit of 1,800 s, because a failing
 liveness proof runs far longer than a passing one. It failed after 681 s at
@@ -161,7 +164,7 @@ absent, which is what the reference holds. In the engine the entry goes
 back with its valid bit, and a lookup takes it for a hit whatever its
 count. The victim copy now requires each way's flag and count to agree, and
 the fault fails on that at once. The pipeline runs and planted faults above
-were run again after this change.
+were run again after this change, with the same state counts for the runs.
 
 pipe_load_during_commit runs on the three-set run. Its counterexample has
 writes of X, Y and a release of Z in three sets, all missing. X and Y are
@@ -194,7 +197,8 @@ model moves a whole operation through a bank in one step, while in the RTL
 a read and a commit act in different cycles of a bank's pipeline, and one
 operation at a time is what keeps the raw entry and the key still while the
 outcome is decoded. These copies were run again after the victim copy's
-check came in, with the same state counts (the first run took 173, 232 and
+check came in, on the model of f384b94 before one comment in it was
+reworded, with the same state counts (the first run took 173, 232 and
 203 s). A first attempt listed pipe_commit_not_held (the commit
 register not holding its set) among these copies. It failed with "commit
 without its bucket": in the cycle in which a result is taken, the sequencer
