@@ -99,6 +99,7 @@ module mildew_tb;
   port_rules rules (
     .core_clk          (dut.core_clk),
     .rx_clk            (`TB_RX_CLK),
+    .sdram_clk         (dut.sdram_controller.sdram_clk),
     .engine_rst        (dut.engine.core_rst),
     .hash_rst          (dut.hash_region.rst),
     .collector_rst     (dut.receiver.logic_behind_pins.requests.rst),
@@ -106,6 +107,7 @@ module mildew_tb;
     .framer_core_rst   (dut.result_framer.core_rst),
     .sdram_core_rst    (dut.sdram_controller.core_rst),
     .sdram_rst         (dut.sdram_controller.sdram_rst),
+    .sdram_stop        (dut.sdram_controller.sdram_stop),
     .receiver_rx_rst   (dut.receiver.rx_rst),
     .req_valid         (dut.engine.req_valid),
     .req_ready         (dut.engine.req_ready),

@@ -8,6 +8,7 @@ module port_rules #(
 ) (
   input logic                   core_clk,
   input logic                   rx_clk,
+  input logic                   sdram_clk,
 
   // block resets, each from its reset stage
   input logic                   engine_rst,
@@ -17,6 +18,7 @@ module port_rules #(
   input logic                   framer_core_rst,
   input logic                   sdram_core_rst,
   input logic                   sdram_rst,
+  input logic                   sdram_stop,
   input logic                   receiver_rx_rst,
 
   // engine request
@@ -61,10 +63,10 @@ module port_rules #(
     "start_ready in a hash region reset", "start_valid in a collector reset",
     "free_valid in a hash region or receiver reset", "staging read address moved late in a hash region reset",
     "digest grant from a collector in reset", "digest beat from a lane or into a collector in reset",
-    "cmd_ready in an SDRAM controller reset", "cmd_valid in an engine reset",
-    "wb_ready in an SDRAM controller reset", "wb_valid in an engine reset",
+    "cmd_ready in an SDRAM controller reset or its notice", "cmd_valid in an engine reset",
+    "wb_ready in an SDRAM controller reset or its notice", "wb_valid in an engine reset",
     "fill word in an SDRAM controller or engine reset", "response in an SDRAM controller or engine reset",
-    "sdram_ready in an SDRAM controller reset", "index_ready in an engine reset",
+    "sdram_ready in an SDRAM controller reset or its notice", "index_ready in an engine reset",
     "rx_aligned in a receiver reset"
   };
 
@@ -97,6 +99,21 @@ module port_rules #(
   logic [LANES-1:0][9:0] rd_addr_before;
   int unsigned           hash_reset_edges = 0;
 
+  // The SDRAM controller's readies are low from the second core cycle after sdram_stop rises,
+  // through the sdram side's reset, and for 31 sdram cycles after it, when the sequencer's ready
+  // rises again. The count starts high, so that the power-on reset alone is not extended.
+  int unsigned sdram_edges_after = 1000;
+  int unsigned stop_edges = 0;
+  logic        sdram_quiet;
+
+  always @(posedge sdram_clk)
+    if (sdram_rst === 1'b1)
+      sdram_edges_after <= 0;
+    else if (sdram_edges_after < 1000)
+      sdram_edges_after <= sdram_edges_after + 1;
+
+  assign sdram_quiet = sdram_core_rst || sdram_rst || sdram_edges_after < 31 || stop_edges >= 2;
+
   // every value is the one that the capturing flops see at this edge
   always @(posedge core_clk) begin
     judge(REQ_READY, engine_rst, req_ready);
@@ -109,17 +126,18 @@ module port_rules #(
     judge(STAGING_READ, hash_rst && hash_reset_edges >= READ_SETTLE, rd_addr != rd_addr_before);
     judge(DIGEST_GRANT, collector_rst, |digest_grant);
     judge(DIGEST_BEAT, hash_rst || collector_rst, |digest_beat_valid);
-    judge(CMD_READY, sdram_core_rst || sdram_rst, cmd_ready);
+    judge(CMD_READY, sdram_quiet, cmd_ready);
     judge(CMD_VALID, engine_rst, cmd_valid);
-    judge(WB_READY, sdram_core_rst || sdram_rst, wb_ready);
+    judge(WB_READY, sdram_quiet, wb_ready);
     judge(WB_VALID, engine_rst, wb_valid);
     judge(FILL_VALID, sdram_core_rst || engine_rst, fill_valid);
     judge(RSP_VALID, sdram_core_rst || engine_rst, rsp_valid);
-    judge(SDRAM_READY, sdram_core_rst || sdram_rst, sdram_ready);
+    judge(SDRAM_READY, sdram_quiet, sdram_ready);
     judge(INDEX_READY, engine_rst, index_ready);
     rd_addr_before <= rd_addr;
     hash_reset_edges <= (hash_rst === 1'b1) ? hash_reset_edges + 1 : 0;
     core_edges <= core_edges + 1;
+    stop_edges <= (sdram_stop === 1'b1) ? stop_edges + 1 : 0;
   end
 
   always @(posedge rx_clk) begin

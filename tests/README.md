@@ -61,14 +61,14 @@ An SDRAM stall and a result-link stall stop the outputs of the PLL that makes th
 | `FREE_VALID` | a `free_valid` while the hash region or the receiver's core side is in reset |
 | `STAGING_READ` | a lane's staging read address moving from the sixteenth edge of a hash region reset on |
 | `DIGEST_GRANT`, `DIGEST_BEAT` | a grant from the collector in reset, a beat from a lane in reset or into a collector in reset |
-| `CMD_READY`, `WB_READY` | the SDRAM controller's readies while its core side or its sdram side is in reset |
+| `CMD_READY`, `WB_READY` | the SDRAM controller's readies while its core side or its sdram side is in reset, from the second core cycle after `sdram_stop` rises, and for 31 sdram cycles after the sdram side's reset |
 | `CMD_VALID`, `WB_VALID` | a command or write-back word from the engine in reset |
 | `FILL_VALID`, `RSP_VALID` | a fill word or response while the SDRAM controller's core side or the engine is in reset |
-| `SDRAM_READY`, `INDEX_READY`, `RX_ALIGNED` | the status levels while the block that drives them is in reset |
+| `SDRAM_READY`, `INDEX_READY`, `RX_ALIGNED` | the status levels while the block that drives them is in reset, `sdram_ready` over the same span as the SDRAM controller's readies |
 
 The staging read port has no handshake, and a read changes nothing, so its rule only asks that the lanes stop reading. The lanes' address pipelines are not reset, and an address was seen to move in the eighth cycle of a hash region reset, which the hash specification allows ("the staging reads do not stop with the lane"). Every rule runs in every top-level scenario of the RTL, and the testbench log ends with the number of cycles each rule was checked with its reset active. `w3_each_reset_alone` resets each domain alone in mid-traffic with an access in the first cycle after it.
 
-Each rule is shown to fail in the `port-rules` mode, which CI runs. The testbench forces the rule's port for four core cycles (twenty-four for `STAGING_READ`) early in the first reset of its block after power-on (`+plant_port=RULE`), and the run must finish and fail on that rule alone. On 4a5a4b3 with the shell's reset stages, the clean run passed 115 checks and each of the nineteen forced runs failed exactly one, its own rule. On 845b659, before the reset stages, the clean run of `w3_each_reset_alone` broke four rules: `FILL_VALID` and `SDRAM_READY` in the first cycle of a core reset, and `CMD_READY` in an sdram reset, which the reset stages and the SDRAM controller's changes fixed, and `STAGING_READ` in its stricter first form (the address held from the third edge).
+Each rule is shown to fail in the `port-rules` mode, which CI runs. The testbench forces the rule's port for four core cycles (twenty-four for `STAGING_READ`) in the first reset of its block after the power-on reset (`+plant_port=RULE`), and the run must finish and fail on that rule, while the run without a forced port must not. On 4a5a4b3 with the shell's reset stages, the clean run passed 115 checks and each of the nineteen forced runs failed exactly one, its own rule. On 845b659, before the reset stages, the clean run of `w3_each_reset_alone` broke four rules: `FILL_VALID` and `SDRAM_READY` in the first cycle of a core reset, and `CMD_READY` in an sdram reset, which the reset stages and the SDRAM controller's changes fixed, and `STAGING_READ` in its stricter first form (the address held from the third edge).
 
 ## Digest link backlog
 
