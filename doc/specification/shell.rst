@@ -545,16 +545,19 @@ written on ``core_clk`` and read on ``tx_clk``.
    * - 6, 7
      - not used
 
-The engine hands each result over as its six words (*Interface of the
-fingerprint engine*, "Result (core, lookup engine to result framer)"). The
-core side writes each word into the slot at the write pointer a cycle after
-it is taken, from a register, because the engine's region is far from the
-store's block RAMs. Word 5 completes the slot and moves the write pointer.
-``res_ready`` is a flop that is high while a slot is free, decided from the
-pointers of the next cycle, and gated only by the store's reset hold, so it
-never depends on ``res_valid``. A result takes at least six core cycles. 64
+The engine hands over each result whole, in one transfer of 368 bits
+(*Interface of the fingerprint engine*, "Result (core, lookup engine to
+result framer)"). The store takes it into a capture register next to the
+port and writes it into the slot at the write pointer as six words, one a
+cycle, through its own word multiplexer, because the engine's region is far
+from the store's block RAMs. Word 5 completes the slot and moves the write
+pointer. ``res_ready`` is a flop. It falls in the cycle after a transfer and
+stays low until the capture register has written its word 5 and a slot is
+free, at least eight core cycles, so a second result can never meet a
+capture register that is still being written. It is also low while the
+store is held in reset, and it never depends on ``res_valid`` alone. 64
 slots cover 437 us of return-link stall at full rate (one result every
-6.827 us) before ``res_ready`` falls. A tx soft reset (3.49 us) fills at
+6.827 us) before ``res_ready`` stays low. A tx soft reset (3.49 us) fills at
 most one.
 
 Frame buffers
@@ -985,10 +988,10 @@ Parameters: ``SDRAM_CLOCK_PHASE`` (153), ``POWER_ON_CYCLES`` (4,096),
      - Direction
      - Clock
      - Meaning
-   * - ``res_valid``, ``res_ready``, ``res_first``, ``res_data[63:0]``
-     - in, out, in, in
+   * - ``res_valid``, ``res_ready``, ``res_data[367:0]``
+     - in, out, in
      - core
-     - the six words of each result from the engine
+     - each result from the engine, whole
    * - ``core_ready``, ``core_sdram_ready``, ``core_force_hold_off``
      - in
      - core
