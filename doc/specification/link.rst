@@ -126,13 +126,24 @@ from the same source, so a drift of the controller's clock moves both.
 Frames
 ------
 
-The deframer works on the assembled words two cycles after they leave the
-aligner. In those two cycles every word is classed as the start word, a valid
-idle word or a training word, and the data part of each CRC update is taken
-for it, first as parities of three 16-bit slices and then combined. Only the
-register part of each update then sits in the CRC loop. Taking the data part
-in one cycle left chains of eight LUTs, because the mapper shares terms
-between the CRC-32C and CRC-16 trees.
+The deframer works on the assembled words three cycles after they leave the
+aligner. The word enters through two registers, one for the word classes and
+one for the CRC terms. In the next two cycles every word is classed as the
+start word, a valid idle word or a training word, and the data part of each
+CRC update is taken for it, first as parities of three 16-bit slices and then
+combined. Only the register part of each update then sits in the CRC loop.
+Taking the data part in one cycle left chains of eight LUTs, because the
+mapper shares terms between the CRC-32C and CRC-16 trees.
+
+The payload CRC is finished without a step of its own. The last body word is
+stepped in full like every other, with its padding bytes masked out of the
+data, so the register ends advanced over as many zero bytes as the word has
+padding (two for a write frame of 4,096 bytes, four for a release frame).
+Advancing over zero bytes is invertible, so the check compares that value
+with the expected CRC, inverted and advanced over the same zero bytes, which
+is registered from the header long before the end. For example, a write
+frame's last word holds bytes 4,092 to 4,095 and two padding bytes, and the
+check is ``step(crc, word & TAIL) == advance2(~expected)``.
 
 .. list-table:: Frame pipeline (cycles of the word stream)
    :header-rows: 1
@@ -219,8 +230,8 @@ second and offered in the next, moves that number before the idle word's own
 mark could be written, so the idle word is passed over and a later one
 decides. Idle words repeat until the next frame, so the only cost is a mark
 that comes up to three words later, and a frame header reports any gap
-itself. If the FIFO refuses an offered mark,
-its number is not recorded and a later idle word makes the mark again.
+itself. If the FIFO refuses an offered mark, its number is not recorded and
+a later idle word makes the mark again.
 
 The descriptor FIFO takes 32 descriptors. When it is full the descriptor is
 dropped, and with it the frame's buffer. The frame then shows up as a gap at
@@ -249,8 +260,8 @@ raise ``rx_link_loss``. A frame that passes both CRCs starts the count
 again, and a frame with a reserved type and a good header CRC leaves it as
 it is. When the fourth failure is a payload CRC, that frame still writes its
 descriptor (drop, reason ``crc``) in the cycle in which the loss is raised,
-well ahead of the rx reset that follows. At
-the controller's spacing the four frames take 27.3 us.
+well ahead of the rx reset that follows. At the controller's spacing the
+four frames take 27.3 us.
 
 .. list-table:: Receive events (rx domain, one pulse each)
    :header-rows: 1
@@ -711,32 +722,101 @@ Ports
      - core
      - as in the interface specification, "Engine request"
 
+Every receive-side port that leaves ``receive_link`` for another block is
+driven straight from a flop. Both resets go straight into the asynchronous
+resets of the aligner's, the deframer's and the monitor's flops, and staging
+takes ``rx_rst`` as a level (section "Staging"). The receiver has no reset
+synchronizer of its own, because each reset comes from its own reset stage
+at the edge of the lower shell.
+
+.. list-table:: Receive-side registers at the block boundary
+   :header-rows: 1
+
+   * - Port
+     - Driven from
+     - Taken by
+   * - ``rx_aligned``
+     - ``align.aligned``
+     - register block and result framer, through their synchronizers
+   * - ``rx_hold_off``
+     - ``buffers.hold_off``
+     - register block and result framer, through their synchronizers
+   * - ``rx_link_loss``
+     - ``frames.link_failed``
+     - clock and reset block (link-loss stretcher, rx clock)
+   * - ``rx_events[3:0]``
+     - ``frames.events``
+     - register block (rx counters)
+   * - ``rx_events[4]``
+     - ``retrain_done``, a pulse a cycle after ``aligned`` rises
+     - register block (rx counters)
+   * - ``core_link_loss``, ``rx_clock_active``
+     - ``monitor.clock_lost``, ``monitor.clock_active``
+     - clock and reset block, register block
+   * - ``epoch``, ``link_loss_event``
+     - ``monitor.epoch``, ``monitor.loss_event``
+     - engine and register block
+   * - ``rx_rst``
+     - reset stage
+     - asynchronous resets of the aligner and the deframer, the staging
+       write enables and allocation as a level, the first flop of
+       ``monitor.rx_state_sync``
+   * - ``rx_core_rst``
+     - reset stage
+     - asynchronous resets of the deframer's last written number, the
+       descriptor FIFO's write side and the staging allocation
+
 
 Timing and size
 ---------------
 
 ``receive_logic`` is timed alone out of context at 200 MHz on the rx clock
-and 120 MHz on the core clock, a third above 150 and 90 MHz. The run record
-of the receive link's out-of-context timing gives the figures and the fixes
-that led to them. ``rx_phy`` holds only I/O cells and clock cells and is
-placed with the pins in the full build.
+and 120 MHz on the core clock, a third above 150 and 90 MHz. The run records
+of the receive link's out-of-context timing and of the receive logic at
+200 MHz give the figures and the fixes that led to them. ``rx_phy`` holds
+only I/O cells and clock cells and is placed with the pins in the full build.
+
+The rx side is placed in the lower shell with the staging RAMs on their
+floorplan sites and the collector in its own band, as in the full
+floorplan. It reached 184.67, 198.69 and 178.86 MHz on seeds 1 to 3, against
+165.95, 161.47 and 171.47 MHz with the same placement before that record's
+changes, and does not meet its 200 MHz target. The worst paths left are the
+header CRC step with its restart, the early CRC terms and the early step of
+the last header word, one to three LUTs with 1.8 to 3.5 ns of routing on
+their first net in the crowded lower shell. The rx logic keeps the following
+structure for timing:
+
+- Every output bit of a CRC register step is a module of its own until after
+  mapping (``crc32c_step_bit``), three LUTs deep with its restart in the
+  last. The two frame-end steps read copies of the body CRC of their own,
+  and the body restart and the early header step take their enables from
+  copies set a cycle ahead.
+- The descriptor is registered before the FIFO, and the FIFO writes its RAM
+  at the write pointer whenever it is ready, so no RAM write enable depends
+  on the deframer's decisions.
+- The aligner's states load their waits from the state alone and leave on
+  flops. Its per-pair steps act from copies of their own, a cycle after
+  their state: the run is extended a cycle after ``RECORD`` and compared
+  with the best two cycles after ``BEST`` (``CENTER_LOAD`` waits five cycles
+  for the eye test), the skew step waits a cycle for registered offsets,
+  the final check waits three cycles, and the delay controls leave from
+  flops. The word leaves a cycle after the training hits of the same bits.
+- Each lane's staging RAMs take their write address and data from register
+  copies of their own.
 
 With the collector's handshakes registered the core side reached 126 to
 141 MHz on three seeds, and 99.7 to 138.1 MHz with the same logic as
 committed last (run record "Core-clock handshakes between blocks"), against
 111 to 122 MHz before, when the digest and request handshakes limited it.
 The collector's intake (the held descriptor's step into the expected number)
-is now the worst core path on every seed, and it misses 120 MHz on one. The rx side does not meet its target. It reached 186 to 194 MHz against
-the 200 MHz target in the receive link's own run, limited by the aligner's
-eye search and sequencer. The rx logic did not change in the later run,
-which used router2 and gave 150 to 171 MHz over both netlists and three
-seeds. The deframer's header and frame-end checks, the
-idle test and the staging grant, which limited it before, are no longer the
-worst path on any of the three seeds.
+is now the worst core path on every seed, and it misses 120 MHz on one.
 
-The receive logic maps to about 5,330 LUT4, 3,830 flip-flops, 364 carry
-cells, 122 distributed RAM cells (the collector's queue) and 32 ``DP16KD``.
-Synthesized alone, the aligner takes about 1,300 LUTs (most of them the
+The receive logic maps to about 4,970 LUT4, 5,660 flip-flops, 367 carry
+cells, 120 distributed RAM cells and 32 ``DP16KD`` in the last run of the
+record of the receive logic at 200 MHz, against 4,060 LUT4 and 4,130
+flip-flops before it. The flip-flops added are the staging write copies
+(about 520 more) and the CRC and control copies. In the receive link's own
+run, synthesized alone, the aligner took about 1,300 LUTs (most of them the
 per-pair run tracking), the deframer about 1,600, the collector about 1,900,
-of which the 256-bit digest multiplexer is about 700, and the staging
+of which the 256-bit digest multiplexer was about 700, and the staging
 control about 150.

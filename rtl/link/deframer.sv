@@ -3,9 +3,9 @@
 // numbers becomes a mark descriptor. A frame's header is checked one word
 // after it ends, the staging buffer is taken one word later, and the payload
 // goes to staging 64 bits at a time through a 48-to-64-bit gearbox. The
-// payload CRC is compared in the cycle after the last body word and the
-// descriptor written in the next. A run of bad words, or of frames that fail
-// a CRC, is taken as a lost link.
+// payload CRC is compared in the cycle after the last body word, and the
+// descriptor is registered in the next and written in the one after. A run
+// of bad words, or of frames that fail a CRC, is taken as a lost link.
 module deframer
   import mildew_pkg::*;
   import link_pkg::*;
@@ -53,12 +53,13 @@ module deframer
   // CRC update matrices
   localparam logic [32*64-1:0] DATA_FULL       = crc_pkg::crc32c_data_matrix(6);
   localparam logic [32*64-1:0] DATA_TWO        = crc_pkg::crc32c_data_matrix(2);
-  localparam logic [32*64-1:0] DATA_WRITE_LAST = crc_pkg::crc32c_data_matrix(WRITE_LAST);
   localparam logic [32*64-1:0] DATA_EIGHT      = crc_pkg::crc32c_data_matrix(8);
   localparam logic [32*64-1:0] STATE_FULL      = crc_pkg::crc32c_state_matrix(6);
   localparam logic [32*64-1:0] STATE_EIGHT     = crc_pkg::crc32c_state_matrix(8);
-  localparam logic [32*64-1:0] STATE_WRITE     = crc_pkg::crc32c_state_matrix(WRITE_LAST);
-  localparam logic [32*64-1:0] STATE_RELEASE   = crc_pkg::crc32c_state_matrix(RELEASE_LAST);
+  localparam logic [32*64-1:0] PAD_WRITE       = crc_pkg::crc32c_state_matrix(6 - WRITE_LAST);
+  localparam logic [32*64-1:0] PAD_RELEASE     = crc_pkg::crc32c_state_matrix(6 - RELEASE_LAST);
+  localparam logic [47:0]      TAIL_WRITE      = ~48'd0 << (8 * (6 - WRITE_LAST));
+  localparam logic [47:0]      TAIL_RELEASE    = ~48'd0 << (8 * (6 - RELEASE_LAST));
   localparam logic [16*64-1:0] IDLE_DATA       = crc_pkg::crc16_data_matrix(4);
   localparam logic [15:0]      IDLE_CONSTANT   = crc_pkg::crc16_bytes(crc_pkg::CRC16_INIT, 64'd0, 4) ^ IDLE_XOR;
 
@@ -66,7 +67,9 @@ module deframer
   // Only the register part of each CRC update stays in the loop. The data
   // part is taken two cycles early, first as parities of three 16-bit slices
   // and then combined. A single stage left chains of eight LUTs, because the
-  // mapper shares terms across the CRC-32C and CRC-16 trees.
+  // mapper shares terms across the CRC-32C and CRC-16 trees. The word enters
+  // through two registers, one for the classes and one for the CRC terms,
+  // which load each bit some sixty times.
   function automatic logic [2:0][31:0] slice_terms(input logic [32*64-1:0] matrix, input logic [47:0] bits);
     logic [2:0][31:0] terms;
     for (int slice = 0; slice < 3; slice++)
@@ -83,48 +86,73 @@ module deframer
     return result;
   endfunction
 
+  logic [47:0] class_word, crc_word;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    class_word <= word;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    crc_word <= word;
+
   logic [47:0]      early_word;
   logic [11:0]      early_start, early_marker, early_fill;
-  logic [2:0][31:0] early_full, early_eight, early_two, early_write_last;
+  logic [2:0][31:0] early_full, early_eight, early_two, early_write_tail, early_release_tail;
   logic [1:0][15:0] early_idle;
 
   always_ff @(posedge clk) begin
-    early_word       <= word;
-    early_start      <= nibbles_equal(word, START_WORD);
-    early_marker     <= nibbles_equal(word, TRAIN_MARKER);
-    early_fill       <= nibbles_equal(word, TRAIN_FILL);
-    early_full       <= slice_terms(DATA_FULL, word);
-    early_eight      <= slice_terms(DATA_EIGHT, word);
-    early_two        <= slice_terms(DATA_TWO, word);
-    early_write_last <= slice_terms(DATA_WRITE_LAST, word);
-    early_idle[0]    <= crc_pkg::crc16_apply(IDLE_DATA, {word[47:32], 48'd0});
-    early_idle[1]    <= crc_pkg::crc16_apply(IDLE_DATA, {16'd0, word[31:16], 32'd0});
+    early_word         <= class_word;
+    early_start        <= nibbles_equal(class_word, START_WORD);
+    early_marker       <= nibbles_equal(class_word, TRAIN_MARKER);
+    early_fill         <= nibbles_equal(class_word, TRAIN_FILL);
+    early_idle[0]      <= crc_pkg::crc16_apply(IDLE_DATA, {class_word[47:32], 48'd0});
+    early_idle[1]      <= crc_pkg::crc16_apply(IDLE_DATA, {16'd0, class_word[31:16], 32'd0});
+    early_full         <= slice_terms(DATA_FULL, crc_word);
+    early_eight        <= slice_terms(DATA_EIGHT, crc_word);
+    early_two          <= slice_terms(DATA_TWO, crc_word);
+    early_write_tail   <= slice_terms(DATA_FULL, crc_word & TAIL_WRITE);
+    early_release_tail <= slice_terms(DATA_FULL, crc_word & TAIL_RELEASE);
   end
 
   logic [47:0] in_word;
   logic        in_aligned, in_start, in_idle, in_training;
-  logic [31:0] term_full, term_eight, term_two, term_write_last, term_header;
+  logic [31:0] term_full, term_eight, term_header, term_write_tail, term_release_tail;
+  logic [31:0] write_target, release_target;
+
+  // The idle tests take the sequence field from a copy of the word of their
+  // own. Both are kept, or synthesis merges them.
+  logic [31:0] idle_word;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    in_word <= early_word;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    idle_word <= early_word[47:16];
 
   always_ff @(posedge clk) begin
-    in_word         <= early_word;
-    in_start        <= &early_start;
-    in_training     <= &early_marker || &early_fill;
-    in_idle         <= (early_idle[0] ^ early_idle[1] ^ IDLE_CONSTANT) == early_word[15:0];
-    term_full       <= early_full[0] ^ early_full[1] ^ early_full[2];
-    term_eight      <= early_eight[0] ^ early_eight[1] ^ early_eight[2];
-    term_two        <= early_two[0] ^ early_two[1] ^ early_two[2];
-    term_header     <= early_two[0] ^ early_two[1] ^ early_two[2] ^ ~early_word[31:0];
-    term_write_last <= early_write_last[0] ^ early_write_last[1] ^ early_write_last[2];
+    in_start          <= &early_start;
+    in_training       <= &early_marker || &early_fill;
+    in_idle           <= (early_idle[0] ^ early_idle[1] ^ IDLE_CONSTANT) == early_word[15:0];
+    term_full         <= early_full[0] ^ early_full[1] ^ early_full[2];
+    term_eight        <= early_eight[0] ^ early_eight[1] ^ early_eight[2];
+    term_header       <= early_two[0] ^ early_two[1] ^ early_two[2] ^ ~early_word[31:0];
+    term_write_tail   <= early_write_tail[0] ^ early_write_tail[1] ^ early_write_tail[2] ^ write_target;
+    term_release_tail <= early_release_tail[0] ^ early_release_tail[1] ^ early_release_tail[2] ^ release_target;
   end
 
-  logic early_aligned;
+  logic word_aligned, early_aligned;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      word_aligned  <= 1'b0;
       early_aligned <= 1'b0;
       in_aligned    <= 1'b0;
     end else begin
-      early_aligned <= aligned;
+      word_aligned  <= aligned;
+      early_aligned <= word_aligned;
       in_aligned    <= early_aligned;
     end
 
@@ -132,10 +160,11 @@ module deframer
   typedef enum logic [1:0] {HUNT, HEADER, BODY, DISCARD} state_t;
 
   state_t      state;
+  logic        in_header;
   logic [9:0]  index;
   logic [9:0]  body_before_last;
   logic        release_frame;
-  logic [31:0] header_crc_running, header_crc_last, body_crc, body_crc_end, body_crc_release;
+  logic [31:0] header_crc_running, header_crc_copy, header_crc_last, body_crc, body_crc_end, body_crc_release;
   logic [7:0]  header_crc_nonzero;
   logic [31:0] seq, seq_next;
   logic [47:0] block;
@@ -145,8 +174,29 @@ module deframer
   logic        header_ok, header_bad, granted;
   logic        body_first, last_body_word;
 
+  assign in_header = state == HEADER;
+
+  // The body CRC starts again in the last header cycle, from four flops set
+  // in the cycle before, eight step bits each. Outside a frame its value is
+  // never read. The early step of the last header word is taken on header
+  // word 2 from two flops set the same way.
+  logic [3:0] body_restart;
+  logic [1:0] last_take;
+
+  for (genvar c = 0; c < 4; c++) begin : body_restart_copy
+    (* keep *)
+    always_ff @(posedge clk)
+      body_restart[c] <= in_header && index[1:0] == 2'd2;
+  end
+
+  for (genvar c = 0; c < 2; c++) begin : last_take_copy
+    (* keep *)
+    always_ff @(posedge clk)
+      last_take[c] <= in_header && index[1:0] == 2'd1;
+  end
+
   // frame end: the payload CRC is compared one cycle after the last body
-  // word, and the descriptor is written in the cycle after that
+  // word, and the descriptor is registered in the cycle after that
   logic        end_compare, end_pending, end_good;
   logic [31:0] end_crc_write, end_crc_release;
 
@@ -159,9 +209,14 @@ module deframer
       end_pending <= end_compare;
     end
 
-  // The expected CRC is folded into both end values, so a good frame leaves
-  // zero. The zero test is reduced through kept nibble and half flags, which
-  // the mapper would otherwise chain six LUTs deep.
+  // The last word is stepped in full like every other, with its padding
+  // masked out of the data, which leaves the CRC advanced over as many zero
+  // bytes as there is padding. The expected CRC, inverted and advanced over
+  // the same zero bytes, is folded into the last word's term, so a good
+  // frame leaves zero. Both targets are built in two register stages from
+  // the header's CRC field, which is complete five words before the last
+  // body word at the earliest. The zero test is reduced through kept nibble
+  // and half flags, which the mapper would otherwise chain six LUTs deep.
   (* keep *) logic [7:0] write_nonzero, release_nonzero;
   (* keep *) logic [1:0] write_any, release_any;
 
@@ -200,10 +255,9 @@ module deframer
   end
 
   // CRC registers
-  // Every register step is built from parities of four register bits, each
-  // kept as a net of its own, and the parities of one output bit are then
-  // combined. Left to itself, the mapper shares terms between output bits
-  // and chains them five LUTs deep.
+  // Every output bit of a register step is a module of its own until after
+  // mapping (crc32c_step_bit), so each is a balanced tree of three LUTs.
+  // Mapped together, the bits shared terms and chained them five LUTs deep.
   function automatic logic [31:0] group_mask(input logic [32*64-1:0] matrix, input int row, input int group);
     logic [31:0] mask;
     int          found;
@@ -225,15 +279,48 @@ module deframer
     return result;
   endfunction
 
-  (* keep *) logic [31:0][7:0] header_step, last_step, body_step, write_step, release_step;
+  logic [31:0]      header_next, header_last_next, body_next, write_end, release_end;
+  logic [31:0][7:0] write_pad, release_pad, write_pad_next, release_pad_next;
 
   for (genvar i = 0; i < 32; i++) begin : crc_row
-    for (genvar g = 0; g < 8; g++) begin : crc_group
-      assign header_step[i][g]  = ^(header_crc_running & group_mask(STATE_FULL, i, g));
-      assign last_step[i][g]    = ^(header_crc_running & group_mask(STATE_EIGHT, i, g));
-      assign body_step[i][g]    = ^(body_crc & group_mask(STATE_FULL, i, g));
-      assign write_step[i][g]   = ^(body_crc_end & group_mask(STATE_WRITE, i, g));
-      assign release_step[i][g] = ^(body_crc_release & group_mask(STATE_RELEASE, i, g));
+    crc32c_step_bit #(.MASK(STATE_FULL[64*i +: 32]), .START(crc_pkg::CRC32C_INIT[i])) header_bit (
+      .state   (header_crc_running),
+      .term    (term_full[i]),
+      .restart (!in_header),
+      .next    (header_next[i])
+    );
+
+    crc32c_step_bit #(.MASK(STATE_EIGHT[64*i +: 32])) last_bit (
+      .state   (header_crc_copy),
+      .term    (term_eight[i]),
+      .restart (1'b0),
+      .next    (header_last_next[i])
+    );
+
+    crc32c_step_bit #(.MASK(STATE_FULL[64*i +: 32]), .START(crc_pkg::CRC32C_INIT[i])) body_bit (
+      .state   (body_crc),
+      .term    (term_full[i]),
+      .restart (body_restart[i / 8]),
+      .next    (body_next[i])
+    );
+
+    crc32c_step_bit #(.MASK(STATE_FULL[64*i +: 32])) write_bit (
+      .state   (body_crc_end),
+      .term    (term_write_tail[i]),
+      .restart (1'b0),
+      .next    (write_end[i])
+    );
+
+    crc32c_step_bit #(.MASK(STATE_FULL[64*i +: 32])) release_bit (
+      .state   (body_crc_release),
+      .term    (term_release_tail[i]),
+      .restart (1'b0),
+      .next    (release_end[i])
+    );
+
+    for (genvar g = 0; g < 8; g++) begin : pad_group
+      assign write_pad_next[i][g]   = ^(~body_crc_expected & group_mask(PAD_WRITE, i, g));
+      assign release_pad_next[i][g] = ^(~body_crc_expected & group_mask(PAD_RELEASE, i, g));
     end
   end
 
@@ -250,47 +337,50 @@ module deframer
     return result;
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (state != HEADER)
-      header_crc_running <= crc_pkg::CRC32C_INIT;
-    else
-      header_crc_running <= combine(header_step) ^ term_full;
+  // The early step of the last header word reads a copy of the running
+  // header CRC of its own, which halves the load on each register bit. Both
+  // are kept, or synthesis merges them.
+  (* keep *)
+  always_ff @(posedge clk)
+    header_crc_running <= header_next;
 
-    if (state == HEADER && index[1:0] == 2'd2)
-      header_crc_last <= combine(last_step) ^ term_eight;
+  (* keep *)
+  always_ff @(posedge clk)
+    header_crc_copy <= header_next;
+
+  // Each frame-end step reads a copy of the body CRC of its own. All three
+  // are kept, or synthesis merges them.
+  (* keep *)
+  always_ff @(posedge clk)
+    body_crc <= body_next;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    body_crc_end <= body_next;
+
+  (* keep *)
+  always_ff @(posedge clk)
+    body_crc_release <= body_next;
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++)
+      if (last_take[h])
+        header_crc_last[16*h +: 16] <= header_last_next[16*h +: 16];
     if (state == HEADER && index[1:0] == 2'd3)
       header_crc_nonzero <= nibbles_nonzero(header_crc_last ^ term_header);
 
+
+    write_pad      <= write_pad_next;
+    release_pad    <= release_pad_next;
+    write_target   <= combine(write_pad);
+    release_target <= combine(release_pad);
+
     // Both frame types are finished, and the type picks one at the compare.
     if (last_body_word) begin
-      end_crc_write   <= ~(combine(write_step) ^ term_write_last) ^ body_crc_expected;
-      end_crc_release <= ~(combine(release_step) ^ term_two) ^ body_crc_expected;
+      end_crc_write   <= write_end;
+      end_crc_release <= release_end;
     end
   end
-
-  // Each frame-end step reads a copy of the body CRC of its own, which
-  // divides the load on each register bit. All three are kept, or synthesis
-  // merges them.
-  (* keep *)
-  always_ff @(posedge clk)
-    if (state != BODY)
-      body_crc <= crc_pkg::CRC32C_INIT;
-    else
-      body_crc <= combine(body_step) ^ term_full;
-
-  (* keep *)
-  always_ff @(posedge clk)
-    if (state != BODY)
-      body_crc_end <= crc_pkg::CRC32C_INIT;
-    else
-      body_crc_end <= combine(body_step) ^ term_full;
-
-  (* keep *)
-  always_ff @(posedge clk)
-    if (state != BODY)
-      body_crc_release <= crc_pkg::CRC32C_INIT;
-    else
-      body_crc_release <= combine(body_step) ^ term_full;
 
   // sequencer
   // Body words are marked by flags registered a cycle ahead, and the header
@@ -509,7 +599,7 @@ module deframer
   (* keep *) logic [5:0]  idle_offset_set;
 
   for (genvar n = 0; n < 16; n++) begin : idle_pair
-    assign idle_pair_same[n] = in_word[16 + 2*n +: 2] == last_next[2*n +: 2];
+    assign idle_pair_same[n] = idle_word[2*n +: 2] == last_next[2*n +: 2];
   end
 
   for (genvar n = 0; n < 4; n++) begin : idle_quad
@@ -521,8 +611,8 @@ module deframer
   end
 
   always_ff @(posedge clk) begin
-    idle_seq    <= in_word[47:16];
-    idle_offset <= 24'((in_word[47:16] + ~last_next) >> 10);
+    idle_seq    <= idle_word;
+    idle_offset <= 24'((idle_word + ~last_next) >> 10);
     idle_same   <= &idle_quad_same;
   end
 

@@ -165,25 +165,38 @@ module rx_align #(
     eyes_open <= eye_narrow == '0;
   end
 
-  // The per-pair steps take their own flops, a cycle after the state, since
-  // a state bit drove some 300 loads. Each step then acts one cycle later
-  // than its state, which the judging and centring waits cover.
-  logic runs_clear, runs_record, runs_best, offsets_take;
+  // Each pair takes the steps from flops of its own, a cycle after the
+  // state, since a state bit drove some 300 loads and one copy for all pairs
+  // still routed at 5 ns. Each step then acts one cycle later than its
+  // state, which the judging and centring waits cover. The best run is taken
+  // one cycle later still, from a registered compare of the new run with the
+  // best.
+  logic             best_due, offsets_take;
+  logic [PAIRS-1:0] runs_clear, runs_record, runs_best, run_longer;
 
   always_ff @(posedge clk) begin
-    runs_clear   <= state == LOAD;
-    runs_record  <= state == RECORD;
-    runs_best    <= state == BEST;
+    best_due     <= state == BEST;
     offsets_take <= state == BIT_CHECK;
+    for (int p = 0; p < PAIRS; p++)
+      run_longer[p] <= run_length[p] > best_length[p];
+  end
+
+  for (genvar p = 0; p < PAIRS; p++) begin : pair_steps
+    (* keep *)
+    always_ff @(posedge clk) begin
+      runs_clear[p]  <= state == LOAD;
+      runs_record[p] <= state == RECORD;
+      runs_best[p]   <= best_due;
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < PAIRS; p++) begin
-      if (runs_clear) begin
+      if (runs_clear[p]) begin
         run_length[p]  <= '0;
         best_length[p] <= '0;
         best_start[p]  <= '0;
-      end else if (runs_record) begin
+      end else if (runs_record[p]) begin
         if (!good_judged[p]) begin
           run_length[p] <= '0;
         end else if (same_run[p]) begin
@@ -193,7 +206,7 @@ module rx_align #(
           run_length[p]    <= 1;
           run_signature[p] <= signature[p];
         end
-      end else if (runs_best && run_length[p] > best_length[p]) begin
+      end else if (runs_best[p] && run_longer[p]) begin
         best_length[p] <= run_length[p];
         best_start[p]  <= run_start[p];
       end
@@ -206,7 +219,8 @@ module rx_align #(
   logic [PAIRS-1:0][2:0]        word_delay;
   logic [$clog2(PAIRS+1)-1:0]   skew_index;
   logic signed [4:0]            skew_max, skew_min;
-  logic                         in_skew, skew_first, skew_done, skew_judged, skew_wide;
+  logic                         in_skew, skew_first, skew_armed, skew_done, skew_judged, skew_wide;
+  logic [PAIRS-1:0][4:0]        offset_ahead;
 
   function automatic logic signed [4:0] offset_to_first(input logic [3:0] phase_p, input logic [3:0] phase_0);
     logic [3:0] difference;
@@ -217,36 +231,40 @@ module rx_align #(
   // The sequencer keeps in_skew equal to state == SKEW, so that the skew
   // steps below decode no state bits.
   always_ff @(posedge clk) begin
-    if (offsets_take)
-      for (int p = 0; p < PAIRS; p++)
+    for (int p = 0; p < PAIRS; p++)
+      if (offsets_take)
         bit_offset[p] <= 2'(signature[p]) - 2'd1;
-    else if (runs_clear)
-      bit_offset <= '0;
+      else if (runs_clear[p])
+        bit_offset[p] <= '0;
 
     if (state == MARK_CHECK)
       for (int p = 0; p < PAIRS; p++)
         marker_phase[p] <= 4'(signature[p] >> 2);
 
     // Offsets relative to pair 0 are taken modulo 16 into -8 to 7, so a skew of
-    // up to seven words either way is resolved without ambiguity. They pass
-    // the comparators one a cycle through a shift register.
-    if (in_skew && skew_first && !skew_done)
-      for (int p = 0; p < PAIRS; p++)
-        marker_offset[p] <= offset_to_first(marker_phase[p], marker_phase[0]);
+    // up to seven words either way is resolved without ambiguity. They are
+    // registered first, which the skew step waits a cycle for, and pass the
+    // comparators one a cycle through a shift register.
+    for (int p = 0; p < PAIRS; p++)
+      offset_ahead[p] <= offset_to_first(marker_phase[p], marker_phase[0]);
+
+    if (in_skew && skew_armed && skew_first && !skew_done)
+      marker_offset <= offset_ahead;
 
     if (!in_skew) begin
       skew_index <= '0;
       skew_first <= 1'b1;
+      skew_armed <= 1'b0;
       skew_max   <= '0;
       skew_min   <= '0;
       skew_done  <= 1'b0;
+    end else if (!skew_armed) begin
+      skew_armed <= 1'b1;
     end else if (!skew_done) begin
       skew_index <= skew_index + 1'b1;
       skew_first <= 1'b0;
       if (skew_first) begin
-        skew_queue <= '0;
-        for (int p = 0; p < PAIRS; p++)
-          skew_queue[p] <= offset_to_first(marker_phase[p], marker_phase[0]);
+        skew_queue <= offset_ahead;
       end else begin
         skew_queue <= skew_queue >> 5;
         if (signed'(skew_queue[0]) > skew_max)
@@ -330,7 +348,7 @@ module rx_align #(
   always_ff @(posedge clk) begin
     marker_pair <= marker_count == 5'd2;
     if (entered)
-      timer <= (state == LOAD || state == CENTER_LOAD) ? 7'd2 :
+      timer <= state == LOAD ? 7'd2 : state == CENTER_LOAD ? 7'd3 :
                (state == SETTLE || state == BIT_SETTLE || state == MARK_SETTLE || state == VERIFY_SETTLE) ?
                  7'(SETTLE_CYCLES - 2) :
                (state == OBSERVE_TAP || state == BIT_OBSERVE || state == MARK_OBSERVE) ? 7'(OBSERVE - 2) :
