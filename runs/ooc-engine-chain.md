@@ -116,7 +116,22 @@ c5 seed 2: Info: Max frequency for clock 'core_clk': 125.14 MHz (PASS at 120.00 
 ```
 
 **The target of 120 MHz out of context is not met: no netlist of the chain
-routed.** Where the remaining overuse sits is not known yet.
+routed.**
+
+A heat map run on the committed netlist (seed 2, `--router2-heatmap`, placed
+at an estimated 98.70 MHz, stopped after pass 6) shows where the overuse
+sits. Two thirds of it (20,179 of 30,715) lies in rows 36 to 46, just above
+EBR row 46, where banks 4 to 7 sit on the bottom edge of the engine's region
+and have fabric on one side only. A quarter (7,798) lies in rows 14 to 30,
+round row 22, where banks 0 to 3 have both sides. By net, the chain's hops
+lead (`packet_from`, 4,734, and `packet_end`, 983), then each bank's own raw
+entry, RAM output, write register shift and first decode stage
+(`rd_entry` 2,690, `ram_data` 2,448, `fill_next` 2,372, `group_low_next`
+2,143). So the hops add to the banks' local wiring where it is already
+densest, and most of all on row 46. Letting banks 4 to 7 use the rows
+below row 46 as well (today the collector's band and the top of the hash
+region) should relieve it. That is a floorplan change and was not tried
+here.
 
 ## What was run and what was not
 
@@ -128,9 +143,9 @@ routed.** Where the remaining overuse sits is not known yet.
   in the engine bench on 3fe1355 (read 20, commit 22, victim copy 111,
   install 118 with their tokens); the later counts in the specification
   are derived from them and the changed waits, not traced again.
-- Only seeds 1 and 2 were placed, and no run routed. No heat map of a
-  chain run was read, no critical path of a routed chain run exists, and
-  the full device was not placed with the chain. Variant B was not run out
+- Only seeds 1 and 2 were placed, and no run routed. One heat map (pass 6
+  of one seed) was read; no critical path of a routed chain run exists,
+  and the full device was not placed with the chain. Variant B was not run out
   of context (the engine is the same RTL).
 - The flow's boundary check (`make check-boundaries`) was not run on a
   full synthesis with the chain.
