@@ -304,12 +304,16 @@ port was registered, one lane used 2,455 LUTs (carry cells included) and
 1,405 flip-flops, against the fingerprint engine specification's estimate of
 2,600 LUTs and about 1,100 flip-flops. The flip-flops above it are the copies
 of the control registers, the two-stage lookup of ``K`` and the schedule's
-registered partial sum. That lane reached 126 to 136 MHz on four seeds. In
-the hash region the eight lanes now take 19,707 LUTs and 11,320 flip-flops
-and reach 107.52 to 126.47 MHz on seeds 1 to 8, and 120 MHz on five of them,
-as the lane before did (112.28 to 125.94 MHz, run record *Out-of-context
-runs of the SHA-256 lane and the variant A hash region*). Every failing seed
-fails in the round loop.
+registered partial sum. That lane reached 126 to 136 MHz on four seeds.
+
+With the digest senders, the split newest window word and the registered
+start queue, the eight lanes take 19,978 LUTs and 12,016 flip-flops in the
+hash region and reach 117.83, 129.77, 113.73 and 108.33 MHz on seeds 1 to 4
+against the 120 MHz target, so they meet it on seed 2 only. Seeds 1 and 3
+fail in the round loop and seed 4 in the slot sequencing (run record *Digest link and registered ports of
+the hash region and collector*). Before, the region reached 107.52 to
+126.47 MHz on seeds 1 to 8 and 120 MHz on five of them (run record
+*Out-of-context runs of the SHA-256 lane and the variant A hash region*).
 
 
 BLAKE2s lane
@@ -606,9 +610,12 @@ flip-flops and no block RAM. Variant B therefore fits the region that was
 sized from A, with about A's LUTs (19,707) and about half as many
 flip-flops again.
 
-The region reaches 106.71 to 123.70 MHz on seeds 1 to 4 against the
-120 MHz unit target, and 120 MHz on seed 1, against 111.16 to 131.48 MHz
-before the staging read port was registered. Every seed is limited by the
-``c + d`` chain and the select of row ``b``, most of it routing, and the
-out-of-context run record for the BLAKE2s lane gives the figures. The lane
+Before the digest link, the region reached 106.71 to 123.70 MHz on seeds 1
+to 4 against the 120 MHz unit target, and 120 MHz on seed 1. With the digest
+senders it takes 20,531 LUTs and 18,136 flip-flops, seed 2 reaches 91.07 MHz
+on one detoured net, and seed 1 did not finish routing (run record *Digest
+link and registered ports of the hash region and collector*). Before, every
+seed was limited by the ``c + d`` chain and the select of row ``b``, most of
+it routing, and the out-of-context run record for the BLAKE2s lane gives the
+figures. The lane
 has not been placed alone in this form.

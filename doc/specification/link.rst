@@ -804,12 +804,13 @@ structure for timing:
 - Each lane's staging RAMs take their write address and data from register
   copies of their own.
 
-With the collector's handshakes registered the core side reached 126 to
-141 MHz on three seeds, and 99.7 to 138.1 MHz with the same logic as
-committed last (run record "Core-clock handshakes between blocks"), against
-111 to 122 MHz before, when the digest and request handshakes limited it.
-The collector's intake (the held descriptor's step into the expected number)
-is now the worst core path on every seed, and it misses 120 MHz on one.
+With the digest link and the expected number moved a cycle after the
+consume, the core side reached 132.29, 129.50 and 151.95 MHz on seeds 1 to 3
+against 120 MHz with no region, limited by the intake's gap flag and the
+head registers (run record *Digest link and registered ports of the hash
+region and collector*, on the rx logic before the record of the receive
+logic at 200 MHz). Before, with the 256-bit digest port, it reached 99.7 to
+138.1 MHz (run record "Core-clock handshakes between blocks").
 
 The receive logic maps to about 4,970 LUT4, 5,660 flip-flops, 367 carry
 cells, 120 distributed RAM cells and 32 ``DP16KD`` in the last run of the
@@ -817,6 +818,7 @@ record of the receive logic at 200 MHz, against 4,060 LUT4 and 4,130
 flip-flops before it. The flip-flops added are the staging write copies
 (about 520 more) and the CRC and control copies. In the receive link's own
 run, synthesized alone, the aligner took about 1,300 LUTs (most of them the
-per-pair run tracking), the deframer about 1,600, the collector about 1,900,
-of which the 256-bit digest multiplexer was about 700, and the staging
-control about 150.
+per-pair run tracking), the deframer about 1,600 and the staging control
+about 150. The collector's 256-bit digest multiplexer of about 700 LUTs is
+gone with the digest link, and the collector holds a register of 33 bits
+for each lane's beat instead.
