@@ -17,6 +17,9 @@ ACCESSES = ("none", "frame", "spi")
 ERRORS = ("", "header_crc", "body_crc", "reserved_type")
 SEARCH_LIMIT = 1 << 24
 ID_VALUES = {"A": 0x4D440A01, "B": 0x4D440B01}
+# A full frame at line rate (688 receive cycles, 413 core cycles) is the engine's budget per lookup,
+# whatever the chunk size
+LOOKUP_FLOOR_CYCLES = 688
 
 
 class ScenarioError(Exception):
@@ -334,6 +337,8 @@ class Builder:
         skews = link.get("skew_ps") or [self.rng.randrange(0, 1500) for _ in range(12)]
         word_skews = link.get("word_skew") or [self.rng.randrange(0, 3) for _ in range(12)]
         pacing = int(round(pacing_cycles(self.payload_bytes) * float(link.get("pacing", 1.0))))
+        if link.get("lookup_floor"):
+            pacing = max(pacing, LOOKUP_FLOOR_CYCLES)
         self.pacing = pacing
         reaction_ns = int(10000 * self.payload_bytes / 4096)
         self.commands.append(f"pace {self.payload_bytes} {pacing} {reaction_ns}")

@@ -148,6 +148,39 @@ The hash lanes set the latency. A miss with a dirty victim now takes 293
 core cycles in the engine's own count, under the 413 between frames at line
 rate, so the eight misses of a group do not queue behind one another.
 
+## Short frames against the engine's lookup rate
+
+`tests/run.sh ci` on a clean export of a5f217e (bank chain and digest link)
+gave 112 passed and 3 failed: `full_rate` at the top level in A and
+`v3_paced_releases` in A and B missed the latency limit near their ends.
+
+```
+FAIL frame f57: result 102.6 us after the last word, limit 100.0 us with 0 lost results ahead
+FAIL frame f58: result 104.0 us after the last word, limit 100.0 us with 0 lost results ahead
+FAIL frame f61: result 109.5 us after the last word, limit 100.0 us with 0 lost results ahead
+```
+
+The latency grew by about 1.4 us a frame, so the engine took about 1.9 us
+(174 core cycles) per lookup against frames 0.53 us apart. The short-frame
+pacing scales the frame spacing by the hash lanes' work only, 79 receive
+cycles (47 core cycles) for 256-byte chunks, and so asks the engine for
+about nine times the lookups per second of full-length traffic. A clean miss
+takes 182 core cycles in the bank chain's count, one operation at a time,
+and the engine before the chain overlapped its fills well enough to stay
+under the limit over 62 frames. At 4,096 bytes both cases hold (W5 above).
+
+Both scenarios now set `lookup_floor`, which paces frames no closer than
+688 receive cycles (413 core cycles), the line-rate frame time of a full
+chunk and so the engine's budget per lookup. The other scenarios keep the
+old spacing, because some of them need lanes with two chunks in them.
+
+| Case (256-byte chunks) | a5f217e, old spacing | cd7d030 with lookup_floor |
+|---|---|---|
+| A full_rate | 265 passed, 5 failed | 270 passed, 0 failed, 10.0 us worst |
+| A v3_paced_releases | 325 passed, 12 failed | 337 passed, 0 failed, 10.0 us worst |
+| B v3_paced_releases | 320 passed, 17 failed | 337 passed, 0 failed, 10.4 us worst |
+| B full_rate (not in CI) | not run | 270 passed, 0 failed, 10.3 us worst |
+
 ## Not run
 
 The gate-level smoke test, the coverage runs and the four-state runs were

@@ -16,7 +16,7 @@ Each YAML file here is one scenario for the top-level testbench. The reference m
 | `checks` | extra checks of the run: `min_pacing_fraction` is the least share of the pacing limit at which the frames must have gone out, `burst_latency: true` holds frames sent with `burst` to the latency limit too, and `digest_backlog: {lanes: N, lane: L}` wants the first grant on the digest link with N lanes holding a digest to go to lane L |
 | `steps` | list of steps, each a one-key mapping, run in order |
 
-`link` takes `skew_ps` (twelve per-pair delays, default random below 1.5 ns), `word_skew` (twelve whole-word delays, 0 to 7, default random 0 to 2), `drift_ppm` (peak wander of the controller clock, default 150), `drift_period_us` (default 40) and `pacing` (factor on the frame spacing, default 1.0).
+`link` takes `skew_ps` (twelve per-pair delays, default random below 1.5 ns), `word_skew` (twelve whole-word delays, 0 to 7, default random 0 to 2), `drift_ppm` (peak wander of the controller clock, default 150), `drift_period_us` (default 40), `pacing` (factor on the frame spacing, default 1.0) and `lookup_floor`. With `lookup_floor: true` frames are never paced closer than 688 receive cycles, the line-rate time of a full frame and 413 core cycles, which is the engine's budget per lookup whatever the chunk size. The hash lanes' scaling alone paces 256-byte frames 79 cycles apart, 47 core cycles, which asks the engine for about nine times the lookups per second of full-length traffic.
 
 The frame spacing at `pacing: 1.0` is the controller's limit of one frame start per 1,024 receive cycles for 4 KiB chunks. Short chunks are scaled by the number of hash blocks, `ceil(1024 * (PAYLOAD_BYTES/64 + 1) / 65)` cycles (79 cycles for 256 bytes), because the padding block costs a short chunk relatively more lane time. The controller stops starting frames while `hold_off` is set, after a reaction time of 10 us scaled by `PAYLOAD_BYTES / 4096`.
 
