@@ -105,6 +105,14 @@ The primitive models follow the ports and parameters of Yosys's ECP5 cell librar
 
 The top-level testbench runs in Verilator only. Icarus 13 does not accept its semaphore and its calls of package functions, so the four-state run has its own small testbench.
 
+Known weaknesses of the directed tests of the wire-demand review (run record "Directed tests of the wire-demand review"):
+
+- `w2_digest_order` reaches its case only because 95 requests fill the result store, the engine and the request register on this design. A change of any of those depths moves n out of lane 3, and the check then fails rather than passing on a weaker case.
+- In `w1_twins_in_chain` the pair behind the return-link stall did not catch a planted same-set stall that ignores a pending commit, and `w1_release_then_miss` did not catch a commit that ends before its token returns. The other parts of the cases caught both.
+- The port rules judge neither the first four edges of a clock after power-up nor the staging read port's first sixteen cycles of a reset, and a port without a handshake (staging read, digest beats, fills) can only be judged by its level.
+- Only `full_rate` and `v3_paced_releases` set `lookup_floor`. The other short scenarios still pace frames by the hash lanes' work alone and can ask more lookups of the engine than full-length traffic, which is harmless over their few frames but not a rate test.
+- `check_bucket` compares raw entries, so a bucket with a corrected way is not checked that way.
+
 ## Gate level
 
 `tests/run.sh gate` synthesizes variant A with `make synth` (the flow's own script) for 256-byte chunks and an index clear of 64 buckets, so that the run stays short, reads the JSON netlist back into Yosys and writes it out as Verilog. The top-level testbench then runs the smoke scenario on it in Verilator, with `TB_GATE` defined because the netlist takes no parameters. The netlist keeps the names of the top level's resets and clocks, so the testbench's defaults (`dut.rx_rst` and the like) still apply. The cells come from Yosys's ECP5 simulation library (`cells_sim.v` where Yosys installs it, and `simcells.v` for the tristate buffers) and from the primitive models here. That library declares DP16KD as a black box, so `tests/primitives/DP16KD.sv` models the two shapes that Yosys maps to (18 bits on both ports, and 36 bits written on port A and read on port B), with output registers in the 18-bit shape as the crossing FIFO's instantiated blocks use them, and stops on any other. The run checks that the netlist is one flat module of ECP5 cells, prints its DP16KD parameter sets, and checks that Verilator kept the model and dropped the black box. The simulation has no delays, so it checks the logic of the netlist, not its timing.
