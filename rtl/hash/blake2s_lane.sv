@@ -468,6 +468,8 @@ module blake2s_lane #(
       slot_active  <= '0;
       slot_entered <= '0;
       slot_buffer  <= '0;
+      slot_loaded  <= '{default: '0};
+      slot_current <= '{default: '0};
       older        <= 1'b0;
       passing      <= 1'b0;
       pass_count   <= '0;

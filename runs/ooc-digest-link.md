@@ -190,12 +190,22 @@ seeds.
   the collector or the receiver. Before them it also flagged `hash_rst` (two
   LUTs into the release copies) and `receiver_rx_rst` (three LUTs into the
   staging allocation).
+- The same check on variant B: 87 nets, one violation (`res_valid`, not
+  ours), after the BLAKE2s lane's slot counters took the reset with the rest
+  of their block. Without it `hash_rst` reached `slot_current` through four
+  LUTs, because the counters held their value during a reset and the reset
+  went into their enables.
+- `tests/run.sh ci` on a clean export of d4f2cac: 112 passed, 3 failed. The
+  three are latency misses over 100 us, A's `full_rate` and
+  `v3_paced_releases` and B's `v3_paced_releases`. On an export of main with
+  the bank-chain engine and without the digest link, A's `v3_paced_releases`
+  failed as well (16 late results against 12).
 
 ## Not run
 
 - Hash region A on seeds 5 to 8.
 - The receive logic in its floorplan regions. The runs above place it with
   no region, as the earlier record did.
-- The boundary check on variant B, and the full device with the link.
+- The full device with the link.
 - A fault on the link at the top level. The wrong-buffer answer and the
   unresolved `digest` request are covered by the two unit benches only.
