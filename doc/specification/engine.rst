@@ -536,11 +536,12 @@ Lookup on a hit
 
 The sequencer takes the oldest request that has not been looked up. It reads
 the request, then the set's tag. On a hit it marks the request as holding the
-set, reads the counts and sends a read round the chain, waits 20 cycles for
-its token, and decides in six more cycles. The decision (verdict, flags, the
+set, reads the counts and sends a read round the chain with the check,
+waits 19 cycles for its token, during which it decodes the recency order,
+and decides in five more cycles. The decision (verdict, flags, the
 way, the new count, the new recency order and the ways to clear) goes into
 the decision RAM. Nothing in the cache changes yet. From sequencer pick-up
-to decision written, a hit takes 33 cycles, and the entry is marked decided
+to decision written, a hit takes 31 cycles, and the entry is marked decided
 one cycle later.
 
 Commit at retire
@@ -683,7 +684,7 @@ Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer does one thing at a time, so its cycles per request are a
-sum. A read round the chain takes 20 cycles from its issue to the decision
+sum. A read round the chain takes 19 cycles from the check to the decision
 steps. A commit takes three, since the sequencer does not wait for its
 token. Counted from the cycle in which the
 sequencer picks the request up:
@@ -695,16 +696,16 @@ sequencer picks the request up:
      - Steps
      - Cycles
    * - hit
-     - pick-up, buffer and tag reads and check (7), read (20), decision (7),
+     - pick-up, buffer and tag reads and check (7), read (19), decision (6),
        commit at retire (3)
-     - 37
+     - 35
    * - miss, clean victim
      - pick-up to check (7), miss end (1); later install (1 + 100), look-up
-       again (33), commit (3)
-     - 145
+       again (31), commit (3)
+     - 143
    * - miss, dirty victim
      - as the clean miss, with the victim copy (111) before the miss end
-     - 256
+     - 254
    * - same-set stall
      - the younger request waits from its check until the older one's
        commit token is back, and then starts again from pick-up
@@ -712,7 +713,7 @@ sequencer picks the request up:
 
 At 600 MB/s a chunk comes every 614 core cycles, and the pacing limit lets
 a group of chunks come at line rate, 4.59 us (413 core cycles) apart. The
-worst case, 256 cycles, leaves 157 cycles of a line-rate spacing. The SDRAM
+worst case, 254 cycles, leaves 159 cycles of a line-rate spacing. The SDRAM
 side of a miss (a write-back and a fill, about 1.7 us or 153 core cycles)
 runs while the sequencer goes on with other requests. Neither the sequencer
 nor the SDRAM is therefore busy for longer than a chunk's spacing, so
@@ -744,16 +745,16 @@ dirty victim, is the sum of its own steps and the SDRAM's.
      - 101
      - 1.12
    * - look-up again and decision
-     - 33
-     - 0.37
+     - 31
+     - 0.34
    * - result load and transfer
      - 8
      - 0.09
    * - total
      -
-     - 5.4
+     - 5.3
 
-This is about 0.2 us more than before the chain. At worst a request also
+This is about 0.1 us more than before the chain. At worst a request also
 waits for one older request's install and commit (104 cycles, 1.2 us), for
 about 6.6 us. Added to the hash time and the return link, this puts A at
 about 55 us and B at about 66 us against 100 us, estimated from the
@@ -764,7 +765,7 @@ result port that never stalls, the engine never has more than one miss out
 at full rate. Several misses, out-of-order completion and same-set stalls
 only happen when the SDRAM or the return link stalls, or when a stall has
 let several digests collect in the lanes. Eight requests that reach the
-engine together, all missing with dirty victims, take about 8 x 256 = 2,048
+engine together, all missing with dirty victims, take about 8 x 254 = 2,032
 cycles (23 us) for the last.
 
 
@@ -1032,9 +1033,9 @@ Known limitations
   climbs again, so no run routed (run record "Lookup engine with the bank
   chain out of context"). Before the chain it routed at 108.61, 102.70 and
   114.48 MHz in a smaller region (engine's out-of-context run record).
-- The sequencer waits for each read's token (20 cycles) before it looks at
+- The sequencer waits for each read's token (19 cycles) before it looks at
   the next request, so lookups do not overlap in the chain. A miss with a
-  clean victim takes 145 cycles against 134 before the chain.
+  clean victim takes 143 cycles against 134 before the chain.
 - The token of a commit, an install or a victim copy waits for the full
   read depth in every bank, although those operations are done sooner. The
   rule is the same for every operation, which keeps the banks alike.

@@ -145,7 +145,6 @@ module lookup_engine
     SEQ_MATCH,
     SEQ_CHECK,
     SEQ_BANK_WAIT,
-    SEQ_DECIDE_MATCH,
     SEQ_DECIDE_SELECT,
     SEQ_DECIDE_PICK,
     SEQ_DECIDE_GATHER,
@@ -809,8 +808,9 @@ module lookup_engine
     issue_next.block          = lookup_block;
     issue_next.fp             = {lookup_fp[255:32], fill_window ? fill_word : lookup_fp[31:0]};
     case (state)
-      SEQ_BANK_WAIT: begin
-        issue_next.valid = step == 9'd0;
+      // the read leaves with the check that finds the set cached or installed
+      SEQ_CHECK: begin
+        issue_next.valid = !stale && (lookup_replay || (lookup_enable_q && !held && tag_hit_q));
         issue_next.last  = 1'b1;
         issue_next.op    = CHAIN_READ;
         issue_next.set   = lookup_set_copy[2];
@@ -1700,15 +1700,12 @@ module lookup_engine
         end
       end
 
+      // the recency order is decoded while the read is on its way
       SEQ_BANK_WAIT: begin
-        step <= step + 1'b1;
-        if (token_seen[2] && token_back.op == CHAIN_READ)
-          state <= SEQ_DECIDE_MATCH;
-      end
-
-      SEQ_DECIDE_MATCH: begin
+        step  <= step + 1'b1;
         order <= order_decode(lookup_recency);
-        state <= SEQ_DECIDE_SELECT;
+        if (token_seen[2] && token_back.op == CHAIN_READ)
+          state <= SEQ_DECIDE_SELECT;
       end
 
       SEQ_DECIDE_SELECT: begin

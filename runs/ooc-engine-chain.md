@@ -80,7 +80,16 @@ On top A with 256-byte chunks:
 |---|---|---|---|
 | chain as first built, wide key | 182 cycles | 109.3 us, failed | failed (105.7 us on f68) |
 | tokens with their operation, narrow key | 165 cycles | 99.1 us, passed | 100.5 us, failed |
-| tokens with their operation, wide key (committed, run c5) | 145 cycles | 87.1 us, passed | 88.8 us, passed |
+| tokens with their operation, wide key (run c5, 2eeef5f) | 145 cycles | 87.1 us, passed | 88.8 us, passed |
+
+`tests/run.sh ci` on 0e3a533 (the tree moved from d4b4772 to 0e3a533
+during the run, after top A's build, so top B ran with the newer receive
+logic): 113 passed, 2 failed in 34 min. Top B's `v3_paced_releases` failed
+at 100.9 us, and `primitives-ram` failed because the DP16KD model was not
+the one elaborated, which does not involve the engine. The read now leaves
+with the check and the recency order is decoded while it is on its way, two
+cycles fewer per read (a clean miss 143 cycles). With that, top B's
+`v3_paced_releases` passed at 99.4 us and `full_rate` at 89.4 us.
 
 The first chain also had one flop over the fanout limit, a reset copy that
 the index and request ports had been added to (`reset_local[6]`, 52 loads).
