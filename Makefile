@@ -193,8 +193,8 @@ faults:
 
 # what CI runs, and the release runs
 ci: lint test
-	$(MAKE) synth check-pins pack check-fanout VARIANT=A
-	$(MAKE) synth check-pins pack VARIANT=B
+	$(MAKE) synth check-pins pack check-boundaries check-fanout VARIANT=A
+	$(MAKE) synth check-pins pack check-boundaries VARIANT=B
 	$(MAKE) pin-probe
 	$(MAKE) faults
 

@@ -67,3 +67,18 @@ read, a reset through three LUTs and a PLL lock, and to pass on its good
 design (a valid and ready pair with one LUT on each path and a reset stage
 straight into the flops). The pin probe routed and passed its shell-lock
 check with the new netlists, and variant A's netlist packed.
+
+## The check as the blocks' registers landed
+
+| RTL of | A | B |
+|---|---|---|
+| 9c85cc9 | 53 nets | 52 nets |
+| 347ee7a (engine ports registered, reset stages) | 17 nets | not run |
+| 8f1df4d (receiver, collector and hash region) | 1 net (`res_valid`) | 2 nets (`res_valid`, `hash_rst`) |
+| be8d8b3 | 1 net (`res_valid`) | not run |
+
+The last net of A is `res_valid`, which reaches the result framer's
+`res_ready` flop through two LUT levels. In B the hash region's reset also
+reaches a lane's flops through three LUT levels. The engine's fanout check
+failed on the same netlists, with `reset_local[6]` at 49 to 51 loads
+against 48.
