@@ -48,3 +48,31 @@ day, synthesis took 5 min 47 s (A) and 7 min 28 s (B) at a load average of
 up to 28, and the fault runner 8 min 4 s at 40 to 55, all shorter than the
 test suite, so CI should take about as long as the test suite. That has not
 been measured, because the machine was never idle during this work.
+
+## Run of 54f54ef
+
+The same command in a fresh clone of 54f54ef, which runs lint beside the
+rest, every step but the test suite at `nice 10`, and the boundary checks of
+both variants and the engine's fanout check after synthesis. The known-miss
+rows for those three checks landed after this run, so here they count as
+failures. The load average from other engineers' jobs was 15 to 30.
+
+| Step | Result | Time |
+|---|---|---|
+| lint | passed | 342 s |
+| test | failed, 112 passed and 3 failed | 2,104 s |
+| synth A | passed | 2,345 s |
+| boundaries A | failed, `res_valid` | 6 s |
+| fanout A | failed, `reset_local[6]` at 51 loads | 3 s |
+| synth B | passed | 2,495 s |
+| boundaries B | failed, `res_valid` and `hash_rst` | 7 s |
+| pin probe | passed | 836 s |
+| faults | passed, 3 caught and 0 missed | 1,903 s |
+| total | 5 passed, 4 failed | 41 min 43 s |
+
+At `nice 10` on a machine that other jobs kept busy, synthesis and the
+planted faults got little processor time and outlasted the test suite, so
+the lower priority only helps when CI has the machine to itself, as it does
+after a session ends. The three failing tests are `top-A-256-full_rate` and
+`v3_paced_releases` in A and B, from RTL outside the flow. CI near twenty
+minutes is therefore still unmeasured.

@@ -43,6 +43,16 @@ inside and left none.
 Only one cluster still had cells of two regions, against about 630 when
 cells were named after neighbouring nets.
 
+Routing of that placement (router2) did not converge. The overused wires
+fell from 78,436 in the first pass to 9,111 in pass 12, then climbed again
+to 13,211 in pass 20, where we stopped it, about fifty minutes after
+routing began. Where the overuse lies was not examined, and no timing or
+region check of a routed full-size image came out of this run.
+
+| Router2 pass | 1 | 4 | 8 | 12 | 14 | 16 | 18 | 20 |
+|---|---|---|---|---|---|---|---|---|
+| Overused wires | 78,436 | 21,871 | 10,832 | 9,111 | 9,154 | 10,417 | 11,858 | 13,211 |
+
 ## Checks on routed images
 
 The pin probe, which carries the shell's instance names, routed on seeds 1
