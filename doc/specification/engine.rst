@@ -111,11 +111,14 @@ These rules keep the banks coherent.
   queues the write-back, so every victim word is in the write-back buffer
   before the stream can read it. It does not wait for a commit's or an
   install's token: the next operation follows it round the chain.
-- A set's hold is released, and a lookup of the set can be issued, only
-  when the token of its commit has come back, so the commit is then done in
-  bank 7 and in every bank before it. The result register is not loaded
-  again before that either. A lookup waiting for an install is issued right
-  behind it, and its read reaches every bank after the install's write.
+- A set's hold passes from the request to its commit when the result is
+  transferred, and a lookup of the set can be issued only when the commit's
+  token has come back, so the commit is then done in bank 7 and in every
+  bank before it. The result register is not loaded again before that
+  either. A result without a change has no commit, and its hold ends with
+  the transfer (see "Same-set stall"). A lookup waiting for an install
+  is issued right behind it, and its read reaches every bank after the
+  install's write.
 - There are no bypasses. The sequencer stalls for the tokens above and for
   the same-set stall below.
 
@@ -531,6 +534,12 @@ has three free entries, which covers the requests that may be taken while
 the flag is on its way, so requests can come back to back. An immediate request (kind 2) or a gap (kind 3) is decided
 on entry. A write or release request waits for the sequencer.
 
+While ``lookup_enable`` is low, a write or release request is answered
+unresolved (``sdram``) at its check. The level is read at the check of each
+pick-up, including the pick-up again after a same-set stall, but not at the
+lookup after an install, so a miss that is out when ``lookup_enable`` falls
+is installed and decided as usual.
+
 Lookup on a hit
 ~~~~~~~~~~~~~~~
 
@@ -622,11 +631,34 @@ controller, and the repeat clears the way.
 Same-set stall
 ~~~~~~~~~~~~~~
 
-A request holds its set from its tag check until the token of its commit
-has come back from bank 7. A younger request whose set is held waits, and the sequencer does not look at
-anything behind it. It tries again whenever it is idle. Two identical chunks
+A request holds its set from its tag check until the cycle after its result
+is transferred. If the result carries a change, the hold then passes to the
+commit and ends when the commit's token has come back from bank 7. A result
+without a change has no commit and releases the set in that cycle. That
+covers an absent release without an uncorrectable way, every unresolved
+result, and a result turned into ``link`` at the result load, which drops
+its change. A miss that is dropped because the SDRAM went away during its
+victim copy releases its set at once.
+
+A younger request whose set is held waits, and the sequencer does not look at
+anything behind it. It tries again whenever it is idle, after any commit or
+install that is waiting, and starts again from pick-up. Two identical chunks
 in flight are therefore decided one after the other, and the second sees the
 first's entry: new, then duplicate with a count of two.
+
+The holds are flags of the reorder buffer entries, and a commit's hold is
+the commit register's set with a pending flag. The head entry is freed, and
+may be reused by a new request, in the same cycle in which its hold moves to
+the commit. The same-set check reads both: the entries' flags are compared
+with the looked-up set in the tag state, and the pending commit a cycle
+later, in the compare state. A handover that falls between the two is
+therefore seen in one or the other, and a pick-up of the same set that is
+under way during the handover stalls on the commit. The commit has priority
+over every other step when the sequencer is next idle, so a stalled lookup
+always reads the committed set. Take twins R1 and R2, with R2 picked up two
+cycles before R1's transfer. R2's entry compare still finds R1's hold, or
+its commit compare finds the pending commit, so R2 waits and is decided
+duplicate with a count of two.
 
 Miss
 ~~~~
@@ -637,9 +669,18 @@ the slot's write-back buffer: the counts and the recency order from the
 centre, and the raw ways round the chain as a victim copy (111 cycles with
 its token). It then queues a write-back of the victim, if there is one, and
 a fill of the new bucket, marks the set invalid with the new tag, and goes
-on with younger requests. A request to another set can be decided, and even
-retire, while the miss is out. A younger request to the same set waits as
-above.
+on with younger requests. A younger request to another set can be decided
+while the miss is out, but it retires only after the missing request,
+because results leave in order. A younger request to the same set waits as above.
+
+If no slot is free at the check, the request takes no hold and goes back to
+the sequencer's idle state, and it is picked up again from the start when
+nothing else is waiting. In the idle state the sequencer gives a commit
+first, then the install of a complete fill, then the next pick-up, so
+complete fills are always installed, and their slots freed once their
+write-backs are acknowledged, ahead of a request that waits for a slot.
+A miss also waits in its miss end until the command queue has room for its
+two commands.
 
 Fill words go into the slot's fill buffer as they arrive, with no
 back-pressure. When the slot has both its last word and its ``fill done``,
@@ -711,14 +752,31 @@ sequencer picks the request up:
        commit token is back, and then starts again from pick-up
      -
 
-At 600 MB/s a chunk comes every 614 core cycles, and the pacing limit lets
-a group of chunks come at line rate, 4.59 us (413 core cycles) apart. The
-worst case, 254 cycles, leaves 159 cycles of a line-rate spacing. The SDRAM
-side of a miss (a write-back and a fill, about 1.7 us or 153 core cycles)
-runs while the sequencer goes on with other requests. Neither the sequencer
-nor the SDRAM is therefore busy for longer than a chunk's spacing, so
-requests of a line-rate group do not queue behind each other in the
-engine, and the eighth chunk of a group waits no longer than the first.
+The engine testbench measures these counts on the engine as built (run
+record "Lookup engine with the bank chain out of context" for the clean
+miss). A miss keeps the sequencer busy in two parts with the SDRAM in
+between. The first runs from pick-up to the miss end (8 cycles, or 119 with
+a dirty victim). The SDRAM side of the miss, the write-back with a refresh
+and the fill up to its last word and ``fill done``, takes about 2.46 us (221
+core cycles), and the sequencer goes on with commits, installs and younger
+requests meanwhile. The second part is the install and the look-up again
+(132 cycles), and the commit (3 cycles) follows at retire. Whenever the
+sequencer is idle it gives a commit first, then the install of a complete
+fill, then the next pick-up, and it finishes each step before it starts
+another.
+
+At 600 MB/s a chunk comes every 614 core cycles, and the pacing limit lets a
+group of chunks come at line rate, 4.59 us (413 core cycles) apart. A miss
+with a dirty victim spans 119 + 221 + 132 = 472 cycles from pick-up to
+decision, which is longer than 413, so requests of a line-rate group do
+queue in the engine, and several misses can be out at once. A request can
+find the sequencer busy twice. At its pick-up it may wait for an older
+request's install, look-up again and commit (135 cycles). When its own fill
+is complete it may wait for a younger request's pick-up and victim copy and
+a commit (122 cycles). Two requests in flight together also share one of the
+512 sets about once in 512 pairs, at full rate as well as after a stall. The
+younger one then waits for the older one's miss, transfer and commit, about
+500 cycles from the older one's pick-up, and starts again.
 
 A request's latency through the engine, with every lookup missing and a
 dirty victim, is the sum of its own steps and the SDRAM's.
@@ -754,19 +812,13 @@ dirty victim, is the sum of its own steps and the SDRAM's.
      -
      - 5.3
 
-This is about 0.1 us more than before the chain. At worst a request also
-waits for one older request's install and commit (104 cycles, 1.2 us), for
-about 6.6 us. Added to the hash time and the return link, this puts A at
-about 55 us and B at about 66 us against 100 us, estimated from the
-full-length figures before the chain (53.6 and 65.8 us) and not yet
-measured with it. The fingerprint engine
-specification derives the latency behind older misses ("Latency"). With a
-result port that never stalls, the engine never has more than one miss out
-at full rate. Several misses, out-of-order completion and same-set stalls
-only happen when the SDRAM or the return link stalls, or when a stall has
-let several digests collect in the lanes. Eight requests that reach the
-engine together, all missing with dirty victims, take about 8 x 254 = 2,032
-cycles (23 us) for the last.
+With both waits the engine's worst case for a request outside a same-set
+stall is 5.3 + (135 + 122) / 90 MHz = 8.2 us. The fingerprint engine
+specification adds the hashing, the collector and the return link to it and
+gives the totals for both variants against the 100 us budget ("Latency").
+Eight requests that reach the engine together, for example after a stall of
+the result port, all missing with dirty victims, take about 8 x 254 = 2,032
+sequencer cycles (23 us) for the last.
 
 
 SDRAM not ready and SDRAM resets
@@ -790,6 +842,13 @@ back, the engine queues the write-backs marked for reissue, one per cycle,
 before it lets any new miss queue a fill. A fill of the same bucket is
 therefore always carried out after the write-back.
 
+The command queue holds eight commands. It is emptied in the cycle the
+engine sees the level low, and nothing is queued while the copy stays low,
+so the reissue starts from an empty queue and puts in at most four
+write-backs, one per slot. After that a miss queues its write-back and fill
+only while the queue has room for both, and the index clear goes only into
+an empty queue, so the queue cannot overflow.
+
 If the SDRAM goes away while the sequencer is copying a victim, the miss is
 dropped when the copy ends. The set keeps its old bucket, still dirty, and
 the request is answered unresolved.
@@ -805,20 +864,41 @@ the SDRAM controller specification.
   at least 31 cycles after the reset, and its fill failed responses all come
   while it is low.
 
+The engine does not check fill words and responses against the state of
+their slot, apart from two. A ``fill failed`` counts only for a slot whose
+fill is out, and a ``clear done`` only while a clear is out, so a second
+``clear done`` is ignored. Any other word or response is taken as it comes.
+A fill word for a slot that is not waiting is written to that slot's fill
+buffer and moves its word count on, and a stray ``fill done`` marks the slot.
+Both are cleared when the slot next queues a fill. A stray word or
+``fill done`` for a slot whose fill is out corrupts or completes that fill
+without any error. A stray ``write-back done`` frees the slot's copy of its
+victim, so an SDRAM reset after it loses the write-back. None of these is
+detected, and the controller must not send them (the message model fails on
+any response that the engine's state does not expect).
+
 
 Link loss
 ---------
 
-The link epoch is compared in two places. A request whose epoch is not the
-current one when the sequencer picks it up is decided unresolved (``link``)
-without a lookup. When the head is loaded into the result register, any
-write, release or immediate request of an older epoch is answered unresolved
-(``link``), whatever was decided, and its change is dropped. Together these
-give the interface specification's rule that every frame still in the
-reorder buffer when the epoch changes is answered ``link`` and changes
-nothing. A result already in the result register has left the buffer and is
-sent as it stands. Gap results keep reason ``lost``. Fills and write-backs in
-flight complete, because they only move index content that is already there.
+The link epoch is compared in two places, each time against the engine's
+registered copy of ``epoch``. A request whose epoch is not the current one
+at its check is decided unresolved (``link``) without a lookup, and this is
+checked again when the request is looked up after its install. When the head
+is loaded into the result register, any write, release or immediate request
+of an older epoch is answered unresolved (``link``), whatever was decided,
+and its change is dropped. The load takes five cycles, and the epoch is
+compared in the third. Together these give the interface specification's
+rule that every frame whose result has not been loaded when the epoch
+changes is answered ``link`` and changes nothing.
+
+A result already loaded is sent as it stands, and its change is committed
+after the transfer, however long ``res_ready`` stays low. Take a duplicate
+loaded into the result register while the return link is stalled, and an rx
+reset after it. The duplicate still goes out as a duplicate and its count
+is raised, while every request of the old epoch behind it is answered
+``link``. Gap results keep reason ``lost``. Fills and write-backs in flight
+complete, because they only move index content that is already there.
 
 
 Counter events
@@ -1045,3 +1125,7 @@ Known limitations
   reorder buffer's read address reaches 80 flop inputs) passes it.
 - With ``lookup_enable`` clear, release frames are answered unresolved
   (``sdram``) as well as write frames, because neither consults the index.
+- The chain carries no tenant. A bank writes an entry's tenant tag as zero
+  and does not compare it, and the request's tenant reaches only the result.
+  Deduplication within a tenant will add the 12-bit tag to the key of every
+  packet (352 to 364 bits) and to each bank's key register and compare.
