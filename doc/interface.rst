@@ -724,8 +724,10 @@ ways at ``fp[17:0]``. Ways are examined after ECC decoding.
 Two identical write frames in flight at once therefore produce one entry with
 a count of two. The first is new and the second duplicate. Two frames in the
 same bucket or the same cache set are decided in sequence order. When the
-link is lost, every frame that has not yet left the engine's reorder buffer is
-answered unresolved (reason ``link``) and changes nothing.
+link is lost, every frame whose result the engine has not yet loaded into its
+result register is answered unresolved (reason ``link``) and changes nothing.
+A result already loaded, like one already in the result store, goes out as
+it was decided, and its change is made.
 
 The clearing of uncorrectable ways keeps a release safe. Without it, a way
 made uncorrectable by an upset in the cache's copy of a clean bucket would

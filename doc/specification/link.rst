@@ -451,8 +451,13 @@ the request register, and the head moves on in the next cycle. A header that
 does not match loads the request as immediate with reason ``digest``, a zero
 fingerprint and ``fp_valid`` clear, and the eight words are ignored. Only a
 fault can cause it, for example a lost start. The next request is handled as
-usual, and a lane that is out of step then answers each of its grants the
-same way until a core reset.
+usual. After a lost start the lane's next digest belongs to its other
+buffer, so the one mismatch puts the lane back in step and its next grant
+matches. The buffer of the lost chunk gets no ``free_valid``, though, and
+the lane works with its other buffer alone until a core reset. A grant for a
+lost chunk is answered only once the lane finishes a later chunk, so if no
+later start reaches the lane, the head waits, and every request behind it,
+until one does.
 
 For a digest that is already finished when its entry reaches the head, the
 steps are as follows, counted from the cycle in which the grant is decided:
@@ -498,12 +503,23 @@ holds n - 1, and the head entry is n. No grant goes out while the register
 is full, and every lane with a finished digest holds (the SHA-256 lane in
 cycle 64 of its next chunk's first block, the BLAKE2s pipeline as a whole).
 When the engine takes n - 1, the collector grants lane 3 and request n is
-valid 14 cycles later. Lanes 4, 5 and so on follow, one every 15 cycles, so
-n to n + 7 reach the engine in order within about 120 cycles. If the digest
-of n is the last to finish, the other lanes hold until it is, because no
-digest moves ahead of the head. That cannot deadlock, because a lane's
-digest depends only on chunks that are older than every entry waiting on
-it.
+valid 14 cycles later. Lanes 4, 5 and so on follow in order, but the engine
+sets the pace, not the link. Its reorder buffer was full, so it takes one
+request for each result it retires. A result with a commit retires only
+after its load, its transfer and the commit's token, because the result
+register is not loaded again before the token is back, and the sequencer
+also looks up each request it has taken (engine specification, "Commit at
+retire" and "Throughput and latency"). In ``w2_digest_order`` on top A with
+256-byte chunks (``tests/run.sh top`` on dbd8a24), where every request is a
+duplicate, the grants after the stall came 34 cycles and then 48 to 49
+cycles apart, so n to n + 7 reached the engine in about 340 core cycles
+(3.8 us) rather than the 8 x 15 = 120 cycles of the link alone. With misses
+the victim copies and installs come between the commits, and the drain is
+slower still. The lanes hold for as long, and no result is lost. If the
+digest of n is the last to finish, the other lanes hold until it is,
+because no digest moves ahead of the head. That cannot deadlock, because a
+lane's digest depends only on chunks that are older than every entry
+waiting on it.
 
 Handshakes with other blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
