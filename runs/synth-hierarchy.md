@@ -81,4 +81,5 @@ The last net of A is `res_valid`, which reaches the result framer's
 `res_ready` flop through two LUT levels. In B the hash region's reset also
 reaches a lane's flops through three LUT levels. The engine's fanout check
 failed on the same netlists, with `reset_local[6]` at 49 to 51 loads
-against 48.
+against 48, and passed on the netlist of 65fc507 (no flip-flop over 48),
+where the boundary check of A still found `res_valid`.
