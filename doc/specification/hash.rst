@@ -229,8 +229,14 @@ the cycle after the padding block's feed-forward. The next chunk's first
 block runs meanwhile, and its feed-forward, 66 cycles later, would overwrite
 the chaining value. If the digest has not been sent by then, the whole lane
 holds in cycle 64 of the first block's slot, four cycles before that
-feed-forward, until the sender's ``digest_ready`` is seen. The hold is decided one cycle
-ahead from registered signals. The staging reads do not stop with the lane,
+feed-forward, while ``digest_valid`` is high and ``digest_ready`` low. The
+hold is decided one cycle ahead from registered signals and again in every
+cycle of the hold, so the lane moves on in the cycle after it sees
+``digest_ready``.
+``digest_valid`` falls at the same edge, so a ``digest_ready`` pulse that
+comes before cycle 64 leaves no hold at all, and one in the cycle in which
+the hold is decided prevents it. A lane therefore never waits for a pulse
+that has already passed. The staging reads do not stop with the lane,
 so the hold has to fall where no word is on its way. In cycle 64 the block's
 last word has arrived, and the address being held is the next block's first,
 which is the word the lane takes three cycles after it moves on.
@@ -248,8 +254,10 @@ Reset
 
 ``rst`` clears the start queue, the slot sequencing, ``digest_valid`` and the
 pending release pulse, so a chunk in progress is dropped without a digest or
-a ``free_valid``. ``start_ready`` is low from the first clock edge with
-``rst`` high until the first edge after it. The state,
+a ``free_valid``. The start queue's flag and ``start_ready`` take ``rst``
+asynchronously, so ``start_ready`` is low from the moment ``rst`` rises, as
+the port rule asks, and rises at the first edge after ``rst`` falls. The rest
+is cleared on the first clock edge with ``rst`` high. The state,
 message and chaining registers are not reset, because nothing reads them
 before they are loaded.
 
@@ -294,6 +302,17 @@ uses the two cycles of overhead a block that it budgets, no more.
 A lane has 8 x 6.827 us = 54.61 us for each chunk at 600 MB/s, so it never
 falls behind at the paced rate. Its start queue only matters for bursts and
 for stalls of the digest side.
+
+The pacing rule also caps a line-rate group at eight chunks, one per lane,
+because chunk n + 8 starts at least 54.61 us after chunk n. A lane is then
+idle again when its next chunk comes, and every chunk of a paced stream gets
+the latency of the fingerprint engine specification ("Latency"). A
+controller that sent longer groups at line rate would make each lane fall
+4,290 - 8 x 413 = 986 cycles (10.96 us) further behind with every round of
+eight, and every round would add as much to the latency. Three rounds
+beyond the first would still stay under 100 us, and the fourth would not,
+although ``rx_hold_off`` rises in the third round (link specification,
+"Hold-off").
 
 
 Size and timing
@@ -542,8 +561,9 @@ Reset
 
 ``rst`` clears the slots, the start queue, the loader, the pipeline's valid
 flags, the hold and ``digest_valid``, so a chunk in progress is dropped
-without a digest or a ``free_valid``. ``start_ready`` is low from the first
-clock edge with ``rst`` high until the first edge after it. The block RAMs take the word of zeros at address 64 in every reset
+without a digest or a ``free_valid``. As in the SHA-256 lane, the start
+queue's flag and ``start_ready`` take ``rst`` asynchronously and the rest is
+cleared on the first clock edge with ``rst`` high. The block RAMs take the word of zeros at address 64 in every reset
 cycle. The state, chaining and message registers are not reset.
 
 Cycle counts
@@ -594,9 +614,8 @@ holds a buffer for 4.59 + 58.37 us (to ``free_valid``), so it takes chunk
 ``n + 8`` as its second chunk and has finished chunk ``n`` long before chunk
 ``n + 16`` arrives 109.2 us after it.
 
-In the latency budget the hashing step grows from 58.57 us to 60.02 us, so
-with the engine's miss time of 8.0 us B's total becomes about 69.0 us and
-its margin against 100 us about 31.0 us.
+The hashing step of the latency budget is 60.02 us, and the fingerprint
+engine specification gives B's total from it ("Latency").
 
 Size and timing
 ~~~~~~~~~~~~~~~
