@@ -813,12 +813,16 @@ dirty victim, is the sum of its own steps and the SDRAM's.
      - 5.3
 
 With both waits the engine's worst case for a request outside a same-set
-stall is 5.3 + (135 + 122) / 90 MHz = 8.2 us. The fingerprint engine
-specification adds the hashing, the collector and the return link to it and
-gives the totals for both variants against the 100 us budget ("Latency").
-Eight requests that reach the engine together, for example after a stall of
-the result port, all missing with dirty victims, take about 8 x 254 = 2,032
-sequencer cycles (23 us) for the last.
+stall is 5.3 + (135 + 122) / 90 MHz = 8.2 us. This bound is derived from the
+step costs above and has not been measured. The scenario
+``w5_line_rate_group`` sends groups of eight dirty misses at the line-rate
+spacing but checks only the 100 us of each result, and no test checks the
+engine's share against this bound. The fingerprint engine specification adds
+the hashing, the collector and the return link to it and gives the totals
+for both variants against the 100 us budget ("Latency"). Eight requests that
+reach the engine together, for example after a stall of the result port, all
+missing with dirty victims, take about 8 x 254 = 2,032 sequencer cycles (23
+us) for the last.
 
 
 SDRAM not ready and SDRAM resets
