@@ -649,16 +649,16 @@ first's entry: new, then duplicate with a count of two.
 The holds are flags of the reorder buffer entries, and a commit's hold is
 the commit register's set with a pending flag. The head entry is freed, and
 may be reused by a new request, in the same cycle in which its hold moves to
-the commit. The same-set check reads both: the entries' flags are compared
+the commit. The same-set check reads both. The entries' flags are compared
 with the looked-up set in the tag state, and the pending commit a cycle
 later, in the compare state. A handover that falls between the two is
 therefore seen in one or the other, and a pick-up of the same set that is
-under way during the handover stalls on the commit. The commit has priority
-over every other step when the sequencer is next idle, so a stalled lookup
-always reads the committed set. Take twins R1 and R2, with R2 picked up two
-cycles before R1's transfer. R2's entry compare still finds R1's hold, or
-its commit compare finds the pending commit, so R2 waits and is decided
-duplicate with a count of two.
+under way during the handover stalls on the commit, and one of another set
+finishes first. The commit has priority over every other step when the
+sequencer is next idle, so a stalled lookup always reads the committed set.
+Take twins R1 and R2, with R2 picked up two cycles before R1's transfer.
+R2's entry compare still finds R1's hold, or its commit compare finds the
+pending commit, so R2 waits and is decided duplicate with a count of two.
 
 Miss
 ~~~~
