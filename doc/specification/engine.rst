@@ -748,8 +748,9 @@ sequencer picks the request up:
      - as the clean miss, with the victim copy (111) before the miss end
      - 254
    * - same-set stall
-     - the younger request waits from its check until the older one's
-       commit token is back, and then starts again from pick-up
+     - the younger request waits from its check until the older one's hold
+       ends (the cycle after its transfer, or its commit's token), and then
+       starts again from pick-up
      -
 
 The engine testbench measures these counts on the engine as built (run
