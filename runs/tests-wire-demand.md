@@ -141,9 +141,12 @@ a dirty victim. Frames sent back to back are held to the latency limit
 | 9c85cc9 | B | 68.0 us | 65.8 us | 148 passed, 0 failed |
 | 971dcc5 (bank chain), clean export | A | 56.2 us | 54.2 us | 148 passed, 0 failed |
 | 971dcc5, clean export | B | 68.4 us | 66.5 us | 148 passed, 0 failed |
+| 65fc507 (digest link too), clean export | A | 56.1 us | 54.1 us | 148 passed, 0 failed |
+| 65fc507, clean export | B | 68.4 us | 66.4 us | 148 passed, 0 failed |
 
-`full_rate` at 4,096 bytes on the same export: A 54.1 us worst, 51.9 us mean,
-B 66.4 us and 64.0 us, both at 1.000 of the pacing limit, 270 checks each.
+`full_rate` at 4,096 bytes on the export of 971dcc5: A 54.1 us worst, 51.9 us
+mean, B 66.4 us and 64.0 us, both at 1.000 of the pacing limit, 270 checks
+each, and on 65fc507 A 54.1 us and 51.8 us, B 66.3 us and 64.0 us.
 The hash lanes set the latency. A miss with a dirty victim now takes 293
 core cycles in the engine's own count, under the 413 between frames at line
 rate, so the eight misses of a group do not queue behind one another.
@@ -180,6 +183,17 @@ old spacing, because some of them need lanes with two chunks in them.
 | A v3_paced_releases | 325 passed, 12 failed | 337 passed, 0 failed, 10.0 us worst |
 | B v3_paced_releases | 320 passed, 17 failed | 337 passed, 0 failed, 10.4 us worst |
 | B full_rate (not in CI) | not run | 270 passed, 0 failed, 10.3 us worst |
+
+## Test suite
+
+`tests/run.sh ci` with four jobs on a clean export of 3b08a02, which holds
+every case above, the digest link and the bank chain: 115 passed, 0 failed,
+in 28 minutes on the shared machine (load average about 32 on 15 cores). It
+includes the port-rules mode (clean run 115 checks, 19 forced runs each
+caught) and, at the top level, `w1_twins_in_chain`, `w1_release_then_miss`,
+`w2_digest_order` (A and B), `w3_each_reset_alone`, `s4_ecc_ways`, and
+`full_rate` (A, 10.0 us worst with `lookup_floor`). `r05_count_parity` runs in
+CI on the engine alone and passed at the top level on 3fe1355.
 
 ## Not run
 
