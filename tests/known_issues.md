@@ -4,5 +4,5 @@ A test listed here still runs and its failure is still printed, but it does not 
 
 | Test | Reason |
 |---|---|
-| `boundaries-A` | `scripts/check_boundaries.py` on the netlist of be8d8b3: `res_valid` from the engine reaches the result framer's `res_ready` flop through two LUT levels, one more than the block boundary rule allows. |
-| `boundaries-B` | As `boundaries-A`, and the hash region's reset `hash_rst` reaches a flop of a BLAKE2s lane through three LUT levels (be8d8b3). |
+| `boundaries-A` | `scripts/check_boundaries.py` on the netlist of 65fc507: `res_valid` from the engine reaches the result framer's `res_ready` flop through two LUT levels, one more than the block boundary rule allows. |
+| `boundaries-B` | The same `res_valid` path in variant B, the only violation left on the netlist of 65fc507. |
