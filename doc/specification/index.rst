@@ -290,67 +290,51 @@ result, at full rate with every lookup missing.
        cycles, hash specification)
      - 47.72 us
      - 60.00 us
-   * - Lookup with a miss and a dirty victim, behind older misses (below)
-     - 8.0 us
-     - 8.0 us
+   * - Digest link, collector and request port (15 and about 5 core
+       cycles, link specification, "Digest link")
+     - 0.2 us
+     - 0.2 us
+   * - Lookup with a miss and a dirty victim, behind older misses in a
+       line-rate group (below)
+     - 9.1 us
+     - 9.1 us
    * - Result store, crossing to tx, 50-byte frame behind one result frame
        and one status frame (shell specification, "Frames")
      - 0.9 us
      - 0.9 us
    * - Total
-     - 56.7 us
-     - 69.0 us
+     - 58.0 us
+     - 70.3 us
    * - Margin against 100 us
-     - 43.3 us
-     - 31.0 us
+     - 42.0 us
+     - 29.7 us
 
-A lone miss with a dirty victim goes through these steps (engine
-specification, "Miss" and "Commit at retire", and the SDRAM controller
-specification, "How a command runs" and "Rates"):
+A lone miss with a dirty victim takes about 5.4 us in the engine with the
+bank chain: the check and the victim copy (119 core cycles), the write-back
+ahead of the fill and the fill on the SDRAM (1.2 and 1.26 us), the install
+and the look-up again (134 cycles) and the result load (8 cycles) (engine
+specification, "Throughput and latency"). The pacing limit lets chunks come
+at line rate, 4.59 us (413 core cycles) apart, in groups. The sequencer
+serves a miss in two parts with the SDRAM's time between them, 119 + 221 +
+152 = 492 cycles from pick-up to decision, which is longer than 413, so the
+requests of such a group do wait for each other. The next request's
+pick-up and victim copy (119 cycles) and the older request's install, look-up
+again and commit (174 cycles) can each fall in the way once, and with the
+result load the wait is bounded by about 315 cycles (3.5 us), which gives
+9.1 us for the engine's part. The bound and the cycle case behind it come
+from the design review (I2). Hashing does not queue within a group of
+eight, since each chunk of the group has a lane of its own, but a lane that
+takes a second chunk of a longer group at line rate starts it about 11 us
+late in A (47.7 us of hashing against 8 x 4.59 us), which is why the
+controller's hold-off and its pacing over eight chunks are part of the
+latency budget (see "Bursts and hold-off").
 
-.. list-table::
-   :header-rows: 1
-
-   * - Step
-     - Cycles
-     - Time
-   * - Sequencer pick-up to the tag miss, at most as long as a hit
-     - 22 core
-     - 0.24 us
-   * - Victim copy into the slot's write-back buffer
-     - 100 core
-     - 1.11 us
-   * - Write-back on the bus, its words streaming at the core clock, and a
-       refresh
-     - 137 + 10 sdram
-     - 1.18 us
-   * - Fill, from its command to its last word and ``fill done`` at the
-       engine, as measured on an idle controller
-     -
-     - 1.26 us
-   * - Install through the banks, lookup again, result register
-     - 100 + 22 + 5 core
-     - 1.41 us
-   * - Total
-     -
-     - 5.20 us
-
-The fill's 1.26 us includes its command's crossing, which in fact overlaps the
-write-back, so the sum is slightly high. Misses reach the engine at least one
-frame time (4.59 us) apart, which is less than 5.20 us, so a miss can find
-the sequencer busy with an older miss. It waits at most once before its tag
-check (an older install, 1.41 us) and once before its own install (a younger
-victim copy, 1.36 us), which gives 5.20 + 1.41 + 1.36 = 8.0 us. Results leave
-in order, and the older result has left by then. The plan counted a miss as
-one fill and one write-back on the bus and reached about 53 us for A and
-64 us for B.
-
-In simulation the budget holds with room to spare. Scenario ``full_rate``
-sends 62 chunks of 4,096 bytes through the real pins at the pacing limit,
-every lookup missing, and the worst latency was 53.5 us for A and 65.7 us
-for B (run record *Release tests*). The totals above are higher, mostly
-because they count each miss behind older misses (8.0 us against 5.2 us for
-a lone miss).
+In simulation the budget holds. Scenario ``full_rate`` sends 62 chunks of
+4,096 bytes through the real pins at the pacing limit, every lookup missing,
+and scenario ``w5_line_rate_group`` sends groups of eight chunks at line
+rate, every lookup missing. The worst latency in ``w5_line_rate_group`` was
+56.2 us for A and 68.4 us for B on 971dcc5 (run record *Directed tests of
+the wire-demand review*).
 
 The budget is stated for traffic without sequence gaps. Each ``lost`` result
 takes a result frame of its own on the return link, 50 bytes and the status
@@ -710,6 +694,15 @@ clock (shell specification, "Resets"). No port accepts a transfer while the
 logic behind it is in reset, which for a valid/ready port means ``ready``
 stays low.
 
+No block takes a domain reset directly. Each block, and each part placed
+apart from it (the collector, the receiver's two sides), has a two-flop
+reset stage of its own in ``clock_reset``, placed at the edge of the region
+it feeds, which asserts with the domain reset and releases two edges later
+(shell specification, "Reset plan"). All stages of a domain release on the
+same edge, and since every handshake between blocks drives ``valid`` and
+``ready`` from flops that are low in reset, no port depends on the order in
+which its two sides leave reset.
+
 At power-on each domain stays in reset until its PLL has locked (rx until
 its forwarded clock is active). The core then clears the index and raises
 ``ready``. The first valid header or idle word afterwards sets the sequence
@@ -914,71 +907,78 @@ the lower-left one.
 Block boundaries
 ----------------
 
+Every signal between two top-level blocks leaves a flop (or a block RAM
+output) and enters a flop (or a block RAM input), and the whole path between
+the two has at most one LUT, counting both sides. Resets count as signals,
+so a block takes its reset stage's output straight into its flops' reset or
+through one LUT. A handshake therefore drives ``valid`` and ``ready`` both
+from flops. Each side may look at the other side's signal through one LUT
+into its own flops, for example the sender's ``valid`` from its own
+``valid``, the receiver's ``ready`` and its own load, and the receiver's
+capture enable from ``valid`` and its own ``ready``. A side that needs more
+logic registers the other side's signal first.
+
 The floorplan puts several nanoseconds of routing between the blocks that
-share the core clock. The hash lanes fill the lower right of the device, the
-collector sits between them and the engine, the engine fills the upper half,
-and the result framer and registers sit in the upper-right corner. A path
-that starts in one block, passes through a second and ends in a third pays
-for two of these distances within one 11.1 ns period. In the first routed
-run of variant A (run record *Third full-size place and route of variant
-A*, run a) the core clock reached 53.25 MHz on such a path. It ran from the
-engine's state through its request ready, the collector's load decision and
-``digest_ready`` into the lanes' hold decision and their clock-enable flops,
-with nine LUT levels and 17 ns of routing.
+share the core clock, and the rule keeps that routing alone in a cycle. The
+first full-size runs showed what happens without it. In run a of the run
+record *Third full-size place and route of variant A* the core clock reached
+53.25 MHz on a path from the engine's state through its request ready and
+the collector into the lanes' hold decision, with nine LUT levels and 17 ns
+of routing, and in run c of the *Fourth full-size place and route of variant
+A* it reached 49.49 MHz on the engine's index state, which left the engine
+through logic, was placed next to the upper shell and came back into the
+request write (18.4 ns of routing).
 
-Our rule is therefore that every valid/ready handshake between two
-top-level blocks on the core clock is registered on at least one end. Either
-the signal leaves its block straight from a flop, or the receiving block
-takes it into its own flops and passes nothing on to a third block in the
-same cycle. The table gives the state of each handshake. The run record
-*Core-clock handshakes between blocks* lists every core-clock signal between
-the blocks, with the LUT levels on both sides, as they were before the
-result, command and write-back handshakes were registered.
+Synthesis keeps every instance of ``mildew_top``, the collector and the
+reset stages as modules of their own through mapping, so no logic moves
+across a boundary, and ``make check-boundaries`` (``scripts/check_boundaries.py``,
+run in CI on both variants) checks the rule on that netlist (flow notes,
+"Synthesis by block"). It fails on any flop-to-flop path between blocks with
+two LUT levels or a carry, distributed-RAM read or other combinational cell
+on it. On the netlist of 0069082 it finds 87 boundary nets (1,861 bits)
+between eight blocks and one violation, ``res_valid`` into the result store
+(two LUT levels on the store's side).
 
-.. list-table:: Core-clock handshakes between blocks
+.. list-table:: Handshakes between blocks
    :header-rows: 1
 
-   * - Handshake
+   * - Port
      - Valid and data
      - Ready
-     - Registered end
    * - Lane start, collector to lane
-     - flops in the collector
-     - the lane's queued flag and reset, into the collector's start flop
-     - both
-   * - Digest, lane to collector
-     - flops in the lane
-     - a flop in the collector
-     - both
-   * - Engine request, collector to engine
-     - flops in the collector
-     - engine logic, into the collector's flops only
-     - collector
-   * - Result words, engine to result framer
-     - flops in the engine
-     - two framer flops through one AND gate
-     - both
-   * - SDRAM command and write-back words, engine to SDRAM controller
-     - flops in the engine
-     - flops in the controller
-     - both
-   * - Fill words and responses, SDRAM controller to engine
-     - flops in the controller
+     - collector flops
+     - the lane's ``start_ready`` flop
+   * - Digest link, lane to collector
+     - the collector's grant flops, the sender's beat flops
+     - none, because the collector grants only when it has room
+   * - Buffer free, lane to staging
+     - lane flops, taken into a staging flop
      - none
-     - controller
+   * - Staging read, lane and staging
+     - the lane's address flop, the block RAM's output register
+     - none
+   * - Engine request, collector to engine
+     - collector flops
+     - an engine flop, low from a core reset until the index is clear
+   * - Result, engine to result store
+     - the engine's result register (368 bits)
+     - a flop of the store, low while its capture register writes
+   * - SDRAM command and write-back words, engine to SDRAM controller
+     - engine flops
+     - controller flops, which never look at ``valid``
+   * - Fill words and responses, SDRAM controller to engine
+     - controller flops
+     - none, because the engine keeps room for every fill it asks for
+   * - Index state, engine to result framer and registers
+     - an engine flop
+     - none
 
-The staging read port is not a handshake. It is registered at both ends:
-the lane's address leaves a flop, and the read data leaves the block RAM's
-output register two cycles after the address. The index state
-(``index_ready``) leaves the engine through logic and takes one flop in the
-top level before the result framer and the registers, which only report it.
-
-Registering the collector's side costs latency in three places, none of it
-visible in the latency budget above. A lane start reaches its lane one core
-cycle after the collector takes the descriptor, requests that follow each
-other leave the collector every second cycle at most, and the ``ready`` bit
-of ``STATUS`` and of the status byte follows the index state one core cycle
-later. The link specification ("Collector") gives the detail.
+Registering both ends costs latency that the budgets above include where it
+matters. A lane start reaches its lane a cycle after the collector takes the
+descriptor, a digest takes 15 cycles from its grant (link specification,
+"Digest link"), a request that follows another leaves the collector every
+second cycle at most, and the ``ready`` bit of ``STATUS`` follows the index
+state a cycle later.
 
 
 Floorplan and the locked shell
@@ -990,15 +990,28 @@ logic columns run from 2 to 124. The SDRAM controller sits along the top next
 to banks 0 and 1, and the clocks, registers, result framer and return-link
 gearing in the top-right corner next to bank 2. The engine's region is the
 whole upper half down to EBR row 46, whose RAMs and those of row 22 hold the
-cache banks, and it shares that half with the two shell rectangles. Below
-row 46 the receiver and staging take columns 2 to 38 next to bank 6, and the
-hash region takes the rest. The collector has a band of its own across rows
-36 to 58 from column 2, which it shares with the engine above and the hash
-region below, so that each digest multiplexer can sit next to its lanes and
-each request register next to the engine. Regions may overlap, and a cell
-may take any site of its own region. The staging RAMs are the 16 leftmost
-sites of EBR rows 70 and 82, in columns 4 to 37. B's 32 message RAMs have no
-fixed sites yet (design review, B2).
+cache banks, and it shares that half with the two shell rectangles. The
+bank chain is laid as a loop: the control centre's RAMs (fill, write-back,
+tag and the four count RAMs) at the west ends of rows 22 and 46, banks 0 to
+3 running east along row 22 and banks 4 to 7 coming back west along row 46,
+so that every hop joins neighbours and both ends of the chain meet at the
+centre (engine specification, "Bank chain"). Below row 46 the receiver and
+staging take columns 2 to 38 next to bank 6, and the hash region takes the
+rest. The collector has a band of its own across rows 36 to 58 from column
+2, which it shares with the engine above and the hash region below. Each of
+the thirteen reset stages has a shell rectangle of two by two tiles at the
+edge of the region that it feeds, which no other region shares (shell
+specification, "Reset plan"). Regions may overlap, and a cell may take any
+site of its own region. The staging RAMs are the 16 leftmost sites of EBR
+rows 70 and 82, in columns 4 to 37. B's 32 message RAMs have no fixed sites
+yet (design review, B2).
+
+A cell's region comes from its instance path. Synthesis keeps each block as
+a module until after mapping and then flattens, so every cell name begins
+with the path of the block that holds it, and the floorplan matches regions
+by that prefix alone. Before, synthesis named many cells after a
+neighbouring net, and some cells of the register block were confined to the
+collector's band or the engine's region (F6).
 
 .. list-table:: Regions (x0, y0 to x1, y1, inclusive)
    :header-rows: 1
@@ -1016,11 +1029,11 @@ fixed sites yet (design review, B2).
      - 47%
      - 33%
    * - Upper shell (clocks, registers, result framer, return link)
-     - 106, 2 to 124, 21
-     - 361
+     - 98, 2 to 124, 21
+     - 513
      - 3,500
-     - 121%
-     - 41%
+     - 85%
+     - 66% (0069082)
    * - Engine
      - 2, 2 to 124, 46 (with the two regions above)
      - 5,043
@@ -1049,11 +1062,11 @@ fixed sites yet (design review, B2).
 A logic tile holds 8 LUTs, so the fill is the LUT count over eight times the
 tiles of the rectangle alone, also where regions share tiles. The as-built
 fills of variant A are the block counts of the fourth full-size run (netlist
-of a459d33), except the hash region's (third run, af52e2f). B's is its
-region placed alone. The SDRAM
-controller and the upper shell came to about 2,200 LUTs together, far below
-the plan's 5,000, so the upper shell's 121% by the plan's figure does not
-arise.
+of a459d33), except the hash region's (third run, af52e2f) and the upper
+shell's, which counts the LUTs and carry LUTs of its blocks in the netlist
+of 0069082 (2,716). B's is its region placed alone. The upper shell begins
+at column 98, because with each block's own cells the register block's
+event counters (about 1,100 carry LUTs) filled columns 106 to 124 to 98%.
 
 The plan's floorplan was tighter. Its engine region held only rows 23 to 45
 (2,706 tiles), which the engine as built filled to 95%, and global placement
