@@ -10,7 +10,9 @@ A third review, of the design as its documents then stood, found nine more,
 V1 to V9. The first full-size runs then forced changes to the floorplan,
 F1 to F7, and the rebuilt BLAKE2s lane of variant B brought B1 to B4.
 None of these has been through a review yet. The B rows come from checking
-the lane against its documents, simulation and the runs named.
+the lane against its documents, simulation and the runs named. The
+revision for wire demand was reviewed twice, before the design work (W1 to
+W5) and once its documents were written (I1 to I6).
 
 Each row gives the failing case, its severity, the fix now in the design or
 the reason for none, and the test or run that covers it. A row reads "not yet
@@ -513,10 +515,12 @@ floorplan and, in B1 to B4, variant B's lane.
        cells of the register block are confined to the collector's band or
        the engine's region, and some engine cells to the collector's band.
      - low (placement and crossing bounds, no effect on function)
-     - Open. The block could come from the synthesized cell's own
-       hierarchy. The collector's band and the engine's region overlap the
-       blocks concerned, which limits the effect.
-     - not yet covered
+     - Synthesis keeps each block as a module until after mapping and then
+       flattens, so every cell name begins with its block's instance path,
+       and the floorplan assigns regions by that prefix alone. Before, 675
+       of the register block's flops were named after engine nets.
+     - run record *Synthesis by block and the boundary check*; the region check of the pin probe
+       (397 cells in their regions, none outside)
    * - F7
      - Routing of the full device has little margin. With the netlist of
        a459d33 one seed of three routed. With the engine's wide-load copies
@@ -588,3 +592,173 @@ floorplan and, in B1 to B4, variant B's lane.
        overwritten at once) and the gate-level run of the region at 256
        bytes. A single-lane bench, not in the tree, found no same-word read
        and write with a chunk in stage 2 in four payload sizes.
+
+Revision for wire demand
+------------------------
+
+The first full-size runs showed that the device, although only 59% full,
+could not be routed with the engine wired as a star from its control
+centre to eight banks, a handshake that crossed the device three times in
+one cycle, and 2,076 digest nets into the collector. The plan was revised:
+registered boundaries between blocks, banks reached only through a chain
+of registered hops, narrow digest links and reset stages at each region's
+edge. The revision was reviewed before the design work by one reviewer who
+had no part in it and was given the requirements and the engine and index
+specifications as built (W1 to W5). Once the changes were specified, their
+documents were reviewed again by a reviewer who had no part in them and
+was given only the requirements and the changed specification (I1 to I6,
+read at commit 40865fe).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - W1
+     - Commits and reads on different paths of a chain: chunk 7 (new, way
+       0) lands in bank 0 after identical chunk 8 has read bank 0, so 8
+       also makes an entry with a count of one. A release followed by a
+       same-set miss lets the victim copy write the released entry back,
+       which gives a false duplicate once the block is reused.
+     - high
+     - Every bank operation travels the one chain, bank 0 to 7, one
+       operation at a time, and a set's hold is released only when the
+       commit's token has come back from bank 7 (engine specification,
+       "Bank chain").
+     - scenarios ``w1_twins_in_chain`` and ``w1_release_then_miss`` at the
+       top level and on the engine, with the bucket image read back from
+       the SDRAM model, each seen failing with a planted fault (run record
+       *Directed tests of the wire-demand review*); pipeline model with the
+       chain, whose planted faults ``pipe_read_overtakes_commit``,
+       ``pipe_victim_overtakes_commit`` and ``pipe_victim_overtakes_release``
+       are caught (run record *Engine protocol models*)
+   * - W2
+     - With the result port stalled until every lane holds a digest (n to
+       n + 7, n in lane 3), a shared digest chain that delivers in position
+       order holds n + 4 at its head. Refusing it blocks n for good, and
+       taking it needs a reorder store.
+     - high
+     - Each lane has its own 32-bit link. The collector grants only the
+       lane whose digest belongs to the next request, one grant at a time,
+       and checks the header (lane and buffer) against the descriptor
+       (link specification, "Digest link").
+     - scenario ``w2_digest_order`` on A and B at the top level (CI)
+   * - W3
+     - Reset stages inside the hash region are either shell cells outside
+       the shell's regions or differ between A and B, and a synchronously
+       pipelined assertion lets the engine send a result into a store that
+       is already in reset.
+     - medium
+     - Thirteen two-flop reset stages, shell RTL in ``clock_reset``,
+       asserted asynchronously and released through the stage, each in a
+       shell rectangle of its own at the edge of the region it feeds
+       (shell specification, "Reset plan").
+     - top-level port rules (``tb/port_rules.sv``) in every scenario, and
+       ``w3_each_reset_alone``; the shell-lock comparison of A and B has
+       not been run (no routed B image)
+   * - W4
+     - A merged outcome cannot name the way to clear. Ways 0 to 2 valid,
+       way 3 uncorrectable and a new chunk: the commit must clear way 3
+       and insert there.
+     - low
+     - The token carries every way's flags, the lowest hit's way and its
+       corrected block. Count parity is checked in the control centre.
+     - scenarios ``s4_ecc_ways`` and ``r05_count_parity``, which now check
+       the way written through the bucket image
+   * - W5
+     - The margin per miss was taken against 614 cycles, but the pacing
+       limit lets chunks come 413 core cycles apart, so a group of misses
+       queues in the engine.
+     - low
+     - The latency budget counts the queueing inside a line-rate group
+       (fingerprint engine specification, "Latency").
+     - scenario ``w5_line_rate_group`` (4,096-byte chunks, release test):
+       worst latency 56.1 us for A and 68.4 us for B on 65fc507
+   * - I1
+     - The result port was specified two ways. The interface gives one
+       transfer of the whole result with ``res_ready`` low for at least
+       eight cycles after it, while the shell specification still described
+       six words and a ``res_ready`` that stays high while a slot is free.
+       A store built to the latter takes result n + 1 of a gap of two, two
+       cycles after n, while it is still writing n's words.
+     - high
+     - The shell specification now follows the interface ("Result store
+       and framer"). The RTL already kept ``res_ready`` low from the
+       transfer until word 5 is written.
+     - top-level port rules (``tb/port_rules.sv``) on the result port; a
+       directed case with back-to-back gap and immediate results and
+       ``res_ready`` checked low for eight cycles is not yet written
+   * - I2
+     - The engine specification argued that 293 sequencer cycles per
+       dirty miss fit the 413 cycles between line-rate chunks, so requests
+       of a group never wait for each other. A miss is served in two parts
+       with the SDRAM's 221 cycles between them, 492 cycles from pick-up to
+       decision, so every second request of a group waits (about 7.7 us
+       against 5.6 us alone, up to 8.6 us with irregular spacing).
+     - low (100 us still met)
+     - The engine specification ("Throughput and latency") now states the
+       two-part service and derives a wait bound for the engine as built
+       (8.2 us), and the fingerprint engine specification's latency budget
+       counts the queueing with the review's looser 9.1 us (58.0 us for A
+       and 70.3 us for B in all).
+     - scenario ``w5_line_rate_group``, worst 56.1 us (A) and 68.4 us (B)
+       on 65fc507; no test checks the engine's share against the bound
+   * - I3
+     - The link specification gave the drain of eight waiting digests in
+       the stalled-result case as about 120 cycles, assuming the engine
+       takes each request at once. With its reorder buffer full, the
+       engine takes one request per retired result.
+     - low
+     - The link specification ("Stalled result port") now gives the drain
+       at the engine's retire rate, one request per 48 to 49 cycles.
+     - scenario ``w2_digest_order`` (grants 34 and then 48 to 49 cycles
+       apart on dbd8a24)
+   * - I4
+     - Variant B's latency was about 66 us in the engine specification and
+       about 69 us in the hash specification.
+     - low
+     - One derivation, in the fingerprint engine specification's
+       "Latency". The others refer to it.
+     - none needed (a figure)
+   * - I5
+     - The hash specification cleared ``start_ready`` on a clock edge,
+       while the port rule clears readies asynchronously.
+     - low
+     - The lanes clear ``start_ready`` and the start queue's flag
+       asynchronously, and the hash specification now says so.
+     - top-level port rules in every scenario
+   * - I6
+     - The engine specification let a younger request "even retire" while
+       an older miss was out, against results in order.
+     - low
+     - The sentence is gone. A younger request retires after the miss.
+     - every scenario checks the result order
+
+The review also found behaviour that its documents left open. Each point
+is now stated, as built, in the document named: a hold without a commit
+ends in the cycle after the result's transfer, and the commit's hold lives
+in the commit register after the head entry is freed (engine, "Same-set
+stall"); the sequencer serves a commit, then an install, then a pick-up, and
+a miss without a free slot takes no hold and is retried (engine, "Miss");
+the command queue's eight entries against four reissues (engine, "SDRAM not
+ready and SDRAM resets"); which cycles sample the epoch and
+``lookup_enable``, and a result already loaded at a link loss is sent as
+decided (engine, "Link loss"; interface, "Lookup rules"); the SHA-256 lane's
+hold is decided again in every cycle, so a one-cycle ready cannot hang it,
+and a line-rate group is capped at eight chunks by the pacing (hash
+specification); a lane realigns after one header mismatch and keeps one
+buffer until a core reset (link, "Digest link"); and the chain carries no
+tenant yet (engine, "Known limitations").
+
+Three weaknesses remain open. A result already in the result register or
+the store when the link is lost goes out as decided, even as a duplicate.
+We take it as retired, not in flight, since its change is already in the
+index, and the requirement's "chunks in flight" as those still in the
+reorder buffer. The collector has no timeout, so a start lost by a fault
+stops the requests behind it until a lane finishes a later chunk. The
+engine checks only ``fill failed`` and ``clear done`` against its state,
+so a stray fill word or ``fill done`` would go undetected.
