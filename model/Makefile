@@ -70,7 +70,8 @@ $(BUILD)/%.pass: $(BUILD)/%.m $(BUILD)/rumur.version
 PLANTED := \
   msg_no_stall msg_no_victim_wb msg_no_reissue msg_ready_early msg_fill_not_failed \
   pipe_no_stall pipe_miss_while_not_ready pipe_commit_not_held pipe_read_overtakes_commit pipe_victim_overtakes_commit \
-  pipe_victim_overtakes_release pipe_load_during_commit
+  pipe_victim_overtakes_release pipe_load_during_commit pipe_hold_at_issue pipe_replay_at_once \
+  pipe_replay_passes_install
 
 msg_no_stall.src           := engine_messages
 msg_no_stall.sed           := s/^\( *\)& !set_held(set_of(rob\[issued\]\.bkt))/\1\& true/
@@ -98,14 +99,17 @@ pipe_commit_not_held.src   := engine_pipeline
 pipe_commit_not_held.sed   := s/if commit & set_of(commit_entry.bkt) = s then return true; endif;//
 pipe_commit_not_held.expect := commit without its bucket
 
-no_token_wait := s/^  issuing := o_nops != 0;/  issuing := false;/
+no_token_wait := s/^  issuing := o_reading;/  issuing := false;/; s/^  NOPS  : 4;/  NOPS  : 5;/
 hold_at_issue := /^    if i < nops & chain\[i\]\.kind = B_COMMIT & chain\[i\]\.set = s then return true; endif;/d
+no_collision  := s/assert !collides(o_fresh, s)/assert true/
 
 # The chain as the design review broke it: the sequencer issues without
 # waiting for tokens, a commit releases its set when it is issued, and a
 # commit may take extra beats on a path of its own, on which a younger read
-# or victim copy can overtake it.
-overtake := $(no_token_wait); $(hold_at_issue); \
+# or victim copy can overtake it. A read right behind a commit of its set
+# would also meet it in a bank's RAM, which has a fault of its own below, so
+# that check is off here.
+overtake := $(no_token_wait); $(hold_at_issue); $(no_collision); \
   s/^    if j < i then a := j; endif;/    if j < i \& (chain[j].kind != B_COMMIT | chain[i].kind != OVERTAKER) then a := j; endif;/
 
 pipe_read_overtakes_commit.src    := engine_pipeline
@@ -128,17 +132,30 @@ pipe_load_during_commit.src := engine_pipeline_sets
 pipe_load_during_commit.sed := s/if !o_out_valid & !o_commit & !commit_in_chain() & o_head < accepted/if !o_out_valid \& o_head < accepted/
 pipe_load_during_commit.expect := index equals the sequential reference
 
+# A commit's set released when the commit is issued: a stalled read of the
+# set can then follow the commit into the chain a cycle behind it.
+pipe_hold_at_issue.src    := engine_pipeline
+pipe_hold_at_issue.sed    := $(hold_at_issue)
+pipe_hold_at_issue.expect := a bank reads and writes one set in the same cycle
+
+# The lookup behind an install sent in the very next cycle.
+pipe_replay_at_once.src    := engine_pipeline
+pipe_replay_at_once.sed    := s/^      if o_fresh then/      if false then/
+pipe_replay_at_once.expect := a bank reads and writes one set in the same cycle
+
+# The lookup behind an install may pass it while the install stands still.
+pipe_replay_passes_install.src    := engine_pipeline
+pipe_replay_passes_install.sed    := s/^    if j < i then a := j; endif;/    if j < i \& (chain[j].kind != B_INSTALL | chain[i].kind != B_READ) then a := j; endif;/
+pipe_replay_passes_install.expect := verdict differs from the reference
+
 planted: $(PLANTED:%=$(BUILD)/planted/%.caught)
 
 # Copies without one of the engine's guards that the pipeline model shows to
-# be covered by another guard. Each must pass, and each takes longer than a
-# run of the engine, since operations overlap in the chain.
-EQUIVALENT := pipe_hold_at_issue pipe_in_order_only pipe_hold_only
+# be covered by another guard. Each must pass.
+EQUIVALENT := pipe_in_order_only pipe_hold_only
 
-pipe_hold_at_issue.src   := engine_pipeline
-pipe_hold_at_issue.sed   := $(hold_at_issue)
 pipe_in_order_only.src   := engine_pipeline
-pipe_in_order_only.sed   := $(no_token_wait); $(hold_at_issue)
+pipe_in_order_only.sed   := $(no_token_wait); $(hold_at_issue); $(no_collision)
 pipe_hold_only.src       := engine_pipeline
 pipe_hold_only.sed       := $(no_token_wait); \
   s/^    if j < i then a := j; endif;/    if j < i \& (chain[j].kind != B_COMMIT | chain[i].kind = B_COMMIT) then a := j; endif;/

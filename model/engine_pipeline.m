@@ -1,10 +1,12 @@
 -- Lookup engine pipeline with the bank chain, one rule firing per core clock cycle.
 --
--- The control centre is modelled cycle by cycle. Its sequencer issues one bank
--- operation at a time into the chain, an in-order queue that passes way 0 and
--- way 1 and returns a token to the centre, each step after as many cycles as
--- the rule's inputs choose. A bucket's content is the reference count of each
--- fingerprint, and fingerprint f is kept in way f.
+-- The control centre is modelled cycle by cycle. Its sequencer issues bank
+-- operations into the chain, an in-order queue that passes way 0 and way 1
+-- and returns a token to the centre, each step after as many cycles as the
+-- rule's inputs choose. It waits for the token of a read or a victim copy but
+-- not for that of a commit or an install, so up to three operations can be on
+-- their way. A bucket's content is the reference count of each fingerprint,
+-- and fingerprint f is kept in way f.
 
 const
   NSEQ  : 3;
@@ -17,8 +19,9 @@ const
   NLOSS : 0;
   NSRST : 1;
   QLEN  : 4;
-  -- the engine has one operation in the chain, the planted chain faults more
-  NOPS  : 3;
+  -- A commit or installs, and the read or victim copy behind them. Installs
+  -- whose lookups were dropped by a link loss can follow each other.
+  NOPS  : 4;
   -- every absent release commits and dirties its set, as one that found an
   -- uncorrectable way does (the model has no ECC, so it cannot tell which)
   SCRUB : false;
@@ -61,7 +64,7 @@ type
     count   : cnt_t;
   end;
 
-  fstate_t : enum { F_IDLE, F_COPY, F_SENT, F_DATA, F_DONE, F_INSTALL };
+  fstate_t : enum { F_IDLE, F_COPY, F_SENT, F_DATA, F_DONE };
   wstate_t : enum { W_NONE, W_SENT, W_REISSUE };
 
   slot_rec : record
@@ -140,6 +143,8 @@ var
   ways       : array[set_t] of ways_t;
   chain      : array[op_t] of bank_op;
   nops       : opn_t;
+  -- a commit or an install was issued in the previous cycle
+  fresh      : boolean;
 
   -- result register and its commit
   out_valid  : boolean;
@@ -323,6 +328,24 @@ begin
   return false;
 end;
 
+-- A read or a victim copy issued in the cycle after a commit or an install
+-- of its set would read each bank in the cycle in which that bank writes the
+-- set.
+function collides(o_fresh : boolean; s : set_t) : boolean;
+begin
+  return o_fresh & nops > 0 & chain[nops - 1].set = s
+         & (chain[nops - 1].kind = B_COMMIT | chain[nops - 1].kind = B_INSTALL);
+end;
+
+-- the sequencer waits for these tokens
+function reading() : boolean;
+begin
+  for i : op_t do
+    if i < nops & (chain[i].kind = B_READ | chain[i].kind = B_VICTIM) then return true; endif;
+  end;
+  return false;
+end;
+
 function commit_in_chain() : boolean;
 begin
   for i : op_t do
@@ -340,10 +363,15 @@ begin
 end;
 
 -- Chain steps. When the chain advances, every operation moves one step on
--- unless it would catch up with the one issued before it, and a commit may
--- take another beat on a hop, which holds up everything behind it. The chain
--- may stand still for any number of cycles, which covers every bounded
--- delay of the RTL.
+-- unless it would catch up with the one issued before it. With a beat, the
+-- commits and installs stand still while the operations behind them close
+-- up, so the gaps between operations change as well. The chain may stand
+-- still for any number of cycles, which covers every bounded delay of the RTL.
+function writes(kind : bop_t) : boolean;
+begin
+  return kind = B_COMMIT | kind = B_INSTALL;
+end;
+
 function ahead(i : op_t) : opn_t;
 var a : opn_t;
 begin
@@ -366,7 +394,7 @@ begin
       a := ahead(i);
       p.free[i] := a = NOPS;
       if !p.free[i] then p.free[i] := newpos[a] > chain[i].pos + 1; endif;
-      p.move[i] := p.free[i] & advance & !(beat & chain[i].kind = B_COMMIT);
+      p.move[i] := p.free[i] & advance & !(beat & writes(chain[i].kind));
       if p.move[i] then newpos[i] := chain[i].pos + 1; else newpos[i] := chain[i].pos; endif;
     endif;
   end;
@@ -374,14 +402,14 @@ begin
 end;
 
 function steps_allowed(advance : boolean; beat : boolean) : boolean;
-var commits : boolean;
+var followed : boolean;
 begin
   if advance & nops = 0 then return false; endif;
-  commits := false;
+  followed := false;
   for i : op_t do
-    if i + 1 < nops & chain[i].kind = B_COMMIT then commits := true; endif;
+    if i + 1 < nops & writes(chain[i].kind) then followed := true; endif;
   end;
-  return !beat | (advance & commits);
+  return !beat | (advance & followed);
 end;
 
 -- Buckets 0 and 2 are interchangeable until one of them is used, and so are
@@ -431,6 +459,7 @@ begin
   head := 0;
   undefine chain;
   nops := 0;
+  fresh := false;
   out_valid := false;
   undefine out_entry;
   undefine out_verdict;
@@ -449,7 +478,7 @@ end;
 
 -- One clock cycle. The parameters are the cycle's inputs: whether the next
 -- request arrives, the result port's ready, whether the SDRAM controller
--- takes a step, whether the chain moves and a commit takes another beat, and
+-- takes a step, whether the chain moves and its writes take another beat, and
 -- at most one of link loss, SDRAM reset or SDRAM ready.
 
 ruleset req : boolean; take : boolean; step : boolean; advance : boolean; beat : boolean;
@@ -469,6 +498,8 @@ var
   o_rsp       : rsp_t;
   o_rspn      : qlen_t;
   o_nops      : opn_t;
+  o_fresh     : boolean;
+  o_reading   : boolean;
   usable      : boolean;
   issuing     : boolean;
   e           : seq_t;
@@ -490,6 +521,9 @@ begin
   o_epoch := epoch;
   o_rspn := rspn;
   o_nops := nops;
+  o_fresh := fresh;
+  o_reading := reading();
+  fresh := false;
   if rspn > 0 then o_rsp := rspq[0]; else undefine o_rsp; endif;
   usable := eng_ready & ctrl_ready;
 
@@ -635,15 +669,40 @@ begin
         -- the set's hold ends here
 
       case B_INSTALL:
-        k := op.slot;
-        rob[slots[k].owner].state := E_REPLAY;
-        free_fill(k);
         endswitch;
     endif;
   end;
 
-  -- sequencer: one operation at a time, the next only once the token is back
-  issuing := o_nops != 0;
+  -- sequencer: a read's or a victim copy's token is waited for
+  issuing := o_reading;
+
+  -- The lookup behind an install goes next, right behind it in the chain.
+  -- The engine's steps in between take several cycles, which the model gives
+  -- as a cycle's wait.
+  if !issuing then
+    f := NSEQ;
+    for j : seq_t do
+      if f = NSEQ & j >= head & j < issued & rob[j].state = E_REPLAY then f := j; endif;
+    end;
+    if f != NSEQ then
+      e := f;
+      s := set_of(rob[e].bkt);
+      issuing := true;
+      if o_fresh then
+        -- install packet still in the issue step
+      elsif rob[e].epoch != o_epoch then
+        rob[e].state := E_DECIDED;
+        rob[e].verdict := V_LINK;
+      else
+        assert !collides(o_fresh, s) "a bank reads and writes one set in the same cycle";
+        issue_op(B_READ, s);
+        chain[nops - 1].entry := e;
+        chain[nops - 1].counts := counts[s];
+        rob[e].state := E_LOOKUP;
+      endif;
+    endif;
+  endif;
+
   if !issuing & o_commit then
     -- the retired change is written before anything else
     s := set_of(commit_entry.bkt);
@@ -657,6 +716,7 @@ begin
     chain[nops - 1].value := commit_entry.kind = K_WRITE & changes(commit_entry.verdict);
     commit := false;
     undefine commit_entry;
+    fresh := true;
     issuing := true;
   endif;
 
@@ -666,7 +726,7 @@ begin
       if f = NSEQ & slots[j].fill = F_DONE then f := j; endif;
     end;
     if f != NSEQ then
-      -- install a landed fill; its request is looked up again on the token
+      -- install a landed fill, and free its slot
       k := f;
       s := set_of(slots[k].bkt);
       assert !tag[s].valid & tag[s].bkt = slots[k].bkt "fill lands on a set it does not own";
@@ -674,25 +734,10 @@ begin
       tag[s].valid := true;
       tag[s].dirty := false;
       issue_op(B_INSTALL, s);
-      chain[nops - 1].slot := k;
       for v : fp_t do chain[nops - 1].flags[v] := slots[k].data[v] > 0; end;
-      slots[k].fill := F_INSTALL;
-      undefine slots[k].data;
-      issuing := true;
-    endif;
-  endif;
-
-  if !issuing then
-    f := NSEQ;
-    for j : seq_t do
-      if f = NSEQ & j >= head & j < issued & rob[j].state = E_REPLAY then f := j; endif;
-    end;
-    if f != NSEQ then
-      e := f;
-      issue_op(B_READ, set_of(rob[e].bkt));
-      chain[nops - 1].entry := e;
-      chain[nops - 1].counts := counts[set_of(rob[e].bkt)];
-      rob[e].state := E_LOOKUP;
+      rob[slots[k].owner].state := E_REPLAY;
+      free_fill(k);
+      fresh := true;
       issuing := true;
     endif;
   endif;
@@ -707,6 +752,7 @@ begin
     elsif set_held(s, e) then
       -- same-set stall
     elsif tag[s].valid & tag[s].bkt = rob[e].bkt then
+      assert !collides(o_fresh, s) "a bank reads and writes one set in the same cycle";
       issue_op(B_READ, s);
       chain[nops - 1].entry := e;
       chain[nops - 1].counts := counts[s];
@@ -725,6 +771,7 @@ begin
       slots[k].owner := e;
       if tag[s].valid & tag[s].dirty then
         -- the dirty victim is copied out through the chain first
+        assert !collides(o_fresh, s) "a bank reads and writes one set in the same cycle";
         issue_op(B_VICTIM, s);
         chain[nops - 1].entry := e;
         chain[nops - 1].slot := k;
