@@ -941,7 +941,7 @@ Protocol models
 The engine protocol is checked in two Murphi models with Rumur (``model/``,
 run by ``make model``). The first versions were written and checked before
 the RTL, and the pipeline model has since been brought up to the engine with
-the bank chain. Both use the smallest size at which requests collide: two
+the bank chain and its overlapping operations. Both use the smallest size at which requests collide: two
 cache sets, three buckets of which two share set 0, two fingerprints per
 bucket, two miss slots and three requests. A bucket's content is abstracted
 to the reference count of each fingerprint, saturating at 2. Both check the
@@ -973,18 +973,35 @@ or a victim copy picks up each way's flag as it passes the way's bank, and
 the token brings the flags back to the centre. A commit or an install writes
 its ways as it passes. In each cycle the chain either stands still or moves
 every operation one step on (issue to bank 0, bank 0 to bank 1, bank 1 back
-to the centre), so the delay from issue to each way and from the last bank
-to the token can be anything, which covers every bounded delay of the RTL.
+to the centre). With a beat, the commits and installs stand still while the
+operations behind them close up. So the delay from issue to each way and
+from the last bank to the token can be anything, and so can the gap between
+two operations, as long as neither passes the other. This covers every
+bounded delay of the RTL.
 
 The centre follows the engine. The counts are read when a read or a victim
 copy is issued. A commit and an install write the counts and the tag when
-they are issued and their ways when they reach the banks. The sequencer
-issues nothing until the last operation's token is back, and then gives a
-pending commit first, an install second and a lookup third. A retired change
-holds its set until its commit's token is back, and the result register is
-not loaded again before that. Each cycle the request, the result port's
-ready, a controller step, whether the chain moves, and one of link loss,
-SDRAM reset and SDRAM ready are chosen freely.
+they are issued and their ways when they reach the banks, and an install
+frees its miss slot when it is issued. The sequencer waits for the token of
+a read or a victim copy, but not for that of a commit or an install, so a
+commit and installs can be in the chain ahead of a read. Several installs
+follow each other when the lookups behind them are dropped by a link loss.
+When it is free, the sequencer gives the lookup behind an install first, a
+pending commit second, an install third and a new lookup last. The lookup
+behind an install waits one cycle, which stands for the engine's steps
+between the two packets, and nothing else is issued between them. A retired
+change holds its set until its commit's token is back, and the result
+register is not loaded again before that. Each cycle the request, the
+result port's ready, a controller step, whether the chain moves and whether
+its writes take a beat, and one of link loss, SDRAM reset and SDRAM ready
+are chosen freely.
+
+One property comes from the banks' timing. A bank writes a commit or an
+install into its RAM in the cycle after the packet, so a read or a victim
+copy of the same set one cycle behind would read the set in the cycle in
+which it is written, which the RAMs' ``no_rw_check`` attribute leaves
+undefined. The pipeline model asserts that no read or victim copy is issued
+in the cycle after a commit or an install of its set.
 
 The pipeline model runs in three configurations, because with link loss and
 an SDRAM reset together it ran for more than 15 minutes. The make file stops
@@ -1020,7 +1037,9 @@ requests of an older epoch (the message model has them), link loss and an
 SDRAM reset in one run, six of the eight banks and the relay, the packets of
 an operation (one step per bank stands for all of them), and the cycles that
 the sequencer spends on steps of its own (pick-up, tag check, decision),
-which take one cycle each.
+which take one cycle each. The bank RAMs are checked for a read and a write
+of one set in the same cycle only through the issue timing above, not by
+the banks' own pipeline.
 
 Because the models have no ECC, they cannot see an uncorrectable way. The
 clearing of such ways (see "Uncorrectable ways") changes the protocol in one
@@ -1080,17 +1099,27 @@ follows.
   get there, because the two requests involved hold two sets, and only a
   request on a third set can keep the sequencer busy meanwhile. The first
   pipeline model had two sets, so it could not reach the case.
-- The engine keeps three guards against overtaking: one operation at a
-  time, a commit's hold until its token is back, and the in-order chain. In
-  the model the in-order chain alone and the hold alone each keep the index
-  right, and one operation at a time leaves nothing to overtake. Copies
-  without the hold (``pipe_hold_at_issue``), without waiting for tokens and
-  without the hold (``pipe_in_order_only``), and without waiting for tokens
-  with overtaking (``pipe_hold_only``) all pass. We keep all three, because
-  the model moves a whole operation through a bank in one step, whereas in
-  a bank a read and a commit act in different cycles of its pipeline, and
-  only one operation at a time keeps the raw entry and the key still while
-  the outcome is decoded (see "Bank chain").
+- Against overtaking, the engine now keeps the in-order chain and a
+  commit's hold until its token is back. The sequencer waits for a read's
+  and a victim copy's token, because the raw entry and the key must hold
+  while a read's outcome is decoded (see "Bank chain"), but no longer for a
+  commit's or an install's. In the model the in-order chain alone keeps the
+  index right, and so does the hold alone: a copy with no wait for any
+  token and the hold ended at issue (``pipe_in_order_only``, with the RAM
+  check off) and a copy with no wait for any token in which any other
+  operation may pass a commit (``pipe_hold_only``) both pass.
+- What the hold adds is the bank RAM. With the hold ended when the commit is
+  issued, a read of the set that was stalled behind the commit is issued in
+  the next cycle, and each bank reads the set in the cycle in which it
+  writes the commit (``pipe_hold_at_issue``). In the RTL the sequencer's
+  states put at least seven cycles between a commit or install packet and
+  the next read packet, so there the hold is a second guard. This is read
+  from the sequencer's states and not checked by a run.
+- The lookup behind an install must follow it round the chain and must not
+  be issued in the very next cycle. If it may pass the install, it reads the
+  ways as they were before the fill and is decided from them
+  (``pipe_replay_passes_install``). If it is issued in the next cycle, each
+  bank reads the set as it writes the install (``pipe_replay_at_once``).
 
 ``make -C model planted`` makes a copy of a run with one of these faults and
 passes only if every copy fails with the expected message, and ``make -C
