@@ -21,13 +21,16 @@ the runs. The message model is unchanged since before the chain.
 
 Every run stays under the make file's limit of five minutes, but
 `engine_pipeline_scrub` only just. It ran at a load of 35 to 44, for two
-minutes beside a run of our own without the request fold, which we then
-stopped, and took 296 s, against 205 s for the same states in a first pass
-at a load of about 12 on the model before it had room for a fourth
-operation. On a busy host that run can reach the limit. The four pipeline
-runs took 11 min 30 s of wall time with compiling. The message runs were
-made from the unchanged model file in the same tree, in 6 min 2 s together
-with the first four message faults.
+minutes beside a first attempt at the unfolded run below, which we stopped,
+and took 296 s, against 205 s for the same states in a first pass at a load
+of about 12 on the model before it had room for a fourth operation. On a
+busy host that run can reach the limit. The four pipeline runs took
+11 min 30 s of wall time with compiling. The message runs were made from
+the unchanged model file in the same tree, in 6 min 2 s together with the
+first four message faults. A later `make model` in the same tree, after the
+landing had touched the model file, ran the pipeline runs again beside the
+unfolded run and gave the same state counts in 192 s (`engine_pipeline`),
+230 s (`_scrub`) and 160 s (`_loss`).
 
 ## Several operations in the chain
 
@@ -81,8 +84,13 @@ The fold of the request streams (see the earlier step below) relied on the
 two ways being alike, which held while one operation was in the chain at a
 time. Now way 0 is passed before way 1 while other operations are on their
 way, so the two are alike in what each sees, since every way sees the same
-operations in the same order, but not in timing. No run without the fold
-has been made on this model.
+operations in the same order, but not in timing. To see that the fold hides
+nothing from the engine's run, we ran `engine_pipeline` once by hand with
+the fingerprints unfolded (the first request may use either fingerprint and
+later ones any, the buckets still folded). It passed with 1,272,232 states
+and 24,209,728 rules fired in 865 s, beside the repeated `make model` runs, so
+it is too slow for the make file and is not in it. The copies with planted
+faults were not run unfolded.
 
 The model found no fault of the engine as built. The engine runs pass with
 a few more states than before (288,401 against 270,048 for
