@@ -101,7 +101,7 @@ module port_rules #(
 
   // The SDRAM controller's readies are low from the second core cycle after sdram_stop rises,
   // through the sdram side's reset, and for 31 sdram cycles after it, when the sequencer's ready
-  // rises again. The count starts high, so that the power-on reset alone is not extended.
+  // rises again. The count starts past that window, so nothing is judged before the first reset.
   int unsigned sdram_edges_after = 1000;
   int unsigned stop_edges = 0;
   logic        sdram_quiet;

@@ -195,7 +195,16 @@ caught) and, at the top level, `w1_twins_in_chain`, `w1_release_then_miss`,
 `full_rate` (A, 10.0 us worst with `lookup_floor`). `r05_count_parity` runs in
 CI on the engine alone and passed at the top level on 3fe1355.
 
+The same command on a clean export of a3bb90f, with the engine's and the
+BLAKE2s lane's later changes, gave 115 passed, 0 failed in 27 minutes with
+five jobs, the port-rules mode again 19 of 19 caught and its clean run 115
+checks.
+
 ## Not run
 
-The gate-level smoke test, the coverage runs and the four-state runs were
-not repeated here.
+The coverage runs and the four-state runs were not repeated here. The
+gate-level smoke test was started on the netlist of 971dcc5, synthesized by
+block, whose plant point is now `result_framer.word_data_LUT4_Z` (the result
+framer's word select), but its C++ build had not finished after more than two
+hours at low priority on the loaded machine and was stopped, so the mode was
+not seen to pass or to catch its planted fault on the current design.
