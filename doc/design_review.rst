@@ -519,8 +519,8 @@ floorplan and, in B1 to B4, variant B's lane.
        flattens, so every cell name begins with its block's instance path,
        and the floorplan assigns regions by that prefix alone. Before, 675
        of the register block's flops were named after engine nets.
-     - run record *Synthesis by block and the boundary check*; the region check of the pin probe
-       (397 cells in their regions, none outside)
+     - run record *Synthesis by block and the boundary check*; the region
+       check of the pin probe (397 cells in their regions, none outside)
    * - F7
      - Routing of the full device has little margin. With the netlist of
        a459d33 one seed of three routed. With the engine's wide-load copies
@@ -532,13 +532,16 @@ floorplan and, in B1 to B4, variant B's lane.
        the left half of the engine's region on its result, commit and
        recency nets, next to the tag and count RAMs.
      - high (the current design cannot be routed)
-     - Open. The wire demand of the engine's middle must fall or spread:
-       for example the control RAMs nearer the centre with the bank chain
-       laid out round them, fewer copies where a net stays inside one
-       area, or the result's word multiplexer back beside the result
-       framer. Each change has to be judged on several seeds at full size.
-     - run record *Fourth full-size place and route of variant A*, runs g
-       and l to y
+     - The revision for wire demand rebuilt the engine's interconnect as a
+       chain and registered every boundary, which moved the overuse from
+       the engine's centre onto its banks but did not make the device
+       route. Router2 now bottoms out at about 7,300 to 9,500 overused
+       wires, and at 4,946 with the collector's band moved below EBR row
+       46, which the floorplan now has. Open: the engine's wire demand
+       along rows 22 and 46 must fall (narrower hops, fewer copies of the
+       key, or fabric on both sides of row 46 for banks 4 to 7).
+     - run records *Fourth* and *Fifth full-size place and route of
+       variant A*
    * - B1
      - A 4,096-byte chunk takes 5,400 cycles in the rebuilt lane: 84 a block
        (80 for the rounds, then a feed-forward half and a load half) and 24

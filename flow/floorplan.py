@@ -10,10 +10,10 @@ import sys
 # regions as lists of rectangles in tiles (x0, y0, x1, y1), inclusive; logic rows are 2 to 93 without 10, 22,
 # 34, 46, 58, 70 and 82. Regions may overlap, and a cell may take any site of its own region. The engine
 # (about 20,000 LUTs) takes the whole upper half and shares it with the SDRAM controller and the upper shell,
-# which keep their own rectangles. The collector takes 256 bits of digest from each of the eight lanes and
-# sends the engine its requests, so it gets a band across the meeting line of the engine and the hash region,
-# shared with both. Kept in the lower shell, it drew 2,076 digest nets onto the lower shell's edge, and router2
-# did not converge. The static placer's legaliser did not finish with the hash region at 80% of its LUTs, so
+# which keep their own rectangles. The collector takes a 32-bit digest link from each of the eight lanes and
+# sends the engine its requests, so it gets a band just below the engine's region, shared with the hash region
+# and the lower shell. Reaching up into rows 36 to 45 as well, it took fabric that banks 4 to 7 need above EBR
+# row 46, where most of router2's overuse lay. The static placer's legaliser did not finish with the hash region at 80% of its LUTs, so
 # the region reaches column 39 and the lower shell keeps columns 2 to 38. The upper shell starts at column 98,
 # because the register block's event counters (about 1,400 carry LUTs) are its own since synthesis keeps
 # each block's names, which fills columns 106 to 124 to 98% of their LUTs.
@@ -23,7 +23,7 @@ REGIONS = {
     "engine": [(2, 2, 124, 46)],
     "lower_shell": [(2, 47, 38, 93)],
     "hash": [(39, 47, 124, 93)],
-    "collector": [(2, 36, 124, 58)],
+    "collector": [(2, 47, 124, 58)],
 }
 
 # top-level instances of mildew_top and the region of each
@@ -54,7 +54,7 @@ INSTANCE_REGIONS = {
 # The stages are shell cells, so these rectangles are part of the locked shell in both variants.
 RESET_STAGES = {
     "engine_reset_stage": (62, 44, 63, 45),
-    "collector_reset_stage": (64, 44, 65, 45),
+    "collector_reset_stage": (66, 47, 67, 48),
     "hash_reset_stage": (80, 47, 81, 48),
     "receiver_core_reset_stage": (37, 47, 38, 48),
     "receiver_rx_reset_stage": (2, 60, 3, 61),

@@ -997,8 +997,12 @@ tag and the four count RAMs) at the west ends of rows 22 and 46, banks 0 to
 so that every hop joins neighbours and both ends of the chain meet at the
 centre (engine specification, "Bank chain"). Below row 46 the receiver and
 staging take columns 2 to 38 next to bank 6, and the hash region takes the
-rest. The collector has a band of its own across rows 36 to 58 from column
-2, which it shares with the engine above and the hash region below. Each of
+rest. The collector has a band of its own across rows 47 to 57 from column
+2, just below the engine's region, which it shares with the hash region and
+the lower shell. Reaching up into rows 36 to 45 as well, it took fabric that
+banks 4 to 7 need above EBR row 46, where most of the overuse of the fifth
+full-size runs lay (run record *Fifth full-size place and route of variant
+A*, runs e1 and f1). Each of
 the thirteen reset stages has a shell rectangle of two by two tiles at the
 edge of the region that it feeds, which no other region shares (shell
 specification, "Reset plan"). Regions may overlap, and a cell may take any
@@ -1041,11 +1045,11 @@ collector's band or the engine's region (F6).
      - 42%
      - 49%
    * - Collector
-     - 2, 36 to 124, 58 (with the engine and the hash region)
-     - 2,583
+     - 2, 47 to 124, 58 (with the hash region and the lower shell)
+     - 1,353
      - -
      - -
-     - 17%
+     - 9% (a3bb90f)
    * - Lower shell (receiver, staging)
      - 2, 47 to 38, 93
      - 1,628
@@ -1074,7 +1078,7 @@ did not converge. Its hash region started at column 51 (3,256 tiles), and at
 about 80% full strict legalisation did not finish. The regions above are the
 result (design review, F1 and F2). With the collector in the lower shell,
 routing did not converge, because the 2,076 digest nets all had to reach
-that region's edge (F4). With the collector's band the full device routes
+that region's edge (F4). With the collector's band the design of a459d33 routed
 (see "Runs so far"). Variant B's rebuilt lanes fit the hash region (F3).
 
 The shell is held by one constraint set that both variants use. Its I/O
@@ -1286,9 +1290,10 @@ these have been made:
   made for B or for a 4,096-byte netlist.
 
 Variant A has routed on the full device with the floorplan's regions on
-one seed of three, and misses the core and receive clocks. Variant B has not
-been placed on the full device. The run records in ``runs/`` so far are
-these:
+one seed of three, with the netlist of a459d33, and missed the core and
+receive clocks. No netlist of the revision for wire demand has routed.
+Variant B has not been placed on the full device. The run records in
+``runs/`` so far are these:
 
 .. list-table::
    :header-rows: 1
@@ -1326,9 +1331,9 @@ these:
        171 MHz, and no FIFO path is the worst of either clock. A deep FIFO
        now reads through the DP16KD's own output register.
    * - *Engine protocol models*
-     - Both Murphi models pass (141 s and 210 s), and also with the clearing
-       of uncorrectable ways switched on. Of nine planted protocol faults,
-       eight are caught, one of them only with its own 1,800 s limit.
+     - Both Murphi models pass with the bank chain, several operations in
+       the chain at once, in six runs of at most 296 s, and all 15 planted
+       protocol faults are caught, one with its own 1,800 s limit.
    * - *Out-of-context timing of the receive link*
      - The core side meets 120 MHz on every seed. The rx side reaches 186 to
        194 MHz against 200 MHz, limited in the aligner.
@@ -1378,28 +1383,58 @@ these:
      - The DP16KD model matches Yosys's mapping, the smoke test passes on
        variant A's synthesized netlist, and variant B's coverage (97.8%),
        four-state run and full-rate latency (65.7 us) are in.
+   * - *Synthesis by block and the boundary check*
+     - Keeping each block a module until after mapping costs 133 LUT4 and
+       514 flip-flops in A. The boundary check found 53 violating nets
+       before the revision and one after it.
+   * - *Floorplan by hierarchy, with reset stages and the bank chain*
+     - Regions by instance path, the engine's RAMs laid for the chain, and
+       reset-stage rectangles that no other region shares, without which
+       strict legalisation did not end.
+   * - *Lookup engine with the bank chain out of context*
+     - The engine with the chain does not route alone at 120 MHz (router2
+       at about 3,900 to 5,400 overused wires near pass 20).
+   * - *Digest link and registered ports of the hash region and collector*
+     - Hash region A reaches 108.33 to 129.77 MHz on four seeds against
+       120 MHz, B 91.07 MHz on one; the receive logic's core side meets
+       120 MHz on three seeds.
+   * - *Receive logic at 200 MHz in the lower shell*
+     - The rx side reaches 178.86 to 198.69 MHz on three seeds against
+       200 MHz.
+   * - *Directed tests of the wire-demand review*
+     - W1 to W5 pass on the design as it stands, each seen failing on a
+       planted fault where one applies; the test suite passes 115 of 115.
+   * - *CI with its steps side by side*
+     - CI runs its steps in parallel; 31 to 41 minutes in clean clones on a
+       shared machine.
+   * - *Fifth full-size place and route of variant A*
+     - No netlist of the revision routes. Router2 bottoms out at about
+       5,000 to 9,500 overused wires, over the engine's banks, and the
+       collector's band below row 46 lowers that by about a third.
 
 
 Open points
 -----------
 
-- The full device routes with the floorplan's regions on one seed of
-  three, at 49.49 MHz on the core clock against 90 MHz and 113.52 MHz on
-  the receive clock against 150 MHz. The other seeds stop a few dozen
-  overused wires short, next to the engine's tag and count RAMs.
+- No netlist of the revision for wire demand routes on the full device.
+  Router2 stops converging over the engine's banks, along EBR rows 22 and
+  46, where the chain's 352-bit hops and each bank's RAM outputs and first
+  decode stage meet (run record *Fifth full-size place and route of variant
+  A*). The design of a459d33 routed once, at 49.49 MHz on the core clock
+  and 113.52 MHz on the receive clock.
+- Two receive-clock paths cross the device at full size: the receiver's
+  events into the register block's rx-side counters, and the rx reset
+  synchronizer's output flop, which the floorplan puts in the upper shell.
 - Variant B has not been placed on the full device, and its message RAMs
   have no fixed sites (B2).
-- The engine misses its 120 MHz unit target (112.26 MHz at best after
-  routing). The hash region of variant A misses it on one seed of four
-  (117.08 MHz), and that of variant B on three (111 to 131 MHz).
-- The receive logic misses its 200 MHz unit target on ``rx_clk`` (186 to
-  194 MHz).
+- The engine misses its 120 MHz unit target (no routed run with the chain).
+  The hash region of variant A misses it on the committed seed (117.83 MHz)
+  and that of variant B on both seeds run.
+- The receive logic misses its 200 MHz unit target on ``rx_clk`` (178.86
+  to 198.69 MHz).
 - The 100 us latency holds only for traffic without sequence gaps. A gap of
   N numbers delays the results behind it by up to N x 0.37 us.
 - The forwarded receive clock is an LVDS input on a C/D pair, which the
   tools accept but which has not been confirmed for the device.
 - The SDRAM window rests on assumed board and part figures.
 - The controller's pacing, reaction time and jitter are assumed figures.
-- One planted fault of the engine protocol models is not caught, a result
-  register loaded while a commit is pending, because three requests cannot
-  reach that state.
