@@ -518,7 +518,12 @@ floorplan and, in B1 to B4, variant B's lane.
      - Synthesis keeps each block as a module until after mapping and then
        flattens, so every cell name begins with its block's instance path,
        and the floorplan assigns regions by that prefix alone. Before, 675
-       of the register block's flops were named after engine nets.
+       of the register block's flops were named after engine nets. Inside
+       a block, a sub-instance's cell can still take the name of the
+       block's own net: the rx reset synchronizer's output flop is named
+       after ``clock_reset``'s ``rx_reset`` and falls to the upper shell,
+       not the lower shell that its instance is given (open, run record
+       *Fifth full-size place and route of variant A*).
      - run record *Synthesis by block and the boundary check*; the region
        check of the pin probe (397 cells in their regions, none outside)
    * - F7
