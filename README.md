@@ -56,7 +56,8 @@ The figures below come from the commits named with each. The RTL and tests
 as they stand are those of 11c62ed, and only the floorplan's collector band
 has changed since (run record "Fifth full-size place and route of variant
 A", run f1). The test suite ran on a3bb90f, whose RTL is the same, and CI in
-a clean clone of 753432a. The full-size figures come from the run records
+a clean clone of 6ca3033 (7 steps passed, the two boundary checks listed as
+known misses, 15 min 51 s). The full-size figures come from the run records
 named, each of which names its commit.
 
 The design was revised for wire demand after the first full-size runs:
@@ -94,6 +95,11 @@ Met:
 - Synthesis of both variants and packing, the pin probe with its
   shell-lock and region checks, and the planted-fault check (three of
   three caught).
+- `.ci/run` in a clean clone of 6ca3033 with an empty HOME took 15 min 51 s
+  with two placement runs beside it: test suite 951 s, synthesis of A
+  482 s and of B 642 s, planted faults 177 s, lint 147 s, pin probe 65 s,
+  all side by side. Beside five full-size runs, a clean clone of 753432a
+  took 31 min 12 s.
 
 Open: the full device does not route with the revised design, so no clock
 has been measured at full size on it, and the engine, the receive logic's
@@ -114,7 +120,6 @@ rx side and the hash regions miss their unit targets. See the known issues.
 | Gate-level smoke test not run on the current design | The plant point moved into the result store (`result_framer.word_data`) and was found in the netlist of 971dcc5, but the simulator build did not finish in two hours at low priority beside the full-size runs. Variant B's netlist has never run. |
 | Coverage and four-state runs not rerun | Line coverage was last measured on ffa9846 (97.6% A, 98.1% B). The four-state run passed on A at 98683d9 only. |
 | Short frames paced to the line-rate spacing | The engine with the bank chain takes about 143 cycles for a clean miss, and 256-byte frames at line rate come 47 core cycles apart, a rate far above the requirement's. The scenarios `full_rate` and `v3_paced_releases` now space frames at least 413 core cycles apart, a full frame at line rate (3b08a02); before, they went over 100 us (up to 109.5 us). |
-| CI time | 31 min 12 s for `.ci/run` in a clean clone of 753432a with an empty HOME, beside five full-size runs (7 steps passed, 2 known misses; test suite 1,804 s, synthesis of A 1,778 s and of B 1,866 s at low priority, planted faults 1,101 s, pin probe 398 s, lint 360 s), against an aim of about twenty. The steps run side by side; an idle machine was not measured. |
 | Weaknesses the review left open | A result already in the result register or store at a link loss goes out as decided, even as a duplicate; we take it as retired, not in flight. The collector has no timeout, so a start lost to a fault stops the requests behind it until that lane finishes a later chunk. The engine checks only `fill failed` and `clear done` against its state, so a stray fill word or `fill done` would go undetected (design review, "Revision for wire demand"). |
 | Model run times | `engine_pipeline_scrub` took 296 s on a loaded machine, near the five-minute limit, and the planted liveness fault `msg_fill_not_failed` needs its own 1,800 s limit. The models leave out ECC, replacement and a full reorder buffer, use two banks for eight, and never meet a link loss and an SDRAM reset in one run. |
 | Latency bound holds only without sequence gaps | Each lost result takes about 0.37 us of the return link, so a gap of N numbers delays later results by up to N x 0.37 us (design review V4, covered by scenario v4_gap_latency). |
