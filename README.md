@@ -116,7 +116,7 @@ rx side and the hash regions miss their unit targets. See the known issues.
 | Hash regions miss their unit target | A: 117.83, 129.77, 113.73 and 108.33 MHz on seeds 1 to 4 against 120, so the committed seed misses, on the round loop. B: 91.07 MHz on seed 2 and seed 1 unrouted (53ac339, d4f2cac, "Digest link and registered ports of the hash region and collector"). B's 32 message RAMs have no fixed sites (design review B2). |
 | Framer's tx side and SPI's rx side miss their unit targets | Return-link side 170.9 and 166.4 MHz, SPI rx side 214.9 and 162.2 MHz, against 200 MHz on two seeds ("Out-of-context timing of the result framer and the SPI registers"). |
 | One boundary violation | `res_valid` from the engine reaches the result store's ready flops through two LUT levels in both variants, because synthesis builds the transfer term as a LUT of its own and feeds it to the next. Listed in `tests/known_issues.md`, so CI runs the check and prints it. |
-| Seeds, timed bitstream, crossing and region checks of a routed image, variant B at full size and the shell-lock comparison of A and B not run | They need routed full designs of both variants. |
+| Seeds, timed bitstream, crossing and region checks of a routed image, variant B at full size and the shell-lock comparison of routed A and B not run | They need routed full designs. Variant B has been placed once without routing beside A: every one of 288 fixed shell cells sits on the same site in both, but B legalises much further than A (run record "Fifth full-size place and route of variant A"). |
 | Gate-level smoke test not run on the current design | The plant point moved into the result store (`result_framer.word_data`) and was found in the netlist of 971dcc5, but the simulator build did not finish in two hours at low priority beside the full-size runs. Variant B's netlist has never run. |
 | Coverage and four-state runs not rerun | Line coverage was last measured on ffa9846 (97.6% A, 98.1% B). The four-state run passed on A at 98683d9 only. |
 | Short frames paced to the line-rate spacing | The engine with the bank chain takes about 143 cycles for a clean miss, and 256-byte frames at line rate come 47 core cycles apart, a rate far above the requirement's. The scenarios `full_rate` and `v3_paced_releases` now space frames at least 413 core cycles apart, a full frame at line rate (3b08a02); before, they went over 100 us (up to 109.5 us). |

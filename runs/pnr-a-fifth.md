@@ -106,11 +106,36 @@ green) over the whole upper half, the collector (blue) spread over rows 36
 to 55, the hash region (magenta) in the lower right and the receiver (cyan)
 in the lower left, with the upper shell's blocks in the top-right corner.
 
+## Variant B placed beside A
+
+With the floorplan of 87e5eac (f1's band), seed 1, both variants were
+placed without routing (`--no-route`) from the netlists of the same RTL
+(A from a3bb90f, B from the CI clone of 753432a), to see whether B fits the
+shell and regions that A uses. B placed, with 61% of the LUT sites, 57% of
+the flip-flops and 157 of 208 EBRs, but legalisation moved its cells much
+further than A's (704,794 of HPWL after legalising against A's 516,666,
+with a legalisation delta of 199,512 against 66,098), because B's hash
+region is fuller in flip-flops and its 32 message RAMs still have no sites
+(design review B2).
+
+| Estimate after placement | A | B |
+|---|---|---|
+| core_clk (90) | 98.74 | 86.30 |
+| rx_sclk (150) | 89.61 | 88.14 |
+| sdram_ctrl_clk (125) | 205.17 | 205.17 |
+| tx_sclk (150) | 224.67 | 190.01 |
+
+The shell-lock check on the two placements compared 288 fixed shell cells
+and found every one on the same site in both. Its other 64 differences are
+cells left outside their regions by placement (34 in A, 30 in B), which the
+pre-route region step moves inside and which this placement-only run did
+not reach. No routed image of B exists.
+
 ## What was not run
 
 No run routed, so there is no routed timing, hold check, crossing check,
 region check of a routed image, shell-lock comparison of A and B, or
-bitstream of these netlists. Variant B was not placed. Only one seed ran
-with f1's floorplan. The runs were stopped by hand once router2 had climbed
+bitstream of these netlists. Variant B was placed once without routing.
+Only one seed ran with f1's floorplan. The runs were stopped by hand once router2 had climbed
 for several passes; none was left to run for hours. The cell moves of the
 pre-route region step were not counted.
