@@ -20,11 +20,13 @@ hierarchy -check -top $top
 
 # Each instance of the top, the collector and every reset stage stay modules of their own until after
 # mapping, so no logic moves across their edges and every cell is named after its instance. A unit run
-# (KEEP_BLOCKS=0) keeps only the collector and the reset stages, as inside the full design.
+# (KEEP_BLOCKS=0) keeps only the collector and the reset stages, as inside the full design. The reset
+# synchronizers are kept too, because flattened into clock_reset the output flop of one took clock_reset's
+# net name and fell outside the region that the floorplan gives its instance.
 if {![info exists ::env(KEEP_BLOCKS)] || $::env(KEEP_BLOCKS) ne "0"} {
     setattr -mod -set keep_hierarchy 1 $top/t:* %M
 }
-setattr -mod -set keep_hierarchy 1 {collector$*} {reset_stage$*}
+setattr -mod -set keep_hierarchy 1 {collector$*} {reset_stage$*} {reset_sync$*}
 
 # map to the ECP5
 synth_ecp5 -nowidelut -top $top
