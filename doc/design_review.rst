@@ -519,11 +519,11 @@ floorplan and, in B1 to B4, variant B's lane.
        flattens, so every cell name begins with its block's instance path,
        and the floorplan assigns regions by that prefix alone. Before, 675
        of the register block's flops were named after engine nets. Inside
-       a block, a sub-instance's cell can still take the name of the
-       block's own net: the rx reset synchronizer's output flop is named
-       after ``clock_reset``'s ``rx_reset`` and falls to the upper shell,
-       not the lower shell that its instance is given (open, run record
-       *Fifth full-size place and route of variant A*).
+       a block, a sub-instance's cell could still take the name of the
+       block's own net: the rx reset synchronizer's output flop was named
+       after ``clock_reset``'s ``rx_reset`` and fell to the upper shell.
+       The reset synchronizers are now kept as modules too (c2193da), and
+       a placement puts all three of its flops in the lower shell.
      - run record *Synthesis by block and the boundary check*; the region
        check of the pin probe (397 cells in their regions, none outside)
    * - F7

@@ -1422,9 +1422,10 @@ Open points
   decode stage meet (run record *Fifth full-size place and route of variant
   A*). The design of a459d33 routed once, at 49.49 MHz on the core clock
   and 113.52 MHz on the receive clock.
-- Two receive-clock paths cross the device at full size: the receiver's
-  events into the register block's rx-side counters, and the rx reset
-  synchronizer's output flop, which the floorplan puts in the upper shell.
+- The receiver's events cross the device at full size on the receive clock
+  into the register block's rx-side counters in the upper shell. (The rx
+  reset synchronizer's output flop did too until synthesis kept the
+  synchronizers as modules.)
 - Variant B has not been placed on the full device, and its message RAMs
   have no fixed sites (B2).
 - The engine misses its 120 MHz unit target (no routed run with the chain).

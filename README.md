@@ -53,11 +53,12 @@ changes.
 ## Status
 
 The figures below come from the commits named with each. The RTL and tests
-as they stand are those of 11c62ed, and only the floorplan's collector band
-has changed since (run record "Fifth full-size place and route of variant
-A", run f1). The test suite ran on a3bb90f, whose RTL is the same, and CI in
-a clean clone of 6ca3033 (7 steps passed, the two boundary checks listed as
-known misses, 15 min 51 s). The full-size figures come from the run records
+as they stand are those of 11c62ed, and since then only the floorplan's
+collector band (run record "Fifth full-size place and route of variant A",
+run f1) and the synthesis of the reset synchronizers as modules (c2193da)
+have changed. The test suite ran on a3bb90f, whose RTL is the same, and CI in
+a clean clone of c2193da (7 steps passed, the two boundary checks listed as
+known misses, 14 min 43 s). The full-size figures come from the run records
 named, each of which names its commit.
 
 The design was revised for wire demand after the first full-size runs:
@@ -95,11 +96,11 @@ Met:
 - Synthesis of both variants and packing, the pin probe with its
   shell-lock and region checks, and the planted-fault check (three of
   three caught).
-- `.ci/run` in a clean clone of 6ca3033 with an empty HOME took 15 min 51 s
-  with two placement runs beside it: test suite 951 s, synthesis of A
-  482 s and of B 642 s, planted faults 177 s, lint 147 s, pin probe 65 s,
-  all side by side. Beside five full-size runs, a clean clone of 753432a
-  took 31 min 12 s.
+- `.ci/run` in a clean clone of c2193da with an empty HOME took 14 min 43 s
+  with one placement run beside it: test suite 882 s, synthesis of A 427 s
+  and of B 578 s, planted faults 160 s, lint 136 s, pin probe 65 s, all side
+  by side (6ca3033: 15 min 51 s). Beside five full-size runs, a clean clone
+  of 753432a took 31 min 12 s.
 
 Open: the full device does not route with the revised design, so no clock
 has been measured at full size on it, and the engine, the receive logic's
@@ -110,7 +111,7 @@ rx side and the hash regions miss their unit targets. See the known issues.
 | Issue | Reason |
 |---|---|
 | Full device does not route | With the bank chain, the digest links and the registered boundaries, router2 falls to about 7,300 to 9,500 overused wires by pass 11 to 14 and climbs again, on every netlist and seed tried (run record "Fifth full-size place and route of variant A", `make seeds VARIANT=A` on a3bb90f: lowest 7,351 to 8,223 on seeds 1 to 4). Most of the overuse lay in rows 32 to 47 over the engine's banks 4 to 7, which have fabric only above EBR row 46, and the chain's 352-bit hops are the largest group of congested nets, ahead of each bank's RAM outputs, raw entry, write shift and first decode stage. Moving the collector's band below row 46, as the floorplan now does, lowered router2's lowest count by about a third (4,946, run f1, one seed) without converging; the overuse over banks 2 and 3 along row 22 remained. The last routed image is that of a459d33, before the revision. |
-| Clocks at full size not measured | No routed image of the revised design. Placement estimates of a3bb90f: core clock 80.33 to 85.18 MHz against 90 (98.74 MHz with the committed floorplan, one seed), rx clock 87.66 to 91.64 MHz against 150. The rx estimate is set by two rx-clock paths that cross the device: the receiver's events into the register block's rx-side counters in the upper shell, and the rx reset synchronizer's output flop, which synthesis names after clock_reset's net and the floorplan therefore puts in the upper shell. |
+| Clocks at full size not measured | No routed image of the revised design. Placement estimates of a3bb90f: core clock 80.33 to 85.18 MHz against 90 (98.74 MHz with the committed floorplan, one seed), rx clock 87.66 to 91.64 MHz against 150. Two rx-clock paths crossed the device: the receiver's events into the register block's rx-side counters in the upper shell, which is still so, and the rx reset synchronizer's output flop, which synthesis named after clock_reset's net so that the floorplan put it in the upper shell; the synchronizers are now kept as modules and placed in the lower shell (c2193da). A placement of c2193da estimated 72.04 MHz for the rx clock; a placement-only run prints no path, so which path set it is not confirmed. |
 | Engine misses its unit target | No out-of-context run of the engine with the bank chain routed at 120 MHz (placement estimates 104.88 to 125.14 MHz, router2 at 3,859 to 5,400 overused wires near pass 20, "Lookup engine with the bank chain out of context"). |
 | Receive logic's rx side misses its unit target | 184.67, 198.69 and 178.86 MHz on three seeds against 200 MHz, on the header CRC step and the aligner's compares ("Receive logic at 200 MHz in the lower shell"). |
 | Hash regions miss their unit target | A: 117.83, 129.77, 113.73 and 108.33 MHz on seeds 1 to 4 against 120, so the committed seed misses, on the round loop. B: 91.07 MHz on seed 2 and seed 1 unrouted (53ac339, d4f2cac, "Digest link and registered ports of the hash region and collector"). B's 32 message RAMs have no fixed sites (design review B2). |

@@ -97,8 +97,13 @@ synchronizer's output flop, which synthesis names after clock_reset's net
 `rx_reset` instead of after the synchronizer's instance, fell into the
 upper shell (column 112, row 12) between the synchronizer and the reset
 stage in the lower shell. The first needs the rx counters beside the
-receiver or a registered relay between, and the second the synchronizers
-kept as modules of their own in synthesis. Neither has been made.
+receiver or a registered relay between, which has not been made. For the
+second, synthesis now keeps the reset synchronizers as modules (c2193da),
+and a placement of that netlist (seed 1, placement only) puts all three
+flops of each rx synchronizer in the lower shell, next to the receiver.
+That placement estimated 72.04 MHz for the rx clock and 96.38 MHz for the
+core clock. A placement-only run prints no path, so it is not confirmed
+that the register block's counters set the rx figure.
 
 The placement picture (`runs/pnr-a-fifth-placement.png`, seed 1 of the
 seeds runs' netlist and floorplan, placement only) shows the engine (light
