@@ -90,9 +90,10 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 synth: $(NETLIST)
 	grep -A40 'Printing statistics' $(SYNTH_DIR)/utilization.txt | grep -E 'LUT4|TRELLIS_FF|DP16KD|CCU2C|DPR16X4|cells' || true
 
-# registered boundaries between the blocks of mildew_top, on the netlist before flattening
+# registered boundaries between the blocks of mildew_top, on the netlist before flattening; a net that the known
+# issues list for this step is allowed, and no other
 check-boundaries: $(NETLIST)
-	python3 scripts/check_boundaries.py $(HIER_NETLIST)
+	python3 scripts/check_boundaries.py $(HIER_NETLIST) --known-issues tests/known_issues.md --step boundaries-$(VARIANT)
 
 # loads of the engine's flip-flops, on the engine as synthesized in the design
 check-fanout: $(NETLIST)

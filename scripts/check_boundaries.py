@@ -6,6 +6,11 @@ crosses from one instance of the top into another may hold one LUT in all,
 counting both sides, and no carry, distributed-RAM read or other
 combinational cell. Reset, enable and address pins count as inputs. Clock
 nets, constants and the design's own pins are not boundaries.
+
+A row of the known issues that names this check's step and a net, such as
+| `boundaries-A` net `res_valid` |, allows that net's violation. The check
+then fails on any other violation, and on an allowed net that no longer
+violates.
 """
 
 import argparse
@@ -42,6 +47,18 @@ RAM_WRITE_PORTS = re.compile(r"DI\d|WAD\d|WRE")
 
 class NetlistError(Exception):
     pass
+
+
+def read_allowances(path, step):
+    """Nets whose violation a row of the known issues allows for this step."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise NetlistError(f" cannot read {path}: {error.strerror}")
+    nets = re.findall(rf"^\| `{re.escape(step)}` net `([^`]+)` \|", text, re.M)
+    if len(set(nets)) != len(nets):
+        raise NetlistError(f" {path}: a net is named twice for {step}")
+    return set(nets)
 
 
 class UnionFind:
@@ -296,7 +313,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="hierarchical JSON netlist from flow/synth.tcl")
     parser.add_argument("--top", help="top module (default: the one marked top)")
+    parser.add_argument("--known-issues", help="known-issues table whose rows may allow a net's violation")
+    parser.add_argument("--step", help="the name under which that table lists this check")
     args = parser.parse_args()
+    if (args.known_issues is None) != (args.step is None):
+        raise NetlistError(" --known-issues and --step go together")
+    allowed = read_allowances(args.known_issues, args.step) if args.step else set()
 
     design = Design(args.netlist, args.top)
     if len(design.blocks) < 2:
@@ -312,6 +334,7 @@ def main():
         targets = tuple(sorted(block_name(block) for block in captured))
         nets[(block_name(source), name, targets)].append((launched, captured))
     violations = 0
+    excused = set()
     for (source, name, targets), found in sorted(nets.items()):
         worst = None
         kinds = set()
@@ -331,12 +354,26 @@ def main():
         violations += 1
         depth, launched, after = worst
         extra = f", with {', '.join(sorted(kinds))}" if kinds else ""
-        print(f"check_boundaries: {name} ({bad} of {len(found)} bits) from {source} to {', '.join(targets)}: "
-              f"{depth} LUT level{'s' if depth != 1 else ''} ({launched[0]} before the boundary, {after[0]} after)"
-              f"{extra}; deepest from {launched[2]} to {after[2]}")
+        line = (f"{name} ({bad} of {len(found)} bits) from {source} to {', '.join(targets)}: "
+                f"{depth} LUT level{'s' if depth != 1 else ''} ({launched[0]} before the boundary, {after[0]} after)"
+                f"{extra}; deepest from {launched[2]} to {after[2]}")
+        if name in allowed:
+            excused.add(name)
+            print(f"known miss: {line}, allowed by `{args.step}` net `{name}` in {args.known_issues}")
+        else:
+            print(f"check_boundaries: {line}")
     print(f"check_boundaries: {len(nets)} boundary nets ({len(crossings)} bits) between {len(design.blocks)} "
           f"blocks of {design.top}, {violations} violations")
-    return 1 if violations else 0
+
+    # an allowance whose net passes fails too, so that its row leaves the known issues
+    stale = sorted(allowed - excused)
+    for name in stale:
+        print(f"check_boundaries: `{args.step}` net `{name}` in {args.known_issues} allows a violation that "
+              "is not there, so the row must go")
+    if args.step:
+        print(f"check_boundaries: {len(excused)} of {violations} violations allowed by {args.known_issues}, "
+              f"{len(stale)} allowances without a violation")
+    return 1 if violations > len(excused) or stale else 0
 
 
 def run(outcome):

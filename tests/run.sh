@@ -681,7 +681,7 @@ run_stub() {
 }
 
 # the boundary check on two small designs synthesized by the flow: the good one must pass, and the bad
-# one must fail on each of its bad_* nets
+# one must fail on each of its bad_* nets, also when some of the others are allowed
 run_boundary_cases() {
     need yosys python3 || return 1
     local good=0 bad=0 top
@@ -703,6 +703,31 @@ run_boundary_cases() {
         fi
     done
     grep -q ', 5 violations$' "$out/boundary/boundary_bad/check.log" && good=$((good + 1)) || bad=$((bad + 1))
+
+    # allowances by net: one allowed net leaves the other four failing, all five allowed pass, and an allowance
+    # of a net that does not violate fails
+    local allowances=tests/cases/boundary_allowances.md entry name expected status
+    for entry in one-allowed:boundary_bad:1 all-allowed:boundary_bad:0 stale:boundary_good:1; do
+        IFS=: read -r name top expected <<< "$entry"
+        python3 scripts/check_boundaries.py "$out/boundary/$top/$top.hier.json" --known-issues "$allowances" \
+            --step "$name" > "$out/boundary/$name.log" 2>&1
+        status=$?
+        echo "$name on $top: exit $status, $(tail -n 1 "$out/boundary/$name.log")"
+        [[ $status -eq $expected ]] && good=$((good + 1)) || { echo "$name: exit $status, expected $expected"; bad=$((bad + 1)); }
+    done
+    if grep -q '^known miss: bad_two_levels ' "$out/boundary/one-allowed.log" &&
+            [[ $(grep -c '^check_boundaries: bad_' "$out/boundary/one-allowed.log") -eq 4 ]]; then
+        good=$((good + 1))
+    else
+        echo "one-allowed: bad_two_levels not allowed, or not the other four nets failing"
+        bad=$((bad + 1))
+    fi
+    if grep -q 'net `bad_two_levels` .* allows a violation that is not there' "$out/boundary/stale.log"; then
+        good=$((good + 1))
+    else
+        echo "stale: the allowance without a violation was not reported"
+        bad=$((bad + 1))
+    fi
     echo "$good passed, $bad failed"
     [[ $bad -eq 0 ]]
 }

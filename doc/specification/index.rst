@@ -937,7 +937,9 @@ run in CI on both variants) checks the rule on that netlist (flow notes,
 two LUT levels or a carry, distributed-RAM read or other combinational cell
 on it. On the netlist of 0069082 it finds 87 boundary nets (1,861 bits)
 between eight blocks and one violation, ``res_valid`` into the result store
-(two LUT levels on the store's side).
+(two LUT levels on the store's side). The known issues excuse that one net
+by name in each variant, and the check fails on a violation of any other
+net.
 
 .. list-table:: Handshakes between blocks
    :header-rows: 1
