@@ -28,7 +28,7 @@ PNR_DIR := $(BUILD)/pnr-$(VARIANT)-s$(SEED)$(if $(filter 0,$(FLOORPLAN_REGIONS))
 PROBE_DIR := $(BUILD)/flow/probe
 
 .PHONY: all lint lint-variant test synth pack pnr seeds bit model faults ci full pins check-pins pin-probe unit \
-	crossings shell-lock check-boundaries check-fanout clean FORCE
+	crossings crossing-cases shell-lock check-boundaries check-fanout clean FORCE
 FORCE:
 
 all: synth
@@ -188,6 +188,38 @@ crossings: $(PNR_DIR)/report.json
 shell-lock:
 	python3 scripts/check_shell_lock.py $(BUILD)/pnr-A-s$(PNR_SEED)/routed.json $(BUILD)/pnr-B-s$(PNR_SEED)/routed.json
 
+# The crossing check's own cases: the SDRAM PHY alone with the design's pins and clock names, routed once as it is
+# and once from a copy whose read-data registers lack syn_useioff, so that they stay in the fabric. Against the
+# SDRAM read-data row of the crossing list the first must pass, and the second must fail on all 32 capture flops
+# as crossings that no row names.
+CROSSING_CASES := $(BUILD)/flow/crossing-cases
+PHY_CAPTURE := (\* syn_useioff = IO_REGISTERS \*) logic \[31:0\] in_dq;
+
+.PRECIOUS: $(CROSSING_CASES)/%/inputs.sha
+$(CROSSING_CASES)/%/inputs.sha: FORCE
+	python3 scripts/content_stamp.py $@ --text "$* $(DEVICE_FLAGS) $(PLACE_FLAGS) $(ROUTE_FLAGS) $$($(YOSYS) -V)" \
+		rtl/sdram/sdram_phy.sv tests/cases/crossing_sdram_capture.sv flow/synth.tcl constraints/mildew.lpf
+
+$(CROSSING_CASES)/%/routed.json: $(CROSSING_CASES)/%/inputs.sha
+	grep -q '$(PHY_CAPTURE)' rtl/sdram/sdram_phy.sv
+	sed -e '$(if $(filter fabric,$*),s/$(PHY_CAPTURE)/logic [31:0] in_dq;/)' rtl/sdram/sdram_phy.sv > $(@D)/sdram_phy.sv
+	VARIANT=A PAYLOAD_BYTES=256 CLEAR_BUCKETS=64 SYNTH_DIR=$(@D) TOP=crossing_sdram_capture \
+		RTL_SOURCES="$(@D)/sdram_phy.sv tests/cases/crossing_sdram_capture.sv" $(YOSYS) -q -l $(@D)/yosys.log -c flow/synth.tcl
+	nextpnr-ecp5 $(DEVICE_FLAGS) --json $(@D)/crossing_sdram_capture.json --lpf constraints/mildew.lpf $(PLACE_FLAGS) \
+		$(ROUTE_FLAGS) --report $(@D)/report.json --detailed-timing-report --write $@ -l $(@D)/nextpnr.log > /dev/null
+
+crossing-cases: $(CROSSING_CASES)/io/routed.json $(CROSSING_CASES)/fabric/routed.json
+	(head -n 1 flow/crossings.csv; grep '^pin,sdram,' flow/crossings.csv) > $(CROSSING_CASES)/list.csv
+	test $$(wc -l < $(CROSSING_CASES)/list.csv) -eq 2
+	python3 scripts/check_crossings.py --netlist $(CROSSING_CASES)/io/routed.json --report $(CROSSING_CASES)/io/report.json \
+		--list $(CROSSING_CASES)/list.csv > $(CROSSING_CASES)/io/check.log
+	tail -n 1 $(CROSSING_CASES)/io/check.log
+	status=0; python3 scripts/check_crossings.py --netlist $(CROSSING_CASES)/fabric/routed.json \
+		--report $(CROSSING_CASES)/fabric/report.json --list $(CROSSING_CASES)/list.csv \
+		> $(CROSSING_CASES)/fabric/check.log || status=$$?; tail -n 1 $(CROSSING_CASES)/fabric/check.log; test $$status -eq 1
+	test $$(grep -c '^check_crossings: undocumented crossing pin -> sdram into sdram_controller\.phy\.in_dq' \
+		$(CROSSING_CASES)/fabric/check.log) -eq 32
+
 # planted faults
 faults:
 	bash tests/faults/run.sh
@@ -197,6 +229,7 @@ ci: lint test
 	$(MAKE) synth check-pins pack check-boundaries check-fanout VARIANT=A
 	$(MAKE) synth check-pins pack check-boundaries VARIANT=B
 	$(MAKE) pin-probe
+	$(MAKE) crossing-cases
 	$(MAKE) faults
 
 full:

@@ -678,7 +678,9 @@ together:
 
 The full-size run lists each crossing path of the routed netlist, checks that
 it lands in the synchronizer named for it, and compares its routed delay with
-the bound.
+the bound. The SDRAM read data passes only where it lands in the input
+register of its pin's I/O cell, because that is what the SDRAM window
+assumes. A capture flop left in the fabric is an undocumented crossing.
 
 
 Resets

@@ -49,3 +49,45 @@ the check with the allowances of `tests/cases/boundary_allowances.md`:
 | `boundary_good`, a stale allowance | `bad_two_levels` | 1, the allowance reported without a violation | 1 |
 
 The step printed `12 passed, 0 failed`.
+
+## SDRAM read capture in the crossing check
+
+The crossing list's row for the SDRAM read data matched
+`^(sdram_dq\[\d+\]\$tr_io\$IOL$|sdram_controller\.phy\.in_dq)` with no bound.
+The second alternative was meant for the synthesized netlist, but there it
+never matches: the pins are still `$_TBUF_` cells, so the capture flops see
+only their own clock (on A's netlist of f32f426 the check lists 543 endpoints
+and reports both pin rows, SDRAM and receive, as not found). On a routed image
+it matched exactly the case the SDRAM window forbids, a capture flop that
+packing left in the fabric, and accepted it without a bound. The row now names
+the I/O cell alone, so such a flop is an undocumented crossing.
+
+There is no routed image of the current design, so we made two small ones:
+`tests/cases/crossing_sdram_capture.sv` puts the real `sdram_phy` under
+`sdram_controller.phy`, with the SDRAM PLL's settings, a counter on its inputs
+and the read data fed back into the write data, and `make crossing-cases`
+places and routes it with the design's constraint file (nextpnr-ecp5 0.11.1,
+static placer, router2), once as it is and once from a copy of
+`sdram_phy.sv` whose `in_dq` lacks `syn_useioff`. Both route in a few seconds,
+and the check runs on each with the SDRAM row alone:
+
+| Image | Capture cells | Row before | Row now |
+|---|---|---|---|
+| as it is | 32 `SIOLOGIC` in `IREG_OREG` mode | 0 errors, exit 0 | 0 errors, exit 0 |
+| `in_dq` without `syn_useioff` | 32 `TRELLIS_FF` in the fabric | 0 errors, exit 0 | 33 errors, exit 1 |
+
+```
+check_crossings: undocumented crossing pin -> sdram into sdram_controller.phy.in_dq_TRELLIS_FF_Q.M from sdram_dq[31]$tr_io
+check_crossings: documented crossing pin -> sdram (SDRAM read data into the I/O input registers (external interface)) not found
+check_crossings: 32 crossing endpoints, 1 documented crossings, 33 errors
+```
+
+The target passes only when the first image passes and the second fails with
+all 32 flops named, and `.ci/run` runs it as its own step (about 15 s).
+
+What the check has run on: these two small images, and A's synthesized
+netlist of f32f426 without a report (which cannot pass). It has not run on a
+routed image of the full design with this row, because no netlist of the
+current design routes. The last full-size image it ran on, that of d77903a
+(run record *Floorplan by hierarchy, with reset stages and the bank chain*),
+had all 32 SDRAM data inputs captured in their I/O cells.
