@@ -128,7 +128,9 @@ also leaves room for the word that the edge may have brought, whether or not
 one came, so it never depends on ``wb_valid``. Words are therefore taken one
 a cycle while the queue drains, and a gap in the words can cost one cycle of
 ``wb_ready``. ``wb_ready`` falls after the 96th word. The limit of four fills
-matches the engine's four miss slots.
+matches the engine's four miss slots. A fill counts as outstanding until its
+``fill done`` or ``fill failed`` is sent, so ``cmd_ready`` can already be
+high in the cycle of the response that brings the count below four.
 
 ``cmd_ready``, ``wb_ready`` and ``sdram_ready`` are flip-flop outputs, so the
 engine's decisions on them start at a register and no ready depends on a
@@ -166,11 +168,19 @@ A write-back that is still waiting for words at 960 cycles
 (``REFRESH_LATE``) is cut at its next word. The sequencer closes the row,
 refreshes, opens the row again and goes on from the same column.
 
-The latest refresh comes 4 cycles after the 960-cycle mark. One cycle
-leaves the burst and closes the row, because the last WRITE was at least two
-cycles earlier and tWR is over, and tRP takes the other three. That is 964
-cycles, or 7.71 us, which is also the worst gap the simulation measured. The
-refresh share of the bus is 9 to 10 cycles in 800, about 1.2%.
+The early and late flags are registered from the counter. After a refresh
+issued while the late flag is set, the flag is still set in the next cycle,
+and the counter, just restarted, does not count in that cycle. Both marks
+then come a cycle later, at 801 and 961 cycles.
+
+The latest refresh therefore comes 4 cycles after the 961-cycle mark. One
+cycle leaves the burst and closes the row, because the last WRITE was at
+least two cycles earlier and tWR is over, and tRP takes the other three.
+That is 965 cycles, or 7.72 us, against the part's 7.8125 us. The simulation
+measured the same worst gap with write-backs whose words stall across
+successive deadlines (run record *Fill latency and refresh gaps of the SDRAM
+controller*). The refresh share of the bus is 9 to 10 cycles in 800, about
+1.2%.
 
 
 Rates
@@ -191,9 +201,14 @@ At 146,484 misses a second that is 24% to 29% of the bus time. The bucket
 words themselves take 192 of the 205 to 249 cycles, so the bus runs at 77%
 to 94% efficiency, above the 70% assumed.
 
-On an idle controller a fill's last word and its ``fill done`` reach the
-engine 1.26 us after the command. That covers the crossing down, the
-activate, 96 reads, the read pipeline and the crossing back.
+On an idle controller a fill's ``fill done`` reaches the engine 118 or 119
+core cycles (1.31 to 1.32 us) after the cycle in which ``cmd_valid`` and
+``cmd_ready`` are both high. The first READ leaves about 0.11 us after the
+command, and its word reaches the engine about 0.14 us later, after the read
+pipeline and the crossing back. The 96 words then follow at one per core
+cycle (1.07 us), and ``fill done`` comes in the cycle after the last word. A
+refresh that falls just before the ACTIVE adds up to about 0.07 us (run
+record *Fill latency and refresh gaps of the SDRAM controller*).
 
 
 Resets
