@@ -758,7 +758,7 @@ record "Lookup engine with the bank chain out of context" for the clean
 miss). A miss keeps the sequencer busy in two parts with the SDRAM in
 between. The first runs from pick-up to the miss end (8 cycles, or 119 with
 a dirty victim). The SDRAM side of the miss, the write-back with a refresh
-and the fill up to its last word and ``fill done``, takes about 2.46 us (221
+and the fill up to its last word and ``fill done``, takes about 2.52 us (227
 core cycles), and the sequencer goes on with commits, installs and younger
 requests meanwhile. The second part is the install and the look-up again
 (132 cycles), and the commit (3 cycles) follows at retire. Whenever the
@@ -768,7 +768,7 @@ another.
 
 At 600 MB/s a chunk comes every 614 core cycles, and the pacing limit lets a
 group of chunks come at line rate, 4.59 us (413 core cycles) apart. A miss
-with a dirty victim spans 119 + 221 + 132 = 472 cycles from pick-up to
+with a dirty victim spans 119 + 227 + 132 = 478 cycles from pick-up to
 decision, which is longer than 413, so requests of a line-rate group do
 queue in the engine, and several misses can be out at once. A request can
 find the sequencer busy twice. At its pick-up it may wait for an older
@@ -797,9 +797,10 @@ dirty victim, is the sum of its own steps and the SDRAM's.
    * - write-back ahead of the fill, with a refresh
      -
      - 1.2
-   * - fill
+   * - fill on an idle controller (SDRAM controller specification,
+       "Rates")
      -
-     - 1.26
+     - 1.32
    * - install
      - 101
      - 1.12
@@ -811,10 +812,10 @@ dirty victim, is the sum of its own steps and the SDRAM's.
      - 0.09
    * - total
      -
-     - 5.3
+     - 5.39
 
 With both waits the engine's worst case for a request outside a same-set
-stall is 5.3 + (135 + 122) / 90 MHz = 8.2 us. This bound is derived from the
+stall is 5.39 + (135 + 122) / 90 MHz = 8.2 us. This bound is derived from the
 step costs above and has not been measured. The scenario
 ``w5_line_rate_group`` sends groups of eight dirty misses at the line-rate
 spacing but checks only the 100 us of each result, and no test checks the

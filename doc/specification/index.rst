@@ -311,23 +311,24 @@ result, at full rate with every lookup missing.
 
 A lone miss with a dirty victim takes about 5.4 us in the engine with the
 bank chain: the check and the victim copy (119 core cycles), the write-back
-ahead of the fill and the fill on the SDRAM (1.2 and 1.26 us), the install
-and the look-up again (134 cycles) and the result load (8 cycles) (engine
-specification, "Throughput and latency"). The pacing limit lets chunks come
-at line rate, 4.59 us (413 core cycles) apart, in groups. The sequencer
-serves a miss in two parts with the SDRAM's time between them, 119 + 221 +
-152 = 492 cycles from pick-up to decision, which is longer than 413, so the
-requests of such a group do wait for each other. The next request's
-pick-up and victim copy (119 cycles) and the older request's install, look-up
-again and commit (174 cycles) can each fall in the way once, and with the
-result load the wait is bounded by about 315 cycles (3.5 us), which gives
-9.1 us for the engine's part. The bound and the cycle case behind it come
-from the design review (I2). Hashing does not queue within a group of
-eight, since each chunk of the group has a lane of its own, but a lane that
-takes a second chunk of a longer group at line rate starts it about 11 us
-late in A (47.7 us of hashing against 8 x 4.59 us), which is why the
-controller's hold-off and its pacing over eight chunks are part of the
-latency budget (see "Bursts and hold-off").
+ahead of the fill and the fill on the SDRAM (1.2 and 1.32 us, the fill from
+SDRAM controller specification, "Rates"), the install and the look-up again
+(134 cycles) and the result load (8 cycles) (engine specification,
+"Throughput and latency"). The pacing limit lets chunks come at line rate,
+4.59 us (413 core cycles) apart, in groups. The sequencer serves a miss in
+two parts with the SDRAM's time between them, 119 + 227 + 152 = 498 cycles
+from pick-up to decision, which is longer than 413, so the requests of such a
+group do wait for each other. The next request's pick-up and victim copy (119
+cycles) and the older request's install, look-up again and commit (174
+cycles) can each fall in the way once, and with the result load the wait is
+bounded by about 315 cycles (3.5 us). With the lone miss that makes 8.9 us,
+and the budget keeps the design review's looser 9.1 us for the engine's part.
+The bound and the cycle case behind it come from the design review (I2).
+Hashing does not queue within a group of eight, since each chunk of the group
+has a lane of its own, but a lane that takes a second chunk of a longer group
+at line rate starts it about 11 us late in A (47.7 us of hashing against
+8 x 4.59 us), which is why the controller's hold-off and its pacing over
+eight chunks are part of the latency budget (see "Bursts and hold-off").
 
 In simulation the budget holds. Scenario ``full_rate`` sends 62 chunks of
 4,096 bytes through the real pins at the pacing limit, every lookup missing,
