@@ -134,7 +134,8 @@ same word, which covers up to seven words of skew between pairs. Once
 aligned, the receiver says so in the status frames and the controller
 switches to idle words. It starts frames only while the status shows both
 ``aligned`` and ``ready`` (see Pacing and hold-off). Training words that
-arrive while the receiver is aligned are ignored.
+arrive while the receiver is aligned are ignored. Like valid idle words out
+of range, they neither add to nor end the run of 33 link word errors below.
 
 A run of 33 link word errors, four frames in a row that fail their header or
 body CRC (in any mix), or a forwarded clock that stops, is a link loss. A
@@ -281,9 +282,14 @@ edges, and sends one byte per 150 MHz cycle. Bits 7 to 4 go on
 ``tx_data[0]`` and bits 3 to 0 on ``tx_data[1]``, most significant bit first.
 Frames follow each other with no gap, and each starts with the sync byte
 ``8'hB5``. The host delays the forwarded clock by a quarter period (833 ps)
-to sample each bit in its middle. While the tx domain is in reset the pairs
-carry zero bytes and the clock keeps running, and the first frame after the
-reset is a status frame.
+to sample each bit in its middle. The forwarded clock is still until the
+power-on reset ends, which is when the 4,096-cycle power-on hold on the
+25 MHz oscillator is over and the tx PLL is locked (about 165 us after
+configuration if the PLL locks within the hold). From then on it keeps
+running through every tx soft reset. Only a loss of the tx PLL's lock stops
+it again, until the PLL locks once more. While the tx domain is in reset the
+pairs carry zero bytes, and the first frame after the reset is a status
+frame.
 
 .. list-table:: Frames
    :header-rows: 1
@@ -469,7 +475,8 @@ rising edge of ``spi_sck``. The master changes ``spi_mosi`` on the falling
 edge, and the engine changes ``spi_miso`` two to three core cycles (22 to
 33 ns) after the rising edge, which leaves the bit in place until the next
 rising edge. ``spi_sck`` must stay high and low for at least 25 ns each so
-that the core sees every edge. A transfer is
+that the core sees every edge, and for the same reason ``spi_cs_n`` must
+stay high for at least 25 ns between transfers. A transfer is
 40 bits with ``spi_cs_n`` low, a command byte ``{read, address[6:0]}``
 followed by 32 data bits, most significant bit first. On a read (bit 7 set)
 the register is sampled once, in the core cycle after the command byte is
@@ -530,7 +537,8 @@ registers are 32 bits wide and sit in the core domain.
    * - Address
      - Counter
    * - 0x10
-     - frames accepted (write and release)
+     - write and release frames that passed both CRCs and took a staging
+       buffer
    * - 0x11
      - results sent (a resent result counts again)
    * - 0x12
@@ -544,7 +552,9 @@ registers are 32 bits wide and sit in the core domain.
    * - 0x16
      - header errors (CRC or reserved type)
    * - 0x17
-     - payload CRC errors
+     - body CRC errors of write payloads and of release fingerprints, in
+       frames that took a staging buffer (a frame without one counts only
+       in 0x18)
    * - 0x18
      - overruns (frames dropped for want of a staging buffer)
    * - 0x19
@@ -556,7 +566,9 @@ registers are 32 bits wide and sit in the core domain.
    * - 0x1C
      - count parity errors
    * - 0x1D
-     - link losses
+     - link losses, that is every advance of the link epoch: a run of 33
+       link word errors, four failing frames in a row, a stopped forwarded
+       clock or an rx soft reset
    * - 0x1E
      - retrains completed
    * - 0x1F
@@ -1021,7 +1033,8 @@ SDRAM controller (core side)
    * - ``rsp_valid``, ``rsp_kind[1:0]``, ``rsp_slot[1:0]``
      - out
      - 0 fill done, 1 fill failed, 2 write-back done, 3 clear done, one cycle
-       each
+       each. ``rsp_slot`` is the slot of the fill or write-back answered,
+       and is free with clear done.
    * - ``sdram_ready``
      - out
      - level: the SDRAM is initialized and neither side of the controller is

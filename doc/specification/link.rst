@@ -245,9 +245,11 @@ Errors and loss of the link
 Between frames, a word that is neither a valid idle word, a start word nor a
 training word is a link word error. A run of 33 of them without a good word
 in between raises ``rx_link_loss``, which the shell turns into an rx reset of
-512 rx cycles. The run covers 220 ns of a dead link, and a frame in flight
-delays it by at most one frame (4.59 us). A forwarded clock that stops is
-seen by ``link_monitor``, which watches a toggle that the rx clock flips
+512 rx cycles. A start word or a valid idle word that is not out of range
+ends the run. Training words, like valid idle words out of range, neither add
+to the run nor end it. The run covers 220 ns of a dead link, and a frame in
+flight delays it by at most one frame (4.59 us). A forwarded clock that stops
+is seen by ``link_monitor``, which watches a toggle that the rx clock flips
 every four cycles. After 64 core cycles (711 ns) without a change it raises
 ``core_link_loss``, which holds the rx domain in reset until the clock moves
 again.
