@@ -283,9 +283,10 @@ edges, and sends one byte per 150 MHz cycle. Bits 7 to 4 go on
 Frames follow each other with no gap, and each starts with the sync byte
 ``8'hB5``. The host delays the forwarded clock by a quarter period (833 ps)
 to sample each bit in its middle. The forwarded clock is still until the
-power-on reset ends, which is when the 4,096-cycle power-on hold on the
-25 MHz oscillator is over and the tx PLL is locked (about 165 us after
-configuration if the PLL locks within the hold). From then on it keeps
+power-on reset ends. That is when the power-on hold of 4,096 oscillator
+cycles (164 us) is over and the tx PLL is locked, plus 640 ns for the edge
+clock to start (*Shell specification*, "Clocks"), so about 165 us after
+configuration if the PLL locks within the hold. From then on the clock keeps
 running through every tx soft reset. Only a loss of the tx PLL's lock stops
 it again, until the PLL locks once more. While the tx domain is in reset the
 pairs carry zero bytes, and the first frame after the reset is a status
