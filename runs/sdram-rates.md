@@ -19,6 +19,8 @@ is not committed. The sequence was:
   on an idle controller, each presented after a random wait of 40 to 400
   sdram cycles plus 0 to 7 ns, so that the start falls on every phase of the
   90 and 125 MHz clocks. Each fill's words and response were checked.
+- twenty rounds of four fills with a fifth presented behind them and held
+  until `cmd_ready` took it.
 - twelve write-backs whose words came 10 to 60 core cycles apart, so that
   every write-back stayed open across two or more refresh deadlines, then
   40 us idle.
@@ -60,13 +62,13 @@ took 1.389 us.
 ## Refresh gaps
 
 ```
-refresh gaps after initialization: 556 refreshes, worst 965 cycles (7.720 us)
-  gap 910 cycles: 1 times (0 of them after a refresh issued with the late flag set)
-  gap 927 cycles: 1 times (0 of them after a refresh issued with the late flag set)
-  gap 930 cycles: 1 times (0 of them after a refresh issued with the late flag set)
-  gap 964 cycles: 6 times (6 of them after a refresh issued with the late flag set)
-  gap 965 cycles: 49 times (49 of them after a refresh issued with the late flag set)
+refresh gaps after initialization: 575 refreshes, worst 965 cycles (7.720 us)
+  gap 964 cycles: 1 times (1 of them after a refresh issued with the late flag set)
+  gap 965 cycles: 59 times (59 of them after a refresh issued with the late flag set)
+sdram_rates: 3024 passed, 0 failed
 ```
+
+The list shows every gap above 900 cycles.
 
 Every gap of 964 or 965 cycles followed a refresh that the sequencer issued
 with its late flag set. The flags are registered from the age, so in the
@@ -80,6 +82,12 @@ promises.
 | Figure | Before | Measured here |
 |---|---|---|
 | worst gap between two refreshes | 964 cycles (7.71 us) | 965 cycles (7.72 us) |
+
+## A fifth fill
+
+In each of the twenty rounds the fifth fill was taken in the cycle in which
+the first `fill done` was sent. A fill stops counting against the limit of
+four in the cycle of its response, so `cmd_ready` can rise in that cycle.
 
 Two other seeds (`+verilator+seed+7` and `+verilator+seed+23`) gave the same
 fill figures (118 or 119 cycles) and the same worst gap of 965 cycles. The
