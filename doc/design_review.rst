@@ -704,9 +704,9 @@ read at commit 40865fe).
      - The engine specification argued that 293 sequencer cycles per
        dirty miss fit the 413 cycles between line-rate chunks, so requests
        of a group never wait for each other. A miss is served in two parts
-       with the SDRAM's 221 cycles between them, 492 cycles from pick-up to
-       decision, so every second request of a group waits (about 7.7 us
-       against 5.6 us alone, up to 8.6 us with irregular spacing).
+       with the SDRAM's 227 cycles between them, 498 cycles from pick-up to
+       decision, so every second request of a group waits, by up to about
+       3.5 us on top of the lone miss's 5.4 us.
      - low (100 us still met)
      - The engine specification ("Throughput and latency") now states the
        two-part service and derives a wait bound for the engine as built

@@ -247,6 +247,16 @@ the down FIFO's core half is still in hold. ``sdram_stop`` stays high for 32
 core cycles, long enough for the sequencer's low ready to have reached the
 core side by then.
 
+A core reset that starts while ``sdram_stop`` is high must outlast the
+crossing of the sequencer's low ready. The reset clears the registered
+notice but not the synchronized ready level, so a core reset of up to seven
+core cycles that ends before the low ready has crossed lets ``sdram_ready``
+rise for one cycle while the sdram side is in reset (run record *Fill
+latency and refresh gaps of the SDRAM controller*, resets of one to eight
+cycles). The shell's soft core reset lasts over 512 cycles. A shorter core
+reset can only come from a brief loss of the core PLL's lock during an
+announced sdram reset, which the design does not guard against.
+
 .. list-table::
    :header-rows: 1
 
