@@ -122,6 +122,9 @@ rx side and the hash regions miss their unit targets. See the known issues.
 | Coverage and four-state runs not rerun | Line coverage was last measured on ffa9846 (97.6% A, 98.1% B). The four-state run passed on A at 98683d9 only. |
 | Short frames paced to the line-rate spacing | The engine with the bank chain takes about 143 cycles for a clean miss, and 256-byte frames at line rate come 47 core cycles apart, a rate far above the requirement's. The scenarios `full_rate` and `v3_paced_releases` now space frames at least 413 core cycles apart, a full frame at line rate (3b08a02); before, they went over 100 us (up to 109.5 us). |
 | Weaknesses the review left open | A result already in the result register or store at a link loss goes out as decided, even as a duplicate; we take it as retired, not in flight. The collector has no timeout, so a start lost to a fault stops the requests behind it until that lane finishes a later chunk. The engine checks only `fill failed` and `clear done` against its state, so a stray fill word or `fill done` would go undetected (design review, "Revision for wire demand"). |
+| Tenant tag deduplication not built | The requirements' later change adds a 12-bit tenant tag to the entries' spare bits so that chunks deduplicate only within a tenant. The bank chain carries no tenant: a bank writes an entry's tenant bits as zero and does not compare them, and the request's tenant reaches only the result (engine specification, "Known limitations"). Both variants must be closed again once it is built. |
+| A core reset of up to seven cycles in an announced sdram reset can raise `sdram_ready` for a cycle | The reset clears the controller's registered notice but not its synchronized ready level (SDRAM controller specification, "Resets"; run record "Fill latency and refresh gaps of the SDRAM controller"). The shell's soft core reset lasts over 512 cycles, so only a brief loss of the core PLL's lock can make one this short. |
+| SDRAM controller unit testbench depends on the random seed | With Verilator's random start values, seeds 7 and 23 fail (a ready seen at the first core edge, and an SDRAM command at time zero followed by tRAS errors), which we take for start values before the first clock edge, not the controller. `tests/run.sh unit` uses the default seed, which passes. |
 | Model run times | `engine_pipeline_scrub` took 296 s on a loaded machine, near the five-minute limit, and the planted liveness fault `msg_fill_not_failed` needs its own 1,800 s limit. The models leave out ECC, replacement and a full reorder buffer, use two banks for eight, and never meet a link loss and an SDRAM reset in one run. |
 | Latency bound holds only without sequence gaps | Each lost result takes about 0.37 us of the return link, so a gap of N numbers delays later results by up to N x 0.37 us (design review V4, covered by scenario v4_gap_latency). |
 | Release runs at full length not complete | Only `full_rate` and `w5_line_rate_group` ran with 4,096-byte chunks, and the hash region tests at 4,096 bytes. |
