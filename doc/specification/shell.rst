@@ -333,10 +333,14 @@ An sdram soft reset is announced to the SDRAM controller first.
 and stays high for ``SDRAM_STOP_CYCLES`` (32) core cycles. The pulse itself
 goes through four more core flops before it crosses, so the sdram domain's
 request rises no sooner than about seven core cycles after the pulse, and
-the controller's readies are low by then (*SDRAM controller*, "Resets"). The
-sdram domain's reset reaches the controller's core side, through the
-sequencer's ready level, within about 13 core cycles of the pulse, well
-inside the 32.
+the controller's readies are low by then (*SDRAM controller*, "Resets").
+Unlike the other soft-reset crossings, this one is not masked by the core
+reset, because a write that also sets the core bit (``0xC``, for example)
+puts the core in reset two cycles after the pulse, while the pulse is still
+in the delay. The register block gives no pulse while the core is in reset,
+since its reset stage follows the core reset. The sdram domain's reset
+reaches the controller's core side, through the sequencer's ready level,
+within about 13 core cycles of the pulse, well inside the 32.
 
 .. list-table::
    :header-rows: 1
@@ -1102,3 +1106,6 @@ specification:
 - ``sdram_stop`` rises two core cycles after a ``SOFT_RESET`` pulse of the
   sdram domain, and the sdram domain's reset rises no sooner than five core
   cycles after ``sdram_stop``.
+- A ``SOFT_RESET`` write resets every domain whose bit it sets, whatever
+  other bits it sets, so ``0xC`` to ``0xF`` reset the sdram domain as well as
+  the core.

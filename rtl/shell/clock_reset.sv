@@ -279,7 +279,10 @@ module clock_reset #(
 
   // An sdram soft reset is announced to the controller's core side at once
   // and starts in the sdram domain four core cycles later, so the core side's
-  // readies are low before the sdram side is in reset.
+  // readies are low before the sdram side is in reset. The crossing is not
+  // masked by the core reset, because a write that also sets the core bit
+  // puts the core in reset while the request is still in the delay. The
+  // register block gives no pulse while the core is in reset anyway.
   logic [3:0] sdram_soft_delay;
 
   initial sdram_soft_delay = '0;
@@ -295,7 +298,7 @@ module clock_reset #(
 
   cdc_pulse sdram_soft_pulse (
     .src_clk   (core_clk),
-    .src_rst   (core_reset),
+    .src_rst   (1'b0),
     .src_pulse (sdram_soft_delay[3]),
     .dst_clk   (sdram_clk),
     .dst_rst   (1'b0),

@@ -91,3 +91,47 @@ routed image of the full design with this row, because no netlist of the
 current design routes. The last full-size image it ran on, that of d77903a
 (run record *Floorplan by hierarchy, with reset stages and the bank chain*),
 had all 32 SDRAM data inputs captured in their I/O cells.
+
+## Sdram soft reset written with the core bit
+
+A `SOFT_RESET` write of `0xC` to `0xF` ran the core and rx resets (and tx for
+`0xF`) and raised `sdram_stop` for its 32 core cycles, but the sdram domain
+never went into reset. `clock_reset` delays the sdram request by four core
+flops so that `sdram_stop` leads it, and then crossed it through
+`sdram_soft_pulse` with the core reset as `src_rst`. The core soft reset of
+the same write raises the core reset two core cycles after the pulse, so when
+the delayed request reached the crossing its source was in reset, and
+`cdc_pulse` masked it.
+
+The crossing no longer takes the core reset. The mask was never needed there,
+because the register block's reset stage follows the core reset and its
+`soft_reset` flops are cleared asynchronously, so no request enters the delay
+while the core is in reset. We went through the other soft-reset paths: the rx
+and tx requests cross undelayed in the cycle of the write, before the core
+reset rises, the core request starts its stretch in that cycle too, and the
+register block makes all four bits in one cycle from one write. None of them is
+delayed behind a reset of its own source. A first version masked the request at
+the delay's input instead, which Verilator's lint rejected (`SYNCASYNCNET`, the
+core reset used both as a flop input and as an asynchronous set).
+
+A short Icarus run of `clock_reset` alone with the primitive models (power-on
+cut to 64 cycles, not committed) wrote the bits one after another, 20 us
+apart, and counted rising edges of each domain's stage output:
+
+| Write | sdram rises before | sdram rises now | `sdram_stop` rises | core, rx, tx rises |
+|---|---|---|---|---|
+| `0x4` | 1 | 1 | 1 | 0, 0, 0 |
+| `0x8` | 0 | 0 | 0 | 1, 1, 0 |
+| `0xC` | 0 | 1 | 1 | 1, 1, 0 |
+| `0xD` | 0 | 1 | 1 | 1, 1, 0 |
+| `0xE` | 0 | 1 | 1 | 1, 1, 1 |
+| `0xF` | 0 | 1 | 1 | 1, 1, 1 |
+| `0x4` | 1 | 1 | 1 | 0, 0, 0 |
+| `0xA` | 0 | 0 | 0 | 1, 1, 1 |
+| `0x9` | 0 | 0 | 0 | 1, 1, 0 |
+
+The sdram reset rose 5.3 to 5.8 core cycles after `sdram_stop` in every write
+that set bit 2, against at least five in the shell specification. The sdram
+controller's unit bench (which runs `clock_reset`) passed 153 checks, and the
+port-rules mode passed all 19 rules with the clean run at 115 passed, 0 failed.
+No top-level scenario writes `0xC` yet.
