@@ -263,8 +263,9 @@ run_unit_entry_code() {
     done
     python3 -m tests.model vectors secded "$dir/secded.txt" &&
         python3 -m tests.model vectors entry "$dir/entry.txt" &&
-        "${VERILATOR_SIM[@]}" --top-module entry_code_tb -Mdir "$dir/obj" rtl/mildew_pkg.sv \
-            rtl/engine/entry_code_pkg.sv rtl/engine/cache_bank.sv tests/unit/entry_code_tb.sv > "$dir/build.log" 2>&1 ||
+        "${VERILATOR_SIM[@]}" --top-module entry_code_tb -Mdir "$dir/obj" tests/tb/tb_log.sv rtl/mildew_pkg.sv \
+            rtl/engine/entry_code_pkg.sv rtl/engine/cache_bank.sv tests/unit/bank_chain_rules.sv \
+            tests/unit/entry_code_tb.sv > "$dir/build.log" 2>&1 ||
         { tail -n 30 "$dir/build.log"; return 1; }
     "$dir/obj/Ventry_code_tb" +secded="$dir/secded.txt" +entry="$dir/entry.txt"
 }
@@ -436,7 +437,8 @@ run_engine() {
     sources=$(ls rtl/engine/*.sv 2> /dev/null | grep -v '_pkg\.sv$')
     if [[ -z $sources ]] || ! "${VERILATOR_SIM[@]}" --top-module engine_tb -GCLEAR_BUCKETS=64 -Mdir "$dir/obj" \
             tests/tb/tb_log.sv rtl/mildew_pkg.sv rtl/engine/*_pkg.sv rtl/common/*.sv $sources \
-            tests/unit/result_port_rules.sv tests/unit/engine_tb.sv > "$out/engine-$variant-build.log" 2>&1; then
+            tests/unit/result_port_rules.sv tests/unit/bank_chain_rules.sv tests/unit/engine_tb.sv \
+            > "$out/engine-$variant-build.log" 2>&1; then
         fail "engine-$variant-build" "see $out/engine-$variant-build.log"
         tail -n 20 "$out/engine-$variant-build.log"
         return

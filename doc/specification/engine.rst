@@ -92,9 +92,11 @@ These rules keep the banks coherent.
 - Issue order. Packets leave the issue register one a cycle in the order
   the sequencer gives them and cannot overtake each other, so every bank
   sees every operation in issue order. A bank takes what it needs from a
-  packet in the cycle the packet is there (the key, a commit's entry into
-  its write register, a shift), so the next packet may follow in the next
-  cycle.
+  packet in the cycle the packet is there (a commit's entry, a shift), so
+  the next packet may follow in the next cycle. The read and the victim read
+  are the exceptions. A read's key stays in the chain register for the
+  seven cycles after it, and the entry register takes the RAM output in the
+  cycle after a victim read, so nothing may arrive in those cycles.
 - Every operation ends with a packet marked ``last``, and a token trails it.
   Each bank sends the token on to the next bank seven cycles (the read
   depth) after the last packet was in its chain register. Bank 0 starts
@@ -106,8 +108,8 @@ These rules keep the banks coherent.
   operations can be on their way at once, and they come back in issue
   order.
 - The sequencer waits for a read's token before it decides and issues
-  nothing meanwhile, so the key register and the raw entry hold until the
-  read's outcome is taken. It waits for a victim copy's token before it
+  nothing meanwhile, so the key in each chain register and the raw entry
+  in each entry register hold until the read's outcome is taken. It waits for a victim copy's token before it
   queues the write-back, so every victim word is in the write-back buffer
   before the stream can read it. It does not wait for a commit's or an
   install's token: the next operation follows it round the chain.
@@ -131,24 +133,24 @@ These rules keep the banks coherent.
    * - read
      - one read packet with the set, the key (fingerprint and release
        block) and whether it is a release
-     - reads its way and loads its key register; its outcome goes into the
-       token seven cycles later
+     - reads its way into its entry register and keeps the key in its chain
+       register; its outcome goes into the token seven cycles later
    * - commit
      - one commit packet with the set, the ways to write, the ways to
        clear, the check bits and the key
-     - a bank whose way is written loads its write register with the new
+     - a bank whose way is written loads its entry register with the new
        entry (zero for a way to clear) and writes its RAM a cycle later
    * - install
      - 90 fill shift packets with bucket words 89 down to 0, then an
        install packet with the set
-     - a fill shift moves the write register up by 32 bits and takes the
+     - a fill shift moves the entry register up by 32 bits and takes the
        packet's word at the bottom, and the packet leaves with the
        register's old top word; the install writes the register to the set
    * - victim copy
      - a victim read packet with the set, an empty cycle, then 90 victim
        shift packets numbered 89 down to 0
-     - the victim read loads the raw register from the RAM; a victim shift
-       moves the raw register up by 32 bits and the packet leaves with its
+     - the victim read loads the entry register from the RAM; a victim shift
+       moves the entry register up by 32 bits and the packet leaves with its
        old top word, so the packets leave bank 7 with bucket words 89 down
        to 0 for the write-back buffer
 
@@ -214,8 +216,8 @@ the first way that is not usable. The decision is new in way 3, and its
 commit writes the new entry there, over the uncorrectable one.
 
 A hop carries the whole key rather than 32-bit words of it. The hops are
-short, since they join neighbouring banks, and each bank needs its key
-register anyway. We tried sending the key ahead of a read or commit as ten
+short, since they join neighbouring banks, and each bank's compare reads
+the key from its chain register. We tried sending the key ahead of a read or commit as ten
 32-bit key packets, for hops of 80 bits, and out of context the placer then
 spread the engine to about twice the wirelength and a far lower clock (run
 record "Lookup engine with the bank chain out of context"), besides ten
@@ -230,15 +232,14 @@ A in which the packet is in the bank's chain register.
    * - Cycle
      - Registered
    * - A
-     - the packet, and its operation decoded on arrival: shift, load and
-       clear selects with one copy per RAM, read and write enables, key
-       loads with one copy per 38 bits
+     - the packet, and its operation decoded on arrival: shift, load,
+       fetch and change selects with one copy per RAM, read and write
+       enables, key holds with one copy per 38 bits
    * - A + 1
-     - RAM output, key register, the write register of a commit (the RAM
-       is written at the end of this cycle)
+     - RAM output, the entry register of a commit (the RAM is written at
+       the end of this cycle)
    * - A + 2
-     - raw entry in fabric flops next to the RAM, also the victim's shift
-       register
+     - raw entry in the entry register, fabric flops next to the RAM
    * - A + 3
      - per group of 16 Hamming positions, the XOR of the group and four
        partial XORs (115 bits), and the overall check bit
@@ -254,11 +255,18 @@ A in which the packet is in the bank's chain register.
      - match, block match, corrected, uncorrectable, valid, block; merged
        into the token at the end of the cycle
 
-The mismatch flags read the raw entry and the key register again, so each
-mismatch bit is one LUT of the raw bit, the fingerprint bit and the two
-syndrome halves. This is exact because the sequencer issues nothing after a
-read until its token is back, so the raw entry and the key hold from A + 2
-to A + 7. Every path is still a single-cycle path.
+The mismatch flags read the raw entry and the key again, so each mismatch
+bit is one LUT of the raw bit, the fingerprint bit and the two syndrome
+halves. The key of a read is not copied into a register of its own. From
+the read's packet on, eight key-hold flops (one per 38 bits of the key)
+stop the chain register's key bits, ``block``, ``fp`` and
+``release_lookup``, from taking the next packet for seven cycles, while the
+other fields and ``valid`` are taken every cycle. This is exact because the
+sequencer issues nothing after a read until its token is back, so no packet
+arrives from A + 1 to A + 7. The key holds from A to A + 7 and the raw
+entry from A + 2 to A + 7. Every path is still a single-cycle path. The engine
+testbench and the bank bench check this at every bank (``bank_chain_rules``,
+which fails a packet that arrives in the seven cycles after a read).
 
 A bank writes its RAM a cycle after a commit or install packet. A lookup of
 a set whose commit is on its way is held, and the lookup behind an install
@@ -276,15 +284,14 @@ The group XORs are there to keep the RAM outputs local. Each raw bit feeds
 one group XOR and at most four partial XORs of its own group, and the nine
 syndrome trees then start from those 115 flops instead of from 360 bits
 spread over ten RAMs. Yosys cannot map the RAM output register (``REGMODE``
-``OUTREG``) of the DP16KD from inferred RAM, so the raw entry stays in
+``OUTREG``) of the DP16KD from inferred RAM, so the entry register stays in
 fabric.
 
 Fills and victim copies
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Way ``w`` holds bucket bits 360w to 360w+359. The eight write registers in
-way order form one shift register of 2,880 bits, 90 words, and so do the
-eight raw registers. A shift moves through the banks as a wave, bank ``w``
+Way ``w`` holds bucket bits 360w to 360w+359. The eight entry registers in
+way order form one shift register of 2,880 bits, 90 words. A shift moves through the banks as a wave, bank ``w``
 a cycle after bank ``w`` - 1, and the word that passes from bank ``w`` - 1
 to bank ``w`` rides in the packet, so the result is the same as shifting the
 whole register at once. The misalignment of 360 against 32 is handled by
@@ -295,15 +302,35 @@ install reads them from the fill buffer into a 192-bit tail before the fill
 shifts, and a victim copy writes them to the write-back buffer from the
 lookup's count and tag reads while the ways' words go round the chain.
 
-The raw register follows the RAM output between shifts, so a victim copy's
-shift packets come back to back, from two cycles after its read packet.
-While it shifts, the decoders see shifted data. That is harmless, because
-no read's token is due during a victim copy.
+Each bank has one 360-bit entry register on both sides of its RAM. It
+takes the RAM output in the cycle after a read or victim read packet, a
+commit's new entry (or zero for a clear, built from the packet's
+fingerprint, block and check bits) in the cycle of the commit packet, and a
+shift in the cycle of each shift packet, and it holds otherwise. It gives
+the RAM's write data, the decoders' raw entry and the word that leaves with
+a shift packet. An install finds its way already shifted in, so the RAM
+data pins always come straight from flops.
 
-A commit loads the write register of each bank it writes with the new
-entry, or with zero for a clear, built from the packet's fingerprint, block
-and check bits. An install finds its way already shifted in. The RAM data
-pins therefore always come straight from flops.
+One register is enough because a bank's operations never overlap. The
+sequencer issues nothing after a read or a victim copy until its token is
+back, and it sends the packets of a fill or a victim copy without another
+operation between them. A commit or an install is written from the entry
+register in the cycle after its packet, and the earliest packet that can
+change the register again, a shift right behind it, changes it at the end
+of that cycle. A read or victim read right behind changes it a cycle later.
+Take an install followed at once by a commit of another set. The install's
+write and the commit's load of the entry register fall in the same cycle,
+and the RAM takes the register's value before the load.
+
+The first victim shift must come at least two cycles after its victim read,
+because the entry register takes the RAM output in the cycle between, and
+the sequencer sends the shifts back to back from there. While the register
+shifts, fills or holds a new entry, the decoders see that data, which is
+harmless, because no read's token is due then. The engine testbench and the
+bank bench check at every bank that nothing arrives in the cycle after a
+victim read and that no other packet comes inside a fill (from its first
+shift to its install) or a victim copy (from its victim read to its last
+shift).
 
 Sequencer timing
 ~~~~~~~~~~~~~~~~
@@ -686,7 +713,7 @@ Fill words go into the slot's fill buffer as they arrive, with no
 back-pressure. When the slot has both its last word and its ``fill done``,
 the sequencer installs the bucket. It reads the 96 words out of the fill
 buffer, words 90 to 95 into the tail in the centre and words 89 down to 0
-into fill shift packets, so that every bank's write register ends up
+into fill shift packets, so that every bank's entry register ends up
 holding its own way, and then sends the install packet (99 cycles). It
 writes the counts and the tag (valid, clean, the stored recency) in the
 next cycle (101 cycles in all) and then looks the waiting request up again
@@ -1163,4 +1190,4 @@ Known limitations
 - The chain carries no tenant. A bank writes an entry's tenant tag as zero
   and does not compare it, and the request's tenant reaches only the result.
   Deduplication within a tenant will add the 12-bit tag to the key of every
-  packet (352 to 364 bits) and to each bank's key register and compare.
+  packet (352 to 364 bits) and to each bank's chain register and compare.

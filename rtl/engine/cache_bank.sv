@@ -4,11 +4,12 @@
 // Every operation reaches the bank as packets from the bank before it (or
 // from the control centre, for bank 0) and leaves for the next one a cycle
 // later, so the banks see each packet in way order. A read decodes the way
-// and compares all 256 bits next to the RAM, and the bank adds its outcome to
-// the token that arrives from the bank before it just as its own outcome is
-// ready. Fills and victim copies are shift packets, one per bucket word, that
-// each move the bank's write or raw register up by 32 bits and carry its top
-// word on to the next bank.
+// and compares all 256 bits next to the RAM against the key that stays in
+// the chain register, and the bank adds its outcome to the token that
+// arrives from the bank before it just as its own outcome is ready. One
+// entry register serves the RAM on both sides: a read or victim read loads
+// it from the RAM, a commit loads the new entry, and fill and victim shift
+// packets each move it up by 32 bits and carry its top word on.
 module cache_bank
   import mildew_pkg::*;
   import entry_code_pkg::*;
@@ -44,32 +45,75 @@ module cache_bank
 
   assign arriving = chain_packet_t'(packet_in);
 
-  always_ff @(posedge clk)
-    packet <= arriving;
-
-  logic [SLICES-1:0] fill_shift;
-  logic [SLICES-1:0] victim_shift;
+  logic [SLICES-1:0] shift;
   logic [SLICES-1:0] load;
-  logic [SLICES-1:0] clear;
-  logic [KEYS-1:0]   key_load;
+  logic [SLICES-1:0] fetch;
+  logic [SLICES-1:0] change;
+  logic [KEYS-1:0]   key_hold;
   logic              read_enable;
   logic              write_enable;
-  logic [1:0]        passing;
+  logic              passing;
+  logic [2:0]        key_age;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     (* keep *)
     always_ff @(posedge clk) begin
-      fill_shift[slice]   <= arriving.valid && arriving.op == CHAIN_FILL_SHIFT;
-      victim_shift[slice] <= arriving.valid && arriving.op == CHAIN_VICTIM_SHIFT;
-      load[slice]         <= arriving.valid && arriving.op == CHAIN_COMMIT && arriving.write_ways[WAY];
-      clear[slice]        <= arriving.clear_ways[WAY];
+      shift[slice]  <= arriving.valid && (arriving.op == CHAIN_FILL_SHIFT || arriving.op == CHAIN_VICTIM_SHIFT);
+      load[slice]   <= arriving.valid && arriving.op == CHAIN_COMMIT && arriving.write_ways[WAY]
+                       && !arriving.clear_ways[WAY];
+      fetch[slice]  <= read_enable;
+      change[slice] <= arriving.valid && (arriving.op == CHAIN_FILL_SHIFT || arriving.op == CHAIN_VICTIM_SHIFT
+                                          || (arriving.op == CHAIN_COMMIT && arriving.write_ways[WAY]))
+                       || read_enable;
     end
   end
 
-  for (genvar group = 0; group < KEYS; group++) begin : g_key_load
+  // The key of a read stays in the chain register for the seven cycles
+  // after it, while its compare reads it, instead of in a copy of its own.
+  // Nothing arrives then, because the sequencer waits for the read's token,
+  // and the bank rules of the testbenches check it.
+  always_ff @(posedge clk)
+    if (arriving.valid && arriving.op == CHAIN_READ)
+      key_age <= 3'd7;
+    else if (key_age != 3'd0)
+      key_age <= key_age - 3'd1;
+
+  for (genvar group = 0; group < KEYS; group++) begin : g_key_hold
     (* keep *)
     always_ff @(posedge clk)
-      key_load[group] <= arriving.valid && arriving.op == CHAIN_READ;
+      key_hold[group] <= (arriving.valid && arriving.op == CHAIN_READ) || key_age > 3'd1;
+  end
+
+  // The rest of the packet is taken every cycle. Synthesis drops the key
+  // bits of this copy, which nothing reads.
+  chain_packet_t header;
+  logic          release_lookup;
+  logic [303:0]  key;
+  logic [303:0]  key_next;
+  logic [255:0]  fingerprint;
+  logic [47:0]   release_block;
+
+  always_ff @(posedge clk)
+    header <= arriving;
+
+  always_ff @(posedge clk)
+    if (!key_hold[0])
+      release_lookup <= arriving.release_lookup;
+
+  assign key_next = {arriving.block, arriving.fp};
+  assign {release_block, fingerprint} = key;
+
+  for (genvar group = 0; group < KEYS; group++) begin : g_key
+    always_ff @(posedge clk)
+      if (!key_hold[group])
+        key[38 * group +: 38] <= key_next[38 * group +: 38];
+  end
+
+  always_comb begin
+    packet                = header;
+    packet.release_lookup = release_lookup;
+    packet.block          = release_block;
+    packet.fp             = fingerprint;
   end
 
   // which register, if any, gives the word that leaves with a shift packet
@@ -78,79 +122,45 @@ module cache_bank
     read_enable  <= arriving.valid && (arriving.op == CHAIN_READ || arriving.op == CHAIN_VICTIM_READ);
     write_enable <= arriving.valid && (arriving.op == CHAIN_INSTALL
                                        || (arriving.op == CHAIN_COMMIT && arriving.write_ways[WAY]));
-    passing      <= {arriving.valid && arriving.op == CHAIN_VICTIM_SHIFT,
-                     arriving.valid && arriving.op == CHAIN_FILL_SHIFT};
+    passing      <= arriving.valid && (arriving.op == CHAIN_FILL_SHIFT || arriving.op == CHAIN_VICTIM_SHIFT);
   end
 
-  // Write register. A commit loads the new entry straight from the packet
-  // (or zero for a clear), a fill shift moves it up by one word, and an
-  // install writes whatever 90 fill shifts have left in it.
-  logic [ENTRY_BITS-1:0] write_entry;
+  // Entry register, on both sides of the RAM. A read or victim read loads
+  // it from the RAM output a cycle after the packet, a commit loads the new
+  // entry from the packet (zero for a clear), a shift moves it up by one
+  // word, and an install writes whatever 90 fill shifts have left in it.
+  // The sequencer keeps these apart: a fill or victim copy is never broken
+  // by another packet, and a read is followed by nothing until its token.
+  logic [ENTRY_BITS-1:0] entry;
   logic [ENTRY_BITS-1:0] commit_entry;
-  logic [ENTRY_BITS-1:0] fill_next;
+  logic [ENTRY_BITS-1:0] shift_next;
   logic                  write_q;
   logic [SET_BITS-1:0]   write_set;
 
   assign commit_entry = {packet.check, 45'd0, 1'b1, packet.block, packet.fp};
-  assign fill_next    = {write_entry[ENTRY_BITS-33:0], packet.fp[31:0]};
+  assign shift_next   = {entry[ENTRY_BITS-33:0], packet.fp[31:0]};
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRY_BITS; i++)
-      if (fill_shift[i / 36])
-        write_entry[i] <= fill_next[i];
-      else if (load[i / 36])
-        write_entry[i] <= commit_entry[i] && !clear[i / 36];
+      if (change[i / 36])
+        entry[i] <= shift[i / 36] && shift_next[i] || load[i / 36] && commit_entry[i]
+                    || fetch[i / 36] && ram_data[i];
     write_q   <= write_enable;
     write_set <= packet.set;
-  end
-
-  // RAM, with a fabric register after it that doubles as the victim's shift
-  // register. Between shifts it follows the RAM output, so the shift packets
-  // of a victim copy must come back to back, from two cycles after its read.
-  logic [ENTRY_BITS-1:0] rd_entry;
-  logic [ENTRY_BITS-1:0] victim_next;
-
-  assign victim_next = {rd_entry[ENTRY_BITS-33:0], packet.fp[31:0]};
-
-  always_ff @(posedge clk) begin
     if (write_q)
-      ram[write_set] <= write_entry;
+      ram[write_set] <= entry;
     if (read_enable)
       ram_data <= ram[packet.set];
-    for (int i = 0; i < ENTRY_BITS; i++)
-      rd_entry[i] <= victim_shift[i / 36] ? victim_next[i] : ram_data[i];
   end
 
   // the packet goes on with this way's top word in place of the one it brought
   always_comb begin
     leaving = packet;
-    if (passing[0])
-      leaving.fp[31:0] = write_entry[ENTRY_BITS-1:ENTRY_BITS-32];
-    else if (passing[1])
-      leaving.fp[31:0] = rd_entry[ENTRY_BITS-1:ENTRY_BITS-32];
+    if (passing)
+      leaving.fp[31:0] = entry[ENTRY_BITS-1:ENTRY_BITS-32];
   end
 
   assign packet_out = PACKET_BITS'(leaving);
-
-  // Key of a read, held from the read until its outcome is in the token
-  logic [303:0] key_q;
-  logic [303:0] key_next;
-  logic [255:0] fingerprint_q;
-  logic [47:0]  release_block_q;
-  logic         release_q;
-
-  assign key_next = {packet.block, packet.fp};
-  assign {release_block_q, fingerprint_q} = key_q;
-
-  for (genvar group = 0; group < KEYS; group++) begin : g_key
-    always_ff @(posedge clk)
-      if (key_load[group])
-        key_q[38 * group +: 38] <= key_next[38 * group +: 38];
-  end
-
-  always_ff @(posedge clk)
-    if (key_load[0])
-      release_q <= packet.release_lookup;
 
   // First decode stage, next to the RAM outputs. Each raw bit goes into the
   // XOR of its group of sixteen Hamming positions and into at most four
@@ -173,10 +183,10 @@ module cache_bank
     group_low_next = '0;
     for (int raw_bit = 0; raw_bit < ENTRY_BITS - 1; raw_bit++) begin
       position = position_of(raw_bit);
-      group_all_next[position / 16] = group_all_next[position / 16] ^ rd_entry[raw_bit];
+      group_all_next[position / 16] = group_all_next[position / 16] ^ entry[raw_bit];
       for (int j = 0; j < 4; j++)
         if (position % 16 / (1 << j) % 2 == 1)
-          group_low_next[4 * (position / 16) + j] = group_low_next[4 * (position / 16) + j] ^ rd_entry[raw_bit];
+          group_low_next[4 * (position / 16) + j] = group_low_next[4 * (position / 16) + j] ^ entry[raw_bit];
     end
   end
 
@@ -187,7 +197,7 @@ module cache_bank
   always_ff @(posedge clk) begin
     group_all     <= group_all_next;
     group_low     <= group_low_next;
-    overall_check <= rd_entry[ENTRY_BITS-1];
+    overall_check <= entry[ENTRY_BITS-1];
   end
 
   // syndrome from the group XORs, registered before it is decoded
@@ -233,7 +243,7 @@ module cache_bank
       status <= 2'b10;
   end
 
-  // The compare and the correction read the raw entry and the fingerprint
+  // The compare and the correction read the entry register and the key
   // again instead of a delayed copy of their difference. Both hold from the
   // read until the result is taken, because the sequencer waits for the
   // whole pipeline before it reads, commits or shifts again, so each
@@ -243,10 +253,10 @@ module cache_bank
 
   always_comb begin
     for (int i = 0; i < 256; i++)
-      mismatch[i] = rd_entry[i] ^ fingerprint_q[i]
+      mismatch[i] = entry[i] ^ fingerprint[i]
                     ^ (low_hot[POSITION[9 * i +: 4]] && high_hot[POSITION[9 * i + 4 +: 5]]);
     for (int i = 0; i < 49; i++)
-      upper_next[i] = rd_entry[ENTRY_BLOCK_LO + i]
+      upper_next[i] = entry[ENTRY_BLOCK_LO + i]
                       ^ (low_hot[POSITION[9 * (ENTRY_BLOCK_LO + i) +: 4]]
                          && high_hot[POSITION[9 * (ENTRY_BLOCK_LO + i) + 4 +: 5]]);
   end
@@ -270,7 +280,7 @@ module cache_bank
   logic [47:0] block;
 
   always_ff @(posedge clk) begin
-    block_match   <= upper_fixed[47:0] == release_block_q;
+    block_match   <= upper_fixed[47:0] == release_block;
     match         <= ~|mismatch_group;
     corrected     <= status_q[0];
     uncorrectable <= status_q[1];
@@ -289,7 +299,7 @@ module cache_bank
   chain_token_t     next_token;
 
   assign passing_token = chain_token_t'(token_in);
-  assign hit = valid && !uncorrectable && match && (!release_q || block_match);
+  assign hit = valid && !uncorrectable && match && (!release_lookup || block_match);
 
   always_ff @(posedge clk) begin
     due       <= {due[DEPTH-2:0], packet.valid && packet.last};

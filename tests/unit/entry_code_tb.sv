@@ -1,5 +1,5 @@
-// Entry code against the model: check bits, SECDED decoding in a cache bank, count parity and
-// recency order
+// Entry code against the model: check bits, SECDED decoding in a cache bank, count parity,
+// recency order and the bank's packet rules
 `timescale 1ns / 1ps
 module entry_code_tb;
 
@@ -82,6 +82,7 @@ module entry_code_tb;
       packet = '0;
       packet.valid = 1'b1;
       packet.op = CHAIN_VICTIM_SHIFT;
+      packet.last = index == 0;
       @(posedge clk);
       #0.1;
       words[32 * index +: 32] = leaving.fp[31:0];
@@ -92,6 +93,23 @@ module entry_code_tb;
     repeat (10) @(negedge clk);
   endtask
 
+  // Sends a packet of one operation and, after the given gap, one of
+  // another, and expects exactly one error from the bank's packet rules. The
+  // rules are left in their idle state afterwards.
+  task automatic rule_trips(input logic [2:0] first, input logic [2:0] second, input int gap,
+                            input string text);
+    int errors_before;
+    errors_before = tb_log::errors;
+    send(first, 0, 1'b0, '0);
+    repeat (gap - 1) @(negedge clk);
+    send(second, 0, 1'b0, '0);
+    check(tb_log::errors == errors_before + 1, $sformatf("packet rules gave %0d errors for %s, want 1",
+                                                   tb_log::errors - errors_before, text));
+    repeat (10) @(negedge clk);
+    bank.chain_rules.filling = 1'b0;
+    bank.chain_rules.copying = 1'b0;
+  endtask
+
   initial begin
     string path, kind;
     int file, status, set;
@@ -99,6 +117,9 @@ module entry_code_tb;
     logic [ENTRY_BITS-1:0] word, victim;
     logic [3:0] flags;
     logic [47:0] decoded_block;
+
+    // the bank's packet rules start once the chain would have been flushed
+    repeat (40) @(negedge clk);
 
     // check bits and decoding
     if (!$value$plusargs("secded=%s", path)) path = "secded.txt";
@@ -156,6 +177,14 @@ module entry_code_tb;
       end
       $fclose(file);
     end
+
+    // The packet rules must have held so far, and each must catch a packet
+    // sent where it does not belong.
+    check(tb_log::errors == 0, $sformatf("%0d packet rule errors in the decode runs", tb_log::errors));
+    rule_trips(CHAIN_READ, CHAIN_COMMIT, 3, "a commit three cycles after a read");
+    rule_trips(CHAIN_VICTIM_READ, CHAIN_VICTIM_SHIFT, 1, "a victim shift in the cycle after its victim read");
+    rule_trips(CHAIN_FILL_SHIFT, CHAIN_VICTIM_READ, 2, "a victim read between fill shifts and their install");
+    rule_trips(CHAIN_VICTIM_READ, CHAIN_FILL_SHIFT, 4, "a fill shift inside a victim copy");
 
     if (passed + failed == 0) failed++;
     $display("entry_code: %0d passed, %0d failed", passed, failed);

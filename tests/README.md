@@ -29,9 +29,9 @@ A listed miss in `known_issues.md` still runs and is printed, but does not fail 
 | `tb/mildew_tb.sv` | `mildew_top` | the controller on the receive pairs, SPI, index images in the SDRAM models | `python3 -m tests.model check` |
 | `tb/mildew_tb.sv` with `tb/receive_path/` | receive link, hash region and the framer's status path | as above | `python3 -m tests.model requests` |
 | `tb/mildew_tb.sv` with `TB_GATE` | variant A's netlist from `make synth` with 256-byte chunks and `CLEAR_BUCKETS` of 64, written out by Yosys | as above | `python3 -m tests.model check` |
-| `unit/engine_tb.sv` | `lookup_engine` | the request stream of the scenario, and a behavioural SDRAM controller on the core-side port | `python3 -m tests.model check`, and `unit/result_port_rules.sv` bound into the engine: a result word not taken is offered again unchanged in the next cycle |
+| `unit/engine_tb.sv` | `lookup_engine` | the request stream of the scenario, and a behavioural SDRAM controller on the core-side port | `python3 -m tests.model check`, `unit/result_port_rules.sv` bound into the engine: a result word not taken is offered again unchanged in the next cycle, and `unit/bank_chain_rules.sv` bound into every bank: no packet arrives in the seven cycles after a read or the cycle after a victim read, and no other packet arrives inside a fill or a victim copy |
 | `unit/hash_region_tb.sv` | `hash_region` of either variant | staging RAM models with random digest back-pressure | digests from the model |
-| `unit/entry_code_tb.sv` | `entry_code_pkg`, `cache_bank` | entries with single and double errors, counts, orders | model vectors |
+| `unit/entry_code_tb.sv` | `entry_code_pkg`, `cache_bank` | entries with single and double errors, counts, orders, and one packet that breaks each of the bank's packet rules | model vectors, and `unit/bank_chain_rules.sv`, which must report each broken rule once |
 | `unit/spi_regs_tb.sv` | `spi_regs` | SPI transfers at 10 MHz | the register map |
 | `unit/crc_tb.sv` | `crc_pkg` | messages fed in uneven steps | model vectors |
 | `unit/cdc_fifo_tb.sv` | `cdc_fifo` with `DEPTH_LOG2` 4 and 7, in Icarus | a counting stream with random valid and ready, clock ratios from 1:6 to 6:1, resets of either side or both at random times for 1 to 8 cycles | order, no entry twice, no entry lost except across a reset, nothing from before a reset read after it, `wr_ready` and `rd_valid` low in either side's reset, held entries kept, `wr_level` within the depth, a lone entry into the empty FIFO seen on the specification's read edge |
