@@ -40,9 +40,11 @@ BLOCKS = {
 
 # Instances that take a region apart from their top-level block. The receive clock's reset synchronizers
 # sit with the receiver, because their outputs load most of its flip-flops and the upper shell is a
-# receive-clock period away.
+# receive-clock period away. The register block's rx counters sit there too, because the receiver's flops
+# raise their events on every rx cycle.
 INSTANCE_REGIONS = {
     "receiver.logic_behind_pins.requests.": "collector",
+    "registers.rx_counters.": "lower_shell",
     "clock_reset.rx_reset_sync.": "lower_shell",
     "clock_reset.rx_core_reset_sync.": "lower_shell",
     "clock_reset.rx_soft_stretch.": "lower_shell",

@@ -22,11 +22,12 @@ hierarchy -check -top $top
 # mapping, so no logic moves across their edges and every cell is named after its instance. A unit run
 # (KEEP_BLOCKS=0) keeps only the collector and the reset stages, as inside the full design. The reset
 # synchronizers are kept too, because flattened into clock_reset the output flop of one took clock_reset's
-# net name and fell outside the region that the floorplan gives its instance.
+# net name and fell outside the region that the floorplan gives its instance. So are the register block's
+# rx counters, which the floorplan places with the receiver, away from the rest of their block.
 if {![info exists ::env(KEEP_BLOCKS)] || $::env(KEEP_BLOCKS) ne "0"} {
     setattr -mod -set keep_hierarchy 1 $top/t:* %M
 }
-setattr -mod -set keep_hierarchy 1 {collector$*} {reset_stage$*} {reset_sync$*}
+setattr -mod -set keep_hierarchy 1 {collector$*} {reset_stage$*} {reset_sync$*} {rx_event_counters$*}
 
 # map to the ECP5
 synth_ecp5 -nowidelut -top $top

@@ -249,7 +249,8 @@ run_unit_spi_regs() {
     mkdir -p "$dir"
     [[ -f rtl/shell/spi_regs.sv ]] || { echo "rtl/shell/spi_regs.sv is not there yet"; return 1; }
     "${VERILATOR_SIM[@]}" --top-module spi_regs_tb -Mdir "$dir/obj" \
-        rtl/mildew_pkg.sv rtl/common/*.sv rtl/shell/spi_regs.sv tests/unit/spi_regs_tb.sv > "$dir/build.log" 2>&1 ||
+        rtl/mildew_pkg.sv rtl/common/*.sv rtl/shell/rx_event_counters.sv rtl/shell/spi_regs.sv \
+        tests/unit/spi_regs_tb.sv > "$dir/build.log" 2>&1 ||
         { tail -n 30 "$dir/build.log"; return 1; }
     "$dir/obj/Vspi_regs_tb"
 }

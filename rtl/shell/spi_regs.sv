@@ -1,9 +1,9 @@
 // SPI slave and register file. The SPI pins are oversampled in the core clock,
 // and every rising edge of SCK shifts one bit in from MOSI and, during a read,
 // one bit out to MISO. A transfer is a command byte and 32 data bits. Events
-// from the rx domain are counted there in small Gray counters, and we add the
-// difference seen in the core to the register, so no event is lost however
-// close together they come.
+// from the rx domain are counted there by rx_event_counters, and we add the
+// difference between its snapshots to the register, so no event is lost
+// however close together they come.
 module spi_regs #(
   parameter logic [31:0] ID = 32'h4D44_0A01
 ) (
@@ -41,7 +41,7 @@ module spi_regs #(
   logic [2:0]          pll_lock_seen;
   logic [7:0]          link_epoch_seen;
   logic [31:0]         next_seq_seen;
-  logic [COUNTERS-1:0] core_event_seen, rx_event_seen;
+  logic [COUNTERS-1:0] core_event_seen;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -62,11 +62,6 @@ module spi_regs #(
       core_event_seen      <= core_event;
     end
   end
-
-  initial rx_event_seen = '0;
-
-  always_ff @(posedge rx_clk)
-    rx_event_seen <= rx_event;
 
   // pin sampling
   logic sck, cs_n, mosi, sck_last;
@@ -171,19 +166,26 @@ module spi_regs #(
   // The core keeps asking for a snapshot of all of them by a four-phase
   // handshake and adds the difference to the last snapshot, so rx events may
   // come on every rx cycle. A round trip takes about 12 rx cycles, far below
-  // the 256 that would wrap. The rx counters and the handshake flops are not
-  // reset, because a reset on one side would look like events to the other.
+  // the 256 that would wrap. The handshake flops are not reset, because a
+  // reset on one side would look like events to the other.
   localparam int RX_COUNT_BITS = 8;
 
-  logic [COUNTERS-1:0][RX_COUNT_BITS-1:0] rx_count, rx_snapshot, snapshot_seen;
+  logic [COUNTERS-1:0][RX_COUNT_BITS-1:0] rx_snapshot, snapshot_seen;
   logic [COUNTERS-1:0][31:0]              counter;
-  logic snapshot_request, snapshot_request_rx, snapshot_ack, snapshot_ack_core;
+  logic snapshot_request, snapshot_ack, snapshot_ack_core;
   logic snapshot_ack_last, snapshot_primed, snapshot_take;
 
-  cdc_sync #(.WIDTH(1)) snapshot_request_sync (
-    .clk (rx_clk),
-    .d   (snapshot_request),
-    .q   (snapshot_request_rx)
+  // Every rx_clk flop of the block is in here, kept as a module and placed
+  // beside the receiver, so that no rx path crosses the device.
+  rx_event_counters #(
+    .COUNTERS   (COUNTERS),
+    .COUNT_BITS (RX_COUNT_BITS)
+  ) rx_counters (
+    .rx_clk           (rx_clk),
+    .rx_event         (rx_event),
+    .snapshot_request (snapshot_request),
+    .snapshot_ack     (snapshot_ack),
+    .rx_snapshot      (rx_snapshot)
   );
 
   cdc_sync #(.WIDTH(1)) snapshot_ack_sync (
@@ -193,20 +195,8 @@ module spi_regs #(
   );
 
   initial begin
-    rx_count          = '0;
-    rx_snapshot       = '0;
-    snapshot_ack      = 1'b0;
     snapshot_request  = 1'b0;
     snapshot_ack_last = 1'b0;
-  end
-
-  always_ff @(posedge rx_clk) begin
-    for (int i = 0; i < COUNTERS; i++)
-      if (rx_event_seen[i])
-        rx_count[i] <= rx_count[i] + 1'b1;
-    if (snapshot_request_rx && !snapshot_ack)
-      rx_snapshot <= rx_count;
-    snapshot_ack <= snapshot_request_rx;
   end
 
   always_ff @(posedge clk) begin
