@@ -48,6 +48,9 @@ SDRAM controller in its own specification (*SDRAM controller*).
    * - ``rtl/shell/spi_regs.sv``
      - ``spi_regs``
      - SPI slave, registers and event counters
+   * - ``rtl/shell/rx_event_counters.sv``
+     - ``rx_event_counters``
+     - the event counters' rx half, inside ``spi_regs``
 
 
 Clocks
@@ -726,6 +729,48 @@ far below the 256 that would wrap. The rx counters and the handshake flops
 are not reset, because a reset on one side would look like events to the
 other. After a core reset, the first snapshot only sets the base.
 
+Every ``rx_clk`` flop of the register block is in its instance
+``rx_counters`` of ``rx_event_counters``: the input register
+``rx_event_seen``, the 21 counters, their snapshot, the request's
+synchronizer and the acknowledge, 360 flops in all. Synthesis keeps it as a
+module, and the floorplan places it in the lower shell with the receiver,
+whose flops raise the events. With the rest of the block in the upper
+shell, they were placed in columns 105 to 122 and rows 2 to 20, while the
+receiver's rx flops lie in columns 2 to 38 and rows 47 to 87 (run record
+*Fifth full-size place and route of variant A*), so single-cycle rx paths
+crossed the device. Now only the crossings to the core half run that
+distance.
+
+.. list-table:: ``rx_event_counters`` ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Meaning
+   * - ``rx_clk``
+     - in
+     - rx
+     - receive clock
+   * - ``rx_event[20:0]``
+     - in
+     - rx
+     - event pulses, registered into ``rx_event_seen``
+   * - ``snapshot_request``
+     - in
+     - core
+     - request level, synchronized by ``snapshot_request_sync``
+   * - ``snapshot_ack``
+     - out
+     - rx
+     - acknowledge level, a flop
+   * - ``rx_snapshot[20:0][7:0]``
+     - out
+     - rx
+     - the counters as taken on the request's rising edge, flops
+
+Parameters: ``COUNTERS`` (21) and ``COUNT_BITS`` (8).
+
 
 Crossings of the shell units
 ----------------------------
@@ -783,7 +828,7 @@ Crossings of the shell units
    * - core
      - rx
      - snapshot request
-     - ``spi_regs.snapshot_request_sync``
+     - ``spi_regs.rx_counters.snapshot_request_sync``
      - none (level)
    * - rx
      - core
@@ -794,7 +839,7 @@ Crossings of the shell units
      - core
      - snapshot of the rx event counters, read on the acknowledge's rising
        edge
-     - ``spi_regs.rx_snapshot``
+     - ``spi_regs.rx_counters.rx_snapshot`` into ``spi_regs.snapshot_core``
      - 11.111 ns
    * - PLLs
      - core
@@ -832,11 +877,25 @@ Crossings of the shell units
      - ``wr_handshake``, ``rd_handshake``
      - none (levels)
 
-The rx snapshot is read on the rising edge of a synchronized level. It is
-held from before the level rises until after the echo has come back, and the
-core takes it at least two of its cycles after the level changed at the
-source. One core period is the bound we ask of the route, which keeps a cycle
-in hand. The frame buffer words are written at least a core cycle before
+The rx snapshot is read on the rising edge of a synchronized level. The
+snapshot and the acknowledge leave their rx flops on the same rx edge. The
+first flop of ``snapshot_ack_sync`` cannot take the acknowledge before it
+leaves, so the earliest core edge that takes it (E) comes after the launch.
+The second flop rises at E + 11.111 ns, and ``snapshot_core`` takes the
+snapshot at E + 22.222 ns. The snapshot therefore has two core periods from
+its launch, less setup time and the skew between the two core flops,
+however short the acknowledge's route is. One core period is the bound we
+ask of the snapshot's route, which keeps a cycle in hand. The crossing check
+sums it as 0.5 ns of clock to output and the routed delays. With the counters
+in the lower shell and ``snapshot_core`` in the upper shell, the acknowledge
+runs the same distance as the snapshot, which adds to the margin, but we
+count none of it because no bound covers the acknowledge. After placement
+the snapshot's longest arc is estimated at 9.62 ns with the clock to
+output, which meets the bound, but no routed image has checked it yet (run
+record *Register block's rx counters beside the receiver*). The snapshot then
+stays as it is until the request has fallen and risen again on the rx side,
+which takes three more synchronizer crossings, so it cannot change while the
+core takes it. The frame buffer words are written at least a core cycle before
 ``filled`` toggles and read two or more tx cycles after, so the shorter
 period (tx) is their bound.
 
@@ -893,7 +952,7 @@ port of the framer is in the engine's specification.
      - none
    * - ``registers.rx_event``
      - in
-     - ``rx_event_seen``, on ``rx_clk``
+     - ``rx_counters.rx_event_seen``, on ``rx_clk``
      - none
    * - ``registers.rx_aligned``, ``rx_hold_off``
      - in
