@@ -29,6 +29,9 @@ Every run is variant A (`PAYLOAD_BYTES` 4096), the nextpnr command of
 the commit named, with nextpnr 0.11.1 and Yosys 0.69. Synthesis of 5785313
 took 200 s. The netlist of run c2 is that of run c1, because 88a2e04
 changes only the floorplan and the content stamp of synthesis was the same.
+Commits 5785313 and 88a2e04 were then rebased onto f83fcd9, which changes
+the sdram soft-reset crossing in `clock_reset`, and became 25d34c4 and
+1be6fe0. Run d1 repeats c2 on 4251c87, which adds only documents to them.
 
 | Run | Netlist | Floorplan | Seed | Placement time |
 |---|---|---|---|---|
@@ -36,6 +39,7 @@ changes only the floorplan and the content stamp of synthesis was the same.
 | c1 | 5785313 (counters in their own module) | 5785313 | 1 | 8 min 17 s |
 | c2 | 5785313 | 88a2e04 (gate and pulse in the lower shell) | 1 | 11 min 44 s |
 | c2, seed 2 | 5785313 | 88a2e04 | 2 | about 13 min, beside the tests |
+| d1 | 4251c87 | 4251c87 | 1 | 8 min 15 s |
 
 ```
 b1  Info: Max frequency for clock               '$glbnet$rx_sclk': 72.04 MHz (FAIL at 150.01 MHz)
@@ -44,13 +48,13 @@ c2  Info: Max frequency for clock               '$glbnet$rx_sclk': 197.39 MHz (P
 c2  Info: Max frequency for clock              '$glbnet$core_clk': 98.74 MHz (PASS at 90.00 MHz)
 ```
 
-| Estimate after placement (MHz) | Target | b1 | c1 | c2 | c2, seed 2 |
-|---|---|---|---|---|---|
-| rx_sclk | 150 | 72.04 | 70.46 | 197.39 | 203.92 |
-| core_clk | 90 | 96.38 | 96.38 | 98.74 | 106.56 |
-| sdram_ctrl_clk | 125 | 201.65 | 209.78 | 202.59 | 201.45 |
-| tx_sclk | 150 | 230.47 | 234.14 | 218.58 | 234.14 |
-| HPWL after legalisation | | 512,185 | 535,752 | 535,727 | 534,159 |
+| Estimate after placement (MHz) | Target | b1 | c1 | c2 | c2, seed 2 | d1 |
+|---|---|---|---|---|---|---|
+| rx_sclk | 150 | 72.04 | 70.46 | 197.39 | 203.92 | 203.96 |
+| core_clk | 90 | 96.38 | 96.38 | 98.74 | 106.56 | 104.49 |
+| sdram_ctrl_clk | 125 | 201.65 | 209.78 | 202.59 | 201.45 | 177.46 |
+| tx_sclk | 150 | 230.47 | 234.14 | 218.58 | 234.14 | 221.29 |
+| HPWL after legalisation | | 512,185 | 535,752 | 535,727 | 534,159 | 535,100 |
 
 Run b1 repeats the 72.04 MHz of the fifth record's placement of c2193da
 exactly. In the floorplan's fill report the upper shell goes from 3,087
@@ -79,9 +83,9 @@ the soft-reset pulse from (107, 21) to the stretch at (36, 47). So the
 counters alone did not set the 72 MHz, which the fifth record could not
 tell without a path. In c2 every rx-clock cell but the receive pins' input
 registers (column 0) lies in the lower shell or the collector's band, and
-the longest traced paths are the receiver's own: the aligner's skew and
-run logic and the deframer's header checks, three to eight logic levels
-inside rows 47 to 87.
+the longest traced paths are the receiver's own: the aligner's skew and run
+logic and the deframer's header checks, three to eight logic levels inside
+rows 47 to 87. Run d1 gives the same picture.
 
 ## Crossings and boundaries
 
@@ -93,12 +97,12 @@ so the bound was not checked by `make crossings`. The placement-time arc
 estimate of nextpnr's ECP5 code (`predictDelay`, 76 ps for speed grade 8
 times 3 plus the tile distance, with the first five tiles of each axis
 counted twice), as read in its source and not confirmed against the
-installed binary, gives the
-168 snapshot arcs of c2 8.06 to 9.12 ns, so 9.62 ns with the check's 0.5 ns
-of clock to output, against 11.111 ns. The longest runs from (32, 48) to
-(106, 15). Seed 2 gives the same longest arc, 9.12 ns. A routed net can take longer than that estimate, so the margin
-of 1.5 ns is not a routed figure. The acknowledge's arc is estimated at
-7.98 ns and the request's at 7.83 ns, which need no bound.
+installed binary, gives the 168 snapshot arcs of c2 8.06 to 9.12 ns, so
+9.62 ns with the check's 0.5 ns of clock to output, against 11.111 ns. The
+longest runs from (32, 48) to (106, 15). Seed 2 of c2 and run d1 give the
+same longest arc, 9.12 ns. A routed net can take longer than that estimate,
+so the margin of 1.5 ns is not a routed figure. The acknowledge's arc is
+estimated at 7.98 ns and the request's at 7.83 ns, which need no bound.
 
 `scripts/check_crossings.py` on Yosys's netlist of 5785313 lists 543
 crossing endpoints, the same count as for f32f426, with the same three
@@ -115,14 +119,25 @@ check_boundaries: res_valid (1 of 1 bits) from engine to result_framer: 2 LUT le
 check_boundaries: 87 boundary nets (1861 bits) between 8 blocks of mildew_top, 1 violations
 ```
 
-That is the known res_valid violation and no other.
+That is the known res_valid violation and no other. On 4251c87, whose
+check reads the known issues by net, `make check-boundaries` passes for A
+and B with `1 of 1 violations allowed by tests/known_issues.md, 0
+allowances without a violation`, and the crossing list of A's netlist is
+the same (543 endpoints, the same three errors).
 
 ## Tests
 
 `tests/run.sh unit` on 5785313 passed 14 of 14, with the unit run of the
 register block (`unit-spi-regs`) now building `rx_event_counters` as well.
 `JOBS=3 tests/run.sh ci` on 88a2e04 ended with `115 passed, 0 failed` in
-22 min 27 s, beside the seed 2 placement.
+22 min 27 s, beside the seed 2 placement. On 4251c87 in the same build
+folder it ended with `113 passed, 2 failed`: `primitives-ram` and
+`unit-cdc-fifo-7-dp16kd` found Verilator's object folders of the earlier
+run up to date, so Verilator elaborated nothing and printed no duplicate
+declaration of DP16KD, which both steps look for. With those two folders
+removed, `tests/run.sh primitives` gave 3 passed, 0 failed and
+`tests/run.sh unit` 14 passed, 0 failed. The two steps fail whenever they
+are rerun over their own earlier output, whatever the design.
 
 ## What was not run
 
