@@ -13,14 +13,14 @@ reset request (`clock_reset.rx_request_LUT4_Z`).
 
 We moved every rx-clock flop of the register block into `rx_event_counters`
 (instance `registers.rx_counters`), which synthesis keeps as a module and
-the floorplan places in the lower shell (commit 5785313). The placement of
+the floorplan places in the lower shell (commit 83d0d6d). The placement of
 that netlist still estimated 70.46 MHz, because the OR gate of the rx reset
 request sat in the upper shell between the link-loss and soft-reset
 stretches and the rx reset synchronizer, all three in the lower shell. That
 is a round trip across the device in one rx cycle, into the synchronizer's
 asynchronous set, which nextpnr times like a data input. The floorplan now
 gives the gate and the rx side of the soft-reset pulse the lower shell as
-well (commit 88a2e04), and the estimate rose to 197.39 MHz.
+well (commit ffc673b), and the estimate rose to 197.39 MHz.
 
 ## Runs
 
@@ -29,9 +29,11 @@ Every run is variant A (`PAYLOAD_BYTES` 4096), the nextpnr command of
 the commit named, with nextpnr 0.11.1 and Yosys 0.69. Synthesis of 5785313
 took 200 s. The netlist of run c2 is that of run c1, because 88a2e04
 changes only the floorplan and the content stamp of synthesis was the same.
-Commits 5785313 and 88a2e04 were then rebased onto f83fcd9, which changes
-the sdram soft-reset crossing in `clock_reset`, and became 25d34c4 and
-1be6fe0. Run d1 repeats c2 on 4251c87, which adds only documents to them.
+Before landing, 5785313 and 88a2e04 were rebased onto f83fcd9, which
+changes the sdram soft-reset crossing in `clock_reset`, and then onto
+dee1f36, which changes the engine's cache bank. In the history they are
+83d0d6d and ffc673b. Run d1 ran on 4251c87, the first rebase with the
+documents, so its design is that of ffc673b without dee1f36.
 
 | Run | Netlist | Floorplan | Seed | Placement time |
 |---|---|---|---|---|
