@@ -890,8 +890,8 @@ sums it as 0.5 ns of clock to output and the routed delays. With the counters
 in the lower shell and ``snapshot_core`` in the upper shell, the acknowledge
 runs the same distance as the snapshot, which adds to the margin, but we
 count none of it because no bound covers the acknowledge. After placement
-the snapshot's longest arc is estimated at 9.62 ns with the clock to
-output, which meets the bound, but no routed image has checked it yet (run
+the snapshot's longest arc is estimated at 9.62 to 9.85 ns with the clock
+to output, which meets the bound, but no routed image has checked it yet (run
 record *Register block's rx counters beside the receiver*). The snapshot then
 stays as it is until the request has fallen and risen again on the rx side,
 which takes three more synchronizer crossings, so it cannot change while the

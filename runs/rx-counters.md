@@ -33,7 +33,8 @@ Before landing, 5785313 and 88a2e04 were rebased onto f83fcd9, which
 changes the sdram soft-reset crossing in `clock_reset`, and then onto
 dee1f36, which changes the engine's cache bank. In the history they are
 83d0d6d and ffc673b. Run d1 ran on 4251c87, the first rebase with the
-documents, so its design is that of ffc673b without dee1f36.
+documents, so its design is that of ffc673b without dee1f36. Run e1 ran on
+ffc673b itself, after landing (synthesis 255 s).
 
 | Run | Netlist | Floorplan | Seed | Placement time |
 |---|---|---|---|---|
@@ -42,6 +43,7 @@ documents, so its design is that of ffc673b without dee1f36.
 | c2 | 5785313 | 88a2e04 (gate and pulse in the lower shell) | 1 | 11 min 44 s |
 | c2, seed 2 | 5785313 | 88a2e04 | 2 | about 13 min, beside the tests |
 | d1 | 4251c87 | 4251c87 | 1 | 8 min 15 s |
+| e1 | ffc673b | ffc673b | 1 | 10 min 9 s |
 
 ```
 b1  Info: Max frequency for clock               '$glbnet$rx_sclk': 72.04 MHz (FAIL at 150.01 MHz)
@@ -50,13 +52,13 @@ c2  Info: Max frequency for clock               '$glbnet$rx_sclk': 197.39 MHz (P
 c2  Info: Max frequency for clock              '$glbnet$core_clk': 98.74 MHz (PASS at 90.00 MHz)
 ```
 
-| Estimate after placement (MHz) | Target | b1 | c1 | c2 | c2, seed 2 | d1 |
-|---|---|---|---|---|---|---|
-| rx_sclk | 150 | 72.04 | 70.46 | 197.39 | 203.92 | 203.96 |
-| core_clk | 90 | 96.38 | 96.38 | 98.74 | 106.56 | 104.49 |
-| sdram_ctrl_clk | 125 | 201.65 | 209.78 | 202.59 | 201.45 | 177.46 |
-| tx_sclk | 150 | 230.47 | 234.14 | 218.58 | 234.14 | 221.29 |
-| HPWL after legalisation | | 512,185 | 535,752 | 535,727 | 534,159 | 535,100 |
+| Estimate after placement (MHz) | Target | b1 | c1 | c2 | c2, seed 2 | d1 | e1 |
+|---|---|---|---|---|---|---|---|
+| rx_sclk | 150 | 72.04 | 70.46 | 197.39 | 203.92 | 203.96 | 196.00 |
+| core_clk | 90 | 96.38 | 96.38 | 98.74 | 106.56 | 104.49 | 98.74 |
+| sdram_ctrl_clk | 125 | 201.65 | 209.78 | 202.59 | 201.45 | 177.46 | 183.52 |
+| tx_sclk | 150 | 230.47 | 234.14 | 218.58 | 234.14 | 221.29 | 226.91 |
+| HPWL after legalisation | | 512,185 | 535,752 | 535,727 | 534,159 | 535,100 | 503,273 |
 
 Run b1 repeats the 72.04 MHz of the fifth record's placement of c2193da
 exactly. In the floorplan's fill report the upper shell goes from 3,087
@@ -87,7 +89,7 @@ tell without a path. In c2 every rx-clock cell but the receive pins' input
 registers (column 0) lies in the lower shell or the collector's band, and
 the longest traced paths are the receiver's own: the aligner's skew and run
 logic and the deframer's header checks, three to eight logic levels inside
-rows 47 to 87. Run d1 gives the same picture.
+rows 47 to 87. Runs d1 and e1 give the same picture.
 
 ## Crossings and boundaries
 
@@ -102,8 +104,9 @@ counted twice), as read in its source and not confirmed against the
 installed binary, gives the 168 snapshot arcs of c2 8.06 to 9.12 ns, so
 9.62 ns with the check's 0.5 ns of clock to output, against 11.111 ns. The
 longest runs from (32, 48) to (106, 15). Seed 2 of c2 and run d1 give the
-same longest arc, 9.12 ns. A routed net can take longer than that estimate,
-so the margin of 1.5 ns is not a routed figure. The acknowledge's arc is
+same longest arc, 9.12 ns, and run e1 gives 9.35 ns, so 9.85 ns. A routed
+net can take longer than that estimate, so the margin of 1.3 to 1.5 ns is
+not a routed figure. The acknowledge's arc is
 estimated at 7.98 ns and the request's at 7.83 ns, which need no bound.
 
 `scripts/check_crossings.py` on Yosys's netlist of 5785313 lists 543
@@ -125,7 +128,8 @@ That is the known res_valid violation and no other. On 4251c87, whose
 check reads the known issues by net, `make check-boundaries` passes for A
 and B with `1 of 1 violations allowed by tests/known_issues.md, 0
 allowances without a violation`, and the crossing list of A's netlist is
-the same (543 endpoints, the same three errors).
+the same (543 endpoints, the same three errors). Both checks pass the same
+way on ffc673b.
 
 ## Tests
 
@@ -139,7 +143,10 @@ run up to date, so Verilator elaborated nothing and printed no duplicate
 declaration of DP16KD, which both steps look for. With those two folders
 removed, `tests/run.sh primitives` gave 3 passed, 0 failed and
 `tests/run.sh unit` 14 passed, 0 failed. The two steps fail whenever they
-are rerun over their own earlier output, whatever the design.
+are rerun over their own earlier output, whatever the design. In a clean
+export of 9e404e0, the landed branch, with a fresh build folder,
+`JOBS=3 tests/run.sh ci` ended with `115 passed, 0 failed` in 20 min 54 s,
+beside run e1.
 
 ## What was not run
 
