@@ -754,19 +754,74 @@ stall"); the sequencer serves a commit, then an install, then a pick-up, and
 a miss without a free slot takes no hold and is retried (engine, "Miss");
 the command queue's eight entries against four reissues (engine, "SDRAM not
 ready and SDRAM resets"); which cycles sample the epoch and
-``lookup_enable``, and a result already loaded at a link loss is sent as
-decided (engine, "Link loss"; interface, "Lookup rules"); the SHA-256 lane's
+``lookup_enable`` (engine, "Link loss"; interface, "Lookup rules"); the SHA-256 lane's
 hold is decided again in every cycle, so a one-cycle ready cannot hang it,
 and a line-rate group is capped at eight chunks by the pacing (hash
 specification); a lane realigns after one header mismatch and keeps one
 buffer until a core reset (link, "Digest link"); and the chain carries no
 tenant yet (engine, "Known limitations").
 
-Three weaknesses remain open. A result already in the result register or
-the store when the link is lost goes out as decided, even as a duplicate.
-We take it as retired, not in flight, since its change is already in the
-index, and the requirement's "chunks in flight" as those still in the
-reorder buffer. The collector has no timeout, so a start lost by a fault
-stops the requests behind it until a lane finishes a later chunk. The
+The review left three weaknesses open. The first, a result already in the
+result register or the store at a link loss going out as decided, is fixed
+by the change below (L1). The collector has no timeout, so a start lost by a
+fault stops the requests behind it until a lane finishes a later chunk. The
 engine checks only ``fill failed`` and ``clear done`` against its state,
 so a stray fill word or ``fill done`` would go undetected.
+
+
+Results held until sent
+-----------------------
+
+The interface specification had read the requirement's "chunks in flight"
+as the requests still in the engine's reorder buffer, so a result already
+loaded or stored went out as decided after a link loss. A directed probe at
+the pins showed the case below in both variants. A chunk stays in flight
+until its result has left the return link whole, so the result store and
+the framer now take part in the rule. The engine tags each result with the
+epoch it was checked against, the framer's tx side sends a result of an
+older epoch as ``link``, and the engine writes a result's change only once
+the framer reports that it went out as decided. That changes the commit
+protocol and the port between the engine and the framer, so the change is
+recorded here as a later change of the architecture. It has not yet had a
+review by someone without a part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - After ``ready``, with 4,096-byte chunks: a write of payload X as s
+       at block P (new), an idle word naming s + 1, and X again as s + 401
+       at block Q, so 400 lost results go ahead of it. When the host has
+       the lost result of s + 360, the controller sends 40 words between
+       frames that are no valid idle, start or training words, and the
+       receiver declares a link loss. The result of s + 401 came back
+       duplicate at P with ``fp_valid`` set, and P's count was raised,
+       where it must be unresolved (``link``).
+     - high
+     - The tx side compares each result's epoch tag with its own copy of
+       the epoch as the frame starts and in every byte after, sends an
+       older one as ``link`` and spoils a frame under way, and reports each
+       result with a verdict to the engine, which holds the change until
+       the report and drops it on ``link`` (engine specification, "Link
+       loss"; shell specification, "Link epoch").
+     - scenario ``w6_link_loss_decided`` (A and B); the result framer's
+       unit test with the epoch stepping in mid-traffic and tx resets,
+       seen failing with the spoiling, the conversion and the link report
+       each removed; the checker's link rule, seen failing in the model's
+       self-test
+   * - L2
+     - The engine's protocol models still write a retired change at the
+       transfer, so the hold until the report and the drop on a ``link``
+       report are not model-checked.
+     - low
+     - None yet. The hold only lengthens an existing one, and the drop is
+       the same as the drop at the result load (engine specification,
+       "Protocol models").
+     - not covered
+

@@ -463,7 +463,10 @@ was hashed before the verdict was given up.
 Every sequence number that the engine accepts gets one result, in sequence
 order. A tx reset can cut a result frame. The rest of the cut frame is zero
 bytes, so its CRC fails, and the host drops any result frame whose CRC fails
-and looks for the next sync byte. After the reset the cut result is sent
+and looks for the next sync byte. A link loss during a result frame sent with
+a verdict sends the rest of its body as zero bytes and its CRC inverted, so
+the frame keeps its 50 bytes and fails its CRC, and the result follows again
+as ``link`` after the next status frame. After the reset the cut result is sent
 again whole, and a result that was sent whole just before the reset can also
 come a second time with the same content. The host drops a result whose
 sequence number it has already seen.
@@ -577,7 +580,7 @@ registers are 32 bits wide and sit in the core domain.
    * - 0x20
      - replacements in full buckets
    * - 0x21
-     - result frames resent after a tx reset
+     - result frames resent after a tx reset or a link loss
    * - 0x22
      - SDRAM fill failures
    * - 0x23
@@ -587,7 +590,9 @@ registers are 32 bits wide and sit in the core domain.
 
 A read of an unused address returns zero, and a write to a read-only or unused
 address is ignored. A counter counts events, not cycles, so a gap of three
-numbers adds three to 0x19. An event in the cycle in which a read samples its
+numbers adds three to 0x19. The verdict counters 0x12 to 0x15 and 0x20 count
+each result as it was sent, so a duplicate sent as ``link`` adds one to 0x14
+only. An event in the cycle in which a read samples its
 counter may or may not be included in the value read.
 
 A change of ``lookup_enable`` applies to requests that reach the engine after
@@ -736,11 +741,22 @@ ways at ``fp[17:0]``. Ways are examined after ECC decoding.
 
 Two identical write frames in flight at once therefore produce one entry with
 a count of two. The first is new and the second duplicate. Two frames in the
-same bucket or the same cache set are decided in sequence order. When the
-link is lost, every frame whose result the engine has not yet loaded into its
-result register is answered unresolved (reason ``link``) and changes nothing.
-A result already loaded, like one already in the result store, goes out as
-it was decided, and its change is made.
+same bucket or the same cache set are decided in sequence order.
+
+When the link is lost, every frame whose result has not left the return link
+whole is answered unresolved (reason ``link``) and changes nothing. That
+covers a request still in the engine, a result in the engine's result
+register, in the result store or in a frame buffer, and a result frame under
+way, which is ended with a bad CRC and sent again as ``link``. A result
+answered ``link`` keeps its sequence number, tenant, fingerprint and the
+flags ``fp_valid`` and ``resync``, and its block is zero. Gap results keep
+reason ``lost``. A result counts as sent if the tx side put out its last
+byte before it saw the new epoch. The tx side sees the new epoch at most four
+core cycles and four tx cycles (71 ns) after the receiver's reset starts, and
+a status frame takes ``aligned`` at its start, so a result frame that ends
+after a status frame showing ``aligned`` clear never carries a verdict for a
+frame of the epoch before. A change is written to the index only once its
+result has gone out as decided.
 
 The clearing of uncorrectable ways keeps a release safe. Without it, a way
 made uncorrectable by an upset in the cache's copy of a clean bucket would
@@ -989,14 +1005,38 @@ are the engine's.
    * - Port
      - Direction
      - Meaning
-   * - ``res_valid``, ``res_data[367:0]``
+   * - ``res_valid``, ``res_data[383:0]``
      - out
-     - one result, bytes 0 to 45 of "Result" above, byte 0 in bits 367:360;
-       both are flops of the engine's result register
+     - one result, bytes 0 to 45 of "Result" above, byte 0 in bits 383:376,
+       and the tag in bytes 46 and 47 (below); both are flops of the
+       engine's result register
    * - ``res_ready``
      - in
      - a flop of the store, low while the store is in reset, while it is
        full and while its capture register is busy
+   * - ``res_sent_decided``, ``res_sent_link``
+     - in
+     - one-cycle pulse when the frame of a result with ``report`` set has
+       left the return link whole, as decided or as ``link``
+
+.. list-table:: Tag
+   :header-rows: 1
+
+   * - Byte, bits
+     - Field
+     - Meaning
+   * - 46
+     - ``epoch``
+     - the link epoch of the request, which the result was checked against
+   * - 47, bit 0
+     - ``report``
+     - the verdict is not unresolved, so the engine waits for the report
+   * - 47, bit 1
+     - ``keep``
+     - gap result, never sent as ``link``
+   * - 47, bits 7:2
+     - reserved
+     - zero
 
 ``res_valid`` is low while the engine is in reset, and ``res_ready`` is low
 while the store is in reset. Each side sees the other's signal only through
@@ -1004,10 +1044,20 @@ one LUT into its own flops. After a transfer ``res_ready`` is low for at least
 eight cycles, while the store writes the result's six words, and the engine
 raises ``res_valid`` for the next result no sooner than two cycles after the
 transfer. The store writes word ``w`` of a result (bytes ``8w`` to
-``8w+7``, word 5 ending in two zero bytes) into the result's slot and the
-framer appends the CRC. The store keeps each result until the tx side
-reports its frame fully sent, and after a tx reset the tx side starts again
-from the oldest result not yet reported.
+``8w+7``, word 5 ending in the tag) into the result's slot and the framer
+sends bytes 0 to 45 and appends the CRC. The store keeps each result until
+the tx side reports its frame fully sent, and after a tx reset the tx side
+starts again from the oldest result not yet reported.
+
+The tx side compares each result's ``epoch`` with its own copy of the link
+epoch as the frame starts. If they differ and ``keep`` is clear, it sends the
+result as unresolved (``link``), as "Lookup rules" describes. For every
+result with ``report`` set, exactly one of ``res_sent_decided`` and
+``res_sent_link`` pulses once its frame has been given back, whatever tx
+resets came between. The engine holds such a result's change, and loads no
+further result, until then. Both pulses are low while either side is in
+reset. A core reset empties the store, so no report comes for a result taken
+before it.
 
 SDRAM controller (core side)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -168,8 +168,8 @@ module mildew_top
   );
 
   // lookup engine
-  logic         res_valid, res_ready;
-  logic [367:0] res_data;
+  logic         res_valid, res_ready, res_sent_decided, res_sent_link;
+  logic [383:0] res_data;
   logic         cmd_valid, cmd_ready;
   logic [1:0]   cmd_op, cmd_slot;
   logic [17:0]  cmd_bucket;
@@ -206,6 +206,8 @@ module mildew_top
     .res_valid                (res_valid),
     .res_ready                (res_ready),
     .res_data                 (res_data),
+    .res_sent_decided         (res_sent_decided),
+    .res_sent_link            (res_sent_link),
     .cmd_valid                (cmd_valid),
     .cmd_ready                (cmd_ready),
     .cmd_op                   (cmd_op),
@@ -280,11 +282,14 @@ module mildew_top
     .res_valid           (res_valid),
     .res_ready           (res_ready),
     .res_data            (res_data),
+    .core_epoch          (epoch),
     .core_ready          (index_ready),
     .core_sdram_ready    (sdram_ready),
     .core_force_hold_off (force_hold_off),
     .core_result_sent    (result_sent),
     .core_result_resent  (result_resent),
+    .core_sent_decided   (res_sent_decided),
+    .core_sent_link      (res_sent_link),
     .rx_aligned          (rx_aligned),
     .rx_hold_off         (rx_hold_off),
     .tx_clk              (tx_sclk),

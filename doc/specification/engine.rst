@@ -504,6 +504,10 @@ deeper.
    * - ``res_ready``
      - in
      - one LUT into ``res_valid`` and into ``result_done``
+   * - ``res_sent_decided``, ``res_sent_link``
+     - in
+     - one LUT (the reset copy's mask) into ``sent_decided_q`` and
+       ``sent_link_q``
    * - ``cmd_valid``, ``cmd_op``, ``cmd_slot``, ``cmd_bucket``
      - out
      - ``cmd_valid`` flop, one LUT of ``cmd_load``, ``cmd_valid``,
@@ -593,13 +597,18 @@ Commit at retire
 
 When the head of the buffer is decided, its result is loaded into the result
 register (five cycles) and goes to the framer in one transfer. In the cycle
-after the transfer, the head entry is freed and the pending change, if any,
-is handed to the sequencer, which writes it before anything else. It
-encodes the commit, writes the counts and the tag in the centre and sends
-the commit packet round the chain (three cycles). It goes on without
-waiting for the commit's token, but the set stays held, and the result
-register is not loaded again, until the token is back, 19 cycles after the
-commit packet.
+after the transfer, the head entry is freed. A result with a verdict other
+than unresolved then waits with its pending change, if any, for the framer's
+report: ``res_sent_decided`` once its frame has left the return link as
+decided, or ``res_sent_link`` if the link epoch moved on first and the
+framer sent it as ``link``. On ``res_sent_decided`` the change is handed to
+the sequencer, which writes it before anything else. It encodes the commit,
+writes the counts and the tag in the centre and sends the commit packet
+round the chain (three cycles). It goes on without waiting for the commit's
+token, but the set stays held, and the result register is not loaded again,
+until the token is back, 19 cycles after the commit packet. On
+``res_sent_link`` the change is dropped and the set is released. The set
+stays held, and the result register empty, from the transfer to the report.
 
 .. list-table:: Changes written at commit
    :header-rows: 1
@@ -638,7 +647,10 @@ the set itself is issued before, so no read can see the old entry.
 
 The result register is not loaded again until the commit's token is back.
 The decision of the next request to the same set is therefore always made
-on the committed set.
+on the committed set. We hold the change until the report, rather than undo
+it later, because an insert or a count that stayed in the index for a chunk
+the host is told to resolve itself would point the hot index at data the
+host may not have stored.
 
 Uncorrectable ways
 ~~~~~~~~~~~~~~~~~~
@@ -667,12 +679,14 @@ Same-set stall
 ~~~~~~~~~~~~~~
 
 A request holds its set from its tag check until the cycle after its result
-is transferred. If the result carries a change, the hold then passes to the
-commit and ends when the commit's token has come back from bank 7. A result
-without a change has no commit and releases the set in that cycle. That
-covers an absent release without an uncorrectable way, every unresolved
-result, and a result turned into ``link`` at the result load, which drops
-its change. A miss that is dropped because the SDRAM went away during its
+is transferred. If the result has a verdict other than unresolved, the hold
+then passes to the pending change, which waits for the framer's report. A
+result sent as decided with a change keeps the hold until the commit's token
+has come back from bank 7. One sent as ``link``, or as decided without a
+change (an absent release without an uncorrectable way), releases the set
+with the report. An unresolved result has no change and releases the set in
+the cycle after its transfer. That covers a result turned into ``link`` at
+the result load, which drops its change. A miss that is dropped because the SDRAM went away during its
 victim copy releases its set at once.
 
 A younger request whose set is held waits, and the sequencer does not look at
@@ -861,6 +875,46 @@ reach the engine together, for example after a stall of the result port, all
 missing with dirty victims, take about 8 x 254 = 2,032 sequencer cycles (23
 us) for the last.
 
+A result with a verdict other than unresolved holds the result register
+empty until its frame has left the return link and the framer has reported
+it, so such results leave one per report round trip.
+
+.. list-table:: Report round trip of a result with a verdict, from its transfer
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - us
+   * - store write of word 5, copy into a frame buffer, fill toggle
+     - 17 core
+     - 0.19
+   * - toggle seen by tx, and the rest of a status frame under way
+     - 3 + 6 tx
+     - 0.06
+   * - result frame
+     - 50 tx
+     - 0.33
+   * - give-back after the output gearing, report across to the core
+     - 4 tx + 3 core
+     - 0.06
+   * - report register, commit and its token
+     - 24 core
+     - 0.27
+   * - next result load and ``res_valid``
+     - 7 core
+     - 0.08
+   * - total
+     -
+     - 0.99
+
+Before the report, the same result took 31 core cycles (0.34 us) from its
+transfer to the next load. At 600 MB/s a 4 KiB chunk comes every 6.83 us, so
+the round trip uses about 15% of a chunk's time, and a line-rate group (4.59
+us apart) does not queue on it. A backlog, for example after a stall of the
+return link, now drains at about one result a microsecond instead of one
+every 0.37 us. The measured round trip and the latencies of the full-rate
+scenarios are in the run record "Results held until sent".
+
 
 SDRAM not ready and SDRAM resets
 --------------------------------
@@ -922,24 +976,61 @@ any response that the engine's state does not expect).
 Link loss
 ---------
 
-The link epoch is compared in two places, each time against the engine's
-registered copy of ``epoch``. A request whose epoch is not the current one
-at its check is decided unresolved (``link``) without a lookup, and this is
-checked again when the request is looked up after its install. When the head
-is loaded into the result register, any write, release or immediate request
-of an older epoch is answered unresolved (``link``), whatever was decided,
-and its change is dropped. The load takes five cycles, and the epoch is
-compared in the third. Together these give the interface specification's
-rule that every frame whose result has not been loaded when the epoch
-changes is answered ``link`` and changes nothing.
+The link epoch is compared in three places. The engine compares it twice
+against its registered copy of ``epoch``. A request whose epoch is not the
+current one at its check is decided unresolved (``link``) without a lookup,
+and this is checked again when the request is looked up after its install.
+When the head is loaded into the result register, any write, release or
+immediate request of an older epoch is answered unresolved (``link``),
+whatever was decided, and its change is dropped. The load takes five
+cycles, and the epoch is compared in the third.
 
-A result already loaded is sent as it stands, and its change is committed
-after the transfer, however long ``res_ready`` stays low. Take a duplicate
-loaded into the result register while the return link is stalled, and an rx
-reset after it. The duplicate still goes out as a duplicate and its count
-is raised, while every request of the old epoch behind it is answered
-``link``. Gap results keep reason ``lost``. Fills and write-backs in flight
-complete, because they only move index content that is already there.
+A result loaded in time carries the request's epoch in its tag, and the
+framer's tx side makes the third comparison against its own copy of the
+epoch as each result frame starts, and again in every byte of a frame that
+goes as decided (shell specification, "Result store and framer"). A result
+that waits in the result register, in the store or in a frame buffer when
+the epoch moves on therefore leaves as ``link``, and so does one whose frame
+is under way. The framer then reports ``res_sent_link``, and the engine drops
+the change it held for it. Together the three comparisons give the interface
+specification's rule that every frame whose result has not left the return
+link whole when the epoch changes is answered ``link`` and changes nothing.
+
+Take the case that showed the need for the third comparison. A write of
+payload X is answered new and its block P inserted. An idle word then names
+the next number s + 1, and a second write of X arrives as s + 401, so 400
+lost results go ahead of it on the return link at about 0.37 us each. X is
+hashed and decided duplicate at P long before its turn. With the engine's
+two comparisons alone, a link loss declared when the host has seen the lost
+result of s + 360 left the duplicate in the store, and it went out as a
+duplicate of P with its count raised. Now its frame starts after the tx side
+has the new epoch, so it goes out as unresolved (``link``) with block zero,
+and the count stays at one.
+
+The corners are these.
+
+- A tx reset before the epoch change cuts the frame and sends it again, and
+  the resent frame is checked anew. A tx reset after a frame has left the
+  framer whole, but before its give-back, sends it again exactly as it went
+  the first time, because the host may already have it.
+- A tx reset does not clear the tx side's copy of the epoch, so an epoch
+  change during the reset is seen when the reset ends.
+- A core reset clears the engine, the store and the epoch together, and no
+  report comes for a result taken before it.
+- ``sdram_ready`` does not matter here. A report comes whatever the SDRAM
+  does, and a commit writes only the cache.
+- An epoch change after a frame started as decided spoils it (zero bytes and
+  an inverted CRC) and it goes again as ``link``. One after its last byte
+  leaves the result decided, and its change is written.
+- Gap results are never sent as ``link``, and no report is asked for them or
+  for any other unresolved result.
+- The epoch is eight bits wide. A result that waits while the epoch goes
+  round 256 times would be sent as decided. Each loss is an rx reset of
+  512 rx cycles and a retrain, so that takes more than 0.87 ms of stalled
+  return link with the link failing throughout, and nothing checks for it.
+
+Fills and write-backs in flight complete, because they only move index
+content that is already there.
 
 
 Counter events
@@ -963,12 +1054,15 @@ Counter events
    * - ``event_wb_reissued``
      - once per write-back sent again
    * - ``event_new``, ``event_duplicate``, ``event_unresolved``, ``event_release``
-     - once per result taken by the framer, by verdict (``event_release`` for
-       released and absent)
+     - once per result as sent, by verdict (``event_release`` for released and
+       absent)
 
 ECC and parity events are given when the lookup is decided, so a lookup
 whose result is later turned into ``link`` still counts them. Verdict events
-and replacements are given for the result actually sent.
+and replacements are given for the result actually sent. An unresolved
+result counts when the framer takes it, because the framer never changes its
+verdict. Any other result counts at the framer's report, by its verdict if
+it was sent as decided and as unresolved if it was sent as ``link``.
 
 
 Protocol models
@@ -1076,6 +1170,14 @@ the sequencer spends on steps of its own (pick-up, tag check, decision),
 which take one cycle each. The bank RAMs are checked for a read and a write
 of one set in the same cycle only through the issue timing above, not by
 the banks' own pipeline.
+
+Neither model has the framer's report. Both write a retired change as soon
+as its result is transferred, which is how the engine worked before results
+were held until sent, and neither has been run since. In the engine the
+report only lengthens the time from the transfer to the commit, during which
+the set stays held and the result register stays empty, and a ``link``
+report drops the change as the result load drops that of a request of an
+older epoch. The models check neither of these two steps.
 
 Because the models have no ECC, they cannot see an uncorrectable way. The
 clearing of such ways (see "Uncorrectable ways") changes the protocol in one

@@ -548,13 +548,13 @@ written on ``core_clk`` and read on ``tx_clk``.
    * - 0 to 4
      - result bytes ``8w`` to ``8w+7``, byte ``8w`` in bits 63:56
    * - 5
-     - result bytes 40 to 45, then two zero bytes
+     - result bytes 40 to 45, then the two tag bytes
    * - 6, 7
      - not used
 
-The engine hands over each result whole, in one transfer of 368 bits
-(*Interface of the fingerprint engine*, "Result (core, lookup engine to
-result framer)"). The store takes it into a capture register next to the
+The engine hands over each result whole, in one transfer of 384 bits, the
+46 result bytes and two tag bytes (*Interface of the fingerprint engine*,
+"Result (core, lookup engine to result framer)"). The store takes it into a capture register next to the
 port and writes it into the slot at the write pointer as six words, one a
 cycle, through its own word multiplexer, because the engine's region is far
 from the store's block RAMs. Word 5 completes the slot and moves the write
@@ -562,10 +562,12 @@ pointer. ``res_ready`` is a flop. It falls in the cycle after a transfer and
 stays low until the capture register has written its word 5 and a slot is
 free, at least eight core cycles, so a second result can never meet a
 capture register that is still being written. It is also low while the
-store is held in reset, and it never depends on ``res_valid`` alone. 64
-slots cover 437 us of return-link stall at full rate (one result every
-6.827 us) before ``res_ready`` stays low. A tx soft reset (3.49 us) fills at
-most one.
+store is held in reset, and it never depends on ``res_valid`` alone. The
+engine passes on a result with a verdict only after the report on the one
+before it, so the store holds at most one such result, behind any number of
+unresolved ones. During a stall of the return link the backlog therefore
+waits in the engine's reorder buffer (32 requests, 218 us at full rate) and
+then in the collector and the staging buffers, which raise ``hold_off``.
 
 Frame buffers
 ~~~~~~~~~~~~~
@@ -641,6 +643,43 @@ to be written and copied.
 ``core_result_sent`` pulses once for every buffer given back after its frame
 (resent ones too) and ``core_result_resent`` for every resent one, both in
 the core domain. They drive the counters at 0x11 and 0x21.
+
+Link epoch
+~~~~~~~~~~
+
+Each result's tag holds the link epoch its request was checked against and
+two flags, ``keep`` for a gap result and ``report`` for a result with a
+verdict other than unresolved. The core side copies the tag of each buffer
+into flops as it writes word 5, so tx reads it as the frame starts without a
+second read port on the buffer RAM. The link epoch reaches tx in Gray code
+through ``epoch_sync``. It steps by one per link loss, and losses are at
+least an rx reset (3.4 us) apart, so tx sees either the old or the new value.
+The copy has no reset, so a tx reset keeps it current.
+
+When a result frame starts, tx takes the tag, and in the frame's type byte it
+decides how to send it. A result whose epoch differs from tx's copy, and
+whose ``keep`` is clear, is sent as link: byte 4 becomes reason ``link`` and
+verdict unresolved, byte 5 keeps only ``fp_valid`` and ``resync``, and bytes
+40 to 45 are zero, which is the result the engine itself gives a request of
+an older epoch. The CRC follows the bytes sent. A frame that goes as decided
+is checked again in every byte from the first body byte to the last CRC
+byte. If the epoch moves on meanwhile, the rest of the body goes as zero
+bytes and the CRC bytes inverted, so the frame keeps its length and its CRC
+fails. The buffer is not given back, and the result is sent again after the
+next status frame, now as link, and counted as resent.
+
+A frame counts as sent whole once its last byte has stayed a tx cycle in the
+byte register, because the output gearing has taken it by then. Each buffer
+has a ``completed`` bit and a copy of how its frame went, both without reset
+like ``started``. A tx reset after the last byte but before the give-back
+makes tx send the frame again exactly as it went, even if the epoch has
+moved on meanwhile, because the host may already hold the first copy.
+
+At the give-back of a frame with ``report`` set, tx pulses ``sent_decided``
+or ``sent_link``, which cross to the core through ``decided_pulse`` and
+``link_pulse`` as ``core_sent_decided`` and ``core_sent_link``. Reports are a
+result frame apart, at least 56 tx cycles. They drive the engine's
+``res_sent_decided`` and ``res_sent_link``.
 
 Return link output
 ~~~~~~~~~~~~~~~~~~
@@ -815,6 +854,22 @@ Crossings of the shell units
      - results sent, results resent
      - ``result_framer.sent_pulse``, ``resent_pulse``
      - none (toggle)
+   * - core
+     - tx
+     - link epoch, Gray code
+     - ``result_framer.epoch_sync``
+     - none (one bit changes per link loss)
+   * - core
+     - tx
+     - tags of the frame buffers, read as the frame starts, after
+       ``filled`` has crossed
+     - ``result_framer.frame_epoch``, ``frame_keep``, ``frame_report``
+     - 6.667 ns
+   * - tx
+     - core
+     - reports on results sent as decided and as link
+     - ``result_framer.decided_pulse``, ``link_pulse``
+     - none (toggle)
    * - pins
      - core
      - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
@@ -897,7 +952,7 @@ stays as it is until the request has fallen and risen again on the rx side,
 which takes three more synchronizer crossings, so it cannot change while the
 core takes it. The frame buffer words are written at least a core cycle before
 ``filled`` toggles and read two or more tx cycles after, so the shorter
-period (tx) is their bound.
+period (tx) is their bound. The same holds for the buffer tags.
 
 
 Block boundaries
@@ -972,7 +1027,12 @@ port of the framer is in the engine's specification.
      - in
      - ``status_sync``, first stage
      - none
-   * - ``result_framer.core_result_sent``, ``core_result_resent``
+   * - ``result_framer.core_epoch``
+     - in
+     - ``epoch_gray``
+     - one LUT per bit (the Gray code)
+   * - ``result_framer.core_result_sent``, ``core_result_resent``,
+       ``core_sent_decided``, ``core_sent_link``
      - out
      - the last stage and the edge flop of each ``cdc_pulse``
      - one LUT (the edge detector), and none on the registers' side
@@ -1051,10 +1111,14 @@ Parameters: ``SDRAM_CLOCK_PHASE`` (153), ``POWER_ON_CYCLES`` (4,096),
      - Direction
      - Clock
      - Meaning
-   * - ``res_valid``, ``res_ready``, ``res_data[367:0]``
+   * - ``res_valid``, ``res_ready``, ``res_data[383:0]``
      - in, out, in
      - core
-     - each result from the engine, whole
+     - each result from the engine, whole, with its tag
+   * - ``core_epoch[7:0]``
+     - in
+     - core
+     - link epoch
    * - ``core_ready``, ``core_sdram_ready``, ``core_force_hold_off``
      - in
      - core
@@ -1067,6 +1131,10 @@ Parameters: ``SDRAM_CLOCK_PHASE`` (153), ``POWER_ON_CYCLES`` (4,096),
      - out
      - core
      - one-cycle event pulses
+   * - ``core_sent_decided``, ``core_sent_link``
+     - out
+     - core
+     - one-cycle report on a result with ``report`` set, to the engine
    * - ``tx_byte[7:0]``
      - out
      - tx

@@ -6,8 +6,10 @@
 // dirty victim to the slot's write-back buffer, asks the SDRAM controller for
 // the bucket and goes on with younger lookups. A lookup whose cache set is
 // held by an older, unretired lookup waits, and everything behind it waits
-// too. Results leave from the head in order, and each result's change is
-// written to the cache once the result port has taken the result.
+// too. Results leave from the head in order. A result with a verdict other
+// than unresolved waits after its transfer until the result framer reports
+// whether it went out as decided or as link, and only a decided one has its
+// change written to the cache.
 module lookup_engine
   import mildew_pkg::*;
   import entry_code_pkg::*;
@@ -36,10 +38,13 @@ module lookup_engine
   input  logic         req_fp_valid,
   input  logic         req_resync,
 
-  // results to the framer, one whole result per transfer
+  // results to the framer, one whole result per transfer, and the framer's
+  // report on each result sent with a verdict
   output logic         res_valid,
   input  logic         res_ready,
-  output logic [367:0] res_data,
+  output logic [383:0] res_data,
+  input  logic         res_sent_decided,
+  input  logic         res_sent_link,
 
   // SDRAM controller, core side
   output logic         cmd_valid,
@@ -537,6 +542,11 @@ module lookup_engine
   logic          gap_more;
   logic [3:0]    out_verdict;
   logic          out_replaced;
+  logic          out_report;
+  logic          report_wait;
+  logic          sent_decided_q;
+  logic          sent_link_q;
+  logic [15:0]   result_tag;
   logic [367:0]  result;
   logic          result_valid;
   logic          result_done;
@@ -657,9 +667,9 @@ module lookup_engine
   always_ff @(posedge core_clk)
     request_kind_q <= req_kind;
 
-  // The result register is refilled only after the previous commit is
-  // written, and not in the cycle in which its last word was taken, because
-  // the head retires only in the cycle after.
+  // The result register is refilled only after the framer's report on the
+  // previous result and its commit are through, and not in the cycle in which
+  // its last word was taken, because the head retires only in the cycle after.
   assign loader_read = !result_valid && !load_issue && !load_wait && !load_final && !commit_pending && head_ready_q;
 
   assign lookup_set = lookup_fp[SET_BITS-1:0];
@@ -1398,6 +1408,10 @@ module lookup_engine
       result_seq <= load_data[367:336];
     else if (result_done && gap_more)
       result_seq <= result_seq + 1'b1;
+
+    // tag in the store slot's spare bytes: the epoch checked, keep, report
+    if (seq_load)
+      result_tag <= {rob_request.epoch, 6'd0, final_gap, final_verdict != VERDICT_UNRESOLVED};
   end
 
   assign result = {result_seq, result_rest};
@@ -1410,7 +1424,13 @@ module lookup_engine
   // which also steps a gap on to its next sequence number.
   logic offer;
 
-  assign res_data = result;
+  assign res_data = {result, result_tag};
+
+  // The framer's reports are one-cycle pulses, taken into flops first.
+  always_ff @(posedge core_clk) begin
+    sent_decided_q <= res_sent_decided && !reset_local[8];
+    sent_link_q    <= res_sent_link && !reset_local[8];
+  end
 
   always_ff @(posedge core_clk)
     offer <= !reset_local[8] && (load_final || (result_done && gap_more));
@@ -1934,31 +1954,49 @@ module lookup_engine
       result_valid <= 1'b1;
       out_verdict  <= final_verdict;
       out_replaced <= final_verdict == VERDICT_NEW && final_flags[FLAG_REPLACED];
+      out_report   <= final_verdict != VERDICT_UNRESOLVED;
       gap_more     <= final_gap && rob_request.count > 11'd1;
       gap_left     <= rob_request.count;
     end
     // a commit's hold on its set ends with its token
     if (token_seen[2] && token_back.op == CHAIN_COMMIT)
       commit_pending <= 1'b0;
+    // An unresolved result is counted as it is taken, and any other at the
+    // framer's report, because the framer turns it into link if the epoch
+    // has moved on before its frame is sent whole.
     if (result_done) begin
-      event_new        <= out_verdict == VERDICT_NEW;
-      event_duplicate  <= out_verdict == VERDICT_DUPLICATE;
-      event_unresolved <= out_verdict == VERDICT_UNRESOLVED;
-      event_release    <= out_verdict == VERDICT_RELEASED || out_verdict == VERDICT_ABSENT;
-      event_replacement <= out_replaced;
+      event_unresolved <= !out_report;
       if (gap_more) begin
         gap_left <= gap_left - 1'b1;
         gap_more <= gap_left > 11'd2;
       end else begin
         result_valid   <= 1'b0;
-        commit_pending <= commit_op != OP_NONE || commit_scrub != '0;
-        commit_waiting <= commit_op != OP_NONE || commit_scrub != '0;
+        report_wait    <= out_report;
+        commit_pending <= out_report;
+        commit_waiting <= 1'b0;
         for (int entry = 0; entry < ROB_DEPTH; entry++)
           if (head_hot[entry]) begin
             entry_state[entry] <= ENTRY_FREE;
             entry_hold[entry]  <= 1'b0;
           end
         head <= head + 1'b1;
+      end
+    end
+
+    // The held change is written only for a result sent as decided. The set
+    // stays held, and the result register empty, until then.
+    if (report_wait && (sent_decided_q || sent_link_q)) begin
+      report_wait <= 1'b0;
+      if (sent_decided_q) begin
+        commit_pending    <= commit_op != OP_NONE || commit_scrub != '0;
+        commit_waiting    <= commit_op != OP_NONE || commit_scrub != '0;
+        event_new         <= out_verdict == VERDICT_NEW;
+        event_duplicate   <= out_verdict == VERDICT_DUPLICATE;
+        event_release     <= out_verdict == VERDICT_RELEASED || out_verdict == VERDICT_ABSENT;
+        event_replacement <= out_replaced;
+      end else begin
+        commit_pending   <= 1'b0;
+        event_unresolved <= 1'b1;
       end
     end
 
@@ -1995,6 +2033,7 @@ module lookup_engine
       head_ready_q   <= 1'b0;
       commit_pending <= 1'b0;
       commit_waiting <= 1'b0;
+      report_wait    <= 1'b0;
     end
     if (reset_local[8]) begin
       queue_head     <= '0;

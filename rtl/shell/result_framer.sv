@@ -1,11 +1,13 @@
 // Result store and return-link framer. The core takes each 46-byte result
-// from the engine whole, writes it into a 64-slot store as six words,
-// and copies the oldest unsent results, one at a time, into two frame
-// buffers that the tx side reads. Each buffer is handed over
+// from the engine whole, with a two-byte tag, writes it into a 64-slot store
+// as six words, and copies the oldest unsent results, one at a time, into two
+// frame buffers that the tx side reads. Each buffer is handed over
 // and given back by a toggle on each side, and a slot is freed only when tx
 // gives its buffer back after the frame has left the pins. The toggles and
 // the buffer order survive a tx reset, so tx then sends the same buffer again
-// whole.
+// whole. tx sends a result as unresolved (link) if the link epoch has moved
+// on from the one in its tag, and reports to the engine how it sent each
+// result that the engine waits for.
 module result_framer
   import mildew_pkg::*;
 #(
@@ -16,12 +18,15 @@ module result_framer
   input  logic         core_rst,
   input  logic         res_valid,
   output logic         res_ready,
-  input  logic [367:0] res_data,
+  input  logic [383:0] res_data,
+  input  logic [7:0]   core_epoch,
   input  logic         core_ready,
   input  logic         core_sdram_ready,
   input  logic         core_force_hold_off,
   output logic         core_result_sent,
   output logic         core_result_resent,
+  output logic         core_sent_decided,
+  output logic         core_sent_link,
 
   input  logic         rx_aligned,
   input  logic         rx_hold_off,
@@ -85,9 +90,9 @@ module result_framer
   // the store as six words, one a cycle, by a one-hot word select. res_ready
   // is a flop that sees res_valid through one LUT. It falls after every
   // transfer and rises again two cycles after the last word is written, if
-  // the store has room and is out of reset. Each 46 bits of the capture
+  // the store has room and is out of reset. Each 48 bits of the capture
   // register have their own copy of res_ready, so no enable reaches more
-  // than 46 flops.
+  // than 48 flops.
   localparam int GROUPS = 8;
 
   logic [63:0]  store [SLOTS * 8];
@@ -95,7 +100,7 @@ module result_framer
   pointer_t     write_pointer_next, ack_pointer_next;
   logic         store_open, capture_idle, capture_busy, capture_start;
   logic [GROUPS-1:0] ready_copy;
-  logic [367:0] capture;
+  logic [383:0] capture;
   logic [5:0]   word_select;
   logic         last_word;
   logic [2:0]   store_word;
@@ -132,12 +137,12 @@ module result_framer
 
     always_ff @(posedge core_clk)
       if (res_valid && ready_copy[group])
-        capture[46 * group +: 46] <= res_data[46 * group +: 46];
+        capture[48 * group +: 48] <= res_data[48 * group +: 48];
   end
 
   // Word w holds result bytes 8w to 8w+7, byte 8w in bits 63:56, and word 5
-  // ends in two zero bytes.
-  assign capture_words = {capture, 16'd0};
+  // ends in the tag.
+  assign capture_words = capture;
   assign last_word     = word_select[5];
 
   always_comb begin
@@ -262,6 +267,17 @@ module result_framer
     if (feed_write)
       frame_buffer[{fill_buffer, feed_write_word}] <= feed_data;
 
+  // Each buffer's tag also goes into flops, so tx can read it as the frame
+  // starts without a second read port on the buffer RAM.
+  // Tag bytes: the epoch the result was checked against, then bit 1 keep
+  // (a gap result, never sent as link) and bit 0 report (the engine waits
+  // for the report on this result).
+  logic [1:0][9:0] buffer_tag;
+
+  always_ff @(posedge core_clk)
+    if (feed_write && feed_write_word == 3'd5)
+      buffer_tag[fill_buffer] <= {feed_data[15:8], feed_data[1:0]};
+
   // The hand-over toggles a cycle after the last word is written, so the
   // buffer has settled long before tx sees the toggle.
   always_ff @(posedge core_clk)
@@ -297,6 +313,22 @@ module result_framer
     .q   ({aligned_tx, hold_off_tx, force_hold_off_tx, ready_tx, sdram_ready_tx})
   );
 
+  // The link epoch crosses in Gray code. It steps by one at each link loss,
+  // and link losses are an rx reset apart, so tx always sees the old or the
+  // new value. The copy has no reset, so a tx reset keeps it current.
+  logic [7:0] epoch_gray, epoch_gray_tx;
+
+  initial epoch_gray = '0;
+
+  always_ff @(posedge core_clk)
+    epoch_gray <= core_epoch ^ (core_epoch >> 1);
+
+  cdc_sync #(.WIDTH(8)) epoch_sync (
+    .clk (tx_clk),
+    .d   (epoch_gray),
+    .q   (epoch_gray_tx)
+  );
+
   assign buffer_full = filled_tx ^ given_back;
 
   logic [7:0] status_byte;
@@ -309,6 +341,8 @@ module result_framer
   // frame sequencer
   typedef enum logic [2:0] {IDLE, SYNC, TYPE, BODY, CRC_HIGH, CRC_LOW} phase_t;
 
+  localparam logic [7:0] LINK_FLAGS = 8'((1 << FLAG_FP_VALID) | (1 << FLAG_RESYNC));
+
   phase_t      phase;
   logic [5:0]  body_left;
   logic [2:0]  byte_index, word_index;
@@ -317,15 +351,26 @@ module result_framer
   logic [15:0] crc, crc_next;
   logic        body_byte_sent;
   logic [63:0] word_buffer;
-  logic [7:0]  status_latched, next_byte, body_byte;
+  logic [7:0]  status_latched, next_byte, body_byte, result_byte;
   logic        boundary, start_result, load_word, give_back;
   logic [PHY_LATENCY-1:0] sent_delay, resend_delay;
 
+  // Epoch check. frame_epoch, frame_keep and frame_report are the tag of the
+  // result frame under way, and frame_repeat marks a frame that already left
+  // the framer whole before a tx reset cancelled its give-back, which is
+  // sent again exactly as before.
+  logic [7:0]  frame_epoch;
+  logic        frame_keep, frame_report;
+  logic        frame_repeat, frame_converted, frame_spoiled, epoch_moved, spoil;
+  logic        patch_verdict, patch_flags, patch_block;
+  logic        sent_decided, sent_link;
+
   // The oldest buffer, and whether each buffer's frame was started, are kept
   // through a tx reset on purpose, so the frame cut by the reset is sent
-  // again and counted as resent.
+  // again and counted as resent. So are whether it left whole and whether
+  // it went as link.
   logic       next_buffer;
-  logic [1:0] started;
+  logic [1:0] started, completed, sent_converted;
 
   logic tx_running;
 
@@ -344,17 +389,41 @@ module result_framer
   assign start_result = tx_running && !tx_hold && buffer_full[next_buffer] && !(phase != IDLE && frame_result)
                         && sent_delay == '0 && results_since_status != 3'd4;
 
+  always_ff @(posedge tx_clk)
+    epoch_moved <= (frame_epoch ^ (frame_epoch >> 1)) != epoch_gray_tx;
+
+  // A frame sent as decided whose epoch moves on before its last byte is
+  // spoiled: the rest of its body goes as zero bytes and its CRC inverted,
+  // and it is sent again. The resent frame then goes as link.
+  assign spoil = frame_spoiled
+                 || (frame_result && !frame_repeat && !frame_keep && !frame_converted && epoch_moved
+                     && (phase == BODY || phase == CRC_HIGH || phase == CRC_LOW));
+
   // The CRC register trails the output by a byte, so the high CRC byte is
   // taken from crc_next, which already includes the last body byte.
-  assign crc_next  = body_byte_sent ? crc_pkg::crc16_byte(crc, tx_byte) : crc;
-  assign body_byte = frame_result  ? word_buffer[63 - 8 * byte_index -: 8]
+  assign crc_next = body_byte_sent ? crc_pkg::crc16_byte(crc, tx_byte) : crc;
+
+  // A result sent as link keeps its sequence number, tenant and fingerprint,
+  // and the engine's link verdict, flags and zero block go in their place.
+  always_comb begin
+    result_byte = word_buffer[63 - 8 * byte_index -: 8];
+    if (patch_verdict)
+      result_byte = {REASON_LINK, VERDICT_UNRESOLVED};
+    else if (patch_flags)
+      result_byte = result_byte & LINK_FLAGS;
+    else if (patch_block)
+      result_byte = 8'h00;
+  end
+
+  assign body_byte = spoil        ? 8'h00
+                   : frame_result ? result_byte
                    : byte_index[0] ? 8'h00 : status_latched;
 
   assign next_byte = (phase == SYNC)     ? SYNC_BYTE
                    : (phase == TYPE)     ? (frame_result ? TYPE_RESULT : TYPE_STATUS)
                    : (phase == BODY)     ? body_byte
-                   : (phase == CRC_HIGH) ? crc_next[15:8]
-                   : (phase == CRC_LOW)  ? crc[7:0] : 8'h00;
+                   : (phase == CRC_HIGH) ? crc_next[15:8] ^ {8{spoil}}
+                   : (phase == CRC_LOW)  ? crc[7:0] ^ {8{spoil}} : 8'h00;
 
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
@@ -369,6 +438,15 @@ module result_framer
       crc                  <= 16'hFFFF;
       body_byte_sent       <= 1'b0;
       status_latched       <= '0;
+      frame_epoch          <= '0;
+      frame_keep           <= 1'b0;
+      frame_report         <= 1'b0;
+      frame_repeat         <= 1'b0;
+      frame_converted      <= 1'b0;
+      frame_spoiled        <= 1'b0;
+      patch_verdict        <= 1'b0;
+      patch_flags          <= 1'b0;
+      patch_block          <= 1'b0;
     end else if (tx_hold && frame_result && phase != IDLE) begin
       // A core reset cuts the result frame under way, because its buffer is
       // about to be refilled.
@@ -379,12 +457,20 @@ module result_framer
       tx_byte        <= next_byte;
       body_byte_sent <= (phase == BODY);
       crc            <= (phase == SYNC) ? 16'hFFFF : crc_next;
+      frame_spoiled  <= spoil && !boundary;
+
+      // bytes 4, 5 and 40 to 45 of a result sent as link
+      patch_verdict <= frame_result && frame_converted && phase == BODY && body_left == 6'd42;
+      patch_flags   <= frame_result && frame_converted && phase == BODY && body_left == 6'd41;
+      patch_block   <= frame_result && frame_converted && phase == BODY && body_left <= 6'd6 && body_left != '0;
 
       case (phase)
         SYNC: status_latched <= status_byte;
         TYPE: begin
           body_left  <= frame_result ? 6'd45 : 6'd1;
           byte_index <= '0;
+          if (frame_result)
+            frame_converted <= frame_repeat ? sent_converted[frame_buffer_index] : !frame_keep && epoch_moved;
         end
         BODY: begin
           body_left  <= body_left - 1'b1;
@@ -398,9 +484,12 @@ module result_framer
         frame_result       <= start_result;
         frame_resend       <= start_result && started[next_buffer];
         frame_buffer_index <= next_buffer;
-        if (start_result)
+        if (start_result) begin
           results_since_status <= results_since_status + 1'b1;
-        else
+          {frame_epoch, frame_keep, frame_report} <= buffer_tag[next_buffer];
+          frame_repeat         <= completed[next_buffer];
+          frame_converted      <= 1'b0;
+        end else
           results_since_status <= '0;
       end else if (phase == SYNC)
         phase <= TYPE;
@@ -429,7 +518,8 @@ module result_framer
       word_buffer <= frame_buffer[{frame_buffer_index, (phase == TYPE) ? 3'd0 : word_index}];
 
   // Give back the buffer once the last byte has left the ODDRX2F. A tx reset
-  // before that cancels it, and the frame is sent again.
+  // before that cancels it, and the frame is sent again. A spoiled frame is
+  // never given back.
   always_ff @(posedge tx_clk or posedge tx_rst) begin
     if (tx_rst) begin
       sent_delay   <= '0;
@@ -438,38 +528,51 @@ module result_framer
       sent_delay   <= '0;
       resend_delay <= '0;
     end else begin
-      sent_delay   <= {sent_delay[PHY_LATENCY-2:0], frame_result && phase == CRC_LOW};
-      resend_delay <= {resend_delay[PHY_LATENCY-2:0], frame_result && phase == CRC_LOW && frame_resend};
+      sent_delay   <= {sent_delay[PHY_LATENCY-2:0], frame_result && phase == CRC_LOW && !spoil};
+      resend_delay <= {resend_delay[PHY_LATENCY-2:0], frame_result && phase == CRC_LOW && !spoil && frame_resend};
     end
   end
 
   assign give_back = sent_delay[PHY_LATENCY-1];
 
   initial begin
-    given_back  = '0;
-    next_buffer = 1'b0;
-    started     = '0;
+    given_back     = '0;
+    next_buffer    = 1'b0;
+    started        = '0;
+    completed      = '0;
+    sent_converted = '0;
   end
 
   // While the store is held for a core reset, every full buffer is given
   // back unsent, because its result belongs to the index before the reset.
+  // A frame counts as whole once its last byte has been in the byte register
+  // for a cycle, because the output gearing has taken it by then.
   always_ff @(posedge tx_clk) begin
     if (tx_hold) begin
       given_back  <= filled_tx;
       next_buffer <= 1'b0;
       started     <= '0;
+      completed   <= '0;
     end else begin
       if (boundary && start_result)
         started[next_buffer] <= 1'b1;
+      if (sent_delay[0]) begin
+        completed[frame_buffer_index]      <= 1'b1;
+        sent_converted[frame_buffer_index] <= frame_converted;
+      end
       if (give_back) begin
         given_back[frame_buffer_index] <= !given_back[frame_buffer_index];
         started[frame_buffer_index]    <= 1'b0;
+        completed[frame_buffer_index]  <= 1'b0;
         next_buffer                    <= !next_buffer;
       end
     end
   end
 
-  // event pulses
+  // event pulses, and the report on a result that the engine waits for
+  assign sent_decided = give_back && frame_report && !frame_converted;
+  assign sent_link    = give_back && frame_report && frame_converted;
+
   cdc_pulse sent_pulse (
     .src_clk   (tx_clk),
     .src_rst   (tx_rst),
@@ -486,6 +589,24 @@ module result_framer
     .dst_clk   (core_clk),
     .dst_rst   (core_rst),
     .dst_pulse (core_result_resent)
+  );
+
+  cdc_pulse decided_pulse (
+    .src_clk   (tx_clk),
+    .src_rst   (tx_rst),
+    .src_pulse (sent_decided),
+    .dst_clk   (core_clk),
+    .dst_rst   (core_rst),
+    .dst_pulse (core_sent_decided)
+  );
+
+  cdc_pulse link_pulse (
+    .src_clk   (tx_clk),
+    .src_rst   (tx_rst),
+    .src_pulse (sent_link),
+    .dst_clk   (core_clk),
+    .dst_rst   (core_rst),
+    .dst_pulse (core_sent_link)
   );
 
 endmodule

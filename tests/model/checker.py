@@ -24,10 +24,8 @@ WINDOW_PS = 150 * PS_PER_US
 SETTLE_PS = 5 * PS_PER_US
 LATENCY_LIMIT_PS = 100 * PS_PER_US
 REPEAT_DEPTH = 8
-# the specification's delay per lost result ahead (its result frame and the status frame after it),
-# and the spacing below which two results count as back to back on a busy return link
+# the specification's delay per lost result ahead (its result frame and the status frame after it)
 LOST_RESULT_PS = 370_000
-BACK_TO_BACK_PS = 450_000
 CRC_RUN_LOSS = 4
 LOSS_SEEN_PS = 30 * PS_PER_US
 RETRAIN_LIMIT_PS = 1000 * PS_PER_US
@@ -177,9 +175,15 @@ class Checker:
     def _windows(self):
         link, sdram = [], []
         self.falls = self._aligned_falls()
+        # a core reset also takes the receiver down, but it clears the epoch and the store
+        core_starts = self._event_times("reset_start", "core")
+        self.epoch_falls = [fall for fall in self.falls
+                            if not any(fall - LOSS_SEEN_PS <= start <= fall for start in core_starts)]
+        self.loss_spans = []
         for start in (self._event_times("link_loss_start") + self._event_times("reset_start", "rx")
                       + self.falls):
             link.append((start - WINDOW_PS, self._first_status_after(start + 1, 0, 1) + SETTLE_PS))
+            self.loss_spans.append((start, link[-1][1]))
         for start in self._event_times("reset_start", "core"):
             link.append((start - WINDOW_PS, start + WINDOW_PS))
         for start in self._event_times("reset_start", "sdram"):
@@ -193,6 +197,19 @@ class Checker:
                 quiet.append((start - WINDOW_PS, start + 4 * WINDOW_PS))
         self.link_windows, self.sdram_windows, self.latency_exempt = link, sdram, quiet
         self.tx_resets = self._event_times("reset_start", "tx") + self._event_times("reset_start", "core")
+
+    def _link_rule(self, sent, arrival):
+        """Whether a frame's result may, and whether it must, come back unresolved (link).
+
+        A result that has not left the return link whole when the epoch moves on is sent as link,
+        wherever it waited. It may therefore be link if it arrives after a loss began and its frame
+        started before the link was back. It must be link if it arrives after the status frame that
+        first showed the loss and its frame had ended long before, because the tx side sees the new
+        epoch within a fraction of a status frame and result frame after it sees aligned clear.
+        """
+        may = any(sent["start"] <= high and arrival >= start for start, high in self.loss_spans)
+        must = any(arrival > fall and sent["end"] < fall - LOSS_SEEN_PS for fall in self.epoch_falls)
+        return may, must
 
     @staticmethod
     def _inside(windows, time):
@@ -381,6 +398,11 @@ class Checker:
             if not result.fields["crc_good"] and self._inside(cut_windows, result.time):
                 self.lines.append(f"dropped a result frame cut by a tx reset: {result.raw.hex()[:24]}..")
                 continue
+            # a frame under way as decided when the epoch moves on is sent with a bad CRC, and again as link
+            if not result.fields["crc_good"] and any(fall - SETTLE_PS <= result.time <= fall + SETTLE_PS
+                                                     for fall in self.epoch_falls):
+                self.lines.append(f"dropped a result frame spoiled by a link loss: {result.raw.hex()[:24]}..")
+                continue
             self.check(result.fields["crc_good"], f"result CRC bad: {result.raw.hex()}")
             recent = [r.raw for r in kept[-REPEAT_DEPTH:]]
             if result.raw in recent:
@@ -440,7 +462,7 @@ class Checker:
         applied = getattr(self, "_applied", set())
         self._applied = applied
         resync_pending = False
-        allowance = self._gap_allowance(observed)
+        lost_times = self._lost_times(observed)
         last_frame = None
         for index in range(first, last):
             frame = self.frames[index]
@@ -469,7 +491,9 @@ class Checker:
                            f"(seq {frame['seq']})")
                 continue
             result = observed[position]
-            options["lost_ahead"] = allowance[position]
+            options["lost_ahead"] = sum(1 for t in lost_times if sent["end"] < t < result.time)
+            may_link, options["must_link"] = self._link_rule(sent, result.time)
+            options["may_link"] = options["may_link"] or may_link or options["must_link"]
             position += 1
             self._compare_frame(frame, sent, options, result, resync_pending or resync)
             resync_pending = False
@@ -485,23 +509,16 @@ class Checker:
                           f"{repeats} repeats")
 
     @staticmethod
-    def _gap_allowance(observed):
-        """Lost results ahead of each result in its run of back-to-back results.
+    def _lost_times(observed):
+        """Arrival times of the lost results.
 
-        Every lost result takes the return link for 0.37 us, so a result that waited behind N of
-        them gets N x 0.37 us on top of the latency limit. The count starts again once the link
-        has had a pause.
+        Every lost result takes the return link for 0.37 us, so a result gets 0.37 us on top of the
+        latency limit for each lost result that went out between the end of its frame and its own
+        arrival. Those were queued ahead of it. A count of back-to-back results no longer serves,
+        because a result with a verdict waits for the report on the one before it.
         """
-        counts, lost, previous = [], 0, None
-        for result in observed:
-            if previous is not None and result.time - previous > BACK_TO_BACK_PS:
-                lost = 0
-            counts.append(lost)
-            fields = result.fields
-            if fields["verdict"] == VERDICT_UNRESOLVED and fields["reason"] == REASON_LOST:
-                lost += 1
-            previous = result.time
-        return counts
+        return [result.time for result in observed
+                if result.fields["verdict"] == VERDICT_UNRESOLVED and result.fields["reason"] == REASON_LOST]
 
     def _options(self, frame, sent, first_of_segment):
         link = self._inside(self.link_windows, sent["end"]) or self._inside(self.link_windows, sent["start"])
@@ -569,6 +586,9 @@ class Checker:
         # idle words never resync, so the flag is always compared
         resync_dont_care = 0
         unresolved_reason = fields["reason"] if fields["verdict"] == VERDICT_UNRESOLVED else None
+        if options.get("must_link") and unresolved_reason != REASON_LINK:
+            self.check(False, f"{label}: {describe(fields)} arrived after the link loss, want unresolved/link")
+            return
         if options["noisy"] and unresolved_reason == REASON_CRC:
             expected = unresolved(frame["seq"], REASON_CRC, tenant, resync=resync)
             self._compare(expected, result, label + " (noise, payload CRC)")

@@ -10,7 +10,8 @@ from tests.model import checker, emulate, requests, scenario, secded
 from tests.model.crc import crc16, crc32c, idle_check
 from tests.model.engine import Engine
 from tests.model.frames import (FLAG_COUNT_REPAIRED, FLAG_ECC_CORRECTED, FLAG_ECC_DROPPED,
-                                FLAG_FP_VALID, FLAG_REPLACED, FLAG_SATURATED, REASON_LOST,
+                                FLAG_FP_VALID, FLAG_REPLACED, FLAG_RESYNC, FLAG_SATURATED, REASON_LINK,
+                                REASON_LOST, VERDICT_UNRESOLVED,
                                 START_WORD, VERDICT_ABSENT, VERDICT_DUPLICATE, VERDICT_NEW,
                                 VERDICT_RELEASED, decode_return_stream, digest, parse_result,
                                 release_frame, result_frame, status_frame, words_of, write_frame)
@@ -339,6 +340,48 @@ steps:
             "  - write: {error: header_crc}\n" * 3
         self.assertTrue(self.run_checker(case=case))
         self.assertFalse(self.run_checker("extra_loss", case=case))
+
+
+class LinkRuleTest(unittest.TestCase):
+    """A result still waiting when the link is lost comes back unresolved (link), and one that
+    arrives decided after the status frame showing the loss fails."""
+
+    CASE = "steps:\n  - write: {label: a}\n  - write: {}\n  - write: {same_as: a}\n"
+
+    def run_checker(self, as_link):
+        with tempfile.TemporaryDirectory() as out:
+            path = Path(out) / "case.yaml"
+            path.write_text(self.CASE)
+            scenario.build(path, out, "A", 256)
+            emulate.emulate(out)
+            log = Path(out) / "tb.log"
+            lines = log.read_text().splitlines()
+            results = [n for n, line in enumerate(lines) if line.startswith("result ")]
+            sent_end = max(int(line.split()[1]) for line in lines if line.startswith("sent "))
+            # the last result waits in the store until 40 us after its frame, and the loss comes first
+            fall = sent_end + 40 * checker.PS_PER_US
+            data = bytearray(bytes.fromhex(lines[results[-1]].split()[2]))
+            if as_link:
+                data[4] = REASON_LINK << 4 | VERDICT_UNRESOLVED
+                data[5] &= FLAG_FP_VALID | FLAG_RESYNC
+                data[40:46] = bytes(6)
+                data[46:48] = crc16(bytes(data[:46])).to_bytes(2, "big")
+            lines[results[-1]] = f"result {fall + checker.PS_PER_US} {data.hex()}"
+            done = [n for n, line in enumerate(lines) if line.startswith("event") and "counters" in line][0]
+            lines[done] = f"event {fall + 20 * checker.PS_PER_US} counters 16=0"
+            lines[-1] = f"done {fall + 30 * checker.PS_PER_US}"
+            lines += [f"event {fall - 2 * checker.PS_PER_US} link_loss_start",
+                      f"status {fall} 0e", f"status {fall + 10 * checker.PS_PER_US} 0f"]
+            lines.sort(key=lambda line: int(line.split()[1]))
+            log.write_text("\n".join(lines) + "\n")
+            with contextlib.redirect_stdout(io.StringIO()):
+                return checker.check(out)
+
+    def test_waiting_result_goes_as_link(self):
+        self.assertTrue(self.run_checker(as_link=True))
+
+    def test_decided_after_the_loss_fails(self):
+        self.assertFalse(self.run_checker(as_link=False))
 
 
 class BucketImageTest(unittest.TestCase):

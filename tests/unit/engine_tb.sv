@@ -1,6 +1,8 @@
 // Lookup engine against the sequential model: requests as the collector would give them for a
 // scenario, a behavioural SDRAM controller on the core-side port with delays, stalls, failed
-// fills and dropped write-backs, and the results logged for the checker of the top level.
+// fills and dropped write-backs, a behavioural result store and return link that send each
+// result as link once the epoch has moved on from its tag, and the results logged for the
+// checker of the top level.
 `timescale 1ns / 1ps
 module engine_tb;
 
@@ -30,7 +32,8 @@ module engine_tb;
   logic [255:0] req_fp = '0;
   logic         req_fp_valid = 1'b0, req_resync = 1'b0;
   logic         res_valid, res_ready = 1'b0;
-  logic [367:0] res_data;
+  logic [383:0] res_data;
+  logic         res_sent_decided = 1'b0, res_sent_link = 1'b0;
   logic         cmd_valid, cmd_ready = 1'b0;
   logic [1:0]   cmd_op, cmd_slot;
   logic [17:0]  cmd_bucket;
@@ -51,7 +54,8 @@ module engine_tb;
     .req_ready(req_ready), .req_kind(req_kind), .req_reason(req_reason), .req_seq(req_seq),
     .req_count(req_count), .req_block(req_block), .req_tenant(req_tenant), .req_epoch(req_epoch),
     .req_fp(req_fp), .req_fp_valid(req_fp_valid), .req_resync(req_resync), .res_valid(res_valid),
-    .res_ready(res_ready), .res_data(res_data), .cmd_valid(cmd_valid), .cmd_ready(cmd_ready),
+    .res_ready(res_ready), .res_data(res_data), .res_sent_decided(res_sent_decided),
+    .res_sent_link(res_sent_link), .cmd_valid(cmd_valid), .cmd_ready(cmd_ready),
     .cmd_op(cmd_op), .cmd_slot(cmd_slot), .cmd_bucket(cmd_bucket), .wb_valid(wb_valid),
     .wb_ready(wb_ready), .wb_data(wb_data), .fill_valid(fill_valid), .fill_data(fill_data),
     .fill_slot(fill_slot), .fill_last(fill_last), .rsp_valid(rsp_valid), .rsp_kind(rsp_kind),
@@ -211,14 +215,16 @@ module engine_tb;
   logic    aligned = 1'b1;
   logic [7:0] last_status = 8'hFF;
 
-  // one whole result per transfer
+  // One whole result per transfer into a store of 64 results. The return link sends them in
+  // order, each 4 to 34 core cycles after the one before (back to back for the checker), and
+  // stops while it is held.
+  logic [383:0] store [$];
+  int           store_resets = 0;
+
   always @(posedge core_clk) begin
-    if (res_valid && res_ready) begin
-      tb_log::line($sformatf("result %0d %092x%04x", tb_log::now_ps(), res_data, crc16(res_data)));
-      last_result_time = $realtime;
-      result_count++;
-    end
-    res_ready <= !tx_held && ($urandom % 8 != 0);
+    if (res_valid && res_ready && !core_rst)
+      store.push_back(res_data);
+    res_ready <= store.size() < 63 && !core_rst && ($urandom % 8 != 0);
     // counters are cleared by a core reset, like the registers they feed
     if (core_rst) begin
       count_new <= 0;
@@ -231,6 +237,47 @@ module engine_tb;
       count_unresolved <= count_unresolved + event_unresolved;
       count_release <= count_release + event_release;
     end
+  end
+
+  always @(posedge core_rst) begin
+    store.delete();
+    store_resets++;
+  end
+
+  // A result whose tag names another epoch than the current one goes as unresolved (link),
+  // unless it is a gap result, and the engine hears how each result with a report bit went.
+  task automatic send_result();
+    logic [383:0] slot;
+    logic [367:0] value;
+    bit           link;
+    int           resets;
+    resets = store_resets;
+    repeat (4 + $urandom % 31) @(negedge core_clk);
+    while (tx_held) @(negedge core_clk);
+    if (store.size() == 0 || resets != store_resets) return;
+    slot = store.pop_front();
+    value = slot[383:16];
+    link = !slot[1] && slot[15:8] != epoch;
+    if (link) begin
+      value[335:328] = {REASON_LINK, VERDICT_UNRESOLVED};
+      value[327:320] &= 8'(1 << FLAG_FP_VALID | 1 << FLAG_RESYNC);
+      value[47:0] = '0;
+    end
+    tb_log::line($sformatf("result %0d %092x%04x", tb_log::now_ps(), value, crc16(value)));
+    last_result_time = $realtime;
+    result_count++;
+    if (slot[0]) begin
+      res_sent_decided = !link;
+      res_sent_link = link;
+      @(negedge core_clk);
+      res_sent_decided = 1'b0;
+      res_sent_link = 1'b0;
+    end
+  endtask
+
+  initial forever begin
+    @(negedge core_clk);
+    if (store.size() != 0 && !core_rst) send_result();
   end
 
   logic [7:0] status;
@@ -279,7 +326,7 @@ module engine_tb;
     start = $realtime;
     wait (!tx_held && !sdram_stalled && !sdram_resetting);
     #(quiet_ns);
-    while ($realtime - last_result_time < quiet_ns) begin
+    while ($realtime - last_result_time < quiet_ns || store.size() != 0) begin
       #(quiet_ns / 4);
       if ($realtime - start > 3_000_000.0) begin
         tb_log::error("results kept coming for 3 ms");

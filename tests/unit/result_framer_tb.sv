@@ -1,4 +1,5 @@
-// Result framer: results in order on the return link, and the store handshake across short core resets
+// Result framer: results in order on the return link, the store handshake across short core resets,
+// and results sent as link once the epoch has moved on
 `timescale 1ns / 1ps
 
 module result_framer_tb;
@@ -11,15 +12,17 @@ module result_framer_tb;
   logic         core_clk = 1'b0, tx_clk = 1'b0;
   logic         core_rst = 1'b1, tx_rst = 1'b1;
   logic         res_valid = 1'b0;
-  logic [367:0] res_data = '0;
+  logic [383:0] res_data = '0;
+  logic [7:0]   epoch = '0;
   wire          res_ready;
-  wire          core_result_sent, core_result_resent;
+  wire          core_result_sent, core_result_resent, core_sent_decided, core_sent_link;
   wire  [7:0]   tx_byte;
 
   result_framer dut (
     .core_clk(core_clk), .core_rst(core_rst), .res_valid(res_valid), .res_ready(res_ready),
-    .res_data(res_data), .core_ready(1'b1), .core_sdram_ready(1'b1), .core_force_hold_off(1'b0),
+    .res_data(res_data), .core_epoch(epoch), .core_ready(1'b1), .core_sdram_ready(1'b1), .core_force_hold_off(1'b0),
     .core_result_sent(core_result_sent), .core_result_resent(core_result_resent),
+    .core_sent_decided(core_sent_decided), .core_sent_link(core_sent_link),
     .rx_aligned(1'b1), .rx_hold_off(1'b0), .tx_clk(tx_clk), .tx_rst(tx_rst), .tx_byte(tx_byte));
 
   always #(CORE_NS / 2.0) core_clk = ~core_clk;
@@ -63,13 +66,35 @@ module result_framer_tb;
     return value;
   endfunction
 
+  // the same result as the engine would have sent it as link
+  function automatic logic [367:0] link_of(input int unsigned number);
+    logic [367:0] value;
+    value = result_of(number);
+    value[335:328] = {REASON_LINK, VERDICT_UNRESOLVED};
+    value[327:320] &= 8'(1 << FLAG_FP_VALID | 1 << FLAG_RESYNC);
+    value[47:0] = '0;
+    return value;
+  endfunction
+
+  // Tag: the epoch at the hand-over, keep on every seventh result, report on two of three
+  function automatic logic [15:0] tag_of(input int unsigned number, input logic [7:0] at_epoch);
+    return {at_epoch, 6'd0, number % 7 == 0, number % 3 != 0};
+  endfunction
+
+  logic [7:0] epoch_of [65536];
+  bit         epoch_known [65536];
+
   // Each result goes over whole, and some are held back a cycle.
   always @(posedge core_clk) begin
     if (core_rst && res_ready) fail("res_ready high in a core reset");
-    if (res_valid && res_ready) handed++;
+    if (res_valid && res_ready) begin
+      handed++;
+      epoch_of[handed % 65536] = res_data[15:8];
+      epoch_known[handed % 65536] = 1'b1;
+    end
     #0.1;
     res_valid = feeding && !core_rst && ($urandom % 5 != 0);
-    res_data = result_of(handed + 1);
+    res_data = {result_of(handed + 1), tag_of(handed + 1, epoch)};
   end
 
   always @(posedge core_rst) begin
@@ -86,10 +111,33 @@ module result_framer_tb;
   logic [7:0]  previous_byte = 8'h00;
   real         frame_start = 0.0;
 
-  // only a frame under way when a core reset rises may be cut
+  // Only a frame under way when a core reset rises, a tx reset ends or the epoch moves on may
+  // be cut or spoiled. The tx side sees the epoch a core cycle and up to four tx cycles late.
+  real tx_rst_fell = -1.0e9;
+  real epoch_moved_at = -1.0e9;
+  real epoch_margin;
+  real epoch_left_at [256];
+
+  initial begin
+    epoch_margin = 2.0 * CORE_NS + 7.0 * TX_NS;
+    for (int n = 0; n < 256; n++) epoch_left_at[n] = 1.0e12;
+  end
+
+  always @(negedge tx_rst) tx_rst_fell = $realtime;
+
   function automatic bit excused();
-    return core_rst_rose > frame_start - 8.0 * TX_NS || tx_rst;
+    return core_rst_rose > frame_start - 8.0 * TX_NS || tx_rst || tx_rst_fell > frame_start - 60.0 * TX_NS
+           || epoch_moved_at > frame_start - 60.0 * TX_NS;
   endfunction
+
+  // results sent as decided and as link, and the reports the core got
+  int sent_decided = 0, sent_as_link = 0, decided_reports = 0, link_reports = 0;
+  logic [367:0] last_value = '0;
+
+  always @(posedge core_clk) begin
+    if (core_sent_decided) decided_reports++;
+    if (core_sent_link) link_reports++;
+  end
 
   task automatic judge_result();
     logic [15:0] crc;
@@ -106,6 +154,26 @@ module result_framer_tb;
     results_seen++;
     results_since_status++;
     if (results_since_status > 4) fail("more than four result frames without a status frame");
+    if (number == last_result && value == last_value && tx_rst_fell > frame_start - 120.0 * TX_NS) begin
+      // sent whole just before a tx reset, and again after it with the same content
+      return;
+    end
+    last_value = value;
+    if (value == link_of(number) && value != result_of(number)) begin
+      checks++;
+      if (number % 7 == 0) fail($sformatf("result %0d has keep set and went as link", number));
+      else if (epoch_known[number % 65536] && epoch_of[number % 65536] == epoch)
+        fail($sformatf("result %0d went as link in its own epoch %0d", number, epoch));
+      if (number % 3 != 0) sent_as_link++;
+      value = result_of(number);
+    end else if (value == result_of(number)) begin
+      checks++;
+      if (number % 7 != 0 && epoch_known[number % 65536] && epoch_of[number % 65536] != epoch
+          && epoch_left_at[epoch_of[number % 65536]] < $realtime - epoch_margin)
+        fail($sformatf("result %0d of epoch %0d went as decided in epoch %0d", number,
+                       epoch_of[number % 65536], epoch));
+      if (number % 3 != 0) sent_decided++;
+    end
     if (value != result_of(number)) fail($sformatf("result %0d corrupt", number));
     else if (number <= last_result) fail($sformatf("result %0d after %0d", number, last_result));
     else if (number != last_result + 1 && !(number == first_after_reset && number > last_result))
@@ -115,9 +183,12 @@ module result_framer_tb;
     last_result = number;
   endtask
 
-  always @(posedge tx_clk) begin
-    logic [7:0] value;
-    value = tx_byte;
+  // A frame that fails is scanned again from its second byte, because a cut or spoiled frame
+  // can be followed at once by the next one.
+  logic [7:0] incoming [$];
+  bit         rescan = 1'b0;
+
+  task automatic take(input logic [7:0] value);
     if (hunting) begin
       if (previous_byte == SYNC_BYTE && (value == TYPE_STATUS || value == TYPE_RESULT)) begin
         hunting = 1'b0;
@@ -135,24 +206,38 @@ module result_framer_tb;
       if (frame.size() == 2 && value != TYPE_STATUS && value != TYPE_RESULT) begin
         if (!excused()) fail($sformatf("frame type %02x", value));
         hunting = 1'b1;
+        rescan = 1'b1;
       end else if (frame[1] == TYPE_STATUS && frame.size() == 6) begin
         if ({frame[4], frame[5]} != frame_crc(2, 3)) begin
           if (!excused()) fail("status frame CRC");
           hunting = 1'b1;
+          rescan = 1'b1;
         end else begin
           logic [7:0] status;
           status = frame[2];
           status_seen++;
           results_since_status = 0;
           if (!status[2] && !status[1]) fail("status with ready clear and hold_off clear");
+          frame.delete();
         end
-        frame.delete();
       end else if (frame[1] == TYPE_RESULT && frame.size() == 50) begin
         judge_result();
-        frame.delete();
+        if (!hunting) frame.delete();
+        else rescan = 1'b1;
       end
     end
     previous_byte = value;
+    if (rescan) begin
+      rescan = 1'b0;
+      previous_byte = 8'h00;
+      for (int n = frame.size() - 1; n >= 1; n--) incoming.push_front(frame[n]);
+      frame.delete();
+    end
+  endtask
+
+  always @(posedge tx_clk) begin
+    incoming.push_back(tx_byte);
+    while (incoming.size() != 0) take(incoming.pop_front());
   end
 
   // Resets come 100 ps after an edge of their own clock, as a reset synchronizer drives them
@@ -243,6 +328,41 @@ module result_framer_tb;
     for (int delay = 0; delay < 6; delay++)
       for (int second = 1; second <= 2; second++)
         return_phase_case(8, delay, second);
+
+    // The epoch moves on every 0.3 to 2 us in mid-traffic, with tx resets now and then, and
+    // every result with a report bit is reported once, as it was sent.
+    sent_decided = 0;
+    sent_as_link = 0;
+    decided_reports = 0;
+    link_reports = 0;
+    fork
+      traffic(40000.0);
+      begin
+        while (feeding !== 1'b1) #(TX_NS);
+        while (feeding) begin
+          #((300.0 + ($urandom % 1700)) * TX_NS / 6.667);
+          @(posedge core_clk);
+          #0.1 epoch_left_at[epoch] = $realtime;
+          epoch = epoch + 8'd1;
+          epoch_moved_at = $realtime;
+          if ($urandom % 4 == 0) begin
+            #(($urandom % 400) * 1.0);
+            @(posedge tx_clk);
+            #0.1 tx_rst = 1'b1;
+            repeat (2 + $urandom % 30) @(posedge tx_clk);
+            #0.1 tx_rst = 1'b0;
+          end
+        end
+      end
+    join
+    repeat (20) @(posedge core_clk);
+    if (sent_as_link < 10 || sent_decided < 10)
+      fail($sformatf("epoch phase: %0d results with a report bit went as decided and %0d as link, want ten of each",
+                     sent_decided, sent_as_link));
+    if (decided_reports != sent_decided || link_reports != sent_as_link)
+      fail($sformatf("reports: %0d decided and %0d link, for %0d and %0d results sent so", decided_reports,
+                     link_reports, sent_decided, sent_as_link));
+    $display("epoch phase: %0d results reported decided, %0d link", sent_decided, sent_as_link);
 
     if (results_seen < 100) fail($sformatf("only %0d results were decoded", results_seen));
     $display("result framer, core %0.3f ns, tx %0.3f ns: %0d results, %0d status frames, %0d hold checks",

@@ -5,13 +5,13 @@ module result_port_rules (
   input logic         core_rst,
   input logic         res_valid,
   input logic         res_ready,
-  input logic [367:0] res_data
+  input logic [383:0] res_data
 );
 
   // A result offered and not taken must be offered again unchanged in the
   // next cycle, and res_valid is low in a core reset.
   logic         stalled = 1'b0;
-  logic [367:0] stalled_data;
+  logic [383:0] stalled_data;
   int           held = 0;
 
   always @(posedge core_clk) begin
@@ -23,7 +23,7 @@ module result_port_rules (
       if (!res_valid)
         tb_log::error("result port: res_valid fell while its result was not taken");
       else if (res_data !== stalled_data)
-        tb_log::error($sformatf("result port: result changed while not taken, %092x to %092x",
+        tb_log::error($sformatf("result port: result changed while not taken, %096x to %096x",
                                 stalled_data, res_data));
     end
 
