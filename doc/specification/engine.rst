@@ -506,8 +506,7 @@ deeper.
      - one LUT into ``res_valid`` and into ``result_done``
    * - ``res_sent_decided``, ``res_sent_link``
      - in
-     - one LUT (the reset copy's mask) into ``sent_decided_q`` and
-       ``sent_link_q``
+     - registered on entry in ``sent_decided_q`` and ``sent_link_q``
    * - ``cmd_valid``, ``cmd_op``, ``cmd_slot``, ``cmd_bucket``
      - out
      - ``cmd_valid`` flop, one LUT of ``cmd_load``, ``cmd_valid``,

@@ -675,11 +675,11 @@ like ``started``. A tx reset after the last byte but before the give-back
 makes tx send the frame again exactly as it went, even if the epoch has
 moved on meanwhile, because the host may already hold the first copy.
 
-At the give-back of a frame with ``report`` set, tx pulses ``sent_decided``
-or ``sent_link``, which cross to the core through ``decided_pulse`` and
-``link_pulse`` as ``core_sent_decided`` and ``core_sent_link``. Reports are a
-result frame apart, at least 56 tx cycles. They drive the engine's
-``res_sent_decided`` and ``res_sent_link``.
+At the give-back of a frame with ``report`` set, the flop ``sent_decided``
+or ``sent_link`` pulses, and the pulse crosses to the core through
+``decided_pulse`` and ``link_pulse`` to ``core_sent_decided`` and
+``core_sent_link``. Reports are a result frame apart, at least 56 tx cycles.
+They drive the engine's ``res_sent_decided`` and ``res_sent_link``.
 
 Return link output
 ~~~~~~~~~~~~~~~~~~

@@ -1426,10 +1426,11 @@ module lookup_engine
 
   assign res_data = {result, result_tag};
 
-  // The framer's reports are one-cycle pulses, taken into flops first.
+  // The framer's reports are one-cycle pulses, taken into flops first. A
+  // report in a reset finds report_wait clear and is ignored.
   always_ff @(posedge core_clk) begin
-    sent_decided_q <= res_sent_decided && !reset_local[8];
-    sent_link_q    <= res_sent_link && !reset_local[8];
+    sent_decided_q <= res_sent_decided;
+    sent_link_q    <= res_sent_link;
   end
 
   always_ff @(posedge core_clk)

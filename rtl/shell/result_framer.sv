@@ -524,12 +524,19 @@ module result_framer
     if (tx_rst) begin
       sent_delay   <= '0;
       resend_delay <= '0;
+      sent_decided <= 1'b0;
+      sent_link    <= 1'b0;
     end else if (tx_hold) begin
       sent_delay   <= '0;
       resend_delay <= '0;
+      sent_decided <= 1'b0;
+      sent_link    <= 1'b0;
     end else begin
       sent_delay   <= {sent_delay[PHY_LATENCY-2:0], frame_result && phase == CRC_LOW && !spoil};
       resend_delay <= {resend_delay[PHY_LATENCY-2:0], frame_result && phase == CRC_LOW && !spoil && frame_resend};
+      // the report on a result the engine waits for, with the give-back
+      sent_decided <= sent_delay[PHY_LATENCY-2] && frame_report && !frame_converted;
+      sent_link    <= sent_delay[PHY_LATENCY-2] && frame_report && frame_converted;
     end
   end
 
@@ -569,10 +576,7 @@ module result_framer
     end
   end
 
-  // event pulses, and the report on a result that the engine waits for
-  assign sent_decided = give_back && frame_report && !frame_converted;
-  assign sent_link    = give_back && frame_report && frame_converted;
-
+  // event pulses and reports
   cdc_pulse sent_pulse (
     .src_clk   (tx_clk),
     .src_rst   (tx_rst),

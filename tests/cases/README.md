@@ -52,7 +52,7 @@ A bucket is named by `bucket_of: LABEL`, `bucket_of_seed: N`, `bucket: N`, or fo
 
 ## Outcomes left to timing
 
-The checker follows the specification where it leaves the outcome to timing. A frame sent from 150 us before a link loss or an rx reset until the receiver is aligned again may be answered unresolved (`link`) or reported `lost`. A frame sent from 150 us before an sdram reset until `sdram_ready` is back, and a write frame sent in the 150 us before a change of `lookup_enable`, may be unresolved (`sdram`). A frame sent with `ignore_hold_off` may be unresolved (`overrun`). A frame sent while the engine is not ready after a core reset may get no result, and a result may be sent twice after a tx reset. A frame sent while `noise` is on, and a truncated frame, may be unresolved (`crc` with `fp_valid` clear, or `link`) or reported `lost`. Every other result must match the sequential engine exactly. Whether a corrected way is rewritten as corrected or as it was read is left to the engine, so the checker compares `ecc_corrected` only on the first lookup of a bucket after a fault is injected. Every lookup clears the uncorrectable ways it finds, so `ecc_dropped` is always compared. Idle words never resync, so the `resync` flag is always compared.
+The checker follows the specification where it leaves the outcome to timing. A frame sent from 150 us before a link loss or an rx reset until the receiver is aligned again may be answered unresolved (`link`) or reported `lost`, and so may a frame sent before the link is aligned again whose result arrives after the loss began. A result that arrives after the status frame first showing a loss (not one of a core reset) must be unresolved (`link`) if its frame ended more than 30 us before that status frame. A frame sent from 150 us before an sdram reset until `sdram_ready` is back, and a write frame sent in the 150 us before a change of `lookup_enable`, may be unresolved (`sdram`). A frame sent with `ignore_hold_off` may be unresolved (`overrun`). A frame sent while the engine is not ready after a core reset may get no result, and a result may be sent twice after a tx reset. A frame sent while `noise` is on, and a truncated frame, may be unresolved (`crc` with `fp_valid` clear, or `link`) or reported `lost`. Every other result must match the sequential engine exactly. Whether a corrected way is rewritten as corrected or as it was read is left to the engine, so the checker compares `ecc_corrected` only on the first lookup of a bucket after a fault is injected. Every lookup clears the uncorrectable ways it finds, so `ecc_dropped` is always compared. Idle words never resync, so the `resync` flag is always compared.
 
 Beyond the results, the checker holds every run to these rules. A status frame with `ready` clear must have `hold_off` set. Four frames in a row that fail their header or payload CRC (a reserved type with a good header leaves the count alone, and a good frame starts it again) must be followed by a status frame with `aligned` clear within 30 us. Every such loss must have a cause in the scenario (a `link_loss`, an rx or core reset, `noise`, a `raw` step with `loss`, or the four failures), and a loss of the link's own making must be aligned again within 1 ms. The counters of verdicts, error reasons, header errors, ECC events, count parity errors, replacements and resyncs must match the results of the last core reset's segment.
 
