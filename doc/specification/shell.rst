@@ -565,9 +565,13 @@ capture register that is still being written. It is also low while the
 store is held in reset, and it never depends on ``res_valid`` alone. The
 engine passes on a result with a verdict only after the report on the one
 before it, so the store holds at most one such result, behind any number of
-unresolved ones. During a stall of the return link the backlog therefore
-waits in the engine's reorder buffer (32 requests, 218 us at full rate) and
-then in the collector and the staging buffers, which raise ``hold_off``.
+unresolved ones, and no longer absorbs a stall of the return link. Measured
+in ``w2_digest_order``, 40 chunks fill the store, the engine and the request
+register, where 95 did before. No status frame leaves during a stall, so the
+controller cannot see ``hold_off``, and a stall that also fills the 16
+staging buffers behind them overruns chunks. At full rate (one chunk every
+6.83 us) that is about 56 chunks or 0.38 ms, against about 111 chunks or
+0.76 ms before.
 
 Frame buffers
 ~~~~~~~~~~~~~

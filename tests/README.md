@@ -107,7 +107,7 @@ The top-level testbench runs in Verilator only. Icarus 13 does not accept its se
 
 Known weaknesses of the directed tests of the wire-demand review (run record "Directed tests of the wire-demand review"):
 
-- `w2_digest_order` reaches its case only because 95 requests fill the result store, the engine and the request register on this design. A change of any of those depths moves n out of lane 3, and the check then fails rather than passing on a weaker case.
+- `w2_digest_order` reaches its case only because 40 requests fill the result store (one result with a verdict), the engine and the request register on this design. A change of any of those depths moves n out of lane 4, and the check then fails rather than passing on a weaker case.
 - In `w1_twins_in_chain` the pair behind the return-link stall did not catch a planted same-set stall that ignores a pending commit, and `w1_release_then_miss` did not catch a commit that ends before its token returns. The other parts of the cases caught both.
 - The port rules judge neither the first four edges of a clock after power-up nor the staging read port's first sixteen cycles of a reset, and a port without a handshake (staging read, digest beats, fills) can only be judged by its level.
 - Only `full_rate` and `v3_paced_releases` set `lookup_floor`. The other short scenarios still pace frames by the hash lanes' work alone and can ask more lookups of the engine than full-length traffic, which is harmless over their few frames but not a rate test.
