@@ -911,8 +911,9 @@ transfer to the next load. At 600 MB/s a 4 KiB chunk comes every 6.83 us, so
 the round trip uses about 15% of a chunk's time, and a line-rate group (4.59
 us apart) does not queue on it. A backlog, for example after a stall of the
 return link, now drains at about one result a microsecond instead of one
-every 0.37 us. The measured round trip and the latencies of the full-rate
-scenarios are in the run record "Results held until sent".
+every 0.37 us. Measured in ``w2_digest_order``, the duplicates that drain
+after the return-link stall leave 0.933 us apart in A and in B, against the
+0.99 us estimated above. The full-rate latencies are in the run record "Results held until sent".
 
 
 SDRAM not ready and SDRAM resets

@@ -1,0 +1,100 @@
+# Results held until sent
+
+A probe at the pins found a chunk's result leaving the return link as
+decided after a link loss. After `ready`, with 4,096-byte chunks and an
+index clear of 64 buckets: a write of payload X as s at block P (new), an
+idle word naming s + 1, and X again as s + 401 at block Q, so 400 lost
+results went ahead of it. When the host had the lost result of s + 360, 40
+bad words between frames made the receiver declare a link loss. The result
+of s + 401 came back duplicate at P with `fp_valid` set in both variants,
+and P's count was raised. The engine compared the epoch only as it loaded a
+result into its result register and committed the change at the transfer to
+the store, so a result already there, in the store or in a frame buffer went
+out as decided.
+
+We now tag each result with its request's epoch, compare the tag on the tx
+side as each result frame starts and in every byte of a frame sent as
+decided, and hold the engine's change until the framer reports how the
+result went (engine specification, "Link loss"; shell specification, "Link
+epoch"). The runs below were made in clean exports of the commits named, on
+a machine shared with place-and-route runs. The scenario for the probe's
+case, `w6_link_loss_decided`, is not part of these runs.
+
+## Unit test of the framer
+
+The framer's unit test now steps the epoch every 0.3 to 2 us (scaled with
+the tx period) during 40 us of traffic, with a tx reset after one step in
+four. It passes at tx periods of 6.667, 3.0 and 20 ns, with 16, 29 and 10
+results sent as decided and 91, 160 and 55 as link among those with the
+report bit. Each of three planted faults made it fail at 6.667 ns:
+
+| Planted fault | Result |
+|---|---|
+| no spoiling of a frame under way | `result_framer: 0 passed, 1 failed` |
+| no conversion at the frame start | `result_framer: 0 passed, 1 failed` (no report at all) |
+| `sent_link` never pulses | `result_framer: 0 passed, 1 failed` |
+
+The checker's new rule that a result arriving after the status frame that
+shows a loss must be `link` fails in the model's self-test on a log with a
+duplicate there (`LinkRuleTest`):
+
+```
+FAIL frame f2: seq 1002 duplicate flags[fp_valid] block 0x40000000 tenant 0 arrived after the link loss, want unresolved/link
+```
+
+## What failed on the way
+
+`tests/run.sh ci` with three jobs on cf8472e gave 113 passed, 2 failed.
+`w2_digest_order` overran staging in A (294 passed, 49 failed) and B (302
+passed, 41 failed), because the store now takes one result with a verdict
+during a stall instead of 64, and the scenario's 95 chunks no longer fit.
+Runs with 40, 41, 42 and 44 chunks left the chunk after the fortieth waiting
+in lane 4, so the scenario now sends 40 and wants lane 4, and it passes in A
+and B on a51645b.
+
+`make check-boundaries VARIANT=A` on cf8472e found four new violations, all
+on the new ports: the reports passed the edge detector in the framer and a
+reset mask in the engine, and `framer_tx_rst` reached the report toggles
+through the report's AND and the source mask. On 34bf5e2 the engine
+registers the reports without logic and the framer's reports are flops, and
+the check finds only the listed `res_valid` path, in A and in B:
+
+```
+check_boundaries: res_valid (1 of 1 bits) from engine to result_framer: 2 LUT levels (0 before the boundary, 2 after)
+check_boundaries: 89 boundary nets (1873 bits) between 8 blocks of mildew_top, 1 violations
+```
+
+In the engine harness, whose results now go through a behavioural store and
+return link, `sequence_gaps` and `v4_gap_latency` failed the latency limit
+with 0 lost results ahead, because results with a verdict now leave one per
+report round trip and the checker's run of back-to-back results (under
+0.45 us apart) broke after each one. The checker now counts the lost results
+that arrive between a result's frame end and its own arrival.
+
+## Figures
+
+| Figure | f32f426 | a51645b |
+|---|---|---|
+| A `full_rate`, 4,096 bytes, worst and mean latency | 54.1 us, 51.8 us | 54.1 us, 51.8 us |
+| A `w5_line_rate_group`, worst and mean | 56.1 us, 54.0 us | 56.1 us, 54.0 us |
+| B `full_rate`, 4,096 bytes, worst and mean | 66.3 us, 64.0 us | 66.3 us, 64.0 us |
+| B `w5_line_rate_group`, worst and mean | 68.4 us, 66.3 us | 68.4 us, 66.3 us |
+| checks of those four runs | 270, 148, 270, 148 passed, 0 failed | the same |
+| spacing of results with a verdict draining after a stall (`w2_digest_order`) | one per return-link slot | 0.933 us in A and B |
+| chunks that fill the store, the engine and the request register | 95 | 40 |
+| A synthesized (`make synth VARIANT=A`), LUT4 / TRELLIS_FF / CCU2C | 40,284 / 42,036 / 3,163 | 40,403 / 42,141 / 3,165 |
+| A DP16KD / TRELLIS_DPR16X4 | 125 / 401 | 125 / 401 |
+
+The latencies did not change, because a result leaves as soon as it is
+decided. The report round trip only delays the next result with a verdict,
+and at full rate and in a line-rate group that comes 6.83 us or 4.59 us
+later. The change costs 119 LUTs and 105 flip-flops in A. `make
+check-fanout VARIANT=A` still passes (20,960 flip-flops in the engine, none
+over 48 loads).
+
+## Not run
+
+The protocol models were not changed or run, and they do not have the
+report (engine specification, "Protocol models"). No place and route, no
+crossing check on a routed netlist, no gate-level run and no four-state run
+of the full variants were made for this change.
