@@ -746,20 +746,20 @@ read at commit 40865fe).
      - The sentence is gone. A younger request retires after the miss.
      - every scenario checks the result order
 
-The review also found behaviour that its documents left open. Each point
-is now stated, as built, in the document named: a hold without a commit
-ends in the cycle after the result's transfer, and the commit's hold lives
-in the commit register after the head entry is freed (engine, "Same-set
-stall"); the sequencer serves a commit, then an install, then a pick-up, and
-a miss without a free slot takes no hold and is retried (engine, "Miss");
-the command queue's eight entries against four reissues (engine, "SDRAM not
+The review also found behaviour that its documents left open. Each point is
+now stated, as built, in the document named: a hold without a commit ends in
+the cycle after the result's transfer, and the commit's hold lives in the
+commit register after the head entry is freed (engine, "Same-set stall");
+the sequencer serves a commit, then an install, then a pick-up, and a miss
+without a free slot takes no hold and is retried (engine, "Miss"); the
+command queue's eight entries against four reissues (engine, "SDRAM not
 ready and SDRAM resets"); which cycles sample the epoch and
-``lookup_enable`` (engine, "Link loss"; interface, "Lookup rules"); the SHA-256 lane's
-hold is decided again in every cycle, so a one-cycle ready cannot hang it,
-and a line-rate group is capped at eight chunks by the pacing (hash
-specification); a lane realigns after one header mismatch and keeps one
-buffer until a core reset (link, "Digest link"); and the chain carries no
-tenant yet (engine, "Known limitations").
+``lookup_enable`` (engine, "Link loss"; interface, "Lookup rules"); the
+SHA-256 lane's hold is decided again in every cycle, so a one-cycle ready
+cannot hang it, and a line-rate group is capped at eight chunks by the
+pacing (hash specification); a lane realigns after one header mismatch and
+keeps one buffer until a core reset (link, "Digest link"); and the chain
+carries no tenant yet (engine, "Known limitations").
 
 The review left three weaknesses open. The first, a result already in the
 result register or the store at a link loss going out as decided, is fixed

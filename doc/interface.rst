@@ -463,13 +463,13 @@ was hashed before the verdict was given up.
 Every sequence number that the engine accepts gets one result, in sequence
 order. A tx reset can cut a result frame. The rest of the cut frame is zero
 bytes, so its CRC fails, and the host drops any result frame whose CRC fails
-and looks for the next sync byte. A link loss during a result frame sent with
-a verdict sends the rest of its body as zero bytes and its CRC inverted, so
-the frame keeps its 50 bytes and fails its CRC, and the result follows again
-as ``link`` after the next status frame. After the reset the cut result is sent
+and looks for the next sync byte. After the reset the cut result is sent
 again whole, and a result that was sent whole just before the reset can also
 come a second time with the same content. The host drops a result whose
-sequence number it has already seen.
+sequence number it has already seen. A link loss during a result frame sent
+with a verdict sends the rest of its body as zero bytes and its CRC
+inverted, so the frame keeps its 50 bytes and fails its CRC, and the result
+follows as ``link`` after the next status frame.
 
 Registers
 ---------
@@ -1055,7 +1055,7 @@ result as unresolved (``link``), as "Lookup rules" describes. For every
 result with ``report`` set, exactly one of ``res_sent_decided`` and
 ``res_sent_link`` pulses once its frame has been given back, whatever tx
 resets came between. The engine holds such a result's change, and loads no
-further result, until then. Both pulses are low while either side is in
+further result, until then. Both pulses are low while the core side is in
 reset. A core reset empties the store, so no report comes for a result taken
 before it.
 

@@ -685,8 +685,8 @@ has come back from bank 7. One sent as ``link``, or as decided without a
 change (an absent release without an uncorrectable way), releases the set
 with the report. An unresolved result has no change and releases the set in
 the cycle after its transfer. That covers a result turned into ``link`` at
-the result load, which drops its change. A miss that is dropped because the SDRAM went away during its
-victim copy releases its set at once.
+the result load, which drops its change. A miss that is dropped because the
+SDRAM went away during its victim copy releases its set at once.
 
 A younger request whose set is held waits, and the sequencer does not look at
 anything behind it. It tries again whenever it is idle, after any commit or
@@ -913,7 +913,8 @@ us apart) does not queue on it. A backlog, for example after a stall of the
 return link, now drains at about one result a microsecond instead of one
 every 0.37 us. Measured in ``w2_digest_order``, the duplicates that drain
 after the return-link stall leave 0.933 us apart in A and in B, against the
-0.99 us estimated above. The full-rate latencies are in the run record "Results held until sent".
+0.99 us estimated above. The full-rate latencies are in the run record
+"Results held until sent".
 
 
 SDRAM not ready and SDRAM resets
@@ -988,7 +989,7 @@ cycles, and the epoch is compared in the third.
 A result loaded in time carries the request's epoch in its tag, and the
 framer's tx side makes the third comparison against its own copy of the
 epoch as each result frame starts, and again in every byte of a frame that
-goes as decided (shell specification, "Result store and framer"). A result
+goes as decided (shell specification, "Link epoch"). A result
 that waits in the result register, in the store or in a frame buffer when
 the epoch moves on therefore leaves as ``link``, and so does one whose frame
 is under way. The framer then reports ``res_sent_link``, and the engine drops
@@ -996,16 +997,14 @@ the change it held for it. Together the three comparisons give the interface
 specification's rule that every frame whose result has not left the return
 link whole when the epoch changes is answered ``link`` and changes nothing.
 
-Take the case that showed the need for the third comparison. A write of
-payload X is answered new and its block P inserted. An idle word then names
-the next number s + 1, and a second write of X arrives as s + 401, so 400
-lost results go ahead of it on the return link at about 0.37 us each. X is
-hashed and decided duplicate at P long before its turn. With the engine's
-two comparisons alone, a link loss declared when the host has seen the lost
-result of s + 360 left the duplicate in the store, and it went out as a
-duplicate of P with its count raised. Now its frame starts after the tx side
-has the new epoch, so it goes out as unresolved (``link``) with block zero,
-and the count stays at one.
+Take a write of payload X, answered new with its block P inserted. An idle
+word then names the next number s + 1, and a second write of X arrives as
+s + 401, so 400 lost results go ahead of it on the return link at about
+0.37 us each. X is hashed and decided duplicate at P long before its turn,
+and its result waits in the store. A link loss declared when the host has
+seen the lost result of s + 360 comes before its frame starts, so the result
+goes out as unresolved (``link``) with block zero, and P's count stays at
+one.
 
 The corners are these.
 

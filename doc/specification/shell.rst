@@ -552,17 +552,18 @@ written on ``core_clk`` and read on ``tx_clk``.
    * - 6, 7
      - not used
 
-The engine hands over each result whole, in one transfer of 384 bits, the
-46 result bytes and two tag bytes (*Interface of the fingerprint engine*,
-"Result (core, lookup engine to result framer)"). The store takes it into a capture register next to the
-port and writes it into the slot at the write pointer as six words, one a
-cycle, through its own word multiplexer, because the engine's region is far
-from the store's block RAMs. Word 5 completes the slot and moves the write
-pointer. ``res_ready`` is a flop. It falls in the cycle after a transfer and
-stays low until the capture register has written its word 5 and a slot is
-free, at least eight core cycles, so a second result can never meet a
-capture register that is still being written. It is also low while the
-store is held in reset, and it never depends on ``res_valid`` alone. The
+The engine hands over each result whole, in one transfer of 384 bits, the 46
+result bytes and two tag bytes (*Interface of the fingerprint engine*,
+"Result (core, lookup engine to result framer)"). The store takes it into a
+capture register next to the port and writes it into the slot at the write
+pointer as six words, one a cycle, through its own word multiplexer, because
+the engine's region is far from the store's block RAMs. Word 5 completes the
+slot and moves the write pointer. ``res_ready`` is a flop. It falls in the
+cycle after a transfer and stays low until the capture register has written
+its word 5 and a slot is free, at least eight core cycles, so a second
+result can never meet a capture register that is still being written. It is
+also low while the store is held in reset, and it never depends on
+``res_valid`` alone. The
 engine passes on a result with a verdict only after the report on the one
 before it, so the store holds at most one such result, behind any number of
 unresolved ones, and no longer absorbs a stall of the return link. Measured
