@@ -1023,6 +1023,9 @@ The corners are these.
   leaves the result decided, and its change is written.
 - Gap results are never sent as ``link``, and no report is asked for them or
   for any other unresolved result.
+- An immediate result (``crc``, ``overrun``, ``digest``) of an older epoch is
+  sent as ``link`` like any other. It has no change and asks for no report,
+  and it counts as unresolved either way, at its transfer.
 - The epoch is eight bits wide. A result that waits while the epoch goes
   round 256 times would be sent as decided. Each loss is an rx reset of
   512 rx cycles and a retrain, so that takes more than 0.87 ms of stalled
