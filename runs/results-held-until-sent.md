@@ -17,7 +17,10 @@ side as each result frame starts and in every byte of a frame sent as
 decided, and hold the engine's change until the framer reports how the
 result went (engine specification, "Link loss"; shell specification, "Link
 epoch"). The runs below were made in clean exports of the commits named, on
-a machine shared with place-and-route runs. The scenario for the probe's
+a machine shared with place-and-route runs. They were made before the branch
+was rebased onto 9e404e0, and each commit is named with its rebased
+counterpart: cf8472e (480deee), 34bf5e2 (6188e32), a51645b (97cd91c) and
+2ae9841 (2a376de). The base f32f426 is the commit the work started from. The scenario for the probe's
 case, `w6_link_loss_decided`, is not part of these runs.
 
 ## Unit test of the framer
@@ -91,6 +94,23 @@ and at full rate and in a line-rate group that comes 6.83 us or 4.59 us
 later. The change costs 119 LUTs and 105 flip-flops in A. `make
 check-fanout VARIANT=A` still passes (20,960 flip-flops in the engine, none
 over 48 loads).
+
+## After the rebase
+
+On e8d2453, rebased onto 9e404e0 with the bank's packet rules and the rx
+counters, `tests/run.sh ci` with three jobs gave 115 passed, 0 failed in 20
+minutes, with `w2_digest_order` passing in A and B and the port-rules mode
+passing. `make check-boundaries` finds only the listed `res_valid` path in
+A and in B (`1 of 1 violations allowed by tests/known_issues.md`), and `make
+check-fanout VARIANT=A` passes. A synthesizes to 39,837 LUT4 and 36,837
+flip-flops there. The 4,096-byte latency runs were not repeated after the
+rebase.
+
+A crude planted fault in the engine, a change committed at the transfer
+while the report is still awaited, made 19 of the 45 engine-harness
+scenarios fail, but only on the verdict counters, because the loads and the
+reports then fall out of step. No test in this tree checks the index after a
+result sent as `link` directly.
 
 ## Not run
 
