@@ -72,7 +72,11 @@ return link, `sequence_gaps` and `v4_gap_latency` failed the latency limit
 with 0 lost results ahead, because results with a verdict now leave one per
 report round trip and the checker's run of back-to-back results (under
 0.45 us apart) broke after each one. The checker now counts the lost results
-that arrive between a result's frame end and its own arrival.
+that arrive between a result's frame end and its own arrival. The message of
+cf8472e (480deee) says the engine harness passed on 45 scenarios; it passed
+43 of its 45 steps (the build and 44 scenarios) before that checker change
+and the other two after it, and the whole harness passed within `tests/run.sh
+ci` on 2ae9841 (2a376de) and e8d2453.
 
 ## Figures
 
@@ -107,7 +111,7 @@ flip-flops there. The 4,096-byte latency runs were not repeated after the
 rebase.
 
 A crude planted fault in the engine, a change committed at the transfer
-while the report is still awaited, made 19 of the 45 engine-harness
+while the report is still awaited, made 19 of the 44 engine-harness
 scenarios fail, but only on the verdict counters, because the loads and the
 reports then fall out of step. No test in this tree checks the index after a
 result sent as `link` directly.
