@@ -18,9 +18,9 @@ decided, and hold the engine's change until the framer reports how the
 result went (engine specification, "Link loss"; shell specification, "Link
 epoch"). The runs below were made in clean exports of the commits named, on
 a machine shared with place-and-route runs. They were made before the branch
-was rebased onto e54c177, and each commit is named with its rebased
-counterpart: cf8472e (8196b3a), 34bf5e2 (858cfa9), a51645b (2f2ed74) and
-2ae9841 (6ef80f8). The base f32f426 is the commit the work started from. The scenario for the probe's
+was rebased onto 74ad881, and each commit is named with its rebased
+counterpart: cf8472e (8f29465), 34bf5e2 (c37f458), a51645b (d4ff20a) and
+2ae9841 (e300c0e). The base f32f426 is the commit the work started from. The scenario for the probe's
 case, `w6_link_loss_decided`, is not part of these runs.
 
 ## Unit test of the framer
@@ -73,10 +73,10 @@ with 0 lost results ahead, because results with a verdict now leave one per
 report round trip and the checker's run of back-to-back results (under
 0.45 us apart) broke after each one. The checker now counts the lost results
 that arrive between a result's frame end and its own arrival. The message of
-cf8472e (8196b3a) says the engine harness passed on 45 scenarios; it passed
+cf8472e (8f29465) says the engine harness passed on 45 scenarios; it passed
 43 of its 45 steps (the build and 44 scenarios) before that checker change
 and the other two after it, and the whole harness passed within `tests/run.sh
-ci` on 2ae9841 (6ef80f8) and e8d2453 (ccb1105).
+ci` on 2ae9841 (e300c0e) and e8d2453 (ab6a209).
 
 ## Figures
 
@@ -101,7 +101,7 @@ over 48 loads).
 
 ## After the rebase
 
-On e8d2453 (ccb1105), rebased onto 9e404e0 with the bank's packet rules and
+On e8d2453 (ab6a209), rebased onto 9e404e0 with the bank's packet rules and
 the rx counters, `tests/run.sh ci` with three jobs gave 115 passed, 0 failed in 20
 minutes, with `w2_digest_order` passing in A and B and the port-rules mode
 passing. `make check-boundaries` finds only the listed `res_valid` path in
@@ -110,7 +110,7 @@ check-fanout VARIANT=A` passes. A synthesizes to 39,837 LUT4 and 36,837
 flip-flops there. The 4,096-byte latency runs were not repeated after the
 rebase.
 
-On 1bde263, rebased onto e54c177 with the leaner cache banks, the engine
+On 1bde263 (029c4c8), rebased onto e54c177 with the leaner cache banks, the engine
 harness passed all 44 scenarios, and `link_loss_idle`, `link_loss_mid_frame`,
 `w2_digest_order`, `w3_each_reset_alone` and `w1_twins_in_chain` passed at
 the top level in A, as did the model's self-test and the framer's unit test
