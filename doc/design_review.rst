@@ -825,3 +825,183 @@ review by someone without a part in it.
        "Protocol models").
      - not covered
 
+
+Review of results held until sent
+---------------------------------
+
+This review of the change above was made without any part in it, from the
+requirements and the changed specification alone, read at commit 5394a9f:
+the interface's "Lookup rules", "Result", "Return link" and the verdict
+counters, the engine specification's "Link loss", "Counter events", result
+port and "Throughput and latency", and the shell specification's "Result
+store and framer". It worked cases through those documents with arithmetic
+only. No RTL, test or run record was read, and no simulation or model was
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - A write of X is decided duplicate at P as s + 1,001, behind a gap of
+       1,000 lost numbers. It is checked 50 to 60 us after its frame, but
+       loaded only when the last lost result has entered the 64-slot store,
+       about 0.35 ms after the gap (936 results at 0.37 us each). Between
+       its check and its load the forwarded clock stops for 0.75 us and
+       runs for 0.1 us, 256 times. A lost clock holds rx in reset only
+       while the clock is missing, so each stop is a link loss of about
+       0.85 us, and the epoch is back at its old value after about
+       0.22 ms. The result of s + 1,001 is then loaded, tagged and sent as
+       duplicate, and P's count is raised, although its chunk was in
+       flight through 256 link losses. The engine specification ("Link
+       loss") puts a wrap at more than 0.87 ms of stalled return link, and
+       the shell specification ("Link epoch") puts losses at least 3.4 us
+       apart. Neither holds for a lost clock, and a gap keeps the result
+       waiting with the return link running.
+     - high (a wrong verdict, in rare cases)
+     - Not fixed. The rx reset of a lost clock should last 512 rx cycles
+       after the clock returns, as the other losses do. That alone only
+       moves the limit, because gaps can follow each other, so the epoch
+       must also never come back to a value that a waiting request or
+       result still carries, for example by holding the receiver in reset
+       until nothing of that value is left.
+     - none yet
+   * - H2
+     - A duplicate's frame ends, so it counts as sent whole, and a tx soft
+       reset starts two tx cycles later, before the give-back. During the
+       reset an rx link loss moves the epoch on. After the reset a status
+       frame with ``aligned`` clear goes first, and the frame follows again
+       as duplicate, as the shell specification ("Link epoch") asks. That
+       breaks the interface's rule that a result frame ending after such a
+       status frame never carries a verdict for the epoch before
+       ("Lookup rules"). The host had the first copy, so only the rule is
+       wrong here. With a loss of the tx PLL's lock in place of the soft
+       reset, the ODDRX2F cells are reset with the last bytes inside and
+       the forwarded clock stops, so the host never gets the first copy.
+       After relock the result arrives as duplicate after the loss, for a
+       chunk that was in flight by the interface's own reading, and its
+       change is written.
+     - medium (the requirement's rule broken in a window of a few tx
+       cycles, with the index and the host in agreement)
+     - Not fixed. The tx side cannot tell whether the host holds a frame
+       whose end a PLL loss cut, and a released verdict that the host may
+       hold must stand. The interface's rule needs this exception, and the
+       number of tx cycles from the byte register to the pins.
+     - none yet
+   * - H3
+     - Request a (set 0) is transferred as duplicate, and its report comes
+       about 0.64 us later. In that time b (set 1) is picked up and decided
+       as a hit, and c (set 2) is picked up and misses with a dirty victim,
+       whose copy starts before the report and goes round the chain ahead
+       of a's commit. The pipeline model makes a change pending at its
+       transfer and serves it ahead of every install and new lookup, so it
+       never reaches such a state, nor one in which a change is dropped
+       after its hold has passed to it. The engine specification
+       ("Protocol models") says that the report only lengthens the time to
+       the commit, which is not so. L2 therefore leaves the changed commit
+       protocol unchecked, while the requirements ask for it to be
+       model-checked before its RTL.
+     - high (a missed requirement)
+     - Not fixed. Both models need a report chosen freely after each
+       transfer (decided or link), the commit handed to the sequencer only
+       then, and planted faults for a commit at the transfer and a commit
+       on a link report.
+     - none yet
+   * - H4
+     - A duplicate's frame is spoiled at its 20th byte and is not given
+       back. The shell specification ("Frames") starts a result frame only
+       if the previous result frame has been given back, so by that rule
+       the tx side sends status frames for ever. The link copy that "Link
+       epoch" promises after the next status frame never goes, and the
+       engine waits for its report and loads no further result.
+     - low (a contradiction in the documents)
+     - Not fixed. "Frames" should say that a spoiled or cut frame counts as
+       ended for this rule.
+     - none yet
+   * - H5
+     - A duplicate's frame is spoiled and then sent again as ``link``, so
+       two result frames with one sequence number reach the pins.
+       ``core_result_sent`` pulses once for each buffer given back (shell
+       specification, "Frames"), so counter 0x11 rises by one and 0x21 by
+       one. The interface's description of 0x11, "a resent result counts
+       again", has a verifier expect two. A frame cut by a tx reset is
+       counted in the same way.
+     - low (a wrong description)
+     - Not fixed. The description of 0x11 should say that it counts each
+       result once, when its buffer is given back.
+     - none yet
+   * - H6
+     - The shell specification ("Result store and framer") gives about 56
+       chunks or 0.38 ms of return-link stall before staging overruns. That
+       counts from an empty pipeline. At full rate with every lookup
+       missing, about nine chunks in A and ten in B are already in staging,
+       the lanes and the engine when the stall starts (52.4 and 64.7 us from
+       a frame's start to its digest, one chunk every 6.83 us), so the
+       overrun comes after about 47 more chunks in A and 46 in B, 0.32 and
+       0.31 ms.
+     - low (a budget figure)
+     - Not fixed. The figure should be given for full rate.
+     - none yet
+
+Besides these, the review recomputed and confirmed the following.
+
+- The report round trip of 0.99 us (51 core and 63 tx cycles), so one
+  result with a verdict leaves every 0.99 us, or about 2.4 us with a
+  sequencer step of up to 132 cycles before the commit, against 6.83 us a
+  chunk and 4.59 us within a line-rate group.
+- The 100 us budget with every lookup missing. The next decision comes at
+  least 1.38 us after a transfer (an install and a look-up again), and the
+  report 0.64 us after it, so the next load waits at most for the commit
+  and its token, about 0.3 us. Its frame no longer waits behind the
+  previous result frame (up to 0.37 us), so the totals stay near 58 us for
+  A and 70 us for B.
+- The new epoch reaches tx within 71 ns (four core and four tx cycles). A
+  decided frame that starts before then is spoiled by the check in every
+  byte, because a result frame takes 333 ns.
+- Reports come at least 56 tx cycles apart, far more than the four core
+  cycles that ``cdc_pulse`` needs between pulses.
+- The retrain time stays at about 390 us. Results of the old epoch leave
+  as unresolved, with at most one report in the way.
+- Twin chunks, a release and a write of one fingerprint around a loss,
+  immediate and gap results, each domain's reset alone, and an epoch
+  change at each byte of a frame, in the give-back cycles and during the
+  report's crossing came out as the documents say, apart from the rows
+  above and the points below.
+
+The documents leave these points open for a verifier.
+
+- A tx reset that starts in the cycle of a give-back. The give-back
+  toggles have no reset, and ``cdc_pulse`` masks a source pulse while its
+  source reset is high, but the documents name no source reset for
+  ``decided_pulse`` and ``link_pulse``, and do not say that a give-back and
+  its report are kept or cancelled together. If the give-back stands and
+  the report is masked, the engine waits for ever and loads no further
+  result. If the report goes and the give-back is cancelled, the resent
+  frame gives a second report, which the engine takes for the next result
+  and commits before that result's frame is sent.
+- A core reset. While it is held, the tx half gives back every full buffer
+  unsent, and the hold lasts into the handshake's return phase, after the
+  engine has left reset. Whether those give-backs pulse a report or
+  ``core_result_sent``, and what the engine does with a report while it
+  waits for none, is not stated.
+- The ``started`` and ``completed`` bits and the copy of how a frame went
+  have no reset. When they are cleared for a new result in the buffer is
+  not stated, so a verifier cannot tell what a tx reset soon after a core
+  reset sends again.
+- The verdict counters count a result with a verdict at its report, about
+  0.1 us after its frame has left the pins, or later behind a sequencer
+  step. The interface gives only the rule for an event in the sampling
+  cycle, so a verifier needs the bound between a frame at the pins and its
+  count.
+- The epoch falls to zero at a core reset, which is not one Gray step, so
+  tx can take a value that is neither the old nor the new one for a cycle.
+  That looks harmless, because the tx half is held within three tx cycles,
+  but the shell specification states the crossing only for steps of one.
+- A frame counts as sent whole in the byte register. How many tx cycles
+  later its last bit is at the pins is not stated, so a checker at the pins
+  cannot decide exactly which frames must come back as ``link``.
