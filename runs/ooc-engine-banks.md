@@ -57,7 +57,7 @@ The heat map of k1 (seed 1, pass 31) showed what was left, 1,944 overused
 wire uses in all:
 
 ```
-by row (y):     y 36..46  1,294    y 16..30  232    rest 418
+by row (y):     rows 36 to 46  1,580    rows 16 to 30  232    elsewhere 132
 by bank:        bank 6 693   bank 7 400   hops 359 (hop 6 198, hop 5 95)   bank 5 183   bank 1 133   centre 125
 by net group:   entry 607   packet_from 359   ram_data 204   mismatch_group 99   low_hot 98   high_hot 69
                 load 67   fetch 50   key_hold 48   change 36
@@ -65,7 +65,7 @@ by net group:   entry 607   packet_from 359   ram_data 204   mismatch_group 99  
 
 So the overuse had moved onto banks 5 to 7 at the west half of row 46,
 beside the control centre, with the entry register's own nets first. Run
-k2 (d0bc620) cuts the raw entry's loads in the first decode stage. Each raw
+k2 (8808f5c) cuts the raw entry's loads in the first decode stage. Each raw
 bit went into the XOR of its group of sixteen Hamming positions and up to
 four partial XORs (five loads at most); now it goes into the XOR of its
 quad of four positions and at most two partial XORs (three at most), and
@@ -73,7 +73,7 @@ syndrome bits 2 to 8 are taken from the quads. That removed 366 LUT4 from
 the engine. Bank `w` also sends the write and clear bits of ways 0 to `w`
 on as zero, so the later banks keep no flops for them.
 
-k2 routed seed 1 down to 167 overused wires at pass 43, but seed 2 stayed
+On k2, router2 took seed 1 down to 167 overused wires at pass 43, but seed 2 stayed
 near k1's figure. Its heat maps (seed 1 at pass 43, seed 2 at pass 25) put
 the remainder on the same banks:
 
@@ -84,13 +84,44 @@ seed 2 pass 25 by net group:  entry 575   packet_from 426   ram_data 236   low_h
                               mismatch_group 84   quad 83   fetch 76   key_hold 69   load 62   high_hot 56   change 52
 ```
 
+Run k3 added copies of the nets named there: the entry register's selects
+got one flop per 18 bits instead of per RAM, and the two syndrome halves
+(`low_hot`, `high_hot`) one copy for fingerprint bits 0 to 127, one for
+bits 128 to 255 and one for the block. It cost 173 LUT4 and 768 flops and
+routed worse on both seeds (lowest 1,133 and 1,713), so it was not
+committed.
+
+A placement of k2 (seed 2, `--no-route`) shows why the banks beside the
+centre are the ones left. Counting placed LUTs (TRELLIS_COMB, eight sites a
+tile) in the ten rows above each bank's EBRs, and in the rows round bank 1
+for comparison:
+
+| Window | LUTs placed | Of the LUT sites | Owners |
+|---|---|---|---|
+| rows 36 to 45, columns 31 to 51 (bank 7) | 1,489 | 89% | bank 7 1,261, centre 228 |
+| rows 36 to 45, columns 53 to 75 (bank 6) | 1,526 | 83% | bank 6 1,352, bank 7 151 |
+| rows 36 to 45, columns 78 to 98 (bank 5) | 1,380 | 82% | bank 5 1,313, bank 6 51 |
+| rows 36 to 45, columns 100 to 120 (bank 4) | 1,263 | 75% | bank 4 1,200, bank 5 63 |
+| rows 12 to 32, columns 28 to 49 (bank 1) | 2,353 | 64% | bank 1 1,271, centre 1,011 |
+
+A bank of about 1,540 LUT4 fills the ten rows above row 46 to 82 to 89%,
+and next to the centre the centre's own logic comes in as well, while the
+banks on row 22 spread over both sides at about 64%. More flops and LUTs
+(k3) make this worse, and the bank is now close to the least logic this
+design of it needs: two LUTs a bit for the entry register's three sources,
+one a fingerprint bit for the corrected compare, and the decoder. What
+would still relieve it is fabric on the other side of row 46 for banks 4
+to 7, or the centre's logic kept off the rows above banks 6 and 7, which
+are floorplan changes and were not tried here.
+
 ## Figures
 
 | Netlist | LUT4 | FF | HPWL after legalising, seeds 1 / 2 | Placed estimate, seeds 1 / 2 | Router2, seed 1 | Router2, seed 2 | Routed |
 |---|---|---|---|---|---|---|---|
 | before (f32f426) | 17,792 | 20,946 | 298,268 / 282,530 | 100.37 / 114.71 MHz | lowest 15,198 at pass 10, 16,017 at pass 14, stopped | lowest 12,861 at pass 10, 15,003 at pass 17, stopped | no |
 | k1: key in the chain register, one entry register (dee1f36) | 17,258 | 15,642 | 205,314 / 206,674 | 129.25 / 124.18 MHz | lowest 972 at pass 31, 2,427 at pass 56, stopped | lowest 1,009 at pass 28, 2,242 at pass 56, stopped | no |
-| k2: quad decode, spent way bits dropped (d0bc620) | 16,892 | 15,818 | 205,790 / 203,780 | 126.92 / 126.92 MHz | lowest 167 at pass 43, 479 at pass 88, stopped | lowest 1,161 at pass 25, 1,527 at pass 40, stopped | no |
+| k2: quad decode, spent way bits dropped (8808f5c) | 16,892 | 15,818 | 205,790 / 203,780 | 126.92 / 126.92 MHz | lowest 167 at pass 43, 479 at pass 88, stopped | lowest 1,161 at pass 25, 1,527 at pass 40, stopped | no |
+| k3: k2 with select and syndrome-half copies, not kept | 17,065 | 16,586 | 208,001 / 205,991 | 115.38 / 121.86 MHz | lowest 1,133 at pass 26, 1,767 at pass 44, stopped | lowest 1,713 at pass 27, 2,571 at pass 38, stopped | no |
 
 Every netlist has 112 CCU2C, 87 DP16KD and 248 TRELLIS_DPR16X4, and passes
 the fanout check (`scripts/check_fanout.py`, no flop over 48 loads). Per
@@ -104,7 +135,15 @@ k1 seed 1:     iter=31 overused=972     iter=56 overused=2427
 k1 seed 2:     iter=28 overused=1009    iter=56 overused=2242
 k2 seed 1:     iter=43 overused=167     iter=88 overused=479
 k2 seed 2:     iter=25 overused=1161    iter=40 overused=1527
+k3 seed 1:     iter=26 overused=1133    iter=44 overused=1767
+k3 seed 2:     iter=27 overused=1713    iter=38 overused=2571
 ```
+
+Seeds 3 and 4 of k2 placed at an estimated 125.14 and 128.12 MHz and fell
+to 1,023 (pass 32) and 1,098 (pass 30) overused wires, then climbed to
+2,831 and 2,947 by passes 59 and 54, so seed 1's 167 is the exception. The
+heat-map run of k1 seed 1 went on to pass 78, where 6,608 wires were
+overused, so the climb does not turn round within the passes we waited.
 
 **The target, the engine routed at 120 MHz out of context on seeds 1 and
 2, is not met.** No run routed, so there is no routed maximum frequency,
@@ -114,16 +153,19 @@ and the placed estimates above are nextpnr's before routing.
 
 - `tests/run.sh engine` (44 scenarios and the build, 45 passed, 0 failed)
   and `tests/run.sh unit` (14 passed, 0 failed, the bank bench with 5,351
-  checks, four of them the broken packet rules) on k1 and on k2.
-  `tests/run.sh ci` with three jobs on a clean export of 5913985 (k1
-  before its rebase onto f83fcd9): 115 passed, 0 failed in 27 minutes.
-  After the rebase only the engine and unit runs were repeated.
-- The engine's rules were seen to fail on bad input only in the bank
-  bench, where one packet breaks each rule, and at first in the engine
-  bench, where the chain registers' power-up contents broke them in the
-  first cycles. The rules now start after 32 cycles.
-- Only seeds 1 and 2 were placed. Every run was stopped by hand after
-  router2 had climbed for several passes. One heat map was taken of k1
-  (seed 1) and one of each seed of k2.
+  checks, four of them the broken packet rules) on k1 and on k2, before
+  and after each rebase, and on k3.
+- `tests/run.sh ci` on clean exports of k1 before its rebase (5913985,
+  three jobs, 115 passed, 0 failed, 27 minutes) and of k2 before its rebase
+  (d0bc620, two jobs, 115 passed, 0 failed, 27 minutes). The rebases
+  brought in shell and register-block changes only, and only the engine and
+  unit runs were repeated on the rebased commits.
+- The packet rules were seen to fail on bad input in the bank bench, where
+  one packet breaks each rule, and, before they waited 32 cycles, in every
+  engine scenario, on the chain registers' power-up contents.
+- Seeds 1 and 2 of each netlist, and seeds 3 and 4 of k2, were placed and
+  routed. Every run was stopped by hand after router2 had climbed for
+  several passes. Heat maps were taken of k1 (seed 1) and of k2 (seeds 1
+  and 2), and one placement without routing of k2 (seed 2).
 - The full device was not placed with these banks, and variant B was not
-  run (the engine is the same RTL). The flow's boundary check was not run.
+  run (the engine is the same RTL).
