@@ -108,11 +108,12 @@ These rules keep the banks coherent.
   operations can be on their way at once, and they come back in issue
   order.
 - The sequencer waits for a read's token before it decides and issues
-  nothing meanwhile, so the key in each chain register and the raw entry
-  in each entry register hold until the read's outcome is taken. It waits for a victim copy's token before it
-  queues the write-back, so every victim word is in the write-back buffer
-  before the stream can read it. It does not wait for a commit's or an
-  install's token: the next operation follows it round the chain.
+  nothing meanwhile, so the key in each chain register and the raw entry in
+  each entry register hold until the read's outcome is taken. It waits for a
+  victim copy's token before it queues the write-back, so every victim word
+  is in the write-back buffer before the stream can read it. It does not
+  wait for a commit's or an install's token: the next operation follows it
+  round the chain.
 - A set's hold passes from the request to its commit when the result is
   transferred, and a lookup of the set can be issued only when the commit's
   token has come back, so the commit is then done in bank 7 and in every
@@ -259,16 +260,16 @@ A in which the packet is in the bank's chain register.
 
 The mismatch flags read the raw entry and the key again, so each mismatch
 bit is one LUT of the raw bit, the fingerprint bit and the two syndrome
-halves. The key of a read is not copied into a register of its own. From
-the read's packet on, eight key-hold flops (one per 38 bits of the key)
-stop the chain register's key bits, ``block``, ``fp`` and
-``release_lookup``, from taking the next packet for seven cycles, while the
-other fields and ``valid`` are taken every cycle. This is exact because the
-sequencer issues nothing after a read until its token is back, so no packet
-arrives from A + 1 to A + 7. The key holds from A to A + 7 and the raw
-entry from A + 2 to A + 7. Every path is still a single-cycle path. The engine
-testbench and the bank bench check this at every bank (``bank_chain_rules``,
-which fails a packet that arrives in the seven cycles after a read).
+halves. The key of a read is not copied into a register of its own. From the
+read's packet on, eight key-hold flops (one per 38 bits of the key) stop the
+chain register's key bits, ``block``, ``fp`` and ``release_lookup``, from
+taking the next packet for seven cycles, while the other fields and
+``valid`` are taken every cycle. This is exact because the sequencer issues
+nothing after a read until its token is back, so no packet arrives from A +
+1 to A + 7. The key holds from A to A + 7 and the raw entry from A + 2 to A
++ 7. Every path is still a single-cycle path. The engine testbench and the
+bank bench check this at every bank (``bank_chain_rules``, which fails a
+packet that arrives in the seven cycles after a read).
 
 A bank writes its RAM a cycle after a commit or install packet. A lookup of
 a set whose commit is on its way is held, and the lookup behind an install
@@ -282,33 +283,35 @@ with the attribute on them the engine did not route in its region (two
 seeds, about 1,600 overused wires after 53 and 62 router2 passes, in the
 engine's out-of-context run record).
 
-The quad and partial XORs are there to keep the raw entry's loads local
-and few. Each raw bit feeds the XOR of its quad and, if bit 0 or bit 1 of
-its position is set, the matching partial XOR of its group, so it has at
-most three loads in this stage. Syndrome bits 0 and 1 are XORs of the
-partial XORs, bits 2 and 3 XORs of the second and fourth, and of the third
-and fourth, quad of every group, and bits 4 to 8 XORs of whole groups. The
-nine syndrome trees then start from those 138 flops instead of from 360
-bits spread over ten RAMs. Take position 22 (group 1, binary 10110). It is
-in quad 5, the second quad of group 1, so it reaches syndrome bits 2 and 4
-through that quad and bit 1 through its group's second partial XOR. Yosys cannot map the RAM output register (``REGMODE``
-``OUTREG``) of the DP16KD from inferred RAM, so the entry register stays in
-fabric.
+The quad and partial XORs are there to keep the raw entry's loads local and
+few. Each raw bit feeds the XOR of its quad and, if bit 0 or bit 1 of its
+position is set, the matching partial XOR of its group, so it has at most
+three loads in this stage. Syndrome bits 0 and 1 are XORs of the partial
+XORs, bits 2 and 3 XORs of the second and fourth, and of the third and
+fourth, quad of every group, and bits 4 to 8 XORs of whole groups. The nine
+syndrome trees then start from those 138 flops instead of from 360 bits
+spread over ten RAMs. Take position 22 (group 1, binary 10110). It is in
+quad 5, the second quad of group 1, so it reaches syndrome bits 2 and 4
+through that quad and bit 1 through its group's second partial XOR.
+
+Yosys cannot map the RAM output register (``REGMODE`` ``OUTREG``) of the
+DP16KD from inferred RAM, so the entry register stays in fabric.
 
 Fills and victim copies
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Way ``w`` holds bucket bits 360w to 360w+359. The eight entry registers in
-way order form one shift register of 2,880 bits, 90 words. A shift moves through the banks as a wave, bank ``w``
-a cycle after bank ``w`` - 1, and the word that passes from bank ``w`` - 1
-to bank ``w`` rides in the packet, so the result is the same as shifting the
-whole register at once. The misalignment of 360 against 32 is handled by
-the layout alone, and every bank is the same. A fill sends word 89 first,
-and after 90 shifts word ``k`` sits in bucket bits 32k to 32k+31. The
-counts and the recency order (words 90 to 95) never leave the centre: an
-install reads them from the fill buffer into a 192-bit tail before the fill
-shifts, and a victim copy writes them to the write-back buffer from the
-lookup's count and tag reads while the ways' words go round the chain.
+way order form one shift register of 2,880 bits, 90 words. A shift moves
+through the banks as a wave, bank ``w`` a cycle after bank ``w`` - 1, and
+the word that passes from bank ``w`` - 1 to bank ``w`` rides in the packet,
+so the result is the same as shifting the whole register at once. The
+misalignment of 360 against 32 is handled by the layout alone, and every
+bank is the same. A fill sends word 89 first, and after 90 shifts word ``k``
+sits in bucket bits 32k to 32k+31. The counts and the recency order (words
+90 to 95) never leave the centre: an install reads them from the fill buffer
+into a 192-bit tail before the fill shifts, and a victim copy writes them to
+the write-back buffer from the lookup's count and tag reads while the ways'
+words go round the chain.
 
 Each bank has one 360-bit entry register on both sides of its RAM. It
 takes the RAM output in the cycle after a read or victim read packet, a
