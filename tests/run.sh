@@ -471,7 +471,8 @@ run_engine() {
     done
 }
 
-# no unknown output after reset, in Icarus, on the design or on the stand-in
+# no unknown output after reset, in Icarus, on the design or on the stand-in, from 150 us until just after the
+# first status frame with ready
 run_four_state() {
     local top=${1:-rtl} variant=${2:-A}
     need iverilog vvp || return 1
@@ -484,9 +485,12 @@ run_four_state() {
         [[ -f rtl/mildew_top.sv ]] || { echo "rtl/mildew_top.sv is not there yet"; return 1; }
         mapfile -t design < <(rtl_files "$variant")
     fi
+    # the design must also show SDRAM commands before its first ready status, the stand-in has none
+    local plusargs=(+settle_us="${SETTLE_US:-150}" +after_us="${AFTER_US:-10}" +limit_us="${LIMIT_US:-600}")
+    [[ $top == rtl ]] && plusargs+=(+sdram_commands)
     iverilog -g2012 -s four_state_tb -o "$dir/four_state.vvp" \
         "${PRIMITIVE_MODELS[@]}" "${design[@]}" tests/tb/four_state_tb.sv &&
-        vvp -n "$dir/four_state.vvp" +settle_us="${SETTLE_US:-150}" +watch_us="${WATCH_US:-100}"
+        vvp -n "$dir/four_state.vvp" "${plusargs[@]}"
 }
 
 # line coverage of the RTL over the top-level scenarios, merged, against the 90% target

@@ -1299,8 +1299,11 @@ these have been made:
   65.7 us for B. No other scenario has run at 4,096 bytes.
 - Line coverage over the short scenarios is 97.1% for A and 97.8% for B,
   against 90%.
-- The four-state run in Icarus found no unknown output after reset in
-  either variant.
+- The four-state run in Icarus watches every output pin from 150 us until
+  just after the first status frame with ``ready``, so its window holds the
+  SDRAM start-up and the index clear of 64 buckets (``ready`` at 334.3 us).
+  It found no unknown value in either variant (run record *Three checks
+  held to their documents, and the sdram soft reset with the core bit*).
 - The smoke test passes on variant A's synthesized netlist at 256 bytes,
   and a planted fault in that netlist is caught. No gate-level run has been
   made for B or for a 4,096-byte netlist.
@@ -1427,6 +1430,13 @@ Variant B has not been placed on the full device. The run records in
      - No netlist of the revision routes. Router2 bottoms out at about
        5,000 to 9,500 overused wires, over the engine's banks, and the
        collector's band below row 46 lowers that by about a third.
+   * - *Three checks held to their documents, and the sdram soft reset with
+       the core bit*
+     - The boundary check excuses ``res_valid`` by name and fails on any
+       other net, the crossing check takes the SDRAM read data only in the
+       I/O input registers, the four-state run covers the index clear in
+       both variants, and a ``SOFT_RESET`` write of ``0xC`` to ``0xF`` resets
+       the sdram domain.
 
 
 Open points

@@ -468,8 +468,18 @@ module blake2s_lane #(
       slot_active  <= '0;
       slot_entered <= '0;
       slot_buffer  <= '0;
+      // The element form is for Icarus, which takes no assignment pattern
+      // here. Synthesis keeps the whole-array form, because the element form
+      // put hash_rst through three more LUTs into slot_current.
+`ifdef __ICARUS__
+      slot_loaded[0]  <= '0;
+      slot_loaded[1]  <= '0;
+      slot_current[0] <= '0;
+      slot_current[1] <= '0;
+`else
       slot_loaded  <= '{default: '0};
       slot_current <= '{default: '0};
+`endif
       older        <= 1'b0;
       passing      <= 1'b0;
       pass_count   <= '0;

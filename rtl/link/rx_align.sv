@@ -471,7 +471,7 @@ module rx_align #(
 
         BIT_CHECK: begin
           entered <= 1'b1;
-          state   <= all_good ? MARK_SETTLE : LOAD;
+          state   <= state_t'(all_good ? MARK_SETTLE : LOAD);
         end
 
         MARK_SETTLE:
@@ -506,7 +506,7 @@ module rx_align #(
           if (skew_judged) begin
             in_skew <= 1'b0;
             entered <= 1'b1;
-            state   <= skew_wide ? LOAD : VERIFY_SETTLE;
+            state   <= state_t'(skew_wide ? LOAD : VERIFY_SETTLE);
           end
 
         VERIFY_SETTLE:

@@ -38,6 +38,66 @@ module four_state_tb;
     bit_count++;
   end
 
+  // status frames on the return link
+  // Each pin is sampled a quarter period after every edge of the forwarded clock, as the host does, and the
+  // last 24 edges are tested for a whole status frame (B5 3C status 00 CRC).
+  logic [47:0] edges = '0;
+  logic [7:0]  status;
+  int          status_frames = 0;
+  logic        ready_seen = 1'b0, sdram_ready_seen = 1'b0;
+  realtime     ready_at = 0.0, sdram_ready_at = 0.0;
+
+  function automatic logic [7:0] frame_byte(input logic [47:0] bits, input int index);
+    logic [7:0] value;
+    for (int k = 0; k < 4; k++) begin
+      value[7 - k] = bits[46 - 2 * (4 * index + k)];
+      value[3 - k] = bits[47 - 2 * (4 * index + k)];
+    end
+    return value;
+  endfunction
+
+  function automatic logic [15:0] crc16_two(input logic [7:0] first, input logic [7:0] second);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    crc ^= {first, 8'h00};
+    for (int b = 0; b < 8; b++) crc = crc[15] ? ((crc << 1) ^ 16'h1021) : (crc << 1);
+    crc ^= {second, 8'h00};
+    for (int b = 0; b < 8; b++) crc = crc[15] ? ((crc << 1) ^ 16'h1021) : (crc << 1);
+    return crc;
+  endfunction
+
+  always @(tx_clk) begin
+    #0.833;
+    edges = {edges[45:0], tx_data[1], tx_data[0]};
+    if (frame_byte(edges, 0) === 8'hB5 && frame_byte(edges, 1) === 8'h3C && frame_byte(edges, 3) === 8'h00
+        && {frame_byte(edges, 4), frame_byte(edges, 5)} === crc16_two(frame_byte(edges, 2), 8'h00)) begin
+      status = frame_byte(edges, 2);
+      status_frames++;
+      if (status[3] && !sdram_ready_seen) begin
+        sdram_ready_seen = 1'b1;
+        sdram_ready_at = $realtime;
+        $display("four_state: first status with sdram_ready at %.1f us (%02x)", $realtime / 1000.0, status);
+      end
+      if (status[2] && !ready_seen) begin
+        ready_seen = 1'b1;
+        ready_at = $realtime;
+        $display("four_state: first status with ready at %.1f us (%02x)", $realtime / 1000.0, status);
+      end
+    end
+  end
+
+  // SDRAM commands other than NOP at the rising edge of the clock pin
+  int      commands = 0;
+  int      command_kinds [8];
+  realtime first_command_at = 0.0;
+
+  always @(posedge sdram_clk[0])
+    if (sdram_cs_n === 1'b0 && sdram_cke === 1'b1 && {sdram_ras_n, sdram_cas_n, sdram_we_n} !== 3'b111) begin
+      if (commands == 0) first_command_at = $realtime;
+      commands++;
+      command_kinds[{sdram_ras_n, sdram_cas_n, sdram_we_n}]++;
+    end
+
   // The data bus may float, and spi_miso floats while deselected, but no pin may be unknown
   int passed = 0;
   int failed = 0;
@@ -54,12 +114,19 @@ module four_state_tb;
     passed++;
   endtask
 
+  // Pins are watched from settle_us until after_us past the first status with ready, so the window holds the
+  // SDRAM start-up, the index clear and the first ready status. A run that reaches limit_us without ready
+  // fails, and so does one that saw no SDRAM command where +sdram_commands asks for them.
   initial begin
-    real settle_us, watch_us;
+    real settle_us, after_us, limit_us;
+    realtime settle_at;
     if (!$value$plusargs("settle_us=%f", settle_us)) settle_us = 150.0;
-    if (!$value$plusargs("watch_us=%f", watch_us)) watch_us = 100.0;
+    if (!$value$plusargs("after_us=%f", after_us)) after_us = 10.0;
+    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 600.0;
     #(settle_us * 1000.0);
-    repeat (int'(watch_us * 1000.0 / 40.0)) begin
+    settle_at = $realtime;
+    while (!(ready_seen && $realtime >= (ready_at > settle_at ? ready_at : settle_at) + after_us * 1000.0)
+           && $realtime < limit_us * 1000.0) begin
       @(posedge clk_25m);
       #7;
       look("tx_clk", tx_clk, 1);
@@ -77,8 +144,27 @@ module four_state_tb;
       look("spi_miso", spi_miso, 1);
       samples++;
     end
+
+    $display("four_state: %0d samples of every output pin from %.1f to %.1f us", samples, settle_at / 1000.0,
+             $realtime / 1000.0);
+    $display("four_state: %0d status frames, %0d SDRAM commands from %.1f us (precharge %0d, mode %0d, refresh %0d, active %0d, write %0d, read %0d)",
+             status_frames, commands, first_command_at / 1000.0, command_kinds[3'b010], command_kinds[3'b000],
+             command_kinds[3'b001], command_kinds[3'b011], command_kinds[3'b100], command_kinds[3'b101]);
+    if (ready_seen) begin
+      passed++;
+    end else begin
+      failed++;
+      if (first_failure == "") first_failure = $sformatf("no status with ready by %.1f us", limit_us);
+    end
+    if ($test$plusargs("sdram_commands")) begin
+      if (commands > 0) begin
+        passed++;
+      end else begin
+        failed++;
+        if (first_failure == "") first_failure = "no SDRAM command in the run";
+      end
+    end
     if (first_failure != "") $display("FAIL %s", first_failure);
-    $display("four_state: %0d samples of every output pin", samples);
     $display("four_state: %0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -25,7 +25,10 @@ check_boundaries: 87 boundary nets (1861 bits) between 8 blocks of mildew_top, 1
 check_boundaries: 1 of 1 violations allowed by tests/known_issues.md, 0 allowances without a violation
 ```
 
-Variant B gave the same three lines with `boundaries-B`. Both exit 0.
+Variant B gave the same three lines with `boundaries-B`. Both exit 0. The
+RTL as committed at the end of this work gives the same result in both
+variants (`make check-boundaries`, 40,283 LUT4 in A and 41,348 in B, one
+fewer than before because the sdram soft-reset crossing lost its mask).
 
 To see the check fail on a second net, we copied A's netlist and put two
 pass-through LUT4s inside the engine in front of the flop that captures
@@ -135,3 +138,87 @@ that set bit 2, against at least five in the shell specification. The sdram
 controller's unit bench (which runs `clock_reset`) passed 153 checks, and the
 port-rules mode passed all 19 rules with the clean run at 115 passed, 0 failed.
 No top-level scenario writes `0xC` yet.
+
+## Four-state run through the index clear
+
+The four-state testbench watched the pins from 150 to 250 us. Power-on holds
+every reset for 4,096 oscillator cycles (163.8 us), and the SDRAM controller
+then waits 12,500 cycles (100 us) with NOP before its first PRECHARGE ALL, so
+the window held no SDRAM command, no status byte with `sdram_ready` and none of
+the index clear.
+
+The testbench now decodes status frames from the return-link pins, sampling
+each pair a quarter period after every edge of the forwarded clock as the host
+does, and watches every output pin from 150 us until 10 us after the first
+status frame with `ready` (about 344 us with `CLEAR_BUCKETS` 64). A run that
+reaches 600 us without `ready` fails, and on the design a run without any SDRAM
+command other than NOP fails too (the stand-in has none, so its CI run does not
+ask for them). It also counts the commands by kind.
+
+Both variants first had to compile in Icarus again. Since the last four-state
+run (98683d9), `blake2s_lane.sv` resets an unpacked array with
+`'{default: '0}`, which Icarus 13 rejects (and crashes on as `'{'0, '0}`), and
+`rx_align.sv` assigns a conditional of two enum constants, which Icarus wants
+cast. Variant A failed too, because the file list reads every lane. The
+conditionals now carry a cast to their own enum type, which Yosys reads as
+the same RTLIL as before (compared with the source attributes left out). We
+first wrote the array reset element by element, but synthesis of that form
+put `hash_rst` through four LUT levels into `slot_current`, a new boundary
+violation in B (the lane alone: three levels from `rst` against none), so the
+element form is now only what Icarus reads (`__ICARUS__`) and synthesis keeps
+the whole-array form. An if/else form of the conditionals, also tried first,
+changed `rx_align` alone from 1,356 to 1,352 LUT4, so the cast took its place
+and synthesis of the receive logic is as it was.
+
+`bash tests/run.sh four-state rtl` (Icarus 13, 256-byte chunks, `CLEAR_BUCKETS`
+64), on a machine with a load average near 20:
+
+| Variant | First command (PRECHARGE ALL) | First `sdram_ready` | First `ready` | Samples | Commands | Result | Wall time |
+|---|---|---|---|---|---|---|---|
+| A | 263.9 us | 264.1 us | 334.3 us | 4,859 of each of 13 pins, 150.0 to 344.3 us | 65 precharge, 1 mode, 14 refresh, 64 active, 8,192 write | 63,169 passed, 0 failed | 5 min 14 s |
+| B | 263.9 us | 264.1 us | 334.3 us | 4,859 of each of 13 pins, 150.0 to 344.3 us | the same | 63,169 passed, 0 failed | 7 min 30 s |
+
+These are the runs of this work's last commit on top of 5394a9f (with the
+results held until sent, the register block's rx counters and the cache bank
+of 8808f5c). Runs on top of 74ad881 and 9e404e0 and on f32f426, first with the
+Icarus forms that we replaced (above) and then with the committed ones, gave
+the same figures in 5 min 9 s to 12 min 29 s, with the machine more or less
+loaded.
+
+No pin was unknown in either window. The status byte read `0a` (hold_off and
+`sdram_ready`) from 264.1 us and `0c` (`ready` and `sdram_ready`) from
+334.3 us. `aligned` never rose, because the testbench sends only a training
+pattern, not the link's training words. No read command came, since nothing
+was looked up. A run of 5 to 12.5 minutes per variant, depending on the
+load, is too long for CI, so the runs stay in the `full` mode of
+`tests/run.sh` (the release runs), while CI runs the stand-in through the
+same testbench in a few seconds.
+
+Each new part of the check was seen to fail once:
+
+- Variant B with `+limit_us=250`, the old window's end: `FAIL no status with
+  ready by 250.0 us` (32,514 passed, 1 failed). In that window the pins carried
+  10,770 NOPs and no other command.
+- The stand-in with `+sdram_commands`: `FAIL no SDRAM command in the run`.
+- A copy of the stand-in that drives `sdram_a` unknown from 155 us:
+  `FAIL sdram_a[0] unknown at 155027000000` (126 samples failed).
+
+The four-state run writes no `SOFT_RESET` and sends no frame, so it says
+nothing about the pins after a soft reset or under traffic.
+
+## What else ran, and what did not
+
+`JOBS=4 bash tests/run.sh ci` on f32f426 with every change of this work gave
+115 passed, 0 failed in 15 min 36 s, including the boundary cases, the
+four-state run of the stand-in and the port-rules mode. After the rebase
+onto 9e404e0, `make lint`, `make check-boundaries` on B (res_valid alone) and
+the four-state run of the stand-in passed, and after the one onto 5394a9f
+both four-state runs above and `make check-boundaries` on A (89 boundary nets,
+res_valid alone).
+`.ci/run` as a whole was not run, because its steps side by side need more
+than the four cores that were this work's share of a shared machine. Its new
+summary was tried on made-up step results, and its new `crossing-cases` step
+ran on its own. The pin probe and the planted-fault
+check were not run, since nothing they use changed (`plant_faults.py check`
+finds every row of the fault table where it was).
+

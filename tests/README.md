@@ -43,7 +43,7 @@ A listed miss in `known_issues.md` still runs and is printed, but does not fail 
 | `unit/sdram_ctrl_tb.sv` | `sdram_ctrl` with `clock_reset`, behind the board delays | clear, write-backs and fills across banks and rows, an sdram soft reset during fills and two during write-backs (words carried on, and words stopped as `sdram_ready` falls), a fill, a write-back and a clear taken as the sdram side goes down, nine write-backs behind a clear of 64 buckets, a core reset in a write-back, a long idle spell | data, responses, the SDRAM models' timing checks, and `cmd_ready` and `wb_ready` against the controller's state on every core cycle |
 | `primitives/primitives_tb.sv` | the primitive models | PLL, divider and gearing loop-back | frequencies, phases, bit slips |
 | `primitives/ram_shapes_tb.sv` | `primitives/ram_shapes.sv` as written, and as `synth_ecp5` maps it to two 18-bit and one 36-bit DP16KD, on the DP16KD model | random writes with byte enables, reads on the same and on a second clock | every read word equal in both, the shapes in the netlist, and the model elaborated in place of the black box |
-| `tb/four_state_tb.sv` | `mildew_top` in Icarus | the oscillator and a training pattern on the pairs | no pin unknown from `SETTLE_US` (150 us) on, for `WATCH_US` (100 us) |
+| `tb/four_state_tb.sv` | `mildew_top` in Icarus | the oscillator and a training pattern on the pairs | no pin unknown from `SETTLE_US` (150 us) until `AFTER_US` (10 us) after the first status frame on the return link with `ready`, which must come by `LIMIT_US` (600 us), so the index clear is inside the window; on the design, at least one SDRAM command in the run |
 
 The top-level testbench drives the pins only. The controller forwards a 300 MHz clock whose period wanders by the scenario's `drift_ppm`, delays each pair by whole words and by a transport delay below one bit, trains until the status frames report alignment, sends idle words that carry the next sequence number, and paces frames as the interface assumes. It obeys `hold_off` after the reaction time unless a frame is sent with `ignore_hold_off`, and waits for `ready` unless a frame is sent with `obey: hold_off`. It can also send raw words between frames, cut a frame short with the clock running, and flip one bit of one pair in every n-th word until the status shows `aligned` clear. The return-link decoder finds the byte phase from a status frame, checks every frame's sync byte and status CRC, and logs each result with its time. Soft resets are written over SPI, and the testbench watches the domain's reset (`TB_RX_RST` and the like, by default `dut.rx_rst`) to make its access in the first cycle after the reset ends.
 
