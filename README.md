@@ -111,7 +111,7 @@ rx side and the hash regions miss their unit targets. See the known issues.
 | Issue | Reason |
 |---|---|
 | Full device does not route | With the bank chain, the digest links and the registered boundaries, router2 falls to about 7,300 to 9,500 overused wires by pass 11 to 14 and climbs again, on every netlist and seed tried (run record "Fifth full-size place and route of variant A", `make seeds VARIANT=A` on a3bb90f: lowest 7,351 to 8,223 on seeds 1 to 4). Most of the overuse lay in rows 32 to 47 over the engine's banks 4 to 7, which have fabric only above EBR row 46, and the chain's 352-bit hops are the largest group of congested nets, ahead of each bank's RAM outputs, raw entry, write shift and first decode stage. Moving the collector's band below row 46, as the floorplan now does, lowered router2's lowest count by about a third (4,946, run f1, one seed) without converging; the overuse over banks 2 and 3 along row 22 remained. The last routed image is that of a459d33, before the revision. |
-| Clocks at full size not measured | No routed image of the revised design. Placement estimates of a3bb90f: core clock 80.33 to 85.18 MHz against 90 (98.74 MHz with the committed floorplan, one seed), rx clock 87.66 to 91.64 MHz against 150. Two rx-clock paths crossed the device: the receiver's events into the register block's rx-side counters in the upper shell, which is still so, and the rx reset synchronizer's output flop, which synthesis named after clock_reset's net so that the floorplan put it in the upper shell; the synchronizers are now kept as modules and placed in the lower shell (c2193da). A placement of c2193da estimated 72.04 MHz for the rx clock; a placement-only run prints no path, so which path set it is not confirmed. |
+| Clocks at full size not measured | No routed image of the revised design. Placement estimates of ffc673b (seed 1, placement only): core clock 98.74 MHz against 90, rx clock 196.00 MHz against 150 (72.04 before, on f32f426). The register block's rx counters, the rx side of the rx soft-reset pulse and the rx reset request's gate now sit in the lower shell with the receiver. The gate has no instance of its own and is matched by its synthesized name, and the snapshot crossing's 11.111 ns bound is met only by estimate (9.85 ns), not on a routed image (run record "Register block's rx counters beside the receiver"). |
 | Engine misses its unit target | No out-of-context run of the engine with the bank chain routed at 120 MHz (placement estimates 104.88 to 125.14 MHz, router2 at 3,859 to 5,400 overused wires near pass 20, "Lookup engine with the bank chain out of context"). |
 | Receive logic's rx side misses its unit target | 184.67, 198.69 and 178.86 MHz on three seeds against 200 MHz, on the header CRC step and the aligner's compares ("Receive logic at 200 MHz in the lower shell"). |
 | Hash regions miss their unit target | A: 117.83, 129.77, 113.73 and 108.33 MHz on seeds 1 to 4 against 120, so the committed seed misses, on the round loop. B: 91.07 MHz on seed 2 and seed 1 unrouted (53ac339, d4f2cac, "Digest link and registered ports of the hash region and collector"). B's 32 message RAMs have no fixed sites (design review B2). |
@@ -121,15 +121,18 @@ rx side and the hash regions miss their unit targets. See the known issues.
 | Gate-level smoke test not run on the current design | The plant point moved into the result store (`result_framer.word_data`) and was found in the netlist of 971dcc5, but the simulator build did not finish in two hours at low priority beside the full-size runs. Variant B's netlist has never run. |
 | Coverage and four-state runs not rerun | Line coverage was last measured on ffa9846 (97.6% A, 98.1% B). The four-state run passed on A at 98683d9 only. |
 | Short frames paced to the line-rate spacing | The engine with the bank chain takes about 143 cycles for a clean miss, and 256-byte frames at line rate come 47 core cycles apart, a rate far above the requirement's. The scenarios `full_rate` and `v3_paced_releases` now space frames at least 413 core cycles apart, a full frame at line rate (3b08a02); before, they went over 100 us (up to 109.5 us). |
-| Weaknesses the review left open | A result already in the result register or store at a link loss goes out as decided, even as a duplicate; we take it as retired, not in flight. The collector has no timeout, so a start lost to a fault stops the requests behind it until that lane finishes a later chunk. The engine checks only `fill failed` and `clear done` against its state, so a stray fill word or `fill done` would go undetected (design review, "Revision for wire demand"). |
+| Weaknesses the review left open | The collector has no timeout, so a start lost to a fault stops the requests behind it until that lane finishes a later chunk. The engine checks only `fill failed` and `clear done` against its state, so a stray fill word or `fill done` would go undetected (design review, "Revision for wire demand"). |
 | Tenant tag deduplication not built | The requirements' later change adds a 12-bit tenant tag to the entries' spare bits so that chunks deduplicate only within a tenant. The bank chain carries no tenant: a bank writes an entry's tenant bits as zero and does not compare them, and the request's tenant reaches only the result (engine specification, "Known limitations"). Both variants must be closed again once it is built. |
 | A core reset of up to seven cycles in an announced sdram reset can raise `sdram_ready` for a cycle | The reset clears the controller's registered notice but not its synchronized ready level (SDRAM controller specification, "Resets"; run record "Fill latency and refresh gaps of the SDRAM controller"). The shell's soft core reset lasts over 512 cycles, so only a brief loss of the core PLL's lock can make one this short. |
 | SDRAM controller unit testbench depends on the random seed | With Verilator's random start values, seeds 7 and 23 fail (a ready seen at the first core edge, and an SDRAM command at time zero followed by tRAS errors), which we take for start values before the first clock edge, not the controller. `tests/run.sh unit` uses the default seed, which passes. |
+| Results held until sent not model-checked | The link-loss fix (design review L1) makes the engine hold each result's index change until the result framer reports that the result left the return link as decided or as `link`. The protocol models still commit at the transfer to the result store, so the hold and the drop on a link report are not model-checked (design review L2). |
+| Shorter return-link stall absorbed | The result store holds at most one result with a verdict, so 40 chunks fill the store, the engine and the request register, against 95 before. No status frame leaves during a stall, so at full rate a stall of about 0.38 ms overruns staging, against 0.76 ms before (shell specification, "Result store and framer"). |
+| Epoch wrap | A result held in the result store while the link epoch goes round all 256 values would go out as decided. This needs 256 link losses while one result waits, and is documented, not handled (engine specification, "Link loss"). |
 | Model run times | `engine_pipeline_scrub` took 296 s on a loaded machine, near the five-minute limit, and the planted liveness fault `msg_fill_not_failed` needs its own 1,800 s limit. The models leave out ECC, replacement and a full reorder buffer, use two banks for eight, and never meet a link loss and an SDRAM reset in one run. |
 | Latency bound holds only without sequence gaps | Each lost result takes about 0.37 us of the return link, so a gap of N numbers delays later results by up to N x 0.37 us (design review V4, covered by scenario v4_gap_latency). |
 | Release runs at full length not complete | Only `full_rate` and `w5_line_rate_group` ran with 4,096-byte chunks, and the hash region tests at 4,096 bytes. |
 | Assumed figures | SDRAM part and board delays, the controller's pacing and reaction time, and the host's receiver are assumed. The forwarded receive clock on a C/D pair is accepted by the tools but not confirmed for the device. The DP16KD model's output register (read latch on CEB, register on OCEB) follows the tools' models and has not been checked on a device. |
-| Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only. The port rules do not judge the first four clock edges after power-up. `w2_digest_order` relies on a measured count of 95 requests that fill the result store, the engine and the request register. The bucket image check cannot check a bucket with a corrected way (tests README). |
+| Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only. The port rules do not judge the first four clock edges after power-up. `w2_digest_order` relies on a measured count of 40 requests that fill the result store, the engine and the request register. The bucket image check cannot check a bucket with a corrected way (tests README). Only `w6_link_loss_decided` checks the index after a result sent as `link`. |
 
 ## Tools
 
