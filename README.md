@@ -34,7 +34,10 @@ boundary check of each and the engine's fanout check, the pin probe with
 its shell-lock and region checks, and the planted-fault check. It prints the
 time of each step and ends with a line `N passed, N failed`. A step listed
 in `tests/known_issues.md` still runs and prints its failure but does not
-fail CI.
+fail CI. A row that names a net (`boundaries-A` net `res_valid`) excuses that
+net alone: the boundary check prints it as a known miss and fails on any
+other violation, and on the named net once it passes. CI also runs the
+crossing check's own cases (`make crossing-cases`).
 
 Outside CI:
 
@@ -85,9 +88,15 @@ Met:
   latency is 56.1 us for A and 68.4 us for B in groups of eight chunks at
   line rate, and 54.1 us and 66.3 us at the pacing limit, against 100 us
   (65fc507).
-- The boundary check runs in CI on both variants and finds 87 boundary nets
-  and one violation (below). Cells are named by their block and regions
+- The boundary check runs in CI on both variants and finds one violation
+  (below), which the known issues excuse by name; any other violating net
+  fails CI (run record "Three checks held to their documents, and the sdram
+  soft reset with the core bit"). Cells are named by their block and regions
   follow the names (design review F6).
+- The four-state run (Icarus) passes on both variants from 150 us through
+  the SDRAM start-up and index clear until just after the first status with
+  `ready` (334.3 us), 5 to 12.5 minutes a variant in `tests/run.sh full`
+  (same run record).
 - Out of context, with a third in hand: the SDRAM controller on four seeds
   (169.8 to 208.3 MHz on both clocks against 167, 5440fb7), the receive
   logic's core side on three seeds (129.50 to 151.95 MHz against 120,
@@ -116,10 +125,10 @@ rx side and the hash regions miss their unit targets. See the known issues.
 | Receive logic's rx side misses its unit target | 184.67, 198.69 and 178.86 MHz on three seeds against 200 MHz, on the header CRC step and the aligner's compares ("Receive logic at 200 MHz in the lower shell"). |
 | Hash regions miss their unit target | A: 117.83, 129.77, 113.73 and 108.33 MHz on seeds 1 to 4 against 120, so the committed seed misses, on the round loop. B: 91.07 MHz on seed 2 and seed 1 unrouted (53ac339, d4f2cac, "Digest link and registered ports of the hash region and collector"). B's 32 message RAMs have no fixed sites (design review B2). |
 | Framer's tx side and SPI's rx side miss their unit targets | Return-link side 170.9 and 166.4 MHz, SPI rx side 214.9 and 162.2 MHz, against 200 MHz on two seeds ("Out-of-context timing of the result framer and the SPI registers"). |
-| One boundary violation | `res_valid` from the engine reaches the result store's ready flops through two LUT levels in both variants, because synthesis builds the transfer term as a LUT of its own and feeds it to the next. Listed in `tests/known_issues.md`, so CI runs the check and prints it. |
-| Seeds, timed bitstream, crossing and region checks of a routed image, variant B at full size and the shell-lock comparison of routed A and B not run | They need routed full designs. Variant B has been placed once without routing beside A: every one of 288 fixed shell cells sits on the same site in both, but B legalises much further than A (run record "Fifth full-size place and route of variant A"). |
+| One boundary violation | `res_valid` from the engine reaches the result store's ready flops through two LUT levels in both variants, because synthesis builds the transfer term as a LUT of its own and feeds it to the next. Listed in `tests/known_issues.md` by net, so CI prints it as a known miss and still fails on any other net. |
+| Seeds, timed bitstream, crossing and region checks of a routed image, variant B at full size and the shell-lock comparison of routed A and B not run | They need routed full designs. Variant B has been placed once without routing beside A: every one of 288 fixed shell cells sits on the same site in both, but B legalises much further than A (run record "Fifth full-size place and route of variant A"). The crossing check has run only on two small routed images of the SDRAM PHY (`make crossing-cases`) and, without bounds, on A's synthesized netlist. |
 | Gate-level smoke test not run on the current design | The plant point moved into the result store (`result_framer.word_data`) and was found in the netlist of 971dcc5, but the simulator build did not finish in two hours at low priority beside the full-size runs. Variant B's netlist has never run. |
-| Coverage and four-state runs not rerun | Line coverage was last measured on ffa9846 (97.6% A, 98.1% B). The four-state run passed on A at 98683d9 only. |
+| Coverage not rerun | Line coverage was last measured on ffa9846 (97.6% A, 98.1% B). |
 | Short frames paced to the line-rate spacing | The engine with the bank chain takes about 143 cycles for a clean miss, and 256-byte frames at line rate come 47 core cycles apart, a rate far above the requirement's. The scenarios `full_rate` and `v3_paced_releases` now space frames at least 413 core cycles apart, a full frame at line rate (3b08a02); before, they went over 100 us (up to 109.5 us). |
 | Weaknesses the review left open | The collector has no timeout, so a start lost to a fault stops the requests behind it until that lane finishes a later chunk. The engine checks only `fill failed` and `clear done` against its state, so a stray fill word or `fill done` would go undetected (design review, "Revision for wire demand"). |
 | Tenant tag deduplication not built | The requirements' later change adds a 12-bit tenant tag to the entries' spare bits so that chunks deduplicate only within a tenant. The bank chain carries no tenant: a bank writes an entry's tenant bits as zero and does not compare them, and the request's tenant reaches only the result (engine specification, "Known limitations"). Both variants must be closed again once it is built. |
