@@ -53,7 +53,7 @@ module cache_bank
   logic              read_enable;
   logic              write_enable;
   logic              passing;
-  logic [2:0]        key_age;
+  logic [5:0]        read_before;
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     (* keep *)
@@ -71,17 +71,16 @@ module cache_bank
   // The key of a read stays in the chain register for the seven cycles
   // after it, while its compare reads it, instead of in a copy of its own.
   // Nothing arrives then, because the sequencer waits for the read's token,
-  // and the bank rules of the testbenches check it.
+  // and the bank rules of the testbenches check it. The hold is timed by a
+  // shift register rather than a counter, so that it has no reset and still
+  // starts known once the chain carries known packets.
   always_ff @(posedge clk)
-    if (arriving.valid && arriving.op == CHAIN_READ)
-      key_age <= 3'd7;
-    else if (key_age != 3'd0)
-      key_age <= key_age - 3'd1;
+    read_before <= {read_before[4:0], arriving.valid && arriving.op == CHAIN_READ};
 
   for (genvar group = 0; group < KEYS; group++) begin : g_key_hold
     (* keep *)
     always_ff @(posedge clk)
-      key_hold[group] <= (arriving.valid && arriving.op == CHAIN_READ) || key_age > 3'd1;
+      key_hold[group] <= (arriving.valid && arriving.op == CHAIN_READ) || |read_before;
   end
 
   // The rest of the packet is taken every cycle. Synthesis drops the key

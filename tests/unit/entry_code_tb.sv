@@ -46,6 +46,34 @@ module entry_code_tb;
     packet = '0;
   endtask
 
+  // Reads a set as a release, with the packet cleared behind the read, so
+  // the outcome needs the key held in the chain register for all seven
+  // cycles: the fingerprint for the compare and the block and release flag
+  // for the block match and the hit.
+  task automatic release_read(input int set, input logic [255:0] fp, input logic [47:0] block,
+                              output logic block_match, output logic hit);
+    int waited;
+    packet = '0;
+    packet.valid = 1'b1;
+    packet.op = CHAIN_READ;
+    packet.last = 1'b1;
+    packet.release_lookup = 1'b1;
+    packet.set = SET_BITS'(set);
+    packet.block = block;
+    packet.fp = fp;
+    @(negedge clk);
+    packet = '0;
+    waited = 0;
+    while (!token.valid && waited < 20) begin
+      @(posedge clk);
+      #0.1;
+      waited++;
+    end
+    block_match = token.block_match[0];
+    hit = token.hit;
+    repeat (2) @(negedge clk);
+  endtask
+
   // Shifts a stored word into the bank as twelve fill packets, installs it,
   // reads it back and takes the outcome from the token, then copies the raw
   // word out with a victim read and twelve shift packets. Twelve words carry
@@ -117,6 +145,7 @@ module entry_code_tb;
     logic [ENTRY_BITS-1:0] word, victim;
     logic [3:0] flags;
     logic [47:0] decoded_block;
+    logic block_match, hit;
 
     // the bank's packet rules start once the chain would have been flushed
     repeat (40) @(negedge clk);
@@ -140,6 +169,12 @@ module entry_code_tb;
           check(flags[1] === decoded[ENTRY_VALID], $sformatf("word %0d: valid %b", set, flags[1]));
           check(decoded_block === decoded[ENTRY_BLOCK_LO +: 48], $sformatf("word %0d: block %012x", set, decoded_block));
           check(flags[0] === (decoded[255:0] == data[255:0]), $sformatf("word %0d: match %b", set, flags[0]));
+          release_read(set, data[255:0], decoded[ENTRY_BLOCK_LO +: 48], block_match, hit);
+          check(block_match === 1'b1 && hit === (decoded[ENTRY_VALID] && decoded[255:0] == data[255:0]),
+                $sformatf("word %0d: release at its block, block match %b hit %b", set, block_match, hit));
+          release_read(set, data[255:0], decoded[ENTRY_BLOCK_LO +: 48] ^ 48'd1, block_match, hit);
+          check(block_match === 1'b0 && hit === 1'b0,
+                $sformatf("word %0d: release at another block, block match %b hit %b", set, block_match, hit));
           if (status == 0) begin
             decode(word, data[255:0] ^ (256'd1 << (set % 256)), set, flags, decoded_block, victim);
             check(flags[0] === 1'b0, $sformatf("word %0d matches a fingerprint one bit away", set));
