@@ -163,6 +163,16 @@ and the placed estimates above are nextpnr's before routing.
 - The packet rules were seen to fail on bad input in the bank bench, where
   one packet breaks each rule, and, before they waited 32 cycles, in every
   engine scenario, on the chain registers' power-up contents.
+- The key hold was first timed by a counter, which has no reset and so
+  stays unknown in four-state simulation until the first read, whose key it
+  would then fail to hold. 3b45e35 times it by a shift register instead (no
+  change in two-state simulation). The bank bench now also reads every word
+  as a release at its own block and at another one, with the packet cleared
+  behind the read. With the hold cut to five or six cycles it fails (block
+  match or hit wrong), while the engine bench passes all 44 scenarios with
+  either, because the centre's issue register keeps the read's key during
+  the wait, so the banks reload the same key. The engine bench therefore
+  does not check the hold, and only the bank bench does.
 - Seeds 1 and 2 of each netlist, and seeds 3 and 4 of k2, were placed and
   routed. Every run was stopped by hand after router2 had climbed for
   several passes. Heat maps were taken of k1 (seed 1) and of k2 (seeds 1
