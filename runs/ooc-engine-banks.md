@@ -153,19 +153,28 @@ and the placed estimates above are nextpnr's before routing.
 
 - `tests/run.sh engine` (44 scenarios and the build, 45 passed, 0 failed)
   and `tests/run.sh unit` (14 passed, 0 failed, the bank bench with 5,351
-  checks, four of them the broken packet rules) on k1 and on k2, before
-  and after each rebase, and on k3.
+  checks, four of them the broken packet rules, and 6,659 with the release
+  reads of 173c706) on k1, k2 and 173c706, before and after each rebase,
+  and on k3.
 - `tests/run.sh ci` on clean exports of k1 before its rebase (5913985,
   three jobs, 115 passed, 0 failed, 27 minutes) and of k2 before its rebase
-  (d0bc620, two jobs, 115 passed, 0 failed, 27 minutes). The rebases
-  brought in shell and register-block changes only, and only the engine and
-  unit runs were repeated on the rebased commits.
+  (d0bc620, two jobs, 115 passed, 0 failed, 27 minutes), and of 173c706
+  before its rebase (3b45e35, three jobs, 115 passed, 0 failed, 17
+  minutes). The rebases brought in other blocks' changes only, and only the
+  engine and unit runs were repeated on the rebased commits.
+- On a clean export of main with k2 (5394a9f), `make synth pack
+  check-boundaries check-fanout VARIANT=A` passed, with the known
+  `res_valid` boundary miss only, and `make lint` was clean. The four-state
+  run (`tests/run.sh four-state rtl`, variant A, Icarus) passed on 173c706
+  rebased (63,169 passed, 0 failed). 173c706 synthesizes to 16,897 LUT4 and
+  15,856 flops out of context and passes the fanout check; it was not
+  placed, since it differs from k2 only in the hold's timer.
 - The packet rules were seen to fail on bad input in the bank bench, where
   one packet breaks each rule, and, before they waited 32 cycles, in every
   engine scenario, on the chain registers' power-up contents.
 - The key hold was first timed by a counter, which has no reset and so
   stays unknown in four-state simulation until the first read, whose key it
-  would then fail to hold. 3b45e35 times it by a shift register instead (no
+  would then fail to hold. 173c706 times it by a shift register instead (no
   change in two-state simulation). The bank bench now also reads every word
   as a release at its own block and at another one, with the packet cleared
   behind the read. With the hold cut to five or six cycles it fails (block
