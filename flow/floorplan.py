@@ -12,14 +12,13 @@ import sys
 # (about 20,000 LUTs) takes the whole upper half and shares it with the SDRAM controller and the upper shell,
 # which keep their own rectangles. The collector takes a 32-bit digest link from each of the eight lanes and
 # sends the engine its requests, so it gets a band just below the engine's region, shared with the hash region
-# and the lower shell. Reaching up into rows 36 to 45 as well, it took fabric that banks 4 to 7 need above EBR
-# row 46, where most of router2's overuse lay. The static placer's legaliser did not finish with the hash region at 80% of its LUTs, so
-# the region reaches column 39 and the lower shell keeps columns 2 to 38. The upper shell starts at column 98,
+# and the lower shell. The static placer's legaliser did not finish with the hash region at 80% of its LUTs, so
+# the region reaches column 39 and the lower shell keeps columns 2 to 38. The upper shell starts at column 92,
 # because the register block's event counters (about 1,400 carry LUTs) are its own since synthesis keeps
 # each block's names, which fills columns 106 to 124 to 98% of their LUTs.
 REGIONS = {
     "sdram": [(18, 2, 97, 6)],
-    "upper_shell": [(98, 2, 124, 21)],
+    "upper_shell": [(92, 2, 124, 21)],
     "engine": [(2, 2, 124, 46)],
     "lower_shell": [(2, 47, 38, 93)],
     "hash": [(39, 47, 124, 93)],
@@ -100,42 +99,31 @@ EBR_COLUMNS = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 
 # EBR sites handed out in order, by block; the staging RAMs take the left halves of rows 70 and 82
 EBR_SITES = {
     "receiver": [(x, row) for row in (70, 82) for x in EBR_COLUMNS[:16]],
-    "sdram_controller": [(x, 22) for x in EBR_COLUMNS[24:28]],
+    "sdram_controller": [(x, 22) for x in EBR_COLUMNS[40:44]],
     "registers": [(x, 22) for x in EBR_COLUMNS[49:50]],
     "result_framer": [(x, 22) for x in EBR_COLUMNS[50:52]],
     "engine": [(x, row) for row in (22, 46) for x in EBR_COLUMNS],
 }
 
 
-# Engine EBRs by hierarchy, each group on consecutive sites of one row (EBR column indices in placement order).
-# The bank chain is laid out as a loop: the control centre's RAMs (fill, write-back, tag and count) at the west
-# end between the rows, banks 0 to 3 running east along row 22, the turn to row 46 at the east end, and banks
-# 4 to 7 coming back west, so that bank 0 and bank 7 sit next to the centre and every hop joins neighbours.
-# Engine RAMs that no group names take the free sites left over.
-ENGINE_EBR_ORDER = [
-    ("fill_ram", 22, [0]),
-    ("g_bank[0]", 22, range(1, 11)),
-    ("g_bank[1]", 22, range(11, 21)),
-    ("g_bank[2]", 22, range(28, 38)),
-    ("g_bank[3]", 22, range(38, 48)),
-    ("g_bank[4]", 46, range(51, 41, -1)),
-    ("g_bank[5]", 46, range(41, 31, -1)),
-    ("g_bank[6]", 46, range(31, 21, -1)),
-    ("g_bank[7]", 46, range(21, 11, -1)),
-    ("writeback_ram", 46, [11]),
-    ("tag_ram", 46, [10]),
-    ("g_count[0]", 46, [9]),
-    ("g_count[1]", 46, [8]),
-    ("g_count[2]", 46, [7]),
-    ("g_count[3]", 46, [6]),
-]
+# Engine EBRs by hierarchy (EBR column indices). Each bank is a strip of five EBR columns with half of its RAMs
+# on row 22 and half on row 46, so that every bank has the fabric between the two rows and none is pressed against
+# the region's edge. Bank 0 sits next to the control centre's RAMs at the east end of row 22, below the upper shell
+# that takes the results, and the chain runs west to bank 7, whose way back carries only the victim words and the
+# token.
+ENGINE_EBR_ORDER = [(name, 22, [column]) for column, name in enumerate(
+    ["fill_ram", "writeback_ram", "tag_ram", "g_count[0]", "g_count[1]"], start=44)]
+ENGINE_EBR_ORDER += [("g_count[2]", 46, [40]), ("g_count[3]", 46, [41])]
+for way in range(8):
+    strip = range(35 - 5 * way, 40 - 5 * way)
+    ENGINE_EBR_ORDER += [(f"g_bank[{way}]", 22, strip), (f"g_bank[{way}]", 46, strip)]
 
 
 def engine_ebr_sites(names, free):
     chosen = {}
     free = list(free)
     for group, row, columns in ENGINE_EBR_ORDER:
-        members = [name for name in names if name.startswith(f"engine.{group}.")]
+        members = [name for name in names if name.startswith(f"engine.{group}.") and name not in chosen]
         sites = [(EBR_COLUMNS[index], row) for index in columns]
         for name, site in zip(members, sites):
             if site not in free:

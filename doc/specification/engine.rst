@@ -72,20 +72,29 @@ Bank chain
 The banks and the control centre form a ring. Every bank operation leaves
 the centre's issue register as packets, enters bank 0, moves on one bank a
 cycle through banks 1 to 7 and comes back from bank 7 to the centre. Each
-hop ends in a register of the receiving bank (its chain register). The hop
-from bank 3 to bank 4, where the chain turns from EBR row 22 to row 46, has
-one more register, the relay. A packet that is in bank 0 in cycle A is
-therefore in bank ``w`` in cycle A + ``w`` for banks 0 to 3 and A + ``w`` + 1
-for banks 4 to 7. Nothing else connects the centre to a bank, and no bank
-talks to any but its two neighbours.
+hop ends in a register of the receiving bank (its chain register). The way
+back from bank 7 to the centre has one more register, the relay. A packet
+that is in bank 0 in cycle A is therefore in bank ``w`` in cycle A + ``w``,
+in the relay in cycle A + 8 and in the centre's return register in cycle
+A + 9. Nothing else connects the centre to a bank, and no bank talks to any
+but its two neighbours.
 
-The chain is meant to be placed as a loop, with the centre at the west end
-of the engine's region between the two rows, banks 0 to 3 running east
-along EBR row 22, and banks 4 to 7 coming back west along row 46. Bank 0
-and bank 7 then sit next to the centre and every hop joins neighbours. The
-floorplan finds the cells by hierarchy: ``engine.g_bank[w].bank`` is bank
-``w``, ``engine.g_bank[3].g_relay`` the relay, and ``tag_ram``, ``g_count``,
-``fill_ram``, ``writeback_ram`` and the rest of ``engine`` the centre.
+The banks are placed side by side as strips across the engine's region.
+Each bank's ten RAMs take five EBR columns, five RAMs on row 22 and five on
+row 46 directly below, and the bank's logic fills the fabric between the
+two rows and above row 22. Bank 0 is the easternmost strip, next to the
+centre's RAMs at the east ends of the two rows and below the upper shell
+that takes the results, and bank 7 the westernmost. Every forward hop then joins neighbouring strips,
+and only the way back, which carries the victim words and the token and not
+the key, crosses the region, through the relay. An earlier layout put banks
+0 to 3 along row 22 and banks 4 to 7 along row 46, a row of four banks each.
+The banks on row 46 then had fabric on one side only, and the full device
+did not route (run records *Fifth full-size place and route of variant A*
+and *Sixth full-size place and route of variant A*).
+The floorplan finds the cells by hierarchy: ``engine.g_bank[w].bank`` is
+bank ``w``, ``engine.g_bank[7].g_relay`` the relay, and ``tag_ram``,
+``g_count``, ``fill_ram``, ``writeback_ram`` and the rest of ``engine`` the
+centre.
 
 These rules keep the banks coherent.
 

@@ -991,23 +991,20 @@ Floorplan and the locked shell
 
 The device is 126 by 95 tiles. Logic rows run from 2 to 93, broken by the EBR
 rows at 22, 46, 70 and 82 and the multiplier rows at 10, 34 and 58, and
-logic columns run from 2 to 124. The SDRAM controller sits along the top next
-to banks 0 and 1, and the clocks, registers, result framer and return-link
-gearing in the top-right corner next to bank 2. The engine's region is the
-whole upper half down to EBR row 46, whose RAMs and those of row 22 hold the
-cache banks, and it shares that half with the two shell rectangles. The
-bank chain is laid as a loop: the control centre's RAMs (fill, write-back,
-tag and the four count RAMs) at the west ends of rows 22 and 46, banks 0 to
-3 running east along row 22 and banks 4 to 7 coming back west along row 46,
-so that every hop joins neighbours and both ends of the chain meet at the
-centre (engine specification, "Bank chain"). Below row 46 the receiver and
-staging take columns 2 to 38 next to bank 6, and the hash region takes the
-rest. The collector has a band of its own across rows 47 to 57 from column
-2, just below the engine's region, which it shares with the hash region and
-the lower shell. Reaching up into rows 36 to 45 as well, it took fabric that
-banks 4 to 7 need above EBR row 46, where most of the overuse of the fifth
-full-size runs lay (run record *Fifth full-size place and route of variant
-A*, runs e1 and f1). Each of
+logic columns run from 2 to 124. The SDRAM controller sits along the top,
+and the clocks, registers, result framer and return-link gearing in the
+top-right corner, from column 92 east. The engine's region is the whole
+upper half down to EBR row 46, whose RAMs and those of row 22 hold the
+cache banks, and it shares that half with the two shell rectangles. Each
+bank is a strip of five EBR columns with five of its RAMs on row 22 and five
+on row 46, bank 0 at the east next to the control centre's RAMs (fill,
+write-back, tag and the four count RAMs) at the east ends of the two rows,
+and bank 7 at the west end, so that every forward hop of the chain joins neighbours
+(engine specification, "Bank chain"). Below row 46 the receiver and staging
+take columns 2 to 38, and the hash region takes the rest. The collector has
+a band of its own across rows 47 to 57 from column 2, just below the
+engine's region, which it shares with the hash region and the lower shell.
+Each of
 the thirteen reset stages has a shell rectangle of two by two tiles at the
 edge of the region that it feeds, which no other region shares (shell
 specification, "Reset plan"). Regions may overlap, and a cell may take any

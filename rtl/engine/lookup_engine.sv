@@ -362,10 +362,11 @@ module lookup_engine
 
   // Bank chain. Packets leave the control centre's issue register for bank
   // 0 and go on bank by bank, and bank 7's packets and tokens come back to
-  // the centre. The hop from bank 3 to bank 4 crosses between the two EBR
-  // rows and has a relay register, for the token as well, so the token still
-  // reaches each bank just as its outcome is ready.
-  localparam int RELAY_AFTER = WAYS / 2 - 1;
+  // the centre. The banks sit side by side, bank 0 next to the centre and
+  // bank 7 farthest from it, so the way back crosses the engine's width and
+  // has a relay register. Packets and tokens pass it alike, so every bank
+  // still gets the token just as its own outcome is ready.
+  localparam int RELAY_AFTER = WAYS - 1;
 
   chain_packet_t                     chain_issue;
   logic                              back_valid;
