@@ -29,6 +29,14 @@ LOST_RESULT_PS = 370_000
 CRC_RUN_LOSS = 4
 LOSS_SEEN_PS = 30 * PS_PER_US
 RETRAIN_LIMIT_PS = 1000 * PS_PER_US
+# a result frame that ends this long after the first status frame with aligned clear was sent
+# after the epoch changed
+EPOCH_SEEN_PS = 2 * PS_PER_US
+SOFT_RESET_CYCLES = 512
+RESET_RELEASE_CYCLES = 8
+RESET_SEEN_PS = 2 * PS_PER_US
+# an SPI transfer of 40 bits at 10 MHz, logged as it ends
+SPI_WRITE_PS = 5 * PS_PER_US
 
 COUNTERS = {
     0x12: ("verdict new", lambda r: r["verdict"] == 0),
@@ -197,6 +205,38 @@ class Checker:
                 quiet.append((start - WINDOW_PS, start + 4 * WINDOW_PS))
         self.link_windows, self.sdram_windows, self.latency_exempt = link, sdram, quiet
         self.tx_resets = self._event_times("reset_start", "tx") + self._event_times("reset_start", "core")
+        self.epoch_changes = self._epoch_changes()
+
+    def _epoch_changes(self):
+        """(cause, seen) of each link loss that advanced the epoch.
+
+        The epoch changes between the cause (a link loss, an rx reset, the bad words or CRC failures
+        that declared the loss, or the start of noise) and the first status frame with aligned
+        clear. A core reset clears the engine instead, so its loss is left out. The engine harness
+        has no return link, and a result it takes from the engine may still be changed on its
+        way out, so the rule is not judged there.
+        """
+        if self._event_times("unpaced"):
+            return []
+        cores = list(zip(self._event_times("reset_start", "core"), self._event_times("reset_end", "core")))
+        causes = (self._event_times("link_loss_start") + self._event_times("reset_start", "rx")
+                  + self._event_times("raw_loss") + [start for start, _ in self.noise]
+                  + self._predicted_losses())
+        changes = []
+        for fall in self.falls:
+            if any(start - PS_PER_US <= fall <= end + LOSS_SEEN_PS for start, end in cores):
+                continue
+            before = [time for time in causes if fall - LOSS_SEEN_PS <= time <= fall]
+            if before:
+                changes.append((max(before), fall))
+        return changes
+
+    def _after_epoch_change(self, sent, result):
+        """The loss that a frame sent before it was still waiting for, if any."""
+        for cause, seen in self.epoch_changes:
+            if sent["end"] < cause and result.time > seen + EPOCH_SEEN_PS:
+                return seen
+        return None
 
     def _link_rule(self, sent, arrival):
         """Whether a frame's result may, and whether it must, come back unresolved (link).
@@ -262,6 +302,7 @@ class Checker:
         if not self._event_times("unpaced"):
             self._status_rule()
             self._losses()
+            self._soft_resets()
         self._spi()
         self._rate()
         self._digest_backlog()
@@ -284,6 +325,54 @@ class Checker:
                           f"and lane {lane} buffer {buffer} was granted")
         self.check(lane == int(want["lane"]), f"the first grant with {holding} lanes holding a digest "
                    f"went to lane {lane}, want lane {want['lane']}")
+
+    # Soft resets
+
+    def _soft_resets(self):
+        """Every domain written to SOFT_RESET runs its own reset, for its full length.
+
+        The testbench starts one watcher for each domain written, just before the transfer, and
+        logs the reset it sees with its length in cycles of the domain's clock. A write that lands
+        in a running reset of its domain extends it, a stalled clock stretches it, and the core reset
+        holds rx in reset for its own length, so the upper limit is only applied to a reset that
+        none of these touched. A transfer that a core reset overlaps writes nothing.
+        """
+        domains = ("rx", "tx", "sdram", "core")
+        writes = [(time, int(args[1], 16)) for time, event, args in self.log.events
+                  if event == "spi_write" and int(args[0]) == 2]
+        for domain in domains:
+            asked = sum(1 for event in self.meta["events"] if event["op"] == "reset" and event["domain"] == domain)
+            written = sum(1 for _, value in writes if value >> domains.index(domain) & 1)
+            self.check(written == asked, f"{asked} {domain} soft resets in the scenario, {written} written")
+        cores = list(zip(self._event_times("reset_start", "core"), self._event_times("reset_end", "core")))
+        stalls = list(zip(self._event_times("stall_start"), self._event_times("stall_end")))
+        for time, value in writes:
+            where = f"SOFT_RESET write of {value:#x} at {time / PS_PER_US:.1f} us"
+            if any(start < time - PS_PER_US and end > time - SPI_WRITE_PS for start, end in cores):
+                self.lines.append(f"{where}: in a core reset, so it wrote nothing")
+                continue
+            for bit, domain in enumerate(domains):
+                if not value >> bit & 1:
+                    continue
+                starts = [start for start in self._event_times("reset_start", domain)
+                          if time - SPI_WRITE_PS <= start <= time + RESET_SEEN_PS]
+                ends = [(when, args) for when, event, args in self.log.events if event == "reset_end"
+                        and args and args[0] == domain and starts and when > starts[0]]
+                if not self.check(bool(starts) and bool(ends), f"{where}: the {domain} reset did not run"):
+                    continue
+                end, args = ends[0]
+                if not self.check(len(args) == 2 and args[1].isdigit(), f"{where}: {domain} reset length not logged"):
+                    continue
+                cycles = int(args[1])
+                stretched = (any(other != time and starts[0] <= other <= end and other_value >> bit & 1
+                                 for other, other_value in writes)
+                             or any(low <= end and high >= starts[0] for low, high in stalls)
+                             or (domain == "rx" and value >> 3 & 1))
+                longest = None if stretched else SOFT_RESET_CYCLES + RESET_RELEASE_CYCLES
+                self.check(cycles >= SOFT_RESET_CYCLES and (longest is None or cycles <= longest),
+                           f"{where}: {domain} reset held for {cycles} cycles of its clock, want "
+                           f"{SOFT_RESET_CYCLES}" + (f" to {longest}" if longest else " or more"))
+                self.lines.append(f"{where}: {domain} reset of {cycles} cycles")
 
     # Status and link losses
 
@@ -586,6 +675,13 @@ class Checker:
         # idle words never resync, so the flag is always compared
         resync_dont_care = 0
         unresolved_reason = fields["reason"] if fields["verdict"] == VERDICT_UNRESOLVED else None
+        # a result not sent whole when the epoch changed comes back link, whatever was decided
+        seen = self._after_epoch_change(sent, result)
+        if seen is not None:
+            expected = unresolved(frame["seq"], REASON_LINK, tenant, fingerprint, resync=resync)
+            self._compare(expected, result, f"{label} (link, its result came {(result.time - seen) / PS_PER_US:.1f} us "
+                          f"after the loss seen at {seen / PS_PER_US:.1f} us)", fp_either=True)
+            return
         if options.get("must_link") and unresolved_reason != REASON_LINK:
             self.check(False, f"{label}: {describe(fields)} arrived after the link loss, want unresolved/link")
             return

@@ -86,7 +86,7 @@ def translate(out_dir):
             position += count
             if loss:
                 lines.append("epoch")
-        elif command == "noise":
+        elif command in ("noise", "await"):
             pass
         elif command == "idle":
             lines.append(f"wait {words[1]}")
@@ -97,17 +97,21 @@ def translate(out_dir):
         elif command == "link_loss":
             lines.append("epoch")
             lines.append(f"wait {words[1]}")
-        elif command == "reset":
-            domain = words[1]
-            if domain == "rx":
-                lines.append("epoch")
-            elif domain == "tx":
-                lines.append("tx_reset")
-            elif domain == "sdram":
-                lines.append("sdram_reset")
+        elif command in ("reset", "reset_bits"):
+            if command == "reset":
+                domains = [words[1]]
             else:
-                lines.append("core_reset")
-                collector.core_reset()
+                domains = [name for bit, name in enumerate(("rx", "tx", "sdram", "core")) if int(words[1]) >> bit & 1]
+            for domain in domains:
+                if domain == "rx":
+                    lines.append("epoch")
+                elif domain == "tx":
+                    lines.append("tx_reset")
+                elif domain == "sdram":
+                    lines.append("sdram_reset")
+                else:
+                    lines.append("core_reset")
+                    collector.core_reset()
         elif command in ("sdram_write", "sdram_xor", "sdram_dump"):
             lines.append(" ".join(words))
         elif command == "spi_write":

@@ -382,19 +382,28 @@ class Builder:
             else:
                 self.commands.append(f"link_loss {loss_ns}")
         elif name == "soft_reset":
-            domain = options["domain"]
+            domains = options.get("domains", [options.get("domain")])
             access = options.get("access", "none")
-            if domain not in DOMAINS or access not in ACCESSES:
+            if not domains or any(domain not in DOMAINS for domain in domains) or access not in ACCESSES \
+                    or len(set(domains)) != len(domains) or (len(domains) > 1 and access != "none"):
                 raise ScenarioError(f"bad soft_reset {options!r}")
-            self.commands.append(f"reset {domain} {access}")
-            self.events.append({"before_frame": len(self.frames), "op": "reset", "domain": domain})
-            if domain == "core":
+            if "domains" in options:
+                bits = sum(1 << DOMAINS.index(domain) for domain in domains)
+                self.commands.append(f"reset_bits {bits}")
+            else:
+                self.commands.append(f"reset {domains[0]} {access}")
+            for domain in domains:
+                self.events.append({"before_frame": len(self.frames), "op": "reset", "domain": domain})
+            if "core" in domains:
                 self.engine.core_reset()
                 self.touched = set()
                 self.holder = {}
                 self.displaced = set()
             if access == "frame":
                 self._frames("write", dict(options.get("frame", {}), _after_reset=True))
+        elif name == "await_result":
+            seq = (self._lookup(options["of"])["seq"] + int(options.get("offset", 0))) & 0xFFFFFFFF
+            self.commands.append(f"await {seq} {int(float(options.get('us', 1000)) * 1000)}")
         elif name == "preload":
             self._preload(options)
         elif name == "inject":

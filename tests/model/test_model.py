@@ -384,6 +384,77 @@ class LinkRuleTest(unittest.TestCase):
         self.assertFalse(self.run_checker(as_link=False))
 
 
+class EpochChangeTest(unittest.TestCase):
+    """A result that leaves after the link loss comes back link, whatever was decided."""
+
+    CASE = "steps:\n  - write: {label: first}\n  - drain: {}\n  - write: {same_as: first}\n"
+
+    def run_checker(self, verdict_link, result_delay_us):
+        with tempfile.TemporaryDirectory() as out:
+            path = Path(out) / "case.yaml"
+            path.write_text(self.CASE)
+            scenario.build(path, out, "A", 256)
+            emulate.emulate(out)
+            log = Path(out) / "tb.log"
+            lines = log.read_text().splitlines()
+            results = [n for n, line in enumerate(lines) if line.startswith("result ")]
+            sent = [int(line.split()[1]) for line in lines if line.startswith("sent ")]
+            loss = sent[-1] + 100_000
+            data = bytearray(bytes.fromhex(lines[results[-1]].split()[2]))
+            if verdict_link:
+                data[4] = 4 << 4 | 2
+                data[40:46] = bytes(6)
+                data[46:48] = crc16(bytes(data[:46])).to_bytes(2, "big")
+            lines[results[-1]] = f"result {loss + int(result_delay_us * 1e6)} {data.hex()}"
+            counters = next(n for n, line in enumerate(lines) if " counters " in line)
+            if verdict_link:
+                lines[counters] = lines[counters].replace(" 13=1 14=0 ", " 13=0 14=1 ")
+            lines[results[-1]:results[-1]] = [f"event {loss} raw_loss", f"status {loss + 500_000} 0e",
+                                              f"status {loss + 5_000_000} 0f"]
+            end = loss + 20_000_000
+            lines = [f"{line.split()[0]} {end} {' '.join(line.split()[2:])}"
+                     if line.split()[0] in ("event", "done") and " raw_loss" not in line else line for line in lines]
+            lines.sort(key=lambda line: (line.startswith("done"), int(line.split()[1])))
+            log.write_text("\n".join(lines) + "\n")
+            with contextlib.redirect_stdout(io.StringIO()):
+                return checker.check(out)
+
+    def test_link_after_the_loss_passes(self):
+        self.assertTrue(self.run_checker(True, 10))
+
+    def test_duplicate_after_the_loss_fails(self):
+        self.assertFalse(self.run_checker(False, 10))
+
+    def test_duplicate_sent_as_the_loss_is_seen_passes(self):
+        self.assertTrue(self.run_checker(False, 1))
+
+
+class SoftResetTest(unittest.TestCase):
+    """Each domain written to SOFT_RESET runs its own reset, for its full length."""
+
+    def run_checker(self, lines):
+        meta = {"frames": [], "checks": {}, "events": [
+            {"before_frame": 0, "op": "reset", "domain": domain} for domain in ("sdram", "core")]}
+        with tempfile.TemporaryDirectory() as out:
+            log = Path(out) / "tb.log"
+            log.write_text("event 1000000 spi_write 2 0000000c\n" + "".join(f"event {n * 1_000_000} {line}\n"
+                                                                            for n, line in lines))
+            check = checker.Checker(meta, checker.Log(log))
+            check._soft_resets()
+            return check.failed
+
+    def test_both_resets_pass(self):
+        self.assertEqual(self.run_checker([(1, "reset_start core"), (1, "reset_start sdram"),
+                                           (6, "reset_end sdram 514"), (7, "reset_end core 513")]), [])
+
+    def test_missing_short_or_unmeasured_reset_fails(self):
+        self.assertTrue(self.run_checker([(1, "reset_start core"), (7, "reset_end core 513")]))
+        self.assertTrue(self.run_checker([(1, "reset_start core"), (1, "reset_start sdram"),
+                                          (3, "reset_end sdram 300"), (7, "reset_end core 513")]))
+        self.assertTrue(self.run_checker([(1, "reset_start core"), (1, "reset_start sdram"),
+                                          (6, "reset_end sdram"), (7, "reset_end core 513")]))
+
+
 class BucketImageTest(unittest.TestCase):
     """A bucket image read from the SDRAM after its set took another bucket."""
 

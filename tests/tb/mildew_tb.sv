@@ -446,6 +446,7 @@ module mildew_tb;
   int         result_count = 0;
   realtime    framing_excused_until = 0;
   logic [7:0] previous_status = 8'hFF;
+  bit         results_seen [logic [31:0]];
 
   always @(tx_clk_pin) begin
     logic [1:0] sample;
@@ -529,6 +530,7 @@ module mildew_tb;
       text = "";
       for (int n = 2; n < 50; n++) text = {text, $sformatf("%02x", frame_bytes[n])};
       tb_log::line($sformatf("result %0d %s", tb_log::now_ps(), text));
+      results_seen[{frame_bytes[2], frame_bytes[3], frame_bytes[4], frame_bytes[5]}] = 1'b1;
       last_result_time = $realtime;
       result_count++;
       results_since_status++;
@@ -653,9 +655,25 @@ module mildew_tb;
   // ------------------------------------------------------------------
   // Soft resets
 
+  // edges of each domain's clock, to give a reset's length in its own cycles
+  longint rx_edges = 0, tx_edges = 0, sdram_edges = 0, core_edges = 0;
+
+  always @(posedge `TB_RX_CLK) rx_edges++;
+  always @(posedge `TB_TX_CLK) tx_edges++;
+  always @(posedge `TB_SDRAM_CLK) sdram_edges++;
+  always @(posedge `TB_CORE_CLK) core_edges++;
+
+  function automatic longint clock_edges(input string domain);
+    case (domain)
+      "rx":    return rx_edges;
+      "tx":    return tx_edges;
+      "sdram": return sdram_edges;
+      default: return core_edges;
+    endcase
+  endfunction
+
   task automatic watch_reset(input string domain, input string access);
-    realtime started;
-    started = $realtime;
+    longint rise, cycles;
     fork
       begin
         case (domain)
@@ -665,19 +683,22 @@ module mildew_tb;
           default: wait (`TB_CORE_RST === 1'b1);
         endcase
         tb_log::event_line($sformatf("reset_start %s", domain));
+
+        rise = clock_edges(domain);
         case (domain)
           "rx":    wait (`TB_RX_RST === 1'b0);
           "tx":    wait (`TB_TX_RST === 1'b0);
           "sdram": wait (`TB_SDRAM_RST === 1'b0);
           default: wait (`TB_CORE_RST === 1'b0);
         endcase
+        cycles = clock_edges(domain) - rise;
         case (domain)
           "rx":    @(posedge `TB_RX_CLK);
           "tx":    @(posedge `TB_TX_CLK);
           "sdram": @(posedge `TB_SDRAM_CLK);
           default: @(posedge `TB_CORE_CLK);
         endcase
-        tb_log::event_line($sformatf("reset_end %s", domain));
+        tb_log::event_line($sformatf("reset_end %s %0d", domain, cycles));
         if (domain == "tx" || domain == "core") framing_excused_until = $realtime + 20_000.0;
         if (access == "frame") frame_go = 1;
         if (access == "spi") begin
@@ -697,6 +718,12 @@ module mildew_tb;
       clear_upper_buckets();
       upper_clear_pending = 0;
     end
+  endtask
+
+  task automatic note_reset(input string domain);
+    if (domain == "core") await_not_ready = 1;
+    if (domain == "core") upper_clear_pending = 1;
+    if (domain == "tx" || domain == "core") framing_excused_until = $realtime + 60_000.0;
   endtask
 
   // ------------------------------------------------------------------
@@ -903,10 +930,35 @@ module mildew_tb;
           fork
             watch_reset(domain, access);
           join_none
-          if (domain == "core") await_not_ready = 1;
-          if (domain == "core") upper_clear_pending = 1;
-          if (domain == "tx" || domain == "core") framing_excused_until = $realtime + 60_000.0;
+          note_reset(domain);
           spi_write(2, 32'(1) << bit_number);
+        end
+        "reset_bits": begin
+          int bits;
+          code = $sscanf(line, "reset_bits %d", bits);
+          wait (ever_ready);
+
+          // Each watcher is forked with a constant domain, because Verilator gave every watcher
+          // forked in a loop over the bits the last domain.
+          if (bits[0]) fork watch_reset("rx", "none"); join_none
+          if (bits[1]) fork watch_reset("tx", "none"); join_none
+          if (bits[2]) fork watch_reset("sdram", "none"); join_none
+          if (bits[3]) fork watch_reset("core", "none"); join_none
+          if (bits[1]) note_reset("tx");
+          if (bits[3]) note_reset("core");
+          spi_write(2, 32'(bits));
+        end
+        "await": begin
+          longint seq;
+          int limit_ns;
+          realtime start;
+          code = $sscanf(line, "await %d %d", seq, limit_ns);
+          start = $realtime;
+          while (!results_seen.exists(seq[31:0]) && $realtime - start < limit_ns) #(WORD_NS);
+          if (results_seen.exists(seq[31:0]))
+            tb_log::line($sformatf("note %0d result of %0d seen", tb_log::now_ps(), seq));
+          else
+            tb_log::error($sformatf("no result for seq %0d within %0d us", seq, limit_ns / 1000));
         end
         "sdram_write", "sdram_xor": begin
           int bucket, word;
