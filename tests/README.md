@@ -8,7 +8,7 @@ Every test here compares the design with one reference, the sequential model in 
 
 | Mode | What runs |
 |---|---|
-| `ci` | model self-test, primitive models (Icarus and Verilator) and the block RAM model against Yosys's mapping, unit testbenches, the stand-in check, the four-state check of the stand-in, the lookup engine on every scenario, the receive path, twenty-three short top-level scenarios for A (one of each kind, the third review's six, and the bank-chain, digest-link and reset cases of the wire-demand review), the port-rules mode, and five scenarios for B |
+| `ci` | model self-test, primitive models (Icarus and Verilator) and the block RAM model against Yosys's mapping, unit testbenches, the stand-in check, the four-state check of the stand-in, the lookup engine on every scenario, the receive path, twenty-five short top-level scenarios for A (one of each kind, the third review's six, the bank-chain, digest-link and reset cases of the wire-demand review, the link loss with a decided result waiting, and soft resets written together), the port-rules mode, and six scenarios for B |
 | `full` | 4,096-byte hash lanes of both variants, every top-level scenario of both variants with short and with 4,096-byte chunks, RTL line coverage of both variants over the short scenarios (target 90%), the four-state run of both variants, and the gate-level smoke test |
 | `model`, `primitives`, `unit` | those parts alone |
 | `engine`, `receive`, `top` | those harnesses alone, optionally with scenario files as arguments |
@@ -45,7 +45,7 @@ A listed miss in `known_issues.md` still runs and is printed, but does not fail 
 | `primitives/ram_shapes_tb.sv` | `primitives/ram_shapes.sv` as written, and as `synth_ecp5` maps it to two 18-bit and one 36-bit DP16KD, on the DP16KD model | random writes with byte enables, reads on the same and on a second clock | every read word equal in both, the shapes in the netlist, and the model elaborated in place of the black box |
 | `tb/four_state_tb.sv` | `mildew_top` in Icarus | the oscillator and a training pattern on the pairs | no pin unknown from `SETTLE_US` (150 us) until `AFTER_US` (10 us) after the first status frame on the return link with `ready`, which must come by `LIMIT_US` (600 us), so the index clear is inside the window; on the design, at least one SDRAM command in the run |
 
-The top-level testbench drives the pins only. The controller forwards a 300 MHz clock whose period wanders by the scenario's `drift_ppm`, delays each pair by whole words and by a transport delay below one bit, trains until the status frames report alignment, sends idle words that carry the next sequence number, and paces frames as the interface assumes. It obeys `hold_off` after the reaction time unless a frame is sent with `ignore_hold_off`, and waits for `ready` unless a frame is sent with `obey: hold_off`. It can also send raw words between frames, cut a frame short with the clock running, and flip one bit of one pair in every n-th word until the status shows `aligned` clear. The return-link decoder finds the byte phase from a status frame, checks every frame's sync byte and status CRC, and logs each result with its time. Soft resets are written over SPI, and the testbench watches the domain's reset (`TB_RX_RST` and the like, by default `dut.rx_rst`) to make its access in the first cycle after the reset ends.
+The top-level testbench drives the pins only. The controller forwards a 300 MHz clock whose period wanders by the scenario's `drift_ppm`, delays each pair by whole words and by a transport delay below one bit, trains until the status frames report alignment, sends idle words that carry the next sequence number, and paces frames as the interface assumes. It obeys `hold_off` after the reaction time unless a frame is sent with `ignore_hold_off`, and waits for `ready` unless a frame is sent with `obey: hold_off`. It can also send raw words between frames, cut a frame short with the clock running, and flip one bit of one pair in every n-th word until the status shows `aligned` clear. The return-link decoder finds the byte phase from a status frame, checks every frame's sync byte and status CRC, and logs each result with its time. Soft resets are written over SPI, one domain or several in one write, and the testbench watches each domain's reset (`TB_RX_RST` and the like, by default `dut.rx_rst`) to log its length in cycles of the domain's clock and to make its access in the first cycle after the reset ends. The controller can also wait until the host has received a given result, so that a later step meets a known queue on the return link.
 
 An SDRAM stall and a result-link stall stop the outputs of the PLL that makes the sdram or tx clock, found by its output frequency, while `LOCK` stays high. This is how the testbench delays fills and holds results, since neither interface can be stalled from the board.
 
@@ -97,6 +97,16 @@ A location never written reads as zero. The index clear of a shortened `CLEAR_BU
 
 The primitive models follow the ports and parameters of Yosys's ECP5 cell library. `EHXPLLL` derives its outputs from the divider and phase parameters and locks after `pll_lock_ns`. `IDDRX2F` gives Q0 as the oldest bit, moves the word boundary one bit later per `ALIGNWD`, and returns a random bit for a data edge within 0.12 ns of a sampling edge. `DELAYF` has 128 taps of 25 ps, and `DIRECTION` low adds delay. `ODDRX2F` sends D0 first. `CLKDIVF` divides by 2 or 4 and swallows one input cycle per `ALIGNWD`. Delays longer than a bit time queue their edges, because a delayed nonblocking assignment drops edges in Verilator.
 
+## Link loss and results in flight
+
+A chunk is in flight until its result has left the return link whole, so every result not sent whole when the link epoch changes must come back unresolved (`link`), and the model's index takes no change from it. The checker cannot see the epoch change at the pins. It assumes that the change falls between the loss's cause in the scenario (the `link_loss` or `raw` step, the rx reset, the start of `noise` or the fourth failing frame) and the first status frame with `aligned` clear, because the epoch and `aligned` both follow the rx reset within a few cycles. A result frame that ends more than 2 us after that status frame therefore started after the change, with room for the new epoch to cross to the result path. For a frame sent before the cause, such a result must be `link`. A result closer to the status frame is judged by the older rule, which accepts the decided result or `link`. The rule is not judged in the engine harness, whose results leave the engine and not the return link, nor for the loss that a core reset brings.
+
+`w6_link_loss_decided` holds a decided duplicate behind 400 lost results on the return link and takes the link down with 40 bad words once the host has the result 40 numbers ahead of it. The duplicate's result then comes about 15 us after the loss, and its entry's count is read back from the SDRAM model after the retrain (`check_bucket`), before and after the next write of the same chunk. On f32f426 the result came back a duplicate with the first write's block, in both variants with 256-byte and with 4,096-byte chunks, and the count read two, then three.
+
+## Soft resets written together
+
+A `SOFT_RESET` write starts the soft reset of every domain whose bit is set, whatever else is written with it. `soft_reset_bits` writes 0x4 as the reference and then 0xC, 0xD, 0xE and 0xF, each between spells of traffic, and the checker holds each written domain's reset to its rise and length (*Test scenarios*, "Outcomes left to timing"). On f32f426 the sdram reset did not run for any of the four writes with the core bit, in both variants, while the other domains ran 517 cycles (rx 863, held by the core reset).
+
 ## Outcomes left to timing
 
 `cases/README.md` gives the scenario format and the windows in which the checker accepts either of two outcomes that the specification leaves to timing. Outside those windows every result must match the model bit for bit, in order, exactly once. A result frame with a bad CRC is dropped only inside a tx or core reset, because the reset cuts the frame it is sending and the engine sends it again whole, or within 5 us of the status frame that shows a link loss, because a frame under way as decided is then spoiled and sent again as `link`. Each lost result takes the return link for 0.37 us, the specification's figure, so a result is held to 100 us plus N x 0.37 us, where N lost results arrived between the end of its frame and its own arrival. A gap of 1,024 numbers thus allows 478.9 us. The checker prints the largest and the mean latency of every run.
@@ -112,6 +122,7 @@ Known weaknesses of the directed tests of the wire-demand review (run record "Di
 - The port rules judge neither the first four edges of a clock after power-up nor the staging read port's first sixteen cycles of a reset, and a port without a handshake (staging read, digest beats, fills) can only be judged by its level.
 - Only `full_rate` and `v3_paced_releases` set `lookup_floor`. The other short scenarios still pace frames by the hash lanes' work alone and can ask more lookups of the engine than full-length traffic, which is harmless over their few frames but not a rate test.
 - `check_bucket` compares raw entries, so a bucket with a corrected way is not checked that way.
+- `engine_cex_reset_during_clear` writes its sdram soft reset while the core reset before it is still running, so the write is ignored and the scenario never reaches the sdram reset during the index clear that it describes. The soft reset check found this and reports the write as made in a core reset.
 
 ## Gate level
 

@@ -32,8 +32,10 @@ The frame spacing at `pacing: 1.0` is the controller's limit of one frame start 
 | `stall` | `domain` (`sdram` or `tx`), `us` | stops that PLL's output clocks for that long, while the scenario goes on |
 | `link_loss` | `us`, `at_word` | stops the forwarded clock and data for `us`; with `at_word`, the next frame is cut after that many words |
 | `raw` | `words`, or one item of it, and `loss` | sends link words between frames, ahead of idle and training words |
+| `await_result` | `of` (a frame label), `offset`, `us` (default 1,000) | waits until the host has received the result of the frame's sequence number plus `offset`, so that the next step meets results queued on the return link |
 | `noise` | `pair` (default 11), `every` (default 20) | flips the first bit of that pair in every n-th word from the next aligned status until a status shows `aligned` clear |
 | `soft_reset` | `domain` (`rx`, `tx`, `sdram`, `core`), `access` (`none`, `frame`, `spi`), `frame` | writes `SOFT_RESET`, waits for the domain's reset to rise and fall, and makes the access in the first cycle of that domain's clock after it ends |
+| `soft_reset` | `domains` (a list) | writes the bits of all the listed domains to `SOFT_RESET` at once, without an access |
 | `preload` | `ways`, `order`, a bucket | writes a bucket image into the SDRAM model once the index clear is done |
 | `inject` | a bucket, `way`, `entry_bits`, `count_bits`, `behind_cache` | flips bits of the bucket image in the SDRAM model |
 | `check_bucket` | a bucket, `label` | reads the bucket's image out of the SDRAM models, which the checker compares with the model's bucket at that point |
@@ -54,8 +56,10 @@ A bucket is named by `bucket_of: LABEL`, `bucket_of_seed: N`, `bucket: N`, or fo
 
 The checker follows the specification where it leaves the outcome to timing. A frame sent from 150 us before a link loss or an rx reset until the receiver is aligned again may be answered unresolved (`link`) or reported `lost`, and so may a frame sent before the link is aligned again whose result arrives after the loss began. A result that arrives after the status frame first showing a loss (not one of a core reset) must be unresolved (`link`) if its frame ended more than 30 us before that status frame. A frame sent from 150 us before an sdram reset until `sdram_ready` is back, and a write frame sent in the 150 us before a change of `lookup_enable`, may be unresolved (`sdram`). A frame sent with `ignore_hold_off` may be unresolved (`overrun`). A frame sent while the engine is not ready after a core reset may get no result, and a result may be sent twice after a tx reset. A frame sent while `noise` is on, and a truncated frame, may be unresolved (`crc` with `fp_valid` clear, or `link`) or reported `lost`. Every other result must match the sequential engine exactly. Whether a corrected way is rewritten as corrected or as it was read is left to the engine, so the checker compares `ecc_corrected` only on the first lookup of a bucket after a fault is injected. Every lookup clears the uncorrectable ways it finds, so `ecc_dropped` is always compared. Idle words never resync, so the `resync` flag is always compared.
 
-Beyond the results, the checker holds every run to these rules. A status frame with `ready` clear must have `hold_off` set. Four frames in a row that fail their header or payload CRC (a reserved type with a good header leaves the count alone, and a good frame starts it again) must be followed by a status frame with `aligned` clear within 30 us. Every such loss must have a cause in the scenario (a `link_loss`, an rx or core reset, `noise`, a `raw` step with `loss`, or the four failures), and a loss of the link's own making must be aligned again within 1 ms. The counters of verdicts, error reasons, header errors, ECC events, count parity errors, replacements and resyncs must match the results of the last core reset's segment.
+A result that was not sent whole when the link epoch changed must be unresolved (`link`), whatever the engine had decided, and it changes nothing in the model's index, while gap results keep reason `lost`. How the checker places the change at the pins is given in *Verification*, "Link loss and results in flight".
+
+Beyond the results, the checker holds every run to these rules. A status frame with `ready` clear must have `hold_off` set. Four frames in a row that fail their header or payload CRC (a reserved type with a good header leaves the count alone, and a good frame starts it again) must be followed by a status frame with `aligned` clear within 30 us. Every such loss must have a cause in the scenario (a `link_loss`, an rx or core reset, `noise`, a `raw` step with `loss`, or the four failures), and a loss of the link's own making must be aligned again within 1 ms. Every domain whose bit a `SOFT_RESET` write sets must have its reset rise within 2 us of the write and stay high for 512 to 520 cycles of its own clock (`SOFT_RESET_CYCLES` and the release). An rx reset written with the core reset only has the lower limit, because the core reset holds rx in reset for its own length. The counters of verdicts, error reasons, header errors, ECC events, count parity errors, replacements and resyncs must match the results of the last core reset's segment.
 
 ## Names
 
-Scenarios named `rNN_*` cover the design-review finding of the same number, and `sN_*` the second-review cases (S1 `fp_valid`, S2 release frames, S3 crossing FIFOs across a reset of one side, S4 uncorrectable and count-parity ways, S5 a gap at the end of a burst). `vN_*` the third review's findings (V1 an uncorrectable way in a clean cached set, V3 releases at the pacing limit, V4 the latency behind a sequence gap, V5 `hold_off` while not ready, V6 a link that fails every CRC without a dead word run, V7 idle words out of range). `wN_*` cover the review of the revision for wire demand (W1 a younger read overtaking an older write in the bank chain, W2 digests granted in sequence order, W3 the port rules in each reset, W5 a group of eight at line rate). `engine_cex_*` files replay counterexamples of the engine protocol model. Other files are named by what they exercise.
+Scenarios named `rNN_*` cover the design-review finding of the same number, and `sN_*` the second-review cases (S1 `fp_valid`, S2 release frames, S3 crossing FIFOs across a reset of one side, S4 uncorrectable and count-parity ways, S5 a gap at the end of a burst). `vN_*` the third review's findings (V1 an uncorrectable way in a clean cached set, V3 releases at the pacing limit, V4 the latency behind a sequence gap, V5 `hold_off` while not ready, V6 a link that fails every CRC without a dead word run, V7 idle words out of range). `wN_*` cover the review of the revision for wire demand (W1 a younger read overtaking an older write in the bank chain, W2 digests granted in sequence order, W3 the port rules in each reset, W5 a group of eight at line rate), and `w6_link_loss_decided` a decided result still queued for the return link when the link is lost. `engine_cex_*` files replay counterexamples of the engine protocol model. Other files are named by what they exercise.
