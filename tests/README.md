@@ -99,7 +99,7 @@ The primitive models follow the ports and parameters of Yosys's ECP5 cell librar
 
 ## Link loss and results in flight
 
-A chunk is in flight until its result has left the return link whole, so every result not sent whole when the link epoch changes must come back unresolved (`link`), and the model's index takes no change from it. The checker cannot see the epoch change at the pins. It assumes that the change falls between the loss's cause in the scenario (the `link_loss` or `raw` step, the rx reset, the start of `noise` or the fourth failing frame) and the first status frame with `aligned` clear, because the epoch and `aligned` both follow the rx reset within a few cycles. A result frame that ends more than 2 us after that status frame therefore started after the change, with room for the new epoch to cross to the result path. For a frame sent before the cause, such a result must be `link`. A result closer to the status frame is judged by the older rule, which accepts the decided result or `link`. The rule is not judged in the engine harness, whose results leave the engine and not the return link, nor for the loss that a core reset brings.
+A chunk is in flight until its result has left the return link whole, so every result not sent whole when the link epoch changes must come back unresolved (`link`), and the model's index takes no change from it. The checker cannot see the epoch change at the pins. It assumes that the change falls between the loss's cause in the scenario (the `link_loss` or `raw` step, the rx reset, the start of `noise` or the fourth failing frame) and the first status frame with `aligned` clear, because the epoch and `aligned` both follow the rx reset within a few cycles. A result frame that ends more than 2 us after that status frame therefore started after the change, with room for the new epoch to cross to the result path. For a frame sent before the cause, such a result must be `link`. This reaches frames that ended just before the cause, which the scenario notes' rule for frames ended more than 30 us before the status frame leaves open. A result closer to the status frame is judged by the windows of the scenario notes, which accept the decided result or `link`. The rule is not judged in the engine harness, whose results leave the engine and not the return link, nor for the loss that a core reset brings.
 
 `w6_link_loss_decided` holds a decided duplicate behind 400 lost results on the return link and takes the link down with 40 bad words once the host has the result 40 numbers ahead of it. The duplicate's result then comes about 15 us after the loss, and its entry's count is read back from the SDRAM model after the retrain (`check_bucket`), before and after the next write of the same chunk. On f32f426 the result came back a duplicate with the first write's block, in both variants with 256-byte and with 4,096-byte chunks, and the count read two, then three.
 
