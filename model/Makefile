@@ -71,7 +71,9 @@ PLANTED := \
   msg_no_stall msg_no_victim_wb msg_no_reissue msg_ready_early msg_fill_not_failed \
   pipe_no_stall pipe_miss_while_not_ready pipe_commit_not_held pipe_read_overtakes_commit pipe_victim_overtakes_commit \
   pipe_victim_overtakes_release pipe_load_during_commit pipe_hold_at_issue pipe_replay_at_once \
-  pipe_replay_passes_install
+  pipe_replay_passes_install \
+  msg_commit_on_link msg_no_report_hold pipe_commit_at_transfer pipe_commit_on_link \
+  pipe_report_releases_set
 
 msg_no_stall.src           := engine_messages
 msg_no_stall.sed           := s/^\( *\)& !set_held(set_of(rob\[issued\]\.bkt))/\1\& true/
@@ -147,6 +149,26 @@ pipe_replay_at_once.expect := a bank reads and writes one set in the same cycle
 pipe_replay_passes_install.src    := engine_pipeline
 pipe_replay_passes_install.sed    := s/^    if j < i then a := j; endif;/    if j < i \& (chain[j].kind != B_INSTALL | chain[i].kind != B_READ) then a := j; endif;/
 pipe_replay_passes_install.expect := verdict differs from the reference
+
+# A result's change waits for the framer's report. The faults write it on a
+# link report, let the held change leave its set to younger requests, write it
+# at the transfer as the engine did before the report, and end the hold at a
+# decided report instead of at the commit's token.
+msg_commit_on_link.src      := engine_messages
+msg_commit_on_link.sed      := s/^  if report = P_DECIDED then/  if true then/
+msg_commit_on_link.expect   := index equals the sequential reference
+msg_no_report_hold.src      := engine_messages
+msg_no_report_hold.sed      := /^  if held & set_of(change.bkt) = s then return true; endif;/d
+msg_no_report_hold.expect   := one lookup holds a set
+pipe_commit_at_transfer.src    := engine_pipeline_loss
+pipe_commit_at_transfer.sed    := s/^  if !issuing & o_commit & !o_report_wait then/  if !issuing \& o_commit then/
+pipe_commit_at_transfer.expect := index equals the sequential reference
+pipe_commit_on_link.src    := engine_pipeline_loss
+pipe_commit_on_link.sed    := /^  elsif report = P_LINK then/,/^  endif;/{/^    commit := false;/d; /^    undefine commit_entry;/d}
+pipe_commit_on_link.expect := index equals the sequential reference
+pipe_report_releases_set.src    := engine_pipeline
+pipe_report_releases_set.sed    := s/if commit & set_of(commit_entry.bkt) = s then/if commit \& report_wait \& set_of(commit_entry.bkt) = s then/
+pipe_report_releases_set.expect := commit without its bucket
 
 planted: $(PLANTED:%=$(BUILD)/planted/%.caught)
 

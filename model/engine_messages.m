@@ -5,9 +5,10 @@
 -- content is the reference count of each fingerprint. Every command and
 -- response is a message in an ordered queue, the SDRAM controller carries out
 -- commands in order, and a response that the engine does not expect in its
--- current state is an error. The sequential reference index is updated when a
--- result retires, and every copy of a bucket that the engine would use next
--- must equal it.
+-- current state is an error. A retired result with a verdict goes to the
+-- result framer, and its change waits for the framer's report. The sequential
+-- reference index is updated when the framer sends a result as decided, and
+-- every copy of a bucket that the engine would use next must equal it.
 
 const
   NSEQ  : 3;
@@ -86,6 +87,7 @@ type
   end;
 
   clear_t : enum { CL_WAIT, CL_SENT, CL_DONE };
+  report_t : enum { P_NONE, P_DECIDED, P_LINK };
 
 var
   mem        : array[bkt_t] of bucket_t;
@@ -107,6 +109,14 @@ var
   rspq       : array[qidx_t] of rsp_t;
   rspn       : qlen_t;
   clear_state : clear_t;
+
+  -- the change of the result sent last, held for the framer's report
+  held       : boolean;
+  change     : entry_t;
+  -- the framer's result with a verdict, and its report on the way back
+  framing    : boolean;
+  frame      : entry_t;
+  report     : report_t;
 
 -- functions
 
@@ -167,6 +177,10 @@ function consistent(b : bkt_t) : boolean;
 var d : bucket_t;
 begin
   d := current(b);
+  -- a change sent as decided whose report the engine has not taken is owed
+  if held & report = P_DECIDED & change.bkt = b & change.verdict != V_ABSENT then
+    d := apply(d, change.kind, change.fp);
+  endif;
   return d = ref[b];
 end;
 
@@ -216,6 +230,7 @@ end;
 
 function set_held(s : set_t) : boolean;
 begin
+  if held & set_of(change.bkt) = s then return true; endif;
   for i : seq_t do
     if i >= retired & i < issued & rob[i].hold & set_of(rob[i].bkt) = s then
       return true;
@@ -269,6 +284,11 @@ begin
   undefine rspq;
   rspn := 0;
   clear_state := CL_WAIT;
+  held := false;
+  undefine change;
+  framing := false;
+  undefine frame;
+  report := P_NONE;
 end;
 
 -- index clear
@@ -395,37 +415,79 @@ ruleset i : seq_t do
   end;
 end;
 
--- retire at the head; the index change takes effect here
+-- Retire at the head. A result with a verdict goes to the framer, and its
+-- change and hold pass to the held change until the report. No result is
+-- retired while a change is held.
 
 rule "retire"
-  retired < accepted & rob[retired].state = E_DECIDED
+  retired < accepted & rob[retired].state = E_DECIDED & !held
 ==>
-var s : set_t;
-    b : bkt_t;
-    v : verdict_t;
+var v : verdict_t;
 begin
-  b := rob[retired].bkt;
-  s := set_of(b);
   v := rob[retired].verdict;
   if rob[retired].epoch != epoch then v := V_LINK; endif;
 
   if v != V_SDRAM & v != V_LINK then
     assert rob[retired].hold "decided without holding the set";
-    assert tag[s].valid & tag[s].bkt = b "retire without its bucket";
-    assert cache[s] = ref[b] "cached bucket differs from the reference";
-    assert v = lookup(ref[b], rob[retired].kind, rob[retired].fp)
-      "verdict differs from the reference";
-    if v != V_ABSENT then
-      cache[s] := apply(cache[s], rob[retired].kind, rob[retired].fp);
-      tag[s].dirty := true;
-      ref[b] := apply(ref[b], rob[retired].kind, rob[retired].fp);
-    elsif SCRUB then
-      tag[s].dirty := true;
-    endif;
+    held := true;
+    change := rob[retired];
+    change.verdict := v;
+    framing := true;
+    frame := change;
   endif;
 
   undefine rob[retired];
   retired := retired + 1;
+end;
+
+-- The framer sends a result as link only if the epoch has moved on since its
+-- request was checked, and as decided at any time, because its frame may have
+-- left whole before the framer saw the loss. The host sees the verdict of a
+-- result sent as decided, and the reference takes its change there.
+
+ruleset link : boolean do
+  rule "framer sends a result"
+    framing & report = P_NONE & (!link | frame.epoch != epoch)
+  ==>
+  var b : bkt_t;
+  begin
+    b := frame.bkt;
+    if link then
+      report := P_LINK;
+    else
+      assert frame.verdict = lookup(ref[b], frame.kind, frame.fp)
+        "verdict differs from the reference";
+      if frame.verdict != V_ABSENT then
+        ref[b] := apply(ref[b], frame.kind, frame.fp);
+      endif;
+      report := P_DECIDED;
+    endif;
+    framing := false;
+    undefine frame;
+  end;
+end;
+
+-- the engine writes the change only on a report of a result sent as decided
+
+rule "engine takes a report"
+  report != P_NONE
+==>
+var s : set_t;
+begin
+  assert held "unexpected report";
+  s := set_of(change.bkt);
+  if report = P_DECIDED then
+    assert tag[s].valid & tag[s].bkt = change.bkt "commit without its bucket";
+    if change.verdict != V_ABSENT then
+      cache[s] := apply(cache[s], change.kind, change.fp);
+      tag[s].dirty := true;
+    elsif SCRUB then
+      tag[s].dirty := true;
+    endif;
+  endif;
+  held := false;
+  undefine change;
+  report := P_NONE;
 end;
 
 -- SDRAM controller: commands in order
@@ -597,7 +659,11 @@ invariant "index equals the sequential reference"
   clear_state != CL_DONE | forall b : bkt_t do consistent(b) end;
 
 invariant "one lookup holds a set"
-  forall i : seq_t do forall j : seq_t do
+  forall i : seq_t do
+    (i >= retired & i < issued & rob[i].hold & held)
+    -> set_of(rob[i].bkt) != set_of(change.bkt)
+  end
+  & forall i : seq_t do forall j : seq_t do
     (i >= retired & i < issued & j >= retired & j < issued & i != j
      & rob[i].hold & rob[j].hold)
     -> set_of(rob[i].bkt) != set_of(rob[j].bkt)
@@ -623,4 +689,4 @@ invariant "a dirty set is valid"
   forall s : set_t do tag[s].dirty -> tag[s].valid end;
 
 liveness "every request gets its result"
-  retired = NSEQ;
+  retired = NSEQ & !held;

@@ -5,8 +5,10 @@
 -- and returns a token to the centre, each step after as many cycles as the
 -- rule's inputs choose. It waits for the token of a read or a victim copy but
 -- not for that of a commit or an install, so up to three operations can be on
--- their way. A bucket's content is the reference count of each fingerprint,
--- and fingerprint f is kept in way f.
+-- their way. A result with a verdict keeps its change, and its set, until the
+-- result framer reports that the result left the return link as decided or as
+-- link. A bucket's content is the reference count of each fingerprint, and
+-- fingerprint f is kept in way f.
 
 const
   NSEQ  : 3;
@@ -119,6 +121,7 @@ type
 
   clear_t : enum { CL_WAIT, CL_SENT, CL_DONE };
   input_t : enum { I_NONE, I_LOSS, I_SRESET, I_SREADY };
+  report_t : enum { P_NONE, P_DECIDED, P_LINK };
 
 var
   -- the request stream, fixed by the start state
@@ -146,11 +149,13 @@ var
   -- a commit or an install was issued in the previous cycle
   fresh      : boolean;
 
-  -- result register and its commit
+  -- result register, and the change of the result sent last, which holds
+  -- its set until the framer's report and then until its commit's token
   out_valid  : boolean;
   out_entry  : seq_t;
   out_verdict: verdict_t;
   commit     : boolean;
+  report_wait: boolean;
   commit_entry : entry_t;
 
   -- SDRAM side of the engine
@@ -250,8 +255,8 @@ var d : bucket_t;
 begin
   d := current(b);
   r := ref[b];
-  -- a retired change that the sequencer has not issued yet is still owed
-  if commit & commit_entry.bkt = b & changes(commit_entry.verdict) then
+  -- a change sent as decided that the sequencer has not issued yet is owed
+  if commit & !report_wait & commit_entry.bkt = b & changes(commit_entry.verdict) then
     d[commit_entry.fp] := commit_entry.count;
   endif;
   return d = r;
@@ -313,7 +318,8 @@ begin
 end;
 
 -- The same-set stall. A request holds its set from its tag check until it
--- retires, its retired change holds it until the commit's token is back.
+-- retires, and its retired change holds it until the framer's report and,
+-- if the change is written, until the commit's token is back.
 function set_held(s : set_t; young : seq_t) : boolean;
 begin
   if commit & set_of(commit_entry.bkt) = s then return true; endif;
@@ -464,6 +470,7 @@ begin
   undefine out_entry;
   undefine out_verdict;
   commit := false;
+  report_wait := false;
   undefine commit_entry;
   eng_ready := true;
   clear_state := CL_WAIT;
@@ -477,14 +484,19 @@ end;
 end;
 
 -- One clock cycle. The parameters are the cycle's inputs: whether the next
--- request arrives, the result port's ready, whether the SDRAM controller
--- takes a step, whether the chain moves and its writes take another beat, and
--- at most one of link loss, SDRAM reset or SDRAM ready.
+-- request arrives, the result port's ready, the framer's report, whether the
+-- SDRAM controller takes a step, whether the chain moves and its writes take
+-- another beat, and at most one of link loss, SDRAM reset or SDRAM ready.
+-- The framer sends a result as link only if the epoch has moved on since its
+-- request was checked, and as decided at any time, because its frame may have
+-- left whole before the framer saw the loss.
 
-ruleset req : boolean; take : boolean; step : boolean; advance : boolean; beat : boolean;
-        ev : input_t do
+ruleset req : boolean; take : boolean; report : report_t; step : boolean;
+        advance : boolean; beat : boolean; ev : input_t do
 rule "clock"
-  (ev != I_LOSS | losses < NLOSS)
+  (out_valid | !take)
+  & (report = P_NONE | (report_wait & (report = P_DECIDED | commit_entry.epoch != epoch)))
+  & (ev != I_LOSS | losses < NLOSS)
   & (ev != I_SRESET | (sresets < NSRST & ctrl_ready))
   & (ev != I_SREADY | (!ctrl_ready & !eng_ready))
   & steps_allowed(advance, beat)
@@ -493,6 +505,7 @@ var
   o_eng_ready : boolean;
   o_out_valid : boolean;
   o_commit    : boolean;
+  o_report_wait : boolean;
   o_head      : seqn_t;
   o_epoch     : epoch_t;
   o_rsp       : rsp_t;
@@ -517,6 +530,7 @@ begin
   o_eng_ready := eng_ready;
   o_out_valid := out_valid;
   o_commit := commit;
+  o_report_wait := report_wait;
   o_head := head;
   o_epoch := epoch;
   o_rspn := rspn;
@@ -527,19 +541,31 @@ begin
   if rspn > 0 then o_rsp := rspq[0]; else undefine o_rsp; endif;
   usable := eng_ready & ctrl_ready;
 
+  -- framer's report; the host has the verdict only if it was sent as decided
+  if report = P_DECIDED then
+    assert commit_entry.verdict = lookup(ref[commit_entry.bkt], commit_entry.kind, commit_entry.fp)
+      "verdict differs from the reference";
+    if changes(commit_entry.verdict) then
+      ref[commit_entry.bkt] := apply(ref[commit_entry.bkt], commit_entry.kind, commit_entry.fp);
+    endif;
+    report_wait := false;
+    if !changes(commit_entry.verdict) & !(SCRUB & commit_entry.verdict = V_ABSENT) then
+      commit := false;
+      undefine commit_entry;
+    endif;
+  elsif report = P_LINK then
+    report_wait := false;
+    commit := false;
+    undefine commit_entry;
+  endif;
+
   -- result register: handshake, then load at the head
   if o_out_valid & take then
-    if changes(out_verdict) | (SCRUB & out_verdict = V_ABSENT) then
+    if out_verdict != V_SDRAM & out_verdict != V_LINK then
       commit := true;
+      report_wait := true;
       commit_entry := rob[out_entry];
       commit_entry.verdict := out_verdict;
-    endif;
-    if out_verdict != V_SDRAM & out_verdict != V_LINK then
-      assert out_verdict = lookup(ref[rob[out_entry].bkt], rob[out_entry].kind, rob[out_entry].fp)
-        "verdict differs from the reference";
-      if changes(out_verdict) then
-        ref[rob[out_entry].bkt] := apply(ref[rob[out_entry].bkt], rob[out_entry].kind, rob[out_entry].fp);
-      endif;
     endif;
     undefine rob[out_entry];
     out_valid := false;
@@ -703,8 +729,8 @@ begin
     endif;
   endif;
 
-  if !issuing & o_commit then
-    -- the retired change is written before anything else
+  if !issuing & o_commit & !o_report_wait then
+    -- a change sent as decided is written before anything else
     s := set_of(commit_entry.bkt);
     assert tag[s].valid & tag[s].bkt = commit_entry.bkt "commit without its bucket";
     if changes(commit_entry.verdict) then
@@ -946,4 +972,4 @@ invariant "results leave in order"
   out_valid -> out_entry = head;
 
 liveness "every request gets its result"
-  head = NSEQ;
+  head = NSEQ & !report_wait;
