@@ -820,10 +820,16 @@ review by someone without a part in it.
        transfer, so the hold until the report and the drop on a ``link``
        report are not model-checked.
      - low
-     - None yet. The hold only lengthens an existing one, and the drop is
-       the same as the drop at the result load (engine specification,
-       "Protocol models").
-     - not covered
+     - Both models now hold a result's change and its set until a report,
+       which may say ``link`` once the epoch has moved on, write the change
+       only after a decided report and drop it on ``link``. Every run
+       passes, and five new planted faults are caught (engine
+       specification, "Protocol models"; run record "Protocol models with
+       the commit held until sent").
+     - ``make model``; ``make -C model planted`` with
+       ``msg_commit_on_link``, ``msg_no_report_hold``,
+       ``pipe_commit_at_transfer``, ``pipe_commit_on_link`` and
+       ``pipe_report_releases_set``
 
 
 Review of results held until sent

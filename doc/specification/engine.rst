@@ -1084,20 +1084,25 @@ Protocol models
 
 The engine protocol is checked in two Murphi models with Rumur (``model/``,
 run by ``make model``). The first versions were written and checked before
-the RTL, and the pipeline model has since been brought up to the engine with
-the bank chain and its overlapping operations. Both use the smallest size at which requests collide: two
+the RTL. Both have since been brought up to the engine with the bank chain
+and its overlapping operations (the pipeline model) and to results held
+until sent (both). Both use the smallest size at which requests collide: two
 cache sets, three buckets of which two share set 0, two fingerprints per
 bucket, two miss slots and three requests. A bucket's content is abstracted
 to the reference count of each fingerprint, saturating at 2. Both check the
 same properties:
 
 - the index, read from wherever the next reader would get it (cache, pending
-  write-back, SDRAM), equals a sequential reference in every state
-- every resolved verdict equals the sequential reference's
-- at most one unretired request holds a set, a filling set is owned by its
-  slot and request, and at most one write-back per bucket is pending
-- results leave in order and every request gets its result from every
-  reachable state (a Rumur liveness property, which also rules out deadlock)
+  write-back, SDRAM), equals a sequential reference in every state. The
+  reference takes a result's change when the result leaves as decided, and
+  never for a result sent as ``link``.
+- every verdict sent as decided equals the sequential reference's
+- at most one unretired request or held change holds a set, a filling set is
+  owned by its slot and request, and at most one write-back per bucket is
+  pending
+- results leave in order, and from every reachable state every request gets
+  its result and the last report arrives (a Rumur liveness property, which
+  also rules out deadlock)
 
 ``engine_messages.m`` models the messages, with one link loss and one SDRAM
 reset. Commands and responses sit in ordered queues, the controller carries
@@ -1108,9 +1113,9 @@ already queued.
 
 ``engine_pipeline.m`` models the control centre one clock cycle per rule:
 the reorder buffer, the tag and count RAMs, the miss slots, the sequencer,
-the result register with its pending commit, the command queue and both
-SDRAM ready handlers. The bank RAMs hold one flag per way, set when the way
-holds an entry. Fingerprint ``f`` always lives in way ``f``, because the
+the result register with its held change and pending commit, the command
+queue and both SDRAM ready handlers. The bank RAMs hold one flag per way,
+set when the way holds an entry. Fingerprint ``f`` always lives in way ``f``, because the
 model has no replacement. Every bank operation (read, victim copy, commit,
 install) goes round a chain of two banks, which is an in-order queue. A read
 or a victim copy picks up each way's flag as it passes the way's bank, and
@@ -1133,12 +1138,10 @@ follow each other when the lookups behind them are dropped by a link loss.
 When it is free, the sequencer gives the lookup behind an install first, a
 pending commit second, an install third and a new lookup last. The lookup
 behind an install waits one cycle, which stands for the engine's steps
-between the two packets, and nothing else is issued between them. A retired
-change holds its set until its commit's token is back, and the result
-register is not loaded again before that. Each cycle the request, the
-result port's ready, a controller step, whether the chain moves and whether
-its writes take a beat, and one of link loss, SDRAM reset and SDRAM ready
-are chosen freely.
+between the two packets, and nothing else is issued between them. Each
+cycle the request, the result port's ready, the framer's report, a
+controller step, whether the chain moves and whether its writes take a
+beat, and one of link loss, SDRAM reset and SDRAM ready are chosen freely.
 
 One property comes from the banks' timing. A bank writes a commit or an
 install into its RAM in the cycle after the packet, so a read or a victim
@@ -1175,9 +1178,10 @@ three requests.
 What the models leave out: ways other than one per fingerprint, recency
 order, replacement, ECC and count parity (data-path functions checked by
 simulation against the reference model); release block-address matching;
-immediate and gap requests; ``lookup_enable``; a full reorder buffer; and
-more than one link loss or SDRAM reset. The pipeline model also leaves out
-requests of an older epoch (the message model has them), link loss and an
+immediate and gap requests; ``lookup_enable``; a full reorder buffer; a
+core reset in operation; the result store, tx resets and the framer's epoch
+compare; and more than one link loss or SDRAM reset. The pipeline model
+also leaves out requests of an older epoch (the message model has them), link loss and an
 SDRAM reset in one run, six of the eight banks and the relay, the packets of
 an operation (one step per bank stands for all of them), and the cycles that
 the sequencer spends on steps of its own (pick-up, tag check, decision),
@@ -1185,13 +1189,27 @@ which take one cycle each. The bank RAMs are checked for a read and a write
 of one set in the same cycle only through the issue timing above, not by
 the banks' own pipeline.
 
-Neither model has the framer's report. Both write a retired change as soon
-as its result is transferred, which is how the engine worked before results
-were held until sent, and neither has been run since. In the engine the
-report only lengthens the time from the transfer to the commit, during which
-the set stays held and the result register stays empty, and a ``link``
-report drops the change as the result load drops that of a request of an
-older epoch. The models check neither of these two steps.
+Both models hold a result's change for the framer's report, as the engine
+does. A result with a verdict other than unresolved keeps its change and its
+set from the transfer. The result register is not loaded again until the
+report, and after a decided report with a change, until the commit's token
+is back. On a decided report the message model writes the change at once,
+and the pipeline model hands it to the sequencer, which issues the commit
+before any other operation but the lookup behind an install. A ``link``
+report drops the change, and so does a decided report of a result
+without one (an absent release without ``SCRUB``), and either releases the
+set. The framer itself is not modelled. Its report comes any number of
+cycles after the transfer. It may say ``link`` only once the epoch has moved
+on from the request's, and it may say decided at any time, even after a
+loss, because a frame can leave whole before the tx side sees the new
+epoch. That is more than the framer does, since a frame that starts after
+the tx side has seen the loss always goes as ``link``, and it leaves the
+framer's own epoch rule to its unit test. The message model passes the
+result to the framer and the report back to the engine as messages, and a
+report that the engine does not wait for fails an assertion. The pipeline
+model takes the report as an input of the cycle, and in the cycle of a
+report the sequencer can still pick up a younger request, as the engine can
+while the report passes its register.
 
 Because the models have no ECC, they cannot see an uncorrectable way. The
 clearing of such ways (see "Uncorrectable ways") changes the protocol in one
@@ -1240,7 +1258,8 @@ follows.
   zero cannot be told from no entry. The release case above passed until we
   added the check.
 - A request's hold passes to its retired change in the cycle its result is
-  taken, and the change holds the set until its commit's token is back.
+  taken, and the change holds the set until the framer's report and, if it
+  is written, until its commit's token is back.
   Without the pending commit's hold, a younger miss to the set can be
   issued in that very cycle and evict the set before the commit is issued
   (``pipe_commit_not_held``).
@@ -1251,6 +1270,19 @@ follows.
   get there, because the two requests involved hold two sets, and only a
   request on a third set can keep the sequencer busy meanwhile. The first
   pipeline model had two sets, so it could not reach the case.
+- A change is written only after a decided report. Written at the
+  transfer, as the engine did before results were held until sent, it is in
+  the index while its result may still go out as ``link``
+  (``pipe_commit_at_transfer``). Written on a ``link`` report, it stays in
+  the index of a chunk that the host was told to resolve itself
+  (``msg_commit_on_link``, ``pipe_commit_on_link``).
+- The held change keeps its set until the report. Without that, a write of
+  X is decided new and sent, and a younger write to the other bucket of the
+  set misses and evicts the set before X's change is written
+  (``msg_no_report_hold``). A decided report must not end the hold either,
+  because the commit is issued a cycle later. If it does, the same younger
+  miss is picked up in the report's cycle, and X's commit finds the set
+  gone (``pipe_report_releases_set``).
 - Against overtaking, the engine now keeps the in-order chain and a
   commit's hold until its token is back. The sequencer waits for a read's
   and a victim copy's token, because the raw entry and the key must hold
@@ -1280,8 +1312,13 @@ the first models is a top-level scenario, ``tests/cases/engine_cex_*.yaml``.
 Of the chain's cases, the overtaking read is the scenario
 ``w1_twins_in_chain`` and the victim copy that passes a release's commit is
 ``w1_release_then_miss``. No scenario yet has a victim copy meet a new
-entry's commit. The run times, state counts and the results of
-both targets are in the model run record in ``runs/``.
+entry's commit. The cases of the held change have no scenario of their own
+yet either: a write of X sent as ``link`` after a loss and X written again,
+which must be new, and a write of X followed by a miss on the other bucket
+of its set while X's report is awaited, after which X must be a duplicate
+with a count of two. The run times, state counts and the results of both
+targets are in the run records "Engine protocol models" and "Protocol
+models with the commit held until sent".
 
 
 Known limitations
