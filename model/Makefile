@@ -11,7 +11,8 @@ EQUIVALENT_TIMEOUT ?= 1800
 # Each run is a model file with its constants set by a sed script. A run that
 # changes nothing must come from the model file itself.
 RUNS := engine_messages engine_messages_scrub \
-  engine_pipeline engine_pipeline_scrub engine_pipeline_loss engine_pipeline_sets
+  engine_pipeline engine_pipeline_scrub engine_pipeline_loss engine_pipeline_sets \
+  engine_pipeline_victim
 
 engine_messages.src        := engine_messages
 engine_messages_scrub.src  := engine_messages
@@ -29,6 +30,20 @@ engine_pipeline_loss.sed   := s/^  NLOSS : 0;/  NLOSS : 1;/; s/^  NSRST : 1;/  N
 # size at which a result can retire while an older commit waits for the chain.
 engine_pipeline_sets.src   := engine_pipeline
 engine_pipeline_sets.sed   := s/^  NSET  : 2;/  NSET  : 3;/; s/^  NSRST : 1;/  NSRST : 0;/
+
+# A dirty victim in set 1 needs a fourth bucket, so this run has buckets 1
+# and 3 in set 1 and a fixed stream: a write to bucket 1, a request to bucket
+# 0, and a request to bucket 3, whose victim copy can go round the chain
+# while the change of the request to bucket 0 waits for its report. It has
+# one link loss and no SDRAM reset.
+engine_pipeline_victim.src := engine_pipeline
+engine_pipeline_victim.sed := s/^  NBKT  : 3;/  NBKT  : 4;/; \
+  s/^  NLOSS : 0;/  NLOSS : 1;/; s/^  NSRST : 1;/  NSRST : 0;/; \
+  s/ b1 : bkt_t;/ b1 : 0..0;/; s/ b2 : bkt_t;/ b2 : 0..0;/; \
+  s/^  reqs\[0\]\.kind := k0; reqs\[0\]\.bkt := b0;/  reqs[0].kind := K_WRITE; reqs[0].bkt := 1;/; \
+  s/^  reqs\[1\]\.kind := k1; reqs\[1\]\.bkt := bucket1;/  reqs[1].kind := k1; reqs[1].bkt := 0;/; \
+  s/^  reqs\[2\]\.kind := k2; reqs\[2\]\.bkt := bucket2; reqs\[2\]\.fp := f2;/  reqs[2].kind := k2; reqs[2].bkt := 3; reqs[2].fp := 0;/; \
+  /^  if bucket[12] != /d
 
 .PHONY: all planted equivalent clean
 .DELETE_ON_ERROR:

@@ -1150,9 +1150,10 @@ which it is written, which the RAMs' ``no_rw_check`` attribute leaves
 undefined. The pipeline model asserts that no read or victim copy is issued
 in the cycle after a commit or an install of its set.
 
-The pipeline model runs in three configurations, because with link loss and
-an SDRAM reset together it ran for more than 15 minutes. The make file stops
-every run after five minutes.
+The pipeline model runs in five configurations, because with link loss and
+an SDRAM reset together it ran for more than 15 minutes, and because some
+cases need a third set or a fourth bucket. The make file stops every run
+after five minutes.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -1167,13 +1168,24 @@ every run after five minutes.
      - one link loss, no SDRAM reset
    * - ``engine_pipeline_sets``
      - three sets with one bucket each, no link loss, no SDRAM reset
+   * - ``engine_pipeline_victim``
+     - four buckets, two in each set, one link loss, no SDRAM reset, and
+       one stream: a write to bucket 1, any request to bucket 0, then any
+       request to bucket 3
    * - ``engine_messages_scrub``, ``engine_pipeline_scrub``
      - as ``engine_messages`` and ``engine_pipeline``, with ``SCRUB`` set
 
 Buckets 0 and 2 are interchangeable until one of them is used, and so are
 the two fingerprints of a bucket, so the pipeline model maps every request
 stream onto the first of its kind. That leaves 232 of the 1,728 streams of
-three requests.
+three requests. With three buckets only set 0 can have a dirty victim, so no
+victim copy of another set can go round the chain while a change waits for
+its report. ``engine_pipeline_victim`` adds bucket 3 to set 1 for that case.
+Its write to bucket 1 is committed and leaves set 1 dirty, the request to
+bucket 0 is sent and waits for its report, and the request to bucket 3
+misses and copies the victim out meanwhile. A copy of the run with an
+assertion against a victim copy during the wait fails after 25,918 states,
+so the run reaches the case.
 
 What the models leave out: ways other than one per fingerprint, recency
 order, replacement, ECC and count parity (data-path functions checked by

@@ -36,9 +36,9 @@ ownership invariant covers it.
 All runs were made with `make -C model THREADS=4 all` (what `make model`
 calls, with four verifier threads instead of the make file's eight, to keep
 within our share of the host), Rumur v2025.02.02, `cc -O2 -mcx16`, at a load
-of 14 to 19 from other jobs. The model files are those of 928aa04. The
-"before" figures are from the run record "Engine protocol models" (eight
-threads, model files of 894ff9c). The unchanged `engine_pipeline_loss` run
+of 14 to 19 from other jobs, on the model files of 928aa04. The "before"
+figures are from the run record "Engine protocol models" (eight threads,
+model files of 894ff9c). The unchanged `engine_pipeline_loss` run
 again on this host with four threads gave its old 311,101 states in 112 s.
 
 | Run | States before | States now | Rules fired now | Time now |
@@ -49,14 +49,32 @@ again on this host with four threads gave its old 311,101 states in 112 s.
 | engine_pipeline_scrub | 344,201 | 370,823 | 4,274,740 | 189 s |
 | engine_pipeline_loss | 311,101 | 339,261 | 3,898,844 | 111 s |
 | engine_pipeline_sets | 60,162 | 69,450 | 663,280 | 22 s |
+| engine_pipeline_victim (new) | | 37,394 | 442,088 | 12 s |
 
-Every run passes, and none needed cutting. The message runs are now the
-slowest. In `engine_messages` the exploration took 73 s and the liveness
+Every run passes, and none needed cutting. `engine_pipeline_victim` is a
+new make file entry on the same model file (below). The message runs are
+now the slowest. In `engine_messages` the exploration took 73 s and the liveness
 proof, which runs on one thread, the other 127 s, so more threads would not
 bring it down much. On a busier host the two message runs could come closer
-to the limit of five minutes. The six runs took 9 min 40 s of wall time for
-the pipeline runs and the first message run, and 6 min 53 s for the two
-message runs again.
+to the limit of five minutes. The first six runs took 9 min 40 s of wall
+time for the pipeline runs and the first message run, and 6 min 53 s for
+the two message runs again.
+
+## A victim copy during the wait
+
+With three buckets only set 0 holds two buckets, so only set 0 can have a
+dirty victim, and a victim copy of another set could never go round the
+chain while a change waited for its report. The new run
+`engine_pipeline_victim` puts bucket 3 in set 1 and fixes the stream to a
+write to bucket 1, any request to bucket 0 and any request to bucket 3, with
+one link loss. To see that it reaches the case, we ran a copy with
+`assert !(commit & report_wait)` where the sequencer issues a victim copy.
+It failed after 25,918 states in 2 s, with the write to bucket 1 committed,
+the request to bucket 0 taken and waiting, and the request to bucket 3
+copying set 1's victim. The run itself passes (37,394 states in 12 s), and a
+copy of it with the change kept on a `link` report (the sed script of
+`pipe_commit_on_link`) fails with "index equals the sequential reference"
+after 12,085 states.
 
 ## Planted faults
 
