@@ -36,7 +36,7 @@ ownership invariant covers it.
 All runs were made with `make -C model THREADS=4 all` (what `make model`
 calls, with four verifier threads instead of the make file's eight, to keep
 within our share of the host), Rumur v2025.02.02, `cc -O2 -mcx16`, at a load
-of 14 to 19 from other jobs, on the model files of 928aa04. The "before"
+of 14 to 19 from other jobs, on the model files of 9b42b3e. The "before"
 figures are from the run record "Engine protocol models" (eight threads,
 model files of 894ff9c). The unchanged `engine_pipeline_loss` run
 again on this host with four threads gave its old 311,101 states in 112 s.
@@ -59,6 +59,13 @@ bring it down much. On a busier host the two message runs could come closer
 to the limit of five minutes. The first six runs took 9 min 40 s of wall
 time for the pipeline runs and the first message run, and 6 min 53 s for
 the two message runs again.
+
+After the rebase onto 40d2993, which changed no model file, `make model
+THREADS=4` from the top level ran the first six runs again in 14 min 46 s,
+with the same state counts in 205, 188, 138, 194, 111 and 22 s
+(`engine_pipeline_victim` was up to date). The branch was then rebased onto
+ec54f12, which moved the chain's relay and changed no model file and none of
+the engine's result or commit code, and the runs were not repeated there.
 
 ## A victim copy during the wait
 
@@ -164,5 +171,4 @@ The planted faults were not run on the `SCRUB` copies. The framer is not
 modelled: its report may say decided at any time after the transfer, which
 is more than the framer allows, and its epoch rule is left to its unit test.
 No core reset in operation, no tx reset and no second loss are in the
-models. The runs used four verifier threads, not the make file's eight, and
-`make model` from the top level was not run as such.
+models. The runs used four verifier threads, not the make file's eight.
