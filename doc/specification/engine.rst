@@ -1324,11 +1324,13 @@ the first models is a top-level scenario, ``tests/cases/engine_cex_*.yaml``.
 Of the chain's cases, the overtaking read is the scenario
 ``w1_twins_in_chain`` and the victim copy that passes a release's commit is
 ``w1_release_then_miss``. No scenario yet has a victim copy meet a new
-entry's commit. The cases of the held change have no scenario of their own
-yet either: a write of X sent as ``link`` after a loss and X written again,
-which must be new, and a write of X followed by a miss on the other bucket
-of its set while X's report is awaited, after which X must be a duplicate
-with a count of two. The run times, state counts and the results of both
+entry's commit. Of the held change's cases, a change kept on a ``link``
+report is the scenario ``w6_link_loss_decided`` in its duplicate form (the
+count must stay at one, and the next write of X is the second reference).
+Its form with a new entry (X sent as ``link`` and written again, which must
+be new) and a miss on the other bucket of X's set while X's report is
+awaited (after which X must be a duplicate with a count of two) have no
+scenario yet. The run times, state counts and the results of both
 targets are in the run records "Engine protocol models" and "Protocol
 models with the commit held until sent".
 

@@ -137,9 +137,12 @@ We read the traces of the five new faults.
 
 The first and the third show the engine's rule that a change is written only
 after a decided report. The second and the fifth show that the hold must
-last from the transfer to the commit's token. None of these has a top-level
-scenario yet. A test of the first would send X, lose the link while X's
-result waits, and send X again, which must be new. A test of the second
+last from the transfer to the commit's token. The scenario
+`w6_link_loss_decided` has the first case with a duplicate in place of the
+new entry: the count must stay at one after the `link` result. The form with
+a new entry and the second case have no top-level scenario yet. A test of
+the first would send X, lose the link while X's result waits, and send X
+again, which must be new. A test of the second
 would send X and then a write to another bucket of the same set while X's
 report is awaited, and then X again, which must be a duplicate with a count
 of two.
