@@ -135,7 +135,7 @@ We read the traces of the five new faults.
   ends, the sequencer picks up the second write, which misses and evicts
   set 0, and X's commit in the next cycle finds the set gone.
 
-The first and the third show the engine's rule that a change is written only
+The first, third and fourth show the engine's rule that a change is written only
 after a decided report. The second and the fifth show that the hold must
 last from the transfer to the commit's token. The scenario
 `w6_link_loss_decided` has the first case with a duplicate in place of the
