@@ -121,7 +121,7 @@ rx side and the hash regions miss their unit targets. See the known issues.
 |---|---|
 | Full device does not route | With the bank chain, the digest links and the registered boundaries, router2 falls to about 7,300 to 9,500 overused wires by pass 11 to 14 and climbs again, on every netlist and seed tried (run record "Fifth full-size place and route of variant A", `make seeds VARIANT=A` on a3bb90f: lowest 7,351 to 8,223 on seeds 1 to 4). Most of the overuse lay in rows 32 to 47 over the engine's banks 4 to 7, which have fabric only above EBR row 46, and the chain's 352-bit hops are the largest group of congested nets, ahead of each bank's RAM outputs, raw entry, write shift and first decode stage. Moving the collector's band below row 46, as the floorplan now does, lowered router2's lowest count by about a third (4,946, run f1, one seed) without converging; the overuse over banks 2 and 3 along row 22 remained. The last routed image is that of a459d33, before the revision. |
 | Clocks at full size not measured | No routed image of the revised design. Placement estimates of ffc673b (seed 1, placement only): core clock 98.74 MHz against 90, rx clock 196.00 MHz against 150 (72.04 before, on f32f426). The register block's rx counters, the rx side of the rx soft-reset pulse and the rx reset request's gate now sit in the lower shell with the receiver. The gate has no instance of its own and is matched by its synthesized name, and the snapshot crossing's 11.111 ns bound is met only by estimate (9.85 ns), not on a routed image (run record "Register block's rx counters beside the receiver"). |
-| Engine misses its unit target | No out-of-context run of the engine with the bank chain routed at 120 MHz (placement estimates 104.88 to 125.14 MHz, router2 at 3,859 to 5,400 overused wires near pass 20, "Lookup engine with the bank chain out of context"). |
+| Engine misses its unit target | No out-of-context run of the engine routed at 120 MHz. With the read's key held in the chain register, one entry register per bank and the quad decode (8808f5c), router2 falls to 167, 1,161, 1,023 and 1,098 overused wires on seeds 1 to 4 (12,861 to 15,198 before) and then climbs; placement estimates are 125 to 128 MHz. The rest lies over banks 5 to 7 beside the centre on row 46, where the out-of-context region gives the banks the ten rows of fabric above their RAMs only (run record "Lookup engine out of context with leaner cache banks"). The full device now lays the banks out as strips across both EBR rows, which the out-of-context run does not. |
 | Receive logic's rx side misses its unit target | 184.67, 198.69 and 178.86 MHz on three seeds against 200 MHz, on the header CRC step and the aligner's compares ("Receive logic at 200 MHz in the lower shell"). |
 | Hash regions miss their unit target | A: 117.83, 129.77, 113.73 and 108.33 MHz on seeds 1 to 4 against 120, so the committed seed misses, on the round loop. B: 91.07 MHz on seed 2 and seed 1 unrouted (53ac339, d4f2cac, "Digest link and registered ports of the hash region and collector"). B's 32 message RAMs have no fixed sites (design review B2). |
 | Framer's tx side and SPI's rx side miss their unit targets | Return-link side 170.9 and 166.4 MHz, SPI rx side 214.9 and 162.2 MHz, against 200 MHz on two seeds ("Out-of-context timing of the result framer and the SPI registers"). |
@@ -137,11 +137,12 @@ rx side and the hash regions miss their unit targets. See the known issues.
 | Results held until sent not model-checked | The link-loss fix (design review L1) makes the engine hold each result's index change until the result framer reports that the result left the return link as decided or as `link`. The protocol models still commit at the transfer to the result store, so the hold and the drop on a link report are not model-checked (design review L2). |
 | Shorter return-link stall absorbed | The result store holds at most one result with a verdict, so 40 chunks fill the store, the engine and the request register, against 95 before. No status frame leaves during a stall, so at full rate a stall of about 0.38 ms overruns staging, against 0.76 ms before (shell specification, "Result store and framer"). |
 | Epoch wrap | A result held in the result store while the link epoch goes round all 256 values would go out as decided. This needs 256 link losses while one result waits, and is documented, not handled (engine specification, "Link loss"). |
+| Cache banks over the plan's size | A bank synthesizes to about 1,540 LUT4 against the plan's 1,000 ("Bucket cache bank, compare, SECDED"). Most of it is the entry register's three-way input (two LUTs a bit), the corrected 256-bit compare and the SECDED decoder. |
 | Model run times | `engine_pipeline_scrub` took 296 s on a loaded machine, near the five-minute limit, and the planted liveness fault `msg_fill_not_failed` needs its own 1,800 s limit. The models leave out ECC, replacement and a full reorder buffer, use two banks for eight, and never meet a link loss and an SDRAM reset in one run. |
 | Latency bound holds only without sequence gaps | Each lost result takes about 0.37 us of the return link, so a gap of N numbers delays later results by up to N x 0.37 us (design review V4, covered by scenario v4_gap_latency). |
 | Release runs at full length not complete | Only `full_rate` and `w5_line_rate_group` ran with 4,096-byte chunks, and the hash region tests at 4,096 bytes. |
 | Assumed figures | SDRAM part and board delays, the controller's pacing and reaction time, and the host's receiver are assumed. The forwarded receive clock on a C/D pair is accepted by the tools but not confirmed for the device. The DP16KD model's output register (read latch on CEB, register on OCEB) follows the tools' models and has not been checked on a device. |
-| Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only. The port rules do not judge the first four clock edges after power-up. `w2_digest_order` relies on a measured count of 40 requests that fill the result store, the engine and the request register. The bucket image check cannot check a bucket with a corrected way (tests README). Only `w6_link_loss_decided` checks the index after a result sent as `link`. |
+| Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only. The port rules do not judge the first four clock edges after power-up. `w2_digest_order` relies on a measured count of 40 requests that fill the result store, the engine and the request register. The bucket image check cannot check a bucket with a corrected way (tests README). Only `w6_link_loss_decided` checks the index after a result sent as `link`. The engine bench does not check the banks' key hold, because the centre keeps the read's key in its issue register; only the bank bench does. Scenario `engine_cex_reset_during_clear` writes its sdram soft reset while the core reset before it is still running, which the interface ignores, so it never reaches the sdram reset during the index clear that it names; the reset check reports this instead of failing it. `tests/run.sh unit` fails `unit-cdc-fifo-7-dp16kd` and `primitives-ram` when rerun in a build folder that already holds their Verilator objects, because nothing is rebuilt and the build-log line they look for is missing. |
 
 ## Tools
 
