@@ -168,7 +168,7 @@ module mildew_top
   );
 
   // lookup engine
-  logic         res_valid, res_ready, res_sent_decided, res_sent_link;
+  logic         res_valid, res_ready, res_stale, res_sent_decided, res_sent_link;
   logic [383:0] res_data;
   logic         cmd_valid, cmd_ready;
   logic [1:0]   cmd_op, cmd_slot;
@@ -206,6 +206,7 @@ module mildew_top
     .res_valid                (res_valid),
     .res_ready                (res_ready),
     .res_data                 (res_data),
+    .res_stale                (res_stale),
     .res_sent_decided         (res_sent_decided),
     .res_sent_link            (res_sent_link),
     .cmd_valid                (cmd_valid),
@@ -282,6 +283,7 @@ module mildew_top
     .res_valid           (res_valid),
     .res_ready           (res_ready),
     .res_data            (res_data),
+    .res_stale           (res_stale),
     .core_epoch          (epoch),
     .core_ready          (index_ready),
     .core_sdram_ready    (sdram_ready),

@@ -43,6 +43,7 @@ module lookup_engine
   output logic         res_valid,
   input  logic         res_ready,
   output logic [383:0] res_data,
+  output logic         res_stale,
   input  logic         res_sent_decided,
   input  logic         res_sent_link,
 
@@ -190,6 +191,21 @@ module lookup_engine
     rsp_kind_q      <= rsp_kind;
     rsp_slot_q      <= rsp_slot;
   end
+
+  // Link epoch steps. The epoch is eight bits and comes back to a value
+  // after 256 steps, so each reorder buffer entry and the result register
+  // also keep a mark that every step sets. The load checks the head's mark,
+  // and the check before a lookup only compares the epoch, because a
+  // lookup that it lets through is answered link at the load anyway.
+  logic [7:0] epoch_last;
+  logic       epoch_step;
+
+  initial epoch_last = '0;
+
+  always_ff @(posedge core_clk)
+    epoch_last <= epoch_q;
+
+  assign epoch_step = epoch_q != epoch_last;
 
   // ---------------------------------------------------------------------
   // Storage
@@ -476,6 +492,8 @@ module lookup_engine
   logic [ROB_DEPTH-1:0] tail_hot;
   logic [ROB_DEPTH-1:0] head_hot;
   logic [ROB_DEPTH-1:0] lookup_hot;
+  logic [ROB_DEPTH-1:0] entry_stepped;
+  logic                 head_stepped;
   logic [ROB_DEPTH-1:0] issue_hot;
   logic                 issue_waiting;
 
@@ -548,6 +566,7 @@ module lookup_engine
   logic          sent_decided_q;
   logic          sent_link_q;
   logic [15:0]   result_tag;
+  logic          result_stale;
   logic [367:0]  result;
   logic          result_valid;
   logic          result_done;
@@ -667,6 +686,17 @@ module lookup_engine
 
   always_ff @(posedge core_clk)
     request_kind_q <= req_kind;
+
+  // An entry's mark is cleared as the entry is written, and a step in that
+  // cycle is caught by the compare of the request's own epoch.
+  always_ff @(posedge core_clk) begin
+    for (int entry = 0; entry < ROB_DEPTH; entry++)
+      if (request_taken_entries[entry / 16] && tail_hot[entry])
+        entry_stepped[entry] <= 1'b0;
+      else if (epoch_step)
+        entry_stepped[entry] <= 1'b1;
+    head_stepped <= |(head_hot & entry_stepped);
+  end
 
   // The result register is refilled only after the framer's report on the
   // previous result and its commit are through, and not in the cycle in which
@@ -1273,7 +1303,7 @@ module lookup_engine
       load_verdict = VERDICT_UNRESOLVED;
       load_reason  = REASON_LOST;
       load_flags   = '0;
-    end else if (rob_request.epoch != epoch_q) begin
+    end else if (rob_request.epoch != epoch_q || head_stepped) begin
       load_verdict = VERDICT_UNRESOLVED;
       load_reason  = REASON_LINK;
     end else if (rob_request.kind == REQ_IMMEDIATE) begin
@@ -1413,6 +1443,14 @@ module lookup_engine
     // tag in the store slot's spare bytes: the epoch checked, keep, report
     if (seq_load)
       result_tag <= {rob_request.epoch, 6'd0, final_gap, final_verdict != VERDICT_UNRESOLVED};
+
+    // res_stale may rise while a result is offered, so it is not part of
+    // res_data. The framer compares the tag's epoch as it writes the slot,
+    // which covers a step between the load's check and this flop's clear.
+    if (seq_load)
+      result_stale <= 1'b0;
+    else if (epoch_step)
+      result_stale <= 1'b1;
   end
 
   assign result = {result_seq, result_rest};
@@ -1425,7 +1463,8 @@ module lookup_engine
   // which also steps a gap on to its next sequence number.
   logic offer;
 
-  assign res_data = {result, result_tag};
+  assign res_data  = {result, result_tag};
+  assign res_stale = result_stale;
 
   // The framer's reports are one-cycle pulses, taken into flops first. A
   // report in a reset finds report_wait clear and is ignored.

@@ -5,9 +5,9 @@
 // and given back by a toggle on each side, and a slot is freed only when tx
 // gives its buffer back after the frame has left the pins. The toggles and
 // the buffer order survive a tx reset, so tx then sends the same buffer again
-// whole. tx sends a result as unresolved (link) if the link epoch has moved
-// on from the one in its tag, and reports to the engine how it sent each
-// result that the engine waits for.
+// whole. Every slot and buffer is marked stale at each step of the link
+// epoch, tx sends a stale result as unresolved (link), and the core reports
+// to the engine how each result it waits for went, at its buffer's give-back.
 module result_framer
   import mildew_pkg::*;
 #(
@@ -19,6 +19,7 @@ module result_framer
   input  logic         res_valid,
   output logic         res_ready,
   input  logic [383:0] res_data,
+  input  logic         res_stale,
   input  logic [7:0]   core_epoch,
   input  logic         core_ready,
   input  logic         core_sdram_ready,
@@ -111,6 +112,24 @@ module result_framer
   logic [STORE_LOG2+2:0] store_address;
   logic [63:0]           store_data;
 
+  // Link epoch steps. A result is stale once the epoch has stepped after
+  // its request's check. Each slot and buffer gets a mark that every step
+  // sets, so no number of steps can bring a result's epoch back into date.
+  logic [7:0] epoch_core, epoch_last;
+  logic       epoch_step, capture_stale;
+
+  initial begin
+    epoch_core = '0;
+    epoch_last = '0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    epoch_core <= core_epoch;
+    epoch_last <= epoch_core;
+  end
+
+  assign epoch_step = epoch_core != epoch_last;
+
   always_ff @(posedge core_clk or posedge core_rst) begin
     if (core_rst) begin
       res_ready     <= 1'b0;
@@ -140,10 +159,21 @@ module result_framer
         capture[48 * group +: 48] <= res_data[48 * group +: 48];
   end
 
+  logic capture_marked;
+
+  always_ff @(posedge core_clk)
+    if (res_valid && ready_copy[0])
+      capture_marked <= res_stale;
+
   // Word w holds result bytes 8w to 8w+7, byte 8w in bits 63:56, and word 5
   // ends in the tag.
   assign capture_words = capture;
   assign last_word     = word_select[5];
+
+  // The engine marks a result that went stale in its result register, and
+  // the compare covers a step between the engine's check and the slot write.
+  always_ff @(posedge core_clk)
+    capture_stale <= capture_marked || capture[15:8] != epoch_core;
 
   always_comb begin
     word_data  = '0;
@@ -263,20 +293,53 @@ module result_framer
     if (feeding)
       feed_data <= store[{feed_pointer[STORE_LOG2-1:0], feed_word}];
 
+  // Stale slots. Results go stale in order, because a step that reaches a
+  // result reaches every older one still here, so the stale slots are the
+  // first stale_slots of those not yet copied, counted from the feed
+  // pointer. A step, or a stale result written, makes every such slot stale.
+  pointer_t stale_slots, unfed_next;
+
+  assign unfed_next = write_pointer_next - (feed_pointer + pointer_t'(feed_done));
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst)
+      stale_slots <= '0;
+    else if (core_hold)
+      stale_slots <= '0;
+    else if (epoch_step || (last_word && capture_stale))
+      stale_slots <= unfed_next;
+    else if (feed_done && stale_slots != '0)
+      stale_slots <= stale_slots - 1'b1;
+  end
+
   always_ff @(posedge core_clk)
     if (feed_write)
       frame_buffer[{fill_buffer, feed_write_word}] <= feed_data;
 
   // Each buffer's tag also goes into flops, so tx can read it as the frame
-  // starts without a second read port on the buffer RAM.
-  // Tag bytes: the epoch the result was checked against, then bit 1 keep
-  // (a gap result, never sent as link) and bit 0 report (the engine waits
-  // for the report on this result).
-  logic [1:0][9:0] buffer_tag;
+  // starts without a second read port on the buffer RAM. Tag bytes: the
+  // epoch the result was checked against, then bit 1 keep (a gap result,
+  // never sent as link) and bit 0 report (the engine waits for the report
+  // on this result).
+  logic [1:0] buffer_keep, buffer_report;
 
   always_ff @(posedge core_clk)
     if (feed_write && feed_write_word == 3'd5)
-      buffer_tag[fill_buffer] <= {feed_data[15:8], feed_data[1:0]};
+      {buffer_keep[fill_buffer], buffer_report[fill_buffer]} <= feed_data[1:0];
+
+  // Buffer stale marks, set with the tag from the slot's mark and then by
+  // every step. tx takes them through a synchronizer. A mark is written a
+  // core cycle before its fill toggle, so tx never sees the toggle first.
+  logic [1:0] buffer_stale;
+
+  initial buffer_stale = '0;
+
+  always_ff @(posedge core_clk)
+    for (int buffer = 0; buffer < 2; buffer++)
+      if (feed_write && feed_write_word == 3'd5 && fill_buffer == 1'(buffer))
+        buffer_stale[buffer] <= stale_slots != '0 || epoch_step;
+      else if (epoch_step)
+        buffer_stale[buffer] <= 1'b1;
 
   // The hand-over toggles a cycle after the last word is written, so the
   // buffer has settled long before tx sees the toggle.
@@ -313,20 +376,14 @@ module result_framer
     .q   ({aligned_tx, hold_off_tx, force_hold_off_tx, ready_tx, sdram_ready_tx})
   );
 
-  // The link epoch crosses in Gray code. It steps by one at each link loss,
-  // and link losses are an rx reset apart, so tx always sees the old or the
-  // new value. The copy has no reset, so a tx reset keeps it current.
-  logic [7:0] epoch_gray, epoch_gray_tx;
+  // The stale marks cross as levels. The copy has no reset, so a tx reset
+  // keeps it current.
+  logic [1:0] stale_tx;
 
-  initial epoch_gray = '0;
-
-  always_ff @(posedge core_clk)
-    epoch_gray <= core_epoch ^ (core_epoch >> 1);
-
-  cdc_sync #(.WIDTH(8)) epoch_sync (
+  cdc_sync #(.WIDTH(2)) stale_sync (
     .clk (tx_clk),
-    .d   (epoch_gray),
-    .q   (epoch_gray_tx)
+    .d   (buffer_stale),
+    .q   (stale_tx)
   );
 
   assign buffer_full = filled_tx ^ given_back;
@@ -355,15 +412,12 @@ module result_framer
   logic        boundary, start_result, load_word, give_back;
   logic [PHY_LATENCY-1:0] sent_delay, resend_delay;
 
-  // Epoch check. frame_epoch, frame_keep and frame_report are the tag of the
-  // result frame under way, and frame_repeat marks a frame that already left
-  // the framer whole before a tx reset cancelled its give-back, which is
-  // sent again exactly as before.
-  logic [7:0]  frame_epoch;
-  logic        frame_keep, frame_report;
+  // Stale check. frame_keep is the tag of the result frame under way, and
+  // frame_repeat marks a frame that already left the framer whole before a
+  // tx reset cancelled its give-back, which is sent again exactly as before.
+  logic        frame_keep;
   logic        frame_repeat, frame_converted, frame_spoiled, epoch_moved, spoil;
   logic        patch_verdict, patch_flags, patch_block;
-  logic        sent_decided, sent_link;
 
   // The oldest buffer, and whether each buffer's frame was started, are kept
   // through a tx reset on purpose, so the frame cut by the reset is sent
@@ -390,7 +444,7 @@ module result_framer
                         && sent_delay == '0 && results_since_status != 3'd4;
 
   always_ff @(posedge tx_clk)
-    epoch_moved <= (frame_epoch ^ (frame_epoch >> 1)) != epoch_gray_tx;
+    epoch_moved <= stale_tx[frame_buffer_index];
 
   // A frame sent as decided whose epoch moves on before its last byte is
   // spoiled: the rest of its body goes as zero bytes and its CRC inverted,
@@ -438,9 +492,7 @@ module result_framer
       crc                  <= 16'hFFFF;
       body_byte_sent       <= 1'b0;
       status_latched       <= '0;
-      frame_epoch          <= '0;
       frame_keep           <= 1'b0;
-      frame_report         <= 1'b0;
       frame_repeat         <= 1'b0;
       frame_converted      <= 1'b0;
       frame_spoiled        <= 1'b0;
@@ -486,7 +538,7 @@ module result_framer
         frame_buffer_index <= next_buffer;
         if (start_result) begin
           results_since_status <= results_since_status + 1'b1;
-          {frame_epoch, frame_keep, frame_report} <= buffer_tag[next_buffer];
+          frame_keep           <= buffer_keep[next_buffer];
           frame_repeat         <= completed[next_buffer];
           frame_converted      <= 1'b0;
         end else
@@ -524,19 +576,12 @@ module result_framer
     if (tx_rst) begin
       sent_delay   <= '0;
       resend_delay <= '0;
-      sent_decided <= 1'b0;
-      sent_link    <= 1'b0;
     end else if (tx_hold) begin
       sent_delay   <= '0;
       resend_delay <= '0;
-      sent_decided <= 1'b0;
-      sent_link    <= 1'b0;
     end else begin
       sent_delay   <= {sent_delay[PHY_LATENCY-2:0], frame_result && phase == CRC_LOW && !spoil};
       resend_delay <= {resend_delay[PHY_LATENCY-2:0], frame_result && phase == CRC_LOW && !spoil && frame_resend};
-      // the report on a result the engine waits for, with the give-back
-      sent_decided <= sent_delay[PHY_LATENCY-2] && frame_report && !frame_converted;
-      sent_link    <= sent_delay[PHY_LATENCY-2] && frame_report && frame_converted;
     end
   end
 
@@ -595,22 +640,30 @@ module result_framer
     .dst_pulse (core_result_resent)
   );
 
-  cdc_pulse decided_pulse (
-    .src_clk   (tx_clk),
-    .src_rst   (tx_rst),
-    .src_pulse (sent_decided),
-    .dst_clk   (core_clk),
-    .dst_rst   (core_rst),
-    .dst_pulse (core_sent_decided)
+  // Reports. The core sees how a frame went from the buffer's give-back
+  // toggle itself, so a tx reset in the give-back cycle cancels both or
+  // neither. sent_converted is written three tx cycles before the toggle
+  // and held until the buffer's next frame, so it has settled when the
+  // toggle is seen. Buffers given back unsent for a core reset come while
+  // the core half is still held and give no report.
+  logic [1:0] converted_core, returned;
+
+  cdc_sync #(.WIDTH(2)) converted_sync (
+    .clk (core_clk),
+    .d   (sent_converted),
+    .q   (converted_core)
   );
 
-  cdc_pulse link_pulse (
-    .src_clk   (tx_clk),
-    .src_rst   (tx_rst),
-    .src_pulse (sent_link),
-    .dst_clk   (core_clk),
-    .dst_rst   (core_rst),
-    .dst_pulse (core_sent_link)
-  );
+  assign returned = given_back_core ^ given_back_seen;
+
+  always_ff @(posedge core_clk or posedge core_rst) begin
+    if (core_rst) begin
+      core_sent_decided <= 1'b0;
+      core_sent_link    <= 1'b0;
+    end else begin
+      core_sent_decided <= !core_hold && |(returned & buffer_report & ~converted_core);
+      core_sent_link    <= !core_hold && |(returned & buffer_report & converted_core);
+    end
+  end
 
 endmodule

@@ -1,7 +1,7 @@
 // Lookup engine against the sequential model: requests as the collector would give them for a
 // scenario, a behavioural SDRAM controller on the core-side port with delays, stalls, failed
 // fills and dropped write-backs, a behavioural result store and return link that send each
-// result as link once the epoch has moved on from its tag, and the results logged for the
+// result as link once the epoch has stepped after its check, and the results logged for the
 // checker of the top level.
 `timescale 1ns / 1ps
 module engine_tb;
@@ -31,7 +31,7 @@ module engine_tb;
   logic [7:0]   req_epoch = '0;
   logic [255:0] req_fp = '0;
   logic         req_fp_valid = 1'b0, req_resync = 1'b0;
-  logic         res_valid, res_ready = 1'b0;
+  logic         res_valid, res_ready = 1'b0, res_stale;
   logic [383:0] res_data;
   logic         res_sent_decided = 1'b0, res_sent_link = 1'b0;
   logic         cmd_valid, cmd_ready = 1'b0;
@@ -54,7 +54,7 @@ module engine_tb;
     .req_ready(req_ready), .req_kind(req_kind), .req_reason(req_reason), .req_seq(req_seq),
     .req_count(req_count), .req_block(req_block), .req_tenant(req_tenant), .req_epoch(req_epoch),
     .req_fp(req_fp), .req_fp_valid(req_fp_valid), .req_resync(req_resync), .res_valid(res_valid),
-    .res_ready(res_ready), .res_data(res_data), .res_sent_decided(res_sent_decided),
+    .res_ready(res_ready), .res_data(res_data), .res_stale(res_stale), .res_sent_decided(res_sent_decided),
     .res_sent_link(res_sent_link), .cmd_valid(cmd_valid), .cmd_ready(cmd_ready),
     .cmd_op(cmd_op), .cmd_slot(cmd_slot), .cmd_bucket(cmd_bucket), .wb_valid(wb_valid),
     .wb_ready(wb_ready), .wb_data(wb_data), .fill_valid(fill_valid), .fill_data(fill_data),
@@ -223,7 +223,7 @@ module engine_tb;
 
   always @(posedge core_clk) begin
     if (res_valid && res_ready && !core_rst)
-      store.push_back(res_data);
+      store.push_back({res_data[383:3], res_stale, res_data[1:0]});
     res_ready <= store.size() < 63 && !core_rst && ($urandom % 8 != 0);
     // counters are cleared by a core reset, like the registers they feed
     if (core_rst) begin
@@ -244,8 +244,9 @@ module engine_tb;
     store_resets++;
   end
 
-  // A result whose tag names another epoch than the current one goes as unresolved (link),
-  // unless it is a gap result, and the engine hears how each result with a report bit went.
+  // A result marked stale, or whose tag names another epoch than the current one, goes as
+  // unresolved (link), unless it is a gap result, and the engine hears how each result with a
+  // report bit went.
   task automatic send_result();
     logic [383:0] slot;
     logic [367:0] value;
@@ -257,7 +258,7 @@ module engine_tb;
     if (store.size() == 0 || resets != store_resets) return;
     slot = store.pop_front();
     value = slot[383:16];
-    link = !slot[1] && slot[15:8] != epoch;
+    link = !slot[1] && (slot[2] || slot[15:8] != epoch);
     if (link) begin
       value[335:328] = {REASON_LINK, VERDICT_UNRESOLVED};
       value[327:320] &= 8'(1 << FLAG_FP_VALID | 1 << FLAG_RESYNC);
@@ -407,6 +408,8 @@ module engine_tb;
           tb_log::event_line("link_loss_start");
           aligned = 1'b0;
           epoch = epoch + 8'd1;
+          // the store marks every result it holds, as the framer does
+          foreach (store[slot]) store[slot][2] = 1'b1;
           fork
             begin
               #1000;

@@ -1,5 +1,5 @@
 // Result framer: results in order on the return link, the store handshake across short core resets,
-// and results sent as link once the epoch has moved on
+// results sent as link once the epoch has stepped, however often, and one report per give-back
 `timescale 1ns / 1ps
 
 module result_framer_tb;
@@ -13,6 +13,7 @@ module result_framer_tb;
   logic         core_rst = 1'b1, tx_rst = 1'b1;
   logic         res_valid = 1'b0;
   logic [383:0] res_data = '0;
+  logic         res_stale = 1'b0;
   logic [7:0]   epoch = '0;
   wire          res_ready;
   wire          core_result_sent, core_result_resent, core_sent_decided, core_sent_link;
@@ -20,7 +21,7 @@ module result_framer_tb;
 
   result_framer dut (
     .core_clk(core_clk), .core_rst(core_rst), .res_valid(res_valid), .res_ready(res_ready),
-    .res_data(res_data), .core_epoch(epoch), .core_ready(1'b1), .core_sdram_ready(1'b1), .core_force_hold_off(1'b0),
+    .res_data(res_data), .res_stale(res_stale), .core_epoch(epoch), .core_ready(1'b1), .core_sdram_ready(1'b1), .core_force_hold_off(1'b0),
     .core_result_sent(core_result_sent), .core_result_resent(core_result_resent),
     .core_sent_decided(core_sent_decided), .core_sent_link(core_sent_link),
     .rx_aligned(1'b1), .rx_hold_off(1'b0), .tx_clk(tx_clk), .tx_rst(tx_rst), .tx_byte(tx_byte));
@@ -76,13 +77,23 @@ module result_framer_tb;
     return value;
   endfunction
 
-  // Tag: the epoch at the hand-over, keep on every seventh result, report on two of three
+  // Tag: the epoch at the hand-over, keep on every seventh result, report on two of three. While
+  // stale_tags is set, every eleventh result comes with the engine's stale mark.
+  bit stale_tags = 1'b0;
+
   function automatic logic [15:0] tag_of(input int unsigned number, input logic [7:0] at_epoch);
     return {at_epoch, 6'd0, number % 7 == 0, number % 3 != 0};
   endfunction
 
+  // Epoch steps are counted, because after 256 of them the epoch reads as it did. A stale mark
+  // from the engine means a step that also reached every older result, so those may go as link.
   logic [7:0] epoch_of [65536];
   bit         epoch_known [65536];
+  int         steps_of [65536];
+  bit         stale_of [65536];
+  int         steps = 0;
+  real        step_at [4096];
+  int unsigned stale_handed = 0;
 
   // Each result goes over whole, and some are held back a cycle.
   always @(posedge core_clk) begin
@@ -91,10 +102,14 @@ module result_framer_tb;
       handed++;
       epoch_of[handed % 65536] = res_data[15:8];
       epoch_known[handed % 65536] = 1'b1;
+      steps_of[handed % 65536] = steps;
+      stale_of[handed % 65536] = res_stale;
+      if (res_stale) stale_handed = handed;
     end
     #0.1;
     res_valid = feeding && !core_rst && ($urandom % 5 != 0);
     res_data = {result_of(handed + 1), tag_of(handed + 1, epoch)};
+    res_stale = stale_tags && (handed + 1) % 11 == 0;
   end
 
   always @(posedge core_rst) begin
@@ -119,7 +134,7 @@ module result_framer_tb;
   real epoch_left_at [256];
 
   initial begin
-    epoch_margin = 2.0 * CORE_NS + 7.0 * TX_NS;
+    epoch_margin = 3.0 * CORE_NS + 7.0 * TX_NS;
     for (int n = 0; n < 256; n++) epoch_left_at[n] = 1.0e12;
   end
 
@@ -162,7 +177,8 @@ module result_framer_tb;
     if (value == link_of(number) && value != result_of(number)) begin
       checks++;
       if (number % 7 == 0) fail($sformatf("result %0d has keep set and went as link", number));
-      else if (epoch_known[number % 65536] && epoch_of[number % 65536] == epoch)
+      else if (epoch_known[number % 65536] && epoch_of[number % 65536] == epoch
+               && steps_of[number % 65536] == steps && !stale_of[number % 65536] && number > stale_handed)
         fail($sformatf("result %0d went as link in its own epoch %0d", number, epoch));
       if (number % 3 != 0) sent_as_link++;
       value = result_of(number);
@@ -172,6 +188,12 @@ module result_framer_tb;
           && epoch_left_at[epoch_of[number % 65536]] < $realtime - epoch_margin)
         fail($sformatf("result %0d of epoch %0d went as decided in epoch %0d", number,
                        epoch_of[number % 65536], epoch));
+      if (number % 7 != 0 && epoch_known[number % 65536] && steps > steps_of[number % 65536]
+          && step_at[steps_of[number % 65536] + 1] < $realtime - epoch_margin)
+        fail($sformatf("result %0d went as decided %0d epoch steps after its hand-over", number,
+                       steps - steps_of[number % 65536]));
+      if (number % 7 != 0 && stale_of[number % 65536])
+        fail($sformatf("result %0d came stale from the engine and went as decided", number));
       if (number % 3 != 0) sent_decided++;
     end
     if (value != result_of(number)) fail($sformatf("result %0d corrupt", number));
@@ -268,6 +290,14 @@ module result_framer_tb;
     end
   end
 
+  task automatic step_epoch();
+    epoch_left_at[epoch] = $realtime;
+    epoch = epoch + 8'd1;
+    epoch_moved_at = $realtime;
+    steps++;
+    step_at[steps] = $realtime;
+  endtask
+
   // results as fast as the store takes them, then a drain at one result per 56 tx cycles or better
   task automatic traffic(input real ns);
     int unsigned earlier;
@@ -342,9 +372,7 @@ module result_framer_tb;
         while (feeding) begin
           #((300.0 + ($urandom % 1700)) * TX_NS / 6.667);
           @(posedge core_clk);
-          #0.1 epoch_left_at[epoch] = $realtime;
-          epoch = epoch + 8'd1;
-          epoch_moved_at = $realtime;
+          #0.1 step_epoch();
           if ($urandom % 4 == 0) begin
             #(($urandom % 400) * 1.0);
             @(posedge tx_clk);
@@ -363,6 +391,72 @@ module result_framer_tb;
       fail($sformatf("reports: %0d decided and %0d link, for %0d and %0d results sent so", decided_reports,
                      link_reports, sent_decided, sent_as_link));
     $display("epoch phase: %0d results reported decided, %0d link", sent_decided, sent_as_link);
+
+    // The epoch goes round 256 times while results wait in the store and the frame buffers with tx
+    // in reset, and every eleventh result comes with the engine's stale mark. Each result without
+    // keep must go as link.
+    sent_decided = 0;
+    sent_as_link = 0;
+    decided_reports = 0;
+    link_reports = 0;
+    stale_tags = 1'b1;
+    @(posedge tx_clk);
+    #0.1 tx_rst = 1'b1;
+    feeding = 1'b1;
+    #(4000.0);
+    feeding = 1'b0;
+    for (int n = 0; n < 256; n++) begin
+      repeat (4) @(posedge core_clk);
+      #0.1 step_epoch();
+    end
+    repeat (8) @(posedge core_clk);
+    @(posedge tx_clk);
+    #0.1 tx_rst = 1'b0;
+    traffic(3000.0);
+    stale_tags = 1'b0;
+    repeat (20) @(posedge core_clk);
+    if (sent_as_link < 30)
+      fail($sformatf("wrap phase: only %0d results with a report bit went as link", sent_as_link));
+    if (decided_reports != sent_decided || link_reports != sent_as_link)
+      fail($sformatf("wrap phase reports: %0d decided and %0d link, for %0d and %0d results sent so",
+                     decided_reports, link_reports, sent_decided, sent_as_link));
+    $display("wrap phase: %0d results reported decided, %0d link", sent_decided, sent_as_link);
+
+    // A tx reset that starts with the give-back, on the edge that ends it, just after that edge or
+    // just before it, gives the buffer back with its report or cancels both.
+    sent_decided = 0;
+    sent_as_link = 0;
+    decided_reports = 0;
+    link_reports = 0;
+    fork
+      traffic(30000.0);
+      begin
+        int offset;
+        offset = 0;
+        while (feeding !== 1'b1) #(TX_NS);
+        while (feeding) begin
+          do @(posedge tx_clk); while (dut.sent_delay[2] !== 1'b1 && feeding);
+          case (offset % 4)
+            1: @(posedge tx_clk);
+            2: begin @(posedge tx_clk); #0.1; end
+            3: #(TX_NS - 0.1);
+            default: ;
+          endcase
+          tx_rst = 1'b1;
+          repeat (3 + $urandom % 20) @(posedge tx_clk);
+          #0.1 tx_rst = 1'b0;
+          offset++;
+          repeat (150 + $urandom % 150) @(posedge tx_clk);
+        end
+      end
+    join
+    repeat (20) @(posedge core_clk);
+    if (decided_reports != sent_decided || link_reports != sent_as_link)
+      fail($sformatf("give-back phase reports: %0d decided and %0d link, for %0d and %0d results sent so",
+                     decided_reports, link_reports, sent_decided, sent_as_link));
+    if (sent_decided < 10)
+      fail($sformatf("give-back phase: only %0d results with a report bit went as decided", sent_decided));
+    $display("give-back phase: %0d results reported decided, %0d link", sent_decided, sent_as_link);
 
     if (results_seen < 100) fail($sformatf("only %0d results were decoded", results_seen));
     $display("result framer, core %0.3f ns, tx %0.3f ns: %0d results, %0d status frames, %0d hold checks",

@@ -136,7 +136,7 @@ module mildew_top #(
   logic       result_sent, result_resent;
 
   result_framer framer (
-    .core_clk(core_clk), .core_rst(core_rst), .res_valid(1'b0), .res_ready(), .res_data('0),
+    .core_clk(core_clk), .core_rst(core_rst), .res_valid(1'b0), .res_ready(), .res_data('0), .res_stale(1'b0),
     .core_ready(!core_rst), .core_sdram_ready(1'b1), .core_force_hold_off(1'b0),
     .core_result_sent(result_sent), .core_result_resent(result_resent), .rx_aligned(rx_aligned),
     .rx_hold_off(rx_hold_off), .tx_clk(tx_clk_internal), .tx_rst(tx_rst), .tx_byte(tx_byte));
