@@ -782,8 +782,8 @@ epoch it was checked against, the framer's tx side sends a result of an
 older epoch as ``link``, and the engine writes a result's change only once
 the framer reports that it went out as decided. That changes the commit
 protocol and the port between the engine and the framer, so the change is
-recorded here as a later change of the architecture. It has not yet had a
-review by someone without a part in it.
+recorded here as a later change of the architecture, and the next section
+reviews it.
 
 .. list-table::
    :header-rows: 1
@@ -870,13 +870,21 @@ run.
        apart. Neither holds for a lost clock, and a gap keeps the result
        waiting with the return link running.
      - high (a wrong verdict, in rare cases)
-     - Not fixed. The rx reset of a lost clock should last 512 rx cycles
-       after the clock returns, as the other losses do. That alone only
-       moves the limit, because gaps can follow each other, so the epoch
-       must also never come back to a value that a waiting request or
-       result still carries, for example by holding the receiver in reset
-       until nothing of that value is left.
-     - none yet
+     - Fixed from the engine on. Every reorder buffer entry, the result
+       register, the store's slots and both frame buffers carry a stale
+       mark that each step of the epoch sets, so the number of steps no
+       longer matters (engine specification, "Link loss"; shell
+       specification, "Link epoch"). Not fixed in front of the engine. A
+       request in the descriptor FIFO, the collector's queue or the request
+       register carries only its epoch, and with the reorder buffer full
+       behind the gap it can wait through 256 losses and be decided.
+     - engine harness scenario ``link_loss_epoch_wrap`` (the duplicate in
+       the reorder buffer behind 200 lost results, then in the result
+       register behind 63, 256 losses each), which failed on both
+       duplicates with the previous engine and on the second with
+       ``res_stale`` tied low; the framer's unit test, whose wrap phase
+       failed on the previous framer at all three tx periods. The case in
+       front of the engine is not covered.
    * - H2
      - A duplicate's frame ends, so it counts as sent whole, and a tx soft
        reset starts two tx cycles later, before the give-back. During the
@@ -894,11 +902,14 @@ run.
        change is written.
      - medium (the requirement's rule broken in a window of a few tx
        cycles, with the index and the host in agreement)
-     - Not fixed. The tx side cannot tell whether the host holds a frame
-       whose end a PLL loss cut, and a released verdict that the host may
-       hold must stand. The interface's rule needs this exception, and the
-       number of tx cycles from the byte register to the pins.
-     - none yet
+     - Not fixed, because the tx side cannot tell whether the host holds a
+       frame whose end a PLL loss cut, and a verdict that the host may hold
+       must stand. The interface specification ("Lookup rules") now states
+       the exception: a frame whose last byte entered the byte register one
+       to four tx cycles before a tx reset began. It gives the last bit at
+       the pins within three tx cycles of the byte register, a figure of the
+       behavioural ODDRX2F model.
+     - none (a statement of the documents)
    * - H3
      - Request a (set 0) is transferred as duplicate, and its report comes
        about 0.64 us later. In that time b (set 1) is picked up and decided
@@ -926,9 +937,12 @@ run.
        epoch" promises after the next status frame never goes, and the
        engine waits for its report and loads no further result.
      - low (a contradiction in the documents)
-     - Not fixed. "Frames" should say that a spoiled or cut frame counts as
-       ended for this rule.
-     - none yet
+     - The shell specification ("Frames") now gives the rule as built. A
+       result frame starts only after a status frame and with no give-back
+       pending, and a spoiled or cut frame is never given back, so it holds
+       up nothing.
+     - the framer's unit test, whose epoch phase sends spoiled frames again
+       as link
    * - H5
      - A duplicate's frame is spoiled and then sent again as ``link``, so
        two result frames with one sequence number reach the pins.
@@ -938,9 +952,10 @@ run.
        again", has a verifier expect two. A frame cut by a tx reset is
        counted in the same way.
      - low (a wrong description)
-     - Not fixed. The description of 0x11 should say that it counts each
-       result once, when its buffer is given back.
-     - none yet
+     - The interface specification's counters table now counts each result
+       once in 0x11, and the shell specification ("Frames") says the same of
+       ``core_result_sent``.
+     - none (a description)
    * - H6
      - The shell specification ("Result store and framer") gives about 56
        chunks or 0.38 ms of return-link stall before staging overruns. That
@@ -951,8 +966,9 @@ run.
        overrun comes after about 47 more chunks in A and 46 in B, 0.32 and
        0.31 ms.
      - low (a budget figure)
-     - Not fixed. The figure should be given for full rate.
-     - none yet
+     - The shell specification ("Result store and framer") now gives the
+       figure for full rate, with its derivation.
+     - none (arithmetic)
 
 Besides these, the review recomputed and confirmed the following.
 
@@ -968,7 +984,9 @@ Besides these, the review recomputed and confirmed the following.
   A and 70 us for B.
 - The new epoch reaches tx within 71 ns (four core and four tx cycles). A
   decided frame that starts before then is spoiled by the check in every
-  byte, because a result frame takes 333 ns.
+  byte, because a result frame takes 333 ns. With the stale marks of H1 a
+  step reaches tx a core cycle later, within 82 ns, which changes neither
+  conclusion.
 - Reports come at least 56 tx cycles apart, far more than the four core
   cycles that ``cdc_pulse`` needs between pulses.
 - The retrain time stays at about 390 us. Results of the old epoch leave
@@ -979,35 +997,34 @@ Besides these, the review recomputed and confirmed the following.
   report's crossing came out as the documents say, apart from the rows
   above and the points below.
 
-The documents leave these points open for a verifier.
+The review also listed points that the documents left open for a verifier.
+Each is now answered where a verifier would look, and only the first needed
+a change of the RTL.
 
-- A tx reset that starts in the cycle of a give-back. The give-back
-  toggles have no reset, and ``cdc_pulse`` masks a source pulse while its
-  source reset is high, but the documents name no source reset for
-  ``decided_pulse`` and ``link_pulse``, and do not say that a give-back and
-  its report are kept or cancelled together. If the give-back stands and
-  the report is masked, the engine waits for ever and loads no further
-  result. If the report goes and the give-back is cancelled, the resent
-  frame gives a second report, which the engine takes for the next result
-  and commits before that result's frame is sent.
-- A core reset. While it is held, the tx half gives back every full buffer
-  unsent, and the hold lasts into the handshake's return phase, after the
-  engine has left reset. Whether those give-backs pulse a report or
-  ``core_result_sent``, and what the engine does with a report while it
-  waits for none, is not stated.
-- The ``started`` and ``completed`` bits and the copy of how a frame went
-  have no reset. When they are cleared for a new result in the buffer is
-  not stated, so a verifier cannot tell what a tx reset soon after a core
-  reset sends again.
-- The verdict counters count a result with a verdict at its report, about
-  0.1 us after its frame has left the pins, or later behind a sequencer
-  step. The interface gives only the rule for an event in the sampling
-  cycle, so a verifier needs the bound between a frame at the pins and its
-  count.
-- The epoch falls to zero at a core reset, which is not one Gray step, so
-  tx can take a value that is neither the old nor the new one for a cycle.
-  That looks harmless, because the tx half is held within three tx cycles,
-  but the shell specification states the crossing only for steps of one.
-- A frame counts as sent whole in the byte register. How many tx cycles
-  later its last bit is at the pins is not stated, so a checker at the pins
-  cannot decide exactly which frames must come back as ``link``.
+- A tx reset that starts in the cycle of a give-back. A tx reset clears the
+  give-back flop and the report flops asynchronously, and in the device the
+  clear can reach the give-back toggle and a report's toggle on either side
+  of one clock edge, so a report could be lost or doubled. The framer now
+  makes the reports in the core from the give-back toggle itself and a
+  synchronized copy of how the frame went (shell specification, "Link
+  epoch"). The framer's unit test now starts tx resets at four offsets
+  around the give-back and counts one report per result. It passed on the
+  previous framer too, because in simulation the reset reaches every flop
+  at once.
+- A core reset. The unsent give-backs reach the core while its half of the
+  store is still held, so they give no report and no count, and the engine
+  ignores a report unless it waits for one (shell specification, "Frame
+  buffers"; engine specification, "Link loss"). No RTL change.
+- The ``started`` and ``completed`` bits and ``sent_converted``. Cleared at
+  the give-back and in the tx half's hold, or written together with
+  ``completed`` (shell specification, "Link epoch").
+- The bound between a frame at the pins and its counters. At most one tx
+  cycle and eight core cycles, 0.1 us, counted from the flops of the RTL,
+  not measured (interface specification, "Registers").
+- The fall of the epoch to zero at a core reset. tx no longer takes the
+  epoch. The framer sees any change of it as one step, on the core side
+  (shell specification, "Link epoch").
+- The latency from the byte register to the pins. Three tx cycles in the
+  behavioural ODDRX2F model, assumed until the device's figure is known
+  (shell specification, "Link epoch"; interface specification, "Lookup
+  rules").

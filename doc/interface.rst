@@ -544,7 +544,8 @@ registers are 32 bits wide and sit in the core domain.
      - write and release frames that passed both CRCs and took a staging
        buffer
    * - 0x11
-     - results sent (a resent result counts again)
+     - results sent, each once, when its frame has left the return link
+       whole (a frame sent again counts in 0x21)
    * - 0x12
      - verdict new
    * - 0x13
@@ -592,8 +593,12 @@ A read of an unused address returns zero, and a write to a read-only or unused
 address is ignored. A counter counts events, not cycles, so a gap of three
 numbers adds three to 0x19. The verdict counters 0x12 to 0x15 and 0x20 count
 each result as it was sent, so a duplicate sent as ``link`` adds one to 0x14
-only. An event in the cycle in which a read samples its
-counter may or may not be included in the value read.
+only. An unresolved result counts as the engine hands it to the result store,
+before its frame. Any other result counts from the report on its frame, and
+its verdict counter and 0x11 have moved at most one tx cycle and eight core
+cycles (0.1 us) after the last bit of the frame has left the pins. An event
+in the cycle in which a read samples its counter may or may not be included
+in the value read.
 
 A change of ``lookup_enable`` applies to requests that reach the engine after
 the write. Frames in flight at the time of the write may be handled either
@@ -744,19 +749,34 @@ a count of two. The first is new and the second duplicate. Two frames in the
 same bucket or the same cache set are decided in sequence order.
 
 When the link is lost, every frame whose result has not left the return link
-whole is answered unresolved (reason ``link``) and changes nothing. That
-covers a request still in the engine, a result in the engine's result
-register, in the result store or in a frame buffer, and a result frame under
-way, which is ended with a bad CRC and sent again as ``link``. A result
-answered ``link`` keeps its sequence number, tenant, fingerprint and the
-flags ``fp_valid`` and ``resync``, and its block is zero. Gap results keep
-reason ``lost``. A result counts as sent if the tx side put out its last
-byte before it saw the new epoch. The tx side sees the new epoch at most four
-core cycles and four tx cycles (71 ns) after the receiver's reset starts, and
-a status frame takes ``aligned`` at its start, so a result frame that ends
-after a status frame showing ``aligned`` clear never carries a verdict for a
-frame of the epoch before. A change is written to the index only once its
-result has gone out as decided.
+whole is answered unresolved (reason ``link``) and changes nothing, however
+often the link is lost while the result waits. That covers a request still
+in the engine, a result in the engine's result register, in the result store
+or in a frame buffer, and a result frame under way, which is ended with a bad
+CRC and sent again as ``link``. A result answered ``link`` keeps its sequence
+number, tenant, fingerprint and the flags ``fp_valid`` and ``resync``, and
+its block is zero. Gap results keep reason ``lost``. A result counts as sent
+if the tx side put out its last byte before it saw the loss. The tx side
+sees a loss at most five core cycles and four tx cycles (82 ns) after the
+receiver's reset starts, and a status frame takes ``aligned`` at its start,
+so a result frame that ends after a status frame showing ``aligned`` clear
+never carries a verdict for a frame of the epoch before, with one exception.
+A change is written to the index only once its result has gone out as
+decided.
+
+The exception is a result frame whose last byte entered the tx side's byte
+register one to four tx cycles before a tx reset began. Such a frame counts
+as sent whole, and after the reset it is sent again exactly as it went, so a
+decided result can follow a status frame with ``aligned`` clear if the link
+was lost during the tx reset. After a tx soft reset the host already holds
+the first copy, because the output gearing keeps running, and drops the
+second as a repeat. After a loss of the tx PLL's lock the gearing is reset,
+the first copy may have been cut at the pins, and the host may see the
+verdict only after the loss. Either way the verdict stands and the index
+holds its change, so the host and the index agree. The last bit of a frame
+leaves the pins within three tx cycles (20 ns) of its last byte entering the
+byte register, a figure of the behavioural model of the output gearing and
+assumed until the device's is known (shell specification, "Link epoch").
 
 The clearing of uncorrectable ways keeps a release safe. Without it, a way
 made uncorrectable by an upset in the cache's copy of a clean bucket would
@@ -1010,6 +1030,11 @@ are the engine's.
      - one result, bytes 0 to 45 of "Result" above, byte 0 in bits 383:376,
        and the tag in bytes 46 and 47 (below); both are flops of the
        engine's result register
+   * - ``res_stale``
+     - out
+     - a flop, set when the link epoch steps while the result register
+       holds a result, taken with the transfer; unlike ``res_data`` it may
+       rise while a result is offered
    * - ``res_ready``
      - in
      - a flop of the store, low while the store is in reset, while it is
@@ -1049,9 +1074,11 @@ sends bytes 0 to 45 and appends the CRC. The store keeps each result until
 the tx side reports its frame fully sent, and after a tx reset the tx side
 starts again from the oldest result not yet reported.
 
-The tx side compares each result's ``epoch`` with its own copy of the link
-epoch as the frame starts. If they differ and ``keep`` is clear, it sends the
-result as unresolved (``link``), as "Lookup rules" describes. For every
+The store marks a result stale if ``res_stale`` was set at its transfer or
+its ``epoch`` differs from the link epoch as its slot is written, and marks
+every result it holds at each later step of the epoch. The tx side sends a
+stale result as unresolved (``link``) if ``keep`` is clear, as "Lookup rules"
+describes. For every
 result with ``report`` set, exactly one of ``res_sent_decided`` and
 ``res_sent_link`` pulses once its frame has been given back, whatever tx
 resets came between. The engine holds such a result's change, and loads no

@@ -513,6 +513,9 @@ deeper.
      - out
      - ``res_valid`` flop, one LUT of ``offer``, ``res_valid`` and
        ``res_ready``; ``res_data`` is the result register
+   * - ``res_stale``
+     - out
+     - flop ``result_stale``
    * - ``res_ready``
      - in
      - one LUT into ``res_valid`` and into ``result_done``
@@ -989,25 +992,41 @@ any response that the engine's state does not expect).
 Link loss
 ---------
 
-The link epoch is compared in three places. The engine compares it twice
-against its registered copy of ``epoch``. A request whose epoch is not the
-current one at its check is decided unresolved (``link``) without a lookup,
-and this is checked again when the request is looked up after its install.
-When the head is loaded into the result register, any write, release or
-immediate request of an older epoch is answered unresolved (``link``),
-whatever was decided, and its change is dropped. The load takes five
-cycles, and the epoch is compared in the third.
+The link epoch is eight bits, so after 256 link losses it reads as it did.
+A result can wait that long, for example behind a long gap with the return
+link running (design review, H1), so a compare of epochs alone is not
+enough once a request is in the engine. The engine registers ``epoch`` into
+``epoch_q`` and sets ``epoch_step`` in each cycle in which ``epoch_q``
+differs from its value a cycle before. Every reorder buffer entry has a
+mark, ``entry_stepped``, that is cleared as the entry is written and set by
+every step, and the result register has one, ``result_stale``, cleared as a
+result is loaded and set by every step while it waits.
 
-A result loaded in time carries the request's epoch in its tag, and the
-framer's tx side makes the third comparison against its own copy of the
-epoch as each result frame starts, and again in every byte of a frame that
-goes as decided (shell specification, "Link epoch"). A result
+A request whose epoch is not the current one at its check is decided
+unresolved (``link``) without a lookup, and this is checked again when the
+request is looked up after its install. When the head is loaded into the
+result register, any write, release or immediate request of an older epoch,
+or whose entry is marked, is answered unresolved (``link``), whatever was
+decided, and its change is dropped. The load takes five cycles, and the
+epoch and the mark are checked in the third. The check before a lookup only
+compares epochs, because a request that it lets through is answered at the
+load anyway.
+
+A result loaded in time carries the request's epoch in its tag, and
+``res_stale`` carries the result register's mark with the transfer. The
+framer marks the result stale if either shows a step, and marks every result
+it holds at each later step. The tx side sends a stale result as ``link``,
+deciding as each result frame starts and checking again in every byte of a
+frame that goes as decided (shell specification, "Link epoch"). A result
 that waits in the result register, in the store or in a frame buffer when
 the epoch moves on therefore leaves as ``link``, and so does one whose frame
-is under way. The framer then reports ``res_sent_link``, and the engine drops
-the change it held for it. Together the three comparisons give the interface
-specification's rule that every frame whose result has not left the return
-link whole when the epoch changes is answered ``link`` and changes nothing.
+is under way, however many steps follow. The framer then reports
+``res_sent_link``, and the engine drops the change it held for it. Together
+these checks give the interface specification's rule that every frame whose
+result has not left the return link whole when the link is lost is answered
+``link`` and changes nothing, for every request that had reached the
+engine. A request that waits in front of the engine is covered only by the
+compares (see the last corner below).
 
 Take a write of payload X, answered new with its block P inserted. An idle
 word then names the next number s + 1, and a second write of X arrives as
@@ -1027,7 +1046,9 @@ The corners are these.
 - A tx reset does not clear the tx side's copy of the epoch, so an epoch
   change during the reset is seen when the reset ends.
 - A core reset clears the engine, the store and the epoch together, and no
-  report comes for a result taken before it.
+  report comes for a result taken before it (shell specification, "Frame
+  buffers"). The engine takes a report only while ``report_wait`` is set,
+  and ignores any other.
 - ``sdram_ready`` does not matter here. A report comes whatever the SDRAM
   does, and a commit writes only the cache.
 - An epoch change after a frame started as decided spoils it (zero bytes and
@@ -1038,10 +1059,19 @@ The corners are these.
 - An immediate result (``crc``, ``overrun``, ``digest``) of an older epoch is
   sent as ``link`` like any other. It has no change and asks for no report,
   and it counts as unresolved either way, at its transfer.
-- The epoch is eight bits wide. A result that waits while the epoch goes
-  round 256 times would be sent as decided. Each loss is an rx reset of
-  512 rx cycles and a retrain, so that takes more than 0.87 ms of stalled
-  return link with the link failing throughout, and nothing checks for it.
+- A tx reset that starts in the cycle of a give-back either lets the
+  give-back through with its report or cancels both, because the framer
+  makes the report from the give-back itself. The engine therefore gets
+  exactly one report for each result it waits for.
+- Requests in front of the engine, in the descriptor FIFO, the collector's
+  queue and the request register, carry only their epoch. When the reorder
+  buffer is full behind a long gap, one of them can wait there while the
+  epoch goes round 256 times, for example 256 stops of the forwarded clock
+  of 0.75 us each, about 0.22 ms. It then passes the collector's and the
+  engine's compares and is decided as if no loss had come. This is not yet
+  fixed. It needs the same marks in the collector's queue and the
+  descriptor FIFO, or a receiver held in reset while a request of the next
+  epoch value is still in flight.
 
 Fills and write-backs in flight complete, because they only move index
 content that is already there.

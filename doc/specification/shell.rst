@@ -570,9 +570,14 @@ unresolved ones, and no longer absorbs a stall of the return link. Measured
 in ``w2_digest_order``, 40 chunks fill the store, the engine and the request
 register, where 95 did before. No status frame leaves during a stall, so the
 controller cannot see ``hold_off``, and a stall that also fills the 16
-staging buffers behind them overruns chunks. At full rate (one chunk every
-6.83 us) that is about 56 chunks or 0.38 ms, against about 111 chunks or
-0.76 ms before.
+staging buffers behind them overruns chunks. From an empty pipeline that
+takes 56 chunks. At full rate with every lookup missing, some are already
+inside when the stall starts. A chunk holds its staging buffer from its
+frame's start to its digest, 52.4 us in A and 64.7 us in B (a 4.6 us frame
+and the steps of the index specification's "Latency" table up to the
+digest), and then spends about 9 us in the engine. With one chunk every
+6.83 us that makes about nine chunks in A and ten in B, so staging overruns
+after about 47 more chunks in A (0.32 ms of stall) and 46 in B (0.31 ms).
 
 Frame buffers
 ~~~~~~~~~~~~~
@@ -600,6 +605,19 @@ buffers. While the tx half is held it cuts any result frame under way and
 gives back every full buffer unsent, since those results belong to the index
 before the reset.
 
+These give-backs never reach the engine as reports. The core reset sets
+``core_busy`` and the core half's ``hold_flop`` asynchronously. ``busy``
+reaches the tx half's ``hold_flop`` within three tx cycles, and the unsent
+give-backs follow in the next tx cycle. The core half's ``hold_flop`` falls
+only after the reset has ended, its request has come back from the tx half
+as an echo, and that echo has fallen again, each step through a two-stage
+synchronizer. The give-backs therefore reach ``given_back_core`` while the
+core half is still held, and the reports and the slot count ignore them
+there. ``core_result_sent`` comes from the tx side's ``give_back`` flop,
+which the hold keeps clear, so 0x11 does not count them either. In the
+engine, a report is taken only while ``report_wait`` is set, which its own
+reset clears, so a report it does not expect is ignored.
+
 The core half sends the tx half a busy level in place of its bare reset, as
 each side of a ``cdc_fifo`` does. A second core reset that lands in the
 return phase of the handshake therefore keeps the tx half in hold until the
@@ -617,9 +635,12 @@ Frames
 ~~~~~~
 
 Frames follow each other with no gap. At the end of each frame the tx side
-starts a result frame if its oldest buffer is full, the previous result frame
-has been given back, and fewer than four result frames have gone out since
-the last status frame. Otherwise it starts a status frame. The status byte is
+starts a result frame if that frame was a status frame, its oldest buffer is
+full, and no give-back is pending. Otherwise it starts a status frame. A
+result frame that ended whole is given back four tx cycles later (below),
+and a spoiled or cut one is never given back, so it holds up nothing. The
+next status frame goes first, and the same buffer is then sent again. After
+a tx reset a status frame always goes first. The status byte is
 taken when the status frame starts, from ``aligned`` and ``hold_off`` (rx
 domain), ``force_hold_off``, ``ready`` (core, clear while the store is held)
 and ``sdram_ready`` (core), each through a synchronizer.
@@ -645,46 +666,93 @@ A result that arrives just after a result frame has started waits at most
 56 cycles and then takes 50 of its own, 0.71 us, plus about 15 core cycles
 to be written and copied.
 
-``core_result_sent`` pulses once for every buffer given back after its frame
-(resent ones too) and ``core_result_resent`` for every resent one, both in
-the core domain. They drive the counters at 0x11 and 0x21.
+``core_result_sent`` pulses once for every buffer given back after a whole
+frame, so once for each result, however often its frame was started.
+``core_result_resent`` pulses for every whole frame whose result had been
+started before, after a tx reset or a spoiled frame. Both are in the core
+domain and drive the counters at 0x11 and 0x21.
 
 Link epoch
 ~~~~~~~~~~
 
 Each result's tag holds the link epoch its request was checked against and
 two flags, ``keep`` for a gap result and ``report`` for a result with a
-verdict other than unresolved. The core side copies the tag of each buffer
-into flops as it writes word 5, so tx reads it as the frame starts without a
-second read port on the buffer RAM. The link epoch reaches tx in Gray code
-through ``epoch_sync``. It steps by one per link loss, and losses are at
-least an rx reset (3.4 us) apart, so tx sees either the old or the new value.
-The copy has no reset, so a tx reset keeps it current.
+verdict other than unresolved. Beside the tag, the engine's ``res_stale``
+says that the epoch stepped while the result waited in its result register.
 
-When a result frame starts, tx takes the tag, and in the frame's type byte it
-decides how to send it. A result whose epoch differs from tx's copy, and
-whose ``keep`` is clear, is sent as link: byte 4 becomes reason ``link`` and
-verdict unresolved, byte 5 keeps only ``fp_valid`` and ``resync``, and bytes
-40 to 45 are zero, which is the result the engine itself gives a request of
-an older epoch. The CRC follows the bytes sent. A frame that goes as decided
-is checked again in every byte from the first body byte to the last CRC
-byte. If the epoch moves on meanwhile, the rest of the body goes as zero
-bytes and the CRC bytes inverted, so the frame keeps its length and its CRC
-fails. The buffer is not given back, and the result is sent again after the
-next status frame, now as link, and counted as resent.
+The epoch is eight bits, so after 256 link losses it reads as it did, and a
+result can wait that long behind a gap with the return link running (design
+review, H1). The framer therefore never compares a stored result's epoch
+again. It marks results stale instead, on the core side, where it sees every
+step: ``epoch_core`` registers ``core_epoch``, and ``epoch_step`` is set in
+each cycle in which it differs from the value a cycle before. A step of any
+size counts once, so the fall to zero at a core reset is just another step.
+
+- As the capture register writes a slot, the result is stale if
+  ``res_stale`` was set at its transfer or its tag's epoch differs from
+  ``epoch_core``. The compare only has to cover the few cycles since the
+  engine's own check.
+- Results go stale in order, because a step that reaches one result reaches
+  every older one still in the store. The stale slots are therefore the
+  first ``stale_slots`` of those not yet copied to a buffer, counted from the
+  feed pointer. A step, or a stale result written, sets ``stale_slots`` to
+  all of them, and each copy to a buffer takes one off.
+- Each frame buffer has a flop ``buffer_stale``, written with the keep and
+  report flags from the slot's mark, and set by every step while the buffer
+  is full. It is written a core cycle before the buffer's ``filled`` toggle,
+  so tx never sees the toggle with the previous result's mark. The marks
+  cross to tx through ``stale_sync``, whose copy has no reset, so a tx reset
+  keeps it current.
+
+tx sees a step at most five core cycles and four tx cycles (82 ns) after the
+receiver's reset starts: three core cycles to the new epoch in
+``link_monitor``, two to ``buffer_stale``, up to three tx cycles through
+``stale_sync`` and one into the frame's check.
+
+When a result frame starts, tx takes the buffer's ``keep``, and in the
+frame's type byte it decides how to send it. A result whose buffer is marked
+stale, and whose ``keep`` is clear, is sent as link: byte 4 becomes reason
+``link`` and verdict unresolved, byte 5 keeps only ``fp_valid`` and
+``resync``, and bytes 40 to 45 are zero, which is the result the engine
+itself gives a request of an older epoch. The CRC follows the bytes sent. A
+frame that goes as decided is checked again in every byte from the first
+body byte to the last CRC byte. If the buffer is marked meanwhile, the rest
+of the body goes as zero bytes and the CRC bytes inverted, so the frame
+keeps its length and its CRC fails. The buffer is not given back, and the
+result is sent again after the next status frame, now as link, and counted
+as resent.
 
 A frame counts as sent whole once its last byte has stayed a tx cycle in the
-byte register, because the output gearing has taken it by then. Each buffer
-has a ``completed`` bit and a copy of how its frame went, both without reset
-like ``started``. A tx reset after the last byte but before the give-back
-makes tx send the frame again exactly as it went, even if the epoch has
-moved on meanwhile, because the host may already hold the first copy.
+byte register. The ODDRX2F takes a byte on the ``tx_clk`` edge after it
+enters the byte register and puts out its first bit from the next edge, so
+the last bit of a frame leaves the pins within three tx cycles (20 ns) of its
+last byte entering the byte register, and the buffer is given back a cycle
+later. These figures are those of the project's behavioural ODDRX2F model
+and are assumed until the device data sheet's are put in.
 
-At the give-back of a frame with ``report`` set, the flop ``sent_decided``
-or ``sent_link`` pulses, and the pulse crosses to the core through
-``decided_pulse`` and ``link_pulse`` to ``core_sent_decided`` and
-``core_sent_link``. Reports are a result frame apart, at least 56 tx cycles.
-They drive the engine's ``res_sent_decided`` and ``res_sent_link``.
+Each buffer has a ``started`` bit, a ``completed`` bit and a copy of how its
+frame went (``sent_converted``), all without reset. ``started`` is set as a
+result frame starts, and ``completed`` and ``sent_converted`` as it counts
+as sent whole. ``started`` and ``completed`` are cleared at the buffer's
+give-back and while the tx half is held for a core reset, so they always
+belong to the result in the buffer. ``sent_converted`` is read only while
+``completed`` is set, and is written in the same cycle, so it too belongs to
+that result. A tx reset after the last byte but before the give-back makes
+tx send the frame again exactly as it went, decided or link, even if the
+buffer has been marked stale meanwhile, because the host may already hold
+the first copy (interface specification, "Lookup rules").
+
+Reports are made in the core from the give-back itself. ``converted_sync``
+brings ``sent_converted`` to the core, and when ``given_back_core`` shows a
+buffer given back, ``core_sent_decided`` or ``core_sent_link`` pulses for it
+if its ``report`` flag is set, by the synchronized copy. ``sent_converted``
+is written three tx cycles before the give-back toggle and holds until the
+buffer's next whole frame, so it has settled when the toggle is seen. A tx
+reset that starts in the cycle of a give-back therefore either lets the
+toggle through, with its report, or stops it, and then the frame goes again
+and its give-back carries the report. A lost or doubled report cannot
+happen. Reports are a result frame apart, at least 56 tx cycles. They drive
+the engine's ``res_sent_decided`` and ``res_sent_link``.
 
 Return link output
 ~~~~~~~~~~~~~~~~~~
@@ -861,20 +929,20 @@ Crossings of the shell units
      - none (toggle)
    * - core
      - tx
-     - link epoch, Gray code
-     - ``result_framer.epoch_sync``
-     - none (one bit changes per link loss)
+     - stale marks of the frame buffers
+     - ``result_framer.stale_sync``
+     - none (levels)
    * - core
      - tx
-     - tags of the frame buffers, read as the frame starts, after
+     - ``keep`` flags of the frame buffers, read as the frame starts, after
        ``filled`` has crossed
-     - ``result_framer.frame_epoch``, ``frame_keep``, ``frame_report``
+     - ``result_framer.frame_keep``
      - 6.667 ns
    * - tx
      - core
-     - reports on results sent as decided and as link
-     - ``result_framer.decided_pulse``, ``link_pulse``
-     - none (toggle)
+     - how each buffer's last whole frame went, read at its give-back
+     - ``result_framer.converted_sync``
+     - none (levels, settled three tx cycles before the give-back)
    * - pins
      - core
      - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
@@ -1034,13 +1102,16 @@ port of the framer is in the engine's specification.
      - none
    * - ``result_framer.core_epoch``
      - in
-     - ``epoch_gray``
-     - one LUT per bit (the Gray code)
-   * - ``result_framer.core_result_sent``, ``core_result_resent``,
-       ``core_sent_decided``, ``core_sent_link``
+     - ``epoch_core``
+     - none
+   * - ``result_framer.core_result_sent``, ``core_result_resent``
      - out
      - the last stage and the edge flop of each ``cdc_pulse``
      - one LUT (the edge detector), and none on the registers' side
+   * - ``result_framer.core_sent_decided``, ``core_sent_link``
+     - out
+     - flops of the same names
+     - none
    * - ``result_framer.tx_byte``
      - out
      - the framer's byte register
@@ -1120,6 +1191,11 @@ Parameters: ``SDRAM_CLOCK_PHASE`` (153), ``POWER_ON_CYCLES`` (4,096),
      - in, out, in
      - core
      - each result from the engine, whole, with its tag
+   * - ``res_stale``
+     - in
+     - core
+     - the result offered went stale in the engine's result register,
+       taken at the transfer
    * - ``core_epoch[7:0]``
      - in
      - core
@@ -1139,7 +1215,8 @@ Parameters: ``SDRAM_CLOCK_PHASE`` (153), ``POWER_ON_CYCLES`` (4,096),
    * - ``core_sent_decided``, ``core_sent_link``
      - out
      - core
-     - one-cycle report on a result with ``report`` set, to the engine
+     - one-cycle report on a result with ``report`` set, made at its
+       buffer's give-back, to the engine
    * - ``tx_byte[7:0]``
      - out
      - tx
