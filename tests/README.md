@@ -29,7 +29,7 @@ A listed miss in `known_issues.md` still runs and is printed, but does not fail 
 | `tb/mildew_tb.sv` | `mildew_top` | the controller on the receive pairs, SPI, index images in the SDRAM models | `python3 -m tests.model check` |
 | `tb/mildew_tb.sv` with `tb/receive_path/` | receive link, hash region and the framer's status path | as above | `python3 -m tests.model requests` |
 | `tb/mildew_tb.sv` with `TB_GATE` | variant A's netlist from `make synth` with 256-byte chunks and `CLEAR_BUCKETS` of 64, written out by Yosys | as above | `python3 -m tests.model check` |
-| `unit/engine_tb.sv` | `lookup_engine` | the request stream of the scenario, a behavioural SDRAM controller on the core-side port, and a behavioural result store and return link that send a result as `link` once the epoch has moved on from its tag and report each result with a verdict | `python3 -m tests.model check`, `unit/result_port_rules.sv` bound into the engine: a result word not taken is offered again unchanged in the next cycle, and `unit/bank_chain_rules.sv` bound into every bank: no packet arrives in the seven cycles after a read or the cycle after a victim read, and no other packet arrives inside a fill or a victim copy |
+| `unit/engine_tb.sv` | `lookup_engine` | the request stream of the scenario, a behavioural SDRAM controller on the core-side port, and a behavioural result store and return link that mark every result they hold at each epoch step, send a result as `link` if it is marked, came with `res_stale` or names another epoch than the current one, and report each result with a verdict | `python3 -m tests.model check`, `unit/result_port_rules.sv` bound into the engine: a result word not taken is offered again unchanged in the next cycle, and `unit/bank_chain_rules.sv` bound into every bank: no packet arrives in the seven cycles after a read or the cycle after a victim read, and no other packet arrives inside a fill or a victim copy |
 | `unit/hash_region_tb.sv` | `hash_region` of either variant | staging RAM models with random digest back-pressure | digests from the model |
 | `unit/entry_code_tb.sv` | `entry_code_pkg`, `cache_bank` | entries with single and double errors, counts, orders, and one packet that breaks each of the bank's packet rules | model vectors, and `unit/bank_chain_rules.sv`, which must report each broken rule once |
 | `unit/spi_regs_tb.sv` | `spi_regs` | SPI transfers at 10 MHz | the register map |
@@ -38,7 +38,7 @@ A listed miss in `known_issues.md` still runs and is printed, but does not fail 
 | `unit/cdc_fifo_tb.sv` with `SYNTHESIS` | `cdc_fifo` with `DEPTH_LOG2` 7 as synthesis reads it, whose instantiated DP16KD blocks (output register on) run on the DP16KD model, in Verilator | as above | as above |
 | `unit/staging_tb.sv` | `staging`, in Verilator | sixteen frames on a 150 MHz receive clock, every lane reading a random word in every 90 MHz core cycle, then each lane's buffer 0 and later buffer 1 given back and written again while the other is read | every word two core cycles after its address, the order in which buffers are dealt, `hold_off` with every buffer busy and after eight come back |
 | `unit/staging_tb.sv` with `SYNTHESIS` | `staging` as synthesis reads it, whose instantiated DP16KD blocks (output register on) run on the DP16KD model | as above | as above, and two words found in their blocks |
-| `unit/result_framer_tb.sv` | `result_framer`, in Icarus, with tx periods of 6.7, 3.0 and 20 ns against the core's 11.1 ns | results in six words each with random gaps between words, a 512-cycle core reset in mid-traffic, pairs of core resets with the second (one or two cycles) zero to five core cycles after the store's request fell, and 40 us with the epoch stepping every 0.3 to 2 us (scaled with the tx period) and a tx reset after one step in four | every result frame in order with a good CRC, none skipped except across a core reset, a result sent as `link` only with an older epoch and never with `keep`, none sent as decided once tx must have seen a newer epoch, one report per result with `report` set as it was sent, the store full without loss, `res_ready` low in a core reset, the tx half in hold from three tx cycles after each core reset until it echoes the request that follows |
+| `unit/result_framer_tb.sv` | `result_framer`, in Icarus, with tx periods of 6.7, 3.0 and 20 ns against the core's 11.1 ns | results in six words each with random gaps between words, a 512-cycle core reset in mid-traffic, pairs of core resets with the second (one or two cycles) zero to five core cycles after the store's request fell, 40 us with the epoch stepping every 0.3 to 2 us (scaled with the tx period) and a tx reset after one step in four, 256 epoch steps while results wait with tx in reset and every eleventh result comes with `res_stale`, and 30 us with tx resets starting with a give-back, on the edge that ends it, just after and just before it | every result frame in order with a good CRC, none skipped except across a core reset, a result sent as `link` only after an epoch step or with `res_stale` and never with `keep`, none sent as decided once tx must have seen an epoch step, however many, one report per result with `report` set as it was sent, the store full without loss, `res_ready` low in a core reset, the tx half in hold from three tx cycles after each core reset until it echoes the request that follows |
 | `unit/sdram_model_tb.sv` | the SDRAM model | a legal sequence and planted violations | expected error counts |
 | `unit/sdram_ctrl_tb.sv` | `sdram_ctrl` with `clock_reset`, behind the board delays | clear, write-backs and fills across banks and rows, an sdram soft reset during fills and two during write-backs (words carried on, and words stopped as `sdram_ready` falls), a fill, a write-back and a clear taken as the sdram side goes down, nine write-backs behind a clear of 64 buckets, a core reset in a write-back, a long idle spell | data, responses, the SDRAM models' timing checks, and `cmd_ready` and `wb_ready` against the controller's state on every core cycle |
 | `primitives/primitives_tb.sv` | the primitive models | PLL, divider and gearing loop-back | frequencies, phases, bit slips |
