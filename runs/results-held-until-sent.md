@@ -129,3 +129,84 @@ The protocol models were not changed or run, and they do not have the
 report (engine specification, "Protocol models"). No place and route, no
 crossing check on a routed netlist, no gate-level run and no four-state run
 of the full variants were made for this change.
+
+## Review fixes
+
+The review of this change (design review, "Review of results held until
+sent") found that a result could still go out as decided if the link epoch
+went round 256 times while it waited (H1), and left open whether a tx reset
+in the cycle of a give-back could lose or double a report. Reading the RTL
+confirmed both. The load and the tx side only compared 8-bit epochs, and
+the forwarded clock stopping for 0.75 us at a time steps the epoch every
+0.85 us, so 256 steps fit into the wait behind a long gap. The give-back
+toggle and the report's `cdc_pulse` were two flops that the tx reset cleared
+asynchronously, so a clear that reached them on either side of one clock
+edge would let one through and stop the other.
+
+We now mark results instead of comparing epochs once they are in the engine.
+Each reorder buffer entry and the result register have a mark that every
+step sets, the result register's mark goes to the framer on the new
+`res_stale` port, the store keeps a count of stale slots from its feed
+pointer (results go stale in order), and each frame buffer has a mark that
+tx takes through `stale_sync` in place of the Gray epoch. The reports are
+now made in the core from the give-back toggle and a synchronized copy of
+how the frame went, so one give-back is one report. The other review rows
+(H2, H4 to H6) and the open points changed only the documents. Requests in
+front of the engine still carry only their epoch, and the wrap case there is
+not fixed (engine specification, "Link loss", last corner).
+
+The runs below were made on 7602c66 in its worktree, on the machine shared
+with place-and-route runs. The "before" runs used the same testbenches with
+the framer or the engine of 7bf3313 put back (the engine with `res_stale`
+added and tied low so that the bench builds), or with only `res_stale` tied
+low in the new engine.
+
+| Run | Before | After |
+|---|---|---|
+| framer unit test, tx 6.667 ns | `result_framer: 0 passed, 1 failed` (30 failures, the first `result 479 went as decided 256 epoch steps after its hand-over`) | `result_framer: 1 passed, 0 failed`, wrap phase 7 decided and 35 link |
+| framer unit test, tx 3.0 ns | `0 passed, 1 failed` | `1 passed, 0 failed`, 9 decided and 33 link |
+| framer unit test, tx 20 ns | `0 passed, 1 failed` | `1 passed, 0 failed`, 7 decided and 35 link |
+| engine harness, `link_loss_epoch_wrap`, previous engine | `807 passed, 2 failed` | `809 passed, 0 failed` |
+| the same, `res_stale` tied low | `808 passed, 1 failed` (the duplicate in the result register) | `809 passed, 0 failed` |
+| engine harness, every scenario | not run | 46 passed, 0 failed (45 scenarios and the build) |
+
+The failing lines of the engine harness before the fix:
+
+```
+FAIL frame f1: seq 1201 duplicate flags[fp_valid] block 0x40000000 tenant 0 arrived after the link loss, want unresolved/link
+FAIL frame f2: seq 1265 duplicate flags[fp_valid] block 0x40000000 tenant 0 arrived after the link loss, want unresolved/link
+```
+
+The framer's new give-back phase starts tx resets with the give-back, on the
+edge that ends it, just after and just before, and counts one report per
+result (87 decided at 6.667 ns). It also passed on the previous framer,
+because in simulation the reset clears every flop in the same instant. The
+race it guards against is between two flops in the device, and no test here
+shows it.
+
+`tests/run.sh ci` with three jobs gave `116 passed, 0 failed` in 16
+minutes, with the framer's unit test at its three tx periods, the engine
+harness on every scenario, `link_loss_mid_frame` and
+`r02_tx_reset_mid_frame` at the top level in A and the port-rules mode
+passing. `make check-boundaries` finds only the listed `res_valid` path in
+A and in B, now over 90 boundary nets (1,874 bits), one more for
+`res_stale`:
+
+```
+check_boundaries: 90 boundary nets (1874 bits) between 8 blocks of mildew_top, 1 violations
+check_boundaries: 1 of 1 violations allowed by tests/known_issues.md, 0 allowances without a violation
+```
+
+`make check-fanout VARIANT=A` passes (15,874 flip-flops in the engine, none
+over 48 loads), and `make lint` passes for A and B. `make synth VARIANT=A`
+gives 39,575 LUT4, 37,033 TRELLIS_FF and 3,173 CCU2C, against 39,516, 37,013
+and 3,165 on 7bf3313 (a clean export, synthesized beside it), with 125
+DP16KD and 401 TRELLIS_DPR16X4 in both. The marks cost 59 LUTs and 20
+flip-flops, since the Gray crossing, the frame's epoch and two report
+crossings went.
+
+Not run: `link_loss_epoch_wrap` at the top level (it is in the `full` tier
+only, because 512 stops of the forwarded clock and two 360 us stalls make a
+long run), the protocol models, place and route, the crossing check on a
+routed image, the gate-level run and the four-state run of the full
+variants. No test covers the wrap case in front of the engine.
