@@ -156,7 +156,9 @@ front of the engine still carry only their epoch, and the wrap case there is
 not fixed (engine specification, "Link loss", last corner).
 
 The runs below were made on 7602c66 in its worktree, on the machine shared
-with place-and-route runs. The "before" runs used the same testbenches with
+with place-and-route runs, before the branch was rebased onto 40d2993. Its
+commits are 2d19b72, 97c1394 and 7602c66 there and 98c65ac, 1b46ad2 and
+9c13638 after the rebase. The "before" runs used the same testbenches with
 the framer or the engine of 7bf3313 put back (the engine with `res_stale`
 added and tied low so that the bench builds), or with only `res_stale` tied
 low in the new engine.
@@ -204,6 +206,11 @@ and 3,165 on 7bf3313 (a clean export, synthesized beside it), with 125
 DP16KD and 401 TRELLIS_DPR16X4 in both. The marks cost 59 LUTs and 20
 flip-flops, since the Gray crossing, the frame's epoch and two report
 crossings went.
+
+On 9c13638, rebased onto 40d2993 with the leaner banks' last steps and the
+four-state run's new window, `tests/run.sh ci` with two jobs again gave
+`116 passed, 0 failed`, and `make check-boundaries` again found only
+`res_valid` in A and in B over 90 boundary nets.
 
 Not run: `link_loss_epoch_wrap` at the top level (it is in the `full` tier
 only, because 512 stops of the forwarded clock and two 360 us stalls make a
