@@ -924,11 +924,14 @@ run.
        protocol unchecked, while the requirements ask for it to be
        model-checked before its RTL.
      - high (a missed requirement)
-     - Not fixed. Both models need a report chosen freely after each
-       transfer (decided or link), the commit handed to the sequencer only
-       then, and planted faults for a commit at the transfer and a commit
-       on a link report.
-     - none yet
+     - Fixed in the models after the RTL. Both models now take a report
+       chosen freely after each transfer (decided or link), hand the commit
+       to the sequencer only after a decided report, and drop the change on
+       a link report. The new run ``engine_pipeline_victim`` reaches a victim
+       copy of another set during the wait.
+     - ``make model`` and the planted model faults ``pipe_commit_at_transfer``,
+       ``pipe_commit_on_link`` and ``msg_commit_on_link``, each caught (run
+       record *Protocol models with the commit held until sent*)
    * - H4
      - A duplicate's frame is spoiled at its 20th byte and is not given
        back. The shell specification ("Frames") starts a result frame only

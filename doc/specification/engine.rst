@@ -1369,7 +1369,7 @@ Known limitations
 -----------------
 
 - A planted liveness fault (a fill that never fails when the SDRAM goes
-  away) is caught, but only after 681 s in the model run record, because a
+  away) is caught, but only after 686 s in the model run record, because a
   failing liveness proof runs far longer than a passing one.
 - The engine does not scrub corrected ways. A corrected way is written back
   as it was read, and every lookup of its bucket reports ``ecc_corrected``

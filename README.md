@@ -76,8 +76,9 @@ review, "Revision for wire demand").
 Met:
 
 - Both engine protocol models pass with the bank chain, including several
-  operations in the chain at once, and all 15 planted protocol faults are
-  caught (model files of 894ff9c, run record "Engine protocol models").
+  operations in the chain at once, and with results held until sent, and
+  all 20 planted protocol faults are caught (run records "Engine protocol
+  models" and "Protocol models with the commit held until sent").
 - Both variants pass the self-checking top-level testbench from the pins:
   `tests/run.sh ci` on a clean export of a3bb90f gave 115 passed, 0 failed
   (run record "Directed tests of the wire-demand review"). This includes
@@ -134,11 +135,10 @@ rx side and the hash regions miss their unit targets. See the known issues.
 | Tenant tag deduplication not built | The requirements' later change adds a 12-bit tenant tag to the entries' spare bits so that chunks deduplicate only within a tenant. The bank chain carries no tenant: a bank writes an entry's tenant bits as zero and does not compare them, and the request's tenant reaches only the result (engine specification, "Known limitations"). Both variants must be closed again once it is built. |
 | A core reset of up to seven cycles in an announced sdram reset can raise `sdram_ready` for a cycle | The reset clears the controller's registered notice but not its synchronized ready level (SDRAM controller specification, "Resets"; run record "Fill latency and refresh gaps of the SDRAM controller"). The shell's soft core reset lasts over 512 cycles, so only a brief loss of the core PLL's lock can make one this short. |
 | SDRAM controller unit testbench depends on the random seed | With Verilator's random start values, seeds 7 and 23 fail (a ready seen at the first core edge, and an SDRAM command at time zero followed by tRAS errors), which we take for start values before the first clock edge, not the controller. `tests/run.sh unit` uses the default seed, which passes. |
-| Results held until sent not model-checked | The link-loss fix (design review L1) makes the engine hold each result's index change until the result framer reports that the result left the return link as decided or as `link`. The protocol models still commit at the transfer to the result store, so the hold and the drop on a link report are not model-checked (design review L2). |
 | Shorter return-link stall absorbed | The result store holds at most one result with a verdict, so 40 chunks fill the store, the engine and the request register, against 95 before. No status frame leaves during a stall, so at full rate a stall of about 0.38 ms overruns staging, against 0.76 ms before (shell specification, "Result store and framer"). |
 | Epoch wrap | A result held in the result store while the link epoch goes round all 256 values would go out as decided. This needs 256 link losses while one result waits, and is documented, not handled (engine specification, "Link loss"). |
 | Cache banks over the plan's size | A bank synthesizes to about 1,540 LUT4 against the plan's 1,000 ("Bucket cache bank, compare, SECDED"). Most of it is the entry register's three-way input (two LUTs a bit), the corrected 256-bit compare and the SECDED decoder. |
-| Model run times | `engine_pipeline_scrub` took 296 s on a loaded machine, near the five-minute limit, and the planted liveness fault `msg_fill_not_failed` needs its own 1,800 s limit. The models leave out ECC, replacement and a full reorder buffer, use two banks for eight, and never meet a link loss and an SDRAM reset in one run. |
+| Model run times | The message runs take about 200 s with four threads, mostly in the single-threaded liveness proof, and the planted liveness fault `msg_fill_not_failed` takes 686 s under its own 1,800 s limit. The models leave out ECC, replacement, a full reorder buffer and the framer itself (its report may say decided at any time), use two banks for eight, and never meet a link loss and an SDRAM reset in one run. The planted faults were not run on the copies with uncorrectable-way clearing. |
 | Latency bound holds only without sequence gaps | Each lost result takes about 0.37 us of the return link, so a gap of N numbers delays later results by up to N x 0.37 us (design review V4, covered by scenario v4_gap_latency). |
 | Release runs at full length not complete | Only `full_rate` and `w5_line_rate_group` ran with 4,096-byte chunks, and the hash region tests at 4,096 bytes. |
 | Assumed figures | SDRAM part and board delays, the controller's pacing and reaction time, and the host's receiver are assumed. The forwarded receive clock on a C/D pair is accepted by the tools but not confirmed for the device. The DP16KD model's output register (read latch on CEB, register on OCEB) follows the tools' models and has not been checked on a device. |
