@@ -1043,8 +1043,9 @@ The corners are these.
   the resent frame is checked anew. A tx reset after a frame has left the
   framer whole, but before its give-back, sends it again exactly as it went
   the first time, because the host may already have it.
-- A tx reset does not clear the tx side's copy of the epoch, so an epoch
-  change during the reset is seen when the reset ends.
+- A tx reset does not clear the tx side's copy of the buffers' stale
+  marks, so a step of the epoch during the reset is seen when the reset
+  ends.
 - A core reset clears the engine, the store and the epoch together, and no
   report comes for a result taken before it (shell specification, "Frame
   buffers"). The engine takes a report only while ``report_wait`` is set,

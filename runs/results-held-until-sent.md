@@ -212,6 +212,15 @@ four-state run's new window, `tests/run.sh ci` with two jobs again gave
 `116 passed, 0 failed`, and `make check-boundaries` again found only
 `res_valid` in A and in B over 90 boundary nets.
 
+The branch then landed on ea75d7d as 6f22d6c, c5e8bca, 69931a3, 3510052
+and d94eadf. That rebase brought the protocol models' held commit,
+`w6_link_loss_decided`, `soft_reset_bits` and the floorplan's relay move, and
+it went onto main before the rerun below, which should have come first. On
+d94eadf `tests/run.sh ci` with four jobs gave `121 passed, 0 failed`, with
+`w6_link_loss_decided` passing at the top level in A and B, and `make
+check-boundaries` found only `res_valid` in A and in B over 90 boundary
+nets.
+
 Not run: `link_loss_epoch_wrap` at the top level (it is in the `full` tier
 only, because 512 stops of the forwarded clock and two 360 us stalls make a
 long run), the protocol models, place and route, the crossing check on a
