@@ -135,14 +135,15 @@ rx side and the hash regions miss their unit targets. See the known issues.
 | Tenant tag deduplication not built | The requirements' later change adds a 12-bit tenant tag to the entries' spare bits so that chunks deduplicate only within a tenant. The bank chain carries no tenant: a bank writes an entry's tenant bits as zero and does not compare them, and the request's tenant reaches only the result (engine specification, "Known limitations"). Both variants must be closed again once it is built. |
 | A core reset of up to seven cycles in an announced sdram reset can raise `sdram_ready` for a cycle | The reset clears the controller's registered notice but not its synchronized ready level (SDRAM controller specification, "Resets"; run record "Fill latency and refresh gaps of the SDRAM controller"). The shell's soft core reset lasts over 512 cycles, so only a brief loss of the core PLL's lock can make one this short. |
 | SDRAM controller unit testbench depends on the random seed | With Verilator's random start values, seeds 7 and 23 fail (a ready seen at the first core edge, and an SDRAM command at time zero followed by tRAS errors), which we take for start values before the first clock edge, not the controller. `tests/run.sh unit` uses the default seed, which passes. |
-| Shorter return-link stall absorbed | The result store holds at most one result with a verdict, so 40 chunks fill the store, the engine and the request register, against 95 before. No status frame leaves during a stall, so at full rate a stall of about 0.38 ms overruns staging, against 0.76 ms before (shell specification, "Result store and framer"). |
-| Epoch wrap | A result held in the result store while the link epoch goes round all 256 values would go out as decided. This needs 256 link losses while one result waits, and is documented, not handled (engine specification, "Link loss"). |
+| Shorter return-link stall absorbed | The result store holds at most one result with a verdict, so 40 chunks fill the store, the engine and the request register, against 95 before. No status frame leaves during a stall, so at full rate a stall of about 0.32 ms in A and 0.31 ms in B overruns staging, against about 0.76 ms before (shell specification, "Result store and framer"). |
+| Epoch wrap in front of the engine | Results and requests in the engine, the result store and the frame buffers carry stale marks that every link loss sets, so no number of losses lets them go out as decided (design review H1). A request still in the descriptor FIFO, the collector's queue or the request register carries only its 8-bit epoch. With the reorder buffer full behind a long gap it can wait through 256 losses (about 0.22 ms of a repeatedly stopping forwarded clock) and be decided (engine specification, "Link loss"). No test covers it. |
+| Decided frame resent after a link loss | A frame whose last byte entered the byte register one to four tx cycles before a tx reset is sent again exactly as it went. A decided result can then follow a status frame with `aligned` clear, and after a loss of the tx PLL's lock the host may never have had the first copy (interface specification, "Lookup rules"; design review H2). The three tx cycles from the byte register to the pins come from the behavioural ODDRX2F model and are assumed. |
 | Cache banks over the plan's size | A bank synthesizes to about 1,540 LUT4 against the plan's 1,000 ("Bucket cache bank, compare, SECDED"). Most of it is the entry register's three-way input (two LUTs a bit), the corrected 256-bit compare and the SECDED decoder. |
 | Model run times | The message runs take about 200 s with four threads, mostly in the single-threaded liveness proof, and the planted liveness fault `msg_fill_not_failed` takes 686 s under its own 1,800 s limit. The models leave out ECC, replacement, a full reorder buffer and the framer itself (its report may say decided at any time), use two banks for eight, and never meet a link loss and an SDRAM reset in one run. The planted faults were not run on the copies with uncorrectable-way clearing. |
 | Latency bound holds only without sequence gaps | Each lost result takes about 0.37 us of the return link, so a gap of N numbers delays later results by up to N x 0.37 us (design review V4, covered by scenario v4_gap_latency). |
 | Release runs at full length not complete | Only `full_rate` and `w5_line_rate_group` ran with 4,096-byte chunks, and the hash region tests at 4,096 bytes. |
 | Assumed figures | SDRAM part and board delays, the controller's pacing and reaction time, and the host's receiver are assumed. The forwarded receive clock on a C/D pair is accepted by the tools but not confirmed for the device. The DP16KD model's output register (read latch on CEB, register on OCEB) follows the tools' models and has not been checked on a device. |
-| Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only. The port rules do not judge the first four clock edges after power-up. `w2_digest_order` relies on a measured count of 40 requests that fill the result store, the engine and the request register. The bucket image check cannot check a bucket with a corrected way (tests README). Only `w6_link_loss_decided` checks the index after a result sent as `link`. The engine bench does not check the banks' key hold, because the centre keeps the read's key in its issue register; only the bank bench does. Scenario `engine_cex_reset_during_clear` writes its sdram soft reset while the core reset before it is still running, which the interface ignores, so it never reaches the sdram reset during the index clear that it names; the reset check reports this instead of failing it. `tests/run.sh unit` fails `unit-cdc-fifo-7-dp16kd` and `primitives-ram` when rerun in a build folder that already holds their Verilator objects, because nothing is rebuilt and the build-log line they look for is missing. |
+| Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only. The port rules do not judge the first four clock edges after power-up. `w2_digest_order` relies on a measured count of 40 requests that fill the result store, the engine and the request register. The bucket image check cannot check a bucket with a corrected way (tests README). Only `w6_link_loss_decided` checks the index after a result sent as `link`. The engine bench does not check the banks' key hold, because the centre keeps the read's key in its issue register; only the bank bench does. Scenario `engine_cex_reset_during_clear` writes its sdram soft reset while the core reset before it is still running, which the interface ignores, so it never reaches the sdram reset during the index clear that it names; the reset check reports this instead of failing it. `tests/run.sh unit` fails `unit-cdc-fifo-7-dp16kd` and `primitives-ram` when rerun in a build folder that already holds their Verilator objects, because nothing is rebuilt and the build-log line they look for is missing. The one report per give-back under a tx reset is argued, not shown failing in RTL simulation, because a simulated reset clears every flop at once. |
 
 ## Tools
 
