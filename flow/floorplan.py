@@ -39,14 +39,15 @@ BLOCKS = {
 
 # Instances that take a region apart from their top-level block. The receive clock's reset synchronizers
 # sit with the receiver, because their outputs load most of its flip-flops and the upper shell is a
-# receive-clock period away. The register block's rx counters sit there too, because the receiver's flops
-# raise their events on every rx cycle, and so do the rx side of the rx soft-reset pulse and the rx reset
+# receive-clock period away. The register block's rx event input register sits there too, because the
+# receiver's flops raise their events on every rx cycle, while the counters and their 168-bit snapshot stay in
+# the upper shell, so that the snapshot does not cross the engine. So do the rx side of the rx soft-reset pulse and the rx reset
 # request's OR gate. Left in the upper shell, that gate put a round trip across the device between the
 # stretches and the rx reset synchronizer, which nextpnr times as a single rx cycle. The gate has no
 # instance of its own, so it is matched by the name that synthesis gives it after its net (rx_request).
 INSTANCE_REGIONS = {
     "receiver.logic_behind_pins.requests.": "collector",
-    "registers.rx_counters.": "lower_shell",
+    "registers.rx_counters.rx_event_seen": "lower_shell",
     "clock_reset.rx_reset_sync.": "lower_shell",
     "clock_reset.rx_core_reset_sync.": "lower_shell",
     "clock_reset.rx_soft_stretch.": "lower_shell",

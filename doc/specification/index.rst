@@ -103,7 +103,7 @@ has retired.
    * - Registers, counters, clocks, resets, retrain
      - core and all
      - 1
-     - upper shell, with the rx counters and rx resets in the lower shell
+     - upper shell, with the rx event input register and rx resets in the lower shell
 
 The index lives in two x16 SDR SDRAMs that run in lockstep as one 32-bit bus
 (128 MiB). It holds 2^18 buckets of eight ways, so about two million entries.
@@ -1024,11 +1024,15 @@ its band. The rx-clock parts of the shell sit in the lower shell with the
 receiver, whose flops they load or take events from: the rx and rx core
 reset synchronizers, the rx soft-reset and link-loss stretches, the rx side
 of the rx soft-reset pulse, the OR gate of the rx reset request, and the
-register block's rx counters (``registers.rx_counters``, 360 flops, shell
-specification, "Event counters"). In the upper shell, the counters' inputs
-and the gate's round trip between the stretches and the rx reset
-synchronizer each crossed the device within one rx cycle (run record
-*Register block's rx counters beside the receiver*).
+register block's rx event input register
+(``registers.rx_counters.rx_event_seen``, shell specification, "Event
+counters"). In the upper shell, the counters' inputs and the gate's round
+trip between the stretches and the rx reset synchronizer each crossed the
+device within one rx cycle (run record *Register block's rx counters beside
+the receiver*). The counters themselves stay in the upper shell, because
+their snapshot's 168 wires to the core half crossed the engine's banks from
+the lower shell (run record *Sixth full-size place and route of variant
+A*).
 
 .. list-table:: Regions (x0, y0 to x1, y1, inclusive)
    :header-rows: 1

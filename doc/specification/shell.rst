@@ -843,15 +843,19 @@ other. After a core reset, the first snapshot only sets the base.
 
 Every ``rx_clk`` flop of the register block is in its instance
 ``rx_counters`` of ``rx_event_counters``: the input register
-``rx_event_seen``, the 21 counters, their snapshot, the request's
-synchronizer and the acknowledge, 360 flops in all. Synthesis keeps it as a
-module, and the floorplan places it in the lower shell with the receiver,
-whose flops raise the events. With the rest of the block in the upper
-shell, they were placed in columns 105 to 122 and rows 2 to 20, while the
-receiver's rx flops lie in columns 2 to 38 and rows 47 to 87 (run record
-*Fifth full-size place and route of variant A*), so single-cycle rx paths
-crossed the device. Now only the crossings to the core half run that
-distance.
+``rx_event_seen``, a relay register, the 21 counters, their snapshot, the
+request's synchronizer and the acknowledge. Synthesis keeps it as a module.
+The floorplan places the input register in the lower shell with the
+receiver, whose flops raise the events, and the rest in the upper shell
+with the core half. The 21 event bits then cross the device from the input
+register to the relay register, flop to flop in one rx cycle, and the
+168-bit snapshot stays next to the core half. With all of it in the upper
+shell, the input register was a single rx cycle away from the receiver's
+flops across the device (run record *Fifth full-size place and route of
+variant A*). With all of it in the lower shell, the snapshot's 168 wires
+crossed the engine's banks and router2 did not converge (run record *Sixth
+full-size place and route of variant A*). The relay adds one rx cycle to
+every event, which the counters do not notice.
 
 .. list-table:: ``rx_event_counters`` ports
    :header-rows: 1
@@ -1014,13 +1018,9 @@ snapshot at E + 22.222 ns. The snapshot therefore has two core periods from
 its launch, less setup time and the skew between the two core flops,
 however short the acknowledge's route is. One core period is the bound we
 ask of the snapshot's route, which keeps a cycle in hand. The crossing check
-sums it as 0.5 ns of clock to output and the routed delays. With the counters
-in the lower shell and ``snapshot_core`` in the upper shell, the acknowledge
-runs the same distance as the snapshot, which adds to the margin, but we
-count none of it because no bound covers the acknowledge. After placement
-the snapshot's longest arc is estimated at 9.62 to 9.85 ns with the clock
-to output, which meets the bound, but no routed image has checked it yet (run
-record *Register block's rx counters beside the receiver*). The snapshot then
+sums it as 0.5 ns of clock to output and the routed delays. The counters and
+``snapshot_core`` both sit in the upper shell, so the snapshot's route is
+short. The snapshot then
 stays as it is until the request has fallen and risen again on the rx side,
 which takes three more synchronizer crossings, so it cannot change while the
 core takes it. The frame buffer words are written at least a core cycle before
