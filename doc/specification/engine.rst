@@ -187,8 +187,7 @@ These rules keep the banks coherent.
      - bucket word of a victim shift
    * - ``write_ways``, ``clear_ways``
      - 16
-     - ways a commit writes, and which of them it writes as zero; bank
-       ``w`` sends bits 0 to ``w`` on as zero
+     - ways a commit writes, and which of them it writes as zero
    * - ``check``
      - 10
      - check bits of a committed entry
@@ -252,9 +251,8 @@ A in which the packet is in the bank's chain register.
    * - A + 2
      - raw entry in the entry register, fabric flops next to the RAM
    * - A + 3
-     - the XOR of every quad of four Hamming positions (92 bits), two
-       partial XORs per group of 16 positions (46 bits), and the overall
-       check bit
+     - per group of 16 Hamming positions, the XOR of the group and four
+       partial XORs (115 bits), and the overall check bit
    * - A + 4
      - the syndrome and the parity error
    * - A + 5
@@ -292,16 +290,10 @@ with the attribute on them the engine did not route in its region (two
 seeds, about 1,600 overused wires after 53 and 62 router2 passes, in the
 engine's out-of-context run record).
 
-The quad and partial XORs are there to keep the raw entry's loads local and
-few. Each raw bit feeds the XOR of its quad and, if bit 0 or bit 1 of its
-position is set, the matching partial XOR of its group, so it has at most
-three loads in this stage. Syndrome bits 0 and 1 are XORs of the partial
-XORs, bits 2 and 3 XORs of the second and fourth, and of the third and
-fourth, quad of every group, and bits 4 to 8 XORs of whole groups. The nine
-syndrome trees then start from those 138 flops instead of from 360 bits
-spread over ten RAMs. Take position 22 (group 1, binary 10110). It is in
-quad 5, the second quad of group 1, so it reaches syndrome bits 2 and 4
-through that quad and bit 1 through its group's second partial XOR.
+The group XORs are there to keep the RAM outputs local. Each raw bit feeds
+one group XOR and at most four partial XORs of its own group, and the nine
+syndrome trees then start from those 115 flops instead of from 360 bits
+spread over ten RAMs.
 
 Yosys cannot map the RAM output register (``REGMODE`` ``OUTREG``) of the
 DP16KD from inferred RAM, so the entry register stays in fabric.

@@ -152,13 +152,9 @@ module cache_bank
       ram_data <= ram[packet.set];
   end
 
-  // The packet goes on with this way's top word in place of the one it
-  // brought. The write and clear bits of this way and the ways before it
-  // leave as zero, so the later banks keep no flops for them.
+  // the packet goes on with this way's top word in place of the one it brought
   always_comb begin
-    leaving            = packet;
-    leaving.write_ways = packet.write_ways & ~WAYS'((2 << WAY) - 1);
-    leaving.clear_ways = packet.clear_ways & ~WAYS'((2 << WAY) - 1);
+    leaving = packet;
     if (passing)
       leaving.fp[31:0] = entry[ENTRY_BITS-1:ENTRY_BITS-32];
   end
@@ -166,11 +162,9 @@ module cache_bank
   assign packet_out = PACKET_BITS'(leaving);
 
   // First decode stage, next to the RAM outputs. Each raw bit goes into the
-  // XOR of its quad of four Hamming positions, and an odd position or one
-  // with bit 1 set also into one of two partial XORs of its group of
-  // sixteen, so a raw bit has at most three loads here and the trees start
-  // from 138 local flops. Bits 2 and 3 of the syndrome, and all its upper
-  // bits, are XORs of quads.
+  // XOR of its group of sixteen Hamming positions and into at most four
+  // partial XORs of that group, instead of into every syndrome tree, so the
+  // RAM outputs fan out less and the trees start from 115 local flops.
   localparam int GROUPS = (ENTRY_BITS - 1 + 15) / 16;
 
   function automatic int position_of(input int raw_bit);
@@ -179,52 +173,48 @@ module cache_bank
     return 1 << (raw_bit - ENTRY_DATA);
   endfunction
 
-  logic [4*GROUPS-1:0] quad_next;
-  logic [2*GROUPS-1:0] partial_next;
+  logic [GROUPS-1:0]   group_all_next;
+  logic [4*GROUPS-1:0] group_low_next;
 
   always_comb begin
     int position;
-    quad_next    = '0;
-    partial_next = '0;
+    group_all_next = '0;
+    group_low_next = '0;
     for (int raw_bit = 0; raw_bit < ENTRY_BITS - 1; raw_bit++) begin
       position = position_of(raw_bit);
-      quad_next[position / 4] = quad_next[position / 4] ^ entry[raw_bit];
-      for (int j = 0; j < 2; j++)
-        if (position / (1 << j) % 2 == 1)
-          partial_next[2 * (position / 16) + j] = partial_next[2 * (position / 16) + j] ^ entry[raw_bit];
+      group_all_next[position / 16] = group_all_next[position / 16] ^ entry[raw_bit];
+      for (int j = 0; j < 4; j++)
+        if (position % 16 / (1 << j) % 2 == 1)
+          group_low_next[4 * (position / 16) + j] = group_low_next[4 * (position / 16) + j] ^ entry[raw_bit];
     end
   end
 
-  logic [4*GROUPS-1:0] quad;
-  logic [2*GROUPS-1:0] partial;
+  logic [GROUPS-1:0]   group_all;
+  logic [4*GROUPS-1:0] group_low;
   logic                overall_check;
 
   always_ff @(posedge clk) begin
-    quad          <= quad_next;
-    partial       <= partial_next;
+    group_all     <= group_all_next;
+    group_low     <= group_low_next;
     overall_check <= entry[ENTRY_BITS-1];
   end
 
-  // syndrome from the quads and partial XORs, registered before it is decoded
+  // syndrome from the group XORs, registered before it is decoded
   logic [8:0] syndrome_next;
   logic       parity_bad_next;
   logic [8:0] syndrome;
   logic       parity_bad;
 
   always_comb begin
-    logic group_all;
     syndrome_next = '0;
     for (int group = 0; group < GROUPS; group++) begin
-      group_all = ^quad[4 * group +: 4];
-      syndrome_next[0] ^= partial[2 * group];
-      syndrome_next[1] ^= partial[2 * group + 1];
-      syndrome_next[2] ^= quad[4 * group + 1] ^ quad[4 * group + 3];
-      syndrome_next[3] ^= quad[4 * group + 2] ^ quad[4 * group + 3];
+      for (int j = 0; j < 4; j++)
+        syndrome_next[j] ^= group_low[4 * group + j];
       for (int j = 4; j < 9; j++)
         if (group / (1 << (j - 4)) % 2 == 1)
-          syndrome_next[j] ^= group_all;
+          syndrome_next[j] ^= group_all[group];
     end
-    parity_bad_next = ^{quad, overall_check};
+    parity_bad_next = ^{group_all, overall_check};
   end
 
   always_ff @(posedge clk) begin
