@@ -136,6 +136,8 @@ run_primitives_ram() {
     echo "block RAMs in the netlist: ${shapes%, }"
     [[ ${shapes%, } == "2 x 18/18, 1 x 36/36" ]] ||
         { echo "Yosys no longer maps ram_shapes to two 18/18 and one 36/36 DP16KD"; return 1; }
+    # built afresh, because the model check reads the warnings of a build that ran
+    rm -rf "$dir/obj"
     "${VERILATOR_SIM[@]}" --top-module ram_shapes_tb +incdir+"$datdir/ecp5" -Mdir "$dir/obj" tests/primitives/DP16KD.sv \
         "$datdir/ecp5/cells_sim.v" tests/primitives/ram_shapes.sv "$dir/ram_shapes_gate.v" \
         tests/primitives/ram_shapes_tb.sv > "$dir/build.log" 2>&1 || { tail -n 30 "$dir/build.log"; return 1; }
@@ -199,6 +201,7 @@ run_unit_cdc_fifo() {
 run_unit_cdc_fifo_block() {
     need verilator || return 1
     local dir=$out/unit/cdc-fifo-7-dp16kd
+    rm -rf "$dir/obj"
     mkdir -p "$dir"
     "${VERILATOR_SIM[@]}" --top-module cdc_fifo_tb -GDEPTH_LOG2=7 -DSYNTHESIS -Mdir "$dir/obj" \
         tests/primitives/DP16KD.sv rtl/common/cdc_sync.sv rtl/common/cdc_reset_handshake.sv rtl/common/cdc_fifo.sv \

@@ -143,7 +143,7 @@ rx side and the hash regions miss their unit targets. See the known issues.
 | Latency bound holds only without sequence gaps | Each lost result takes about 0.37 us of the return link, so a gap of N numbers delays later results by up to N x 0.37 us (design review V4, covered by scenario v4_gap_latency). |
 | Release runs at full length not complete | Only `full_rate` and `w5_line_rate_group` ran with 4,096-byte chunks, and the hash region tests at 4,096 bytes. |
 | Assumed figures | SDRAM part and board delays, the controller's pacing and reaction time, and the host's receiver are assumed. The forwarded receive clock on a C/D pair is accepted by the tools but not confirmed for the device. The DP16KD model's output register (read latch on CEB, register on OCEB) follows the tools' models and has not been checked on a device. |
-| Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only. The port rules do not judge the first four clock edges after power-up. `w2_digest_order` relies on a measured count of 40 requests that fill the result store, the engine and the request register. The bucket image check cannot check a bucket with a corrected way (tests README). Only `w6_link_loss_decided` checks the index after a result sent as `link`. The engine bench does not check the banks' key hold, because the centre keeps the read's key in its issue register; only the bank bench does. Scenario `engine_cex_reset_during_clear` writes its sdram soft reset while the core reset before it is still running, which the interface ignores, so it never reaches the sdram reset during the index clear that it names; the reset check reports this instead of failing it. `tests/run.sh unit` fails `unit-cdc-fifo-7-dp16kd` and `primitives-ram` when rerun in a build folder that already holds their Verilator objects, because nothing is rebuilt and the build-log line they look for is missing. The one report per give-back under a tx reset is argued, not shown failing in RTL simulation, because a simulated reset clears every flop at once. |
+| Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only. The port rules do not judge the first four clock edges after power-up. `w2_digest_order` relies on a measured count of 40 requests that fill the result store, the engine and the request register. The bucket image check cannot check a bucket with a corrected way (tests README). Only `w6_link_loss_decided` checks the index after a result sent as `link`. The engine bench does not check the banks' key hold, because the centre keeps the read's key in its issue register; only the bank bench does. Scenario `engine_cex_reset_during_clear` writes its sdram soft reset while the core reset before it is still running, which the interface ignores, so it never reaches the sdram reset during the index clear that it names; the reset check reports this instead of failing it. The one report per give-back under a tx reset is argued, not shown failing in RTL simulation, because a simulated reset clears every flop at once. |
 
 ## Tools
 
