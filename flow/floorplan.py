@@ -107,6 +107,27 @@ EBR_SITES = {
 }
 
 
+# Hash region EBRs (variant B's message RAMs, four a lane): lanes 0 to 3 on row 70 and lanes 4 to 7 on row 82,
+# each on four consecutive sites in the middle of its own quarter of the row east of the staging RAMs, so that
+# every lane is placed around its RAMs and reads its staging lane along the same row. Variant A has none.
+HASH_EBR_LANES = {lane: (70 if lane < 4 else 82, 16 + 9 * (lane % 4) + 3) for lane in range(8)}
+EBR_SITES["hash_region"] = [(EBR_COLUMNS[first + unit], row)
+                            for row, first in HASH_EBR_LANES.values() for unit in range(4)]
+
+
+def hash_ebr_sites(names):
+    chosen = {}
+    for lane, (row, first) in HASH_EBR_LANES.items():
+        members = sorted(name for name in names if name.startswith(f"hash_region.g_lane[{lane}]."))
+        if len(members) > 4:
+            raise RuntimeError(f"floorplan: hash lane {lane} has {len(members)} EBRs and 4 sites")
+        chosen.update((name, (EBR_COLUMNS[first + unit], row)) for unit, name in enumerate(members))
+    rest = sorted(set(names) - set(chosen))
+    if rest:
+        raise RuntimeError(f"floorplan: hash region EBRs outside every lane: {', '.join(rest)}")
+    return chosen
+
+
 # Engine EBRs by hierarchy (EBR column indices). Each bank is a strip of five EBR columns with half of its RAMs
 # on row 22 and half on row 46, so that every bank has the fabric between the two rows and none is pressed against
 # the region's edge. Bank 0 sits next to the control centre's RAMs at the east end of row 22, below the upper shell
@@ -363,6 +384,8 @@ def apply(ctx):
             continue
         if block == "engine":
             sites = engine_ebr_sites(sorted(names), [site for site in EBR_SITES[block] if site not in taken])
+        elif block == "hash_region":
+            sites = hash_ebr_sites(names)
         else:
             if len(names) > len(EBR_SITES[block]):
                 raise RuntimeError(f"floorplan: {block} has {len(names)} EBRs and {len(EBR_SITES[block])} sites")

@@ -3,7 +3,7 @@ import os
 import sys
 
 sys.path.insert(0, "flow")
-from floorplan import EBR_SITES, create_regions, ebr_bel, engine_ebr_sites
+from floorplan import EBR_SITES, create_regions, ebr_bel, engine_ebr_sites, hash_ebr_sites
 
 region = os.environ["REGION"]
 create_regions(ctx)
@@ -24,6 +24,8 @@ if instance:
     if instance == "engine":
         taken = {site for block, sites in EBR_SITES.items() if block != "engine" for site in sites}
         sites = engine_ebr_sites(names, [site for site in EBR_SITES["engine"] if site not in taken])
+    elif instance == "hash_region":
+        sites = hash_ebr_sites(names)
     else:
         if len(names) > len(EBR_SITES[instance]):
             raise RuntimeError(f"region_only: {instance} has {len(names)} EBRs and {len(EBR_SITES[instance])} sites")
