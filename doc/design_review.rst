@@ -571,12 +571,19 @@ floorplan and, in B1 to B4, variant B's lane.
        out-of-context run confines them to the rectangle and does not show
        this.
      - medium (timing of the full device)
-     - Not fixed. The floorplan should give ``hash_region`` the sites of rows
-       70 and 82 from column 40 on, lane by lane. The shell is not affected:
-       every shell and engine EBR has its site fixed by name before
-       placement, in both variants, so a hash RAM cannot take one.
-     - not yet covered (needs a full-size placement of B and the shell-lock
-       comparison of A and B)
+     - Fixed. The floorplan gives each lane four consecutive sites, lanes 0
+       to 3 on row 70 and lanes 4 to 7 on row 82, in the middle of a quarter
+       of the row from column 46 to 116, and the unit run takes the same
+       sites with ``UNIT_INSTANCE=hash_region``. The shell is not affected:
+       every shell and engine EBR keeps its site fixed by name in both
+       variants, and the shell-lock check counts no hash RAM as a shell
+       cell. With fixed sites the region alone reached 101.41 and 103.85
+       MHz on seeds 1 and 2, against 101.37 and 109.65 with free sites, so
+       it is no faster, and its unit target stays open.
+     - full-size placement of B on 4e75303 (all 32 hash RAMs on their sites)
+       and the shell-lock comparison with A's placement (288 fixed shell
+       cells, none different), run record *Congestion in the variant B hash
+       region*
    * - B3
      - The plan's EBR count (134, 64% of the device) has no block RAM in the
        hash lanes. B's netlist has 157 DP16KD (32 of them in the hash

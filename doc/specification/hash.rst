@@ -486,7 +486,10 @@ Message blocks
 
 Each G unit reads its message words from its own block RAM, one DP16KD in
 the 512 x 36 shape (written on port A, read on port B), so a lane has four
-and the region 32. Only 65 of its words are used.
+and the region 32. Only 65 of its words are used. The floorplan fixes their
+sites: lanes 0 to 3 on EBR row 70 and lanes 4 to 7 on row 82, each on four
+consecutive sites in the middle of its own quarter of the row east of the
+staging RAMs (columns 46 to 116), so each lane is placed around its RAMs.
 
 .. list-table::
    :header-rows: 1
@@ -633,8 +636,17 @@ Before the digest link, the region reached 106.71 to 123.70 MHz on seeds 1
 to 4 against the 120 MHz unit target, and 120 MHz on seed 1. With the digest
 senders it takes 20,531 LUTs and 18,136 flip-flops, seed 2 reaches 91.07 MHz
 on one detoured net, and seed 1 did not finish routing (run record *Digest
-link and registered ports of the hash region and collector*). Before, every
-seed was limited by the ``c + d`` chain and the select of row ``b``, most of
-it routing, and the out-of-context run record for the BLAKE2s lane gives the
-figures. The lane
-has not been placed alone in this form.
+link and registered ports of the hash region and collector*). On 4e75303 the
+same unit run reached 101.37 and 109.65 MHz on seeds 1 and 2 in 75 and 84
+router2 passes, both limited by the ``c + d`` chain and the select of row
+``b``, with 7.2 to 7.8 ns of routing at the west edge of the rectangle, where
+the placer fills the LUT sites most densely. With the message RAMs on their
+floorplan sites it reached 101.41 and 103.85 MHz in 57 and 67 passes, on
+the same chain and select in lanes 3 and 6. Keeping row ``b`` in its unit and moving rows ``a``, ``c`` and
+``d`` instead took the select off that chain and reached 116.01, 110.52 and
+110.01 MHz on seeds 1 to 3, but it costs about 970 LUTs, and the full-size
+placement of B then stayed in strict legalisation, so it is not built (run
+record *Congestion in the variant B hash region*). Before the digest link,
+every seed was limited by the same chain and select, most of it routing,
+and the out-of-context run record for the BLAKE2s lane gives the figures.
+The lane has not been placed alone in this form.
