@@ -1295,25 +1295,31 @@ assumptions, except where a run record is named. CI passed on commit
 65ecd62 with 101 tests (run record *Release tests*). Of the release runs,
 these have been made:
 
-- Scenario ``full_rate`` at 4,096 bytes keeps the pacing limit of 600 MB/s
-  with every lookup missing, with a worst latency of 53.5 us for A and
-  65.7 us for B. No other scenario has run at 4,096 bytes.
-- Line coverage over the short scenarios is 97.1% for A and 97.8% for B,
-  against 90%.
+- Scenarios ``full_rate`` and ``w5_line_rate_group`` at 4,096 bytes keep
+  the pacing limit of 600 MB/s with every lookup missing, with a worst
+  latency of 54.1 and 56.1 us for A and 66.3 and 68.4 us for B (run record
+  *Results held until sent*), and ``w6_link_loss_decided`` passes at 4,096
+  bytes in both variants.
+- Line coverage over the short scenarios was 97.6% for A and 98.1% for B
+  on ffa9846, against 90% (run record *Release tests*). It has not been
+  measured on the design as committed.
 - The four-state run in Icarus watches every output pin from 150 us until
   just after the first status frame with ``ready``, so its window holds the
   SDRAM start-up and the index clear of 64 buckets (``ready`` at 334.3 us).
   It found no unknown value in either variant (run record *Three checks
   held to their documents, and the sdram soft reset with the core bit*).
-- The smoke test passes on variant A's synthesized netlist at 256 bytes,
-  and a planted fault in that netlist is caught. No gate-level run has been
-  made for B or for a 4,096-byte netlist.
+- The smoke test passes on variant A's synthesized netlist of f83fcd9 at
+  256 bytes, and a planted fault in that netlist is caught. It has not run
+  on the netlist as committed, for B or for a 4,096-byte netlist.
 
-Variant A has routed on the full device with the floorplan's regions on
-one seed of three, with the netlist of a459d33, and missed the core and
-receive clocks. No netlist of the revision for wire demand has routed.
-Variant B has not been placed on the full device. The run records in
-``runs/`` so far are these:
+Variant A has routed on the full device twice: with the netlist of a459d33
+before the revision for wire demand, missing the core and receive clocks,
+and with the netlist of dee1f36 and the banks laid out as strips, meeting
+the core, SDRAM and transmit clocks and missing the receive clock on a path
+that the floorplan has moved since (run record *Sixth full-size place and
+route of variant A*). The design as committed has not routed. Variant B has
+been placed beside A without routing. The run records in ``runs/`` so far
+are these:
 
 .. list-table::
    :header-rows: 1
@@ -1438,23 +1444,45 @@ Variant B has not been placed on the full device. The run records in
        I/O input registers, the four-state run covers the index clear in
        both variants, and a ``SOFT_RESET`` write of ``0xC`` to ``0xF`` resets
        the sdram domain.
+   * - *Fill latency and refresh gaps of the SDRAM controller*
+     - A fill on an idle controller takes 1.31 to 1.32 us, the worst gap
+       between refreshes is 965 cycles, and a core reset of up to seven
+       cycles in an announced sdram reset can raise ``sdram_ready``.
+   * - *Register block's rx counters beside the receiver*
+     - The rx-clock paths that crossed the device in one rx cycle, and the
+       placement estimate of the receive clock with them moved.
+   * - *Lookup engine out of context with leaner cache banks*
+     - One entry register a bank and the read's key in the chain register
+       cut router2's overuse out of context about tenfold; the engine still
+       does not route alone.
+   * - *Results held until sent*
+     - A result not sent whole when the epoch changes comes back ``link``
+       and changes nothing; the cost is one report round trip per result
+       with a verdict.
+   * - *Protocol models with the commit held until sent*
+     - Both models with the held commit, 20 planted faults caught.
+   * - *Congestion in the variant B hash region*
+     - B's message RAMs on fixed sites; B's region still misses 120 MHz out
+       of context.
+   * - *Sixth full-size place and route of variant A*
+     - The banks as strips over both EBR rows route the netlist of dee1f36;
+       the later netlists do not route.
 
 
 Open points
 -----------
 
-- No netlist of the revision for wire demand routes on the full device.
-  Router2 stops converging over the engine's banks, along EBR rows 22 and
-  46, where the chain's 352-bit hops and each bank's RAM outputs and first
-  decode stage meet (run record *Fifth full-size place and route of variant
-  A*). The design of a459d33 routed once, at 49.49 MHz on the core clock
-  and 113.52 MHz on the receive clock.
-- The receiver's events cross the device at full size on the receive clock
-  into the register block's rx-side counters in the upper shell. (The rx
-  reset synchronizer's output flop did too until synthesis kept the
-  synchronizers as modules.)
-- Variant B has not been placed on the full device, and its message RAMs
-  have no fixed sites (B2).
+- The design as committed does not route on the full device. With the
+  banks as strips the netlist of dee1f36 routed, and the later netlists
+  came within 17 to 1,000 overused wires and climbed again, over the east
+  end of EBR row 22 where banks 0 to 2 meet the control centre (run record
+  *Sixth full-size place and route of variant A*).
+- The receive clock has no routed figure on the committed design. Its
+  estimate after placement is 128 to 143 MHz against 150 with the events
+  crossing to a relay register at the counters, and a placement names no
+  path (run record *Sixth full-size place and route of variant A*).
+- Variant B has been placed beside A without routing, with its message
+  RAMs on fixed sites (B2), but not routed.
 - The engine misses its 120 MHz unit target (no routed run with the chain).
   The hash region of variant A misses it on the committed seed (117.83 MHz)
   and that of variant B on both seeds run.
