@@ -55,14 +55,14 @@ changes.
 
 ## Status
 
-The figures below come from the commits named with each. The RTL and tests
-as they stand are those of 11c62ed, and since then only the floorplan's
-collector band (run record "Fifth full-size place and route of variant A",
-run f1) and the synthesis of the reset synchronizers as modules (c2193da)
-have changed. The test suite ran on a3bb90f, whose RTL is the same, and CI in
-a clean clone of c2193da (7 steps passed, the two boundary checks listed as
-known misses, 14 min 43 s). The full-size figures come from the run records
-named, each of which names its commit.
+The figures below come from the commits named with each. The RTL, flow and
+tests as they stand are those of 3fd0ef0. CI in a clean clone of 3fd0ef0
+with an empty HOME passed all 8 steps in 9 min 41 s (test suite 121 passed,
+0 failed, 581 s; synthesis of A 493 s and of B 575 s; planted faults 3 of 3
+caught), with the one boundary net that the known issues allow printed as a
+known miss. Since then only documents and run records have changed. The
+full-size figures come from the run records named, each of which names its
+commit.
 
 The design was revised for wire demand after the first full-size runs:
 every signal between blocks leaves a flop and enters a flop with at most one
@@ -71,24 +71,40 @@ chain of registered hops, each hash lane sends its digest to the collector
 on a 32-bit link, every block takes its reset from a stage of its own at the
 edge of its region, and synthesis keeps each block as a module until after
 mapping (fingerprint engine specification, "Block boundaries"; design
-review, "Revision for wire demand").
+review, "Revision for wire demand"). Since then each cache bank is laid out
+as a strip over both EBR rows, and a result's index change waits until the
+result has left the return link, so that a link loss turns every result not
+yet sent into `unresolved` (`link`) and changes nothing (design review L1
+and the review of results held until sent).
 
 Met:
 
+- The full device routed once since the revision: the netlist of dee1f36
+  with the banks as strips, seed 1, met the core clock at 98.40 MHz, the
+  SDRAM clock at 179.34 MHz and the transmit clock at 166.03 MHz with no
+  hold violation, and its routed image passed the crossing check (587
+  endpoints, 0 errors) and the region check (run record "Sixth full-size
+  place and route of variant A", run gA). The receive clock failed there
+  (118.22 MHz) on a path that the floorplan has moved since; the design as
+  committed has not routed (below).
 - Both engine protocol models pass with the bank chain, including several
   operations in the chain at once, and with results held until sent, and
   all 20 planted protocol faults are caught (run records "Engine protocol
   models" and "Protocol models with the commit held until sent").
-- Both variants pass the self-checking top-level testbench from the pins:
-  `tests/run.sh ci` on a clean export of a3bb90f gave 115 passed, 0 failed
-  (run record "Directed tests of the wire-demand review"). This includes
-  every design-review case of the revision, W1 to W5, with the bucket image
-  read back from the SDRAM models, and nineteen port rules checked in every
-  scenario, each seen failing once on a forced port.
+- Both variants pass the self-checking top-level testbench from the pins,
+  including `w6_link_loss_decided` (a decided result waiting at a link loss
+  comes back `link` and leaves the index alone, A and B) and
+  `soft_reset_bits` (the sdram soft reset written with other bits), which
+  both failed before their mends. Every design-review case of the
+  revision, W1 to W5, is covered with the bucket image read back from the
+  SDRAM models, and nineteen port rules are checked in every scenario, each
+  seen failing once on a forced port.
 - At full length (4,096-byte chunks) with every lookup missing, the worst
   latency is 56.1 us for A and 68.4 us for B in groups of eight chunks at
   line rate, and 54.1 us and 66.3 us at the pacing limit, against 100 us
-  (65fc507).
+  (d4ff20a, run record "Results held until sent"). Results with a verdict
+  leave one per report round trip, 0.93 us measured, against one chunk
+  every 6.83 us.
 - The boundary check runs in CI on both variants and finds one violation
   (below), which the known issues excuse by name; any other violating net
   fails CI (run record "Three checks held to their documents, and the sdram
@@ -98,37 +114,38 @@ Met:
   the SDRAM start-up and index clear until just after the first status with
   `ready` (334.3 us), 5 to 12.5 minutes a variant in `tests/run.sh full`
   (same run record).
+- The gate-level smoke test passes on variant A's synthesized netlist of
+  f83fcd9 (82 passed, 0 failed), and the planted LUT fault in the result
+  store fails it (15 failed), in 46.5 minutes with eight build jobs.
 - Out of context, with a third in hand: the SDRAM controller on four seeds
   (169.8 to 208.3 MHz on both clocks against 167, 5440fb7), the receive
   logic's core side on three seeds (129.50 to 151.95 MHz against 120,
   53ac339), the register block's and result store's core clock on two
   seeds.
 - Synthesis of both variants and packing, the pin probe with its
-  shell-lock and region checks, and the planted-fault check (three of
-  three caught).
-- `.ci/run` in a clean clone of c2193da with an empty HOME took 14 min 43 s
-  with one placement run beside it: test suite 882 s, synthesis of A 427 s
-  and of B 578 s, planted faults 160 s, lint 136 s, pin probe 65 s, all side
-  by side (6ca3033: 15 min 51 s). Beside five full-size runs, a clean clone
-  of 753432a took 31 min 12 s.
+  shell-lock and region checks, the crossing check's own routed cases, and
+  the planted-fault check (three of three caught). Variant B's 32 message
+  RAMs have fixed sites (design review B2), and a placement of A and B
+  without routing put all 288 fixed shell cells on the same sites (run
+  record "Congestion in the variant B hash region").
 
-Open: the full device does not route with the revised design, so no clock
-has been measured at full size on it, and the engine, the receive logic's
-rx side and the hash regions miss their unit targets. See the known issues.
+Open: the design as committed does not route on the full device, so no
+clock is met at full size on it, and the engine, the receive logic's rx
+side and the hash regions miss their unit targets. See the known issues.
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| Full device does not route | With the bank chain, the digest links and the registered boundaries, router2 falls to about 7,300 to 9,500 overused wires by pass 11 to 14 and climbs again, on every netlist and seed tried (run record "Fifth full-size place and route of variant A", `make seeds VARIANT=A` on a3bb90f: lowest 7,351 to 8,223 on seeds 1 to 4). Most of the overuse lay in rows 32 to 47 over the engine's banks 4 to 7, which have fabric only above EBR row 46, and the chain's 352-bit hops are the largest group of congested nets, ahead of each bank's RAM outputs, raw entry, write shift and first decode stage. Moving the collector's band below row 46, as the floorplan now does, lowered router2's lowest count by about a third (4,946, run f1, one seed) without converging; the overuse over banks 2 and 3 along row 22 remained. The last routed image is that of a459d33, before the revision. |
-| Clocks at full size not measured | No routed image of the revised design. Placement estimates of ffc673b (seed 1, placement only): core clock 98.74 MHz against 90, rx clock 196.00 MHz against 150 (72.04 before, on f32f426). The register block's rx counters, the rx side of the rx soft-reset pulse and the rx reset request's gate now sit in the lower shell with the receiver. The gate has no instance of its own and is matched by its synthesized name, and the snapshot crossing's 11.111 ns bound is met only by estimate (9.85 ns), not on a routed image (run record "Register block's rx counters beside the receiver"). |
-| Engine misses its unit target | No out-of-context run of the engine routed at 120 MHz. With the read's key held in the chain register, one entry register per bank and the quad decode (8808f5c), router2 falls to 167, 1,161, 1,023 and 1,098 overused wires on seeds 1 to 4 (12,861 to 15,198 before) and then climbs; placement estimates are 125 to 128 MHz. The rest lies over banks 5 to 7 beside the centre on row 46, where the out-of-context region gives the banks the ten rows of fabric above their RAMs only (run record "Lookup engine out of context with leaner cache banks"). The full device now lays the banks out as strips across both EBR rows, which the out-of-context run does not. |
+| Full device does not route with the committed design | With each cache bank laid out as a strip over EBR rows 22 and 46, the netlist of dee1f36 routed on seed 1 (run gA), but every later netlist climbed again after a low point: `make seeds VARIANT=A` on 3fd0ef0 (the committed floorplan): seed 1 stayed in the placer's annealing refinement for over 20 minutes, and seeds 2 to 4 fell to 976, 621 and 416 overused wires at passes 21, 26 and 33 and then climbed; all four were stopped, so the target reports no summary. The overuse that is left sits above the east end of row 22, where banks 0 to 2 meet the control centre's request RAM. Two later changes that routed worse were taken back (the rx counters' snapshot across the engine and the banks' quad decode, run record "Sixth full-size place and route of variant A"); the results held until sent stay, because they mend a fault. |
+| Clocks at full size not met on the committed design | The committed design has no routed image. Run gA (dee1f36) met core 98.40, SDRAM 179.34 and transmit 166.03 MHz with no hold violation and missed the receive clock at 118.22 MHz on the rx reset request's gate, which the floorplan of ffc673b moved to the lower shell. With the rx event relay, nextpnr's estimate after placement of the receive clock is 128 to 143 MHz against 150 on every seed tried; a placement names no path, so its cause is not known. |
+| Engine misses its unit target | No out-of-context run of the engine routed at 120 MHz. With the read's key held in the chain register and one entry register per bank (dee1f36), router2 falls to 972 and 1,009 overused wires on seeds 1 and 2 (12,861 to 15,198 before) and then climbs; the quad decode (8808f5c) reached 167 on seed 1 out of context but routed worse at full size and was taken back (e942602). The out-of-context region gives banks 4 to 7 the rows above row 46 only, unlike the full device's strips (run record "Lookup engine out of context with leaner cache banks"). |
 | Receive logic's rx side misses its unit target | 184.67, 198.69 and 178.86 MHz on three seeds against 200 MHz, on the header CRC step and the aligner's compares ("Receive logic at 200 MHz in the lower shell"). |
-| Hash regions miss their unit target | A: 117.83, 129.77, 113.73 and 108.33 MHz on seeds 1 to 4 against 120, so the committed seed misses, on the round loop. B: 91.07 MHz on seed 2 and seed 1 unrouted (53ac339, d4f2cac, "Digest link and registered ports of the hash region and collector"). B's 32 message RAMs have no fixed sites (design review B2). |
+| Hash regions miss their unit target | A: 117.83, 129.77, 113.73 and 108.33 MHz on seeds 1 to 4 against 120, so the committed seed misses, on the round loop. B: 101.41 and 103.85 MHz on seeds 1 and 2 with its message RAMs on their floorplan sites (101.37 and 109.65 with free sites), on the `c + d` chain and the row `b` select. Keeping row `b` in its unit reached 116.01 and 110.52 MHz out of context, but its 973 extra LUTs kept the full-size placement of B in strict legalisation, so it is not built (run record "Congestion in the variant B hash region"). |
 | Framer's tx side and SPI's rx side miss their unit targets | Return-link side 170.9 and 166.4 MHz, SPI rx side 214.9 and 162.2 MHz, against 200 MHz on two seeds ("Out-of-context timing of the result framer and the SPI registers"). |
 | One boundary violation | `res_valid` from the engine reaches the result store's ready flops through two LUT levels in both variants, because synthesis builds the transfer term as a LUT of its own and feeds it to the next. Listed in `tests/known_issues.md` by net, so CI prints it as a known miss and still fails on any other net. |
-| Seeds, timed bitstream, crossing and region checks of a routed image, variant B at full size and the shell-lock comparison of routed A and B not run | They need routed full designs. Variant B has been placed once without routing beside A: every one of 288 fixed shell cells sits on the same site in both, but B legalises much further than A (run record "Fifth full-size place and route of variant A"). The crossing check has run only on two small routed images of the SDRAM PHY (`make crossing-cases`) and, without bounds, on A's synthesized netlist. |
-| Gate-level smoke test not run on the current design | The plant point moved into the result store (`result_framer.word_data`) and was found in the netlist of 971dcc5, but the simulator build did not finish in two hours at low priority beside the full-size runs. Variant B's netlist has never run. |
+| Seeds of a routed design, timed bitstream, variant B at full size and the shell-lock comparison of routed A and B not run | They need a routed image of the committed design. Variant B has been placed without routing beside A: every one of 288 fixed shell cells sits on the same site in both (run record "Congestion in the variant B hash region"). The crossing and region checks have run on run gA's routed image of dee1f36 (0 errors, 0 cells outside their regions) and the crossing check on two small routed images of the SDRAM PHY (`make crossing-cases`). |
+| Gate-level smoke test not run on the committed design | It passed on variant A's netlist of f83fcd9 and caught its planted fault (46.5 minutes with eight build jobs), before the result store changed for the results held until sent. Variant B's netlist has never run. |
 | Coverage not rerun | Line coverage was last measured on ffa9846 (97.6% A, 98.1% B). |
 | Short frames paced to the line-rate spacing | The engine with the bank chain takes about 143 cycles for a clean miss, and 256-byte frames at line rate come 47 core cycles apart, a rate far above the requirement's. The scenarios `full_rate` and `v3_paced_releases` now space frames at least 413 core cycles apart, a full frame at line rate (3b08a02); before, they went over 100 us (up to 109.5 us). |
 | Weaknesses the review left open | The collector has no timeout, so a start lost to a fault stops the requests behind it until that lane finishes a later chunk. The engine checks only `fill failed` and `clear done` against its state, so a stray fill word or `fill done` would go undetected (design review, "Revision for wire demand"). |
@@ -141,7 +158,7 @@ rx side and the hash regions miss their unit targets. See the known issues.
 | Cache banks over the plan's size | A bank synthesizes to about 1,540 LUT4 against the plan's 1,000 ("Bucket cache bank, compare, SECDED"). Most of it is the entry register's three-way input (two LUTs a bit), the corrected 256-bit compare and the SECDED decoder. |
 | Model run times | The message runs take about 200 s with four threads, mostly in the single-threaded liveness proof, and the planted liveness fault `msg_fill_not_failed` takes 686 s under its own 1,800 s limit. The models leave out ECC, replacement, a full reorder buffer and the framer itself (its report may say decided at any time), use two banks for eight, and never meet a link loss and an SDRAM reset in one run. The planted faults were not run on the copies with uncorrectable-way clearing. |
 | Latency bound holds only without sequence gaps | Each lost result takes about 0.37 us of the return link, so a gap of N numbers delays later results by up to N x 0.37 us (design review V4, covered by scenario v4_gap_latency). |
-| Release runs at full length not complete | Only `full_rate` and `w5_line_rate_group` ran with 4,096-byte chunks, and the hash region tests at 4,096 bytes. |
+| Release runs at full length not complete | Only `full_rate`, `w5_line_rate_group` and `w6_link_loss_decided` ran with 4,096-byte chunks, and the hash region tests at 4,096 bytes. |
 | Assumed figures | SDRAM part and board delays, the controller's pacing and reaction time, and the host's receiver are assumed. The forwarded receive clock on a C/D pair is accepted by the tools but not confirmed for the device. The DP16KD model's output register (read latch on CEB, register on OCEB) follows the tools' models and has not been checked on a device. |
 | Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only. The port rules do not judge the first four clock edges after power-up. `w2_digest_order` relies on a measured count of 40 requests that fill the result store, the engine and the request register. The bucket image check cannot check a bucket with a corrected way (tests README). Only `w6_link_loss_decided` checks the index after a result sent as `link`. The engine bench does not check the banks' key hold, because the centre keeps the read's key in its issue register; only the bank bench does. Scenario `engine_cex_reset_during_clear` writes its sdram soft reset while the core reset before it is still running, which the interface ignores, so it never reaches the sdram reset during the index clear that it names; the reset check reports this instead of failing it. The one report per give-back under a tx reset is argued, not shown failing in RTL simulation, because a simulated reset clears every flop at once. |
 
