@@ -56,13 +56,12 @@ changes.
 ## Status
 
 The figures below come from the commits named with each. The RTL, flow and
-tests as they stand are those of 3fd0ef0. CI in a clean clone of 3fd0ef0
-with an empty HOME passed all 8 steps in 9 min 41 s (test suite 121 passed,
-0 failed, 581 s; synthesis of A 493 s and of B 575 s; planted faults 3 of 3
+tests as they stand are those of 1c25655. CI in a clean clone of 1c25655
+with an empty HOME passed all 8 steps in 9 min 57 s (test suite 121 passed,
+0 failed, 557 s; synthesis of A 546 s and of B 593 s; planted faults 3 of 3
 caught), with the one boundary net that the known issues allow printed as a
-known miss. Since then only documents and run records have changed. The
-full-size figures come from the run records named, each of which names its
-commit.
+known miss. The full-size figures come from the run records named, each of
+which names its commit.
 
 The design was revised for wire demand after the first full-size runs:
 every signal between blocks leaves a flop and enters a flop with at most one
