@@ -114,8 +114,12 @@ Met:
   `ready` (334.3 us), 5 to 12.5 minutes a variant in `tests/run.sh full`
   (same run record).
 - The gate-level smoke test passes on variant A's synthesized netlist of
-  f83fcd9 (82 passed, 0 failed), and the planted LUT fault in the result
-  store fails it (15 failed), in 46.5 minutes with eight build jobs.
+  387dd07, whose RTL is that of 3fd0ef0 (86 passed, 0 failed), and the
+  planted LUT fault in the result store fails it (15 failed), in 23 minutes
+  with six build jobs.
+- Line coverage of the RTL over every short scenario on 387dd07 is 98.1%
+  for A (3,104 of 3,163 lines) and 98.7% for B (3,130 of 3,172), against
+  90% (`tests/run.sh coverage`, 11.5 minutes a variant).
 - Out of context, with a third in hand: the SDRAM controller on four seeds
   (169.8 to 208.3 MHz on both clocks against 167, 5440fb7), the receive
   logic's core side on three seeds (129.50 to 151.95 MHz against 120,
@@ -144,8 +148,7 @@ side and the hash regions miss their unit targets. See the known issues.
 | Framer's tx side and SPI's rx side miss their unit targets | Return-link side 170.9 and 166.4 MHz, SPI rx side 214.9 and 162.2 MHz, against 200 MHz on two seeds ("Out-of-context timing of the result framer and the SPI registers"). |
 | One boundary violation | `res_valid` from the engine reaches the result store's ready flops through two LUT levels in both variants, because synthesis builds the transfer term as a LUT of its own and feeds it to the next. Listed in `tests/known_issues.md` by net, so CI prints it as a known miss and still fails on any other net. |
 | Seeds of a routed design, timed bitstream, variant B at full size and the shell-lock comparison of routed A and B not run | They need a routed image of the committed design. Variant B has been placed without routing beside A: every one of 288 fixed shell cells sits on the same site in both (run record "Congestion in the variant B hash region"). The crossing and region checks have run on run gA's routed image of dee1f36 (0 errors, 0 cells outside their regions) and the crossing check on two small routed images of the SDRAM PHY (`make crossing-cases`). |
-| Gate-level smoke test not run on the committed design | It passed on variant A's netlist of f83fcd9 and caught its planted fault (46.5 minutes with eight build jobs), before the result store changed for the results held until sent. Variant B's netlist has never run. |
-| Coverage not rerun | Line coverage was last measured on ffa9846 (97.6% A, 98.1% B). |
+| Gate-level smoke test not run on variant B | Only variant A's netlist at 256 bytes runs; B's netlist and a 4,096-byte netlist have never run. |
 | Short frames paced to the line-rate spacing | The engine with the bank chain takes about 143 cycles for a clean miss, and 256-byte frames at line rate come 47 core cycles apart, a rate far above the requirement's. The scenarios `full_rate` and `v3_paced_releases` now space frames at least 413 core cycles apart, a full frame at line rate (3b08a02); before, they went over 100 us (up to 109.5 us). |
 | Weaknesses the review left open | The collector has no timeout, so a start lost to a fault stops the requests behind it until that lane finishes a later chunk. The engine checks only `fill failed` and `clear done` against its state, so a stray fill word or `fill done` would go undetected (design review, "Revision for wire demand"). |
 | Tenant tag deduplication not built | The requirements' later change adds a 12-bit tenant tag to the entries' spare bits so that chunks deduplicate only within a tenant. The bank chain carries no tenant: a bank writes an entry's tenant bits as zero and does not compare them, and the request's tenant reaches only the result (engine specification, "Known limitations"). Both variants must be closed again once it is built. |
