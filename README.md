@@ -147,7 +147,7 @@ side and the hash regions miss their unit targets. See the known issues.
 | Hash regions miss their unit target | A: 117.83, 129.77, 113.73 and 108.33 MHz on seeds 1 to 4 against 120, so the committed seed misses, on the round loop. B: 101.41 and 103.85 MHz on seeds 1 and 2 with its message RAMs on their floorplan sites (101.37 and 109.65 with free sites), on the `c + d` chain and the row `b` select. Keeping row `b` in its unit reached 116.01 and 110.52 MHz out of context, but its 973 extra LUTs kept the full-size placement of B in strict legalisation, so it is not built (run record "Congestion in the variant B hash region"). |
 | Framer's tx side and SPI's rx side miss their unit targets | Return-link side 170.9 and 166.4 MHz, SPI rx side 214.9 and 162.2 MHz, against 200 MHz on two seeds ("Out-of-context timing of the result framer and the SPI registers"). |
 | One boundary violation | `res_valid` from the engine reaches the result store's ready flops through two LUT levels in both variants, because synthesis builds the transfer term as a LUT of its own and feeds it to the next. Listed in `tests/known_issues.md` by net, so CI prints it as a known miss and still fails on any other net. |
-| Seeds of a routed design, timed bitstream, variant B at full size and the shell-lock comparison of routed A and B not run | They need a routed image of the committed design. Variant B has been placed without routing beside A: every one of 288 fixed shell cells sits on the same site in both (run record "Congestion in the variant B hash region"). The crossing and region checks have run on run gA's routed image of dee1f36 (0 errors, 0 cells outside their regions) and the crossing check on two small routed images of the SDRAM PHY (`make crossing-cases`). |
+| Seeds of a routed design, timed bitstream, variant B at full size and the shell-lock comparison of A and B not run | They need a routed image of the committed design. With the committed floorplan (strips), variant B did not get through the static placer's strict legalisation in over 35 minutes on seed 2 and 15 minutes on seed 1 (placement only, 9b7d1a7, stopped), while A placed on seed 2 (estimates core 105.50, rx 132.89, sdram 127.60, tx 218.01 MHz). With the floorplan before the strips, A and B placed and all 288 fixed shell cells sat on the same sites (run record "Congestion in the variant B hash region"). The crossing and region checks have run on run gA's routed image of dee1f36 (0 errors, 0 cells outside their regions) and the crossing check on two small routed images of the SDRAM PHY (`make crossing-cases`). |
 | Gate-level smoke test not run on variant B | Only variant A's netlist at 256 bytes runs; B's netlist and a 4,096-byte netlist have never run. |
 | Short frames paced to the line-rate spacing | The engine with the bank chain takes about 143 cycles for a clean miss, and 256-byte frames at line rate come 47 core cycles apart, a rate far above the requirement's. The scenarios `full_rate` and `v3_paced_releases` now space frames at least 413 core cycles apart, a full frame at line rate (3b08a02); before, they went over 100 us (up to 109.5 us). |
 | Weaknesses the review left open | The collector has no timeout, so a start lost to a fault stops the requests behind it until that lane finishes a later chunk. The engine checks only `fill failed` and `clear done` against its state, so a stray fill word or `fill done` would go undetected (design review, "Revision for wire demand"). |

@@ -153,7 +153,12 @@ not known.
   crossing or region figure of the design as committed, and the routed
   figures above are of dee1f36, which has neither the results held until
   sent nor the rx-clock changes.
-- Variant B was not placed or routed at full size in these runs.
+- Variant B was not routed. Placed alone with the committed floorplan
+  (9b7d1a7, `--no-route`), it stayed in the static placer's strict
+  legalisation for over 35 minutes on seed 2 and 15 minutes on seed 1 and
+  was stopped, while A placed on seed 2 of the same floorplan (estimates
+  core 105.50, rx 132.89, sdram 127.60, tx 218.01 MHz). So the shell-lock
+  comparison of A and B has not been made with the strips.
 - No bitstream was packed from gA's image, and its seeds 2 to 4 were not
   run.
 - The stopped runs were not left to finish; router2 sometimes comes down
