@@ -128,9 +128,10 @@ Met:
 - Synthesis of both variants and packing, the pin probe with its
   shell-lock and region checks, the crossing check's own routed cases, and
   the planted-fault check (three of three caught). Variant B's 32 message
-  RAMs have fixed sites (design review B2), and a placement of A and B
-  without routing put all 288 fixed shell cells on the same sites (run
-  record "Congestion in the variant B hash region").
+  RAMs have fixed sites (design review B2), and with the floorplan before
+  the strips a placement of A and B without routing put all 288 fixed
+  shell cells on the same sites (run record "Congestion in the variant B
+  hash region").
 
 Open: the design as committed does not route on the full device, so no
 clock is met at full size on it, and the engine, the receive logic's rx
