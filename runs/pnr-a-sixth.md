@@ -40,6 +40,8 @@ router2 had climbed for several passes. The machine carried a load of 3 to
 | b3, b3s2 | both of the above | as x1a | 1, 2 | lowest 1,616 and 587 at passes 18 and 27 |
 | seeds | 3fd0ef0 (b2's netlist with the key hold of 173c706) | as committed | 1 to 4 | `make seeds VARIANT=A`: seed 1 stayed in the annealing refinement for over 20 minutes; seeds 2 to 4 lowest 976, 621 and 416 at passes 21, 26 and 33, then climbing; all stopped, so no summary |
 
+| fa, fb | 3fd0ef0 | as committed, upper shell from column 88 | 1, 2 | fa stalled in annealing refinement; fb 1,854 at pass 17, stopped for CPU |
+| fc | 3fd0ef0 | as committed, SDRAM controller's RAMs on row 46 | 1 | stopped after pass 1 for CPU |
 | e1, e2 | 3fd0ef0 | as committed, with the control centre's RAMs at the east end of row 46 | 1, 2 | lowest 1,978 and 1,332 at passes 19 and 21, then climbing, stopped |
 
 Runs gE, gF (the centre confined to the east of rows 23 to 57), x1b, x2a
