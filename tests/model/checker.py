@@ -70,6 +70,7 @@ class Log:
         self.events = []
         self.buckets = []
         self.grants = []
+        self.requests = []
         self.errors = []
         self.notes = []
         self.done = None
@@ -117,7 +118,8 @@ class Log:
         elif kind == "grant":
             self.grants.append((time, int(words[2]), int(words[3]), int(words[4])))
         elif kind == "request":
-            pass
+            # time, kind, seq and epoch of a request the engine took
+            self.requests.append((time, int(words[2]), int(words[4]), int(words[8])))
         else:
             raise ValueError(kind)
 
@@ -306,7 +308,56 @@ class Checker:
         self._spi()
         self._rate()
         self._digest_backlog()
+        self._request_held()
         return self
+
+    def _request_held(self):
+        """A frame's request reached the engine only after the given number of link losses.
+
+        The losses counted are those that started after the frame's last word and before the engine
+        took its request, and the request must come after the retrain that followed the last of
+        them, so the request was in front of the engine for every epoch step.
+        """
+        want = self.meta.get("checks", {}).get("request_held")
+        if want is None:
+            return
+        if self._event_times("unpaced"):
+            self.lines.append("request held: not checked, the engine harness issues its requests itself")
+            return
+        frame = next((f for f in self.frames if f["label"] == want["of"]), None)
+        if not self.check(frame is not None, f"request held: no frame labelled {want['of']}"):
+            return
+        sent = self.log.sent.get(frame["index"])
+        if not self.check(sent is not None, f"request held: frame {want['of']} was never sent"):
+            return
+        taken = [(time, epoch) for time, kind, seq, epoch in self.log.requests
+                 if seq == frame["seq"] and kind != 3 and time > sent["end"]]
+        if not self.check(bool(taken), f"request held: the engine took no request for frame {want['of']} "
+                          f"({len(self.log.requests)} requests logged)"):
+            return
+        time, epoch = taken[0]
+        starts = [start for start in self._event_times("link_loss_start") if sent["end"] < start < time]
+        back = None
+        if starts:
+            earlier = [status for when, status in self.log.status if when <= starts[-1]]
+            clear = bool(earlier) and not earlier[-1] & 1
+            for when, status in self.log.status:
+                if when <= starts[-1]:
+                    continue
+                if not status & 1:
+                    clear = True
+                elif clear:
+                    back = when
+                    break
+        ahead = sum(1 for when, _, _, _ in self.log.requests if sent["end"] < when < time)
+        self.lines.append(f"request held: frame {want['of']} ended at {sent['end'] / PS_PER_US:.1f} us, and the "
+                          f"engine took its request at {time / PS_PER_US:.1f} us (epoch {epoch}) after "
+                          f"{ahead} other requests and {len(starts)} link losses"
+                          + (f", aligned again at {back / PS_PER_US:.1f} us" if back is not None else ""))
+        self.check(len(starts) == int(want["losses"]) and back is not None and back < time,
+                   f"request held: frame {want['of']} reached the engine after {len(starts)} link losses"
+                   + ("" if back is None else f" and the retrain at {back / PS_PER_US:.1f} us")
+                   + f", want it held through {want['losses']} and their retrain")
 
     def _digest_backlog(self):
         """The first grant with every lane holding a digest, and the lane it went to."""
@@ -502,6 +553,17 @@ class Checker:
             kept.append(result)
         return kept, repeats
 
+    def _apply_idles(self, frame_index, done, observed, position):
+        """Idle words sent as raw words before a frame, each with the lost results it announces."""
+        for number, event in enumerate(self.meta["events"]):
+            if number in done or event["before_frame"] > frame_index or event["op"] != "idle":
+                continue
+            done.add(number)
+            lost, _ = self.engine.sequence(event["seq"], False)
+            for expected in lost:
+                position = self._expect_lost(expected, observed, position)
+        return position
+
     def _apply_events(self, frame_index, done):
         for position, event in enumerate(self.meta["events"]):
             if position in done or event["before_frame"] > frame_index:
@@ -555,6 +617,7 @@ class Checker:
         last_frame = None
         for index in range(first, last):
             frame = self.frames[index]
+            position = self._apply_idles(index, applied, observed, position)
             self._apply_events(index, applied)
             sent = self.log.sent.get(index)
             unanswerable = (frame["error"] in ("header_crc", "reserved_type")
@@ -586,6 +649,8 @@ class Checker:
             position += 1
             self._compare_frame(frame, sent, options, result, resync_pending or resync)
             resync_pending = False
+        if final:
+            position = self._apply_idles(last, applied, observed, position)
         if last_frame is not None and final:
             lost, _ = self.engine.sequence((last_frame["seq"] + 1) & 0xFFFFFFFF, False)
             for expected in lost:

@@ -49,6 +49,8 @@ def emulate(out_dir, corrupt=None):
                 engine.store(event["bucket"], event["words"])
             elif event["op"] == "xor":
                 engine.inject(event["bucket"], event["word"], event["mask"])
+            elif event["op"] == "idle":
+                results.extend(engine.sequence(event["seq"], False)[0])
             elif event["op"] == "reset":
                 raise ValueError("the emulator does not model resets")
             elif event["op"] == "spi_write" and event["addr"] == 1:

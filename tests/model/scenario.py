@@ -288,8 +288,16 @@ class Builder:
                     raise ScenarioError("body_rest follows a truncated frame")
                 words.extend(self._garbage() for _ in range(len(last["words"]) - last["cut"][0]))
             elif "idle_offset" in item:
-                number = (self.next_seq + int(item["idle_offset"])) & 0xFFFFFFFF
-                words.extend([idle_word(number)] * int(item.get("count", 1)))
+                first = int(item["idle_offset"])
+                last = int(item.get("through", first))
+                if last < first:
+                    raise ScenarioError("through must not be below idle_offset")
+                for offset in range(first, last + 1):
+                    number = (self.next_seq + offset) & 0xFFFFFFFF
+                    words.extend([idle_word(number)] * int(item.get("count", 1)))
+                    # the checker moves its expected number with these, unless the words take the link down
+                    if not options.get("loss"):
+                        self.events.append({"before_frame": len(self.frames), "op": "idle", "seq": number})
             else:
                 raise ScenarioError(f"unknown raw words {item!r}")
         self.commands.append(f"raw {len(words)} {int(bool(options.get('loss', False)))}")
@@ -377,10 +385,19 @@ class Builder:
             self.commands.append(f"stall {domain} {int(float(options['us']) * 1000)}")
         elif name == "link_loss":
             loss_ns = int(float(options.get("us", 20)) * 1000)
+            count = int(options.get("count", 1))
             if "at_word" in options:
+                if count != 1:
+                    raise ScenarioError("a link loss that cuts a frame is not repeated")
                 self.pending_cut = (int(options["at_word"]), loss_ns)
-            else:
+                return
+            if count < 1 or (count > 1 and "running_us" not in options):
+                raise ScenarioError("a repeated link loss needs a count of one or more and running_us")
+            running_ns = int(float(options.get("running_us", 0)) * 1000)
+            for _ in range(count):
                 self.commands.append(f"link_loss {loss_ns}")
+                if running_ns:
+                    self.commands.append(f"idle {running_ns}")
         elif name == "soft_reset":
             domains = options.get("domains", [options.get("domain")])
             access = options.get("access", "none")

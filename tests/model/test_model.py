@@ -1,5 +1,6 @@
 import contextlib
 import io
+import json
 import random
 import tempfile
 import unittest
@@ -524,6 +525,97 @@ class DigestBacklogTest(unittest.TestCase):
         self.assertFalse(self.run_checker([(4, 8), (3, 8)]))
         self.assertFalse(self.run_checker([(3, 7)]))
         self.assertFalse(self.run_checker([]))
+
+
+class IdleGapTest(unittest.TestCase):
+    """Lost numbers announced by raw idle words, more of them in all than one gap may hold."""
+
+    CASE = """
+steps:
+  - write: {label: a}
+  - raw:
+      words:
+        - {idle_offset: 1000, count: 3}
+        - {idle_offset: 1001, through: 1003, count: 2}
+  - write: {same_as: a, skip: 1003}
+"""
+
+    def run_checker(self, corrupt=None):
+        with tempfile.TemporaryDirectory() as out:
+            path = Path(out) / "case.yaml"
+            path.write_text(self.CASE)
+            scenario.build(path, out, "A", 256)
+            emulate.emulate(out, corrupt)
+            with contextlib.redirect_stdout(io.StringIO()):
+                return checker.check(out)
+
+    def test_ideal_engine_passes(self):
+        self.assertTrue(self.run_checker())
+
+    def test_planted_faults_are_caught(self):
+        for fault in ("missing", "order", "verdict", "repeat"):
+            with self.subTest(fault=fault):
+                self.assertFalse(self.run_checker(fault))
+
+    def test_idle_words_are_recorded(self):
+        with tempfile.TemporaryDirectory() as out:
+            path = Path(out) / "case.yaml"
+            path.write_text(self.CASE)
+            builder = scenario.build(path, out, "A", 256)
+        self.assertEqual([event["seq"] for event in builder.events if event["op"] == "idle"],
+                         [2001, 2002, 2003, 2004])
+        self.assertIn("raw 9 0", builder.commands)
+
+
+class RepeatedLinkLossTest(unittest.TestCase):
+    def build(self, steps):
+        with tempfile.TemporaryDirectory() as out:
+            path = Path(out) / "case.yaml"
+            path.write_text("steps:\n  - write: {}\n" + steps)
+            return scenario.build(path, out, "A", 256).commands
+
+    def test_count_is_the_same_as_repeated_steps(self):
+        repeated = self.build("  - link_loss: {us: 1, count: 3, running_us: 0.3}\n")
+        spelled = self.build("  - link_loss: {us: 1}\n  - pause: {us: 0.3}\n" * 3)
+        self.assertEqual(repeated, spelled)
+
+    def test_count_without_running_time_is_refused(self):
+        with self.assertRaises(scenario.ScenarioError):
+            self.build("  - link_loss: {us: 1, count: 3}\n")
+
+
+class RequestHeldTest(unittest.TestCase):
+    """A frame's request reaches the engine only after the losses asked for and their retrain."""
+
+    CASE = "checks:\n  request_held: {of: a, losses: 2}\nsteps:\n  - write: {label: a}\n"
+
+    def run_checker(self, extra):
+        with tempfile.TemporaryDirectory() as out:
+            path = Path(out) / "case.yaml"
+            path.write_text(self.CASE)
+            scenario.build(path, out, "A", 256)
+            emulate.emulate(out)
+            log = Path(out) / "tb.log"
+            lines = log.read_text().splitlines()
+            end = max(int(line.split()[1]) for line in lines if line.startswith("sent "))
+            done = next(n for n, line in enumerate(lines) if line.startswith("done"))
+            lines[done:done] = [line.format(*(end + n * 100_000 for n in range(12))) for line in extra]
+            log.write_text("\n".join(lines) + "\n")
+            meta = json.loads((Path(out) / "frames.json").read_text())
+            check = checker.Checker(meta, checker.Log(log))
+            check._request_held()
+            return check.failed
+
+    REQUEST = "request {} 0 0 1000 0 000040000000 0000 0 " + "0" * 64 + " 1 0"
+    LOSSES = ["event {1} link_loss_start", "status {2} 0e", "event {3} link_loss_start", "status {5} 0f"]
+
+    def test_held_through_both_losses_passes(self):
+        self.assertEqual(self.run_checker(self.LOSSES + [self.REQUEST.replace("{}", "{7}")]), [])
+
+    def test_early_or_missing_request_fails(self):
+        self.assertTrue(self.run_checker(self.LOSSES + [self.REQUEST.replace("{}", "{4}")]))
+        self.assertTrue(self.run_checker(self.LOSSES[:2] + ["status {5} 0f", self.REQUEST.replace("{}", "{7}")]))
+        self.assertTrue(self.run_checker(self.LOSSES))
 
 
 class RequestCheckerTest(unittest.TestCase):

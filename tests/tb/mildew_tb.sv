@@ -157,6 +157,15 @@ module mildew_tb;
     end
   end
 
+  // Requests as the engine takes them
+  always @(posedge dut.core_clk)
+    if (dut.engine.req_valid === 1'b1 && dut.engine.req_ready === 1'b1)
+      tb_log::line($sformatf("request %0d %0d %0d %0d %0d %012x %04x %0d %064x %0d %0d",
+                             tb_log::now_ps(), dut.engine.req_kind, dut.engine.req_reason, dut.engine.req_seq,
+                             dut.engine.req_count, dut.engine.req_block, dut.engine.req_tenant,
+                             dut.engine.req_epoch, dut.engine.req_fp, dut.engine.req_fp_valid,
+                             dut.engine.req_resync));
+
   // the power-on reset ends first, then the next rise is a reset in mid-traffic
   `define WAIT_SOFT_RESET(reset) \
     wait (reset === 1'b1); \

@@ -13,7 +13,7 @@ Each YAML file here is one scenario for the top-level testbench. The reference m
 | `first_seq` | sequence number of the first frame (default 1000) |
 | `payload_bytes` | fixes the chunk size; the case is then only run on a build with that `PAYLOAD_BYTES` |
 | `link` | controller settings, below |
-| `checks` | extra checks of the run: `min_pacing_fraction` is the least share of the pacing limit at which the frames must have gone out, `burst_latency: true` holds frames sent with `burst` to the latency limit too, and `digest_backlog: {lanes: N, lane: L}` wants the first grant on the digest link with N lanes holding a digest to go to lane L |
+| `checks` | extra checks of the run: `min_pacing_fraction` is the least share of the pacing limit at which the frames must have gone out, `burst_latency: true` holds frames sent with `burst` to the latency limit too, `digest_backlog: {lanes: N, lane: L}` wants the first grant on the digest link with N lanes holding a digest to go to lane L, and `request_held: {of: LABEL, losses: N}` wants the engine to take the frame's request only after exactly N link losses have started since its last word and the link is aligned again after the last of them |
 | `steps` | list of steps, each a one-key mapping, run in order |
 
 `link` takes `skew_ps` (twelve per-pair delays, default random below 1.5 ns), `word_skew` (twelve whole-word delays, 0 to 7, default random 0 to 2), `drift_ppm` (peak wander of the controller clock, default 150), `drift_period_us` (default 40), `pacing` (factor on the frame spacing, default 1.0) and `lookup_floor`. With `lookup_floor: true` frames are never paced closer than 688 receive cycles, the line-rate time of a full frame and 413 core cycles, which is the engine's budget per lookup whatever the chunk size. The hash lanes' scaling alone paces 256-byte frames 79 cycles apart, 47 core cycles, which asks the engine for about nine times the lookups per second of full-length traffic.
@@ -30,7 +30,7 @@ The frame spacing at `pacing: 1.0` is the controller's limit of one frame start 
 | `pause` | `us` | idle words for that long |
 | `drain` | `us` (default 20) | waits until no result has arrived for that long |
 | `stall` | `domain` (`sdram` or `tx`), `us` | stops that PLL's output clocks for that long, while the scenario goes on |
-| `link_loss` | `us`, `at_word` | stops the forwarded clock and data for `us`; with `at_word`, the next frame is cut after that many words |
+| `link_loss` | `us`, `at_word`, `count`, `running_us` | stops the forwarded clock and data for `us`; with `at_word`, the next frame is cut after that many words; with `count`, the clock stops that many times, each stop followed by `running_us` of idle words |
 | `raw` | `words`, or one item of it, and `loss` | sends link words between frames, ahead of idle and training words |
 | `await_result` | `of` (a frame label), `offset`, `us` (default 1,000) | waits until the host has received the result of the frame's sequence number plus `offset`, so that the next step meets results queued on the return link |
 | `noise` | `pair` (default 11), `every` (default 20) | flips the first bit of that pair in every n-th word from the next aligned status until a status shows `aligned` clear |
@@ -44,7 +44,7 @@ The frame spacing at `pacing: 1.0` is the controller's limit of one frame start 
 
 A payload is one of: `payload: random` (the default), `zero`, `ones` or `counter`, `payload_seed: N`, `same_as: LABEL`, `bucket_of: LABEL` (another payload whose fingerprint falls in the same bucket), `set_of: LABEL` (same cache set, other bucket) or `bucket: N`. Frames are labelled `f0`, `f1` and so on unless `label` is given; with `count`, a label gets the frame's number appended. `error` is `header_crc`, `body_crc` or `reserved_type`. `skip: N` leaves out N sequence numbers before the frame, and `seq` sets the number outright. With `announce: false` the idle words before the frame keep naming the number expected before it, so the frame itself causes its gap or resync. `burst: true` sends the frames back to back, ignoring the spacing, and `ignore_hold_off: true` also ignores `hold_off`. With `obey: hold_off` the controller reads only `aligned` and `hold_off`, obeys `hold_off` at once and does not wait for `ready`, and the checker fails the frame if it started before a status frame showed `ready`. `truncate: N` sends the first N words of the frame and leaves the clock running, so the words that follow (usually a `raw` step) become the rest of its body.
 
-An item of `raw` is `garbage: N` (N words that are neither a valid idle word, the start word nor a training word), `body_rest: true` (such words for the rest of the truncated frame just sent), or `idle_offset: D` with `count` (valid idle words naming the expected number plus D, modulo 2^32; the expected number is the one after the last frame). `loss: true` says that the words take the link down, which the checker then accepts as the cause of the loss.
+An item of `raw` is `garbage: N` (N words that are neither a valid idle word, the start word nor a training word), `body_rest: true` (such words for the rest of the truncated frame just sent), or `idle_offset: D` with `count` (valid idle words naming the expected number plus D, modulo 2^32; the expected number is the one after the last frame). With `through: E`, `count` words name each number from D to E in turn. The checker moves its expected number with the idle words of a `raw` step without `loss`, so the numbers they skip must come back `lost` ahead of the next frame's result. `loss: true` says that the words take the link down, which the checker then accepts as the cause of the loss.
 
 `check_bucket` shows which way a lookup wrote, what a count became and what a victim copy took, which the results alone do not. It can only name a bucket that has left the cache: another bucket of the same set must have been looked up since, and a `drain` must follow, because the write-back of the victim goes ahead of that lookup's fill. The builder refuses the scenario otherwise. The same holds for `preload` and `inject` on a bucket that frames have looked up before. This rests on the frames in between being looked up, not answered unresolved. Entries, counts, the spare bits and the recency order (as a permutation) must match exactly, so a bucket with a corrected way is not checked this way.
 
