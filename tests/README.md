@@ -8,7 +8,7 @@ Every test here compares the design with one reference, the sequential model in 
 
 | Mode | What runs |
 |---|---|
-| `ci` | model self-test, primitive models (Icarus and Verilator) and the block RAM model against Yosys's mapping, unit testbenches, the stand-in check, the four-state check of the stand-in, the lookup engine on every scenario, the receive path, twenty-five short top-level scenarios for A (one of each kind, the third review's six, the bank-chain, digest-link and reset cases of the wire-demand review, the link loss with a decided result waiting, and soft resets written together), the port-rules mode, and six scenarios for B |
+| `ci` | model self-test, primitive models (Icarus and Verilator) and the block RAM model against Yosys's mapping, unit testbenches, the stand-in check, the four-state check of the stand-in, the lookup engine on every scenario, the receive path, twenty-six short top-level scenarios for A (one of each kind, the third review's six, the bank-chain, digest-link and reset cases of the wire-demand review, the link loss with a decided result waiting, a request held in front of the engine through 256 link losses, and soft resets written together), the port-rules mode, and seven scenarios for B |
 | `full` | 4,096-byte hash lanes of both variants, every top-level scenario of both variants with short and with 4,096-byte chunks, RTL line coverage of both variants over the short scenarios (target 90%), the four-state run of both variants, and the gate-level smoke test |
 | `model`, `primitives`, `unit` | those parts alone |
 | `engine`, `receive`, `top` | those harnesses alone, optionally with scenario files as arguments |
@@ -102,6 +102,8 @@ The primitive models follow the ports and parameters of Yosys's ECP5 cell librar
 A chunk is in flight until its result has left the return link whole, so every result not sent whole when the link epoch changes must come back unresolved (`link`), and the model's index takes no change from it. The checker cannot see the epoch change at the pins. It assumes that the change falls between the loss's cause in the scenario (the `link_loss` or `raw` step, the rx reset, the start of `noise` or the fourth failing frame) and the first status frame with `aligned` clear, because the epoch and `aligned` both follow the rx reset within a few cycles. A result frame that ends more than 2 us after that status frame therefore started after the change, with room for the new epoch to cross to the result path. For a frame sent before the cause, such a result must be `link`. This reaches frames that ended just before the cause, which the scenario notes' rule for frames ended more than 30 us before the status frame leaves open. A result closer to the status frame is judged by the windows of the scenario notes, which accept the decided result or `link`. The rule is not judged in the engine harness, whose results leave the engine and not the return link, nor for the loss that a core reset brings.
 
 `w6_link_loss_decided` holds a decided duplicate behind 400 lost results on the return link and takes the link down with 40 bad words once the host has the result 40 numbers ahead of it. The duplicate's result then comes about 15 us after the loss, and its entry's count is read back from the SDRAM model after the retrain (`check_bucket`), before and after the next write of the same chunk. On f32f426 the result came back a duplicate with the first write's block, in both variants with 256-byte and with 4,096-byte chunks, and the count read two, then three.
+
+`w7_link_loss_wrap_in_front` holds a duplicate in front of the engine instead. Idle words announce 2,040 lost numbers in 42 gap requests (two of 1,000 and forty of one), the gap requests fill the reorder buffer, and the duplicate's request waits in the collector behind the rest of them. The forwarded clock then stops 256 times for 1 us with 0.3 us of idle words between stops, so the epoch comes back to the value in the duplicate's descriptor while its request still waits. Register 0x1D must read 256 more than before, and `STATUS` the same. On the RTL the testbench logs every request as the engine takes it, and the scenario's `request_held` check fails unless the duplicate's request was taken after all 256 losses and the retrain that followed them. The run on a62b827 (`VARIANT=A` and `VARIANT=B`, `tests/run.sh top tests/cases/w7_link_loss_wrap_in_front.yaml`) logged the request at 1,100.4 us, after 12 more requests and 256 losses, with the link aligned again at 860.3 us. Its result came back a duplicate with the first write's block in both variants, and the entry's count read two. The engine harness issues its requests itself, so it runs the scenario without this check and lets the engine decide the duplicate.
 
 ## Soft resets written together
 

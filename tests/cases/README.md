@@ -62,4 +62,4 @@ Beyond the results, the checker holds every run to these rules. A status frame w
 
 ## Names
 
-Scenarios named `rNN_*` cover the design-review finding of the same number, and `sN_*` the second-review cases (S1 `fp_valid`, S2 release frames, S3 crossing FIFOs across a reset of one side, S4 uncorrectable and count-parity ways, S5 a gap at the end of a burst). `vN_*` the third review's findings (V1 an uncorrectable way in a clean cached set, V3 releases at the pacing limit, V4 the latency behind a sequence gap, V5 `hold_off` while not ready, V6 a link that fails every CRC without a dead word run, V7 idle words out of range). `wN_*` cover the review of the revision for wire demand (W1 a younger read overtaking an older write in the bank chain, W2 digests granted in sequence order, W3 the port rules in each reset, W5 a group of eight at line rate), and `w6_link_loss_decided` a decided result still queued for the return link when the link is lost. `engine_cex_*` files replay counterexamples of the engine protocol model. Other files are named by what they exercise.
+Scenarios named `rNN_*` cover the design-review finding of the same number, and `sN_*` the second-review cases (S1 `fp_valid`, S2 release frames, S3 crossing FIFOs across a reset of one side, S4 uncorrectable and count-parity ways, S5 a gap at the end of a burst). `vN_*` the third review's findings (V1 an uncorrectable way in a clean cached set, V3 releases at the pacing limit, V4 the latency behind a sequence gap, V5 `hold_off` while not ready, V6 a link that fails every CRC without a dead word run, V7 idle words out of range). `wN_*` cover the review of the revision for wire demand (W1 a younger read overtaking an older write in the bank chain, W2 digests granted in sequence order, W3 the port rules in each reset, W5 a group of eight at line rate), `w6_link_loss_decided` a decided result still queued for the return link when the link is lost, and `w7_link_loss_wrap_in_front` a request held in front of the engine through 256 link losses. `engine_cex_*` files replay counterexamples of the engine protocol model. Other files are named by what they exercise.
