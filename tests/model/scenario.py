@@ -288,11 +288,11 @@ class Builder:
                     raise ScenarioError("body_rest follows a truncated frame")
                 words.extend(self._garbage() for _ in range(len(last["words"]) - last["cut"][0]))
             elif "idle_offset" in item:
-                first = int(item["idle_offset"])
-                last = int(item.get("through", first))
-                if last < first:
+                first_offset = int(item["idle_offset"])
+                last_offset = int(item.get("through", first_offset))
+                if last_offset < first_offset:
                     raise ScenarioError("through must not be below idle_offset")
-                for offset in range(first, last + 1):
+                for offset in range(first_offset, last_offset + 1):
                     number = (self.next_seq + offset) & 0xFFFFFFFF
                     words.extend([idle_word(number)] * int(item.get("count", 1)))
                     # the checker moves its expected number with these, unless the words take the link down
