@@ -92,7 +92,7 @@ module mildew_top
   logic [LANES-1:0]           digest_grant, digest_grant_buffer, digest_beat_valid;
   logic [LANES-1:0][31:0]     digest_beat;
 
-  logic                       req_valid, req_ready, req_fp_valid, req_resync;
+  logic                       req_valid, req_ready, req_fp_valid, req_resync, req_stale;
   logic [1:0]                 req_kind;
   logic [3:0]                 req_reason;
   logic [31:0]                req_seq;
@@ -146,7 +146,8 @@ module mildew_top
     .req_epoch       (req_epoch),
     .req_fp          (req_fp),
     .req_fp_valid    (req_fp_valid),
-    .req_resync      (req_resync)
+    .req_resync      (req_resync),
+    .req_stale       (req_stale)
   );
 
   // hash lanes of the variant
@@ -203,6 +204,7 @@ module mildew_top
     .req_fp                   (req_fp),
     .req_fp_valid             (req_fp_valid),
     .req_resync               (req_resync),
+    .req_stale                (req_stale),
     .res_valid                (res_valid),
     .res_ready                (res_ready),
     .res_data                 (res_data),

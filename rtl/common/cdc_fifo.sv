@@ -3,7 +3,8 @@
 // other side, where full or empty is decided into a flop one cycle later, so
 // the RAM enables see no pointer arithmetic. A reset of either side runs a
 // handshake that clears both pointers, and neither side is ready until both
-// have seen the other leave reset.
+// have seen the other leave reset. rd_level counts the entries the read side
+// can see, including those in its output registers.
 module cdc_fifo #(
   parameter int WIDTH      = 32,
   parameter int DEPTH_LOG2 = 4,
@@ -19,7 +20,8 @@ module cdc_fifo #(
   output logic                rd_valid,
   input  logic                rd_ready,
   output logic [WIDTH-1:0]    rd_data,
-  output logic [DEPTH_LOG2:0] wr_level
+  output logic [DEPTH_LOG2:0] wr_level,
+  output logic [DEPTH_LOG2+1:0] rd_level
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -172,6 +174,11 @@ module cdc_fifo #(
 
   assign rd_load = !rd_hold && rd_waiting && (!ram_full || ram_take);
 
+  // The synchronized write pointer never falls behind the read pointer.
+  logic [DEPTH_LOG2+1:0] rd_stored;
+
+  assign rd_stored = (DEPTH_LOG2+2)'(pointer_t'(from_gray(wr_gray_synced) - rd_binary));
+
   // Not empty is decided the same way, for the pointer after this cycle's
   // load against the write pointer as last seen.
   always_ff @(posedge rd_clk or posedge rd_rst) begin
@@ -207,6 +214,7 @@ module cdc_fifo #(
 
     assign ram_take = ram_full && (!out_full || rd_ready);
     assign rd_valid = out_full && !rd_hold;
+    assign rd_level = rd_hold ? '0 : rd_stored + (DEPTH_LOG2+2)'(ram_full) + (DEPTH_LOG2+2)'(out_full);
 
     always_ff @(posedge rd_clk or posedge rd_rst) begin
       if (rd_rst)
@@ -301,6 +309,7 @@ module cdc_fifo #(
 
     assign ram_take = rd_ready;
     assign rd_valid = ram_full && !rd_hold;
+    assign rd_level = rd_hold ? '0 : rd_stored + (DEPTH_LOG2+2)'(ram_full);
 
     // The slot at the write pointer is written in every cycle that the FIFO
     // is ready, whether or not an entry is offered, so the RAM's write

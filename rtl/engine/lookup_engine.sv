@@ -37,6 +37,7 @@ module lookup_engine
   input  logic [255:0] req_fp,
   input  logic         req_fp_valid,
   input  logic         req_resync,
+  input  logic         req_stale,
 
   // results to the framer, one whole result per transfer, and the framer's
   // report on each result sent with a verdict
@@ -539,6 +540,7 @@ module lookup_engine
   logic          request_taken;
   logic [1:0]    request_taken_entries;
   logic [1:0]    request_kind_q;
+  logic          request_stale_q;
   logic          index_clear_done;
   logic [ROB_LOG2:0] occupancy_next;
   logic          retire;
@@ -684,15 +686,18 @@ module lookup_engine
       request_taken_entries[copy] <= req_valid && req_ready;
   end
 
-  always_ff @(posedge core_clk)
-    request_kind_q <= req_kind;
+  always_ff @(posedge core_clk) begin
+    request_kind_q  <= req_kind;
+    request_stale_q <= req_stale;
+  end
 
-  // An entry's mark is cleared as the entry is written, and a step in that
-  // cycle is caught by the compare of the request's own epoch.
+  // An entry's mark is written with the request's own, which the steps set
+  // while the request was on its way, and a step in that cycle is caught by
+  // the compare of the request's epoch.
   always_ff @(posedge core_clk) begin
     for (int entry = 0; entry < ROB_DEPTH; entry++)
       if (request_taken_entries[entry / 16] && tail_hot[entry])
-        entry_stepped[entry] <= 1'b0;
+        entry_stepped[entry] <= request_stale_q;
       else if (epoch_step)
         entry_stepped[entry] <= 1'b1;
     head_stepped <= |(head_hot & entry_stepped);

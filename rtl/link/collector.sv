@@ -2,7 +2,9 @@
 // It takes descriptors in sequence order, checks each number against the
 // expected one, starts hash lanes, and keeps one queue entry per request in
 // the order the engine must see them. Gaps, drops and descriptors of an older
-// link epoch become requests that need no digest. A hashed entry at the head
+// link epoch become requests that need no digest. Every epoch step marks
+// each request still on its way to the engine, so that it is answered link
+// however many steps follow. A hashed entry at the head
 // grants its own lane on the digest link and takes the nine beats that come
 // back straight into the request register, so digests arrive in sequence
 // order and no other lane can block the head. Every signal to and from the
@@ -22,6 +24,7 @@ module collector
   input  logic                            desc_valid,
   output logic                            desc_ready,
   input  descriptor_t                     desc_data,
+  input  logic [6:0]                      desc_count,
 
   // hash region
   output logic [LANE_COUNT-1:0]           start_valid,
@@ -51,6 +54,7 @@ module collector
   output logic [255:0]                    req_fp,
   output logic                            req_fp_valid,
   output logic                            req_resync,
+  output logic                            req_stale,
 
   // registers and counters
   output logic [31:0]                     next_seq,
@@ -75,6 +79,9 @@ module collector
 
   localparam int QUEUE_DEPTH = 1 << QUEUE_LOG2;
 
+  logic [7:0] epoch_last;
+  logic       step;
+
   // request queue
   entry_t                queue [QUEUE_DEPTH];
   logic [QUEUE_LOG2:0]   queue_write, queue_read;
@@ -82,7 +89,8 @@ module collector
   logic                  push, pop;
   entry_t                push_entry, head;
 
-  logic [QUEUE_LOG2:0]   queue_count, queue_count_next;
+  logic [QUEUE_LOG2:0]   queue_count, queue_count_next, stale_entries;
+  logic                  pop_stale;
 
   assign head             = queue[queue_read[QUEUE_LOG2-1:0]];
   assign queue_count_next = queue_count + (QUEUE_LOG2+1)'(push) - (QUEUE_LOG2+1)'(pop);
@@ -113,6 +121,16 @@ module collector
       queue_full  <= queue_count_next == (QUEUE_LOG2+1)'(QUEUE_DEPTH);
       queue_empty <= queue_count_next == '0;
     end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      stale_entries <= '0;
+    else if (step)
+      stale_entries <= queue_count_next;
+    else if (pop && stale_entries != 0)
+      stale_entries <= stale_entries - 1'b1;
+
+  assign pop_stale = step || stale_entries != 0;
 
   // Intake register. A descriptor is taken only into an empty register, and
   // its distance from the expected number is worked out on the way in, so the
@@ -153,11 +171,41 @@ module collector
 
   logic is_mark, is_frame, current_epoch, hashed, gap_done;
 
+  // Epoch steps. A descriptor's epoch alone comes back into date after 256
+  // steps, so a step also marks what is on its way: the descriptors that the
+  // FIFO holds (counted off as they are taken), the held descriptor, the
+  // queue's entries (counted off as they pop), the two head registers and
+  // the request register. A descriptor that reaches the FIFO's read side
+  // only after a step was written before the rx reset that made it, so its
+  // epoch is one behind, and the next step, if any, counts it.
+  logic [6:0] stale_descriptors;
+  logic       taken_stale;
+
+  initial epoch_last = '0;
+
+  always_ff @(posedge clk)
+    epoch_last <= epoch;
+
+  assign step        = epoch != epoch_last;
+  assign taken_stale = step || stale_descriptors != 0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      stale_descriptors <= '0;
+    else if (step)
+      stale_descriptors <= desc_count - 7'(take);
+    else if (take && stale_descriptors != 0)
+      stale_descriptors <= stale_descriptors - 1'b1;
+
   // The epoch test is registered and so one cycle late after a link loss.
   // A descriptor caught in that cycle is hashed with its old epoch, and the
-  // engine answers it link all the same.
+  // engine answers it link all the same, because the step marks its queue
+  // entry. Once out of date, the held descriptor stays so.
   always_ff @(posedge clk)
-    current_epoch <= (take ? desc_data.epoch : held.epoch) == epoch;
+    if (take)
+      current_epoch <= desc_data.epoch == epoch && !taken_stale;
+    else
+      current_epoch <= current_epoch && !step;
 
   assign is_mark       = held.kind == DESC_MARK;
   assign is_frame      = !is_mark;
@@ -331,11 +379,24 @@ module collector
   assign head_move   = loaded || (head_take && head_count == 2'd0);
   assign head_source = (loaded && head_count == 2'd2) ? next_entry : head;
 
+  logic head_stale, next_stale;
+
   always_ff @(posedge clk) begin
     if (head_move)
       head_entry <= head_source;
     if (!loaded && head_take && head_count != 2'd0)
       next_entry <= head;
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_move)
+      head_stale <= step || ((loaded && head_count == 2'd2) ? next_stale : pop_stale);
+    else if (step)
+      head_stale <= 1'b1;
+    if (!loaded && head_take && head_count != 2'd0)
+      next_stale <= pop_stale;
+    else if (step)
+      next_stale <= 1'b1;
   end
 
   // Digest link. A grant goes out only for the head entry, while the request
@@ -465,6 +526,12 @@ module collector
       req_fp_valid <= head_entry.hashed && !header_bad;
     end
   end
+
+  always_ff @(posedge clk)
+    if (request_open[10])
+      req_stale <= head_stale || step;
+    else if (step)
+      req_stale <= 1'b1;
 
   // The fingerprint is cleared while the register is empty and no grant is
   // outstanding, and the eight words then shift in, bits 255:224 first.

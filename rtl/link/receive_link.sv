@@ -61,7 +61,8 @@ module receive_link
   output logic [7:0]                  req_epoch,
   output logic [255:0]                req_fp,
   output logic                        req_fp_valid,
-  output logic                        req_resync
+  output logic                        req_resync,
+  output logic                        req_stale
 );
 
   // pins

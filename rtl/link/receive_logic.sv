@@ -63,7 +63,8 @@ module receive_logic
   output logic [7:0]                  req_epoch,
   output logic [255:0]                req_fp,
   output logic                        req_fp_valid,
-  output logic                        req_resync
+  output logic                        req_resync,
+  output logic                        req_stale
 );
 
   // training
@@ -177,6 +178,7 @@ module receive_logic
   /* verilator lint_off UNUSEDSIGNAL */
   logic [5:0]  desc_level;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [6:0]  desc_count;
 
   cdc_fifo #(.WIDTH(DESCRIPTOR_BITS), .DEPTH_LOG2(5)) descriptor_fifo (
     .wr_clk   (rx_clk),
@@ -189,7 +191,8 @@ module receive_logic
     .rd_valid (desc_read_valid),
     .rd_ready (desc_read_ready),
     .rd_data  (desc_read_data),
-    .wr_level (desc_level)
+    .wr_level (desc_level),
+    .rd_level (desc_count)
   );
 
   // forwarded clock activity, a free-running count that is never reset
@@ -219,6 +222,7 @@ module receive_logic
     .desc_valid     (desc_read_valid),
     .desc_ready     (desc_read_ready),
     .desc_data      (desc_read_data),
+    .desc_count     (desc_count),
     .start_valid    (start_valid),
     .start_ready    (start_ready),
     .start_buffer   (start_buffer),
@@ -242,6 +246,7 @@ module receive_logic
     .req_fp         (req_fp),
     .req_fp_valid   (req_fp_valid),
     .req_resync     (req_resync),
+    .req_stale      (req_stale),
     .next_seq       (next_seq),
     .frame_accepted (frame_accepted),
     .lost_event     (lost_event),

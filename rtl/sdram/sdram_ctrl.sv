@@ -86,6 +86,9 @@ module sdram_ctrl
   logic        up_rd_valid;
   logic [35:0] up_rd_data;
   logic [FIFO_DEPTH_LOG2:0] up_wr_level, down_wr_level;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [FIFO_DEPTH_LOG2+1:0] up_rd_level, down_rd_level;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        sdram_up, core_up;
 
   cdc_fifo #(.WIDTH(33), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) down_fifo (
@@ -93,7 +96,7 @@ module sdram_ctrl
     .wr_data(down_wr_data),
     .rd_clk(sdram_clk), .rd_rst(sdram_rst), .rd_valid(down_rd_valid), .rd_ready(down_rd_ready),
     .rd_data(down_rd_data),
-    .wr_level(down_wr_level)
+    .wr_level(down_wr_level), .rd_level(down_rd_level)
   );
 
   cdc_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) up_fifo (
@@ -101,7 +104,7 @@ module sdram_ctrl
     .wr_data(up_wr_data),
     .rd_clk(core_clk), .rd_rst(core_rst), .rd_valid(up_rd_valid), .rd_ready(1'b1),
     .rd_data(up_rd_data),
-    .wr_level(up_wr_level)
+    .wr_level(up_wr_level), .rd_level(up_rd_level)
   );
 
   cdc_sync #(.WIDTH(1)) ready_sync (.clk(core_clk), .d(sdram_up), .q(core_up));

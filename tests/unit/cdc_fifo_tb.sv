@@ -16,11 +16,12 @@ module cdc_fifo_tb;
   wire              wr_ready, rd_valid;
   wire  [WIDTH-1:0] rd_data;
   wire  [DEPTH_LOG2:0] wr_level;
+  wire  [DEPTH_LOG2+1:0] rd_level;
 
   cdc_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
     .wr_clk(wr_clk), .wr_rst(wr_rst), .wr_valid(wr_valid), .wr_ready(wr_ready), .wr_data(wr_data),
     .rd_clk(rd_clk), .rd_rst(rd_rst), .rd_valid(rd_valid), .rd_ready(rd_ready), .rd_data(rd_data),
-    .wr_level(wr_level));
+    .wr_level(wr_level), .rd_level(rd_level));
 
   // Clocks
   real wr_period = 10.0, rd_period = 10.0;
@@ -125,6 +126,17 @@ module cdc_fifo_tb;
     held = rd_valid && !rd_ready;
     held_data = rd_data;
 
+    // Outside a reset and its handshake, rd_level never counts an entry that has not been written, or one
+    // already read.
+    if (rd_rst && rd_level != 0) fail($sformatf("rd_level %0d in a read reset", rd_level));
+    if (!(wr_rst || rd_rst) && $realtime - last_reset > 4.0 * (wr_period + rd_period)) begin
+      if (rd_valid && rd_level == 0) fail("rd_level 0 with an entry offered");
+      if (rd_level > next_write - (last_read + 1))
+        fail($sformatf("rd_level %0d with %0d entries written and not read", rd_level,
+                       next_write - (last_read + 1)));
+      if (rd_level > (1 << DEPTH_LOG2) + 2) fail($sformatf("rd_level %0d above the depth", rd_level));
+    end
+
     if (probing && probe_written >= 0.0 && probe_latency < 0 && $realtime > probe_written) begin
       probe_edges++;
       if (rd_valid) probe_latency = probe_edges;
@@ -205,6 +217,7 @@ module cdc_fifo_tb;
     read_share = 100;
     #((200.0 + 2.0 * (1 << DEPTH_LOG2)) * slow_period());
     judge_skip(last_read + 1, next_write);
+    if (rd_level != 0) fail($sformatf("rd_level %0d with the FIFO drained", rd_level));
 
     probe_written = -1.0;
     probe_edges = 0;

@@ -30,7 +30,7 @@ module collector_tb;
   logic [LANES-1:0][31:0]  digest_beat = '0;
   logic                    drop_valid, drop_buffer;
   logic [2:0]              drop_lane;
-  logic                    req_valid, req_ready = 1'b0, req_fp_valid, req_resync;
+  logic                    req_valid, req_ready = 1'b0, req_fp_valid, req_resync, req_stale;
   logic [1:0]              req_kind;
   logic [3:0]              req_reason;
   logic [31:0]             req_seq, next_seq;
@@ -43,14 +43,14 @@ module collector_tb;
 
   collector dut (
     .clk(clk), .rst(rst), .epoch(8'd0), .desc_valid(desc_valid), .desc_ready(desc_ready),
-    .desc_data(desc_data), .start_valid(start_valid), .start_ready(start_ready),
+    .desc_data(desc_data), .desc_count(7'd0), .start_valid(start_valid), .start_ready(start_ready),
     .start_buffer(start_buffer), .start_pass(start_pass), .digest_grant(digest_grant),
     .digest_grant_buffer(digest_grant_buffer), .digest_beat_valid(digest_beat_valid),
     .digest_beat(digest_beat), .drop_valid(drop_valid), .drop_lane(drop_lane),
     .drop_buffer(drop_buffer), .req_valid(req_valid), .req_ready(req_ready), .req_kind(req_kind),
     .req_reason(req_reason), .req_seq(req_seq), .req_count(req_count), .req_block(req_block),
     .req_tenant(req_tenant), .req_epoch(req_epoch), .req_fp(req_fp), .req_fp_valid(req_fp_valid),
-    .req_resync(req_resync), .next_seq(next_seq), .frame_accepted(frame_accepted),
+    .req_resync(req_resync), .req_stale(req_stale), .next_seq(next_seq), .frame_accepted(frame_accepted),
     .lost_event(lost_event), .resync_event(resync_event));
 
   function automatic logic [255:0] fingerprint(input int seq);

@@ -94,7 +94,7 @@ module mildew_top #(
   logic [15:0]              req_tenant;
   logic [7:0]               req_epoch;
   logic [255:0]             req_fp;
-  logic                     req_fp_valid, req_resync;
+  logic                     req_fp_valid, req_resync, req_stale;
 
   receive_link #(.PAYLOAD_BYTES(PAYLOAD_BYTES)) link (
     .rx_clk_pin(rx_clk), .rx_data_pin(rx_data), .rx_clk(rx_clk_divided), .rx_rst(rx_rst),
@@ -110,7 +110,7 @@ module mildew_top #(
     .digest_beat(digest_beat), .req_valid(req_valid), .req_ready(req_ready),
     .req_kind(req_kind), .req_reason(req_reason), .req_seq(req_seq), .req_count(req_count),
     .req_block(req_block), .req_tenant(req_tenant), .req_epoch(req_epoch), .req_fp(req_fp),
-    .req_fp_valid(req_fp_valid), .req_resync(req_resync));
+    .req_fp_valid(req_fp_valid), .req_resync(req_resync), .req_stale(req_stale));
 
   hash_region #(.PAYLOAD_BYTES(PAYLOAD_BYTES)) hashes (
     .clk(core_clk), .rst(core_rst), .start_valid(start_valid), .start_ready(start_ready),
