@@ -497,6 +497,9 @@ deeper.
    * - ``req_kind`` to ``req_resync``
      - in
      - the write data registers of the request RAM, without logic
+   * - ``req_stale``
+     - in
+     - flop ``request_stale_q``
    * - ``req_ready``
      - out
      - flop, ``req_open`` of the cycle before, which does not depend on
@@ -990,9 +993,12 @@ link running (design review, H1), so a compare of epochs alone is not
 enough once a request is in the engine. The engine registers ``epoch`` into
 ``epoch_q`` and sets ``epoch_step`` in each cycle in which ``epoch_q``
 differs from its value a cycle before. Every reorder buffer entry has a
-mark, ``entry_stepped``, that is cleared as the entry is written and set by
-every step, and the result register has one, ``result_stale``, cleared as a
-result is loaded and set by every step while it waits.
+mark, ``entry_stepped``, that is written with the request's ``req_stale`` as
+the entry is written and set by every step, and the result register has one,
+``result_stale``, cleared as a result is loaded and set by every step while it
+waits. ``req_stale`` is the collector's mark of a request that was on its way
+to the engine at a step (link specification, "Step marks"), so a request
+carries every step since its descriptor was written, wherever it waited.
 
 A request whose epoch is not the current one at its check is decided
 unresolved (``link``) without a lookup, and this is checked again when the
@@ -1016,9 +1022,7 @@ is under way, however many steps follow. The framer then reports
 ``res_sent_link``, and the engine drops the change it held for it. Together
 these checks give the interface specification's rule that every frame whose
 result has not left the return link whole when the link is lost is answered
-``link`` and changes nothing, for every request that had reached the
-engine. A request that waits in front of the engine is covered only by the
-compares (see the last corner below).
+``link`` and changes nothing, from the descriptor on.
 
 Take a write of payload X, answered new with its block P inserted. An idle
 word then names the next number s + 1, and a second write of X arrives as
@@ -1056,15 +1060,15 @@ The corners are these.
   give-back through with its report or cancels both, because the framer
   makes the report from the give-back itself. The engine therefore gets
   exactly one report for each result it waits for.
-- Requests in front of the engine, in the descriptor FIFO, the collector's
-  queue and the request register, carry only their epoch. When the reorder
-  buffer is full behind a long gap, one of them can wait there while the
-  epoch goes round 256 times, for example 256 stops of the forwarded clock
-  of 0.75 us each, about 0.22 ms. It then passes the collector's and the
-  engine's compares and is decided as if no loss had come. This is not yet
-  fixed. It needs the same marks in the collector's queue and the
-  descriptor FIFO, or a receiver held in reset while a request of the next
-  epoch value is still in flight.
+- A request that waits in front of the engine while the epoch goes round
+  256 times, for example in the collector's queue behind a long gap with
+  the reorder buffer full, comes with ``req_stale`` set. Its entry's mark is
+  set as it is written, and it is answered ``link`` at the load. The check
+  before a lookup compares only the epoch, so such a request may still be
+  looked up, which moves no index content.
+- A request written into the reorder buffer in the cycle of a step gets the
+  mark it came with, not the step's, and is caught by the compare of its
+  epoch, which is one behind. A second step finds it marked in the buffer.
 
 Fills and write-backs in flight complete, because they only move index
 content that is already there.

@@ -357,8 +357,8 @@ and not in the 32 enables of the expected number. The register stays closed
 for that cycle, and the collector can take a new descriptor every three core
 cycles. The epoch test on the held
 descriptor is registered, so for one cycle after a link loss a descriptor of
-the old epoch can still start a lane. Its request keeps the old epoch and the
-engine answers it ``link`` all the same.
+the old epoch can still start a lane. The step marks its queue entry ("Step
+marks" below) and the engine answers it ``link`` all the same.
 
 Sequence check
 ~~~~~~~~~~~~~~
@@ -390,6 +390,10 @@ takes 1,024 core cycles to count, far less than the time between gaps.
 
 Requests
 ~~~~~~~~
+
+A descriptor is of an older epoch if its epoch is not the current one, or
+if a step came while it waited in the descriptor FIFO or the intake register
+("Step marks" below).
 
 .. list-table:: Descriptor to request
    :header-rows: 1
@@ -429,7 +433,7 @@ core cycle after the descriptor is consumed and takes it when its
 ``start_ready`` flop is high. A second start for a lane whose register is
 still full holds the intake, which only delays younger descriptors. A hashed
 request keeps the epoch of its descriptor. If the link is lost while it
-waits, the engine sees the older epoch and answers it ``link``.
+waits, the step marks it, and the engine answers it ``link``.
 
 Digest link
 ~~~~~~~~~~~
@@ -577,14 +581,53 @@ the rx copy is always settled when it is used.
        writes no descriptor, gives back its buffer and is reported ``lost``
        later. The descriptor FIFO, the staging allocation, the buffers still
        held by lanes and the deframer's last written number are kept. The
-       epoch advances, so descriptors and requests of the old epoch are
-       answered ``link``.
+       epoch advances, so descriptors and requests of the old epoch, and
+       every one on its way at the step, are answered ``link``.
    * - core (also resets rx)
      - Everything is cleared: epoch 0, no sequence base, all buffers free,
        both sides of the descriptor FIFO empty. The first descriptor
        afterwards sets the sequence base.
    * - tx or sdram alone
      - none
+
+Step marks
+~~~~~~~~~~
+
+An 8-bit epoch comes back to its value after 256 steps, and a request can
+wait in front of the engine that long, for example in the collector's queue
+behind a gap of 1,000 numbers with the engine's reorder buffer full, while
+the forwarded clock stops 256 times. So the collector does not rely on the
+compare alone. It registers ``epoch`` and, in each cycle in which it differs
+from its value a cycle before (a step), marks everything on its way to the
+engine:
+
+- the descriptor FIFO: the count ``stale_descriptors`` is loaded with the
+  entries that the FIFO's read side holds (``rd_level``, RAM and read
+  register) less one taken in that cycle, and each descriptor taken while
+  it is not zero counts it down and is of an older epoch;
+- the intake register: its registered epoch test is cleared by the step
+  and stays clear until the next descriptor is taken;
+- the queue: the count ``stale_entries`` is loaded with the entries after
+  that cycle's push and pop, and each entry popped while it is not zero
+  counts it down and is marked;
+- the two head registers and the request register, whose marks
+  (``head_stale``, ``next_stale``, ``req_stale``) are set and travel with
+  the entry.
+
+``req_stale`` goes to the engine with the request, which writes it into the
+reorder buffer entry's own mark (engine specification, "Link loss"). Queue
+and FIFO entries leave in order, so a count of the entries ahead at the step
+names exactly the ones that were there. A gap request generated after the
+step is not marked, and gap requests are answered ``lost`` either way.
+
+A descriptor written just before the rx reset whose write pointer is still
+in the synchronizer at the step is not in ``rd_level``. Its epoch is then
+one behind the current one, so the compare catches it, and at any later step
+it is counted. ``rd_level`` is exact only outside a reset of the FIFO and
+its handshake, which come only with a core reset. No step can fall in that
+window: the rx reset of a core reset is not counted, and another rx reset
+can only follow after the rx domain has left reset and the link monitor has
+seen it.
 
 No port takes a transfer while the logic behind it is in reset. The
 collector's ``desc_ready`` is low and it gives no grant during a core reset,

@@ -424,7 +424,10 @@ reset is released on the third edge after ``rst_in`` falls.
 register, so the RAM read is synchronous. A shallow FIFO is in distributed
 RAM and a deep one in block RAM, as described below. ``wr_level`` is the
 write side's view of the entries in RAM, which may count entries already
-taken on the read side. Each side keeps a binary and a Gray pointer, and the
+taken on the read side. ``rd_level`` is the read side's count of the entries
+it can see, in RAM and in its read registers, never one not yet written or
+one already taken, and zero during the read side's hold; it is exact only
+outside a reset and its handshake. Each side keeps a binary and a Gray pointer, and the
 Gray pointer crosses through ``cdc_sync``.
 
 No pointer arithmetic lies between a synchronizer and the RAM enables. The
