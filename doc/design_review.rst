@@ -881,17 +881,21 @@ run.
        register, the store's slots and both frame buffers carry a stale
        mark that each step of the epoch sets, so the number of steps no
        longer matters (engine specification, "Link loss"; shell
-       specification, "Link epoch"). Not fixed in front of the engine. A
-       request in the descriptor FIFO, the collector's queue or the request
-       register carries only its epoch, and with the reorder buffer full
-       behind the gap it can wait through 256 losses and be decided.
+       specification, "Link epoch"). In front of the engine, every step
+       also marks the descriptors in the FIFO, the held descriptor, the
+       collector's queue entries and head registers and the request
+       register, and the request's mark becomes its reorder buffer entry's
+       (link specification, "Step marks").
      - engine harness scenario ``link_loss_epoch_wrap`` (the duplicate in
        the reorder buffer behind 200 lost results, then in the result
        register behind 63, 256 losses each), which failed on both
        duplicates with the previous engine and on the second with
        ``res_stale`` tied low; the framer's unit test, whose wrap phase
-       failed on the previous framer at all three tx periods. The case in
-       front of the engine is not covered.
+       failed on the previous framer at all three tx periods; top-level
+       scenario ``w7_link_loss_wrap_in_front`` in A and B (a duplicate
+       waiting in the collector's queue behind 12 requests through 256
+       clock stops), which failed with ``duplicate`` and a count of two
+       before the collector's marks and passes with them.
    * - H2
      - A duplicate's frame ends, so it counts as sent whole, and a tx soft
        reset starts two tx cycles later, before the give-back. During the

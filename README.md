@@ -92,9 +92,11 @@ Met:
   models" and "Protocol models with the commit held until sent").
 - Both variants pass the self-checking top-level testbench from the pins,
   including `w6_link_loss_decided` (a decided result waiting at a link loss
-  comes back `link` and leaves the index alone, A and B) and
+  comes back `link` and leaves the index alone, A and B),
+  `w7_link_loss_wrap_in_front` (a duplicate whose request waits in front of
+  the engine through 256 link losses comes back `link`, A and B) and
   `soft_reset_bits` (the sdram soft reset written with other bits), which
-  both failed before their mends. Every design-review case of the
+  all failed before their mends. Every design-review case of the
   revision, W1 to W5, is covered with the bucket image read back from the
   SDRAM models, and nineteen port rules are checked in every scenario, each
   seen failing once on a forced port.
@@ -156,7 +158,6 @@ side and the hash regions miss their unit targets. See the known issues.
 | A core reset of up to seven cycles in an announced sdram reset can raise `sdram_ready` for a cycle | The reset clears the controller's registered notice but not its synchronized ready level (SDRAM controller specification, "Resets"; run record "Fill latency and refresh gaps of the SDRAM controller"). The shell's soft core reset lasts over 512 cycles, so only a brief loss of the core PLL's lock can make one this short. |
 | SDRAM controller unit testbench depends on the random seed | With Verilator's random start values, seeds 7 and 23 fail (a ready seen at the first core edge, and an SDRAM command at time zero followed by tRAS errors), which we take for start values before the first clock edge, not the controller. `tests/run.sh unit` uses the default seed, which passes. |
 | Shorter return-link stall absorbed | The result store holds at most one result with a verdict, so 40 chunks fill the store, the engine and the request register, against 95 before. No status frame leaves during a stall, so at full rate a stall of about 0.32 ms in A and 0.31 ms in B overruns staging, against about 0.76 ms before (shell specification, "Result store and framer"). |
-| Epoch wrap in front of the engine | Results and requests in the engine, the result store and the frame buffers carry stale marks that every link loss sets, so no number of losses lets them go out as decided (design review H1). A request still in the descriptor FIFO, the collector's queue or the request register carries only its 8-bit epoch. With the reorder buffer full behind a long gap it can wait through 256 losses (about 0.22 ms of a repeatedly stopping forwarded clock) and be decided (engine specification, "Link loss"). No test covers it. |
 | Decided frame resent after a link loss | A frame whose last byte entered the byte register one to four tx cycles before a tx reset is sent again exactly as it went. A decided result can then follow a status frame with `aligned` clear, and after a loss of the tx PLL's lock the host may never have had the first copy (interface specification, "Lookup rules"; design review H2). The three tx cycles from the byte register to the pins come from the behavioural ODDRX2F model and are assumed. |
 | Cache banks over the plan's size | A bank synthesizes to about 1,540 LUT4 against the plan's 1,000 ("Bucket cache bank, compare, SECDED"). Most of it is the entry register's three-way input (two LUTs a bit), the corrected 256-bit compare and the SECDED decoder. |
 | Model run times | The message runs take about 200 s with four threads, mostly in the single-threaded liveness proof, and the planted liveness fault `msg_fill_not_failed` takes 686 s under its own 1,800 s limit. The models leave out ECC, replacement, a full reorder buffer and the framer itself (its report may say decided at any time), use two banks for eight, and never meet a link loss and an SDRAM reset in one run. The planted faults were not run on the copies with uncorrectable-way clearing. |

@@ -103,7 +103,7 @@ A chunk is in flight until its result has left the return link whole, so every r
 
 `w6_link_loss_decided` holds a decided duplicate behind 400 lost results on the return link and takes the link down with 40 bad words once the host has the result 40 numbers ahead of it. The duplicate's result then comes about 15 us after the loss, and its entry's count is read back from the SDRAM model after the retrain (`check_bucket`), before and after the next write of the same chunk. On f32f426 the result came back a duplicate with the first write's block, in both variants with 256-byte and with 4,096-byte chunks, and the count read two, then three.
 
-`w7_link_loss_wrap_in_front` holds a duplicate in front of the engine instead. Idle words announce 2,040 lost numbers in 42 gap requests (two of 1,000 and forty of one), the gap requests fill the reorder buffer, and the duplicate's request waits in the collector behind the rest of them. The forwarded clock then stops 256 times for 1 us with 0.3 us of idle words between stops, so the epoch comes back to the value in the duplicate's descriptor while its request still waits. Register 0x1D must read 256 more than before, and `STATUS` the same. On the RTL the testbench logs every request as the engine takes it, and the scenario's `request_held` check fails unless the duplicate's request was taken after all 256 losses and the retrain that followed them. On a62b827 (`tests/run.sh top tests/cases/w7_link_loss_wrap_in_front.yaml` with `VARIANT` A and B and `PAYLOAD_BYTES` 256 and 4,096) the engine took the request after 12 more requests and all 256 losses, at 1,195.4 us with 256-byte chunks, 240 us after the link was aligned again. Its result came back a duplicate with the first write's block in both variants and at both sizes, and the entry's count read two. The engine harness issues its requests itself, so it runs the scenario without this check and lets the engine decide the duplicate.
+`w7_link_loss_wrap_in_front` holds a duplicate in front of the engine instead. Idle words announce 2,040 lost numbers in 42 gap requests (two of 1,000 and forty of one), the gap requests fill the reorder buffer, and the duplicate's request waits in the collector behind the rest of them. The forwarded clock then stops 256 times for 1 us with 0.3 us of idle words between stops, so the epoch comes back to the value in the duplicate's descriptor while its request still waits. Register 0x1D must read 256 more than before, and `STATUS` the same. On the RTL the testbench logs every request as the engine takes it, and the scenario's `request_held` check fails unless the duplicate's request was taken after all 256 losses and the retrain that followed them. On a62b827 (`tests/run.sh top tests/cases/w7_link_loss_wrap_in_front.yaml` with `VARIANT` A and B and `PAYLOAD_BYTES` 256 and 4,096) the engine took the request after 12 more requests and all 256 losses, at 1,195.4 us with 256-byte chunks, 240 us after the link was aligned again. Its result came back a duplicate with the first write's block in both variants and at both sizes, and the entry's count read two. The engine harness issues its requests itself, so it runs the scenario without this check and lets the engine decide the duplicate. With the collector's step marks (6be693b) the request comes with `req_stale` set and the result comes back `unresolved` (`link`) with block zero and the count at one, in both variants at 256 and 4,096 bytes (6,168 checks passed, 0 failed, at 256 bytes).
 
 ## Soft resets written together
 
