@@ -23,6 +23,7 @@ REGIONS = {
     "lower_shell": [(2, 47, 38, 93)],
     "hash": [(39, 47, 124, 93)],
     "collector": [(2, 47, 124, 58)],
+    "engine_requests": [(84, 23, 124, 45)],
 }
 
 # top-level instances of mildew_top and the region of each
@@ -45,7 +46,13 @@ BLOCKS = {
 # request's OR gate. Left in the upper shell, that gate put a round trip across the device between the
 # stretches and the rx reset synchronizer, which nextpnr times as a single rx cycle. The gate has no
 # instance of its own, so it is matched by the name that synthesis gives it after its net (rx_request).
+#
+# The engine's request RAM (the reorder buffer's request fields, about 2,200 cells in 32-bit parts of
+# distributed RAM) keeps to the east between EBR rows 22 and 46, beside the control centre that reads it. Left
+# free, the placer put it straight above the collector's request register, over the strips of banks 0 to 2,
+# where router2's last overused wires stayed.
 INSTANCE_REGIONS = {
+    "engine.g_request_part": "engine_requests",
     "receiver.logic_behind_pins.requests.": "collector",
     "registers.rx_counters.rx_event_seen": "lower_shell",
     "clock_reset.rx_reset_sync.": "lower_shell",
