@@ -106,12 +106,13 @@ pack: $(NETLIST)
 
 # placement and routing
 $(PNR_DIR)/inputs.sha: $(NETLIST) FORCE
-	python3 scripts/content_stamp.py $@ --text "$(DEVICE_FLAGS) $(PLACE_FLAGS) $(ROUTE_FLAGS) $(SEED) $(FLOORPLAN_REGIONS)" \
+	python3 scripts/content_stamp.py $@ --text "$(DEVICE_FLAGS) $(PLACE_FLAGS) $(ROUTE_FLAGS) $(SEED) $(FLOORPLAN_REGIONS) $(PNR_TIMEOUT)" \
 		$(NETLIST) constraints/mildew.lpf flow/floorplan.py flow/region_fix.py
 
 $(PNR_DIR)/report.json: $(PNR_DIR)/inputs.sha
 	rm -f $@
-	FLOORPLAN_REGIONS=$(FLOORPLAN_REGIONS) /usr/bin/time -v -o $(PNR_DIR)/time.txt nextpnr-ecp5 $(DEVICE_FLAGS) --json $(NETLIST) \
+	FLOORPLAN_REGIONS=$(FLOORPLAN_REGIONS) /usr/bin/time -v -o $(PNR_DIR)/time.txt timeout $(PNR_TIMEOUT) \
+		nextpnr-ecp5 $(DEVICE_FLAGS) --json $(NETLIST) \
 		--lpf constraints/mildew.lpf --pre-place flow/floorplan.py $(if $(filter 0,$(FLOORPLAN_REGIONS)),,--pre-route flow/region_fix.py) \
 		--seed $(SEED) $(PLACE_FLAGS) $(ROUTE_FLAGS) \
 		--report $@ --detailed-timing-report --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/mildew.config \

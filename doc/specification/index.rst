@@ -1020,7 +1020,11 @@ neighbouring net, and some cells of the register block were confined to the
 collector's band or the engine's region (F6).
 
 A few instances take a region apart from their block. The collector takes
-its band. The rx-clock parts of the shell sit in the lower shell with the
+its band. The engine's request RAM (``engine.g_request_part``) keeps to
+columns 84 to 124 between EBR rows 22 and 46, beside the control centre
+that reads it; left free, it lay over the strips of banks 0 to 2 above the
+collector's request register, where the last overused wires stayed (run
+record *Seventh full-size place and route of variant A*). The rx-clock parts of the shell sit in the lower shell with the
 receiver, whose flops they load or take events from: the rx and rx core
 reset synchronizers, the rx soft-reset and link-loss stretches, the rx side
 of the rx soft-reset pulse, the OR gate of the rx reset request, and the
@@ -1050,17 +1054,23 @@ A*).
      - 47%
      - 33%
    * - Upper shell (clocks, registers, result framer, return link)
-     - 98, 2 to 124, 21
-     - 513
+     - 92, 2 to 124, 21
+     - 627
      - 3,500
      - 85%
-     - 66% (0069082)
+     - 66% of the rectangle from column 98 (0069082)
    * - Engine
      - 2, 2 to 124, 46 (with the two regions above)
      - 5,043
      - 17,000
      - 42%
      - 49%
+   * - Engine's request RAM
+     - 84, 23 to 124, 45 (within the engine's)
+     - 861
+     - -
+     - -
+     - -
    * - Collector
      - 2, 47 to 124, 58 (with the hash region and the lower shell)
      - 1,353
@@ -1316,8 +1326,14 @@ before the revision for wire demand, missing the core and receive clocks,
 and with the netlist of dee1f36 and the banks laid out as strips, meeting
 the core, SDRAM and transmit clocks and missing the receive clock on a path
 that the floorplan has moved since (run record *Sixth full-size place and
-route of variant A*). The design as committed has not routed. Variant B has
-been placed beside A without routing. The run records in ``runs/`` so far
+route of variant A*). With the engine's request RAM in a region of its own,
+the design as committed (netlist of 6be693b) routed on seed 4 and met every
+clock with no hold violation: core 100.68, SDRAM 180.64, receive 185.01 and
+transmit 168.32 MHz, with the crossing and region checks passing on its
+routed image (run record *Seventh full-size place and route of variant A*,
+run m4, ``make pnr bit``). Of seven other seeds one routed and missed the
+core clock by 0.145 ns, and the rest stayed in placement. Variant B has not
+got through placement with the floorplan of the strips. The run records in ``runs/`` so far
 are these:
 
 .. list-table::
@@ -1466,24 +1482,26 @@ are these:
    * - *Sixth full-size place and route of variant A*
      - The banks as strips over both EBR rows route the netlist of dee1f36;
        the later netlists do not route.
+   * - *Seventh full-size place and route of variant A*
+     - With the request RAM's region the committed design routes on seed 4
+       and meets every clock; seed 8 misses the core clock by 0.145 ns, and
+       the other seeds and variant B stay in placement.
 
 
 Open points
 -----------
 
-- The design as committed does not route on the full device. With the
-  banks as strips the netlist of dee1f36 routed, and the later netlists
-  came within 17 to 1,000 overused wires and climbed again, over the east
-  end of EBR row 22 where banks 0 to 2 meet the control centre (run record
-  *Sixth full-size place and route of variant A*).
-- The receive clock has no routed figure on the committed design. Its
-  estimate after placement is 128 to 143 MHz against 150 with the events
-  crossing to a relay register at the counters, and a placement names no
-  path (run record *Sixth full-size place and route of variant A*).
-- Variant B has been placed beside A without routing, with its message
-  RAMs on fixed sites (B2), but not routed.
+- Only the committed seed of variant A meets every clock at full size.
+  Seed 8 misses the core clock by 0.145 ns on the collector's intake, and
+  seeds 2, 3 and 5 to 7 stay in the static placer's legalisation or
+  refinement (run record *Seventh full-size place and route of variant
+  A*).
+- Variant B does not get through the static placer's strict legalisation
+  with the floorplan of the strips, so it has not routed, and the A/B
+  shell-lock comparison has not been made.
 - The engine misses its 120 MHz unit target (no routed run with the chain).
-  The hash region of variant A misses it on the committed seed (117.83 MHz)
+  The hash region of variant A misses it on the committed seed (108.33 MHz
+  on seed 4)
   and that of variant B on both seeds run.
 - The receive logic misses its 200 MHz unit target on ``rx_clk`` (178.86
   to 198.69 MHz).

@@ -55,13 +55,13 @@ changes.
 
 ## Status
 
-The figures below come from the commits named with each. The RTL, flow and
-tests as they stand are those of 1c25655. CI in a clean clone of 1c25655
-with an empty HOME passed all 8 steps in 9 min 57 s (test suite 121 passed,
-0 failed, 557 s; synthesis of A 546 s and of B 593 s; planted faults 3 of 3
-caught), with the one boundary net that the known issues allow printed as a
-known miss. The full-size figures come from the run records named, each of
-which names its commit.
+The figures below come from the commits named with each. The RTL, tests and
+floorplan as they stand are those of 20b63ea, and the flow settings commit
+seed 4. CI in a clean clone of 20b63ea with an empty HOME passed all 8 steps
+in 9 min 15 s (test suite 124 passed, 0 failed, 555 s; synthesis of A 405 s
+and of B 447 s; planted faults 3 of 3 caught), with the one boundary net
+that the known issues allow printed as a known miss. The full-size figures
+come from the run records named, each of which names its commit.
 
 The design was revised for wire demand after the first full-size runs:
 every signal between blocks leaves a flop and enters a flop with at most one
@@ -78,14 +78,17 @@ and the review of results held until sent).
 
 Met:
 
-- The full device routed once since the revision: the netlist of dee1f36
-  with the banks as strips, seed 1, met the core clock at 98.40 MHz, the
-  SDRAM clock at 179.34 MHz and the transmit clock at 166.03 MHz with no
-  hold violation, and its routed image passed the crossing check (587
-  endpoints, 0 errors) and the region check (run record "Sixth full-size
-  place and route of variant A", run gA). The receive clock failed there
-  (118.22 MHz) on a path that the floorplan has moved since; the design as
-  committed has not routed (below).
+- Variant A as committed routes on the full device and meets every clock
+  with no hold violation: `make pnr bit VARIANT=A SEED=4` in a clean export
+  of 20b63ea (run record "Seventh full-size place and route of variant A",
+  run m4, the same as hand run i5) gave core 100.68 MHz against 90, SDRAM
+  180.64 against 125, receive 185.01 against 150 and transmit 168.32
+  against 150, `timing_report: PASS`, and a packed bitstream. Its routed
+  image passes the crossing check (592 endpoints, 46 documented crossings,
+  0 errors) and the region check (87,179 cells, 0 outside). The engine's
+  request RAM in a region of its own beside the control centre is what
+  made it route. Of the other seeds only seed 8 routed, missing the core
+  clock by 0.145 ns (below).
 - Both engine protocol models pass with the bank chain, including several
   operations in the chain at once, and with results held until sent, and
   all 20 planted protocol faults are caught (run records "Engine protocol
@@ -135,22 +138,21 @@ Met:
   shell cells on the same sites (run record "Congestion in the variant B
   hash region").
 
-Open: the design as committed does not route on the full device, so no
-clock is met at full size on it, and the engine, the receive logic's rx
-side and the hash regions miss their unit targets. See the known issues.
+Open: only the committed seed of A meets every clock at full size, variant B
+has not routed, and the engine, the receive logic's rx side and the hash
+regions miss their unit targets. See the known issues.
 
 ## Known issues
 
 | Issue | Reason |
 |---|---|
-| Full device does not route with the committed design | With each cache bank laid out as a strip over EBR rows 22 and 46, the netlist of dee1f36 routed on seed 1 (run gA), but every later netlist climbed again after a low point: `make seeds VARIANT=A` on 3fd0ef0 (the committed floorplan): seed 1 stayed in the placer's annealing refinement for over 20 minutes, and seeds 2 to 4 fell to 976, 621 and 416 overused wires at passes 21, 26 and 33 and then climbed; all four were stopped, so the target reports no summary. The overuse that is left sits above the east end of row 22, where banks 0 to 2 meet the control centre's request RAM. Two later changes that routed worse were taken back (the rx counters' snapshot across the engine and the banks' quad decode, run record "Sixth full-size place and route of variant A"); the results held until sent stay, because they mend a fault. |
-| Clocks at full size not met on the committed design | The committed design has no routed image. Run gA (dee1f36) met core 98.40, SDRAM 179.34 and transmit 166.03 MHz with no hold violation and missed the receive clock at 118.22 MHz on the rx reset request's gate, which the floorplan of ffc673b moved to the lower shell. With the rx event relay, nextpnr's estimate after placement of the receive clock is 128 to 143 MHz against 150 on every seed tried; a placement names no path, so its cause is not known. |
+| Only the committed seed of A meets every clock | With the request RAM's region (20b63ea), seed 4 routes and meets every clock. Seed 8 routes and misses the core clock by 0.145 ns (88.84 MHz) on the collector's intake, the held descriptor through the push decision into the queue RAM, with 9.96 ns of routing along the collector's band. Seeds 2, 3, 5 and 7 stay in the static placer's strict legalisation for over 20 minutes and seed 6 in its annealing refinement, which we read in nextpnr's source as clusters that find no free site in their region, not a measured cause. So `make seeds VARIANT=A` (seeds 4, 2, 3 and 8, each stopped after `PNR_TIMEOUT`) cannot pass its rule of the committed seed and one other, and was not run as a whole (run record "Seventh full-size place and route of variant A"). |
 | Engine misses its unit target | No out-of-context run of the engine routed at 120 MHz. With the read's key held in the chain register and one entry register per bank (dee1f36), router2 falls to 972 and 1,009 overused wires on seeds 1 and 2 (12,861 to 15,198 before) and then climbs; the quad decode (8808f5c) reached 167 on seed 1 out of context but routed worse at full size and was taken back (e942602). The out-of-context region gives banks 4 to 7 the rows above row 46 only, unlike the full device's strips (run record "Lookup engine out of context with leaner cache banks"). |
 | Receive logic's rx side misses its unit target | 184.67, 198.69 and 178.86 MHz on three seeds against 200 MHz, on the header CRC step and the aligner's compares ("Receive logic at 200 MHz in the lower shell"). |
-| Hash regions miss their unit target | A: 117.83, 129.77, 113.73 and 108.33 MHz on seeds 1 to 4 against 120, so the committed seed misses, on the round loop. B: 101.41 and 103.85 MHz on seeds 1 and 2 with its message RAMs on their floorplan sites (101.37 and 109.65 with free sites), on the `c + d` chain and the row `b` select. Keeping row `b` in its unit reached 116.01 and 110.52 MHz out of context, but its 973 extra LUTs kept the full-size placement of B in strict legalisation, so it is not built (run record "Congestion in the variant B hash region"). |
+| Hash regions miss their unit target | A: 117.83, 129.77, 113.73 and 108.33 MHz on seeds 1 to 4 against 120, so the committed seed (4) misses, on the round loop. B: 101.41 and 103.85 MHz on seeds 1 and 2 with its message RAMs on their floorplan sites (101.37 and 109.65 with free sites), on the `c + d` chain and the row `b` select. Keeping row `b` in its unit reached 116.01 and 110.52 MHz out of context, but its 973 extra LUTs kept the full-size placement of B in strict legalisation, so it is not built (run record "Congestion in the variant B hash region"). |
 | Framer's tx side and SPI's rx side miss their unit targets | Return-link side 170.9 and 166.4 MHz, SPI rx side 214.9 and 162.2 MHz, against 200 MHz on two seeds ("Out-of-context timing of the result framer and the SPI registers"). |
 | One boundary violation | `res_valid` from the engine reaches the result store's ready flops through two LUT levels in both variants, because synthesis builds the transfer term as a LUT of its own and feeds it to the next. Listed in `tests/known_issues.md` by net, so CI prints it as a known miss and still fails on any other net. |
-| Seeds of a routed design, timed bitstream, variant B at full size and the shell-lock comparison of A and B not run | They need a routed image of the committed design. With the committed floorplan (strips), variant B did not get through the static placer's strict legalisation in over 35 minutes on seed 2 and 15 minutes on seed 1 (placement only, 9b7d1a7, stopped), while A placed on seed 2 (estimates core 105.50, rx 132.89, sdram 127.60, tx 218.01 MHz). With the floorplan before the strips, A and B placed and all 288 fixed shell cells sat on the same sites (run record "Congestion in the variant B hash region"). The crossing and region checks have run on run gA's routed image of dee1f36 (0 errors, 0 cells outside their regions) and the crossing check on two small routed images of the SDRAM PHY (`make crossing-cases`). |
+| Variant B at full size and the shell-lock comparison of A and B not run | Variant B does not get through the static placer's strict legalisation with the floorplan of the strips: over 35 minutes on seed 2 and 15 minutes on seed 1 before the request RAM's region (9b7d1a7), and over 13 minutes on seeds 3 and 4 with it (20b63ea), all stopped. With the floorplan before the strips, A and B placed and all 288 fixed shell cells sat on the same sites (run record "Congestion in the variant B hash region"). So B has no routed image, no timing, crossing or region figure and no bitstream, and `make full` cannot pass. |
 | Gate-level smoke test not run on variant B | Only variant A's netlist at 256 bytes runs; B's netlist and a 4,096-byte netlist have never run. |
 | Short frames paced to the line-rate spacing | The engine with the bank chain takes about 143 cycles for a clean miss, and 256-byte frames at line rate come 47 core cycles apart, a rate far above the requirement's. The scenarios `full_rate` and `v3_paced_releases` now space frames at least 413 core cycles apart, a full frame at line rate (3b08a02); before, they went over 100 us (up to 109.5 us). |
 | Weaknesses the review left open | The collector has no timeout, so a start lost to a fault stops the requests behind it until that lane finishes a later chunk. The engine checks only `fill failed` and `clear done` against its state, so a stray fill word or `fill done` would go undetected (design review, "Revision for wire demand"). |
@@ -162,9 +164,9 @@ side and the hash regions miss their unit targets. See the known issues.
 | Cache banks over the plan's size | A bank synthesizes to about 1,540 LUT4 against the plan's 1,000 ("Bucket cache bank, compare, SECDED"). Most of it is the entry register's three-way input (two LUTs a bit), the corrected 256-bit compare and the SECDED decoder. |
 | Model run times | The message runs take about 200 s with four threads, mostly in the single-threaded liveness proof, and the planted liveness fault `msg_fill_not_failed` takes 686 s under its own 1,800 s limit. The models leave out ECC, replacement, a full reorder buffer and the framer itself (its report may say decided at any time), use two banks for eight, and never meet a link loss and an SDRAM reset in one run. The planted faults were not run on the copies with uncorrectable-way clearing. |
 | Latency bound holds only without sequence gaps | Each lost result takes about 0.37 us of the return link, so a gap of N numbers delays later results by up to N x 0.37 us (design review V4, covered by scenario v4_gap_latency). |
-| Release runs at full length not complete | Only `full_rate`, `w5_line_rate_group` and `w6_link_loss_decided` ran with 4,096-byte chunks, and the hash region tests at 4,096 bytes. |
+| Release runs at full length not complete | Only `full_rate`, `w5_line_rate_group`, `w6_link_loss_decided` and `w7_link_loss_wrap_in_front` ran with 4,096-byte chunks, and the hash region tests at 4,096 bytes. |
 | Assumed figures | SDRAM part and board delays, the controller's pacing and reaction time, and the host's receiver are assumed. The forwarded receive clock on a C/D pair is accepted by the tools but not confirmed for the device. The DP16KD model's output register (read latch on CEB, register on OCEB) follows the tools' models and has not been checked on a device. |
-| Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only. The port rules do not judge the first four clock edges after power-up. `w2_digest_order` relies on a measured count of 40 requests that fill the result store, the engine and the request register. The bucket image check cannot check a bucket with a corrected way (tests README). Only `w6_link_loss_decided` checks the index after a result sent as `link`. The engine bench does not check the banks' key hold, because the centre keeps the read's key in its issue register; only the bank bench does. Scenario `engine_cex_reset_during_clear` writes its sdram soft reset while the core reset before it is still running, which the interface ignores, so it never reaches the sdram reset during the index clear that it names; the reset check reports this instead of failing it. The one report per give-back under a tx reset is argued, not shown failing in RTL simulation, because a simulated reset clears every flop at once. |
+| Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only. The port rules do not judge the first four clock edges after power-up. `w2_digest_order` relies on a measured count of 40 requests that fill the result store, the engine and the request register. The bucket image check cannot check a bucket with a corrected way (tests README). Only `w6_link_loss_decided` and `w7_link_loss_wrap_in_front` check the index after a result sent as `link`. The engine bench does not check the banks' key hold, because the centre keeps the read's key in its issue register; only the bank bench does. Scenario `engine_cex_reset_during_clear` writes its sdram soft reset while the core reset before it is still running, which the interface ignores, so it never reaches the sdram reset during the index clear that it names; the reset check reports this instead of failing it. The one report per give-back under a tx reset is argued, not shown failing in RTL simulation, because a simulated reset clears every flop at once. |
 
 ## Tools
 
