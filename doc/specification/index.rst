@@ -1482,6 +1482,9 @@ are these:
    * - *Sixth full-size place and route of variant A*
      - The banks as strips over both EBR rows route the netlist of dee1f36;
        the later netlists do not route.
+   * - *Step marks in front of the engine*
+     - A request that waits in front of the engine through 256 link losses
+       comes back ``link``; latency unchanged.
    * - *Seventh full-size place and route of variant A*
      - With the request RAM's region the committed design routes on seed 4
        and meets every clock; seed 8 misses the core clock by 0.145 ns, and

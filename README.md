@@ -97,7 +97,8 @@ Met:
   including `w6_link_loss_decided` (a decided result waiting at a link loss
   comes back `link` and leaves the index alone, A and B),
   `w7_link_loss_wrap_in_front` (a duplicate whose request waits in front of
-  the engine through 256 link losses comes back `link`, A and B) and
+  the engine through 256 link losses comes back `link`, A and B, run
+  record "Step marks in front of the engine") and
   `soft_reset_bits` (the sdram soft reset written with other bits), which
   all failed before their mends. Every design-review case of the
   revision, W1 to W5, is covered with the bucket image read back from the
