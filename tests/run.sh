@@ -185,6 +185,16 @@ run_unit_collector() {
     "$dir/obj/Vcollector_tb"
 }
 
+run_unit_collector_steps() {
+    need verilator || return 1
+    local dir=$out/unit/collector-steps
+    mkdir -p "$dir"
+    "${VERILATOR_SIM[@]}" --top-module collector_steps_tb -Mdir "$dir/obj" rtl/mildew_pkg.sv rtl/link/link_pkg.sv \
+        rtl/common/cdc_sync.sv rtl/common/cdc_reset_handshake.sv rtl/common/cdc_fifo.sv rtl/link/collector.sv \
+        tests/unit/collector_steps_tb.sv > "$dir/build.log" 2>&1 || { tail -n 30 "$dir/build.log"; return 1; }
+    "$dir/obj/Vcollector_steps_tb"
+}
+
 run_unit_cdc_fifo() {
     local depth=$1
     need iverilog vvp || return 1
@@ -763,7 +773,8 @@ case $mode in
         step unit-sdram-ctrl run_unit_sdram_ctrl
         step unit-hash-A-256 run_unit_hash A 256
         step unit-hash-B-256 run_unit_hash B 256
-        step unit-collector run_unit_collector ;;
+        step unit-collector run_unit_collector
+        step unit-collector-steps run_unit_collector_steps ;;
     top)
         run_top "${VARIANT:-A}" "${PAYLOAD_BYTES:-256}" "${CLEAR_BUCKETS:-64}" all "$@" ;;
     receive)
@@ -799,6 +810,7 @@ case $mode in
         step unit-hash-A-256 run_unit_hash A 256
         step unit-hash-B-256 run_unit_hash B 256
         step unit-collector run_unit_collector
+        step unit-collector-steps run_unit_collector_steps
         step stub run_stub
         step four-state-stub run_four_state stub A
         step boundary-cases run_boundary_cases

@@ -36,6 +36,7 @@ A listed miss in `known_issues.md` still runs and is printed, but does not fail 
 | `unit/crc_tb.sv` | `crc_pkg` | messages fed in uneven steps | model vectors |
 | `unit/cdc_fifo_tb.sv` | `cdc_fifo` with `DEPTH_LOG2` 4 and 7, in Icarus | a counting stream with random valid and ready, clock ratios from 1:6 to 6:1, resets of either side or both at random times for 1 to 8 cycles | order, no entry twice, no entry lost except across a reset, nothing from before a reset read after it, `wr_ready` and `rd_valid` low in either side's reset, held entries kept, `wr_level` within the depth, a lone entry into the empty FIFO seen on the specification's read edge |
 | `unit/cdc_fifo_tb.sv` with `SYNTHESIS` | `cdc_fifo` with `DEPTH_LOG2` 7 as synthesis reads it, whose instantiated DP16KD blocks (output register on) run on the DP16KD model, in Verilator | as above | as above |
+| `unit/collector_steps_tb.sv` | `collector` behind the descriptor `cdc_fifo`, in Verilator, with a 150 MHz writer and lane and engine models | writes, releases, drops and idle marks at random rates, random engine stalls, about 4,000 link epoch steps 0 to 3 rx cycles after the last write, among them two runs of 256 and 300 steps with the FIFO and queue full and 3,000 steps 7 to 160 cycles apart | every request marked or immediate `link` if a step came between its descriptor's write and the cycle before the engine took it, its epoch one behind if the only such step is in that cycle, and unmarked and as sent otherwise, one request per frame, and at least one marked request with the epoch back at its descriptor's value |
 | `unit/staging_tb.sv` | `staging`, in Verilator | sixteen frames on a 150 MHz receive clock, every lane reading a random word in every 90 MHz core cycle, then each lane's buffer 0 and later buffer 1 given back and written again while the other is read | every word two core cycles after its address, the order in which buffers are dealt, `hold_off` with every buffer busy and after eight come back |
 | `unit/staging_tb.sv` with `SYNTHESIS` | `staging` as synthesis reads it, whose instantiated DP16KD blocks (output register on) run on the DP16KD model | as above | as above, and two words found in their blocks |
 | `unit/result_framer_tb.sv` | `result_framer`, in Icarus, with tx periods of 6.7, 3.0 and 20 ns against the core's 11.1 ns | results in six words each with random gaps between words, a 512-cycle core reset in mid-traffic, pairs of core resets with the second (one or two cycles) zero to five core cycles after the store's request fell, 40 us with the epoch stepping every 0.3 to 2 us (scaled with the tx period) and a tx reset after one step in four, 256 epoch steps while results wait with tx in reset and every eleventh result comes with `res_stale`, and 30 us with tx resets starting with a give-back, on the edge that ends it, just after and just before it | every result frame in order with a good CRC, none skipped except across a core reset, a result sent as `link` only after an epoch step or with `res_stale` and never with `keep`, none sent as decided once tx must have seen an epoch step, however many, one report per result with `report` set as it was sent, the store full without loss, `res_ready` low in a core reset, the tx half in hold from three tx cycles after each core reset until it echoes the request that follows |
