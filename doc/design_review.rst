@@ -1042,3 +1042,171 @@ a change of the RTL.
   behavioural ODDRX2F model, assumed until the device's figure is known
   (shell specification, "Link epoch"; interface specification, "Lookup
   rules").
+
+Review of the step marks in front of the engine
+-----------------------------------------------
+
+This review of the collector's step marks was made without any part in the
+change, at commit 00c704f. It read the requirements, the interface's
+"Lookup rules" and what it says of link loss, the link specification's
+"Collector", "Requests", "Link loss, epochs and resets" and "Step marks",
+the engine specification's "Link loss", the shell specification on
+``cdc_fifo``'s levels, and the RTL of 6be693b (``collector``, ``cdc_fifo``,
+``lookup_engine`` and ``receive_logic``, with ``link_monitor`` and
+``clock_reset`` for the reset and epoch paths). We worked the cases through
+cycle by cycle and then ran them in a new unit testbench,
+``collector_steps_tb``, which puts the real ``cdc_fifo`` between a 150 MHz
+writer and the collector at 90 MHz. It steps the epoch 0 to 3 rx cycles
+after the last descriptor is written, so that some write pointers are
+still in the synchronizer at the step. A request must come marked (or as
+immediate ``link``) if any step came after its descriptor was written and
+before the cycle in which the engine takes it. In the cycle of a step it
+must carry an epoch that is one behind, and with no step since its write
+it must come unmarked and as sent. No top-level scenario was rerun for
+this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A testbench of the engine written from the interface specification
+       cannot know of ``req_stale``. The "Engine request" table lists ten
+       fields and no mark, and the text says only that a descriptor of an
+       older epoch becomes an immediate request. Take a write of X whose
+       request reaches the engine after 256 losses with ``req_stale`` set
+       and ``req_epoch`` equal to the current epoch. By the interface a
+       verifier expects ``duplicate``, and the RTL answers ``link``. The
+       engine harness does just that, because it ties ``req_stale`` low and
+       lets the engine decide the duplicate of ``w7_link_loss_wrap_in_front``.
+       The collector also decides by its own marks and one core cycle
+       before the engine sees the new epoch, which the interface's
+       "after the engine has seen the new epoch" does not say.
+     - medium (the interface is not enough to verify from)
+     - Add ``req_stale`` (1 bit) to the "Engine request" table: set when
+       the request was on its way to the engine at an epoch step, and the
+       request is then answered ``link`` at its load whatever its epoch.
+       Word the rule for descriptors by the collector's own view. Drive
+       ``req_stale`` in the engine harness from the scenario's losses.
+     - not covered in the engine harness. The engine's use of the mark is
+       covered at the top level by ``w7_link_loss_wrap_in_front`` (not
+       rerun here)
+   * - S2
+     - The link specification ("Step marks") says that no step can fall
+       in the FIFO's reset handshake. It can. A core reset's rx request has
+       no stretch, so ``rx_rst`` and ``rx_core_rst`` are released on the
+       same rx edge, three rx cycles after the core reset ends. If the
+       forwarded clock stops a cycle or two later, the write side's
+       handshake stops with it, and 64 core cycles later ``clock_lost``
+       raises the rx reset. The link monitor has seen the fall, so the
+       epoch steps while the read side still holds and ``rd_level`` reads
+       zero.
+     - low (a wrong argument, no wrong result)
+     - No RTL change is needed, because both pointers are zero from the
+       core reset until the handshake ends and nothing can be written in
+       between, so zero is the true count. The specification should give
+       that as the reason.
+     - none (reasoning)
+   * - S3
+     - The engine specification ("Link loss") says that a request
+       "carries every step since its descriptor was written". Two steps are
+       not carried. One is a step while the descriptor's write pointer is
+       still in the FIFO's synchronizer. The other is a step in the cycle in
+       which the engine takes the request, because the request register's
+       mark is sampled before that step and the engine's own step a cycle
+       later is overwritten by the entry write. In both the epoch is one
+       behind, so the compare catches the request, and any later step
+       marks it.
+     - low (a description)
+     - Name the two exceptions in that sentence. The corners list and
+       "Step marks" already describe each of them.
+     - ``unit-collector-steps`` (the epoch one behind in the cycle of a
+       step, immediate ``link`` for a pointer in the synchronizer)
+   * - S4
+     - Can a request of the new epoch be marked, so that a good frame is
+       answered ``link``? Not in the RTL, as worked below and checked on
+       every request in ``collector_steps_tb``. The interface forbids it
+       only by omission, though. "Lookup rules" says which frames are
+       answered ``link`` but never that a frame whose descriptor was
+       written after the loss is decided as usual, so a verifier has no
+       rule that fails such an answer.
+     - low (a missing rule)
+     - Add the converse to "Lookup rules": a frame that the receiver
+       accepts after the loss is decided normally.
+     - ``unit-collector-steps`` (no mark and no ``link`` on a request with
+       no step since its write)
+   * - S5
+     - Before this review the marks in front of the engine had a test
+       only for the queue and head path (``w7_link_loss_wrap_in_front``)
+       and for ``rd_level`` alone (``cdc_fifo_tb``). ``collector_tb`` ties
+       ``epoch`` and ``desc_count`` to zero, so it cannot see a fault in
+       the FIFO count, the take's share of it, the step term of the pop, of
+       the head register or of the request register, the hold of the next
+       or request register's mark, the intake register's clear or the count
+       after push and pop. The top-level scenario holds one request in
+       the collector through the losses and aims at no particular stage or
+       cycle.
+     - medium (a verification gap)
+     - ``collector_steps_tb`` added to the unit and CI lists. Each of
+       those nine faults, planted in a copy of the collector, failed it
+       (between 7 and 1,256 failed checks). The tenth planted fault, no
+       step term in ``taken_stale``, passed, because the compare catches a
+       fresh descriptor taken in the cycle of a step, so it is equivalent.
+     - ``unit-collector-steps``
+   * - S6
+     - ``head_stale``, ``next_stale`` and ``req_stale`` have no reset, so in
+       a four-state simulation ``req_stale`` is unknown from reset until
+       the first entry reaches the head register. ``req_valid`` is low
+       throughout, and the engine writes the mark only with a request, so
+       no result changes. The four-state check looks only at pins and does
+       not see it.
+     - low (an unknown on an internal port)
+     - Clear the three marks with the collector's reset. They are three
+       flops.
+     - not covered
+
+The following cases held, worked through and run in ``collector_steps_tb``
+unless noted.
+
+- A step in the cycle of a take. The taken descriptor's registered test is
+  cleared, and the FIFO count is ``rd_level`` less that one.
+- A step in the cycle of a push. The pushed entry is in the count after
+  push and pop. A hashed entry still starts its lane, and the engine
+  answers it ``link``.
+- A step in the cycle of a pop or a head move, from either source. The
+  moved entry takes the step with it, and the count leaves it out.
+- A step in the cycle of a load of the request register. The mark takes
+  the step.
+- A descriptor whose write pointer is in the synchronizer at the step. It
+  is of the epoch before, so it becomes immediate ``link``, and any later
+  step counts it.
+- Gap requests before and after a step are answered ``lost`` whatever their
+  mark. A digest-bad request and a drop are marked like any other and
+  leave as ``link``.
+- Core reset. There is no collector or hash-region reset of its own, since
+  each is a stage of the core reset, which clears the epoch, the counts, the
+  queue and both sides of the FIFO together. The step that the epoch's fall
+  to zero makes during the reset finds every count held at zero
+  (reasoning only).
+- Two steps four core cycles apart, 256 and 300 steps with more than 30
+  descriptors in the FIFO and the queue full, and 3,000 steps 7 to 160
+  cycles apart with fresh requests in flight. Each step loads the counts
+  with everything in front, which covers what the step before left.
+- The 8-bit compare beside the marks can only make a request stale. A
+  descriptor written after a loss always carries the new epoch, because
+  the rx side writes nothing until training ends.
+- A marked request whose epoch has come round is still looked up. Its
+  change is dropped at the load, and a younger request of the same set
+  waits for its result and is then decided on the committed set (engine
+  specification, "Same-set stall"). We checked this by reading only.
+
+In the run on this review's branch (``tests/run.sh unit``, step
+``unit-collector-steps``) the testbench made 4,084 steps and checked
+22,208 requests for frames. Of those, 11,890 came marked, 7,973 came as
+immediate ``link`` and 58 came marked with the epoch back at their
+descriptor's value, and every check passed.
