@@ -1088,11 +1088,10 @@ this review.
        before the engine sees the new epoch, which the interface's
        "after the engine has seen the new epoch" does not say.
      - medium (the interface is not enough to verify from)
-     - Add ``req_stale`` (1 bit) to the "Engine request" table: set when
-       the request was on its way to the engine at an epoch step, and the
-       request is then answered ``link`` at its load whatever its epoch.
-       Word the rule for descriptors by the collector's own view. Drive
-       ``req_stale`` in the engine harness from the scenario's losses.
+     - Fixed in the interface: ``stale`` is in the "Engine request" table
+       with its rule, and the rule for descriptors is worded by the
+       collector's own view, a cycle before the engine's. Not fixed in the
+       engine harness, which still ties ``req_stale`` low.
      - not covered in the engine harness. The engine's use of the mark is
        covered at the top level by ``w7_link_loss_wrap_in_front`` (not
        rerun here)
@@ -1109,8 +1108,8 @@ this review.
      - low (a wrong argument, no wrong result)
      - No RTL change is needed, because both pointers are zero from the
        core reset until the handshake ends and nothing can be written in
-       between, so zero is the true count. The specification should give
-       that as the reason.
+       between, so zero is the true count. "Step marks" now gives that
+       reason.
      - none (reasoning)
    * - S3
      - The engine specification ("Link loss") says that a request
@@ -1123,8 +1122,7 @@ this review.
        behind, so the compare catches the request, and any later step
        marks it.
      - low (a description)
-     - Name the two exceptions in that sentence. The corners list and
-       "Step marks" already describe each of them.
+     - Fixed: the engine specification names the two exceptions.
      - ``unit-collector-steps`` (the epoch one behind in the cycle of a
        step, immediate ``link`` for a pointer in the synchronizer)
    * - S4
@@ -1136,8 +1134,8 @@ this review.
        written after the loss is decided as usual, so a verifier has no
        rule that fails such an answer.
      - low (a missing rule)
-     - Add the converse to "Lookup rules": a frame that the receiver
-       accepts after the loss is decided normally.
+     - Fixed: "Lookup rules" says that a frame whose descriptor the
+       receiver writes after the loss is decided as usual.
      - ``unit-collector-steps`` (no mark and no ``link`` on a request with
        no step since its write)
    * - S5
@@ -1166,8 +1164,9 @@ this review.
        no result changes. The four-state check looks only at pins and does
        not see it.
      - low (an unknown on an internal port)
-     - Clear the three marks with the collector's reset. They are three
-       flops.
+     - Not fixed: the RTL has been laid out at full size, and the unknown
+       value reaches no result, because the first request takes the mark
+       of a defined head. Listed in the README's known issues.
      - not covered
 
 The following cases held, worked through and run in ``collector_steps_tb``

@@ -755,7 +755,8 @@ in the engine, a result in the engine's result register, in the result store
 or in a frame buffer, and a result frame under way, which is ended with a bad
 CRC and sent again as ``link``. A result answered ``link`` keeps its sequence
 number, tenant, fingerprint and the flags ``fp_valid`` and ``resync``, and
-its block is zero. Gap results keep reason ``lost``. A result counts as sent
+its block is zero. Gap results keep reason ``lost``. A frame whose
+descriptor the receiver writes after the loss is decided as usual. A result counts as sent
 if the tx side put out its last byte before it saw the loss. The tx side
 sees a loss at most five core cycles and four tx cycles (82 ns) after the
 receiver's reset starts, and a status frame takes ``aligned`` at its start,
@@ -991,6 +992,11 @@ field (``req_kind``, ``req_seq`` and so on).
    * - ``resync``
      - 1
      - passed to the result's flags
+   * - ``stale``
+     - 1
+     - set when a link epoch step came while the request was on its way to
+       the engine; the request is then answered unresolved (``link``) at
+       its load, whatever its ``epoch``
 
 ``req_valid`` and ``req_ready`` are flops of the collector and of the
 engine, and each side sees the other's signal only through one LUT into its
@@ -999,9 +1005,13 @@ own flops. The engine takes the fields into flops without logic. Its
 clear after it is done, and while the reorder buffer has fewer than three
 free entries. It does not depend on ``req_valid``.
 
-A descriptor of an older link epoch that reaches the collector after the
-engine has seen the new epoch becomes an immediate request (reason ``link``,
-``fp_valid`` clear), and its staging buffer is freed without hashing.
+A descriptor that the collector takes with an epoch other than its own
+current one, or that waited in the descriptor FIFO or the intake register
+while the epoch stepped, becomes an immediate request (reason ``link``,
+``fp_valid`` clear), and its staging buffer is freed without hashing. The
+collector sees a step one core cycle before the engine does. A request
+already in the collector's queue or request register at a step goes on with
+``stale`` set (link specification, "Step marks").
 
 A hashed request whose digest header does not name the lane and buffer of
 its descriptor becomes an immediate request with reason ``digest``,

@@ -998,7 +998,11 @@ the entry is written and set by every step, and the result register has one,
 ``result_stale``, cleared as a result is loaded and set by every step while it
 waits. ``req_stale`` is the collector's mark of a request that was on its way
 to the engine at a step (link specification, "Step marks"), so a request
-carries every step since its descriptor was written, wherever it waited.
+carries every step since its descriptor was written, wherever it waited,
+with two exceptions: a step while the descriptor's write pointer was still
+in the FIFO's synchronizer, and a step in the cycle in which the engine
+takes the request. In both the request's epoch is one behind, so the
+compare catches it, and any later step marks it.
 
 A request whose epoch is not the current one at its check is decided
 unresolved (``link``) without a lookup, and this is checked again when the

@@ -624,10 +624,13 @@ A descriptor written just before the rx reset whose write pointer is still
 in the synchronizer at the step is not in ``rd_level``. Its epoch is then
 one behind the current one, so the compare catches it, and at any later step
 it is counted. ``rd_level`` is exact only outside a reset of the FIFO and
-its handshake, which come only with a core reset. No step can fall in that
-window: the rx reset of a core reset is not counted, and another rx reset
-can only follow after the rx domain has left reset and the link monitor has
-seen it.
+its handshake, which come only with a core reset. A step can fall in that
+window: a core reset releases the rx resets on one rx edge, and a forwarded
+clock that stops just after it stops the write side's handshake too, while
+the link monitor, which has seen the rx reset fall, raises it again 64 core
+cycles later. ``rd_level`` then reads zero, which is the true count, because
+both pointers are zero from the core reset until the handshake ends and
+nothing can be written in between.
 
 No port takes a transfer while the logic behind it is in reset. The
 collector's ``desc_ready`` is low and it gives no grant during a core reset,

@@ -156,7 +156,7 @@ regions miss their unit targets. See the known issues.
 | Variant B at full size and the shell-lock comparison of A and B not run | Variant B does not get through the static placer's strict legalisation with the floorplan of the strips: over 35 minutes on seed 2 and 15 minutes on seed 1 before the request RAM's region (9b7d1a7), and over 13 minutes on seeds 3 and 4 with it (20b63ea), all stopped. With the floorplan before the strips, A and B placed and all 288 fixed shell cells sat on the same sites (run record "Congestion in the variant B hash region"). So B has no routed image, no timing, crossing or region figure and no bitstream, and `make full` cannot pass. |
 | Gate-level smoke test not run on variant B | Only variant A's netlist at 256 bytes runs; B's netlist and a 4,096-byte netlist have never run. |
 | Short frames paced to the line-rate spacing | The engine with the bank chain takes about 143 cycles for a clean miss, and 256-byte frames at line rate come 47 core cycles apart, a rate far above the requirement's. The scenarios `full_rate` and `v3_paced_releases` now space frames at least 413 core cycles apart, a full frame at line rate (3b08a02); before, they went over 100 us (up to 109.5 us). |
-| Weaknesses the review left open | The collector has no timeout, so a start lost to a fault stops the requests behind it until that lane finishes a later chunk. The engine checks only `fill failed` and `clear done` against its state, so a stray fill word or `fill done` would go undetected (design review, "Revision for wire demand"). |
+| Weaknesses the review left open | The collector has no timeout, so a start lost to a fault stops the requests behind it until that lane finishes a later chunk. The engine checks only `fill failed` and `clear done` against its state, so a stray fill word or `fill done` would go undetected (design review, "Revision for wire demand"). The collector's marks `head_stale`, `next_stale` and `req_stale` have no reset, so `req_stale` is unknown in a four-state simulation until the first entry reaches the head register; `req_valid` is low until then and no result changes, and the laid-out RTL was kept (design review S6). |
 | Tenant tag deduplication not built | The requirements' later change adds a 12-bit tenant tag to the entries' spare bits so that chunks deduplicate only within a tenant. The bank chain carries no tenant: a bank writes an entry's tenant bits as zero and does not compare them, and the request's tenant reaches only the result (engine specification, "Known limitations"). Both variants must be closed again once it is built. |
 | A core reset of up to seven cycles in an announced sdram reset can raise `sdram_ready` for a cycle | The reset clears the controller's registered notice but not its synchronized ready level (SDRAM controller specification, "Resets"; run record "Fill latency and refresh gaps of the SDRAM controller"). The shell's soft core reset lasts over 512 cycles, so only a brief loss of the core PLL's lock can make one this short. |
 | SDRAM controller unit testbench depends on the random seed | With Verilator's random start values, seeds 7 and 23 fail (a ready seen at the first core edge, and an SDRAM command at time zero followed by tRAS errors), which we take for start values before the first clock edge, not the controller. `tests/run.sh unit` uses the default seed, which passes. |
@@ -167,7 +167,7 @@ regions miss their unit targets. See the known issues.
 | Latency bound holds only without sequence gaps | Each lost result takes about 0.37 us of the return link, so a gap of N numbers delays later results by up to N x 0.37 us (design review V4, covered by scenario v4_gap_latency). |
 | Release runs at full length not complete | Only `full_rate`, `w5_line_rate_group`, `w6_link_loss_decided` and `w7_link_loss_wrap_in_front` ran with 4,096-byte chunks, and the hash region tests at 4,096 bytes. |
 | Assumed figures | SDRAM part and board delays, the controller's pacing and reaction time, and the host's receiver are assumed. The forwarded receive clock on a C/D pair is accepted by the tools but not confirmed for the device. The DP16KD model's output register (read latch on CEB, register on OCEB) follows the tools' models and has not been checked on a device. |
-| Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only. The port rules do not judge the first four clock edges after power-up. `w2_digest_order` relies on a measured count of 40 requests that fill the result store, the engine and the request register. The bucket image check cannot check a bucket with a corrected way (tests README). Only `w6_link_loss_decided` and `w7_link_loss_wrap_in_front` check the index after a result sent as `link`. The engine bench does not check the banks' key hold, because the centre keeps the read's key in its issue register; only the bank bench does. Scenario `engine_cex_reset_during_clear` writes its sdram soft reset while the core reset before it is still running, which the interface ignores, so it never reaches the sdram reset during the index clear that it names; the reset check reports this instead of failing it. The one report per give-back under a tx reset is argued, not shown failing in RTL simulation, because a simulated reset clears every flop at once. |
+| Test weaknesses | Near link loss, resets and bursts the checker accepts either allowed outcome within 150 us windows. Link-loss and word-error counters are checked only in the scenarios that provoke them. Board delays are the typical corner only. Fill and result stalls are made by stopping a PLL output in the testbench. The top-level testbench runs in Verilator only. The SDRAM controller's unit bench still passes with a planted clear that leaves the bus undriven. The coverage mode judges the merged figure only. The port rules do not judge the first four clock edges after power-up. `w2_digest_order` relies on a measured count of 40 requests that fill the result store, the engine and the request register. The bucket image check cannot check a bucket with a corrected way (tests README). Only `w6_link_loss_decided` and `w7_link_loss_wrap_in_front` check the index after a result sent as `link`. The engine harness ties `req_stale` low, so the engine's use of the request's mark is covered only from the pins by `w7_link_loss_wrap_in_front`, and the collector's marks by `unit-collector-steps` (design review S1, S5). The engine bench does not check the banks' key hold, because the centre keeps the read's key in its issue register; only the bank bench does. Scenario `engine_cex_reset_during_clear` writes its sdram soft reset while the core reset before it is still running, which the interface ignores, so it never reaches the sdram reset during the index clear that it names; the reset check reports this instead of failing it. The one report per give-back under a tx reset is argued, not shown failing in RTL simulation, because a simulated reset clears every flop at once. |
 
 ## Tools
 
