@@ -1485,6 +1485,9 @@ are these:
    * - *Step marks in front of the engine*
      - A request that waits in front of the engine through 256 link losses
        comes back ``link``; latency unchanged.
+   * - *Variant B at full size: strict legalisation and the hash region's set/reset nets*
+     - B's legalisation stops on 258 set/reset nets in its hash region;
+       with 35 it legalises, and then does not route.
    * - *Seventh full-size place and route of variant A*
      - With the request RAM's region the committed design routes on seed 4
        and meets every clock; seed 8 misses the core clock by 0.145 ns, and
@@ -1500,8 +1503,11 @@ Open points
   refinement (run record *Seventh full-size place and route of variant
   A*).
 - Variant B does not get through the static placer's strict legalisation
-  with the floorplan of the strips, so it has not routed, and the A/B
-  shell-lock comparison has not been made.
+  with the floorplan of the strips, because its hash region needs 258
+  flip-flop set/reset nets, and with fewer it legalises but does not route
+  (run record *Variant B at full size: strict legalisation and the hash
+  region's set/reset nets*). So it has not routed, and the A/B shell-lock
+  comparison has not been made.
 - The engine misses its 120 MHz unit target (no routed run with the chain).
   The hash region of variant A misses it on the committed seed (108.33 MHz
   on seed 4)
