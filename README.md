@@ -155,6 +155,7 @@ regions miss their unit targets. See the known issues.
 | Framer's tx side and SPI's rx side miss their unit targets | Return-link side 170.9 and 166.4 MHz, SPI rx side 214.9 and 162.2 MHz, against 200 MHz on two seeds ("Out-of-context timing of the result framer and the SPI registers"). |
 | One boundary violation | `res_valid` from the engine reaches the result store's ready flops through two LUT levels in both variants, because synthesis builds the transfer term as a LUT of its own and feeds it to the next. Listed in `tests/known_issues.md` by net, so CI prints it as a known miss and still fails on any other net. |
 | Variant B at full size and the shell-lock comparison of A and B not run | Variant B does not get through the static placer's strict legalisation with the floorplan of the strips: over 35 minutes on seed 2 and 15 minutes on seed 1 before the request RAM's region (9b7d1a7), and 10 to 20 minutes on seeds 1 to 4, 6 and 8 with it and with three larger or exclusive regions (20b63ea), all stopped. The cause is the hash region's 258 flip-flop set/reset nets (106 in A), mostly constant loads that synthesis puts on the set/reset input; mapped to logic except the region reset and `s2_h`, B legalised on seeds 2 to 4, but its hash region then held 73% of its LUTs, router2 stayed above 30,000 overused wires on the staging reads at the region's west end, and the boundary check failed on `hash_rst`, so the change was not kept (run record "Variant B at full size: strict legalisation and the hash region's set/reset nets"). So B has no routed image, no timing, crossing or region figure and no bitstream, and `make full` cannot pass. |
+| `link_loss_epoch_wrap` fails from the pins | The engine harness's scenario also runs from the pins in the full tier, and there the checker finds two link losses outside the windows of its 256-stop bursts (725.054 and 1,185.054 us), in A and B at 256 bytes, on a62b827 and on 9d388d1. The engine harness passes it. Listed in `tests/known_issues.md`; the cause was not looked into, and the 4,096-byte runs were not made. |
 | Gate-level smoke test not run on variant B | Only variant A's netlist at 256 bytes runs; B's netlist and a 4,096-byte netlist have never run. |
 | Short frames paced to the line-rate spacing | The engine with the bank chain takes about 143 cycles for a clean miss, and 256-byte frames at line rate come 47 core cycles apart, a rate far above the requirement's. The scenarios `full_rate` and `v3_paced_releases` now space frames at least 413 core cycles apart, a full frame at line rate (3b08a02); before, they went over 100 us (up to 109.5 us). |
 | Weaknesses the review left open | The collector has no timeout, so a start lost to a fault stops the requests behind it until that lane finishes a later chunk. The engine checks only `fill failed` and `clear done` against its state, so a stray fill word or `fill done` would go undetected (design review, "Revision for wire demand"). The collector's marks `head_stale`, `next_stale` and `req_stale` have no reset, so `req_stale` is unknown in a four-state simulation until the first entry reaches the head register; `req_valid` is low until then and no result changes, and the laid-out RTL was kept (design review S6). |
