@@ -136,6 +136,16 @@ framer in the top-right corner, the collector (blue) in its band below row
 46, the receiver (cyan) in the lower left and the hash region (magenta) in
 the lower right.
 
+## A change to the collector's intake, not kept
+
+To take the seed 8 path apart, the intake's hashed and mark tests were
+registered at the take beside the epoch test (the same behaviour, one LUT
+and the long wire from the intake register less on the path). On that
+netlist seeds 4 and 8 stayed in strict legalisation for over 15 minutes
+(runs c4, c8) and seed 5 fell to 186 overused wires at pass 39 and climbed
+to 7,897 at pass 83 (c5), so the change was not kept: it lost the one seed
+that closes.
+
 ## What was not run
 
 - Only seed 4 met every clock. Seed 8 routed and missed the core clock by
