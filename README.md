@@ -57,10 +57,9 @@ changes.
 
 The figures below come from the commits named with each. The RTL and
 floorplan as they stand are those of 20b63ea, and the tests those of
-63badac; the flow settings commit seed 4. CI in a clean clone of 63badac
-with an empty HOME passed all 8 steps in 9 min 10 s (test suite 125 passed,
-0 failed, 550 s; synthesis of A 319 s and of B 393 s; planted faults 3 of 3
-caught), with the one boundary net that the known issues allow printed as
+559b253; the flow settings commit seed 4. CI in a clean clone of 559b253
+with an empty HOME passed all 8 steps in 8 min 32 s (test suite 125 passed,
+0 failed; planted faults 3 of 3 caught), with the one boundary net that the known issues allow printed as
 a known miss. The full-size figures
 come from the run records named, each of which names its commit.
 
