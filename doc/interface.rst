@@ -583,7 +583,10 @@ registers are 32 bits wide and sit in the core domain.
    * - 0x21
      - result frames resent after a tx reset or a link loss
    * - 0x22
-     - SDRAM fill failures
+     - SDRAM fill failures: one for each bucket fill that the engine had
+       asked for and not yet received when ``sdram_ready`` fell, or that the
+       SDRAM controller answered ``fill failed``; an sdram reset with no fill
+       outstanding adds nothing
    * - 0x23
      - resyncs (by frames only)
    * - 0x24

@@ -824,7 +824,7 @@ case $mode in
             tests/cases/{v1_scrub_uncorrectable,v3_paced_releases,v4_gap_latency,v5_hold_off_until_ready}.yaml \
             tests/cases/{v6_crc_run_loss,v7_idle_out_of_range,w1_twins_in_chain,w1_release_then_miss}.yaml \
             tests/cases/{w2_digest_order,w3_each_reset_alone,w6_link_loss_decided,w7_link_loss_wrap_in_front}.yaml \
-            tests/cases/soft_reset_bits.yaml
+            tests/cases/{soft_reset_bits,r04_fill_failure_count}.yaml
         step port-rules run_port_rules
         run_top B 256 64 ci tests/cases/{smoke,r11_lanes_double_buffered,twins_in_flight,v3_paced_releases}.yaml \
             tests/cases/{w2_digest_order,w6_link_loss_decided,w7_link_loss_wrap_in_front}.yaml ;;

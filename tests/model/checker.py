@@ -829,6 +829,14 @@ class Checker:
             self.check(count <= final.get(address) <= count + spare,
                        f"counter {address:#04x} ({name}) reads {final.get(address)}, {count} results"
                        + (f" and {spare} link results" if spare else ""))
+        if 0x22 in final:
+            # a fill has one owner, which a failed fill answers unresolved (sdram) unless a link
+            # loss turns it into link
+            sdram = sum(1 for r in observed if r.fields["verdict"] == VERDICT_UNRESOLVED
+                        and r.fields["reason"] == REASON_SDRAM)
+            self.check(final[0x22] <= sdram + links,
+                       f"counter 0x22 (SDRAM fill failures) reads {final[0x22]}, {sdram} results "
+                       f"unresolved (sdram) and {links} link results")
         if 0x16 not in final:
             return
         header_errors = sum(1 for f in self.frames[self._last_segment_first():]

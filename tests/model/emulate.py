@@ -14,7 +14,8 @@ def emulate(out_dir, corrupt=None):
     """Write tb.log as a correct engine would answer the scenario.
 
     corrupt names one fault to plant: 'verdict', 'order', 'missing', 'crc',
-    'repeat', 'flag', 'counter', 'resync' (the flag left off, as an engine that
+    'repeat', 'flag', 'counter', 'fill_failed' (a fill failure counted with no
+    result unresolved for the SDRAM), 'resync' (the flag left off, as an engine that
     resyncs on idle words gives it), 'no_scrub' (uncorrectable ways kept),
     'hold_off' (ready clear without hold_off), 'no_loss' (four CRC failures in
     a row and the link stays up), 'extra_loss' (a loss after a good frame) or
@@ -125,8 +126,12 @@ def emulate(out_dir, corrupt=None):
     for address, flag in ((0x1A, FLAG_ECC_CORRECTED), (0x1B, FLAG_ECC_DROPPED), (0x1C, FLAG_COUNT_REPAIRED),
                           (0x20, FLAG_REPLACED), (0x23, FLAG_RESYNC)):
         counts[address] = sum(1 for result in results if result.flags & flag)
+    # the ideal engine fails no fill
+    counts[0x22] = 0
     if corrupt == "counter":
         counts[0x12] += 1
+    elif corrupt == "fill_failed":
+        counts[0x22] += 1
     lines.append(f"event {time} counters " + " ".join(f"{a:x}={v:x}" for a, v in counts.items()))
     lines.append(f"done {time + STEP_PS}")
     (out / "tb.log").write_text("\n".join(lines) + "\n")

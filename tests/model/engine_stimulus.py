@@ -5,6 +5,8 @@ from headers and idle words, payload CRC drops) is played here by the
 sequential model, so the engine sees the request stream the specification
 gives for the frames. Link events become epoch changes, a tx reset or stall
 holds res_ready low, and an sdram reset drops sdram_ready in the SDRAM model.
+A read of the fill failure counter (0x22) becomes a read of the harness's own
+count of the engine's fill failure events; other register reads are left out.
 """
 
 import json
@@ -46,7 +48,13 @@ def translate(out_dir):
         if not words:
             continue
         command = words[0]
-        if command in ("pace", "skew", "drift", "spi_read"):
+        if command in ("pace", "skew", "drift"):
+            continue
+        if command == "spi_read":
+            # the harness counts the engine's fill failures as register 0x22 does; the other
+            # registers are not the engine's
+            if int(words[1]) == 0x22:
+                lines.append(f"count {words[1]} {words[2]}")
             continue
         if command == "next":
             lost, resync = collector.sequence(int(words[1]), False)

@@ -285,7 +285,7 @@ steps:
         self.assertTrue(self.run_checker())
 
     def test_planted_faults_are_caught(self):
-        for fault in ("verdict", "order", "missing", "crc", "repeat", "flag", "counter"):
+        for fault in ("verdict", "order", "missing", "crc", "repeat", "flag", "counter", "fill_failed"):
             with self.subTest(fault=fault):
                 self.assertFalse(self.run_checker(fault))
 

@@ -213,6 +213,7 @@ module engine_tb;
   realtime last_result_time = 0;
   int      result_count = 0;
   int      count_new = 0, count_duplicate = 0, count_unresolved = 0, count_release = 0;
+  int      count_fill_failed = 0;
   logic    aligned = 1'b1;
   logic [7:0] last_status = 8'hFF;
 
@@ -232,11 +233,13 @@ module engine_tb;
       count_duplicate <= 0;
       count_unresolved <= 0;
       count_release <= 0;
+      count_fill_failed <= 0;
     end else begin
       count_new <= count_new + event_new;
       count_duplicate <= count_duplicate + event_duplicate;
       count_unresolved <= count_unresolved + event_unresolved;
       count_release <= count_release + event_release;
+      count_fill_failed <= count_fill_failed + event_fill_failed;
     end
   end
 
@@ -445,6 +448,16 @@ module engine_tb;
           for (int word = 0; word < 96; word++) words = {words, $sformatf(" %08x", word_of(bucket, word))};
           tb_log::line($sformatf("bucket %0d %0d%s", tb_log::now_ps(), bucket, words));
         end
+        "count": begin
+          int address;
+          string expected;
+          void'($sscanf(line, "count %d %s", address, expected));
+          @(negedge core_clk);
+          if (address == 'h22)
+            tb_log::line($sformatf("spi %0d %0d %08x %s", tb_log::now_ps(), address, count_fill_failed, expected));
+          else
+            tb_log::error($sformatf("the harness keeps no counter %0x", address));
+        end
         "end": return;
         default: tb_log::error($sformatf("unknown engine stimulus line: %s", line));
       endcase
@@ -483,8 +496,8 @@ module engine_tb;
     join_none
     run(file);
     drain(20_000.0);
-    tb_log::event_line($sformatf("counters 12=%0x 13=%0x 14=%0x 15=%0x", count_new, count_duplicate,
-                                 count_unresolved, count_release));
+    tb_log::event_line($sformatf("counters 12=%0x 13=%0x 14=%0x 15=%0x 22=%0x", count_new, count_duplicate,
+                                 count_unresolved, count_release, count_fill_failed));
     if (commands_seen == 0) tb_log::error("the engine sent no SDRAM command");
     tb_log::line($sformatf("note %0d %0d results, %0d SDRAM commands", tb_log::now_ps(), result_count,
                            commands_seen));

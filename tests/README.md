@@ -8,7 +8,7 @@ Every test here compares the design with one reference, the sequential model in 
 
 | Mode | What runs |
 |---|---|
-| `ci` | model self-test, primitive models (Icarus and Verilator) and the block RAM model against Yosys's mapping, unit testbenches, the stand-in check, the four-state check of the stand-in, the lookup engine on every scenario, the receive path, twenty-six short top-level scenarios for A (one of each kind, the third review's six, the bank-chain, digest-link and reset cases of the wire-demand review, the link loss with a decided result waiting, a request held in front of the engine through 256 link losses, and soft resets written together), the port-rules mode, and seven scenarios for B |
+| `ci` | model self-test, primitive models (Icarus and Verilator) and the block RAM model against Yosys's mapping, unit testbenches, the stand-in check, the four-state check of the stand-in, the lookup engine on every scenario, the receive path, twenty-seven short top-level scenarios for A (one of each kind, the third review's six, the bank-chain, digest-link and reset cases of the wire-demand review, the link loss with a decided result waiting, a request held in front of the engine through 256 link losses, soft resets written together, and the fill failure count across two sdram resets), the port-rules mode, and seven scenarios for B |
 | `full` | 4,096-byte hash lanes of both variants, every top-level scenario of both variants with short and with 4,096-byte chunks, RTL line coverage of both variants over the short scenarios (target 90%), the four-state run of both variants, and the gate-level smoke test |
 | `model`, `primitives`, `unit` | those parts alone |
 | `engine`, `receive`, `top` | those harnesses alone, optionally with scenario files as arguments |
@@ -29,7 +29,7 @@ A listed miss in `known_issues.md` still runs and is printed, but does not fail 
 | `tb/mildew_tb.sv` | `mildew_top` | the controller on the receive pairs, SPI, index images in the SDRAM models | `python3 -m tests.model check` |
 | `tb/mildew_tb.sv` with `tb/receive_path/` | receive link, hash region and the framer's status path | as above | `python3 -m tests.model requests` |
 | `tb/mildew_tb.sv` with `TB_GATE` | variant A's netlist from `make synth` with 256-byte chunks and `CLEAR_BUCKETS` of 64, written out by Yosys | as above | `python3 -m tests.model check` |
-| `unit/engine_tb.sv` | `lookup_engine` | the request stream of the scenario, a behavioural SDRAM controller on the core-side port, and a behavioural result store and return link that mark every result they hold at each epoch step, send a result as `link` if it is marked, came with `res_stale` or names another epoch than the current one, and report each result with a verdict | `python3 -m tests.model check`, `unit/result_port_rules.sv` bound into the engine: a result word not taken is offered again unchanged in the next cycle, and `unit/bank_chain_rules.sv` bound into every bank: no packet arrives in the seven cycles after a read or the cycle after a victim read, and no other packet arrives inside a fill or a victim copy |
+| `unit/engine_tb.sv` | `lookup_engine` | the request stream of the scenario, a behavioural SDRAM controller on the core-side port, and a behavioural result store and return link that mark every result they hold at each epoch step, send a result as `link` if it is marked, came with `res_stale` or names another epoch than the current one, and report each result with a verdict; the harness counts the engine's fill failure events and answers the scenario's reads of register 0x22 with that count | `python3 -m tests.model check`, `unit/result_port_rules.sv` bound into the engine: a result word not taken is offered again unchanged in the next cycle, and `unit/bank_chain_rules.sv` bound into every bank: no packet arrives in the seven cycles after a read or the cycle after a victim read, and no other packet arrives inside a fill or a victim copy |
 | `unit/hash_region_tb.sv` | `hash_region` of either variant | staging RAM models with random digest back-pressure | digests from the model |
 | `unit/entry_code_tb.sv` | `entry_code_pkg`, `cache_bank` | entries with single and double errors, counts, orders, and one packet that breaks each of the bank's packet rules | model vectors, and `unit/bank_chain_rules.sv`, which must report each broken rule once |
 | `unit/spi_regs_tb.sv` | `spi_regs` | SPI transfers at 10 MHz | the register map |

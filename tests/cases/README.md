@@ -58,7 +58,7 @@ The checker follows the specification where it leaves the outcome to timing. A f
 
 A result that was not sent whole when the link epoch changed must be unresolved (`link`), whatever the engine had decided, and it changes nothing in the model's index, while gap results keep reason `lost`. How the checker places the change at the pins is given in *Verification*, "Link loss and results in flight".
 
-Beyond the results, the checker holds every run to these rules. A status frame with `ready` clear must have `hold_off` set. Four frames in a row that fail their header or payload CRC (a reserved type with a good header leaves the count alone, and a good frame starts it again) must be followed by a status frame with `aligned` clear within 30 us. Every such loss must have a cause in the scenario (a `link_loss`, an rx or core reset, `noise`, a `raw` step with `loss`, or the four failures), and a loss of the link's own making must be aligned again within 1 ms. Every domain whose bit a `SOFT_RESET` write sets must have its reset rise within 2 us of the write and stay high for 512 to 520 cycles of its own clock (`SOFT_RESET_CYCLES` and the release). An rx reset written with the core reset only has the lower limit, because the core reset holds rx in reset for its own length. The counters of verdicts, error reasons, header errors, ECC events, count parity errors, replacements and resyncs must match the results of the last core reset's segment.
+Beyond the results, the checker holds every run to these rules. A status frame with `ready` clear must have `hold_off` set. Four frames in a row that fail their header or payload CRC (a reserved type with a good header leaves the count alone, and a good frame starts it again) must be followed by a status frame with `aligned` clear within 30 us. Every such loss must have a cause in the scenario (a `link_loss`, an rx or core reset, `noise`, a `raw` step with `loss`, or the four failures), and a loss of the link's own making must be aligned again within 1 ms. Every domain whose bit a `SOFT_RESET` write sets must have its reset rise within 2 us of the write and stay high for 512 to 520 cycles of its own clock (`SOFT_RESET_CYCLES` and the release). An rx reset written with the core reset only has the lower limit, because the core reset holds rx in reset for its own length. The counters of verdicts, error reasons, header errors, ECC events, count parity errors, replacements and resyncs must match the results of the last core reset's segment. The SDRAM fill failure counter may not exceed the segment's results unresolved (`sdram`) and `link`, because each fill has one owner and a failed fill answers it unresolved (`sdram`) unless a link loss turns it into `link`; it is checked exactly only where a scenario reads it with `since` and `change`.
 
 ## Names
 
