@@ -57,10 +57,12 @@ changes.
 
 The figures below come from the commits named with each. The RTL and
 floorplan as they stand are those of 20b63ea, and the tests those of
-559b253; the flow settings commit seed 4. CI in a clean clone of 559b253
-with an empty HOME passed all 8 steps in 8 min 32 s (test suite 125 passed,
+bb9406e; the flow settings commit seed 4. CI in a clean clone of bb9406e
+with an empty HOME passed all 8 steps in 20 min 7 s (test suite 127 passed,
 0 failed; planted faults 3 of 3 caught), with the one boundary net that the known issues allow printed as
-a known miss. The full-size figures
+a known miss. CI on 559b253 took 8 min 32 s in an earlier session on
+another machine; the test suite step took 1,207 s here, and the cause of
+the longer time was not looked into. The full-size figures
 come from the run records named, each of which names its commit.
 
 The design was revised for wire demand after the first full-size runs:
